@@ -581,7 +581,7 @@ Register map
      - frames for this output dropped while it was in resync
    * - 23
      - ``stall_stomps``
-     - frames stomped and queued again after a stall or underrun
+     - frames closed with the stomp code because their data ran dry where no legal cut exists
 
 Switch registers
 ~~~~~~~~~~~~~~~~
@@ -716,6 +716,23 @@ Result file (``.trace``)
 
 The testbench writes one line per event, in time order, with the time in
 picoseconds first.
+
+A ``wire`` line carries one time for a whole mPacket. The testbench stamps
+it when the mPacket ends and the reference model when it starts. The
+file itself does not say which, so the checker is told by its caller
+(``tools/llr_check.py --stamp end`` for a testbench trace, ``--stamp start``
+for a model trace) and refuses to run without it. The other end of the
+mPacket lies (8 + B + 4) byte times away for a data line, with B from its
+``bytes`` field or, when that is absent, *L* + 4. A control line spans 20
+byte times (80 for PAUSE).
+
+The deliveries confirm the stamp. A ``deliver`` line follows the end of the
+frame's last mPacket within a few clock cycles, so each delivery that matches
+exactly one whole or last ``wire`` line of its class and length (within that
+line's length plus 2 us) shows whether the time marks the start or the end.
+The checker fails rule ``time`` and judges nothing more when no delivery can
+be matched, or when at least half of the matched ones fit the other stamp. A
+smaller number that disagree is only noted.
 
 .. list-table:: Trace events
    :header-rows: 1

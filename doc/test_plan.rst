@@ -32,7 +32,9 @@ the cards.
    * - ``test-tb``
      - every ``tests/cases/tb_*.stim`` except ``tb_harness_*`` on the two cards, 240 s wall-clock limit per case, ``TB_JOBS`` (12) cases at a time on one build
    * - ``test-tb-harness``
-     - every ``tests/cases/tb_harness_*.stim`` on the stand-in, then ``tb_harness_flips`` with the planted replay fault, which must be caught
+     - every ``tests/cases/tb_harness_*.stim`` on the stand-in, then ``tb_harness_flips`` with the planted replay fault, which must be caught, then the harness plants below
+   * - ``test-tb-plants``
+     - the planted faults of the cards below, each on the binary that ``test-tb`` built, each passing only when its own assertion fires
 
 A stage fails when any case fails, when a trace is missing or does not end
 with its ``end`` line, when a simulation crashes or runs past its limit, when
@@ -54,7 +56,8 @@ both cards report that and all eight endpoints have left their own resync,
 the links are up. That moment is time zero of the stimulus and of the trace.
 Lines from before it (the INIT exchanges of link bring-up) are written with
 negative times, so the file stays in time order. Flip statements count frames
-from time zero.
+from time zero. At 2 us each host model writes ``SCRATCH`` and reads it
+back, so every run also shows that a register write lands.
 
 Models
 ------
@@ -248,6 +251,9 @@ Every assertion writes an ``assert`` line and fails the case.
    * - ``host_read``, ``host_timeout``, ``host_bus``, ``host_accept_in_reset``
      - host model
      - register answers are right and arrive, the card never drives the bus while it asks us to, and the host path takes no byte while its domain is in reset
+   * - ``host_rvalid``
+     - watcher bound to the register block
+     - ``reg_rvalid`` comes exactly four cycles after ``reg_read``, and never without it
 
 Cases
 -----
@@ -287,6 +293,10 @@ every transmitter and the loss, order and content rules at every endpoint.
    * - ``tb_reset_host``, ``tb_reset_rx``
      - the host domain of card A, or the receive domains of A.4 and B.6, reset alone for 20 us in mid-traffic
      - the read answer, nothing lost, links back up
+     - passes
+   * - ``tb_lost_ack``
+     - eight standalone ACKs corrupted on endpoint links and between the cards, in mid-stream, before a reverse data frame and as the last ACK of a direction
+     - a lost ACK is covered by the next ACK, by the ack in a data tag or by the sender's replay timer; nothing lost or repeated
      - passes
    * - ``tb_drift_ppm``
      - cards at +100 and -100 ppm and endpoints anywhere within 100 ppm
@@ -450,6 +460,20 @@ between the two endpoints. ``run_tb.py`` waives violations of the checker's
 The same stage runs ``tb_harness_flips`` with ``+plant_replay_late``, which
 makes every endpoint replay start one frame after the named one, and passes
 only if the bench's own checks catch it.
+
+Planted faults
+--------------
+
+Every bench check is shown failing by a fault planted behind a plusarg,
+never in the RTL. ``test-tb-harness`` and ``test-tb-plants`` run each plant
+with ``--expect-assert NAME``, which passes only when that assertion fired
+and the simulation did not crash. The lists are ``TB_HARNESS_PLANTS`` and
+``TB_CARD_PLANTS`` in ``mk/tb.mk``, and ``runs/tb/checks.md`` records the
+message that each one printed. The transmit checks of the harness are
+planted on endpoint outputs, which the same monitor decodes. ``link_up`` on
+the cards and ``reset_hook`` have not been seen to fail, the first because a
+run whose links never come up simulates 3 ms, the second because it fires
+only in a build that no make target produces.
 
 Limits
 ------

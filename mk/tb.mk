@@ -12,13 +12,50 @@ TB_PLANTED_CASE  := tests/cases/tb_harness_flips.stim
 # Cases that fail today for a listed reason (README, known issues). They
 # still run every time; the stage fails if one of them starts to pass, so
 # that the list is kept honest.
-TB_KNOWN_MISSES  := tb_r4_resync_causes tb_reset_core tb_reset_pll \
-                    model_both_reset_init_lost model_double_reset_refused model_epoch_repeated_causes \
-                    model_reset_both_in_turn model_resync_drops_data \
-                    model_resync_sends_no_data model_stale_ack_in_resync
+TB_KNOWN_MISSES  :=
 
-TEST_TARGETS += test-tb-harness test-tb
-.PHONY: test-tb test-tb-harness
+# Planted faults of the bench, as plusarg:assertion:case. A run passes only
+# when the bench raises that assertion. The harness ones are aimed at the
+# wire monitors and endpoints, the card ones at the latency, transmit and
+# host checks that only the cards can reach.
+TB_HARNESS_PLANTS := plant_ack_ahead:ack_range:tb_harness_basic \
+                     plant_pause_opcode:pause_format:tb_harness_stall \
+                     plant_short_preamble:tx_preamble:tb_harness_basic \
+                     plant_bad_smd:tx_smd:tb_harness_basic \
+                     plant_tag_crc:tx_tag:tb_harness_basic \
+                     plant_tag_length:tx_length:tb_harness_basic \
+                     plant_runt:tx_runt:tb_harness_basic \
+                     plant_rgmii_error:tx_error:tb_harness_basic \
+                     plant_frag_count:frag_sequence:tb_harness_basic \
+                     plant_stuck_resync:link_down:tb_harness_basic
+TB_CARD_PLANTS    := plant_slow_wire:latency_600:tb_lost_ack \
+                     plant_slow_clock:waiting_for_last:tb_lost_ack \
+                     plant_answer_drop:host_timeout:tb_lost_ack \
+                     plant_bus_bit:host_read:tb_lost_ack \
+                     plant_oe_clash:host_bus:tb_lost_ack \
+                     plant_read_in_reset:host_accept_in_reset:tb_lost_ack \
+                     plant_rvalid_late:host_rvalid:tb_lost_ack \
+                     plant_hidden_flip:ep_tag_crc:tb_line_rate_short
+
+# One planted run per line of its list, TB_JOBS at a time on a binary that is
+# already built, then one verdict line per run
+define tb_plants
+	@rm -f $(TB_BUILD)/$(1)+*.planted
+	@printf '%s\n' $(2) | tr ':' ' ' | xargs -P $(TB_JOBS) -L 1 sh -c \
+	    '$(TB_RUN) --top $(1) --no-build --timeout $(TB_CASE_LIMIT) --plusarg $$0 --expect-assert $$1 \
+	     tests/cases/$$2.stim > $(TB_BUILD)/$(1)+$$2+$$0.planted 2>&1; echo $$? >> $(TB_BUILD)/$(1)+$$2+$$0.planted'
+	@failed=0; \
+	for plant in $(2); do \
+	    set -- $$(echo $$plant | tr ':' ' '); out=$(TB_BUILD)/$(1)+$$3+$$1.planted; \
+	    head -n -1 $$out 2>/dev/null; \
+	    test "$$(tail -n 1 $$out 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "FAIL $$1 was not caught by $$2"; }; \
+	done; \
+	echo "$(3): $$(( $(words $(2)) - failed )) of $(words $(2)) planted faults caught"; \
+	test $$failed -eq 0
+endef
+
+TEST_TARGETS += test-tb-harness test-tb test-tb-plants
+.PHONY: test-tb test-tb-harness test-tb-plants
 
 # Every case runs even after a failure, so one report lists them all. The
 # planted replay-one-late fault in the endpoints must be caught as well.
@@ -32,6 +69,13 @@ test-tb-harness:
 	$(TB_RUN) --top harness --timeout $(TB_CASE_LIMIT) --plusarg plant_replay_late \
 	    --expect-fail $(TB_PLANTED_CASE) || failed=$$((failed + 1)); \
 	test $$failed -eq 0 || { echo "test-tb-harness: $$failed failed"; exit 1; }
+	$(call tb_plants,harness,$(TB_HARNESS_PLANTS),test-tb-harness)
+
+# The cards binary of test-tb is reused, so this stage costs only its runs
+test-tb-plants:
+	@mkdir -p $(TB_BUILD)
+	@$(TB_RUN) --top cards --build-only tests/cases/tb_lost_ack.stim
+	$(call tb_plants,cards,$(TB_CARD_PLANTS),test-tb-plants)
 
 # The cards are built once, then the cases run side by side on that binary.
 # Each case writes its verdict to its own file, so a crash still counts.

@@ -1,25 +1,29 @@
 #!/usr/bin/env python3
 """Judge a two-card testbench trace against its stimulus by the link protocol's rules."""
+import argparse
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "refmodel"))
 
-from llr.checker import Checker            # noqa: E402
+from llr.checker import Checker, STAMPS    # noqa: E402
 from llr.files import load_stim, load_trace, StimError   # noqa: E402
 
 
 def main(argv):
-    if len(argv) != 3:
-        print("usage: llr_check.py STIM TRACE", file=sys.stderr)
-        return 2
+    parser = argparse.ArgumentParser(prog="llr_check.py")
+    parser.add_argument("--stamp", required=True, choices=STAMPS,
+                        help="wire times mark the start (model) or the end (testbench) of each mPacket")
+    parser.add_argument("stim")
+    parser.add_argument("trace")
+    args = parser.parse_args(argv[1:])
     try:
-        stim = load_stim(argv[1])
-        trace = load_trace(argv[2])
+        stim = load_stim(args.stim)
+        trace = load_trace(args.trace)
     except (StimError, OSError) as error:
         print(f"llr_check: {error}", file=sys.stderr)
         return 2
-    checker = Checker(stim, trace).run()
+    checker = Checker(stim, trace, args.stamp).run()
     for violation in checker.violations:
         print(f"FAIL {violation}")
     for note in checker.notes:

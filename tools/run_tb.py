@@ -38,11 +38,15 @@ def card_sources(stand_in):
     return [], files
 
 
-def build(top, image, build_dir, stand_in=None):
+def build(top, image, build_dir, stand_in=None, reuse=False):
     """Verilate the chosen top into its own folder unless the binary is current."""
     name = top if top == "harness" else f"{top}_{image}" + ("_stand_in" if stand_in else "")
     obj = build_dir / f"obj_{name}"
     binary = obj / f"V{name}"
+    if reuse:
+        if not binary.exists() or not (obj / "sources.sha256").exists():
+            raise SystemExit(f"run_tb: no finished build of {name} in {obj}")
+        return binary
     sources = [TB / f for f in COMMON]
     args = []
     if top == "cards":
@@ -182,15 +186,19 @@ def main():
                         help="a stand-in mbeya_top to build the two-card bench against, without primitives or binds")
     parser.add_argument("--trace-only", type=Path, help="check an existing trace against the stimulus, no simulation")
     parser.add_argument("--build-only", action="store_true", help="build the bench for the case's image and stop")
+    parser.add_argument("--no-build", action="store_true",
+                        help="run the binary already built, even if a source changed since (for runs side by side)")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the testbench's own checks fail (for planted faults)")
+    parser.add_argument("--expect-assert", metavar="NAME", action="append", default=[],
+                        help="pass only if the bench raised assertion NAME (for planted faults)")
     args = parser.parse_args()
 
     stim = args.stim.resolve()
     case = stim.stem
     if args.trace_only:
         problems, stats = own_checks(args.trace_only, state_resets(stim))
-        check = subprocess.run([sys.executable, str(args.checker), str(stim), str(args.trace_only)],
+        check = subprocess.run([sys.executable, str(args.checker), "--stamp", "end", str(stim), str(args.trace_only)],
                                capture_output=True, text=True)
         for item in problems:
             print(f"  {item}")
@@ -202,13 +210,15 @@ def main():
     build_dir = args.build.resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
     image = image_of(stim)
-    binary = build(args.top, image, build_dir, args.stand_in)
+    binary = build(args.top, image, build_dir, args.stand_in, reuse=args.no_build)
     if args.build_only:
         return 0
 
-    commands = build_dir / f"{case}.cmd"
-    trace = build_dir / f"{case}.trace"
-    log = build_dir / f"{case}.log"
+    # Planted runs get their own file names, so that they can run beside the clean one
+    run_name = "+".join([case] + args.plusarg)
+    commands = build_dir / f"{run_name}.cmd"
+    trace = build_dir / f"{run_name}.trace"
+    log = build_dir / f"{run_name}.log"
     convert = subprocess.run([sys.executable, str(ROOT / "tools" / "stim2cmd.py"), str(stim), str(commands)])
     if convert.returncode != 0:
         raise SystemExit(f"run_tb: {case}: the stimulus does not convert")
@@ -235,9 +245,9 @@ def main():
     if not args.checker.exists():
         failed.append(f"checker {args.checker.relative_to(ROOT)} is missing")
     else:
-        check = subprocess.run([sys.executable, str(args.checker), str(stim), str(trace)],
+        check = subprocess.run([sys.executable, str(args.checker), "--stamp", "end", str(stim), str(trace)],
                                capture_output=True, text=True, env=dict(os.environ, PYTHONPATH=str(ROOT / "refmodel")))
-        (build_dir / f"{case}.check").write_text(check.stdout + check.stderr)
+        (build_dir / f"{run_name}.check").write_text(check.stdout + check.stderr)
         violations = [line for line in check.stdout.splitlines() if line.startswith("FAIL ")]
         waived = [line for line in violations if args.top == "harness" and rule_of(line) in HARNESS_WAIVED]
         if check.returncode != 0 and (len(waived) < len(violations) or not violations):
@@ -248,6 +258,23 @@ def main():
         elif waived:
             print(f"run_tb: {case}: {len(waived)} checker violations of rule stomp waived, "
                   "because the stand-in has no card to stomp a frame flipped on its way in")
+
+    # A planted fault counts as caught only by the assertion aimed at it
+    if args.expect_assert:
+        lines = trace.read_text().splitlines() if trace.exists() else []
+        missing = []
+        for name in args.expect_assert:
+            hits = [line for line in lines if line.split()[1:3] == ["assert", name]]
+            if hits:
+                print(f"CAUGHT {run_name}: {hits[0]}")
+            else:
+                missing.append(name)
+        for name in missing:
+            print(f"MISSED {run_name}: no assert {name} line in the trace; " + ("; ".join(failed[:3]) or "no fault seen"))
+        crashed = [item for item in failed if item.startswith("simulation")]
+        for item in crashed:
+            print(f"FAIL {run_name}: {item}")
+        return 1 if missing or crashed else 0
 
     if args.expect_fail:
         caught = bool(problems) or checker_failed or any("simulation" in item for item in failed)

@@ -17,8 +17,15 @@ SEQ_MOD = 4096
 HALF = 2048
 PS_PER_US = BYTES_PER_US * PS_PER_BYTE
 CLOCK_STOP_MARGIN_US = 13  # one maximum frame and the wire, ahead of a clock stop
-MPACKET_US = 12.5          # longest mPacket on the wire, 1,546 byte times
 INIT_FLIGHT_US = 2         # an INIT on the wire and the wire delay, with margin
+RESET_INIT_US = 2          # reset release, PLL relock and the first INIT with lost
+CUT_SLACK_BYTES = 8        # a cut mPacket ends within a word of the reset start
+NAK_FOLLOW_US = 15         # worst replay turnaround, 14.4 us
+RING_REGION_BYTES = 8192
+QUEUE_BYTES = 6144
+MAX_FRAME_BYTES = 1522
+CONTROL_WIRE_BYTES = {"ack": 20, "nak": 20, "init": 20, "pause": 80}
+STAMPS = ("start", "end")
 ENDPOINT_PORTS = ("A.0", "A.1", "A.2", "A.3", "B.4", "B.5", "B.6", "B.7")
 
 
@@ -48,6 +55,17 @@ class _Reset:
     begin: int
     end: int
     line: int
+    domain: str = "core"
+    confirmed: bool = False
+
+
+@dataclass
+class _Renumber:
+    port: str
+    first: int         # end of the first INIT with lost from the peer that could be taken
+    answer: int        # start of the port's answer, or when it must have taken an answer
+    line: int
+    answered: bool = True
 
 
 @dataclass
@@ -66,9 +84,10 @@ class _Start:
 class Checker:
     """Runs every rule once; results are in violations, notes and passes."""
 
-    def __init__(self, stim: Stimulus, trace: Trace):
+    def __init__(self, stim: Stimulus, trace: Trace, stamp="start"):
         self.stim = stim
         self.trace = trace
+        self.stamp = stamp
         self.violations = []
         self.notes = []
         self.passes = Counter()
@@ -89,9 +108,12 @@ class Checker:
             return self
         self.events = [event for event in self.trace.events if event.kind != "end"]
         self.resets = self.card_resets()
+        if not self.line_times():
+            return self
         self.check_sends()
-        self.check_deliveries()
+        self.confirm_resets()
         self.check_wire()
+        self.check_deliveries()
         self.check_stomps()
         return self
 
@@ -121,8 +143,128 @@ class Checker:
             if reset.domain in ("core", "pll"):
                 begin = round(reset.at_us * PS_PER_US)
                 resets.append(_Reset(reset.card, begin,
-                                     begin + round(reset.for_us * PS_PER_US), reset.line))
+                                     begin + round(reset.for_us * PS_PER_US), reset.line, reset.domain))
         return sorted(resets, key=lambda reset: reset.begin)
+
+
+    # line times
+    def duration(self, event):
+        if event.kind == "ctrl":
+            return CONTROL_WIRE_BYTES[event.fields["type"]] * PS_PER_BYTE
+        size = event.fields.get("bytes")
+        if size is None:
+            size = 8 + event.fields["len"] - 4
+        return (8 + size + 4) * PS_PER_BYTE
+
+    def line_times(self):
+        """Start and finish of every wire line.
+
+        The model stamps a line with the start of its mPacket and the testbench with
+        its end, and the caller says which. A deliver line follows the end of the
+        frame's last mPacket within a few cycles, so every delivery that matches one
+        line should agree with the stamp given. A stamp that most of them contradict,
+        or that none can confirm, stops the check.
+        """
+        if self.stamp not in STAMPS:
+            self.fail("time", f"wire times are stamped at {self.stamp!r}, which is neither "
+                      "start nor end of the mPacket")
+            return False
+        agree = []
+        against = []
+        lines = defaultdict(list)
+        for event in self.events:
+            if event.kind == "wire" and event.fields["frag"] in ("whole", "last"):
+                key = (event.fields["class"], event.fields["len"])
+                lines[(event.port,) + key].append(event)
+                lines[(None,) + key].append(event)
+            elif event.kind == "deliver":
+                key = (event.fields["class"], event.fields["len"])
+                found = lines.get((event.port,) + key) or lines.get((None,) + key) or []
+                window = self.duration(found[-1]) + INIT_FLIGHT_US * PS_PER_US if found else 0
+                near = [line for line in found if event.time - line.time <= window]
+                # two frames of one length back to back fit either reading, so skip them
+                if len(near) != 1:
+                    continue
+                soon = event.time - near[0].time < self.duration(near[0]) / 2
+                (agree if soon == (self.stamp == "end") else against).append(event)
+        if not agree and not against:
+            self.fail("time", "no delivery can be matched to a single wire line, so the "
+                      f"stamp at the {self.stamp} of each mPacket is not confirmed")
+            return False
+        if len(against) >= len(agree):
+            self.fail("time", f"wire times are given as stamped at the {self.stamp} of each "
+                      f"mPacket, but {len(against)} of {len(agree) + len(against)} deliveries "
+                      "fit the other reading", against[0].line)
+            return False
+        if against:
+            self.notes.append(f"line {against[0].line}: {len(against)} of "
+                              f"{len(agree) + len(against)} deliveries do not fit wire times "
+                              f"stamped at the {self.stamp} of each mPacket")
+        self.ok("time")
+        self.stamped_at_end = self.stamp == "end"
+        self.start = {}
+        self.finish = {}
+        for event in self.events:
+            if event.kind in ("wire", "ctrl"):
+                duration = self.duration(event)
+                if self.stamped_at_end:
+                    self.start[id(event)], self.finish[id(event)] = event.time - duration, event.time
+                else:
+                    self.start[id(event)], self.finish[id(event)] = event.time, event.time + duration
+            else:
+                self.start[id(event)] = self.finish[id(event)] = event.time
+        return True
+
+    def confirm_resets(self):
+        """A reset counts only when every linked port of its card on the trace then
+        sends an INIT with lost."""
+        active = {event.port for event in self.events
+                  if event.kind in ("wire", "ctrl") and bridge_peer(event.port)}
+        for reset in self.resets:
+            limit = reset.end + RESET_INIT_US * PS_PER_US
+            silent = []
+            for port in sorted(port for port in active if port[0] == reset.card):
+                if not any(event.kind == "ctrl" and event.port == port and
+                           event.fields["type"] == "init" and "lost" in event.fields["flags"] and
+                           self.start[id(event)] >= reset.begin and self.finish[id(event)] <= limit
+                           for event in self.events):
+                    silent.append(port)
+            if silent:
+                self.fail("reset", f"card {reset.card} reset at stimulus line {reset.line}, but "
+                          f"{', '.join(silent)} sent no INIT with lost within {RESET_INIT_US} us "
+                          "of its end, so no loss, repeat or renumbering is allowed for it")
+            else:
+                reset.confirmed = True
+                self.ok("reset")
+        self.resets = [reset for reset in self.resets if reset.confirmed]
+        self.find_cut_lines()
+
+    def find_cut_lines(self):
+        """The mPacket of each port on the wire when its card's reset began.
+
+        TX_CTL drops at the next tx_clk edge, so the mPacket ends short within a word
+        of the reset start. A PLL reset stops tx_clk too, so the wire sees that end
+        only once the clock runs again, and then the line's own start is unknown.
+        """
+        self.cut = {}
+        slack = CUT_SLACK_BYTES * PS_PER_BYTE
+        for reset in self.resets:
+            if reset.domain == "pll":
+                limit = reset.end + RESET_INIT_US * PS_PER_US
+            else:
+                limit = reset.begin + slack
+            seen = set()
+            for event in self.events:
+                if event.kind not in ("wire", "ctrl") or event.port[0] != reset.card:
+                    continue
+                finish = self.finish[id(event)]
+                if finish < reset.begin or event.port in seen:
+                    continue
+                seen.add(event.port)
+                if event.fields["end"] in ("bad", "cut") and finish <= limit and \
+                        (reset.domain == "pll" or self.start[id(event)] < reset.begin):
+                    self.cut[id(event)] = reset
+                    self.start[id(event)] = min(self.start[id(event)], reset.begin - 1)
 
     # sends and deliveries
     def check_sends(self):
@@ -237,11 +379,15 @@ class Checker:
                     return False
                 block.pop(0)
                 return True
+        block = sorted(self.send_rank[other] for other in seen
+                       if other[:3] == flow and self.send_rank[other] >= rank)
         for index, reset in enumerate(self.resets):
             if index in blocks or reset.begin > event.time:
                 continue
-            block = sorted(self.send_rank[other] for other in seen
-                           if other[:3] == flow and self.send_rank[other] >= rank)
+            if len(block) > self.repeat_budget.get((flow, index), 0):
+                continue
+            if rank < self.repeat_floor.get((flow, index), 0):
+                continue
             blocks[index] = block[1:]
             return True
         return False
@@ -266,9 +412,12 @@ class Checker:
                 latest_send = max(self.sends[key].time for key in keys)
                 after = self.rank_key.get((flow, run[-1] + 1))
                 resumed = self.first_delivery.get(after)
+                held = sum(self.offers[key].length for key in keys)
                 match = None
                 for index, reset in enumerate(self.resets):
                     if index in used or latest_send >= reset.begin:
+                        continue
+                    if held > RING_REGION_BYTES + QUEUE_BYTES + MAX_FRAME_BYTES:
                         continue
                     if resumed is not None and resumed < reset.begin:
                         continue
@@ -290,27 +439,50 @@ class Checker:
         self.last_ack = defaultdict(lambda: [None, None])
         self.naks = defaultdict(list)            # (sender port, cls) -> [(time, seq, line)]
         self.acks_sent = defaultdict(lambda: {0})  # (port, cls) -> ack values sent, 0 from the start
+        self.ack_history = defaultdict(list)     # (port, cls) -> [(finish, value)]
         self.flipped = defaultdict(set)          # (port, cls) -> flipped seqs
+        self.failed_sent = defaultdict(set)      # (port, cls) -> seqs sent with a bad check code
         self.endpoint_sends = Counter()
+        self.endpoint_base = Counter()           # (port, cls) -> sends acked before the last renumbering
         self.open_bulk = {}
         self.starts = []
         self.start_of = {}
         self.restarts = defaultdict(list)        # port -> times its numbering began again
-        self.stale_acks = set()                  # ports whose acks still count the old numbering
+        self.stale_acks = {}                     # port -> frames its peer had sent before its reset
         self.unsent_unknown = set()              # endpoint ports whose offered count is unknown
-        self.recorded_epoch = {}                 # port -> its epoch as its peer has recorded it
-        self.renumber_due = {}                   # port -> epoch of the peer INIT it must take
-        self.resync_since = {}                   # port -> (time resync began, first INIT in it)
+        self.sent_data = set()                   # ports that started a data frame since their reset
+        self.answer_owed = {}                    # port -> renumbering still waiting for its answer
+        self.renumber_open = {}                  # port -> renumbering that can happen at any tag now
+        self.repeat_budget = {}                  # (flow, reset index) -> frames that may repeat
+        self.repeat_floor = {}                   # (flow, reset index) -> first rank not yet acked
+        self.seq_base = Counter()                # (port, cls) -> frames acked in earlier numberings
+        self.base_counted = set()                # ports whose acks are in seq_base until they renumber
+        self.resync_since = {}                   # port -> (time resync began, our epoch known to the peer)
         self.resync_spans = defaultdict(list)    # port -> [(begin, end)]
         self.control_flips = defaultdict(list)
+        self.data_flips = defaultdict(list)
         for event in self.events:
             if event.kind == "flip" and event.fields["class"] is None:
                 self.control_flips[event.port].append(event.time)
+            elif event.kind == "flip":
+                self.data_flips[(event.port, event.fields["class"], event.fields["seq"])].append(event)
+        self.clears = self.record_clears()
+
+        actions = [(reset.begin, 0, index, reset) for index, reset in enumerate(self.resets)]
+        for index, plan in enumerate(self.plan_renumbers()):
+            actions += [(plan.first, 1, index, plan), (plan.answer, 2, index, plan)]
+        actions.sort(key=lambda action: action[:3])
+        ordered = sorted(self.events, key=lambda event: (self.start[id(event)], event.line))
         nak_checks = []
-        resets = list(self.resets)
-        for event in self.events:
-            while resets and resets[0].begin <= event.time:
-                self.card_reset(resets.pop(0))
+        for event in ordered:
+            while actions and actions[0][0] <= self.start[id(event)]:
+                _, kind, index, action = actions.pop(0)
+                if kind == 0:
+                    self.card_reset(action, index)
+                elif kind == 1:
+                    self.renumber_open[action.port] = action
+                elif self.renumber_open.get(action.port) is action:
+                    self.renumber(action, action.answer)
             if event.kind == "send":
                 self.endpoint_sends[(event.port, event.fields["class"])] += 1
             elif event.kind == "flip":
@@ -320,6 +492,7 @@ class Checker:
                 if event.fields["frag"] in ("whole", "first"):
                     self.check_acks(event)
                     self.check_resync_data(event)
+                    self.sent_data.add(event.port)
                 self.check_data_line(event)
             elif event.kind == "ctrl":
                 if event.fields["type"] == "init":
@@ -334,66 +507,184 @@ class Checker:
         self.check_replays_follow(nak_checks)
 
     # resets, renumbering and resync
-    def card_reset(self, reset):
+    def card_reset(self, reset, index):
         """Every port of the card starts its numbering again and enters resync."""
+        self.note_repeat_budget(reset, index)
         for port in sorted(set(self.tx_next) | set(self.last_ack) | set(ENDPOINT_PORTS)):
             if port[0] != reset.card:
                 continue
+            peer = bridge_peer(port)
+            # A peer that already renumbered for an earlier reset, with nothing sent
+            # since, holds the same empty state and has nothing to renumber.
+            if peer is not None and any(count is not None for count in self.tx_next[port]):
+                self.stale_acks.setdefault(peer, list(self.tx_next[port]))
+            # the peer's acks stay in our old numbering until it renumbers, so count them once
+            if peer is not None:
+                for cls in (EXPRESS, BULK):
+                    self.seq_base[(peer, cls)] += self.last_ack[port][cls] or 0
+                    if peer not in self.base_counted:
+                        self.seq_base[(port, cls)] += self.last_ack[peer][cls] or 0
+                self.base_counted.add(peer)
             self.restart(port, reset.begin)
             self.open_bulk.pop(port, None)
-            peer = bridge_peer(port)
+            self.sent_data.discard(port)
+            self.answer_owed.pop(port, None)
             if peer is None:
                 self.unsent_unknown.add(port)
                 continue
-            self.recorded_epoch.pop(peer, None)
-            self.stale_acks.add(peer)
-            begin = self.resync_since.get(port, (reset.begin, None))[0]
-            self.resync_since[port] = (begin, None)
+            self.resync_since[port] = (self.resync_since.get(port, (reset.begin, None))[0], None)
+
+    def note_repeat_budget(self, reset, index):
+        """Frames of each flow that the reset card had taken but not yet acked.
+
+        Only these may be delivered a second time. The taker is the card's port that
+        receives the flow, and its last ack before the reset marks what it had acked.
+        A bridge link class carries one flow, so the frames acked on it over every
+        numbering give the rank of the first frame not yet acked.
+        """
+        for flow in self.stim.flow_keys():
+            src, dst, cls = flow
+            if src[0] == reset.card:
+                acked = self.endpoint_base[(src, cls)] + (self.last_ack[src][cls] or 0)
+                unacked = self.endpoint_sends[(src, cls)] - acked
+                self.endpoint_base[(src, cls)] = acked
+                floor = acked
+            elif dst[0] == reset.card:
+                taker = bridge_partner(dst)
+                sender = bridge_peer(taker)
+                counts = self.stale_acks.get(taker, self.tx_next[sender])
+                unacked = ((counts[cls] or 0) - (self.last_ack[taker][cls] or 0)) % SEQ_MOD
+                floor = self.seq_base[(sender, cls)] + (self.last_ack[taker][cls] or 0)
+            else:
+                continue
+            self.repeat_budget[(flow, index)] = max(0, unacked)
+            self.repeat_floor[(flow, index)] = floor
 
     def restart(self, port, time):
         """The port numbers its frames from zero again and its receiver expects zero.
         What its peer acked or NAKed before refers to the old numbers."""
         self.tx_next[port] = [None, None]
         self.last_start[port] = [None, None]
+        self.base_counted.discard(port)
         self.last_ack[port] = [None, None]
+        for cls in (EXPRESS, BULK):
+            self.failed_sent[(port, cls)] = set()
         peer = bridge_peer(port)
         if peer is not None:
             for cls in (EXPRESS, BULK):
                 self.acks_sent[(peer, cls)] = {0}
+                self.ack_history[(peer, cls)] = []
                 self.naks[(peer, cls)] = []
         self.restarts[port].append(time)
+
+    def plan_renumbers(self):
+        """Where each port took a new epoch with lost from its peer.
+
+        The port answers the INIT at once, so it took the last INIT with lost and
+        resync from its peer that ended before its answer began. Its record of the
+        peer's epoch is cleared by its own reset and by a stopped receive clock.
+        """
+        plans = []
+        # The first INIT can be missed while the port's receive side recovers, and a
+        # second one can come before the answer, so the port renumbers between them.
+        for port in sorted({event.port for event in self.events
+                            if event.kind in ("wire", "ctrl") and bridge_peer(event.port)}):
+            peer = bridge_peer(port)
+            recorded = None
+            heard = []
+            forget = sorted([reset.begin for reset in self.resets if reset.card == port[0]] +
+                            [round(stop.at_us * PS_PER_US) for stop in self.stim.clock_stops
+                             if stop.port == port])
+            for event in self.events:
+                if event.kind != "ctrl" or event.fields["type"] != "init":
+                    continue
+                while forget and forget[0] <= self.start[id(event)]:
+                    forget.pop(0)
+                    recorded = None
+                    heard = []
+                flags = event.fields["flags"]
+                usable = event.port == peer and "lost" in flags and event.fields["end"] == "fcs" \
+                    and self.reaches(event, port)
+                if usable and "resync" in flags:
+                    heard.append(event)
+                elif usable and event.fields["seq"] != recorded:
+                    # an answer with lost is not answered, so it is taken within its flight
+                    recorded = event.fields["seq"]
+                    finish = self.finish[id(event)]
+                    plans.append(_Renumber(port, finish, finish + INIT_FLIGHT_US * PS_PER_US,
+                                           event.line, False))
+                elif event.port == port and "resync" not in flags:
+                    answer = self.start[id(event)]
+                    taken = [init for init in heard if self.finish[id(init)] <= answer]
+                    heard = [init for init in heard if self.finish[id(init)] > answer]
+                    taken = [init for init in taken if init.fields["seq"] == taken[-1].fields["seq"]]
+                    if taken and taken[-1].fields["seq"] != recorded:
+                        recorded = taken[-1].fields["seq"]
+                        plans.append(_Renumber(port, self.finish[id(taken[0])], answer, event.line))
+        return plans
+
+    def renumber(self, plan, time):
+        self.renumber_open.pop(plan.port, None)
+        self.restart(plan.port, time)
+        self.stale_acks.pop(plan.port, None)
+        self.answer_owed[plan.port] = (time, plan)
+
+    def record_clears(self):
+        """Spans in which a port's record of its peer's epoch is lost: its own card's
+        reset, its stopped receive clock, and its peer card's reset, which stops it."""
+        clears = defaultdict(list)
+        for reset in self.resets:
+            for number in range(8):
+                port = f"{reset.card}.{number}"
+                clears[port].append((reset.begin, reset.end))
+                peer = bridge_peer(port)
+                if peer is not None:
+                    clears[peer].append((reset.begin, reset.end))
+        for stop in self.stim.clock_stops:
+            begin = round(stop.at_us * PS_PER_US)
+            clears[stop.port].append((begin, begin + round(stop.for_us * PS_PER_US)))
+        return clears
+
+    def cleared_until(self, port, time):
+        return max((end for begin, end in self.clears[port] if begin <= time), default=None)
 
     def follow_init(self, event):
         port, fields = event.port, event.fields
         peer = bridge_peer(port)
+        start, finish = self.start[id(event)], self.finish[id(event)]
+
+        # an INIT with lost needs a reset of our own card that we have not yet left
+        if "lost" in fields["flags"] and port in self.sent_data:
+            self.fail("reset", f"{port} sends INIT with lost, but its card has had no reset "
+                      "since it last sent data", event.line)
         if peer is None:
             return
 
-        # The peer takes a new epoch with lost set by starting its numbering again,
-        # and it sends its answer before any data frame, so its next INIT marks the point.
-        if "lost" in fields["flags"] and self.recorded_epoch.get(port) != fields["seq"]:
-            self.renumber_due[peer] = fields["seq"]
-        if port in self.renumber_due:
-            self.recorded_epoch[bridge_peer(port)] = self.renumber_due.pop(port)
-            self.restart(port, event.time)
-            self.stale_acks.discard(port)
+        # resync of this port, and when the peer can know our current epoch
+        if "resync" in fields["flags"] and port not in self.resync_since:
+            self.resync_since[port] = (start, None)
+        since = self.resync_since.get(port)
+        if since is not None and fields["end"] == "fcs" and start >= since[0] and \
+                self.reaches(event, peer):
+            cleared = self.cleared_until(peer, finish)
+            if (cleared is None or cleared <= start) and \
+                    (since[1] is None or (cleared is not None and since[1] <= cleared)):
+                self.resync_since[port] = (since[0], finish)
 
-        # resync of this port
-        if "resync" in fields["flags"]:
-            begin, first = self.resync_since.get(port, (event.time, None))
-            self.resync_since[port] = (begin, event.time if first is None else first)
-
-        # an INIT from this port can end the resync of its peer
+        # an INIT from this port ends the resync of its peer once it can echo the peer's epoch
         since = self.resync_since.get(peer)
         if since is not None and since[1] is not None and fields["end"] == "fcs" and \
-                event.time >= since[1] - INIT_FLIGHT_US * PS_PER_US and self.reaches(event, peer):
-            self.resync_spans[peer].append((since[0], event.time))
-            del self.resync_since[peer]
+                start >= since[1] and self.reaches(event, peer):
+            cleared = self.cleared_until(port, start)
+            if cleared is None or cleared < since[1]:
+                self.resync_spans[peer].append((since[0], finish))
+                del self.resync_since[peer]
 
     def reaches(self, event, receiver):
         """False when a control frame was flipped or its receiver's clock was stopped."""
         flight = INIT_FLIGHT_US * PS_PER_US
-        if any(event.time <= time <= event.time + flight for time in self.control_flips[event.port]):
+        start, finish = self.start[id(event)], self.finish[id(event)]
+        if any(start <= time <= finish for time in self.control_flips[event.port]):
             return False
         for stop in self.stim.clock_stops:
             begin = stop.at_us * PS_PER_US
@@ -403,8 +694,15 @@ class Checker:
 
     def check_resync_data(self, event):
         port = event.port
+        start = self.start[id(event)]
+        taken, plan = self.answer_owed.get(port, (None, None))
+        if plan is not None and plan.answered and taken <= start < plan.answer:
+            self.fail("resync", f"{port} starts {CLASS_NAMES[event.fields['class']]} "
+                      f"seq={event.fields['seq']} after taking an INIT with lost and before its "
+                      f"answer at line {plan.line}", event.line)
+            return
         since = self.resync_since.get(port)
-        if since is None or bridge_peer(port) is None:
+        if since is None or bridge_peer(port) is None or start < since[0]:
             self.ok("resync")
             return
         self.fail("resync", f"{port} starts {CLASS_NAMES[event.fields['class']]} "
@@ -419,6 +717,11 @@ class Checker:
         port = event.port
         fields = event.fields
         peer = bridge_peer(port)
+        plan = self.renumber_open.get(port)
+        if plan is not None and any(self.last_ack[port][cls] is not None and
+                                    _behind(fields[key], self.last_ack[port][cls])
+                                    for cls, key in ((EXPRESS, "ack_e"), (BULK, "ack_b"))):
+            self.renumber(plan, self.start[id(event)])
         for cls, key in ((EXPRESS, "ack_e"), (BULK, "ack_b")):
             value = fields[key]
             previous = self.last_ack[port][cls]
@@ -428,27 +731,40 @@ class Checker:
                 self.ok("ack")
             self.last_ack[port][cls] = value
             self.acks_sent[(port, cls)].add(value)
-            if port in self.stale_acks or port in self.unsent_unknown:
+            if self.tag_arrives(event):
+                self.ack_history[(port, cls)].append((self.finish[id(event)], value))
+            if port in self.unsent_unknown:
                 continue
-            if peer is not None:
+            if port in self.stale_acks:
+                sent = self.stale_acks[port][cls] or 0
+            elif peer is not None:
                 sent = self.tx_next[peer][cls] or 0
             else:
-                sent = self.endpoint_sends[(port, cls)] % SEQ_MOD
+                sent = (self.endpoint_sends[(port, cls)] - self.endpoint_base[(port, cls)]) % SEQ_MOD
             if _ahead(value, sent):
                 self.fail("ack", f"{port} {key}={value} passes the {sent} frames "
                           f"sent the other way", event.line)
             else:
                 self.ok("ack")
 
+    def tag_arrives(self, event):
+        if event.kind == "ctrl":
+            return event.fields["end"] == "fcs" and self.reaches(event, bridge_peer(event.port))
+        return not any(self.start[id(event)] <= flip.time <= self.finish[id(event)]
+                       for flip in self.data_flips[(event.port, event.fields["class"], event.fields["seq"])])
+
     def check_data_line(self, event):
         port = event.port
         fields = event.fields
         cls, seq, frag, end = fields["class"], fields["seq"], fields["frag"], fields["end"]
+        cut = self.cut_by_reset(event)
         if end == "bad":
-            if self.cut_by_reset(event):
+            if cut:
                 self.ok("check")
             else:
                 self.fail("check", f"{port} sent a data mPacket with a bad check code", event.line)
+                if frag in ("whole", "last"):
+                    self.failed_sent[(port, cls)].add(seq)
         if cls == EXPRESS and frag != "whole":
             self.fail("fragment", f"{port} fragmented an express frame", event.line)
             return
@@ -470,6 +786,10 @@ class Checker:
                 self.fail("fragment", f"{port} continuation seq={seq} has no open frame", event.line)
                 return
             start.lines.append(event)
+        if cut:
+            start.final_end = "bad"
+            self.open_bulk.pop(port, None)
+            return
         self.check_fragment(start, event)
         if frag in ("whole", "last"):
             start.final_end = end
@@ -545,30 +865,35 @@ class Checker:
         if previous is not None and seq == (previous + 1) % SEQ_MOD:
             self.ok("replay")
             return
-        if self.rewind_justified(port, cls, seq, start.event.time):
+        if self.rewind_justified(port, cls, seq, self.start[id(start.event)]):
             self.ok("replay")
         else:
             self.fail("replay", f"{port} {CLASS_NAMES[cls]} replay starts at seq={seq}, which "
                       "was neither NAKed nor acked by the peer", line)
 
     def rewind_justified(self, port, cls, seq, time):
+        """A rewind goes to a NAKed number or to an ack of the peer, and never below an
+        ack that had reached us by the time the replay started."""
         peer = bridge_peer(port)
         if peer is None:
-            return seq in self.flipped[(port, cls)]
+            # the endpoint's NAKs are not in the trace, but a failed copy always draws one
+            return seq in self.flipped[(port, cls)] or seq in self.failed_sent[(port, cls)]
+        flight = INIT_FLIGHT_US * PS_PER_US
+        arrived = [value for finish, value in self.ack_history[(peer, cls)] if finish <= time - flight]
+        if arrived and _behind(seq, arrived[-1]):
+            return False
         if any(nak_seq == seq for nak_time, nak_seq, _ in self.naks[(peer, cls)] if nak_time < time):
             return True
         return seq in self.acks_sent[(peer, cls)]
 
     def cut_by_reset(self, event):
         """A reset drops TX_CTL, so the mPacket on the wire at that moment ends short."""
-        margin = round(MPACKET_US * PS_PER_US)
-        return any(reset.card == event.port[0] and reset.begin - margin <= event.time <= reset.begin
-                   for reset in self.resets)
+        return id(event) in self.cut
 
     def check_ctrl_line(self, event, nak_checks):
         fields = event.fields
         port = event.port
-        if fields["end"] == "bad":
+        if fields["end"] == "bad" and not self.cut_by_reset(event):
             self.fail("check", f"{port} sent a control frame with a bad check code", event.line)
         kind = fields["type"]
         if kind == "nak":
@@ -586,11 +911,14 @@ class Checker:
         starts = defaultdict(list)
         for start in self.starts:
             starts[(start.port, start.cls, start.seq)].append(start.event.time)
+        window = NAK_FOLLOW_US * PS_PER_US
         for event, sender in nak_checks:
             key = (sender, event.fields["class"], event.fields["seq"])
-            if any(time > event.time for time in self.restarts[sender]):
+            if any(event.time < time <= event.time + window
+                   for time in self.restarts[sender] + self.restarts[event.port]):
                 self.notes.append(f"line {event.line}: NAK from {event.port} not followed, "
-                                  f"because {sender} numbered its frames again after it")
+                                  f"because {sender} or {event.port} numbered its frames again "
+                                  "before the replay was due")
                 continue
             if any(time > event.time for time in starts[key]):
                 self.ok("replay")
@@ -750,10 +1078,10 @@ def _key_text(key):
     return f"frame {index} of {src} to {dst} {CLASS_NAMES.get(cls, cls)}"
 
 
-def check(stim, trace) -> list:
+def check(stim, trace, stamp="start") -> list:
     """Violations of the trace against the stimulus; empty when the run passes."""
     if not isinstance(stim, Stimulus):
         stim = load_stim(stim)
     if not isinstance(trace, Trace):
         trace = load_trace(trace)
-    return Checker(stim, trace).run().violations
+    return Checker(stim, trace, stamp).run().violations

@@ -21,7 +21,7 @@ def regress(stims, bad_traces, known_misses, build):
             failures += 1
             continue
         prediction.write_trace(trace_path)
-        checker = Checker(stim, load_trace(trace_path)).run()
+        checker = Checker(stim, load_trace(trace_path), stamp="start").run()
         with open(os.path.join(build, name + ".log"), "w") as log:
             log.write(summary(prediction) + "\n")
             log.write("\n".join(checker.violations + checker.notes) + "\n")
@@ -59,7 +59,7 @@ def regress(stims, bad_traces, known_misses, build):
         stim_path = trace_path[:-len(".trace")] + ".stim"
         name = os.path.basename(trace_path)
         try:
-            checker = Checker(load_stim(stim_path), load_trace(trace_path)).run()
+            checker = Checker(load_stim(stim_path), load_trace(trace_path), stamp="start").run()
         except (StimError, OSError) as error:
             print(f"FAIL {name}: cannot run the checker: {error}")
             failures += 1

@@ -97,6 +97,7 @@ module llr_endpoint #(
   longint next_init = 0;
 
   int     next_index[int];
+  bit     flips_in = 0;
   int     link_errors = 0;
   int     stomps_seen = 0;
   int     runts_seen = 0;
@@ -106,7 +107,7 @@ module llr_endpoint #(
 
   function automatic void link_error(string name, string text);
     link_errors++;
-    if (!ERRORS_EXPECTED && !quiet(PORT / 8, now_ps()))
+    if (!ERRORS_EXPECTED && !flips_in && !quiet(PORT / 8, now_ps()))
       fail({"ep_", name}, {me, " ", text});
   endfunction
 
@@ -143,6 +144,23 @@ module llr_endpoint #(
   bit plant_data_first = $test$plusargs("plant_data_first");
   bit plant_cut_nak = $test$plusargs("plant_cut_nak");
   bit plant_stomp_first = $test$plusargs("plant_stomp_first");
+  bit plant_ack_ahead = $test$plusargs("plant_ack_ahead");
+  bit plant_pause_opcode = $test$plusargs("plant_pause_opcode");
+  bit plant_stuck_resync = $test$plusargs("plant_stuck_resync");
+  bit plant_slow_clock = $test$plusargs("plant_slow_clock");
+
+  // Transmit faults aimed at the tenth express frame after time zero, for the
+  // monitors of the harness wires
+  bit plant_short_preamble = $test$plusargs("plant_short_preamble");
+  bit plant_bad_smd = $test$plusargs("plant_bad_smd");
+  bit plant_tag_crc = $test$plusargs("plant_tag_crc");
+  bit plant_tag_length = $test$plusargs("plant_tag_length");
+  bit plant_runt = $test$plusargs("plant_runt");
+  bit plant_rgmii_error = $test$plusargs("plant_rgmii_error");
+  bit plant_frag_count = $test$plusargs("plant_frag_count");
+  int express_built = 0;
+  bit frag_planted = 0;
+  bit stuck = 0;
 
   function automatic void rewind(int c, int n);
     int k = (n - tx_acked[c]) & 4095;
@@ -191,13 +209,18 @@ module llr_endpoint #(
     return b;
   endfunction
 
+  function automatic int ack_skew();
+    return (plant_ack_ahead && started) ? 2000 : 0;
+  endfunction
+
   function automatic void build_control(int kind, int cls, int seq, int length, int ack_e, int ack_b,
                                         bit noroom, bit lost, bit resync, int quanta);
-    bytes_t body = tag_bytes(make_tag(kind, cls, seq, length, ack_e, ack_b, noroom, lost, resync));
+    bytes_t body = tag_bytes(make_tag(kind, cls, seq, length, ack_e + ack_skew(), ack_b + ack_skew(),
+                                      noroom, lost, resync));
     if (kind == T_PAUSE) begin
       bytes_t p = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01,
                     8'h02, 8'h00, 8'h00, 8'h00, byte'(PORT / 8), byte'(PORT % 8),
-                    8'h88, 8'h08, 8'h00, 8'h01, byte'(quanta >> 8), byte'(quanta)};
+                    8'h88, 8'h08, byte'(plant_pause_opcode), 8'h01, byte'(quanta >> 8), byte'(quanta)};
       repeat (42) p.push_back(8'h00);
       foreach (p[i]) body.push_back(p[i]);
     end
@@ -211,14 +234,22 @@ module llr_endpoint #(
   endfunction
 
   function automatic void build_data(int c, entry_t e, int seq);
-    bytes_t body = tag_bytes(make_tag(T_DATA, c, seq, e.len, acked[1], acked[0], 0, 0, 0));
-    bytes_t f = frame_bytes(PORT, e.dst, c, e.index, e.len);
+    bytes_t body, f;
+    bit aimed;
+    if (c && started) express_built++;
+    aimed = c && started && express_built == 10;
+    body = tag_bytes(make_tag(T_DATA, c, seq, (aimed && plant_tag_length) ? e.len + 4 : e.len,
+                              acked[1] + ack_skew(), acked[0] + ack_skew(), 0, 0, 0));
+    f = frame_bytes(PORT, e.dst, c, e.index, e.len);
     if (plant_payload && e.index == 3) f[30] ^= 8'h01;
+    if (aimed && plant_tag_crc) body[7] ^= 8'h01;
     foreach (f[i]) body.push_back(f[i]);
     push_word(body, fcs(body, 0, body.size()) ^ ((plant_stomp_first && e.index % 5 == 2 && seq == tx_next[c]) ? 32'hFFFFFFFF : 0));
-    preamble(7);
+    if (aimed && plant_runt) while (body.size() > 10) void'(body.pop_back());
+    preamble((aimed && plant_short_preamble) ? 6 : 7);
+    if (aimed && plant_rgmii_error) error_at = 7 + 1 + 20;
     if (c) begin
-      pkt.push_back(SMD_E);
+      pkt.push_back((aimed && plant_bad_smd) ? 8'h99 : SMD_E);
       bulk_emitting = 0;
     end else begin
       pkt.push_back(smd_s(tx_frame_count));
@@ -236,9 +267,11 @@ module llr_endpoint #(
   endfunction
 
   function automatic void build_continuation();
+    bit wrong_count = plant_frag_count && started && !frag_planted;
+    frag_planted |= wrong_count;
     preamble(6);
     pkt.push_back(smd_c(bulk_n));
-    pkt.push_back(frag_code(bulk_frag));
+    pkt.push_back(frag_code(bulk_frag + wrong_count));
     bulk_frag = (bulk_frag + 1) & 3;
     for (int i = bulk_offset; i < bulk_frame.size(); i++) pkt.push_back(bulk_frame[i]);
     frag_start = bulk_offset;
@@ -385,6 +418,10 @@ module llr_endpoint #(
         else nak_out[c] = 0;
       end
     end
+    if (plant_stuck_resync && PORT == 12 && started && !stuck && now >= t0 + duration - 64'd20_000_000) begin
+      stuck = 1;
+      enter_resync(0);
+    end
     if (in_resync && now >= next_init) begin
       init_req = 1;
       next_init = now + INIT_PERIOD;
@@ -399,11 +436,15 @@ module llr_endpoint #(
   logic [3:0] high_nibble = 0;
   logic    tx_en = 0;
   longint  tx_period_ps = 8000;
+  int      error_at = -1;
 
   initial begin
     txc = 0;
     wait (go);
     period = 8000.0 / (1.0 + ppm_of(PORT) * 1.0e-6);
+    // Ten percent slow, far outside the specification's 100 ppm, so that a
+    // card forwarding a long frame cut through runs out of data
+    if (plant_slow_clock && PORT == 0) period = 8800.0;
     tx_period_ps = longint'(period);
     fork
       forever #(period / 2.0) tclk = ~tclk;
@@ -418,6 +459,10 @@ module llr_endpoint #(
     byte unsigned b;
     if (!tclk) begin
       txd <= high_nibble;
+      if (error_at >= 0 && pos == error_at + 1) begin
+        tx_ctl <= !tx_en;
+        error_at = -1;
+      end
     end else begin
       timers();
       b = 0;
@@ -571,7 +616,7 @@ module llr_endpoint #(
       peer_epoch_known = 1;
     end
     if (t[29]) init_req = 1;
-    if (in_resync && echo == epoch) begin
+    if (in_resync && echo == epoch && !stuck) begin
       in_resync = 0;
       init_lost = 0;
       ever_up = 1;
@@ -833,6 +878,7 @@ module llr_endpoint #(
         o.gap = int'(cmds[i].f[6]);
         offers[int'(cmds[i].f[2])].push_back(o);
       end
+      if (cmds[i].kind == CMD_FLIP && cmds[i].f[0] == PORT) flips_in = 1;
       if (cmds[i].kind == CMD_PAUSE && cmds[i].f[0] == PORT) begin
         pause_at.push_back(cmds[i].f[1]);
         pause_quanta.push_back(int'(cmds[i].f[2]));

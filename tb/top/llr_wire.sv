@@ -102,8 +102,16 @@ module llr_wire #(
       if (flip_kind[i] == kind && flip_nth[i] == starts[kind]) flip_active[i] = 1;
   endfunction
 
+  // Planted fault for the endpoint checks: tag byte 2 of the first data frame
+  // into A.0 flipped without a flip statement, so no error is excused
+  bit hidden_flip = SRC == 0 && $test$plusargs("plant_hidden_flip");
+
   function automatic bit [3:0] flip_mask(int wire_byte, bit high);
     bit [3:0] mask = 0;
+    if (hidden_flip && started && cur_kind != FLIP_CONTROL && wire_byte == 2 && !high) begin
+      mask[0] = 1;
+      hidden_flip = 0;
+    end
     for (int i = 0; i < flip_nth.size(); i++)
       if (flip_active[i] && !flip_done[i] && flip_kind[i] == cur_kind && flip_byte[i] == wire_byte &&
           (flip_bit[i] >= 4) == high) begin
@@ -430,9 +438,24 @@ module llr_wire #(
   assign #(DELAY) txd_late = txd;
   assign #(DELAY) tx_ctl_late = tx_ctl;
   assign #(DELAY) txc_late = txc;
-  assign rxd = txd_late ^ mask;
-  assign rx_ctl = tx_ctl_late && enable && !stopped;
-  assign rxc = txc_late && enable && !stopped;
+  assign rxd = (slow ? slow_bits[3:0] : txd_late) ^ mask;
+  assign rx_ctl = (slow ? slow_bits[4] : tx_ctl_late) && enable && !stopped;
+  assign rxc = (slow ? slow_bits[5] : txc_late) && enable && !stopped;
+
+  // Planted fault for the latency check: the wire into A.0 takes 400 ns more
+  // than the monitors assume. Each change gets its own delayed process,
+  // because a delayed assignment keeps only its last pending value.
+  localparam longint SLOW_DELAY = DELAY + 400_000;
+  bit       slow = SRC < 0 && DST == 0 && $test$plusargs("plant_slow_wire");
+  bit [5:0] slow_bits = 0;
+
+  always @(txc or txd or tx_ctl)
+    if (slow) begin
+      automatic bit [5:0] bits = {txc, tx_ctl, txd};
+      fork
+        #(SLOW_DELAY) slow_bits = bits;
+      join_none
+    end
 
   always @(txc) begin
     int offset;

@@ -1,4 +1,4 @@
-// Watchers bound into the transmit paths and serializers of both cards
+// Watchers bound into the register block, transmit paths and serializers of both cards
 `timescale 1ps/1fs
 
 module tb_tx_watch (
@@ -91,6 +91,31 @@ module tb_underrun_watch (
   end
 endmodule
 
+// A register read is answered exactly four core cycles after reg_read. A read
+// taken while the registers are in reset is never answered.
+module tb_reg_watch (
+  input logic clk,
+  input logic rst,
+  input logic read,
+  input logic rvalid
+);
+  import tb_pkg::*;
+
+  int       card;
+  bit [3:0] pending = 0;
+
+  initial card = card_of($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (rvalid && !pending[3])
+      fail("host_rvalid", $sformatf("card %s reg_rvalid without a reg_read four cycles before", card ? "B" : "A"));
+    if (!rvalid && pending[3])
+      fail("host_rvalid", $sformatf("card %s no reg_rvalid four cycles after reg_read", card ? "B" : "A"));
+    pending = {pending[2:0], read && !rst};
+  end
+endmodule
+
+bind host_regs tb_reg_watch tb_watch (.clk(clk), .rst(rst), .read(reg_read), .rvalid(reg_rvalid));
 bind tx_path tb_tx_watch tb_watch (.clk(clk), .rst(rst), .waiting(waiting_for_last), .xoff(xoff), .port(PORT));
 bind rgmii_tx tb_underrun_watch tb_watch (.clk(tx_clk), .rst(tx_reset), .have_word(have_word), .load(load),
                                           .kind(head[35:34]), .underruns(underruns));

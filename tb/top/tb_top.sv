@@ -113,6 +113,7 @@ module tb_top #(
 
   localparam int REG_ID = 16'h0000;
   localparam int REG_IMAGE = 16'h0004;
+  localparam int REG_SCRATCH = 16'h0008;
   localparam int REG_STATUS = 16'h000C;
   localparam int REG_PHY_RESET = 16'h0010;
   localparam int CARD_ID = 32'h4D4C4C52;
@@ -152,12 +153,30 @@ module tb_top #(
       fail("link_up", $sformatf("card %s STATUS 0x%08x after 2 ms", card ? "B" : "A", status));
   endtask
 
+  function automatic string reset_name(int card, int domain);
+    return $sformatf("%s %s", card ? "B" : "A",
+                     domain == DOMAIN_CORE ? "core" : domain == DOMAIN_PLL ? "pll" :
+                     domain == DOMAIN_HOST ? "host" : $sformatf("rx%0d", domain - DOMAIN_RX0));
+  endfunction
+
+  // Timed ends of the reset hooks run in processes of their own. Verilator
+  // 5.046 shares the frame of an automatic task between calls that are alive
+  // at once when the task forks or keeps locals, and two forked calls of
+  // reset_domain then both acted on the card of the later one.
+  event core_release_a, core_release_b, host_release_a, host_release_b, osc_restart_a, osc_restart_b;
+`ifdef TB_CORE_RESET_REQUEST
+  always @(core_release_a) begin #(1_000_000); release card_a.`TB_CORE_RESET_REQUEST; end
+  always @(core_release_b) begin #(1_000_000); release card_b.`TB_CORE_RESET_REQUEST; end
+  always @(host_release_a) begin #(1_000_000); host_a.no_accept = 0; release card_a.`TB_HOST_RESET_REQUEST; end
+  always @(host_release_b) begin #(1_000_000); host_b.no_accept = 0; release card_b.`TB_HOST_RESET_REQUEST; end
+`endif
+  always @(osc_restart_a) begin #(1_000_000); osc_run[0] = 1; end
+  always @(osc_restart_b) begin #(1_000_000); osc_run[1] = 1; end
+
   // Reset of one domain. The read is queued before the reset ends, so the
-  // card takes it as soon as its host path accepts transfers again.
+  // card takes it as soon as its host path accepts transfers again. The task
+  // has no fork and no local, for the reason above.
   task automatic reset_domain(int card, int domain, longint at, longint length);
-    string name = $sformatf("%s %s", card ? "B" : "A",
-                            domain == DOMAIN_CORE ? "core" : domain == DOMAIN_PLL ? "pll" :
-                            domain == DOMAIN_HOST ? "host" : $sformatf("rx%0d", domain - DOMAIN_RX0));
     #(stim_time(at) - now_ps());
     case (domain)
       DOMAIN_CORE: begin
@@ -165,14 +184,9 @@ module tb_top #(
         if (card == 0) force card_a.`TB_CORE_RESET_REQUEST = 1'b1;
         else force card_b.`TB_CORE_RESET_REQUEST = 1'b1;
         #(length - 1_000_000);
-        fork
-          expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", name});
-          begin
-            #(1_000_000);
-            if (card == 0) release card_a.`TB_CORE_RESET_REQUEST;
-            else release card_b.`TB_CORE_RESET_REQUEST;
-          end
-        join
+        if (card == 0) -> core_release_a;
+        else -> core_release_b;
+        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
         write_reg(card, REG_PHY_RESET, 0);
 `else
         fail("reset_hook", "no hierarchical name for the core reset request");
@@ -186,19 +200,9 @@ module tb_top #(
         if (card == 0) host_a.no_accept = 1;
         else host_b.no_accept = 1;
         #(length - 1_200_000);
-        fork
-          expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", name});
-          begin
-            #(1_000_000);
-            if (card == 0) begin
-              host_a.no_accept = 0;
-              release card_a.`TB_HOST_RESET_REQUEST;
-            end else begin
-              host_b.no_accept = 0;
-              release card_b.`TB_HOST_RESET_REQUEST;
-            end
-          end
-        join
+        if (card == 0) -> host_release_a;
+        else -> host_release_b;
+        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
 `else
         fail("reset_hook", "no hierarchical name for the host reset request");
 `endif
@@ -207,20 +211,16 @@ module tb_top #(
         // Loss of lock: the oscillator stops, so the PLL model drops LOCK
         osc_run[card] = 0;
         #(length - 1_000_000);
-        fork
-          expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", name});
-          begin
-            #(1_000_000);
-            osc_run[card] = 1;
-          end
-        join
+        if (card == 0) -> osc_restart_a;
+        else -> osc_restart_b;
+        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
         write_reg(card, REG_PHY_RESET, 0);
       end
       default: begin
         write_reg(card, port_ctrl(domain - DOMAIN_RX0), 32'h3);
         #(length);
         write_reg(card, port_ctrl(domain - DOMAIN_RX0), 32'h1);
-        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", name});
+        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
       end
     endcase
   endtask
@@ -240,6 +240,49 @@ module tb_top #(
       force card_a.g_port[4].u_io.u_rgmii_tx.underruns = 16'd7;
       #(100_000);
       release card_a.g_port[4].u_io.u_rgmii_tx.underruns;
+    end
+  end
+`endif
+
+  // Planted faults for the host checks on card A: one read answered a cycle
+  // late, one answer byte written while OE is low, and a byte taken from the
+  // FIFO during a host reset that the stimulus does not contain
+`ifndef TB_STAND_IN
+  initial begin
+    if ($test$plusargs("plant_rvalid_late")) begin
+      @(posedge card_a.u_host.u_regs.reg_rvalid);
+      force card_a.u_host.u_regs.reg_rvalid = 1'b0;
+      @(posedge card_a.u_host.u_regs.clk);
+      @(negedge card_a.u_host.u_regs.clk);
+      force card_a.u_host.u_regs.reg_rvalid = 1'b1;
+      @(negedge card_a.u_host.u_regs.clk);
+      release card_a.u_host.u_regs.reg_rvalid;
+    end
+  end
+
+  initial begin
+    if ($test$plusargs("plant_oe_clash")) begin
+      @(negedge usb_wr_n[0]);
+      @(negedge usb_clk[0]);
+      force usb_oe_n[0] = 1'b0;
+      @(negedge usb_clk[0]);
+      release usb_oe_n[0];
+    end
+  end
+
+  initial begin
+    if ($test$plusargs("plant_read_in_reset")) begin
+      wait (started);
+      fork
+        reset_domain(0, DOMAIN_HOST, 64'd5_000_000, 64'd4_000_000);
+      join_none
+      #(8_500_000);
+      @(negedge usb_clk[0]);
+      force usb_rd_n[0] = 1'b0;
+      force usb_oe_n[0] = 1'b0;
+      @(negedge usb_clk[0]);
+      release usb_rd_n[0];
+      release usb_oe_n[0];
     end
   end
 `endif
@@ -264,6 +307,17 @@ module tb_top #(
     start_trace();
     latency_on = 1;
 
+    // Writes reach the registers: SCRATCH read back on both cards
+    for (int card = 0; card < 2; card++)
+      fork
+        automatic int c = card;
+        begin
+          #(2_000_000);
+          write_reg(c, REG_SCRATCH, 32'h5CA7_C400 + c);
+          expect_reg(c, REG_SCRATCH, 32'h5CA7_C400 + c, "SCRATCH read-back");
+        end
+      join_none
+
     // Resets and stopped clocks excuse errors and latency for a while after them
     foreach (cmds[i]) begin
       if (cmds[i].kind == CMD_RESET || cmds[i].kind == CMD_CLOCK_STOP) begin
@@ -278,12 +332,14 @@ module tb_top #(
       end
       if (cmds[i].kind == CMD_RESET && cmds[i].f[1] inside {DOMAIN_CORE, DOMAIN_PLL})
         state_resets.push_back(stim_time(cmds[i].f[2]));
+      // Each forked reset takes its own copy of the command's fields in the
+      // fork's declarations, because the loop variables change before it runs.
       if (cmds[i].kind == CMD_RESET) begin
-        automatic int card = int'(cmds[i].f[0]);
-        automatic int domain = int'(cmds[i].f[1]);
-        automatic longint at = cmds[i].f[2];
-        automatic longint length = cmds[i].f[3];
         fork
+          automatic int card = int'(cmds[i].f[0]);
+          automatic int domain = int'(cmds[i].f[1]);
+          automatic longint at = cmds[i].f[2];
+          automatic longint length = cmds[i].f[3];
           reset_domain(card, domain, at, length);
         join_none
       end

@@ -28,6 +28,12 @@ module usb_host #(
   int     reads = 0;
   int     writes = 0;
 
+  // Planted faults for the host checks, on card A's host only: the first
+  // answer byte read with bit 3 inverted, or the first answer lost
+  bit     plant_bus_bit = CARD == 0 && $test$plusargs("plant_bus_bit");
+  bit     plant_answer_drop = CARD == 0 && $test$plusargs("plant_answer_drop");
+  int     taken = 0;
+
   assign usb_data = usb_oe_n ? 8'hzz : drive;
 
   initial begin
@@ -48,7 +54,9 @@ module usb_host #(
     end
     if (!usb_wr_n && !usb_txe_n) begin
       if (!usb_oe_n) fail("host_bus", {me, " card wrote while it asked us to drive the bus"});
-      from_card.push_back(usb_data);
+      taken++;
+      if (plant_bus_bit && taken == 1) from_card.push_back(usb_data ^ 8'h08);
+      else if (!(plant_answer_drop && taken <= 4)) from_card.push_back(usb_data);
     end
   end
 

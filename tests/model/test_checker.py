@@ -55,3 +55,21 @@ def test_mutations_break_our_own_rules(run_case):
         bad_lines, what = mutate(run.trace_path.read_text().splitlines())
         bad_run = tracefile.Run(bad_name, run.stim_path, None, run.stim, tracefile.parse(bad_lines))
         assert checks[bad_name](bad_run), f"{bad_name}: {what} breaks no rule"
+
+
+# Wire time stamp given to the checker
+
+@pytest.mark.parametrize("stamp", ["end", None, "middle"])
+def test_checker_refuses_wrong_stamp(model, run_case, stamp):
+    run = run_case("pair_reset_core")
+    stim = model.load_stim(str(run.stim_path))
+    trace = model.load_trace(str(run.trace_path))
+    found = list(model.check_trace(stim, trace, stamp))
+    assert [violation.rule for violation in found] == ["time"], "\n".join(found[:5])
+
+
+def test_checker_takes_model_stamp(model, run_case):
+    run = run_case("pair_reset_core")
+    stim = model.load_stim(str(run.stim_path))
+    trace = model.load_trace(str(run.trace_path))
+    assert list(model.check_trace(stim, trace, "start")) == []

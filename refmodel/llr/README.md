@@ -16,7 +16,7 @@ the checker over it for every `tests/cases/pair_*.stim`.
 | Command | What it does |
 |---|---|
 | `python3 -m llr simulate STIM --trace OUT` | run the model, write the predicted trace, print deliveries, flips, replays and losses |
-| `tools/llr_check.py STIM TRACE` | print each broken rule and `N passed, M failed`; exit 1 on any violation, 2 when the files cannot be read |
+| `tools/llr_check.py --stamp WHEN STIM TRACE` | WHEN is `start` or `end`, the point of an mPacket at which its trace line is stamped; print each broken rule and `N passed, M failed`; exit 1 on any violation, 2 when the files cannot be read |
 | `make test-refmodel` | model and checker over the pair stimuli, and the checker against `checker_bad_*.trace` (about 2 s) |
 | `make error-rates` | regenerate the error-rate section of the specification (about a minute, outside CI) |
 | `python3 -m llr badcases --write` | regenerate the checker's bad traces from the model |

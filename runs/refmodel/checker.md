@@ -107,9 +107,150 @@ were fixed.
 | missing input | `llr_check.py` on a stimulus that does not exist | `llr_check: [Errno 2] No such file or directory`, exit 2 |
 | error-rate run | none planted | the run fails when a point loses a frame, delivers out of order or breaks the replay rule; this path was exercised only through the model self-check above |
 
+## Reset allowances
+
+A reset of a card's core or PLL clears the link state of every port of the
+card, and the specification (Link protocol, Resync, last paragraph) lets the
+frames held in the ring and ingress queues at the reset be lost and the
+frames taken but not yet acked be delivered a second time. Nothing else may
+be lost or repeated. The checker grants this only around a reset that it can
+see on the wire, and each allowance has a bound.
+
+| Allowance | Bound in the checker | Why |
+|---|---|---|
+| reset counted at all | every linked port of the card on the trace sends an INIT with `lost` within 2 us of the reset's end | a port whose link state was reset enters resync with `lost` and sends INIT at once. 2 us covers reset release, PLL relock and one INIT. A reset without it gets no allowance, and an INIT with `lost` from a port that has sent data since its card's last reset fails rule `reset` |
+| cut mPacket (`end=bad` or `cut`) | only the port's mPacket on the wire at the reset start. Core reset: it ends within 64 ns (8 byte times) of the reset start. PLL reset: it is the port's first line after the reset and ends by reset end + 2 us | TX_CTL goes low at the next tx_clk edge. A PLL reset stops tx_clk too, so the short end only reaches the wire when the clock returns |
+| renumbering (numbers back to 0, acks back to 0) | from the end of the peer's first usable INIT with `lost` to the start of the port's answer, or at the first tag of the port whose acks fall back in that span. An INIT with `lost` and no `resync` is taken within 2 us. Before that, acks are checked in the old numbering | INIT steps 1 to 3: the port renumbers on an accepted INIT with `lost` and a new epoch and then answers. The port can miss the first INIT while its receive clock recovers, so the checker cannot tell which of two INITs it took |
+| leaving resync | only on an INIT from the peer that started after one of our INITs reached it, where ours started after the peer last lost its record of our epoch (its own reset, its stopped receive clock, or our card's reset) | INIT step 4: a port leaves resync when the echo equals its own epoch, and the peer can only echo an epoch it has received since it last cleared its record |
+| NAK left unanswered | excused only if either end renumbers within 15 us after the NAK | the worst replay turnaround is 14.4 us (NAK and replay) |
+| rewind | never below an ack that reached the sender at least 2 us before the replay | a rewind goes to a NAKed number or to the peer's acks, and an ack once applied frees the ring |
+| lost frames | one run per flow and reset, all sent before the reset began, no later frame of the flow delivered before it, at most 8,192 + 6,144 + 1,522 = 15,858 bytes | a ring region, an ingress queue and one frame on the way |
+| repeated frames | one block per flow and reset, in order, ending at the newest frame delivered, no longer than the frames the card had taken but not acked, and starting no lower than the first frame not yet acked | only frames taken but not acked may come again, under the new numbering |
+
+### Bad traces
+
+Each trace is a saved testbench trace (or, for `data_before_answer`, the
+reference model's trace) with one line removed, moved or changed. The first
+line of each says what was edited. The second line,
+`# expect --stamp S: TEXT`, gives the stamp to check it with and the exact
+violation that must appear. `make test-refmodel` runs
+`tools/llr_check.py --stamp S` on each and fails unless the exit code is 1 and
+a `FAIL TEXT` line is printed, so a trace rejected for another rule counts as
+a miss. The four model traces above still go through `llr regress --bad`.
+
+Some bases already fail on design faults of the cards (`tb_reset_core` and
+`tb_reset_pll`: rules `resync` and `sequence` at lines 633 and 634;
+`tb_r4_resync_causes`: rule `check` at line 308). The expected line of each
+bad trace is the edited one, so those do not satisfy it.
+
+| Case | Base and edit | Expected line (printed) | Other violations |
+|---|---|---|---|
+| `checker_bad_lost_no_reset` | `model_double_reset_refused`, the delivery of express frame 40 of A.0 to B.4 removed (sent long after both resets) | `once: frame 40 of A.0 to B.4 express was sent but never delivered` | none |
+| `checker_bad_renumber_no_lost` | `tb_reset_core`, B.0 express seq=0 (frame 17 renumbered) moved from 97.35 us to 61.0 us, after card A's reset began and before any INIT with `lost` | `line 567: replay: B.0 express replay starts at seq=0, which was neither NAKed nor acked by the peer` | the moved tag's `ack_b=0` falls back and two later replays no longer line up (3 more), and the 3 of the base |
+| `checker_bad_ack_no_reset` | `model_double_reset_refused`, a B.0 ACK at 1,144.9 us with `ack_e=0` instead of 14 | `line 360: ack: B.0 ack_e=0 falls back from 13` | none |
+| `checker_bad_repeat_acked` | `tb_reset_core`, the repeat of express frame 17 of B.4 to A.0 after the reset made frame 16, which A.4 had acked | `line 655: once: frame 16 of B.4 to A.0 express delivered twice` | the 3 of the base |
+| `checker_bad_cut_late` | `tb_reset_core`, the A.2 mPacket cut by the core reset ends at 61.0 us instead of 60.0064 us | `line 566: check: A.2 sent a data mPacket with a bad check code` | the 3 of the base |
+| `checker_bad_cut_late_pll` | `tb_reset_pll`, the A.2 mPacket cut by the PLL reset ends at 82.5 us, after A.2's INIT and 2.5 us after the reset | `line 602: check: A.2 sent a data mPacket with a bad check code` | A.2's numbering, its two INITs with `lost` and its replay then fail as well (4 more), and the 3 of the base |
+| `checker_bad_reset_unconfirmed` | `model_double_reset_refused`, A.4's INIT after the second reset with `flags=4` instead of 6 | `reset: card A reset at stimulus line 7, but A.4 sent no INIT with lost within 2 us of its end, so no loss, repeat or renumbering is allowed for it` | the losses, renumbering and later `lost` INITs of that reset (7 more) |
+| `checker_bad_data_before_answer` | model trace of `pair_reset_core`, B.0 express seq=0 moved from 33.56 us to 33.0 us, between A.4's INIT with `lost` and B.0's answer | `line 96: resync: B.0 starts express seq=0 after taking an INIT with lost and before its answer at line 97` | none |
+| `checker_bad_resync_exit` | `tb_reset_core`, A.4 bulk seq=0 moved from 99.05 us to 85.0 us, after B.0's INIT of 76.8 us (sent while B.0 held no record of A.4's epoch) and before B.0's INIT of 92.8 us | `line 608: resync: A.4 starts bulk seq=0 while in resync, before an INIT from B.0 could end it` | A.4's next INIT with `lost` then follows data (1 more), and the 3 of the base |
+| `checker_bad_nak_unanswered` | `tb_r4_resync_causes`, the replay of A.4 bulk seq=9 at 65.17 us removed, 337 us before card B's reset | `line 507: replay: NAK from B.0 for bulk seq=9 is never followed by a replay from A.4` | the next frame is then a rewind to seq=10 that nothing asked for (1 more), and the 1 of the base |
+
+`make test-refmodel BUILD=build/h6` printed `pass NAME rejected: TEXT` for
+all ten and `edited bad traces: 0 failures`. The stage itself was seen to
+fail three times on a scratch trace added for the purpose and then removed:
+the passing `model_double_reset_refused` trace under the expectation of
+`lost_no_reset` (`FAIL checker_bad_zz_plant: exit 0, no 'FAIL once: ...' line`),
+the bad trace with an expected line that is not printed (exit 1, no match),
+and the bad trace checked with the wrong stamp (`time` failed instead).
+
+No committed trace goes over the loss cap, because one edit can remove only
+one delivery and the lost runs of the saved traces hold under 2 kB. In a
+scratch copy of `tb_r4_resync_causes` the deliveries of frames 94 to 142 of
+B.4 to A.0 bulk were removed (49 lines), which makes the run lost at card B's
+reset 16,951 bytes. The checker printed
+`FAIL once: frame 94 of B.4 to A.0 bulk was sent but never delivered` for
+each of the 55 frames. With frames 100 to 142 removed (15,176 bytes) the same
+run was accepted as lost at the reset, which shows how loose this cap is.
+
+### Faults found in the checker
+
+The repeat of frame 16 in `checker_bad_repeat_acked` was first accepted as
+a repeat allowed by the reset (the trace still failed, but on rule `reset`
+for an unfinished block). The cap counted two frames not acked, 17 and 18,
+because B.0 had started frame 18 before the reset, and the block 16 and 17
+fits in two. The checker now also keeps, per link and class, the frames
+acked in earlier numberings, and refuses a repeat that starts below the
+first frame not yet acked at the reset.
+
+The first version of the stamp rule stopped the check on any delivery that
+fit the other stamp. `checker_bad_swap` was then rejected by rule `time`
+(`1 of 13 deliveries fit the other reading`) before rule `order` could see
+the exchanged deliveries. The stamp now fails only when at least half of the
+matched deliveries disagree, and `checker_bad_swap` is rejected by `order`
+again.
+
+## Wire time stamp
+
+The checker used to guess from the deliveries whether a trace was stamped at
+the start or the end of each mPacket. It now takes the stamp from its caller
+and checks it against the deliveries (test file formats in the interface
+document). `tools/llr_check.py` refuses to run without `--stamp`, and
+`tools/run_tb.py` passes `--stamp end`. The Python entry points
+(`Checker`, `llr.check`) default to `start`, because their callers judge the
+model's own traces. A testbench trace given the wrong stamp still fails,
+because every delivery then contradicts it.
+
+| Planted | Result |
+|---|---|
+| `tb_reset_core` checked with `--stamp start` | `FAIL line 71: time: wire times are given as stamped at the start of each mPacket, but 450 of 450 deliveries fit the other reading`, exit 1 |
+| `llr_check.py` without `--stamp` | `llr_check.py: error: the following arguments are required: --stamp`, exit 2 |
+| model trace of `pair_reset_core` checked with `end`, none and `middle` (pytest `test_checker_refuses_wrong_stamp`) | one `time` violation each, nothing else judged |
+| that test asked to expect a failure with stamp `start` | `assert [] == ['time']`, the test failed |
+
+Over all saved testbench traces (35 with a stimulus in the project), every
+delivery that matched one line fitted the end stamp, and over the model's 25
+traces every one fitted the start stamp.
+
+## Saved cases after the change
+
+The checker was run with `--stamp end` on every saved testbench trace that
+has its stimulus in `tests/cases` (35). Every case that passed before still
+passes, and the failing ones give the same FAIL lines as the recheck after
+the allowances were added.
+
+| Case | FAIL lines | Rules |
+|---|---|---|
+| `tb_reset_core` | 3 | `resync` 634, `sequence` 633 and 634 (a new frame ahead of the replay, and a frame started before the answer) |
+| `tb_reset_pll` | 3 | the same lines |
+| `tb_r4_resync_causes` | 1 | `check` 308 (a forwarded copy of a cut frame closed with `end=bad`) |
+| `model_both_reset_init_lost` | 2 | `reset` (both resets hit card B in the bench), `sequence` 276 |
+| `model_reset_both_in_turn` | 16 | the same bench fault with its acks, replays and losses, and `sequence` 223 |
+| `model_resync_drops_data` | 3 | `resync` 142 and 148 (data sent in resync), `sequence` 185 |
+| `model_stale_ack_in_resync` | 7 | `check` 228 and 395, `resync` 302, 411 and 461, `sequence` 302 and 461 |
+| `tb_harness_flips` | 128 | `stomp`, which the harness run waives |
+| the other 27 | 0 | |
+
+## Weaknesses
+
+* The loss cap is a memory size, not the frames really unacked at the reset,
+  so frames acked long before a reset can go missing unnoticed, as in the
+  scratch plant above.
+* For a flow whose source endpoint is on the reset card, the repeat cap
+  counts the frames the endpoint offered, not the frames it sent on the wire.
+* Data sent before a renumbering whose acks were already 0 cannot be placed
+  in time, because no ack falls back.
+* When two INITs with `lost` come before the answer, the renumbering may lie
+  anywhere after the first. A trace in which only the first carries `lost`
+  is accepted, although a port that answers late has not taken it.
+* The floor of the repeat block counts acked frames over earlier numberings.
+  Frames lost at an earlier reset are not counted, so after two resets the
+  floor can be too low, which lets more through, never less. It also relies
+  on one flow per link class, as in the bridge image.
+
 ## Not checked
 
-The checker has never seen a trace from the RTL testbench, only the model's
-own traces and edits of them. Its reset rules were judged only on the
-model's reset behaviour, which stands in for the endpoint links. Its weaknesses are listed in
-`refmodel/llr/README.md`. The switch image is refused, not checked.
+The reset rules were judged on saved testbench traces of the reset cases and
+on the model's own traces, and each allowance has one bad trace. The
+testbench does not yet state its stamp in the trace, so a trace checked by
+hand needs `--stamp end`. The switch image is refused, not checked.

@@ -30,11 +30,8 @@ every normal run. The stand-in card mentioned below was a throwaway
 | `tx_bad_end`, `ep_fcs` | the stand-in card, which passes a flipped frame on instead of stomping it | `assert tx_bad_end B.4 bulk seq 2`, `assert ep_fcs B.4 bulk seq 2 failed its FCS` |
 | checker order rule | the trace of `tb_harness_basic` with the indexes of two deliver lines of one flow swapped, through `run_tb.py --trace-only` | `FAIL line 85: order: frame 4 of A.3 to B.7 bulk delivered after a later frame of its flow` |
 
-Not yet seen to fail: `latency_600`, `waiting_for_last`, `host_read`,
-`host_timeout`, `host_bus`, `host_accept_in_reset`, the card-only transmit
-checks (`tx_preamble`, `tx_tag`, `tx_length`, `frag_sequence` on a card
-output), `ack_range` and `pause_format`. The cards now run, so these can be
-planted with forces in a later pass.
+The remaining checks were planted in a later pass, recorded in *Planted
+faults run in CI* below.
 
 ## Checks added for the current link rules
 
@@ -51,6 +48,124 @@ planted with forces in a later pass.
 The first run of `+plant_underrun_count` also switched on `+plant_underrun`,
 because a plusarg test matches by prefix. The plant was renamed
 `plant_counter_jump` and run again for the table above.
+
+## Planted faults run in CI
+
+Every check below has a planted fault behind its own plusarg, off in normal
+runs, and CI runs each one. `run_tb.py --expect-assert NAME` passes a planted
+run only when the trace holds an `assert NAME` line, so a run that fails for
+another reason, or crashes, is not counted as caught. The harness plants are
+part of `test-tb-harness`. The card plants form their own stage,
+`test-tb-plants`, which reuses the binary of `test-tb` and adds about 45 s on
+four jobs.
+
+The transmit checks of the wire monitors can only be planted on a transmitter
+that the bench controls, so these faults sit in the harness endpoints, whose
+outputs the same monitors decode as if they were card outputs. Each of them
+hits the tenth express frame that an endpoint builds after time zero, so it
+fires once on every endpoint that sends that many.
+
+| Check | Plusarg and case | Planted fault | What it printed |
+|---|---|---|---|
+| `ack_range` | `plant_ack_ahead`, `tb_harness_basic` | every tag sent after time zero acks 2000 frames more than were taken | `183932 assert ack_range A.1 bulk ack 2000 outside [0, 0]` |
+| `pause_format` | `plant_pause_opcode`, `tb_harness_stall` | PAUSE sent with opcode 0x0101 | `20648000 assert pause_format A.0 PAUSE frame is not an Annex 31B PAUSE: 0180c2000001020000000104880801010064` |
+| `tx_preamble` | `plant_short_preamble`, `tb_harness_basic` | six preamble bytes before SMD-E | `8806931 assert tx_preamble A.5 6 preamble bytes` |
+| `tx_smd` | `plant_bad_smd`, `tb_harness_basic` | SMD 0x99 | `9807031 assert tx_smd A.5 unknown SMD 99` |
+| `tx_tag` | `plant_tag_crc`, `tb_harness_basic` | tag CRC inverted in bit 0 | `9807031 assert tx_tag A.5 tag b100000800730098 has a bad CRC` |
+| `tx_length` | `plant_tag_length`, `tb_harness_basic` | tag length 4 more than the frame | `9807031 assert tx_length A.5 express seq 9 has 115 bytes, tag says 119` |
+| `tx_runt` | `plant_runt`, `tb_harness_basic` | express frame cut to 10 bytes after its SMD | `8902940 assert tx_runt A.5 mPacket of 10 bytes` |
+| `tx_error` | `plant_rgmii_error`, `tb_harness_basic` | `TX_CTL` inverted on the second edge of byte 20 after the SMD | `9807031 assert tx_error A.5 RGMII transmit error inside an mPacket` |
+| `frag_sequence` (monitor) | `plant_frag_count`, `tb_harness_basic` | frag count one step ahead in the first continuation after time zero | `4157721 assert frag_sequence A.4 SMD-C 61 count 4c after SMD-S0 fragment 0` |
+| `link_down` | `plant_stuck_resync`, `tb_harness_basic` | B.4 enters resync 20 us before the end and ignores every INIT echo | `300000000 assert link_down B.4 still in resync at the end of the run` |
+| `latency_600` | `plant_slow_wire`, `tb_lost_ack` | the wire into A.0 takes 402 ns where the monitors assume 2 ns | `6070400 assert latency_600 A.0 to A.4 took 796400 ps` |
+| `waiting_for_last` | `plant_slow_clock`, `tb_lost_ack` | endpoint A.0 transmits at 8.8 ns a byte, so card A forwards its 1,522-byte express frame faster than it arrives | `46752400 assert waiting_for_last A.4 transmit MAC waited for a last word` |
+| `host_timeout` | `plant_answer_drop`, `tb_lost_ack` | host A drops the first four bytes that card A writes | `-2966667 assert host_timeout host A no answer to a read of 0x0000` |
+| `host_read` | `plant_bus_bit`, `tb_lost_ack` | host A takes the first answer byte with bit 3 inverted | `-17816667 assert host_read host A ID after power-up: 0x0000 read 0x4d4c4c5a, expected 0x4d4c4c52` |
+| `host_bus` | `plant_oe_clash`, `tb_lost_ack` | `USB_OE_N` of card A forced low for one cycle while it writes its first answer | `-17925000 assert host_bus host A card wrote while it asked us to drive the bus` |
+| `host_accept_in_reset` | `plant_read_in_reset`, `tb_lost_ack` | a 4 us host reset of card A at 5 us, with `USB_RD_N` and `USB_OE_N` forced low for one cycle while the read of `ID` waits | `8508336 assert host_accept_in_reset host A card read a byte while its host domain was in reset` |
+| `host_rvalid` | `plant_rvalid_late`, `tb_lost_ack` | card A's first `reg_rvalid` forced low for a cycle and high for the next, an answer in five cycles | `-18032267 assert host_rvalid card A no reg_rvalid four cycles after reg_read`, then twice `reg_rvalid without a reg_read four cycles before` |
+| `ep_tag_crc` | `plant_hidden_flip`, `tb_line_rate_short` | tag byte 2 of the first data frame into A.0 flipped without a flip statement | `936400 assert ep_tag_crc A.0 tag d900000000430008 failed its CRC` |
+
+`host_rvalid` is new. It is a watcher bound into `host_regs` that holds the
+interface's rule that `reg_rvalid` comes exactly four cycles after
+`reg_read`, and never otherwise. The host models also gained a SCRATCH write
+and read-back on both cards 2 us after time zero in every run, because
+nothing else showed that a register write lands.
+
+The other plants in these runs raised only the asserts listed, except
+`plant_read_in_reset`, where the byte taken in reset was the opcode of the
+queued read, so that read then also failed `host_timeout`, and
+`plant_slow_wire`, which raised `latency_600` nine times (796 to 868 ns).
+
+Before these runs, planted card runs side by side could start a Verilator
+build each when an RTL file changed under them, and three of seven did so
+into one folder and failed to compile. `run_tb.py --no-build` now runs the
+binary that is already there, and both plant lists use it after a single
+build.
+
+## Lost standalone ACK
+
+`tb_lost_ack` sends single frames from A.0 to B.4, 10 us apart, and two
+frames back, and corrupts eight standalone ACKs on the wire, in the tag CRC,
+an ack field or the FCS. The endpoints of a link that carries a flip
+statement no longer raise `ep_*` for what they receive, which the test plan
+already stated but the endpoint did not do.
+
+| Flip | ACK lost | What covers it | Seen in the trace |
+|---|---|---|---|
+| B.0 control 2 | card B to A.4 for bulk seq 1 | the next standalone ACK | `27502400 wire B.0 ctrl type=ack ... ack_b=3` |
+| A.0 control 5 | card A to A.0 for express seq 0 | the ack in the tag of the data frame from B.4 | `64334400 wire A.0 data class=bulk seq=0 ... ack_e=1 ack_b=4` |
+| B.0 control 5 | card B to A.4 for express seq 0 | the ack in the tag of the data frame from B.4 | `63934400 wire B.0 data class=bulk seq=0 ... ack_e=1 ack_b=4` |
+| B.4 control 1 and 2 | card B to B.4 for bulk seq 0, then for express seq 0 | the ack in the tag of the last frame to B.4, before the replay timer of B.4 runs out | `102542400 wire B.4 data class=bulk seq=6 ... ack_e=1 ack_b=1` |
+| A.4 control 2 | card A to B.0 for express seq 0 | the ack in the tag of the last frame from A.4 | `102142400 wire A.4 data class=bulk seq=6 ... ack_e=1 ack_b=1` |
+| A.0 control 8 | card A to A.0 for the last bulk frame | A.0 replays after 64 us and card A acks the duplicate | `164526400 wire A.0 ctrl type=ack ... ack_b=7` |
+| B.0 control 8 | card B to A.4 for the last bulk frame | card A replays after 64 us and card B acks the duplicate | `164990400 wire B.0 ctrl type=ack ... ack_b=7`, `166206400 wire A.4 data class=bulk seq=6 ...` |
+
+The case passes on the cards: 10 frames sent, 10 delivered once, no assert,
+and the checker accepts the replayed duplicate.
+
+## Results of this pass
+
+The three stages were run with `BUILD=build/h5 TB_JOBS=4` on a shared
+machine, with RTL and checker files of other work changing in the checkout
+during the runs.
+
+| Stage | Result | Wall |
+|---|---|---|
+| `test-tb-harness` | 3 cases pass, `+plant_replay_late` caught, `10 of 10 planted faults caught` | 78 s, harness already built |
+| `test-tb` | `23 passed, 8 failed, 2 known misses` | about 10 min on four jobs, plus a 459 s build |
+| `test-tb-plants` | `8 of 8 planted faults caught` | 50 s, cards already built |
+
+The eight failures of `test-tb` are all listed misses that now pass
+(`tb_r4_resync_causes`, `tb_reset_core`, `tb_reset_pll`,
+`model_double_reset_refused`, `model_epoch_repeated_causes`,
+`model_resync_drops_data`, `model_resync_sends_no_data`,
+`model_stale_ack_in_resync`), which the stage reports as a failure until
+the list is updated. They ran on RTL and checker files that were being
+changed in the checkout at the time. With the committed checker, the traces
+of `tb_reset_core` and `tb_r4_resync_causes` from this run still give 7 and 9
+`FAIL` lines, so these passes are not the result of this pass and were not
+examined further. Every other case passed, `tb_lost_ack` among them.
+
+## Open points
+
+These checks have still not been seen to fail on a bad input:
+
+| Check | Reason |
+|---|---|
+| `link_up` on the cards (`card A STATUS ...`, `endpoints not up after 3 ms`) | a run that never comes up simulates 3 ms of bring-up, several minutes of wall time, so it was not planted; the harness message of the same check was seen |
+| `reset_hook` | raised only in a cards build without the reset hook names, which the make targets never build |
+| `ep_length`, `ep_class`, `ep_tag_type`, `ep_control_fcs`, `ep_rx_error`, `ep_smd`, `ep_frag_sequence` | the harness endpoints expect errors, so the transmit plants above do not reach them; only `ep_fcs` (stand-in card) and `ep_tag_crc` are shown |
+| the endpoint's own `frag_size` and `preamble` before SMD-C | the planted runs show the monitor's `frag_size` and the endpoint's `preamble` before an SMD-E only |
+| `tx_*` and `frag_sequence` on a card output | shown on endpoint outputs in the harness, which run the same monitor code |
+
+No stall-stomp case was written. In the bridge the merge of an output can
+only run dry inside a fragment where its upstream link cut the same frame,
+and the upstream cut obeys the same 60-byte rule, so our fragment can always
+be closed there. A stall without a legal cut needs an upstream that cuts
+illegally, and our endpoints never preempt on the cards. A case would need a
+stimulus statement that makes an endpoint send short fragments, which the
+bench does not have.
 
 ## Reference model tests seen to fail
 
