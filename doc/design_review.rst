@@ -56,7 +56,7 @@ Findings on the plan
      - high
      - After a stall longer than one maximum frame time with another bulk frame waiting, the output stomps the frame and queues it again under a new number, ahead of later frames of its flow.
      - two-card test ``tb_r6_stalled_cut_through`` for the underrun half; the waiting-frame half needs the switch image
-     - bridge half passes; switch half not built
+     - bridge half passes (a frame whose data stop where no legal cut exists is stomped at once, and its upstream replays it); switch half not built
    * - R7
      - Standalone control frames broke the latency limit. A 64-byte ACK on an idle port delayed a data frame by 736 ns, and a single table port made the lookup 144 ns.
      - high

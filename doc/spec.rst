@@ -237,11 +237,11 @@ replay timer recovers it, which can take the port itself into resync.
 
 A standalone control frame starts whenever the transmitter is idle. When a
 data frame becomes ready while one is in progress, the control frame is cut
-short at the next byte and the data frame starts after the 12-byte gap. A cut
-NAK or INIT stays asked for and is sent again. A control frame is cut only
-if no data frame was ready when it started, and a NAK or INIT that was cut
-once is sent whole the next time, so that back-to-back data frames cannot
-starve it. This bounds the wait of a data
+short at the next byte and the data frame starts after the 12-byte gap. A
+control frame is cut only if no data frame was ready when it started. An
+INIT is never cut, because the rule above puts it ahead of every data frame.
+A cut NAK stays asked for and is sent whole the next time, ahead of the next
+data frame, so that back-to-back data frames cannot starve it. This bounds the wait of a data
 frame at an idle output to the gap, 96 ns, and no control frame ever waits
 for the forwarding decisions of the card's inputs, so a healthy port can
 always return acks even when every input of the card is busy.
@@ -331,7 +331,9 @@ On an accepted INIT, a port, in either state:
    ``acked`` to zero and drops any NAK it had asked for;
 3. answers with an INIT of its own, with ``resync`` clear, when the received
    INIT had ``resync`` set;
-4. leaves resync when the echo equals its own epoch.
+4. leaves resync when the echo equals its own epoch, and rewinds each class
+   to the INIT's ack numbers once more, even when the epoch was recorded
+   before, because no data frame went out while it was in resync.
 
 An INIT whose epoch was recorded before is not used to rewind again. Answers
 are sent on every INIT with ``resync`` set, so a lost answer is made good by
@@ -368,14 +370,18 @@ The merge follows IEEE 802.3 Clause 99 with these choices of ours.
   point where the data ran out, which is a legal point because upstream cut
   there under the same rules. It continues with a new fragment under the
   buffering rule.
-* If the bulk data of an open fragment runs dry where no legal cut exists,
-  the merge waits. If no data arrive within one maximum frame time
-  (12.4 us), or a bulk frame stalls that long while another bulk frame waits
-  for the output, the frame is stomped and queued again in the ring under a
-  new sequence number, ahead of any later frame of its flow. In the bridge
-  image no other bulk frame can wait for an output, so only the first case
-  can occur, and its requeue is not built yet: the frame is stomped and
-  counted in ``stall_stomps``.
+* If the data of an open frame of either class run dry where no legal cut
+  exists, the merge closes the frame at once with the stomp code and drops
+  the rest of it as it arrives. It cannot wait there, because RGMII cannot
+  hold a frame open without data. In the bridge image this happens only when
+  the upstream copy failed (a receive clock that stopped inside the frame),
+  and the upstream link replays it, so nothing is lost. The close is counted
+  in ``stall_stomps``.
+* In the switch image a bulk frame can also stall behind an input that its
+  neighbour preempts for a long express burst while another bulk frame waits
+  for the output. That frame must be stomped and queued again in the ring
+  under a new sequence number, ahead of any later frame of its flow. This
+  rule belongs to the switch image and is not built yet.
 
 Why the first fragment can cut through: the upstream fragment of the same
 frame carries at least 60 bytes, our tag has the same 8 bytes as theirs, and
@@ -533,8 +539,11 @@ testbench asserts that no transmitter ever waits for a last word.
 Floorplan
 ---------
 
-The shell is meant to sit in the same fixed regions in both images, set by
-the nextpnr pre-place script ``flow/floorplan.py`` in tile coordinates.
+The shell sits in the same fixed regions in both images, set by the nextpnr
+pre-place script ``flow/floorplan.py`` in tile coordinates. Cells that
+nextpnr packs together (a LUT and the flop on its input, carry chains,
+distributed RAM) are kept in one region or left free together, because a
+packed group held to two regions has no legal place.
 
 .. list-table:: Shell regions
    :header-rows: 1
@@ -551,14 +560,15 @@ the nextpnr pre-place script ``flow/floorplan.py`` in tile coordinates.
      - unit 1 of ports 4 to 7
    * - top right
      - 88, 1, 113, 23
-     - clock and reset logic, host bridge
+     - host bridge except its register file, which drives every port and is left to the placer
 
 Units 2 to 4 of ports 0 to 3 belong in the left half of the block RAM rows
 and those of ports 4 to 7 in the right half, so that each NAK-to-rewind loop
 stays on one side, and the bridge's register slices carry the partner
-streams across the middle. The analytic placer has not yet found a legal
-placement with these regions, so the full runs are made without them (see
-the README).
+streams across the middle. The script does not constrain these core
+regions yet. The clock and reset
+synchronizers, the transmit reset relays and the host register file are
+left free, so that the placer can put them near their loads.
 
 .. include:: spec/error_rates.rst
 

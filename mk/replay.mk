@@ -30,10 +30,13 @@ test-replay-unit-bug: $(REPLAY_RTL) $(REPLAY_TB)
 	! grep -q '^tb_replay_engine: PASS' $(REPLAY_DIR)/bug/tb.log
 
 # Out-of-context timing of the engine alone: 9 block RAMs (8 ring, 1 table)
-# and at least 83.3 MHz, a third above the core clock.
-replay-ooc: $(REPLAY_RTL)
+# and at least 83.3 MHz, a third above the core clock. The wrapper puts a
+# register on every port, so paths from the fabric and the MACs are timed.
+REPLAY_OOC_WRAPPER := tb/unit/replay/ooc_wrapper.v
+
+replay-ooc: $(REPLAY_RTL) $(REPLAY_OOC_WRAPPER)
 	mkdir -p $(REPLAY_DIR)/ooc
-	TMPDIR=/tmp yosys -q -l $(REPLAY_DIR)/ooc/yosys.log -p "read_verilog $(REPLAY_RTL); synth_ecp5 -top replay_engine -json $(REPLAY_DIR)/ooc/replay_engine.json; stat"
+	TMPDIR=/tmp yosys -q -l $(REPLAY_DIR)/ooc/yosys.log -p "read_verilog $(REPLAY_RTL) $(REPLAY_OOC_WRAPPER); synth_ecp5 -top ooc_wrapper -json $(REPLAY_DIR)/ooc/replay_engine.json; stat"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq 62.5 --placer static \
 		--json $(REPLAY_DIR)/ooc/replay_engine.json --log $(REPLAY_DIR)/ooc/nextpnr.log
 	awk '/DP16KD:/ { found = 1; if ($$3 != "9/") { print "replay-ooc: FAIL, DP16KD " $$3; exit 1 } } \

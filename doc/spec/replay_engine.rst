@@ -105,9 +105,10 @@ The sequence-to-address table is one block RAM of 256 x 22, entries 0 to
 127 for bulk and 128 to 255 for express, indexed by the low 7 bits of the
 sequence number. An entry holds the frame's first ring word (10 bits), its
 length in bytes (11 bits) and its ``bad`` flag. The table has one write
-port and one read port, and both classes share them. Writes come at the end
-of each frame, and express wins when both classes end a frame in the same
-cycle, so a bulk write waits at most one cycle. Reads are the replay
+port and one read port, and both classes share them. Each class registers
+the entry of a frame in its cycle L and writes it in the next cycle. Express
+wins when both classes have an entry registered, so a bulk write waits at
+most one cycle more. Reads are the replay
 lookups and the release lookups described below, with this priority:
 express replay, bulk replay, express release, bulk release.
 
@@ -142,8 +143,9 @@ Transmit of a new frame
 
 A new frame passes straight through. Each accepted fabric word goes into
 the output FIFO of its class (eight stream words) and into the pack
-register, and every second word, or the last one, is written to the ring in
-the same cycle, after the ECC encoder. The FIFO adds one cycle.
+register, and every second word, or the last one, is registered and written
+to the ring in the next cycle, after the ECC encoder. The FIFO adds one
+cycle.
 
 .. list-table:: New frame, class *c*
    :header-rows: 1
@@ -153,19 +155,26 @@ the same cycle, after the ECC encoder. The FIFO adds one cycle.
      - Condition and action
      - Tables
    * - H
-     - header word taken when the class is idle, no rewind is pending, the class is not replaying, the port is not in resync, the FIFO has room and ``free`` covers the whole frame; header word out with ``tx_next`` - ``base``
-     - reads ``free``; writes ``tx_next`` + 1, ``reserve_end``
+     - header word taken when it was already offered in the previous cycle, the class is idle, no rewind is pending, the class is not replaying, the port is not in resync, the FIFO has room, and the fit registered in the previous cycle says that ``free`` covers the whole frame; header word out with ``tx_next`` - ``base``
+     - reads ``free`` one cycle before; writes ``tx_next`` + 1, ``reserve_end``
    * - D
-     - each data word out; ring word written on every second word
-     - writes ring[``wp``], ``wp`` + 1
+     - each data word out; ring word registered on every second word and written in the next cycle
+     - writes ring[``wp``] one cycle later, ``wp`` + 1
    * - L
-     - last word; ring word written, table entry written (a bulk entry is held one cycle when express writes in the same cycle)
-     - writes ring, table[``tx_next`` - 1]
+     - last word; ring word and table entry registered and written in the next cycle (a bulk entry one cycle later again when express writes in that cycle)
+     - writes ring, table[``tx_next`` - 1] one cycle later
 
 ``free`` is a register computed every cycle from ``reserve_end``, ``ap`` and
-whether any frame is held, so at H it is one cycle old. That is safe
-because ``reserve_end`` already counts the whole previous frame and a
-release can only make ``free`` larger. A region that is exactly full has
+whether any frame is held. The fit test compares it with the header while
+the header is offered, and the result is registered, so the decision at H
+rests on a value of ``free`` that is two cycles old. This is safe. The
+source still offers the same header at H, because a source never withdraws
+a word. ``free`` only shrinks when a header is taken, and no header is taken
+between the test and H. When the next header is offered, ``reserve_end``
+already counts the whole previous frame, and a release can only make
+``free`` larger. The test is written as *L* <= 8 ``free`` + 4, which equals
+ceil((*L* - 4) / 8) <= ``free`` and needs no adder in front of the compare.
+A region that is exactly full has
 ``reserve_end`` equal to ``ap``, which is why the emptiness test looks at
 ``released`` against ``tx_next`` and not at the pointers. A frame of at
 least 64 bytes takes at least 8 words, so a region never holds more than the
@@ -259,9 +268,11 @@ arrives during a replay restarts it.
 
 R0 waits while the class has a table write outstanding, and RL waits while a
 class of higher priority uses the table read port. A lookup cannot meet the
-write of its own class in one cycle, because the class only goes idle after
-the cycle L in which that write is issued, and a held bulk write blocks R0
-until the write has been done. RL exists only for timing: it makes the table
+write of its own class in one cycle, because every entry waits in the
+class's write register until it is written, and R0 and the release lookups
+wait while that register is full. The last ring word of a frame reaches the
+ring one cycle after L, and a replay reads the ring no earlier than R2, at
+least four cycles after L. RL exists only for timing: it makes the table
 address a register instead of the end of the R0 window check.
 
 A stream word whose ring word had a double-bit error sets ``bad`` on the
@@ -297,18 +308,23 @@ cycles: C1 to C4, R0 after the frame in progress, RL, R1, and the FIFO. That
 is 144 ns against a replay turnaround of 14 us, so we spend cycles freely to
 keep every stage short. Each stage holds at most one 12-bit carry chain and
 a compare, and the ECC correction is split over R4 and R5 for the same
-reason.
+reason. When a frame is in progress, R0 comes two cycles after its cycle L
+instead of one, because the frame's own table write goes first.
 
-The longest path of the loop is R0. It starts at ``rewind_seq`` (or
-``replay_seq``, picked by ``rewind_pending``), checks the pick against the
-window with two 12-bit subtractions and a 12-bit compare, muxes in
-``tx_acked`` and ends at ``r_seq`` and the mode register. Placed out of
-context this path takes 10.9 ns, of which 2.8 ns is logic and 8.1 ns routing,
-for 92.2 MHz against the 83.3 MHz that a third of margin asks. Before RL was
-added, the same path went on through the table read arbiter into the block
-RAM address and reached only 80.9 MHz. Because three quarters of the path is
-routing, the engine of each port must be placed next to its own table block
-RAM in the full design.
+R0 checks the pick against the window with two 12-bit subtractions and a
+12-bit compare. The end test compares both candidates with ``tx_next``
+beside the window check, and the window result only picks one of the two
+answers. ``r_seq`` follows the chosen number in every idle cycle, so only
+the mode and the rewind registers wait for the end test. Placed out of
+context with a register on every port (``make replay-ooc``, which wraps the
+engine in ``tb/unit/replay/ooc_wrapper.v``), the engine reaches 96.6 to
+107.1 MHz over seeds 1 to 4 with the heap and the static placer, against
+the 83.3 MHz that a third of margin asks. Its worst path is then the ring
+block RAM output, about 5 ns into the cycle, into the syndrome register of
+the decoder. Before the admission and the table write were registered, the
+worst path ran from the fabric word register to the table address or the
+held write, at 84.3 to 89.4 MHz out of context and 17.2 ns in the full
+bridge image.
 
 Receive side
 ~~~~~~~~~~~~
@@ -356,18 +372,26 @@ at zero, the unacked frames are renumbered from zero (``base`` =
 ``tx_acked``) and our INITs carry ``lost`` until we leave resync.
 
 On entry the epoch moves on by one and an INIT with ``resync`` set is asked
-for at once and then every ``INIT_PERIOD``. In resync new fabric frames are
-taken and dropped (``inc_dropped_in_resync``), a frame already passing on is
-finished, replays run when an INIT rewinds the class, and the replay timers
-stop. An accepted INIT is handled in C1 as the specification's "Resync"
+for at once and then every ``INIT_PERIOD``. In resync the replay timers
+stop and no data frame goes out. In the switch image new fabric frames are
+taken and dropped (``inc_dropped_in_resync``); in the bridge image they wait
+in the partner's ingress queues. A gate between each class and the transmit
+merge drops, unsent, every frame whose header reaches it while the port is
+in resync. The frame stays in the ring, and the INIT that ends the resync
+rewinds each class to the INIT's ack numbers even when its epoch was
+recorded before, so the frame goes out after the exchange. The same gate
+drops the headers that were already waiting in a class FIFO when the class
+was renumbered, rewound by an INIT or reset, because they carry numbers
+from before. New fabric frames of a rewinding class are held from C1 to C4,
+so none is numbered between the INIT and its rewind. An accepted INIT is handled in C1 as the specification's "Resync"
 states. Its acks go down C2 to C4 like a NAK for both classes, so the rewind
 to the peer's numbers uses the same path. An answer INIT (``resync`` clear)
 is asked for when the INIT had ``resync`` set.
 
 The epoch register has no reset, so a core reset moves on from the last
 epoch and the peer sees a new one. The record of the peer's epoch is cleared
-by a reset and when the receive clock stops, so any epoch is new after
-either. A card that is configured again starts at epoch 1, and if its peer
+by a reset of our link state, so any epoch is new after it. A clock loss
+keeps the record. A card that is configured again starts at epoch 1, and if its peer
 neither saw its receive clock stop nor reset, and had recorded epoch 1, the
 first INIT is taken as stale. This case is not handled.
 

@@ -65,6 +65,11 @@ var
   ap: ring_t;
   reserve_end: ring_t;
   free_words: free_t;
+  offered: fab_t;
+  offered_fit: boolean;
+  other_wrote: boolean;
+  staged_write: boolean;
+  staged_addr: ring_t;
 
   -- frame being written
   cur_seq: seq_t;
@@ -216,7 +221,8 @@ do rule "cycle"
      | chan.valid & (chan_op = C_DELIVER | chan_op = C_LOSE | chan_op = C_REPEAT & chan.nak)
      | chan_op = C_ACK & !chan.valid
      | chan_op = C_TIMER & tx_acked != tx_next & !rewind_pending & !replaying)
-  & (mode = NEWF | other != X_WRITE)
+  & (mode = NEWF | tab_held | other != X_WRITE)
+  & !(other_wrote & other = X_WRITE)
 ==>
 var
   o_mode: mode_t;
@@ -232,6 +238,8 @@ var
   o_replaying: boolean;
   o_cur_seq: seq_t;
   o_cur_start: ring_t;
+  o_free: free_t;
+  taken: boolean;
   next_free: free_t;
   tab_read: boolean;
   tab_read_index: tab_t;
@@ -262,8 +270,11 @@ begin
     o_cur_start := cur_start;
   end;
   tab_read := false;
+  o_free := free_words;
+  taken := false;
 
-  -- free words, registered, so one cycle old when H uses them
+  -- free words, registered; the fit of an offered header is registered too,
+  -- so H takes a header offered in the previous cycle on free of two cycles ago
   if released = tx_next then
     next_free := RING;
   elsif reserve_end = ap then
@@ -354,8 +365,8 @@ begin
     end;
   end;
 
-  -- held bulk table write goes in now
-  if o_tab_held then
+  -- held table write goes in now unless express writes
+  if o_tab_held & other != X_WRITE then
     tab[tab_held_index] := tab_held_entry;
     tab_write := true;
     tab_write_index := tab_held_index;
@@ -396,8 +407,9 @@ begin
         r_seq := s;
         mode := RLOOK;
       end;
-    elsif !o_rewind_pending & !replaying & fab > 0 & o_fcount < FIFO & fab <= free_words then
+    elsif !o_rewind_pending & !replaying & fab > 0 & o_fcount < FIFO & fab = offered & offered_fit then
       -- H
+      taken := true;
       w.hdr := true;
       w.seq := o_tx_next;
       undefine w.idx;
@@ -428,17 +440,12 @@ begin
       ring_write_addr := wp;
       wp := (wp + 1) % RING;
       if w.last then
-        if other = X_WRITE then
-          tab_held := true;
-          tab_held_index := tab_index(cur_seq);
-          tab_held_entry.addr := cur_start;
-          tab_held_entry.len := cur_len;
-        else
-          tab[tab_index(cur_seq)].addr := cur_start;
-          tab[tab_index(cur_seq)].len := cur_len;
-          tab_write := true;
-          tab_write_index := tab_index(cur_seq);
-        end;
+        -- every table entry is written from the held register one cycle later
+        assert !tab_held "table write overwritten before it was done";
+        tab_held := true;
+        tab_held_index := tab_index(cur_seq);
+        tab_held_entry.addr := cur_start;
+        tab_held_entry.len := cur_len;
         mode := IDLE;
         undefine cur_seq;
         undefine cur_start;
@@ -530,10 +537,21 @@ begin
   end;
 
   free_words := next_free;
+  -- header fit and the staged ring write for the next cycle
+  offered_fit := fab > 0 & !taken & fab <= o_free;
+  offered := taken ? 0 : fab;
+  other_wrote := other = X_WRITE;
 
   -- port collisions
   assert !(tab_read & tab_write & tab_read_index = tab_write_index) "table read and write of one entry in one cycle";
   assert !(ring_read & ring_write & ring_read_addr = ring_write_addr) "ring read and write of one word in one cycle";
+  assert !(ring_read & staged_write & ring_read_addr = staged_addr) "ring read meets the staged ring write";
+  staged_write := ring_write;
+  if ring_write then
+    staged_addr := ring_write_addr;
+  else
+    undefine staged_addr;
+  end;
 end; end;
 
 startstate "reset"
@@ -546,6 +564,11 @@ begin
   ap := 0;
   reserve_end := 0;
   free_words := RING;
+  offered := 0;
+  offered_fit := false;
+  other_wrote := false;
+  staged_write := false;
+  undefine staged_addr;
   undefine cur_seq;
   undefine cur_start;
   undefine cur_len;

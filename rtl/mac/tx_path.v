@@ -9,7 +9,6 @@ module tx_path #(
     parameter       PAUSE_QUANTA         = 256,
     parameter       PAUSE_REPEAT_CYCLES  = 4000,
     parameter       PAUSE_QUANTUM_CYCLES = 32,
-    parameter       STALL_CYCLES         = 775,
     parameter       LEAD_BYTES           = 8
 ) (
     input  wire        clk,
@@ -83,7 +82,6 @@ module tx_path #(
 
     localparam PAUSE_TIMER_BITS  = 16 + $clog2(PAUSE_QUANTUM_CYCLES + 1);
     localparam REPEAT_TIMER_BITS = $clog2(PAUSE_REPEAT_CYCLES + 1);
-    localparam STALL_TIMER_BITS  = $clog2(STALL_CYCLES + 1);
 
     // SMD-S codes, also used for the frag count
     function [7:0] smd_start(input [1:0] frame_count);
@@ -127,6 +125,7 @@ module tx_path #(
     reg [11:0] express_seq;
     reg        check_bad;
 
+    reg        express_flush;
     reg        bulk_open;
     reg        bulk_input_open;
     reg        bulk_flush;
@@ -246,10 +245,11 @@ module tx_path #(
     wire ack_owed          = ack_express != sent_ack_express || ack_bulk != sent_ack_bulk || ack_forced;
 
     // A standalone control frame gives way to a data frame that turned up after it started.
-    // A NAK or INIT gives way once only, so that a stream of data frames cannot starve it.
-    reg  nak_cut_before, init_cut_before;
+    // A NAK gives way once only, so that a stream of data frames cannot starve it. An INIT
+    // never does, because the data frame behind it may be the replay that it has to precede.
+    reg  nak_cut_before;
     wire cut = control_packet && (state == S_SMD || state == S_TAG0 || state == S_TAG1 || state == S_CHECK)
-            && !(packet == P_NAK && nak_cut_before) && !(packet == P_INIT && init_cut_before)
+            && !(packet == P_NAK && nak_cut_before) && packet != P_INIT
             && ((express_startable && !express_at_start) || (bulk_available && !bulk_at_start));
 
     // next data word
@@ -262,7 +262,7 @@ module tx_path #(
 
     // decisions taken in this cycle's slot; the data frame that cut a control frame goes next
     wire at_idle       = slot && state == S_IDLE;
-    wire data_first    = after_cut && (express_startable || bulk_available);
+    wire data_first    = after_cut && !init_request && (express_startable || bulk_available);
     wire start_nak     = at_idle && !data_first && nak_request;
     wire start_init    = at_idle && !data_first && !nak_request && init_request;
     wire start_pause   = at_idle && !data_first && !nak_request && !init_request && pause_pending;
@@ -276,9 +276,9 @@ module tx_path #(
     wire close_wanted = in_data && legal_cut && (preempt || (!word_available && due));
     wire close_mcrc  = close_wanted && !crc_busy;
     wire take_word   = in_data && !close_wanted && word_available;
-    wire bulk_stalled = state == S_DATA && bulk_packet && !legal_cut && !word_available && due;
-    reg  [STALL_TIMER_BITS-1:0] stall_count;
-    wire dry_stomp   = in_data && !crc_busy && bulk_stalled && stall_count >= STALL_CYCLES[STALL_TIMER_BITS-1:0];
+    // The serializer cannot hold TX_CTL high without data, so a frame whose data are late
+    // where no legal cut exists is closed at once with the stomp code instead of running empty.
+    wire dry_stomp   = in_data && !crc_busy && due && !word_available && !legal_cut;
     wire data_stall  = in_data && due && !word_available && !close_wanted;
 
     wire take_bulk_word = take_word && bulk_packet;
@@ -286,7 +286,7 @@ module tx_path #(
     wire buffer_pop     = take_bulk_word || flush_pop;
     wire buffer_push    = tx_bulk_valid && tx_bulk_ready && !tx_bulk_first;
 
-    assign tx_express_ready = start_express || (take_word && !bulk_packet);
+    assign tx_express_ready = start_express || (take_word && !bulk_packet) || (express_flush && !tx_express_first);
     assign tx_bulk_ready    = !rst && (bulk_input_open ? !tx_bulk_first && !buffer_count[4] : start_bulk);
 
     // word to load
@@ -339,7 +339,7 @@ module tx_path #(
                             load_crc_express = !bulk_packet;
                             load_crc_bulk    = bulk_packet;
                         end else if (dry_stomp) begin
-                            load_word = {KIND_END, 2'd3, crc_bulk};
+                            load_word = {KIND_END, 2'd3, bulk_packet ? crc_bulk : crc_express};
                         end else begin
                             load = 1'b0;
                         end
@@ -421,6 +421,7 @@ module tx_path #(
             express_length      <= 11'd0;
             express_seq         <= 12'd0;
             check_bad           <= 1'b0;
+            express_flush       <= 1'b0;
             bulk_open           <= 1'b0;
             bulk_flush          <= 1'b0;
             bulk_length         <= 11'd0;
@@ -433,7 +434,6 @@ module tx_path #(
             bulk_at_start       <= 1'b0;
             after_cut           <= 1'b0;
             nak_cut_before      <= 1'b0;
-            init_cut_before     <= 1'b0;
             sent_ack_express    <= 12'd0;
             ack_forced          <= 1'b0;
             sent_ack_bulk       <= 12'd0;
@@ -444,8 +444,6 @@ module tx_path #(
                 ack_forced <= 1'b1;
             if (nak_sent)
                 nak_cut_before <= 1'b0;
-            if (init_sent)
-                init_cut_before <= 1'b0;
 
             if (slot) begin
                 if (cut) begin
@@ -454,8 +452,6 @@ module tx_path #(
                     after_cut <= 1'b1;
                     if (packet == P_NAK)
                         nak_cut_before <= 1'b1;
-                    if (packet == P_INIT)
-                        init_cut_before <= 1'b1;
                 end else begin
                     case (state)
                         S_IDLE: begin
@@ -532,10 +528,14 @@ module tx_path #(
                                     check_bad <= word_next[35];
                                 end
                             end else if (dry_stomp) begin
-                                state            <= S_GAP;
-                                gap_left         <= 2'd3;
-                                bulk_flush       <= 1'b1;
-                                bulk_frame_count <= bulk_frame_count + 2'd1;
+                                state    <= S_GAP;
+                                gap_left <= 2'd3;
+                                if (bulk_packet) begin
+                                    bulk_flush       <= 1'b1;
+                                    bulk_frame_count <= bulk_frame_count + 2'd1;
+                                end else begin
+                                    express_flush    <= 1'b1;
+                                end
                             end
 
                         S_PAUSE: begin
@@ -568,6 +568,8 @@ module tx_path #(
             end
 
             // drop the rest of a frame stomped for running dry
+            if (express_flush && tx_express_valid && tx_express_ready && tx_express_last)
+                express_flush <= 1'b0;
             if (bulk_flush && !bulk_input_open && buffer_count == 5'd0) begin
                 bulk_flush <= 1'b0;
                 bulk_open  <= 1'b0;
@@ -579,13 +581,6 @@ module tx_path #(
     always @(posedge clk)
         if (buffer_push)
             buffer[buffer_write] <= {tx_bulk_bad, tx_bulk_last, tx_bulk_bytes, tx_bulk_data};
-
-    // stall timer of a bulk fragment that ran dry where it cannot be closed
-    always @(posedge clk)
-        if (rst || !bulk_stalled)
-            stall_count <= {STALL_TIMER_BITS{1'b0}};
-        else if (stall_count != STALL_CYCLES[STALL_TIMER_BITS-1:0])
-            stall_count <= stall_count + 1'b1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -679,7 +674,7 @@ module tx_path #(
             count_stall_stomps   <= dry_stomp;
             nak_sent             <= ser_valid && out_nak_end;
             init_sent            <= ser_valid && out_init_end;
-            waiting_for_last     <= dry_stomp || data_stall;
+            waiting_for_last     <= data_stall;
         end
     end
 

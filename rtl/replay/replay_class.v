@@ -1,7 +1,7 @@
 // Transmit side of one class of the replay engine.
 //
-// A new frame passes from the fabric into the output FIFO and, in the same
-// cycle, into the ring region of the class, which this module owns. A NAK,
+// A new frame passes from the fabric into the output FIFO and, one cycle
+// later, into the ring region of the class, which this module owns. A NAK,
 // an INIT or the replay timer leaves a rewind pending, and at the next frame
 // boundary the class reads the frames back from the ring through the SECDED
 // decoder. Releases of ring words follow tx_acked but wait while a rewind is
@@ -109,6 +109,9 @@ module replay_class #(
     reg [6:0]  held_index;
     reg [21:0] held_data;
 
+    reg        header_fits;
+    reg [9:0]  header_need;
+
     // output FIFO, eight stream words
     reg [36:0] fifo_mem [0:7];
     reg [2:0]  fifo_rd;
@@ -139,18 +142,29 @@ module replay_class #(
 
     // ring region
     wire        ring_write;
-    wire [9:0]  ring_write_addr = wp;
-    wire [63:0] ring_write_data = half ? {fab_data, pack_low} : {32'd0, fab_data};
+    reg         ring_write_stage;
+    reg  [9:0]  ring_write_addr;
+    reg  [63:0] ring_write_data;
     wire [71:0] ring_write_code;
     reg         ring_read;
     reg  [9:0]  ring_read_addr;
     reg  [71:0] ring_read_code;
     (* no_rw_check *) reg [71:0] ring_mem [0:1023];
 
+    // The ring word is registered ahead of the encoder to keep the fabric
+    // inputs one mux away from a register. A word reaches the ring one cycle
+    // after it was taken, and a replay reads the ring at R2, at least four
+    // cycles after L.
+    always @(posedge clk) begin
+        ring_write_stage <= ring_write && !rst;
+        ring_write_addr  <= wp;
+        ring_write_data  <= half ? {fab_data, pack_low} : {32'd0, fab_data};
+    end
+
     secded72_enc encoder (.data(ring_write_data), .code(ring_write_code));
 
     always @(posedge clk) begin
-        if (ring_write)
+        if (ring_write_stage)
             ring_mem[ring_write_addr] <= ring_write_code;
         ring_read_code <= ring_mem[ring_read_addr];
     end
@@ -200,11 +214,14 @@ module replay_class #(
         r5_flags <= r4_flags;
     end
 
-    // frame boundary
+    // Frame boundary. The end test runs beside the window check instead of
+    // after its mux, and r_seq follows boundary_seq in every idle cycle, to
+    // keep R0 short.
     wire [11:0] boundary_pick = rewind_pending ? rewind_seq : replay_seq;
-    wire [11:0] boundary_seq  = window(boundary_pick, tx_acked, tx_next) ? boundary_pick : tx_acked;
+    wire        boundary_fits = window(boundary_pick, tx_acked, tx_next);
+    wire [11:0] boundary_seq  = boundary_fits ? boundary_pick : tx_acked;
     wire        boundary_want = (mode == IDLE) && (rewind_pending || replaying) && !write_held;
-    wire        boundary_end  = boundary_want && (boundary_seq == tx_next);
+    wire        boundary_end  = boundary_want && (boundary_fits ? (boundary_pick == tx_next) : (tx_acked == tx_next));
     wire        boundary_go   = boundary_want && !boundary_end;
 
     // release
@@ -218,10 +235,22 @@ module replay_class #(
     assign table_read_index   = table_read_replay ? r_seq[6:0] : tx_acked[6:0];
 
     // new frame admission
-    wire [10:0] need_words = (fab_data[10:0] + 11'd3) >> 3;
+    wire [9:0]  need_words = {2'b00, fab_data[10:3]} + {9'd0, fab_data[2:0] >= 3'd5};
     wire        header_ok  = (mode == IDLE) && !rewind_pending && !replaying && !in_resync
-                             && (fifo_count <= 4'd6) && (need_words <= free_words);
+                             && (fifo_count <= 4'd6) && header_fits;
     wire        fab_take   = fab_valid && fab_ready;
+    wire        header_take = fab_valid && fab_first && header_ok;
+    wire        data_take  = fab_valid && (mode == NEWF) && (fifo_count <= 4'd7);
+
+    // The fit of an offered header is registered and used in the next cycle,
+    // when the source still offers the same word, so a header is taken in its
+    // second cycle at the earliest. A length of at most 8 free + 4 bytes is
+    // the same test as ceil((length - 4) / 8) <= free without an adder.
+    always @(posedge clk) begin
+        header_fits <= fab_valid && fab_first && !fab_take && !rst
+                       && ({3'd0, fab_data[10:0]} <= {free_words, 3'b100});
+        header_need <= need_words;
+    end
 
     always @(*) begin
         case (mode)
@@ -232,13 +261,13 @@ module replay_class #(
         endcase
     end
 
-    assign ring_write = fab_take && (mode == NEWF) && (half || fab_last) && (wp != reserve_end);
+    assign ring_write = data_take && (half || fab_last) && (wp != reserve_end);
 
-    wire        frame_end    = fab_take && (mode == NEWF) && fab_last;
+    wire        frame_end    = data_take && fab_last;
     wire [10:0] written_len  = {cur_words[8:0], 2'b00} + {9'd0, fab_bytes} + 11'd5;
-    assign table_write_request = write_held || frame_end;
-    assign table_write_index   = write_held ? held_index : cur_seq[6:0];
-    assign table_write_data    = write_held ? held_data : {fab_bad, written_len, cur_start};
+    assign table_write_request = write_held;
+    assign table_write_index   = held_index;
+    assign table_write_data    = held_data;
 
     // replay timer
     reg [15:0] timer;
@@ -287,10 +316,10 @@ module replay_class #(
     always @(*) begin
         push      = 1'b0;
         push_word = 37'd0;
-        if (fab_take && (mode == NEWF)) begin
+        if (data_take) begin
             push      = 1'b1;
             push_word = {fab_bad, fab_bytes, fab_last, 1'b0, fab_data};
-        end else if (fab_take && (mode == IDLE) && header_ok) begin
+        end else if (header_take) begin
             push      = 1'b1;
             push_word = {5'b00001, 7'd0, 1'b0, tx_next - base, EXPRESS[0], fab_data[10:0]};
         end else if ((mode == RHDR) && !r_table_wait && (fifo_count <= 4'd6)) begin
@@ -347,14 +376,15 @@ module replay_class #(
             else
                 free_words <= 11'd1024 - {(reserve_end == ap), reserve_end - ap};
 
-            // table write held for express
-            if (table_write_request && table_write_grant)
-                write_held <= 1'b0;
-            else if (frame_end) begin
+            // Every table write goes through the held register to keep the
+            // class arbitration on registers. A bulk write that loses to
+            // express waits one cycle more.
+            if (frame_end) begin
                 write_held <= 1'b1;
                 held_index <= cur_seq[6:0];
-                held_data  <= table_write_data;
-            end
+                held_data  <= {fab_bad, written_len, cur_start};
+            end else if (table_write_grant)
+                write_held <= 1'b0;
 
             // C3 acks
             if (ack_moves)
@@ -368,19 +398,19 @@ module replay_class #(
             // modes
             case (mode)
                 IDLE: begin
+                    r_seq <= boundary_seq;
                     if (boundary_end) begin
                         replaying <= 1'b0;
                         rewind_pending <= 1'b0;
                     end else if (boundary_go) begin
                         replaying      <= 1'b1;
                         rewind_pending <= 1'b0;
-                        r_seq          <= boundary_seq;
                         mode           <= RLOOK;
-                    end else if (fab_take && header_ok) begin
+                    end else if (header_take) begin
                         cur_seq     <= tx_next;
                         cur_start   <= wp;
                         cur_words   <= 10'd0;
-                        reserve_end <= wp + need_words[9:0];
+                        reserve_end <= wp + header_need;
                         tx_next     <= tx_next + 12'd1;
                         half        <= 1'b0;
                         mode        <= NEWF;
@@ -390,7 +420,7 @@ module replay_class #(
                 end
 
                 NEWF: begin
-                    if (fab_take) begin
+                    if (data_take) begin
                         cur_words <= cur_words + 10'd1;
                         if (!half)
                             pack_low <= fab_data;

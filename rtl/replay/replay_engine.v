@@ -6,7 +6,9 @@
 // through C1 here (decode, INIT epochs, renumbering) and C2 to C4 in the
 // classes. The receive side admits frames two cycles after their tag, keeps
 // the ack numbers and asks for NAKs, and the resync state machine asks for
-// INITs.
+// INITs. A gate on each transmit stream drops the frames that have not
+// started while the port is in resync, or that were queued before a
+// renumbering or an INIT rewind, and a rewind sends them again from the ring.
 module replay_engine #(
     parameter DROP_IN_RESYNC = 1'b1,
     parameter NAK_TIMEOUT    = 2000,
@@ -144,6 +146,10 @@ module replay_engine #(
     wire        c1_resync     = c1_tag[29];
     wire        c1_epoch_new  = !peer_epoch_known || (c1_epoch != peer_epoch_value);
     wire        c1_renumber   = c1_init && c1_lost && c1_epoch_new;
+    // The INIT that ends our resync rewinds even when its epoch is not new,
+    // because frames that were due in resync were dropped unsent.
+    wire        c1_leave      = c1_init && in_resync && (c1_echo == epoch);
+    wire        c1_init_rewind = c1_init && (c1_epoch_new || c1_leave);
 
     // own link state lost: reset, host request
     reg         local_loss;
@@ -167,8 +173,38 @@ module replay_engine #(
         c2_nak_express <= c1_tag[3];
         c2_noroom      <= c1_tag[27];
         c2_nak         <= c1_nak;
-        c2_init_rewind <= c1_init && c1_epoch_new;
+        c2_init_rewind <= c1_init_rewind;
     end
+
+    // A rewind reaches rewind_pending of its class only at the end of C4, so
+    // new frames are kept out from C1 to C4 to avoid one slipping in ahead of
+    // the replay.
+    wire [1:0] c1_rewinding = {c1_nak && c1_tag[3], c1_nak && !c1_tag[3]} | {2{c1_init_rewind}};
+    wire [1:0] c2_rewinding = {c2_nak && c2_nak_express, c2_nak && !c2_nak_express} | {2{c2_init_rewind}};
+    reg  [1:0] c3_rewinding;
+    reg  [1:0] c4_rewinding;
+
+    always @(posedge clk) begin
+        c3_rewinding <= rst ? 2'b00 : c2_rewinding;
+        c4_rewinding <= rst ? 2'b00 : c3_rewinding;
+    end
+
+    wire [1:0] rewind_in_flight = c1_rewinding | c2_rewinding | c3_rewinding | c4_rewinding;
+    wire       express_take_held = fab_express_first && rewind_in_flight[1];
+    wire       bulk_take_held    = fab_bulk_first && rewind_in_flight[0];
+    wire       express_fabric_ready, bulk_fabric_ready;
+
+    assign fab_express_ready = express_fabric_ready && !express_take_held;
+    assign fab_bulk_ready    = bulk_fabric_ready && !bulk_take_held;
+
+    // class outputs, before the transmit gate
+    wire        class_express_valid, class_express_first, class_express_last, class_express_bad;
+    wire [31:0] class_express_data;
+    wire [1:0]  class_express_bytes;
+    wire        class_bulk_valid, class_bulk_first, class_bulk_last, class_bulk_bad;
+    wire [31:0] class_bulk_data;
+    wire [1:0]  class_bulk_bytes;
+    wire        class_express_ready, class_bulk_ready;
 
     // sequence-to-address table, bulk in 0 to 127 and express in 128 to 255
     wire        express_read_replay, express_read_release, bulk_read_replay, bulk_read_release;
@@ -204,12 +240,12 @@ module replay_engine #(
 
     replay_class #(.EXPRESS(1'b1), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC)) express_class (
         .clk(clk), .rst(rst), .tx_paused(tx_paused),
-        .fab_valid(fab_express_valid), .fab_ready(fab_express_ready),
+        .fab_valid(fab_express_valid && !express_take_held), .fab_ready(express_fabric_ready),
         .fab_data(fab_express_data), .fab_first(fab_express_first),
         .fab_last(fab_express_last), .fab_bytes(fab_express_bytes), .fab_bad(fab_express_bad),
-        .tx_valid(tx_express_valid), .tx_ready(tx_express_ready),
-        .tx_data(tx_express_data), .tx_first(tx_express_first),
-        .tx_last(tx_express_last), .tx_bytes(tx_express_bytes), .tx_bad(tx_express_bad),
+        .tx_valid(class_express_valid), .tx_ready(class_express_ready),
+        .tx_data(class_express_data), .tx_first(class_express_first),
+        .tx_last(class_express_last), .tx_bytes(class_express_bytes), .tx_bad(class_express_bad),
         .tag_valid(c2_valid), .tag_ack(c2_ack_express),
         .tag_rewind((c2_nak && c2_nak_express) || c2_init_rewind),
         .tag_rewind_to_ack(c2_init_rewind), .tag_nak_seq(c2_nak_seq),
@@ -226,12 +262,12 @@ module replay_engine #(
 
     replay_class #(.EXPRESS(1'b0), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC)) bulk_class (
         .clk(clk), .rst(rst), .tx_paused(tx_paused),
-        .fab_valid(fab_bulk_valid), .fab_ready(fab_bulk_ready),
+        .fab_valid(fab_bulk_valid && !bulk_take_held), .fab_ready(bulk_fabric_ready),
         .fab_data(fab_bulk_data), .fab_first(fab_bulk_first),
         .fab_last(fab_bulk_last), .fab_bytes(fab_bulk_bytes), .fab_bad(fab_bulk_bad),
-        .tx_valid(tx_bulk_valid), .tx_ready(tx_bulk_ready),
-        .tx_data(tx_bulk_data), .tx_first(tx_bulk_first),
-        .tx_last(tx_bulk_last), .tx_bytes(tx_bulk_bytes), .tx_bad(tx_bulk_bad),
+        .tx_valid(class_bulk_valid), .tx_ready(class_bulk_ready),
+        .tx_data(class_bulk_data), .tx_first(class_bulk_first),
+        .tx_last(class_bulk_last), .tx_bytes(class_bulk_bytes), .tx_bad(class_bulk_bad),
         .tag_valid(c2_valid), .tag_ack(c2_ack_bulk),
         .tag_rewind((c2_nak && !c2_nak_express) || c2_init_rewind),
         .tag_rewind_to_ack(c2_init_rewind), .tag_nak_seq(c2_nak_seq),
@@ -276,8 +312,10 @@ module replay_engine #(
     wire [11:0] a1_distance = a1_seq - expected[a1_class];
     wire        a1_in_order = (a1_distance == 12'd0);
     wire        a1_ahead    = !a1_in_order && !a1_distance[11];
-    wire        a1_admit    = a1_valid && a1_in_order && a1_room;
-    wire        a1_refuse   = a1_valid && a1_in_order && !a1_room;
+    // a port in resync drops every data frame and asks for no NAK
+    wire        a1_open     = a1_valid && !in_resync;
+    wire        a1_admit    = a1_open && a1_in_order && a1_room;
+    wire        a1_refuse   = a1_open && a1_in_order && !a1_room;
 
     // NAK state per class
     reg [1:0]  nak_want;
@@ -348,7 +386,7 @@ module replay_engine #(
             rx_admit_valid         <= a1_valid;
             rx_admit               <= a1_admit;
             rx_admit_class         <= a1_class;
-            inc_rx_out_of_sequence <= a1_valid && !a1_in_order;
+            inc_rx_out_of_sequence <= a1_open && !a1_in_order;
             ack_renew              <= a1_valid && !a1_in_order && !a1_ahead && !in_resync;
             inc_rx_refused         <= a1_refuse;
             inc_naks_received      <= c1_nak;
@@ -359,7 +397,7 @@ module replay_engine #(
                 nak_out[a1_class]    <= 1'b0;
                 nak_want[a1_class]   <= 1'b0;
                 nak_timing[a1_class] <= 1'b0;
-            end else if (a1_refuse || (a1_valid && a1_ahead && !nak_out[a1_class])) begin
+            end else if (a1_refuse || (a1_open && a1_ahead && !nak_out[a1_class])) begin
                 nak_want[a1_class]        <= 1'b1;
                 nak_out[a1_class]         <= 1'b1;
                 nak_timing[a1_class]      <= 1'b0;
@@ -373,13 +411,15 @@ module replay_engine #(
                 acked[rx_end_class]      <= frame_seq[rx_end_class] + 12'd1;
                 frame_open[rx_end_class] <= 1'b0;
             end else if (end_failed) begin
-                expected[rx_end_class]        <= frame_seq[rx_end_class];
-                frame_open[rx_end_class]      <= 1'b0;
-                nak_want[rx_end_class]        <= 1'b1;
-                nak_out[rx_end_class]         <= 1'b1;
-                nak_timing[rx_end_class]      <= 1'b0;
-                nak_want_seq[rx_end_class]    <= frame_seq[rx_end_class];
-                nak_want_noroom[rx_end_class] <= 1'b0;
+                expected[rx_end_class]   <= frame_seq[rx_end_class];
+                frame_open[rx_end_class] <= 1'b0;
+                if (!in_resync) begin
+                    nak_want[rx_end_class]        <= 1'b1;
+                    nak_out[rx_end_class]         <= 1'b1;
+                    nak_timing[rx_end_class]      <= 1'b0;
+                    nak_want_seq[rx_end_class]    <= frame_seq[rx_end_class];
+                    nak_want_noroom[rx_end_class] <= 1'b0;
+                end
             end else if (rx_end_valid) begin
                 frame_open[rx_end_class] <= 1'b0;
             end
@@ -407,7 +447,7 @@ module replay_engine #(
                 end
                 if (c1_resync)
                     init_want <= 1'b1;
-                if (in_resync && c1_echo == epoch) begin
+                if (c1_leave) begin
                     in_resync <= 1'b0;
                     lost      <= 1'b0;
                 end
@@ -435,6 +475,9 @@ module replay_engine #(
                 peer_epoch_known <= 1'b0;
             if (enter_resync) begin
                 in_resync  <= 1'b1;
+                nak_want   <= 2'b00;
+                nak_out    <= 2'b00;
+                nak_timing <= 2'b00;
                 if (!in_resync || ((local_loss || link_reset) && !lost))
                     epoch  <= epoch + 8'd1;
                 init_want  <= 1'b1;
@@ -460,6 +503,86 @@ module replay_engine #(
                 init_echo    <= peer_epoch_value;
                 init_lost    <= lost;
                 init_resync  <= in_resync;
+            end
+        end
+    end
+
+    // transmit gate
+    wire       stale_event = c1_init_rewind || local_loss || link_reset;
+    reg        stale_event_seen;
+    reg  [1:0] header_taken;
+    reg  [1:0] discarding;
+    reg  [3:0] queued_headers [0:1];
+    reg  [3:0] stale_headers [0:1];
+
+    wire [1:0] class_valid = {class_express_valid, class_bulk_valid};
+    wire [1:0] class_first = {class_express_first, class_bulk_first};
+    wire [1:0] class_last  = {class_express_last, class_bulk_last};
+    wire [1:0] tx_ready    = {tx_express_ready, tx_bulk_ready};
+
+    // Headers enter a class FIFO from the fabric (unless dropped in resync)
+    // or from a replay. Both are seen one cycle late, which is early enough
+    // because the FIFO adds a cycle.
+    wire [1:0] header_pushed = (header_taken & ~inc_dropped_in_resync) | inc_tx_replayed;
+    wire [3:0] queued_now [0:1];
+    wire [3:0] stale_now [0:1];
+    wire [1:0] head_header  = class_valid & class_first;
+    wire [1:0] head_drop;
+    wire [1:0] pass_through = class_valid & ~(discarding | head_drop);
+    wire [1:0] class_ready  = discarding | head_drop | tx_ready;
+    wire [1:0] header_popped = head_header & class_ready;
+
+    genvar k;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : g_gate
+            assign queued_now[k] = queued_headers[k] + {3'd0, header_pushed[k]};
+            assign stale_now[k]  = stale_headers[k] + {3'd0, stale_event_seen && header_pushed[k]};
+            assign head_drop[k]  = head_header[k] && (in_resync || c1_init_rewind || stale_now[k] != 4'd0);
+        end
+    endgenerate
+
+    assign class_express_ready = class_ready[1];
+    assign class_bulk_ready    = class_ready[0];
+
+    assign tx_express_valid = pass_through[1];
+    assign tx_express_data  = class_express_data;
+    assign tx_express_first = class_express_first;
+    assign tx_express_last  = class_express_last;
+    assign tx_express_bytes = class_express_bytes;
+    assign tx_express_bad   = class_express_bad;
+    assign tx_bulk_valid    = pass_through[0];
+    assign tx_bulk_data     = class_bulk_data;
+    assign tx_bulk_first    = class_bulk_first;
+    assign tx_bulk_last     = class_bulk_last;
+    assign tx_bulk_bytes    = class_bulk_bytes;
+    assign tx_bulk_bad      = class_bulk_bad;
+
+    // Frames queued before a renumbering or an INIT rewind carry numbers that
+    // are stale or about to be replayed anyway, so they are dropped unsent
+    // like the frames due in resync.
+    always @(posedge clk) begin
+        if (rst) begin
+            stale_event_seen <= 1'b0;
+            header_taken     <= 2'b00;
+            discarding       <= 2'b00;
+            for (c = 0; c < 2; c = c + 1) begin
+                queued_headers[c] <= 4'd0;
+                stale_headers[c]  <= 4'd0;
+            end
+        end else begin
+            stale_event_seen <= stale_event;
+            header_taken     <= {fab_express_valid && fab_express_ready && fab_express_first,
+                                 fab_bulk_valid && fab_bulk_ready && fab_bulk_first};
+            for (c = 0; c < 2; c = c + 1) begin
+                queued_headers[c] <= queued_now[c] - {3'd0, header_popped[c]};
+                if (stale_event)
+                    stale_headers[c] <= queued_now[c] - {3'd0, header_popped[c]};
+                else
+                    stale_headers[c] <= stale_now[c] - {3'd0, head_drop[c]};
+                if (class_valid[c] && class_ready[c] && class_last[c])
+                    discarding[c] <= 1'b0;
+                else if (head_drop[c])
+                    discarding[c] <= 1'b1;
             end
         end
     end

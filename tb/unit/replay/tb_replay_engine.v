@@ -182,6 +182,55 @@ module tb_replay_engine;
         end
     endfunction
 
+    // Admission and write monitors. A header may be taken only when its whole
+    // frame fits the region as it stands in that cycle, a held table write may
+    // not be replaced, and a ring read may not meet the staged write of its word.
+    function [10:0] free_space;
+        input [9:0] first;
+        input [9:0] stop;
+        input       empty;
+        begin
+            if (empty)
+                free_space = 11'd1024;
+            else if (first == stop)
+                free_space = 11'd0;
+            else
+                free_space = 11'd1024 - ((stop - first) & 10'h3FF);
+        end
+    endfunction
+
+    function [10:0] frame_words;
+        input [10:0] len;
+        begin
+            frame_words = (len + 11'd3) >> 3;
+        end
+    endfunction
+
+    integer bulk_write_waits;
+
+    always @(posedge clk) begin
+        if (!rst && dut.express_class.fab_take && dut.express_class.mode == 0 && dut.express_class.header_ok
+            && frame_words(dut.express_class.fab_data[10:0]) > free_space(dut.express_class.ap,
+                dut.express_class.reserve_end, dut.express_class.released == dut.express_class.tx_next))
+            fail("express header taken without room for its frame");
+        if (!rst && dut.bulk_class.fab_take && dut.bulk_class.mode == 0 && dut.bulk_class.header_ok
+            && frame_words(dut.bulk_class.fab_data[10:0]) > free_space(dut.bulk_class.ap,
+                dut.bulk_class.reserve_end, dut.bulk_class.released == dut.bulk_class.tx_next))
+            fail("bulk header taken without room for its frame");
+        if (!rst && dut.express_class.frame_end && dut.express_class.write_held && !dut.express_write_grant)
+            fail("express table write overwritten before it was done");
+        if (!rst && dut.bulk_class.frame_end && dut.bulk_class.write_held && !dut.bulk_write_grant)
+            fail("bulk table write overwritten before it was done");
+        if (!rst && dut.bulk_write_request && !dut.bulk_write_grant)
+            bulk_write_waits = bulk_write_waits + 1;
+        if (!rst && dut.express_class.ring_read && dut.express_class.ring_write_stage
+            && dut.express_class.ring_read_addr == dut.express_class.ring_write_addr)
+            fail("express ring read and write of one word in one cycle");
+        if (!rst && dut.bulk_class.ring_read && dut.bulk_class.ring_write_stage
+            && dut.bulk_class.ring_read_addr == dut.bulk_class.ring_write_addr)
+            fail("bulk ring read and write of one word in one cycle");
+    end
+
     // counters
     always @(posedge clk) begin
         if (!rst) begin
@@ -349,6 +398,7 @@ module tb_replay_engine;
         ecc_bad_expected = 2'b00;
         replayed_count[0] = 0; replayed_count[1] = 0;
         timeout_count = 0; corrected_count = 0; uncorrectable_count = 0; resync_count = 0;
+        bulk_write_waits = 0;
 
         // reset, then finish the resync that a reset starts
         wait_cycles(5);
@@ -511,6 +561,27 @@ module tb_replay_engine;
         send_ack(12'd6, 12'd15);
         wait_idle;
 
+        // both classes end a frame in one cycle, so the bulk table write waits
+        $display("test: table writes of both classes in one cycle");
+        mark = bulk_write_waits;
+        fork
+            send_frame(0, 200, 1'b0);
+            send_frame(1, 200, 1'b0);
+        join
+        wait_idle;
+        if (bulk_write_waits == mark)
+            fail("bulk table write did not wait for express");
+        mark = seen_count[0];
+        send_nak(1'b0, 12'd15, 12'd6, 12'd15);
+        wait_idle;
+        expect_headers(0, mark, 1, {12'd15}, 1'b1);
+        mark = seen_count[1];
+        send_nak(1'b1, 12'd6, 12'd6, 12'd16);
+        wait_idle;
+        expect_headers(1, mark, 1, {12'd6}, 1'b1);
+        send_ack(12'd7, 12'd16);
+        wait_idle;
+
         // receive side
         $display("test: receive side");
         admitted = 0;
@@ -569,6 +640,7 @@ module tb_replay_engine;
         wait_cycles(20);
         if (replayed_count[0] == 0 || replayed_count[1] == 0)
             fail("replay counters did not move");
+        $display("bulk table writes that waited for express: %0d", bulk_write_waits);
         if (errors == 0)
             $display("tb_replay_engine: PASS");
         else

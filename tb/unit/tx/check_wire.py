@@ -640,6 +640,10 @@ class Checker:
             if packet.kind not in ("ack", "nak", "init", "short"):
                 continue
             started = packet.start - 1
+            if packet.kind == "init":
+                if packet.end != "fcs":
+                    self.fail("cut", f"init at cycle {packet.start} was cut")
+                continue
             arrivals = [cycle for cycle, _, _ in offers if started < cycle <= packet.last - 1]
             if packet.end == "fcs" and arrivals:
                 self.fail("cut", f"{packet.kind} at cycle {packet.start} went on after a data frame "
@@ -691,7 +695,7 @@ class Checker:
         if self.log.waits and not allowed:
             self.fail("waiting", f"waiting_for_last asserted {len(self.log.waits)} times, first at cycle "
                       f"{self.log.waits[0]}")
-        if self.log.underruns and not allowed:
+        if self.log.underruns:
             self.fail("underrun", f"serializer ran empty inside a frame at cycle {self.log.underruns[0]}")
         self.stats["waits"] = len(self.log.waits)
 
@@ -759,10 +763,10 @@ class Checker:
     def test_dry(self, packets):
         if self.stats["cut for dry"] < 1:
             self.fail("dry", "no fragment was closed where its data ran dry")
-        if self.stats["stall stomps"] != 1:
-            self.fail("dry", f"{self.stats['stall stomps']} stall stomps, expected 1")
+        stalled = set(self.log.expect.get("stall_stomp", []))
+        if self.stats["stall stomps"] != len(stalled):
+            self.fail("dry", f"{self.stats['stall stomps']} stall stomps, expected {len(stalled)}")
         # waiting_for_last rises in exactly the frames whose data stalled where no cut was legal
-        stalled = {(0, 2), (0, 3), (0, 4), (1, 1)}
         for class_bit in (0, 1):
             for frame in self.sent[class_bit]:
                 first, last = frame["fragments"][0].start, frame["fragments"][-1].last
@@ -787,13 +791,25 @@ class Checker:
         if self.stats["cuts"] < 8:
             self.fail("cut", f"only {self.stats['cuts']} cut control frames")
         for previous, packet in zip(packets, packets[1:]):
-            if previous.end == "cut" and (packet.gap_before != 12 or not self.data_start(packet)):
+            was_cut = previous.end == "cut" or previous.kind == "short"
+            # an INIT asked for goes ahead of the data frame that made the cut
+            if was_cut and packet.kind == "init" and packet.end == "fcs":
+                continue
+            if was_cut and (packet.gap_before != 12 or not self.data_start(packet)):
                 self.fail("cut", f"cut frame at cycle {previous.start} not followed by a data frame after 12 bytes")
-        for kind in ("nak", "init"):
-            starts = len(self.log.counters[kind + "s_sent"])
-            if starts < 2 or self.stats[f"{kind} fcs"] != 1:
-                self.fail("cut", f"{kind}: {starts} started and {self.stats[kind + ' fcs']} whole, "
-                          "expected one cut and one whole")
+        starts = len(self.log.counters["naks_sent"])
+        if starts < 2 or self.stats["nak fcs"] != 1:
+            self.fail("cut", f"nak: {starts} started and {self.stats['nak fcs']} whole, "
+                      "expected one cut and one whole")
+        # an INIT is never cut, the data frame that turns up during it waits
+        starts = len(self.log.counters["inits_sent"])
+        if starts != 2 or self.stats["init fcs"] != 2:
+            self.fail("cut", f"init: {starts} started and {self.stats['init fcs']} whole, expected two whole")
+        ahead = [i for i in range(1, len(packets) - 1)
+                 if (packets[i - 1].end == "cut" or packets[i - 1].kind == "short")
+                 and packets[i].kind == "init" and self.data_start(packets[i + 1])]
+        if len(ahead) != 1:
+            self.fail("cut", f"{len(ahead)} INITs sent between a cut control frame and its data frame, expected 1")
 
     def test_pause_tx(self, packets):
         pauses = [p for p in packets if p.kind == "pause"]

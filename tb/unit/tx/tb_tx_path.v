@@ -4,7 +4,6 @@ module tb_tx_path;
     localparam [2:0] PORT          = 3'd5;
     localparam       REPEAT_CYCLES = 600;
     localparam       QUANTUM       = 32;
-    localparam       STALL         = 200;
     localparam       LIMIT         = 400000;
 
     reg         clk = 1'b0;
@@ -66,8 +65,7 @@ module tb_tx_path;
     tx_path #(
         .PORT                 (PORT),
         .PAUSE_REPEAT_CYCLES  (REPEAT_CYCLES),
-        .PAUSE_QUANTUM_CYCLES (QUANTUM),
-        .STALL_CYCLES         (STALL)
+        .PAUSE_QUANTUM_CYCLES (QUANTUM)
     ) dut (
         .clk(clk), .rst(rst),
         .tx_express_valid(express_valid), .tx_express_ready(express_ready), .tx_express_data(express_data),
@@ -308,8 +306,8 @@ module tb_tx_path;
             test = "sizes";
         log = $fopen("tx.log", "w");
         $fdisplay(log, "T %0s", test);
-        $fdisplay(log, "P port=%0d repeat=%0d quantum=%0d stall=%0d quanta=256 mac=%012x", PORT, REPEAT_CYCLES,
-                  QUANTUM, STALL, mac_address);
+        $fdisplay(log, "P port=%0d repeat=%0d quantum=%0d quanta=256 mac=%012x", PORT, REPEAT_CYCLES,
+                  QUANTUM, mac_address);
 
         repeat (3) @(posedge clk);
         #1 source_rst = 1'b0;
@@ -377,13 +375,16 @@ module tb_tx_path;
                 express_source.add(64, 6 + index, 4100 + 110 * index, 0, -1, 0, 0);
         end else if (test == "dry") begin
             $fdisplay(log, "E allow_wait");
-            // runs dry at a legal point, then at points where it cannot be closed
+            // runs dry at a legal point, then at points where it cannot be closed, short and long
             bulk_source.add(600, 1, 50, 0, 30, 120, 0);
             bulk_source.add(600, 2, 800, 0, 5, 400, 0);
-            $fdisplay(log, "E stall_stomp 0 2");
             bulk_source.add(600, 3, 2000, 0, 5, 20, 0);
             bulk_source.add(200, 4, 2600, 0, 47, 80, 0);
             express_source.add(300, 1, 3000, 0, 10, 20, 0);
+            $fdisplay(log, "E stall_stomp 0 2");
+            $fdisplay(log, "E stall_stomp 0 3");
+            $fdisplay(log, "E stall_stomp 0 4");
+            $fdisplay(log, "E stall_stomp 1 1");
             bulk_source.add(300, 5, 3400, 0, -1, 0, 0);
         end else if (test == "stomp") begin
             express_source.add(100, 1, 50, 1, -1, 0, 0);
@@ -441,10 +442,19 @@ module tb_tx_path;
             request_nak(0, 12'h321, 0);
             bulk_source.add(300, 1, time_at + 4, 0, -1, 0, 0);
             time_at = time_at + 400;
+            // an INIT is not cut, the express frame waits for it
             at(time_at);
             request_init(8'h33, 8'h44, 0, 1);
             express_source.add(200, express_seq, time_at + 6, 0, -1, 0, 0);
             express_seq = express_seq + 1;
+            // an INIT asked for while a data frame cuts an ACK goes ahead of that data frame
+            time_at = time_at + 400;
+            at(time_at);
+            ack_express = ack_express + 1;
+            express_source.add(64, express_seq, time_at + 5, 0, -1, 0, 0);
+            express_seq = express_seq + 1;
+            at(time_at + 3);
+            request_init(8'h35, 8'h44, 0, 0);
         end else if (test == "pause_tx") begin
             at(100);
             xoff = 1'b1;

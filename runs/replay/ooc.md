@@ -1,9 +1,11 @@
 # Replay engine, out of context
 
-`make replay-ooc` synthesizes `replay_engine` alone with `synth_ecp5` (Yosys
-0.69) and places and routes it with nextpnr-ecp5 0.11.1 for the LFE5U-85F,
+The figures of this first section are from the engine alone, before its
+ports were registered in the wrapper described in the last section. At that
+time `make replay-ooc` synthesized `replay_engine` alone with `synth_ecp5` (Yosys
+0.69) and placed and routed it with nextpnr-ecp5 0.11.1 for the LFE5U-85F,
 CABGA381, speed grade 7, `--out-of-context --freq 62.5 --placer static`, on
-the default seed. The target fails unless it finds 9 DP16KD, at most 32 LUT
+the default seed. The target failed unless it found 9 DP16KD, at most 32 LUT
 RAM cells and an Fmax of at least 83.33 MHz in the nextpnr log.
 
 ## Figures
@@ -95,3 +97,161 @@ FAIL 45320: bulk replay reads a released ring word
   first case the model applied no flip (it sent no standalone ACK to flip),
   so its replay came from the timer alone, and whether an ack then lands
   during the replay depends on the testbench timing.
+
+
+## Replay engine, out of context with registered ports
+
+The bridge image missed `core_clk` on a path from the last register slice
+of an express stream through the admission compare of `replay_class` into
+the table-write arbitration of the engine. `make replay-ooc` did not show
+it, because the engine's inputs came straight from pins, which nextpnr does
+not time. We now time the engine inside `tb/unit/replay/ooc_wrapper.v`
+(module `ooc_wrapper`), which puts a register on every input and
+output port, so every path from the fabric, the MACs and the ingress queues
+ends or starts at a register as it does in the bridge image.
+
+All runs use Yosys 0.69 (`synth_ecp5`) and nextpnr-ecp5 0.11.1 with
+`--85k --package CABGA381 --speed 7 --out-of-context --freq 62.5`, seeds 1
+to 4, with the heap and the static placer.
+
+## Cause
+
+With registered inputs the old RTL still reached 84.27 to 89.37 MHz, but
+its worst path on every one of the eight runs was the path seen in the
+bridge image. It started at the fabric word register, ran through the
+adder and the carry-chain compare of `need_words <= free_words`, the
+`fab_ready` mux, `frame_end`, the express table-write request and the table
+address mux, and ended at the table block RAM address or at the bulk
+class's held write:
+
+```
+base static seed 2: fab_express_word -> engine.table_mem.0.0 ADA11, 11.87 ns
+Info: 4.07 ns logic, 7.80 ns routing
+Info: Max frequency for clock 'clk': 84.27 MHz (PASS at 62.50 MHz)
+```
+
+## Fix
+
+Four changes, all in `replay_class.v`:
+
+* The fit of a header is registered (`header_fits`, `header_need`). It is
+  computed while the header is offered and used in the next cycle, because
+  a source never withdraws a word it has offered. The compare is written as
+  length <= 8 free + 4, which is the same test without the adder. A header
+  is therefore taken in its second offered cycle at the earliest.
+* Every table write goes through the held register (`write_held`,
+  `held_index`, `held_data`), so the arbitration in `replay_engine` sees
+  only registers. A table write now comes one cycle after the last word, and
+  a bulk write that meets an express write one cycle later.
+* The ring word is registered ahead of the SECDED encoder, so the fabric
+  data pass one mux before a register. The ring is written one cycle after
+  the word is taken.
+* At R0 the end test (`boundary_end`) runs beside the window check instead
+  of after its mux, and `r_seq` follows `boundary_seq` in every idle cycle,
+  so its load enable no longer waits for the compare.
+
+`replay_engine.v` and the SECDED files are unchanged. A variant that split
+the overall parity of the decoder over its two stages was tried and
+dropped. It made the decoder 37 LUTs larger and was slower than the
+original on every seed (97.3 to 104.0 MHz, against 101.7 to 107.6 MHz).
+
+## Results
+
+| Placer, seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| heap, 1 | 87.81 | 101.01 |
+| heap, 2 | 87.57 | 102.72 |
+| heap, 3 | 88.38 | 107.11 |
+| heap, 4 | 88.57 | 105.81 |
+| static, 1 | 87.15 | 96.63 |
+| static, 2 | 84.27 | 97.14 |
+| static, 3 | 88.98 | 100.48 |
+| static, 4 | 89.37 | 104.57 |
+
+After the change the worst path of every run starts at a ring block RAM
+output, which arrives about 5 ns into the cycle, and ends in the first
+stage of the SECDED decoder:
+
+```
+after static seed 1: engine.bulk_class.ring_mem.0.2 -> decoder.syndrome, 10.35 ns
+Info: 6.09 ns logic, 4.26 ns routing
+```
+
+Counted on the flattened netlist of `replay_engine` alone, the deepest
+path from an input port to a register or RAM input had 8 levels (LUTs, and
+one per carry chain entered) and crossed two carry chains and both classes.
+It now has 5 levels, and no path from a fabric input reaches the other
+class or the table.
+
+| Engine alone, `make replay-ooc` | Before | After |
+|---|---|---|
+| LUT4 (Yosys) | 2,115 | 1,990 |
+| CCU2C (Yosys) | 357 | 357 |
+| TRELLIS_COMB (nextpnr) | 3,221 | 3,096 |
+| TRELLIS_FF | 1,398 | 1,568 |
+| Fmax, ports from pins, static placer, seed 1 | 88.39 MHz | 92.76 MHz |
+
+The 170 added flip-flops are the ring write stage (75 a class) and the
+registered fit. The LUT count fell by 125, and we have not traced which of
+the changes saved them.
+
+## Where the logic goes
+
+Synthesized with `synth_ecp5 -noflatten`, one engine splits as below. The
+estimate allows 1,200 LUTs for an engine, and the two SECDED encoders and
+decoders alone take 544.
+
+| Module | LUT4 | CCU2C | FF | LUT RAM |
+|---|---|---|---|---|
+| `replay_engine` itself (tags, table, receive side, resync) | 443 | 72 | 320 | 3 |
+| `replay_class`, express, without SECDED | 533 | 145 | 485 | 10 |
+| `replay_class`, bulk, without SECDED | 585 | 145 | 485 | 10 |
+| `secded72_enc`, each of two | 103 | 0 | 0 | 0 |
+| `secded72_dec`, each of two | 169 | 0 | 140 | 0 |
+
+Before mapping, each class holds thirteen 12-bit subtractors and four
+12-bit adders (each window check takes two subtractors), and every CCU2C
+takes two logic cells in nextpnr. The decoders are
+not shared. Both classes can replay at once and each reads its own ring
+region, so one decoder would need a mux on the late block RAM outputs,
+which are the worst path now.
+
+## Checks
+
+`make test-replay-unit` passes on the changed RTL, and
+`make test-replay-unit-bug` still catches its planted fault:
+
+```
+FAIL 45336: bulk replay reads a released ring word
+```
+
+The unit testbench gained four monitors and one directed case. A header
+may be taken only when its whole frame fits the region as it stands in that
+cycle. A table write may not be replaced before it was done. A ring read
+may not meet the staged ring write of its word. The new case ends a frame on
+both classes in the same cycle and replays both frames from their table
+entries, and the testbench fails unless a bulk write waited for express.
+Each new check was seen to fail on a planted fault:
+
+| Planted fault | Check output |
+|---|---|
+| fit compare removed from `header_fits` | `FAIL 517656: bulk header taken without room for its frame` |
+| held write never cleared | `FAIL 1016: bulk table write overwritten before it was done` |
+| bulk write always granted | `FAIL 534520: bulk table write did not wait for express` |
+| ring write stage sticky, at the read address | `FAIL 9416: bulk ring read and write of one word in one cycle` |
+
+## Not met or not checked
+
+* The bridge image was not placed again with the new engine, so the gain in
+  `core_clk` there is not known.
+* The pipeline model in the repository still describes the old timing. A
+  changed model with the registered fit, every table write one cycle after
+  L, an express write in at most one of two cycles and the staged ring
+  write passed with 1,727,892 states in 577 s. The old model has 1,291,896
+  states and took 354 s on the same loaded machine, so both are above the
+  300 s default limit of `run.sh`. The two new assertions were seen to
+  fail. "table write overwritten before it was done" fired while the
+  express writes were still unconstrained, and "ring read meets the staged
+  ring write" fired on a stage that was never cleared.
+* Area was not reduced on purpose. The saving of 125 LUTs came with the
+  timing changes.

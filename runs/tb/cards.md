@@ -128,3 +128,204 @@ design could finish in time. Their durations were raised to 900 us and
 1,700 us. The first then passes; the second fails at its resets like the
 other six cases that contain a core reset, and all seven stay in
 `make test-tb` as listed misses.
+
+## Resync, reset and clock-stop faults in the RTL
+
+We went through the ten listed misses from their traces, against the
+specification's "Control frames" and "Resync" rules. The runs below were
+made on a copy of the committed tree with only `rtl/replay/replay_engine.v`,
+`rtl/mac/tx_path.v` and `tb/unit/tx/` changed, so that the bench and the
+checker stayed fixed while we worked. Five faults were the RTL's. The rest
+of the findings are the checker's or the bench's, and are listed at the end.
+
+### Causes and fixes
+
+Clock stop inside a frame. When the clock into B.0 stopped, the bulk frame
+that B.4 was cutting through ran dry at a point where no legal cut existed.
+The transmit merge waited there, as the stall rule says, but the serializer
+cannot hold TX_CTL high without data, so it ran empty and the frame ended on
+the wire with whatever four bytes came last. The abort from the receive side
+comes 512 ns later, far too late. First wrong line (`tb_r4_resync_causes`):
+
+```
+30374400 wire B.4 data class=bulk seq=9 len=85 ack_e=0 ack_b=11 frag=whole end=bad bytes=80
+```
+
+`tx_path.v` now closes a frame of either class with the stomp code in the
+slot where the wire needs a data word that is not there and no legal cut
+exists, and drops the rest of that frame as it arrives. These closes are
+counted in `stall_stomps` and `tx_stomped`, and the 12.4 us stall timer and
+its `STALL_CYCLES` parameter are gone. After the fix:
+
+```
+30406400 wire B.4 data class=bulk seq=9 len=85 ack_e=0 ack_b=11 frag=whole end=stomp bytes=84
+```
+
+Receive side in resync. A port in resync still admitted frames in sequence
+and asked for NAKs for frames ahead. In `model_resync_drops_data`, B.0 was in
+resync after its reset (its INITs carried `resync` until 41 us) and still
+sent `28238400 wire B.0 ctrl type=nak class=bulk seq=0`. Admission, refusal
+and the NAK for a frame ahead are now taken only outside resync. Entry into
+resync clears the NAK state, and a frame that fails in resync moves
+`expected` back without a NAK.
+
+Data frames in resync. `replay_class.v` starts a replay on any accepted
+rewind, so a NAK taken in resync was answered with replayed frames. In the
+same case A.4 was in resync from 24.8 us and sent
+`27630400 wire A.4 data class=bulk seq=7 ... frag=whole end=fcs`. We did not
+change `replay_class.v`. Instead a gate between each class and the transmit
+merge drops, unsent, every frame whose header reaches it while the port is in
+resync. The frame stays in the ring, and the INIT that ends the resync now
+rewinds the class to its ack numbers even when its epoch was recorded
+before, so the frame goes out after the exchange. After the fix A.4 sends
+nothing between its INITs at 24.8 us and 41.6 us, then seq 0 and seq 1.
+
+New frame ahead of the replay after renumbering. A rewind reaches
+`rewind_pending` only at the end of C4. The INIT that ends a resync takes
+the port out of resync at C1, so for three cycles `header_ok` was true and
+a waiting fabric frame was taken under the new numbers. Headers already
+waiting in a class FIFO had also been numbered before the renumbering. From
+`tb_reset_core`:
+
+```
+93622400 wire B.2 ctrl type=init class=bulk seq=2 ack_e=0 ack_b=0 flags=0 end=fcs
+95222400 wire B.2 data class=bulk seq=1 len=172 ack_e=0 ack_b=0 frag=whole end=fcs bytes=176
+98230400 wire B.2 data class=bulk seq=0 len=348 ack_e=0 ack_b=0 frag=whole end=fcs bytes=352
+```
+
+The engine now keeps fabric headers of a rewinding class out from C1 to C4.
+It also counts the headers waiting in each class FIFO (taken from the fabric
+or pushed by a replay, seen through the class's own counter pulses) and
+drops those that were queued before a renumbering, an INIT rewind or a
+reset of the link state. After the fix B.2 answers at 93.6 us and its first
+frame is seq 0 at 96.6 us, and B.0's first frame after its answer is express
+seq 0 at 95.6 us.
+
+INIT cut by a data frame. A standalone INIT could be cut by a data frame,
+and after any cut the data frame went first even with an INIT asked for.
+The data frame behind an answer INIT is usually the replay that the INIT
+has just rewound, and the peer drops it until the answer arrives. In the
+committed RTL B.0 sent `95286400 ... class=express seq=2` ahead of its
+answer `95542400 ... type=init ... flags=0`. An INIT is now never cut, and
+after a cut an INIT that is asked for goes before the data frame. A NAK may
+still be cut once, as before.
+
+### Acks after a reset
+
+The findings "ack_b=11 passes the 0 frames sent the other way" and "ack
+falls back" are the checker's. The Receive rules set `expected` and `acked`
+to zero after a link-state reset, and step 2 of the INIT rules does the same
+when an INIT with `lost` and a new epoch is taken, so the acks fall back to
+zero there by rule. Until that INIT is taken, the port still acks in the old
+numbering, which the Receive rules allow ("an ack outside the window is
+normal in resync"). In `model_resync_sends_no_data` card A's INITs with
+`lost` went out 294 ns after each reset ended and did not arrive, because
+B.0's receive path was still coming back from the clock loss. B.0 kept
+sending `ack_b=7` until it took A's periodic INIT at 37.1 us, and then
+`37582400 wire B.0 ctrl type=ack ... ack_b=0`. We found no tag or INIT that
+carried a stale number after the port's own reset or renumbering.
+
+### Results
+
+Each case was run before and after on the same bench and the same checker,
+with five cases at a time and the stage's wall-clock limit of 240 s per
+case. The machine was heavily loaded during the first run, and the committed
+RTL's `model_double_reset_refused` hit that limit. The last column runs the
+checker as it is being corrected for resets (not committed, `--stamp end`)
+over the same traces.
+
+| Case | Committed RTL, findings | Fixed RTL, findings | Fixed RTL, checker under correction |
+|---|---|---|---|
+| tb_r4_resync_causes | 13 | 9 | pass |
+| tb_reset_core | 9 | 7 | pass |
+| tb_reset_pll | 9 | 7 | pass |
+| model_both_reset_init_lost | 3 | 2 | 1, bench |
+| model_double_reset_refused | 42, wall-clock limit hit at 240 s | 6 | pass |
+| model_epoch_repeated_causes | 4 | 4 | pass |
+| model_reset_both_in_turn | 9 | 8 | 7, bench |
+| model_resync_drops_data | 1 | pass | pass |
+| model_resync_sends_no_data | 4 | 4 | pass |
+| model_stale_ack_in_resync | 20 | 14 | pass |
+
+All 22 cases that passed before still pass. `make test-tb` on the copy took
+7 min 11 s with five jobs and passed 23 cases. The stage itself still
+fails, only because `model_resync_drops_data` now passes while it is listed
+as a known miss. A second copy, of everything then in the working checkout
+(the bench and checker being corrected included), passed 31 of its 33 cases
+and failed only `model_both_reset_init_lost` and `model_reset_both_in_turn`.
+A run in the working checkout itself was lost, because sources changed under
+it and the parallel rebuilds crashed the compiler.
+
+Apart from the bench fault below, every finding left against the fixed RTL
+with the committed checker is one of three kinds: a frame cut by a core
+reset and logged at its end, after the reset began ("starts ... while in
+resync", "bad check code", "first frame has seq=N"), an ack in the old
+numbering before the INIT with `lost` was taken, or an ack back at zero
+after it. Under the corrected checker the
+committed RTL already passes `model_epoch_repeated_causes` and
+`model_resync_sends_no_data`, so those two were the checker's alone.
+
+The two bench findings are one fault. When a stimulus holds two core
+resets, the bench resets card B for both. In `model_reset_both_in_turn`
+("reset B core at_us=20", "reset A core at_us=45") the INITs with `lost`
+come from card B at 21.3 us and again at 46.3 us, and in
+`model_both_reset_init_lost` (both cards at 30 us) only card B sends them.
+The corrected checker reports it as "card A reset at stimulus line 7, but
+A.4, A.5, A.6, A.7 sent no INIT with lost".
+
+Out-of-context timing on seed 1, committed file against changed file with
+the same tools: `tx_path` 89.53 MHz and 90.19 MHz, and `replay_engine` with
+the committed `replay_class.v` 88.39 MHz and 91.68 MHz (3,221 and 3,303
+TRELLIS_COMB, 1,398 and 1,423 TRELLIS_FF, 9 DP16KD each). Both stay above
+the 83.33 MHz target. Only seed 1 was run.
+
+### Unit tests changed
+
+`tb_tx_path` test `dry` now expects the four frames whose data stall where no
+cut is legal (bulk 2, 3 and 4, express 1) to be stomped at once, and the
+serializer model's underrun check is no longer waived for that test. Test
+`cut` now expects the INIT to go whole with the express frame waiting, and
+a new step cuts an ACK with a data frame while an INIT is asked for and
+expects the INIT before the data frame. A control frame cut inside its tag
+must now be followed by its data frame too, as one cut after its tag always
+had to be. Each changed check was run once on a planted copy of `tx_path.v`
+under `build/h1/plant/`:
+
+| Planted | Test | What the check printed |
+|---|---|---|
+| committed `tx_path.v` (stall timer) | dry | `[underrun] serializer ran empty inside a frame at cycle 824`, `[dry] 0 stall stomps, expected 4` |
+| INIT may be cut | cut | `[cut] init at cycle 2061 was cut` |
+| data frame first after a cut, INIT or not | cut | `[cut] 0 INITs sent between a cut control frame and its data frame, expected 1` |
+| data frame never first after a cut (`nak_after_cut` of `tx-mutants`) | cut | `[cut] cut frame at cycle 1661 not followed by a data frame after 12 bytes` |
+
+`tx-mutants` first caught 15 of its 17 faults. `nak_after_cut` had been
+caught only through the cut INIT, which no longer exists, hence the check on
+frames cut inside their tag. `no_waiting_flag` left out the `data_stall`
+term of `waiting_for_last`, and once every stall ends in a stomp that term
+differs from `dry_stomp` only in the cycle in which the stomp waits for the
+CRC, so the test could not see it. `waiting_for_last` is now `data_stall`
+alone (the same signal, since `dry_stomp` implies it), and the fault ties it
+to zero. After both changes `tx-mutants` caught 17 of 17.
+
+`test-replay-unit` is unchanged and passes. Its testbench acknowledges an
+answer INIT only after the replay it expects has left, so by its code a
+gate that held frames in resync would stall it (this was read, not run).
+The engine drops those frames instead.
+
+### Open
+
+* The changes were not re-run through the Murphi link model. The model
+  holds a port's data frames while it is in resync and sends them after it,
+  where the RTL drops them and rewinds at the INIT that ends the resync. The
+  model has no such rewind.
+* The specification still says that the merge waits in an open fragment
+  with no legal cut, that a cut INIT is sent again, and (in the replay
+  engine section) that replays run in resync. These texts need the changes
+  above.
+* The first INIT after a core reset is lost whenever the reset also stopped
+  the peer's receive clock, so every such resync takes one INIT period
+  (16 us) longer than it needs to.
+* The replay counter also counts replay headers that the gate then drops.
+* If an INIT rewind is ignored because its acks lie outside the window,
+  the frames dropped at the gate wait for the replay timer. None of the
+  cases above does this.
