@@ -1,9 +1,10 @@
 # nextpnr pre-place script: fixed regions of the shell
 import os
+import re
 
-# Instance paths, matched anywhere in a cell's hierarchical name
+# Instance paths. shell_port_io keeps its hierarchy through synthesis, so
+# every cell of a port starts with its instance path.
 PORT_INSTANCE = os.environ.get("SHELL_PORT_INSTANCE", "g_port[{n}].u_io")
-CLOCK_INSTANCE = os.environ.get("SHELL_CLOCK_INSTANCE", "u_clocks")
 HOST_INSTANCE = os.environ.get("SHELL_HOST_INSTANCE", "u_host")
 
 # Out-of-context runs of one unit: every fabric cell belongs to this port
@@ -22,6 +23,16 @@ RIGHT_PORTS = range(4, 8)
 # Pads, DDR registers, PLL and clock buffers stay where the pins put them
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "DP16KD", "CCU2C"}
 
+# Cells that stay free. The transmit reset relays of each port carry
+# tx_reset from the clock logic to the pins, so they must sit on the way. The
+# host register file feeds every port in core_clk, and held in the corner it
+# made the longest core paths of the design.
+RELAY_CELLS = re.compile(r"\.tx_reset_relay_(first|second)(_TRELLIS_FF_Q.*)?$")
+HOST_REGISTERS = HOST_INSTANCE + ".u_regs."
+
+# Nets whose driver and users nextpnr packs into one slice or one chain
+CLUSTER_DRIVER_PORTS = re.compile(r"^(FCO|OFX|WADO\d|WDO\d)$")
+
 
 def map_items(container):
     # The map iterator of these bindings cannot be used in a comprehension
@@ -35,60 +46,90 @@ def map_items(container):
         found.append((pair.first, pair.second))
 
 
-def in_instance(name, instance):
-    return name.startswith(instance + ".") or ("." + instance + ".") in name
+def region_of_port(port):
+    return "shell_left" if port in LEFT_PORTS else "shell_right"
 
 
 def region_of_name(name):
+    if RELAY_CELLS.search(name) or name.startswith(HOST_REGISTERS):
+        return None
     if OOC_PORT is not None:
-        return "shell_left" if int(OOC_PORT) in LEFT_PORTS else "shell_right"
+        return region_of_port(int(OOC_PORT))
     for port in list(LEFT_PORTS) + list(RIGHT_PORTS):
-        if in_instance(name, PORT_INSTANCE.format(n=port)):
-            return "shell_left" if port in LEFT_PORTS else "shell_right"
-    if in_instance(name, CLOCK_INSTANCE) or in_instance(name, HOST_INSTANCE):
+        if name.startswith(PORT_INSTANCE.format(n=port) + "."):
+            return region_of_port(port)
+    if name.startswith(HOST_INSTANCE + "."):
         return "shell_top_right"
     return None
 
 
-def region_of_neighbours(cell):
-    # Cells that nextpnr made itself (carry ends, for example) take the region of their connected cells
-    regions = set()
-    for _, port in map_items(cell.ports):
-        net = port.net
-        if net is None:
-            continue
-        names = []
-        if net.driver.cell is not None:
-            names.append(str(net.driver.cell.name))
-        for user in net.users:
-            if user.cell is not None:
-                names.append(str(user.cell.name))
-        for name in names:
-            if not name.startswith("$nextpnr"):
-                regions.add(region_of_name(name))
-    # A cell between a shell cell and a core cell stays free, so that a
-    # carry chain is never split across a region edge.
-    if len(regions) == 1:
-        return regions.pop()
-    return None
+# Cells that nextpnr packs together
+parent = {}
 
+
+def find(name):
+    root = name
+    while parent.setdefault(root, root) != root:
+        root = parent[root]
+    while parent[name] != root:
+        parent[name], name = root, parent[name]
+    return root
+
+
+def join(first, second):
+    parent[find(first)] = find(second)
+
+
+cells = {}
+for name, cell in map_items(ctx.cells):
+    if str(cell.type) in FABRIC_TYPES:
+        cells[str(name)] = cell
+
+for name, cell in cells.items():
+    find(name)
+    for port_name, port in map_items(cell.ports):
+        net = port.net
+        if net is None or net.driver.cell is None:
+            continue
+        driver = str(net.driver.cell.name)
+        if driver not in cells:
+            continue
+        # A flop on DI takes the LUT output inside its own slice
+        if str(cell.type) == "TRELLIS_FF" and str(port_name) == "DI":
+            join(name, driver)
+        elif CLUSTER_DRIVER_PORTS.match(str(net.driver.port)):
+            join(name, driver)
+
+# Each group goes to the one region that its members ask for. A group whose
+# members ask for two regions is left free, because a packed slice or a carry
+# chain cannot be split and no region can hold it.
+wanted = {}
+for name in cells:
+    region = region_of_name(name)
+    if region is not None:
+        wanted.setdefault(find(name), set()).add(region)
 
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
 counts = {region: 0 for region in REGIONS}
-for name, cell in map_items(ctx.cells):
-    if str(cell.type) not in FABRIC_TYPES:
+pulled = {region: 0 for region in REGIONS}
+split_cells = 0
+for name in cells:
+    regions = wanted.get(find(name), set())
+    if len(regions) != 1:
+        split_cells += len(regions) > 1
         continue
-    name = str(name)
-    region = region_of_neighbours(cell) if name.startswith("$nextpnr") else region_of_name(name)
-    if region is None:
-        continue
+    region = next(iter(regions))
     ctx.constrainCellToRegion(name, region)
     counts[region] += 1
+    if region_of_name(name) is None:
+        pulled[region] += 1
 
 for region in REGIONS:
-    print("floorplan: %d cells constrained to %s %s" % (counts[region], region, REGIONS[region]))
+    print("floorplan: %d cells constrained to %s %s, %d of them packed with a shell cell"
+          % (counts[region], region, REGIONS[region], pulled[region]))
+print("floorplan: %d cells left free because their slice or chain spans two regions" % split_cells)
 
 # An instance name that matches nothing would leave the shell unplaced, so stop
 empty = [region for region in REGIONS if counts[region] == 0]

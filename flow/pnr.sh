@@ -3,10 +3,9 @@
 set -e
 name=$1; seed=$2; json=$3; out=$4
 
-# The shell's fixed regions are applied only with FLOORPLAN=1, because the
-# analytic placer has not yet found a legal placement with them.
+# The shell's fixed regions; FLOORPLAN=0 leaves them out for comparison runs
 preplace=""
-if [ "${FLOORPLAN:-0}" = 1 ]; then
+if [ "${FLOORPLAN:-1}" = 1 ]; then
     preplace="--pre-place flow/floorplan.py"
 fi
 

@@ -66,3 +66,9 @@ shell-ooc:
 			-l $(SHELL_BUILD)/ooc/$$unit.pnr.log -q > /dev/null || exit 1; \
 	done
 	$(PYTHON) tools/ooc_summary.py --build $(SHELL_BUILD)/ooc $(SHELL_OOC_UNITS)
+
+# Full bridge place and route with the shell regions, outside CI
+.PHONY: pnr-floorplan
+pnr-floorplan: $(BUILD)/synth/bridge.json
+	@mkdir -p $(BUILD)/pnr/bridge-floorplan-seed$(SEED)
+	FLOORPLAN=1 sh flow/pnr.sh bridge $(SEED) $< $(BUILD)/pnr/bridge-floorplan-seed$(SEED)

@@ -162,10 +162,17 @@ each. It also resets every receive domain, because the receive FIFO
 pointers must restart on both sides, and the host domain, because every
 bridge FIFO has one side in ``core_clk``.
 
-* TX_CTL goes low at the next ``tx_clk`` edge and stays low while in reset.
-  The serializer FIFO is emptied and the underrun count is cleared.
-* ``ser_ready`` is registered and low during reset and in the first cycle
-  after it, so a word offered in that cycle is taken one cycle later.
+* Each port makes its own transmit reset from ``tx_reset`` through two relay
+  flops and a local flop, so that one net does not fan out to all eight
+  ports' output registers. TX_CTL is low from the fourth ``tx_clk`` edge
+  after ``tx_reset`` rises and stays low while in reset. The serializer FIFO
+  is emptied and the underrun count is cleared. If the PLL loses lock and
+  its clock stops, up to three cycles of the frame in flight still go out
+  when the clock returns.
+* The serializer leaves reset three ``tx_clk`` edges after ``tx_reset``
+  falls. ``ser_ready`` is registered and low while the port's own transmit
+  reset is held and in the first cycle after it, so a word offered in that
+  cycle is taken one cycle later.
 * The underrun count starts again with the first word after reset.
 * On loss of lock the PLL outputs may stop or run off frequency. The resets
   are asserted at once and released two edges after LOCK returns.
@@ -212,6 +219,9 @@ Clock crossings
    * - ``host_reset_request`` to ``core_clk``
      - asynchronous assert, two-flop release
      - release net under one ``core_clk`` period
+   * - port transmit reset to the serializer's ``core_clk`` write side
+     - asynchronous assert, release synchronized in ``core_clk``
+     - release net under one ``core_clk`` period (at most 1.91 ns routed in the shell's floorplan runs)
 
 ``tools/check_crossings.py`` reads the JSON report that nextpnr writes with
 ``--report`` and ``--detailed-timing-report``. Every net endpoint whose

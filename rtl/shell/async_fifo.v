@@ -24,7 +24,7 @@ module async_fifo #(
     reg [WIDTH-1:0] memory [0:(1 << DEPTH_LOG2) - 1];
 
     // Pointers of both sides
-    reg  [POINTER_BITS-1:0] write_binary;
+    reg  [ADDRESS_BITS-1:0] write_address;
     reg  [POINTER_BITS-1:0] write_gray;
     reg  [POINTER_BITS-1:0] read_gray_meta;
     reg  [POINTER_BITS-1:0] read_gray_sync;
@@ -34,38 +34,43 @@ module async_fifo #(
     reg  [POINTER_BITS-1:0] write_gray_sync;
     reg                     read_empty;
 
-    // Both outcomes are prepared from registers and the write only selects
-    // one, which keeps the carry chain off the write_enable path
     // Write side
+    reg  [POINTER_BITS-1:0] write_binary_next;
+    reg  [POINTER_BITS-1:0] write_gray_next;
+
     wire                    write_accept = write_enable && !write_full;
-    wire [POINTER_BITS-1:0] write_binary_plus = write_binary + 1'b1;
-    wire [POINTER_BITS-1:0] write_gray_plus = (write_binary_plus >> 1) ^ write_binary_plus;
+    wire [POINTER_BITS-1:0] write_binary_after = write_binary_next + 1'b1;
     wire [POINTER_BITS-1:0] full_gray = {~read_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
                                          read_gray_sync[POINTER_BITS-3:0]};
-    wire                    full_if_idle = (write_gray == full_gray);
-    wire                    full_if_write = (write_gray_plus == full_gray);
 
+    // Full is registered from the pointers as they stand, one word early, so
+    // a write in the same cycle can never overrun it. The reader drains at
+    // twice the write rate, so the FIFO never comes near that last word.
     always @(posedge write_clk or posedge write_reset) begin
         if (write_reset) begin
-            write_binary <= {POINTER_BITS{1'b0}};
+            write_address <= {ADDRESS_BITS{1'b0}};
             write_gray <= {POINTER_BITS{1'b0}};
+            write_binary_next <= {{(POINTER_BITS-1){1'b0}}, 1'b1};
+            write_gray_next <= {{(POINTER_BITS-1){1'b0}}, 1'b1};
             read_gray_meta <= {POINTER_BITS{1'b0}};
             read_gray_sync <= {POINTER_BITS{1'b0}};
             write_full <= 1'b0;
         end else begin
             if (write_accept) begin
-                write_binary <= write_binary_plus;
-                write_gray <= write_gray_plus;
+                write_address <= write_binary_next[ADDRESS_BITS-1:0];
+                write_gray <= write_gray_next;
+                write_binary_next <= write_binary_after;
+                write_gray_next <= (write_binary_after >> 1) ^ write_binary_after;
             end
             read_gray_meta <= read_gray;
             read_gray_sync <= read_gray_meta;
-            write_full <= write_accept ? full_if_write : full_if_idle;
+            write_full <= (write_gray == full_gray) || (write_gray_next == full_gray);
         end
     end
 
     always @(posedge write_clk) begin
         if (write_accept)
-            memory[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+            memory[write_address] <= write_data;
     end
 
     // Read side

@@ -51,22 +51,29 @@ module rgmii_rx (
         .fall(fall_ctl)
     );
 
-    // Byte, data valid and error of one rx_clk cycle
+    // Byte, data valid and error of one rx_clk cycle. The byte is decoded
+    // here as well, so that the packer's enables see one flop, not a compare.
+    wire [7:0] pin_byte = {fall_data, rise_data};
+
     reg [7:0] rx_byte;
     reg       rx_dv;
     reg       rx_er;
+    reg       rx_good;
+    reg       preamble_byte;
+    reg       smd_start;
+    reg       smd_continue;
 
     always @(posedge rx_clk) begin
-        rx_byte <= {fall_data, rise_data};
+        rx_byte <= pin_byte;
         rx_dv <= rise_ctl;
         rx_er <= rise_ctl ^ fall_ctl;
+        rx_good <= rise_ctl && fall_ctl;
+        preamble_byte <= (pin_byte == 8'h55);
+        smd_start <= (pin_byte == 8'hD5) || (pin_byte == 8'hE6) || (pin_byte == 8'h4C) ||
+                     (pin_byte == 8'h7F) || (pin_byte == 8'hB3);
+        smd_continue <= (pin_byte == 8'h61) || (pin_byte == 8'h52) || (pin_byte == 8'h9E) ||
+                        (pin_byte == 8'h2A);
     end
-
-    // SMD codes
-    wire smd_start = (rx_byte == 8'hD5) || (rx_byte == 8'hE6) || (rx_byte == 8'h4C) ||
-                     (rx_byte == 8'h7F) || (rx_byte == 8'hB3);
-    wire smd_continue = (rx_byte == 8'h61) || (rx_byte == 8'h52) || (rx_byte == 8'h9E) ||
-                        (rx_byte == 8'h2A);
 
     // Packer
     reg [2:0]  state;
@@ -90,7 +97,7 @@ module rgmii_rx (
             case (state)
                 STATE_IDLE: begin
                     if (rx_dv)
-                        state <= (!rx_er && rx_byte == 8'h55) ? STATE_PREAMBLE : STATE_DISCARD;
+                        state <= (!rx_er && preamble_byte) ? STATE_PREAMBLE : STATE_DISCARD;
                 end
 
                 STATE_PREAMBLE: begin
@@ -107,7 +114,7 @@ module rgmii_rx (
                     end else if (smd_continue) begin
                         smd_byte <= rx_byte;
                         state <= STATE_FRAG_COUNT;
-                    end else if (rx_byte != 8'h55) begin
+                    end else if (!preamble_byte) begin
                         state <= STATE_DISCARD;
                     end
                 end
@@ -129,7 +136,7 @@ module rgmii_rx (
 
                 // A full word is held back one byte, until we know whether it ends the mPacket
                 STATE_DATA: begin
-                    if (rx_dv && !rx_er) begin
+                    if (rx_good) begin
                         if (word_bytes == 3'd4) begin
                             write_enable <= 1'b1;
                             write_data <= {KIND_DATA, 2'd3, word};

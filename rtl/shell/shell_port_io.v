@@ -3,6 +3,9 @@
 // held in reset while the core is, while the host asks, and while its clock
 // is dead. When that reset cuts an mPacket short on the core side, the core
 // side closes it with an abort word before anything else is read.
+// The hierarchy is kept through synthesis, so that every cell of the port
+// carries the instance path that the floorplan matches.
+(* keep_hierarchy *)
 module shell_port_io #(
     parameter FIFO_DEPTH_LOG2 = 9
 ) (
@@ -125,16 +128,38 @@ module shell_port_io #(
     assign rx_fifo_valid = abort_pending || fifo_valid;
     assign rx_fifo_word = abort_pending ? {2'd3, 2'd3, 32'd0} : fifo_word;
 
+    // Transmit reset of this port, three tx_clk edges behind tx_reset. The two
+    // relay flops are left free by the floorplan, so the route from the clock
+    // logic to the pins is split into three timed hops, and TX_CTL is low from
+    // the fourth edge. The core_clk side of the serializer takes this reset
+    // too, because a write pointer cleared three cycles ahead of the read
+    // pointer would send stale words.
+    reg tx_reset_relay_first;
+    reg tx_reset_relay_second;
+    reg port_tx_reset;
+
+    initial begin
+        tx_reset_relay_first = 1'b1;
+        tx_reset_relay_second = 1'b1;
+        port_tx_reset = 1'b1;
+    end
+
+    always @(posedge tx_clk) begin
+        tx_reset_relay_first <= tx_reset;
+        tx_reset_relay_second <= tx_reset_relay_first;
+        port_tx_reset <= tx_reset_relay_second;
+    end
+
     // Transmit serializer
     rgmii_tx u_rgmii_tx (
         .core_clk(core_clk),
-        .core_reset(core_reset),
+        .core_reset(port_tx_reset),
         .ser_valid(ser_valid),
         .ser_word(ser_word),
         .ser_ready(ser_ready),
         .tx_clk(tx_clk),
         .tx90_clk(tx90_clk),
-        .tx_reset(tx_reset),
+        .tx_reset(port_tx_reset),
         .underruns(tx_underruns),
         .rgmii_txc(rgmii_txc),
         .rgmii_txd(rgmii_txd),

@@ -173,11 +173,25 @@ module tb_shell_resets;
 
     assign ser_word = {2'd1, 2'd3, mac_next + 8'd3, mac_next + 8'd2, mac_next + 8'd1, mac_next};
 
-    // Port 0 transmit pins: nothing while tx_clk is in reset, then bytes count up from zero
+    // Port 0 transmit pins. TX_CTL is low from the fourth tx_clk edge after
+    // tx_reset rises and from the first edge after the port's own transmit
+    // reset, and bytes count up from zero after that reset. The tail of a
+    // frame cut by tx_reset is not compared, because a stopped PLL clock can
+    // swallow a byte of it before the sink sees it.
+    localparam TX_IDLE_EDGES = 4;
+
     reg [3:0] tx_low;
     reg       tx_ctl_rise;
     reg [7:0] tx_expected = 8'd0;
     integer   tx_bytes = 0;
+    integer   tx_reset_edges = 0;
+    integer   port_reset_edges = 0;
+    reg       tx_checking = 1'b1;
+
+    always @(posedge tx_clk) begin
+        tx_reset_edges <= (tx_reset === 1'b1) ? tx_reset_edges + 1 : 0;
+        port_reset_edges <= (port0.port_tx_reset === 1'b1) ? port_reset_edges + 1 : 0;
+    end
 
     always @(posedge rgmii_txc[0]) begin
         tx_low = rgmii_txd[0];
@@ -185,11 +199,16 @@ module tb_shell_resets;
     end
 
     always @(negedge rgmii_txc[0]) begin
-        if (tx_reset === 1'b1 && (tx_ctl_rise === 1'b1 || rgmii_tx_ctl[0] === 1'b1))
+        if ((tx_reset_edges >= TX_IDLE_EDGES || port_reset_edges >= 1) &&
+            (tx_ctl_rise === 1'b1 || rgmii_tx_ctl[0] === 1'b1))
             fail("TX_CTL high while the transmit domain is in reset");
         if (tx_reset === 1'b1)
+            tx_checking = 1'b0;
+        else if (port0.port_tx_reset === 1'b1)
+            tx_checking = 1'b1;
+        if (port0.port_tx_reset === 1'b1)
             tx_expected = 8'd0;
-        else if (tx_ctl_rise === 1'b1) begin
+        else if (tx_checking && tx_ctl_rise === 1'b1) begin
             if ({rgmii_txd[0], tx_low} !== tx_expected) begin
                 $display("FAIL %0t: transmit byte %h, expected %h", $realtime, {rgmii_txd[0], tx_low}, tx_expected);
                 errors = errors + 1;

@@ -98,8 +98,25 @@ module tb_shell_rx;
         end
     endtask
 
+    // The FIFO must never be full when the packer writes. Back-to-back
+    // maximum frames below check it with the receive clock 100 ppm fast.
+    integer full_writes = 0;
+    integer full_cycles = 0;
+
+    always @(posedge phy_rxc) begin
+        if (dut.fifo_full === 1'b1)
+            full_cycles = full_cycles + 1;
+        if (dut.packer_write === 1'b1 && dut.fifo_full !== 1'b0) begin
+            if (full_writes == 0)
+                $display("FAIL %0t: receive FIFO full while the packer writes", $realtime);
+            full_writes = full_writes + 1;
+            errors = errors + 1;
+        end
+    end
+
     integer kind;
     integer length;
+    integer frame;
     reg [7:0] smd_codes [0:8];
     reg [7:0] frag_codes [0:3];
 
@@ -146,6 +163,20 @@ module tb_shell_rx;
         send_frame(8'hB3, 1'b0, 8'h00, 1522, END_GOOD);
         read_mode = 0;
         send_frame(8'h9E, 1'b1, 8'hB3, 200, END_GOOD);
+
+        // Back-to-back maximum frames with the minimum gap, the core reading
+        // every cycle. SHELL_RX_SLOW_READER reads one cycle in four instead,
+        // the bad input on which the overflow check must fire.
+        phy_wait_drained;
+`ifdef SHELL_RX_SLOW_READER
+        read_mode = 2;
+`endif
+        for (frame = 0; frame < 8; frame = frame + 1)
+            send_frame(8'hD5, 1'b0, 8'h00, 1522, END_GOOD);
+        phy_wait_drained;
+        read_mode = 0;
+        $display("INFO: %0d back-to-back frames, FIFO full in %0d rx_clk cycles, %0d writes while full",
+                 frame, full_cycles, full_writes);
 
         phy_wait_drained;
         repeat (40) @(posedge core_clk);

@@ -14,9 +14,18 @@ task expect_word(input [35:0] value);
     end
 endtask
 
-// read_mode 0 reads every cycle, 1 every other cycle
-always @(negedge core_clk)
-    rx_fifo_read <= (read_mode == 0) ? 1'b1 : ~rx_fifo_read;
+// read_mode 0 reads every cycle, 1 every other cycle, 2 one cycle in four
+integer read_phase = 0;
+
+always @(negedge core_clk) begin
+    read_phase = read_phase + 1;
+    if (read_mode == 0)
+        rx_fifo_read <= 1'b1;
+    else if (read_mode == 1)
+        rx_fifo_read <= ~rx_fifo_read;
+    else
+        rx_fifo_read <= (read_phase % 4 == 0);
+end
 
 always @(posedge core_clk) begin
     if (rx_fifo_valid && rx_fifo_read) begin
