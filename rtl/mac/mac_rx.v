@@ -1,9 +1,11 @@
 // Receive MAC of one port. It reads a receive FIFO word in every cycle that
 // offers one, checks each mPacket's tag, fragment sequence and CRC, and rebuilds
 // express frames and bulk frames (reassembled across preemption) as two frame
-// streams. The first stage sends header and data words straight out. The second
-// compares the CRC residue of an end word and releases the held last word with
-// its verdict, two cycles after the end word was read.
+// streams. The first stage sends header and data words out one cycle after it
+// reads them. Tag fields and word positions are decoded a word early, so only
+// the tag CRC-8 and the word kind stand between the FIFO word and a stream's
+// valid bit. The second stage compares the CRC residue of an end word and
+// releases the held last word with its verdict, two cycles after the end word.
 module mac_rx #(
     parameter [31:0] MCRC_MASK = 32'h0000FFFF
 ) (
@@ -94,9 +96,12 @@ module mac_rx #(
     wire [1:0]  count = rx_fifo_word[33:32];
     wire [1:0]  kind  = rx_fifo_word[35:34];
 
-    wire [31:0] lanes = kind != KIND_END || count == 2'd3 ? 32'hFFFFFFFF :
-                        count == 2'd2 ? 32'h00FFFFFF :
-                        count == 2'd1 ? 32'h0000FFFF : 32'h000000FF;
+    // The masked-off lanes of an end word are fed as zeros. The CRC step is
+    // linear, so that is the plain step plus the step of the removed bytes
+    // alone from a zero register, which keeps the lane mask off the CRC loop.
+    wire [31:0] lanes_off = count == 2'd2 ? 32'hFF000000 :
+                            count == 2'd1 ? 32'hFFFF0000 :
+                            count == 2'd0 ? 32'hFFFFFF00 : 32'h0;
 
     // SMD and frag count codes
     reg       smd_express, smd_start, smd_continue;
@@ -133,17 +138,30 @@ module mac_rx #(
     end
 
     // Packet and frame state
+    localparam [1:0] PHASE_TAG_LOW = 2'd0, PHASE_TAG_HIGH = 2'd1, PHASE_BODY = 2'd2;
+
     reg        in_packet;
     reg [1:0]  mode;
     reg        control;
     reg [31:0] tag_low;
+    reg [7:0]  crc_low;
+
+    // first tag word decoded for the second
+    reg        tag_type_bad;
+    reg        tag_data_ok;
+    reg        tag_control_ok;
 
     // The mPacket being received works on the active copies. A bulk frame
-    // keeps its CRC and word index in the saved copies while it is preempted.
+    // keeps its CRC, word index and position flags in the saved copies while
+    // it is preempted. phase follows word_active (0, 1, then 2 and above).
+    // Inside a data frame body, words_left counts down to the last payload
+    // word, at_last is set on that word and past_last on the word after it.
     reg [31:0] crc_active;
     reg [8:0]  word_active;
-    reg [8:0]  last_word_active;
+    reg [1:0]  phase;
+    reg [8:0]  words_left;
     reg [1:0]  length_low_active;
+    reg        at_last, past_last;
 
     reg        express_open;
     reg [10:0] length_express;
@@ -151,7 +169,8 @@ module mac_rx #(
     reg        bulk_open;
     reg [31:0] crc_bulk_saved;
     reg [8:0]  word_bulk_saved;
-    reg [8:0]  last_word_bulk;
+    reg [8:0]  words_left_bulk_saved;
+    reg        at_last_bulk_saved, past_last_bulk_saved;
     reg [10:0] length_bulk;
     reg [1:0]  bulk_frame_number;
     reg [1:0]  bulk_frag_next;
@@ -207,39 +226,52 @@ module mac_rx #(
     wire        current_express = mode == MODE_EXPRESS;
     wire        frame_open = current_express ? express_open : bulk_open;
 
-    wire [31:0] crc_next;
+    // CRC-32 steps
+    wire [31:0] crc_next, crc_removed;
     crc32_step crc_word (
         .crc_in(crc_active),
-        .data(word & lanes),
+        .data(word),
         .count(2'd3),
         .crc_out(crc_next)
     );
+    crc32_step crc_lanes (
+        .crc_in(32'd0),
+        .data(word & lanes_off),
+        .count(2'd3),
+        .crc_out(crc_removed)
+    );
+    wire [31:0] crc_end = crc_next ^ crc_removed;
 
     // Tag decode. The tag CRC is linear apart from its start value, so the part
-    // over bytes 0 to 3 is kept from the first tag word, and the start value,
-    // counted in both parts, is taken out once more.
+    // over bytes 0 to 3 is kept from the first tag word with the start value
+    // taken out, and the second word adds its own part, start value included.
     wire [63:0] tag = {word, tag_low};
     wire [7:0]  crc_first_word, crc_second_word, crc_start;
-    reg  [7:0]  crc_low;
     crc8_tag crc_tag_first (.tag({24'd0, word}), .crc(crc_first_word));
     crc8_tag crc_tag_second (.tag({word[23:0], 32'd0}), .crc(crc_second_word));
     crc8_tag crc_tag_start (.tag(56'd0), .crc(crc_start));
-    wire [7:0]  tag_crc = crc_low ^ crc_second_word ^ crc_start;
+    wire [7:0]  tag_crc = crc_low ^ crc_second_word;
 
     wire        tag_crc_ok = tag_crc == tag[63:56];
-    wire [2:0]  tag_type = tag[2:0];
-    wire        tag_class = tag[3];
-    wire [10:0] tag_length = tag[26:16];
     wire        tag_complete = kind == KIND_DATA || count == 2'd3;
-    wire        length_legal = tag_length >= 11'd64 && tag_length <= 11'd1522;
 
-    // word index from the first tag byte that holds the last payload byte
-    wire [8:0]  tag_last_word = tag_length[10:2] + {8'd0, |tag_length[1:0]};
+    // fields of the first tag word, checked while it is the FIFO word
+    wire [2:0]  word_type = word[2:0];
+    wire [10:0] word_length = word[26:16];
+    wire        word_length_legal = word_length >= 11'd64 && word_length <= 11'd1522;
+
+    // fields of the whole tag, from the first word's register
+    wire [2:0]  tag_type = tag_low[2:0];
+    wire        tag_class = tag_low[3];
+    wire [10:0] tag_length = tag_low[26:16];
+
+    // words after the first body word (index 2) up to the one that holds the
+    // last payload byte
+    wire [8:0]  tag_words_left = tag_length[10:2] + (|tag_length[1:0] ? 9'h1FF : 9'h1FE);
 
     // The end word of a whole frame holds the FCS bytes that did not fit beside
     // the last payload bytes, so its count is (length + 3) mod 4.
-    wire end_is_final = word_active == last_word_active + 9'd1 &&
-                        count == length_low_active + 2'd3;
+    wire end_is_final = past_last && count == length_low_active + 2'd3;
 
     wire [31:0] header_word = {5'd0, source_port, dest_mask, 4'd0, tag_class, tag_length};
 
@@ -270,50 +302,7 @@ module mac_rx #(
     wire close_bulk = close_frame && !event_class;
 
     // First stage
-    task emit;
-        input        express;
-        input [31:0] data;
-        input        first;
-        begin
-            if (express) begin
-                rx_express_valid <= 1'b1;
-                rx_express_data <= data;
-                rx_express_first <= first;
-                rx_express_last <= 1'b0;
-                rx_express_bytes <= 2'd3;
-                rx_express_bad <= 1'b0;
-            end else begin
-                rx_bulk_valid <= 1'b1;
-                rx_bulk_data <= data;
-                rx_bulk_first <= first;
-                rx_bulk_last <= 1'b0;
-                rx_bulk_bytes <= 2'd3;
-                rx_bulk_bad <= 1'b0;
-            end
-        end
-    endtask
-
     always @(posedge clk) begin
-        rx_tag_valid <= 1'b0;
-
-        // held last words leave with the verdict
-        rx_express_valid <= close_express;
-        if (close_express) begin
-            rx_express_data <= hold_express_valid ? hold_express_data : 32'd0;
-            rx_express_bytes <= hold_express_valid ? hold_express_bytes : 2'd3;
-            rx_express_first <= 1'b0;
-            rx_express_last <= 1'b1;
-            rx_express_bad <= status != 2'd0;
-        end
-        rx_bulk_valid <= close_bulk;
-        if (close_bulk) begin
-            rx_bulk_data <= hold_bulk_valid ? hold_bulk_data : 32'd0;
-            rx_bulk_bytes <= hold_bulk_valid ? hold_bulk_bytes : 2'd3;
-            rx_bulk_first <= 1'b0;
-            rx_bulk_last <= 1'b1;
-            rx_bulk_bad <= status != 2'd0;
-        end
-
         event_valid <= 1'b0;
         event_tag_error <= 1'b0;
         event_runt <= 1'b0;
@@ -327,12 +316,19 @@ module mac_rx #(
         if (close_bulk)
             hold_bulk_valid <= 1'b0;
 
+        // The CRC register matters only in an mPacket that is not discarded,
+        // and every start reloads it, so it follows every start and data word.
+        if (take && kind == KIND_START)
+            crc_active <= smd_continue ? crc_bulk_saved : 32'hFFFFFFFF;
+        else if (take && kind == KIND_DATA)
+            crc_active <= crc_next;
+
         if (take) begin
             case (kind)
                 KIND_START: begin
                     if (in_packet) begin
                         // a start without an end: close the open mPacket, skip the new one
-                        if (mode != MODE_DISCARD && !control && word_active >= 9'd2 && frame_open) begin
+                        if (mode != MODE_DISCARD && !control && phase == PHASE_BODY && frame_open) begin
                             event_valid <= 1'b1;
                             event_op <= OP_FAIL;
                             event_class <= current_express;
@@ -349,8 +345,8 @@ module mac_rx #(
 
                         if (smd_express) begin
                             mode <= MODE_EXPRESS;
-                            crc_active <= 32'hFFFFFFFF;
                             word_active <= 9'd0;
+                            phase <= PHASE_TAG_LOW;
                         end
 
                         if (smd_start) begin
@@ -361,8 +357,8 @@ module mac_rx #(
                             end
                             bulk_open <= 1'b0;
                             mode <= MODE_BULK;
-                            crc_active <= 32'hFFFFFFFF;
                             word_active <= 9'd0;
+                            phase <= PHASE_TAG_LOW;
                             bulk_frame_number <= smd_number;
                             bulk_frag_next <= 2'd0;
                         end
@@ -372,9 +368,11 @@ module mac_rx #(
                                 frag_number == bulk_frag_next) begin
                                 mode <= MODE_BULK;
                                 bulk_frag_next <= bulk_frag_next + 2'd1;
-                                crc_active <= crc_bulk_saved;
                                 word_active <= word_bulk_saved;
-                                last_word_active <= last_word_bulk;
+                                phase <= PHASE_BODY;
+                                words_left <= words_left_bulk_saved;
+                                at_last <= at_last_bulk_saved;
+                                past_last <= past_last_bulk_saved;
                                 length_low_active <= length_bulk[1:0];
                             end else begin
                                 event_valid <= 1'b1;
@@ -392,48 +390,50 @@ module mac_rx #(
 
                     if (mode == MODE_DISCARD) begin
                         // rest of a dropped mPacket
-                    end else if (word_active == 9'd0) begin
+                    end else if (phase == PHASE_TAG_LOW) begin
                         // tag bytes 0 to 3
                         tag_low <= word;
-                        crc_low <= crc_first_word;
-                        crc_active <= crc_next;
+                        crc_low <= crc_first_word ^ crc_start;
+                        tag_type_bad <= word_type > TYPE_PAUSE;
+                        tag_data_ok <= word_type == TYPE_DATA && word[3] == current_express &&
+                                       word_length_legal;
+                        tag_control_ok <= word_type != TYPE_DATA && word_type <= TYPE_PAUSE &&
+                                          current_express;
                         word_active <= 9'd1;
+                        phase <= PHASE_TAG_HIGH;
                         if (kind == KIND_END) begin
                             event_runt <= 1'b1;
                             mode <= MODE_DISCARD;
                         end
-                    end else if (word_active == 9'd1) begin
+                    end else if (phase == PHASE_TAG_HIGH) begin
                         // tag bytes 4 to 7
                         rx_tag <= tag;
-                        crc_active <= crc_next;
                         word_active <= 9'd2;
-                        last_word_active <= tag_last_word;
+                        phase <= PHASE_BODY;
+                        words_left <= tag_words_left;
                         length_low_active <= tag_length[1:0];
 
-                        if (!tag_complete || (kind == KIND_END && tag_crc_ok && tag_type <= TYPE_PAUSE)) begin
+                        // A legal length puts the last payload word at index 16
+                        // or later, so a body never starts on it.
+                        at_last <= 1'b0;
+                        past_last <= 1'b0;
+
+                        if (!tag_complete || (kind == KIND_END && tag_crc_ok && !tag_type_bad)) begin
                             event_runt <= 1'b1;
                             mode <= MODE_DISCARD;
-                        end else if (!tag_crc_ok || tag_type > TYPE_PAUSE) begin
+                        end else if (!tag_crc_ok || tag_type_bad) begin
                             event_tag_error <= 1'b1;
                             mode <= MODE_DISCARD;
-                        end else if (tag_type == TYPE_DATA) begin
-                            if (tag_class != current_express || !length_legal) begin
-                                event_tag_error <= 1'b1;
-                                mode <= MODE_DISCARD;
+                        end else if (tag_data_ok) begin
+                            if (current_express) begin
+                                express_open <= 1'b1;
+                                length_express <= tag_length;
                             end else begin
-                                emit(current_express, header_word, 1'b1);
-                                rx_tag_valid <= 1'b1;
-                                if (current_express) begin
-                                    express_open <= 1'b1;
-                                    length_express <= tag_length;
-                                end else begin
-                                    bulk_open <= 1'b1;
-                                    length_bulk <= tag_length;
-                                    last_word_bulk <= tag_last_word;
-                                end
+                                bulk_open <= 1'b1;
+                                length_bulk <= tag_length;
                             end
-                        end else if (!current_express) begin
-                            // control frames travel only behind SMD-E
+                        end else if (!tag_control_ok) begin
+                            // a bad class or length, or a control frame behind an SMD-S
                             event_tag_error <= 1'b1;
                             mode <= MODE_DISCARD;
                         end else begin
@@ -446,7 +446,6 @@ module mac_rx #(
                     end else if (control) begin
                         // control frame body
                         if (kind == KIND_DATA) begin
-                            crc_active <= crc_next;
                             if (word_active == control_end_word || control_bad)
                                 control_bad <= 1'b1;
                             else
@@ -463,7 +462,7 @@ module mac_rx #(
                             event_valid <= 1'b1;
                             event_op <= OP_CTRL;
                             event_class <= 1'b1;
-                            event_residue <= crc_next;
+                            event_residue <= crc_end;
                             event_count <= 2'd3;
                             event_pause <= control_type == TYPE_PAUSE && pause_fields_ok;
                         end else begin
@@ -471,7 +470,7 @@ module mac_rx #(
                         end
                     end else if (kind == KIND_DATA) begin
                         // data frame body
-                        if (word_active > last_word_active) begin
+                        if (past_last) begin
                             event_valid <= 1'b1;
                             event_op <= OP_FAIL;
                             event_class <= current_express;
@@ -482,7 +481,7 @@ module mac_rx #(
                             else
                                 bulk_open <= 1'b0;
                         end else begin
-                            if (word_active == last_word_active) begin
+                            if (at_last) begin
                                 if (current_express) begin
                                     hold_express_valid <= 1'b1;
                                     hold_express_data <= word;
@@ -492,18 +491,18 @@ module mac_rx #(
                                     hold_bulk_data <= word;
                                     hold_bulk_bytes <= length_low_active + 2'd3;
                                 end
-                            end else begin
-                                emit(current_express, word, 1'b0);
                             end
-                            crc_active <= crc_next;
                             word_active <= word_active + 9'd1;
+                            words_left <= words_left - 9'd1;
+                            at_last <= words_left == 9'd1;
+                            past_last <= at_last;
                         end
                     end else begin
                         // end word of a data frame mPacket
                         event_valid <= 1'b1;
                         event_op <= end_is_final ? OP_FINAL : OP_EARLY;
                         event_class <= current_express;
-                        event_residue <= crc_next;
+                        event_residue <= crc_end;
                         event_count <= count;
                         if (current_express) begin
                             express_open <= 1'b0;
@@ -512,13 +511,16 @@ module mac_rx #(
                                 bulk_open <= 1'b0;
                             crc_bulk_saved <= crc_active;
                             word_bulk_saved <= word_active;
+                            words_left_bulk_saved <= words_left;
+                            at_last_bulk_saved <= at_last;
+                            past_last_bulk_saved <= past_last;
                         end
                     end
                 end
 
                 KIND_ABORT: if (in_packet) begin
                     in_packet <= 1'b0;
-                    if (mode != MODE_DISCARD && !control && word_active >= 9'd2 && frame_open) begin
+                    if (mode != MODE_DISCARD && !control && phase == PHASE_BODY && frame_open) begin
                         event_valid <= 1'b1;
                         event_op <= OP_FAIL;
                         event_class <= current_express;
@@ -535,16 +537,56 @@ module mac_rx #(
             in_packet <= 1'b0;
             mode <= MODE_DISCARD;
             control <= 1'b0;
+            phase <= PHASE_TAG_LOW;
             express_open <= 1'b0;
             bulk_open <= 1'b0;
-            rx_express_valid <= 1'b0;
-            rx_bulk_valid <= 1'b0;
-            rx_tag_valid <= 1'b0;
             event_valid <= 1'b0;
             event_tag_error <= 1'b0;
             event_runt <= 1'b0;
             hold_express_valid <= 1'b0;
             hold_bulk_valid <= 1'b0;
+        end
+    end
+
+    // Output streams. Only the valid bits wait for the tag CRC and the residue
+    // compare. Data and flags load from registered selects, because a cycle
+    // with a second stage event never has a word to send.
+    wire data_word = take && in_packet && kind == KIND_DATA && mode != MODE_DISCARD;
+    wire header_ok = data_word && phase == PHASE_TAG_HIGH && tag_crc_ok && tag_data_ok;
+    wire body_ok   = data_word && phase == PHASE_BODY && !control && !at_last && !past_last;
+    wire [31:0] send_data = phase == PHASE_TAG_HIGH ? header_word : word;
+
+    always @(posedge clk) begin
+        rx_express_valid <= close_express || (header_ok || body_ok) && current_express;
+        rx_bulk_valid    <= close_bulk || (header_ok || body_ok) && !current_express;
+        rx_tag_valid     <= header_ok;
+
+        rx_express_first <= !event_valid && phase == PHASE_TAG_HIGH;
+        rx_express_last  <= event_valid;
+        rx_bulk_first    <= !event_valid && phase == PHASE_TAG_HIGH;
+        rx_bulk_last     <= event_valid;
+
+        // held last words leave with the verdict
+        if (event_valid) begin
+            rx_express_data  <= hold_express_valid ? hold_express_data : 32'd0;
+            rx_express_bytes <= hold_express_valid ? hold_express_bytes : 2'd3;
+            rx_express_bad   <= status != 2'd0;
+            rx_bulk_data     <= hold_bulk_valid ? hold_bulk_data : 32'd0;
+            rx_bulk_bytes    <= hold_bulk_valid ? hold_bulk_bytes : 2'd3;
+            rx_bulk_bad      <= status != 2'd0;
+        end else if (take) begin
+            rx_express_data  <= send_data;
+            rx_express_bytes <= 2'd3;
+            rx_express_bad   <= 1'b0;
+            rx_bulk_data     <= send_data;
+            rx_bulk_bytes    <= 2'd3;
+            rx_bulk_bad      <= 1'b0;
+        end
+
+        if (rst) begin
+            rx_express_valid <= 1'b0;
+            rx_bulk_valid <= 1'b0;
+            rx_tag_valid <= 1'b0;
         end
     end
 
