@@ -45,3 +45,24 @@ test-lint: lint-bridge
 test-synth: pack-bridge
 TEST_TARGETS += test-lint
 LATE_TEST_TARGETS += test-synth
+
+# The run summary's hold verdict on a small design, once clean and once with
+# a clock delayed through LUTs, which nextpnr must report as a hold failure
+HOLD_BUILD := $(BUILD)/hold-check
+.PHONY: test-hold-check
+test-hold-check:
+	@mkdir -p $(HOLD_BUILD)
+	@for skew in 0 1; do \
+	    TMPDIR=/tmp yosys -q -p "read_verilog tests/cases/hold_skew.v; chparam -set SKEW $$skew hold_skew; \
+	        synth_ecp5 -top hold_skew -json $(HOLD_BUILD)/skew$$skew.json" || exit 1; \
+	    nextpnr-ecp5 $(DEVICE) --json $(HOLD_BUILD)/skew$$skew.json --lpf tests/cases/hold_skew.lpf \
+	        --report $(HOLD_BUILD)/skew$$skew.report.json --log $(HOLD_BUILD)/skew$$skew.log -q > /dev/null 2>&1; \
+	    grep -q "Program finished normally" $(HOLD_BUILD)/skew$$skew.log || { echo "test-hold-check: nextpnr did not finish on skew $$skew"; exit 1; }; \
+	    $(PYTHON) tools/pnr_summary.py --report $(HOLD_BUILD)/skew$$skew.report.json --log $(HOLD_BUILD)/skew$$skew.log \
+	        --title "hold check, skew $$skew" > $(HOLD_BUILD)/skew$$skew.md || true; \
+	done
+	grep -q "^Hold: nextpnr's hold analysis reported no violation" $(HOLD_BUILD)/skew0.md
+	grep -q "^0 failed" $(HOLD_BUILD)/skew0.md
+	grep -q "FAIL: nextpnr reports [0-9]* hold violations" $(HOLD_BUILD)/skew1.md
+	@echo "test-hold-check: PASS, clean design passes, delayed clock fails on hold"
+TEST_TARGETS += test-hold-check

@@ -55,6 +55,17 @@ def main():
         for pair, delay in cross:
             print(f"| {' '.join(pair.split())} | {delay} |")
 
+    # nextpnr prints its hold analysis only when it finds a violation
+    hold = re.findall(r"Info: (\d+) Hold/min time violations", final)
+    hold_paths = re.findall(r"Hold/min time violation for (?:clock|path) '([^']+)'(?: -> '([^']+)')?", final)
+    if hold or hold_paths:
+        count = hold[-1] if hold else str(len(hold_paths))
+        problems.append(f"nextpnr reports {count} hold violations")
+        print(f"\nHold: {count} violations reported by nextpnr, for example "
+              + ", ".join(" -> ".join(p for p in pair if p) for pair in hold_paths[:3]))
+    elif final:
+        print("\nHold: nextpnr's hold analysis reported no violation within any clock or between related clocks.")
+
     print()
     for problem in problems:
         print(f"- FAIL: {problem}")

@@ -50,12 +50,55 @@ module bridge_fabric #(
         for (output_port = 0; output_port < PORTS; output_port = output_port + 1) begin : g_output
             localparam integer INPUT = (output_port + PORTS/2) % PORTS;
 
+            // Partners sit on opposite edges of the die, so every stream
+            // crosses it through a chain of register slices. The first slice
+            // sits straight on the queue output, so that the queue's read
+            // path ends at a register and not in the drop logic below.
+            wire [SLICES:0]       express_valid, express_ready, bulk_valid, bulk_ready;
+            wire [37*SLICES+36:0] express_word, bulk_word;
+
+            assign express_valid[0]        = in_express_valid[INPUT];
+            assign in_express_ready[INPUT] = express_ready[0];
+            assign express_word[36:0]      = {in_express_bad[INPUT], in_express_bytes[2*INPUT +: 2], in_express_last[INPUT],
+                                              in_express_first[INPUT], in_express_data[32*INPUT +: 32]};
+            assign bulk_valid[0]           = in_bulk_valid[INPUT];
+            assign in_bulk_ready[INPUT]    = bulk_ready[0];
+            assign bulk_word[36:0]         = {in_bulk_bad[INPUT], in_bulk_bytes[2*INPUT +: 2], in_bulk_last[INPUT],
+                                              in_bulk_first[INPUT], in_bulk_data[32*INPUT +: 32]};
+
+            // first slice
+            wire        express_head_valid, bulk_head_valid;
+            wire        express_head_ready, bulk_head_ready;
+            wire [36:0] express_head, bulk_head;
+
+            stream_slice #(.WIDTH(37)) u_express_head (
+                .clk       (clk),
+                .rst       (rst),
+                .in_valid  (express_valid[0]),
+                .in_ready  (express_ready[0]),
+                .in_data   (express_word[36:0]),
+                .out_valid (express_head_valid),
+                .out_ready (express_head_ready),
+                .out_data  (express_head)
+            );
+
+            stream_slice #(.WIDTH(37)) u_bulk_head (
+                .clk       (clk),
+                .rst       (rst),
+                .in_valid  (bulk_valid[0]),
+                .in_ready  (bulk_ready[0]),
+                .in_data   (bulk_word[36:0]),
+                .out_valid (bulk_head_valid),
+                .out_ready (bulk_head_ready),
+                .out_data  (bulk_head)
+            );
+
             // A frame is dropped whole: the decision is taken on its header
             // word and held to its last word, so that a port entering or
             // leaving resync never cuts a frame in two.
-            reg express_dropping, bulk_dropping;
-            wire express_start_drop = in_express_valid[INPUT] && in_express_first[INPUT] && out_blocked[output_port];
-            wire bulk_start_drop    = in_bulk_valid[INPUT] && in_bulk_first[INPUT] && out_blocked[output_port];
+            reg  express_dropping, bulk_dropping;
+            wire express_start_drop = express_head_valid && express_head[32] && out_blocked[output_port];
+            wire bulk_start_drop    = bulk_head_valid && bulk_head[32] && out_blocked[output_port];
             wire express_drop       = express_dropping || express_start_drop;
             wire bulk_drop          = bulk_dropping || bulk_start_drop;
 
@@ -64,29 +107,22 @@ module bridge_fabric #(
                     express_dropping <= 1'b0;
                     bulk_dropping    <= 1'b0;
                 end else begin
-                    if (in_express_valid[INPUT] && express_drop)
-                        express_dropping <= !in_express_last[INPUT];
-                    if (in_bulk_valid[INPUT] && bulk_drop)
-                        bulk_dropping <= !in_bulk_last[INPUT];
+                    if (express_head_valid && express_drop)
+                        express_dropping <= !express_head[33];
+                    if (bulk_head_valid && bulk_drop)
+                        bulk_dropping <= !bulk_head[33];
                 end
             end
 
-            // Partners sit on opposite edges of the die, so every stream
-            // crosses it through a chain of register slices.
-            wire [SLICES:0]    express_valid, express_ready, bulk_valid, bulk_ready;
-            wire [37*SLICES+36:0] express_word, bulk_word;
-
-            assign express_valid[0]        = in_express_valid[INPUT] && !express_drop;
-            assign in_express_ready[INPUT] = express_drop || express_ready[0];
-            assign express_word[36:0]      = {in_express_bad[INPUT], in_express_bytes[2*INPUT +: 2], in_express_last[INPUT],
-                                              in_express_first[INPUT], in_express_data[32*INPUT +: 32]};
-            assign bulk_valid[0]           = in_bulk_valid[INPUT] && !bulk_drop;
-            assign in_bulk_ready[INPUT]    = bulk_drop || bulk_ready[0];
-            assign bulk_word[36:0]         = {in_bulk_bad[INPUT], in_bulk_bytes[2*INPUT +: 2], in_bulk_last[INPUT],
-                                              in_bulk_first[INPUT], in_bulk_data[32*INPUT +: 32]};
+            assign express_valid[1]   = express_head_valid && !express_drop;
+            assign express_head_ready = express_drop || express_ready[1];
+            assign express_word[73:37] = express_head;
+            assign bulk_valid[1]      = bulk_head_valid && !bulk_drop;
+            assign bulk_head_ready    = bulk_drop || bulk_ready[1];
+            assign bulk_word[73:37]   = bulk_head;
 
             genvar stage;
-            for (stage = 0; stage < SLICES; stage = stage + 1) begin : g_stage
+            for (stage = 1; stage < SLICES; stage = stage + 1) begin : g_stage
                 stream_slice #(.WIDTH(37)) u_express (
                     .clk       (clk),
                     .rst       (rst),
@@ -119,7 +155,12 @@ module bridge_fabric #(
             assign {out_bulk_bad[output_port], out_bulk_bytes[2*output_port +: 2], out_bulk_last[output_port],
                     out_bulk_first[output_port], out_bulk_data[32*output_port +: 32]} = bulk_word[37*SLICES +: 37];
 
-            assign dropped[output_port] = express_start_drop || bulk_start_drop;
+            // counted a cycle late, off the queue read path
+            reg dropped_start;
+            always @(posedge clk)
+                dropped_start <= !rst && (express_start_drop || bulk_start_drop);
+
+            assign dropped[output_port] = dropped_start;
         end
     endgenerate
 

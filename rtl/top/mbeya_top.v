@@ -51,6 +51,25 @@ module mbeya_top #(
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
+    // Core reset tree: one register per port, the fabric and the host
+    // bridge, so that no single net fans out across the die. Assertion stays
+    // asynchronous and every branch is released in the same cycle.
+    wire [PORTS+1:0] core_rst_branch;
+
+    genvar branch;
+    generate
+        for (branch = 0; branch < PORTS + 2; branch = branch + 1) begin : g_core_reset
+            reset_branch u_branch (
+                .clk       (core_clk),
+                .reset_in  (core_rst),
+                .reset_out (core_rst_branch[branch])
+            );
+        end
+    endgenerate
+
+    wire fabric_rst = core_rst_branch[PORTS];
+    wire host_core_rst = core_rst_branch[PORTS+1];
+
     // lock status for the register block
     reg [1:0] pll_locked_core;
     always @(posedge core_clk)
@@ -93,7 +112,7 @@ module mbeya_top #(
             /* verilator lint_off PINCONNECTEMPTY */
             shell_port_io u_io (
                 .core_clk       (core_clk),
-                .core_reset     (core_rst),
+                .core_reset     (core_rst_branch[port]),
                 .rx_reset_host  (rx_reset_request[port]),
                 .rx_clock_alive (rx_alive[port]),
                 .rx_fifo_valid  (rx_fifo_valid[port]),
@@ -123,7 +142,7 @@ module mbeya_top #(
                 .DROP_IN_RESYNC (IMAGE != 1)
             ) u_port (
                 .clk                  (core_clk),
-                .rst                  (core_rst),
+                .rst                  (core_rst_branch[port]),
                 .rx_fifo_valid        (rx_fifo_valid[port]),
                 .rx_fifo_word         (rx_fifo_word[36*port +: 36]),
                 .rx_fifo_read         (rx_fifo_read[port]),
@@ -181,7 +200,7 @@ module mbeya_top #(
                 .PORTS (PORTS)
             ) u_fabric (
                 .clk               (core_clk),
-                .rst               (core_rst),
+                .rst               (fabric_rst),
                 .in_express_valid  (queue_express_valid),
                 .in_express_ready  (queue_express_ready),
                 .in_express_data   (queue_express_data),
@@ -237,7 +256,7 @@ module mbeya_top #(
         .host_clk           (usb_clk),
         .host_rst           (host_rst),
         .core_clk           (core_clk),
-        .core_rst           (core_rst),
+        .core_rst           (host_core_rst),
         .usb_data_in        (usb_data),
         .usb_data_out       (usb_data_out),
         .usb_data_oe        (usb_data_oe),
