@@ -4,7 +4,6 @@ TX_BUILD := $(BUILD)/tx
 TX_RTL   := rtl/mac/crc32_step.v rtl/mac/tx_path.v
 TX_TB    := tb/unit/tx/tb_tx_path.v tb/unit/tx/tx_source.v
 TX_TESTS := sizes gap preempt continuation dry stomp control cut pause_tx pause_rx reset
-TX_SEED  ?= 1
 
 TEST_TARGETS += test-tx-unit
 
@@ -26,21 +25,33 @@ tx-sim: $(TX_BUILD)/tb.vvp
 	done
 
 test-tx-unit: tx-lint tx-sim
-	$(PYTHON) -m pytest -q -p no:cacheprovider tb/unit/tx/test_check_wire.py
+	TX_BUILD=$(TX_BUILD) $(PYTHON) -m pytest -q -p no:cacheprovider tb/unit/tx/test_check_wire.py
 	$(PYTHON) tb/unit/tx/check_wire.py $(foreach test,$(TX_TESTS),$(TX_BUILD)/$(test)/tx.log)
 
-# out-of-context place and route, outside CI
-$(TX_BUILD)/ooc/tx_path.json: $(TX_RTL)
-	mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/yosys.log -p "read_verilog $(TX_RTL); synth_ecp5 -top tx_path -json $@; tee -q -o $(@D)/stat.txt stat"
+# Out-of-context place and route, outside CI. The merge is placed together
+# with the replay engine that feeds it, and the wrapper registers every port
+# of the pair, so the paths from the class FIFOs into the merge are timed.
+TX_OOC_RTL   := $(TX_RTL) $(sort $(wildcard rtl/replay/*.v)) tb/unit/tx/ooc_wrapper.v
+TX_OOC_SEEDS := 1 2 3 4
 
-tx-ooc: $(TX_BUILD)/ooc/tx_path.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq 62.5 --placer static \
-	    --seed $(TX_SEED) --json $< --report $(TX_BUILD)/ooc/report-$(TX_SEED).json \
-	    -l $(TX_BUILD)/ooc/nextpnr-$(TX_SEED).log > /dev/null 2>&1
-	$(PYTHON) tb/unit/tx/ooc_margin.py $(TX_BUILD)/ooc/report-$(TX_SEED).json $(TX_BUILD)/ooc/stat.txt
+$(TX_BUILD)/ooc/tx_ooc_wrapper.json: $(TX_OOC_RTL)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/yosys.log -p "read_verilog $(TX_OOC_RTL); synth_ecp5 -top tx_ooc_wrapper -json $@; tee -q -o $(@D)/stat.txt stat"
+
+# the seeds run side by side, since nextpnr uses one core
+tx-ooc: $(TX_BUILD)/ooc/tx_ooc_wrapper.json
+	@rm -f $(TX_BUILD)/ooc/report-*.json
+	@for seed in $(TX_OOC_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq 62.5 --placer heap \
+	        --seed $$seed --json $< --report $(TX_BUILD)/ooc/report-$$seed.json \
+	        -l $(TX_BUILD)/ooc/nextpnr-$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@failed=0; for seed in $(TX_OOC_SEEDS); do \
+	    echo "seed $$seed"; \
+	    $(PYTHON) tb/unit/tx/ooc_margin.py $(TX_BUILD)/ooc/report-$$seed.json $(TX_BUILD)/ooc/stat.txt || failed=1; \
+	done; test $$failed -eq 0
 
 # planted bugs in copies of tx_path.v, each of which the unit tests must catch
 .PHONY: tx-mutants
 tx-mutants:
-	$(PYTHON) tb/unit/tx/mutants.py
+	TX_BUILD=$(TX_BUILD) $(PYTHON) tb/unit/tx/mutants.py

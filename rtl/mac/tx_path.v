@@ -271,6 +271,9 @@ module tx_path #(
     wire start_cont    = idle_free && !express_startable && bulk_continuable;
     wire start_bulk    = idle_free && !express_startable && !bulk_continuable && bulk_startable;
     wire start_ack     = idle_free && !express_startable && !bulk_available && ack_owed;
+    // The slot of S_IDLE waits for due, so it always loads a word, a preamble
+    // when anything is waiting and idle fill otherwise.
+    wire idle_start    = nak_request || init_request || pause_pending || express_startable || bulk_available || ack_owed;
 
     wire in_data     = slot && state == S_DATA;
     wire close_wanted = in_data && legal_cut && (preempt || (!word_available && due));
@@ -280,6 +283,7 @@ module tx_path #(
     // where no legal cut exists is closed at once with the stomp code instead of running empty.
     wire dry_stomp   = in_data && !crc_busy && due && !word_available && !legal_cut;
     wire data_stall  = in_data && due && !word_available && !close_wanted;
+    wire data_load   = close_mcrc || take_word || dry_stomp;
 
     wire take_bulk_word = take_word && bulk_packet;
     wire flush_pop      = bulk_flush && buffer_count != 5'd0;
@@ -290,30 +294,27 @@ module tx_path #(
     assign tx_bulk_ready    = !rst && (bulk_input_open ? !tx_bulk_first && !buffer_count[4] : start_bulk);
 
     // word to load
-    reg        load;
+    wire load = slot && (state == S_DATA ? data_load : state == S_CHECK ? cut || !crc_busy : 1'b1);
+
     reg [35:0] load_word;
     reg        load_crc_express;
     reg        load_crc_bulk;
 
     always @* begin
-        load             = 1'b0;
         load_word        = 36'd0;
         load_crc_express = 1'b0;
         load_crc_bulk    = 1'b0;
 
         if (slot) begin
-            load = 1'b1;
             if (cut) begin
                 load_word = {KIND_IDLE, 2'd3, 32'd0};
             end else begin
                 case (state)
                     S_IDLE:
-                        if (start_nak || start_init || start_pause || start_express || start_cont || start_bulk || start_ack)
+                        if (idle_start)
                             load_word = {KIND_START, 2'd3, 32'h55555555};
-                        else if (due)
-                            load_word = {KIND_IDLE, credit >= CREDIT_ZERO + 5'd2 ? 2'd3 : credit[1:0] + 2'd1, 32'd0};
                         else
-                            load = 1'b0;
+                            load_word = {KIND_IDLE, credit >= CREDIT_ZERO + 5'd2 ? 2'd3 : credit[1:0] + 2'd1, 32'd0};
                     S_SMD:
                         if (packet == P_CONT)
                             load_word = {KIND_FRAME, 2'd3, smd_start(bulk_frag_count), smd_continue(bulk_frame_count), 16'h5555};
@@ -340,17 +341,13 @@ module tx_path #(
                             load_crc_bulk    = bulk_packet;
                         end else if (dry_stomp) begin
                             load_word = {KIND_END, 2'd3, bulk_packet ? crc_bulk : crc_express};
-                        end else begin
-                            load = 1'b0;
                         end
                     S_PAUSE: begin
                         load_word        = {KIND_FRAME, 2'd3, pause_body};
                         load_crc_express = 1'b1;
                     end
                     S_CHECK:
-                        if (crc_busy)
-                            load = 1'b0;
-                        else if (bulk_packet)
+                        if (bulk_packet)
                             load_word = {KIND_END, 2'd3, check_bad ? crc_bulk : ~crc_bulk};
                         else
                             load_word = {KIND_END, 2'd3, check_bad ? crc_express : ~crc_express};
@@ -361,16 +358,33 @@ module tx_path #(
         end
     end
 
-    wire [2:0] load_bytes = {1'b0, load_word[33:32]} + 3'd1;
+    // Every credit the next cycle can need is formed from the credit alone, so
+    // the decision of this slot only selects one. The wire owes at most four bytes.
+    wire [4:0] credit_rest   = credit > CREDIT_ZERO + 5'd2 ? CREDIT_ZERO + 5'd4 : credit + 5'd2;
+    wire [4:0] credit_spent  = credit - 5'd2;
+    wire [4:0] credit_filled = credit >= CREDIT_ZERO + 5'd2 ? credit_spent : CREDIT_ZERO;
+    reg  [4:0] credit_word;
 
-    // wire credit, at most four bytes owed
-    wire [4:0] credit_next = credit + 5'd2 - (load ? {2'd0, load_bytes} : 5'd0);
+    always @* begin
+        case (word_next[34] ? word_next[33:32] : 2'd3)
+            2'd0:    credit_word = credit == CREDIT_ZERO + 5'd4 ? credit : credit + 5'd1;
+            2'd1:    credit_word = credit;
+            2'd2:    credit_word = credit - 5'd1;
+            default: credit_word = credit_spent;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (rst)
             credit <= CREDIT_ZERO;
-        else
-            credit <= credit_next > CREDIT_ZERO + 5'd4 ? CREDIT_ZERO + 5'd4 : credit_next;
+        else if (!slot)
+            credit <= credit_rest;
+        else case (state)
+            S_IDLE:  credit <= idle_start ? credit_spent : credit_filled;
+            S_DATA:  credit <= take_word ? credit_word : close_mcrc || dry_stomp ? credit_spent : credit_rest;
+            S_CHECK: credit <= cut || !crc_busy ? credit_spent : credit_rest;
+            default: credit <= credit_spent;
+        endcase
     end
 
     // output register
@@ -458,7 +472,7 @@ module tx_path #(
                             express_at_start <= express_startable;
                             bulk_at_start    <= bulk_available;
                             check_bad        <= 1'b0;
-                            if (load_word[35:34] == KIND_START)
+                            if (idle_start)
                                 after_cut <= 1'b0;
                             if (start_nak)          begin packet <= P_NAK;     state <= S_SMD; end
                             else if (start_init)    begin packet <= P_INIT;    state <= S_SMD; end

@@ -130,30 +130,45 @@ module replay_engine #(
     reg [63:0] c1_tag;
     /* verilator lint_on UNUSEDSIGNAL */
     reg        c1_ctrl;
+    reg        c1_init;
+    reg        c1_epoch_same;
+    reg        c1_echo_own;
 
+    // own link state lost: reset, host request
+    reg         local_loss;
+    wire        own_state_lost = local_loss || link_reset;
+
+    // epochs as they will be in C1
+    wire        peer_epoch_take       = c1_init && !c1_epoch_same;
+    wire [7:0]  peer_epoch_value_next = rst ? 8'd0 : peer_epoch_take ? c1_tag[11:4] : peer_epoch_value;
+    wire        peer_epoch_known_next = !rst && !own_state_lost && (peer_epoch_take || peer_epoch_known);
+    wire        epoch_step;
+    wire [7:0]  epoch_next = epoch + {7'd0, epoch_step};
+
+    // The epoch compares are made on the tag before C1, against the values
+    // the epochs take at the same edge, to keep them off the transmit gate.
     always @(posedge clk) begin
-        c1_valid <= (rx_tag_valid || rx_ctrl_valid) && !rst;
-        c1_ctrl  <= rx_ctrl_valid;
-        c1_tag   <= rx_tag;
+        c1_valid      <= (rx_tag_valid || rx_ctrl_valid) && !rst;
+        c1_ctrl       <= rx_ctrl_valid;
+        c1_tag        <= rx_tag;
+        c1_init       <= rx_ctrl_valid && (rx_tag[2:0] == TYPE_INIT) && !rst;
+        c1_epoch_same <= peer_epoch_known_next && (rx_tag[11:4] == peer_epoch_value_next);
+        c1_echo_own   <= rx_tag[23:16] == epoch_next;
     end
 
     wire [2:0]  c1_type       = c1_tag[2:0];
     wire        c1_nak        = c1_valid && c1_ctrl && (c1_type == TYPE_NAK);
-    wire        c1_init       = c1_valid && c1_ctrl && (c1_type == TYPE_INIT);
     wire [7:0]  c1_epoch      = c1_tag[11:4];
-    wire [7:0]  c1_echo       = c1_tag[23:16];
     wire        c1_lost       = c1_tag[28];
     wire        c1_resync     = c1_tag[29];
-    wire        c1_epoch_new  = !peer_epoch_known || (c1_epoch != peer_epoch_value);
+    wire        c1_epoch_new  = !c1_epoch_same;
     wire        c1_renumber   = c1_init && c1_lost && c1_epoch_new;
     // The INIT that ends our resync rewinds even when its epoch is not new,
     // because frames that were due in resync were dropped unsent.
-    wire        c1_leave      = c1_init && in_resync && (c1_echo == epoch);
+    wire        c1_leave      = c1_init && in_resync && c1_echo_own;
     wire        c1_init_rewind = c1_init && (c1_epoch_new || c1_leave);
 
-    // own link state lost: reset, host request
-    reg         local_loss;
-    wire        renumber = c1_renumber || local_loss || link_reset;
+    wire        renumber = c1_renumber || own_state_lost;
 
     // C2 towards the classes
     reg         c2_valid;
@@ -331,8 +346,9 @@ module replay_engine #(
 
     // resync causes
     wire clock_lost   = clock_alive_seen && !rx_clock_alive;
-    wire enter_resync = local_loss || link_reset
+    wire enter_resync = own_state_lost
                         || (!in_resync && (clock_lost || express_timeout_resync || bulk_timeout_resync));
+    assign epoch_step = !rst && enter_resync && (!in_resync || (own_state_lost && !lost));
     reg  init_want;
     reg  [15:0] init_timer;
     integer c;
@@ -478,8 +494,8 @@ module replay_engine #(
                 nak_want   <= 2'b00;
                 nak_out    <= 2'b00;
                 nak_timing <= 2'b00;
-                if (!in_resync || ((local_loss || link_reset) && !lost))
-                    epoch  <= epoch + 8'd1;
+                if (epoch_step)
+                    epoch  <= epoch_next;
                 init_want  <= 1'b1;
                 init_timer <= 16'd0;
                 if (local_loss || link_reset)
@@ -527,7 +543,8 @@ module replay_engine #(
     wire [3:0] queued_now [0:1];
     wire [3:0] stale_now [0:1];
     wire [1:0] head_header  = class_valid & class_first;
-    wire [1:0] head_drop;
+    wire [1:0] drop_due;
+    wire [1:0] head_drop    = head_header & drop_due;
     wire [1:0] pass_through = class_valid & ~(discarding | head_drop);
     wire [1:0] class_ready  = discarding | head_drop | tx_ready;
     wire [1:0] header_popped = head_header & class_ready;
@@ -537,7 +554,9 @@ module replay_engine #(
         for (k = 0; k < 2; k = k + 1) begin : g_gate
             assign queued_now[k] = queued_headers[k] + {3'd0, header_pushed[k]};
             assign stale_now[k]  = stale_headers[k] + {3'd0, stale_event_seen && header_pushed[k]};
-            assign head_drop[k]  = head_header[k] && (in_resync || c1_init_rewind || stale_now[k] != 4'd0);
+            // c1_leave is left out because it implies in_resync
+            assign drop_due[k]   = in_resync || (c1_init && c1_epoch_new) || stale_headers[k] != 4'd0
+                                   || (stale_event_seen && header_pushed[k]);
         end
     endgenerate
 
@@ -560,29 +579,31 @@ module replay_engine #(
     // Frames queued before a renumbering or an INIT rewind carry numbers that
     // are stale or about to be replayed anyway, so they are dropped unsent
     // like the frames due in resync.
+    integer g;
+
     always @(posedge clk) begin
         if (rst) begin
             stale_event_seen <= 1'b0;
             header_taken     <= 2'b00;
             discarding       <= 2'b00;
-            for (c = 0; c < 2; c = c + 1) begin
-                queued_headers[c] <= 4'd0;
-                stale_headers[c]  <= 4'd0;
+            for (g = 0; g < 2; g = g + 1) begin
+                queued_headers[g] <= 4'd0;
+                stale_headers[g]  <= 4'd0;
             end
         end else begin
             stale_event_seen <= stale_event;
             header_taken     <= {fab_express_valid && fab_express_ready && fab_express_first,
                                  fab_bulk_valid && fab_bulk_ready && fab_bulk_first};
-            for (c = 0; c < 2; c = c + 1) begin
-                queued_headers[c] <= queued_now[c] - {3'd0, header_popped[c]};
+            for (g = 0; g < 2; g = g + 1) begin
+                queued_headers[g] <= queued_now[g] - {3'd0, header_popped[g]};
                 if (stale_event)
-                    stale_headers[c] <= queued_now[c] - {3'd0, header_popped[c]};
+                    stale_headers[g] <= queued_now[g] - {3'd0, header_popped[g]};
                 else
-                    stale_headers[c] <= stale_now[c] - {3'd0, head_drop[c]};
-                if (class_valid[c] && class_ready[c] && class_last[c])
-                    discarding[c] <= 1'b0;
-                else if (head_drop[c])
-                    discarding[c] <= 1'b1;
+                    stale_headers[g] <= stale_now[g] - {3'd0, head_drop[g]};
+                if (class_valid[g] && class_ready[g] && class_last[g])
+                    discarding[g] <= 1'b0;
+                else if (head_drop[g])
+                    discarding[g] <= 1'b1;
             end
         end
     end

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Plant known bugs in copies of tx_path.v and require the unit tests to catch each one."""
 
+import os
 import shutil
 import subprocess
 import sys
@@ -9,7 +10,7 @@ from pathlib import Path
 import check_wire
 
 ROOT = Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "tx" / "mutants"
+BUILD = Path(os.environ.get("TX_BUILD", ROOT / "build" / "tx")) / "mutants"
 SOURCE = ROOT / "rtl" / "mac" / "tx_path.v"
 OTHERS = [ROOT / "rtl" / "mac" / "crc32_step.v", ROOT / "tb" / "unit" / "tx" / "tb_tx_path.v",
           ROOT / "tb" / "unit" / "tx" / "tx_source.v"]
@@ -56,6 +57,10 @@ MUTANTS = [
     ("ready_in_reset", "    wire slot = !rst && advance", "    wire slot = advance", ["reset"], "testbench"),
     ("paused_ignored", "            paused      <= pause_quanta != 16'd0;", "            paused      <= 1'b0;",
      ["pause_rx"], "pause"),
+    ("idle_fill_short", "credit_filled = credit >= CREDIT_ZERO + 5'd2 ? credit_spent : CREDIT_ZERO;",
+     "credit_filled = credit >= CREDIT_ZERO + 5'd2 ? credit_spent : CREDIT_ZERO + 5'd1;", ["sizes"], "latency"),
+    ("short_word_full_credit", "2'd2:    credit_word = credit - 5'd1;", "2'd2:    credit_word = credit;",
+     ["sizes"], "latency"),
 ]
 
 

@@ -1,6 +1,6 @@
 """Each check of check_wire.py must fail on a log that breaks its rule.
 
-The logs come from the simulations that make tx-sim leaves in build/tx, and each test
+The logs come from the simulations that make tx-sim leaves in TX_BUILD (build/tx by default), and each test
 spoils one of them in one way.
 """
 

@@ -255,3 +255,13 @@ Each new check was seen to fail on a planted fault:
   ring write" fired on a stage that was never cleared.
 * Area was not reduced on purpose. The saving of 125 LUTs came with the
   timing changes.
+
+## C1 decode registered for the transmit gate
+
+The epoch and echo compares of C1 are now made one cycle earlier, on the tag
+as it arrives, so that the transmit gate sees only registers. The change and
+its checks are described in "Out-of-context timing of tx_path", section
+"Merge and replay engine together, with registered ports". Afterwards
+`make replay-ooc` printed `replay-ooc: PASS, Fmax 103.34 MHz` (static placer,
+default seed). It was not run on the previous engine with the same tools, so
+we give no before figure here.
