@@ -44,7 +44,7 @@ Findings on the plan
      - high
      - One resync state for all three causes, INIT repeated every 16 us, an INIT with epoch and echo, and the rules of the specification's Resync section.
      - link protocol model (all three causes, INIT loss and duplication); two-card test ``tb_r4_resync_causes`` with the first INIT corrupted
-     - model passes; ``tb_r4_resync_causes`` fails, listed in the README
+     - model passes; ``tb_r4_resync_causes``, ``tb_reset_core`` and ``tb_reset_pll`` pass
    * - R5
      - A flood reservation let one paused output stall every bulk port: a broadcast reserved all outputs until the paused one freed.
      - medium
@@ -62,7 +62,7 @@ Findings on the plan
      - high
      - ACK, NAK and INIT are 20-byte frames. The start rule was changed again after case S1 below. The table serves lookups on both ports of its block RAMs.
      - full-length latency run with standalone ACKs active, assertion ``latency_600`` in the two-card testbench
-     - bridge worst 556.6 ns; the assertion has not yet been seen to fail on a bad input; switch not built
+     - bridge worst 572.6 ns in ``tb_drift_ppm``; the assertion fails on a planted wire delay (``test-tb-plants``); full-length run and switch not done
    * - R8
      - Preemption overhead. 90% bulk from one input and 10% express of 64-byte frames from another need 102.4% of the output line.
      - medium
@@ -74,7 +74,7 @@ Findings on the plan
      - medium
      - The checker compares DA to payload exactly, keeps order within each flow, recomputes tag CRC and FCS, and checks sequence, ack, replay-start and fragment rules as rules.
      - checker seen to fail on a frame swapped within a flow, a replay starting one frame late and a 63-byte fragment
-     - passes, four bad traces rejected
+     - passes; fourteen bad traces rejected, four for the rules above and ten for the reset allowances
    * - ID
      - Failing case
      - Severity
@@ -110,7 +110,7 @@ Findings on the plan
      - high
      - INIT carries the sender's epoch and the echo of the last epoch received. A port leaves resync only when its own epoch is echoed, and answers every INIT that has ``resync`` set, rewinding only on a new epoch.
      - link protocol model (answer lost, duplicated INIT); two-card test ``tb_r4_resync_causes``
-     - model passes; the two-card resync case is a listed miss
+     - model passes; ``tb_r4_resync_causes`` passes
    * - ID
      - Failing case
      - Severity
@@ -157,11 +157,23 @@ Findings on the plan
      - A standalone ACK lost on an otherwise idle link is never sent again, because acks are owed only when they change; the peer times out four times and enters resync.
      - medium
      - A duplicate data frame makes the acks owed again, so the replay that the timeout causes brings a new ACK.
-     - reference model; two-card case not yet written
-     - model only
+     - reference model; two-card case ``tb_lost_ack``
+     - passes
    * - D8
      - Resync as first written let a port in resync take or send data frames, applied acks outside the transmit window, ran the replay timer during PAUSE and advanced the epoch on every cause; each gave a counterexample in the link protocol model.
      - high
      - The rules of the specification's Resync, Receive rules and PAUSE sections.
      - link protocol model with each old rule restored by a macro, every one failing
      - passes
+   * - D9
+     - A receive clock that stops inside a frame leaves the partner's cut-through copy with no data at a point where no legal cut exists. The merge was to wait there, but RGMII cannot hold a frame open without data, so the frame went out with a bad check code instead of the stomp code.
+     - high
+     - The merge closes a frame of either class with the stomp code as soon as its data run dry where no legal cut exists, and drops the rest. In the bridge this happens only when the upstream copy failed, and the upstream link replays it.
+     - two-card case ``tb_r4_resync_causes``
+     - passes
+   * - D10
+     - Around a reset of one card: a port in resync still took frames, sent NAKs and sent replays; a new frame could be numbered between an INIT and its rewind; heads already queued before a renumbering went out with old numbers; an INIT could be cut by the replay that must follow it.
+     - high
+     - Admission and NAKs only outside resync. A gate drops unsent every head that reaches the merge in resync or that was queued before a renumbering, an INIT rewind or a reset, and the INIT that ends a resync rewinds once more. New fabric frames of a rewinding class wait from C1 to C4. An INIT is never cut.
+     - two-card cases ``tb_reset_core``, ``tb_reset_pll`` and the seven ``model_*`` cases with a core reset
+     - passes; the link protocol model does not yet contain the gate or the rewind at the end of a resync

@@ -517,11 +517,12 @@ progress is allowed, and costs at most the gap.
 
 The switch column is over the limit by 8 ns and is not yet met. The bridge
 figures were the target of its pipeline. The two-card testbench measured
-526 ns on an idle output in the short line-rate case and at most 556.6 ns
-with drifting clocks (README, ``make test-tb`` at commit ``c2fb177``). Of the
-difference to the 448 ns target, 32 ns are the two register slices that
-carry each stream across the die, 16 ns the register after the receive
-FIFO, and 16 ns the receive MAC's cycle before the admission decision. The
+542 ns on an idle output in the short line-rate case and at most 572.6 ns
+with drifting clocks (README, ``make test-tb`` with the RTL of commit
+``1757ebf``). Of the difference to the 448 ns target, 32 ns are the two
+register slices that carry each stream across the die, 16 ns the register
+after the receive FIFO, 16 ns the receive MAC's cycle before the admission
+decision, and 16 ns the replay engine's registered admission fit. The
 remaining 14 ns have not been broken down.
 
 Stomp margin

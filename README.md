@@ -21,7 +21,7 @@ bulk frames by express frames.
 |---|---|---|
 | `make test` | every CI stage in turn, then `stages: N passed, N failed` | CI (`.ci/run`) |
 | `make model` | the Murphi models of the link protocol and the replay pipeline; needs rumur (`WITH_RUMUR=1 bash tools/install-deps.sh`) | outside CI |
-| `make pnr-bridge SEED=n` | full place and route of the bridge image | outside CI |
+| `make pnr-bridge SEED=n` | full place and route of the bridge image with the shell floorplan (`FLOORPLAN=0` leaves it out) | outside CI |
 | `make results` | every run record under `runs/` from committed files; install its tools first with `WITH_RESULTS=1 bash tools/install-deps.sh` | outside CI |
 
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
@@ -32,58 +32,66 @@ Verilog, Python 3 with pytest, and, for the models, rumur.
 The CI stages are: the reference model and its tests (`test-refmodel`,
 `test-model`), the unit testbenches of the shell, receive path, transmit
 path, replay engine and host bridge, the pin plan against its generator,
-the crossing check on a routed port, the planted faults, the testbench's
-own harness, the two-card testbench against the reference checker
-(`test-tb`), Verilator lint of the bridge image, and synthesis of the bridge
-image with a pack for the device (`test-synth`).
+the crossing check on a routed port, the planted faults, the hold verdict
+of the run summary on a small design with and without a delayed clock
+(`test-hold-check`), the testbench's own harness with its planted faults,
+the two-card testbench against the reference checker (`test-tb`) and its
+planted faults (`test-tb-plants`), Verilator lint of the bridge image, and
+synthesis of the bridge image with a pack for the device (`test-synth`).
 
 ## Status
 
-The RTL has not changed since commit `c2fb177`. The test figures below come
-from a CI run on a fresh clone of commit `84a72ac`, and the latency from the
-same cases at `c2fb177`. The synthesis and place-and-route figures come from
-the netlist of commit `9061849`; the two RTL commits after it changed only
-the resync epoch rule and the cut rule of a NAK or INIT, in a few flip-flops
-of each port.
+The figures below come from the RTL of commit `1757ebf`. The two-card
+tests, the unit tests and synthesis ran through `make test` on a copy of
+the tree at that commit. Place and route ran on the netlist of the same RTL
+with the committed LPF and floorplan.
 
 | Item | Result | Run |
 |---|---|---|
-| Link protocol model | 4 configurations pass (8.2 to 68.7 million states, 23 s to 247 s); 2 planted bugs caught | `runs/model/link.md` |
-| Replay pipeline model | passes (1.29 million states, 164 s); 2 planted bugs caught | `runs/model/replay_pipe.md` |
-| Reference model and checker | 10 port-pair stimuli pass their rules; 4 bad traces rejected; 225 model tests pass | `make test-refmodel`, `make test-model` |
-| Two-card testbench, bridge | 14 of 17 cases pass, 3 listed misses; of the 15 model counterexample cases run on the cards, 8 pass and 7 are listed misses (`test-tb: 22 passed, 0 failed, 10 known misses`) | `make test-tb`, `runs/tb/cards.md` |
-| Worst port-to-port latency, bridge | 556.6 ns, over all 800 frames of `tb_drift_ppm` (cards and endpoints at different ppm, no PAUSE, replay or reset); 526 ns in `tb_line_rate_short` and `tb_s1_idle_acks` | `make test-tb` at `c2fb177` |
+| Link protocol model | 4 configurations pass (8.2 to 68.7 million states, 23 s to 247 s); 2 planted bugs caught; not re-run since the resync fixes of `05e756a` | `runs/model/link.md` |
+| Replay pipeline model | passes with the registered admission and table writes (1.73 million states); 2 planted bugs caught | `runs/model/replay_pipe.md` |
+| Reference model and checker | 10 port-pair stimuli pass their rules; 14 bad traces rejected, each with its expected rule; 229 model tests pass | `make test-refmodel`, `make test-model` |
+| Two-card testbench, bridge | all 33 cases pass, the 18 directed and review cases and the 15 model counterexample cases (`test-tb: 33 passed, 0 failed, 0 known misses`) | `make test-tb`, `runs/tb/cards.md` |
+| Testbench checks seen to fail | 10 of 10 harness plants and 8 of 8 card plants caught, each by its own assertion | `test-tb-harness`, `test-tb-plants`, `runs/tb/checks.md` |
+| Worst port-to-port latency, bridge | 572.6 ns, over all 800 frames of `tb_drift_ppm` (cards and endpoints at different ppm, no PAUSE, replay or reset); 542.0 ns in `tb_line_rate_short` and `tb_s1_idle_acks` | `make test-tb` at `1757ebf`, `runs/bridge/record.md` |
 | Unit testbenches | shell, receive path, transmit path, replay engine, host bridge pass | `make test` |
 | Planted faults | 5 active rows caught, 1 retired with its line | `make test-planted`, `runs/planted/record.md` |
-| Synthesis, bridge | 65,696 of 83,640 TRELLIS_COMB, 28,117 flip-flops, 128 of 208 DP16KD, 12 global clocks, no multiplier | `make synth-bridge` at `9061849` |
-| Place and route, bridge | not met on any of seeds 1 to 4: `core_clk` 54.5 to 58.2 MHz against 62.5, worst receive clock 102.5 to 117.3 MHz against 125, `tx_clk` met on seed 2 only (128.9 MHz), `usb_clk` met; no bitstream packed | `runs/bridge/record.md` at `9061849` |
-| Crossings, bridge | 54 crossings within their bounds on every seed, including the related `core_clk` and `tx_clk` paths (worst 6.84 ns against 8 ns) | `runs/bridge/crossings-seed*.txt` at `9061849` |
+| Synthesis, bridge | 64,643 of 83,640 TRELLIS_COMB (77%), 30,606 flip-flops, 128 of 208 DP16KD, 12 global clocks, no multiplier | `make synth-bridge` at `1757ebf` |
+| Place and route, bridge | every clock met on seeds 1 to 4: `core_clk` 64.60 to 67.61 MHz against 62.5, worst receive clock 144.13 to 159.29 MHz and `tx_clk` 159.08 to 168.35 MHz against 125, `usb_clk` 168.10 to 184.43 MHz against 60; no hold violation reported; bitstream packed on every seed | `runs/bridge/record.md` at `1757ebf` |
+| Crossings, bridge | 94 crossings within their bounds on every seed, including the related `core_clk` and `tx_clk` paths (worst 5.87 ns against 8 ns) | `runs/bridge/crossings-seed*.txt` at `1757ebf` |
 
-In CI the bridge passes 22 of its 32 two-card cases, and the other ten run
-as listed misses, all of them around a reset or a resync. It does not yet
-meet every clock after place and route, and the switch image is not built.
+The bridge image passes every two-card case in CI and meets every clock
+after place and route on all four seeds. The switch image is not built, and
+the release runs (full-length rates, coverage, netlist smoke test,
+four-state run) have not been made.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Bridge timing not met after place and route | `core_clk` misses through the replay engine's admission compare and class arbitration, the receive clocks through the receive FIFO's full flag and packer enables spread far from their pins, `tx_clk` through one transmit reset fanned out to all ODDR cells; causes and next fixes in `runs/bridge/record.md` |
-| Bridge uses 78% of the device's logic cells, against about 58% in the requirements' estimate | the replay engine alone is 3,200 cells a port (its estimate is 1,200), and the CRC logic of the receive and transmit MACs about 1,700 a port; no area work has been done yet |
-| Shell fixed regions not applied | the analytic placer finds no legal placement with `flow/floorplan.py` (a cell of a port's I/O unit could not be placed in its strip); the static placer, which was meant for the full runs, leaves 16 of 56 block RAMs overlapping on this design, so runs use the analytic placer and no floorplan |
-| No hold analysis | nextpnr-ecp5 0.11.1 reports no hold figures; hold is not checked by any tool here |
-| Two-card case `tb_r4_resync_causes` fails (listed miss) | a frame cut by a stopped receive clock leaves the card's partner port with neither a good FCS nor the stomp code; the checker also rejects some reset-window behaviour that the specification allows |
-| Two-card cases `tb_reset_core`, `tb_reset_pll` fail (listed misses) | after a renumbering INIT the replay engine starts a new bulk frame before the replay of the renumbered frame 0; the checker also rejects acks and NAKs across the reset that the specification allows |
-| Seven of the fifteen model counterexample cases fail on the cards (listed misses) | all seven contain a core reset and fail in the same way as `tb_reset_core` (a frame cut or started at the reset, acks across the renumbering) |
-| Testbench checks never seen to fail | `latency_600`, `waiting_for_last`, the host checks, `ack_range`, `pause_format` and the card-side transmit checks have not yet been shown failing on a bad input |
-| Rule checks the checker cannot see | admission in resync (rule that a port in resync takes no data) and the NAK half of "control frames before data" are not visible in the trace |
-| Requeue after a stall stomp not built | a bulk frame whose data stop for 12.4 us where no legal cut exists is stomped and counted but not queued again, so it would be lost; with upstream cuts on legal points it does not occur in the bridge, and no test has produced it |
 | Switch image not built | the crossbar, the address table and their tests come after the bridge; `IMAGE=2` does not elaborate |
 | Switch latency budget 608 ns against the 600 ns limit | the specification's Latency section; not yet addressed |
+| Bridge latency margin 27.4 ns | 572.6 ns against 600 ns; the replay engine's registered admission fit costs 16 ns, and any further cycle on the cut-through path leaves 11.4 ns |
+| Bridge uses 77% of the device's logic cells, against about 58% in the requirements' estimate | the replay engine is about 3,100 cells a port (its estimate is 1,200), the SECDED encoders and decoders alone 544 LUTs a port, and the CRC logic of the receive and transmit MACs about 1,700 a port; no area work has been done, and the switch image will not fit without it |
+| `core_clk` margin 2.1 to 5.1 MHz | the worst path is a replay ring block RAM output, used without its output register, into the SECDED syndrome register; enabling the output register costs a cycle of replay latency, not of cut-through latency |
+| Floorplan covers the shell only | the core regions of the plan (units 2 to 4 of each side in its half of the block RAM rows) are not constrained; the placer finds its own placement |
+| Static placer not used | it left 16 of 56 block RAMs overlapping on an earlier version of this design, so the runs use the analytic placer |
+| Hold between `core_clk` and `tx_clk` not analysed | nextpnr treats the two PLL outputs as unrelated clocks; its hold analysis covers every clock alone and found no violation |
+| Requeue after a stall stomp (switch) not built | in the switch image a bulk frame stalled behind a long express burst of its input must be stomped and queued again while another bulk frame waits; the bridge cannot meet this case, and no test exists |
 | Full-length rate runs, line coverage, netlist smoke test, four-state run | not run yet; the bench does not run under Icarus, so the four-state run needs a bench of its own |
-| Error-rate table at 1e-12 and 1e-9 | each point simulates 8,000 to 20,000 frames, so no bit flips at all at those rates; the table says so |
+| Link model behind the RTL | the resync fixes of `05e756a` (the gate that drops stale heads, the rewind when a resync ends, INIT never cut) are in the specification and the RTL but not in the link protocol model, which has not been re-run |
 | Link model limits | sequence space modulo 4 in three of four configurations; no single run combines both classes, data both ways and resets; timers fire only on empty wires |
 | Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC and word packing |
-| Standalone ACK lost on an idle link | a duplicate now makes acks owed again, in the RTL and the reference model, so the replay that the timeout causes repairs it; no directed case shows it yet |
+| Epoch after a second reset with `lost` set | in `model_epoch_repeated_causes` and `model_resync_sends_no_data` the epoch rises from 2 to 3 on a second core reset, while the Resync section says a reset in resync raises it only before `lost` is set; a core reset also clears `lost`, and the specification does not say which wins |
+| First INIT after a core reset | when the reset also stops the peer's receive clock, the first INIT is always lost and the exchange waits one INIT period (16 us) |
+| Counters around the resync gate | the replay counter also counts heads that the gate then drops unsent |
+| Replayed copy of a cut frame | its tag carries the length really written to the ring, which differs from the first copy's tag (for example 85 then 84 bytes); the specification allows it, but it was not examined further |
+| Checker bounds | the loss allowed per reset is the memory size of the reset port, not what was really unacked; the repeat bound counts offered frames when the source endpoint is on the reset card; data sent before a renumbering whose acks were already 0 cannot be placed in time; of two INITs with `lost` before the answer only the first is needed |
+| Rule checks the checker cannot see | the NAK half of "no data frame starts while a NAK or INIT is asked for" and a cut caused by a data frame that became ready after the control frame started are not visible in the trace |
+| Bench checks not seen to fail | `link_up` on the cards (a run whose links never come up simulates 3 ms) and `reset_hook` (fires only in a build that no target makes) |
+| Verilator shares task frames | two calls of one automatic task alive at once share its locals, and its arguments too when it forks; the reset task avoids both, and the other tasks called side by side (`bring_up`, the register access tasks) have no fork but keep locals |
+| Error-rate table at 1e-12 and 1e-9 | each point simulates 8,000 to 20,000 frames, so no bit flips at all at those rates; the table says so |
 | A reconfigured card may repeat epoch 1 to a peer that saw no clock stop | the epoch register has no reset value to carry over a reconfiguration; not handled |
 | mCRC value not read from the standard | IEEE 802.3 Clause 99's text was not available here; the XOR value follows the interface document and agrees with public implementations |
-| Host bridge not timed alone | it reaches 155 MHz or more in the full runs, against 60 MHz; no out-of-context run was made |
+| Host bridge not timed alone | it reaches 168 MHz or more in the full runs, against 60 MHz; no out-of-context run was made |
+| Crossing test depends on Yosys naming | `tools/test_check_crossings.py` picks its planted endpoint by the name `write_gray_meta`, which a change of hierarchy can move |

@@ -2,8 +2,8 @@
 
 | Resource | Used | Available |
 |---|---|---|
-| TRELLIS_COMB | 65587 | 83640 |
-| TRELLIS_FF | 28725 | 83640 |
+| TRELLIS_COMB | 64643 | 83640 |
+| TRELLIS_FF | 30606 | 83640 |
 | TRELLIS_RAMW | 460 | 10455 |
 | DP16KD | 128 | 208 |
 | DCCA | 12 | 56 |
@@ -14,44 +14,42 @@
 
 | Clock | Constraint (MHz) | Achieved (MHz) | Result |
 |---|---|---|---|
-| $glbnet$core_clk | 62.50 | 58.17 | MISSED |
-| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 134.26 | met |
-| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 144.28 | met |
-| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 137.51 | met |
-| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 140.11 | met |
-| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 113.93 | MISSED |
-| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 103.65 | MISSED |
-| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 125.96 | met |
-| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 119.25 | MISSED |
-| $glbnet$tx_clk | 125.00 | 128.90 | met |
-| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 155.21 | met |
+| $glbnet$core_clk | 62.50 | 64.60 | met |
+| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 147.71 | met |
+| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 175.38 | met |
+| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 172.53 | met |
+| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 185.12 | met |
+| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 176.52 | met |
+| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 169.35 | met |
+| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 166.89 | met |
+| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 160.98 | met |
+| $glbnet$tx_clk | 125.00 | 167.67 | met |
+| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 178.00 | met |
 
 | Cross-clock path (routed, not checked by nextpnr) | Max delay (ns) |
 |---|---|
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.52 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.58 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 1.88 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 1.33 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 1.93 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.87 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 2.45 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 3.40 |
-| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 6.59 |
-| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.40 |
-| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.53 |
-| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.33 |
-| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.57 |
-| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.32 |
-| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.32 |
-| posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.28 |
-| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.32 |
-| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.29 |
-| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 4.81 |
-| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.96 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.97 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.41 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 1.56 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 1.95 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 1.98 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.95 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 2.62 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 3.59 |
+| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 4.91 |
+| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.66 |
+| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.46 |
+| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.17 |
+| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.00 |
+| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.37 |
+| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.01 |
+| posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.17 |
+| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.13 |
+| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.77 |
+| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 3.61 |
+| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.38 |
 
-- FAIL: $glbnet$core_clk at 58.17 MHz misses 62.5 MHz
-- FAIL: $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN at 113.93 MHz misses 125 MHz
-- FAIL: $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN at 103.65 MHz misses 125 MHz
-- FAIL: $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN at 119.25 MHz misses 125 MHz
+Hold: nextpnr's hold analysis reported no violation within any clock or between related clocks.
 
-4 failed
+
+0 failed

@@ -3,13 +3,88 @@
 All runs use `nextpnr-ecp5 --85k --package CABGA381 --speed 7` with the
 committed LPF, the analytic placer and router2, and no `--timing-allow-fail`
 or `--lpf-allow-unconstrained` (`flow/pnr.sh`, `make pnr-bridge SEED=n`).
-nextpnr is 0.11.1 and Yosys 0.69. No run met every clock, so nextpnr stopped
-with errors after routing and no bitstream was packed. The per-seed excerpts
-are `pnr-seed1.md` to `pnr-seed4.md`, the crossing reports
-`crossings-seed1.txt` to `crossings-seed4.txt`, and `placement.png` is seed 1
-(made with `tools/placement_png.py` from nextpnr's `--placed-svg`).
+nextpnr is 0.11.1 and Yosys 0.69. The per-seed excerpts are `pnr-seed1.md`
+to `pnr-seed4.md`, the crossing reports `crossings-seed1.txt` to
+`crossings-seed4.txt`, and `placement.png` is seed 1 (made with
+`tools/placement_png.py` from nextpnr's `--placed-svg`). They come from the
+netlist of the RTL at commit `1757ebf`, placed with the shell floorplan
+(`flow/floorplan.py`), and were written by `make record-bridge`.
 
-## What the runs found
+## Current result
+
+Every clock is met on all four seeds, nextpnr's hold analysis reports no
+violation, and ecppack packed a bitstream on each seed.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 62.5 | 67.61 | 64.60 | 66.31 | 65.64 |
+| `tx_clk` | 125 | 168.35 | 167.67 | 159.08 | 160.93 |
+| worst `rgmii_rxc` | 125 | 147.93 | 147.71 | 159.29 | 144.13 |
+| `usb_clk` | 60 | 168.10 | 178.00 | 184.43 | 174.49 |
+
+Utilization (the same netlist on every seed): 64,643 of 83,640
+TRELLIS_COMB (77%), 30,606 flip-flops, 128 of 208 DP16KD, 12 of 56 DCCA,
+460 LUT RAM cells, 122 I/O, no multiplier. Synthesis took 5.5 minutes and
+each seed 16 to 18 minutes of placement and routing, with four seeds and
+other jobs sharing the machine.
+
+The worst `core_clk` path on seed 2 (15.48 ns, 5.88 ns of it logic) runs
+from the output of a replay ring block RAM, about 5 ns into the cycle,
+into the syndrome register of its SECDED decoder. The ring's output
+register is not used, so this path has no slack to spare if the design
+grows.
+
+nextpnr 0.11.1 runs a hold analysis and prints it only when it finds a
+violation. `make test-hold-check` places a small design with a clock
+delayed through four LUTs and shows the summary failing on it, and the same
+design without the delay passing. None of the four seeds printed a hold
+violation. nextpnr treats `core_clk` and `tx_clk` as unrelated clocks,
+so hold between them is not analysed by any tool here.
+
+The crossing check (`tools/check_crossings.py`) passes 94 crossings on
+every seed: the Gray pointer buses of the receive and host FIFOs, the
+receive, host and transmit reset releases, the clock-alive synchronizers,
+the MDIO input, and the related `core_clk` and `tx_clk` paths (worst 5.87 ns
+against 8 ns, seed 4).
+
+## Closing the core clock
+
+The first four seeds (netlist of commit `9061849`) reached 54.5 to 58.2 MHz
+on `core_clk`, and neither the receive clocks nor `tx_clk` were met. Each
+later run below kept the fixes before it. Each column is a full run of all
+eight ports on the seeds given.
+
+| Clock (MHz) | `9061849`, seeds 1 to 4 | Reset tree, seeds 1 to 3 | Replay admission and shell, seeds 1 to 4 | Final, seeds 1 to 4 |
+|---|---|---|---|---|
+| `core_clk` | 54.54 to 58.17 | 52.68 to 59.05 | 53.71 to 54.77 | 64.60 to 67.61 |
+| `tx_clk` | 108.06 to 128.90 | 117.84 to 151.52 | 169.38 to 191.50 | 159.08 to 168.35 |
+| worst `rgmii_rxc` | 102.46 to 117.26 | 102.72 to 114.81 | 148.68 to 160.85 | 144.13 to 159.29 |
+
+Reset tree. The single core reset register drove every port and took
+6 to 7 ns of routing before any logic. A register per port, one for the
+fabric and one for the host bridge (`rtl/top/reset_branch.v`, kept as its
+own hierarchy so that synthesis does not merge the branches) took it out.
+The first attempt marked the branch registers `keep`, and Yosys merged
+them anyway into one flop that the report named `fabric_rst`. The fabric's
+drop counter was registered in the same run.
+
+Replay admission and shell. The replay class registered its admission fit
+and its table writes (`runs/replay/ooc.md`), and the shell's receive FIFO
+full flag and per-port transmit reset closed every receive clock and
+`tx_clk` (`runs/shell/ooc.md`). `core_clk` did not move, because the worst
+paths now ran from the replay engine's INIT decode through a new
+combinational gate into the transmit merge's credit register (18.3 to
+18.6 ns, 16 to 19 logic levels), and in the receive MAC from its input
+slice through the CRC to the stream registers (18.4 ns). The queue's block
+RAM outputs also fed the fabric's drop logic and came back to the queue's
+read enable.
+
+Final. The transmit path and the gate were retimed (`runs/tx/ooc.md`), the
+receive MAC was retimed without a new cycle (`runs/rx/ooc.md`), the fabric's
+first register slice was moved onto the queue outputs ahead of the drop
+logic, and the shell floorplan was applied (`runs/shell/floorplan.md`).
+
+## First round (commit `9061849`)
 
 The first attempts used the static placer that the plan asked for. On a
 version of the design with a stand-in replay engine it left 16 of the 56
@@ -19,7 +94,8 @@ the same alone. We moved to the analytic placer. With the shell floorplan
 (`flow/floorplan.py`) the analytic placer stopped with "Unable to find legal
 placement" twice, first for a carry cell that nextpnr created between a
 shell cell and a core cell, and after that was fixed for a LUT of port 5's
-I/O unit. The full runs therefore go without the floorplan.
+I/O unit. The runs of this round therefore went without the floorplan.
+The cause was found and fixed later (`runs/shell/floorplan.md`).
 
 router1 needed more than 12 minutes for the first 90,000 arcs of 160,000 on
 the stand-in design, so the runs use router2, which finishes in a few
@@ -48,9 +124,9 @@ four of the host FIFOs, eight receive reset releases, the host path resets,
 eight clock-alive synchronizers, the MDIO input, and the related
 `core_clk` and `tx_clk` paths (worst 6.84 ns against 8 ns on seed 1).
 
-nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is not checked.
+The summaries of this round did not yet read nextpnr's hold analysis.
 
-## Causes of the misses and the next fixes
+### Causes of the first misses
 
 - `core_clk`: on seed 2 the worst path (17.19 ns) runs from the last fabric
   register slice of port 7's express stream through the replay engine's
@@ -77,17 +153,22 @@ nextpnr-ecp5 0.11.1 reports no hold analysis, so hold is not checked.
 ## Port-to-port latency
 
 Measured in the Verilator two-card testbench (`make test-tb`, RTL of commit
-`c2fb177`), from the first preamble nibble at a card's RX pin to the first
-preamble nibble of the same frame at the partner's TX pin:
+`1757ebf`, on a copy of the tree with that RTL), from the first preamble
+nibble at a card's RX pin to the first preamble nibble of the same frame at
+the partner's TX pin:
 
-| Case | Frames | Worst (ns) | Mean (ns) |
-|---|---|---|---|
-| `tb_line_rate_short` | 1,680 | 526.0 | 445.2 |
-| `tb_s1_idle_acks` | 2,800 | 526.0 | 438.9 |
-| `tb_drift_ppm` | 800 | 556.6 | 440.0 |
+| Case | Frames | Worst (ns) | Mean (ns) | Worst at `c2fb177` (ns) |
+|---|---|---|---|---|
+| `tb_line_rate_short` | 1,680 | 542.0 | 461.2 | 526.0 |
+| `tb_s1_idle_acks` | 2,800 | 542.0 | 454.9 | 526.0 |
+| `tb_drift_ppm` | 800 | 572.6 | 456.0 | 556.6 |
 
-These cases have no PAUSE, replay or reset. The figures are over every
-frame, including frames that waited for the tail of the previous one, so
-they bound the latency at an idle output from above. The testbench's `latency_600` assertion judges every frame that
-meets an idle output with no queue above its PAUSE threshold and did not
-fire in any case; it has not yet been seen to fail on a bad input.
+The 16 ns more than at `c2fb177` is the one cycle that the replay engine's
+registered admission fit added. The retiming of the receive MAC and the
+transmit path added none. These cases have no PAUSE, replay or reset. The
+figures are over every frame, including frames that waited for the tail of
+the previous one, so they bound the latency at an idle output from above.
+The margin to the specification's 600 ns limit is 27.4 ns. The testbench's
+`latency_600` assertion judges every frame that meets an idle output with no
+queue above its PAUSE threshold. It did not fire in any case, and it fires
+on the planted wire delay of `test-tb-plants` (812.4 ns).

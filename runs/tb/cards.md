@@ -318,10 +318,10 @@ The engine drops those frames instead.
   holds a port's data frames while it is in resync and sends them after it,
   where the RTL drops them and rewinds at the INIT that ends the resync. The
   model has no such rewind.
-* The specification still says that the merge waits in an open fragment
-  with no legal cut, that a cut INIT is sent again, and (in the replay
-  engine section) that replays run in resync. These texts need the changes
-  above.
+* The specification said at the time that the merge waits in an open
+  fragment with no legal cut, that a cut INIT is sent again, and (in the
+  replay engine section) that replays run in resync. These texts were
+  changed with the RTL in commit `05e756a`.
 * The first INIT after a core reset is lost whenever the reset also stopped
   the peer's receive clock, so every such resync takes one INIT period
   (16 us) longer than it needs to.
@@ -329,3 +329,32 @@ The engine drops those frames instead.
 * If an INIT rewind is ignored because its acks lie outside the window,
   the frames dropped at the gate wait for the replay timer. None of the
   cases above does this.
+
+## Final sweep
+
+With the checker's reset allowances (`runs/refmodel/checker.md`) and the
+RTL above, two cases still failed, `model_both_reset_init_lost` and
+`model_reset_both_in_turn`. Both reset the two cards. The checker reported
+that card A never sent an INIT with `lost`, and the trace showed card B cut
+at the time of A's reset. The bench forked one call of `reset_domain` per
+reset, and Verilator 5.046 shares the frame of an automatic task between
+calls that are alive at the same time when the task contains a fork, so
+every call acted on the card of the last one. A small test shows it:
+
+```
+20 B req=1
+23 g c=1
+48 g c=1        (the call for card A, at 45)
+```
+
+Locals declared in the task are shared as well, even without a fork. The
+reset task now has neither: the timed end of each hook runs in an `always`
+block of its own per card, and the name in the message comes from a
+function. By the same sharing, the first reset of `tb_reset_rx` (A.4's
+receive domain at 60 us) would have been applied to B.6. That was read from
+the code and not checked in the old trace, because a receive-domain reset
+leaves no INIT on the wire.
+
+After the fix, `make test` on a copy of the tree with the RTL of commit
+`1757ebf` gives `test-tb: 33 passed, 0 failed, 0 known misses`, and the
+list of known misses in `mk/tb.mk` is empty.
