@@ -38,9 +38,10 @@ def card_sources(stand_in):
     return [], files
 
 
-def build(top, image, build_dir, stand_in=None, reuse=False):
+def build(top, image, build_dir, stand_in=None, reuse=False, coverage=False):
     """Verilate the chosen top into its own folder unless the binary is current."""
     name = top if top == "harness" else f"{top}_{image}" + ("_stand_in" if stand_in else "")
+    name += "_coverage" if coverage else ""
     obj = build_dir / f"obj_{name}"
     binary = obj / f"V{name}"
     if reuse:
@@ -57,6 +58,8 @@ def build(top, image, build_dir, stand_in=None, reuse=False):
     else:
         sources += [TB / "tb_harness.sv"]
         inputs = sources
+    if coverage:
+        args += ["--coverage-line"]
     command = ["verilator", "--binary", "--timing", "-j", "0", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--timescale", "1ps/1fs", "--top-module", TOPS[top],
                "-I" + str(TB), "--Mdir", str(obj), "-o", f"V{name}"] + args + [str(s) for s in sources]
@@ -188,6 +191,8 @@ def main():
     parser.add_argument("--build-only", action="store_true", help="build the bench for the case's image and stop")
     parser.add_argument("--no-build", action="store_true",
                         help="run the binary already built, even if a source changed since (for runs side by side)")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage in its own folder and write <case>.coverage.dat beside the trace")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the testbench's own checks fail (for planted faults)")
     parser.add_argument("--expect-assert", metavar="NAME", action="append", default=[],
@@ -210,7 +215,7 @@ def main():
     build_dir = args.build.resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
     image = image_of(stim)
-    binary = build(args.top, image, build_dir, args.stand_in, reuse=args.no_build)
+    binary = build(args.top, image, build_dir, args.stand_in, reuse=args.no_build, coverage=args.coverage)
     if args.build_only:
         return 0
 
@@ -224,19 +229,27 @@ def main():
         raise SystemExit(f"run_tb: {case}: the stimulus does not convert")
     if trace.exists():
         trace.unlink()
+    extra = []
+    if args.coverage:
+        coverage_data = build_dir / f"{run_name}.coverage.dat"
+        if coverage_data.exists():
+            coverage_data.unlink()
+        extra = [f"+verilator+coverage+file+{coverage_data}"]
 
     started = time.time()
     failed = []
     with open(log, "w") as handle:
         try:
             result = subprocess.run([str(binary), f"+cmd={commands}", f"+trace={trace}"] +
-                                    [f"+{p}" for p in args.plusarg],
+                                    [f"+{p}" for p in args.plusarg] + extra,
                                     stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
             if result.returncode != 0:
                 failed.append(f"simulation exited with {result.returncode}")
         except subprocess.TimeoutExpired:
             failed.append(f"simulation ran past its {args.timeout:.0f} s wall-clock limit")
     wall = time.time() - started
+    if args.coverage and (not coverage_data.exists() or coverage_data.stat().st_size == 0):
+        failed.append(f"no coverage data in {coverage_data.name}")
 
     problems, stats = own_checks(trace, state_resets(stim))
     failed += problems

@@ -137,20 +137,23 @@ module tb_top #(
     else host_b.expect_reg(address, want, why);
   endtask
 
+  // Per-card state of bring_up, kept out of the task because both cards run
+  // it at once (see reset_domain below)
+  int unsigned bring_up_status[2];
+  bit          bring_up_ok[2];
+
   task automatic bring_up(int card);
-    int unsigned status;
-    bit ok;
-    longint limit = now_ps() + 64'd2_000_000_000;
     #(1_000_000);
     write_reg(card, REG_PHY_RESET, 0);
     expect_reg(card, REG_ID, CARD_ID, "ID after power-up");
     expect_reg(card, REG_IMAGE, IMAGE, "IMAGE after power-up");
     do begin
       #(2_000_000);
-      read_reg(card, REG_STATUS, status, ok);
-    end while (ok && now_ps() < limit && !(status[0] && status[15:8] == 8'hFF && status[23:16] == 0));
-    if (!(status[0] && status[15:8] == 8'hFF && status[23:16] == 0))
-      fail("link_up", $sformatf("card %s STATUS 0x%08x after 2 ms", card ? "B" : "A", status));
+      read_reg(card, REG_STATUS, bring_up_status[card], bring_up_ok[card]);
+    end while (bring_up_ok[card] && now_ps() < 64'd2_000_000_000
+               && !(bring_up_status[card][0] && bring_up_status[card][15:8] == 8'hFF && bring_up_status[card][23:16] == 0));
+    if (!(bring_up_status[card][0] && bring_up_status[card][15:8] == 8'hFF && bring_up_status[card][23:16] == 0))
+      fail("link_up", $sformatf("card %s STATUS 0x%08x after 2 ms", card ? "B" : "A", bring_up_status[card]));
   endtask
 
   function automatic string reset_name(int card, int domain);

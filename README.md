@@ -22,6 +22,7 @@ bulk frames by express frames.
 | `make test` | every CI stage in turn, then `stages: N passed, N failed` | CI (`.ci/run`) |
 | `make model` | the Murphi models of the link protocol and the replay pipeline; needs rumur (`WITH_RUMUR=1 bash tools/install-deps.sh`) | outside CI |
 | `make pnr-bridge SEED=n` | full place and route of the bridge image with the shell floorplan (`FLOORPLAN=0` leaves it out) | outside CI |
+| `make coverage` | line coverage of `rtl/` by the two-card cases, per module and in total | outside CI |
 | `make results` | every run record under `runs/` from committed files; install its tools first with `WITH_RESULTS=1 bash tools/install-deps.sh` | outside CI |
 
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
@@ -78,7 +79,9 @@ four-state run) have not been made.
 | Static placer not used | it left 16 of 56 block RAMs overlapping on an earlier version of this design, so the runs use the analytic placer |
 | Hold between `core_clk` and `tx_clk` not analysed | nextpnr treats the two PLL outputs as unrelated clocks; its hold analysis covers every clock alone and found no violation |
 | Requeue after a stall stomp (switch) not built | in the switch image a bulk frame stalled behind a long express burst of its input must be stomped and queued again while another bulk frame waits; the bridge cannot meet this case, and no test exists |
-| Full-length rate runs, line coverage, netlist smoke test, four-state run | not run yet; the bench does not run under Icarus, so the four-state run needs a bench of its own |
+| Short resumed fragment offsets not measured | `tb_r1_short_resume` passes, but its offsets from 0 to 120 bytes come from replay backlog, and whether every offset occurs is not measured |
+| Line coverage 89.3% against 90% | `make coverage` (RTL of `e498e01`): 1,550 of 1,735 lines of `rtl/` reached by the 33 two-card cases; 72 of the unreached lines sit in functions that only compute parameters (CRC and SECDED masks), and most of the rest in the MDIO engine and host registers that no case exercises (`runs/tb/coverage.md`); continuous assignments carry no points, and toggle and expression coverage were not measured |
+| Full-length rate runs, netlist smoke test, four-state run | not run yet; the bench does not run under Icarus, so the four-state run needs a bench of its own |
 | Link model behind the RTL | the resync fixes of `05e756a` (the gate that drops stale heads, the rewind when a resync ends, INIT never cut) are in the specification and the RTL but not in the link protocol model, which has not been re-run |
 | Link model limits | sequence space modulo 4 in three of four configurations; no single run combines both classes, data both ways and resets; timers fire only on empty wires |
 | Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC and word packing |
@@ -89,7 +92,7 @@ four-state run) have not been made.
 | Checker bounds | the loss allowed per reset is the memory size of the reset port, not what was really unacked; the repeat bound counts offered frames when the source endpoint is on the reset card; data sent before a renumbering whose acks were already 0 cannot be placed in time; of two INITs with `lost` before the answer only the first is needed |
 | Rule checks the checker cannot see | the NAK half of "no data frame starts while a NAK or INIT is asked for" and a cut caused by a data frame that became ready after the control frame started are not visible in the trace |
 | Bench checks not seen to fail | `link_up` on the cards (a run whose links never come up simulates 3 ms) and `reset_hook` (fires only in a build that no target makes) |
-| Verilator shares task frames | two calls of one automatic task alive at once share its locals, and its arguments too when it forks; the reset task avoids both, and the other tasks called side by side (`bring_up`, the register access tasks) have no fork but keep locals |
+| Verilator shares task frames | two calls of one automatic task alive at once share its locals, and its arguments too when it forks; the reset task and `bring_up` avoid both, and the register access tasks called side by side have neither; tasks inside the endpoint and host models were not reviewed for it |
 | Error-rate table at 1e-12 and 1e-9 | each point simulates 8,000 to 20,000 frames, so no bit flips at all at those rates; the table says so |
 | A reconfigured card may repeat epoch 1 to a peer that saw no clock stop | the epoch register has no reset value to carry over a reconfiguration; not handled |
 | mCRC value not read from the standard | IEEE 802.3 Clause 99's text was not available here; the XOR value follows the interface document and agrees with public implementations |
