@@ -229,7 +229,8 @@ transmit MAC picks what to send next in this order:
 3. data frames, express before bulk;
 4. a standalone ACK, only on an idle transmitter and only while acks are owed.
 
-No data frame starts while a NAK or INIT is asked for. This matters most for
+No data frame starts while an INIT is asked for, or a NAK that was already
+cut once (see below). This matters most for
 the answer to an INIT that rewinds the transmitter. The answer must reach the
 peer ahead of the replayed frames, because the peer drops data frames until
 that answer lets it leave resync. Otherwise the replay is lost and only the

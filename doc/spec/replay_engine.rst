@@ -368,8 +368,12 @@ The engine enters resync from normal operation when ``rx_clock_alive``
 falls, after four replay timeouts of one class in a row with no ack progress
 and no ``noroom`` NAK in between, on ``link_reset`` and when ``rst`` ends.
 The last two are losses of our own link state: the receive numbers restart
-at zero, the unacked frames are renumbered from zero (``base`` =
-``tx_acked``) and our INITs carry ``lost`` until we leave resync.
+at zero, the frames still unacked in the ring are given up (``tx_acked`` and
+``base`` move to ``tx_next``), and our INITs carry ``lost`` until we leave
+resync. The ring is not renumbered here, because the peer may already hold
+some of its frames with their acks still on the way, and it would take them
+again under the new numbers. A renumbering (``base`` = ``tx_acked``) happens
+only on the peer's INIT with ``lost``.
 
 On entry the epoch moves on by one and an INIT with ``resync`` set is asked
 for at once and then every ``INIT_PERIOD``. In resync the replay timers

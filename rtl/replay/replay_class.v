@@ -40,6 +40,7 @@ module replay_class #(
     input  wire [11:0] tag_nak_seq,
     input  wire        tag_noroom,
     input  wire        renumber,
+    input  wire        discard,
     input  wire        in_resync,
     input  wire        tx_paused,
 
@@ -390,9 +391,17 @@ module replay_class #(
             if (ack_moves)
                 tx_acked <= c3_ack;
 
-            // renumbering on a lost link state
+            // renumbering when the peer lost its link state
             if (renumber) begin
                 base <= tx_acked;
+            end
+
+            // Our own link state lost: the ring's frames are given up, not
+            // renumbered, because the peer may hold some of them already and
+            // would take them again under the new numbers.
+            if (discard) begin
+                tx_acked <= tx_next;
+                base     <= tx_next;
             end
 
             // modes

@@ -168,7 +168,8 @@ module replay_engine #(
     wire        c1_leave      = c1_init && in_resync && c1_echo_own;
     wire        c1_init_rewind = c1_init && (c1_epoch_new || c1_leave);
 
-    wire        renumber = c1_renumber || own_state_lost;
+    wire        renumber = c1_renumber;
+    wire        numbers_restart = c1_renumber || own_state_lost;
 
     // C2 towards the classes
     reg         c2_valid;
@@ -264,7 +265,7 @@ module replay_engine #(
         .tag_valid(c2_valid), .tag_ack(c2_ack_express),
         .tag_rewind((c2_nak && c2_nak_express) || c2_init_rewind),
         .tag_rewind_to_ack(c2_init_rewind), .tag_nak_seq(c2_nak_seq),
-        .tag_noroom(c2_noroom), .renumber(renumber), .in_resync(in_resync),
+        .tag_noroom(c2_noroom), .renumber(renumber), .discard(own_state_lost), .in_resync(in_resync),
         .table_read_replay(express_read_replay), .table_read_release(express_read_release),
         .table_read_index(express_read_index), .table_read_grant(express_read_grant),
         .table_read_data(table_read_data),
@@ -286,7 +287,7 @@ module replay_engine #(
         .tag_valid(c2_valid), .tag_ack(c2_ack_bulk),
         .tag_rewind((c2_nak && !c2_nak_express) || c2_init_rewind),
         .tag_rewind_to_ack(c2_init_rewind), .tag_nak_seq(c2_nak_seq),
-        .tag_noroom(c2_noroom), .renumber(renumber), .in_resync(in_resync),
+        .tag_noroom(c2_noroom), .renumber(renumber), .discard(own_state_lost), .in_resync(in_resync),
         .table_read_replay(bulk_read_replay), .table_read_release(bulk_read_release),
         .table_read_index(bulk_read_index), .table_read_grant(bulk_read_grant),
         .table_read_data(table_read_data),
@@ -470,7 +471,7 @@ module replay_engine #(
             end
 
             // receive numbers restart at zero when either side lost its state
-            if (renumber) begin
+            if (numbers_restart) begin
                 for (c = 0; c < 2; c = c + 1) begin
                     expected[c] <= 12'd0;
                     acked[c]    <= 12'd0;

@@ -629,9 +629,16 @@ module tb_replay_engine;
             @(negedge clk) init_sent = 1;
             @(negedge clk) init_sent = 0;
         end
+        send_frame(0, 100, 1'b0);
+        wait_cycles(40);
+        $display("     unacked before the reset: express %0d, bulk %0d",
+                 dut.express_class.tx_next - dut.express_class.tx_acked,
+                 dut.bulk_class.tx_next - dut.bulk_class.tx_acked);
         @(negedge clk) link_reset = 1;
         @(negedge clk) link_reset = 0;
         wait_cycles(3);
+        if (dut.express_class.tx_acked != dut.express_class.tx_next || dut.bulk_class.tx_acked != dut.bulk_class.tx_next)
+            fail("link reset keeps unacked frames in the ring");
         if (!resync || !init_request || !init_lost || ack_bulk != 0) begin
             $display("     resync %b init_request %b init_lost %b ack_bulk %0d", resync, init_request, init_lost, ack_bulk);
             fail("link reset does not start a lost resync");
