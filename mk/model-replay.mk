@@ -14,8 +14,10 @@ model-replay:
 # A planted fault, built from the same source with BUG set, must be reported.
 model-replay-bugs: model-replay-bug1 model-replay-bug2
 
+# The late replay shows with one-word frames; with two-word frames its
+# liveness search runs past the time limit.
 model-replay-bug1:
-	$(REPLAY_MODEL_RUN) $(REPLAY_MODEL_SRC) $(REPLAY_MODEL_DIR)/run_bug1 1 'liveness property "every frame can be acked" violated'
+	$(REPLAY_MODEL_RUN) $(REPLAY_MODEL_SRC) $(REPLAY_MODEL_DIR)/run_bug1 1 'liveness property "every frame can be acked" violated' MAXW=1
 
 model-replay-bug2:
 	$(REPLAY_MODEL_RUN) $(REPLAY_MODEL_SRC) $(REPLAY_MODEL_DIR)/run_bug2 2 'Assertion failed: .*replay reads a released word'

@@ -2,9 +2,10 @@ Link protocol model
 ~~~~~~~~~~~~~~~~~~~
 
 The link protocol is checked with a Murphi model (``model/link/link.m``) that
-rumur turns into an explicit-state checker. ``make model-link`` runs it in
-four configurations, outside CI. The model holds two ports joined by one wire
-per direction. Each wire is a FIFO of at most two frames that can drop,
+rumur turns into an explicit-state checker. ``make model-link`` runs it in the
+four configurations below, outside CI, and then in the resync configuration
+with the card's handling of a reset. The model holds two ports joined by one
+wire per direction. Each wire is a FIFO of at most two frames that can drop,
 duplicate or corrupt the frame at its head. A corrupted frame arrives either
 with a failed tag CRC or with a good tag and a failed FCS. Duplication keeps
 the order of the wire, because a real link cannot reorder frames.
@@ -12,14 +13,19 @@ the order of the wire, because a real link cannot reorder frames.
 Each port has, per class, a replay ring with go-back-N, a receiver with
 ``expected``, a NAK state and refusal for room, and a source that offers new
 frames without end. The port sends data, ACK, NAK, INIT and PAUSE frames, and
-piggybacks its acks on every tag. A source may hand over a frame that failed
-upstream, which is sent with the stomp code, and then offers its good copy
-again as a new frame. The replay timer, the NAK timeout, the INIT period and
-the PAUSE quanta are rules that are enabled whenever their condition holds.
-All three resync causes are there: receive clock loss (the wire into the port
-is flushed, which also aborts the frame in progress), a run of replay
-timeouts without progress, and a reset of the link state with the ``lost``
-flag.
+piggybacks its acks on every tag. Between each class and the wire sits the
+transmit gate. While the port is in resync, every frame that reaches the gate
+is dropped unsent and stays in the ring, and the INIT that ends the resync
+rewinds each class to that INIT's ack numbers. A data frame that becomes ready
+while a NAK is going out may cut the NAK once, which reaches the peer as
+nothing, and the NAK then goes out whole ahead of the next data frame. An INIT
+is never cut. A source may hand over a frame that failed upstream, which is
+sent with the stomp code, and then offers its good copy again as a new frame.
+The replay timer, the NAK timeout, the INIT period and the PAUSE quanta are
+rules that are enabled whenever their condition holds. All three resync causes
+are there: receive clock loss (the wire into the port is flushed, which also
+aborts the frame in progress), a run of replay timeouts without progress, and
+a reset of the link state with the ``lost`` flag.
 
 Fields that are not in use are undefined, so that idle frames, freed ring
 slots and unused tag fields do not multiply the states. Two further choices
@@ -27,7 +33,8 @@ keep the states finite and small. Frame identities are ghost values held
 relative to the next frame the receiver must take, and epochs are held as
 their lag behind the current epoch of the port that issued them. Neither
 changes what the protocol can do, because the protocol compares epochs only
-for equality and never sees the identities.
+for equality and never sees the identities. A ring slot also carries a ghost
+flag that marks a frame dropped at the gate until a rewind passes over it.
 
 Model sizes
 ^^^^^^^^^^^
@@ -109,7 +116,9 @@ the budget is spent, the link must settle within four timer expiries.
 
 In the one-way runs the second port still sends every control frame. The
 flow run has no wire faults and no resync causes, so any resync there comes
-from flow control alone and is reported as an error.
+from flow control alone and is reported as an error. Only a port that both
+sends data and asks for NAKs can cut a NAK, so the cut is reached in the
+duplex run alone, and the gate only in the runs with resync causes.
 
 What is checked
 ^^^^^^^^^^^^^^^
@@ -134,6 +143,8 @@ What is checked
      - With the budget spent, more than four timer expiries is an error.
    * - flow control
      - In the flow run, a resync from replay timeouts is an error.
+   * - transmit gate
+     - A replay timeout of a class that still holds a frame dropped at the gate is an error, because the INIT that ends the resync must send it again.
 
 Timers fire only when both wires are empty and no port has a frame it is
 about to send, because every timer in the specification's protocol timers
@@ -151,13 +162,33 @@ What is left out
   and its end is not modelled, so the case of an INIT with ``lost`` arriving
   inside a bulk frame, after ``expected`` has moved at its tag, is not
   checked.
+* The class FIFO between the ring and the gate is not modelled. A frame goes
+  from the ring onto the wire, or is dropped at the gate, in one step, and an
+  accepted INIT, its rewind, a renumbering and a reset each take one step.
+  No head is therefore queued across a renumbering, an INIT rewind or a
+  reset, and no frame can be numbered between an INIT and its rewind. Those
+  two rules hold in the model by construction and are not checked by it.
+* New frames are not taken in resync, but frames taken just before the
+  entry can still reach the gate. The model lets a port in resync without
+  ``lost`` number new frames and drop them at the gate at any time, which is
+  more than the card does.
+* A reset of the link state empties the ring, as the Resync rules allow and
+  as the card does. The card first kept its unacked frames and renumbered
+  them from zero. The run ``spec-reset-keeps-ring`` does the same and must
+  fail, because the peer then takes again a frame that it had taken before
+  the reset (see the run record).
 * Fragments, the mCRC and 802.3 Clause 99 rules are not modelled.
 * A double-bit ring error, the one stomp without a good copy, is not
   modelled.
+* The rule that a cut NAK is sent whole ahead of the next data frame is held
+  by one flag per port, so after one cut both classes' NAKs go whole until a
+  NAK has gone out.
 * No configuration has both classes, data both ways and resets at once,
   because that exceeds five minutes. The simplex run covers both classes, the
   duplex run covers piggybacked acks both ways, and the resync run covers
   three resync causes in one run.
+* The duplex run finished in 148 s in the final run but ran out of the five
+  minutes once while other builds ran (see the run record).
 * Each run has a budget of faults, causes and refusals, so longer fault
   sequences are covered only as far as a budget of one to three reaches.
 * The replay of a stomped frame is always stomped again in the model. No
@@ -179,5 +210,13 @@ duplicates reach at most one ring back.
 The rules that the model led to are written into the Receive rules, NAK and
 replay, Control frames, PAUSE and Resync subsections. The counterexamples
 behind them, the states explored and the run times are in the run record
-*Link protocol model runs*. Each counterexample is also a directed test case
-named ``model_*.stim``.
+*Link protocol model runs*. Each counterexample up to the PAUSE and INIT
+rules is also a directed test case named ``model_*.stim``. The gate, the INIT
+cut and the kept ring have no directed case yet.
+
+``make model-link-planted`` runs three planted bugs and every rule as first
+written, each as a ``SPEC_*`` or ``PLANT_*`` macro of the same source, and
+requires each to be reported. The newest plant leaves out the rewind by the
+INIT that ends a resync, so a frame dropped at the gate waits for the replay
+timer. The newest rule as first written lets a data frame cut an INIT, and
+the link then stalls.

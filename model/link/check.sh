@@ -2,7 +2,8 @@
 # Build and run one configuration of the link protocol model
 #
 # usage: check.sh BUILD_DIR NAME EXPECT LIMIT_S [CPP_FLAGS...]
-#   EXPECT is "pass", or the text of the error that the run must report
+#   EXPECT is "pass", or an extended regular expression for the error that
+#   the run must report
 set -u
 
 dir=$1
@@ -54,11 +55,11 @@ if [ "$expect" = pass ]; then
   fi
   echo "$name: PASS, $summary ($version, ${elapsed}s wall)"
 else
-  if grep -q 'No error found' "$name.log" || ! grep -qF "$expect" "$name.log"; then
+  if grep -q 'No error found' "$name.log" || ! grep -qE "$expect" "$name.log"; then
     echo "$name: FAIL, expected the error \"$expect\""
     echo "$name: $summary"
     exit 1
   fi
-  echo "$name: CAUGHT, $(grep -m1 -F "$expect" "$name.log" | sed 's/^[[:space:]]*//')"
+  echo "$name: CAUGHT, $(grep -m1 -E "$expect" "$name.log" | sed 's/^[[:space:]]*//')"
   echo "$name: $summary ($version, ${elapsed}s wall)"
 fi

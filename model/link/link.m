@@ -55,6 +55,9 @@
 #ifndef STALL_LIMIT
 #define STALL_LIMIT 4
 #endif
+#ifndef NAK_CUT
+#define NAK_CUT 1
+#endif
 
 const
   HALF: SEQ_MOD / 2;
@@ -102,6 +105,7 @@ type
     valid: boolean;
     stomp: boolean;
     ident: Ident;
+    gated: boolean;
   end;
 
   TxState: record
@@ -135,6 +139,7 @@ type
     answer: boolean;
     init_due: boolean;
     ack_owed: boolean;
+    nak_cut: boolean;
     paused: boolean;
     xoff_sent: boolean;
     tx: array[FrameClass] of TxState;
@@ -204,6 +209,34 @@ function ControlPending(p: Port): boolean;
 begin
   return node[p].answer | node[p].init_due
     | exists c: FrameClass do node[p].rx[c].nak = Wanted end;
+end;
+
+-- A data frame that becomes ready during a NAK cuts it once. The cut NAK
+-- reaches the peer as a runt, so nothing is pushed for it, and it stays
+-- asked for until it has gone out whole.
+function MayCut(p: Port): boolean;
+begin
+#ifdef SPEC_INIT_CUT
+  return NAK_CUT = 1 & !node[p].nak_cut & ControlPending(p);
+#else
+  return NAK_CUT = 1 & !node[p].nak_cut & !node[p].answer & !node[p].init_due
+    & exists c: FrameClass do node[p].rx[c].nak = Wanted end;
+#endif
+end;
+
+function DataMayStart(p: Port; cut: boolean): boolean;
+begin
+  if cut then
+    return MayCut(p);
+  end;
+  return !ControlPending(p);
+end;
+
+procedure ClearCut(p: Port);
+begin
+  if !ControlPending(p) then
+    node[p].nak_cut := false;
+  end;
 end;
 
 function Sends(p: Port): boolean;
@@ -364,6 +397,11 @@ begin
   end;
 #endif
   node[p].tx[c].sent := d;
+  for i: 0 .. RING - 1 do
+    if i >= d & node[p].tx[c].ring[(node[p].tx[c].acked + i) % RING].valid then
+      node[p].tx[c].ring[(node[p].tx[c].acked + i) % RING].gated := false;
+    end;
+  end;
 end;
 
 -- Renumber the unacked frames of every class from zero.
@@ -380,6 +418,7 @@ begin
       if i < node[p].tx[c].count then
         s := (node[p].tx[c].acked + i) % SEQ_MOD;
         node[p].tx[c].ring[i] := old[s % RING];
+        node[p].tx[c].ring[i].gated := false;
       end;
     end;
     node[p].tx[c].acked := 0;
@@ -431,6 +470,7 @@ begin
   node[p].mode := Resync;
   node[p].init_due := true;
   node[p].ack_owed := false;
+  node[p].nak_cut := false;
   for c: FrameClass do
     node[p].rx[c].nak := Idle;
     undefine node[p].rx[c].noroom;
@@ -459,21 +499,29 @@ begin
   undefine node[p].peer_epoch;
   node[p].answer := false;
   node[p].ack_owed := false;
+  node[p].nak_cut := false;
   node[p].paused := false;
   node[p].xoff_sent := false;
+  -- The card gives up its unacked frames on its own reset. RESET_KEEPS_RING
+  -- renumbers them from zero instead, which lets the peer take one twice.
+#ifdef RESET_KEEPS_RING
+  Renumber(p);
+#endif
   for c: FrameClass do
     node[Other(p)].rx[c].skip_to := node[p].tx[c].source;
+#ifndef RESET_KEEPS_RING
     keep := node[p].tx[c].source;
     undefine node[p].tx[c];
     node[p].tx[c].acked := 0;
     node[p].tx[c].count := 0;
     node[p].tx[c].sent := 0;
     node[p].tx[c].source := keep;
-    node[p].tx[c].timeouts := 0;
-    node[p].tx[c].noroom_seen := false;
     for i: 0 .. RING - 1 do
       node[p].tx[c].ring[i].valid := false;
     end;
+#endif
+    node[p].tx[c].timeouts := 0;
+    node[p].tx[c].noroom_seen := false;
     node[p].rx[c].expected := 0;
     node[p].rx[c].nak := Idle;
     undefine node[p].rx[c].noroom;
@@ -517,6 +565,7 @@ begin
       node[p].rx[c].nak := Idle;
       undefine node[p].rx[c].noroom;
       node[p].ack_owed := true;
+      ClearCut(p);
     end;
   elsif d < HALF then
     if d > RING then
@@ -550,7 +599,7 @@ begin
 end;
 
 procedure ReceiveInit(p: Port; f: Frame);
-var fresh: boolean; d: Seq; q: Port;
+var fresh: boolean; leave: boolean; rewind: boolean; d: Seq; q: Port;
 begin
   q := Other(p);
   fresh := !node[p].peer_valid;
@@ -567,17 +616,32 @@ begin
       undefine node[p].rx[c].noroom;
       node[q].rx[c].may_repeat := true;
     end;
+    ClearCut(p);
   end;
 
   ApplyAcks(p, f);
 
-  if fresh then
+  -- The INIT that ends our resync rewinds even when its epoch is not new,
+  -- because the frames that reached the gate in resync were dropped.
+  leave := node[p].mode = Resync & f.echo_valid;
+  if leave then
+    leave := f.echo = 0;
+  end;
+#ifdef PLANT_NO_END_REWIND
+  rewind := fresh;
+#else
+  rewind := fresh | leave;
+#endif
+
+  if rewind then
     for c: FrameClass do
       d := Distance(f.ack[c], node[p].tx[c].acked);
       if d <= node[p].tx[c].count then
         Rewind(p, c, f.ack[c]);
       end;
     end;
+  end;
+  if fresh then
     node[p].peer_epoch := f.epoch;
     node[p].peer_valid := true;
   end;
@@ -590,10 +654,8 @@ begin
     node[p].answer := true;
   end;
 
-  if node[p].mode = Resync & f.echo_valid then
-    if f.echo = 0 then
-      LeaveResync(p);
-    end;
+  if leave then
+    LeaveResync(p);
   end;
 end;
 
@@ -643,7 +705,7 @@ begin
       if node[p].rx[c].nak = Wanted then
         return false;
       end;
-      if node[p].mode = Normal & !node[p].paused & node[p].tx[c].sent < node[p].tx[c].count then
+      if (node[p].mode = Resync | !node[p].paused) & node[p].tx[c].sent < node[p].tx[c].count then
         return false;
       end;
     end;
@@ -674,6 +736,7 @@ begin
     node[p].answer := false;
     node[p].init_due := false;
     node[p].ack_owed := false;
+    node[p].nak_cut := false;
     node[p].paused := false;
     node[p].xoff_sent := false;
     for c: FrameClass do
@@ -709,53 +772,95 @@ ruleset p: Port do
   -- data frames
   ruleset c: FrameClass do
 
-    rule "send from ring"
-      Active(c) & Sends(p) & SendsData(p) & !ControlPending(p) & !node[p].paused & wire[p].count < CHAN
-      & node[p].tx[c].sent < node[p].tx[c].count
-    ==>
-    var f: Frame; s: Seq;
-    begin
-      s := (node[p].tx[c].acked + node[p].tx[c].sent) % SEQ_MOD;
-      assert node[p].tx[c].ring[s % RING].valid "sending a freed ring slot";
-      Tag(p, f, Data);
-      f.class := c;
-      f.seq := s;
-      f.stomp := node[p].tx[c].ring[s % RING].stomp;
-      if !f.stomp then
-        f.ident := node[p].tx[c].ring[s % RING].ident;
-      end;
-      node[p].tx[c].sent := node[p].tx[c].sent + 1;
-      Push(p, f);
-    end;
-
-    ruleset stomp: boolean do
-      rule "send new frame"
-        Active(c) & Sends(p) & SendsData(p) & !ControlPending(p) & !node[p].paused & wire[p].count < CHAN
-        & node[p].tx[c].sent = node[p].tx[c].count & node[p].tx[c].count < RING
-        & (STOMP = 1 | !stomp)
+    ruleset cut: boolean do
+      rule "send from ring"
+        Active(c) & Sends(p) & SendsData(p) & DataMayStart(p, cut) & !node[p].paused & wire[p].count < CHAN
+        & node[p].tx[c].sent < node[p].tx[c].count
       ==>
       var f: Frame; s: Seq;
       begin
-        s := (node[p].tx[c].acked + node[p].tx[c].count) % SEQ_MOD;
-        assert !node[p].tx[c].ring[s % RING].valid "new frame over a held ring slot";
-        node[p].tx[c].ring[s % RING].valid := true;
-        node[p].tx[c].ring[s % RING].stomp := stomp;
+        s := (node[p].tx[c].acked + node[p].tx[c].sent) % SEQ_MOD;
+        assert node[p].tx[c].ring[s % RING].valid "sending a freed ring slot";
         Tag(p, f, Data);
         f.class := c;
         f.seq := s;
-        f.stomp := stomp;
-
-        -- A stomped frame keeps its identity at the source, because the
-        -- upstream link replays its good copy as a new frame.
-        if !stomp then
-          node[p].tx[c].ring[s % RING].ident := node[p].tx[c].source;
-          f.ident := node[p].tx[c].source;
-          node[p].tx[c].source := node[p].tx[c].source + 1;
+        f.stomp := node[p].tx[c].ring[s % RING].stomp;
+        if !f.stomp then
+          f.ident := node[p].tx[c].ring[s % RING].ident;
         end;
-        node[p].tx[c].count := node[p].tx[c].count + 1;
         node[p].tx[c].sent := node[p].tx[c].sent + 1;
+        if cut then
+          node[p].nak_cut := true;
+        end;
         Push(p, f);
       end;
+
+      ruleset stomp: boolean do
+        rule "send new frame"
+          Active(c) & Sends(p) & SendsData(p) & DataMayStart(p, cut) & !node[p].paused & wire[p].count < CHAN
+          & node[p].tx[c].sent = node[p].tx[c].count & node[p].tx[c].count < RING
+          & (STOMP = 1 | !stomp)
+        ==>
+        var f: Frame; s: Seq;
+        begin
+          s := (node[p].tx[c].acked + node[p].tx[c].count) % SEQ_MOD;
+          assert !node[p].tx[c].ring[s % RING].valid "new frame over a held ring slot";
+          node[p].tx[c].ring[s % RING].valid := true;
+          node[p].tx[c].ring[s % RING].stomp := stomp;
+          node[p].tx[c].ring[s % RING].gated := false;
+          Tag(p, f, Data);
+          f.class := c;
+          f.seq := s;
+          f.stomp := stomp;
+
+          -- A stomped frame keeps its identity at the source, because the
+          -- upstream link replays its good copy as a new frame.
+          if !stomp then
+            node[p].tx[c].ring[s % RING].ident := node[p].tx[c].source;
+            f.ident := node[p].tx[c].source;
+            node[p].tx[c].source := node[p].tx[c].source + 1;
+          end;
+          node[p].tx[c].count := node[p].tx[c].count + 1;
+          node[p].tx[c].sent := node[p].tx[c].sent + 1;
+          if cut then
+            node[p].nak_cut := true;
+          end;
+          Push(p, f);
+        end;
+      end;
+    end;
+
+    -- transmit gate
+    -- A port in resync drops every head that reaches the gate and leaves
+    -- the frame in the ring. Ghost flag gated marks it until a rewind.
+    rule "drop at the gate"
+      Active(c) & Sends(p) & !SendsData(p) & node[p].tx[c].sent < node[p].tx[c].count
+    ==>
+    var s: Seq;
+    begin
+      s := (node[p].tx[c].acked + node[p].tx[c].sent) % SEQ_MOD;
+      assert node[p].tx[c].ring[s % RING].valid "dropping a freed ring slot";
+      node[p].tx[c].ring[s % RING].gated := true;
+      node[p].tx[c].sent := node[p].tx[c].sent + 1;
+    end;
+
+    -- New frames are not taken in resync, but one taken just before the
+    -- entry can still be queued. It is numbered and dropped at the gate.
+    rule "new frame dropped at the gate"
+      Active(c) & Sends(p) & !SendsData(p) & !node[p].lost
+      & node[p].tx[c].sent = node[p].tx[c].count & node[p].tx[c].count < RING
+    ==>
+    var s: Seq;
+    begin
+      s := (node[p].tx[c].acked + node[p].tx[c].count) % SEQ_MOD;
+      assert !node[p].tx[c].ring[s % RING].valid "new frame over a held ring slot";
+      node[p].tx[c].ring[s % RING].valid := true;
+      node[p].tx[c].ring[s % RING].stomp := false;
+      node[p].tx[c].ring[s % RING].gated := true;
+      node[p].tx[c].ring[s % RING].ident := node[p].tx[c].source;
+      node[p].tx[c].source := node[p].tx[c].source + 1;
+      node[p].tx[c].count := node[p].tx[c].count + 1;
+      node[p].tx[c].sent := node[p].tx[c].sent + 1;
     end;
 
     rule "send NAK"
@@ -768,6 +873,7 @@ ruleset p: Port do
       f.seq := node[p].rx[c].expected;
       f.noroom := node[p].rx[c].noroom;
       node[p].rx[c].nak := Outstanding;
+      node[p].nak_cut := false;
       Push(p, f);
     end;
 
@@ -779,6 +885,9 @@ ruleset p: Port do
       & Settled() & !(init_first & AnyResync()) & !(replay_waits & AnyNakOutstanding())
     ==>
     begin
+      if exists i: 0 .. RING - 1 do node[p].tx[c].ring[i].valid & node[p].tx[c].ring[i].gated end then
+        error "frame dropped at the gate left to the replay timer";
+      end;
       Expiry();
       init_first := AnyResync();
       replay_waits := AnyNakOutstanding();

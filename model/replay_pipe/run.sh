@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Build and run the replay pipeline model; usage: run.sh MODEL OUTDIR BUG EXPECT
+# Build and run the replay pipeline model; usage: run.sh MODEL OUTDIR BUG EXPECT [NAME=VALUE...]
 # EXPECT is "pass", or a pattern that the checker must print for a planted fault.
+# NAME=VALUE sets one of the model's constants, for a smaller run.
 set -euo pipefail
 
 model=$1
@@ -16,6 +17,12 @@ done
 mkdir -p "$out"
 sed "s/^  BUG: 0;/  BUG: $bug;/" "$model" > "$out/model.m"
 grep -q "^  BUG: $bug;" "$out/model.m" || { echo "model-replay: BUG constant not found in $model" >&2; exit 1; }
+for setting in "${@:5}"; do
+    name=${setting%%=*}
+    value=${setting#*=}
+    sed -i "s/^  $name: [0-9]*;/  $name: $value;/" "$out/model.m"
+    grep -q "^  $name: $value;" "$out/model.m" || { echo "model-replay: constant $name not found in $model" >&2; exit 1; }
+done
 
 rumur --deadlock-detection stuck --output "$out/model.c" "$out/model.m"
 cc -O2 -mcx16 -pthread -o "$out/model" "$out/model.c"

@@ -3,143 +3,244 @@
 The model is `model/link/link.m`, preprocessed by cpp, turned into C by rumur
 v2025.02.02-1 (Debian package), compiled with `cc -O2 -mcx16 -pthread` (gcc
 12) and run on 15 cores. The commands are `make model-link` and
-`make model-link-planted`. `model/link/check.sh` fails a run on a missing
-tool, a time-out of 300 s, a missing states line or a verdict other than the
-expected one. Compiling each checker takes about two minutes, which is not
-counted in the limit.
+`make -j10 model-link-planted`. `model/link/check.sh` fails a run on a
+missing tool, a time-out of 300 s, a missing states line or a verdict other
+than the expected one. Compiling each checker takes about two minutes, which
+is not counted in the limit.
+
+The model follows the resync rules of the RTL of commit `05e756a`: the
+transmit gate that drops frames in resync, the extra rewind by the INIT that
+ends a resync, and an INIT that is never cut while a NAK can be cut once. The
+later commits up to `e498e01` retimed the gate and the merge without a change
+of rule.
 
 ## Final runs
 
 | Run | States | Rules fired | Checker time | Verdict |
 |---|---|---|---|---|
-| simplex | 8,195,447 | 23,959,090 | 23 s | no error |
-| resync | 11,459,471 | 51,220,258 | 41 s | no error |
-| duplex | 28,413,656 | 89,753,923 | 105 s | no error |
-| flow | 68,661,888 | 254,870,480 | 247 s | no error |
-| planted-late-replay | 397 | 595 | 0 s | caught |
-| planted-single-answer | 1,145 | 2,236 | 0 s | caught |
+| simplex | 9,413,937 | 27,842,032 | 62 s | no error |
+| resync | 16,012,003 | 75,795,083 | 57 s | no error |
+| duplex | 37,170,916 | 121,722,487 | 148 s | no error |
+| flow | 68,661,888 | 254,870,480 | 241 s | no error |
 
-All six come from one `make model-link` followed by one
-`make model-link-planted`. The flow run leaves only 53 s of the limit, so a
-loaded machine can push it over.
+All four come from one `make model-link`, run while other builds shared the
+machine (load average 4 to 14). That run also had a fifth configuration,
+`resync-keep-ring`, which failed as described under *The card kept its ring
+across a reset*; after the RTL was changed it moved to the must-fail runs as
+`spec-reset-keeps-ring`. The flow run leaves 59 s of the limit.
 
 ```
-simplex: PASS, 8195447 states, 23959090 rules fired in 23s. (Rumur version v2025.02.02-1, 24s wall)
-resync: PASS, 11459471 states, 51220258 rules fired in 41s. (Rumur version v2025.02.02-1, 41s wall)
-duplex: PASS, 28413656 states, 89753923 rules fired in 105s. (Rumur version v2025.02.02-1, 105s wall)
-flow: PASS, 68661888 states, 254870480 rules fired in 247s. (Rumur version v2025.02.02-1, 248s wall)
-planted-late-replay: CAUGHT, link still stalled after the last fault
-planted-late-replay: 397 states, 595 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+simplex: PASS, 9413937 states, 27842032 rules fired in 62s. (Rumur version v2025.02.02-1, 62s wall)
+resync: PASS, 16012003 states, 75795083 rules fired in 57s. (Rumur version v2025.02.02-1, 57s wall)
+duplex: PASS, 37170916 states, 121722487 rules fired in 148s. (Rumur version v2025.02.02-1, 148s wall)
+flow: PASS, 68661888 states, 254870480 rules fired in 241s. (Rumur version v2025.02.02-1, 241s wall)
+resync-keep-ring: FAIL, Assertion failed: resync-keep-ring.m:234.5-73: frame delivered twice
+resync-keep-ring: 155981 states, 541453 rules fired in 1s.
+```
+
+| Run | Expected error | States | Checker time | Verdict |
+|---|---|---|---|---|
+| planted-no-end-rewind | frame dropped at the gate left to the replay timer | 938 | 0 s | caught |
+| planted-late-replay | link still stalled after the last fault, or the gate error | 395 | 0 s | caught (gate error) |
+| planted-single-answer | link still stalled after the last fault | 917 | 0 s | caught |
+
+These and the rules as first written below come from one
+`make -j10 model-link-planted`, which exited with status 0. The checker runs
+on 15 threads, so the first error it meets, and with it the states explored,
+differ from run to run. An earlier run of the same target reported 990, 385
+and 1,245 states for the three plants and 16,690,157 for `SPEC_INIT_CUT`.
+`spec-reset-keeps-ring` was added to the target after that run and was run
+alone (`make model-link-spec-reset-keeps-ring`): caught, frame delivered
+twice, 46,361 states in 0 s.
+
+```
 planted-single-answer: CAUGHT, link still stalled after the last fault
-planted-single-answer: 1145 states, 2236 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+planted-single-answer: 917 states, 1710 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+spec-rx-in-resync: CAUGHT, Assertion failed: spec-rx-in-resync.m:234.5-73: frame delivered twice
+spec-rx-in-resync: 2414 states, 4618 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+planted-no-end-rewind: CAUGHT, frame dropped at the gate left to the replay timer
+planted-no-end-rewind: 938 states, 1806 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+spec-ack-no-window: CAUGHT, ack frees ring slots that hold no frame
+spec-ack-no-window: 1906 states, 3883 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+spec-timer-in-pause: CAUGHT, resync from replay timeouts without any frame lost
+spec-timer-in-pause: 206996 states, 562234 rules fired in 1s. (Rumur version v2025.02.02-1, 1s wall)
+spec-tx-in-resync: CAUGHT, Assertion failed: spec-tx-in-resync.m:237.5-77: frame lost, a later one delivered
+spec-tx-in-resync: 14844 states, 41517 rules fired in 1s. (Rumur version v2025.02.02-1, 1s wall)
+spec-epoch-every-cause: CAUGHT, recorded epoch lags too far, an 8-bit epoch could wrap onto it
+spec-epoch-every-cause: 166 states, 279 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+planted-late-replay: CAUGHT, frame dropped at the gate left to the replay timer
+planted-late-replay: 395 states, 649 rules fired in 0s. (Rumur version v2025.02.02-1, 0s wall)
+spec-init-cut: CAUGHT, link still stalled after the last fault
+spec-init-cut: 33064011 states, 100508535 rules fired in 195s. (Rumur version v2025.02.02-1, 196s wall)
 ```
+
+`SPEC_INIT_CUT` needed 195 s in this run, so it is the planted run closest
+to the limit.
+
+## Resync rules of the card
+
+The earlier model held the data frames of a port in resync and sent them
+after it. It now drops, at the gate, every frame of the ring that is due
+while the port is in resync and leaves it in the ring. The INIT that ends the
+resync rewinds each class to its ack numbers even when its epoch is not new,
+so the dropped frames go out after the exchange. A port in resync without
+`lost` can also number a new frame and drop it at the gate, which stands for
+a frame taken just before the entry. A data frame may cut a NAK once, and the
+NAK then goes out whole before the next data frame. A ghost flag per ring
+slot marks a frame dropped at the gate until a rewind passes over it, and a
+replay timeout of a class that still holds such a frame is an error.
+
+Against the previous record the states grew by 15 % in the simplex run
+(from 8,195,447), by 40 % in the resync run (from 11,459,471) and by 31 % in
+the duplex run (from 28,413,656). The flow run has exactly the states it had
+before, because it has no resync cause and only one port sends data, so
+neither the gate nor a NAK cut can occur there.
 
 ## Planted bugs
 
-`PLANT_LATE_REPLAY` makes every rewind, by NAK or by the replay timer, start
-one frame after the one asked for. Frame 0 loses its tag, frame 1 arrives
-ahead and is NAKed, and each replay sends frame 1 again. The receiver NAKs
-frame 0 over and over, and the checker stops at the fifth expiry (397
-states). In an earlier build the plant changed only the NAK path. The replay
-timer then recovered the frame, and the catch relied on NAK expiries coming
-faster than real timers allow, so the plant was moved into the common
-rewind.
-
-`PLANT_SINGLE_ANSWER` is the old INIT rule, in which a port answers only an
-INIT with a new epoch. The trace is the first known hang. A (the sending
-port) loses its clock and sends INIT, B answers once, the answer loses its
-tag, and every later INIT from A carries the same epoch and is ignored.
+`PLANT_NO_END_REWIND` leaves out the extra rewind, so the INIT that ends a
+resync rewinds only when its epoch is new. In the trace below the listener
+NAKs frame 0, which arrived with a bad FCS, and the sender loses its receive
+clock before the NAK arrives. Frame 1, taken just before the entry, is
+dropped at the gate. The listener's answer carries an epoch that the sender
+recorded before, so nothing sends frame 1 again until the replay timer, and
+the checker stops there.
 
 ```
+Rule "send new frame", stomp: false, cut: false, c: Bulk, p: Sender fired.
+Rule "receive", fault: FcsFail, room: true, p: Listener fired.
+Rule "send NAK", c: Bulk, p: Listener fired.
 Rule "receive clock lost", p: Sender fired.
+Rule "new frame dropped at the gate", c: Bulk, p: Sender fired.
 Rule "send INIT", resync: true, p: Sender fired.
 Rule "receive", fault: Clean, room: true, p: Listener fired.
 Rule "send INIT", resync: false, p: Listener fired.
-Rule "receive", fault: TagFail, room: true, p: Sender fired.
-Rule "send INIT", resync: true, p: Sender fired.
-Rule "receive", fault: Clean, room: true, p: Listener fired.
-...
-	link still stalled after the last fault
+Rule "receive", fault: Clean, room: true, p: Sender fired.
+Rule "replay timeout", c: Bulk, p: Sender fired.
+	frame dropped at the gate left to the replay timer
 ```
+
+`PLANT_LATE_REPLAY` makes every rewind start one frame after the one asked
+for, and `PLANT_SINGLE_ANSWER` is the old INIT rule, in which a port answers
+only an INIT with a new epoch. Before the gate was added, both were caught
+by the stall check.
+With the gate, the late rewind can also leave a frame dropped at the gate
+behind at the end of a resync, and the checker reports whichever error it
+meets first. One run of `make model-link-planted` reported the gate error
+for planted-late-replay (307 states), which the check then took as a miss,
+so its expected error now accepts both.
 
 ## Rules as first written
 
-Each rule that the model added to the specification was also run as first
-written (a `SPEC_*` macro, same source), and each run fails.
+Each rule that the model added to the specification is kept as a `SPEC_*`
+macro in the same source, and `make model-link-planted` now runs each one and
+requires its error. The configurations of the earlier runs were not recorded,
+so the macros run in the resync configuration (the timer rule in the flow
+configuration and the INIT cut in the duplex configuration).
 
 | Macro | Rule as first written | Checker reports | States |
 |---|---|---|---|
-| `SPEC_RX_IN_RESYNC` | a port in resync handles data frames | frame delivered twice | 1,471 |
-| `SPEC_TX_IN_RESYNC` | a port in resync sends data frames | ack outside the transmit window | 30,052 |
-| `SPEC_ACK_NO_WINDOW` | acks are applied without a window check | ack frees ring slots that hold no frame | 557 |
-| `SPEC_TIMER_IN_PAUSE` | the replay timer runs while paused | resync from replay timeouts without any frame lost | 147,410 |
-| `SPEC_EPOCH_EVERY_CAUSE` | every resync cause increments the epoch | recorded epoch lags too far | 193 |
+| `SPEC_RX_IN_RESYNC` | a port in resync handles data frames | frame delivered twice | 2,414 |
+| `SPEC_TX_IN_RESYNC` | a port in resync sends data frames | frame lost, a later one delivered | 14,844 |
+| `SPEC_ACK_NO_WINDOW` | acks are applied without a window check | ack frees ring slots that hold no frame | 1,906 |
+| `SPEC_TIMER_IN_PAUSE` | the replay timer runs while paused | resync from replay timeouts without any frame lost | 206,996 |
+| `SPEC_EPOCH_EVERY_CAUSE` | every resync cause increments the epoch | recorded epoch lags too far | 166 |
+| `SPEC_INIT_CUT` | a data frame may cut an INIT once | link still stalled after the last fault | 33,064,011 |
 
-The first trace is short. B takes frame 0, whose copy the wire has
-duplicated, and is then reset. In resync it takes the second copy as a new
-frame 0. In the second, A is reset twice. Between the resets it sends a
-frame in resync that B takes, and B's answer later acks a frame that A no
-longer holds. The epoch trace is a reset followed by two clock losses while
-in resync, each of which moves the epoch on.
+`SPEC_TX_IN_RESYNC` used to report an ack outside the transmit window. In
+the resync configuration it now reports a lost frame first. In the trace of
+its first run the sender is reset,
+sends new frames numbered from zero in resync, and the receiver, which has
+not yet seen the INIT with `lost`, takes the second of them as the frame
+after the one it took before the reset. `SPEC_INIT_CUT` is new. It lets a
+data frame cut an INIT once, as the rule before `05e756a` did. The answer to
+an INIT then goes out behind a replayed frame that the peer, still in
+resync, drops, and the timer expiries after the budget pass the limit.
+
+## The card kept its ring across a reset
+
+The model empties the ring of a port whose link state is reset, because the
+Resync rules allow those frames to be lost. The card instead renumbers its
+unacked frames from zero and kept them (`base` = `tx_acked` on a renumber
+in the replay class, up to commit `1757ebf`). The macro `RESET_KEEPS_RING` does the same, and the
+resync configuration with it fails at once. The trace below is from the
+first run of it (88,834 states). The final run found the same repeat after
+one more refused copy of frame 0 (155,981 states).
+
+```
+Rule "send new frame", stomp: false, cut: false, c: Bulk, p: Sender fired.
+Rule "link state reset", p: Sender fired.
+Rule "send INIT", resync: true, p: Sender fired.
+Rule "receive", fault: Clean, room: true, p: Listener fired.
+Rule "receive", fault: Clean, room: true, p: Listener fired.
+Rule "send INIT", resync: false, p: Listener fired.
+Rule "receive", fault: Clean, room: true, p: Sender fired.
+Rule "send from ring", cut: false, c: Bulk, p: Sender fired.
+Rule "receive", fault: Clean, room: true, p: Listener fired.
+	Assertion failed: frame delivered twice
+```
+
+The sender sends frame 0 and is reset before the listener takes it. The
+listener takes frame 0 and then the INIT with `lost`, so its ack never
+reaches the sender. The sender keeps frame 0 as unacked, the listener sets
+`expected` to zero on the INIT, and the rewind at the end of the resync sends
+frame 0 again, which the listener takes as new. The Resync rules allow a repeat only of a frame
+that the reset port itself had taken, so either the card must drop its ring
+on a reset of its own link state, or the rules must also allow the peer to
+take again the frames held in the reset port's ring. We kept the rules and
+changed the card: on a reset of its own link state the replay class now
+gives up its unacked frames (`tx_acked` and `base` move to `tx_next`), and
+the replay unit testbench fails if a link reset leaves one behind (seen
+failing on the old RTL: `link reset keeps unacked frames in the ring`). The
+run is now `spec-reset-keeps-ring` in `make model-link-planted`, where it
+must report the repeat.
 
 ## What failed on the way, and the fix
 
 The first model had no budgets, absolute epochs and a rumur `liveness`
-property. It ran 96 million states in 300 s without finishing. On a smaller
-configuration the exploration ended after 34 million states, but the
-liveness proof then settled about 680 states a second. The budgets of
-faults, causes and refusals, epochs held as lags, and the count of timer
-expiries after the budget (in place of `liveness`) brought the runs to the
-figures above.
+property, and it did not finish within 300 s. Budgets of faults, causes and
+refusals, epochs held as lags, and a count of timer expiries after the
+budget (in place of `liveness`) brought it within the limit. Timers fire
+only when the wires are empty and nothing is due, in the order of the timer
+table, because otherwise the expiry count fired on schedules that real
+timers cannot produce. The checker was too strict three times on what may be
+missing after resets, and the allowance is now the sender's source position
+at each reset. Two failures led to rules: acks in a PAUSE tag are applied,
+and data frames are held back while an INIT is due.
 
-The expiry count then fired on schedules that real timers cannot produce.
-In one, NAK timeouts repeated while a port in resync never sent its periodic
-INIT. In another, timers fired while the answer to an INIT waited to be
-sent. Timers now fire only when the wires are empty and nothing is due, and
-their order follows the timer table.
-
-The checker itself was too strict three times. After two resets of the
-sender, more frames than one ring were missing, once as a wrong delivery and
-once as an identity out of its range, and after a reset of the receiver
-followed by one of the sender, the skip was counted from the wrong frame. The allowance is now the sender's source
-position at each reset, kept relative like the identities.
-
-Two failures pointed at the rules. In the flow run a PAUSE cleared the acks
-owed, the receiver ignored the acks in its tag, and the sender's replay timer
-ran out (244,455 states). The Control frames subsection now says that acks in
-a PAUSE tag are applied. In the duplex run (17,037,558 states) the answer to
-an INIT went out behind the frames that the INIT rewound. The peer, still in
-resync, dropped them, and two replay timeouts took the sender into resync.
-The Control frames subsection now holds data frames back while an INIT is
-due.
+With the card's resync rules, the first `make model-link` stopped at the
+duplex run, which reached the limit with 35,650,000 states explored and 7 in
+the queue while the load average was near 35. The same checker, run again
+by hand with a limit of 900 s at a load average near 15, finished in 171 s,
+and in the final run in 148 s. No configuration was cut down for it. The first `make -j10
+model-link-planted` reported the gate error for planted-late-replay (307
+states) instead of the stall, because a late rewind at the end of a resync
+also leaves a dropped frame behind. The check accepts either error now.
 
 | Run | Before | After |
 |---|---|---|
-| flow | error after 244,455 states (acks in PAUSE ignored) | 68,661,888 states, no error |
-| duplex | error after 17,037,558 states (answer behind replay) | 28,413,656 states, no error |
-| simplex | time limit at 73 million states (one refusal, before the control priority) | 8,195,447 states, no error (no refusal) |
-| flow | time limit at 92 million states (queue fills at both ports) | 68,661,888 states, no error (fills at the receiving port only) |
+| duplex | time limit at 35,650,000 states (load near 35) | 37,170,916 states in 148 s, no error |
+| planted-late-replay | FAIL, gate error where the stall was expected | caught, either error accepted (the gate error in the final run) |
+| spec-tx-in-resync | ack outside the transmit window (earlier model) | frame lost, a later one delivered |
 
-Each counterexample is a directed case in `tests/cases/model_*.stim`. The
-cases were written from the traces and were not run in this work. Their flip positions (`nth=`) are estimates,
-because a stimulus counts frames from the start of the run and cannot name
-the first INIT after an event. Wire duplication has no stimulus statement,
-so the cases that need it rely on a replay instead.
+Each counterexample of the earlier work is a directed case in
+`tests/cases/model_*.stim`. No case was written for the gate, the extra
+rewind or the kept ring in this work.
 
 ## Not checked
 
 - No run combines both classes, data both ways and resets.
-- An INIT inside a bulk frame, between its tag and its end, is not modelled.
-- The stomp mark is never dropped in the ring, so the rule that a stomped
-  frame is replayed stomped was not shown to be needed.
-- `model/link/check.sh` was seen to fail on a time-out (`flow: FAIL, time
-  limit of 300 s reached`) and on a missing tool, with rumur left off the
-  path (`notool: FAIL, rumur not found`). A log without its states line was
-  not provoked.
+- The class FIFO between the ring and the gate is not modelled, so a head
+  queued across a renumbering, an INIT rewind or a reset, and a frame
+  numbered between an INIT and its rewind, cannot occur in the model.
+- A NAK or INIT inside a bulk frame, between its tag and its end, is not
+  modelled.
+- The stomp mark is never dropped in the ring.
 - The timer order bounds NAK and replay expiries only against the INIT
-  period and each other, not by the ratio of their periods, so the checker
-  may allow more NAK expiries per replay expiry than real timers give. This
-  can only add expiries. The final runs report none over the limit.
-- A richer simplex run (two causes, one refusal) passed 52 million states in
-  154 s without error and was stopped, because it would not finish within
-  the limit.
+  period and each other, not by the ratio of their periods.
+- `model/link/check.sh` was seen earlier to fail on a time-out and on a
+  missing tool. With the expected error now a regular expression, it was
+  run on the no-end-rewind plant with a pattern that does not match
+  (`wrong-expect: FAIL, expected the error "link still stalled after the
+  last fault|frame delivered twice"`). A log without its states line was not
+  provoked.

@@ -60,6 +60,29 @@ directed case `tests/cases/model_replay_ack_during_replay.stim` and as the
 "ack during a replay" step of the unit testbench, whose ownership monitor
 catches the same fault in the RTL.
 
+## Registered admission and table writes
+
+The model was changed with the RTL of commit `05e756a`: the fit of a header
+is registered and used a cycle later, every table write waits a cycle in the
+held register, and the ring word is written a cycle after it is taken. Two
+assertions were added, that a held table write is never overwritten and that
+no ring read meets the staged ring write in one cycle. Runs on the changed
+model, with the machine otherwise nearly idle:
+
+| Run | Result | States | Rules fired | Time |
+|---|---|---|---|---|
+| `make model-replay` | no error found | 1,727,892 | 33,834,834 | 242 s |
+| `make model-replay-bug1` with two-word frames | time limit of 300 s reached, target fails | | | 300 s |
+| `make model-replay-bug1` (one-word frames, `MAXW=1`) | liveness violated, as required | 246,504 | 4,611,384 | 59 s |
+| `make model-replay-bug2` | assertion, as required | 1,294 | 8,724 | 0 s |
+
+The clean run now leaves 58 s of the five-minute limit. The late-replay
+fault is found only after the whole state space has been searched for its
+liveness property, and with two-word frames that search ran past the limit
+twice (once under load, once not), so the planted run now uses one-word
+frames, which `run.sh` sets from the make file. The clean run keeps two-word
+frames.
+
 ## Cutting the model down
 
 The first version (ring of 4 words, 3-bit sequence numbers, C1 and C2 kept,
