@@ -520,7 +520,7 @@ The switch column is over the limit by 8 ns and is not yet met. The bridge
 figures were the target of its pipeline. The two-card testbench measured
 542 ns on an idle output in the short line-rate case and at most 572.6 ns
 with drifting clocks (README, ``make test-tb`` with the RTL of commit
-``1757ebf``). Of the difference to the 448 ns target, 32 ns are the two
+``a373b16``). Of the difference to the 448 ns target, 32 ns are the two
 register slices that carry each stream across the die, 16 ns the register
 after the receive FIFO, 16 ns the receive MAC's cycle before the admission
 decision, and 16 ns the replay engine's registered admission fit. The

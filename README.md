@@ -42,27 +42,27 @@ synthesis of the bridge image with a pack for the device (`test-synth`).
 
 ## Status
 
-The figures below come from the RTL of commit `1757ebf`. The two-card
-tests, the unit tests and synthesis ran through `make test` on a copy of
-the tree at that commit. Place and route ran on the netlist of the same RTL
-with the committed LPF and floorplan.
+The figures below come from the RTL of commit `a373b16`, the last RTL
+change. The two-card tests, the unit tests and synthesis ran through
+`make test` on a copy of the tree with that RTL. Place and route ran on the
+netlist of the same RTL with the committed LPF and floorplan.
 
 | Item | Result | Run |
 |---|---|---|
-| Link protocol model | 4 configurations pass (8.2 to 68.7 million states, 23 s to 247 s); 2 planted bugs caught; not re-run since the resync fixes of `05e756a` | `runs/model/link.md` |
-| Replay pipeline model | passes with the registered admission and table writes (1.73 million states); 2 planted bugs caught | `runs/model/replay_pipe.md` |
+| Link protocol model | follows the resync rules of the RTL (gate in resync, rewind at the end of a resync, INIT never cut, ring given up on our own reset); 4 configurations pass (9.4 to 68.7 million states, 57 s to 241 s); 3 planted bugs and 7 rules as first written caught | `runs/model/link.md` |
+| Replay pipeline model | passes with the registered admission and table writes (1.73 million states, 242 s); 2 planted bugs caught, the late replay with one-word frames | `runs/model/replay_pipe.md` |
 | Reference model and checker | 10 port-pair stimuli pass their rules; 14 bad traces rejected, each with its expected rule; 229 model tests pass | `make test-refmodel`, `make test-model` |
 | Two-card testbench, bridge | all 33 cases pass, the 18 directed and review cases and the 15 model counterexample cases (`test-tb: 33 passed, 0 failed, 0 known misses`) | `make test-tb`, `runs/tb/cards.md` |
 | Testbench checks seen to fail | 10 of 10 harness plants and 8 of 8 card plants caught, each by its own assertion | `test-tb-harness`, `test-tb-plants`, `runs/tb/checks.md` |
-| Worst port-to-port latency, bridge | 572.6 ns, over all 800 frames of `tb_drift_ppm` (cards and endpoints at different ppm, no PAUSE, replay or reset); 542.0 ns in `tb_line_rate_short` and `tb_s1_idle_acks` | `make test-tb` at `1757ebf`, `runs/bridge/record.md` |
+| Worst port-to-port latency, bridge | 572.6 ns, over all 800 frames of `tb_drift_ppm` (cards and endpoints at different ppm, no PAUSE, replay or reset); 542.0 ns in `tb_line_rate_short` and `tb_s1_idle_acks` | `make test-tb` at `a373b16`, `runs/bridge/record.md` |
 | Unit testbenches | shell, receive path, transmit path, replay engine, host bridge pass | `make test` |
 | Planted faults | 5 active rows caught, 1 retired with its line | `make test-planted`, `runs/planted/record.md` |
-| Synthesis, bridge | 64,643 of 83,640 TRELLIS_COMB (77%), 30,606 flip-flops, 128 of 208 DP16KD, 12 global clocks, no multiplier | `make synth-bridge` at `1757ebf` |
-| Place and route, bridge | every clock met on seeds 1 to 4: `core_clk` 64.60 to 67.61 MHz against 62.5, worst receive clock 144.13 to 159.29 MHz and `tx_clk` 159.08 to 168.35 MHz against 125, `usb_clk` 168.10 to 184.43 MHz against 60; no hold violation reported; bitstream packed on every seed | `runs/bridge/record.md` at `1757ebf` |
-| Crossings, bridge | 94 crossings within their bounds on every seed, including the related `core_clk` and `tx_clk` paths (worst 5.87 ns against 8 ns) | `runs/bridge/crossings-seed*.txt` at `1757ebf` |
+| Synthesis, bridge | 64,967 of 83,640 TRELLIS_COMB (78%), 30,606 flip-flops, 128 of 208 DP16KD, 12 global clocks, no multiplier | `make synth-bridge` at `a373b16` |
+| Place and route, bridge | every clock met on seed 1 (the default seed) and seed 4: `core_clk` 63.44 and 66.00 MHz against 62.5; seeds 2 and 3 miss `core_clk` (61.63 and 56.94 MHz) on routing-dominated paths; every receive clock (145.56 MHz or more) and `tx_clk` (166.25 MHz or more) met on all four; no hold violation reported; bitstream packed on seeds 1 and 4. The RTL of `1757ebf`, without the ring give-up, met every clock on all four seeds (`core_clk` 64.60 to 67.61 MHz) | `runs/bridge/record.md` at `a373b16` |
+| Crossings, bridge | 94 crossings within their bounds on every seed, including the related `core_clk` and `tx_clk` paths (worst 6.27 ns against 8 ns) | `runs/bridge/crossings-seed*.txt` at `a373b16` |
 
 The bridge image passes every two-card case in CI and meets every clock
-after place and route on all four seeds. The switch image is not built, and
+after place and route on the default seed and one other of four. The switch image is not built, and
 the release runs (full-length rates, coverage, netlist smoke test,
 four-state run) have not been made.
 
@@ -74,7 +74,7 @@ four-state run) have not been made.
 | Switch latency budget 608 ns against the 600 ns limit | the specification's Latency section; not yet addressed |
 | Bridge latency margin 27.4 ns | 572.6 ns against 600 ns; the replay engine's registered admission fit costs 16 ns, and any further cycle on the cut-through path leaves 11.4 ns |
 | Bridge uses 77% of the device's logic cells, against about 58% in the requirements' estimate | the replay engine is about 3,100 cells a port (its estimate is 1,200), the SECDED encoders and decoders alone 544 LUTs a port, and the CRC logic of the receive and transmit MACs about 1,700 a port; no area work has been done, and the switch image will not fit without it |
-| `core_clk` margin 2.1 to 5.1 MHz | the worst path is a replay ring block RAM output, used without its output register, into the SECDED syndrome register; enabling the output register costs a cycle of replay latency, not of cut-through latency |
+| `core_clk` missed on seeds 2 and 3 | 61.63 and 56.94 MHz against 62.5 on paths of three logic levels and 13 to 15 ns of routing; seeds 1 and 4 meet it with 0.9 and 3.5 MHz to spare. The netlist before the ring give-up met all four seeds, with its worst path from a replay ring block RAM output (its output register unused) into the SECDED syndrome register. No floorplan for units 2 to 4 yet |
 | Floorplan covers the shell only | the core regions of the plan (units 2 to 4 of each side in its half of the block RAM rows) are not constrained; the placer finds its own placement |
 | Static placer not used | it left 16 of 56 block RAMs overlapping on an earlier version of this design, so the runs use the analytic placer |
 | Hold between `core_clk` and `tx_clk` not analysed | nextpnr treats the two PLL outputs as unrelated clocks; its hold analysis covers every clock alone and found no violation |
@@ -82,9 +82,8 @@ four-state run) have not been made.
 | Short resumed fragment offsets not measured | `tb_r1_short_resume` passes, but its offsets from 0 to 120 bytes come from replay backlog, and whether every offset occurs is not measured |
 | Line coverage 89.3% against 90% | `make coverage` (RTL of `e498e01`): 1,550 of 1,735 lines of `rtl/` reached by the 33 two-card cases; 72 of the unreached lines sit in functions that only compute parameters (CRC and SECDED masks), and most of the rest in the MDIO engine and host registers that no case exercises (`runs/tb/coverage.md`); continuous assignments carry no points, and toggle and expression coverage were not measured |
 | Full-length rate runs, netlist smoke test, four-state run | not run yet; the bench does not run under Icarus, so the four-state run needs a bench of its own |
-| Link model behind the RTL | the resync fixes of `05e756a` (the gate that drops stale heads, the rewind when a resync ends, INIT never cut) are in the specification and the RTL but not in the link protocol model, which has not been re-run |
-| Link model limits | sequence space modulo 4 in three of four configurations; no single run combines both classes, data both ways and resets; timers fire only on empty wires |
-| Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC and word packing |
+| Link model limits | sequence space modulo 4 in three of four configurations; no single run combines both classes, data both ways and resets; timers fire only on empty wires; the model has no class FIFO and takes an INIT and its rewind in one step, so the rule that stale queued heads are dropped holds by construction and is not checked; a port in resync may number and drop more frames than the card does; the cut NAK is tracked by one flag per port; the flow run leaves 59 s of the five-minute limit |
+| Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC and word packing; the clean run leaves 58 s of the five-minute limit, and the late-replay plant is caught only with one-word frames, because with two-word frames its liveness search runs past the limit |
 | Epoch after a second reset with `lost` set | in `model_epoch_repeated_causes` and `model_resync_sends_no_data` the epoch rises from 2 to 3 on a second core reset, while the Resync section says a reset in resync raises it only before `lost` is set; a core reset also clears `lost`, and the specification does not say which wins |
 | First INIT after a core reset | when the reset also stops the peer's receive clock, the first INIT is always lost and the exchange waits one INIT period (16 us) |
 | Counters around the resync gate | the replay counter also counts heads that the gate then drops unsent |

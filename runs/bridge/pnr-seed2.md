@@ -2,7 +2,7 @@
 
 | Resource | Used | Available |
 |---|---|---|
-| TRELLIS_COMB | 64643 | 83640 |
+| TRELLIS_COMB | 64967 | 83640 |
 | TRELLIS_FF | 30606 | 83640 |
 | TRELLIS_RAMW | 460 | 10455 |
 | DP16KD | 128 | 208 |
@@ -14,42 +14,43 @@
 
 | Clock | Constraint (MHz) | Achieved (MHz) | Result |
 |---|---|---|---|
-| $glbnet$core_clk | 62.50 | 64.60 | met |
-| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 147.71 | met |
-| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 175.38 | met |
-| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 172.53 | met |
-| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 185.12 | met |
-| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 176.52 | met |
-| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 169.35 | met |
-| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 166.89 | met |
-| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 160.98 | met |
-| $glbnet$tx_clk | 125.00 | 167.67 | met |
-| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 178.00 | met |
+| $glbnet$core_clk | 62.50 | 61.63 | MISSED |
+| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 161.06 | met |
+| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 188.89 | met |
+| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 166.20 | met |
+| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 165.18 | met |
+| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 171.82 | met |
+| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 174.00 | met |
+| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 170.85 | met |
+| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 158.65 | met |
+| $glbnet$tx_clk | 125.00 | 171.97 | met |
+| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 185.87 | met |
 
 | Cross-clock path (routed, not checked by nextpnr) | Max delay (ns) |
 |---|---|
 | posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.97 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.41 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 1.56 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 1.95 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 1.98 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.95 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 2.62 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 3.59 |
-| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 4.91 |
-| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.66 |
-| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.46 |
-| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.17 |
-| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.00 |
-| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.37 |
-| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.01 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 3.06 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 1.88 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 2.25 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 2.23 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.61 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 2.69 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 2.55 |
+| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 5.54 |
+| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.20 |
+| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.09 |
+| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.27 |
+| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.63 |
+| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.17 |
+| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.26 |
 | posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.17 |
-| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.13 |
-| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.77 |
-| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 3.61 |
-| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.38 |
+| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.32 |
+| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.51 |
+| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 3.88 |
+| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.34 |
 
 Hold: nextpnr's hold analysis reported no violation within any clock or between related clocks.
 
+- FAIL: $glbnet$core_clk at 61.63 MHz misses 62.5 MHz
 
-0 failed
+1 failed

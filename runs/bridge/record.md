@@ -7,32 +7,40 @@ nextpnr is 0.11.1 and Yosys 0.69. The per-seed excerpts are `pnr-seed1.md`
 to `pnr-seed4.md`, the crossing reports `crossings-seed1.txt` to
 `crossings-seed4.txt`, and `placement.png` is seed 1 (made with
 `tools/placement_png.py` from nextpnr's `--placed-svg`). They come from the
-netlist of the RTL at commit `1757ebf`, placed with the shell floorplan
+netlist of the RTL at commit `a373b16`, placed with the shell floorplan
 (`flow/floorplan.py`), and were written by `make record-bridge`.
 
 ## Current result
 
-Every clock is met on all four seeds, nextpnr's hold analysis reports no
-violation, and ecppack packed a bitstream on each seed.
+The netlist is that of the RTL at commit `a373b16`, which gives up the
+replay ring on a reset of a port's own link state. Every clock is met on
+seed 1, the seed that `make pnr-bridge` uses by default, and on seed 4.
+Seeds 2 and 3 miss `core_clk`. nextpnr's hold analysis reports no violation
+on any seed, and ecppack packed a bitstream on seeds 1 and 4 (nextpnr stops
+before it on the other two).
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `core_clk` | 62.5 | 67.61 | 64.60 | 66.31 | 65.64 |
-| `tx_clk` | 125 | 168.35 | 167.67 | 159.08 | 160.93 |
-| worst `rgmii_rxc` | 125 | 147.93 | 147.71 | 159.29 | 144.13 |
-| `usb_clk` | 60 | 168.10 | 178.00 | 184.43 | 174.49 |
+| `core_clk` | 62.5 | 63.44 | 61.63 (missed) | 56.94 (missed) | 66.00 |
+| `tx_clk` | 125 | 166.25 | 171.97 | 173.31 | 185.32 |
+| worst `rgmii_rxc` | 125 | 163.24 | 158.65 | 161.52 | 145.56 |
+| `usb_clk` | 60 | 174.09 | 185.87 | 166.14 | 208.46 |
 
-Utilization (the same netlist on every seed): 64,643 of 83,640
-TRELLIS_COMB (77%), 30,606 flip-flops, 128 of 208 DP16KD, 12 of 56 DCCA,
-460 LUT RAM cells, 122 I/O, no multiplier. Synthesis took 5.5 minutes and
-each seed 16 to 18 minutes of placement and routing, with four seeds and
-other jobs sharing the machine.
+Utilization (the same netlist on every seed): 64,967 of 83,640
+TRELLIS_COMB (78%), 30,606 flip-flops, 128 of 208 DP16KD, 12 of 56 DCCA,
+460 LUT RAM cells, 122 I/O, no multiplier. Synthesis took about 6 minutes
+and each seed 18 to 21 minutes of placement and routing, with four seeds
+and other jobs sharing the machine.
 
-The worst `core_clk` path on seed 2 (15.48 ns, 5.88 ns of it logic) runs
-from the output of a replay ring block RAM, about 5 ns into the cycle,
-into the syndrome register of its SECDED decoder. The ring's output
-register is not used, so this path has no slack to spare if the design
-grows.
+The misses are routing. On seed 3 the worst path runs from the bulk class's
+`tx_next` to the reset of its replay timer, 17.56 ns of which 2.91 ns is
+logic; on seed 2 from the registered INIT decode to the count of stale
+heads, 16.23 ns of which 3.16 ns is logic. The netlist of commit `1757ebf`,
+which differs only in the few gates of the ring give-up, met `core_clk` on
+all four seeds (64.60 to 67.61 MHz, see below), so the margin of this clock
+depends on placement and is thin. On that netlist the worst path was a
+replay ring block RAM output, about 5 ns into the cycle because its output
+register is not used, into the syndrome register of its SECDED decoder.
 
 nextpnr 0.11.1 runs a hold analysis and prints it only when it finds a
 violation. `make test-hold-check` places a small design with a clock
@@ -44,8 +52,8 @@ so hold between them is not analysed by any tool here.
 The crossing check (`tools/check_crossings.py`) passes 94 crossings on
 every seed: the Gray pointer buses of the receive and host FIFOs, the
 receive, host and transmit reset releases, the clock-alive synchronizers,
-the MDIO input, and the related `core_clk` and `tx_clk` paths (worst 5.87 ns
-against 8 ns, seed 4).
+the MDIO input, and the related `core_clk` and `tx_clk` paths (worst 6.27 ns
+against 8 ns).
 
 ## Closing the core clock
 
@@ -54,11 +62,11 @@ on `core_clk`, and neither the receive clocks nor `tx_clk` were met. Each
 later run below kept the fixes before it. Each column is a full run of all
 eight ports on the seeds given.
 
-| Clock (MHz) | `9061849`, seeds 1 to 4 | Reset tree, seeds 1 to 3 | Replay admission and shell, seeds 1 to 4 | Final, seeds 1 to 4 |
-|---|---|---|---|---|
-| `core_clk` | 54.54 to 58.17 | 52.68 to 59.05 | 53.71 to 54.77 | 64.60 to 67.61 |
-| `tx_clk` | 108.06 to 128.90 | 117.84 to 151.52 | 169.38 to 191.50 | 159.08 to 168.35 |
-| worst `rgmii_rxc` | 102.46 to 117.26 | 102.72 to 114.81 | 148.68 to 160.85 | 144.13 to 159.29 |
+| Clock (MHz) | `9061849`, seeds 1 to 4 | Reset tree, seeds 1 to 3 | Replay admission and shell, seeds 1 to 4 | `1757ebf`, seeds 1 to 4 | `a373b16`, seeds 1 to 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 54.54 to 58.17 | 52.68 to 59.05 | 53.71 to 54.77 | 64.60 to 67.61 | 56.94 to 66.00 |
+| `tx_clk` | 108.06 to 128.90 | 117.84 to 151.52 | 169.38 to 191.50 | 159.08 to 168.35 | 166.25 to 185.32 |
+| worst `rgmii_rxc` | 102.46 to 117.26 | 102.72 to 114.81 | 148.68 to 160.85 | 144.13 to 159.29 | 145.56 to 163.24 |
 
 Reset tree. The single core reset register drove every port and took
 6 to 7 ns of routing before any logic. A register per port, one for the
@@ -79,10 +87,16 @@ slice through the CRC to the stream registers (18.4 ns). The queue's block
 RAM outputs also fed the fabric's drop logic and came back to the queue's
 read enable.
 
-Final. The transmit path and the gate were retimed (`runs/tx/ooc.md`), the
+`1757ebf`. The transmit path and the gate were retimed (`runs/tx/ooc.md`), the
 receive MAC was retimed without a new cycle (`runs/rx/ooc.md`), the fabric's
 first register slice was moved onto the queue outputs ahead of the drop
 logic, and the shell floorplan was applied (`runs/shell/floorplan.md`).
+Every clock was met on all four seeds (utilization 64,643 TRELLIS_COMB,
+30,606 flip-flops), with no hold violation and a bitstream on each seed.
+
+`a373b16`. Giving up the ring on a link reset added a few gates to the
+replay class, and two of the four seeds then missed `core_clk` on routed
+paths of three logic levels, as described above.
 
 ## First round (commit `9061849`)
 
@@ -153,7 +167,8 @@ The summaries of this round did not yet read nextpnr's hold analysis.
 ## Port-to-port latency
 
 Measured in the Verilator two-card testbench (`make test-tb`, RTL of commit
-`1757ebf`, on a copy of the tree with that RTL), from the first preamble
+`a373b16`, on a copy of the tree with that RTL; the RTL of `1757ebf` gave
+the same figures), from the first preamble
 nibble at a card's RX pin to the first preamble nibble of the same frame at
 the partner's TX pin:
 

@@ -356,5 +356,6 @@ the code and not checked in the old trace, because a receive-domain reset
 leaves no INIT on the wire.
 
 After the fix, `make test` on a copy of the tree with the RTL of commit
-`1757ebf` gives `test-tb: 33 passed, 0 failed, 0 known misses`, and the
-list of known misses in `mk/tb.mk` is empty.
+`1757ebf` gives `test-tb: 33 passed, 0 failed, 0 known misses`, and so does
+the RTL of `a373b16`, which gives up the ring on a link reset. The list of
+known misses in `mk/tb.mk` is empty.
