@@ -26,8 +26,9 @@ bulk frames by express frames.
 | `make results` | every run record under `runs/` from committed files; install its tools first with `WITH_RESULTS=1 bash tools/install-deps.sh` | outside CI |
 
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
-`make test`. On a fresh clone with an empty HOME the stages took 968 s in
-all, 400 s of it synthesis and 203 s the two-card cases. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
+`make test`. On a fresh clone of commit `2e0932a` with an empty HOME the
+16 stages passed in 1,034 s in all, 363 s of it synthesis and 231 s the
+two-card cases. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
 Verilog, Python 3 with pytest, and, for the models, rumur.
 
 The CI stages are: the reference model and its tests (`test-refmodel`,
