@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 from dataclasses import dataclass
 
 from .files import (Stimulus, Trace, load_stim, load_trace, bridge_peer, bridge_partner,
-                    BYTES_PER_US, PS_PER_BYTE)
+                    BYTES_PER_US, PS_PER_BYTE, GROUPS)
 from .frames import MIN_FRAGMENT, SPLIT_ALIGN
 from .tag import BULK, EXPRESS, CLASS_NAMES
 
@@ -19,11 +19,13 @@ PS_PER_US = BYTES_PER_US * PS_PER_BYTE
 CLOCK_STOP_MARGIN_US = 13  # one maximum frame and the wire, ahead of a clock stop
 INIT_FLIGHT_US = 2         # an INIT on the wire and the wire delay, with margin
 RESET_INIT_US = 2          # reset release, PLL relock and the first INIT with lost
+WIRE_US = 1                # one way of the wire and PHY delay, 125 byte times
+ANSWER_SLACK_US = 0.5      # INIT decoded and its answer asked for
+ANSWER_MIN_US = 0.2        # no answer starts sooner after the INIT it answers
+GAP_BYTES = 12
+INIT_TAKE_US = 1.5         # the wire, and 0.5 us for a data frame already taken on
 CUT_SLACK_BYTES = 8        # a cut mPacket ends within a word of the reset start
 NAK_FOLLOW_US = 15         # worst replay turnaround, 14.4 us
-RING_REGION_BYTES = 8192
-QUEUE_BYTES = 6144
-MAX_FRAME_BYTES = 1522
 CONTROL_WIRE_BYTES = {"ack": 20, "nak": 20, "init": 20, "pause": 80}
 STAMPS = ("start", "end")
 ENDPOINT_PORTS = ("A.0", "A.1", "A.2", "A.3", "B.4", "B.5", "B.6", "B.7")
@@ -66,6 +68,7 @@ class _Renumber:
     answer: int        # start of the port's answer, or when it must have taken an answer
     line: int
     answered: bool = True
+    latest: int = None  # end of the last INIT that could be taken, when each one carried lost
 
 
 @dataclass
@@ -81,6 +84,82 @@ class _Start:
     refused: bool = False
 
 
+class _Fabric:
+    """Where each frame of the stimulus must be delivered.
+
+    A bridge card passes a frame to the partner of its input port. A switch card
+    sends it to the port of its table entry for the destination, and floods it to
+    every enabled port but its input when the destination is bcast, mcast or an
+    address with no entry. Every frame an endpoint receives is delivered,
+    whatever its destination, so a flood copy shows up as a delivery.
+    """
+
+    def __init__(self, stim):
+        self.stim = stim
+        self.entries = {(entry.card, entry.address): entry.port for entry in stim.table}
+        self.routes = {}
+
+    def problems(self):
+        stim = self.stim
+        found = []
+        if stim.image == "bridge":
+            return found
+        links = [number for number in range(4)
+                 if f"A.{number + 4}" not in stim.disabled and f"B.{number}" not in stim.disabled]
+        if stim.image == "switch" and len(links) > 1:
+            found.append(f"{len(links)} links join the two switch cards, so a flood would loop, "
+                         "and all but one must be disabled")
+        for entry in stim.table:
+            if stim.card_images[entry.card] != "switch":
+                found.append(f"stimulus line {entry.line}: card {entry.card} is a bridge and has "
+                             "no address table")
+            elif f"{entry.card}.{entry.port}" in stim.disabled:
+                found.append(f"stimulus line {entry.line}: the entry points at a disabled port")
+        sources = {item.src for item in stim.flows + stim.frames}
+        for item in stim.flows + stim.frames:
+            if item.dst in GROUPS or item.dst not in sources:
+                continue
+            for card in "AB":
+                if stim.card_images[card] == "switch" and (card, item.dst) not in self.entries:
+                    found.append(f"stimulus line {item.line}: card {card} learns the address of "
+                                 f"{item.dst} from its frames at a time the trace does not show, "
+                                 "so it needs a table entry")
+        if stim.resets or stim.clock_stops:
+            found.append("resets and stopped clocks are judged in the bridge image only, because "
+                         "a switch drops the frames for a port in resync")
+        return sorted(set(found))
+
+    def receivers(self, src, dst):
+        """Endpoints that must receive a frame from src to dst (an endpoint or group)."""
+        key = (src, dst)
+        if key not in self.routes:
+            found = set()
+            self.walk(src, dst, found, set())
+            self.routes[key] = found
+        return self.routes[key]
+
+    def walk(self, entry_port, dst, found, visited):
+        if entry_port in visited or entry_port in self.stim.disabled:
+            return
+        visited.add(entry_port)
+        card, number = entry_port[0], int(entry_port[2])
+        if self.stim.card_images[card] == "bridge":
+            exits = [number + 4 if number < 4 else number - 4]
+        elif dst not in GROUPS and (card, dst) in self.entries:
+            exits = [self.entries[(card, dst)]]
+        else:
+            exits = range(8)
+        for out in exits:
+            port = f"{card}.{out}"
+            if out == number or port in self.stim.disabled:
+                continue
+            peer = bridge_peer(port)
+            if peer is None:
+                found.add(port)
+            else:
+                self.walk(peer, dst, found, visited)
+
+
 class Checker:
     """Runs every rule once; results are in violations, notes and passes."""
 
@@ -88,6 +167,8 @@ class Checker:
         self.stim = stim
         self.trace = trace
         self.stamp = stamp
+        # Only the reference model stamps at the start, and its endpoint links have no retry
+        self.model_edges = stamp == "start"
         self.violations = []
         self.notes = []
         self.passes = Counter()
@@ -102,10 +183,13 @@ class Checker:
 
     def run(self):
         self.check_structure()
-        if self.stim.image != "bridge":
-            self.fail("topology", "the checker knows the bridge topology only, so the switch "
-                      "image cannot be judged")
+        self.fabric = _Fabric(self.stim)
+        problems = self.fabric.problems()
+        for text in problems:
+            self.fail("topology", text)
+        if problems:
             return self
+        self.ok("topology")
         self.events = [event for event in self.trace.events if event.kind != "end"]
         self.resets = self.card_resets()
         if not self.line_times():
@@ -272,6 +356,7 @@ class Checker:
                        for offer in self.stim.offers()}
         self.sends = {}
         self.send_rank = {}
+        self.stream_rank = {}
         sends = [event for event in self.events if event.kind == "send"]
         if not sends:
             self.fail("send", "the trace has no send lines")
@@ -293,13 +378,16 @@ class Checker:
             self.sends[key] = event
             self.send_rank[key] = rank[flow]
             rank[flow] += 1
+            # order is kept per source and class across all its destinations
+            self.stream_rank[key] = rank[(event.port, fields["class"])]
+            rank[(event.port, fields["class"])] += 1
             self.ok("send")
         for key in self.offers:
             if key not in self.sends and sends:
                 self.fail("send", f"{_key_text(key)} was never offered")
 
     def check_deliveries(self):
-        seen = set()
+        seen = set()                         # (frame key, receiving endpoint)
         last_rank = {}
         delivered_flows = Counter()
         self.first_delivery = {}
@@ -311,9 +399,11 @@ class Checker:
             if event.kind != "deliver":
                 continue
             fields = event.fields
-            key = (fields["src"], event.port, fields["class"], fields["index"])
+            key = (fields["src"], fields.get("dst", event.port), fields["class"], fields["index"])
+            copy = (key, event.port)
+            where = "" if key[1] == event.port else f" at {event.port}"
             if fields["ok"] != 1:
-                self.fail("bytes", f"{_key_text(key)} delivered with wrong bytes "
+                self.fail("bytes", f"{_key_text(key)} delivered{where} with wrong bytes "
                           f"{fields.get('hex', '')}".strip(), event.line)
                 continue
             offer = self.offers.get(key)
@@ -324,35 +414,40 @@ class Checker:
                 self.fail("deliver", f"{_key_text(key)} has len={fields['len']}, "
                           f"stimulus says {offer.length}", event.line)
                 continue
+            if event.port not in self.fabric.receivers(key[0], key[1]):
+                self.fail("route", f"{_key_text(key)} delivered at {event.port}, which it must "
+                          "not reach", event.line)
+                continue
             send = self.sends.get(key)
             flow = key[:3]
-            if key in seen:
-                if self.repeat_allowed(flow, key, event, seen):
+            keys_seen = {other for other, receiver in seen if receiver == event.port}
+            if copy in seen:
+                if self.repeat_allowed(flow, key, event, keys_seen):
                     self.notes.append(f"line {event.line}: {_key_text(key)} delivered again "
                                       "after a reset of the link state, allowed")
                     self.ok("reset")
                 else:
-                    self.fail("once", f"{_key_text(key)} delivered twice", event.line)
+                    self.fail("once", f"{_key_text(key)} delivered twice{where}", event.line)
                 continue
             if any(block for block in self.repeats[flow].values()):
                 self.fail("reset", f"{_key_text(key)} delivered while frames repeated after a "
                           "reset are still due", event.line)
-            seen.add(key)
-            self.first_delivery[key] = event.time
-            delivered_flows[key[:3]] += 1
+            seen.add(copy)
+            self.first_delivery.setdefault(key, event.time)
+            delivered_flows[flow] += 1
             if send is None:
                 self.fail("deliver", f"{_key_text(key)} delivered without a send line", event.line)
                 continue
             if send.time > event.time:
                 self.fail("deliver", f"{_key_text(key)} delivered before it was sent", event.line)
-            flow = key[:3]
-            rank = self.send_rank[key]
-            if flow in last_rank and rank < last_rank[flow]:
-                self.fail("order", f"{_key_text(key)} delivered after a later frame of its flow",
-                          event.line)
+            stream = (key[0], event.port, key[2])
+            rank = self.stream_rank[key]
+            if stream in last_rank and rank < last_rank[stream]:
+                self.fail("order", f"{_key_text(key)} delivered{where} after a later frame of "
+                          "its flow", event.line)
             else:
                 self.ok("order")
-            last_rank[flow] = max(rank, last_rank.get(flow, -1))
+            last_rank[stream] = max(rank, last_rank.get(stream, -1))
             self.ok("deliver")
         for flow, blocks in self.repeats.items():
             for index, block in blocks.items():
@@ -384,9 +479,8 @@ class Checker:
         for index, reset in enumerate(self.resets):
             if index in blocks or reset.begin > event.time:
                 continue
-            if len(block) > self.repeat_budget.get((flow, index), 0):
-                continue
-            if rank < self.repeat_floor.get((flow, index), 0):
+            floor, ceiling = self.repeat_window.get((flow, index), (0, 0))
+            if rank < floor or block[-1] >= ceiling:
                 continue
             blocks[index] = block[1:]
             return True
@@ -394,10 +488,18 @@ class Checker:
 
     def check_losses(self, seen):
         """Frames never delivered must be one run per flow and reset, all taken in
-        before the reset began, with nothing later delivered before it."""
+        before the reset began, with nothing later delivered before it. Copies of a
+        frame that the switch image floods are each due once."""
         lost = defaultdict(list)
         for key in self.offers:
-            if key not in seen and key in self.sends:
+            if key not in self.sends:
+                continue
+            missing = sorted(receiver for receiver in self.fabric.receivers(key[0], key[1])
+                             if (key, receiver) not in seen)
+            if key[1] in GROUPS or missing not in ([], [key[1]]):
+                for receiver in missing:
+                    self.fail("once", f"{_key_text(key)} was sent but never delivered at {receiver}")
+            elif missing:
                 lost[key[:3]].append(self.send_rank[key])
         for flow, ranks in lost.items():
             runs = []
@@ -412,12 +514,12 @@ class Checker:
                 latest_send = max(self.sends[key].time for key in keys)
                 after = self.rank_key.get((flow, run[-1] + 1))
                 resumed = self.first_delivery.get(after)
-                held = sum(self.offers[key].length for key in keys)
                 match = None
                 for index, reset in enumerate(self.resets):
                     if index in used or latest_send >= reset.begin:
                         continue
-                    if held > RING_REGION_BYTES + QUEUE_BYTES + MAX_FRAME_BYTES:
+                    low, high = self.loss_window.get((flow, index), (0, 0))
+                    if run[0] < low or run[-1] >= high:
                         continue
                     if resumed is not None and resumed < reset.begin:
                         continue
@@ -426,11 +528,22 @@ class Checker:
                 if match is None:
                     for key in keys:
                         self.fail("once", f"{_key_text(key)} was sent but never delivered")
+                    held = self.held_text(flow)
+                    if held:
+                        self.notes.append(f"{_key_text(keys[0])} is rank {run[0]} of its flow, "
+                                          f"and {held}")
                     continue
                 used.add(match)
                 self.ok("reset")
                 self.notes.append(f"{len(keys)} frames from {_key_text(keys[0])} on lost at the "
                                   f"reset of stimulus line {self.resets[match].line}, allowed")
+
+    def held_text(self, flow):
+        windows = [(self.resets[index], window) for (key, index), window in self.loss_window.items()
+                   if key == flow]
+        parts = [f"ranks {low} to {high - 1} at the reset of line {reset.line}" if high > low else
+                 f"none at the reset of line {reset.line}" for reset, (low, high) in windows]
+        return "the reset card held " + " and ".join(parts) if parts else ""
 
     # wire lines
     def check_wire(self):
@@ -453,8 +566,8 @@ class Checker:
         self.sent_data = set()                   # ports that started a data frame since their reset
         self.answer_owed = {}                    # port -> renumbering still waiting for its answer
         self.renumber_open = {}                  # port -> renumbering that can happen at any tag now
-        self.repeat_budget = {}                  # (flow, reset index) -> frames that may repeat
-        self.repeat_floor = {}                   # (flow, reset index) -> first rank not yet acked
+        self.loss_window = {}                    # (flow, reset index) -> ranks the card held
+        self.repeat_window = {}                  # (flow, reset index) -> ranks taken, not acked
         self.seq_base = Counter()                # (port, cls) -> frames acked in earlier numberings
         self.base_counted = set()                # ports whose acks are in seq_base until they renumber
         self.resync_since = {}                   # port -> (time resync began, our epoch known to the peer)
@@ -470,19 +583,22 @@ class Checker:
 
         actions = [(reset.begin, 0, index, reset) for index, reset in enumerate(self.resets)]
         for index, plan in enumerate(self.plan_renumbers()):
-            actions += [(plan.first, 1, index, plan), (plan.answer, 2, index, plan)]
+            due = plan.answer
+            if plan.latest is not None:
+                due = min(plan.latest + INIT_TAKE_US * PS_PER_US, plan.answer)
+            actions += [(plan.first, 1, index, plan), (due, 2, index, plan)]
         actions.sort(key=lambda action: action[:3])
         ordered = sorted(self.events, key=lambda event: (self.start[id(event)], event.line))
         nak_checks = []
         for event in ordered:
             while actions and actions[0][0] <= self.start[id(event)]:
-                _, kind, index, action = actions.pop(0)
+                due, kind, index, action = actions.pop(0)
                 if kind == 0:
                     self.card_reset(action, index)
                 elif kind == 1:
                     self.renumber_open[action.port] = action
                 elif self.renumber_open.get(action.port) is action:
-                    self.renumber(action, action.answer)
+                    self.renumber(action, due)
             if event.kind == "send":
                 self.endpoint_sends[(event.port, event.fields["class"])] += 1
             elif event.kind == "flip":
@@ -509,7 +625,8 @@ class Checker:
     # resets, renumbering and resync
     def card_reset(self, reset, index):
         """Every port of the card starts its numbering again and enters resync."""
-        self.note_repeat_budget(reset, index)
+        self.exit_base = {}
+        self.note_reset_bounds(reset, index)
         for port in sorted(set(self.tx_next) | set(self.last_ack) | set(ENDPOINT_PORTS)):
             if port[0] != reset.card:
                 continue
@@ -534,31 +651,54 @@ class Checker:
                 continue
             self.resync_since[port] = (self.resync_since.get(port, (reset.begin, None))[0], None)
 
-    def note_repeat_budget(self, reset, index):
-        """Frames of each flow that the reset card had taken but not yet acked.
+        # the card kept nothing, so its exits number from what their inputs had acked
+        for key, base in self.exit_base.items():
+            self.seq_base[key] = base
 
-        Only these may be delivered a second time. The taker is the card's port that
-        receives the flow, and its last ack before the reset marks what it had acked.
-        A bridge link class carries one flow, so the frames acked on it over every
-        numbering give the rank of the first frame not yet acked.
+    def note_reset_bounds(self, reset, index):
+        """What each flow through the reset card may lose or repeat, in flow ranks.
+
+        The card holds the frames that its input port had acked upstream and that the
+        next receiver had not yet acked, so only those can be lost. Frames taken but
+        not yet acked come again from upstream under the new numbering, so only those
+        can repeat, and only when their first copy had left the card. A bridge link
+        class carries one flow, so a port's numbering maps onto flow ranks through the
+        base of frames acked (or lost) before its last renumbering.
         """
         for flow in self.stim.flow_keys():
             src, dst, cls = flow
             if src[0] == reset.card:
+                exit_port = bridge_partner(src)
+                receiver = bridge_peer(exit_port)
                 acked = self.endpoint_base[(src, cls)] + (self.last_ack[src][cls] or 0)
-                unacked = self.endpoint_sends[(src, cls)] - acked
                 self.endpoint_base[(src, cls)] = acked
-                floor = acked
+                forwarded = self.seq_base[(exit_port, cls)] + (self.tx_next[exit_port][cls] or 0)
+                passed = self.seq_base[(exit_port, cls)] + self.current_ack(receiver, cls)
+                if self.model_edges:
+                    # the model's endpoint forgets a frame once the card port has taken it
+                    self.loss_window[(flow, index)] = (passed, self.endpoint_sends[(src, cls)])
+                    self.exit_base[(exit_port, cls)] = passed
+                else:
+                    self.loss_window[(flow, index)] = (passed, acked)
+                    self.exit_base[(exit_port, cls)] = acked
+                self.repeat_window[(flow, index)] = (acked, forwarded)
             elif dst[0] == reset.card:
                 taker = bridge_partner(dst)
                 sender = bridge_peer(taker)
                 counts = self.stale_acks.get(taker, self.tx_next[sender])
-                unacked = ((counts[cls] or 0) - (self.last_ack[taker][cls] or 0)) % SEQ_MOD
-                floor = self.seq_base[(sender, cls)] + (self.last_ack[taker][cls] or 0)
-            else:
-                continue
-            self.repeat_budget[(flow, index)] = max(0, unacked)
-            self.repeat_floor[(flow, index)] = floor
+                taken_acked = self.current_ack(taker, cls)
+                unacked = ((counts[cls] or 0) - taken_acked) % SEQ_MOD
+                floor = self.seq_base[(sender, cls)] + taken_acked
+                self.loss_window[(flow, index)] = (0, floor)
+                self.repeat_window[(flow, index)] = (floor, floor + unacked)
+
+    def current_ack(self, port, cls):
+        """The port's last ack in its peer's current numbering. A port whose peer was
+        reset still acks in the old numbering until it renumbers, and by then the
+        peer's base already covers those frames."""
+        if port in self.base_counted:
+            return 0
+        return self.last_ack[port][cls] or 0
 
     def restart(self, port, time):
         """The port numbers its frames from zero again and its receiver expects zero.
@@ -580,48 +720,79 @@ class Checker:
     def plan_renumbers(self):
         """Where each port took a new epoch with lost from its peer.
 
-        The port answers the INIT at once, so it took the last INIT with lost and
-        resync from its peer that ended before its answer began. Its record of the
-        peer's epoch is cleared by its own reset and by a stopped receive clock.
+        The port answers an INIT with resync at once, after at most the frame it has
+        in progress when the INIT arrives, so an INIT whose answer would have been
+        due before the answer seen was missed, for example while the receive side
+        recovered, and does not allow a renumbering. When every INIT in that span
+        from the first one with lost carries lost, the port has renumbered by
+        INIT_TAKE_US after the last of them. The port's record of the peer's epoch is
+        cleared by its own reset and by a stopped receive clock.
         """
         plans = []
-        # The first INIT can be missed while the port's receive side recovers, and a
-        # second one can come before the answer, so the port renumbers between them.
         for port in sorted({event.port for event in self.events
                             if event.kind in ("wire", "ctrl") and bridge_peer(event.port)}):
             peer = bridge_peer(port)
             recorded = None
             heard = []
-            forget = sorted([reset.begin for reset in self.resets if reset.card == port[0]] +
-                            [round(stop.at_us * PS_PER_US) for stop in self.stim.clock_stops
-                             if stop.port == port])
-            for event in self.events:
-                if event.kind != "ctrl" or event.fields["type"] != "init":
-                    continue
+            forget = sorted(reset.begin for reset in self.resets if reset.card == port[0])
+            # the peer's INITs count when they end, our answers when they start
+            inits = sorted((self.finish[id(event)] if event.port == peer else self.start[id(event)],
+                            event.line, event) for event in self.events
+                           if event.kind == "ctrl" and event.fields["type"] == "init")
+            for _, _, event in inits:
                 while forget and forget[0] <= self.start[id(event)]:
                     forget.pop(0)
                     recorded = None
                     heard = []
                 flags = event.fields["flags"]
-                usable = event.port == peer and "lost" in flags and event.fields["end"] == "fcs" \
-                    and self.reaches(event, port)
+                epoch = event.fields["seq"]
+                new = epoch == 0 or epoch != recorded
+                usable = event.port == peer and event.fields["end"] == "fcs" and self.reaches(event, port)
                 if usable and "resync" in flags:
                     heard.append(event)
-                elif usable and event.fields["seq"] != recorded:
+                elif usable and "lost" in flags and new:
                     # an answer with lost is not answered, so it is taken within its flight
-                    recorded = event.fields["seq"]
+                    recorded = epoch or recorded
                     finish = self.finish[id(event)]
                     plans.append(_Renumber(port, finish, finish + INIT_FLIGHT_US * PS_PER_US,
                                            event.line, False))
-                elif event.port == port and "resync" not in flags:
+                elif usable:
+                    recorded = epoch or recorded
+                elif event.port == port:
+                    # a port in resync answers with resync set, so any INIT of ours can
+                    # be the answer to an INIT that was due for one
                     answer = self.start[id(event)]
-                    taken = [init for init in heard if self.finish[id(init)] <= answer]
+                    taken = [init for init in heard if self.finish[id(init)] <= answer and
+                             self.answer_due(port, init) >= answer]
+                    if "resync" in flags:
+                        # our own periodic INIT can start as the peer's ends
+                        taken = [init for init in taken if answer - self.finish[id(init)] >=
+                                 ANSWER_MIN_US * PS_PER_US]
+                        if not taken:
+                            continue
                     heard = [init for init in heard if self.finish[id(init)] > answer]
-                    taken = [init for init in taken if init.fields["seq"] == taken[-1].fields["seq"]]
-                    if taken and taken[-1].fields["seq"] != recorded:
-                        recorded = taken[-1].fields["seq"]
-                        plans.append(_Renumber(port, self.finish[id(taken[0])], answer, event.line))
+                    taken = [init for init in taken
+                             if init.fields["seq"] == 0 or init.fields["seq"] != recorded]
+                    if not taken:
+                        continue
+                    recorded = taken[-1].fields["seq"] or recorded
+                    lost = [index for index, init in enumerate(taken) if "lost" in init.fields["flags"]]
+                    if not lost:
+                        continue
+                    plan = _Renumber(port, self.finish[id(taken[lost[0]])], answer, event.line)
+                    if len(lost) == len(taken) - lost[0]:
+                        plan.latest = self.finish[id(taken[-1])]
+                    plans.append(plan)
         return plans
+
+    def answer_due(self, port, init):
+        """Latest start of the port's answer to an INIT: its arrival, or the end of the
+        mPacket that the port has on the wire then, plus the gap and ANSWER_SLACK_US."""
+        arrival = self.finish[id(init)] + WIRE_US * PS_PER_US
+        busy = [self.finish[id(event)] for event in self.events
+                if event.port == port and event.kind in ("wire", "ctrl") and
+                self.start[id(event)] <= arrival < self.finish[id(event)]]
+        return max([arrival] + busy) + (GAP_BYTES * PS_PER_BYTE) + ANSWER_SLACK_US * PS_PER_US
 
     def renumber(self, plan, time):
         self.renumber_open.pop(plan.port, None)
@@ -630,19 +801,12 @@ class Checker:
         self.answer_owed[plan.port] = (time, plan)
 
     def record_clears(self):
-        """Spans in which a port's record of its peer's epoch is lost: its own card's
-        reset, its stopped receive clock, and its peer card's reset, which stops it."""
+        """Spans in which a port's record of its peer's epoch is lost. Only a reset of
+        its own link state clears it, and a stopped receive clock keeps it."""
         clears = defaultdict(list)
         for reset in self.resets:
             for number in range(8):
-                port = f"{reset.card}.{number}"
-                clears[port].append((reset.begin, reset.end))
-                peer = bridge_peer(port)
-                if peer is not None:
-                    clears[peer].append((reset.begin, reset.end))
-        for stop in self.stim.clock_stops:
-            begin = round(stop.at_us * PS_PER_US)
-            clears[stop.port].append((begin, begin + round(stop.for_us * PS_PER_US)))
+                clears[f"{reset.card}.{number}"].append((reset.begin, reset.end))
         return clears
 
     def cleared_until(self, port, time):
@@ -718,9 +882,10 @@ class Checker:
         fields = event.fields
         peer = bridge_peer(port)
         plan = self.renumber_open.get(port)
-        if plan is not None and any(self.last_ack[port][cls] is not None and
-                                    _behind(fields[key], self.last_ack[port][cls])
-                                    for cls, key in ((EXPRESS, "ack_e"), (BULK, "ack_b"))):
+        if plan is not None and (self.restarts_numbering(event) or
+                                 any(self.last_ack[port][cls] is not None and
+                                     _behind(fields[key], self.last_ack[port][cls])
+                                     for cls, key in ((EXPRESS, "ack_e"), (BULK, "ack_b")))):
             self.renumber(plan, self.start[id(event)])
         for cls, key in ((EXPRESS, "ack_e"), (BULK, "ack_b")):
             value = fields[key]
@@ -746,6 +911,17 @@ class Checker:
                           f"sent the other way", event.line)
             else:
                 self.ok("ack")
+
+    def restarts_numbering(self, event):
+        """A data frame that goes back to seq 0 while the peer had acked frames of the
+        old numbering can only be a renumbered one, because no ack or NAK of the old
+        numbering points there. This places a renumbering whose acks were already 0."""
+        if event.kind != "wire" or event.fields["seq"] != 0:
+            return False
+        cls = event.fields["class"]
+        sent = self.tx_next[event.port][cls]
+        acks = [value for _, value in self.ack_history[(bridge_peer(event.port), cls)]]
+        return sent not in (None, 0) and any(acks)
 
     def tag_arrives(self, event):
         if event.kind == "ctrl":
@@ -1020,9 +1196,18 @@ class Checker:
                 finals[(start.port, start.cls, start.length)].append(start)
         used = set()
         for start, verdict in sorted(needed, key=lambda item: item[0].event.time):
-            downstream = bridge_partner(bridge_peer(start.port))
+            ingress = bridge_peer(start.port)
+            if self.stim.card_images[ingress[0]] == "bridge":
+                outputs = [bridge_partner(ingress)]
+            else:
+                outputs = [f"{ingress[0]}.{number}" for number in range(8)
+                           if f"{ingress[0]}.{number}" != ingress]
+            downstream = outputs[0] if len(outputs) == 1 else f"any port of card {ingress[0]}"
+            candidates = sorted((candidate for port in outputs
+                                 for candidate in finals[(port, start.cls, start.length)]),
+                                key=lambda candidate: candidate.event.time)
             match = None
-            for candidate in finals[(downstream, start.cls, start.length)]:
+            for candidate in candidates:
                 if id(candidate) not in used and candidate.event.time >= start.event.time:
                     match = candidate
                     break

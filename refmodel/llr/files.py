@@ -17,6 +17,10 @@ class StimError(ValueError):
     """A stimulus file that cannot be used."""
 
 
+GROUPS = ("bcast", "mcast")    # destinations that are not one endpoint
+IMAGES = ("bridge", "switch")
+
+
 def port_id(name: str) -> int:
     """Endpoint number of a port name: card index times 8 plus the port."""
     match = PORT_RE.match(name)
@@ -149,9 +153,20 @@ class Offer:
 
 
 @dataclass
+class TableEntry:
+    card: str
+    address: str           # the endpoint whose address the entry holds
+    port: int
+    line: int = 0
+
+
+@dataclass
 class Stimulus:
     path: str = ""
-    image: str = "bridge"
+    image: str = "bridge"  # bridge, switch, or mixed when the cards differ
+    card_images: dict = field(default_factory=lambda: {"A": "bridge", "B": "bridge"})
+    disabled: set = field(default_factory=set)
+    table: list = field(default_factory=list)
     duration_us: float = 0.0
     ppm: dict = field(default_factory=dict)
     flows: list = field(default_factory=list)
@@ -196,6 +211,12 @@ def _port(text):
     return text
 
 
+def _destination(text):
+    if text in GROUPS:
+        return text
+    return _port(text)
+
+
 def _class(text):
     if text not in CLASS_WORDS:
         raise ValueError(f"bad class {text!r}")
@@ -214,9 +235,27 @@ def _length_range(text):
 def _parse_statement(stim, words, number):
     keyword, rest = words[0], words[1:]
     if keyword == "image":
-        if rest not in (["bridge"], ["switch"]):
-            raise ValueError("image must be bridge or switch")
-        stim.image = rest[0]
+        if len(rest) == 1 and rest[0] in IMAGES:
+            images = {"A": rest[0], "B": rest[0]}
+        else:
+            images = dict(token.split("=", 1) for token in rest if "=" in token)
+            if len(rest) != 2 or sorted(images) != ["A", "B"] or \
+                    not set(images.values()) <= set(IMAGES):
+                raise ValueError("image takes bridge, switch, or A=IMAGE B=IMAGE")
+        stim.card_images = images
+        stim.image = images["A"] if images["A"] == images["B"] else "mixed"
+    elif keyword == "disable":
+        if len(rest) != 1:
+            raise ValueError("disable takes one port")
+        stim.disabled.add(_port(rest[0]))
+    elif keyword == "table":
+        if len(rest) != 3 or rest[0] not in ("A", "B"):
+            raise ValueError("table takes a card, an endpoint and port=N")
+        keys = _keys(rest[2:], ("port",))
+        port = int(_number(keys["port"]))
+        if not 0 <= port <= 7:
+            raise ValueError("table port must be 0 to 7")
+        stim.table.append(TableEntry(rest[0], _port(rest[1]), port, number))
     elif keyword == "duration_us":
         if len(rest) != 1:
             raise ValueError("duration_us takes one number")
@@ -232,7 +271,7 @@ def _parse_statement(stim, words, number):
             raise ValueError("ppm must lie within 100")
         stim.ppm[target] = value
     elif keyword == "flow":
-        src, dst, cls = _port(rest[0]), _port(rest[1]), _class(rest[2])
+        src, dst, cls = _port(rest[0]), _destination(rest[1]), _class(rest[2])
         keys = _keys(rest[3:], ("count", "len"), ("start_us", "gap", "seed"))
         low, high = _length_range(keys["len"])
         if low != high and "seed" not in keys:
@@ -242,7 +281,7 @@ def _parse_statement(stim, words, number):
                                int(_number(keys.get("gap", "0"))),
                                int(_number(keys.get("seed", "0"))), number))
     elif keyword == "frame":
-        src, dst, cls = _port(rest[0]), _port(rest[1]), _class(rest[2])
+        src, dst, cls = _port(rest[0]), _destination(rest[1]), _class(rest[2])
         keys = _keys(rest[3:], ("len", "at_us"))
         low, high = _length_range(keys["len"])
         if low != high:
@@ -289,6 +328,8 @@ def _parse_statement(stim, words, number):
 
 def _check_bridge(stim):
     for item in stim.flows + stim.frames:
+        if item.dst in GROUPS:
+            raise StimError(f"{stim.path}:{item.line}: the bridge joins A.n only with B.(n+4)")
         src, dst = port_id(item.src), port_id(item.dst)
         if not ((src < 4 and dst == src + 12) or (12 <= src and dst == src - 12)):
             raise StimError(f"{stim.path}:{item.line}: the bridge joins A.n only with B.(n+4)")
@@ -308,6 +349,13 @@ def load_stim(path) -> Stimulus:
                 raise StimError(f"{path}:{number}: {error}") from None
     if stim.image == "bridge":
         _check_bridge(stim)
+        if stim.table or stim.disabled:
+            raise StimError(f"{path}: table and disable statements need a switch card")
+    for item in stim.flows + stim.frames:
+        if item.src == item.dst or (item.dst not in GROUPS and bridge_peer(item.dst)) or \
+                bridge_peer(item.src):
+            raise StimError(f"{path}:{item.line}: a flow runs from one endpoint to another "
+                            "endpoint, bcast or mcast")
     return stim
 
 
@@ -331,7 +379,7 @@ class Trace:
 _TRACE_KEYS = {
     "wire": (("class", "seq", "len", "ack_e", "ack_b", "frag", "end"), ("bytes",)),
     "ctrl": (("type", "class", "seq", "ack_e", "ack_b", "flags", "end"), ("bytes",)),
-    "deliver": (("src", "class", "index", "len", "ok"), ("hex",)),
+    "deliver": (("src", "class", "index", "len", "ok"), ("hex", "dst")),
     "send": (("dst", "class", "index", "len"), ()),
     "flip": (("class", "seq", "byte", "bit"), ()),
 }
@@ -400,9 +448,10 @@ def _parse_trace_line(words, number):
     for key in ("seq", "len", "ack_e", "ack_b", "index", "byte", "bit", "ok", "bytes"):
         if key in fields:
             _int(fields, key)
-    for key in ("src", "dst"):
-        if key in fields:
-            port_id(fields[key])
+    if "src" in fields:
+        port_id(fields["src"])
+    if "dst" in fields and fields["dst"] not in GROUPS:
+        port_id(fields["dst"])
     if kind == "wire":
         if fields["frag"] not in FRAG_WORDS or fields["end"] not in DATA_ENDS:
             raise ValueError("bad frag or end")

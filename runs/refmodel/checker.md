@@ -120,12 +120,12 @@ see on the wire, and each allowance has a bound.
 |---|---|---|
 | reset counted at all | every linked port of the card on the trace sends an INIT with `lost` within 2 us of the reset's end | a port whose link state was reset enters resync with `lost` and sends INIT at once. 2 us covers reset release, PLL relock and one INIT. A reset without it gets no allowance, and an INIT with `lost` from a port that has sent data since its card's last reset fails rule `reset` |
 | cut mPacket (`end=bad` or `cut`) | only the port's mPacket on the wire at the reset start. Core reset: it ends within 64 ns (8 byte times) of the reset start. PLL reset: it is the port's first line after the reset and ends by reset end + 2 us | TX_CTL goes low at the next tx_clk edge. A PLL reset stops tx_clk too, so the short end only reaches the wire when the clock returns |
-| renumbering (numbers back to 0, acks back to 0) | from the end of the peer's first usable INIT with `lost` to the start of the port's answer, or at the first tag of the port whose acks fall back in that span. An INIT with `lost` and no `resync` is taken within 2 us. Before that, acks are checked in the old numbering | INIT steps 1 to 3: the port renumbers on an accepted INIT with `lost` and a new epoch and then answers. The port can miss the first INIT while its receive clock recovers, so the checker cannot tell which of two INITs it took |
+| renumbering (numbers back to 0, acks back to 0) | only on an INIT with `lost` that the port could have answered: it ended before the answer began, and the answer began no later than the INIT's arrival (1 us of wire after its end), or the end of the mPacket the port then had on the wire, plus the gap and 0.5 us. The port has renumbered at its first tag whose acks fall back, at its first data frame that returns to seq 0 after the peer had acked frames of the old numbering, or 1.5 us after the last such INIT ended, whichever is first. An INIT is new when its epoch is 0 or differs from the last nonzero epoch recorded. An INIT with `lost` and no `resync` is taken within 2 us | INIT exchange steps 1, 2 and 4: the port renumbers on an accepted new INIT with `lost` and answers at once, after at most the frame in progress. An INIT whose answer was due before the answer seen was missed |
 | leaving resync | only on an INIT from the peer that started after one of our INITs reached it, where ours started after the peer last lost its record of our epoch (its own reset, its stopped receive clock, or our card's reset) | INIT step 4: a port leaves resync when the echo equals its own epoch, and the peer can only echo an epoch it has received since it last cleared its record |
 | NAK left unanswered | excused only if either end renumbers within 15 us after the NAK | the worst replay turnaround is 14.4 us (NAK and replay) |
 | rewind | never below an ack that reached the sender at least 2 us before the replay | a rewind goes to a NAKed number or to the peer's acks, and an ack once applied frees the ring |
-| lost frames | one run per flow and reset, all sent before the reset began, no later frame of the flow delivered before it, at most 8,192 + 6,144 + 1,522 = 15,858 bytes | a ring region, an ingress queue and one frame on the way |
-| repeated frames | one block per flow and reset, in order, ending at the newest frame delivered, no longer than the frames the card had taken but not acked, and starting no lower than the first frame not yet acked | only frames taken but not acked may come again, under the new numbering |
+| lost frames | one run per flow and reset, all sent before the reset began, no later frame of the flow delivered before it, and inside the frames the card held: from the next receiver's last ack to the input port's last ack upstream. When the source endpoint is on the reset card, these are ranks from what the far card had acked to what the card had acked to the endpoint. When the destination is on it, they end at what the card's link port had acked | the frames held in the ring and ingress queues at the reset, and no others |
+| repeated frames | one block per flow and reset, in order, ending at the newest frame delivered, starting no lower than the first frame the card had not acked upstream and ending below the first frame that had not yet left the card (source on the reset card) or that the sender had not yet sent (destination on it) | only frames taken but not acked may come again, under the new numbering, and a frame delivered once must have left the card before the reset |
 
 ### Bad traces
 
@@ -171,7 +171,7 @@ B.4 to A.0 bulk were removed (49 lines), which makes the run lost at card B's
 reset 16,951 bytes. The checker printed
 `FAIL once: frame 94 of B.4 to A.0 bulk was sent but never delivered` for
 each of the 55 frames. With frames 100 to 142 removed (15,176 bytes) the same
-run was accepted as lost at the reset, which shows how loose this cap is.
+run was accepted as lost at the reset, which showed how loose that cap was. The cap has since been replaced by the frames the card really held (see "Exact reset bounds" below).
 
 ### Faults found in the checker
 
@@ -231,26 +231,118 @@ the allowances were added.
 | `tb_harness_flips` | 128 | `stomp`, which the harness run waives |
 | the other 27 | 0 | |
 
+## Exact reset bounds
+
+The four loose bounds listed before (the loss cap as a memory size, the repeat
+cap from offered frames, a renumbering that could not be placed when acks were
+already 0, and a renumbering allowed after the first of two INITs) are now
+computed from the state in the trace at the reset. The loss and repeat windows
+are ranks of the flow, and a port's numbering is mapped onto them through the
+frames acked, or lost, before its last renumbering. After a reset of the
+source's card the exit port numbers from what the card had acked to the
+endpoint, because the card kept nothing and the endpoint sends again from
+there. A port whose peer was reset acks in the old numbering until it
+renumbers, so those acks count as 0 in the new one.
+
+The reference model's endpoint links have no retry. Its endpoint forgets a
+frame once the card port has taken it, so its acks on A.0 to A.3 are not the
+endpoint's state. For traces stamped at the start, which only the model
+writes, the loss window at a reset of the source's card therefore runs to the
+frames offered before the reset. Without this, `model_stale_ack_in_resync`
+failed on frame 31 of A.0 to B.4 bulk, which the model's A.0 had taken but
+never acked on the wire, and which the model itself lists as lost.
+
+Each new bound was seen to reject a bad trace that the previous checker
+(commit `21d93f8`) accepted, run as
+`tools/llr_check.py --stamp S tests/cases/NAME.stim tests/cases/NAME.trace`.
+The testbench bases come from `make test-tb BUILD=build/h5 TB_JOBS=4` on a
+copy of the tree at `21d93f8`.
+
+| Case | Base and edit | Previous checker | Now (expected line) |
+|---|---|---|---|
+| `checker_bad_lost_passed` | `tb_reset_core`, the delivery of bulk frame 9 of A.0 to B.4 removed, which B.0 had acked before card A's reset | `10256 passed, 0 failed` | `once: frame 9 of A.0 to B.4 bulk was sent but never delivered` (card A held ranks 10 to 10) |
+| `checker_bad_lost_unacked` | `tb_reset_core`, the delivery of express frame 18 of B.4 to A.0 removed, which A.4 had not acked, so B.4 still held it | `10256 passed, 0 failed` | `once: frame 18 of B.4 to A.0 express was sent but never delivered` (card A held ranks 0 to 16) |
+| `checker_bad_repeat_unforwarded` | `tb_reset_core`, a delivery of bulk frame 11 of A.0 to B.4 added at 60.5 us, which A.0 had taken but A.4 never started before the reset | `10258 passed, 0 failed` | `line 662: once: frame 11 of A.0 to B.4 bulk delivered twice` |
+| `checker_bad_init_lost_first_only` | `tb_reset_core`, A.4's INIT at 93.21 us, the one B.0 answers, sent with `flags=4`, so only the INIT at 80.30 us, which B.0 missed, has `lost` | `10257 passed, 0 failed` | `line 626: ack: B.0 ack_b=0 falls back from 11` |
+| `checker_bad_renumber_zero_acks` | model trace of its own stimulus (only B.4 sends), B.0's renumbered bulk seq 0 also sent 0.9 us after A.4's INIT with `lost` and before B.0's answer | `FAIL line 101: replay: B.0 bulk replay starts at seq=0, which was neither NAKed nor acked by the peer` | `line 101: resync: B.0 starts bulk seq=0 after taking an INIT with lost and before its answer at line 103` |
+
+The previous checker rejected the last one as well, because A.4 had acked
+B.0's old frames, but it judged the frame in the old numbering and named the
+wrong fault. With no ack falling back it placed the renumbering at the
+answer, so it had no span in which a data frame was out of place.
+
+All 33 two-card cases still pass with the new checker (the same traces,
+every case `0 failed`), and so do the three stand-in traces apart from the 5
+waived `stomp` lines of `tb_harness_flips`. `make test-refmodel BUILD=build/h5`
+printed `refmodel: 0 failures` and `edited bad traces: 0 failures` over 18
+edited bad traces, and `make test-model BUILD=build/h5` printed
+`test-model: 242 tests, 0 skipped`.
+
+While the bounds were written the checker flagged correct traces four times.
+The answer window first took the last INIT before the answer as the one
+answered, but in `model_double_reset_refused` A.4 sends two INITs 256 ns
+apart and B.0 renumbers on the first. Renumbering at the end of the INIT
+ignored the model's wire delay (`model_reset_both_in_turn`, a frame taken on
+before the INIT arrived). The INITs of a port were read in trace order, so
+B.0 saw A.4's answer, which ended after its own answer began, first
+(`model_both_reset_init_lost`). And a periodic INIT of B.0 that started as
+A.4's ended was taken for an answer (`model_stale_ack_in_resync`). All four
+were checker faults and were fixed.
+
+## Epoch rules
+
+The checker follows the INIT exchange and epoch rules of the specification
+as revised for configuration. An INIT with epoch 0 is new every time, only
+nonzero epochs are recorded, a port's record of its peer's epoch is cleared
+only by a reset of its own link state (a stopped clock keeps it), and a port
+in resync answers with `resync` set, so any INIT of a port can be an answer.
+No stimulus statement configures a card, so the epoch-0 path has no trace
+and was not seen to fail.
+
+## Switch topologies
+
+The checker now takes `image switch` and `image A=switch B=bridge` with the
+statements of the specification's section on checking switch traces. No
+switch image exists yet, so the traces come from a forwarding sketch in
+`llr.badcases` (`fabric_trace`). Every hop stores a frame and sends it on,
+each output in the order its frames became ready, and a seeded shift of each
+frame's start at its endpoint changes how inputs meet. The model tests accept
+the sketch's traces of both stimuli for four seeds, check that the seeds give
+different orders across inputs, and check a broadcast's seven receivers.
+
+| Case | Topology and edit | Expected line |
+|---|---|---|
+| `checker_bad_switch_swap` | two switches on one link, deliveries of bulk frames 2 and 3 of A.0 to B.5 exchanged | `line 251: order: frame 2 of A.0 to B.5 bulk delivered after a later frame of its flow` |
+| `checker_bad_switch_route` | switch A and bridge B, bulk frame 3 of A.0 to B.5 (in A's table) also delivered at B.6 | `line 240: route: frame 3 of A.0 to B.5 bulk delivered at B.6, which it must not reach` |
+| `checker_bad_switch_flood` | same stimulus, the copy of broadcast frame 4 of A.2 at B.6 removed | `once: frame 4 of A.2 to bcast bulk was sent but never delivered at B.6` |
+
+Each gave exactly one FAIL line. The previous checker refused all three
+stimuli at parse time. `llr badcases` keeps the three traces current with the
+sketch. The pytest check that a second link between two switches fails rule
+`topology` was seen to fail once, when only A.5 was enabled again and B.1 kept
+the link down (`assert [] == ['topology']`).
+
 ## Weaknesses
 
-* The loss cap is a memory size, not the frames really unacked at the reset,
-  so frames acked long before a reset can go missing unnoticed, as in the
-  scratch plant above.
-* For a flow whose source endpoint is on the reset card, the repeat cap
-  counts the frames the endpoint offered, not the frames it sent on the wire.
-* Data sent before a renumbering whose acks were already 0 cannot be placed
-  in time, because no ack falls back.
-* When two INITs with `lost` come before the answer, the renumbering may lie
-  anywhere after the first. A trace in which only the first carries `lost`
-  is accepted, although a port that answers late has not taken it.
-* The floor of the repeat block counts acked frames over earlier numberings.
-  Frames lost at an earlier reset are not counted, so after two resets the
-  floor can be too low, which lets more through, never less. It also relies
-  on one flow per link class, as in the bridge image.
+* The rank mapping relies on one flow per link class, as in the bridge image.
+  A model trace's loss window at a reset of the source's card runs to the
+  frames offered, because the model's endpoint links have no retry.
+* A data frame that returns to seq 0 within 1.5 us of an INIT with `lost`,
+  while the peer never acked anything in the old numbering, still reads as a
+  replay in the old numbering.
+* The wire delay is taken as 1 us (the model's 125 byte times) for the bench
+  too, so an answer may come up to 1 us later than the bench's wire allows.
+* The switch checks cover forwarding, floods, order and the link rules only.
+  Switch stimuli with resets or stopped clocks are refused, stomps behind a
+  switch card match any output, and learning is excluded by requiring table
+  entries.
+* The switch traces come from a sketch, not from a model or the RTL, so they
+  show that the checker accepts legal orders and rejects three faults, not
+  that a real switch trace looks like them.
 
 ## Not checked
 
 The reset rules were judged on saved testbench traces of the reset cases and
 on the model's own traces, and each allowance has one bad trace. The
 testbench does not yet state its stamp in the trace, so a trace checked by
-hand needs `--stamp end`. The switch image is refused, not checked.
+hand needs `--stamp end`. Switch traces are checked on sketched traces only.
