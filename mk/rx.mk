@@ -48,3 +48,15 @@ $(RX_OOC)/ooc_ingress_queues_report.json: $(RX_OOC)/ooc_ingress_queues_synth.jso
 rx-ooc: $(RX_OOC_REPORTS)
 	$(PYTHON) tools/ooc_summary.py --build $(RX_OOC) \
 	    $(foreach seed,$(RX_SEEDS),mac_rx_seed$(seed)) ooc_ingress_queues
+
+# Where the logic cells of mac_rx go, outside CI: the module stat with its
+# hierarchy kept, then the flattened netlist shared out over its registers.
+.PHONY: rx-area
+rx-area:
+	@mkdir -p $(RX_BUILD)/area
+	TMPDIR=/tmp yosys -q -p "read_verilog -DSYNTHESIS rtl/mac/crc32_step.v rtl/mac/mac_rx.v; \
+	    synth_ecp5 -top mac_rx -nowidelut -noflatten; tee -q -o $(RX_BUILD)/area/mac_rx_hierarchy.stat stat"
+	TMPDIR=/tmp yosys -q -p "read_verilog -DSYNTHESIS rtl/mac/crc32_step.v rtl/mac/mac_rx.v; \
+	    synth_ecp5 -top mac_rx -nowidelut -json $(RX_BUILD)/area/mac_rx.json; tee -q -o $(RX_BUILD)/area/mac_rx.stat stat"
+	@grep -E "^===|LUT4|CCU2C|TRELLIS_FF" $(RX_BUILD)/area/mac_rx_hierarchy.stat
+	$(PYTHON) tb/unit/rx/area_by_register.py $(RX_BUILD)/area/mac_rx.json mac_rx

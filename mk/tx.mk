@@ -55,3 +55,14 @@ tx-ooc: $(TX_BUILD)/ooc/tx_ooc_wrapper.json
 .PHONY: tx-mutants
 tx-mutants:
 	TX_BUILD=$(TX_BUILD) $(PYTHON) tb/unit/tx/mutants.py
+
+# Where the logic cells of tx_path go, outside CI, with the same script as the receive side
+.PHONY: tx-area
+tx-area:
+	@mkdir -p $(TX_BUILD)/area
+	TMPDIR=/tmp yosys -q -p "read_verilog -DSYNTHESIS $(TX_RTL); \
+	    synth_ecp5 -top tx_path -nowidelut -noflatten; tee -q -o $(TX_BUILD)/area/tx_path_hierarchy.stat stat"
+	TMPDIR=/tmp yosys -q -p "read_verilog -DSYNTHESIS $(TX_RTL); \
+	    synth_ecp5 -top tx_path -nowidelut -json $(TX_BUILD)/area/tx_path.json; tee -q -o $(TX_BUILD)/area/tx_path.stat stat"
+	@grep -E "^===|LUT4|CCU2C|TRELLIS_FF|DPR16" $(TX_BUILD)/area/tx_path_hierarchy.stat
+	$(PYTHON) tb/unit/rx/area_by_register.py $(TX_BUILD)/area/tx_path.json tx_path

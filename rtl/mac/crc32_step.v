@@ -1,55 +1,47 @@
 // CRC-32 (IEEE 802.3) and tag CRC-8 steps, shared by the receive and transmit MACs
 
 // Reflected CRC-32 register, fed low bit first. Start from 32'hFFFFFFFF; the
-// FCS is the inverted register, sent low byte first. count is bytes minus one.
-// Each output bit is written as one XOR over a tap mask worked out at
-// elaboration, because the bit-serial form left a chain ten LUTs deep.
-module crc32_step (
-    input  wire [31:0] crc_in,
-    input  wire [31:0] data,
-    input  wire [1:0]  count,
-    output wire [31:0] crc_out
+// FCS is the inverted register, sent low byte first. Each output bit is one
+// XOR over a tap mask worked out at elaboration, because the bit-serial form
+// left a chain ten LUTs deep. A step takes a fixed number of bytes, so that a
+// short last word costs a byte step per byte instead of a network of its own.
+module crc32_step #(
+    parameter BYTES = 4
+) (
+    input  wire [31:0]        crc_in,
+    input  wire [8*BYTES-1:0] data,
+    output wire [31:0]        crc_out
 );
 
-    // taps of output bit `out` over {crc_in, data} after `width` data bits
-    function [63:0] taps;
+    localparam WIDTH = 8 * BYTES;
+
+    // taps of output bit `out` over {crc_in, data}
+    function [WIDTH+31:0] taps;
         input [4:0] out;
-        input integer width;
         integer j, i;
         reg [31:0] r;
-        reg [31:0] d;
+        reg [WIDTH-1:0] d;
         begin
-            taps = 64'd0;
-            for (j = 0; j < 64; j = j + 1) begin
-                r = j >= 32 ? 32'd1 << (j - 32) : 32'd0;
-                d = j < 32 ? 32'd1 << j : 32'd0;
-                for (i = 0; i < width; i = i + 1)
+            taps = {(WIDTH+32){1'b0}};
+            for (j = 0; j < WIDTH + 32; j = j + 1) begin
+                r = j >= WIDTH ? 32'd1 << (j - WIDTH) : 32'd0;
+                d = j < WIDTH ? {{(WIDTH-1){1'b0}}, 1'b1} << j : {WIDTH{1'b0}};
+                for (i = 0; i < WIDTH; i = i + 1)
                     r = (r >> 1) ^ ((r[0] ^ d[i]) ? 32'hEDB88320 : 32'h0);
                 taps[j] = r[out];
             end
         end
     endfunction
 
-    wire [63:0] inputs = {crc_in, data};
-    wire [31:0] after1, after2, after3, after4;
+    wire [WIDTH+31:0] inputs = {crc_in, data};
 
     genvar k;
     generate
         for (k = 0; k < 32; k = k + 1) begin : bit_taps
-            localparam [63:0] TAPS1 = taps(k, 8);
-            localparam [63:0] TAPS2 = taps(k, 16);
-            localparam [63:0] TAPS3 = taps(k, 24);
-            localparam [63:0] TAPS4 = taps(k, 32);
-            assign after1[k] = ^(inputs & TAPS1);
-            assign after2[k] = ^(inputs & TAPS2);
-            assign after3[k] = ^(inputs & TAPS3);
-            assign after4[k] = ^(inputs & TAPS4);
+            localparam [WIDTH+31:0] TAPS = taps(k);
+            assign crc_out[k] = ^(inputs & TAPS);
         end
     endgenerate
-
-    assign crc_out = count == 2'd0 ? after1 :
-                     count == 2'd1 ? after2 :
-                     count == 2'd2 ? after3 : after4;
 
 endmodule
 

@@ -96,12 +96,12 @@ module mac_rx #(
     wire [1:0]  count = rx_fifo_word[33:32];
     wire [1:0]  kind  = rx_fifo_word[35:34];
 
-    // The masked-off lanes of an end word are fed as zeros. The CRC step is
-    // linear, so that is the plain step plus the step of the removed bytes
-    // alone from a zero register, which keeps the lane mask off the CRC loop.
-    wire [31:0] lanes_off = count == 2'd2 ? 32'hFF000000 :
-                            count == 2'd1 ? 32'hFFFF0000 :
-                            count == 2'd0 ? 32'hFFFFFF00 : 32'h0;
+    // The missing lanes of an end word are fed as zeros. Only an end word is
+    // masked, because the count of a data word is not checked.
+    wire [31:0] lanes_on = kind != KIND_END ? 32'hFFFFFFFF :
+                           count == 2'd2 ? 32'h00FFFFFF :
+                           count == 2'd1 ? 32'h0000FFFF :
+                           count == 2'd0 ? 32'h000000FF : 32'hFFFFFFFF;
 
     // SMD and frag count codes
     reg       smd_express, smd_start, smd_continue;
@@ -152,12 +152,13 @@ module mac_rx #(
     reg        tag_control_ok;
 
     // The mPacket being received works on the active copies. A bulk frame
-    // keeps its CRC, word index and position flags in the saved copies while
-    // it is preempted. phase follows word_active (0, 1, then 2 and above).
+    // keeps its CRC and position flags in the saved copies while it is
+    // preempted. phase is 0 and 1 for the tag words and 2 after them, and
+    // word_active counts words only as far as a control frame needs.
     // Inside a data frame body, words_left counts down to the last payload
     // word, at_last is set on that word and past_last on the word after it.
     reg [31:0] crc_active;
-    reg [8:0]  word_active;
+    reg [4:0]  word_active;
     reg [1:0]  phase;
     reg [8:0]  words_left;
     reg [1:0]  length_low_active;
@@ -168,7 +169,6 @@ module mac_rx #(
 
     reg        bulk_open;
     reg [31:0] crc_bulk_saved;
-    reg [8:0]  word_bulk_saved;
     reg [8:0]  words_left_bulk_saved;
     reg        at_last_bulk_saved, past_last_bulk_saved;
     reg [10:0] length_bulk;
@@ -183,7 +183,7 @@ module mac_rx #(
     reg [1:0]  hold_bulk_bytes;
 
     reg [2:0]  control_type;
-    reg [8:0]  control_end_word;
+    reg [4:0]  control_end_word;
     reg        control_bad;
     reg        pause_fields_ok;
     reg [15:0] pause_time;
@@ -226,21 +226,13 @@ module mac_rx #(
     wire        current_express = mode == MODE_EXPRESS;
     wire        frame_open = current_express ? express_open : bulk_open;
 
-    // CRC-32 steps
-    wire [31:0] crc_next, crc_removed;
+    // CRC-32 step, shared by data words and the residue of an end word
+    wire [31:0] crc_next;
     crc32_step crc_word (
         .crc_in(crc_active),
-        .data(word),
-        .count(2'd3),
+        .data(word & lanes_on),
         .crc_out(crc_next)
     );
-    crc32_step crc_lanes (
-        .crc_in(32'd0),
-        .data(word & lanes_off),
-        .count(2'd3),
-        .crc_out(crc_removed)
-    );
-    wire [31:0] crc_end = crc_next ^ crc_removed;
 
     // Tag decode. The tag CRC is linear apart from its start value, so the part
     // over bytes 0 to 3 is kept from the first tag word with the start value
@@ -345,7 +337,7 @@ module mac_rx #(
 
                         if (smd_express) begin
                             mode <= MODE_EXPRESS;
-                            word_active <= 9'd0;
+                            word_active <= 5'd0;
                             phase <= PHASE_TAG_LOW;
                         end
 
@@ -357,7 +349,7 @@ module mac_rx #(
                             end
                             bulk_open <= 1'b0;
                             mode <= MODE_BULK;
-                            word_active <= 9'd0;
+                            word_active <= 5'd0;
                             phase <= PHASE_TAG_LOW;
                             bulk_frame_number <= smd_number;
                             bulk_frag_next <= 2'd0;
@@ -368,7 +360,6 @@ module mac_rx #(
                                 frag_number == bulk_frag_next) begin
                                 mode <= MODE_BULK;
                                 bulk_frag_next <= bulk_frag_next + 2'd1;
-                                word_active <= word_bulk_saved;
                                 phase <= PHASE_BODY;
                                 words_left <= words_left_bulk_saved;
                                 at_last <= at_last_bulk_saved;
@@ -399,7 +390,7 @@ module mac_rx #(
                                        word_length_legal;
                         tag_control_ok <= word_type != TYPE_DATA && word_type <= TYPE_PAUSE &&
                                           current_express;
-                        word_active <= 9'd1;
+                        word_active <= 5'd1;
                         phase <= PHASE_TAG_HIGH;
                         if (kind == KIND_END) begin
                             event_runt <= 1'b1;
@@ -408,7 +399,7 @@ module mac_rx #(
                     end else if (phase == PHASE_TAG_HIGH) begin
                         // tag bytes 4 to 7
                         rx_tag <= tag;
-                        word_active <= 9'd2;
+                        word_active <= 5'd2;
                         phase <= PHASE_BODY;
                         words_left <= tag_words_left;
                         length_low_active <= tag_length[1:0];
@@ -439,7 +430,7 @@ module mac_rx #(
                         end else begin
                             control <= 1'b1;
                             control_type <= tag_type;
-                            control_end_word <= tag_type == TYPE_PAUSE ? 9'd17 : 9'd2;
+                            control_end_word <= tag_type == TYPE_PAUSE ? 5'd17 : 5'd2;
                             control_bad <= tag_type == TYPE_PAUSE && tag_length != 11'd64;
                             pause_fields_ok <= 1'b1;
                         end
@@ -449,20 +440,20 @@ module mac_rx #(
                             if (word_active == control_end_word || control_bad)
                                 control_bad <= 1'b1;
                             else
-                                word_active <= word_active + 9'd1;
-                            if (word_active == 9'd2 && word != 32'h00C28001)
+                                word_active <= word_active + 5'd1;
+                            if (word_active == 5'd2 && word != 32'h00C28001)
                                 pause_fields_ok <= 1'b0;
-                            if (word_active == 9'd3 && word[15:0] != 16'h0100)
+                            if (word_active == 5'd3 && word[15:0] != 16'h0100)
                                 pause_fields_ok <= 1'b0;
-                            if (word_active == 9'd5 && word != 32'h01000888)
+                            if (word_active == 5'd5 && word != 32'h01000888)
                                 pause_fields_ok <= 1'b0;
-                            if (word_active == 9'd6)
+                            if (word_active == 5'd6)
                                 pause_time <= {word[7:0], word[15:8]};
                         end else if (word_active == control_end_word && count == 2'd3 && !control_bad) begin
                             event_valid <= 1'b1;
                             event_op <= OP_CTRL;
                             event_class <= 1'b1;
-                            event_residue <= crc_end;
+                            event_residue <= crc_next;
                             event_count <= 2'd3;
                             event_pause <= control_type == TYPE_PAUSE && pause_fields_ok;
                         end else begin
@@ -492,7 +483,6 @@ module mac_rx #(
                                     hold_bulk_bytes <= length_low_active + 2'd3;
                                 end
                             end
-                            word_active <= word_active + 9'd1;
                             words_left <= words_left - 9'd1;
                             at_last <= words_left == 9'd1;
                             past_last <= at_last;
@@ -502,7 +492,7 @@ module mac_rx #(
                         event_valid <= 1'b1;
                         event_op <= end_is_final ? OP_FINAL : OP_EARLY;
                         event_class <= current_express;
-                        event_residue <= crc_end;
+                        event_residue <= crc_next;
                         event_count <= count;
                         if (current_express) begin
                             express_open <= 1'b0;
@@ -510,7 +500,6 @@ module mac_rx #(
                             if (end_is_final)
                                 bulk_open <= 1'b0;
                             crc_bulk_saved <= crc_active;
-                            word_bulk_saved <= word_active;
                             words_left_bulk_saved <= words_left;
                             at_last_bulk_saved <= at_last;
                             past_last_bulk_saved <= past_last;

@@ -111,26 +111,23 @@ module tx_path #(
 
     reg        out_pending;
     reg [35:0] out_word;
-    reg        out_crc_express;
-    reg        out_crc_bulk;
+    reg        out_crc;
     reg        out_nak_end;
     reg        out_init_end;
 
-    reg [31:0] crc_express;
-    reg [31:0] crc_bulk;
+    reg [31:0] crc_active;
+    reg [31:0] crc_saved;
     reg [31:0] tag_low;
 
     // frame in flight
-    reg [10:0] express_length;
-    reg [11:0] express_seq;
+    reg [10:0] frame_length;
+    reg [11:0] frame_seq;
     reg        check_bad;
 
     reg        express_flush;
     reg        bulk_open;
     reg        bulk_input_open;
     reg        bulk_flush;
-    reg [10:0] bulk_length;
-    reg [11:0] bulk_seq;
     reg [1:0]  bulk_frame_count;
     reg [1:0]  bulk_frag_count;
     reg [10:0] bulk_left;
@@ -148,8 +145,8 @@ module tx_path #(
     // PAUSE
     reg                         xoff_seen;
     reg                         pause_pending;
-    reg [15:0]                  pause_pending_quanta;
-    reg [15:0]                  pause_sent_quanta;
+    reg                         pause_pending_on;
+    reg                         pause_sent_on;
     reg [REPEAT_TIMER_BITS-1:0] pause_repeat;
     reg [PAUSE_TIMER_BITS-1:0]  pause_timer;
 
@@ -183,20 +180,36 @@ module tx_path #(
     assign ser_valid = out_pending && ser_ready && !rst;
     assign ser_word  = out_word;
 
-    // running CRC of the word in the output register
-    wire [31:0] crc_step_in = out_crc_bulk ? crc_bulk : crc_express;
-    wire [31:0] crc_step_out;
+    // Running CRC of the word in the output register. A short last word folds its first byte
+    // as it leaves and each further byte in the cycles after, so a two- or three-byte tail
+    // holds the check word one or two cycles longer. The lead of the data words covers that.
+    reg  [15:0] tail_bytes;
+    reg  [1:0]  tail_left;
 
-    crc32_step crc_step (
-        .crc_in  (crc_step_in),
+    wire        tail_active = tail_left != 2'd0;
+    wire        word_whole  = out_word[33:32] == 2'd3;
+    wire [31:0] crc_word_out, crc_byte_out;
+
+    crc32_step crc_word (
+        .crc_in  (crc_active),
         .data    (out_word[31:0]),
-        .count   (out_word[33:32]),
-        .crc_out (crc_step_out)
+        .crc_out (crc_word_out)
     );
 
-    // A check word waits while the word before it is still outside its CRC. This costs a
-    // cycle only after a short last word, and keeps the CRC network off the output path.
-    wire crc_busy = out_pending && (out_crc_express || out_crc_bulk);
+    crc32_step #(
+        .BYTES (1)
+    ) crc_byte (
+        .crc_in  (crc_active),
+        .data    (tail_active ? tail_bytes[7:0] : out_word[7:0]),
+        .crc_out (crc_byte_out)
+    );
+
+    wire [31:0] crc_step_out = tail_active || !word_whole ? crc_byte_out : crc_word_out;
+    wire        crc_step     = ser_valid && out_crc || tail_active;
+
+    // A check word waits while the word before it is still outside its CRC, which keeps the
+    // CRC network off the output path.
+    wire crc_busy = out_pending && out_crc || tail_active;
 
     // tag
     wire [7:0]  tag_crc;
@@ -210,8 +223,8 @@ module tx_path #(
     reg [31:0] tag_low_next;
     always @* begin
         case (packet)
-            P_EXPRESS: tag_low_next = {5'd0, express_length, express_seq, 1'b1, 3'd0};
-            P_BULK:    tag_low_next = {5'd0, bulk_length, bulk_seq, 1'b0, 3'd0};
+            P_EXPRESS: tag_low_next = {5'd0, frame_length, frame_seq, 1'b1, 3'd0};
+            P_BULK:    tag_low_next = {5'd0, frame_length, frame_seq, 1'b0, 3'd0};
             P_ACK:     tag_low_next = {29'd0, 3'd1};
             P_NAK:     tag_low_next = {4'd0, nak_noroom, 11'd0, nak_seq, nak_class, 3'd2};
             P_INIT:    tag_low_next = {2'd0, init_resync, init_lost, 4'd0, init_echo, 4'd0, init_epoch, 1'b0, 3'd3};
@@ -219,7 +232,8 @@ module tx_path #(
         endcase
     end
 
-    // PAUSE frame body, DA to pad
+    // PAUSE frame body, DA to pad. Only the full quanta and zero are ever sent.
+    wire [15:0] pause_sent_quanta = pause_sent_on ? PAUSE_QUANTA[15:0] : 16'd0;
     wire [7:0] source_last = mac_address[47:40] + {5'd0, PORT};
     reg [31:0] pause_body;
     always @* begin
@@ -293,17 +307,22 @@ module tx_path #(
     assign tx_express_ready = start_express || (take_word && !bulk_packet) || (express_flush && !tx_express_first);
     assign tx_bulk_ready    = !rst && (bulk_input_open ? !tx_bulk_first && !buffer_count[4] : start_bulk);
 
+    // Check word: the FCS is the inverted CRC, the stomp code the CRC itself, and the mCRC
+    // inverts only the upper half. Inside the data a check word is an mCRC where a cut is
+    // legal and a stomp code elsewhere, so the choice needs no start decision.
+    wire        check_fcs  = state == S_CHECK && !check_bad;
+    wire        check_mcrc = state == S_DATA && legal_cut;
+    wire [31:0] check_word = crc_active ^ {{16{check_fcs || check_mcrc}}, {16{check_fcs}}};
+
     // word to load
     wire load = slot && (state == S_DATA ? data_load : state == S_CHECK ? cut || !crc_busy : 1'b1);
 
     reg [35:0] load_word;
-    reg        load_crc_express;
-    reg        load_crc_bulk;
+    reg        load_crc;
 
     always @* begin
         load_word        = 36'd0;
-        load_crc_express = 1'b0;
-        load_crc_bulk    = 1'b0;
+        load_crc         = 1'b0;
 
         if (slot) begin
             if (cut) begin
@@ -324,33 +343,25 @@ module tx_path #(
                             load_word = {KIND_FRAME, 2'd3, SMD_E, 24'h555555};
                     S_TAG0: begin
                         load_word        = {KIND_FRAME, 2'd3, tag_low_next};
-                        load_crc_express = !bulk_packet;
-                        load_crc_bulk    = bulk_packet;
+                        load_crc         = 1'b1;
                     end
                     S_TAG1: begin
                         load_word        = {KIND_FRAME, 2'd3, tag_high};
-                        load_crc_express = !bulk_packet;
-                        load_crc_bulk    = bulk_packet;
+                        load_crc         = 1'b1;
                     end
                     S_DATA:
-                        if (close_mcrc) begin
-                            load_word = {KIND_END, 2'd3, ~crc_bulk ^ 32'h0000FFFF};
+                        if (close_mcrc || dry_stomp) begin
+                            load_word = {KIND_END, 2'd3, check_word};
                         end else if (take_word) begin
                             load_word        = {KIND_FRAME, word_next[34] ? word_next[33:32] : 2'd3, word_next[31:0]};
-                            load_crc_express = !bulk_packet;
-                            load_crc_bulk    = bulk_packet;
-                        end else if (dry_stomp) begin
-                            load_word = {KIND_END, 2'd3, bulk_packet ? crc_bulk : crc_express};
+                            load_crc         = 1'b1;
                         end
                     S_PAUSE: begin
                         load_word        = {KIND_FRAME, 2'd3, pause_body};
-                        load_crc_express = 1'b1;
+                        load_crc         = 1'b1;
                     end
                     S_CHECK:
-                        if (bulk_packet)
-                            load_word = {KIND_END, 2'd3, check_bad ? crc_bulk : ~crc_bulk};
-                        else
-                            load_word = {KIND_END, 2'd3, check_bad ? crc_express : ~crc_express};
+                        load_word = {KIND_END, 2'd3, check_word};
                     default:
                         load_word = {KIND_IDLE, 2'd3, 32'd0};
                 endcase
@@ -392,35 +403,45 @@ module tx_path #(
         if (rst) begin
             out_pending     <= 1'b0;
             out_word        <= 36'd0;
-            out_crc_express <= 1'b0;
-            out_crc_bulk    <= 1'b0;
+            out_crc         <= 1'b0;
             out_nak_end     <= 1'b0;
             out_init_end    <= 1'b0;
         end else if (advance) begin
             out_pending     <= load;
             out_word        <= load ? load_word : 36'd0;
-            out_crc_express <= load && load_crc_express;
-            out_crc_bulk    <= load && load_crc_bulk;
+            out_crc         <= load && load_crc;
             out_nak_end     <= load && !cut && state == S_CHECK && packet == P_NAK;
             out_init_end    <= load && !cut && state == S_CHECK && packet == P_INIT;
         end
     end
 
-    // running CRCs
+    // Running CRC. Every packet starts afresh except a continuation, which takes back the
+    // CRC that its frame left at its last mCRC.
     always @(posedge clk) begin
         if (rst) begin
-            crc_express <= 32'hFFFFFFFF;
-            crc_bulk    <= 32'hFFFFFFFF;
-        end else begin
-            if (at_idle && (start_nak || start_init || start_pause || start_express || start_ack))
-                crc_express <= 32'hFFFFFFFF;
-            else if (ser_valid && out_crc_express)
-                crc_express <= crc_step_out;
+            crc_active <= 32'hFFFFFFFF;
+        end else if (start_nak || start_init || start_pause || start_express || start_ack || start_bulk) begin
+            crc_active <= 32'hFFFFFFFF;
+        end else if (start_cont) begin
+            crc_active <= crc_saved;
+        end else if (crc_step) begin
+            crc_active <= crc_step_out;
+        end
 
-            if (start_bulk)
-                crc_bulk <= 32'hFFFFFFFF;
-            else if (ser_valid && out_crc_bulk)
-                crc_bulk <= crc_step_out;
+        if (close_mcrc)
+            crc_saved <= crc_active;
+    end
+
+    // bytes of a short last word still to fold
+    always @(posedge clk) begin
+        if (rst) begin
+            tail_left <= 2'd0;
+        end else if (ser_valid && out_crc && !word_whole) begin
+            tail_left  <= out_word[33:32];
+            tail_bytes <= out_word[23:8];
+        end else if (tail_active) begin
+            tail_left  <= tail_left - 2'd1;
+            tail_bytes <= {8'd0, tail_bytes[15:8]};
         end
     end
 
@@ -432,14 +453,12 @@ module tx_path #(
             gap_left            <= 2'd0;
             pause_index         <= 4'd0;
             tag_low             <= 32'd0;
-            express_length      <= 11'd0;
-            express_seq         <= 12'd0;
+            frame_length        <= 11'd0;
+            frame_seq           <= 12'd0;
             check_bad           <= 1'b0;
             express_flush       <= 1'b0;
             bulk_open           <= 1'b0;
             bulk_flush          <= 1'b0;
-            bulk_length         <= 11'd0;
-            bulk_seq            <= 12'd0;
             bulk_frame_count    <= 2'd0;
             bulk_frag_count     <= 2'd0;
             bulk_left           <= 11'd0;
@@ -482,14 +501,16 @@ module tx_path #(
                             else if (start_bulk)    begin packet <= P_BULK;    state <= S_SMD; end
                             else if (start_ack)     begin packet <= P_ACK;     state <= S_SMD; end
 
+                            // An express and a bulk frame never start together, and the tag
+                            // follows its start, so both classes share the tag fields.
                             if (start_express) begin
-                                express_length <= tx_express_data[10:0];
-                                express_seq    <= tx_express_data[23:12];
+                                frame_length <= tx_express_data[10:0];
+                                frame_seq    <= tx_express_data[23:12];
                             end
                             if (start_bulk) begin
                                 bulk_open        <= 1'b1;
-                                bulk_length      <= tx_bulk_data[10:0];
-                                bulk_seq         <= tx_bulk_data[23:12];
+                                frame_length     <= tx_bulk_data[10:0];
+                                frame_seq        <= tx_bulk_data[23:12];
                                 bulk_frag_count  <= 2'd0;
                                 bulk_left        <= tx_bulk_data[10:0];
                             end
@@ -621,24 +642,24 @@ module tx_path #(
         if (rst) begin
             xoff_seen            <= 1'b0;
             pause_pending        <= 1'b0;
-            pause_pending_quanta <= 16'd0;
-            pause_sent_quanta    <= 16'd0;
+            pause_pending_on     <= 1'b0;
+            pause_sent_on        <= 1'b0;
             pause_repeat         <= {REPEAT_TIMER_BITS{1'b0}};
         end else begin
             xoff_seen <= xoff;
 
             if (xoff && (!xoff_seen || (pause_repeat == 0 && !pause_pending && !start_pause))) begin
                 pause_pending        <= 1'b1;
-                pause_pending_quanta <= PAUSE_QUANTA[15:0];
+                pause_pending_on     <= 1'b1;
             end else if (!xoff && xoff_seen) begin
                 pause_pending        <= 1'b1;
-                pause_pending_quanta <= 16'd0;
+                pause_pending_on     <= 1'b0;
             end else if (start_pause) begin
                 pause_pending <= 1'b0;
             end
 
             if (start_pause) begin
-                pause_sent_quanta <= pause_pending_quanta;
+                pause_sent_on     <= pause_pending_on;
                 pause_repeat      <= PAUSE_REPEAT_CYCLES[REPEAT_TIMER_BITS-1:0];
             end else if (pause_repeat != 0) begin
                 pause_repeat <= pause_repeat - 1'b1;

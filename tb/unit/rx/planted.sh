@@ -14,6 +14,7 @@ faults=(
 "frag_count_ignored#mac#mac/mac_rx.v#s/frag_number == bulk_frag_next/1'b1/#FAIL frag_order"
 "stomp_as_failure#mac#mac/mac_rx.v#s/status = residue_good ? 2'd0 : residue_stomp ? 2'd1 : 2'd2;/status = residue_good ? 2'd0 : 2'd2;/#FAIL stomp"
 "tag_pulse_missing#mac#mac/mac_rx.v#s/rx_tag_valid     <= header_ok;/rx_tag_valid     <= 1'b0;/#rx_tag_valid pulses"
+"end_lanes_unmasked#mac#mac/mac_rx.v#s/count == 2'd2 ? 32'h00FFFFFF :/count == 2'd2 ? 32'hFFFFFFFF :/#FAIL express_whole: end"
 "pause_opcode_ignored#mac#mac/mac_rx.v#s/word != 32'h01000888/word[15:0] != 16'h0888/#FAIL control: pause"
 "drop_ignored#queue#queue/ingress_queues.v#s/wire admit_now = decision_due \&\& admit_valid \&\& admit;/wire admit_now = decision_due;/#FAIL class"
 "late_header_read#queue#queue/ingress_queues.v#s/wire readable = visible != 11'd0 || (admit_now \&\& undecided != 2'd0);/wire readable = visible != 11'd0;/#cycles after it was offered"

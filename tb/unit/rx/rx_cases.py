@@ -106,7 +106,9 @@ class Case:
         for number, chunk in enumerate(chunks):
             last = number == len(chunks) - 1
             kind = KIND_END if last and end == "end" else KIND_DATA
-            self.word(kind, len(chunk) - 1, int.from_bytes(chunk.ljust(4, b"\0"), "little"))
+            # the MAC must ignore the lanes of an end word beyond its count
+            fill = b"\xa5" if kind == KIND_END else b"\0"
+            self.word(kind, len(chunk) - 1, int.from_bytes(chunk.ljust(4, fill), "little"))
         if end == "abort":
             self.word(KIND_ABORT, 3, 0)
         return first + 1, len(self.words) - 1

@@ -4,7 +4,7 @@
 
 ## Tests
 
-`rx_cases.py` writes 18 FIFO word files with their expected results. Idle gaps of 0 to 2 cycles between words are drawn per word, and one case runs with no gaps at all. The generator first checks its CRC-32, mCRC, stomp code, tag CRC and tag layout against the reference model `llr`, and stops if they differ or the model cannot be imported.
+`rx_cases.py` writes 18 FIFO word files with their expected results. Idle gaps of 0 to 2 cycles between words are drawn per word, and one case runs with no gaps at all. The lanes of an end word beyond its count carry `0xA5`, so that the MAC must mask them before the CRC. The generator first checks its CRC-32, mCRC, stomp code, tag CRC and tag layout against the reference model `llr`, and stops if they differ or the model cannot be imported.
 
 | Case | What it covers |
 |---|---|
@@ -37,7 +37,7 @@ INFO cut-through: 41 express and 457 bulk words read, header after 3 cycles, oth
 INFO overflow: 1 assertion reports for five 1522-byte frames in 1536 words
 PASS ingress_queues
 rx unit tests (all): 0 failed
-planted faults: 14, 0 not caught
+planted faults: 15, 0 not caught
 ```
 
 ## Each check seen to fail
@@ -60,6 +60,7 @@ The planted faults run in CI on copies of the RTL under `build/rx/planted/`.
 | `bytes` not stored in the queue | `FAIL express_whole path: FAIL class 1 word 32: 0b5e260b45, MAC gave 085e260b45` |
 | admit expected one cycle early | `FAIL express_whole path: ... ingress_queue assertion: no admit two cycles after a header` |
 | overflow assertion removed | `FAIL overflow: no assertion for a frame admitted without room` |
+| lanes of a 3-byte end word not masked | `FAIL express_whole: end: pulse 3 class 1 status 2, expected class 1 status 0` |
 
 The checker self-test changes logs of passing cases and requires the checker to reject each one, for these checks: a missing tag pulse, a tag or end pulse one cycle late, a wrong end status, a wrong payload word in a good and in a failed frame, a wrong header, a wrong `bytes` or `bad` on the last word, a missing last word, a missing control tag, wrong quanta, a missing counter pulse, a log without its end marker, an unread FIFO word and an unknown control output.
 
@@ -101,3 +102,19 @@ The saved bulk CRC and word count were written at the end word of every mPacket,
 - The receive path runs give every frame to the queues with the readers always ready. Stalled readers are covered only by the queue testbench.
 - The 4-state start of `mac_rx` was looked at only through the unknown-output check of the testbench after reset, not in a separate four-state run.
 - No test drives a reset of `mac_rx` in the middle of a frame.
+
+## End words with zero lanes
+
+The cases used to fill the lanes of an end word beyond its count with zeros, as the receive packer does. With such words the lane mask of the CRC step changes nothing, so no case could see it fail. The planted fault that leaves a 3-byte end word unmasked passed every case:
+
+```
+FAIL planted end_lanes_unmasked: the unit tests passed
+planted faults: 15, 1 not caught
+```
+
+The generator now fills those lanes with `0xA5`, and the same fault is caught. The previous RTL, which masked the lanes with a second CRC step, also passes the new cases, and its logs are the same as those of the new RTL for all 18 cases.
+
+## Area script
+
+`tb/unit/rx/area_by_register.py` (run by `make rx-area` and `make tx-area`) stops on a netlist that it cannot read fully. On a generic Yosys netlist it printed `area_by_register: cell types not handled: $_ANDNOT_, $_AND_, ...` and returned 1, and with a module name that the netlist lacks it printed `area_by_register: no module tx_path in build/h2/rx/area/mac_rx.json`. A register that matches no function is counted under "other" and named below the table.
+

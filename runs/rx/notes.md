@@ -4,9 +4,9 @@
 
 The MAC reads a receive FIFO word in every cycle that offers one (`rx_fifo_read` is `rx_fifo_valid` outside reset), so it never holds the FIFO back. Each word passes two register stages. The first stage decodes the SMD, checks the tag, runs the CRC-32 over the word and sends header and data words straight out on `rx_express` or `rx_bulk`. The second stage compares the CRC residue of an end word and releases the frame's held last word together with its verdict.
 
-The FCS, mCRC and stomp code are all checked as residues. The CRC runs over every byte of the mPacket including its check bytes, and the register then holds one of three constants: `32'hDEBB20E3` for a correct FCS, zero for a stomp code, and a third value for an mCRC. An end word with fewer than four bytes is fed as four with the missing lanes zeroed, and the constants are moved on by the same number of zero bytes. So one 4-byte CRC serves every word and no byte realignment is needed, even when the FCS straddles two words.
+The FCS, mCRC and stomp code are all checked as residues. The CRC runs over every byte of the mPacket including its check bytes, and the register then holds one of three constants: `32'hDEBB20E3` for a correct FCS, zero for a stomp code, and a third value for an mCRC. An end word with fewer than four bytes is fed as four with the missing lanes zeroed, whatever the FIFO word carries there, and the constants are moved on by the same number of zero bytes. So one 4-byte CRC step serves every word and no byte realignment is needed, even when the FCS straddles two words.
 
-Express and bulk frames share one active CRC and word counter. A bulk fragment that ends with an mCRC saves both, and the matching SMD-C loads them back, so a bulk frame is reassembled across any number of express frames.
+Express and bulk frames share one active CRC and one set of position flags. A bulk fragment that ends with an mCRC saves them, and the matching SMD-C loads them back, so a bulk frame is reassembled across any number of express frames.
 
 The tag gives the frame length, so the MAC knows which word holds the last payload byte. That word is held back and leaves with `last`, `bytes` and `bad` once the end word has been checked. A frame that fails before its last payload word arrives is closed with a zero word marked `last` and `bad`. A failed frame therefore never carries more words than its length allows, which the ingress queue's room accounting relies on.
 
@@ -76,7 +76,7 @@ Simulation assertions report a missing admit, an admitted frame larger than the 
 
 ## Open items
 
-- The OOC figures are for each unit alone. Together the receive side uses about 2,300 LUT4 per port (1,559 and about 750), against 3,300 for units 2 and 3 of a port in the requirements' estimate, which also has to cover the transmit side.
+- The OOC figures are for each unit alone. Synthesized alone, `mac_rx` takes 874 LUT4 and 20 CCU2C (see the receive area record) and the queues about 750 LUT4, against 3,300 LUTs for units 2 and 3 of a port in the requirements' estimate, which also has to cover the transmit side.
 - The bare `ingress_queues` module did not finish placement with the static placer (see the out-of-context run record). With its outputs registered, as a reader would use them, it placed in about a minute. The full design has not been placed with it yet.
 - The queue outputs come straight from block RAM through a 3-way fabric multiplexer and arrive about 8.2 ns into the cycle. A reader must register them before deep logic.
 - `rx_frames` and `rx_bytes` count frames that the replay engine may refuse (see above).

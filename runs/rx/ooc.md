@@ -99,3 +99,24 @@ The planted fault `tag_pulse_missing` of the unit test script now edits `rx_tag_
 - The queue outputs reach the harness registers 8.2 ns into the cycle, so a reader that does not register them first has about 3.8 ns of logic left at 83.3 MHz.
 - The project flow synthesizes with `-nowidelut`. The `mac_rx` runs do the same, but the queue runs use the default mapping.
 - Area against the estimate. Units 2 and 3 of one port are estimated at 3,300 LUTs for both directions. The receive side alone uses about 1,550 of them here, not counting the wrapper and harness registers.
+
+## After the area change
+
+The single CRC-32 step with the lane mask in front of it (see the receive area record) was timed with `make build/h2/rx/ooc/mac_rx_seed{1,2,3,4}_report.json BUILD=build/h2 -j2`, the four seed runs of `rx-ooc`, on the previous RTL (commit `21d93f8`) and on the new one.
+
+| Seed | Fmax before (MHz) | Fmax after (MHz) |
+|---|---|---|
+| 1 | 124.83 | 124.21 |
+| 2 | 119.55 | 121.29 |
+| 3 | 123.90 | 126.42 |
+| 4 | 121.68 | 120.69 |
+
+| Measure | Before | After |
+|---|---|---|
+| TRELLIS_COMB, placed, wrapper included | 1,019 | 936 |
+| TRELLIS_FF, placed, wrapper included | 723 | 710 |
+| worst path, seed | `event_residue` to the `words_left` enable, seed 2 | wrapper input register `rx_fifo_word` to the `length_bulk` enable, seed 4 |
+| its delay | 8.37 ns, 2.12 ns logic, 6.24 ns routing | 8.29 ns, 2.12 ns logic, 6.16 ns routing |
+
+Every worst path after the change starts at the FIFO word and ends at a state enable through the tag CRC-8 check, eight LUTs deep, as before. Synthesis builds the first four of those LUTs from XOR terms that it shares with the CRC-32 step. The worst seed is 37.4 MHz over the target.
+

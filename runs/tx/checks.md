@@ -1,6 +1,6 @@
 # Checks of the transmit path and how each one was seen to fail
 
-The CI stage `test-tx-unit` lints `tx_path` with Verilator (`-Wall`) and runs eleven Icarus tests of tb/unit/tx/tb_tx_path.v. It then runs the self-test of the checker and judges every log with tb/unit/tx/check_wire.py. A run of the whole stage takes about 60 s. `make tx-mutants`, outside CI, plants 17 bugs in copies of tx_path.v and requires each to be caught.
+The CI stage `test-tx-unit` lints `tx_path` with Verilator (`-Wall`) and runs eleven Icarus tests of tb/unit/tx/tb_tx_path.v. It then runs the self-test of the checker and judges every log with tb/unit/tx/check_wire.py. A run of the whole stage takes about 60 s. `make tx-mutants`, outside CI, plants 22 bugs in copies of tx_path.v and requires each to be caught.
 
 ## Unit tests
 
@@ -44,7 +44,7 @@ A missing log, an unknown record, a missing END or a test with no known checks i
 | Run | Result |
 |---|---|
 | `make test-tx-unit` | 11 of 11 tests pass, 25 of 25 checker self-tests pass |
-| `make tx-mutants` | 17 of 17 planted bugs caught |
+| `make tx-mutants` | 22 of 22 planted bugs caught |
 | `make tx-ooc`, seeds 1 to 4 | met, 103.28 to 108.32 MHz (see ooc.md) |
 
 ## Each check seen to fail
@@ -85,7 +85,7 @@ The test-specific rules failed on planted RTL bugs (`make tx-mutants`):
 | fragment minimum 56 bytes | preempt | `[fragments] fragment at cycle 52 has 56 bytes before its mCRC` |
 | 32 bytes left allowed | preempt | `[fragments] fragment at cycle 7108 leaves 60 bytes` |
 | continuation after 8 words | continuation | `[continuation] bulk 1 continued at cycle 274 with 8 words buffered and 221 to go` |
-| mCRC mask 0xFFFF0000 | preempt | `[check] bulk frame at cycle 52 ends with f0a7101e, no FCS, mCRC or stomp` |
+| mCRC inverts the lower half of the CRC instead of the upper | preempt | `[check] bulk frame at cycle 52 ends with f0a7101e, no FCS, mCRC or stomp` |
 | gap of 8 bytes | gap | `[gap] 8 idle bytes before the mPacket at cycle 132` |
 | no cut | cut | `[cut] ack at cycle 101 went on after a data frame appeared at cycle 102` |
 | cut NAK sent before the data frame | cut | `[cut] cut frame at cycle 2061 not followed by a data frame after 12 bytes` |
@@ -95,10 +95,15 @@ The test-specific rules failed on planted RTL bugs (`make tx-mutants`):
 | frag count steps by 2 | continuation | `[fragments] frag count 2, expected 1 at cycle 3578` |
 | `waiting_for_last` only on a stall stomp | dry | `[dry] class 0 frame 3: waiting_for_last stayed low` |
 | `tx_bytes` loses bit 10 | sizes | `[counters] tx_bytes adds 35758, wire shows 47022` |
-| bad express frame sent with FCS | stomp | `[stomp] express frame 1 should have been stomped` |
+| bad last word sent with FCS | stomp | `[stomp] bulk frame 1 should have been stomped` |
 | NAK does not preempt bulk | control | `[preemption] bulk 2 passed a legal point at cycle 1101 with nak waiting` |
 | ready while in reset | reset | `[testbench] R 269 transfer accepted in reset` |
 | PAUSE received ignored | pause_rx | `[pause] express frame started at cycle 152 while paused` |
+| bytes after the first of a short last word not folded into the CRC | sizes | `[check] express frame at cycle 342 ends with 69481831, no FCS, mCRC or stomp` |
+| check word loaded while the tail is still being folded | sizes | `[check] express frame at cycle 342 ends with 69481831, no FCS, mCRC or stomp` |
+| continuation starts from a fresh CRC instead of the saved one | preempt | `[check] bulk frame at cycle 140 ends with 099d45ac, no FCS, mCRC or stomp` |
+| idle fill leaves the credit one byte high | sizes | `[latency] frame offered at cycle 715 on an idle transmitter started at cycle 718` |
+| full credit taken for a three-byte last word | sizes | `[latency] frame offered at cycle 20193 on an idle transmitter started at cycle 20196` |
 
 The first mutant run caught 13 of 16. The missed three showed weak tests, and each test was fixed:
 

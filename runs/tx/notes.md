@@ -1,12 +1,16 @@
 # Transmit path of a port
 
-The transmit merge and the transmit MAC are one module, `tx_path` (rtl/mac/tx_path.v), because every merge decision depends on byte counts that only the MAC keeps. A single sequencer loads one word into the serializer register whenever the byte credit allows it. The word is a preamble word, an SMD word, a tag word, a data word, a check word (FCS, mCRC or stomp code) or an idle word. Express frames are read straight from `tx_express`. Bulk frames pass through a 16-word buffer (LUT RAM) so that a continuation can wait for its 60 bytes. The CRCs come from rtl/mac/crc32_step.v (`crc32_step` and `crc8_tag`). The first version used its own copy, which was removed once that file was in.
+The transmit merge and the transmit MAC are one module, `tx_path` (rtl/mac/tx_path.v), because every merge decision depends on byte counts that only the MAC keeps. A single sequencer loads one word into the serializer register whenever the byte credit allows it. The word is a preamble word, an SMD word, a tag word, a data word, a check word (FCS, mCRC or stomp code) or an idle word. Express frames are read straight from `tx_express`. Bulk frames pass through a 16-word buffer (LUT RAM) so that a continuation can wait for its 60 bytes. The CRCs come from rtl/mac/crc32_step.v (`crc32_step` and `crc8_tag`).
 
 ## Pacing
 
 The serializer sends two bytes per core cycle and has no idea of frames, so the MAC keeps a byte credit that gains two bytes per cycle and loses the bytes of every word it loads. Idle words are loaded only when the credit is due (zero or more) and are sized from one to four bytes to bring it back to zero. Words of data frames and PAUSE may run up to `LEAD_BYTES` (8) ahead of the credit. This gives the serializer FIFO a little slack for the one-cycle hold in front of a check word. ACK, NAK and INIT words and the gap are loaded only when due, so a cut takes effect at the next byte and the gap ends at the right time.
 
 A data word is needed when the credit is due. A missing word before that is not a fault. It is the normal case behind a cut-through source that sends at line rate.
+
+## CRC
+
+One word step folds every full word as it leaves the output register. Only the last data word of a frame can be short, and a short word is folded by a byte step, its first byte as it leaves and each further byte in the next cycle. The check word is loaded only once the word before it is wholly inside the CRC, which costs one more cycle for a 2-byte last word and two for a 3-byte one. The data words run up to `LEAD_BYTES` ahead of the wire, and that lead covers the wait. A bulk frame's CRC is saved when a fragment closes with an mCRC and taken back by its continuation, so one active CRC register serves every packet.
 
 ## Serializer words
 
@@ -29,6 +33,7 @@ We count in core cycles from the cycle in which the header word is valid on `tx_
 | SMD word, tag word 0, tag word 1 | n + 2, n + 3, n + 4 |
 | first data word (DA) due | n + 9 on `ser_word` (must be valid on `tx_express`, or accepted by `tx_bulk`, by n + 8) |
 | later data words due | every two cycles |
+| check word after the last data word (1, 2, 3 or 4 bytes) | 2, 3, 4 or 2 cycles later on `ser_word` |
 
 The n + 2 case only happens in the cycle right after the last gap word, when the credit is two bytes short. In every unit test run the measured figure was n + 1 (sizes test: 45 frames, preempt test: 201 frames). The 8-cycle allowance before the DA word is the 16 bytes of preamble, SMD and tag.
 
@@ -37,8 +42,7 @@ The n + 2 case only happens in the cycle right after the last gap word, when the
 * Start order on an idle transmitter: NAK, INIT, PAUSE, express data, bulk continuation, new bulk frame, standalone ACK. The spec does not order NAK against INIT, and we put NAK first.
 * NAK, INIT and express data close an open bulk fragment with an mCRC at the next legal point. That is a word boundary with at least 60 bytes in the fragment (tag included in the first) and at least 64 bytes of the frame left, FCS included. PAUSE never cuts a fragment. It goes at the next mPacket boundary, which may lie between two fragments of an open bulk frame.
 * A continuation starts when the buffer holds 15 words or the rest of the frame. Its SMD-C carries the frame count of its frame, and the frag count runs 0, 1, 2, 3, 0 from the first continuation on.
-* The bulk data can run dry when the credit is due and the buffer is empty. At a legal point we close the fragment with an mCRC there. Elsewhere we stall with `waiting_for_last` high and stomp the fragment after `STALL_CYCLES` (775, one maximum frame time). The rest of that frame is then read and dropped, and `stall_stomps` and `tx_stomped` are counted. Requeueing under a new number is left to the replay engine.
-* An express data word that is missing when due stalls the MAC with `waiting_for_last` high, for as long as it takes.
+* The data of a frame can run dry when the credit is due and no word is there. For bulk data at a legal point we close the fragment with an mCRC there. Anywhere else, in either class, we close the frame at once with the stomp code, raise `waiting_for_last` for that cycle, and read and drop the rest of the frame. `stall_stomps` and `tx_stomped` are counted. Requeueing under a new number is left to the replay engine.
 * A standalone ACK, NAK or INIT is cut when a data frame becomes startable that was not startable when the control frame began. The gap is loaded in place of the next control byte, and that data frame goes next, ahead of any NAK, INIT or PAUSE. The cut NAK or INIT stays requested, and `nak_sent` or `init_sent` pulses only when a whole frame has been handed over. PAUSE is never cut.
 * Acks are owed while `ack_express` or `ack_bulk` differ from the last values written into a tag. For a control frame those values count as sent only when the frame went out whole.
 * The PAUSE frame is 80 bytes: preamble, SMD-E, a tag of type 4 with length 64, then DA 01-80-C2-00-00-01, SA from `mac_address` with `PORT` added to byte 5, 0x8808, opcode 0x0001, quanta (high byte first), 42 zero bytes and the FCS. Like every FCS on our links, it covers the tag too. A rising `xoff` asks for quanta `PAUSE_QUANTA` (256), which is repeated every `PAUSE_REPEAT_CYCLES` (4000) while `xoff` stays high. A falling `xoff` asks for quanta 0.
@@ -47,7 +51,6 @@ The n + 2 case only happens in the cycle right after the last gap word, when the
 
 ## Decided against the written rules
 
-* Bulk data that runs dry where no cut is legal. The specification first stomped at once; we wait and stomp only after one maximum frame time, and the specification now says so. We wait, because a word that is only a few cycles late then costs nothing, and in the bridge image a stomp loses the frame (no requeue exists). While it waits the serializer may run empty, which breaks the frame on the wire, and the neighbour then NAKs it. Either way `waiting_for_last` is high, which the top-level testbench treats as a failure.
 * The specification's second stomp case, a bulk frame stalled for a maximum frame time while another bulk frame waits for the output, is not built. The port has no signal that says another bulk frame is waiting, and in the bridge image none can wait.
 * The mCRC is the FCS as a little-endian word XOR 0x0000FFFF, so the first two check bytes on the wire are inverted. This matches the reference model (`llr.crc.mcrc_bytes`). Whether it matches the bit order of Clause 99 has not been checked against the standard.
 * The serializer interface does not say how deep its FIFO is. `LEAD_BYTES` = 8 assumes it can take two 4-byte words beyond its idle level. The testbench model has eight words and starts sending at six bytes.
@@ -60,5 +63,4 @@ The n + 2 case only happens in the cycle right after the last gap word, when the
 | `PAUSE_QUANTA` | 256 | 256 |
 | `PAUSE_REPEAT_CYCLES` | 4000 (64 us) | 600 |
 | `PAUSE_QUANTUM_CYCLES` | 32 (512 ns) | 32 |
-| `STALL_CYCLES` | 775 (12.4 us) | 200 |
 | `LEAD_BYTES` | 8 | 8 |

@@ -194,3 +194,40 @@ given, and `mutants.py` always worked there. `mk/tx.mk` now passes `TX_BUILD` to
   against a mux of `peer_epoch_value` before `c1_epoch_same`, and the resync entry terms pass the
   epoch incrementer and a compare before `c1_echo_own`. In the wrapper `rx_tag` comes from a
   register. In the bridge image it comes from the receive MAC, and that path was not timed here.
+
+## After the area change
+
+The merge was timed with the replay engine in `tx_ooc_wrapper` as `make tx-ooc` does, with the same Yosys and nextpnr commands, except that the four seeds ran two at a time to keep the machine's load down. Each seed was judged by `tb/unit/tx/ooc_margin.py`. "Before" is the RTL of commit `21d93f8`, whose replay engine has changed since the runs above.
+
+| Seed | Before (MHz) | First version (MHz) | Second version (MHz) | Final (MHz) |
+|---|---|---|---|---|
+| 1 | 98.28 | 96.62 | 100.82 | 99.54 |
+| 2 | 95.36 | 88.39 | 98.01 | 86.48 |
+| 3 | 97.78 | 99.69 | 96.63 | 90.15 |
+| 4 | 96.55 | 99.48 | 93.36 | 96.78 |
+
+The first version had the byte tail, the shared tag fields and the PAUSE flags, and chose the mCRC by the close decision. The second chose it by `legal_cut`. The final version also keeps one active CRC register and a saved copy instead of an express and a bulk register.
+
+| Pair in the wrapper | Before | After, final |
+|---|---|---|
+| TRELLIS_COMB (nextpnr) | 5,049 | 4,568 |
+| TRELLIS_FF | 2,269 | 2,263 |
+
+Before the change, and in the final version, the worst path of every seed runs from a ring block RAM of the replay engine into its SECDED decoder (`ring_mem` to `decoder.parity_error` or `decoder.syndrome`, 10.0 to 11.6 ns, 4 to 6 logic cells). In the final version seed 2 has the most routing on it:
+
+```
+after, seed 2: engine.bulk_class.ring_mem.0.2 -> engine.bulk_class.decoder.parity_error, 11.56 ns
+6.29 ns logic, 5.27 ns routing
+```
+
+That path did not change, and on the second version the same seeds reached 98.01 and 96.63 MHz, so the loss on seeds 2 and 3 comes from placement. The report gives only the worst path, so the merge is known to be faster than 86.48 MHz on every seed but not by how much.
+
+The first version built the check word with the mCRC choice taken from the close decision (`close_mcrc`). On seeds 1 and 2 it put the merge on the worst path, from the replay engine's FIFO read through the start and close decision into `out_word` and the `bulk_left` enable:
+
+```
+first version, seed 2: engine.bulk_class.fifo_rd -> merge.bulk_left.CE, 11.31 ns
+2.56 ns logic, 8.75 ns routing, 10 logic cells
+```
+
+The second version takes that choice from `legal_cut`, a register term. Its seed 2 still ended in the merge (`fifo_rd` to `ack_forced`, 10.20 ns, 7.50 ns of it routing) but at 98.01 MHz, and in the final version every seed ends in the decoder. Every seed of every version met the 83.33 MHz target.
+
