@@ -1,4 +1,4 @@
-# nextpnr pre-place script: fixed regions of the shell
+# nextpnr pre-place script: fixed regions of the shell, and the core regions when CORE_REGIONS=1
 import os
 import re
 
@@ -19,6 +19,21 @@ REGIONS = {
 }
 LEFT_PORTS = range(0, 4)
 RIGHT_PORTS = range(4, 8)
+
+# Core regions: units 2 to 4 of each side in its own half of the die, the
+# switch's crossbar and address table across the middle. The halves span
+# every block RAM row and include the shell strips, whose cells stay in their
+# strips, so that each half keeps about a quarter of its LUTs free.
+CORE_REGIONS = os.environ.get("CORE_REGIONS", "0") == "1"
+CORE_INSTANCE = os.environ.get("CORE_PORT_INSTANCE", "g_port[{n}].u_port")
+SWITCH_INSTANCE = "g_switch."
+CORE_SPLIT = int(os.environ.get("CORE_SPLIT", "63"))
+CORE_REGION_AREAS = {
+    "core_left": (1, 1, CORE_SPLIT, 94),
+    "core_right": (CORE_SPLIT + 1, 1, 125, 94),
+    "core_middle": (48, 1, 79, 94),
+}
+CORE_FULL_LIMIT = 0.9
 
 # Pads, DDR registers, PLL and clock buffers stay where the pins put them
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "DP16KD", "CCU2C"}
@@ -63,6 +78,15 @@ def region_of_name(name):
     return None
 
 
+def core_region_of_name(name):
+    if name.startswith(SWITCH_INSTANCE):
+        return "core_middle"
+    for port in list(LEFT_PORTS) + list(RIGHT_PORTS):
+        if name.startswith(CORE_INSTANCE.format(n=port) + "."):
+            return "core_left" if port in LEFT_PORTS else "core_right"
+    return None
+
+
 # Cells that nextpnr packs together
 parent = {}
 
@@ -102,12 +126,18 @@ for name, cell in cells.items():
 
 # Each group goes to the one region that its members ask for. A group whose
 # members ask for two regions is left free, because a packed slice or a carry
-# chain cannot be split and no region can hold it.
+# chain cannot be split and no region can hold it. A shell region wins over a
+# core region, so a core cell packed with a shell cell follows it into the strip.
 wanted = {}
+wanted_core = {}
 for name in cells:
     region = region_of_name(name)
     if region is not None:
         wanted.setdefault(find(name), set()).add(region)
+    if CORE_REGIONS and OOC_PORT is None:
+        region = core_region_of_name(name)
+        if region is not None:
+            wanted_core.setdefault(find(name), set()).add(region)
 
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -115,13 +145,23 @@ for region, (x0, y0, x1, y1) in REGIONS.items():
 counts = {region: 0 for region in REGIONS}
 pulled = {region: 0 for region in REGIONS}
 split_cells = 0
+core_members = {}
+assigned = {}
 for name in cells:
-    regions = wanted.get(find(name), set())
+    root = find(name)
+    regions = wanted.get(root, set())
+    if not regions:
+        core = wanted_core.get(root, set())
+        if len(core) == 1:
+            core_members.setdefault(next(iter(core)), []).append(name)
+        split_cells += len(core) > 1
+        continue
     if len(regions) != 1:
-        split_cells += len(regions) > 1
+        split_cells += 1
         continue
     region = next(iter(regions))
     ctx.constrainCellToRegion(name, region)
+    assigned[name] = region
     counts[region] += 1
     if region_of_name(name) is None:
         pulled[region] += 1
@@ -138,3 +178,42 @@ if OOC_PORT is not None:
 if empty:
     raise RuntimeError("floorplan: no cells found for %s; check the instance names at the top of the script"
                        % ", ".join(empty))
+
+
+# Core regions
+def bels_in(area):
+    x0, y0, x1, y1 = area
+    found = {}
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            kind = str(ctx.getBelType(bel))
+            found[kind] = found.get(kind, 0) + 1
+    return found
+
+
+if CORE_REGIONS and OOC_PORT is None:
+    for side in ("core_left", "core_right"):
+        if not core_members.get(side):
+            raise RuntimeError("floorplan: no cells found for %s; check CORE_PORT_INSTANCE" % side)
+
+    # Everything that must fit in a core region, shell strips included
+    shell_inside = {"core_left": ["shell_left"], "core_right": ["shell_right", "shell_top_right"], "core_middle": []}
+    for region in sorted(core_members):
+        area = CORE_REGION_AREAS[region]
+        ctx.createRectangularRegion(region, *area)
+        for name in core_members[region]:
+            ctx.constrainCellToRegion(name, region)
+            assigned[name] = region
+        inside = [name for name in cells if assigned.get(name) in [region] + shell_inside[region]]
+        capacity = bels_in(area)
+        for kind in ("TRELLIS_COMB", "DP16KD"):
+            used = sum(1 for name in inside if str(cells[name].type) == kind)
+            share = used / float(capacity.get(kind, 1))
+            print("floorplan: %s %s holds %d of %d %s (%.0f%%)"
+                  % (region, area, used, capacity.get(kind, 0), kind, 100 * share))
+            if share > CORE_FULL_LIMIT:
+                raise RuntimeError("floorplan: %s is %.0f%% full of %s, over the %.0f%% that leaves the placer room"
+                                   % (region, 100 * share, kind, 100 * CORE_FULL_LIMIT))
+    if "core_middle" not in core_members:
+        print("floorplan: core_middle not created, no cell under %s" % SWITCH_INSTANCE)

@@ -3,17 +3,19 @@
 set -e
 name=$1; seed=$2; json=$3; out=$4
 
-# The shell's fixed regions; FLOORPLAN=0 leaves them out for comparison runs
+# The shell's fixed regions; FLOORPLAN=0 leaves them out for comparison runs.
+# CORE_REGIONS=1 adds the core regions in the same script.
 preplace=""
 if [ "${FLOORPLAN:-1}" = 1 ]; then
     preplace="--pre-place flow/floorplan.py"
 fi
 
+# The SDF carries the routed minimum delays for the hold check between PLL clocks
 nextpnr-ecp5 --85k --package CABGA381 --speed 7 \
     --json "$json" --lpf constraints/mbeya.lpf $preplace \
     --placer heap --router router2 --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
-    --placed-svg "$out/placed.svg" \
+    --placed-svg "$out/placed.svg" --sdf "$out/routed.sdf" \
     --write "$out/routed.json" --textcfg "$out/$name.config" \
     --log "$out/nextpnr.log"
 

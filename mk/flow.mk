@@ -33,18 +33,20 @@ pack-bridge pack-switch: pack-%: $(BUILD)/synth/%.json $(LPF)
 	    --log $(BUILD)/pack/$*.log
 	$(PYTHON) tools/check_pack.py $(BUILD)/pack/$*.log
 
-# full place and route, outside CI
+# full place and route, outside CI; CORE_REGIONS=1 adds the core regions
+CORE_REGIONS ?= 0
+
 pnr-bridge pnr-switch: pnr-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
 	@mkdir -p $(BUILD)/pnr/$*-seed$(SEED)
 	$(STAGE) --stamp $(BUILD)/pnr/$*-seed$(SEED)/stamp \
 	    --inputs $< $(LPF) $(FLOOR) flow/pnr.sh \
 	    --outputs $(BUILD)/pnr/$*-seed$(SEED)/report.json \
-	    -- sh flow/pnr.sh $* $(SEED) $< $(BUILD)/pnr/$*-seed$(SEED)
+	    -- env CORE_REGIONS=$(CORE_REGIONS) sh flow/pnr.sh $* $(SEED) $< $(BUILD)/pnr/$*-seed$(SEED)
 
 test-lint: lint-bridge
 test-synth: pack-bridge
 TEST_TARGETS += test-lint
-LATE_TEST_TARGETS += test-synth
+BACKGROUND_TEST_TARGETS += test-synth
 
 # The run summary's hold verdict on a small design, once clean and once with
 # a clock delayed through LUTs, which nextpnr must report as a hold failure
@@ -66,3 +68,10 @@ test-hold-check:
 	grep -q "FAIL: nextpnr reports [0-9]* hold violations" $(HOLD_BUILD)/skew1.md
 	@echo "test-hold-check: PASS, clean design passes, delayed clock fails on hold"
 TEST_TARGETS += test-hold-check
+
+# Hold between two PLL clocks on a small design: clean, a VCO cycle late,
+# and delayed through LUTs
+.PHONY: test-hold-pll
+test-hold-pll:
+	HOLD_PLL_BUILD=$(BUILD)/hold-pll $(PYTHON) -m pytest -q -p no:cacheprovider tools/hold_check_test.py
+TEST_TARGETS += test-hold-pll

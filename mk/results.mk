@@ -15,9 +15,12 @@ record-bridge record-switch: record-%:
 	    $(PYTHON) tools/pnr_summary.py --report $$dir/report.json --log $$dir/nextpnr.log \
 	        --title "$* image, seed $$seed" > runs/$*/pnr-seed$$seed.md || true; \
 	    $(PYTHON) tools/check_crossings.py --report $$dir/report.json $(CROSSING_ARGS) \
+	        --hold core_clk,tx_clk --sdf $$dir/routed.sdf --netlist $$dir/routed.json --lpf $(LPF) \
+	        --false-write 'u_rgmii_tx\.store\.=serializer store, rgmii_tx overlap assertion' \
 	        > runs/$*/crossings-seed$$seed.txt 2>&1 || true; \
 	done
-	$(PYTHON) tools/placement_png.py $(BUILD)/pnr/$*-seed1/placed.svg runs/$*/placement.png
+	$(PYTHON) tools/placement_png.py --routed $(BUILD)/pnr/$*-seed1/routed.json runs/$*/placement.png \
+	    --title "$* image, seed 1, cells by unit"
 
 results: model error-rates
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr-bridge SEED=$$seed || true; done

@@ -27,7 +27,7 @@ test-pinplan:
 	done
 	@echo "test-pinplan: planted LPF faults all reported"
 
-test-shell-unit: test-shell-lint test-shell-sim
+test-shell-unit: test-shell-lint test-shell-sim test-shell-tx-plant
 
 test-shell-lint:
 	@for top in $(SHELL_LINT_TOPS); do \
@@ -72,3 +72,18 @@ shell-ooc:
 pnr-floorplan: $(BUILD)/synth/bridge.json
 	@mkdir -p $(BUILD)/pnr/bridge-floorplan-seed$(SEED)
 	FLOORPLAN=1 sh flow/pnr.sh bridge $(SEED) $< $(BUILD)/pnr/bridge-floorplan-seed$(SEED)
+
+# The serializer's store-overlap assertion on a copy that lets the FIFO fill
+# all eight entries; the transmit test must fail on it
+SHELL_PLANT := $(SHELL_BUILD)/tx-plant
+.PHONY: test-shell-tx-plant
+test-shell-tx-plant:
+	@mkdir -p $(SHELL_PLANT)
+	sed 's/(used_after_write <= 4.d6)/(used_after_write <= 4'"'"'d8)/' rtl/shell/rgmii_tx.v > $(SHELL_PLANT)/rgmii_tx.v
+	! cmp -s rtl/shell/rgmii_tx.v $(SHELL_PLANT)/rgmii_tx.v
+	iverilog -g2012 -I tb/unit/shell -y $(SHELL_PLANT) -y rtl/shell -y tb/primitives -s tb_shell_tx \
+	    -o $(SHELL_PLANT)/tb_shell_tx tb/unit/shell/rx_frame_checker.v tb/unit/shell/tb_shell_tx.v
+	vvp -n $(SHELL_PLANT)/tb_shell_tx > $(SHELL_PLANT)/tb_shell_tx.log 2>&1 || true
+	grep -m1 "rgmii_tx assertion" $(SHELL_PLANT)/tb_shell_tx.log
+	grep "FAIL: [0-9]* store writes onto the entry being read" $(SHELL_PLANT)/tb_shell_tx.log
+	@echo "test-shell-tx-plant: PASS, the overlap assertion fires on a serializer that fills all eight entries"

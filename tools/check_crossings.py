@@ -4,8 +4,12 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hold_check  # noqa: E402
 
 GRAY_SINK = re.compile(r"^(?P<fifo>.*?)\.?(?P<side>write|read)_gray_meta_TRELLIS_FF_Q(_\d+)?$")
 ALIVE_SINK = re.compile(r"^(?P<port>.*?)\.?u_clock_alive\.toggle_meta_TRELLIS_FF_Q(_\d+)?$")
@@ -106,6 +110,13 @@ def main():
     parser.add_argument("--reset", action="append", default=[], metavar="PREFIX",
                         help="cells whose reset input may be asserted from another clock domain")
     parser.add_argument("--pointer-bits", type=int, default=10)
+    parser.add_argument("--hold", action="append", default=[], metavar="CLOCK,CLOCK",
+                        help="two PLL outputs that rise together, checked for hold both ways from --sdf")
+    parser.add_argument("--sdf", help="nextpnr --sdf of the same routed run, for --hold")
+    parser.add_argument("--netlist", help="nextpnr --write of the same routed run, for --hold")
+    parser.add_argument("--lpf", help="LPF of the run, for the PLL reference frequency in --hold")
+    parser.add_argument("--false-write", action="append", default=[], metavar="PATTERN=REASON",
+                        help="for --hold: LUT RAM cells whose write never meets the entry being read")
     args = parser.parse_args()
 
     related = [set(group.split(",")) for group in args.related]
@@ -236,8 +247,24 @@ def main():
                        and clock_name(p.get("from")) != clock_name(p.get("to"))]
             if not present:
                 errors.append("no path between the related clocks %s" % ",".join(sorted(group)))
+
+        # Hold between related clocks, which nextpnr does not analyse
+        if args.hold:
+            if not (args.sdf and args.netlist and args.lpf):
+                raise CheckError("--hold needs --sdf, --netlist and --lpf of the routed run")
+            pairs = [tuple(pair.split(",")) for pair in args.hold]
+            if any(len(pair) != 2 for pair in pairs):
+                raise CheckError("--hold takes two clock names separated by a comma")
+            hold_lines, hold_errors = hold_check.evaluate(args.sdf, args.netlist, args.lpf, pairs,
+                                                          false_writes=hold_check.parse_false_writes(args.false_write))
+            lines += hold_lines
+            errors += hold_errors
     except CheckError as error:
         errors.append(str(error))
+    except hold_check.HoldError as error:
+        errors.append("hold check: %s" % error)
+    except OSError as error:
+        errors.append("cannot read: %s" % error)
     except (KeyError, TypeError, ValueError) as error:
         errors.append("report not understood: %s" % error)
 
@@ -248,7 +275,10 @@ def main():
     if errors:
         print("check_crossings: %d errors in %s" % (len(errors), args.report), file=sys.stderr)
         return 1
-    print("check_crossings: PASS: %d crossings within their bounds" % len(lines))
+    crossings = [line for line in lines if not line.startswith("hold")]
+    holds = [line for line in lines if line.startswith("hold path")]
+    print("check_crossings: PASS: %d crossings within their bounds%s"
+          % (len(crossings), ", %d hold paths met" % len(holds) if args.hold else ""))
     return 0
 
 

@@ -49,6 +49,22 @@ def main():
     final = log.rsplit("Info: Routing complete", 1)[-1] if "Routing complete" in log else ""
     if not final:
         problems.append("log has no routed timing section")
+    # Worst path of each clock and its share of routing, and the wirelength
+    worst = re.findall(r"Info: Critical path report for clock '([^']+)' \(posedge -> posedge\):\n(?:.*\n)*?"
+                       r"Info: ([\d.]+) ns logic, ([\d.]+) ns routing", final)
+    if worst:
+        print("\n| Clock | Worst path logic (ns) | Routing (ns) | Routing share |\n|---|---|---|---|")
+        for clock, logic, routing in sorted(worst):
+            share = float(routing) / (float(logic) + float(routing))
+            print(f"| {clock.replace('$glbnet$', '').replace('$TRELLIS_IO_IN', '')} | {logic} | {routing} | {share:.0%} |")
+    elif final:
+        problems.append("log has no critical path report per clock")
+    estimate = re.findall(r"timing cost = \d+, wirelen = (\d+)", log)
+    wires = re.findall(r"iter=\d+ wires=(\d+) overused=0 ", log)
+    if estimate and wires:
+        print(f"\nWirelength: {int(estimate[-1]):,} after placement (the placer's estimate), "
+              f"{int(wires[-1]):,} routed wires.")
+
     cross = re.findall(r"Info: Max delay (posedge \S+\s*-> posedge \S+)\s*: ([\d.]+) ns", final)
     if cross:
         print("\n| Cross-clock path (routed, not checked by nextpnr) | Max delay (ns) |\n|---|---|")

@@ -44,6 +44,23 @@ module rgmii_tx (
             store[write_pointer[2:0]] <= ser_word;
     end
 
+`ifndef SYNTHESIS
+    // The hold check of the routed design treats the paths from a store
+    // write to the tx_clk side as false. That holds only while no write
+    // lands on the entry the reader may be taking, so every simulation
+    // checks it.
+    integer overlap_errors;
+
+    initial overlap_errors = 0;
+
+    always @(posedge core_clk)
+        if (write_accept && (write_pointer - read_pointer) >= 4'd8) begin
+            overlap_errors <= overlap_errors + 1;
+            $display("%t rgmii_tx assertion: write to entry %0d while the reader holds it", $time,
+                     write_pointer[2:0]);
+        end
+`endif
+
     // Byte serializer in tx_clk
     wire        fifo_empty = (read_pointer == write_pointer);
     wire [35:0] head = store[read_pointer[2:0]];

@@ -156,6 +156,11 @@ module tb_shell_tx;
             errors = errors + 1;
         end
 
+        if (dut.u_rgmii_tx.overlap_errors != 0) begin
+            $display("FAIL: %0d store writes onto the entry being read", dut.u_rgmii_tx.overlap_errors);
+            errors = errors + 1;
+        end
+
         sink_finish("tb_shell_tx");
     end
 
