@@ -87,7 +87,8 @@ counter block adds both bits.
 
 The timers are parameters in core cycles so that testbenches can shorten
 them: ``NAK_TIMEOUT`` (2,000 for 32 us), ``REPLAY_TIMEOUT`` (4,000 for
-64 us) and ``INIT_PERIOD`` (1,000 for 16 us).
+64 us) and ``INIT_PERIOD`` (1,000 for 16 us). The replay timer is as wide as
+``REPLAY_TIMEOUT`` needs (12 bits for 4,000).
 
 Storage
 ~~~~~~~
@@ -99,7 +100,30 @@ does both at once. So each class owns the write and the read port of its
 region, and the two classes never wait for each other at the ring. Each
 ring word holds 64 frame bytes with the SECDED (72,64) check bits. A frame
 of *L* bytes occupies ceil((*L* - 4) / 8) words, 8 for 64 bytes and 190 for
-1,522 bytes.
+1,522 bytes. The last word of a frame whose data ends in a low half gets a
+zero high half. The read port uses the block RAM's output register, so a
+read takes two cycles and the decoder starts at a register.
+
+The SECDED code has 72 different columns of odd weight, so a single error
+gives its own column as syndrome and a double error a nonzero syndrome of
+even weight. Check bit *r* covers the data bits whose column has bit *r*
+set. The column of low data bit *k* (0 to 31) is the *k*-th byte of this
+list, and the column of high data bit *k* + 32 is the same byte with bits
+1:0 inverted. The check bits themselves have the columns 1, 2, 4 to 128.
+
+* the 20 bytes of weight 3 without bits 1:0, in increasing order (0x1C,
+  0x2C, 0x34, ... 0xE0)
+* the first 12 bytes of weight 3 with bit 0 and without bit 1, in
+  increasing order (0x0D, 0x15, ... 0x89)
+
+Because of the inverted bits, one 32-bit parity tree serves both halves.
+The check bits of a ring word are the XOR of the contributions of its two
+stream words, added up as the words arrive. The decoder corrects the low
+half against the syndrome and, one cycle later, the high half against the
+syndrome with bits 1:0 inverted, with the same 32 comparators. For example,
+a flip of data bit 34 gives the syndrome 0x34 ^ 0x03 = 0x37. No low column
+equals it, and 0x37 ^ 0x03 = 0x34 is the column of low bit 2, so bit 2 of
+the high half (bit 34) is flipped back.
 
 The sequence-to-address table is one block RAM of 256 x 22, entries 0 to
 127 for bulk and 128 to 255 for express, indexed by the low 7 bits of the
@@ -142,10 +166,12 @@ Transmit of a new frame
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A new frame passes straight through. Each accepted fabric word goes into
-the output FIFO of its class (eight stream words) and into the pack
-register, and every second word, or the last one, is registered and written
-to the ring in the next cycle, after the ECC encoder. The FIFO adds one
-cycle.
+the output FIFO of its class (eight stream words) and into its half of the
+ring staging register, together with its check bits. The staging register
+is written to the ring in the cycle after every second word and after the
+last one. The FIFO adds one cycle, so a fresh frame spends one cycle in the
+engine when the header is taken in its first offered cycle, and two
+otherwise.
 
 .. list-table:: New frame, class *c*
    :header-rows: 1
@@ -155,8 +181,8 @@ cycle.
      - Condition and action
      - Tables
    * - H
-     - header word taken when it was already offered in the previous cycle, the class is idle, no rewind is pending, the class is not replaying, the port is not in resync, the FIFO has room, and the fit registered in the previous cycle says that ``free`` covers the whole frame; header word out with ``tx_next`` - ``base``
-     - reads ``free`` one cycle before; writes ``tx_next`` + 1, ``reserve_end``
+     - header word taken when the class is idle, no rewind is pending, the class is not replaying, the port is not in resync, the FIFO has room, and either ``free`` is at least 256 or the header was already offered in the previous cycle and the fit registered then says that ``free`` covers the whole frame; header word out with ``tx_next`` - ``base``
+     - reads ``free``; writes ``tx_next`` + 1, ``reserve_end``
    * - D
      - each data word out; ring word registered on every second word and written in the next cycle
      - writes ring[``wp``] one cycle later, ``wp`` + 1
@@ -165,15 +191,22 @@ cycle.
      - writes ring, table[``tx_next`` - 1] one cycle later
 
 ``free`` is a register computed every cycle from ``reserve_end``, ``ap`` and
-whether any frame is held. The fit test compares it with the header while
-the header is offered, and the result is registered, so the decision at H
-rests on a value of ``free`` that is two cycles old. This is safe. The
-source still offers the same header at H, because a source never withdraws
-a word. ``free`` only shrinks when a header is taken, and no header is taken
-between the test and H. When the next header is offered, ``reserve_end``
-already counts the whole previous frame, and a release can only make
-``free`` larger. The test is written as *L* <= 8 ``free`` + 4, which equals
-ceil((*L* - 4) / 8) <= ``free`` and needs no adder in front of the compare.
+whether any frame is held, so at H it is one cycle old. The longest length
+that a tag can carry (2,047 bytes) needs 256 words, so with ``free`` at
+least 256 the header is taken at once and its length is not looked at. This
+is the normal case, because a region has 1,024 words. Below 256 the fit
+test compares ``free`` with the header while the header is offered, and the
+result is registered, so the decision at H rests on a value of ``free``
+that is two cycles old. Both are safe. The source still offers the same
+header at H, because a source never withdraws a word. ``free`` only shrinks
+when a header is taken, and in the cycle after a header is taken the class
+is not idle. When the next header is offered, ``reserve_end`` already
+counts the whole previous frame, and a release can only make ``free``
+larger. The fit test is written as 2 *L*\ [10:3] + (*L*\ [2:0] > 4) <= 2
+``free``, which equals ceil((*L* - 4) / 8) <= ``free`` for ``free`` below
+256 and needs no adder in front of the compare. The fast path keeps the
+compare off the path from the fabric word to ``fab_ready``.
+
 A region that is exactly full has
 ``reserve_end`` equal to ``ap``, which is why the emptiness test looks at
 ``released`` against ``tx_next`` and not at the pointers. A frame of at
@@ -257,14 +290,19 @@ arrives during a replay restarts it.
      - ring reads issued from the entry's address, one every other cycle while the FIFO has room for the words in flight
      - reads ring
    * - R3
-     - block RAM output registered
+     - block RAM array read
      -
    * - R4
-     - syndrome registered
+     - ring word in the block RAM output register; syndrome registered
      -
    * - R5
-     - word corrected and pushed as two stream words, low half first
+     - low half corrected and pushed; the high half follows in the next cycle from a copy
      -
+
+The output register loads only in the cycle after a read, so it holds the
+ring word through R4 and R5 and the decoder needs no copy of the low half.
+The next read of the class comes two cycles later and reaches the output
+register at the end of R5 at the earliest.
 
 R0 waits while the class has a table write outstanding, and RL waits while a
 class of higher priority uses the table read port. A lookup cannot meet the
@@ -307,8 +345,9 @@ From a NAK tag to the first replayed header there are at least nine
 cycles: C1 to C4, R0 after the frame in progress, RL, R1, and the FIFO. That
 is 144 ns against a replay turnaround of 14 us, so we spend cycles freely to
 keep every stage short. Each stage holds at most one 12-bit carry chain and
-a compare, and the ECC correction is split over R4 and R5 for the same
-reason. When a frame is in progress, R0 comes two cycles after its cycle L
+a compare, and for the same reason the decoder starts at the block RAM
+output register, whose data arrive early in the cycle, and corrects in the
+stage after the syndrome. When a frame is in progress, R0 comes two cycles after its cycle L
 instead of one, because the frame's own table write goes first.
 
 R0 checks the pick against the window with two 12-bit subtractions and a
@@ -317,14 +356,15 @@ beside the window check, and the window result only picks one of the two
 answers. ``r_seq`` follows the chosen number in every idle cycle, so only
 the mode and the rewind registers wait for the end test. Placed out of
 context with a register on every port (``make replay-ooc``, which wraps the
-engine in ``tb/unit/replay/ooc_wrapper.v``), the engine reaches 96.6 to
-107.1 MHz over seeds 1 to 4 with the heap and the static placer, against
-the 83.3 MHz that a third of margin asks. Its worst path is then the ring
-block RAM output, about 5 ns into the cycle, into the syndrome register of
-the decoder. Before the admission and the table write were registered, the
-worst path ran from the fabric word register to the table address or the
-held write, at 84.3 to 89.4 MHz out of context and 17.2 ns in the full
-bridge image.
+engine in ``tb/unit/replay/ooc_wrapper.v``), the engine reaches 110.9 to
+115.6 MHz over seeds 1 to 4 with the static placer, against the 83.3 MHz
+that a third of margin asks. Its worst paths run from the tag pipeline or
+the receive side into clock enables of class registers. Before the ring was
+read through the block RAM output register, the worst path ran from the
+block RAM output, 5 ns into the cycle, into the syndrome register (93.5 to
+104.3 MHz), and before the admission and the table write were registered,
+from the fabric word register to the table address or the held write
+(84.3 to 89.4 MHz out of context, 17.2 ns in the full bridge image).
 
 Receive side
 ~~~~~~~~~~~~
@@ -408,7 +448,9 @@ is bulk, so it loses every table port conflict to a nondeterministic express
 class, and it has the stages, tables, stalls and bypasses above at a small
 size: a ring region of 3 words, frames of 1 or 2 words, sequence numbers
 0 to 5, a 3-entry table and a 2-word output FIFO. A model word stands for a
-stream word, so packing two stream words into a ring word is left out. A
+stream word, so packing two stream words into a ring word is left out. The
+header is taken in its first cycle when ``free`` covers the longest model
+frame (two words), as the RTL does at 256 words. A
 peer receives what leaves the FIFO, and it may drop a frame at its tag,
 refuse it, fail it at its end or accept it. Its acks and NAKs can arrive in
 any cycle, a NAK can be repeated or lost, and the replay timer can expire in
@@ -419,13 +461,18 @@ the engine carries the data written for its number, that no header or data
 word appears out of frame, that the table and ring ports never see a read
 and a write of one address in one cycle, that acks never pass what was sent,
 and that from every state the link can reach a state in which every frame
-is acked. The last property is also the deadlock check. It leaves out the
+is acked. The last property is also the deadlock check. It is checked in a run
+of its own with one-word frames, because its proof with two-word frames
+does not keep the five-minute limit, and the other properties are checked
+with two-word frames. It leaves out the
 receive side, resync, renumbering, ECC, frames that end early and the tag
 translation, and it drops C1 and C2 because they only delay a tag that may
 arrive in any cycle anyway.
 
-The model found no fault in this pipeline. Two faults were planted to show
-that it would. A replay that starts one frame after the NAKed number breaks
+The model found no fault in this pipeline. Three faults were planted to
+show that it would. A header taken in its first cycle when ``free`` only
+covers a frame one word shorter than the longest makes a new frame write
+over a held word. A replay that starts one frame after the NAKed number breaks
 the liveness property, because the peer never receives the frame it asks
 for. Releases that are not held during a replay break ownership within a few
 cycles. An ack reaches C3 in the cycle in which R0 starts a replay of the

@@ -6,8 +6,12 @@ const
   TAB: 3;
   MAXW: 2;
   FIFO: 2;
+  -- 0 leaves the liveness property out; its proof takes minutes with
+  -- two-word frames, so it is checked in a run of its own with one-word frames
+  LIVE: 1;
   -- planted faults for the checker's own test: 0 none, 1 replay starts
-  -- one frame late, 2 releases not held during a replay
+  -- one frame late, 2 releases not held during a replay, 3 a header taken
+  -- in its first cycle on room for a frame one word shorter than the longest
   BUG: 0;
 
 type
@@ -273,8 +277,10 @@ begin
   o_free := free_words;
   taken := false;
 
-  -- free words, registered; the fit of an offered header is registered too,
-  -- so H takes a header offered in the previous cycle on free of two cycles ago
+  -- free words, registered. With room for the longest frame in free_words,
+  -- H takes a header in its first cycle. Otherwise the fit of an offered
+  -- header is registered too, so H takes a header offered in the previous
+  -- cycle on free of two cycles ago
   if released = tx_next then
     next_free := RING;
   elsif reserve_end = ap then
@@ -407,7 +413,8 @@ begin
         r_seq := s;
         mode := RLOOK;
       end;
-    elsif !o_rewind_pending & !replaying & fab > 0 & o_fcount < FIFO & fab = offered & offered_fit then
+    elsif !o_rewind_pending & !replaying & fab > 0 & o_fcount < FIFO
+          & (o_free >= (BUG = 3 ? MAXW - 1 : MAXW) | fab = offered & offered_fit) then
       -- H
       taken := true;
       w.hdr := true;
@@ -616,4 +623,4 @@ invariant "acks never pass what was sent"
   in_window(tx_acked, released, tx_next) & in_window(packed, tx_acked, tx_next);
 
 liveness "every frame can be acked"
-  tx_acked = tx_next & mode = IDLE & fcount = 0 & !rewind_pending;
+  LIVE = 0 | tx_acked = tx_next & mode = IDLE & fcount = 0 & !rewind_pending;

@@ -96,7 +96,6 @@ module replay_class #(
     reg [9:0]  cur_start;
     reg [9:0]  cur_words;
     reg        half;
-    reg [31:0] pack_low;
 
     reg        rewind_pending;
     reg [11:0] rewind_seq;
@@ -111,7 +110,6 @@ module replay_class #(
     reg [21:0] held_data;
 
     reg        header_fits;
-    reg [9:0]  header_need;
 
     // output FIFO, eight stream words
     reg [36:0] fifo_mem [0:7];
@@ -146,69 +144,73 @@ module replay_class #(
     reg         ring_write_stage;
     reg  [9:0]  ring_write_addr;
     reg  [63:0] ring_write_data;
-    wire [71:0] ring_write_code;
+    reg  [7:0]  ring_write_check;
+    wire [7:0]  word_check;
     reg         ring_read;
     reg  [9:0]  ring_read_addr;
-    reg  [71:0] ring_read_code;
-    (* no_rw_check *) reg [71:0] ring_mem [0:1023];
+    wire [71:0] ring_read_code;
+    reg         r3_valid;
 
-    // The ring word is registered ahead of the encoder to keep the fabric
-    // inputs one mux away from a register. A word reaches the ring one cycle
-    // after it was taken, and a replay reads the ring at R2, at least four
-    // cycles after L.
+    // The staging register also packs the two stream words of a ring word and
+    // adds up their check bits, so a word reaches the ring one cycle after it
+    // was taken. A frame that ends on a low word gets a zero high half. A
+    // replay reads the ring at R2, at least four cycles after L.
     always @(posedge clk) begin
         ring_write_stage <= ring_write && !rst;
         ring_write_addr  <= wp;
-        ring_write_data  <= half ? {fab_data, pack_low} : {32'd0, fab_data};
     end
 
-    secded72_enc encoder (.data(ring_write_data), .code(ring_write_code));
+    secded72_enc encoder (.word(fab_data), .high(half), .check(word_check));
 
-    always @(posedge clk) begin
-        if (ring_write_stage)
-            ring_mem[ring_write_addr] <= ring_write_code;
-        ring_read_code <= ring_mem[ring_read_addr];
-    end
+    replay_ring ring (
+        .clk(clk),
+        .write(ring_write_stage), .write_addr(ring_write_addr), .write_data({ring_write_check, ring_write_data}),
+        .read(ring_read), .read_addr(ring_read_addr),
+        .load_output(r3_valid), .read_data(ring_read_code)
+    );
 
     // replay frame registers
     reg [11:0] r_seq;
     reg [9:0]  r_addr;
     reg [10:0] r_len;
     reg        r_bad;
-    reg [9:0]  r_words_left;
+    reg [7:0]  r_words_left;
+    reg        r_extra_word;
     reg        r_last_high;
     reg        r_issue_gap;
     reg [1:0]  r_inflight;
     reg        r_table_wait;
     reg        r_hold_valid;
-    reg [31:0] r_hold_data;
     reg        r_hold_last;
     reg        r_uncorrectable;
 
-    wire [8:0]  read_words    = {1'b0, table_read_data[20:13]} + {8'd0, table_read_data[12:10] >= 3'd5};
-    wire       read_has_high = (r_words_left != 10'd1) || r_last_high;
-    wire       read_is_end   = (r_words_left == 10'd1);
+    // A frame of L bytes takes L[10:3] ring words, and one more when L[2:0] >= 5.
+    // The count runs down to 0 for the extra word and to 1 without it.
+    wire       read_is_end   = (r_words_left == {7'd0, !r_extra_word});
+    wire       read_has_high = !read_is_end || r_last_high;
     wire [1:0] last_bytes    = r_len[1:0] + 2'd3;
 
-    // read pipeline: R3 block RAM output, R4 syndrome, R5 corrected word
-    reg        r3_valid;
+    // read pipeline: R3 block RAM array, R4 output register and syndrome,
+    // R5 corrected word
+    reg        r4_valid;
     reg        r3_high;
     reg        r3_end;
     wire       r5_valid;
-    wire [63:0] r5_data;
+    wire [31:0] r5_data;
     wire       r5_corrected;
     wire       r5_uncorrectable;
     reg  [1:0] r4_flags;
     reg  [1:0] r5_flags;
 
     secded72_dec decoder (
-        .clk(clk), .in_valid(r3_valid), .code(ring_read_code),
+        .clk(clk), .in_valid(r4_valid), .code(ring_read_code),
         .out_valid(r5_valid), .data(r5_data),
         .corrected(r5_corrected), .uncorrectable(r5_uncorrectable)
     );
 
     always @(posedge clk) begin
         r3_valid <= ring_read && !rst;
+        r4_valid <= r3_valid && !rst;
         r3_high  <= read_has_high;
         r3_end   <= read_is_end;
         r4_flags <= {r3_high, r3_end};
@@ -236,21 +238,23 @@ module replay_class #(
     assign table_read_index   = table_read_replay ? r_seq[6:0] : tx_acked[6:0];
 
     // new frame admission
-    wire [9:0]  need_words = {2'b00, fab_data[10:3]} + {9'd0, fab_data[2:0] >= 3'd5};
+    wire        roomy      = free_words[10:8] != 3'd0;
     wire        header_ok  = (mode == IDLE) && !rewind_pending && !replaying && !in_resync
-                             && (fifo_count <= 4'd6) && header_fits;
+                             && (fifo_count <= 4'd6) && (roomy || header_fits);
     wire        fab_take   = fab_valid && fab_ready;
     wire        header_take = fab_valid && fab_first && header_ok;
     wire        data_take  = fab_valid && (mode == NEWF) && (fifo_count <= 4'd7);
 
-    // The fit of an offered header is registered and used in the next cycle,
-    // when the source still offers the same word, so a header is taken in its
-    // second cycle at the earliest. A length of at most 8 free + 4 bytes is
-    // the same test as ceil((length - 4) / 8) <= free without an adder.
+    // With 256 words free, any length that a tag can carry fits, and the
+    // header is taken in its first cycle. Otherwise the fit of the offered
+    // header is registered and used in the next cycle, when the source still
+    // offers the same word, so that no path runs from the fabric word through
+    // the compare into fab_ready. The fit is only used below 256 free words,
+    // and 2 L[10:3] + (L[2:0] > 4) <= 2 free is the test
+    // ceil((L - 4) / 8) <= free without an adder.
     always @(posedge clk) begin
         header_fits <= fab_valid && fab_first && !fab_take && !rst
-                       && ({3'd0, fab_data[10:0]} <= {free_words, 3'b100});
-        header_need <= need_words;
+                       && ({fab_data[10:3], fab_data[2:0] > 3'd4} <= {free_words[7:0], 1'b0});
     end
 
     always @(*) begin
@@ -265,13 +269,14 @@ module replay_class #(
     assign ring_write = data_take && (half || fab_last) && (wp != reserve_end);
 
     wire        frame_end    = data_take && fab_last;
-    wire [10:0] written_len  = {cur_words[8:0], 2'b00} + {9'd0, fab_bytes} + 11'd5;
+    wire [10:0] written_len  = {cur_words[8:0], fab_bytes} + 11'd5;
     assign table_write_request = write_held;
     assign table_write_index   = held_index;
     assign table_write_data    = held_data;
 
     // replay timer
-    reg [15:0] timer;
+    localparam TIMER_BITS = $clog2(REPLAY_TIMEOUT);
+    reg [TIMER_BITS-1:0] timer;
     reg [2:0]  timeout_run;
     reg        noroom_seen;
     wire       ack_moves;
@@ -311,30 +316,22 @@ module replay_class #(
         inc_dropped_in_resync <= fab_take && (mode == IDLE) && !header_ok && !rst;
     end
 
-    // push selection: new frame words, replay header, replay data halves
-    wire low_last = r5_flags[0] && !r5_flags[1];
+    // push selection: new frame words, headers, replay data. At most one
+    // source is active in a cycle, so the word is an OR of gated sources. The
+    // decoder gives the low half of a ring word at R5 and the high half next.
+    wire replay_header = (mode == RHDR) && !r_table_wait && (fifo_count <= 4'd6);
+    wire header_push   = header_take || replay_header;
+    wire [11:0] header_seq = ((mode == RHDR) ? r_seq : tx_next) - base;
+    wire [10:0] header_len = (mode == RHDR) ? r_len : fab_data[10:0];
+    wire replay_word   = r5_valid || r_hold_valid;
+    wire replay_last   = r5_valid ? (r5_flags[0] && !r5_flags[1]) : r_hold_last;
+    wire replay_bad    = replay_last && (r_bad || r_uncorrectable || (r5_valid && r5_uncorrectable));
 
     always @(*) begin
-        push      = 1'b0;
-        push_word = 37'd0;
-        if (data_take) begin
-            push      = 1'b1;
-            push_word = {fab_bad, fab_bytes, fab_last, 1'b0, fab_data};
-        end else if (header_take) begin
-            push      = 1'b1;
-            push_word = {5'b00001, 7'd0, 1'b0, tx_next - base, EXPRESS[0], fab_data[10:0]};
-        end else if ((mode == RHDR) && !r_table_wait && (fifo_count <= 4'd6)) begin
-            push      = 1'b1;
-            push_word = {5'b00001, 7'd0, 1'b1, r_seq - base, EXPRESS[0], r_len};
-        end else if (r5_valid) begin
-            push      = 1'b1;
-            push_word = {low_last && (r_bad || r_uncorrectable || r5_uncorrectable),
-                         low_last ? last_bytes : 2'd3, low_last, 1'b0, r5_data[31:0]};
-        end else if (r_hold_valid) begin
-            push      = 1'b1;
-            push_word = {r_hold_last && (r_bad || r_uncorrectable),
-                         r_hold_last ? last_bytes : 2'd3, r_hold_last, 1'b0, r_hold_data};
-        end
+        push      = data_take || header_push || replay_word;
+        push_word = ({37{data_take}} & {fab_bad, fab_bytes, fab_last, 1'b0, fab_data})
+                  | ({37{header_push}} & {5'b00001, 7'd0, mode == RHDR, header_seq, EXPRESS[0], header_len})
+                  | ({37{replay_word}} & {replay_bad, replay_last ? last_bytes : 2'd3, replay_last, 1'b0, r5_data});
     end
 
     wire credit_ok = ({1'b0, fifo_count} + {2'd0, r_inflight, 1'b0} + 5'd2) <= 5'd8;
@@ -361,7 +358,7 @@ module replay_class #(
             replaying      <= 1'b0;
             release_busy   <= 1'b0;
             write_held     <= 1'b0;
-            timer          <= 16'd0;
+            timer          <= {TIMER_BITS{1'b0}};
             timeout_run    <= 3'd0;
             noroom_seen    <= 1'b0;
             timeout_resync <= 1'b0;
@@ -371,11 +368,13 @@ module replay_class #(
         end else begin
             timeout_resync <= 1'b0;
 
-            // free words, one cycle old at the header
+            // Free words, one cycle old at the header. ap - reserve_end is 0
+            // for a full region and for an empty one, so the numbers tell
+            // them apart.
             if (released == tx_next)
                 free_words <= 11'd1024;
             else
-                free_words <= 11'd1024 - {(reserve_end == ap), reserve_end - ap};
+                free_words <= {1'b0, ap - reserve_end};
 
             // Every table write goes through the held register to keep the
             // class arbitration on registers. A bulk write that loses to
@@ -419,7 +418,7 @@ module replay_class #(
                         cur_seq     <= tx_next;
                         cur_start   <= wp;
                         cur_words   <= 10'd0;
-                        reserve_end <= wp + header_need;
+                        reserve_end <= wp + {2'b00, fab_data[10:3]} + {9'd0, fab_data[2:0] >= 3'd5};
                         tx_next     <= tx_next + 12'd1;
                         half        <= 1'b0;
                         mode        <= NEWF;
@@ -431,8 +430,15 @@ module replay_class #(
                 NEWF: begin
                     if (data_take) begin
                         cur_words <= cur_words + 10'd1;
-                        if (!half)
-                            pack_low <= fab_data;
+                        if (half) begin
+                            ring_write_data[63:32] <= fab_data;
+                            ring_write_check       <= ring_write_check ^ word_check;
+                        end else begin
+                            ring_write_data[31:0] <= fab_data;
+                            ring_write_check      <= word_check;
+                            if (fab_last)
+                                ring_write_data[63:32] <= 32'd0;
+                        end
                         half <= !half && !fab_last;
                         if (ring_write)
                             wp <= wp + 10'd1;
@@ -461,7 +467,8 @@ module replay_class #(
                         r_addr       <= table_read_data[9:0];
                         r_len        <= table_read_data[20:10];
                         r_bad        <= table_read_data[21];
-                        r_words_left <= {1'b0, read_words};
+                        r_words_left <= table_read_data[20:13];
+                        r_extra_word <= table_read_data[12:10] >= 3'd5;
                         r_last_high  <= (((table_read_data[20:10] - 11'd1) >> 2) & 11'd1) == 11'd0;
                         r_uncorrectable <= 1'b0;
                         r_issue_gap  <= 1'b0;
@@ -475,8 +482,8 @@ module replay_class #(
                     r_issue_gap <= issue;
                     if (issue) begin
                         r_addr       <= r_addr + 10'd1;
-                        r_words_left <= r_words_left - 10'd1;
-                        if (r_words_left == 10'd1)
+                        r_words_left <= r_words_left - 8'd1;
+                        if (read_is_end)
                             mode <= RDRAIN;
                     end
                 end
@@ -492,7 +499,6 @@ module replay_class #(
             // read pipeline bookkeeping
             if (r5_valid) begin
                 r_hold_valid <= r5_flags[1];
-                r_hold_data  <= r5_data[63:32];
                 r_hold_last  <= r5_flags[0];
                 if (r5_uncorrectable)
                     r_uncorrectable <= 1'b1;
@@ -525,9 +531,9 @@ module replay_class #(
 
             // replay timer and the run of timeouts
             if (ack_moves || !timer_on)
-                timer <= 16'd0;
+                timer <= {TIMER_BITS{1'b0}};
             else if (!tx_paused)
-                timer <= timer + 16'd1;
+                timer <= timer + 1'b1;
             if (tag_valid && tag_rewind && tag_noroom)
                 noroom_seen <= 1'b1;
             if (ack_moves) begin

@@ -1,92 +1,63 @@
-// SECDED (72,64) decoder for the replay ring, two pipeline stages
+// SECDED (72,64) decoder for the replay ring, one 32-bit half per cycle
 
-// Stage 1 registers the syndrome and the overall parity, stage 2 the
-// corrected word and its flags, so data appears two cycles after in_valid.
+// The syndrome is registered one cycle after in_valid, and the low half is
+// corrected in the next cycle straight from code, which the ring's output
+// register holds for both cycles. The high half follows one cycle later from
+// a copy, corrected against the syndrome with bits 1:0 inverted, because the
+// code's high-half columns are its low-half columns with those bits inverted.
+// The columns are those of secded72_enc.
 module secded72_dec (
     input  wire        clk,
     input  wire        in_valid,
     input  wire [71:0] code,
     output reg         out_valid,
-    output reg  [63:0] data,
-    output reg         corrected,
-    output reg         uncorrectable
+    output wire [31:0] data,
+    output wire        corrected,
+    output wire        uncorrectable
 );
 
-    function [63:0] check_mask;
-        input integer bit_number;
-        integer position;
-        integer index;
-        begin
-            check_mask = 64'd0;
-            index = 0;
-            for (position = 3; position < 72; position = position + 1) begin
-                if ((position & (position - 1)) != 0) begin
-                    if (((position >> bit_number) & 1) != 0)
-                        check_mask[index] = 1'b1;
-                    index = index + 1;
-                end
-            end
-        end
-    endfunction
+    localparam [255:0] LOW_COLUMNS =
+        256'h89856151_49453129_2519150d_e0d0c8c4_b0a8a498_948c7068_6458544c_38342c1c;
 
-    function [6:0] hamming_position;
-        input integer data_bit;
-        integer position;
-        integer index;
-        begin
-            hamming_position = 7'd0;
-            index = 0;
-            for (position = 3; position < 72; position = position + 1) begin
-                if ((position & (position - 1)) != 0) begin
-                    if (index == data_bit)
-                        hamming_position = position[6:0];
-                    index = index + 1;
-                end
-            end
-        end
-    endfunction
+    // syndrome
+    wire [7:0] syndrome_next;
 
-    localparam [63:0] MASK0 = check_mask(0);
-    localparam [63:0] MASK1 = check_mask(1);
-    localparam [63:0] MASK2 = check_mask(2);
-    localparam [63:0] MASK3 = check_mask(3);
-    localparam [63:0] MASK4 = check_mask(4);
-    localparam [63:0] MASK5 = check_mask(5);
-    localparam [63:0] MASK6 = check_mask(6);
-
-    wire [63:0] stored = code[63:0];
-    wire [6:0]  syndrome_next = code[70:64] ^
-        {^(stored & MASK6), ^(stored & MASK5), ^(stored & MASK4), ^(stored & MASK3),
-         ^(stored & MASK2), ^(stored & MASK1), ^(stored & MASK0)};
-
-    reg        stage_valid;
-    reg [6:0]  syndrome;
-    reg        parity_error;
-    reg [63:0] stage_data;
-
-    always @(posedge clk) begin
-        stage_valid  <= in_valid;
-        syndrome     <= syndrome_next;
-        parity_error <= ^code;
-        stage_data   <= stored;
-    end
-
-    // correction
-    wire [63:0] flip;
-
-    genvar k;
+    genvar r, k;
     generate
-        for (k = 0; k < 64; k = k + 1) begin : column
-            localparam [6:0] POSITION = hamming_position(k);
-            assign flip[k] = parity_error && (syndrome == POSITION);
+        for (r = 0; r < 8; r = r + 1) begin : row
+            wire [63:0] mask;
+
+            for (k = 0; k < 32; k = k + 1) begin : column
+                assign mask[k]      = LOW_COLUMNS[8*k + r];
+                assign mask[k + 32] = LOW_COLUMNS[8*k + r] ^ (r < 2);
+            end
+
+            assign syndrome_next[r] = code[64 + r] ^ (^(code[63:0] & mask));
         end
     endgenerate
 
+    reg [7:0]  syndrome;
+    reg        second;
+    reg [31:0] high_half;
+
     always @(posedge clk) begin
-        out_valid     <= stage_valid;
-        data          <= stage_data ^ flip;
-        corrected     <= stage_valid && parity_error;
-        uncorrectable <= stage_valid && !parity_error && (syndrome != 7'd0);
+        out_valid <= in_valid;
+        second    <= out_valid;
+        syndrome  <= syndrome_next ^ {6'd0, out_valid, out_valid};
+        high_half <= code[63:32];
     end
+
+    // correction
+    wire [31:0] flip;
+
+    generate
+        for (k = 0; k < 32; k = k + 1) begin : bit_flip
+            assign flip[k] = (syndrome == LOW_COLUMNS[8*k +: 8]);
+        end
+    endgenerate
+
+    assign data          = (second ? high_half : code[31:0]) ^ flip;
+    assign corrected     = out_valid && ^syndrome;
+    assign uncorrectable = out_valid && !(^syndrome) && (syndrome != 8'd0);
 
 endmodule

@@ -1,41 +1,35 @@
-// SECDED (72,64) encoder for the replay ring
+// Check bits of one 32-bit half of a replay ring word
 
-// Data bit i sits at the i-th Hamming position that is not a power of two,
-// counting from 3. Check bits 6:0 cover the positions with that bit set, and
-// bit 7 is the parity over all 71 others.
+// The ring code is an odd-weight-column SECDED (72,64) code whose high-half
+// columns are the low-half columns with bits 1:0 inverted, so both halves
+// share one set of parity trees and a ring word's check bits are the XOR of
+// its two halves' contributions. The low-half columns are the 20 weight-3
+// bytes without bits 1:0 in increasing order, then the first 12 weight-3
+// bytes with bit 0 and without bit 1. They are written out because Yosys
+// takes minutes to evaluate a constant function that searches for them.
 module secded72_enc (
-    input  wire [63:0] data,
-    output wire [71:0] code
+    input  wire [31:0] word,
+    input  wire        high,
+    output wire [7:0]  check
 );
 
-    function [63:0] check_mask;
-        input integer bit_number;
-        integer position;
-        integer index;
-        begin
-            check_mask = 64'd0;
-            index = 0;
-            for (position = 3; position < 72; position = position + 1) begin
-                if ((position & (position - 1)) != 0) begin
-                    if (((position >> bit_number) & 1) != 0)
-                        check_mask[index] = 1'b1;
-                    index = index + 1;
-                end
+    // column k in bits 8k+7:8k
+    localparam [255:0] LOW_COLUMNS =
+        256'h89856151_49453129_2519150d_e0d0c8c4_b0a8a498_948c7068_6458544c_38342c1c;
+
+    genvar r, k;
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : row
+            wire [31:0] low_mask;
+            wire [31:0] high_mask;
+
+            for (k = 0; k < 32; k = k + 1) begin : column
+                assign low_mask[k]  = LOW_COLUMNS[8*k + r];
+                assign high_mask[k] = LOW_COLUMNS[8*k + r] ^ (r < 2);
             end
+
+            assign check[r] = ^(word & (high ? high_mask : low_mask));
         end
-    endfunction
-
-    localparam [63:0] MASK0 = check_mask(0);
-    localparam [63:0] MASK1 = check_mask(1);
-    localparam [63:0] MASK2 = check_mask(2);
-    localparam [63:0] MASK3 = check_mask(3);
-    localparam [63:0] MASK4 = check_mask(4);
-    localparam [63:0] MASK5 = check_mask(5);
-    localparam [63:0] MASK6 = check_mask(6);
-
-    wire [6:0] check = {^(data & MASK6), ^(data & MASK5), ^(data & MASK4), ^(data & MASK3),
-                        ^(data & MASK2), ^(data & MASK1), ^(data & MASK0)};
-
-    assign code = {^{check, data}, check, data};
+    endgenerate
 
 endmodule

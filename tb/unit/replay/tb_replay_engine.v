@@ -231,6 +231,25 @@ module tb_replay_engine;
             fail("bulk ring read and write of one word in one cycle");
     end
 
+    // Longest time in cycles from the first offer of a new header to the
+    // header on the transmit stream, for the directed delay case
+    integer cycle_count;
+    integer offer_at [0:1];
+    integer header_delay [0:1];
+
+    always @(posedge clk) begin
+        cycle_count = cycle_count + 1;
+        for (k = 0; k < 2; k = k + 1) begin
+            if (fab_valid[k] && fab_first[k] && offer_at[k] < 0)
+                offer_at[k] = cycle_count;
+            if (tx_valid[k] && tx_ready[k] && tx_first[k] && !tx_data[k][24] && offer_at[k] >= 0) begin
+                if (cycle_count - offer_at[k] > header_delay[k])
+                    header_delay[k] = cycle_count - offer_at[k];
+                offer_at[k] = -1;
+            end
+        end
+    end
+
     // counters
     always @(posedge clk) begin
         if (!rst) begin
@@ -330,6 +349,27 @@ module tb_replay_engine;
         end
     endtask
 
+    // flip bits of an express ring word, in the model or in the four block
+    // RAMs of the synthesis view
+    task flip_express_ring;
+        input [9:0]  address;
+        input [71:0] mask;
+        begin
+`ifdef SYNTHESIS
+            dut.express_class.ring.slice[0].ram.memory[address] =
+                dut.express_class.ring.slice[0].ram.memory[address] ^ mask[17:0];
+            dut.express_class.ring.slice[1].ram.memory[address] =
+                dut.express_class.ring.slice[1].ram.memory[address] ^ mask[35:18];
+            dut.express_class.ring.slice[2].ram.memory[address] =
+                dut.express_class.ring.slice[2].ram.memory[address] ^ mask[53:36];
+            dut.express_class.ring.slice[3].ram.memory[address] =
+                dut.express_class.ring.slice[3].ram.memory[address] ^ mask[71:54];
+`else
+            dut.express_class.ring.memory[address] = dut.express_class.ring.memory[address] ^ mask;
+`endif
+        end
+    endtask
+
     task wait_cycles;
         input integer n;
         begin
@@ -399,6 +439,9 @@ module tb_replay_engine;
         replayed_count[0] = 0; replayed_count[1] = 0;
         timeout_count = 0; corrected_count = 0; uncorrectable_count = 0; resync_count = 0;
         bulk_write_waits = 0;
+        cycle_count = 0;
+        offer_at[0] = -1; offer_at[1] = -1;
+        header_delay[0] = -1; header_delay[1] = -1;
 
         // reset, then finish the resync that a reset starts
         wait_cycles(5);
@@ -472,8 +515,15 @@ module tb_replay_engine;
         tx_ready[0] = 1'b1;
         send_ack(12'd4, 12'd6);
         wait_idle;
+        offer_at[0] = -1;
+        header_delay[0] = -1;
         for (i = 0; i < 3; i = i + 1) send_frame(0, 1522, 1'b0);
         wait_idle;
+        // an idle class with room passes every new header on in one cycle
+        if (header_delay[0] != 1) begin
+            $display("     header delay %0d cycles", header_delay[0]);
+            fail("new header not passed on in one cycle");
+        end
         mark = seen_count[0];
         tx_ready[0] = 1'b0;
         send_nak(1'b0, 12'd6, 12'd4, 12'd6);
@@ -526,15 +576,16 @@ module tb_replay_engine;
         send_frame(1, 200, 1'b0);
         send_frame(1, 200, 1'b0);
         wait_idle;
-        dut.express_class.ring_mem[dut.express_class.wp - 10'd20] =
-            dut.express_class.ring_mem[dut.express_class.wp - 10'd20] ^ 72'h1000;
+        // one flip each in a low half, a high half and the check bits
+        flip_express_ring(dut.express_class.wp - 10'd20, 72'h1000);
+        flip_express_ring(dut.express_class.wp - 10'd19, 72'h0020_0000_0000);
+        flip_express_ring(dut.express_class.wp - 10'd18, 72'h40_0000_0000_0000_0000);
         mark = seen_count[1];
         send_nak(1'b1, 12'd5, 12'd4, 12'd9);
         wait_idle;
-        if (corrected_count != 1)
-            fail("single-bit ring error not counted as corrected");
-        dut.express_class.ring_mem[dut.express_class.wp - 10'd3] =
-            dut.express_class.ring_mem[dut.express_class.wp - 10'd3] ^ 72'h3;
+        if (corrected_count != 3)
+            fail("single-bit ring errors not counted as corrected");
+        flip_express_ring(dut.express_class.wp - 10'd3, 72'h3);
         ecc_bad_expected[1] = 1'b1;
         send_nak(1'b1, 12'd5, 12'd5, 12'd9);
         wait_idle;
@@ -544,10 +595,12 @@ module tb_replay_engine;
         send_ack(12'd6, 12'd9);
         wait_idle;
 
-        // region full: the fabric waits until an ack frees room
+        // Region full: the fabric waits until an ack frees room. The first
+        // frame is shorter so that the sixth meets 189 free words, fewer than
+        // 256 but almost enough for it.
         $display("test: region full");
         fork
-            for (i = 0; i < 6; i = i + 1) send_frame(0, 1522, 1'b0);
+            for (i = 0; i < 6; i = i + 1) send_frame(0, (i == 0) ? 600 : 1522, 1'b0);
             begin
                 wait_cycles(2500);
                 if (dut.bulk_class.tx_next != 12'd14)

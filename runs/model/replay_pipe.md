@@ -112,3 +112,52 @@ not in the model. The model found no fault in the pipeline as written in the
 specification. The errors of the first runs were faults of the model itself
 (an integer overflow in a modulo helper and a read of a register that the
 same cycle had cleared).
+
+## Header taken in its first cycle
+
+The RTL now takes a header in its first offered cycle when `free` is at
+least 256 words, which any tag length fits, and keeps the registered fit
+below that. The model got the same rule with its longest frame (two words)
+in place of 256, and a third planted fault, `BUG=3`, which takes the header
+at once when `free` covers one word less than the longest frame. All runs
+used rumur 2025.02.02 on the 15 threads of a machine that other jobs kept
+at a load average of 11 to 40.
+
+The first clean run passed with 1,728,216 states (324 more than with the
+registered fit alone) in 294 s, 6 s inside the five-minute limit. A second
+one reached the limit and failed:
+
+```
+model-replay: FAIL, time limit of 300 s reached
+```
+
+The search for states took about 45 s of the passing run, and the proof of
+the liveness property the remaining four minutes. We cut the model down by
+checking liveness with one-word frames only. A constant `LIVE` leaves the
+liveness property out, and `make model-replay` now makes two runs: the
+safety run with two-word frames and `LIVE=0` (every assertion and
+invariant, and rumur's check for stuck states), and the liveness run with
+one-word frames. What the model leaves out in addition is the liveness of
+a replay whose frames take two words, which the unit testbench and the
+two-card cases exercise but do not prove.
+
+| Run | Result | States | Rules fired | Time |
+|---|---|---|---|---|
+| `make model-replay-safety` (two-word frames, `LIVE=0`) | no error found | 1,728,216 | 33,851,286 | 31 s |
+| `make model-replay-live` (one-word frames) | no error found | 326,718 | 5,601,768 | 35 s |
+| `make model-replay-bug1` (one-word frames) | liveness violated, as required | 245,118 | 4,614,252 | 57 s |
+| `make model-replay-bug2` | assertion, as required | 8,562 | 112,786 | 0 s |
+| `make model-replay-bug3` (header on room for a shorter frame) | assertion, as required | 7,463 | 78,909 | 0 s |
+| `MODEL_TIME_LIMIT=5 make model-replay-safety` | time limit, target fails, as required | | | 5 s |
+
+```
+model-replay: BUG=0, 1728216 states, 33851286 rules fired in 31s., 31 s wall
+model-replay: PASS
+model-replay: BUG=0, 326718 states, 5601768 rules fired in 35s., 35 s wall
+model-replay: PASS
+model-replay: caught: Assertion failed: build/h1/model3/replay/model/run_bug3/model.m:442.7-63: new frame overwrites a held word
+```
+
+The ring output register and the new SECDED code leave the model as it
+was, because the model has no ECC and its read latency from R2 to the push
+is unchanged.

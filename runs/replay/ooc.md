@@ -265,3 +265,82 @@ its checks are described in "Out-of-context timing of tx_path", section
 `make replay-ooc` printed `replay-ooc: PASS, Fmax 103.34 MHz` (static placer,
 default seed). It was not run on the previous engine with the same tools, so
 we give no before figure here.
+
+## Ring read through the block RAM output register
+
+The worst path of the engine out of context ran from a ring block RAM
+output into the decoder's syndrome register on every seed. Without its
+output register a DP16KD gives its data 5.05 ns after the clock, so only
+about 7 ns were left for the 72-input parity trees and the routing.
+
+```
+before, static seed 2: engine.bulk_class.ring_mem.0.2.DOB14 -> decoder.parity_error, clk-to-q 5.05 ns
+Info: 6.29 ns logic, 4.40 ns routing
+Info: Max frequency for clock 'clk': 93.50 MHz (PASS at 62.50 MHz)
+```
+
+Yosys cannot map a register into the DP16KD output register, so
+`rtl/replay/replay_ring.v` now places the four block RAMs of a region as
+instances with `REGMODE_B` set to `OUTREG` under `SYNTHESIS`, and keeps a
+model with the same two read stages for simulation and lint. The read takes
+R3 (array) and R4 (output register), and the syndrome is registered at the
+end of R4. The output register is loaded only in the cycle after a read, so
+it still holds the word in R5, where the low half is corrected. The
+decoder's two 64-bit copies of the word go away, and a replayed word
+reaches the FIFO in the same cycle as before. In a small design the
+DP16KD's clock-to-output in this mode is 0.84 ns.
+
+`make test-replay-unit` now runs the testbench twice, once on the model and
+once on the DP16KD instances with `tb/unit/replay/dp16kd_model.v`, a model
+of the one configuration we use that stops on any other. `replay-ooc`
+synthesizes with `-nowidelut` like the full flow and takes `REPLAY_SEED`.
+Both columns below come from that flow: "before" is the RTL of `a373b16`,
+"after" the RTL with the output register and the area work of the
+replay engine area record.
+
+| Static placer, seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 96.08 | 114.19 |
+| 2 | 93.50 | 111.48 |
+| 3 | 104.31 | 115.63 |
+| 4 | 99.77 | 110.91 |
+| TRELLIS_COMB | 3,025 | 2,686 |
+| TRELLIS_FF | 1,925 | 1,591 |
+| DP16KD, TRELLIS_RAMW | 9, 23 | 9, 23 |
+
+No ring path is the worst path any more. The worst paths now run from
+registers of the tag pipeline or the receive side through the fabric
+valid gate or the ack window into a clock enable or reset of a class
+register, with 2.3 to 2.8 ns of logic and 6.0 to 6.7 ns of routing.
+
+```
+after, static seed 4: engine.c1_echo_own -> bulk_class.ring_write_data LSR
+Info: 2.27 ns logic, 6.74 ns routing
+Info: Max frequency for clock 'clk': 110.91 MHz (PASS at 62.50 MHz)
+```
+
+The heap placer was not run, and the engine was not placed inside the
+bridge image.
+
+## Unit testbench checks of this change
+
+The testbench gained a measure of the cycles from the first offer of a new
+header to the header on the transmit stream, a region-full case whose
+sixth frame meets 189 free words (fewer than 256, so the registered fit
+decides), and single-bit flips in a high half and in a check bit beside the
+one in a low half. Each check was seen to fail on a copy of the RTL with
+one planted fault, built and run like `make test-replay-unit-bug` (the
+last two rows with `-DSYNTHESIS` and the block RAM model):
+
+| Planted fault | Check output |
+|---|---|
+| `roomy` tied to 0 (the old two-cycle admission) | `FAIL 44248: new header not passed on in one cycle`, after `header delay 2 cycles` |
+| `roomy` at 128 free words instead of 256 | `FAIL 513768: bulk header taken without room for its frame` |
+| decoder keeps the syndrome bits 1:0 for the high half | `FAIL 485000: data word differs from the frame written under its number` |
+| `REGMODE_B` set to `NOREG` | `FAIL: DP16KD model: configuration not modelled` |
+| `ADA1` tied to 0 (one byte enable off) | `FAIL 344: DP16KD model: port A use not modelled (...slice[0].ram)` |
+
+`make test-replay-unit` and `make test-replay-unit-bug` pass on the final
+RTL. The block RAM model is our reading of the DP16KD in one
+configuration, so the synthesis view checks the wiring of the instances
+against that reading and not against the device.
