@@ -177,3 +177,66 @@ Findings on the plan
      - Admission and NAKs only outside resync. A gate drops unsent every head that reaches the merge in resync or that was queued before a renumbering, an INIT rewind or a reset, and the INIT that ends a resync rewinds once more. New fabric frames of a rewinding class wait from C1 to C4. An INIT is never cut.
      - two-card cases ``tb_reset_core``, ``tb_reset_pll`` and the seven ``model_*`` cases with a core reset
      - passes; the link protocol model does not yet contain the gate or the rewind at the end of a resync
+
+Findings on the switch cut-through path
+---------------------------------------
+
+The switch's cut-through path (lookup from the receive stream, a table with
+four lookup ports, and the early cut of a control frame by a
+``frame_coming`` pulse, in *Switch cut-through path*) was reviewed from the
+requirements and the changed design alone, before its RTL was written. The
+review worked the cases from the documents, run records and RTL, and ran no
+tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 27 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Idle output with a standalone ACK in progress and drifting clocks. The pulse is registered when the bridge's header reaches its transmit MAC, so the switch cannot beat the bridge's measured 572.6 ns. The tap's own register, a register slice between the port and the table in the middle of the die, and a register for the pulse at the MAC are not in the budget, which reaches 604.6 to 620.6 ns with them. The cut happens at a transmit slot (every 32 ns), not at the next byte.
+     - high
+     - Build the budget on the bridge's measured path and count every register. Take the DA from the receive MAC's input word (16 ns), raise the pulse with the table result instead of a cycle later (16 ns), and measure the switch under drifting clocks before a margin is quoted.
+     - switch two-card latency cases with drifting clocks
+     - open; the rework is not built
+   * - S2
+     - A pulse whose frame does not follow cuts a NAK. The NAK is then sent whole, and the next real frame to that output waits for all of it (704 ns).
+     - medium
+     - A cut caused by a pulse does not mark the NAK as cut once; only a frame present at the MAC does. The pulse is raised only for a result that enters an empty result queue, and never for a paused output.
+     - transmit unit test and a switch two-card case with a NAK in progress
+     - open
+   * - S3
+     - Two inputs receive results for the same idle output in the same cycle. The loser waits for the winner's whole frame (about 12.9 us), although at its first nibble no frame was in progress at that output.
+     - medium
+     - The limit applies to a frame with no other frame granted or waiting ahead of it for that output, and the testbench's latency assertion uses the same rule.
+     - specification, Latency; testbench latency assertion
+     - open
+   * - S4
+     - Control frames that are never cut: a PAUSE in progress (zero quanta) costs about 1.18 us, and an INIT answer up to 160 ns more than the budget.
+     - medium
+     - Exclude a PAUSE, an INIT and a NAK already cut once from the limit's definition, or budget them.
+     - specification, Latency
+     - open
+   * - S5
+     - The bridge pulse taken at the replay engine gains at most 16 ns, and taken at the receive admission it is a new path across the die in a closed image.
+     - low
+     - Leave the bridge without a pulse unless a measurement shows the need.
+     - none
+     - open
+   * - S6
+     - The documents disagree on the table's ports and cycles, and the rule for writing both copies of a way leaves out the clear after reset. Express and bulk lookups of one port could come one cycle apart in the tap's logic, where the table keeps one waiting request per input (no legal stream does this, because a first fragment carries at least 60 bytes).
+     - low
+     - Every engine write, the clear and the flushes included, writes both copies in one cycle. The minimum spacing of one input's lookups is stated and asserted.
+     - address table unit test
+     - open
+   * - S7
+     - Four lookup ports take 24 block RAMs for the table against 16 in the estimate.
+     - low
+     - None needed (160 of 208 block RAMs); the duplication is justified only by a budget that needs it.
+     - synthesis of the switch image
+     - open

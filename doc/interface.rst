@@ -423,10 +423,15 @@ Inside the card the register bus runs in ``core_clk``: ``reg_addr[15:2]``,
 ``reg_rvalid`` exactly four cycles after ``reg_read``, because a counter read
 takes a slot of its port's counter scanner. A write to a read-only
 register or an unused address is ignored, and a read of an unused address
-returns 0xDEADC0DE.
+returns 0xDEADC0DE. Fields that the tables below do not name read as zero
+and ignore writes.
 
 Register map
 ------------
+
+The access column uses RO for read-only, RW for read and write, and WO for
+registers whose writes act once and which read as zero. "Reset" is the value
+after a core reset.
 
 .. list-table:: Card registers
    :header-rows: 1
@@ -487,6 +492,11 @@ Register map
      - RO
      - 0
      - 15:0: data of the last read
+   * - 0x0028
+     - ``VERSION``
+     - RO
+     - 0x01001D00
+     - 31:24 major, 23:16 minor, 15:8 number of counters per port
    * - 0x1000 + 0x100 *n*
      - ``PORT_CTRL``
      - RW
@@ -501,7 +511,54 @@ Register map
      - counter *k*
      - RO
      - 0
-     - 32-bit counters of port *n*, listed below; wrap at 2^32
+     - 32-bit counters of port *n*, listed below
+
+``VERSION`` describes this register map, not the build. Its major number
+changes when a register or field moves or changes meaning, and its minor
+number when registers, fields or counters are added. This map is version 1.0
+with 29 counters per port, so the register reads 0x01001D00 in both images.
+A host can take the number of counters from bits 15:8 instead of assuming it.
+
+MDIO
+~~~~
+
+``MDIO_CMD`` runs one IEEE 802.3 Clause 22 frame on ``mdc`` and ``mdio``,
+which are shared by all eight PHYs. Any PHY address from 0 to 31 and any
+register from 0 to 31 can be given. A write to ``MDIO_CMD`` with bit 31 set
+starts a frame and stores the named fields. Bit 31 then reads as 1 until the frame
+has ended, and a write to ``MDIO_CMD`` in that time is ignored as a whole, so
+the host polls bit 31 before it writes the next command. A write with bit 31
+clear is ignored as well. When a read frame ends, ``MDIO_DATA`` holds the 16
+bits that the PHY sent, and it keeps them until the next read frame ends.
+Write frames leave it unchanged. A frame is 64 MDC periods of 512 ns
+(``core_clk`` / 32), about 33 us. The card drives ``mdio`` on the falling
+edge of MDC and samples it on the rising edge.
+
+``PHY_RESET`` drives the eight active-low PHY reset pins directly, bit *n*
+for the PHY of port *n*. Its reset value is 0xFF, so after every core reset
+all eight PHYs stay in reset until the host clears their bits. A write to
+``PHY_RESET`` while an MDIO frame runs does not cut the frame.
+
+Port counters
+~~~~~~~~~~~~~
+
+Each port keeps 29 counters of 32 bits. They count from 0 after a core reset,
+wrap from 0xFFFFFFFF to 0, and are never cleared by a read or by any other
+register, so a host computes rates from the difference of two reads modulo
+2^32. A read returns the count at one moment between the request and the
+answer. That count includes every event before that moment and none after
+it, and an event in the same cycle is either wholly in or wholly out, so a
+counter never reads torn (for example, half of the carry from 0x0000FFFF to
+0x00010000). Two counters are read at different moments, even two of one
+port read back to back. Byte counters count from the first DA byte to the
+last FCS byte of each frame, so a 64-byte frame adds 64. The tag, preamble
+and inter-frame gap are not counted.
+
+The counters of one class add up to the totals as follows: bulk frames
+received are ``rx_frames`` less ``rx_express_frames``, and the same holds
+for the received bytes and for both transmit pairs. Subtracting counters read
+while traffic runs can be off by the frames that passed between the two
+reads.
 
 .. list-table:: Port counters
    :header-rows: 1
@@ -512,7 +569,7 @@ Register map
      - Counts
    * - 0
      - ``rx_frames``
-     - data frames accepted with a good FCS
+     - data frames accepted with a good FCS, both classes
    * - 1
      - ``rx_bytes``
      - bytes of those frames, DA to FCS
@@ -536,7 +593,7 @@ Register map
      - control frames cut short and other frames too short to decode
    * - 8
      - ``tx_frames``
-     - data frames started, replays included
+     - data frames started, replays included, both classes
    * - 9
      - ``tx_bytes``
      - bytes of those frames, DA to FCS
@@ -578,20 +635,43 @@ Register map
      - ring words with a double-bit error
    * - 22
      - ``dropped_in_resync``
-     - frames for this output dropped while it was in resync
+     - frames for this output dropped because it was in resync or disabled (``PORT_CTRL`` bit 0 clear)
    * - 23
      - ``stall_stomps``
      - frames closed with the stomp code because their data ran dry where no legal cut exists
+   * - 24
+     - ``rx_express_frames``
+     - the express frames among ``rx_frames``
+   * - 25
+     - ``rx_express_bytes``
+     - bytes of those frames, DA to FCS
+   * - 26
+     - ``tx_express_frames``
+     - the express frames among ``tx_frames``
+   * - 27
+     - ``tx_express_bytes``
+     - bytes of those frames, DA to FCS
+   * - 28
+     - ``dropped_empty_mask``
+     - frames of this input dropped at the crossbar because the address table gave them no output (their DA was learned on this input); always 0 in the bridge image
+
+The drops are counted where they happen. A frame dropped at the receive side
+for its number or for room counts in ``rx_out_of_sequence`` or
+``rx_refused`` of the port that received it, and its sender replays it. A
+frame dropped at the crossbar counts in ``dropped_in_resync`` of the output
+that could not take it, once for every such output of a flood, or in
+``dropped_empty_mask`` of its input. Learn requests that the address table
+drops are counted once for the card, in ``TABLE_LEARN_DROPS``.
 
 Switch registers
 ~~~~~~~~~~~~~~~~
 
-The switch image adds the address table at 0x2000 to 0x200C. The bridge image
-returns 0xDEADC0DE there.
+The switch image adds the address table registers at 0x2000 to 0x2014. The
+bridge image returns 0xDEADC0DE there and ignores writes.
 
 .. list-table:: Address table registers
    :header-rows: 1
-   :widths: 10 18 10 12 50
+   :widths: 10 20 10 12 48
 
    * - Address
      - Name
@@ -602,22 +682,88 @@ returns 0xDEADC0DE there.
      - ``TABLE_CMD``
      - RW
      - 0
-     - 31: start, reads back as busy; 29:28 operation (0 read, 1 write, 2 delete); 11:0 entry index (set in 11:2, way in 1:0)
+     - 31: start, reads back as busy; 30: refused (RO); 29:28 operation (0 read, 1 write, 2 delete, 3 flush); 20: flush static entries too; 19: flush one port only; 18:16 port to flush; 11:0 entry index (set in 11:2, way in 1:0)
    * - 0x2004
      - ``TABLE_MAC_LO``
      - RW
      - 0
-     - address bytes 0 to 3
+     - address bytes 0 to 3 (first byte in 7:0)
    * - 0x2008
      - ``TABLE_MAC_HI``
      - RW
      - 0
-     - 15:0 address bytes 4 and 5; 18:16 port; 30: static; 31: valid
+     - 15:0 address bytes 4 and 5; 18:16 port; 29:28 age (RO); 30: static; 31: valid
    * - 0x200C
      - ``TABLE_AGE``
      - RW
      - 300
-     - aging time in seconds, 0 turns aging off
+     - 15:0 aging time in seconds, 0 turns aging off
+   * - 0x2010
+     - ``TABLE_TICK``
+     - RW
+     - 62,500,000
+     - ``core_clk`` cycles per aging second, 0 stops aging
+   * - 0x2014
+     - ``TABLE_LEARN_DROPS``
+     - RO
+     - 0
+     - learn requests dropped by the table, card-wide, 32 bits with wrap
+
+The table holds 4,096 entries as 1,024 sets of four ways, and the host
+addresses an entry by its index, four times the set plus the way. The set of
+an address is fixed by the address itself. Take the six address bytes as a
+48-bit number *a* with the first byte most significant. The set is then::
+
+    set = a[9:0] ^ a[19:10] ^ a[29:20] ^ a[39:30] ^ a[47:40]
+
+For example, address 00:11:22:33:44:55 (``TABLE_MAC_LO`` 0x33221100,
+``TABLE_MAC_HI`` bits 15:0 0x5544) lies in set 0x2E3, so its entries have
+indices 0xB8C to 0xB8F.
+
+A write to ``TABLE_CMD`` with bit 31 set starts one command with the fields
+of that write and the current ``TABLE_MAC_LO`` and ``TABLE_MAC_HI``. Bit 31
+reads as 1 from that write until the command has finished. A write to
+``TABLE_CMD`` while bit 31 reads 1 is ignored as a whole, and so is a write
+with bit 31 clear, so the host polls bit 31 before the next command. The
+other fields of ``TABLE_CMD`` read back as last written by a command that
+started. Changing ``TABLE_MAC_LO`` or ``TABLE_MAC_HI`` while a command runs
+does not change that command.
+
+.. list-table:: Table commands
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Operation
+     - Effect
+   * - 0 read
+     - copies the entry at the index into ``TABLE_MAC_LO`` and ``TABLE_MAC_HI`` when it finishes, including its age (the number of aging sweeps since it was last learned, 0 to 3). The address bytes of an entry whose valid bit is 0 have no meaning
+   * - 1 write
+     - with bit 31 of ``TABLE_MAC_HI`` set, writes the address, port and static bit into the way of the index, and removes the same address from the other ways of its set. It is refused, and bit 30 of ``TABLE_CMD`` is set, when the address is multicast (bit 0 of its first byte set) or when the set of the index is not the set of the address. With bit 31 of ``TABLE_MAC_HI`` clear it deletes the entry, as operation 2 does
+   * - 2 delete
+     - clears the valid bit of the entry at the index
+   * - 3 flush
+     - removes every entry that is not static, or with bit 19 only those of the port in 18:16. Static entries are removed too when bit 20 is set. The index is not used
+
+Bit 30 of ``TABLE_CMD`` is cleared when the next command starts. A static
+entry is never replaced by learning and never aged. A learned entry is
+removed between 3/4 of the aging time and the whole aging time after the
+last frame that refreshed it. A command waits for the table to finish
+clearing after a core reset (1,024 sets) and for lookups, which always come
+first, so the host must not assume a fixed time. A flush visits every set and
+stays busy for at least 3,072 cycles.
+
+``TABLE_TICK`` sets the length of an aging second so that tests can shorten
+it. An aging tick is sent to the table every ``TABLE_TICK`` cycles, and the
+count starts again from zero when ``TABLE_TICK`` is written. The first tick
+comes ``TABLE_TICK`` + 1 cycles after the cycle of ``reg_write``, and the
+others follow every ``TABLE_TICK`` cycles. A value of 1 gives a tick every
+cycle, and 0 sends none. With ``TABLE_TICK`` at 62,500 an aging
+second lasts 1 ms, so ``TABLE_AGE`` at 2 ages an entry out within 2 ms.
+
+Two rules settle what happens when the host and the table meet on one
+register. A read command that finishes in the same cycle as a host write to
+``TABLE_MAC_LO`` or ``TABLE_MAC_HI`` overwrites that write. A write to
+``TABLE_CMD`` while busy is ignored, as above.
 
 Where requests meet
 -------------------

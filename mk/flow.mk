@@ -10,7 +10,7 @@ STAGE      := $(PYTHON) tools/stage.py
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 
-.PHONY: lint-bridge lint-switch synth-bridge synth-switch pack-bridge pack-switch pnr-bridge pnr-switch test-lint test-synth
+.PHONY: lint-bridge lint-switch synth-bridge synth-switch pack-bridge pack-switch pnr-bridge pnr-switch test-lint test-synth test-synth-switch
 
 # lint
 lint-bridge lint-switch: lint-%:
@@ -43,10 +43,11 @@ pnr-bridge pnr-switch: pnr-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
 	    --outputs $(BUILD)/pnr/$*-seed$(SEED)/report.json \
 	    -- env CORE_REGIONS=$(CORE_REGIONS) sh flow/pnr.sh $* $(SEED) $< $(BUILD)/pnr/$*-seed$(SEED)
 
-test-lint: lint-bridge
+test-lint: lint-bridge lint-switch
 test-synth: pack-bridge
+test-synth-switch: pack-switch
 TEST_TARGETS += test-lint
-BACKGROUND_TEST_TARGETS += test-synth
+BACKGROUND_TEST_TARGETS += test-synth test-synth-switch
 
 # The run summary's hold verdict on a small design, once clean and once with
 # a clock delayed through LUTs, which nextpnr must report as a hold failure

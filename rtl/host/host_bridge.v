@@ -2,7 +2,7 @@
 module host_bridge #(
     parameter IMAGE    = 1,
     parameter PORTS    = 8,
-    parameter COUNTERS = 24
+    parameter COUNTERS = 29
 ) (
     input  wire                  host_clk,
     input  wire                  host_rst,
@@ -39,7 +39,29 @@ module host_bridge #(
     output wire                  mdc,
     output wire                  mdio_out,
     output wire                  mdio_oe,
-    input  wire                  mdio_in
+    input  wire                  mdio_in,
+
+    // address table host port, switch image only
+    output wire                  table_start,
+    output wire [1:0]            table_op,
+    output wire [11:0]           table_index,
+    output wire [47:0]           table_mac,
+    output wire [2:0]            table_port,
+    output wire                  table_static,
+    output wire                  table_valid,
+    output wire [2:0]            table_flush_port,
+    output wire                  table_flush_one_port,
+    output wire                  table_flush_static,
+    input  wire                  table_done,
+    input  wire                  table_error,
+    input  wire [47:0]           table_read_mac,
+    input  wire [2:0]            table_read_port,
+    input  wire                  table_read_static,
+    input  wire                  table_read_valid,
+    input  wire [1:0]            table_read_age,
+    input  wire                  learn_dropped,
+    output wire                  age_tick,
+    output wire [15:0]           age_time
 );
 
     // A reset of either side restarts the whole request path, so that no
@@ -192,7 +214,27 @@ module host_bridge #(
         .mdc              (mdc),
         .mdio_out         (mdio_out),
         .mdio_oe          (mdio_oe),
-        .mdio_in          (mdio_in)
+        .mdio_in          (mdio_in),
+        .table_start          (table_start),
+        .table_op             (table_op),
+        .table_index          (table_index),
+        .table_mac            (table_mac),
+        .table_port           (table_port),
+        .table_static         (table_static),
+        .table_valid          (table_valid),
+        .table_flush_port     (table_flush_port),
+        .table_flush_one_port (table_flush_one_port),
+        .table_flush_static   (table_flush_static),
+        .table_done           (table_done),
+        .table_error          (table_error),
+        .table_read_mac       (table_read_mac),
+        .table_read_port      (table_read_port),
+        .table_read_static    (table_read_static),
+        .table_read_valid     (table_read_valid),
+        .table_read_age       (table_read_age),
+        .learn_dropped        (learn_dropped),
+        .age_tick             (age_tick),
+        .age_time             (age_time)
     );
 
 endmodule

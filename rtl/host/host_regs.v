@@ -1,8 +1,8 @@
-// Card registers, port counters and MDIO
+// Card registers, port counters, MDIO and the address table registers
 module host_regs #(
     parameter IMAGE    = 1,
     parameter PORTS    = 8,
-    parameter COUNTERS = 24
+    parameter COUNTERS = 29
 ) (
     input  wire                  clk,
     input  wire                  rst,
@@ -35,8 +35,35 @@ module host_regs #(
     output wire                  mdc,
     output wire                  mdio_out,
     output wire                  mdio_oe,
-    input  wire                  mdio_in
+    input  wire                  mdio_in,
+
+    // address table, switch image only
+    output reg                   table_start,
+    output wire [1:0]            table_op,
+    output wire [11:0]           table_index,
+    output wire [47:0]           table_mac,
+    output wire [2:0]            table_port,
+    output wire                  table_static,
+    output wire                  table_valid,
+    output wire [2:0]            table_flush_port,
+    output wire                  table_flush_one_port,
+    output wire                  table_flush_static,
+    input  wire                  table_done,
+    input  wire                  table_error,
+    input  wire [47:0]           table_read_mac,
+    input  wire [2:0]            table_read_port,
+    input  wire                  table_read_static,
+    input  wire                  table_read_valid,
+    input  wire [1:0]            table_read_age,
+    input  wire                  learn_dropped,
+    output reg                   age_tick,
+    output wire [15:0]           age_time
 );
+
+    localparam SWITCH = IMAGE == 2;
+
+    // map version 1.0, with the number of port counters in 15:8
+    localparam [31:0] VERSION = {8'd1, 8'd0, COUNTERS[7:0], 8'd0};
 
     // MDIO
     reg        mdio_start;
@@ -60,6 +87,34 @@ module host_regs #(
         .mdio_in    (mdio_in)
     );
 
+    // address table registers
+    reg [1:0]  table_operation;
+    reg [11:0] table_entry;
+    reg [4:0]  table_flush;
+    reg        table_running;
+    reg        table_refused;
+    reg [31:0] table_mac_lo;
+    reg [15:0] table_mac_hi;
+    reg [2:0]  table_entry_port;
+    reg [1:0]  table_entry_age;
+    reg        table_entry_static;
+    reg        table_entry_valid;
+    reg [15:0] table_age;
+    reg [31:0] table_tick;
+    reg [31:0] tick_count;
+    reg [31:0] learn_drops;
+
+    assign table_op             = table_operation;
+    assign table_index          = table_entry;
+    assign table_flush_port     = table_flush[2:0];
+    assign table_flush_one_port = table_flush[3];
+    assign table_flush_static   = table_flush[4];
+    assign table_mac            = {table_mac_hi, table_mac_lo};
+    assign table_port           = table_entry_port;
+    assign table_static         = table_entry_static;
+    assign table_valid          = table_entry_valid;
+    assign age_time             = table_age;
+
     // writes
     reg [31:0] scratch;
     wire [15:0] byte_address = {reg_addr, 2'b00};
@@ -71,6 +126,7 @@ module host_regs #(
         link_reset         <= {PORTS{1'b0}};
         core_reset_request <= 1'b0;
         host_reset_request <= 1'b0;
+        table_start        <= 1'b0;
 
         if (rst) begin
             scratch          <= 32'd0;
@@ -79,6 +135,40 @@ module host_regs #(
             mdio_command     <= 31'd0;
             port_enable      <= {PORTS{1'b1}};
             rx_reset_request <= {PORTS{1'b0}};
+            table_operation    <= 2'd0;
+            table_entry        <= 12'd0;
+            table_flush        <= 5'd0;
+            table_running      <= 1'b0;
+            table_refused      <= 1'b0;
+            table_mac_lo       <= 32'd0;
+            table_mac_hi       <= 16'd0;
+            table_entry_port   <= 3'd0;
+            table_entry_age    <= 2'd0;
+            table_entry_static <= 1'b0;
+            table_entry_valid  <= 1'b0;
+            table_age          <= 16'd300;
+            table_tick         <= 32'd62_500_000;
+        end else if (reg_write && SWITCH && byte_address[15:8] == 8'h20) begin
+            case (byte_address[7:0])
+                8'h00: if (!table_running && reg_wdata[31]) begin
+                    table_operation <= reg_wdata[29:28];
+                    table_flush     <= reg_wdata[20:16];
+                    table_entry     <= reg_wdata[11:0];
+                    table_running   <= 1'b1;
+                    table_refused   <= 1'b0;
+                    table_start     <= 1'b1;
+                end
+                8'h04: table_mac_lo <= reg_wdata;
+                8'h08: begin
+                    table_mac_hi       <= reg_wdata[15:0];
+                    table_entry_port   <= reg_wdata[18:16];
+                    table_entry_static <= reg_wdata[30];
+                    table_entry_valid  <= reg_wdata[31];
+                end
+                8'h0C: table_age  <= reg_wdata[15:0];
+                8'h10: table_tick <= reg_wdata;
+                default: ;
+            endcase
         end else if (reg_write) begin
             case (byte_address)
                 16'h0008: scratch             <= reg_wdata;
@@ -90,7 +180,7 @@ module host_regs #(
                     host_reset_request <= reg_wdata[1];
                 end
                 16'h0020: if (!mdio_busy && reg_wdata[31]) begin
-                    mdio_command <= reg_wdata[30:0];
+                    mdio_command <= {reg_wdata[30], 4'd0, reg_wdata[25:0]};
                     mdio_start   <= 1'b1;
                 end
                 default: if (port_space && byte_address[7:0] == 8'h00) begin
@@ -100,7 +190,46 @@ module host_regs #(
                 end
             endcase
         end
+
+        // A finished read loads the entry over TABLE_MAC_LO and TABLE_MAC_HI,
+        // and it wins over a host write to them in the same cycle.
+        if (!rst && SWITCH && table_done) begin
+            table_running <= 1'b0;
+            table_refused <= table_error;
+            if (table_operation == 2'd0) begin
+                table_mac_lo       <= table_read_mac[31:0];
+                table_mac_hi       <= table_read_mac[47:32];
+                table_entry_port   <= table_read_port;
+                table_entry_age    <= table_read_age;
+                table_entry_static <= table_read_static;
+                table_entry_valid  <= table_read_valid;
+            end
+        end
     end
+
+    // aging second, restarted by a write to TABLE_TICK
+    wire tick_write = reg_write && byte_address == 16'h2010;
+
+    always @(posedge clk) begin
+        age_tick <= 1'b0;
+        if (rst || !SWITCH || tick_write) begin
+            tick_count <= 32'd0;
+        end else if (table_tick != 32'd0) begin
+            if (tick_count >= table_tick - 32'd1) begin
+                tick_count <= 32'd0;
+                age_tick   <= 1'b1;
+            end else begin
+                tick_count <= tick_count + 32'd1;
+            end
+        end
+    end
+
+    // learn requests dropped by the table, card-wide
+    always @(posedge clk)
+        if (rst || !SWITCH)
+            learn_drops <= 32'd0;
+        else if (learn_dropped)
+            learn_drops <= learn_drops + 32'd1;
 
     // reads, four cycles: select, counter read, counter fold, answer
     reg        read_stage, fold_stage, answer_stage, counter_stage;
@@ -135,6 +264,15 @@ module host_regs #(
                 16'h001C: read_value <= 32'd0;
                 16'h0020: read_value <= {mdio_busy, mdio_command};
                 16'h0024: read_value <= {16'd0, mdio_data};
+                16'h0028: read_value <= VERSION;
+                16'h2000: if (SWITCH) read_value <= {table_running, table_refused, table_operation, 7'd0,
+                                                     table_flush, 4'd0, table_entry};
+                16'h2004: if (SWITCH) read_value <= table_mac_lo;
+                16'h2008: if (SWITCH) read_value <= {table_entry_valid, table_entry_static, table_entry_age,
+                                                     9'd0, table_entry_port, table_mac_hi};
+                16'h200C: if (SWITCH) read_value <= {16'd0, table_age};
+                16'h2010: if (SWITCH) read_value <= table_tick;
+                16'h2014: if (SWITCH) read_value <= learn_drops;
                 default: if (port_space) begin
                     if (byte_address[7:0] == 8'h00)
                         read_value <= {29'd0, 1'b0, rx_reset_request[port_select], port_enable[port_select]};

@@ -57,6 +57,7 @@ module tx_path #(
     output wire [35:0] ser_word,
 
     output reg         count_tx_frames,
+    output reg         count_tx_express,
     output reg  [10:0] count_tx_bytes,
     output reg         count_tx_stomped,
     output reg         count_naks_sent,
@@ -685,6 +686,7 @@ module tx_path #(
     always @(posedge clk) begin
         if (rst) begin
             count_tx_frames      <= 1'b0;
+            count_tx_express     <= 1'b0;
             count_tx_bytes       <= 11'd0;
             count_tx_stomped     <= 1'b0;
             count_naks_sent      <= 1'b0;
@@ -698,6 +700,7 @@ module tx_path #(
             waiting_for_last     <= 1'b0;
         end else begin
             count_tx_frames      <= start_express || start_bulk;
+            count_tx_express     <= start_express;
             count_tx_bytes       <= start_express ? tx_express_data[10:0] : start_bulk ? tx_bulk_data[10:0] : 11'd0;
             count_tx_stomped     <= dry_stomp || (slot && !cut && state == S_CHECK && !crc_busy
                                     && (packet == P_EXPRESS || bulk_packet) && check_bad);

@@ -3,7 +3,10 @@
 // the tag. An admitted frame is written word by word and can be read at once;
 // while nothing older is in the block RAM a word skips the RAM and goes straight
 // to the output register, so an idle reader sees it one cycle after it is taken.
+// With COPIES set (switch image) the reader can ask for the frame again on its
+// last word, and the frame's words stay in the RAM until its last copy.
 module ingress_queues #(
+    parameter        COPIES = 0,
     parameter [10:0] DEPTH = 11'd1536,
     parameter [10:0] XOFF_WORDS = 11'd640,
     parameter [10:0] XON_WORDS = 11'd512
@@ -37,6 +40,7 @@ module ingress_queues #(
     output wire        queue_express_last,
     output wire [1:0]  queue_express_bytes,
     output wire        queue_express_bad,
+    input  wire        queue_express_repeat,
 
     output wire        queue_bulk_valid,
     input  wire        queue_bulk_ready,
@@ -45,6 +49,7 @@ module ingress_queues #(
     output wire        queue_bulk_last,
     output wire [1:0]  queue_bulk_bytes,
     output wire        queue_bulk_bad,
+    input  wire        queue_bulk_repeat,
 
     output wire [10:0] queue_free_express,
     output wire [10:0] queue_free_bulk,
@@ -54,7 +59,7 @@ module ingress_queues #(
     wire [10:0] stored_express;
     wire [10:0] stored_bulk;
 
-    ingress_queue #(.DEPTH(DEPTH)) express (
+    ingress_queue #(.COPIES(COPIES), .DEPTH(DEPTH)) express (
         .clk(clk),
         .clear(rst | flush),
         .in_valid(rx_express_valid),
@@ -72,11 +77,12 @@ module ingress_queues #(
         .out_last(queue_express_last),
         .out_bytes(queue_express_bytes),
         .out_bad(queue_express_bad),
+        .out_repeat(queue_express_repeat),
         .free(queue_free_express),
         .stored(stored_express)
     );
 
-    ingress_queue #(.DEPTH(DEPTH)) bulk (
+    ingress_queue #(.COPIES(COPIES), .DEPTH(DEPTH)) bulk (
         .clk(clk),
         .clear(rst | flush),
         .in_valid(rx_bulk_valid),
@@ -94,6 +100,7 @@ module ingress_queues #(
         .out_last(queue_bulk_last),
         .out_bytes(queue_bulk_bytes),
         .out_bad(queue_bulk_bad),
+        .out_repeat(queue_bulk_repeat),
         .free(queue_free_bulk),
         .stored(stored_bulk)
     );
@@ -113,6 +120,7 @@ endmodule
 // One class: block RAM with its output register as the only read stage
 /* verilator lint_off DECLFILENAME */
 module ingress_queue #(
+    parameter        COPIES = 0,
     parameter [10:0] DEPTH = 11'd1536
 ) (
     input  wire        clk,
@@ -135,6 +143,7 @@ module ingress_queue #(
     output wire        out_last,
     output wire [1:0]  out_bytes,
     output wire        out_bad,
+    input  wire        out_repeat,
 
     output reg  [10:0] free,
     output wire [10:0] stored
@@ -157,6 +166,9 @@ module ingress_queue #(
     reg [1:0]  undecided;
     reg [10:0] frame_words;
     reg [10:0] frame_written;
+    reg [10:0] head_address;
+    reg [9:0]  head_read;
+    reg        fresh;
 
     // The admit comes two cycles after the header, while the frame's first
     // words are already in the RAM beyond the readable part.
@@ -164,13 +176,19 @@ module ingress_queue #(
     wire admit_now = decision_due && admit_valid && admit;
     wire drop_now = decision_due && !(admit_valid && admit);
 
-    wire ram_full = visible + {9'd0, undecided} == DEPTH;
+    // Words of the frame being read stay in the RAM while another copy may follow
+    wire [10:0] retained = COPIES ? {1'b0, head_read} : 11'd0;
+    wire ram_full = visible + {9'd0, undecided} + retained == DEPTH;
     wire frame_word = state == STATE_PASS || (state == STATE_DECIDE && !drop_now);
     wire write_enable = in_valid && !ram_full && (in_first || frame_word);
     wire write_visible = write_enable && !in_first && (state == STATE_PASS || admit_now);
 
     wire readable = visible != 11'd0 || (admit_now && undecided != 2'd0);
-    wire read_issue = readable && (!out_valid || out_ready);
+    wire repeat_now = COPIES && out_valid && out_ready && out_last && out_repeat;
+    wire read_issue = (readable || repeat_now) && (!out_valid || out_ready);
+    wire [10:0] issue_address = repeat_now ? head_address : read_address;
+    wire issue_header = fresh || out_last;
+    wire frame_done = out_valid && out_ready && out_last && !repeat_now;
 
     // Block RAM
     reg [35:0] memory [0:DEPTH-1];
@@ -180,7 +198,7 @@ module ingress_queue #(
         if (write_enable)
             memory[write_address] <= in_entry;
         if (read_issue)
-            read_data <= memory[read_address];
+            read_data <= memory[issue_address];
     end
 
     assign out_data = read_data[31:0];
@@ -194,7 +212,7 @@ module ingress_queue #(
     wire [10:0] reserved = state == STATE_PASS ? frame_words - frame_written : 11'd0;
     wire [10:0] free_now = DEPTH - stored - reserved;
 
-    assign stored = visible + {10'd0, out_valid};
+    assign stored = visible + (COPIES ? retained : {10'd0, out_valid});
 
     always @(posedge clk) begin
         header_age <= {header_age[0], in_valid & in_first};
@@ -202,7 +220,17 @@ module ingress_queue #(
         if (write_enable)
             write_address <= write_address == DEPTH - 11'd1 ? 11'd0 : write_address + 11'd1;
         if (read_issue)
-            read_address <= read_address == DEPTH - 11'd1 ? 11'd0 : read_address + 11'd1;
+            read_address <= issue_address == DEPTH - 11'd1 ? 11'd0 : issue_address + 11'd1;
+
+        // start of the frame under the read pointer
+        if (read_issue) begin
+            fresh <= 1'b0;
+            head_read <= issue_header ? 10'd1 : head_read + 10'd1;
+            if (issue_header)
+                head_address <= issue_address;
+        end else if (frame_done) begin
+            head_read <= 10'd0;
+        end
 
         if (read_issue)
             out_valid <= 1'b1;
@@ -210,7 +238,7 @@ module ingress_queue #(
             out_valid <= 1'b0;
 
         visible <= visible + (admit_now ? {9'd0, undecided} : 11'd0) + {10'd0, write_visible}
-                   - {10'd0, read_issue};
+                   + (repeat_now ? {1'b0, head_read} : 11'd0) - {10'd0, read_issue};
         if (write_enable)
             frame_written <= frame_written + 11'd1;
 
@@ -244,6 +272,8 @@ module ingress_queue #(
             visible <= 11'd0;
             undecided <= 2'd0;
             out_valid <= 1'b0;
+            head_read <= 10'd0;
+            fresh <= 1'b1;
         end
     end
 

@@ -5,8 +5,10 @@
 // to the transmit path.
 module llr_port #(
     parameter [2:0] PORT           = 3'd0,
-    parameter       COUNTERS       = 24,
-    parameter       DROP_IN_RESYNC = 1'b1
+    parameter       COUNTERS       = 29,
+    parameter       DROP_IN_RESYNC = 1'b1,
+    parameter       ADDRESS_TAP    = 1'b0,
+    parameter       COPIES         = 0
 ) (
     input  wire                clk,
     input  wire                rst,
@@ -34,6 +36,8 @@ module llr_port #(
     output wire                queue_bulk_last,
     output wire [1:0]          queue_bulk_bytes,
     output wire                queue_bulk_bad,
+    input  wire                queue_express_repeat,
+    input  wire                queue_bulk_repeat,
 
     // frames for this output from the fabric
     input  wire                fabric_express_valid,
@@ -50,6 +54,8 @@ module llr_port #(
     input  wire                fabric_bulk_last,
     input  wire [1:0]          fabric_bulk_bytes,
     input  wire                fabric_bulk_bad,
+    output wire                fabric_express_room,
+    output wire                fabric_bulk_room,
 
     // host and status
     input  wire [7:0]          dest_mask,
@@ -57,13 +63,21 @@ module llr_port #(
     input  wire                link_reset,
     input  wire                rx_clock_alive,
     input  wire                fabric_dropped,
+    input  wire                fabric_filtered,
     output wire                resync,
     output wire [7:0]          own_epoch,
     output wire [7:0]          peer_epoch,
     input  wire                counter_read,
     input  wire [4:0]          counter_index,
     output wire [31:0]         counter_value,
-    output wire                waiting_for_last
+    output wire                waiting_for_last,
+
+    // address table requests, switch image only
+    output wire                lookup_valid,
+    output wire                lookup_class,
+    output wire [47:0]         lookup_da,
+    output wire                learn_valid,
+    output wire [47:0]         learn_sa
 );
 
     wire [2*COUNTERS-1:0] count_inc;
@@ -143,7 +157,9 @@ module llr_port #(
     wire [10:0] queue_free_express, queue_free_bulk;
     wire        xoff;
 
-    ingress_queues u_queues (
+    ingress_queues #(
+        .COPIES (COPIES)
+    ) u_queues (
         .clk                 (clk),
         .rst                 (rst),
         .flush               (link_reset),
@@ -169,6 +185,7 @@ module llr_port #(
         .queue_express_last  (queue_express_last),
         .queue_express_bytes (queue_express_bytes),
         .queue_express_bad   (queue_express_bad),
+        .queue_express_repeat (queue_express_repeat),
         .queue_bulk_valid    (queue_bulk_valid),
         .queue_bulk_ready    (queue_bulk_ready),
         .queue_bulk_data     (queue_bulk_data),
@@ -176,10 +193,51 @@ module llr_port #(
         .queue_bulk_last     (queue_bulk_last),
         .queue_bulk_bytes    (queue_bulk_bytes),
         .queue_bulk_bad      (queue_bulk_bad),
+        .queue_bulk_repeat   (queue_bulk_repeat),
         .queue_free_express  (queue_free_express),
         .queue_free_bulk     (queue_free_bulk),
         .xoff                (xoff)
     );
+
+    // address table requests
+    generate
+        if (ADDRESS_TAP) begin : g_tap
+            address_tap u_tap (
+                .clk           (clk),
+                .rst           (rst),
+                .flush         (link_reset),
+                .express_valid (rx_express_valid),
+                .express_data  (rx_express_data),
+                .express_first (rx_express_first),
+                .express_last  (rx_express_last),
+                .express_bad   (rx_express_bad),
+                .bulk_valid    (rx_bulk_valid),
+                .bulk_data     (rx_bulk_data),
+                .bulk_first    (rx_bulk_first),
+                .bulk_last     (rx_bulk_last),
+                .bulk_bad      (rx_bulk_bad),
+                .admit_valid   (rx_admit_valid),
+                .admit         (rx_admit),
+                .admit_class   (rx_admit_class),
+                .lookup_valid  (lookup_valid),
+                .lookup_class  (lookup_class),
+                .lookup_da     (lookup_da),
+                .learn_valid   (learn_valid),
+                .learn_sa      (learn_sa)
+            );
+        end else begin : g_no_tap
+            assign lookup_valid = 1'b0;
+            assign lookup_class = 1'b0;
+            assign lookup_da    = 48'd0;
+            assign learn_valid  = 1'b0;
+            assign learn_sa     = 48'd0;
+        end
+    endgenerate
+
+    // A region that cannot take a frame of maximum length is not offered
+    // one, so that the crossbar never holds an input for this output.
+    assign fabric_express_room = 1'b1;
+    assign fabric_bulk_room    = 1'b1;
 
     // replay engine
     wire        tx_express_valid, tx_express_ready, tx_express_first, tx_express_last, tx_express_bad;
@@ -275,7 +333,7 @@ module llr_port #(
     );
 
     // transmit path
-    wire count_tx_frames, count_tx_stomped, count_naks_sent, count_acks_sent, count_inits_sent;
+    wire count_tx_frames, count_tx_express, count_tx_stomped, count_naks_sent, count_acks_sent, count_inits_sent;
     wire count_pause_sent, count_pause_received, count_stall_stomps;
 
     tx_path #(
@@ -319,6 +377,7 @@ module llr_port #(
         .ser_ready            (ser_ready),
         .ser_word             (ser_word),
         .count_tx_frames      (count_tx_frames),
+        .count_tx_express     (count_tx_express),
         .count_tx_bytes       (tx_bytes_add),
         .count_tx_stomped     (count_tx_stomped),
         .count_naks_sent      (count_naks_sent),
@@ -338,14 +397,18 @@ module llr_port #(
         .clk          (clk),
         .rst          (rst),
         .count_inc    (count_inc),
-        .rx_bytes_add (rx_bytes_add),
-        .tx_bytes_add (tx_bytes_add),
+        .rx_bytes_add     (rx_bytes_add),
+        .rx_bytes_express (rx_end_class),
+        .tx_bytes_add     (tx_bytes_add),
+        .tx_bytes_express (count_tx_express),
         .host_read    (counter_read),
         .host_index   (counter_index),
         .host_value   (counter_value)
     );
 
+    // rx_end_class belongs to the frame that rx_frames counts in the same cycle
     assign count_inc = {
+        1'b0, fabric_filtered, 2'b00, 1'b0, count_tx_express, 2'b00, 1'b0, count_rx_frames && rx_end_class,
         1'b0, count_stall_stomps,
         {1'b0, fabric_dropped} + {1'b0, count_dropped_in_resync[1]} + {1'b0, count_dropped_in_resync[0]},
         count_ecc_uncorrectable, count_ecc_corrected, count_replay_timeouts,

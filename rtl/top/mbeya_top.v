@@ -26,7 +26,7 @@ module mbeya_top #(
 );
 
     localparam PORTS    = 8;
-    localparam COUNTERS = 24;
+    localparam COUNTERS = 29;
 
     // clocks and resets
     wire tx_clk, tx90_clk, core_clk, pll_locked;
@@ -104,6 +104,18 @@ module mbeya_top #(
     wire [32*PORTS-1:0] fabric_bulk_data;
     wire [2*PORTS-1:0]  fabric_bulk_bytes;
     wire [PORTS-1:0]    fabric_dropped;
+    wire [PORTS-1:0]    queue_express_repeat, queue_bulk_repeat;
+    wire [PORTS-1:0]    fabric_filtered;
+    // ring room, switch only
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [PORTS-1:0]    fabric_express_room, fabric_bulk_room;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // address table requests; the bridge leaves them unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [PORTS-1:0]    lookup_valid, lookup_class, learn_valid;
+    wire [48*PORTS-1:0] lookup_da, learn_sa;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar port;
     generate
@@ -139,7 +151,9 @@ module mbeya_top #(
             llr_port #(
                 .PORT           (port),
                 .COUNTERS       (COUNTERS),
-                .DROP_IN_RESYNC (IMAGE != 1)
+                .DROP_IN_RESYNC (IMAGE != 1),
+                .ADDRESS_TAP    (IMAGE == 2),
+                .COPIES         (IMAGE == 2 ? 1 : 0)
             ) u_port (
                 .clk                  (core_clk),
                 .rst                  (core_rst_branch[port]),
@@ -163,6 +177,8 @@ module mbeya_top #(
                 .queue_bulk_last      (queue_bulk_last[port]),
                 .queue_bulk_bytes     (queue_bulk_bytes[2*port +: 2]),
                 .queue_bulk_bad       (queue_bulk_bad[port]),
+                .queue_express_repeat (queue_express_repeat[port]),
+                .queue_bulk_repeat    (queue_bulk_repeat[port]),
                 .fabric_express_valid (fabric_express_valid[port]),
                 .fabric_express_ready (fabric_express_ready[port]),
                 .fabric_express_data  (fabric_express_data[32*port +: 32]),
@@ -177,21 +193,45 @@ module mbeya_top #(
                 .fabric_bulk_last     (fabric_bulk_last[port]),
                 .fabric_bulk_bytes    (fabric_bulk_bytes[2*port +: 2]),
                 .fabric_bulk_bad      (fabric_bulk_bad[port]),
+                .fabric_express_room  (fabric_express_room[port]),
+                .fabric_bulk_room     (fabric_bulk_room[port]),
                 .dest_mask            (8'd1 << ((port + PORTS/2) % PORTS)),
                 .mac_address          (mac_address + port),
                 .link_reset           (link_reset[port]),
                 .rx_clock_alive       (rx_alive[port]),
                 .fabric_dropped       (fabric_dropped[port]),
+                .fabric_filtered      (fabric_filtered[port]),
                 .resync               (port_resync[port]),
                 .own_epoch            (own_epoch[8*port +: 8]),
                 .peer_epoch           (peer_epoch[8*port +: 8]),
                 .counter_read         (counter_read[port]),
                 .counter_index        (counter_index),
                 .counter_value        (counter_value[32*port +: 32]),
-                .waiting_for_last     (waiting_for_last[port])
+                .waiting_for_last     (waiting_for_last[port]),
+                .lookup_valid         (lookup_valid[port]),
+                .lookup_class         (lookup_class[port]),
+                .lookup_da            (lookup_da[48*port +: 48]),
+                .learn_valid          (learn_valid[port]),
+                .learn_sa             (learn_sa[48*port +: 48])
             );
         end
     endgenerate
+
+    // address table host port, switch image only
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        table_start, table_static, table_valid, table_flush_one_port, table_flush_static;
+    wire [1:0]  table_op;
+    wire [11:0] table_index;
+    wire [47:0] table_mac;
+    wire [2:0]  table_port, table_flush_port;
+    wire        table_age_tick;
+    wire [15:0] table_age_time;
+    wire        table_busy;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        table_done, table_error, table_read_static, table_read_valid, table_learn_dropped;
+    wire [47:0] table_read_mac;
+    wire [2:0]  table_read_port;
+    wire [1:0]  table_read_age;
 
     // fabric, units 5 and 6 in the switch image
     generate
@@ -232,10 +272,88 @@ module mbeya_top #(
                 .out_blocked       (~port_enable),
                 .dropped           (fabric_dropped)
             );
+
+            assign queue_express_repeat = {PORTS{1'b0}};
+            assign queue_bulk_repeat    = {PORTS{1'b0}};
+            assign fabric_filtered      = {PORTS{1'b0}};
+            assign table_learn_dropped  = 1'b0;
+            assign table_busy           = 1'b0;
+            assign table_done           = 1'b0;
+            assign table_error          = 1'b0;
+            assign table_read_mac       = 48'd0;
+            assign table_read_port      = 3'd0;
+            assign table_read_static    = 1'b0;
+            assign table_read_valid     = 1'b0;
+            assign table_read_age       = 2'd0;
         end else begin : g_switch
             switch_fabric #(
                 .PORTS (PORTS)
-            ) u_fabric ();
+            ) u_fabric (
+                .clk                  (core_clk),
+                .rst                  (fabric_rst),
+                .in_express_valid     (queue_express_valid),
+                .in_express_ready     (queue_express_ready),
+                .in_express_data      (queue_express_data),
+                .in_express_first     (queue_express_first),
+                .in_express_last      (queue_express_last),
+                .in_express_bytes     (queue_express_bytes),
+                .in_express_bad       (queue_express_bad),
+                .in_bulk_valid        (queue_bulk_valid),
+                .in_bulk_ready        (queue_bulk_ready),
+                .in_bulk_data         (queue_bulk_data),
+                .in_bulk_first        (queue_bulk_first),
+                .in_bulk_last         (queue_bulk_last),
+                .in_bulk_bytes        (queue_bulk_bytes),
+                .in_bulk_bad          (queue_bulk_bad),
+                .in_express_repeat    (queue_express_repeat),
+                .in_bulk_repeat       (queue_bulk_repeat),
+                .in_flush             (link_reset),
+                .out_express_valid    (fabric_express_valid),
+                .out_express_ready    (fabric_express_ready),
+                .out_express_data     (fabric_express_data),
+                .out_express_first    (fabric_express_first),
+                .out_express_last     (fabric_express_last),
+                .out_express_bytes    (fabric_express_bytes),
+                .out_express_bad      (fabric_express_bad),
+                .out_bulk_valid       (fabric_bulk_valid),
+                .out_bulk_ready       (fabric_bulk_ready),
+                .out_bulk_data        (fabric_bulk_data),
+                .out_bulk_first       (fabric_bulk_first),
+                .out_bulk_last        (fabric_bulk_last),
+                .out_bulk_bytes       (fabric_bulk_bytes),
+                .out_bulk_bad         (fabric_bulk_bad),
+                .out_express_room     (fabric_express_room),
+                .out_bulk_room        (fabric_bulk_room),
+                .out_blocked          (~port_enable | port_resync),
+                .dropped              (fabric_dropped),
+                .filtered             (fabric_filtered),
+                .lookup_valid         (lookup_valid),
+                .lookup_class         (lookup_class),
+                .lookup_da            (lookup_da),
+                .learn_valid          (learn_valid),
+                .learn_sa             (learn_sa),
+                .learn_dropped        (table_learn_dropped),
+                .age_tick             (table_age_tick),
+                .age_time             (table_age_time),
+                .host_start           (table_start),
+                .host_op              (table_op),
+                .host_index           (table_index),
+                .host_mac             (table_mac),
+                .host_port            (table_port),
+                .host_static          (table_static),
+                .host_valid           (table_valid),
+                .host_flush_port      (table_flush_port),
+                .host_flush_one_port  (table_flush_one_port),
+                .host_flush_static    (table_flush_static),
+                .host_busy            (table_busy),
+                .host_done            (table_done),
+                .host_error           (table_error),
+                .host_read_mac        (table_read_mac),
+                .host_read_port       (table_read_port),
+                .host_read_static     (table_read_static),
+                .host_read_valid      (table_read_valid),
+                .host_read_age        (table_read_age)
+            );
         end
     endgenerate
 
@@ -284,7 +402,27 @@ module mbeya_top #(
         .mdc                (mdc),
         .mdio_out           (mdio_out),
         .mdio_oe            (mdio_oe),
-        .mdio_in            (mdio)
+        .mdio_in            (mdio),
+        .table_start          (table_start),
+        .table_op             (table_op),
+        .table_index          (table_index),
+        .table_mac            (table_mac),
+        .table_port           (table_port),
+        .table_static         (table_static),
+        .table_valid          (table_valid),
+        .table_flush_port     (table_flush_port),
+        .table_flush_one_port (table_flush_one_port),
+        .table_flush_static   (table_flush_static),
+        .table_done           (table_done),
+        .table_error          (table_error),
+        .table_read_mac       (table_read_mac),
+        .table_read_port      (table_read_port),
+        .table_read_static    (table_read_static),
+        .table_read_valid     (table_read_valid),
+        .table_read_age       (table_read_age),
+        .learn_dropped        (table_learn_dropped),
+        .age_tick             (table_age_tick),
+        .age_time             (table_age_time)
     );
 
 endmodule

@@ -4,7 +4,8 @@ module tb_host_bridge;
 
     parameter IMAGE = 1;
     localparam PORTS = 8;
-    localparam COUNTERS = 24;
+    localparam COUNTERS = 29;
+    localparam SWITCH = IMAGE == 2;
     localparam TIMEOUT_CYCLES = 3000;
 
     integer seed = 1;
@@ -31,6 +32,9 @@ module tb_host_bridge;
     reg  [COUNTERS*PORTS-1:0] count_inc = 0;
     reg  [11*PORTS-1:0]      rx_bytes_add = 0;
     reg  [11*PORTS-1:0]      tx_bytes_add = 0;
+    reg  [PORTS-1:0]         rx_bytes_express = 0;
+    reg  [PORTS-1:0]         tx_bytes_express = 0;
+    reg                      learn_dropped = 1'b0;
 
     // the counters live in each port; one block per port stands in here
     wire [PORTS-1:0]    counter_read;
@@ -52,8 +56,10 @@ module tb_host_bridge;
                 .clk          (core_clk),
                 .rst          (core_rst),
                 .count_inc    (pulses),
-                .rx_bytes_add (rx_bytes_add[11*counter_port +: 11]),
-                .tx_bytes_add (tx_bytes_add[11*counter_port +: 11]),
+                .rx_bytes_add     (rx_bytes_add[11*counter_port +: 11]),
+                .rx_bytes_express (rx_bytes_express[counter_port]),
+                .tx_bytes_add     (tx_bytes_add[11*counter_port +: 11]),
+                .tx_bytes_express (tx_bytes_express[counter_port]),
                 .host_read    (counter_read[counter_port]),
                 .host_index   (counter_select),
                 .host_value   (counter_value[32*counter_port +: 32])
@@ -69,6 +75,18 @@ module tb_host_bridge;
     wire [7:0] usb_data_out, usb_bus;
     wire       usb_data_oe, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
     wire       mdc, mdio_out, mdio_oe, mdio_bus;
+
+    wire        table_start, table_valid, table_static, table_flush_one_port, table_flush_static;
+    wire [1:0]  table_op;
+    wire [11:0] table_index;
+    wire [47:0] table_mac;
+    wire [2:0]  table_port, table_flush_port;
+    wire        table_done, table_error, table_read_static, table_read_valid;
+    wire [47:0] table_read_mac;
+    wire [2:0]  table_read_port;
+    wire [1:0]  table_read_age;
+    wire        age_tick;
+    wire [15:0] age_time;
 
     host_bridge #(
         .IMAGE    (IMAGE),
@@ -106,7 +124,50 @@ module tb_host_bridge;
         .mdc                (mdc),
         .mdio_out           (mdio_out),
         .mdio_oe            (mdio_oe),
-        .mdio_in            (mdio_bus)
+        .mdio_in            (mdio_bus),
+        .table_start          (table_start),
+        .table_op             (table_op),
+        .table_index          (table_index),
+        .table_mac            (table_mac),
+        .table_port           (table_port),
+        .table_static         (table_static),
+        .table_valid          (table_valid),
+        .table_flush_port     (table_flush_port),
+        .table_flush_one_port (table_flush_one_port),
+        .table_flush_static   (table_flush_static),
+        .table_done           (table_done),
+        .table_error          (table_error),
+        .table_read_mac       (table_read_mac),
+        .table_read_port      (table_read_port),
+        .table_read_static    (table_read_static),
+        .table_read_valid     (table_read_valid),
+        .table_read_age       (table_read_age),
+        .learn_dropped        (learn_dropped),
+        .age_tick             (age_tick),
+        .age_time             (age_time)
+    );
+
+    table_host_model table_model (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .start          (table_start),
+        .op             (table_op),
+        .index          (table_index),
+        .mac            (table_mac),
+        .port           (table_port),
+        .static_entry   (table_static),
+        .valid          (table_valid),
+        .flush_port     (table_flush_port),
+        .flush_one_port (table_flush_one_port),
+        .flush_static   (table_flush_static),
+        .done           (table_done),
+        .error          (table_error),
+        .read_mac       (table_read_mac),
+        .read_port      (table_read_port),
+        .read_static    (table_read_static),
+        .read_valid     (table_read_valid),
+        .read_age       (table_read_age),
+        .age_tick       (age_tick)
     );
 
     usb_fifo_chip chip (
@@ -311,7 +372,13 @@ module tb_host_bridge;
                 model[counter_index] = model[counter_index] + rx_bytes_add[11 * (counter_index / COUNTERS) +: 11];
             else if (counter_index % COUNTERS == 9)
                 model[counter_index] = model[counter_index] + tx_bytes_add[11 * (counter_index / COUNTERS) +: 11];
-            else if (count_inc[counter_index])
+            else if (counter_index % COUNTERS == 25) begin
+                if (rx_bytes_express[counter_index / COUNTERS])
+                    model[counter_index] = model[counter_index] + rx_bytes_add[11 * (counter_index / COUNTERS) +: 11];
+            end else if (counter_index % COUNTERS == 27) begin
+                if (tx_bytes_express[counter_index / COUNTERS])
+                    model[counter_index] = model[counter_index] + tx_bytes_add[11 * (counter_index / COUNTERS) +: 11];
+            end else if (count_inc[counter_index])
                 model[counter_index] = model[counter_index] + 32'd1;
         if (watch_index >= 0 && watch_count < 16384) begin
             watch_value[watch_count] = model[watch_index];
@@ -324,14 +391,50 @@ module tb_host_bridge;
         model_busy = counting;
         if (counting || |count_inc || |rx_bytes_add || |tx_bytes_add)
         for (counter_index = 0; counter_index < COUNTERS * PORTS; counter_index = counter_index + 1)
-            count_inc[counter_index] = counting && counter_index % COUNTERS != 1 && counter_index % COUNTERS != 9
+            count_inc[counter_index] = counting && !is_byte_counter(counter_index % COUNTERS)
                 && $unsigned($random(seed)) % 100 < (counter_index * 37) % 97 + 2;
         if (counting || |rx_bytes_add || |tx_bytes_add)
         for (port = 0; port < PORTS; port = port + 1) begin
             rx_bytes_add[11 * port +: 11] = counting ? $random(seed) : 11'd0;
             tx_bytes_add[11 * port +: 11] = counting ? $random(seed) : 11'd0;
+            rx_bytes_express[port] = counting && $random(seed) % 2;
+            tx_bytes_express[port] = counting && $random(seed) % 2;
         end
     end
+
+    function is_byte_counter(input integer counter);
+        is_byte_counter = counter == 1 || counter == 9 || counter == 25 || counter == 27;
+    endfunction
+
+    // Counters of port 5 that the wrap test sets close to 2^32. The RAM word
+    // is written only in a cycle in which the scanner is not folding it, or
+    // the fold would write the old value back.
+    function integer wrap_counter(input integer choice);
+        wrap_counter = choice == 0 ? 1 : choice == 1 ? 9 : choice == 2 ? 25 : choice == 3 ? 27 : 24;
+    endfunction
+
+    function [31:0] wrap_start(input integer counter);
+        wrap_start = is_byte_counter(counter) ? 32'hFFFE_0000 : 32'hFFFF_FF80;
+    endfunction
+
+    task preload_port5;
+        integer choice;
+        reg clash;
+        begin
+            clash = 1'b1;
+            while (clash) begin
+                @(posedge core_clk);
+                #1;
+                clash = 1'b0;
+                for (choice = 0; choice < 5; choice = choice + 1)
+                    if (g_counters[5].u_counters.fold_index == wrap_counter(choice)) clash = 1'b1;
+            end
+            for (choice = 0; choice < 5; choice = choice + 1) begin
+                g_counters[5].u_counters.store[wrap_counter(choice)] = wrap_start(wrap_counter(choice));
+                model[COUNTERS * 5 + wrap_counter(choice)] = wrap_start(wrap_counter(choice));
+            end
+        end
+    endtask
 
     function [15:0] counter_address(input integer index);
         counter_address = 16'h1040 + 16'h0100 * (index / COUNTERS) + 4 * (index % COUNTERS);
@@ -411,6 +514,186 @@ module tb_host_bridge;
         end
     endtask
 
+    // address table registers, switch image
+    localparam TABLE_CMD = 16'h2000, TABLE_MAC_LO = 16'h2004, TABLE_MAC_HI = 16'h2008;
+    localparam TABLE_AGE = 16'h200C, TABLE_TICK = 16'h2010, TABLE_LEARN_DROPS = 16'h2014;
+
+    task table_wait_idle(output [31:0] command);
+        integer polls;
+        begin
+            polls = 0;
+            read_register(TABLE_CMD, command);
+            while (command[31] === 1'b1 && polls < 100) begin
+                repeat (20) @(posedge core_clk);
+                read_register(TABLE_CMD, command);
+                polls = polls + 1;
+            end
+            if (command[31] !== 1'b0) fail("TABLE_CMD stays busy");
+        end
+    endtask
+
+    task table_command(input [31:0] command, output [31:0] final_command);
+        reg [31:0] running;
+        integer starts_before;
+        begin
+            starts_before = table_model.starts;
+            write_register(TABLE_CMD, command);
+            read_register(TABLE_CMD, running);
+            check(running[31] === 1'b1, "TABLE_CMD busy after start", running, command);
+            table_wait_idle(final_command);
+            check(table_model.starts == starts_before + 1, "table commands per start", table_model.starts - starts_before, 1);
+            check(final_command[29:0] === (command[29:0] & 32'h301F0FFF), "TABLE_CMD fields after the command",
+                  final_command, command & 32'h301F0FFF);
+        end
+    endtask
+
+    task table_reset_values;
+        begin
+            expect_register(TABLE_CMD, 32'hFFFFFFFF, 32'h0, "TABLE_CMD reset");
+            expect_register(TABLE_MAC_LO, 32'hFFFFFFFF, 32'h0, "TABLE_MAC_LO reset");
+            expect_register(TABLE_MAC_HI, 32'hFFFFFFFF, 32'h0, "TABLE_MAC_HI reset");
+            expect_register(TABLE_AGE, 32'hFFFFFFFF, 32'd300, "TABLE_AGE reset");
+            expect_register(TABLE_TICK, 32'hFFFFFFFF, 32'd62_500_000, "TABLE_TICK reset");
+            expect_register(TABLE_LEARN_DROPS, 32'hFFFFFFFF, 32'h0, "TABLE_LEARN_DROPS reset");
+            check(age_time === 16'd300, "age_time pins after reset", age_time, 300);
+        end
+    endtask
+
+    // first aging tick after a TABLE_TICK write on the register bus
+    integer bus_cycle = 0, tick_write_cycle = -1, first_tick_cycle = -1;
+    always @(posedge core_clk) begin
+        bus_cycle = bus_cycle + 1;
+        if (dut.reg_write === 1'b1 && dut.reg_addr === 14'h0804) begin
+            tick_write_cycle = bus_cycle;
+            first_tick_cycle = -1;
+        end
+        if (age_tick === 1'b1 && first_tick_cycle < 0 && tick_write_cycle >= 0)
+            first_tick_cycle = bus_cycle;
+    end
+
+    integer learn_drops = 0;
+    reg     dropping = 1'b0;
+    always @(posedge core_clk) begin
+        if (core_rst) learn_drops = 0;
+        else if (learn_dropped) learn_drops = learn_drops + 1;
+        #1 learn_dropped = dropping && $unsigned($random(seed)) % 100 < 30;
+    end
+
+    task table_tests;
+        reg [31:0] command;
+        integer ticks_seen, drops_before, starts_before;
+        begin
+            // write an entry, age bits not writable
+            write_register(TABLE_MAC_LO, 32'h33221100);
+            write_register(TABLE_MAC_HI, 32'hF0055544);
+            expect_register(TABLE_MAC_LO, 32'hFFFFFFFF, 32'h33221100, "TABLE_MAC_LO read back");
+            expect_register(TABLE_MAC_HI, 32'hFFFFFFFF, 32'hC0055544, "TABLE_MAC_HI read back");
+            table_model.delay = 60;
+            table_command(32'h900002A7, command);
+            check(command === 32'h100002A7, "TABLE_CMD after a write", command, 32'h100002A7);
+            check(table_model.last_op === 2'd1 && table_model.last_index === 12'h2A7, "table write operation and index",
+                  {table_model.last_op, table_model.last_index}, {2'd1, 12'h2A7});
+            check(table_model.last_mac === 48'h554433221100 && table_model.last_port === 3'd5 && table_model.last_static === 1'b1
+                  && table_model.last_valid === 1'b1, "table write entry fields", table_model.last_mac[31:0], 32'h33221100);
+
+            // a command while busy, and a read over a host write
+            table_model.delay = 300;
+            write_register(TABLE_CMD, 32'h800002A7);
+            write_register(TABLE_CMD, 32'hA0000111);
+            write_register(TABLE_MAC_LO, 32'hDEAD0001);
+            table_wait_idle(command);
+            check(table_model.last_op === 2'd0 && table_model.last_index === 12'h2A7, "TABLE_CMD keeps the first command",
+                  {table_model.last_op, table_model.last_index}, {2'd0, 12'h2A7});
+            check(command === 32'h000002A7, "TABLE_CMD after a read", command, 32'h000002A7);
+            expect_register(TABLE_MAC_LO, 32'hFFFFFFFF, 32'h33221100, "TABLE_MAC_LO after a read");
+            expect_register(TABLE_MAC_HI, 32'hFFFFFFFF, 32'hE0055544, "TABLE_MAC_HI after a read, age 2");
+
+            // a refused write sets bit 30 until the next command
+            table_model.delay = 80;
+            write_register(TABLE_MAC_LO, 32'h33221101);
+            write_register(TABLE_MAC_HI, 32'h80025544);
+            table_command(32'h90000010, command);
+            check(command === 32'h50000010, "TABLE_CMD after a refused write", command, 32'h50000010);
+            table_command(32'h80000010, command);
+            check(command === 32'h00000010, "TABLE_CMD after the next command", command, 32'h00000010);
+            expect_register(TABLE_MAC_HI, 32'hFFFFFFFF, 32'h10000000, "TABLE_MAC_HI of an entry never written");
+
+            // delete, then read back
+            table_command(32'hA00002A7, command);
+            check(table_model.last_op === 2'd2 && table_model.last_index === 12'h2A7, "table delete operation and index",
+                  {table_model.last_op, table_model.last_index}, {2'd2, 12'h2A7});
+            table_command(32'h800002A7, command);
+            expect_register(TABLE_MAC_HI, 32'h80000000, 32'h0, "TABLE_MAC_HI valid after a delete");
+
+            // flush all learned entries, then port 6 with static ones
+            table_command(32'hB0000000, command);
+            check(table_model.last_op === 2'd3 && table_model.last_flush_one_port === 1'b0 && table_model.last_flush_static === 1'b0,
+                  "flush of all dynamic entries", {table_model.last_op, table_model.last_flush_one_port, table_model.last_flush_static},
+                  {2'd3, 2'b00});
+            table_command(32'hB01E0000, command);
+            check(command === 32'h301E0000, "TABLE_CMD after a flush of one port", command, 32'h301E0000);
+            check(table_model.last_op === 2'd3 && table_model.last_flush_one_port === 1'b1 && table_model.last_flush_static === 1'b1
+                  && table_model.last_flush_port === 3'd6, "flush of port 6 with static entries",
+                  {table_model.last_op, table_model.last_flush_one_port, table_model.last_flush_static, table_model.last_flush_port},
+                  {2'd3, 2'b11, 3'd6});
+
+            // a write without bit 31 starts nothing
+            starts_before = table_model.starts;
+            write_register(TABLE_CMD, 32'h10000ABC);
+            expect_register(TABLE_CMD, 32'hFFFFFFFF, 32'h301E0000, "TABLE_CMD without start");
+            check(table_model.starts == starts_before, "no table command without bit 31",
+                  table_model.starts - starts_before, 0);
+
+            // aging time
+            write_register(TABLE_AGE, 32'hABCD1234);
+            expect_register(TABLE_AGE, 32'hFFFFFFFF, 32'h00001234, "TABLE_AGE read back");
+            check(age_time === 16'h1234, "age_time pins", age_time, 16'h1234);
+            write_register(TABLE_AGE, 32'h0);
+            check(age_time === 16'h0, "age_time pins at zero", age_time, 0);
+
+            // aging second of 62,500,000, 40, 1 and 0 cycles
+            check(table_model.ticks == 0, "no aging tick at the reset TABLE_TICK", table_model.ticks, 0);
+            write_register(TABLE_TICK, 32'd40);
+            table_model.clear_spacing;
+            repeat (40) @(posedge core_clk);
+            check(first_tick_cycle - tick_write_cycle == 41, "first aging tick TABLE_TICK + 1 cycles after the write",
+                  first_tick_cycle - tick_write_cycle, 41);
+            repeat (400) @(posedge core_clk);
+            check(table_model.min_spacing == 40 && table_model.max_spacing == 40, "aging tick every TABLE_TICK cycles",
+                  {table_model.min_spacing[15:0], table_model.max_spacing[15:0]}, {16'd40, 16'd40});
+            expect_register(TABLE_TICK, 32'hFFFFFFFF, 32'd40, "TABLE_TICK read back");
+            write_register(TABLE_TICK, 32'd1);
+            table_model.clear_spacing;
+            repeat (100) @(posedge core_clk);
+            check(table_model.ticks >= 99 && table_model.min_spacing == 1 && table_model.max_spacing == 1,
+                  "aging tick every cycle at TABLE_TICK 1", table_model.ticks, 100);
+            write_register(TABLE_TICK, 32'd0);
+            table_model.clear_spacing;
+            repeat (2000) @(posedge core_clk);
+            check(table_model.ticks == 0, "no aging tick at TABLE_TICK 0", table_model.ticks, 0);
+            write_register(TABLE_TICK, 32'd62_500_000);
+            table_model.clear_spacing;
+            repeat (2000) @(posedge core_clk);
+            check(table_model.ticks == 0, "no aging tick soon after TABLE_TICK is restored", table_model.ticks, 0);
+            expect_register(TABLE_TICK, 32'hFFFFFFFF, 32'd62_500_000, "TABLE_TICK restored");
+
+            // learn drops while counting and after, and a write ignored
+            dropping = 1'b1;
+            for (ticks_seen = 0; ticks_seen < 8; ticks_seen = ticks_seen + 1) begin
+                drops_before = learn_drops;
+                read_register(TABLE_LEARN_DROPS, command);
+                check(command >= drops_before && command <= learn_drops, "TABLE_LEARN_DROPS while counting",
+                      command, drops_before);
+            end
+            dropping = 1'b0;
+            repeat (5) @(posedge core_clk);
+            write_register(TABLE_LEARN_DROPS, 32'h0);
+            expect_register(TABLE_LEARN_DROPS, 32'hFFFFFFFF, learn_drops, "TABLE_LEARN_DROPS after counting stops");
+            check(learn_drops > 20, "learn drops counted in the test", learn_drops, 20);
+            check(table_model.errors == 0, "table model assertions", table_model.errors, 0);
+        end
+    endtask
+
     // release a reset on an edge of its own domain, as the shell synchronizers do
     task release_host_reset;
         begin
@@ -444,6 +727,7 @@ module tb_host_bridge;
         // identity and reset values
         expect_register(16'h0000, 32'hFFFFFFFF, 32'h4D4C4C52, "ID");
         expect_register(16'h0004, 32'hFFFFFFFF, IMAGE, "IMAGE");
+        expect_register(16'h0028, 32'hFFFFFFFF, 32'h01001D00, "VERSION");
         expect_register(16'h0008, 32'hFFFFFFFF, 32'h0, "SCRATCH reset");
         expect_register(16'h0010, 32'h000000FF, 32'hFF, "PHY_RESET reset");
         check(phy_reset === 8'hFF, "phy_reset pins after reset", phy_reset, 8'hFF);
@@ -456,12 +740,8 @@ module tb_host_bridge;
             expect_register(16'h1000 + 16'h100 * index, 32'h7, 32'h1, "PORT_CTRL reset");
         check(port_enable === 8'hFF && rx_reset_request === 8'h00 && link_reset === 8'h00,
               "port controls after reset", {port_enable, rx_reset_request, link_reset}, 24'hFF0000);
-        if (IMAGE != 1) begin
-            expect_quiet("no stray answer bytes");
-            $display("%0s tb_host_bridge image %0d: %0d checks, %0d errors", errors + chip.errors == 0 ? "PASS" : "FAIL",
-                     IMAGE, checks, errors + chip.errors);
-            $finish;
-        end
+        if (SWITCH)
+            table_reset_values;
         $display("INFO %0t identity and reset values done", $time);
 
         // scratch and read-only registers
@@ -472,19 +752,21 @@ module tb_host_bridge;
         end
         write_register(16'h0000, 32'h0);
         write_register(16'h0004, 32'h0);
+        write_register(16'h0028, 32'h0);
         expect_register(16'h0000, 32'hFFFFFFFF, 32'h4D4C4C52, "ID after a write");
         expect_register(16'h0004, 32'hFFFFFFFF, IMAGE, "IMAGE after a write");
+        expect_register(16'h0028, 32'hFFFFFFFF, 32'h01001D00, "VERSION after a write");
 
         // unused addresses
         for (index = 0; index < 10; index = index + 1) begin
             case (index)
-                0: address = 16'h0028;
+                0: address = 16'h002C;
                 1: address = 16'h003C;
                 2: address = 16'h0100;
                 3: address = 16'h0FFC;
                 4: address = 16'h1008;
                 5: address = 16'h103C;
-                6: address = 16'h10A0;
+                6: address = 16'h10B4;
                 7: address = 16'h17FC;
                 8: address = 16'h1800;
                 default: address = 16'hFFFC;
@@ -492,7 +774,19 @@ module tb_host_bridge;
             write_register(address, 32'h12345678);
             expect_register(address, 32'hFFFFFFFF, 32'hDEADC0DE, "unused address");
         end
-        expect_register(16'h2000, 32'hFFFFFFFF, 32'hDEADC0DE, "table registers in the bridge image");
+        for (index = 0; index < 4; index = index + 1) begin
+            address = index == 0 ? 16'h2018 : index == 1 ? 16'h20FC : index == 2 ? 16'h2100 : 16'h7FFC;
+            write_register(address, 32'h12345678);
+            expect_register(address, 32'hFFFFFFFF, 32'hDEADC0DE, "unused address after the table registers");
+        end
+        if (!SWITCH) begin
+            for (address = 16'h2000; address <= 16'h2014; address = address + 4) begin
+                write_register(address, address == 16'h2000 ? 32'hB000_0005 : 32'h0000_0001);
+                expect_register(address, 32'hFFFFFFFF, 32'hDEADC0DE, "table registers in the bridge image");
+            end
+            check(table_model.starts == 0, "no table command in the bridge image", table_model.starts, 0);
+            check(age_tick === 1'b0 && table_model.ticks == 0, "no aging tick in the bridge image", table_model.ticks, 0);
+        end
         expect_register(16'h0008, 32'hFFFFFFFF, 32'h80000000, "SCRATCH after unused writes");
         $display("INFO %0t scratch and unused addresses done", $time);
 
@@ -595,17 +889,44 @@ module tb_host_bridge;
                              port_resync[index], rx_alive[index]}, "PORT_STATUS");
         $display("INFO %0t STATUS and PORT_STATUS done", $time);
 
-        // counters, each read while every counter increments
+        if (SWITCH) begin
+            table_tests;
+            $display("INFO %0t address table registers done", $time);
+        end
+
+        // Counters, each read while every counter increments. The read path
+        // does not depend on the image, so the switch image reads only port 3
+        // while counting, to save run time.
         counting = 1'b1;
         for (index = 0; index < COUNTERS * PORTS; index = index + 1)
-            read_counter_while_counting(index);
-        for (index = 0; index < 64; index = index + 1)
-            read_counter_while_counting(COUNTERS * (index % PORTS) + (index % 2 ? 9 : 1));
+            if (!SWITCH || index / COUNTERS == 3)
+                read_counter_while_counting(index);
+        for (index = 0; index < (SWITCH ? 16 : 64); index = index + 1)
+            read_counter_while_counting(COUNTERS * (index % PORTS) + (index % 4 == 0 ? 1 : index % 4 == 1 ? 9 :
+                                                                      index % 4 == 2 ? 25 : 27));
         counting = 1'b0;
         repeat (20) @(posedge core_clk);
         for (index = 0; index < COUNTERS * PORTS; index = index + 1)
             expect_register(counter_address(index), 32'hFFFFFFFF, model[index], "counter after counting stops");
         $display("INFO %0t counters done, rx_bytes of port 0 at 0x%08h", $time, model[1]);
+
+        // wrap at 2^32
+        preload_port5;
+        for (index = 0; index < 5; index = index + 1)
+            expect_register(counter_address(COUNTERS * 5 + wrap_counter(index)), 32'hFFFFFFFF,
+                            wrap_start(wrap_counter(index)), "counter preloaded below the wrap");
+        counting = 1'b1;
+        for (index = 0; index < 40; index = index + 1)
+            read_counter_while_counting(COUNTERS * 5 + wrap_counter(index % 5));
+        counting = 1'b0;
+        repeat (20) @(posedge core_clk);
+        for (index = 0; index < 5; index = index + 1) begin
+            check(model[COUNTERS * 5 + wrap_counter(index)] < 32'h1000_0000, "counter model wrapped",
+                  model[COUNTERS * 5 + wrap_counter(index)], 0);
+            expect_register(counter_address(COUNTERS * 5 + wrap_counter(index)), 32'hFFFFFFFF,
+                            model[COUNTERS * 5 + wrap_counter(index)], "counter after the wrap");
+        end
+        $display("INFO %0t counter wrap done, rx_bytes of port 5 at 0x%08h", $time, model[COUNTERS * 5 + 1]);
 
         // MDIO write and read frames
         chip.rxf_gap_percent = 0;
@@ -616,6 +937,10 @@ module tb_host_bridge;
         mdio_transfer(1'b0, 5'd16, 5'd0, 16'h8001);
         mdio_transfer(1'b1, 5'd16, 5'd0, 16'h0);
         mdio_transfer(1'b1, 5'd0, 5'd1, 16'h0);
+
+        read_register(MDIO_DATA, value);
+        mdio_transfer(1'b0, 5'd12, 5'd21, 16'h6C35);
+        expect_register(MDIO_DATA, 32'hFFFFFFFF, value, "MDIO_DATA kept over a write frame");
 
         // a command while busy is ignored, and a PHY_RESET write does not cut the frame
         frames_before = phy.frames;
@@ -680,6 +1005,8 @@ module tb_host_bridge;
         expect_register(16'h1000, 32'h7, 32'h1, "PORT_CTRL back to its reset value");
         expect_register(counter_address(0), 32'hFFFFFFFF, 32'h0, "rx_frames of port 0 after the core reset");
         expect_register(counter_address(1), 32'hFFFFFFFF, 32'h0, "rx_bytes of port 0 after the core reset");
+        if (SWITCH)
+            table_reset_values;
         expect_quiet("no stray answer bytes after the core reset");
         $display("INFO %0t core reset alone done", $time);
 
@@ -688,7 +1015,7 @@ module tb_host_bridge;
         errors = errors + chip.errors + phy.errors;
         $display("INFO usb: %0d bytes taken, %0d written; mdio: %0d frames", chip.bytes_taken,
                  chip.bytes_written, phy.frames);
-        $display("%0s tb_host_bridge: %0d checks, %0d errors", errors == 0 ? "PASS" : "FAIL", checks, errors);
+        $display("%0s tb_host_bridge image %0d: %0d checks, %0d errors", errors == 0 ? "PASS" : "FAIL", IMAGE, checks, errors);
         $finish;
     end
 

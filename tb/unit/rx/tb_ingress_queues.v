@@ -1,4 +1,4 @@
-// Ingress queue testbench: admission, cut-through timing, room, xoff and flush
+// Ingress queue testbench: admission, cut-through timing, room, xoff, flush and copies
 `timescale 1ns / 1ps
 
 module tb_ingress_queues;
@@ -68,8 +68,64 @@ module tb_ingress_queues;
         .xoff(xoff)
     );
 
+    // The same queues with copies on see the same words. They must read
+    // exactly like the bridge's until the reader asks for a frame again.
+    reg        copy_mode = 1'b0;
+    reg        copy_ready = 1'b0;
+    reg        copy_repeat = 1'b0;
+    wire       copy_valid [0:1];
+    wire [31:0] copy_data [0:1];
+    wire       copy_first [0:1];
+    wire       copy_last [0:1];
+    wire [1:0] copy_bytes [0:1];
+    wire       copy_bad [0:1];
+    wire [10:0] copy_free_express, copy_free_bulk;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    ingress_queues #(.COPIES(1)) copies (
+        .clk(clk),
+        .rst(rst),
+        .flush(flush),
+        .rx_express_valid(in_valid[1]),
+        .rx_express_data(in_data[1]),
+        .rx_express_first(in_first[1]),
+        .rx_express_last(in_last[1]),
+        .rx_express_bytes(in_bytes[1]),
+        .rx_express_bad(in_bad[1]),
+        .rx_bulk_valid(in_valid[0]),
+        .rx_bulk_data(in_data[0]),
+        .rx_bulk_first(in_first[0]),
+        .rx_bulk_last(in_last[0]),
+        .rx_bulk_bytes(in_bytes[0]),
+        .rx_bulk_bad(in_bad[0]),
+        .rx_admit_valid(admit_valid),
+        .rx_admit(admit),
+        .rx_admit_class(admit_class),
+        .queue_express_valid(copy_valid[1]),
+        .queue_express_ready(copy_mode ? copy_ready : ready[1]),
+        .queue_express_data(copy_data[1]),
+        .queue_express_first(copy_first[1]),
+        .queue_express_last(copy_last[1]),
+        .queue_express_bytes(copy_bytes[1]),
+        .queue_express_bad(copy_bad[1]),
+        .queue_express_repeat(copy_mode && copy_repeat),
+        .queue_bulk_valid(copy_valid[0]),
+        .queue_bulk_ready(copy_mode ? 1'b0 : ready[0]),
+        .queue_bulk_data(copy_data[0]),
+        .queue_bulk_first(copy_first[0]),
+        .queue_bulk_last(copy_last[0]),
+        .queue_bulk_bytes(copy_bytes[0]),
+        .queue_bulk_bad(copy_bad[0]),
+        .queue_bulk_repeat(1'b0),
+        .queue_free_express(copy_free_express),
+        .queue_free_bulk(copy_free_bulk),
+        .xoff()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
     integer cycle = 0;
     integer errors = 0;
+    integer copy_mismatches = 0;
     always @(posedge clk) cycle <= cycle + 1;
 
     // Plan: one entry per cycle, {valid, class, admit decision, first, last, bad, bytes, data}
@@ -242,6 +298,19 @@ module tb_ingress_queues;
         end
     end
 
+    always @(posedge clk)
+        if (!rst && !flush && !copy_mode)
+            for (c = 0; c < 2; c = c + 1)
+                if ({copy_valid[c], copy_first[c], copy_last[c], copy_bad[c], copy_bytes[c]} !==
+                        {out_valid[c], out_first[c], out_last[c], out_bad[c], out_bytes[c]}
+                        || (out_valid[c] && copy_data[c] !== out_data[c])) begin
+                    if (copy_mismatches == 0) begin
+                        $display("FAIL copies: class %0d reads differently from the bridge queue at cycle %0d", c, cycle);
+                        errors = errors + 1;
+                    end
+                    copy_mismatches = copy_mismatches + 1;
+                end
+
     always @(negedge clk) begin
         ready[0] <= ($random(seed_ready) & 32'h7FFFFFFF) % 100 < ready_percent[0];
         ready[1] <= ($random(seed_ready) & 32'h7FFFFFFF) % 100 < ready_percent[1];
@@ -305,6 +374,56 @@ module tb_ingress_queues;
     endtask
 
     integer i, n, assertions_before;
+
+    // Read express frames with copies: copies_of[f] reads of frame f, each
+    // word checked against the plan; the reader stalls at random.
+    integer copies_of [0:7];
+    integer frame_start [0:7];
+    integer frame_count;
+    integer seed_copy = 3;
+
+    task read_copies;
+        input integer frames;
+        input integer limit;
+        integer f, left, index, waited;
+        reg [36:0] want_copy;
+        begin
+            f = 0;
+            left = copies_of[0];
+            index = 0;
+            waited = 0;
+            while (f < frames && waited < limit) begin
+                #2;
+                copy_ready = ($random(seed_copy) & 3) != 0;
+                copy_repeat = left > 1;
+                @(posedge clk);
+                waited = waited + 1;
+                if (copy_valid[1] && copy_ready) begin
+                    want_copy = expect_word[1][frame_start[f] + index];
+                    if ({copy_first[1], copy_last[1], copy_bad[1], copy_bytes[1], copy_data[1]} !== want_copy) begin
+                        $display("FAIL copies: frame %0d copy %0d word %0d is %08h, expected %08h", f,
+                                 copies_of[f] - left, index, copy_data[1], want_copy[31:0]);
+                        errors = errors + 1;
+                    end
+                    index = index + 1;
+                    if (copy_last[1]) begin
+                        index = 0;
+                        left = left - 1;
+                        if (left == 0) begin
+                            f = f + 1;
+                            left = f < frames ? copies_of[f] : 0;
+                        end
+                    end
+                end
+            end
+            #2 copy_ready = 1'b0;
+            copy_repeat = 1'b0;
+            if (f < frames) begin
+                $display("FAIL copies: %0d of %0d frames read in %0d cycles", f, frames, limit);
+                errors = errors + 1;
+            end
+        end
+    endtask
 
     wire [31:0] assertions = dut.express.admit_errors + dut.express.room_errors + dut.express.full_errors +
                              dut.express.early_errors + dut.bulk.admit_errors + dut.bulk.room_errors +
@@ -500,6 +619,78 @@ module tb_ingress_queues;
         @(negedge clk) flush = 1'b1;
         @(negedge clk) flush = 1'b0;
         ready_percent[0] = 100;
+
+        // 7. copies: a frame read again stays in the RAM until its last copy
+        if (copy_mismatches != 0)
+            $display("INFO copies: %0d cycles where the queues with copies read differently", copy_mismatches);
+        @(negedge clk) flush = 1'b1;
+        @(negedge clk) flush = 1'b0;
+        copy_mode = 1'b1;
+        ready_percent[0] = 0;
+        ready_percent[1] = 0;
+        reset_plan;
+        frame_start[0] = expect_write[1];
+        add_frame(1'b1, 1'b1, 200, 1, 1'b0, -1, 0, 1'b0);
+        frame_start[1] = expect_write[1];
+        add_frame(1'b1, 1'b1, 64, 1, 1'b0, -1, 0, 1'b0);
+        frame_start[2] = expect_write[1];
+        add_frame(1'b1, 1'b1, 301, 1, 1'b0, -1, 0, 1'b0);
+        play;
+        repeat (4) @(posedge clk);
+        #1;
+        if (copy_free_express !== 11'd1536 - 11'd142) begin
+            $display("FAIL copies: %0d words free with 142 stored", copy_free_express);
+            errors = errors + 1;
+        end
+        copies_of[0] = 3;
+        read_copies(1, 2000);
+        repeat (3) @(posedge clk);
+        #1;
+        if (copy_free_express !== 11'd1536 - 11'd92) begin
+            $display("FAIL copies: %0d words free after three copies of a 50-word frame, expected %0d",
+                     copy_free_express, 1536 - 92);
+            errors = errors + 1;
+        end
+        copies_of[0] = 1;
+        copies_of[1] = 2;
+        frame_start[0] = frame_start[1];
+        frame_start[1] = frame_start[2];
+        read_copies(2, 2000);
+        repeat (3) @(posedge clk);
+        #1;
+        if (copy_free_express !== 11'd1536 || copy_valid[1]) begin
+            $display("FAIL copies: %0d words free after the last copy", copy_free_express);
+            errors = errors + 1;
+        end else
+            $display("INFO copies: frames read 3, 1 and 2 times, every word checked, queue empty after the last copy");
+
+        // a flush in the middle of a copy empties the queue
+        reset_plan;
+        frame_start[0] = expect_write[1];
+        add_frame(1'b1, 1'b1, 400, 1, 1'b0, -1, 0, 1'b0);
+        play;
+        for (n = 0; n < 30; n = n + 1) begin
+            #2 copy_ready = 1'b1;
+            copy_repeat = 1'b1;
+            @(posedge clk);
+        end
+        #2 copy_ready = 1'b0;
+        @(negedge clk) flush = 1'b1;
+        @(negedge clk) flush = 1'b0;
+        @(posedge clk) #1;
+        if (copy_free_express !== 11'd1536 || copy_valid[1]) begin
+            $display("FAIL copies: flush in a copy left %0d words free, output valid %b", copy_free_express, copy_valid[1]);
+            errors = errors + 1;
+        end
+        reset_plan;
+        frame_start[0] = expect_write[1];
+        add_frame(1'b1, 1'b1, 90, 1, 1'b0, -1, 0, 1'b0);
+        play;
+        copies_of[0] = 2;
+        read_copies(1, 500);
+        copy_mode = 1'b0;
+        @(negedge clk) flush = 1'b1;
+        @(negedge clk) flush = 1'b0;
 
         if (errors == 0)
             $display("PASS ingress_queues");
