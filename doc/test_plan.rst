@@ -30,7 +30,7 @@ the cards.
    * - Target
      - What it runs
    * - ``test-tb``
-     - every ``tests/cases/tb_*.stim`` except ``tb_harness_*`` on the two cards, 240 s wall-clock limit per case, ``TB_JOBS`` (12) cases at a time on one build
+     - every ``tests/cases/tb_*.stim`` except ``tb_harness_*``, and every ``tests/cases/model_*.stim``, on the two cards, 240 s wall-clock limit per case, ``TB_JOBS`` (12) cases at a time on one build
    * - ``test-tb-harness``
      - every ``tests/cases/tb_harness_*.stim`` on the stand-in, then ``tb_harness_flips`` with the planted replay fault, which must be caught, then the harness plants below
    * - ``test-tb-plants``
@@ -38,7 +38,19 @@ the cards.
 
 A stage fails when any case fails, when a trace is missing or does not end
 with its ``end`` line, when a simulation crashes or runs past its limit, when
-the checker is missing or exits non-zero, and when no case is found.
+the checker is missing or exits non-zero, and when no case is found. Two
+lists in ``mk/tb.mk`` qualify this. A case in ``TB_KNOWN_MISSES`` fails for
+a reason written beside it. It still runs every time, it counts only when
+the checker ran and failed it, and the stage fails when it starts to pass. A
+case in ``TB_SKIPPED`` cannot be judged yet and is left out of every stage,
+which prints it as skipped on every run.
+
+At its end the bench prints the resume offsets that it saw at each card
+output, and ``run_tb.py`` repeats them in its report. A resume offset is the
+distance in bytes from a cut that a card output made in a bulk frame to the
+next cut of the same frame on the link into that card (the cuts of the
+latest copy of the frame on each link). ``tb_r1_short_resume`` fails unless
+A.0 shows every offset from 0 to 120 bytes in steps of 4.
 
 ``run_tb.py`` rebuilds when the digest of its command line and of every
 source differs from the one stored with the binary. File times are not used,
@@ -59,6 +71,11 @@ negative times, so the file stays in time order. Flip statements count frames
 from time zero. At 2 us each host model writes ``SCRATCH`` and reads it
 back, so every run also shows that a register write lands.
 
+Both cards must report within 2 ms and the endpoints within 3 ms
+(``link_up``), and a run whose links do not come up ends there. The plusarg
+``+link_up_limit_us=N`` sets the first limit to *N* us and the second to
+1.5 *N*, for the planted fault below.
+
 Models
 ------
 
@@ -72,6 +89,11 @@ and forwards it 90 degrees late, as the card does.
 * It sends the frames of its ``flow`` and ``frame`` statements in statement
   order per class, with the contents of the interface's "Frame contents",
   and writes a ``send`` line when a frame first starts.
+* An express frame of a ``frame`` statement that falls due while the
+  endpoint sends a bulk frame cuts that bulk frame at its next legal point,
+  as a neighbouring card would. The statement's time therefore sets the
+  upstream cut to within four bytes. Express frames of ``flow`` statements
+  wait for the bulk frame to end.
 * Sequence numbers run per class. Unacked frames stay in a replay ring of at
   most 128 frames per class. A NAK or a replay timeout (64 us) rewinds the
   class (go-back-N), and four timeouts in a row without ack progress and
@@ -85,12 +107,15 @@ and forwards it 90 degrees late, as the card does.
   NAK still waiting to go out is dropped when the frame it names arrives.
   NAK and INIT go out before any data frame. Endpoint queues are unbounded,
   so it never refuses a frame.
-* It starts in resync with ``lost`` set and no peer epoch recorded, sends
-  INIT at once and every 16 us, answers every INIT that has ``resync`` set,
-  and follows the INIT rules of the specification's Resync section. Its INIT
-  carries its ``acked`` numbers. A receive clock without edges for 512 ns also
-  starts a resync. The epoch moves only on entry from normal operation, or on
-  a reset while ``lost`` is still clear.
+* It starts as a configured port does, in resync at epoch 0 with ``lost``
+  set and no peer epoch recorded. It sends INIT at once and every 16 us,
+  answers every INIT that has ``resync`` set, and follows the INIT exchange
+  and epoch rules of the specification's Resync section: an INIT with epoch
+  0 is always new and never recorded, an endpoint at epoch 0 takes the echo
+  plus one from the first INIT it accepts, and it leaves resync on an echo
+  of its own nonzero epoch. Its INIT carries its ``acked`` numbers and the
+  recorded peer epoch as echo (0 when there is none). A receive clock
+  without edges for 512 ns also starts a resync.
 * In resync it takes no data frame and asks for no NAK, and it sends only
   INIT and PAUSE. The harness endpoints still finish a bulk frame that they
   had already opened, because a continuation is not a new frame.
@@ -127,6 +152,12 @@ nothing. A NAK or INIT cut twice in a row by one port raises
 ``ctrl_cut_twice``, because the second attempt must go out whole. A cut
 inside the tag cannot be judged, since its type is unknown.
 
+While its card is being configured (see the ``config`` reset below), a
+wire that leaves that card holds its receive side idle with a free-running
+125 MHz clock, as a PHY that keeps its link would, so the peer never sees
+its receive clock stop. The wire returns to the card's own signals once the
+host has taken that card's PHYs out of reset again.
+
 The wire models also pass link events to the wire of the other direction.
 When a whole INIT with ``resync`` set reaches a port, that port must start
 its answering INIT before any data frame that begins more than 500 ns later
@@ -137,6 +168,13 @@ figure of the specification. Each card output also remembers which of its
 frames went out stomped, and a later copy of that sequence number with a good
 FCS raises ``replay_stomp``. The marks are cleared when the numbering of the
 port restarts (an INIT with ``lost`` in either direction).
+
+The monitors also follow the epoch of every card port. A port whose last
+INIT carried ``lost`` and ``resync``, which has sent no data frame since and
+has not been sent an echo of its epoch, is in resync with ``lost`` set. A
+core or PLL reset of its card in that state must keep its epoch, so the
+first whole INIT that the port sends more than 1 us after the reset starts
+must carry the same epoch (``epoch_kept``).
 
 Latency
 ~~~~~~~
@@ -165,6 +203,13 @@ The host model runs ``usb_clk`` at 60 MHz and drives the FIFO in synchronous
 mode. It samples the card on the rising edge and changes its own outputs on
 the falling edge. Write and read packets follow the interface's "Host
 packets", and every read answer is compared with the expected value.
+Requests wait in one queue and go out in order, and a read holds the queue
+until its answer is in or its 200 us are up, so every answer is matched to
+its own read. Bring-up, the resets and the ``SCRATCH`` check only put
+requests in that queue. None of the bench code that runs at the same time in
+several places is a task, because Verilator 5.046 lets two live calls of
+one task share their frame. The run record *Two-card testbench: checks seen
+to fail* lists what it shares.
 
 .. list-table:: How each reset statement is applied
    :header-rows: 1
@@ -178,19 +223,26 @@ packets", and every read answer is compared with the expected value.
      - the card's oscillator stops, so the PLL model drops ``LOCK`` and its outputs
    * - ``host``
      - ``host_reset_request`` inside ``mbeya_top`` is forced high. From 200 ns after the force until it is released, a byte taken from the FIFO fails ``host_accept_in_reset``
+   * - ``config``
+     - a model of loading the bitstream again. The oscillator stops, both reset requests are forced high, and the replay engines' ``epoch`` and ``lost`` registers, which the specification gives no reset, are forced to their configuration value 0 by hierarchical force and released with the requests, keeping that value. Host bytes are refused as for ``host``, and the card's links are held idle with their clocks running as described under the wire model
    * - ``rx0`` to ``rx7``
      - ``PORT_CTRL`` of the port is written with bit 1 set, and back to 0x1 at the end
 
-For every reset a read of ``ID`` is queued 1 us before the reset ends, so
-that the card takes it in its first cycles after the reset. The answer must
+Each card and domain has one process that applies its resets in time
+order. 200 ns after it forces a core or host reset request it checks that
+the card's ``core_rst`` or ``host_rst`` has risen (``reset_hook``), and
+after a ``config`` reset it checks that every forced register still holds 0.
+For every reset a read of ``ID`` is queued 1 us before the reset ends (at
+once for a reset shorter than 1.2 us), so that the card takes it in its
+first cycles after the reset. The answer must
 be 0x4D4C4C52 within 200 us. The read lands within a few cycles of the
 release, not in a cycle that the bench chooses, because the host path
 crosses clock domains. A core reset returns ``PHY_RESET`` to 0xFF and so holds
-every PHY of that card in reset, as the interface says. After a core or PLL
-reset the host model therefore writes ``PHY_RESET`` to 0 again, as host
-software must.
+every PHY of that card in reset, as the interface says. After a core, PLL or
+``config`` reset the host model therefore writes ``PHY_RESET`` to 0 again, as
+host software must.
 
-A core or PLL reset resets the link state of every port of that card. A frame
+A core, PLL or ``config`` reset resets the link state of every port of that card. A frame
 that an endpoint sent before such a reset may then be lost or delivered a
 second time, and the endpoints' ``deliver_order`` accepts exactly those
 frames out of step. ``run_tb.py`` counts them (``lost or repeated across a
@@ -232,7 +284,7 @@ Every assertion writes an ``assert`` line and fails the case.
      - a received PAUSE is an Annex 31B PAUSE frame
    * - ``link_up``, ``link_down``, ``unsent``, ``unacked``
      - top level, endpoint
-     - the links come up within 3 ms, and by the end every endpoint is out of resync with all its frames sent and acked
+     - the links come up within the limits under Time origin, and by the end every endpoint is out of resync with all its frames sent and acked
    * - ``flip_missed``
      - wire model
      - every flip statement found its byte
@@ -254,6 +306,12 @@ Every assertion writes an ``assert`` line and fails the case.
    * - ``host_rvalid``
      - watcher bound to the register block
      - ``reg_rvalid`` comes exactly four cycles after ``reg_read``, and never without it
+   * - ``reset_hook``
+     - top level
+     - a forced core or host reset request raises the card's reset within 200 ns, a ``config`` reset leaves every forced register at its configuration value, and a build has the hierarchical names that the resets force
+   * - ``epoch_kept``
+     - monitors
+     - see Wire model and monitors above
 
 Cases
 -----
@@ -289,7 +347,7 @@ every transmitter and the loss, order and content rules at every endpoint.
    * - ``tb_reset_core``, ``tb_reset_pll``
      - the core domain, or the PLL lock, of card A lost for 20 us in mid-traffic, with a read of ``ID`` as it ends
      - the read answer, no loss outside what the checker allows for a reset, links back up
-     - fails, see below
+     - passes
    * - ``tb_reset_host``, ``tb_reset_rx``
      - the host domain of card A, or the receive domains of A.4 and B.6, reset alone for 20 us in mid-traffic
      - the read answer, nothing lost, links back up
@@ -303,8 +361,8 @@ every transmitter and the loss, order and content rules at every endpoint.
      - no loss, no receive FIFO or serializer fault
      - passes
    * - ``tb_r1_short_resume``
-     - short resumed fragments, see below
-     - Clause 99 sizes at every transmitter, no loss
+     - 49 bulk frames, each cut upstream at byte 236 and met at A.0 with a backlog three bytes shorter than the one before, see below
+     - every resume offset from 0 to 120 bytes at A.0, Clause 99 sizes at every transmitter, no loss
      - passes
    * - ``tb_r2_pause_worst``, ``tb_r2_pause_corrupt``
      - B.0's bulk queue crosses its threshold while B.0 sends 1,522-byte express frames, once with the first PAUSE from B.0 corrupted
@@ -317,7 +375,7 @@ every transmitter and the loss, order and content rules at every endpoint.
    * - ``tb_r4_resync_causes``
      - resync by a stopped receive clock (pair 0), by four replay timeouts (pair 1) and by a core reset of card B (pair 2), with the first INIT after the first two causes corrupted
      - every resync ends and nothing is lost
-     - fails, see below
+     - passes
    * - ``tb_r6_stalled_cut_through``
      - a cut-through bulk frame at B.4 stalls for about 110 us behind an express burst that preempted it upstream
      - no stall stomp in the bridge, no loss
@@ -330,28 +388,18 @@ every transmitter and the loss, order and content rules at every endpoint.
      - B.4 paused for 420 us with the first PAUSE from B.0 corrupted, so B.0 refuses frames
      - refusal never starts a resync, nothing lost
      - passes
+   * - ``tb_reset_config``
+     - card A configured again for 20 us in mid-traffic while its peers keep their receive clocks, see below
+     - links back up through the INIT exchange, no loss outside what a reset allows
+     - skipped, fails on the committed replay engine
+   * - ``tb_reset_core_twice``
+     - a second core reset of card A while its links are in resync with ``lost`` set, see below
+     - the epoch is kept (``epoch_kept``), links back up, no loss outside what a reset allows
+     - listed miss
 
-The three failing cases have no bench assertion and lose nothing that the
-bench does not excuse. The checker fails them, and its lines are of three
-kinds.
-
-* Lines that the specification allows and the checker does not yet accept,
-  all around a core or PLL reset: an mPacket cut by the reset itself
-  (``end=bad`` on a port of the reset card), INIT acks in the old numbering
-  while the peer is in resync, acks that fall back to zero after an INIT with
-  ``lost``, and a NAK for a frame that the reset card no longer holds.
-* Frames that the cards send in the wrong order after renumbering. In
-  ``tb_reset_core`` and ``tb_reset_pll`` B.2 answers the INIT with ``lost``
-  from A.6 at 93.6 us and then starts bulk seq 1 before the replay of seq 0
-  (A.6 NAKs 0 at 94.2 us, and 0 follows at 98.2 us). The rewind to the INIT's
-  ack numbers must come before any new frame. This is an open RTL fault.
-* A frame cut by a stopped clock. In ``tb_r4_resync_causes`` the clock into
-  B.0 stops at 30 us inside bulk seq 9 from A.4. B.4, which forwards that frame
-  cut through, closes it after 80 bytes with a code that is neither a good
-  FCS nor the stomp code (``end=bad``), where the specification asks for a
-  stomp. This is an open RTL fault. The replay of seq 9 by B.4 that follows is
-  stomped as it must be, and the checker's complaint about it comes from the
-  endpoint's NAK, which the trace does not show.
+The earlier failures of ``tb_reset_core``, ``tb_reset_pll`` and
+``tb_r4_resync_causes`` were fixed in the RTL and in the checker, as the run
+record *Two-card runs against the RTL* describes.
 
 Every control-frame flip above relies on the count of control frames that a
 port sends after time zero. On the cards B.0 goes idle once after its first
@@ -368,32 +416,96 @@ or is visible in the trace, and the case is then aimed again.
 Short resumed fragment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The review case needs an express burst at a card output that cuts a bulk
-frame shortly before its upstream link cuts the same frame. Our endpoints
-never preempt, and in the bridge an output gets express frames only from the
-link that carries the bulk frame, so card A has to do the upstream
-preemption. Card A preempts at A.4 only while A.4 runs behind its input,
-because an express frame from A.0 otherwise arrives after the bulk frame has
-left. ``tb_r1_short_resume`` therefore flips a payload byte of every 35th bulk
-frame on A.4. B.0 fails each one, B.4 stomps it and A.4 replays from it, so
-A.4 falls a replay behind A.0 each time. While A.4 catches up, the 64 to
-72-byte express frames that A.0 sends between its random-length bulk frames
-preempt queued bulk frames at A.4 at points that move from frame to frame.
-Card B receives each preempted frame cut through. Its own output meets the
-express frame at some offset before or after the upstream cut, set by the
-random lengths and by B's cut-through latency, and must then resume with the
-60-byte buffering rule. The case covers the offsets statistically, not one by
-one. The achieved offsets can be read from the trace (the ``bytes`` of the
-first fragments at A.4 and B.4 of the same frame), and whether all of 0 to
-120 bytes are reached is still to be measured on the cards.
+The review case needs a card output that cuts a bulk frame for an express
+frame a few bytes before the link into the card cuts the same frame. In the
+bridge an output gets express frames only from the link that carries the
+bulk frame, and such an express frame always arrives behind the upstream
+cut, so the output cuts first only when it runs behind its input. An output
+that keeps up simply runs dry at the upstream cut and closes its fragment
+there, which is offset 0. ``tb_r1_short_resume`` builds the backlog on
+purpose, with A.0 as our output and B.4 to B.0 as the upstream link. It has
+49 sub-cases, 10 us apart, and each does this:
+
+1. Endpoint A.0 sends PAUSE with 4 quanta (2,048 ns), which holds the idle
+   output A.0.
+2. Endpoint B.4 sends bulk frame F (400 bytes), which reaches A.4 while A.0
+   is still paused. F waits in A.4's ingress queue, and once the pause ends
+   A.0 runs behind its input by what arrived in the meantime.
+3. Express frame E (64 bytes) of a ``frame`` statement falls due about 240
+   bytes into F, so endpoint B.4 cuts F at byte 236 (counted from the first
+   tag byte). Card B keeps up and passes the cut on unchanged at B.0.
+4. When E reaches A.0's merge, A.0 is still inside F. It cuts F at the next
+   legal point, sends E, and starts the continuation under the 60-byte
+   buffering rule, with the bytes up to the upstream cut in hand and the
+   rest still to come from B.0.
+
+F starts 24 ns later in every sub-case than in the one before, which
+shortens the backlog by three bytes. That is less than the 4-byte step of
+legal cuts, so no offset can be skipped. ``tb/top/gen_r1_short_resume.py``
+writes the stimulus from these numbers.
+
+In the run of ``make test-tb BUILD=build/h6 TB_JOBS=4`` on a copy of the
+working tree at commit ``ecd5997``, A.0's first fragments ended at 100 to
+236 bytes, so the case reached every offset from 0 to 136 bytes. Sub-case 43
+shows the hardest end of the range. B.0 cut F after 236 bytes, A.0 cut it
+after 228 and sent E, and then held the continuation until the upstream
+continuation had brought its buffer to 60 bytes:
+
+.. code-block:: text
+
+   454228400 wire B.0 data class=bulk seq=43 len=400 ... frag=first end=mcrc bytes=236
+   454820400 wire A.0 data class=bulk seq=43 len=400 ... frag=first end=mcrc bytes=228
+   455556400 wire A.0 data class=express seq=43 len=64 ... frag=whole end=fcs bytes=68
+   456916400 wire B.0 data class=bulk seq=43 len=400 ... frag=last end=fcs bytes=168
+   457732400 wire A.0 data class=bulk seq=43 len=400 ... frag=last end=fcs bytes=176
+
+No continuation at A.0 ran dry in this run, so the rule that closes a dry
+fragment at the upstream cut is exercised only with offset 0.
+
+Configuration and repeated resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb_reset_config`` configures card A again at 60 us for 20 us while four
+flows run through it, with the ``config`` reset described under Host model
+and resets. Card B and the endpoints on A.0 to A.3 keep their receive clocks
+and so stay in normal operation, still holding the epoch that card A's ports
+had before. That is the situation of the specification's worked case for
+configuration: the links must come back through the INIT exchange alone,
+and nothing may be lost or repeated beyond what a reset of card A allows.
+
+``tb_reset_core_twice`` resets card A's core at 60 us for 10 us and again at
+73 us for 5 us. The first INITs after the first reset go out at 70.3 us with
+``lost`` and ``resync`` and epoch 2, and no port of card A has left resync
+when the second reset begins, so the second reset is a reset in resync with
+``lost`` set and every port must keep epoch 2 (``epoch_kept``).
+``model_epoch_repeated_causes`` and ``model_resync_sends_no_data`` make the
+same check with resets 10 us and 2 us apart.
+
+On the committed replay engine both new cases fail, as the listed misses in
+``mk/tb.mk`` say. After configuration every port of card A steps its
+configuration value 0 to epoch 1 and sends INIT with epoch 1 and ``lost``.
+Card B and the endpoints recorded epoch 1 before, take the INIT as a
+duplicate and never renumber, so A.0 and A.1 raise ``ack_range`` from 97 us
+on and 131 frames are never delivered. In ``tb_reset_core_twice`` the second
+reset steps the epoch from 2 to 3 and every port of card A raises
+``epoch_kept``. A replay engine that follows the Resync section's epoch
+rules (not committed when this was written) passes ``tb_reset_config`` and
+every case of ``test-tb`` with this bench, the three listed misses included,
+and sends INIT with epoch 0 after configuration and then epoch 2, as in the
+specification's worked case.
 
 Run time
 ~~~~~~~~
 
-From an empty build folder ``test-tb`` takes 3 min 1 s on the 15-core build
-machine: 66 s to build the cards and the 17 cases side by side, of which
-``tb_drift_ppm`` is the longest at 73 s. One case alone runs at about 10 to
-20 us of simulated time per second.
+``make test-tb test-tb-plants test-tb-harness BUILD=build/h6 TB_JOBS=4``
+took 13 min 48 s on the shared 15-core build machine with a load average
+of about 23. ``test-tb`` took 10 min 55 s of it, 164 s of which built the
+cards, ``test-tb-plants`` about 70 s with the 12 plants it had then, and
+``test-tb-harness`` about 100 s.
+The longest case was ``model_double_reset_refused`` at 120 s. Under a load
+average near 40 the same stage ran five cases past their 240 s limit, so
+the limit needs a machine that is not oversubscribed threefold. One case
+alone runs at about 10 to 20 us of simulated time per second.
 
 Reference model tests
 ---------------------
@@ -470,10 +582,13 @@ with ``--expect-assert NAME``, which passes only when that assertion fired
 and the simulation did not crash. The lists are ``TB_HARNESS_PLANTS`` and
 ``TB_CARD_PLANTS`` in ``mk/tb.mk``, and ``runs/tb/checks.md`` records the
 message that each one printed. The transmit checks of the harness are
-planted on endpoint outputs, which the same monitor decodes. ``link_up`` on
-the cards and ``reset_hook`` have not been seen to fail, the first because a
-run whose links never come up simulates 3 ms, the second because it fires
-only in a build that no make target produces.
+planted on endpoint outputs, which the same monitor decodes. A plant may
+carry more than one plusarg (``plant_phy_held+link_up_limit_us=200``), and
+``+stop_us=N`` ends a planted run *N* us after time zero when only its start
+matters. ``link_up`` is planted by leaving card A's PHYs in reset with the
+limits cut to 200 and 300 us, ``reset_hook`` by not forcing the reset
+requests or the registers of a ``config`` reset, and ``epoch_kept`` by
+forcing port A.4 one epoch on at the end of each core reset.
 
 Limits
 ------
@@ -485,6 +600,17 @@ Limits
   served by a small bench of its own.
 * The review cases that need the switch image (R3 three-input burst, R5, the
   waiting-frame half of R6, R8 cross-input, S3) are not written.
+* The ``config`` reset is a model of configuration, not configuration. Only
+  the registers that have a configuration value and no reset (``epoch`` and
+  ``lost``) are set back. Block RAM contents, such as the rings and the
+  sequence tables, keep what they held, the card's pins stay driven at
+  their reset levels instead of floating, and the host's USB FIFO stays
+  connected.
+* The checker does not yet read ``reset A config``, so ``tb_reset_config``
+  is skipped by ``test-tb``. It is run by hand with ``--checker`` pointing
+  at a copy of the checker that treats ``config`` like ``pll``.
+* Resume offsets count cuts of the latest copy of each frame only, and they
+  are required only in ``tb_r1_short_resume``. Other cases print theirs.
 * The trace records no PAUSE quanta and no INIT echo, so the checker cannot
   judge them from the trace. The endpoints check what they receive.
 * Whether a control frame was cut only because a data frame became ready after

@@ -10,7 +10,8 @@ COVERAGE_DATA = $(patsubst %,$(COVERAGE_BUILD)/%.coverage.dat,$(notdir $(basenam
 .PHONY: coverage
 
 # A total under the target is printed as MISSED and does not fail the target.
-# A failed case or a missing, empty or unreadable data file does.
+# A failed case or a missing, empty or unreadable data file does. A listed
+# miss of test-tb counts when it wrote its coverage data.
 coverage:
 	@test -n "$(TB_CASES)" || { echo "coverage: no case found"; exit 1; }
 	@mkdir -p $(COVERAGE_BUILD)
@@ -23,7 +24,11 @@ coverage:
 	@failed=0; \
 	for case in $(TB_CASES); do \
 	    name=$$(basename $$case .stim); cat $(COVERAGE_BUILD)/$$name.out; \
-	    test "$$(cat $(COVERAGE_BUILD)/$$name.verdict 2>/dev/null)" = 0 || failed=$$((failed + 1)); \
+	    known=0; for miss in $(TB_KNOWN_MISSES); do test $$miss = $$name && known=1; done; \
+	    verdict=$$(cat $(COVERAGE_BUILD)/$$name.verdict 2>/dev/null); \
+	    if [ "$$verdict" = 0 ]; then :; \
+	    elif [ $$known = 1 ] && [ -s $(COVERAGE_BUILD)/$$name.coverage.dat ]; then echo "coverage: known miss $$name counted"; \
+	    else failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0 || { echo "coverage: $$failed of $(words $(TB_CASES)) cases failed"; exit 1; }
 

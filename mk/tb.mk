@@ -3,8 +3,8 @@
 TB_BUILD         := $(BUILD)/tb
 TB_RUN           := $(PYTHON) tools/run_tb.py --build $(TB_BUILD)
 TB_HARNESS_CASES := $(sort $(wildcard tests/cases/tb_harness_*.stim))
-TB_CASES         := $(filter-out $(TB_HARNESS_CASES),$(sort $(wildcard tests/cases/tb_*.stim))) \
-                    $(sort $(wildcard tests/cases/model_*.stim))
+TB_CASES         = $(filter-out $(TB_HARNESS_CASES) $(TB_SKIPPED:%=tests/cases/%.stim), \
+                    $(sort $(wildcard tests/cases/tb_*.stim)) $(sort $(wildcard tests/cases/model_*.stim)))
 TB_CASE_LIMIT    ?= 240
 TB_JOBS          ?= 12
 TB_PLANTED_CASE  := tests/cases/tb_harness_flips.stim
@@ -12,12 +12,21 @@ TB_PLANTED_CASE  := tests/cases/tb_harness_flips.stim
 # Cases that fail today for a listed reason (README, known issues). They
 # still run every time; the stage fails if one of them starts to pass, so
 # that the list is kept honest.
-TB_KNOWN_MISSES  :=
+#   tb_reset_config: a card out of configuration presents epoch 1 again,
+#   which its peer may still hold, so the peer never renumbers
+#   tb_reset_core_twice, model_epoch_repeated_causes, model_resync_sends_no_data:
+#   a second core reset while lost is set moves the epoch of every port of
+#   card A (epoch_kept), where the Resync rules keep it
+TB_KNOWN_MISSES  := tb_reset_config tb_reset_core_twice model_epoch_repeated_causes model_resync_sends_no_data
+
+# Cases that cannot be judged yet and are left out of every stage, each
+# printed as skipped with its reason on every run
+TB_SKIPPED       :=
 
 # Planted faults of the bench, as plusarg:assertion:case. A run passes only
 # when the bench raises that assertion. The harness ones are aimed at the
-# wire monitors and endpoints, the card ones at the latency, transmit and
-# host checks that only the cards can reach.
+# wire monitors and endpoints, the card ones at the latency, transmit, host,
+# reset and epoch checks that only the cards can reach.
 TB_HARNESS_PLANTS := plant_ack_ahead:ack_range:tb_harness_basic \
                      plant_pause_opcode:pause_format:tb_harness_stall \
                      plant_short_preamble:tx_preamble:tb_harness_basic \
@@ -35,15 +44,22 @@ TB_CARD_PLANTS    := plant_slow_wire:latency_600:tb_lost_ack \
                      plant_oe_clash:host_bus:tb_lost_ack \
                      plant_read_in_reset:host_accept_in_reset:tb_lost_ack \
                      plant_rvalid_late:host_rvalid:tb_lost_ack \
-                     plant_hidden_flip:ep_tag_crc:tb_line_rate_short
+                     plant_hidden_flip:ep_tag_crc:tb_line_rate_short \
+                     plant_phy_held+link_up_limit_us=200:link_up:tb_lost_ack \
+                     plant_reset_hook+stop_us=70:reset_hook:tb_reset_core \
+                     plant_reset_hook+stop_us=70:reset_hook:tb_reset_host \
+                     plant_config_values+stop_us=85:reset_hook:tb_reset_config \
+                     plant_epoch_step+stop_us=100:epoch_kept:tb_reset_core_twice
 
 # One planted run per line of its list, TB_JOBS at a time on a binary that is
-# already built, then one verdict line per run
+# already built, then one verdict line per run. A plant may carry more than
+# one plusarg, joined by +.
 define tb_plants
 	@rm -f $(TB_BUILD)/$(1)+*.planted
 	@printf '%s\n' $(2) | tr ':' ' ' | xargs -P $(TB_JOBS) -L 1 sh -c \
-	    '$(TB_RUN) --top $(1) --no-build --timeout $(TB_CASE_LIMIT) --plusarg $$0 --expect-assert $$1 \
-	     tests/cases/$$2.stim > $(TB_BUILD)/$(1)+$$2+$$0.planted 2>&1; echo $$? >> $(TB_BUILD)/$(1)+$$2+$$0.planted'
+	    '$(TB_RUN) --top $(1) --no-build --timeout $(TB_CASE_LIMIT) $$(printf -- "--plusarg %s " $$(echo $$0 | tr + " ")) \
+	     --expect-assert $$1 tests/cases/$$2.stim > $(TB_BUILD)/$(1)+$$2+$$0.planted 2>&1; \
+	     echo $$? >> $(TB_BUILD)/$(1)+$$2+$$0.planted'
 	@failed=0; \
 	for plant in $(2); do \
 	    set -- $$(echo $$plant | tr ':' ' '); out=$(TB_BUILD)/$(1)+$$3+$$1.planted; \
@@ -81,6 +97,7 @@ test-tb-plants:
 # Each case writes its verdict to its own file, so a crash still counts.
 test-tb:
 	@test -n "$(TB_CASES)" || { echo "test-tb: no case found"; exit 1; }
+	@for case in $(TB_SKIPPED); do echo "test-tb: skipped $$case, see TB_SKIPPED in mk/tb.mk"; done
 	@mkdir -p $(TB_BUILD)
 	@$(TB_RUN) --top cards --build-only $(firstword $(TB_CASES))
 	@rm -f $(TB_BUILD)/*.verdict

@@ -88,6 +88,22 @@ def build(top, image, build_dir, stand_in=None, reuse=False, coverage=False):
     return binary
 
 
+# Cases that must show these resume offsets (bytes between a cut of the card
+# output and the next cut of the same frame on the link into that card)
+REQUIRED_RESUME_OFFSETS = {"tb_r1_short_resume": ("A.0", set(range(0, 121, 4)))}
+
+
+def resume_offsets(log_path):
+    """Resume offsets per card output, from the lines that the bench prints at its end."""
+    found = {}
+    if log_path.exists():
+        for line in log_path.read_text().splitlines():
+            match = re.match(r"^resume offsets ([AB]\.[0-7]):((?: \d+)+)$", line)
+            if match:
+                found[match.group(1)] = {int(v) for v in match.group(2).split()}
+    return found
+
+
 # The stand-in joins two endpoints directly, so the checker's rule that a card
 # stomps a frame corrupted on its way in cannot hold there.
 HARNESS_WAIVED = {"stomp"}
@@ -99,11 +115,11 @@ def rule_of(line):
 
 
 def state_resets(stim):
-    """Start times (ps) of the core and PLL resets, which reset the link state of a card."""
+    """Start times (ps) of the core, PLL and configuration resets, which reset the link state of a card."""
     starts = []
     for raw in stim.read_text().splitlines():
         words = raw.split("#", 1)[0].split()
-        if words[:1] == ["reset"] and len(words) >= 3 and words[2] in ("core", "pll"):
+        if words[:1] == ["reset"] and len(words) >= 3 and words[2] in ("core", "pll", "config"):
             values = dict(w.split("=", 1) for w in words[3:] if "=" in w)
             starts.append(round(float(values["at_us"]) * 1e6))
     return starts
@@ -253,6 +269,15 @@ def main():
 
     problems, stats = own_checks(trace, state_resets(stim))
     failed += problems
+
+    offsets = resume_offsets(log) if args.top == "cards" else {}
+    for port in sorted(offsets):
+        print(f"run_tb: {case}: resume offsets at {port}: " + " ".join(str(v) for v in sorted(offsets[port])))
+    if case in REQUIRED_RESUME_OFFSETS:
+        port, wanted = REQUIRED_RESUME_OFFSETS[case]
+        missing = sorted(wanted - offsets.get(port, set()))
+        if missing:
+            failed.append(f"resume offsets never reached at {port}: " + " ".join(str(v) for v in missing))
 
     checker_failed = False
     if not args.checker.exists():

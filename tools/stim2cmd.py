@@ -7,7 +7,7 @@ import sys
 
 CMD_IMAGE, CMD_DURATION, CMD_PPM, CMD_FRAME = 1, 2, 3, 4
 CMD_PAUSE, CMD_FLIP, CMD_CLOCK_STOP, CMD_RESET = 5, 6, 7, 8
-DOMAINS = {"core": 0, "pll": 1, "host": 2}
+DOMAINS = {"core": 0, "pll": 1, "host": 2, "config": 3}
 DOMAINS.update({f"rx{n}": 8 + n for n in range(8)})
 CLASSES = {"bulk": 0, "express": 1}
 FLIP_KINDS = {"bulk": 0, "express": 1, "control": 2}
@@ -106,13 +106,13 @@ def parse(lines):
                     at = picoseconds(opt.get("start_us", "0"))
                     gap = int(opt.get("gap", 0))
                     for _ in range(int(opt["count"])):
-                        offers.append((src, dst, cls, draw.randint(low, high), at, gap, number))
+                        offers.append((src, dst, cls, draw.randint(low, high), at, gap, 0, number))
                 else:
                     opt = options(args[3:], ("len", "at_us"))
                     low, high = length_range(opt["len"])
                     if low != high:
                         raise StimError("a single frame has one length")
-                    offers.append((src, dst, cls, low, picoseconds(opt["at_us"]), 0, number))
+                    offers.append((src, dst, cls, low, picoseconds(opt["at_us"]), 0, 1, number))
             elif what == "flip":
                 port = port_code(args[0])
                 if "control" in args[1:]:
@@ -133,7 +133,7 @@ def parse(lines):
                                  picoseconds(opt["for_us"])))
             elif what == "reset":
                 if args[0] not in ("A", "B") or args[1] not in DOMAINS:
-                    raise StimError("reset CARD DOMAIN with DOMAIN core, pll, host or rx0 to rx7")
+                    raise StimError("reset CARD DOMAIN with DOMAIN core, pll, host, config or rx0 to rx7")
                 opt = options(args[2:], ("at_us", "for_us"))
                 commands.append((CMD_RESET, "AB".index(args[0]), DOMAINS[args[1]],
                                  picoseconds(opt["at_us"]), picoseconds(opt["for_us"])))
@@ -169,13 +169,14 @@ def command_lines(image, duration, ppm, offers, commands):
         rows.append((CMD_PPM, target, int(round(value))))
 
     # Frames are numbered per flow (source, destination, class) in statement
-    # order, and each endpoint offers them in that order too.
+    # order, and each endpoint offers them in that order too. The last field
+    # marks a frame statement, whose time the endpoint keeps to the byte.
     counters = {}
     for i in range(len(offers)):
-        src, dst, cls, length, at, gap, _ = offers[i]
+        src, dst, cls, length, at, gap, pinned, _ = offers[i]
         index = counters.get((src, dst, cls), 0)
         counters[(src, dst, cls)] = index + 1
-        rows.append((CMD_FRAME, src, dst, cls, index, length, at, gap))
+        rows.append((CMD_FRAME, src, dst, cls, index, length, at, gap, pinned))
 
     rows.extend(sorted(commands, key=lambda row: (row[0], row[1:])))
     return ["%d %d %d %d %d %d %d %d %d" % tuple(list(row) + [0] * (9 - len(row))) for row in rows]

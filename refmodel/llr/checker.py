@@ -224,7 +224,7 @@ class Checker:
         """Resets of the link state of every port of a card (core and PLL)."""
         resets = []
         for reset in self.stim.resets:
-            if reset.domain in ("core", "pll"):
+            if reset.domain in ("core", "pll", "config"):
                 begin = round(reset.at_us * PS_PER_US)
                 resets.append(_Reset(reset.card, begin,
                                      begin + round(reset.for_us * PS_PER_US), reset.line, reset.domain))
@@ -333,7 +333,7 @@ class Checker:
         self.cut = {}
         slack = CUT_SLACK_BYTES * PS_PER_BYTE
         for reset in self.resets:
-            if reset.domain == "pll":
+            if reset.domain in ("pll", "config"):
                 limit = reset.end + RESET_INIT_US * PS_PER_US
             else:
                 limit = reset.begin + slack
@@ -346,7 +346,7 @@ class Checker:
                     continue
                 seen.add(event.port)
                 if event.fields["end"] in ("bad", "cut") and finish <= limit and \
-                        (reset.domain == "pll" or self.start[id(event)] < reset.begin):
+                        (reset.domain in ("pll", "config") or self.start[id(event)] < reset.begin):
                     self.cut[id(event)] = reset
                     self.start[id(event)] = min(self.start[id(event)], reset.begin - 1)
 

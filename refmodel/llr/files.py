@@ -9,7 +9,7 @@ BYTES_PER_US = 125          # byte times per microsecond at 1 Gb/s
 PS_PER_BYTE = 8000
 PORT_RE = re.compile(r"^([AB])\.([0-7])$")
 CLASS_WORDS = {"bulk": BULK, "express": EXPRESS, "0": BULK, "1": EXPRESS}
-DOMAINS = {"core", "host", "pll"} | {f"rx{n}" for n in range(8)}
+DOMAINS = {"core", "host", "pll", "config"} | {f"rx{n}" for n in range(8)}
 FLAG_BITS = {"noroom": 1, "lost": 2, "resync": 4}
 
 

@@ -29,6 +29,7 @@ module llr_endpoint #(
     int     len;
     longint at;
     int     gap;
+    bit     pinned;
   } offer_t;
 
   typedef struct {
@@ -175,10 +176,16 @@ module llr_endpoint #(
     nak_n[c] = n;
   endfunction
 
+  // Epoch 0 means none yet, so a step runs from 255 to 1
+  function automatic int next_epoch(int value);
+    return value >= 255 ? 1 : value + 1;
+  endfunction
+
   // A reset while in resync keeps the epoch once lost is set, so repeated
-  // resets cannot walk it round onto the one that the peer recorded.
+  // resets cannot walk it round onto the one that the peer recorded. An
+  // epoch of 0 stays 0 until an INIT gives us one.
   function automatic void enter_resync(bit lost);
-    if (!in_resync || (lost && !init_lost)) epoch = (epoch + 1) & 255;
+    if (epoch != 0 && (!in_resync || (lost && !init_lost))) epoch = next_epoch(epoch);
     in_resync = 1;
     if (lost) begin
       init_lost = 1;
@@ -349,7 +356,8 @@ module llr_endpoint #(
         end
     if (init_req) begin
       init_req = 0;
-      build_control(T_INIT, 0, epoch, peer_epoch, acked[1], acked[0], 0, init_lost, in_resync, 0);
+      build_control(T_INIT, 0, epoch, peer_epoch_known ? peer_epoch : 0, acked[1], acked[0], 0, init_lost,
+                    in_resync, 0);
       return;
     end
     if (pause_at.size() > 0 && started && now_ps() >= stim_time(pause_at[0])) begin
@@ -374,12 +382,20 @@ module llr_endpoint #(
     pkt_live = 0;
   endfunction
 
-  // Cut our own bulk fragment for waiting express or NAK/INIT traffic
+  // On the cards an endpoint cuts its bulk frame only for an express frame
+  // of a frame statement, so that the stimulus sets the upstream cut to the
+  // byte. The harness endpoints with PREEMPT cut for any express or NAK/INIT.
+  function automatic bit preempt_wanted();
+    if (PREEMPT) return class_ready(1) || nak_req[0] || nak_req[1] || init_req;
+    return data_allowed() && resend[1] >= ring[1].size() && offer_ready(1) && offers[1][0].pinned;
+  endfunction
+
+  // Cut our own bulk fragment
   function automatic void maybe_preempt();
     int offset, total;
     bytes_t head;
-    if (!PREEMPT || !bulk_emitting || pos < body_start) return;
-    if (!(class_ready(1) || nak_req[0] || nak_req[1] || init_req)) return;
+    if (!bulk_emitting || pos < body_start) return;
+    if (!preempt_wanted()) return;
     offset = frag_start + pos - body_start;
     total = bulk_frame.size();
     if (offset % 4 != 0 || offset - frag_start < (plant_short_fragment ? 32 : 60) || total - offset < 64) return;
@@ -592,11 +608,13 @@ module llr_endpoint #(
   endfunction
 
   // Renumber first when the peer lost its state, then take the acks like any
-  // tag's, then rewind to them if the epoch is new
+  // tag's, then rewind to them if the INIT is new. Epoch 0 is always new and
+  // never recorded.
   function automatic void on_init(bit [63:0] t);
     int ep = t[11:4];
     int echo = t[23:16];
-    bit is_new = !peer_epoch_known || ep != peer_epoch;
+    bit is_new = ep == 0 || !peer_epoch_known || ep != peer_epoch;
+    bit had_epoch = epoch != 0;
     if (is_new && t[28]) begin
       for (int c = 0; c < 2; c++) begin
         tx_acked[c] = 0;
@@ -612,14 +630,22 @@ module llr_endpoint #(
     if (is_new) begin
       rewind(1, t[43:32]);
       rewind(0, t[55:44]);
-      peer_epoch = ep;
-      peer_epoch_known = 1;
+      if (ep != 0) begin
+        peer_epoch = ep;
+        peer_epoch_known = 1;
+      end
+    end
+    if (!had_epoch) begin
+      epoch = next_epoch(echo);
+      init_req = 1;
     end
     if (t[29]) init_req = 1;
-    if (in_resync && echo == epoch && !stuck) begin
+    if (in_resync && had_epoch && echo == epoch && !stuck) begin
       in_resync = 0;
       init_lost = 0;
       ever_up = 1;
+      rewind(1, t[43:32]);
+      rewind(0, t[55:44]);
       for (int c = 0; c < 2; c++) replay_deadline[c] = now_ps() + REPLAY_TIMEOUT;
     end
   endfunction
@@ -876,6 +902,7 @@ module llr_endpoint #(
         o.len = int'(cmds[i].f[4]);
         o.at = cmds[i].f[5];
         o.gap = int'(cmds[i].f[6]);
+        o.pinned = cmds[i].f[7] != 0;
         offers[int'(cmds[i].f[2])].push_back(o);
       end
       if (cmds[i].kind == CMD_FLIP && cmds[i].f[0] == PORT) flips_in = 1;

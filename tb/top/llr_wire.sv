@@ -14,6 +14,7 @@ module llr_wire #(
   input  logic       go,
   input  logic       finish,
   input  logic       enable,
+  input  logic       hold,
   input  logic       txc,
   input  logic [3:0] txd,
   input  logic       tx_ctl,
@@ -197,6 +198,10 @@ module llr_wire #(
       if (t[28]) renumber_heard[DST] = 1;
     end
     if (good && kind == T_INIT && t[28] && SRC >= 0) forget_stomps();
+    if (good && kind == T_INIT && SRC >= 0) epoch_sent(t);
+    if (good && kind == T_INIT && DST >= 0 && !pkt_flipped && enable && !stopped && t[23:16] != 0 &&
+        t[23:16] == sent_epoch[DST])
+      lost_in_resync[DST] = 0;
     if (good && kind == T_PAUSE) begin
       quanta = (int'(body[24]) << 8) | body[25];
       if (SRC >= 0) note_pause_sent(SRC, quanta, now_ps());
@@ -205,6 +210,19 @@ module llr_wire #(
     if (SRC >= 0)
       trace($sformatf("wire %s ctrl type=%s class=%s seq=%0d ack_e=%0d ack_b=%0d flags=%0d end=%s", me,
                       names[kind], class_name(t[3]), t[15:4], t[43:32], t[55:44], t[29:27], e));
+  endfunction
+
+  // A reset of the link state while the port is in resync with lost set keeps
+  // the epoch, so the first INIT after that reset carries the same one
+  function automatic void epoch_sent(bit [63:0] t);
+    if (epoch_watch[SRC] && now_ps() >= watch_from[SRC]) begin
+      if (t[11:4] != kept_epoch[SRC] && CHECK_TX)
+        fail("epoch_kept", $sformatf("%s INIT with epoch %0d after a reset in resync with lost set, was %0d",
+                                     me, t[11:4], kept_epoch[SRC]));
+      epoch_watch[SRC] = 0;
+    end
+    sent_epoch[SRC] = t[11:4];
+    lost_in_resync[SRC] = t[28] && t[29];
   endfunction
 
   // A replayed frame that was first sent stomped must be stomped again
@@ -267,6 +285,7 @@ module llr_wire #(
       code = end_code(open_bytes, open_bytes.size(), get_word(body, n - 4));
       if (code == END_MCRC) begin
         check_fragment(n - 4, open_bytes.size(), 8 + open_len, 0);
+        if (open_keyed) note_cut(SRC, DST, open_key, open_bytes.size(), 0);
         open_frag = (open_frag + 1) & 3;
         data_line(0, open_seq, open_len, open_ack_e, open_ack_b, "cont", code);
         last_data_end = now_ps();
@@ -333,6 +352,7 @@ module llr_wire #(
     if (t[2:0] == T_DATA) frame_begins(cls, t[15:4]);
     if (code == END_MCRC && !cls) begin
       check_fragment(n - 4, n - 4, 8 + len, 0);
+      if (cur_keyed) note_cut(SRC, DST, cur_key, n - 4, 1);
       open = 1;
       open_n = smd_s_index(smd);
       open_frag = 0;
@@ -410,6 +430,7 @@ module llr_wire #(
       else cur_kind = FLIP_CONTROL;
       frame_start(cur_kind);
       answer_check(cur_kind != FLIP_CONTROL, nibble[2:0] == T_INIT);
+      if (SRC >= 0 && cur_kind != FLIP_CONTROL) lost_in_resync[SRC] = 0;
     end else if (state == 2 && body.size() == 0) begin
       cur_kind = FLIP_BULK;
     end
@@ -438,9 +459,16 @@ module llr_wire #(
   assign #(DELAY) txd_late = txd;
   assign #(DELAY) tx_ctl_late = tx_ctl;
   assign #(DELAY) txc_late = txc;
-  assign rxd = (slow ? slow_bits[3:0] : txd_late) ^ mask;
-  assign rx_ctl = (slow ? slow_bits[4] : tx_ctl_late) && enable && !stopped;
-  assign rxc = (slow ? slow_bits[5] : txc_late) && enable && !stopped;
+  assign rxd = hold ? 4'h0 : (slow ? slow_bits[3:0] : txd_late) ^ mask;
+  assign rx_ctl = !hold && (slow ? slow_bits[4] : tx_ctl_late) && enable && !stopped;
+  assign rxc = hold ? idle_clk : (slow ? slow_bits[5] : txc_late) && enable && !stopped;
+
+  // While the sending card is being configured, the PHY at the far end keeps
+  // its receive clock running on an idle line, as a PHY that keeps its link does
+  logic idle_clk = 0;
+
+  always @(posedge hold)
+    while (hold) #(4000) idle_clk = ~idle_clk;
 
   // Planted fault for the latency check: the wire into A.0 takes 400 ns more
   // than the monitors assume. Each change gets its own delayed process,

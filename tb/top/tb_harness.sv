@@ -27,12 +27,12 @@ module tb_harness;
       .up(up[4 + n]));
 
     llr_wire #(.SRC(4 + n), .DST(8 + n)) forward (
-      .go, .finish, .enable(1'b1),
+      .go, .finish, .enable(1'b1), .hold(1'b0),
       .txc(a_txc[n]), .txd(a_txd[n]), .tx_ctl(a_tx_ctl[n]),
       .rxc(b_rxc[n]), .rxd(b_rxd[n]), .rx_ctl(b_rx_ctl[n]));
 
     llr_wire #(.SRC(8 + n), .DST(4 + n)) backward (
-      .go, .finish, .enable(1'b1),
+      .go, .finish, .enable(1'b1), .hold(1'b0),
       .txc(b_txc[n]), .txd(b_txd[n]), .tx_ctl(b_tx_ctl[n]),
       .rxc(a_rxc[n]), .rxd(a_rxd[n]), .rx_ctl(a_rx_ctl[n]));
   end

@@ -16,6 +16,7 @@ package tb_pkg;
   localparam int DOMAIN_CORE = 0;
   localparam int DOMAIN_PLL  = 1;
   localparam int DOMAIN_HOST = 2;
+  localparam int DOMAIN_CONFIG = 3;
   localparam int DOMAIN_RX0  = 8;
 
   localparam int FLIP_BULK    = 0;
@@ -308,6 +309,25 @@ package tb_pkg;
   bit     renumber_heard[16];
   localparam longint INIT_ANSWER_LEAD = 64'd500_000;
 
+  // Epoch bookkeeping of the card ports: the epoch of the last INIT each sent,
+  // whether it is in resync with lost set, and the epoch that a reset of its
+  // link state in that state must keep
+  int     sent_epoch[16];
+  bit     lost_in_resync[16];
+  bit     epoch_watch[16];
+  int     kept_epoch[16];
+  longint watch_from[16];
+
+  // An INIT that ends within 1 us of the reset started before it
+  function automatic void note_link_reset(int card);
+    for (int p = 8 * card; p < 8 * card + 8; p++)
+      if (lost_in_resync[p]) begin
+        epoch_watch[p] = 1;
+        kept_epoch[p] = sent_epoch[p];
+        watch_from[p] = now_ps() + 64'd1_000_000;
+      end
+  endfunction
+
   // Latency bookkeeping: key is (source endpoint, class, index mod 4096)
   localparam int KEYS = 16 * 2 * 4096;
   longint rx_start[2][int];
@@ -373,6 +393,50 @@ package tb_pkg;
     for (int i = 0; i < xoff_window_from[card].size(); i++)
       if (xoff_window_from[card][i] <= to && xoff_window_to[card][i] >= from) return 1;
     return 0;
+  endfunction
+
+  // Bulk fragment cuts, as offsets from the first tag byte, of the latest copy
+  // of each frame: those made by each card output (port code times KEYS plus
+  // frame key) and those arriving at each card (card times KEYS plus key)
+  int cut_out[int][$];
+  int cut_in[int][$];
+
+  function automatic void note_cut(int src, int dst, int key, int offset, bit first);
+    if (src >= 0) begin
+      if (first) cut_out[src * KEYS + key].delete();
+      cut_out[src * KEYS + key].push_back(offset);
+    end
+    if (dst >= 0) begin
+      if (first) cut_in[(dst / 8) * KEYS + key].delete();
+      cut_in[(dst / 8) * KEYS + key].push_back(offset);
+    end
+  endfunction
+
+  // Resume offsets: for each cut of a card output, how many bytes later the
+  // link into that card cut the same frame. One line per port that has any.
+  function automatic void report_resume_offsets();
+    bit seen[int];
+    int ours[$], theirs[$];
+    int port, best;
+    string line;
+    foreach (cut_out[k]) begin
+      port = k / KEYS;
+      ours = cut_out[k];
+      theirs.delete();
+      if (cut_in.exists((port / 8) * KEYS + k % KEYS)) theirs = cut_in[(port / 8) * KEYS + k % KEYS];
+      foreach (ours[i]) begin
+        best = -1;
+        foreach (theirs[j])
+          if (theirs[j] >= ours[i] && (best < 0 || theirs[j] < best)) best = theirs[j];
+        if (best >= 0) seen[port * 4096 + best - ours[i]] = 1;
+      end
+    end
+    for (port = 0; port < 16; port++) begin
+      line = "";
+      foreach (seen[s])
+        if (s / 4096 == port) line = {line, $sformatf(" %0d", s % 4096)};
+      if (line != "") $display("resume offsets %s:%s", port_name(port), line);
+    end
   endfunction
 
   // Called when the first bytes of a frame leaving a card port are decoded

@@ -14,6 +14,7 @@ module tb_top #(
   // Card pins
   logic [1:0]  osc_clk = 0;
   logic [1:0]  osc_run = 2'b11;
+  logic [1:0]  hold_lines = 2'b00;
   wire  [7:0]  rxc    [2];
   wire  [31:0] rxd    [2];
   wire  [7:0]  rx_ctl [2];
@@ -75,22 +76,22 @@ module tb_top #(
       .txc(left_txc), .txd(left_txd), .tx_ctl(left_tx_ctl), .up(up[n]));
 
     llr_wire #(.SRC(-1), .DST(n)) left_in (
-      .go, .finish, .enable(phy_reset_n[0][n]),
+      .go, .finish, .enable(phy_reset_n[0][n]), .hold(1'b0),
       .txc(left_txc), .txd(left_txd), .tx_ctl(left_tx_ctl),
       .rxc(rxc[0][n]), .rxd(rxd[0][4*n +: 4]), .rx_ctl(rx_ctl[0][n]));
 
     llr_wire #(.SRC(n), .DST(-1)) left_out (
-      .go, .finish, .enable(phy_reset_n[0][n]),
+      .go, .finish, .enable(phy_reset_n[0][n]), .hold(hold_lines[0]),
       .txc(txc[0][n]), .txd(txd[0][4*n +: 4]), .tx_ctl(tx_ctl[0][n]),
       .rxc(left_rxc), .rxd(left_rxd), .rx_ctl(left_rx_ctl));
 
     llr_wire #(.SRC(4 + n), .DST(8 + n)) across (
-      .go, .finish, .enable(phy_reset_n[0][4 + n] && phy_reset_n[1][n]),
+      .go, .finish, .enable(phy_reset_n[0][4 + n] && phy_reset_n[1][n]), .hold(hold_lines[0]),
       .txc(txc[0][4 + n]), .txd(txd[0][4*(4 + n) +: 4]), .tx_ctl(tx_ctl[0][4 + n]),
       .rxc(rxc[1][n]), .rxd(rxd[1][4*n +: 4]), .rx_ctl(rx_ctl[1][n]));
 
     llr_wire #(.SRC(8 + n), .DST(4 + n)) back (
-      .go, .finish, .enable(phy_reset_n[0][4 + n] && phy_reset_n[1][n]),
+      .go, .finish, .enable(phy_reset_n[0][4 + n] && phy_reset_n[1][n]), .hold(hold_lines[1]),
       .txc(txc[1][n]), .txd(txd[1][4*n +: 4]), .tx_ctl(tx_ctl[1][n]),
       .rxc(rxc[0][4 + n]), .rxd(rxd[0][4*(4 + n) +: 4]), .rx_ctl(rx_ctl[0][4 + n]));
 
@@ -99,12 +100,12 @@ module tb_top #(
       .txc(right_txc), .txd(right_txd), .tx_ctl(right_tx_ctl), .up(up[4 + n]));
 
     llr_wire #(.SRC(-1), .DST(12 + n)) right_in (
-      .go, .finish, .enable(phy_reset_n[1][4 + n]),
+      .go, .finish, .enable(phy_reset_n[1][4 + n]), .hold(1'b0),
       .txc(right_txc), .txd(right_txd), .tx_ctl(right_tx_ctl),
       .rxc(rxc[1][4 + n]), .rxd(rxd[1][4*(4 + n) +: 4]), .rx_ctl(rx_ctl[1][4 + n]));
 
     llr_wire #(.SRC(12 + n), .DST(-1)) right_out (
-      .go, .finish, .enable(phy_reset_n[1][4 + n]),
+      .go, .finish, .enable(phy_reset_n[1][4 + n]), .hold(hold_lines[1]),
       .txc(txc[1][4 + n]), .txd(txd[1][4*(4 + n) +: 4]), .tx_ctl(tx_ctl[1][4 + n]),
       .rxc(right_rxc), .rxd(right_rxd), .rx_ctl(right_rx_ctl));
   end
@@ -122,111 +123,304 @@ module tb_top #(
     return 16'h1000 + 16'h100 * port;
   endfunction
 
-  task automatic write_reg(int card, int address, int unsigned value);
+  function automatic void write_reg(int card, int address, int unsigned value);
     if (card == 0) host_a.write_reg(address, value);
     else host_b.write_reg(address, value);
-  endtask
+  endfunction
 
-  task automatic read_reg(int card, int address, output int unsigned value, output bit ok);
-    if (card == 0) host_a.read_reg(address, value, ok);
-    else host_b.read_reg(address, value, ok);
-  endtask
-
-  task automatic expect_reg(int card, int address, int unsigned want, string why);
+  function automatic void expect_reg(int card, int address, int unsigned want, string why);
     if (card == 0) host_a.expect_reg(address, want, why);
     else host_b.expect_reg(address, want, why);
-  endtask
+  endfunction
 
-  // Per-card state of bring_up, kept out of the task because both cards run
-  // it at once (see reset_domain below)
-  int unsigned bring_up_status[2];
-  bit          bring_up_ok[2];
+  function automatic int read_reg(int card, int address);
+    return card == 0 ? host_a.read_reg(address) : host_b.read_reg(address);
+  endfunction
 
-  task automatic bring_up(int card);
-    #(1_000_000);
-    write_reg(card, REG_PHY_RESET, 0);
-    expect_reg(card, REG_ID, CARD_ID, "ID after power-up");
-    expect_reg(card, REG_IMAGE, IMAGE, "IMAGE after power-up");
-    do begin
-      #(2_000_000);
-      read_reg(card, REG_STATUS, bring_up_status[card], bring_up_ok[card]);
-    end while (bring_up_ok[card] && now_ps() < 64'd2_000_000_000
-               && !(bring_up_status[card][0] && bring_up_status[card][15:8] == 8'hFF && bring_up_status[card][23:16] == 0));
-    if (!(bring_up_status[card][0] && bring_up_status[card][15:8] == 8'hFF && bring_up_status[card][23:16] == 0))
-      fail("link_up", $sformatf("card %s STATUS 0x%08x after 2 ms", card ? "B" : "A", bring_up_status[card]));
-  endtask
+  function automatic bit answered(int card, int ticket);
+    return card == 0 ? host_a.answered(ticket) : host_b.answered(ticket);
+  endfunction
+
+  function automatic int unsigned answer(int card, int ticket);
+    return card == 0 ? host_a.answer[ticket] : host_b.answer[ticket];
+  endfunction
+
+  function automatic bit status_up(int unsigned status);
+    return status[0] && status[15:8] == 8'hFF && status[23:16] == 0;
+  endfunction
+
+  // Bring-up limits: STATUS must show every link up by link_limit, and the
+  // endpoints must be out of resync by half as much again. The planted
+  // link-up fault shortens them with +link_up_limit_us.
+  longint link_limit = 64'd2_000_000_000;
+  bit     links_failed = 0;
+  bit     plant_phy_held = $test$plusargs("plant_phy_held");
+  bit     plant_reset_hook = $test$plusargs("plant_reset_hook");
+  bit     plant_config_values = $test$plusargs("plant_config_values");
+  bit     plant_epoch_step = $test$plusargs("plant_epoch_step");
+  bit [1:0] brought_up = 0;
+
+  initial begin
+    int limit_us;
+    if ($value$plusargs("link_up_limit_us=%d", limit_us)) link_limit = longint'(limit_us) * 1_000_000;
+  end
+
+  // One bring-up process per card. A planted fault leaves the PHYs of card A
+  // in reset, so that no link can come up.
+  for (genvar c = 0; c < 2; c++) begin : bring_up
+    int unsigned status = 0;
+    int ticket;
+
+    initial begin
+      wait (go);
+      #(1_000_000);
+      if (!(plant_phy_held && c == 0)) write_reg(c, REG_PHY_RESET, 0);
+      expect_reg(c, REG_ID, CARD_ID, "ID after power-up");
+      expect_reg(c, REG_IMAGE, IMAGE, "IMAGE after power-up");
+      while (!status_up(status) && now_ps() < link_limit) begin
+        #(2_000_000);
+        ticket = read_reg(c, REG_STATUS);
+        while (!answered(c, ticket)) #(100_000);
+        status = answer(c, ticket);
+      end
+      if (!status_up(status)) begin
+        links_failed = 1;
+        fail("link_up", $sformatf("card %s STATUS 0x%08x after %0d us", c ? "B" : "A", status,
+                                  link_limit / 1_000_000));
+      end
+      brought_up[c] = 1;
+    end
+  end
 
   function automatic string reset_name(int card, int domain);
     return $sformatf("%s %s", card ? "B" : "A",
                      domain == DOMAIN_CORE ? "core" : domain == DOMAIN_PLL ? "pll" :
-                     domain == DOMAIN_HOST ? "host" : $sformatf("rx%0d", domain - DOMAIN_RX0));
+                     domain == DOMAIN_HOST ? "host" : domain == DOMAIN_CONFIG ? "config" :
+                     $sformatf("rx%0d", domain - DOMAIN_RX0));
   endfunction
 
-  // Timed ends of the reset hooks run in processes of their own. Verilator
-  // 5.046 shares the frame of an automatic task between calls that are alive
-  // at once when the task forks or keeps locals, and two forked calls of
-  // reset_domain then both acted on the card of the later one.
-  event core_release_a, core_release_b, host_release_a, host_release_b, osc_restart_a, osc_restart_b;
-`ifdef TB_CORE_RESET_REQUEST
-  always @(core_release_a) begin #(1_000_000); release card_a.`TB_CORE_RESET_REQUEST; end
-  always @(core_release_b) begin #(1_000_000); release card_b.`TB_CORE_RESET_REQUEST; end
-  always @(host_release_a) begin #(1_000_000); host_a.no_accept = 0; release card_a.`TB_HOST_RESET_REQUEST; end
-  always @(host_release_b) begin #(1_000_000); host_b.no_accept = 0; release card_b.`TB_HOST_RESET_REQUEST; end
-`endif
-  always @(osc_restart_a) begin #(1_000_000); osc_run[0] = 1; end
-  always @(osc_restart_b) begin #(1_000_000); osc_run[1] = 1; end
+  // Resets. Each card and domain has one process of its own, which takes its
+  // resets from the stimulus in time order. Verilator 5.046 shares the frame
+  // of an automatic task between calls that are alive at once, and a reset
+  // task forked per statement acted on the card of the last call, so no task
+  // is used here. The read of ID is queued 1 us before a reset ends, so that
+  // the card takes it as soon as its host path accepts transfers again.
+  longint reset_at[2][16][$];
+  longint reset_length[2][16][$];
 
-  // Reset of one domain. The read is queued before the reset ends, so the
-  // card takes it as soon as its host path accepts transfers again. The task
-  // has no fork and no local, for the reason above.
-  task automatic reset_domain(int card, int domain, longint at, longint length);
-    #(stim_time(at) - now_ps());
-    case (domain)
-      DOMAIN_CORE: begin
 `ifdef TB_CORE_RESET_REQUEST
-        if (card == 0) force card_a.`TB_CORE_RESET_REQUEST = 1'b1;
-        else force card_b.`TB_CORE_RESET_REQUEST = 1'b1;
-        #(length - 1_000_000);
-        if (card == 0) -> core_release_a;
-        else -> core_release_b;
-        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
-        write_reg(card, REG_PHY_RESET, 0);
-`else
-        fail("reset_hook", "no hierarchical name for the core reset request");
+  // A forced request must reach the reset that it stands for. The planted
+  // fault leaves the request alone, as a hook on a dead net would.
+  function automatic void force_requests(int card, bit core, bit host);
+    if (plant_reset_hook) return;
+    if (card == 0 && core) force card_a.`TB_CORE_RESET_REQUEST = 1'b1;
+    if (card == 1 && core) force card_b.`TB_CORE_RESET_REQUEST = 1'b1;
+    if (card == 0 && host) force card_a.`TB_HOST_RESET_REQUEST = 1'b1;
+    if (card == 1 && host) force card_b.`TB_HOST_RESET_REQUEST = 1'b1;
+  endfunction
+
+  function automatic void release_requests(int card);
+    if (card == 0) begin
+      release card_a.`TB_CORE_RESET_REQUEST;
+      release card_a.`TB_HOST_RESET_REQUEST;
+    end else begin
+      release card_b.`TB_CORE_RESET_REQUEST;
+      release card_b.`TB_HOST_RESET_REQUEST;
+    end
+  endfunction
+
+  function automatic void check_hook(int card, bit core, bit host);
+    bit core_reset = card == 0 ? card_a.`TB_CORE_RESET : card_b.`TB_CORE_RESET;
+    bit host_reset = card == 0 ? card_a.`TB_HOST_RESET : card_b.`TB_HOST_RESET;
+    if (core && !core_reset)
+      fail("reset_hook", $sformatf("card %s core reset not asserted 200 ns after its request was forced",
+                                   card ? "B" : "A"));
+    if (host && !host_reset)
+      fail("reset_hook", $sformatf("card %s host reset not asserted 200 ns after its request was forced",
+                                   card ? "B" : "A"));
+  endfunction
+
+  // Configuration sets the registers that no reset touches (epoch and lost of
+  // every replay engine) to their configuration values. The forces are held
+  // through the reset, and each register keeps the value when it is released,
+  // because nothing assigns it in reset.
+`define TB_FORCE_CONFIG(card, n) \
+  force card.g_port[n].`TB_EPOCH = 8'd0; \
+  force card.g_port[n].`TB_LOST = 1'b0;
+`define TB_RELEASE_CONFIG(card, n) \
+  release card.g_port[n].`TB_EPOCH; \
+  release card.g_port[n].`TB_LOST;
+`define TB_AT_CONFIG(card, n) (card.g_port[n].`TB_EPOCH == 0 && card.g_port[n].`TB_LOST == 0)
+
+  function automatic void force_config_values(int card);
+    if (card == 0) begin
+      `TB_FORCE_CONFIG(card_a, 0) `TB_FORCE_CONFIG(card_a, 1) `TB_FORCE_CONFIG(card_a, 2) `TB_FORCE_CONFIG(card_a, 3)
+      `TB_FORCE_CONFIG(card_a, 4) `TB_FORCE_CONFIG(card_a, 5) `TB_FORCE_CONFIG(card_a, 6) `TB_FORCE_CONFIG(card_a, 7)
+    end else begin
+      `TB_FORCE_CONFIG(card_b, 0) `TB_FORCE_CONFIG(card_b, 1) `TB_FORCE_CONFIG(card_b, 2) `TB_FORCE_CONFIG(card_b, 3)
+      `TB_FORCE_CONFIG(card_b, 4) `TB_FORCE_CONFIG(card_b, 5) `TB_FORCE_CONFIG(card_b, 6) `TB_FORCE_CONFIG(card_b, 7)
+    end
+  endfunction
+
+  function automatic void release_config_values(int card);
+    if (card == 0) begin
+      `TB_RELEASE_CONFIG(card_a, 0) `TB_RELEASE_CONFIG(card_a, 1) `TB_RELEASE_CONFIG(card_a, 2) `TB_RELEASE_CONFIG(card_a, 3)
+      `TB_RELEASE_CONFIG(card_a, 4) `TB_RELEASE_CONFIG(card_a, 5) `TB_RELEASE_CONFIG(card_a, 6) `TB_RELEASE_CONFIG(card_a, 7)
+    end else begin
+      `TB_RELEASE_CONFIG(card_b, 0) `TB_RELEASE_CONFIG(card_b, 1) `TB_RELEASE_CONFIG(card_b, 2) `TB_RELEASE_CONFIG(card_b, 3)
+      `TB_RELEASE_CONFIG(card_b, 4) `TB_RELEASE_CONFIG(card_b, 5) `TB_RELEASE_CONFIG(card_b, 6) `TB_RELEASE_CONFIG(card_b, 7)
+    end
+  endfunction
+
+  // Planted fault for epoch_kept: port 4 of the card steps its epoch at the
+  // end of every core reset, as a replay engine that ignores lost would
+  bit [7:0] stepped_epoch;
+
+  function automatic void step_epoch(int card, bit hold);
+    if (card == 0 && hold) begin
+      stepped_epoch = card_a.g_port[4].`TB_EPOCH + 8'd1;
+      force card_a.g_port[4].`TB_EPOCH = stepped_epoch;
+    end
+    if (card == 1 && hold) begin
+      stepped_epoch = card_b.g_port[4].`TB_EPOCH + 8'd1;
+      force card_b.g_port[4].`TB_EPOCH = stepped_epoch;
+    end
+    if (card == 0 && !hold) release card_a.g_port[4].`TB_EPOCH;
+    if (card == 1 && !hold) release card_b.g_port[4].`TB_EPOCH;
+  endfunction
+
+  function automatic int config_values_kept(int card);
+    if (card == 0)
+      return `TB_AT_CONFIG(card_a, 0) + `TB_AT_CONFIG(card_a, 1) + `TB_AT_CONFIG(card_a, 2) + `TB_AT_CONFIG(card_a, 3) +
+             `TB_AT_CONFIG(card_a, 4) + `TB_AT_CONFIG(card_a, 5) + `TB_AT_CONFIG(card_a, 6) + `TB_AT_CONFIG(card_a, 7);
+    return `TB_AT_CONFIG(card_b, 0) + `TB_AT_CONFIG(card_b, 1) + `TB_AT_CONFIG(card_b, 2) + `TB_AT_CONFIG(card_b, 3) +
+           `TB_AT_CONFIG(card_b, 4) + `TB_AT_CONFIG(card_b, 5) + `TB_AT_CONFIG(card_b, 6) + `TB_AT_CONFIG(card_b, 7);
+  endfunction
 `endif
-      end
-      DOMAIN_HOST: begin
+
+  for (genvar c = 0; c < 2; c++) begin : resets
+    for (genvar d = 0; d < DOMAIN_RX0 + 8; d++) begin : domain
+      if (d <= DOMAIN_CONFIG || d >= DOMAIN_RX0) begin : run
+        longint at, length, deadline, settle, lead;
+
+        initial begin
+          wait (started);
+          foreach (cmds[i])
+            if (cmds[i].kind == CMD_RESET && cmds[i].f[0] == c && cmds[i].f[1] == d) begin
+              reset_at[c][d].push_back(cmds[i].f[2]);
+              reset_length[c][d].push_back(cmds[i].f[3]);
+            end
+          // Planted host fault: a host reset of card A that the stimulus does not contain
+          if (c == 0 && d == DOMAIN_HOST && $test$plusargs("plant_read_in_reset")) begin
+            reset_at[c][d].push_front(64'd5_000_000);
+            reset_length[c][d].push_front(64'd4_000_000);
+          end
+
+          while (reset_at[c][d].size() > 0) begin
+            at = reset_at[c][d].pop_front();
+            length = reset_length[c][d].pop_front();
+            #(stim_time(at) - now_ps());
+
+            // Within the length of the reset: the hook is checked after
+            // settle, the read of ID is queued 1 us before the end (or at
+            // once for a short reset), and the rest runs to the end
+            settle = length < 400_000 ? length / 2 : 200_000;
+            lead = length - settle > 1_000_000 ? length - settle - 1_000_000 : 0;
+
+            if (d == DOMAIN_CORE) begin
 `ifdef TB_CORE_RESET_REQUEST
-        if (card == 0) force card_a.`TB_HOST_RESET_REQUEST = 1'b1;
-        else force card_b.`TB_HOST_RESET_REQUEST = 1'b1;
-        #(200_000);
-        if (card == 0) host_a.no_accept = 1;
-        else host_b.no_accept = 1;
-        #(length - 1_200_000);
-        if (card == 0) -> host_release_a;
-        else -> host_release_b;
-        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
+              note_link_reset(c);
+              force_requests(c, 1, 0);
+              #(settle);
+              check_hook(c, 1, 0);
+              #(lead);
+              expect_reg(c, REG_ID, CARD_ID, {"first read after reset of ", reset_name(c, d)});
+              #(length - settle - lead);
+              release_requests(c);
+              write_reg(c, REG_PHY_RESET, 0);
+              if (plant_epoch_step) begin
+                step_epoch(c, 1);
+                #(100_000);
+                step_epoch(c, 0);
+              end
 `else
-        fail("reset_hook", "no hierarchical name for the host reset request");
+              fail("reset_hook", "no hierarchical name for the core reset request");
 `endif
+            end
+
+            if (d == DOMAIN_HOST) begin
+`ifdef TB_CORE_RESET_REQUEST
+              force_requests(c, 0, 1);
+              #(settle);
+              check_hook(c, 0, 1);
+              if (c == 0) host_a.no_accept = 1;
+              else host_b.no_accept = 1;
+              #(lead);
+              expect_reg(c, REG_ID, CARD_ID, {"first read after reset of ", reset_name(c, d)});
+              #(length - settle - lead);
+              if (c == 0) host_a.no_accept = 0;
+              else host_b.no_accept = 0;
+              release_requests(c);
+`else
+              fail("reset_hook", "no hierarchical name for the host reset request");
+`endif
+            end
+
+            // Loss of lock: the oscillator stops, so the PLL model drops LOCK
+            if (d == DOMAIN_PLL) begin
+              note_link_reset(c);
+              osc_run[c] = 0;
+              #(settle + lead);
+              expect_reg(c, REG_ID, CARD_ID, {"first read after reset of ", reset_name(c, d)});
+              #(length - settle - lead);
+              osc_run[c] = 1;
+              write_reg(c, REG_PHY_RESET, 0);
+            end
+
+            // Configuration: every domain in reset at once, the registers
+            // without a reset back at their configuration values, and the
+            // links of the card idle with the far PHYs still clocking
+            if (d == DOMAIN_CONFIG) begin
+`ifdef TB_CORE_RESET_REQUEST
+              hold_lines[c] = 1;
+              osc_run[c] = 0;
+              force_requests(c, 1, 1);
+              if (!plant_config_values) force_config_values(c);
+              #(settle);
+              check_hook(c, 1, 1);
+              if (c == 0) host_a.no_accept = 1;
+              else host_b.no_accept = 1;
+              #(lead);
+              expect_reg(c, REG_ID, CARD_ID, {"first read after reset of ", reset_name(c, d)});
+              #(length - settle - lead);
+              if (c == 0) host_a.no_accept = 0;
+              else host_b.no_accept = 0;
+              osc_run[c] = 1;
+              release_requests(c);
+              if (!plant_config_values) release_config_values(c);
+              if (config_values_kept(c) != 8)
+                fail("reset_hook", $sformatf("card %s epoch and lost registers not at their configuration values",
+                                             c ? "B" : "A"));
+              write_reg(c, REG_PHY_RESET, 0);
+              deadline = now_ps() + 64'd200_000_000;
+              while (phy_reset_n[c] != 8'hFF && now_ps() < deadline) #(100_000);
+              hold_lines[c] = 0;
+`else
+              fail("reset_hook", "no hierarchical name for the core reset request");
+`endif
+            end
+
+            if (d >= DOMAIN_RX0) begin
+              write_reg(c, port_ctrl(d - DOMAIN_RX0), 32'h3);
+              #(length);
+              write_reg(c, port_ctrl(d - DOMAIN_RX0), 32'h1);
+              expect_reg(c, REG_ID, CARD_ID, {"first read after reset of ", reset_name(c, d)});
+            end
+          end
+        end
       end
-      DOMAIN_PLL: begin
-        // Loss of lock: the oscillator stops, so the PLL model drops LOCK
-        osc_run[card] = 0;
-        #(length - 1_000_000);
-        if (card == 0) -> osc_restart_a;
-        else -> osc_restart_b;
-        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
-        write_reg(card, REG_PHY_RESET, 0);
-      end
-      default: begin
-        write_reg(card, port_ctrl(domain - DOMAIN_RX0), 32'h3);
-        #(length);
-        write_reg(card, port_ctrl(domain - DOMAIN_RX0), 32'h1);
-        expect_reg(card, REG_ID, CARD_ID, {"first read after reset of ", reset_name(card, domain)});
-      end
-    endcase
-  endtask
+    end
+  end
 
   // Planted serializer faults for the underrun watchers: words lost on their way
   // into the serializer of A.4, and its counter moved while nothing ran empty
@@ -276,9 +470,6 @@ module tb_top #(
   initial begin
     if ($test$plusargs("plant_read_in_reset")) begin
       wait (started);
-      fork
-        reset_domain(0, DOMAIN_HOST, 64'd5_000_000, 64'd4_000_000);
-      join_none
       #(8_500_000);
       @(negedge usb_clk[0]);
       force usb_rd_n[0] = 1'b0;
@@ -292,6 +483,7 @@ module tb_top #(
 
   initial begin
     string cmd_path, trace_path;
+    int stop_us;
     if (!$value$plusargs("cmd=%s", cmd_path) || !$value$plusargs("trace=%s", trace_path))
       $fatal(1, "tb_top: +cmd=FILE and +trace=FILE are required");
     if (!load_commands(cmd_path)) $fatal(1, "tb_top: cannot read %s", cmd_path);
@@ -300,12 +492,20 @@ module tb_top #(
     if (trace_fd == 0) $fatal(1, "tb_top: cannot write %s", trace_path);
     go = 1;
 
-    fork
-      bring_up(0);
-      bring_up(1);
-    join
-    while (up != 8'hFF && now_ps() < 64'd3_000_000_000) #(100_000);
-    if (up != 8'hFF) fail("link_up", $sformatf("endpoints not up after 3 ms (up=%b)", up));
+    wait (brought_up == 2'b11);
+    while (up != 8'hFF && now_ps() < link_limit * 3 / 2) #(100_000);
+    if (up != 8'hFF) begin
+      links_failed = 1;
+      fail("link_up", $sformatf("endpoints not up after %0d us (up=%b)", link_limit * 3 / 2 / 1_000_000, up));
+    end
+
+    // Nothing of the stimulus can run without links
+    if (links_failed) begin
+      finish = 1;
+      #1;
+      close_trace();
+      $finish;
+    end
 
     start_trace();
     latency_on = 1;
@@ -333,25 +533,18 @@ module tb_top #(
           reset_to[cmds[i].f[0]].push_back(from + span + 64'd2_000_000);
         end
       end
-      if (cmds[i].kind == CMD_RESET && cmds[i].f[1] inside {DOMAIN_CORE, DOMAIN_PLL})
+      if (cmds[i].kind == CMD_RESET && cmds[i].f[1] inside {DOMAIN_CORE, DOMAIN_PLL, DOMAIN_CONFIG})
         state_resets.push_back(stim_time(cmds[i].f[2]));
-      // Each forked reset takes its own copy of the command's fields in the
-      // fork's declarations, because the loop variables change before it runs.
-      if (cmds[i].kind == CMD_RESET) begin
-        fork
-          automatic int card = int'(cmds[i].f[0]);
-          automatic int domain = int'(cmds[i].f[1]);
-          automatic longint at = cmds[i].f[2];
-          automatic longint length = cmds[i].f[3];
-          reset_domain(card, domain, at, length);
-        join_none
-      end
     end
 
+    // Planted runs that need only their first microseconds stop early
+    if ($value$plusargs("stop_us=%d", stop_us) && longint'(stop_us) * 1_000_000 < duration)
+      duration = longint'(stop_us) * 1_000_000;
     #(duration);
     finish = 1;
     #1;
     $display("tb_top: %0d assertions failed, worst latency %0d ps", assert_count, latency_max);
+    report_resume_offsets();
     close_trace();
     $finish;
   end

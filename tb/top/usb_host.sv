@@ -70,39 +70,90 @@ module usb_host #(
     usb_txe_n = 0;
   end
 
-  task automatic write_reg(input int address, input int unsigned value);
-    to_card.push_back(8'h57);
-    to_card.push_back(byte'(address));
-    to_card.push_back(byte'(address >> 8));
-    for (int k = 0; k < 4; k++) to_card.push_back(byte'(value >> (8 * k)));
-    writes++;
-  endtask
-
-  // Queue a read, wait for its four answer bytes
-  task automatic read_reg(input int address, output int unsigned value, output bit ok);
-    longint limit;
-    to_card.push_back(8'h52);
-    to_card.push_back(byte'(address));
-    to_card.push_back(byte'(address >> 8));
-    reads++;
-    limit = now_ps() + ANSWER_LIMIT;
-    ok = 0;
-    value = 0;
-    while (from_card.size() < 4 && now_ps() < limit) #(PERIOD);
-    if (from_card.size() < 4) begin
-      fail("host_timeout", $sformatf("%s no answer to a read of 0x%04x", me, address));
-      return;
-    end
-    for (int k = 0; k < 4; k++) value |= int'(from_card.pop_front()) << (8 * k);
-    ok = 1;
-  endtask
-
-  task automatic expect_reg(input int address, input int unsigned want, input string why);
+  // Register access. Requests wait in one queue and go out in order, and a
+  // read holds the queue until its answer is in or its time is up, so every
+  // answer belongs to the read before it. Resets, bring-up and the SCRATCH
+  // check ask at the same time, and concurrent calls of one task share their
+  // frame in this simulator, so the callers only queue and nothing here is a
+  // task.
+  typedef struct {
+    bit          read;
+    int          address;
     int unsigned value;
-    bit ok;
-    read_reg(address, value, ok);
-    if (ok && value != want)
-      fail("host_read", $sformatf("%s %s: 0x%04x read 0x%08x, expected 0x%08x", me, why, address, value, want));
-  endtask
+    bit          check;
+    string       why;
+    int          ticket;
+  } request_t;
+
+  request_t    requests[$];
+  request_t    current;
+  bit          outstanding = 0;
+  longint      limit = 0;
+  int          tickets = 0;
+  int unsigned answer[int];
+  bit          answer_ok[int];
+
+  function automatic int queue_request(bit read, int address, int unsigned value, bit check, string why);
+    request_t r;
+    r.read = read;
+    r.address = address;
+    r.value = value;
+    r.check = check;
+    r.why = why;
+    r.ticket = tickets++;
+    requests.push_back(r);
+    return r.ticket;
+  endfunction
+
+  function automatic void write_reg(int address, int unsigned value);
+    void'(queue_request(0, address, value, 0, ""));
+  endfunction
+
+  function automatic int read_reg(int address);
+    return queue_request(1, address, 0, 0, "");
+  endfunction
+
+  function automatic void expect_reg(int address, int unsigned want, string why);
+    void'(queue_request(1, address, want, 1, why));
+  endfunction
+
+  function automatic bit answered(int ticket);
+    return answer_ok.exists(ticket);
+  endfunction
+
+  function automatic void serve();
+    int unsigned value;
+    if (outstanding && from_card.size() >= 4) begin
+      value = 0;
+      for (int k = 0; k < 4; k++) value |= int'(from_card.pop_front()) << (8 * k);
+      answer[current.ticket] = value;
+      answer_ok[current.ticket] = 1;
+      outstanding = 0;
+      if (current.check && value != current.value)
+        fail("host_read", $sformatf("%s %s: 0x%04x read 0x%08x, expected 0x%08x", me, current.why,
+                                    current.address, value, current.value));
+    end else if (outstanding && now_ps() >= limit) begin
+      answer[current.ticket] = 0;
+      answer_ok[current.ticket] = 0;
+      outstanding = 0;
+      fail("host_timeout", $sformatf("%s no answer to a read of 0x%04x", me, current.address));
+    end
+    while (!outstanding && requests.size() > 0) begin
+      current = requests.pop_front();
+      to_card.push_back(current.read ? 8'h52 : 8'h57);
+      to_card.push_back(byte'(current.address));
+      to_card.push_back(byte'(current.address >> 8));
+      if (current.read) begin
+        reads++;
+        outstanding = 1;
+        limit = now_ps() + ANSWER_LIMIT;
+      end else begin
+        for (int k = 0; k < 4; k++) to_card.push_back(byte'(current.value >> (8 * k)));
+        writes++;
+      end
+    end
+  endfunction
+
+  always @(posedge usb_clk) serve();
 
 endmodule

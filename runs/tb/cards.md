@@ -359,3 +359,82 @@ After the fix, `make test` on a copy of the tree with the RTL of commit
 `1757ebf` gives `test-tb: 33 passed, 0 failed, 0 known misses`, and so does
 the RTL of `a373b16`, which gives up the ring on a link reset. The list of
 known misses in `mk/tb.mk` is empty.
+
+## Resume offsets, configuration and repeated resets
+
+`tb_r1_short_resume` used to reach its resume offsets by chance, through the
+replay backlog that payload flips left at A.4, and the offsets it met had
+not been measured. It is now a sweep of 49 sub-cases that each build a known
+backlog at A.0 with a PAUSE and cut the frame upstream at a fixed byte (the
+test plan gives the construction), and the bench reports the offsets it saw.
+Two new cases cover configuration in mid-traffic and a second core reset in
+resync, and a new monitor check, `epoch_kept`, judges the epoch after that
+second reset.
+
+The figures below come from `make test-tb test-tb-plants test-tb-harness
+BUILD=build/h6 TB_JOBS=4` on a copy of the working tree at commit `ecd5997`,
+and `tb_reset_config` from `run_tb.py` on the same copy. The last column of
+the table was run on a copy of the working tree at commit `21d93f8` with a
+replay engine that follows the Resync section's new epoch rules and was not
+yet committed. `tb_reset_config` was judged in both by the committed checker
+with `config` read like `pll`.
+
+```
+run_tb: tb_r1_short_resume: resume offsets at A.0: 0 4 8 ... 128 132 136
+PASS tb_r1_short_resume: cards 40.0 s wall, 98 sent, 98 delivered, 0 asserts
+test-tb: 31 passed, 0 failed, 3 known misses
+test-tb-plants: 12 of 12 planted faults caught
+test-tb-harness: 10 of 10 planted faults caught
+```
+
+`plant_epoch_step` was added after this run, and `make test-tb-plants` on
+the same copy then gave `13 of 13 planted faults caught` in 145 s.
+
+| Case | Committed replay engine | Replay engine with the new epoch rules |
+|---|---|---|
+| `tb_r1_short_resume` | passes, offsets 0 to 136 at A.0 | passes |
+| `tb_reset_config` | fails: INIT with epoch 1 after configuration is taken as a duplicate, `ack_range` at A.0 and A.1, 131 of 192 frames never delivered | passes, 450 sent, 451 delivered, one repeat across the reset |
+| `tb_reset_core_twice` | fails: `epoch_kept` on A.0 to A.7, epoch 3 after the second reset, was 2 | passes |
+| `model_epoch_repeated_causes` | fails: `epoch_kept`, same lines at 31.3 us | passes |
+| `model_resync_sends_no_data` | fails: `epoch_kept`, same lines at 23.3 us | passes |
+
+On that copy, with the checker of that commit, `make test-tb BUILD=build/h6
+TB_JOBS=4` gave `test-tb: 31 passed, 3 failed, 0 known misses` in 503 s.
+The three are the listed misses, which now pass, so every case of the stage
+passes with the new epoch rules and this bench.
+
+The configuration fault shows at the first INITs after card A comes back:
+
+```
+80996400 wire A.4 ctrl type=init class=bulk seq=1 ack_e=0 ack_b=0 flags=6 end=fcs
+97404400 wire B.0 ctrl type=init class=bulk seq=1 ack_e=0 ack_b=10 flags=0 end=fcs
+96998400 assert ack_range A.0 bulk ack 0 outside [10, 18]
+```
+
+With the new rules the same port sends epoch 0, is answered, and continues
+at epoch 2:
+
+```
+80996400 wire A.4 ctrl type=init class=bulk seq=0 ack_e=0 ack_b=0 flags=6 end=fcs
+97612400 wire B.0 ctrl type=init class=bulk seq=1 ack_e=0 ack_b=0 flags=0 end=fcs
+98020400 wire A.4 ctrl type=init class=bulk seq=2 ack_e=0 ack_b=0 flags=6 end=fcs
+```
+
+The first INIT at 81 us is lost in both runs, because it leaves card A
+before the host has taken the card's PHYs out of reset, so the exchange
+waits one INIT period (16 us).
+
+Not checked or still open:
+
+* `tb_reset_config` is skipped by `test-tb` until the checker reads the
+  `config` domain; its rows above were run by hand.
+* The three `epoch_kept` cases stay listed misses until the new replay
+  engine is committed, and the stage will then fail until the list is
+  emptied.
+* The endpoints now follow the new epoch rules (epoch 0 at start, an INIT
+  with epoch 0 always new). With the committed replay engine they still
+  bring every link up and pass all 31 other cases.
+* Under a load average near 40 an earlier pass of the same stage ran five
+  cases past the 240 s limit (`tb_drift_ppm`, `tb_r1_short_resume`,
+  `tb_r2_pause_corrupt`, `tb_r2_pause_worst`, `tb_r3_express_backpressure`);
+  none failed otherwise.

@@ -147,14 +147,93 @@ of `tb_reset_core` and `tb_r4_resync_causes` from this run still give 7 and 9
 `FAIL` lines, so these passes are not the result of this pass and were not
 examined further. Every other case passed, `tb_lost_ack` among them.
 
+## Link-up, reset hooks, epochs and resume offsets
+
+Four checks were new or had never fired on the cards. Each was seen failing
+once, and the planted ones run in `test-tb-plants`, which now has 13 plants
+and took 145 s with four jobs, 96 s of it a rebuild. The lines below come
+from `make test-tb-plants BUILD=build/h6 TB_JOBS=4` on a copy of the working
+tree at commit `ecd5997` and from `run_tb.py` runs on a copy at commit
+`21d93f8`, all with this bench.
+
+| Check | Bad input | What it printed |
+|---|---|---|
+| `link_up` | `+plant_phy_held +link_up_limit_us=200` on `tb_lost_ack`: host A never writes `PHY_RESET`, and the limits shrink from 2 and 3 ms to 200 and 300 us | `201100000 assert link_up card A STATUS 0x00ff0001 after 200 us`, the same for card B, then `assert link_up endpoints not up after 300 us (up=11110000)` |
+| `reset_hook`, core | `+plant_reset_hook +stop_us=70` on `tb_reset_core`: the core reset request is not forced, as a hook on a dead net would behave | `60200000 assert reset_hook card A core reset not asserted 200 ns after its request was forced` |
+| `reset_hook`, host | the same plant on `tb_reset_host` | `60200000 assert reset_hook card A host reset not asserted 200 ns after its request was forced` |
+| `reset_hook`, configuration values | `+plant_config_values +stop_us=85` on `tb_reset_config`: the epoch and `lost` registers are not forced | `80000000 assert reset_hook card A epoch and lost registers not at their configuration values` |
+| `epoch_kept` | `+plant_epoch_step +stop_us=100` on `tb_reset_core_twice`: port 4 of card A is forced one epoch on for 100 ns at the end of each core reset; the committed RTL fails the same way without a plant, see below | `78308400 assert epoch_kept A.0 INIT with epoch 3 after a reset in resync with lost set, was 2` on the committed RTL, and on the replay engine with the new epoch rules only the planted port: `78308400 assert epoch_kept A.4 INIT with epoch 3 after a reset in resync with lost set, was 2` |
+| `epoch_kept`, without plant | the RTL itself, on `tb_reset_core_twice` | `78308400 assert epoch_kept A.0 INIT with epoch 3 after a reset in resync with lost set, was 2`, the same for A.1 to A.7; also on `model_epoch_repeated_causes` and `model_resync_sends_no_data` |
+| resume offsets (`run_tb.py`) | `tb_r1_short_resume` cut to its first 12 sub-cases | `resume offsets never reached at A.0: 0 4 8 12 16 20 24 28 32 36 40 44 48 52 56 60 64 68 72 76 80 84 88 92 96` |
+
+The hook checks used to exist only as a message in a build without the
+hook names, which no target makes. They now also check, 200 ns into every
+forced core or host reset, that the card's `core_rst` or `host_rst` really
+rose, so a renamed or disconnected request net fails every reset case
+instead of passing silently. The hook checks of the first runs were made
+1 us after the force, and that broke the 1 us resets of the model cases: a
+negative delay stopped the simulation with `Encountered process that
+should've been resumed at an earlier simulation time`. All steps inside a
+reset now add up to its length.
+
+A failed bring-up now ends the run at once instead of running the stimulus
+on dead links, which is what makes the `link_up` plant cheap.
+
+`epoch_kept` fails on the committed replay engine, which steps the epoch on
+every reset of the link state, also when `lost` is still set from the reset
+before. In `tb_reset_core_twice` the ports of card A send epoch 2 with
+`lost` and `resync` at 70.3 us, the second reset runs from 73 to 78 us, and
+the first INIT after it carries epoch 3. The three cases are listed misses
+in `mk/tb.mk`. With a replay engine that follows the new epoch rules (not
+committed yet, run on a private copy) all three pass, see *Two-card runs
+against the RTL*.
+
+## Shared task frames in the bench models
+
+We read every task and function of `llr_endpoint.sv`, `llr_wire.sv` and
+`usb_host.sv`, and the callers in `tb_top.sv`, for two calls of one task
+alive at the same time. First a probe (outside the repository) pinned down
+what Verilator 5.046 shares:
+
+| Pattern | Result |
+|---|---|
+| task with a local and a delay, two calls from one call site in a loop of forks | each call kept its own local and arguments |
+| task that contains `fork ... join_none`, two calls from one call site | arguments shared: `71000 top t_fork outer id=2` for the call with id 1 |
+| the same task called from two call sites | not shared |
+| a task without fork that calls a forking task, two calls from one site | arguments of the inner task shared, its local not: `130000 f_local id=2 mine=1` |
+| automatic variable declared in a fork, or in a loop body and read by a forked process | one copy per process |
+| automatic variable of an `always` block read by a delayed fork | one copy per process |
+
+Locals of a task without fork were not shared in any probe, although the
+earlier record of the reset fault says they were. We treat both as hazards.
+
+| Model | Tasks and forks | Finding |
+|---|---|---|
+| endpoint | no task; its 30 functions have no delay, so no call can be suspended; one fork (its transmit clock), started once | none |
+| wire model | no task; 21 functions, none with a delay; one fork per `clock_stop` statement and one per nibble change in the slow-wire plant, both on automatic variables that the probe showed to be per process | none |
+| host model | `read_reg` (delay, local `limit`) and `expect_reg` (locals `value`, `ok`), called by bring-up, every reset and the SCRATCH check | two reads of one host could be alive at once if a reset's read met another read on that card, which no committed case does; both would poll the same answer queue, and the one that woke first would take the other's answer |
+| top level (the callers) | `bring_up` called twice at once; `reset_domain` forked once per reset statement, both without fork and locals since the last fix, but both calling the host tasks above | no sharing left by the probe's rules, but two live calls each |
+
+The host model now has no task. `write_reg`, `read_reg` and `expect_reg`
+are functions that put a request in one queue. A single process sends the
+requests in order, holds the queue while a read waits for its answer or its
+200 us limit, and then checks the answer against what the request expects.
+Bring-up is one process per card and polls for its answer, and every reset
+runs in one process per card and domain that takes its resets from the
+stimulus in time order. No bench task is left that can be alive twice.
+
+A first version of the queue sent reads side by side and matched answers
+in order. With it, `plant_answer_drop` (the first answer lost) shifted every
+later answer onto the wrong read and printed `host_read` lines before its
+`host_timeout`, so the queue now holds one read at a time. The plant then
+prints `host_timeout ... read of 0x0000` as it did before.
+
 ## Open points
 
 These checks have still not been seen to fail on a bad input:
 
 | Check | Reason |
 |---|---|
-| `link_up` on the cards (`card A STATUS ...`, `endpoints not up after 3 ms`) | a run that never comes up simulates 3 ms of bring-up, several minutes of wall time, so it was not planted; the harness message of the same check was seen |
-| `reset_hook` | raised only in a cards build without the reset hook names, which the make targets never build |
 | `ep_length`, `ep_class`, `ep_tag_type`, `ep_control_fcs`, `ep_rx_error`, `ep_smd`, `ep_frag_sequence` | the harness endpoints expect errors, so the transmit plants above do not reach them; only `ep_fcs` (stand-in card) and `ep_tag_crc` are shown |
 | the endpoint's own `frag_size` and `preamble` before SMD-C | the planted runs show the monitor's `frag_size` and the endpoint's `preamble` before an SMD-E only |
 | `tx_*` and `frag_sequence` on a card output | shown on endpoint outputs in the harness, which run the same monitor code |
@@ -163,9 +242,10 @@ No stall-stomp case was written. In the bridge the merge of an output can
 only run dry inside a fragment where its upstream link cut the same frame,
 and the upstream cut obeys the same 60-byte rule, so our fragment can always
 be closed there. A stall without a legal cut needs an upstream that cuts
-illegally, and our endpoints never preempt on the cards. A case would need a
-stimulus statement that makes an endpoint send short fragments, which the
-bench does not have.
+illegally. Card endpoints now cut their bulk frames, but only at legal
+points and only for express frames of `frame` statements. A case would need
+an endpoint that sends short fragments on purpose, which the bench does not
+have.
 
 ## Reference model tests seen to fail
 
