@@ -31,7 +31,7 @@ waiting. The crossbar line of the latency budget allows 32 ns.
 | r6 | result released a cycle after the last word, bypass opened from a registered empty flag | 87.17 | 7,276 | 416 | 4,313 | 2 |
 | r7 | result queue without count registers, drop and filter merge without adders | 84.45 | 7,200 | 256 | 4,201 | 2 |
 | r8 | no empty-on-arrival flag in the result head | 84.55 | 7,134 | 256 | 4,185 | 2 |
-| r9 | round-robin pointer moved out of the arbiter netlist | 78.10 | not kept | | | 2 |
+| r9 | round-robin pointer moved out of the arbiter netlist (dropped) | 78.10 | 7,307 | 256 | 4,185 | 2 |
 | r10 | r8 with a separate flag for reading out a filtered frame (final RTL) | 83.69 | 7,201 | 256 | 4,201 | 2 |
 
 LUT4, CCU2C and FF are the Yosys counts of the whole out-of-context design
@@ -55,12 +55,12 @@ input no longer has to pick one output before arbitration, because every
 output that picks it takes the copy. That removed the pick and the accept
 step from the grant path, and the request now comes straight from
 flip-flops. r1 still missed, because ABC spread the found-first logic over
-four LUT levels behind the chain. In r2 and r3 the worst path was the
-fan-out itself: an output's valid depended on the ready of every other
-output fed by the same input (`skid_valid` of one slice to `source.CE` of
-another, 13.8 ns, 11.3 ns of it routing). r3 lets each output take a word
-on its own ready and mark it done, so the valid into a slice never waits
-for another output.
+four LUT levels behind the chain. In r2 the worst path was the fan-out
+itself: an output's valid depended on the ready of every other output fed
+by the same input (`skid_valid` of one slice to `source.CE` of another,
+13.8 ns, 11.3 ns of it routing). r3 lets each output take a word on its own
+ready and mark it done, so the valid into a slice never waits for another
+output, and its worst path went back to the grants.
 
 Keeping the grant and the chain inputs as nets (r2, r4) did not help,
 because ABC still rebuilt one grant bit from another through the kept nets.
@@ -71,8 +71,9 @@ result queue (13.85 ns). r6 releases the result one cycle after the last
 word and opens the bypass only from a class that was already empty, and
 reaches 87.17 MHz. The cost is one cycle per frame for back-to-back frames
 of one input (18 cycles a minimum frame in r1 to r5, 19 from r6, as in the
-first version) and, by the RTL, three cycles for a result that arrives in the cycle right
-after a pop, which goes through the RAM (not measured by the bench).
+first version) and, by the RTL, three cycles for a result that arrives in
+the cycle right after a pop, which goes through the RAM (not measured by
+the bench).
 
 r7 and r8 only cut area. The result queue compares its pointers instead of
 keeping counts, and the drop and filter merge counts owed pulses with a
@@ -150,9 +151,13 @@ with a worst path inside the table.
 
 ## Not met or not checked
 
-* The margin of r10 on seed 1 is 0.4% (83.69 MHz against 83.33 MHz). The
-  worst path carries 8.7 ns of routing, and the fabric has not yet been
-  placed with the rest of the switch image.
+* The margin of r10 on seed 1 is 0.4% (83.69 MHz against 83.33 MHz), and
+  r8 missed on seed 3 with nearly the same logic. The worst path carries
+  8.7 ns of routing, and the fabric has not yet been placed with the rest
+  of the switch image.
+* With the real table, `xbar-ooc` fails at 79.74 MHz on a path inside the
+  table. Whether the crossbar paths meet 83.33 MHz next to the real table
+  is not known.
 * Area: about 7,200 LUT4 and 256 carry cells against the requirements'
   estimate of 4,000 LUTs.
 * The path from an ingress queue's block RAM output across half the die
@@ -161,3 +166,6 @@ with a worst path inside the table.
   the wrapper registers every input. The result path now feeds the
   arbiters in the same cycle, so it must be checked in the full place and
   route.
+* A flood read is paced by its slowest output, because every output it
+  feeds must take each word before the input moves on. The bench runs its
+  engine models at 30% to 100% ready and checks function, not this cost.
