@@ -37,10 +37,10 @@ The tag is a 64-bit little-endian word ``tag[63:0]``.
      - 1 express, 0 bulk. For data frames it must agree with the SMD. For a NAK it names the class that is NAKed. Zero otherwise.
    * - 15:4
      - seq
-     - Data frames: the frame's sequence number in its class. INIT: bits 11:4 hold the sender's epoch, bits 15:12 are zero. Zero otherwise.
+     - Data frames: the frame's sequence number in its class. INIT: bits 11:4 hold the sender's epoch (0 while it has none), bits 15:12 are zero. Zero otherwise.
    * - 26:16
      - length
-     - Data and PAUSE frames: bytes from the first DA byte to the last FCS byte (64 to 1,522). INIT: bits 23:16 echo the last epoch received from the peer, bits 26:24 are zero. Zero for ACK and NAK.
+     - Data and PAUSE frames: bytes from the first DA byte to the last FCS byte (64 to 1,522). INIT: bits 23:16 echo the last epoch recorded from the peer, or 0 when none is recorded, bits 26:24 are zero. Zero for ACK and NAK.
    * - 27
      - noroom
      - NAK only: the NAKed frame was refused because its ingress queue had no room

@@ -282,30 +282,21 @@ of three causes:
 * its receive clock stops (no edge for 512 ns);
 * four replay timeouts in a row without ack progress and without a ``noroom``
   NAK in between;
-* a reset of its own link state, by ``PORT_CTRL`` or by a core reset.
+* a reset of its own link state, by ``PORT_CTRL``, by a core reset or by
+  configuration of the device.
 
-On entry from normal operation the port increments its 8-bit epoch, keeps
-every unacked frame in its ring, and sends INIT with ``resync`` set at once
-and every 16 us. A clock loss while already in resync changes nothing but
-the wire. A reset of the link state while in resync increments the epoch
-only if the ``lost`` flag is not yet set. A further reset finds the same
-empty state, because a port in resync sends no data and takes none, so its
-INIT can stay the same.
-
-The epoch register has no reset, so it keeps counting through a reset of the
-link state. A reset does clear the recorded peer epoch, so the next INIT
-from the peer counts as new. With these rules the epoch that the peer has
-recorded lags our own by at most two, and an 8-bit epoch can never wrap onto
-it. If every cause incremented the epoch, repeated resets while the link is
-down (for example ``PORT_CTRL`` written in a loop) would wrap it after 256,
-an INIT with ``lost`` would look stale to the peer, the peer would echo it
-without renumbering, and both ends would leave resync with different
-numbers.
+On entry the port keeps every unacked frame in its ring and sends INIT with
+``resync`` set at once and every 16 us. A reset of its own link state is the
+exception. It empties the ring and the ingress queues, sets the receive
+numbers to zero and sets the ``lost`` flag, which every INIT carries until
+the port leaves resync. The ring is not renumbered and kept, because the peer
+may already hold some of its frames with their acks still on the way and
+would take them again under the new numbers.
 
 A frame arriving when the receive clock stops is closed as failed, so its
 outputs stomp it and release. A port in resync sends INIT frames, answers
-and PAUSE, but no data frame, new or replayed. Its peer could not tell such a frame from one numbered before the
-reset.
+and PAUSE, but no data frame, new or replayed. Its peer could not tell such
+a frame from one numbered before the reset.
 
 Frames for a port in resync wait or are dropped according to the image.
 In the bridge image they wait in the partner port's ingress queues, whose
@@ -316,41 +307,183 @@ because an input queue holds frames for every output and must not wait
 behind one dead link. Those are the frames that the switch loses while a
 link is down.
 
-Every INIT carries the sender's epoch, the last epoch it received from the
-peer (its echo), its ``acked`` numbers for both classes in the ack fields as
-every tag does, and the ``lost``
-flag when its link state was reset. Both ends keep the last epoch received
-from the peer.
+INIT exchange
+^^^^^^^^^^^^^
+
+Every INIT carries the sender's epoch, its echo (the last epoch it recorded
+from the peer, or 0 when it has none), its ``acked`` numbers for both classes
+in the ack fields as every tag does, ``lost`` as above, and ``resync`` while
+the sender is in resync. Each port records the last nonzero epoch it received
+from the peer. An INIT is new to its receiver when its epoch is 0, when the
+receiver has no record, or when its epoch differs from the record.
 
 On an accepted INIT, a port, in either state:
 
-1. rewinds each class of its transmitter to the INIT's ack numbers, as for a
-   NAK, when the epoch is new (different from the one recorded), and records
-   the epoch;
-2. when ``lost`` is set and the epoch is new, first renumbers its unacked
+1. when ``lost`` is set and the INIT is new, first renumbers its unacked
    frames of each class from zero, sets its receive ``expected`` and
    ``acked`` to zero and drops any NAK it had asked for;
-3. answers with an INIT of its own, with ``resync`` clear, when the received
-   INIT had ``resync`` set;
-4. leaves resync when the echo equals its own epoch, and rewinds each class
-   to the INIT's ack numbers once more, even when the epoch was recorded
-   before, because no data frame went out while it was in resync.
+2. when the INIT is new, rewinds each class of its transmitter to the INIT's
+   ack numbers, as for a NAK, and records the epoch unless it is 0;
+3. when its own epoch is 0, sets it to the INIT's echo plus one (1 after 255
+   or after an echo of 0) and asks for an INIT at once;
+4. answers with an INIT of its own when the received INIT had ``resync`` set;
+5. leaves resync when its own epoch was not 0 before this INIT and the echo
+   equals it, and then rewinds each class to the INIT's ack numbers once
+   more, even when the INIT was not new, because no data frame went out while
+   it was in resync.
 
-An INIT whose epoch was recorded before is not used to rewind again. Answers
-are sent on every INIT with ``resync`` set, so a lost answer is made good by
-the next periodic INIT. A port in resync whose INIT was lost repeats it. The
-exchange ends only when each end has seen its own epoch echoed, which proves
-that the peer has its current numbers.
+An INIT that is not new is not used to rewind again. Answers are sent on
+every INIT with ``resync`` set, so a lost answer is made good by the next
+periodic INIT. A port in resync whose INIT was lost repeats it. The exchange
+ends only when each end has seen its own epoch echoed, which proves that the
+peer has its current numbers.
+
+Epochs
+^^^^^^
+
+The epoch is 8 bits wide, and the value 0 means that the port has no epoch
+yet. The epoch register and the ``lost`` flag have no reset. Configuration
+sets both to zero, and neither changes on a core reset except by the rules
+below. ``lost`` is cleared only when the port leaves resync.
+
+.. list-table:: Epoch steps
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Own epoch
+   * - entry into resync from normal operation, any cause
+     - steps by one
+   * - reset of the link state in resync with ``lost`` clear
+     - steps by one
+   * - reset of the link state in resync with ``lost`` set (a second core reset, for example)
+     - kept
+   * - clock loss or replay timeouts in resync
+     - kept
+   * - any event while the epoch is 0
+     - stays 0
+   * - accepted INIT while the epoch is 0
+     - echo plus one
+
+A step runs from 255 to 1. A reset of our own link state also clears the
+record of the peer's epoch, so that any epoch is new after it. A clock loss
+keeps the record. A port in normal operation always has a nonzero epoch,
+because it leaves resync only on an echo of a nonzero epoch.
+
+Why the rules are safe
+^^^^^^^^^^^^^^^^^^^^^^
+
+Configuration leaves no trace of the epoch that the card used before, and a
+peer whose receive clock kept running may still hold any nonzero value, 1
+included. So a configured card starts at epoch 0, which no port ever records,
+and its first INITs are new to every peer. The peer renumbers on them
+(``lost`` is set), and its answer echoes the value it holds. The card takes
+that value plus one, which differs from what the peer holds. The peer's
+record cannot change before our next INIT arrives, because INITs with epoch
+0 are never recorded. The first nonzero epoch that a configured card
+presents is therefore never one that its peer already holds.
+
+An INIT with epoch 0 renumbers its receiver every time it arrives, a
+duplicate included. That is harmless. Until the configured card leaves
+resync it takes no data frame, so its acks stay at zero and the peer's
+``tx_acked`` has not moved since the previous renumbering, which then gives
+every frame the number it already has. The rewind to zero sends again only
+frames that the card in resync dropped. Wires do not reorder frames, and the
+card sends no INIT with epoch 0 once it has a nonzero epoch, so no such INIT
+can reach the peer after the card's first data frame. A card with epoch 0
+never leaves resync, so neither a peer without a record (echo 0) nor a stale
+echo can end its resync early.
+
+A second reset of the link state while ``lost`` is set keeps the epoch.
+Since the first reset the port has sent no data frame, taken none and
+numbered none, so the state that the peer built from the first INIT still
+fits the state after the second. A peer that recorded the epoch takes the
+repeated INIT as a duplicate and answers it, and a peer that did not takes
+it as new and renumbers. If a core reset cleared ``lost`` and stepped the
+epoch, a core reset repeated while the link is down would step the epoch
+each time, and after 255 of them it could present the epoch that the peer
+still holds. The peer would then echo it without renumbering, and both ends
+would leave resync with different numbers. With the steps in the table, the
+epoch that the peer has recorded lags our own by at most two (one step on
+entry from normal operation and one on a reset in resync without ``lost``),
+so the 255 nonzero values can never wrap onto it.
+
+Worked cases
+^^^^^^^^^^^^
+
+Card B is configured again in mid-traffic on the link A.4 to B.0. Before it,
+both ports are in normal operation, A.4 has recorded B.0's epoch 1, and A.4
+holds unacked frames 57 to 60. A.4's receive clock keeps running, so A.4
+stays in normal operation.
+
+.. list-table:: Configuration of card B
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Card B, port B.0
+     - Card A, port A.4
+   * - 1
+     - epoch 0, ``lost``, sends INIT (epoch 0, echo 0, ``lost``, ``resync``, acks 0)
+     -
+   * - 2
+     -
+     - new (epoch 0): renumbers 57 to 60 as 0 to 3, rewinds to 0, keeps the record 1, answers (epoch 9, echo 1)
+   * - 3
+     - records 9, sets its epoch to 2, stays in resync, sends INIT (epoch 2, echo 9, ``lost``, ``resync``)
+     - frames 0 to 3 go out and are dropped by B.0
+   * - 4
+     -
+     - new (2 differs from 1): renumbers again with the same numbers, rewinds to 0, records 2, answers (epoch 9, echo 2)
+   * - 5
+     - echo 2 equals its epoch: leaves resync, rewinds to A.4's acks
+     - sends frames 0 to 3 again, which B.0 now takes
+
+Under the old rule B.0 stepped its configuration value to epoch 1 in step 1.
+A.4 took that INIT as a duplicate, did not renumber, and its answer echoed 1,
+so B.0 left resync expecting frame 0 while A.4 went on at 61.
+
+Card B gets two core resets, the second before A.4's answer arrives. B.0 was
+in normal operation at epoch 5, and A.4 had recorded 5.
+
+.. list-table:: Two core resets of card B
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Card B, port B.0
+     - Card A, port A.4
+   * - 1
+     - core reset from normal operation: epoch 6, ``lost``, sends INIT (6, ``lost``, ``resync``)
+     -
+   * - 2
+     -
+     - new: renumbers, records 6, answers (echo 6)
+   * - 3
+     - second core reset before the answer arrives: ``lost`` is still set, epoch stays 6, sends INIT (6, ``lost``, ``resync``)
+     -
+   * - 4
+     - the first answer arrives: echo 6 equals its epoch, so it leaves resync
+     - duplicate: no renumbering, answers (echo 6)
+
+Step 4 is correct because B.0 numbered, sent and took nothing between the
+two resets. Had A.4 not yet recorded 6 when the second INIT arrived, it
+would have taken it as new and renumbered.
+
+Losses
+^^^^^^
 
 Nothing is lost across a resync from clock loss or replay timeouts. Across a
-reset of one port's link state, the frames held in that port's replay ring
-and ingress queues at the reset may be lost, and a frame that the port had
-taken but not yet acked to its peer may be delivered a second time, when the
-peer replays it under the new numbering. Nothing else is lost or repeated,
-and order within a class is kept. The testbench checker must allow exactly
-this around a reset.
+reset of one port's link state, configuration included, the frames held in
+that port's replay ring and ingress queues at the reset may be lost, and a
+frame that the port had taken but not yet acked to its peer may be delivered
+a second time, when the peer replays it under the new numbering. Nothing
+else is lost or repeated, and order within a class is kept. The testbench
+checker must allow exactly this around a reset.
 
 .. include:: spec/link_model.rst
+
+.. include:: spec/checker_switch.rst
 
 Transmit merge and preemption
 -----------------------------
@@ -380,9 +513,15 @@ The merge follows IEEE 802.3 Clause 99 with these choices of ours.
   in ``stall_stomps``.
 * In the switch image a bulk frame can also stall behind an input that its
   neighbour preempts for a long express burst while another bulk frame waits
-  for the output. That frame must be stomped and queued again in the ring
-  under a new sequence number, ahead of any later frame of its flow. This
-  rule belongs to the switch image and is not built yet.
+  for the output. The output then closes the frame with the stomp code and
+  queues its good copy again in its own ring under the next new sequence
+  number of the class, ahead of any later frame of its flow. The stomped
+  copy keeps its number and its stomp mark and is stomped again on every
+  replay, so the receiver accepts its number and drops it, and takes the
+  good copy next. Requeueing under the old number would make the good copy
+  a duplicate that the receiver drops silently, and sending a later frame
+  first would reorder the flow. The rule is checked in the link protocol
+  model and is not built yet.
 
 Why the first fragment can cut through: the upstream fragment of the same
 frame carries at least 60 bytes, our tag has the same 8 bytes as theirs, and
@@ -390,6 +529,10 @@ so our first fragment can always be closed legally where the upstream one
 ended.
 
 .. include:: spec/replay_engine.rst
+
+.. include:: spec/crossbar.rst
+
+.. include:: spec/address_table.rst
 
 Sizes
 -----
@@ -472,59 +615,49 @@ first preamble nibble at a TX pin, with no data frame in progress at the
 output and no queue above its PAUSE threshold. A standalone control frame in
 progress is allowed, and costs at most the gap.
 
-.. list-table:: Latency budget (ns)
+.. list-table:: Bridge latency budget (ns)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 70 30
 
    * - Step
      - Bridge
-     - Switch
    * - preamble and SMD
      - 64
+   * - tag
      - 64
-   * - tag (bridge), tag and DA to the end of their word (switch)
-     - 64
-     - 128
    * - IDDR and packer
-     - 16
      - 16
    * - receive FIFO and pointer synchronizer
      - 64
-     - 64
    * - tag, sequence and room check
-     - 32
      - 32
    * - ingress queue, first word
      - 32
-     - 32
-   * - address lookup, three cycles of wait included
-     - 0
-     - 96
-   * - crossbar grant
-     - 0
-     - 32
    * - ring admission and transmit merge
      - 32
-     - 0
    * - transmit start, core to ``tx_clk``, ODDR
-     - 48
      - 48
    * - gap after a cut control frame
      - 96
-     - 96
    * - total
      - 448
-     - 608
 
-The switch column is over the limit by 8 ns and is not yet met. The bridge
-figures were the target of its pipeline. The two-card testbench measured
-542 ns on an idle output in the short line-rate case and at most 572.6 ns
-with drifting clocks (README, ``make test-tb`` with the RTL of commit
-``a373b16``). Of the difference to the 448 ns target, 32 ns are the two
-register slices that carry each stream across the die, 16 ns the register
-after the receive FIFO, 16 ns the receive MAC's cycle before the admission
-decision, and 16 ns the replay engine's registered admission fit. The
-remaining 14 ns have not been broken down.
+The bridge figures were the target of its pipeline. The pipeline as built
+has more registers than the target: the two register slices that carry each
+stream across the die (32 ns), the register after the receive FIFO (16 ns)
+and the receive MAC's cycle before the admission decision (16 ns). The
+replay engine takes a header in its first offered cycle while its region
+has 256 words free, and a cycle later below that. The measured figures are
+in the README.
+
+The first switch budget of the plan put the lookup and the crossbar where
+the bridge has its ring admission and merge, and came to 608 ns. The switch
+still passes every frame through the replay engine, so that budget was
+short of a step. The budget of the switch as built, with every register
+counted, is in *Switch cut-through path* below, together with the rework
+that it needs.
+
+.. include:: spec/switch_path.rst
 
 Stomp margin
 ~~~~~~~~~~~~
@@ -532,9 +665,11 @@ Stomp margin
 The verdict on a frame's FCS reaches the core about 144 ns after the first
 FCS nibble is at the RX pin (FCS bytes 32, packer 16, FIFO 64, check 32). The
 transmit MAC needs the last data word, which carries it, about 48 ns before
-the FCS leaves its TX pin. A frame has the same length on both links, so the
-transmitter needs the verdict in time when the distance between the first
-RX nibble and the first TX nibble of the frame is at least 192 ns. The
+the FCS leaves its TX pin, and up to 32 ns sooner when that word holds two
+or three bytes, because the CRC folds a short last word one byte a cycle. A
+frame has the same length on both links, so the transmitter needs the
+verdict in time when the distance between the first RX nibble and the first
+TX nibble of the frame is at least 224 ns. The
 bridge's shortest distance is its cut-through latency, which is larger. The
 testbench asserts that no transmitter ever waits for a last word.
 

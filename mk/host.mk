@@ -5,10 +5,11 @@ HOST_RTL   := $(sort $(wildcard rtl/host/*.v)) rtl/mac/port_counters.v
 HOST_TB    := tb/unit/host/tb_host_bridge.v tb/unit/host/usb_fifo_chip.v tb/unit/host/mdio_phy.v \
               tb/unit/host/table_host_model.v
 MDIO_TB    := tb/unit/host/tb_mdio_sweep.v tb/unit/host/mdio_phy.v
+COUNTER_TB := tb/unit/host/tb_port_counters.v
 HOST_SEED  ?= 1
 
 TEST_TARGETS += test-host-unit
-.PHONY: test-host-unit host-lint
+.PHONY: test-host-unit host-lint counters-ooc
 
 # lint of the bridge and the counter block in both images
 host-lint:
@@ -21,14 +22,16 @@ host-lint:
 
 # Both images run every test of tb_host_bridge, and the switch image adds
 # the address table registers. The MDIO sweep runs on host_regs alone,
-# because a frame takes 33 us and the full bridge simulates slowly. The three
+# because a frame takes 33 us and the full bridge simulates slowly, and the
+# counter run pulses every counter of one port_counters every cycle. The four
 # runs go side by side. A log without its PASS line fails like a FAIL line.
 test-host-unit: host-lint
 	@mkdir -p $(HOST_BUILD)
-	@for run in image1 image2 mdio; do \
+	@for run in image1 image2 mdio counters; do \
 	    log=$(HOST_BUILD)/$$run.log; \
 	    case $$run in \
 	        mdio) top=tb_mdio_sweep; sources="$(MDIO_TB) $(filter rtl/host/%,$(HOST_RTL))"; params= ;; \
+	        counters) top=tb_port_counters; sources="$(COUNTER_TB) rtl/mac/port_counters.v"; params= ;; \
 	        *) top=tb_host_bridge; sources="$(HOST_TB) $(HOST_RTL)"; params=-Ptb_host_bridge.IMAGE=$${run#image} ;; \
 	    esac; \
 	    { iverilog -g2012 -Wall -Wno-timescale $$params -s $$top -o $(HOST_BUILD)/$$run.vvp $$sources > $$log 2>&1 && \
@@ -36,7 +39,7 @@ test-host-unit: host-lint
 	done; \
 	wait; \
 	failed=0; \
-	for run in image1 image2 mdio; do \
+	for run in image1 image2 mdio counters; do \
 	    log=$(HOST_BUILD)/$$run.log; \
 	    grep -E "^(PASS|FAIL)|error" $$log | head -20; \
 	    if grep -q "^FAIL" $$log || ! grep -q "^PASS tb_" $$log; then \
@@ -44,3 +47,21 @@ test-host-unit: host-lint
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# port_counters alone, registered on every port, placed and routed outside CI
+COUNTER_OOC      := $(HOST_BUILD)/counters_ooc
+COUNTER_OOC_SEED ?= 1
+
+counters-ooc: rtl/mac/port_counters.v tb/unit/host/counters_ooc_wrapper.v
+	mkdir -p $(COUNTER_OOC)
+	TMPDIR=/tmp yosys -q -l $(COUNTER_OOC)/yosys.log -p "read_verilog -DSYNTHESIS $^; synth_ecp5 -top counters_ooc_wrapper -nowidelut -json $(COUNTER_OOC)/counters.json; stat"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq 62.5 --placer static --seed $(COUNTER_OOC_SEED) \
+		--json $(COUNTER_OOC)/counters.json --log $(COUNTER_OOC)/nextpnr.log
+	awk '/DP16KD:/ { found = 1; if ($$3 != "1/") { print "counters-ooc: FAIL, DP16KD " $$3; exit 1 } } \
+		END { if (!found) { print "counters-ooc: FAIL, no DP16KD line"; exit 1 } }' $(COUNTER_OOC)/nextpnr.log
+	awk '/TRELLIS_RAMW:/ { found = 1; if ($$3 != "0/") { print "counters-ooc: FAIL, LUT RAM " $$3; exit 1 } } \
+		END { if (!found) { print "counters-ooc: FAIL, no TRELLIS_RAMW line"; exit 1 } }' $(COUNTER_OOC)/nextpnr.log
+	awk '/Max frequency for clock .clk.:/ { found = 1; f = $$7 + 0 } \
+		END { if (!found) { print "counters-ooc: FAIL, no Fmax line"; exit 1 } \
+		      if (f < 83.33) { print "counters-ooc: FAIL, Fmax " f " MHz below 83.33"; exit 1 } \
+		      print "counters-ooc: PASS, Fmax " f " MHz" }' $(COUNTER_OOC)/nextpnr.log

@@ -19,6 +19,12 @@ model-link:
 	  -DDUPLEX=1 -DEXPRESS=0 -DSEQ_MOD=4 -DFAULT_BUDGET=1 -DEVENT_BUDGET=1 -DREFUSE_BUDGET=1
 	bash $(MODEL_LINK_CHECK) $(MODEL_LINK_DIR) flow pass $(MODEL_LINK_LIMIT) \
 	  -DDUPLEX=0 -DSEQ_MOD=4 -DFAULTS=0 -DRESETS=0 -DPAUSE=1 -DREFUSE_BUDGET=2
+	bash $(MODEL_LINK_CHECK) $(MODEL_LINK_DIR) configure pass $(MODEL_LINK_LIMIT) $(MODEL_LINK_CONFIGURE)
+	bash $(MODEL_LINK_CHECK) $(MODEL_LINK_DIR) requeue pass $(MODEL_LINK_LIMIT) $(MODEL_LINK_REQUEUE)
+
+# Configuration of one card, and the stall-stomp requeue of the switch image
+MODEL_LINK_CONFIGURE := -DDUPLEX=0 -DEXPRESS=0 -DSTOMP=0 -DSEQ_MOD=4 -DFAULT_BUDGET=2 -DEVENT_BUDGET=3 -DREFUSE_BUDGET=0 -DCONFIG=1
+MODEL_LINK_REQUEUE := -DDUPLEX=0 -DEXPRESS=0 -DSEQ_MOD=4 -DFAULT_BUDGET=1 -DEVENT_BUDGET=1 -DREFUSE_BUDGET=0 -DREQUEUE=1
 
 # planted bugs and rules as first written, each must be reported
 MODEL_LINK_SMALL := -DDUPLEX=0 -DEXPRESS=0 -DSTOMP=0 -DSEQ_MOD=4 -DFAULT_BUDGET=1 -DEVENT_BUDGET=1 -DREFUSE_BUDGET=0
@@ -35,7 +41,9 @@ MODEL_LINK_planted-no-end-rewind_EXPECT := frame dropped at the gate left to the
 MODEL_LINK_planted-no-end-rewind_FLAGS := -DPLANT_NO_END_REWIND $(MODEL_LINK_SMALL)
 MODEL_LINK_spec-rx-in-resync_EXPECT := frame delivered twice
 MODEL_LINK_spec-rx-in-resync_FLAGS := -DSPEC_RX_IN_RESYNC $(MODEL_LINK_RESYNC)
-MODEL_LINK_spec-tx-in-resync_EXPECT := frame lost, a later one delivered
+# Which of the two errors the 15 checker threads meet first varies from run
+# to run
+MODEL_LINK_spec-tx-in-resync_EXPECT := frame lost, a later one delivered|ack outside the transmit window
 MODEL_LINK_spec-tx-in-resync_FLAGS := -DSPEC_TX_IN_RESYNC $(MODEL_LINK_RESYNC)
 MODEL_LINK_spec-ack-no-window_EXPECT := ack frees ring slots that hold no frame
 MODEL_LINK_spec-ack-no-window_FLAGS := -DSPEC_ACK_NO_WINDOW $(MODEL_LINK_RESYNC)
@@ -50,7 +58,21 @@ MODEL_LINK_spec-reset-keeps-ring_FLAGS := -DRESET_KEEPS_RING $(MODEL_LINK_RESYNC
 MODEL_LINK_spec-init-cut_EXPECT := link still stalled after the last fault
 MODEL_LINK_spec-init-cut_FLAGS := -DSPEC_INIT_CUT -DDUPLEX=1 -DEXPRESS=0 -DSEQ_MOD=4 -DFAULT_BUDGET=1 -DEVENT_BUDGET=1 -DREFUSE_BUDGET=1
 
+# A configured card that steps its epoch from the configuration value may
+# present the epoch that its peer recorded, which then ignores the INIT with
+# lost and goes on in the old numbering.
+MODEL_LINK_planted-config-epoch_EXPECT := ack outside the transmit window|frame delivered twice|frame lost, a later one delivered
+MODEL_LINK_planted-config-epoch_FLAGS := -DPLANT_CONFIG_EPOCH $(MODEL_LINK_CONFIGURE)
+# A core reset that clears lost steps the epoch on every repeat
+MODEL_LINK_planted-reset-clears-lost_EXPECT := lags too far
+MODEL_LINK_planted-reset-clears-lost_FLAGS := -DPLANT_RESET_CLEARS_LOST $(MODEL_LINK_RESYNC)
+MODEL_LINK_planted-requeue-late_EXPECT := frame lost, a later one delivered
+MODEL_LINK_planted-requeue-late_FLAGS := -DPLANT_REQUEUE_LATE $(MODEL_LINK_REQUEUE)
+MODEL_LINK_planted-requeue-old-number_EXPECT := frame lost, a later one delivered
+MODEL_LINK_planted-requeue-old-number_FLAGS := -DPLANT_REQUEUE_OLD_NUMBER $(MODEL_LINK_REQUEUE)
+
 MODEL_LINK_PLANTED := planted-late-replay planted-single-answer planted-no-end-rewind \
+  planted-config-epoch planted-reset-clears-lost planted-requeue-late planted-requeue-old-number \
   spec-rx-in-resync spec-tx-in-resync spec-ack-no-window spec-timer-in-pause spec-epoch-every-cause \
   spec-init-cut spec-reset-keeps-ring
 

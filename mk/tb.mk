@@ -12,12 +12,7 @@ TB_PLANTED_CASE  := tests/cases/tb_harness_flips.stim
 # Cases that fail today for a listed reason (README, known issues). They
 # still run every time; the stage fails if one of them starts to pass, so
 # that the list is kept honest.
-#   tb_reset_config: a card out of configuration presents epoch 1 again,
-#   which its peer may still hold, so the peer never renumbers
-#   tb_reset_core_twice, model_epoch_repeated_causes, model_resync_sends_no_data:
-#   a second core reset while lost is set moves the epoch of every port of
-#   card A (epoch_kept), where the Resync rules keep it
-TB_KNOWN_MISSES  := tb_reset_config tb_reset_core_twice model_epoch_repeated_causes model_resync_sends_no_data
+TB_KNOWN_MISSES  :=
 
 # Cases that cannot be judged yet and are left out of every stage, each
 # printed as skipped with its reason on every run

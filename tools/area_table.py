@@ -27,12 +27,12 @@ MODULES = [
     (1, "shell_port_io", 8, {}, ("bridge", "switch")),
     (2, "mac_rx", 8, {}, ("bridge", "switch")),
     (2, "tx_path", 8, {}, ("bridge", "switch")),
-    (2, "port_counters", 8, {"COUNTERS": 24}, ("bridge", "switch")),
+    (2, "port_counters", 8, {"COUNTERS": 29}, ("bridge", "switch")),
     (3, "ingress_queues", 8, {}, ("bridge", "switch")),
     (4, "replay_engine", 8, {"DROP_IN_RESYNC": {"bridge": 0, "switch": 1}}, ("bridge", "switch")),
     (5, "crossbar", 1, {}, ("switch",)),
     (6, "address_table", 1, {}, ("switch",)),
-    (7, "host_bridge", 1, {"IMAGE": {"bridge": 1, "switch": 2}, "PORTS": 8, "COUNTERS": 24}, ("bridge", "switch")),
+    (7, "host_bridge", 1, {"IMAGE": {"bridge": 1, "switch": 2}, "PORTS": 8, "COUNTERS": 29}, ("bridge", "switch")),
 ]
 
 COLUMNS = ("lut4", "cells", "flops", "lutram", "dp16kd")

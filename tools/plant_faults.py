@@ -20,15 +20,19 @@ FIELDS = ["id", "file", "line", "original", "operator", "mutated", "check", "sta
 STATUSES = ("active", "equivalent", "no-build", "line-gone")
 
 # Each file of the pool is judged by one CI stage. Files whose only check is
-# slow or runs outside CI (rtl/top, rtl/fabric through test-tb, flow/pnr.sh
-# through the release place and route) are left out of the pool, and draw
-# lists them.
+# slow or runs outside CI (rtl/top, rtl/fabric and rtl/switch/address_tap.v
+# through test-tb, flow/pnr.sh through the release place and route) are left
+# out of the pool, and draw lists them.
 CHECKS = [
     ("rtl/mac/mac_rx.v", "test-rx-unit"),
     ("rtl/mac/crc32_step.v", "test-rx-unit"),
     ("rtl/queue/*.v", "test-rx-unit"),
     ("rtl/mac/tx_path.v", "test-tx-unit"),
-    ("rtl/mac/crc_tx_local.v", "test-tx-unit"),
+    ("rtl/mac/port_counters.v", "test-host-unit"),
+    ("rtl/replay/*.v", "test-replay-unit"),
+    ("rtl/switch/crossbar*.v", "test-xbar-unit"),
+    ("rtl/switch/switch_fabric.v", "test-xbar-unit"),
+    ("rtl/switch/address_table.v", "test-table-unit"),
     ("rtl/shell/*.v", "test-shell-unit"),
     ("rtl/host/*.v", "test-host-unit"),
     ("constraints/mbeya.lpf", "test-pinplan"),

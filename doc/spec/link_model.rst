@@ -3,8 +3,7 @@ Link protocol model
 
 The link protocol is checked with a Murphi model (``model/link/link.m``) that
 rumur turns into an explicit-state checker. ``make model-link`` runs it in the
-four configurations below, outside CI, and then in the resync configuration
-with the card's handling of a reset. The model holds two ports joined by one
+six configurations below, outside CI. The model holds two ports joined by one
 wire per direction. Each wire is a FIFO of at most two frames that can drop,
 duplicate or corrupt the frame at its head. A corrupted frame arrives either
 with a failed tag CRC or with a good tag and a failed FCS. Duplication keeps
@@ -25,7 +24,15 @@ The replay timer, the NAK timeout, the INIT period and the PAUSE quanta are
 rules that are enabled whenever their condition holds. All three resync causes
 are there: receive clock loss (the wire into the port is flushed, which also
 aborts the frame in progress), a run of replay timeouts without progress, and
-a reset of the link state with the ``lost`` flag.
+a reset of the link state with the ``lost`` flag. A second reset while ``lost``
+is set keeps the epoch, as the Resync rules require of a core reset.
+
+The configure run adds configuration of a card as a further event. Every
+domain of that card is reset, both wires of the link are flushed, and its
+epoch comes back at 0, while the peer keeps its state and the epoch it
+recorded. The requeue run lets the sender close a new bulk frame with the
+stomp code for a stall (a stall stomp). Its good copy must then go out under
+the next new number of the class, before any later frame of the source.
 
 Fields that are not in use are undefined, so that idle frames, freed ring
 slots and unused tag fields do not multiply the states. Two further choices
@@ -35,6 +42,11 @@ their lag behind the current epoch of the port that issued them. Neither
 changes what the protocol can do, because the protocol compares epochs only
 for equality and never sees the identities. A ring slot also carries a ghost
 flag that marks a frame dropped at the gate until a rewind passes over it.
+
+Epoch 0 has no lag. A port without an epoch sends INITs with a flag in place
+of the epoch field, and the receiver takes such an INIT as new and records
+nothing. When the port then takes the echo plus one, the model checks that
+the peer still holds that echo, and every copy of it becomes lag 1.
 
 Model sizes
 ^^^^^^^^^^^
@@ -113,6 +125,22 @@ the budget is spent, the link must settle within four timer expiries.
      - 0
      - 0
      - 2 queue fills, with PAUSE
+   * - configure
+     - one way
+     - bulk
+     - no
+     - modulo 4
+     - 2
+     - 3, configuration included
+     - 0
+   * - requeue
+     - one way
+     - bulk
+     - yes, and 2 stall stomps
+     - modulo 4
+     - 1
+     - 1
+     - 0
 
 In the one-way runs the second port still sends every control frame. The
 flow run has no wire faults and no resync causes, so any resync there comes
@@ -145,6 +173,10 @@ What is checked
      - In the flow run, a resync from replay timeouts is an error.
    * - transmit gate
      - A replay timeout of a class that still holds a frame dropped at the gate is an error, because the INIT that ends the resync must send it again.
+   * - epoch after configuration
+     - A port that takes its epoch from an echo that its peer no longer holds is an error.
+   * - epoch lag
+     - An epoch step that would leave the peer's record more than two behind is an error, because with enough repeats an 8-bit epoch could then wrap onto it.
 
 Timers fire only when both wires are empty and no port has a frame it is
 about to send, because every timer in the specification's protocol timers
@@ -187,8 +219,9 @@ What is left out
   because that exceeds five minutes. The simplex run covers both classes, the
   duplex run covers piggybacked acks both ways, and the resync run covers
   three resync causes in one run.
-* The duplex run finished in 148 s in the final run but ran out of the five
-  minutes once while other builds ran (see the run record).
+* Every run finishes within the five minutes on an idle machine, but the
+  resync, duplex and flow runs have passed it while other builds loaded the
+  machine (see the run record).
 * Each run has a budget of faults, causes and refusals, so longer fault
   sequences are covered only as far as a budget of one to three reaches.
 * The replay of a stomped frame is always stomped again in the model. No
@@ -196,6 +229,20 @@ What is left out
 * The timer order bounds NAK and replay expiries against the INIT period and
   against each other, but not by the ratio of their periods, so the checker
   can allow more NAK expiries per replay expiry than real timers give.
+* Configuration flushes both wires at once, so no frame sent before it can
+  arrive after it. A configuration takes milliseconds on the card, far longer
+  than any frame in flight.
+* Configuration is checked with bulk frames one way only, and with the
+  sequence space modulo 4. The resync run with modulo 8 and a refusal does
+  not include it, because that run with configuration added passed the five
+  minutes.
+* A repeated core reset that stepped the epoch fails only the lag check. The
+  real wrap onto the peer's record needs 255 resets, which no run reaches.
+* The stall stomp is an atomic step. The stall behind the express burst, the
+  bulk frame that waits for the output and the rest of the stomped frame that
+  still arrives from the input are not modelled. There is one flow per class,
+  so "later frames of its flow" are the later frames of the source, and the
+  stall stomp is drawn from a budget of two for bulk frames only.
 
 Decisions
 ^^^^^^^^^
@@ -214,9 +261,27 @@ behind them, the states explored and the run times are in the run record
 rules is also a directed test case named ``model_*.stim``. The gate, the INIT
 cut and the kept ring have no directed case yet.
 
-``make model-link-planted`` runs three planted bugs and every rule as first
+The configure run made us settle how a configured card gets an epoch that
+its peer does not hold, and the resync run with a second reset made us keep
+``lost`` through a core reset. Both rules and the reasons for them are in
+the Resync subsection. The requeue run checks the stall rule of the transmit
+merge before the switch image builds it.
+
+``make model-link-planted`` runs seven planted bugs and every rule as first
 written, each as a ``SPEC_*`` or ``PLANT_*`` macro of the same source, and
-requires each to be reported. The newest plant leaves out the rewind by the
-INIT that ends a resync, so a frame dropped at the gate waits for the replay
-timer. The newest rule as first written lets a data frame cut an INIT, and
-the link then stalls.
+requires each to be reported.
+
+.. list-table:: Planted bugs of the epoch and requeue rules
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Macro
+     - Bug
+   * - ``PLANT_CONFIG_EPOCH``
+     - configuration steps the epoch from its configuration value, so it may present the epoch that the peer recorded
+   * - ``PLANT_RESET_CLEARS_LOST``
+     - a core reset clears ``lost`` first, so every repeat steps the epoch
+   * - ``PLANT_REQUEUE_LATE``
+     - the good copy of a stall-stomped frame goes out after the next frame of its flow
+   * - ``PLANT_REQUEUE_OLD_NUMBER``
+     - the good copy keeps the number of the stomped frame and is sent again under it

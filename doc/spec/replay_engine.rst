@@ -59,7 +59,7 @@ counter block adds both bits.
      - Raised for
    * - ``inc_tx_replayed``
      - 2
-     - each frame header sent again from the ring
+     - each replayed frame header that the transmit merge takes; a header dropped at the gate is not counted
    * - ``inc_replay_timeouts``
      - 2
      - each replay timer expiry
@@ -385,6 +385,8 @@ registered stages.
      - *d* = (seq - ``expected``) mod 4096 is formed; admitted for *d* = 0 with room, refused for *d* = 0 without room, ahead for *d* < 2048, duplicate otherwise
    * - *t* + 2
      - ``rx_admit_valid`` with the decision; ``expected`` moves on for an admitted frame
+   * - *t* + 3
+     - the NAK of a refused frame or a frame ahead is written into the class's NAK state, so that the sequence compare of *t* + 1 does not reach the NAK registers; nothing is written there while the port is in resync
    * - end
      - ``rx_end_valid`` of an admitted frame: good or stomped moves ``acked`` to its number + 1, failed sets ``expected`` back to it and asks for a NAK
 
@@ -432,12 +434,15 @@ states. Its acks go down C2 to C4 like a NAK for both classes, so the rewind
 to the peer's numbers uses the same path. An answer INIT (``resync`` clear)
 is asked for when the INIT had ``resync`` set.
 
-The epoch register has no reset, so a core reset moves on from the last
-epoch and the peer sees a new one. The record of the peer's epoch is cleared
-by a reset of our link state, so any epoch is new after it. A clock loss
-keeps the record. A card that is configured again starts at epoch 1, and if its peer
-neither saw its receive clock stop nor reset, and had recorded epoch 1, the
-first INIT is taken as stale. This case is not handled.
+The epoch register and ``lost`` have no reset, so a core reset moves on
+from the last epoch and the peer sees a new one, unless ``lost`` is still set
+from an earlier reset, in which case the epoch is kept. Configuration leaves
+both at zero. An INIT with epoch 0 is new in C1 every time and is never
+recorded. While our own epoch is 0, the first INIT that reaches C1 sets it to
+the INIT's echo plus one (1 after 255), asks for an INIT at once and cannot
+end the resync. Our INITs echo 0 while we hold no record of the peer's epoch.
+The record is cleared by a reset of our link state, so any epoch is new
+after it. A clock loss keeps the record.
 
 Pipeline model
 ~~~~~~~~~~~~~~

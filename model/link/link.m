@@ -58,6 +58,15 @@
 #ifndef NAK_CUT
 #define NAK_CUT 1
 #endif
+#ifndef CONFIG
+#define CONFIG 0
+#endif
+#ifndef REQUEUE
+#define REQUEUE 0
+#endif
+#ifndef REQUEUE_BUDGET
+#define REQUEUE_BUDGET 2
+#endif
 
 const
   HALF: SEQ_MOD / 2;
@@ -89,6 +98,7 @@ type
     ident: Ident;
     noroom: boolean;
     epoch: Epoch;
+    unset: boolean;
     echo: Epoch;
     echo_valid: boolean;
     lost: boolean;
@@ -116,6 +126,8 @@ type
     source: Ident;
     timeouts: 0 .. RUN_LIMIT;
     noroom_seen: boolean;
+    requeue: boolean;
+    requeue_ident: Ident;
   end;
 
   NakState: enum { Idle, Wanted, Outstanding };
@@ -133,6 +145,7 @@ type
 
   Node: record
     mode: Mode;
+    settled: boolean;
     peer_epoch: Epoch;
     peer_valid: boolean;
     lost: boolean;
@@ -152,6 +165,7 @@ var
   faults_left: 0 .. FAULT_BUDGET;
   events_left: 0 .. EVENT_BUDGET;
   refusals_left: 0 .. REFUSE_BUDGET;
+  requeues_left: 0 .. REQUEUE_BUDGET;
   stalls: 0 .. STALL_LIMIT;
   init_first: boolean;
   replay_waits: boolean;
@@ -232,6 +246,17 @@ begin
   return !ControlPending(p);
 end;
 
+-- The good copy of a stall-stomped frame goes out before any later frame of
+-- its flow. PLANT_REQUEUE_LATE lets the source go first.
+function RequeueFirst(p: Port; c: FrameClass): boolean;
+begin
+#ifdef PLANT_REQUEUE_LATE
+  return node[p].tx[c].source - node[p].tx[c].requeue_ident > 1;
+#else
+  return true;
+#endif
+end;
+
 procedure ClearCut(p: Port);
 begin
   if !ControlPending(p) then
@@ -310,6 +335,9 @@ begin
     end;
   end;
   node[p].tx[c].source := node[p].tx[c].source - amount;
+  if node[p].tx[c].requeue then
+    node[p].tx[c].requeue_ident := node[p].tx[c].requeue_ident - amount;
+  end;
   for i: 0 .. RING - 1 do
     if node[p].tx[c].ring[i].valid & !node[p].tx[c].ring[i].stomp then
       node[p].tx[c].ring[i].ident := node[p].tx[c].ring[i].ident - amount;
@@ -432,6 +460,10 @@ procedure NextEpoch(p: Port);
 var q: Port;
 begin
   q := Other(p);
+  -- a port without an epoch keeps none until an INIT gives it one
+  if !node[p].settled then
+    return;
+  end;
   if node[q].peer_valid then
     if node[q].peer_epoch = EPOCH_LAG then
       error "recorded epoch lags too far, an 8-bit epoch could wrap onto it";
@@ -440,7 +472,7 @@ begin
   end;
   for i: 0 .. CHAN - 1 do
     if i < wire[p].count then
-      if wire[p].slot[i].kind = Init then
+      if wire[p].slot[i].kind = Init & !wire[p].slot[i].unset then
         if wire[p].slot[i].epoch = EPOCH_LAG then
           error "INIT epoch lags too far";
         end;
@@ -485,7 +517,7 @@ begin
   -- The epoch has no reset, so an INIT after a reset never repeats the
   -- epoch that the peer recorded before it. A further reset while lost is
   -- set keeps the epoch, because nothing was sent or taken since.
-#ifdef SPEC_EPOCH_EVERY_CAUSE
+#if defined(SPEC_EPOCH_EVERY_CAUSE) || defined(PLANT_RESET_CLEARS_LOST)
   NextEpoch(p);
 #else
   if node[p].mode = Normal | !node[p].lost then
@@ -522,11 +554,82 @@ begin
 #endif
     node[p].tx[c].timeouts := 0;
     node[p].tx[c].noroom_seen := false;
+    node[p].tx[c].requeue := false;
+    undefine node[p].tx[c].requeue_ident;
     node[p].rx[c].expected := 0;
     node[p].rx[c].nak := Idle;
     undefine node[p].rx[c].noroom;
     node[p].rx[c].full := false;
   end;
+end;
+
+-- Configuration resets every domain of the card. Its receiver loses what
+-- was on the wire, frames it was sending are cut, and the peer, whose receive
+-- clock keeps running, stays in its state with the epoch it recorded. The
+-- epoch register comes back at its configuration value: 0, which no port
+-- records. PLANT_CONFIG_EPOCH steps it from there as a core reset did, and
+-- the result may be the very epoch the peer recorded.
+procedure Configure(p: Port; same: boolean);
+var q: Port;
+begin
+  q := Other(p);
+  Flush(p);
+  Flush(q);
+  node[p].lost := false;
+#ifdef PLANT_CONFIG_EPOCH
+  node[p].settled := true;
+  if node[q].peer_valid then
+    if same then
+      node[q].peer_epoch := 0;
+    else
+      node[q].peer_epoch := 1;
+    end;
+  end;
+  node[p].mode := Normal;
+#else
+  node[p].settled := false;
+#endif
+  ResetLinkState(p);
+#ifdef PLANT_CONFIG_EPOCH
+  -- the step of the reset made the chosen value the current epoch
+  if node[q].peer_valid then
+    if same then
+      node[q].peer_epoch := 0;
+    else
+      node[q].peer_epoch := 1;
+    end;
+  end;
+#endif
+end;
+
+-- A port without an epoch takes the echo of the first INIT it accepts plus
+-- one. The record of the peer cannot have changed since it sent that echo,
+-- because INITs without an epoch are never recorded.
+procedure Settle(p: Port; f: Frame);
+var q: Port;
+begin
+  q := Other(p);
+  if node[q].peer_valid then
+    if !f.echo_valid then
+      error "epoch learned from an echo that the peer no longer holds";
+    end;
+    if f.echo != node[q].peer_epoch then
+      error "epoch learned from an echo that the peer no longer holds";
+    end;
+    node[q].peer_epoch := 1;
+  end;
+  for i: 0 .. CHAN - 1 do
+    if i < wire[q].count then
+      if wire[q].slot[i].kind = Init & wire[q].slot[i].echo_valid then
+        if !f.echo_valid | wire[q].slot[i].echo != f.echo then
+          error "epoch learned from an echo that the peer no longer holds";
+        end;
+        wire[q].slot[i].echo := 1;
+      end;
+    end;
+  end;
+  node[p].settled := true;
+  node[p].init_due := true;
 end;
 
 procedure LeaveResync(p: Port);
@@ -602,7 +705,7 @@ procedure ReceiveInit(p: Port; f: Frame);
 var fresh: boolean; leave: boolean; rewind: boolean; d: Seq; q: Port;
 begin
   q := Other(p);
-  fresh := !node[p].peer_valid;
+  fresh := f.unset | !node[p].peer_valid;
   if !fresh then
     fresh := f.epoch != node[p].peer_epoch;
   end;
@@ -623,7 +726,7 @@ begin
 
   -- The INIT that ends our resync rewinds even when its epoch is not new,
   -- because the frames that reached the gate in resync were dropped.
-  leave := node[p].mode = Resync & f.echo_valid;
+  leave := node[p].mode = Resync & node[p].settled & f.echo_valid;
   if leave then
     leave := f.echo = 0;
   end;
@@ -641,9 +744,12 @@ begin
       end;
     end;
   end;
-  if fresh then
+  if fresh & !f.unset then
     node[p].peer_epoch := f.epoch;
     node[p].peer_valid := true;
+  end;
+  if !node[p].settled then
+    Settle(p, f);
   end;
 
 #ifdef PLANT_SINGLE_ANSWER
@@ -730,6 +836,7 @@ begin
   for p: Port do
     undefine node[p];
     node[p].mode := Normal;
+    node[p].settled := true;
     node[p].peer_epoch := 0;
     node[p].peer_valid := true;
     node[p].lost := false;
@@ -746,6 +853,7 @@ begin
       node[p].tx[c].source := 0;
       node[p].tx[c].timeouts := 0;
       node[p].tx[c].noroom_seen := false;
+      node[p].tx[c].requeue := false;
       for i: 0 .. RING - 1 do
         node[p].tx[c].ring[i].valid := false;
       end;
@@ -760,6 +868,7 @@ begin
   faults_left := FAULT_BUDGET;
   events_left := EVENT_BUDGET;
   refusals_left := REFUSE_BUDGET;
+  requeues_left := REQUEUE_BUDGET;
   stalls := 0;
   init_first := false;
   replay_waits := false;
@@ -814,8 +923,15 @@ ruleset p: Port do
           f.stomp := stomp;
 
           -- A stomped frame keeps its identity at the source, because the
-          -- upstream link replays its good copy as a new frame.
-          if !stomp then
+          -- upstream link replays its good copy as a new frame. A frame
+          -- requeued after a stall stomp goes before the next one of its flow.
+          if stomp then
+          elsif node[p].tx[c].requeue & RequeueFirst(p, c) then
+            node[p].tx[c].ring[s % RING].ident := node[p].tx[c].requeue_ident;
+            f.ident := node[p].tx[c].requeue_ident;
+            node[p].tx[c].requeue := false;
+            undefine node[p].tx[c].requeue_ident;
+          else
             node[p].tx[c].ring[s % RING].ident := node[p].tx[c].source;
             f.ident := node[p].tx[c].source;
             node[p].tx[c].source := node[p].tx[c].source + 1;
@@ -857,11 +973,55 @@ ruleset p: Port do
       node[p].tx[c].ring[s % RING].valid := true;
       node[p].tx[c].ring[s % RING].stomp := false;
       node[p].tx[c].ring[s % RING].gated := true;
-      node[p].tx[c].ring[s % RING].ident := node[p].tx[c].source;
-      node[p].tx[c].source := node[p].tx[c].source + 1;
+      if node[p].tx[c].requeue & RequeueFirst(p, c) then
+        node[p].tx[c].ring[s % RING].ident := node[p].tx[c].requeue_ident;
+        node[p].tx[c].requeue := false;
+        undefine node[p].tx[c].requeue_ident;
+      else
+        node[p].tx[c].ring[s % RING].ident := node[p].tx[c].source;
+        node[p].tx[c].source := node[p].tx[c].source + 1;
+      end;
       node[p].tx[c].count := node[p].tx[c].count + 1;
       node[p].tx[c].sent := node[p].tx[c].sent + 1;
     end;
+
+#if REQUEUE
+    -- Stall stomp in the switch image: a bulk frame taken from its flow is
+    -- closed with the stomp code, and its good copy is queued again in the
+    -- ring under the next new number. PLANT_REQUEUE_OLD_NUMBER keeps the good
+    -- copy in the slot of the stomped frame and sends it again under its number.
+    rule "stall stomp"
+      c = Bulk & Active(c) & Sends(p) & SendsData(p) & DataMayStart(p, false) & !node[p].paused
+      & wire[p].count < CHAN & requeues_left > 0 & !node[p].tx[c].requeue
+      & node[p].tx[c].sent = node[p].tx[c].count & node[p].tx[c].count < RING
+    ==>
+    var f: Frame; s: Seq;
+    begin
+      requeues_left := requeues_left - 1;
+      s := (node[p].tx[c].acked + node[p].tx[c].count) % SEQ_MOD;
+      assert !node[p].tx[c].ring[s % RING].valid "new frame over a held ring slot";
+      node[p].tx[c].ring[s % RING].valid := true;
+      node[p].tx[c].ring[s % RING].gated := false;
+      Tag(p, f, Data);
+      f.class := c;
+      f.seq := s;
+      f.stomp := true;
+#ifdef PLANT_REQUEUE_OLD_NUMBER
+      node[p].tx[c].ring[s % RING].stomp := false;
+      node[p].tx[c].ring[s % RING].ident := node[p].tx[c].source;
+      node[p].tx[c].source := node[p].tx[c].source + 1;
+      node[p].tx[c].count := node[p].tx[c].count + 1;
+#else
+      node[p].tx[c].ring[s % RING].stomp := true;
+      node[p].tx[c].requeue := true;
+      node[p].tx[c].requeue_ident := node[p].tx[c].source;
+      node[p].tx[c].source := node[p].tx[c].source + 1;
+      node[p].tx[c].count := node[p].tx[c].count + 1;
+      node[p].tx[c].sent := node[p].tx[c].sent + 1;
+#endif
+      Push(p, f);
+    end;
+#endif
 
     rule "send NAK"
       Active(c) & node[p].rx[c].nak = Wanted & wire[p].count < CHAN
@@ -962,7 +1122,10 @@ ruleset p: Port do
     var f: Frame;
     begin
       Tag(p, f, Init);
-      f.epoch := 0;
+      f.unset := !node[p].settled;
+      if node[p].settled then
+        f.epoch := 0;
+      end;
       f.echo_valid := node[p].peer_valid;
       if node[p].peer_valid then
         f.echo := node[p].peer_epoch;
@@ -1045,6 +1208,21 @@ ruleset p: Port do
   begin
     events_left := events_left - 1;
     ResetLinkState(p);
+  end;
+#endif
+
+#if CONFIG
+  ruleset same: boolean do
+    rule "configuration"
+      events_left > 0
+#ifndef PLANT_CONFIG_EPOCH
+      & same
+#endif
+    ==>
+    begin
+      events_left := events_left - 1;
+      Configure(p, same);
+    end;
   end;
 #endif
 

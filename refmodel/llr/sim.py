@@ -57,6 +57,11 @@ def ring_words(length):
     return (length - 4 + 7) // 8
 
 
+def next_epoch(value):
+    """Epoch 0 means none yet, so the epoch steps from 255 to 1."""
+    return 1 if value == 255 else value + 1
+
+
 def in_window(value, low, high):
     """value lies in [low, high] modulo 4096."""
     return (value - low) % SEQ_MOD <= (high - low) % SEQ_MOD
@@ -363,8 +368,10 @@ class Port:
         self.noroom_seen = [False, False]
         self.paused_until = 0
         self.resync = False
-        self.epoch = 0
-        self.peer_epoch = 0         # None after a reset, until the peer's next INIT
+        # Both link ports come out of configuration at once, each takes the
+        # other's echo of 0 plus one, and the bring-up leaves them at epoch 1.
+        self.epoch = 1
+        self.peer_epoch = 1         # None after a reset, until the peer's next INIT
         self.lost_state = False
         self.init_request = None
         self.init_gen = 0
@@ -1230,8 +1237,8 @@ class Port:
         # resync with the lost flag, epoch per the resync rules
         if not self.link:
             return
-        if not (self.resync and self.lost_state):
-            self.epoch = (self.epoch + 1) & 0xFF
+        if self.epoch != 0 and not self.lost_state:
+            self.epoch = next_epoch(self.epoch)
         if not self.resync:
             self.counters["resyncs"] += 1
         self.resync = True
@@ -1333,7 +1340,8 @@ class Port:
         if self.resync:
             return
         self.resync = True
-        self.epoch = (self.epoch + 1) & 0xFF
+        if self.epoch != 0:
+            self.epoch = next_epoch(self.epoch)
         self.counters["resyncs"] += 1
         self.timeouts = [0, 0]
         self.noroom_seen = [False, False]
@@ -1354,7 +1362,8 @@ class Port:
         # ask for the answer first, so that no frame goes out ahead of it
         if tag.resync and self.init_request is None:
             self.init_request = False
-        fresh = tag.epoch != self.peer_epoch
+        own_epoch = self.epoch
+        fresh = tag.epoch == 0 or tag.epoch != self.peer_epoch
         if fresh and tag.lost:
             for cls in (EXPRESS, BULK):
                 self.renumber(cls)
@@ -1363,10 +1372,18 @@ class Port:
             self.drop_naks()
         self.apply_acks(tag)
         if fresh:
-            self.peer_epoch = tag.epoch
+            if tag.epoch != 0:
+                self.peer_epoch = tag.epoch
             self.rewind(EXPRESS, tag.ack_e)
             self.rewind(BULK, tag.ack_b)
-        if self.resync and tag.echo == self.epoch:
+
+        # no epoch since configuration: take the echo plus one, which the
+        # peer does not hold, and tell the peer at once
+        if own_epoch == 0:
+            self.epoch = next_epoch(tag.echo)
+            self.init_request = True
+            self.kick()
+        if self.resync and own_epoch != 0 and tag.echo == own_epoch:
             self.resync = False
             self.lost_state = False
             self.init_gen += 1
@@ -1593,6 +1610,8 @@ class PairModel:
             until = begin + round(reset.for_us * US)
             if reset.domain in ("core", "pll"):
                 self.sim.at(begin, self.card_reset, reset.card, until)
+            elif reset.domain == "config":
+                self.sim.at(begin, self.card_configure, reset.card, until)
             elif reset.domain.startswith("rx"):
                 name = f"{reset.card}.{reset.domain[2:]}"
                 if name in self.ports:
@@ -1626,6 +1645,16 @@ class PairModel:
             if port.sink is not None:
                 port.sink.bulk = None
         self.resets.append(self.sim.now)
+
+    def card_configure(self, card, until):
+        """Configuration: every domain of the card is reset, and the epoch
+        register and the lost flag come back at zero. The peer card sees no
+        clock stop and keeps the epoch it recorded."""
+        for port in self.ports.values():
+            if port.name[0] == card:
+                port.epoch = 0
+                port.lost_state = False
+        self.card_reset(card, until)
 
     def receive_reset(self, port, until):
         if port.link:

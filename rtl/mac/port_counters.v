@@ -1,10 +1,10 @@
-// Statistics counters of one port in a block RAM. Increments of up to two a
-// cycle per counter collect in short pending registers, and a scanner folds
-// one counter a cycle into the RAM with a read-modify-write. A host read takes the scanner's slot for the
-// counter it asks for, so the value it returns includes every increment up
-// to that cycle and the counter is never torn. Four counters add byte
-// amounts instead of pulses: received and sent bytes of all frames, and the
-// same for express frames alone, selected by a class bit beside the amount.
+// Statistics counters of one port, with the upper bits in a block RAM. The
+// low bits of every counter are a free-running register (8 bits for a pulse
+// counter, 18 for a byte counter), and the RAM holds the rest together with
+// the top low bit as it was at the last visit. A scanner visits one counter
+// a cycle, and a visit that finds that top bit fallen from 1 to 0 adds the
+// carry to the upper bits. A host read takes the scanner's slot, and its
+// value is the visited upper bits joined to the low bits sampled with them.
 module port_counters #(
     parameter COUNTERS         = 29,
     parameter RX_BYTES         = 1,
@@ -26,110 +26,121 @@ module port_counters #(
     output reg  [31:0]         host_value
 );
 
-    // Pending increments. A counter waits at most one scan of COUNTERS
-    // cycles plus the slots taken by host reads, so seven bits hold its
-    // pulses and seventeen bits hold a byte amount every cycle.
-    localparam PULSE_BITS = 7;
-    localparam BYTE_BITS  = 17;
-
-    reg [PULSE_BITS-1:0] pending [0:COUNTERS-1];
-    reg [BYTE_BITS-1:0]  pending_bytes [0:3];
-
-    // byte counters, in the order of pending_bytes
-    wire [19:0]  byte_index = {TX_EXPRESS_BYTES[4:0], RX_EXPRESS_BYTES[4:0], TX_BYTES[4:0], RX_BYTES[4:0]};
-    wire [43:0]  byte_add   = {tx_bytes_express ? tx_bytes_add : 11'd0, rx_bytes_express ? rx_bytes_add : 11'd0,
-                               tx_bytes_add, rx_bytes_add};
+    // A carry is seen only if the low part moved by less than half its range
+    // between two visits. Visits of one counter are at most COUNTERS + 13
+    // cycles apart while the host takes no more than 12 slots in that time,
+    // which allows 126 pulses at 3 a cycle and 85,974 bytes at 2,047 a cycle.
+    localparam PULSE_BITS = 8;
+    localparam BYTE_BITS  = 18;
+    localparam UPPER_BITS = 32 - PULSE_BITS;
 
     function is_bytes(input integer index);
         is_bytes = index == RX_BYTES || index == TX_BYTES || index == RX_EXPRESS_BYTES || index == TX_EXPRESS_BYTES;
     endfunction
 
-    // scanner and host slot
-    reg  [4:0] scan_index;
-    wire [4:0] read_index = host_read ? host_index : scan_index;
+    // low bits
+    reg [PULSE_BITS-1:0] low [0:COUNTERS-1];
+    reg [BYTE_BITS-1:0]  low_bytes [0:3];
 
-    reg        clearing;
-    reg [4:0]  clear_index;
-    reg        fold_valid, fold_host;
-    reg [4:0]  fold_index;
-    reg        forward;
-    reg [31:0] last_folded;
-
-    reg [31:0] store [0:31];
-    reg [31:0] stored;
-
-    // The fold of cycle n is written at the end of cycle n. A read of the
-    // same counter in that cycle sees the old word, so the new one is
-    // forwarded into the next fold.
-    wire [BYTE_BITS-1:0] pending_fold =
-        fold_index == byte_index[4:0]   ? pending_bytes[0] :
-        fold_index == byte_index[9:5]   ? pending_bytes[1] :
-        fold_index == byte_index[14:10] ? pending_bytes[2] :
-        fold_index == byte_index[19:15] ? pending_bytes[3] :
-        {{(BYTE_BITS-PULSE_BITS){1'b0}}, pending[fold_index]};
-
-    wire [31:0] current = forward ? last_folded : stored;
-    wire [31:0] folded  = current + {{(32-BYTE_BITS){1'b0}}, pending_fold};
-
-    wire        write_enable = clearing || fold_valid;
-    wire [4:0]  write_index  = clearing ? clear_index : fold_index;
-    wire [31:0] write_value  = clearing ? 32'd0 : folded;
-
-    always @(posedge clk) begin
-        stored <= store[read_index];
-        if (write_enable)
-            store[write_index] <= write_value;
-    end
+    wire [19:0] byte_index = {TX_EXPRESS_BYTES[4:0], RX_EXPRESS_BYTES[4:0], TX_BYTES[4:0], RX_BYTES[4:0]};
+    wire [43:0] byte_add   = {tx_bytes_express ? tx_bytes_add : 11'd0, rx_bytes_express ? rx_bytes_add : 11'd0,
+                              tx_bytes_add, rx_bytes_add};
 
     integer index;
     always @(posedge clk) begin
-        for (index = 0; index < COUNTERS; index = index + 1) begin
+        for (index = 0; index < COUNTERS; index = index + 1)
             if (rst || is_bytes(index))
-                pending[index] <= {PULSE_BITS{1'b0}};
-            else if (fold_valid && fold_index == index[4:0])
-                pending[index] <= {{(PULSE_BITS-2){1'b0}}, count_inc[2*index +: 2]};
+                low[index] <= {PULSE_BITS{1'b0}};
             else
-                pending[index] <= pending[index] + {{(PULSE_BITS-2){1'b0}}, count_inc[2*index +: 2]};
-        end
+                low[index] <= low[index] + {{(PULSE_BITS-2){1'b0}}, count_inc[2*index +: 2]};
 
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < 4; index = index + 1)
             if (rst)
-                pending_bytes[index] <= {BYTE_BITS{1'b0}};
-            else if (fold_valid && fold_index == byte_index[5*index +: 5])
-                pending_bytes[index] <= {{(BYTE_BITS-11){1'b0}}, byte_add[11*index +: 11]};
+                low_bytes[index] <= {BYTE_BITS{1'b0}};
             else
-                pending_bytes[index] <= pending_bytes[index] + {{(BYTE_BITS-11){1'b0}}, byte_add[11*index +: 11]};
-        end
+                low_bytes[index] <= low_bytes[index] + {{(BYTE_BITS-11){1'b0}}, byte_add[11*index +: 11]};
     end
+
+    // scanner and host slot
+    reg  [4:0] scan_index;
+    reg        fresh;
+    reg        visit_valid, visit_host;
+    reg  [4:0] visit_index;
+
+    wire [4:0] read_index = host_read ? host_index : scan_index;
+
+    // The RAM cannot return a word in the cycle it is written. A host read of
+    // the counter being visited takes that visit's value instead, and a scan
+    // of the counter the host has just visited is dropped.
+    wire collide = visit_valid && read_index == visit_index;
 
     always @(posedge clk) begin
         if (rst) begin
-            clearing    <= 1'b1;
-            clear_index <= 5'd0;
             scan_index  <= 5'd0;
-            fold_valid  <= 1'b0;
-            fold_host   <= 1'b0;
-            fold_index  <= 5'd0;
-            forward     <= 1'b0;
-            last_folded <= 32'd0;
-            host_value  <= 32'd0;
-        end else if (clearing) begin
-            // zero the RAM after reset, one word a cycle
-            clear_index <= clear_index + 5'd1;
-            if (clear_index == 5'd31)
-                clearing <= 1'b0;
+            fresh       <= 1'b1;
+            visit_valid <= 1'b0;
+            visit_host  <= 1'b0;
+            visit_index <= 5'd0;
         end else begin
-            if (!host_read)
+            if (!host_read) begin
                 scan_index <= (scan_index == COUNTERS - 1) ? 5'd0 : scan_index + 5'd1;
+                if (scan_index == COUNTERS - 1)
+                    fresh <= 1'b0;
+            end
 
-            fold_valid  <= 1'b1;
-            fold_host   <= host_read;
-            fold_index  <= read_index;
-            forward     <= fold_valid && fold_index == read_index;
-            last_folded <= folded;
-            if (fold_valid && fold_host)
-                host_value <= folded;
+            visit_valid <= !collide;
+            visit_host  <= host_read;
+            visit_index <= read_index;
         end
     end
+
+    // upper bits and carry flag
+    (* ram_style = "block", no_rw_check *)
+    reg  [UPPER_BITS:0] store [0:31];
+    reg  [UPPER_BITS:0] stored;
+
+    wire                 visit_bytes = visit_index == byte_index[4:0]   || visit_index == byte_index[9:5] ||
+                                       visit_index == byte_index[14:10] || visit_index == byte_index[19:15];
+    wire [BYTE_BITS-1:0] visit_low_bytes =
+        visit_index == byte_index[4:0]  ? low_bytes[0] :
+        visit_index == byte_index[9:5]  ? low_bytes[1] :
+        visit_index == byte_index[14:10] ? low_bytes[2] : low_bytes[3];
+    reg  [PULSE_BITS-1:0] visit_low;
+    integer slot;
+    always @* begin
+        visit_low = {PULSE_BITS{1'b0}};
+        for (slot = 0; slot < COUNTERS; slot = slot + 1)
+            if (visit_index == slot[4:0])
+                visit_low = visit_low | low[slot];
+    end
+
+    wire                  top_now  = visit_bytes ? visit_low_bytes[BYTE_BITS-1] : visit_low[PULSE_BITS-1];
+    wire                  carry    = stored[UPPER_BITS] && !top_now;
+    wire [UPPER_BITS-1:0] step     = visit_bytes ? {{(UPPER_BITS-BYTE_BITS+PULSE_BITS-1){1'b0}}, carry,
+                                                    {(BYTE_BITS-PULSE_BITS){1'b0}}}
+                                                 : {{(UPPER_BITS-1){1'b0}}, carry};
+    wire [UPPER_BITS-1:0] upper    = stored[UPPER_BITS-1:0] + step;
+
+    wire [31:0] value = visit_bytes ? {upper[UPPER_BITS-1:BYTE_BITS-PULSE_BITS], visit_low_bytes}
+                                    : {upper, visit_low};
+
+    // The RAM is never cleared. The first pass after reset resets the read
+    // register instead, because zero upper bits and a clear flag are the
+    // state at reset, where every low part starts at 0.
+    always @(posedge clk)
+        if (fresh)
+            stored <= {(UPPER_BITS+1){1'b0}};
+        else
+            stored <= store[read_index];
+
+    always @(posedge clk)
+        if (visit_valid)
+            store[visit_index] <= {top_now, upper};
+
+    always @(posedge clk)
+        if (rst)
+            host_value <= 32'd0;
+        else if (visit_valid && visit_host || host_read && collide)
+            host_value <= value;
 
 endmodule

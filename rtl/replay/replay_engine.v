@@ -89,7 +89,7 @@ module replay_engine #(
     output wire [7:0]  peer_epoch,
 
     // counter increments, bit 1 express and bit 0 bulk where there are two
-    output wire [1:0]  inc_tx_replayed,
+    output reg  [1:0]  inc_tx_replayed,
     output wire [1:0]  inc_replay_timeouts,
     output wire [1:0]  inc_ecc_corrected,
     output wire [1:0]  inc_ecc_uncorrectable,
@@ -109,11 +109,13 @@ module replay_engine #(
 
     // resync state
     reg        in_resync;
-    reg        lost;
-    // The epoch keeps its value through rst, so that a core reset still
-    // shows the peer a new epoch. Only configuration sets it.
+    // The epoch and lost keep their values through rst, so that a core reset
+    // still shows the peer a new epoch and a second one keeps it. Only
+    // configuration sets them. Epoch 0 means none yet: it is never recorded,
+    // and the first INIT accepted gives us its echo plus one.
     /* verilator lint_off PROCASSINIT */
     reg [7:0]  epoch = 8'd0;
+    reg        lost = 1'b0;
     /* verilator lint_on PROCASSINIT */
     reg [7:0]  peer_epoch_value;
     reg        peer_epoch_known;
@@ -133,17 +135,22 @@ module replay_engine #(
     reg        c1_init;
     reg        c1_epoch_same;
     reg        c1_echo_own;
+    reg        c1_epoch_unset;
 
     // own link state lost: reset, host request
     reg         local_loss;
     wire        own_state_lost = local_loss || link_reset;
 
     // epochs as they will be in C1
-    wire        peer_epoch_take       = c1_init && !c1_epoch_same;
+    wire        peer_epoch_take       = c1_init && !c1_epoch_same && (c1_tag[11:4] != 8'd0);
     wire [7:0]  peer_epoch_value_next = rst ? 8'd0 : peer_epoch_take ? c1_tag[11:4] : peer_epoch_value;
     wire        peer_epoch_known_next = !rst && !own_state_lost && (peer_epoch_take || peer_epoch_known);
     wire        epoch_step;
-    wire [7:0]  epoch_next = epoch + {7'd0, epoch_step};
+    wire        epoch_settle;
+    wire [7:0]  epoch_base = epoch_settle ? c1_tag[23:16] : epoch;
+    wire [7:0]  epoch_sum  = epoch_base + 8'd1;
+    wire [7:0]  epoch_next = !(epoch_step || epoch_settle) ? epoch
+                             : (epoch_sum == 8'd0) ? 8'd1 : epoch_sum;
 
     // The epoch compares are made on the tag before C1, against the values
     // the epochs take at the same edge, to keep them off the transmit gate.
@@ -152,8 +159,10 @@ module replay_engine #(
         c1_ctrl       <= rx_ctrl_valid;
         c1_tag        <= rx_tag;
         c1_init       <= rx_ctrl_valid && (rx_tag[2:0] == TYPE_INIT) && !rst;
-        c1_epoch_same <= peer_epoch_known_next && (rx_tag[11:4] == peer_epoch_value_next);
+        c1_epoch_same <= peer_epoch_known_next && (rx_tag[11:4] == peer_epoch_value_next)
+                         && (rx_tag[11:4] != 8'd0);
         c1_echo_own   <= rx_tag[23:16] == epoch_next;
+        c1_epoch_unset <= epoch_next == 8'd0;
     end
 
     wire [2:0]  c1_type       = c1_tag[2:0];
@@ -165,7 +174,7 @@ module replay_engine #(
     wire        c1_renumber   = c1_init && c1_lost && c1_epoch_new;
     // The INIT that ends our resync rewinds even when its epoch is not new,
     // because frames that were due in resync were dropped unsent.
-    wire        c1_leave      = c1_init && in_resync && c1_echo_own;
+    wire        c1_leave      = c1_init && in_resync && c1_echo_own && !c1_epoch_unset;
     wire        c1_init_rewind = c1_init && (c1_epoch_new || c1_leave);
 
     wire        renumber = c1_renumber;
@@ -253,6 +262,7 @@ module replay_engine #(
 
     // transmit classes
     wire express_timeout_resync, bulk_timeout_resync;
+    wire [1:0] class_replayed;
 
     replay_class #(.EXPRESS(1'b1), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC)) express_class (
         .clk(clk), .rst(rst), .tx_paused(tx_paused),
@@ -271,7 +281,7 @@ module replay_engine #(
         .table_read_data(table_read_data),
         .table_write_request(express_write_request), .table_write_index(express_write_index),
         .table_write_data(express_write_data), .table_write_grant(express_write_grant),
-        .inc_tx_replayed(inc_tx_replayed[1]), .inc_replay_timeout(inc_replay_timeouts[1]),
+        .inc_tx_replayed(class_replayed[1]), .inc_replay_timeout(inc_replay_timeouts[1]),
         .inc_ecc_corrected(inc_ecc_corrected[1]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[1]),
         .inc_dropped_in_resync(inc_dropped_in_resync[1]), .timeout_resync(express_timeout_resync)
     );
@@ -293,7 +303,7 @@ module replay_engine #(
         .table_read_data(table_read_data),
         .table_write_request(bulk_write_request), .table_write_index(bulk_write_index),
         .table_write_data(bulk_write_data), .table_write_grant(bulk_write_grant),
-        .inc_tx_replayed(inc_tx_replayed[0]), .inc_replay_timeout(inc_replay_timeouts[0]),
+        .inc_tx_replayed(class_replayed[0]), .inc_replay_timeout(inc_replay_timeouts[0]),
         .inc_ecc_corrected(inc_ecc_corrected[0]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[0]),
         .inc_dropped_in_resync(inc_dropped_in_resync[0]), .timeout_resync(bulk_timeout_resync)
     );
@@ -339,8 +349,28 @@ module replay_engine #(
     reg [11:0] nak_want_seq [0:1];
     reg [1:0]  nak_want_noroom;
     reg [10:0] nak_need [0:1];
-    reg [15:0] nak_timer [0:1];
+    localparam NAK_BITS  = $clog2(NAK_TIMEOUT);
+    localparam INIT_BITS = $clog2(INIT_PERIOD);
+    reg [NAK_BITS-1:0] nak_timer [0:1];
     reg [1:0]  nak_timing;
+
+    // A NAK asked for by the admission decision is written one cycle later,
+    // so that the sequence compare does not reach the NAK registers. Frames
+    // of one class are far more than a cycle apart, so nothing else writes
+    // that class's NAK state in between.
+    reg        a2_nak;
+    reg        a2_class;
+    reg        a2_noroom;
+    reg [11:0] a2_seq;
+    reg [10:0] a2_need;
+
+    always @(posedge clk) begin
+        a2_nak    <= !rst && (a1_refuse || (a1_open && a1_ahead && !nak_out[a1_class]));
+        a2_class  <= a1_class;
+        a2_noroom <= a1_refuse;
+        a2_seq    <= expected[a1_class];
+        a2_need   <= a1_need;
+    end
 
     wire end_failed = rx_end_valid && frame_open[rx_end_class] && (rx_end_status == 2'd2);
     wire end_good   = rx_end_valid && frame_open[rx_end_class] && (rx_end_status != 2'd2);
@@ -349,16 +379,19 @@ module replay_engine #(
     wire clock_lost   = clock_alive_seen && !rx_clock_alive;
     wire enter_resync = own_state_lost
                         || (!in_resync && (clock_lost || express_timeout_resync || bulk_timeout_resync));
-    assign epoch_step = !rst && enter_resync && (!in_resync || (own_state_lost && !lost));
+    // A reset of our own link state steps the epoch unless lost is still set
+    // from an earlier one; the other causes step it only from normal operation.
+    assign epoch_step   = !rst && (epoch != 8'd0)
+                          && (own_state_lost ? !lost : (enter_resync && !in_resync));
+    assign epoch_settle = !rst && c1_init && c1_epoch_unset;
     reg  init_want;
-    reg  [15:0] init_timer;
+    reg  [INIT_BITS-1:0] init_timer;
     integer c;
 
     always @(posedge clk) begin
         if (rst) begin
             local_loss             <= 1'b1;
             in_resync              <= 1'b0;
-            lost                   <= 1'b0;
             peer_epoch_known       <= 1'b0;
             peer_epoch_value       <= 8'd0;
             clock_alive_seen       <= 1'b0;
@@ -369,7 +402,7 @@ module replay_engine #(
             nak_request            <= 1'b0;
             init_want              <= 1'b0;
             init_request           <= 1'b0;
-            init_timer             <= 16'd0;
+            init_timer             <= {INIT_BITS{1'b0}};
             rx_admit_valid         <= 1'b0;
             inc_resyncs            <= 1'b0;
             inc_naks_received      <= 1'b0;
@@ -378,7 +411,7 @@ module replay_engine #(
             for (c = 0; c < 2; c = c + 1) begin
                 expected[c]  <= 12'd0;
                 acked[c]     <= 12'd0;
-                nak_timer[c] <= 16'd0;
+                nak_timer[c] <= {NAK_BITS{1'b0}};
             end
         end else begin
             local_loss       <= 1'b0;
@@ -407,6 +440,14 @@ module replay_engine #(
             ack_renew              <= a1_valid && !a1_in_order && !a1_ahead && !in_resync;
             inc_rx_refused         <= a1_refuse;
             inc_naks_received      <= c1_nak;
+            if (a2_nak && !in_resync) begin
+                nak_want[a2_class]        <= 1'b1;
+                nak_out[a2_class]         <= 1'b1;
+                nak_timing[a2_class]      <= 1'b0;
+                nak_want_seq[a2_class]    <= a2_seq;
+                nak_want_noroom[a2_class] <= a2_noroom;
+                nak_need[a2_class]        <= a2_need;
+            end
             if (a1_admit) begin
                 expected[a1_class]   <= a1_seq + 12'd1;
                 frame_open[a1_class] <= 1'b1;
@@ -414,13 +455,6 @@ module replay_engine #(
                 nak_out[a1_class]    <= 1'b0;
                 nak_want[a1_class]   <= 1'b0;
                 nak_timing[a1_class] <= 1'b0;
-            end else if (a1_refuse || (a1_open && a1_ahead && !nak_out[a1_class])) begin
-                nak_want[a1_class]        <= 1'b1;
-                nak_out[a1_class]         <= 1'b1;
-                nak_timing[a1_class]      <= 1'b0;
-                nak_want_seq[a1_class]    <= expected[a1_class];
-                nak_want_noroom[a1_class] <= a1_refuse;
-                nak_need[a1_class]        <= a1_need;
             end
 
             // frame ends
@@ -444,25 +478,25 @@ module replay_engine #(
             // NAK timeout repeats
             for (c = 0; c < 2; c = c + 1) begin
                 if (!nak_timing[c])
-                    nak_timer[c] <= 16'd0;
+                    nak_timer[c] <= {NAK_BITS{1'b0}};
                 else if (nak_timer[c] == NAK_TIMEOUT - 1) begin
-                    nak_timer[c]       <= 16'd0;
+                    nak_timer[c]       <= {NAK_BITS{1'b0}};
                     nak_timing[c]      <= 1'b0;
                     nak_want[c]        <= 1'b1;
                     nak_want_seq[c]    <= expected[c];
                     nak_want_noroom[c] <= nak_want_noroom[c]
                                           && ((c == 1 ? queue_free_express : queue_free_bulk) < nak_need[c]);
                 end else
-                    nak_timer[c] <= nak_timer[c] + 16'd1;
+                    nak_timer[c] <= nak_timer[c] + 1'b1;
             end
 
             // INIT received
             if (c1_init) begin
-                if (c1_epoch_new) begin
+                if (c1_epoch_new && c1_epoch != 8'd0) begin
                     peer_epoch_value <= c1_epoch;
                     peer_epoch_known <= 1'b1;
                 end
-                if (c1_resync)
+                if (c1_resync || c1_epoch_unset)
                     init_want <= 1'b1;
                 if (c1_leave) begin
                     in_resync <= 1'b0;
@@ -485,28 +519,25 @@ module replay_engine #(
             // resync entry
             inc_resyncs <= enter_resync && !in_resync;
             // A reset of our link state forgets the peer's epoch; a clock
-            // loss does not. The epoch moves on when we leave normal
-            // operation, and on a reset in resync only before lost is set,
-            // so the peer's record never lags ours by more than two.
+            // loss does not.
             if (local_loss || link_reset)
                 peer_epoch_known <= 1'b0;
+            epoch <= epoch_next;
             if (enter_resync) begin
                 in_resync  <= 1'b1;
                 nak_want   <= 2'b00;
                 nak_out    <= 2'b00;
                 nak_timing <= 2'b00;
-                if (epoch_step)
-                    epoch  <= epoch_next;
                 init_want  <= 1'b1;
-                init_timer <= 16'd0;
+                init_timer <= {INIT_BITS{1'b0}};
                 if (local_loss || link_reset)
                     lost <= 1'b1;
             end else if (in_resync) begin
                 if (init_timer == INIT_PERIOD - 1) begin
-                    init_timer <= 16'd0;
+                    init_timer <= {INIT_BITS{1'b0}};
                     init_want  <= 1'b1;
                 end else
-                    init_timer <= init_timer + 16'd1;
+                    init_timer <= init_timer + 1'b1;
             end
 
             // INIT presentation
@@ -517,7 +548,7 @@ module replay_engine #(
                 init_request <= 1'b1;
                 init_want    <= 1'b0;
                 init_epoch   <= epoch;
-                init_echo    <= peer_epoch_value;
+                init_echo    <= peer_epoch_known ? peer_epoch_value : 8'd0;
                 init_lost    <= lost;
                 init_resync  <= in_resync;
             end
@@ -540,7 +571,7 @@ module replay_engine #(
     // Headers enter a class FIFO from the fabric (unless dropped in resync)
     // or from a replay. Both are seen one cycle late, which is early enough
     // because the FIFO adds a cycle.
-    wire [1:0] header_pushed = (header_taken & ~inc_dropped_in_resync) | inc_tx_replayed;
+    wire [1:0] header_pushed = (header_taken & ~inc_dropped_in_resync) | class_replayed;
     wire [3:0] queued_now [0:1];
     wire [3:0] stale_now [0:1];
     wire [1:0] head_header  = class_valid & class_first;
@@ -549,6 +580,7 @@ module replay_engine #(
     wire [1:0] pass_through = class_valid & ~(discarding | head_drop);
     wire [1:0] class_ready  = discarding | head_drop | tx_ready;
     wire [1:0] header_popped = head_header & class_ready;
+    wire [1:0] head_replay   = {class_express_data[24], class_bulk_data[24]};
 
     genvar k;
     generate
@@ -584,6 +616,7 @@ module replay_engine #(
 
     always @(posedge clk) begin
         if (rst) begin
+            inc_tx_replayed  <= 2'b00;
             stale_event_seen <= 1'b0;
             header_taken     <= 2'b00;
             discarding       <= 2'b00;
@@ -592,6 +625,8 @@ module replay_engine #(
                 stale_headers[g]  <= 4'd0;
             end
         end else begin
+            // a replayed header counts only once the merge takes it
+            inc_tx_replayed  <= head_header & pass_through & tx_ready & head_replay;
             stale_event_seen <= stale_event;
             header_taken     <= {fab_express_valid && fab_express_ready && fab_express_first,
                                  fab_bulk_valid && fab_bulk_ready && fab_bulk_first};

@@ -1,6 +1,7 @@
 import pytest
 
 import tracefile
+from conftest import BUILD, CASES
 
 US = 1_000_000
 BYTE_TIME = 8000
@@ -146,3 +147,100 @@ def test_bridge_holds_frames_offered_during_resync(run_case):
     delivered = {e.int("index") for e in run.of("deliver", "A.0") if e.cls == 1}
     missing = [e.line for e in offered if e.int("index") not in delivered]
     assert not missing, missing
+
+
+# Configuration of one card
+#
+# The stimulus format has no configuration statement yet, so these tests take
+# a core reset case and turn its reset into a configuration of the same card.
+
+_configured = {}
+
+
+def configured_run(model, name, label="config"):
+    if (name, label) not in _configured:
+        stim_path = CASES / f"{name}.stim"
+        stim = model.load_stim(str(stim_path))
+        for reset in stim.resets:
+            reset.domain = "config"
+        prediction = model.simulate(stim)
+        BUILD.mkdir(parents=True, exist_ok=True)
+        trace_path = BUILD / f"{name}_{label}.trace"
+        prediction.write_trace(str(trace_path))
+        events = tracefile.parse(trace_path.read_text().splitlines())
+        text = stim_path.read_text().replace(" core ", " config ")
+        _configured[(name, label)] = tracefile.Run(f"{name}_{label}", stim_path, trace_path,
+                                                   tracefile.parse_stim(text.splitlines()), events,
+                                                   prediction)
+    return _configured[(name, label)]
+
+
+def configuration_inits(run):
+    card, _, at_us, length_us = run.stim.resets[0]
+    port = "A.4" if card == "A" else "B.0"
+    inits = [e for e in run.controls(port, "init") if e.us >= at_us]
+    return port, tracefile.peer_of(port), at_us + length_us, inits
+
+
+def test_configured_card_starts_without_an_epoch(model):
+    run = configured_run(model, "pair_reset_core")
+    port, peer, _, inits = configuration_inits(run)
+    assert inits, f"{port} sent no INIT after its configuration"
+    assert inits[0].seq == 0 and {"lost", "resync"} <= inits[0].flags, inits[0].line
+
+
+def test_configured_card_takes_an_epoch_the_peer_does_not_hold(model):
+    run = configured_run(model, "pair_reset_core")
+    port, peer, _, inits = configuration_inits(run)
+    settled = [e for e in inits if e.seq != 0]
+    assert settled, f"{port} never took an epoch"
+    first = settled[0]
+    assert "lost" in first.flags, first.line
+
+    # The peer holds the epoch of our last INIT before the configuration, or
+    # epoch 1 from the bring-up. The trace does not show the echo itself.
+    _, _, at_us, _ = run.stim.resets[0]
+    earlier = [e.seq for e in run.controls(port, "init") if e.us < at_us and e.seq != 0]
+    held = earlier[-1] if earlier else 1
+    assert first.seq != held, first.line
+    assert first.seq == (held % 255) + 1, first.line
+
+
+def test_configured_card_loses_only_its_own_frames(model):
+    run = configured_run(model, "pair_reset_core")
+    _, _, end_us, _ = configuration_inits(run)
+    problems = tracefile.delivery_problems_after(run, end_us)
+    assert not problems, "\n".join(problems[:20])
+
+
+def test_reused_epoch_after_configuration_is_caught(model, monkeypatch):
+    # The rule before epoch 0: configuration stepped the epoch register from
+    # its configuration value to 1, which the peer still held. The peer takes
+    # the INIT with lost as a duplicate and never renumbers, and the delivery
+    # check must see it.
+    original = model.llr.sim.PairModel.card_configure
+
+    def reuse_epoch(self, card, until):
+        original(self, card, until)
+        for port in self.ports.values():
+            if port.name[0] == card and port.link:
+                port.epoch = 1
+
+    monkeypatch.setattr(model.llr.sim.PairModel, "card_configure", reuse_epoch)
+    run = configured_run(model, "pair_reset_core", "reused_epoch")
+    _, _, end_us, _ = configuration_inits(run)
+    problems = tracefile.delivery_problems_after(run, end_us)
+    assert problems, "a configured card that reuses the peer's recorded epoch went unnoticed"
+
+
+# A second core reset while lost is set
+
+def test_second_core_reset_keeps_the_epoch(run_case):
+    run = run_case("model_epoch_repeated_causes")
+    first_us = run.stim.resets[0][2]
+    second_us = run.stim.resets[1][2]
+    inits = [e for e in run.controls("A.4", "init") if e.us >= first_us and "lost" in e.flags]
+    before = [e for e in inits if e.us < second_us]
+    after = [e for e in inits if e.us >= second_us]
+    assert before and after, "A.4 left resync between the two resets, so the case shows nothing"
+    assert {e.seq for e in inits} == {before[0].seq}, [e.line for e in inits]

@@ -406,9 +406,10 @@ module tb_host_bridge;
         is_byte_counter = counter == 1 || counter == 9 || counter == 25 || counter == 27;
     endfunction
 
-    // Counters of port 5 that the wrap test sets close to 2^32. The RAM word
-    // is written only in a cycle in which the scanner is not folding it, or
-    // the fold would write the old value back.
+    // Counters of port 5 that the wrap test sets close to 2^32, split into
+    // the low register and the RAM word. A counter is set only in a cycle in
+    // which it is neither read nor visited, or the visit would write the old
+    // upper bits back.
     function integer wrap_counter(input integer choice);
         wrap_counter = choice == 0 ? 1 : choice == 1 ? 9 : choice == 2 ? 25 : choice == 3 ? 27 : 24;
     endfunction
@@ -417,21 +418,35 @@ module tb_host_bridge;
         wrap_start = is_byte_counter(counter) ? 32'hFFFE_0000 : 32'hFFFF_FF80;
     endfunction
 
+    function integer byte_slot(input integer counter);
+        byte_slot = counter == 1 ? 0 : counter == 9 ? 1 : counter == 25 ? 2 : 3;
+    endfunction
+
     task preload_port5;
-        integer choice;
+        integer choice, counter;
+        reg [31:0] start;
         reg clash;
         begin
             clash = 1'b1;
             while (clash) begin
                 @(posedge core_clk);
                 #1;
-                clash = 1'b0;
+                clash = g_counters[5].u_counters.fresh;
                 for (choice = 0; choice < 5; choice = choice + 1)
-                    if (g_counters[5].u_counters.fold_index == wrap_counter(choice)) clash = 1'b1;
+                    if (g_counters[5].u_counters.visit_index == wrap_counter(choice)
+                        || g_counters[5].u_counters.read_index == wrap_counter(choice)) clash = 1'b1;
             end
             for (choice = 0; choice < 5; choice = choice + 1) begin
-                g_counters[5].u_counters.store[wrap_counter(choice)] = wrap_start(wrap_counter(choice));
-                model[COUNTERS * 5 + wrap_counter(choice)] = wrap_start(wrap_counter(choice));
+                counter = wrap_counter(choice);
+                start = wrap_start(counter);
+                if (is_byte_counter(counter)) begin
+                    g_counters[5].u_counters.low_bytes[byte_slot(counter)] = start[17:0];
+                    g_counters[5].u_counters.store[counter] = {start[17], start[31:18], 10'd0};
+                end else begin
+                    g_counters[5].u_counters.low[counter] = start[7:0];
+                    g_counters[5].u_counters.store[counter] = {start[7], start[31:8]};
+                end
+                model[COUNTERS * 5 + counter] = start;
             end
         end
     endtask

@@ -104,6 +104,9 @@ module tb_replay_engine;
     reg [10:0] cur_len     [0:1];
     reg [1:0]  ecc_bad_expected;
     integer    replayed_count [0:1];
+    integer    replay_mark;
+    reg [7:0]  epoch_mark;
+    reg [11:0] gate_seq;
     integer    timeout_count, corrected_count, uncorrectable_count, resync_count;
 
     function [31:0] word_value;
@@ -449,6 +452,18 @@ module tb_replay_engine;
         wait_cycles(4);
         if (!resync || !init_request || !init_resync || !init_lost)
             fail("reset does not start a resync with a lost INIT");
+        if (own_epoch != 8'd0 || init_epoch != 8'd0)
+            fail("configuration does not start without an epoch");
+        @(negedge clk) init_sent = 1'b1;
+        @(negedge clk) init_sent = 1'b0;
+
+        // the first INIT gives us its echo plus one and does not end the resync
+        send_tag(1'b1, 3'd3, 1'b0, {4'd0, 8'd40}, {3'd0, 8'd255}, 3'b100, 12'd0, 12'd0);
+        wait_cycles(4);
+        if (!resync || own_epoch != 8'd1)
+            fail("first INIT after configuration does not set the epoch to its echo plus one");
+        if (!init_request || !init_resync || !init_lost || init_epoch != 8'd1 || init_echo != 8'd40)
+            fail("no lost INIT with the new epoch after the first INIT");
         @(negedge clk) init_sent = 1'b1;
         @(negedge clk) init_sent = 1'b0;
         send_tag(1'b1, 3'd3, 1'b0, {4'd0, 8'd40}, {3'd0, own_epoch}, 3'b100, 12'd0, 12'd0);
@@ -649,14 +664,14 @@ module tb_replay_engine;
         if (ack_bulk != 12'd1)
             fail("good end does not move the bulk ack");
         send_tag(1'b0, 3'd0, 1'b0, 12'd3, 11'd100, 3'd0, 12'd6, 12'd15);
-        wait_cycles(3);
+        wait_cycles(4);
         if (!nak_request || nak_class || nak_seq != 12'd1 || nak_noroom)
             fail("frame ahead does not ask for a NAK of the expected number");
         @(negedge clk) nak_sent = 1;
         @(negedge clk) nak_sent = 0;
         queue_free_bulk = 11'd10;
         send_tag(1'b0, 3'd0, 1'b0, 12'd1, 11'd100, 3'd0, 12'd6, 12'd15);
-        wait_cycles(3);
+        wait_cycles(4);
         if (!nak_request || nak_seq != 12'd1 || !nak_noroom)
             fail("refused frame does not ask for a NAK with noroom");
         @(negedge clk) nak_sent = 1;
@@ -675,6 +690,47 @@ module tb_replay_engine;
             fail("failed frame does not ask for a NAK of its own number");
         @(negedge clk) nak_sent = 1;
         @(negedge clk) nak_sent = 0;
+
+        // replay headers that the gate drops are not counted
+        $display("test: replay counter at the gate");
+        if (init_request) begin
+            @(negedge clk) init_sent = 1;
+            @(negedge clk) init_sent = 0;
+        end
+        wait_idle;
+        gate_seq = dut.bulk_class.tx_next - dut.bulk_class.base;
+        for (i = 0; i < 3; i = i + 1) send_frame(0, 64, 1'b0);
+        wait_idle;
+        replay_mark = replayed_count[0];
+        mark = seen_count[0];
+        @(negedge clk) tx_ready[0] = 1'b0;
+        send_nak(1'b0, gate_seq, dut.express_class.tx_next - dut.express_class.base, gate_seq);
+        wait_cycles(30);
+        @(negedge clk) rx_clock_alive = 1'b0;
+        wait_cycles(40);
+        @(negedge clk) rx_clock_alive = 1'b1;
+        tx_ready[0] = 1'b1;
+        wait_cycles(20);
+        if (!resync)
+            fail("clock loss does not start a resync");
+        if (seen_count[0] != mark)
+            fail("replayed header passes the gate in resync");
+        while (!init_request) @(posedge clk);
+        @(negedge clk) init_sent = 1'b1;
+        @(negedge clk) init_sent = 1'b0;
+        send_tag(1'b1, 3'd3, 1'b0, {4'd0, 8'd41}, {3'd0, own_epoch}, 3'b100,
+                 dut.express_class.tx_next - dut.express_class.base, gate_seq);
+        wait_idle;
+        if (resync)
+            fail("resync not left after the clock returned");
+        expect_headers(0, mark, 3, {gate_seq, gate_seq + 12'd1, gate_seq + 12'd2}, 3'b111);
+        if (replayed_count[0] - replay_mark != seen_count[0] - mark) begin
+            $display("     bulk replays counted %0d, sent %0d", replayed_count[0] - replay_mark, seen_count[0] - mark);
+            fail("replay counter counts headers dropped at the gate");
+        end
+        while (!init_request) @(posedge clk);
+        @(negedge clk) init_sent = 1'b1;
+        @(negedge clk) init_sent = 1'b0;
 
         // link reset from the host
         $display("test: link reset");
@@ -695,6 +751,18 @@ module tb_replay_engine;
         if (!resync || !init_request || !init_lost || ack_bulk != 0) begin
             $display("     resync %b init_request %b init_lost %b ack_bulk %0d", resync, init_request, init_lost, ack_bulk);
             fail("link reset does not start a lost resync");
+        end
+
+        // a second reset while lost is set keeps the epoch
+        $display("test: core reset with lost set");
+        epoch_mark = own_epoch;
+        @(negedge clk) rst = 1'b1;
+        wait_cycles(3);
+        @(negedge clk) rst = 1'b0;
+        wait_cycles(4);
+        if (own_epoch != epoch_mark || !resync || !init_lost) begin
+            $display("     epoch %0d before, %0d after, resync %b init_lost %b", epoch_mark, own_epoch, resync, init_lost);
+            fail("core reset with lost set does not keep the epoch");
         end
 
         wait_cycles(20);

@@ -44,7 +44,7 @@ image, the switch image and the MDIO sweep side by side in Icarus Verilog.
 | `PORT_CTRL` | for each port, bits 0 and 1 on the pins of that port only, bit 2 gives one `link_reset` pulse on that port only and reads zero |
 | `STATUS`, `PORT_STATUS` | lock, receive clock alive, resync and both epochs of every port |
 | Counters | bridge image: all 29 counters of all eight ports read while every counter counts, then 64 more reads of the four byte counters, then all 232 read after counting stops; switch image: the same for port 3 only and 16 byte counter reads |
-| Counter wrap | five counters of port 5 (the four byte counters and `rx_express_frames`) set just below 2^32 in the RAM, read back, then 40 reads while they count across the wrap, and a final read of each |
+| Counter wrap | five counters of port 5 (the four byte counters and `rx_express_frames`) set just below 2^32 in the low register and the RAM, read back, then 40 reads while they count across the wrap, and a final read of each |
 | `TABLE_CMD` | write, read, delete, flush of all learned entries and of one port with static entries, each with its fields checked at the table port; busy right after the start; a command while busy is ignored; a write without bit 31 starts nothing; bit 30 after a refused write and cleared by the next command |
 | `TABLE_MAC_LO`, `TABLE_MAC_HI` | read back (age bits not writable), loaded by a finished read, which also overwrites a host write made while the read ran |
 | `TABLE_AGE` | read back of bits 15:0 and the `age_time` pins |
@@ -60,9 +60,14 @@ A counter read passes when its value equals one the model counter held
 between the moment the last request byte left the FIFO and the moment the
 first answer byte entered it. Because the byte counters grow by up to 2,047
 a cycle, a torn value or a value from outside that window almost never
-matches. The wrap test writes the counter RAM through the hierarchy in a
-cycle in which the scanner is not folding that word, because a fold in
-flight would write the old value back.
+matches. The wrap test writes the low register and the RAM word through the
+hierarchy in a cycle in which that counter is neither read nor visited,
+because a visit in flight would write the old upper bits back.
+
+`tb/unit/host/tb_port_counters.v` runs one `port_counters` beside the bridge
+runs, with every counter pulsed in every cycle and host reads at the limit
+the block allows. Its rules, results and planted faults are in the record of
+the block RAM counters.
 
 ## Results
 

@@ -12,9 +12,55 @@ The model follows the resync rules of the RTL of commit `05e756a`: the
 transmit gate that drops frames in resync, the extra rewind by the INIT that
 ends a resync, and an INIT that is never cut while a NAK can be cut once. The
 later commits up to `e498e01` retimed the gate and the merge without a change
-of rule.
+of rule. It also has the epoch rules of the Resync subsection (epoch 0 after
+configuration, `lost` kept through a core reset), which the replay engine now
+follows, and the stall-stomp requeue, which no RTL has yet.
 
 ## Final runs
+
+| Run | States | Rules fired | Checker time | Verdict |
+|---|---|---|---|---|
+| simplex | 9,413,937 | 27,842,032 | 160 s | no error |
+| resync | 16,012,003 | 75,795,083 | 307 s | no error |
+| duplex | 37,170,916 | 121,722,487 | 466 s | no error |
+| flow | 68,661,888 | 254,870,480 | 554 s | no error |
+| configure | 3,883,387 | 18,702,397 | 41 s | no error |
+| requeue | 134,242 | 323,491 | 1 s | no error |
+
+All six come from one `make model-link BUILD=build/h4 MODEL_LINK_LIMIT=900`
+(40 minutes with compiling), run while the machine was shared at a load
+average of 15 to 45. The limit was raised for that run because the same
+target with the default 300 s had stopped at the resync run (14,450,000
+states explored when the limit struck, load near 45). The first four runs
+found exactly the states and rules of the earlier runs below, so the new
+fields and rules change nothing where configuration and the requeue are
+off, and only their times grew with the load. On an idle machine the earlier
+runs took 57 to 241 s.
+
+A second `make model-link BUILD=build/h4` with the default limit, started
+when the load had fallen to about 15, passed simplex (59 s), resync (94 s)
+and duplex (208 s) and then stopped at the flow run, which reached the limit
+at 33,360,000 states while the load rose to 55. The configure and requeue
+runs had passed earlier with the default limit and the same flags, in 92 s
+and 2 s. So no single run of the target with the default limit has passed
+all six on this shared machine, and the flow run, with 59 s to spare on an
+idle machine, is the one that the load pushes over.
+
+```
+flow: FAIL, time limit of 300 s reached
+	 thread 12: 33360000 states explored in 298s, with 7915565 ru
+```
+
+```
+simplex: PASS, 9413937 states, 27842032 rules fired in 160s. (Rumur version v2025.02.02-1, 161s wall)
+resync: PASS, 16012003 states, 75795083 rules fired in 307s. (Rumur version v2025.02.02-1, 307s wall)
+duplex: PASS, 37170916 states, 121722487 rules fired in 466s. (Rumur version v2025.02.02-1, 467s wall)
+flow: PASS, 68661888 states, 254870480 rules fired in 554s. (Rumur version v2025.02.02-1, 556s wall)
+configure: PASS, 3883387 states, 18702397 rules fired in 41s. (Rumur version v2025.02.02-1, 41s wall)
+requeue: PASS, 134242 states, 323491 rules fired in 1s. (Rumur version v2025.02.02-1, 1s wall)
+```
+
+## Runs before the epoch rules
 
 | Run | States | Rules fired | Checker time | Verdict |
 |---|---|---|---|---|
@@ -76,6 +122,104 @@ spec-init-cut: 33064011 states, 100508535 rules fired in 195s. (Rumur version v2
 
 `SPEC_INIT_CUT` needed 195 s in this run, so it is the planted run closest
 to the limit.
+
+## Epochs after configuration, a second core reset, and the stall-stomp requeue
+
+Three rules went into the model together with the Resync text that settles
+them. A card that is configured again starts at epoch 0, which no port
+records, and takes its first real epoch from the peer's echo plus one. The
+`lost` flag has no reset, so a second core reset while it is set keeps the
+epoch. In the switch image a stall-stomped bulk frame is queued again under
+the next new number of its class, ahead of the rest of its flow.
+
+Configuration is a new event of the event budget (`-DCONFIG=1`): both wires
+are flushed, the card's link state is reset and its epoch comes back at 0,
+while the peer keeps the epoch it recorded. `PLANT_CONFIG_EPOCH` is the old
+behaviour, in which the reset after configuration stepped the epoch register
+from its configuration value, and lets that value be the one the peer
+recorded. It is caught at once: the peer takes the INIT with `lost` as a
+duplicate, does not renumber, and applies its ack of 0 to the old numbering.
+
+```
+Rule "send new frame", stomp: false, cut: false, c: Bulk, p: Sender fired.
+Rule "receive", fault: Clean, room: true, p: Listener fired.
+Rule "send standalone ACK", p: Listener fired.
+Rule "receive", fault: Clean, room: true, p: Sender fired.
+Rule "configuration", same: true, p: Listener fired.
+Rule "send INIT", resync: true, p: Listener fired.
+Rule "receive", fault: Clean, room: true, p: Sender fired.
+	ack outside the transmit window
+```
+
+The second core reset needed no change of the model, whose reset already
+kept the epoch while `lost` was set, because the specification said so. The
+card cleared `lost` on a core reset and stepped the epoch. `PLANT_RESET_CLEARS_LOST`
+does the same in the model, and the lag check reports it after three resets
+in the resync configuration. The real failure, an epoch that wraps onto the
+peer's record, needs 255 resets and is out of reach of any run.
+
+The requeue run (`-DREQUEUE=1`) adds a stall-stomp rule for new bulk frames.
+Its first run failed, and the fault was in the model. The rule that lets a
+port in resync number a new frame and drop it at the gate took the next frame
+of the source while a requeued frame was still waiting, so the requeued frame
+was skipped. That rule now takes the requeued frame first, like the send
+rule. `PLANT_REQUEUE_LATE` sends the next frame of the source before the
+requeued one, and `PLANT_REQUEUE_OLD_NUMBER` keeps the good copy in the slot
+of the stomped frame and sends it again under that number. The receiver has
+already accepted that number for the stomped copy, so it drops the good copy
+as a duplicate.
+
+The first sizes tried for both runs did not finish in 300 s while the machine
+ran at a load average of 30 to 60: the configure run with the sizes of the
+resync run (modulo 8, two faults, three events, one refusal) and the requeue
+run with both classes and the upstream stomp, or with two faults, two events
+and one refusal. Both were cut down to the sizes in the specification's
+configuration table.
+
+| Run | Before | After |
+|---|---|---|
+| configure, resync sizes | time limit at 11,460,000 states explored (load near 55) | modulo 4, 2 faults, 3 events, no refusal: 3,883,387 states in 92 s, no error |
+| requeue, first run | frame lost, a later one delivered (7,937 states), model fault | 63,959 states in 1 s, no error (bulk, no stomp) |
+| requeue, both classes | time limit at 13,040,000 states explored | bulk with stomp: 134,242 states in 2 s, no error |
+| requeue, 2 faults, 2 events, 1 refusal | time limit of 300 s | not kept |
+
+### Planted bugs and rules as first written, with the epoch rules
+
+`make -j1 -k model-link-planted BUILD=build/h4 MODEL_LINK_LIMIT=900` ran every
+must-fail configuration once, one at a time. Thirteen of the fourteen were
+caught as expected. `spec-tx-in-resync` reported an ack outside the transmit
+window instead of the lost frame that its pattern asked for. In that trace
+the sender sends a frame in resync (the rule as first written), is reset a
+second time with `lost` still set, so its epoch stays, and then takes a
+duplicated answer in normal operation whose ack counts the frame that the
+receiver took in resync. Both errors come from the same wrong rule, and which
+one the threads meet first varies, as it did for the late-replay plant, so
+the pattern now accepts either.
+
+| Run | Expected error | States | Verdict |
+|---|---|---|---|
+| planted-late-replay | link still stalled after the last fault, or the gate error | 390 | caught (stall) |
+| planted-single-answer | link still stalled after the last fault | 637 | caught |
+| planted-no-end-rewind | frame dropped at the gate left to the replay timer | 333 | caught |
+| planted-config-epoch | ack outside the transmit window, or a frame delivered twice or lost | 1,234 | caught (ack) |
+| planted-reset-clears-lost | recorded epoch lags too far | 124 | caught |
+| planted-requeue-late | frame lost, a later one delivered | 1,333 | caught |
+| planted-requeue-old-number | frame lost, a later one delivered | 2,711 | caught |
+| spec-rx-in-resync | frame delivered twice | 1,887 | caught |
+| spec-tx-in-resync | frame lost, a later one delivered | 138,599 | FAIL, ack outside the transmit window |
+| spec-ack-no-window | ack frees ring slots that hold no frame | 836 | caught |
+| spec-timer-in-pause | resync from replay timeouts without any frame lost | 376,013 | caught |
+| spec-epoch-every-cause | recorded epoch lags too far | 51 | caught |
+| spec-init-cut | link still stalled after the last fault | 25,608,031 (169 s) | caught |
+| spec-reset-keeps-ring | frame delivered twice | 81,550 | caught |
+
+After the pattern was widened, `make model-link-spec-tx-in-resync BUILD=build/h4`
+(default limit) reported:
+
+```
+spec-tx-in-resync: CAUGHT, ack outside the transmit window
+spec-tx-in-resync: 106550 states, 340793 rules fired in 1s. (Rumur version v2025.02.02-1, 1s wall)
+```
 
 ## Resync rules of the card
 
@@ -244,3 +388,13 @@ rewind or the kept ring in this work.
   (`wrong-expect: FAIL, expected the error "link still stalled after the
   last fault|frame delivered twice"`). A log without its states line was not
   provoked.
+- Configuration is checked only with bulk frames one way, modulo 4 and no
+  refusal, and the stall-stomp requeue only with bulk frames one way and a
+  budget of one fault and one resync cause.
+- No two-card case exercises the requeue, which the switch image has not
+  built. The configuration and second-reset cases (`tb_reset_config`,
+  `tb_reset_core_twice`) came after these runs and are not counterexamples
+  of the model.
+- The RTL follows the epoch rules, and the replay unit testbench checks the
+  epoch after configuration and after a second core reset, but the card's
+  RTL is not model-checked against them.
