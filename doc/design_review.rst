@@ -231,12 +231,12 @@ tool.
    * - S6
      - The documents disagree on the table's ports and cycles, and the rule for writing both copies of a way leaves out the clear after reset. Express and bulk lookups of one port could come one cycle apart in the tap's logic, where the table keeps one waiting request per input (no legal stream does this, because a first fragment carries at least 60 bytes).
      - low
-     - Every engine write, the clear and the flushes included, writes both copies in one cycle. The minimum spacing of one input's lookups is stated and asserted.
-     - address table unit test
-     - open
+     - Every engine write, the clear and the flushes included, writes both copies in one cycle. The minimum spacing of one input's lookups (two cycles) is stated and asserted.
+     - address table unit test (copies compared entry by entry, a planted fault that writes one copy only, the spacing assertion seen to fire)
+     - passes
    * - S7
      - Four lookup ports take 24 block RAMs for the table against 16 in the estimate.
      - low
-     - None needed (160 of 208 block RAMs); the duplication is justified only by a budget that needs it.
+     - None needed (160 of 208 block RAMs); the duplication is justified only by a budget that needs it, and the switch budget as built does.
      - synthesis of the switch image
-     - open
+     - the table takes 24 DP16KD

@@ -4,11 +4,12 @@ Address table
 The switch image decides where a frame goes with one address table of 4,096
 entries, organized as 1,024 sets of four ways. Every way is a block RAM array
 of 1,024 entries of 45 bits, which Yosys builds from three DP16KD in
-1,024 x 18 mode, so the table takes 12 block RAMs. Port A of every block RAM
-serves lookups only. Port B serves lookups too, and in cycles in which no
-lookup waits it belongs to the table engine, which makes every change to the
-table. The module is ``address_table`` in ``rtl/switch/address_table.v`` and
-runs in ``core_clk``.
+1,024 x 18 mode. Each way is kept twice, in copy 0 and copy 1, so the table
+takes 24 block RAMs and has four block RAM ports that all serve lookups.
+The table engine makes every change to the table. It reads on port B of
+either copy when that port has no lookup, and it writes both copies in the
+same cycle. The module is ``address_table`` in
+``rtl/switch/address_table.v`` and runs in ``core_clk``.
 
 Entries and the hash
 ~~~~~~~~~~~~~~~~~~~~
@@ -61,16 +62,43 @@ table answers on ``result_valid[i]`` with the class it was given and an
 * an address learned on the source port itself gives mask 0, so the frame is
   filtered.
 
-Both ports of the block RAMs read all four ways of a set at once, so two
-lookups are issued per cycle. Each input owns one port in one cycle of
-every four (inputs 0 and 1 own ports A and B in the first cycle, inputs 2 and
-3 in the second, and so on), and a port whose owner has nothing to ask
-goes to the lowest waiting input (port A) or the highest (port B). A lookup
-is therefore issued in the cycle it arrives or at most three cycles later.
-The issue cycle drives the block RAM address straight from the hash of the
-arriving address. The next cycle compares the tags in five slices, and the
-cycle after that combines the slices, picks the port and forms the mask,
-which leaves the output register.
+Every block RAM port reads all four ways of a set at once. We call each
+port a lane, and each lane serves a fixed pair of inputs:
+
+.. list-table:: Lookup lanes
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Lane
+     - Block RAM port
+     - Inputs
+     - Engine use
+   * - 0
+     - copy 0, port A
+     - 0 and 1
+     - none
+   * - 1
+     - copy 0, port B
+     - 2 and 3
+     - reads when lane 1 is idle, writes copy 0
+   * - 2
+     - copy 1, port A
+     - 4 and 5
+     - none
+   * - 3
+     - copy 1, port B
+     - 6 and 7
+     - reads when lane 1 is busy and lane 3 idle, writes copy 1
+
+A lookup is issued in the cycle it arrives. When both inputs of a lane ask
+in the same cycle, the even input goes first and the odd one is issued in
+the next cycle from a register that holds its set. The issue cycle drives
+the block RAM address from the hash of the arriving address through a
+three-way select (the waiting set, the even input or the odd input), with
+no arbiter in the way. Inputs 0 to 3 sit on the left edge of the die and 4
+to 7 on the right, so each copy serves one side. The cycle after the issue
+compares the tags in five slices, and the cycle after that combines the
+slices, picks the port and forms the mask, which leaves the output register.
 
 .. list-table:: Lookup latency, ``lookup_valid`` to ``result_valid``
    :header-rows: 1
@@ -79,42 +107,66 @@ which leaves the output register.
    * - Case
      - Cycles
      - Time at 62.5 MHz
-   * - no other lookup waiting
+   * - the other input of the lane not asking in the same cycle
      - 3
      - 48 ns
-   * - all eight inputs in one cycle, learns and host commands pending
-     - 6 at most
-     - 96 ns
+   * - both inputs of a lane in one cycle, including all eight inputs at once with a learn and a host command pending
+     - 4
+     - 64 ns
 
-Every result is given exactly once and in request order per input. An input
-must not send a lookup while its previous one still waits to be issued, so
-two lookups of one input must be at least four cycles apart. Each input sends
-one lookup per admitted data frame, and frames of one input are much further
-apart than that, because even a 64-byte frame takes 16 words. The unit
-testbench asserts the rule, and a lookup that breaks it would overwrite the
-address of the waiting one.
+Every result is given exactly once and in request order per input. Two
+lookups of one input must be at least two cycles apart. The odd input of a
+lane waits one cycle only when both inputs asked in the same cycle, so with
+this spacing no lookup can arrive on a lane while its odd input waits, and
+no lookup ever waits more than one cycle. A lookup that breaks the rule is
+lost or overwrites the set and tag of the waiting one. The RTL asserts the
+rule in simulation (``address_table assertion: lookups of one input in
+successive cycles``). The address tap spaces the requests of one port much
+wider in every legal stream (Switch cut-through path).
 
 The table engine
 ~~~~~~~~~~~~~~~~
 
 All changes go through the engine, which handles one operation at a time in
-four steps: read the set on port B, compare the tags, decide the new set,
-and write the changed ways on port B. Reads and writes wait while any lookup
-is waiting. A write is therefore never made in a cycle in which a lookup
-reads, which avoids the undefined result of a block RAM read that meets a
-write of the same address on the other port. An operation takes four cycles
-when no lookup is waiting. The engine picks its next operation in this
-order:
+four steps: read the set, compare the tags, decide the new set, and write
+the changed ways. The read uses port B of copy 0 when lane 1 has no lookup
+in that cycle, and otherwise port B of copy 1 when lane 3 has none, so it
+waits only while both lanes are busy. Because both copies always hold the
+same entries, either copy serves the read.
+
+Every write (learn, host write and delete, sweep, flush and the clear after
+reset) goes to port B of both copies in the same cycle, with the same set,
+ways and data. A write waits while any lookup is arriving or waiting on any
+lane, so it is never made in a cycle in which a lookup reads. This avoids the
+undefined data that a block RAM read returns when it meets a write of the
+same address on the other port, and it means that a lookup served by either
+copy sees exactly the writes made before its request arrived. An operation
+takes four cycles when no lookup is waiting. The engine picks its next
+operation in this order:
 
 #. the clear after reset, one set per cycle, writing without a read
 #. a host read, write or delete
 #. a learn, round robin over the inputs
 #. one set of a walk (a flush or an aging sweep).
 
-The worst learning load comes from minimum frames on all eight inputs: eight
+The engine gets every cycle that lookups leave free. A lookup holds off
+engine writes in its arrival cycle and, when it waits, in the next one, and
+the two lookups of a lane that arrive together hold them for two cycles in
+all, so each lookup costs the engine at most one cycle. The worst learning
+load comes from minimum frames on all eight inputs: eight lookups and eight
 learns every 46 cycles (a 64-byte frame with tag, preamble and gap is 92
-byte times). They take 32 engine cycles, and lookups hold the engine for at
-most eight more, so 6 cycles in 46 remain for host commands and walks.
+byte times). The learns take 32 engine cycles and the lookups hold the
+engine for at most eight more, so 6 cycles in 46 remain for host commands
+and walks. Lookups always win. If all eight inputs asked every second cycle,
+which the table allows but no legal stream does, every lane would be busy in
+every cycle and the engine would wait until the burst ended. The unit
+testbench drives exactly this case and checks that a pending learn and host
+read are served after it.
+
+A learn is chosen by round robin over the inputs with a pending learn. The
+choice is registered one cycle before the engine takes it, so a learn that
+arrives on an idle engine is taken in the second cycle after its
+``learn_valid``.
 
 Learning
 ~~~~~~~~
@@ -261,8 +313,8 @@ Reset
 ~~~~~
 
 Block RAM contents survive a core reset, so after ``rst`` the engine clears
-every set, one set per cycle in cycles without lookups, which takes 1,024
-cycles on an idle table. Until the clear has finished, every lookup floods,
+every set of both copies, one set per cycle in cycles without lookups, which
+takes 1,024 cycles on an idle table. Until the clear has finished, every lookup floods,
 learns wait in their pending registers, and host commands wait with
 ``host_busy`` set. Lookups, learns and host commands that are in flight when
 ``rst`` is asserted are lost.
@@ -277,7 +329,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - a lookup and any write (learn, host write or delete, age-out, flush) in one cycle
-     - The lookup sees the entry as it was. Writes are made only in cycles in which no lookup waits, so a lookup sees every write made before its request arrived and none made later.
+     - The lookup sees the entry as it was. Writes are made to both copies at once, and only in cycles in which no lookup arrives or waits, so a lookup sees every write made before its request arrived and none made later, whichever copy serves it.
    * - a learn and a host write or delete of the same address in one cycle
      - The host command goes first and the learn then meets its result: a static entry stays as written, a dynamic one takes the learning port and age 0, and a deleted one is learned again.
    * - a learn and the age-out of its entry
@@ -296,15 +348,43 @@ Where requests meet
 Timing and size
 ~~~~~~~~~~~~~~~
 
-Alone out of context, with a register on every port, the table reaches 86.1
-to 93.9 MHz on seeds 1 to 4 of the static placer, against 83.33 MHz, a third
-above ``core_clk`` (``make table-ooc`` on the RTL that this section
-describes, Yosys 0.69 and nextpnr-ecp5 0.11.1). It uses 12 DP16KD, and Yosys
-maps it to 3,070 LUT4, 37 CCU2C and 1,620 flip-flops when synthesized alone.
-The requirements estimate 3,200 LUTs and 16 block RAMs. The worst paths run
-from the lookup inputs through the issue slots to the block RAM address, so
-the requests should reach the table from registers close to it.
+The table takes 24 DP16KD, and Yosys maps it to 2,548 LUT4, 37 CCU2C and
+1,645 flip-flops when synthesized alone. The requirements estimate 3,200
+LUTs and 16 block RAMs. The eight block RAMs above the estimate buy two
+cycles (32 ns) of the worst lookup, which the switch's latency budget needs.
+
+The table has no input register of its own. The requests come from the
+registers of the address taps, and the path from there to the block RAM
+address is only the hash (two LUT levels) and the three-way select of the
+lane. An input register would add a cycle to every lookup (4 alone and 5 at
+worst, 16 ns more in the switch path) and 400 flip-flops for the valid,
+class and address of eight inputs.
+
+.. list-table:: Out-of-context timing against 83.33 MHz, a third above ``core_clk``
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Run
+     - Fmax (MHz)
+     - Worst path
+   * - table alone, register on every port (``make table-ooc``), seeds 1 to 4
+     - 100.2, 106.0, 102.2, 106.9
+     - block RAM output into the tag compare
+   * - table alone, lookup registers held in the edge strips of the ports (``make table-ooc-edge``), seeds 1 to 4
+     - 87.2, 93.9, 90.5, 95.8
+     - edge lookup register through the engine's free-cycle test into an engine enable
+   * - next to the crossbar (``make xbar-ooc XBAR_TABLE=rtl/switch/address_table.v XBAR_BRAM=32``), seeds 1 to 4
+     - 85.65, 86.95, 81.4, 86.46
+     - inside the crossbar on every seed
+
+The runs used the RTL that this section describes, Yosys 0.69 and
+nextpnr-ecp5 0.11.1. The table runs use the static placer and the crossbar
+runs the analytic placer. The edge strips are the shell strips of the
+floorplan, the farthest from the middle of the die that a tap can sit, so
+the request route there crosses about half the die. Seed 3 next to the crossbar
+misses the target on a path from an input word through the result queue
+and the bulk arbiter, which does not pass through the table.
 
 ``make test-table-unit`` runs the unit testbench against a model of the
-table in CI, and ``make test-table-plants`` checks that it fails on eight
+table in CI, and ``make test-table-plants`` checks that it fails on twelve
 planted faults.

@@ -1,10 +1,10 @@
-// Address table of the switch: 1,024 sets of four ways in block RAM, read by
-// two lookup lanes on port A and port B, and changed by one engine that owns
-// port B whenever no lookup is waiting. Each input gets a fixed issue slot
-// every four cycles and free slots go to whoever waits, so a lookup is issued
-// within three cycles of its request and answered three cycles after issue.
-// The engine runs one read, compare and write at a time for learns, host
-// commands, the aging sweep and flushes, so none of them can race another.
+// Address table of the switch: 1,024 sets of four ways in block RAM, kept in
+// two copies so that four block RAM ports serve lookups. Lane k reads copy
+// k/2 on port A (even k) or port B (odd k) and serves inputs 2k and 2k+1, so
+// a lookup is issued in its arrival cycle or, when its partner asks in the
+// same cycle, one cycle later, and answered three cycles after issue. One
+// engine makes every change, reading on a free port B and writing both copies
+// through their ports B in one cycle in which no lookup waits.
 module address_table #(
     parameter PORTS = 8
 ) (
@@ -112,18 +112,6 @@ module address_table #(
         end
     endfunction
 
-    function [7:0] highest(input [7:0] bits);
-        integer k;
-        reg seen;
-        begin
-            seen = 1'b0;
-            for (k = 7; k >= 0; k = k - 1) begin
-                highest[k] = bits[k] && !seen;
-                seen = seen || bits[k];
-            end
-        end
-    endfunction
-
     function [2:0] encode(input [7:0] onehot);
         integer k;
         begin
@@ -142,50 +130,26 @@ module address_table #(
                         left[7:0] == right[7:0]};
     endfunction
 
-    genvar w;
+    genvar w, c, p;
 
     // lookup requests, held from arrival until their compare
-    reg  [PORTS-1:0] lookup_pending;
-    reg  [9:0]       arrival_set   [0:PORTS-1];
+    localparam LANES = PORTS / 2;
+
     reg  [TAG_W-1:0] arrival_tag   [0:PORTS-1];
     reg  [PORTS-1:0] arrival_class;
     reg  [PORTS-1:0] arrival_group;
-    reg  [9:0]       request_set   [0:PORTS-1];
+    wire [9:0]       arriving_set  [0:PORTS-1];
 
-    always @(*) begin : request_mux
-        integer i;
-        for (i = 0; i < PORTS; i = i + 1)
-            request_set[i] = lookup_pending[i] ? arrival_set[i] : set_of(lookup_da[48*i +: 48]);
-    end
-
-    // issue slots
-    reg  [7:0] owner_a;
-    reg  [7:0] owner_b;
-    wire [7:0] waiting       = lookup_pending | lookup_valid;
-    wire       lookup_free   = !(|waiting);
-    wire       owner_a_waits = |(waiting & owner_a);
-    wire       owner_b_waits = |(waiting & owner_b);
-    wire [7:0] spare_a       = lowest(waiting & ~owner_b);
-    wire [7:0] spare_b       = highest(waiting & ~owner_a);
-    wire [7:0] grant_a       = owner_a_waits ? owner_a : spare_a;
-    wire [7:0] grant_b       = owner_b_waits ? owner_b : owner_a_waits ? spare_b : (spare_b & ~spare_a);
-    wire       issue_a       = |grant_a;
-    wire       issue_b       = |grant_b;
-
-    always @(posedge clk) begin : request_hold
-        integer i;
-        if (rst) begin
-            owner_a        <= 8'b0000_0001;
-            owner_b        <= 8'b0000_0010;
-            lookup_pending <= 0;
-        end else begin
-            owner_a        <= {owner_a[5:0], owner_a[7:6]};
-            owner_b        <= {owner_b[5:0], owner_b[7:6]};
-            lookup_pending <= waiting & ~grant_a & ~grant_b;
+    generate
+        for (p = 0; p < PORTS; p = p + 1) begin : g_hash
+            assign arriving_set[p] = set_of(lookup_da[48*p +: 48]);
         end
+    endgenerate
+
+    always @(posedge clk) begin : arrivals
+        integer i;
         for (i = 0; i < PORTS; i = i + 1)
             if (lookup_valid[i]) begin
-                arrival_set[i]   <= set_of(lookup_da[48*i +: 48]);
                 arrival_tag[i]   <= tag_of(lookup_da[48*i +: 48]);
                 arrival_class[i] <= lookup_class[i];
                 arrival_group[i] <= lookup_da[48*i];
@@ -197,113 +161,159 @@ module address_table #(
     reg  [2:0]       op_kind;
     reg  [9:0]       op_set;
     reg  [TAG_W-1:0] op_tag;
-    wire             engine_read = (state == S_READ) && lookup_free;
     wire             engine_write;
     reg  [WAYS-1:0]  write_way;
     reg  [ENTRY_W-1:0] write_entry [0:WAYS-1];
 
-    // Block RAM, one array per way. Port B writes only in cycles in which no
-    // lookup waits, because a port A read that meets a port B write of the
-    // same address returns undefined data.
-    reg  [9:0] address_a;
-    reg  [9:0] address_b;
-
-    always @(*) begin : address_mux
-        integer i;
-        address_a = 10'd0;
-        address_b = lookup_free ? op_set : 10'd0;
-        for (i = 0; i < PORTS; i = i + 1) begin
-            address_a = address_a | (grant_a[i] ? request_set[i] : 10'd0);
-            address_b = address_b | (grant_b[i] ? request_set[i] : 10'd0);
-        end
-    end
-
-    wire       read_b = issue_b || engine_read;
-    reg  [ENTRY_W-1:0] data_a [0:WAYS-1];
-    reg  [ENTRY_W-1:0] data_b [0:WAYS-1];
+    // Issue. The even input of a lane goes first and the odd one waits a
+    // cycle when both arrive together. Lookups of one input are at least two
+    // cycles apart, so nothing new arrives on a lane while its odd input
+    // waits, and the address needs no arbiter, only a three-way select.
+    reg  [LANES-1:0] lane_waiting;
+    reg  [9:0]       waiting_set [0:LANES-1];
+    wire [LANES-1:0] issue;
+    wire [LANES-1:0] issue_odd;
+    wire [9:0]       lane_address [0:LANES-1];
+    wire             lookup_free = !(|lookup_valid) && !(|lane_waiting);
 
     generate
-        for (w = 0; w < WAYS; w = w + 1) begin : g_way
-            reg [ENTRY_W-1:0] memory [0:SETS-1];
+        for (c = 0; c < LANES; c = c + 1) begin : g_issue
+            wire even_valid = lookup_valid[2*c];
+            wire odd_valid  = lookup_valid[2*c+1];
 
-            always @(posedge clk)
-                if (issue_a)
-                    data_a[w] <= memory[address_a];
+            assign issue[c]     = lane_waiting[c] || even_valid || odd_valid;
+            assign issue_odd[c] = lane_waiting[c] || !even_valid;
+
+            // port B of each copy takes the engine set when its lane is idle
+            assign lane_address[c] = lane_waiting[c] ? waiting_set[c] :
+                                     even_valid ? arriving_set[2*c] :
+                                     (odd_valid || c % 2 == 0) ? arriving_set[2*c+1] : op_set;
 
             always @(posedge clk) begin
-                if (engine_write && write_way[w])
-                    memory[address_b] <= write_entry[w];
-                if (read_b)
-                    data_b[w] <= memory[address_b];
+                lane_waiting[c] <= !rst && !lane_waiting[c] && even_valid && odd_valid;
+                if (!lane_waiting[c])
+                    waiting_set[c] <= arriving_set[2*c+1];
             end
         end
     endgenerate
 
+    // Engine reads take port B of copy 0 or, when lane 1 is busy, of copy 1.
+    // Writes go to port B of both copies in one cycle with no lookup at all,
+    // because a port A read that meets a port B write of the same address
+    // returns undefined data.
+    wire engine_read = (state == S_READ) && !(issue[1] && issue[3]);
+    wire read_copy   = issue[1];
+    reg  data_copy;
+
+    always @(posedge clk)
+        data_copy <= read_copy;
+
+    wire [LANES-1:0] lane_read = issue | {engine_read && read_copy, 1'b0, engine_read && !read_copy, 1'b0};
+    reg  [ENTRY_W-1:0] data [0:LANES-1][0:WAYS-1];
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_copy
+            for (w = 0; w < WAYS; w = w + 1) begin : g_way
+                reg [ENTRY_W-1:0] memory [0:SETS-1];
+
+                always @(posedge clk)
+                    if (lane_read[2*c])
+                        data[2*c][w] <= memory[lane_address[2*c]];
+
+                always @(posedge clk) begin
+                    if (engine_write && write_way[w])
+                        memory[lane_address[2*c+1]] <= write_entry[w];
+                    if (lane_read[2*c+1])
+                        data[2*c+1][w] <= memory[lane_address[2*c+1]];
+                end
+            end
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // minimum spacing of two lookups of one input
+    reg [PORTS-1:0] lookup_valid_last;
+    integer spacing_errors;
+
+    initial spacing_errors = 0;
+
+    always @(posedge clk) begin
+        lookup_valid_last <= rst ? {PORTS{1'b0}} : lookup_valid;
+        if (!rst && |(lookup_valid & lookup_valid_last)) begin
+            spacing_errors <= spacing_errors + 1;
+            $display("%t address_table assertion: lookups of one input in successive cycles (%b)",
+                     $time, lookup_valid & lookup_valid_last);
+        end
+    end
+`endif
+
     // lookup lanes: issue, compare, result
-    reg  [1:0]       issued;
-    reg  [2:0]       issued_index [0:1];
+    reg  [LANES-1:0] issued;
+    reg  [LANES-1:0] issued_odd;
     reg              clearing;
 
     always @(posedge clk) begin
-        issued          <= rst ? 2'b00 : {issue_b, issue_a};
-        issued_index[0] <= encode(grant_a);
-        issued_index[1] <= encode(grant_b);
+        issued     <= rst ? {LANES{1'b0}} : issue;
+        issued_odd <= issue_odd;
     end
 
     // The tag is read from the arrival registers in the compare cycle. They
     // hold it until then because an input never has two lookups waiting.
-    wire [TAG_W-1:0] lane_tag_a = arrival_tag[issued_index[0]];
-    wire [TAG_W-1:0] lane_tag_b = issued[1] ? arrival_tag[issued_index[1]] : op_tag;
-
-    reg  [4:0] slices [0:1][0:WAYS-1];
-    reg  [1:0] compared;
-    reg  [2:0] compared_index [0:1];
-    reg  [1:0] compared_class;
-    reg  [1:0] compared_flood;
-    reg  [WAYS-1:0] compared_valid [0:1];
-    reg  [2:0] compared_port [0:1][0:WAYS-1];
-    wire [4:0] slices_b [0:WAYS-1];
+    // Lanes on port B compare the engine tag when no lookup was issued.
+    wire [TAG_W-1:0] lane_tag [0:LANES-1];
+    wire [4:0]       lane_slices [0:LANES-1][0:WAYS-1];
+    reg  [4:0]       slices [0:LANES-1][0:WAYS-1];
+    reg  [WAYS-1:0]  compared_valid [0:LANES-1];
+    reg  [2:0]       compared_port [0:LANES-1][0:WAYS-1];
+    reg  [LANES-1:0] compared;
+    reg  [LANES-1:0] compared_odd;
+    reg  [LANES-1:0] compared_class;
+    reg  [LANES-1:0] compared_flood;
 
     generate
-        for (w = 0; w < WAYS; w = w + 1) begin : g_compare
-            assign slices_b[w] = slices_equal(data_b[w][TAG_W-1:0], lane_tag_b);
+        for (c = 0; c < LANES; c = c + 1) begin : g_compare
+            wire [TAG_W-1:0] lookup_tag = issued_odd[c] ? arrival_tag[2*c+1] : arrival_tag[2*c];
+
+            assign lane_tag[c] = (issued[c] || c % 2 == 0) ? lookup_tag : op_tag;
+
+            for (w = 0; w < WAYS; w = w + 1) begin : g_way
+                assign lane_slices[c][w] = slices_equal(data[c][w][TAG_W-1:0], lane_tag[c]);
+
+                always @(posedge clk) begin
+                    slices[c][w]         <= lane_slices[c][w];
+                    compared_valid[c][w] <= data[c][w][E_VALID];
+                    compared_port[c][w]  <= data[c][w][E_PORT +: 3];
+                end
+            end
 
             always @(posedge clk) begin
-                slices[0][w]         <= slices_equal(data_a[w][TAG_W-1:0], lane_tag_a);
-                slices[1][w]         <= slices_b[w];
-                compared_valid[0][w] <= data_a[w][E_VALID];
-                compared_valid[1][w] <= data_b[w][E_VALID];
-                compared_port[0][w]  <= data_a[w][E_PORT +: 3];
-                compared_port[1][w]  <= data_b[w][E_PORT +: 3];
+                compared[c]       <= !rst && issued[c];
+                compared_odd[c]   <= issued_odd[c];
+                compared_class[c] <= issued_odd[c] ? arrival_class[2*c+1] : arrival_class[2*c];
+                compared_flood[c] <= (issued_odd[c] ? arrival_group[2*c+1] : arrival_group[2*c]) || clearing;
             end
         end
     endgenerate
 
-    always @(posedge clk) begin
-        compared          <= rst ? 2'b00 : issued;
-        compared_index[0] <= issued_index[0];
-        compared_index[1] <= issued_index[1];
-        compared_class    <= {arrival_class[issued_index[1]], arrival_class[issued_index[0]]};
-        compared_flood    <= {arrival_group[issued_index[1]] | clearing, arrival_group[issued_index[0]] | clearing};
-    end
-
-    reg [7:0] lane_mask [0:1];
+    reg [7:0] lane_mask [0:LANES-1];
     reg       hit;
     reg [2:0] hit_port;
+    reg [2:0] source;
 
     always @(*) begin : lane_result
         integer lane, way;
-        for (lane = 0; lane < 2; lane = lane + 1) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
             hit      = 1'b0;
             hit_port = 3'd0;
+            source   = {lane[1:0], compared_odd[lane]};
             for (way = 0; way < WAYS; way = way + 1)
                 if (compared_valid[lane][way] && &slices[lane][way]) begin
                     hit      = 1'b1;
                     hit_port = hit_port | compared_port[lane][way];
                 end
             if (compared_flood[lane] || !hit)
-                lane_mask[lane] = ~(8'd1 << compared_index[lane]);
-            else if (hit_port == compared_index[lane])
+                lane_mask[lane] = ~(8'd1 << source);
+            else if (hit_port == source)
                 lane_mask[lane] = 8'd0;
             else
                 lane_mask[lane] = 8'd1 << hit_port;
@@ -318,14 +328,10 @@ module address_table #(
                 result_class[i]       <= 1'b0;
                 result_mask[8*i +: 8] <= 8'd0;
             end else begin
-                result_valid[i] <= (compared[0] && compared_index[0] == i[2:0]) ||
-                                   (compared[1] && compared_index[1] == i[2:0]);
-                if (compared[1] && compared_index[1] == i[2:0]) begin
-                    result_class[i]       <= compared_class[1];
-                    result_mask[8*i +: 8] <= lane_mask[1];
-                end else if (compared[0] && compared_index[0] == i[2:0]) begin
-                    result_class[i]       <= compared_class[0];
-                    result_mask[8*i +: 8] <= lane_mask[0];
+                result_valid[i] <= compared[i/2] && compared_odd[i/2] == i[0];
+                if (compared[i/2] && compared_odd[i/2] == i[0]) begin
+                    result_class[i]       <= compared_class[i/2];
+                    result_mask[8*i +: 8] <= lane_mask[i/2];
                 end
             end
     end
@@ -338,7 +344,18 @@ module address_table #(
     wire [7:0]       learn_turned  = (learn_pending >> learn_next) | (learn_pending << (4'd8 - {1'b0, learn_next}));
     wire [7:0]       learn_rotated = lowest(learn_turned);
     wire [7:0]       learn_chosen  = (learn_rotated << learn_next) | (learn_rotated >> (4'd8 - {1'b0, learn_next}));
-    wire [2:0]       learn_pick    = encode(learn_chosen);
+
+    // The round robin choice is registered a cycle ahead of its use, because
+    // the rotation and the pick were the longest path next to the crossbar. A
+    // choice whose learn was taken in the meantime is no longer pending and
+    // is ignored, so a learn that arrives on an idle engine waits one cycle.
+    reg  [7:0]       learn_ready;
+    wire [7:0]       learn_offer   = learn_ready & learn_pending;
+    wire [2:0]       learn_pick    = encode(learn_ready);
+
+    always @(posedge clk)
+        learn_ready <= rst ? 8'd0 : learn_chosen;
+
     reg  [9:0]       learn_chosen_set;
     reg  [TAG_W-1:0] learn_chosen_tag;
 
@@ -347,8 +364,8 @@ module address_table #(
         learn_chosen_set = 10'd0;
         learn_chosen_tag = {TAG_W{1'b0}};
         for (i = 0; i < PORTS; i = i + 1) begin
-            learn_chosen_set = learn_chosen_set | (learn_chosen[i] ? learn_set[i] : 10'd0);
-            learn_chosen_tag = learn_chosen_tag | (learn_chosen[i] ? learn_tag[i] : {TAG_W{1'b0}});
+            learn_chosen_set = learn_chosen_set | (learn_ready[i] ? learn_set[i] : 10'd0);
+            learn_chosen_tag = learn_chosen_tag | (learn_ready[i] ? learn_tag[i] : {TAG_W{1'b0}});
         end
     end
 
@@ -460,7 +477,7 @@ module address_table #(
 
     wire clear_next = walk_active && walk_kind == KIND_CLEAR;
     wire host_next  = !clear_next && host_pending && cmd_op != OP_FLUSH;
-    wire learn_next_op = !clear_next && !host_next && |learn_pending;
+    wire learn_next_op = !clear_next && !host_next && |learn_offer;
     wire walk_next  = walk_active && !clear_next && !host_next && !learn_next_op;
     wire any_next   = clear_next || host_next || learn_next_op || walk_next;
 
@@ -544,7 +561,7 @@ module address_table #(
     assign full_drop    = op_done && write_drop;
 
     wire choose = (state == S_IDLE) || op_done;
-    assign learn_taken = (choose && learn_next_op) ? learn_chosen : 8'd0;
+    assign learn_taken = (choose && learn_next_op) ? learn_ready : 8'd0;
 
     // entry rebuilt for a host read
     wire [ENTRY_W-1:0] read_entry  = held[op_way];
@@ -633,7 +650,7 @@ module address_table #(
             end
 
             // next op
-            if (state == S_READ && lookup_free)
+            if (engine_read)
                 state <= S_DATA;
             else if (state == S_DATA)
                 state <= S_DECIDE;
@@ -690,8 +707,8 @@ module address_table #(
 
         if (state == S_DATA)
             for (i = 0; i < WAYS; i = i + 1) begin
-                held[i]        <= data_b[i];
-                held_slices[i] <= slices_b[i];
+                held[i]        <= data_copy ? data[3][i] : data[1][i];
+                held_slices[i] <= data_copy ? lane_slices[3][i] : lane_slices[1][i];
             end
 
         // The clear writes without a read. Every other op writes what the

@@ -9,14 +9,18 @@ mkdir -p "$build"
 
 # name # sed script # text the failing run must print
 faults=(
-"no_source_filter#s/else if (hit_port == compared_index\[lane\])/else if (1'b0)/#wrong result mask"
+"no_source_filter#s/else if (hit_port == source)/else if (1'b0)/#wrong result mask"
 "static_replaced#s/oldest_ways\[way\] = held\[way\]\[E_VALID\] \&\& !held\[way\]\[E_STATIC\] \&\&/oldest_ways[way] = held[way][E_VALID] \&\&/#static entries not dropped"
-"no_issue_slots#s/wire \[7:0\] grant_a       = owner_a_waits ? owner_a : spare_a;/wire [7:0] grant_a       = spare_a;/#later than 6 cycles"
+"odd_input_always_waits#s/assign issue\[c\]     = lane_waiting\[c\] || even_valid || odd_valid;/assign issue[c]     = lane_waiting[c] || even_valid;/;s/lane_waiting\[c\] <= !rst \&\& !lane_waiting\[c\] \&\& even_valid \&\& odd_valid;/lane_waiting[c] <= !rst \&\& !lane_waiting[c] \&\& odd_valid;/#latency without contention is not 3 cycles"
 "static_aged#s/decide_way\[way\]   = held\[way\]\[E_VALID\] \&\& !held\[way\]\[E_STATIC\];/decide_way[way]   = held[way][E_VALID];/#host read"
 "flush_any_port#s/(!op_flush_one_port || held\[way\]\[E_PORT +: 3\] == op_flush_port)/1'b1/#host read"
 "age_out_early#s/decide_valid\[way\] = held\[way\]\[E_AGE +: 2\] != 2'd3;/decide_valid[way] = held[way][E_AGE +: 2] != 2'd2;/#FAIL"
 "no_station_move#s/(held\[way\]\[E_PORT +: 3\] == op_port \&\& held\[way\]\[E_AGE +: 2\] == 2'd0)/held[way][E_AGE +: 2] == 2'd0/#wrong result mask"
 "learn_during_clear#s/wire learn_next_op = !clear_next \&\& /wire learn_next_op = /#host read"
+"one_copy_written#s/if (engine_write \&\& write_way\[w\])/if (engine_write \&\& write_way[w] \&\& c == 0)/#copies differ"
+"sweep_skips_copy_1#s/if (engine_write \&\& write_way\[w\])/if (engine_write \&\& write_way[w] \&\& (c == 0 || op_kind != KIND_SWEEP))/#copies differ"
+"write_meets_lookup#s/wire             lookup_free = !(|lookup_valid) \&\& !(|lane_waiting);/wire             lookup_free = !(|lane_waiting);/#FAIL"
+"engine_reads_busy_port#s/wire read_copy   = issue\[1\];/wire read_copy   = 1'b0;/#host read"
 )
 
 failed=0

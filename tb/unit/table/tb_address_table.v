@@ -100,6 +100,12 @@ module tb_address_table;
     integer    model_drops = 0;
     integer    seen_drops = 0;
     integer    model_age_count = 0;
+    integer    copy_checks = 0;
+    integer    copy_1_reads = 0;
+
+    always @(posedge clk)
+        if (dut.engine_read && dut.read_copy)
+            copy_1_reads = copy_1_reads + 1;
 
     task model_clear;
         integer k;
@@ -204,6 +210,9 @@ module tb_address_table;
     integer   latency_max = 0;
     integer   latency_min = 99;
     integer   results = 0;
+    integer   case_latency = 0;
+    reg [7:0] lookup_valid_last = 8'd0;
+    reg       spacing_broken = 1'b0;
 
     task queue_reset;
         integer k;
@@ -216,7 +225,7 @@ module tb_address_table;
     always @(posedge clk) begin : result_check
         integer k, slot, latency;
         for (k = 0; k < 8; k = k + 1)
-            if (result_valid[k] && !rst) begin
+            if (result_valid[k] && !rst && !spacing_broken) begin
                 if (queue_read[k] == queue_write[k])
                     fail("result without a lookup");
                 else begin
@@ -225,9 +234,10 @@ module tb_address_table;
                     results = results + 1;
                     if (latency > latency_max) latency_max = latency;
                     if (latency < latency_min) latency_min = latency;
-                    if (latency > 6) begin
+                    if (latency > case_latency) case_latency = latency;
+                    if (latency > 4) begin
                         $display("  input %0d latency %0d", k, latency);
-                        fail("result later than 6 cycles");
+                        fail("result later than 4 cycles");
                     end
                     if (result_mask[8*k +: 8] !== queue_mask[slot]) begin
                         $display("  input %0d mask %b, expected %b", k, result_mask[8*k +: 8], queue_mask[slot]);
@@ -240,8 +250,9 @@ module tb_address_table;
             end
         if (learn_dropped && !rst)
             seen_drops = seen_drops + 1;
-        if (|(lookup_valid & dut.lookup_pending) && !rst)
-            fail("lookup while the previous one of its input waits");
+        if (|(lookup_valid & lookup_valid_last) && !rst && !spacing_broken)
+            fail("lookups of one input one cycle apart");
+        lookup_valid_last <= lookup_valid;
         cycle = cycle + 1;
     end
 
@@ -258,7 +269,7 @@ module tb_address_table;
         begin
             guard = 0;
             while ((dut.state != 3'd0 || |dut.learn_pending || dut.walk_active || dut.host_busy ||
-                    dut.sweep_owed || |dut.lookup_pending || |queue_busy(0)) && guard < 200000) begin
+                    dut.sweep_owed || |dut.lane_waiting || |queue_busy(0)) && guard < 200000) begin
                 step;
                 guard = guard + 1;
             end
@@ -337,6 +348,7 @@ module tb_address_table;
             step;
             age_tick = 1'b0;
             wait_idle;
+            check_copies;
         end
     endtask
 
@@ -429,6 +441,28 @@ module tb_address_table;
         end
     endtask
 
+    // both copies of every way must hold the same entries
+    task check_copies;
+        integer k, differ;
+        begin
+            differ = 0;
+            for (k = 0; k < 1024; k = k + 1)
+                if (dut.g_copy[0].g_way[0].memory[k] !== dut.g_copy[1].g_way[0].memory[k] ||
+                    dut.g_copy[0].g_way[1].memory[k] !== dut.g_copy[1].g_way[1].memory[k] ||
+                    dut.g_copy[0].g_way[2].memory[k] !== dut.g_copy[1].g_way[2].memory[k] ||
+                    dut.g_copy[0].g_way[3].memory[k] !== dut.g_copy[1].g_way[3].memory[k]) begin
+                    if (differ == 0)
+                        $display("  set %0d first to differ", k);
+                    differ = differ + 1;
+                end
+            copy_checks = copy_checks + 1;
+            if (differ != 0) begin
+                $display("  %0d sets differ", differ);
+                fail("copies differ");
+            end
+        end
+    endtask
+
     task check_set(input [9:0] set);
         integer k;
         for (k = 0; k < 4; k = k + 1)
@@ -509,17 +543,21 @@ module tb_address_table;
             step;
         $display("INFO clear after reset took %0d cycles, with eight lookups in them", cycle - start_cycle);
         wait_idle;
+        check_copies;
 
         // empty table: every lookup floods
         for (k = 0; k < 8; k = k + 1)
             da_wave[48*k +: 48] = {8'h10 + k[7:0], 40'h00_0000_0002};
         lookups(8'hFF, da_wave, 8'h0F);
         wait_idle;
-        lookup_one(3'd2, 48'h0c_00_00_00_00_02);
-        wait_idle;
-        if (latency_min != 3)
-            fail("lookup latency without contention is not 3 cycles");
-        $display("INFO lookup latency without contention %0d cycles", latency_min);
+        for (k = 0; k < 8; k = k + 1) begin
+            case_latency = 0;
+            lookup_one(k[2:0], 48'h0c_00_00_00_00_02);
+            wait_idle;
+            if (case_latency != 3)
+                fail("lookup latency without contention is not 3 cycles");
+        end
+        $display("INFO lookup latency without contention %0d cycles, every input", case_latency);
 
         // eight learns in one cycle, then lookups from all eight inputs at once
         for (k = 0; k < 8; k = k + 1) begin
@@ -528,10 +566,11 @@ module tb_address_table;
         end
         learns(8'hFF, sa_wave);
         wait_idle;
+        check_copies;
         for (k = 0; k < 8; k = k + 1)
             da_wave[48*k +: 48] = station[(k + 3) % 8];
         lookups(8'hFF, da_wave, 8'hA5);
-        repeat (3) step;
+        repeat (1) step;
         for (k = 0; k < 8; k = k + 1)
             da_wave[48*k +: 48] = station[k];
         lookups(8'hFF, da_wave, 8'h3C);
@@ -631,6 +670,7 @@ module tb_address_table;
         host_write(2'd2, mac_in_set(10'd903, 38'h4_0000_2000), 3'd3, 1'b1);
         host_write(2'd2, mac_in_set(10'd904, 38'h4_0000_2000), 3'd4, 1'b1);
         host_flush(1'b1, 3'd3, 1'b0);
+        check_copies;
         for (k = 0; k < 8; k = k + 1)
             check_set(10'd900 + k);
         host_flush(1'b1, 3'd3, 1'b1);
@@ -642,6 +682,7 @@ module tb_address_table;
         for (k = 0; k < 8; k = k + 1)
             lookup_everywhere(mac_in_set(10'd900 + k, 38'h4_0000_0000 + k));
         host_flush(1'b0, 3'd0, 1'b1);
+        check_copies;
         check_set(10'd321);
         check_set(10'd904);
         lookup_everywhere(mac_in_set(10'd321, 38'h2_0000_0101));
@@ -683,13 +724,15 @@ module tb_address_table;
         model_learn(address_x, host_read_port);
         lookup_everywhere(address_x);
 
-        // learns dropped while the engine is busy
+        // learns dropped while the engine is busy. The engine takes its first
+        // learn two cycles after the wave, so the second wave comes then.
         for (k = 0; k < 8; k = k + 1)
             sa_wave[48*k +: 48] = mac_in_set(10'd600 + k, 38'h7_0000_0000 + k);
         for (k = 0; k < 8; k = k + 1)
             da_wave[48*k +: 48] = mac_in_set(10'd610 + k, 38'h7_0000_1000 + k);
         drops_before = seen_drops;
         learns(8'hFF, sa_wave);
+        step;
         learn_valid = 8'hFF;
         learn_sa = da_wave;
         step;
@@ -711,7 +754,9 @@ module tb_address_table;
         for (k = 0; k < 8; k = k + 1)
             lookup_everywhere(sa_wave[48*k +: 48]);
 
-        // all eight inputs at once in every slot phase, with a learn and a host command pending
+        // all eight inputs at once, with a learn and a host command pending, in
+        // four engine phases
+        case_latency = 0;
         for (phase = 0; phase < 4; phase = phase + 1) begin
             wait_idle;
             repeat (phase) step;
@@ -728,13 +773,46 @@ module tb_address_table;
             learn_valid = 8'd0;
             wait_idle;
         end
-        $display("INFO lookup latency with all eight inputs at once: at most %0d cycles", latency_max);
+        if (case_latency != 4)
+            fail("all eight inputs at once: worst latency is not 4 cycles");
+        $display("INFO lookup latency with all eight inputs at once: at most %0d cycles", case_latency);
 
-        // random lookups, each input four to seven cycles apart, near the
-        // two issues a cycle that the table can take
+        // all eight inputs every second cycle, the most the spacing allows, with
+        // a learn and a host read pending. Every port serves a lookup in every
+        // cycle, so the engine waits until the burst ends.
+        case_latency = 0;
+        j = results;
+        host_op = 2'd0;
+        host_index = {set_of(station[2]), 2'd0};
+        host_start = 1'b1;
+        address_x = mac_in_set(10'd650, 38'h8_1000_0000);
+        learn_valid = 8'h20;
+        learn_sa = {8{address_x}};
+        model_learn(address_x, 3'd5);
+        for (round = 0; round < 200; round = round + 1) begin
+            for (k = 0; k < 8; k = k + 1)
+                da_wave[48*k +: 48] = station[(k + round) % 8];
+            lookups(8'hFF, da_wave, round[7:0]);
+            host_start = 1'b0;
+            learn_valid = 8'd0;
+            if (host_done || !dut.learn_pending[5])
+                fail("engine served during a full lookup burst");
+            step;
+        end
+        wait_idle;
+        if (case_latency != 4)
+            fail("full lookup burst: worst latency is not 4 cycles");
+        $display("INFO every input every second cycle: %0d results, worst latency %0d cycles",
+                 results - j, case_latency);
+        lookup_everywhere(address_x);
+        check_entry({10'd650, 2'd0});
+        check_copies;
+
+        // random lookups, each input two to five cycles apart
+        case_latency = 0;
         for (k = 0; k < 8; k = k + 1) begin
             last_lookup[k] = -100;
-            lookup_gap[k] = 4;
+            lookup_gap[k] = 2;
         end
         for (round = 0; round < 3000; round = round + 1) begin
             inputs = 8'd0;
@@ -742,7 +820,7 @@ module tb_address_table;
                 if (cycle - last_lookup[k] >= lookup_gap[k]) begin
                     inputs[k] = 1'b1;
                     last_lookup[k] = cycle;
-                    lookup_gap[k] = 4 + ($random(seed) & 3);
+                    lookup_gap[k] = 2 + ($random(seed) & 3);
                     choice = $random(seed) & 15;
                     da_wave[48*k +: 48] = choice < 8 ? station[choice] :
                                           choice < 12 ? mac_in_set(10'd700, 38'h12_3456_7000 + (choice - 8) * 38'h1_0001) :
@@ -754,7 +832,47 @@ module tb_address_table;
                 step;
         end
         wait_idle;
-        $display("INFO random lookups: %0d results, latency %0d to %0d cycles", results, latency_min, latency_max);
+        $display("INFO random lookups: %0d results, latency %0d to %0d cycles", results, latency_min, case_latency);
+
+        // Learns while inputs 2, 3 and 6 keep lanes 1 and 3 busy, so the engine
+        // must read on whichever port B is free. The lookups go to a set of four
+        // static entries, which a learn read from the wrong set would drop on.
+        for (k = 0; k < 4; k = k + 1)
+            host_write(k[1:0], mac_in_set(10'd810, 38'hB_0000_0000 + k), 3'd1, 1'b1);
+        for (k = 0; k < 8; k = k + 1) begin
+            last_lookup[k] = -100;
+            lookup_gap[k] = 2;
+        end
+        copy_1_reads = 0;
+        j = 0;
+        for (round = 0; round < 2000; round = round + 1) begin
+            inputs = 8'd0;
+            for (k = 2; k < 8; k = k + 1)
+                if ((k == 2 || k == 3 || k == 6) && cycle - last_lookup[k] >= lookup_gap[k]) begin
+                    inputs[k] = 1'b1;
+                    last_lookup[k] = cycle;
+                    lookup_gap[k] = 2 + ($random(seed) & 3);
+                    da_wave[48*k +: 48] = mac_in_set(10'd810, 38'hB_0000_0000 + ($random(seed) & 3));
+                end
+            if (round % 16 == 0 && !dut.learn_pending[round / 16 % 8] && j < 100) begin
+                k = round / 16 % 8;
+                address_x = mac_in_set(10'd820 + j[9:0], 38'hB_1000_0000 + j);
+                model_learn(address_x, k[2:0]);
+                learn_valid = 8'd1 << k;
+                learn_sa = {8{address_x}};
+                j = j + 1;
+            end
+            lookups(inputs, da_wave, 8'h00);
+            learn_valid = 8'd0;
+        end
+        wait_idle;
+        $display("INFO %0d learns under lookup load, %0d engine reads on copy 1", j, copy_1_reads);
+        if (copy_1_reads == 0)
+            fail("no engine read on copy 1 under lookup load");
+        for (k = 0; k < j; k = k + 1)
+            check_entry({10'd820 + k[9:0], 2'd0});
+        check_set(10'd810);
+        check_copies;
 
         // random mix against the model
         for (k = 0; k < 32; k = k + 1)
@@ -803,6 +921,7 @@ module tb_address_table;
         end
         for (k = 0; k < 4; k = k + 1)
             check_set(10'd400 + k[9:0] * 10'd37);
+        check_copies;
         if (seen_drops != model_drops) begin
             $display("  drops %0d, model %0d", seen_drops, model_drops);
             fail("learn drop count differs from the model");
@@ -835,7 +954,24 @@ module tb_address_table;
         for (k = 0; k < 8; k = k + 1)
             if (queue_read[k] != queue_write[k])
                 fail("lookup without a result");
-        $display("INFO %0d results checked, %0d learn drops", results, seen_drops);
+        if (dut.spacing_errors != 0)
+            fail("spacing assertion fired on legal lookups");
+
+        // two lookups of one input in successive cycles must fire the assertion
+        spacing_broken = 1'b1;
+        lookup_valid = 8'h08;
+        lookup_da = {8{station[1]}};
+        step;
+        step;
+        lookup_valid = 8'd0;
+        repeat (8) step;
+        if (dut.spacing_errors != 1)
+            fail("spacing assertion did not fire");
+        do_reset;
+        spacing_broken = 1'b0;
+
+        $display("INFO %0d results checked, %0d learn drops, copies compared %0d times",
+                 results, seen_drops, copy_checks);
         if (errors == 0)
             $display("tb_address_table: PASS");
         else
