@@ -5,7 +5,8 @@ The two-card testbench runs two instances of ``mbeya_top`` (cards ``A`` and
 ``B``) with the topology of *Interfaces of the mbeya-llr fabric card*, section
 "Test files". Port *n* + 4 of card A is joined to port *n* of card B through
 wire models, and an endpoint model sits on each of A.0 to A.3 and B.4 to B.7.
-Each card has its own host model on the USB FIFO pins. A case is one ``.stim``
+Each card has its own host model on the USB FIFO pins, and each card can
+carry either image (see Switch image below). A case is one ``.stim``
 file in ``tests/cases/``. The bench writes one ``.trace`` file per case, and
 the case passes when the bench raised no assertion, every frame that an
 endpoint sent was delivered once with the right bytes, and the rule checker
@@ -17,7 +18,9 @@ The bench is written in SystemVerilog for Verilator 5.046 (``--binary
 Running a case
 --------------
 
-``tools/run_tb.py CASE.stim`` builds the bench once into ``build/tb/``,
+``tools/run_tb.py CASE.stim`` builds the bench once into ``build/tb/``
+(one binary per pair of card images, named after them, such as
+``cards_bridge`` or ``cards_switch_bridge``),
 converts the stimulus with ``tools/stim2cmd.py`` into a command file of plain
 integers, runs the simulation under a wall-clock limit, and checks the trace.
 ``--top harness`` runs the back-to-back stand-in described below instead of
@@ -35,15 +38,19 @@ the cards.
      - every ``tests/cases/tb_harness_*.stim`` on the stand-in, then ``tb_harness_flips`` with the planted replay fault, which must be caught, then the harness plants below
    * - ``test-tb-plants``
      - the planted faults of the cards below, each on the binary that ``test-tb`` built, each passing only when its own assertion fires
+   * - ``test-tb-switch``
+     - every ``tests/cases/tb_sw_*.stim``, on one build per pair of images in ``build/tb-switch/`` (two builds side by side), then ``tb_sw_r9_order`` with a planted swap that the checker must reject; the same limit and ``TB_JOBS``
 
 A stage fails when any case fails, when a trace is missing or does not end
 with its ``end`` line, when a simulation crashes or runs past its limit, when
 the checker is missing or exits non-zero, and when no case is found. Two
 lists in ``mk/tb.mk`` qualify this. A case in ``TB_KNOWN_MISSES`` fails for
 a reason written beside it. It still runs every time, it counts only when
-the checker ran and failed it, and the stage fails when it starts to pass. A
-case in ``TB_SKIPPED`` cannot be judged yet and is left out of every stage,
-which prints it as skipped on every run.
+the checker ran and failed it (or, with the checker passing, a requirement of
+``run_tb.py`` failed), and the stage fails when it starts to pass. A case in
+``TB_SKIPPED`` cannot be judged yet and is left out of every stage, which
+prints it as skipped on every run. ``test-tb-switch`` has its own two lists,
+``TB_SWITCH_MISSES`` and ``TB_SWITCH_SKIPPED``, with the same rules.
 
 At its end the bench prints the resume offsets that it saw at each card
 output, and ``run_tb.py`` repeats them in its report. A resume offset is the
@@ -391,11 +398,11 @@ every transmitter and the loss, order and content rules at every endpoint.
    * - ``tb_reset_config``
      - card A configured again for 20 us in mid-traffic while its peers keep their receive clocks, see below
      - links back up through the INIT exchange, no loss outside what a reset allows
-     - skipped, fails on the committed replay engine
+     - passes
    * - ``tb_reset_core_twice``
      - a second core reset of card A while its links are in resync with ``lost`` set, see below
      - the epoch is kept (``epoch_kept``), links back up, no loss outside what a reset allows
-     - listed miss
+     - passes
 
 The earlier failures of ``tb_reset_core``, ``tb_reset_pll`` and
 ``tb_r4_resync_causes`` were fixed in the RTL and in the checker, as the run
@@ -481,18 +488,16 @@ when the second reset begins, so the second reset is a reset in resync with
 ``model_epoch_repeated_causes`` and ``model_resync_sends_no_data`` make the
 same check with resets 10 us and 2 us apart.
 
-On the committed replay engine both new cases fail, as the listed misses in
-``mk/tb.mk`` say. After configuration every port of card A steps its
-configuration value 0 to epoch 1 and sends INIT with epoch 1 and ``lost``.
-Card B and the endpoints recorded epoch 1 before, take the INIT as a
-duplicate and never renumber, so A.0 and A.1 raise ``ack_range`` from 97 us
-on and 131 frames are never delivered. In ``tb_reset_core_twice`` the second
-reset steps the epoch from 2 to 3 and every port of card A raises
-``epoch_kept``. A replay engine that follows the Resync section's epoch
-rules (not committed when this was written) passes ``tb_reset_config`` and
-every case of ``test-tb`` with this bench, the three listed misses included,
-and sends INIT with epoch 0 after configuration and then epoch 2, as in the
-specification's worked case.
+Both cases failed on the replay engine before commit ``f9c2a80``. After
+configuration every port of card A stepped its configuration value 0 to
+epoch 1 and sent INIT with epoch 1 and ``lost``. Card B and the endpoints had
+recorded epoch 1 before, took the INIT as a duplicate and never renumbered,
+so A.0 and A.1 raised ``ack_range`` from 97 us on and 131 frames were never
+delivered. In ``tb_reset_core_twice`` the second reset stepped the epoch from
+2 to 3 and every port of card A raised ``epoch_kept``. With the epoch rules
+of commit ``f9c2a80`` both pass, with the rest of ``test-tb`` (``make test-tb
+BUILD=build/h11 TB_JOBS=4``, 35 cases, on a copy of the tree with the
+``rtl/`` of that commit).
 
 Run time
 ~~~~~~~~
@@ -506,6 +511,251 @@ The longest case was ``model_double_reset_refused`` at 120 s. Under a load
 average near 40 the same stage ran five cases past their 240 s limit, so
 the limit needs a machine that is not oversubscribed threefold. One case
 alone runs at about 10 to 20 us of simulated time per second.
+
+Switch image
+------------
+
+Either card can carry the switch image. The stimulus says which with
+``image switch`` (both cards) or ``image A=switch B=bridge``, and
+``run_tb.py`` builds one binary per pair of images (``-GIMAGE_A`` and
+``-GIMAGE_B`` of ``tb_top``). The wiring stays as for the bridge. Two switch
+cards are joined by exactly one enabled link, because a flood would
+otherwise circle between them, so a two-switch case disables the other three
+links at both ends. A switch card linked to a bridge card keeps all four.
+*Checking switch traces* in the specification gives the statements and the
+checker's rules; ``stim2cmd.py`` refuses a stimulus that breaks the one-link
+rule or puts a table entry on a bridge card.
+
+Bring-up and the host
+~~~~~~~~~~~~~~~~~~~~~
+
+Before time zero each host model also writes 0 to ``PORT_CTRL`` of every
+port named in a ``disable`` statement, and writes each ``table`` entry of
+its card. An entry goes into way 0 of its set as a static entry, after
+``TABLE_CMD`` has stopped reading busy (the table clears itself for 1,024
+cycles after reset), and is then read back with a read command. Both the
+write and the read must finish within 200 us, the write must not be refused
+(``table_write``), and the entry read back must match (``host_read``). For
+example, ``table A B.5 port=4`` writes ``TABLE_MAC_LO`` 0x00000002,
+``TABLE_MAC_HI`` 0xC0040501 and ``TABLE_CMD`` 0x90000000 plus the index,
+four times the set of 02:00:00:00:01:05.
+
+At the end of every run with a switch card, the host model reads five
+counters of every port of that card (``rx_refused``, ``tx_stomped``,
+``dropped_in_resync``, ``stall_stomps``, ``dropped_empty_mask``) and all four
+ways of the set of every endpoint that sent a frame, and the bench prints
+them. ``run_tb.py`` prints the counters that are not zero and judges the
+table. Every endpoint whose frames reached a switch card must be held there
+in exactly one way, at the port where its frames arrive and as a learned
+entry, unless the stimulus wrote it as static. With the scaled aging of
+``tb_sw_aging`` (``TABLE_TICK`` 8,192 and ``TABLE_AGE`` 1, given as
+plusargs by ``run_tb.py``) an entry must be gone once its last frame is
+older than four ticks and one sweep (590 us), and it is not judged between
+three ticks (393 us) and that.
+
+Endpoints and checks
+~~~~~~~~~~~~~~~~~~~~
+
+An endpoint reports every frame that reaches it. It takes the destination
+from the DA (an endpoint, ``bcast`` for ff:ff:ff:ff:ff:ff or ``mcast`` for
+03:00:00:00:00:00), writes ``dst=`` on the ``deliver`` line when that is not
+itself, and keeps order per source, destination and class. ``run_tb.py``
+requires a unicast frame at its own destination and a group frame at one
+endpoint at least. Which endpoints a flood must reach, and that each is
+reached once, is the checker's rule ``once``.
+
+A watcher bound to ``address_table`` counts the lookups of every cycle. The
+bench prints the most lookups seen in one cycle, the most inputs that asked
+within four cycles (one round of the table's issue slots) and the longest
+time from request to result. The latency assertion is the one of Latency
+above. It does not yet follow the specification's newer rule for the switch,
+which excuses a frame that waits behind another frame granted for the same
+output and a PAUSE, INIT or NAK already cut once in progress. A frame that
+waits behind another data frame at its output is excused as before.
+
+Some cases are judged on more than the checker's rules, by tables in
+``run_tb.py``. Each failure prints ``requirement failed``.
+
+.. list-table:: Requirements of single switch cases
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Requirement
+   * - ``tb_sw_r6_stall_waiting``
+     - ``stall_stomps`` of A.3 at least 1
+   * - ``tb_sw_s3_express_in_phase``
+     - ``rx_refused`` of A.0 and A.1 is 0
+   * - ``tb_sw_r7_lookup_contention``
+     - all eight inputs of card A ask the table within four cycles at least once
+   * - ``tb_sw_r8_permutation``
+     - no port of card A sends PAUSE
+
+For every switch card output ``run_tb.py`` also prints how many data frames
+it sent and how busy its line was from its first to its last data mPacket,
+preamble and gaps included. The R5 and R8 cases are read from these lines.
+
+Switch cases
+~~~~~~~~~~~~
+
+The table gives the result of each case in the run recorded in *Two-card
+testbench: switch image*, on the RTL of commit ``f9c2a80``. The latency
+column is the worst latency that the bench did not excuse, and the frame
+that gave it.
+
+.. list-table:: Switch cases
+   :header-rows: 1
+   :widths: 22 38 18 10 12
+
+   * - Case
+     - What it exercises
+     - Rule checked
+     - Latency
+     - Status
+   * - ``tb_sw_basic``
+     - two switch cards joined by A.4 and B.0, unicast of both classes through static entries, on one card and across the link
+     - checker, learning
+     - 598.0 ns, B.0 to B.5
+     - passes
+   * - ``tb_sw_flood``
+     - unknown unicast, broadcast and multicast of both classes, one frame at a time
+     - every flood copy once
+     - 484.4 ns, B.4 to B.5
+     - passes
+   * - ``tb_sw_mixed``
+     - a switch card linked to a bridge card on all four links, unicast, then floods one at a time
+     - checker, learning
+     - 492.4 ns, A.3 to A.0
+     - passes
+   * - ``tb_sw_aging``
+     - senders without static entries, aging second scaled to 131 us
+     - A.0 aged out, B.4 and A.1 still learned
+     - 494.0 ns, A.4 to A.3
+     - passes
+   * - ``tb_sw_r3_express_burst``
+     - R3: three inputs send two 1,522-byte express frames each to A.3 at once, then A.3 paused for 128 us with 20 bulk frames queued for it and three express frames behind them
+     - no loss
+     - 484.4 ns, B.4 to B.0
+     - passes
+   * - ``tb_sw_r5_paused_broadcast``
+     - R5: a broadcast while A.3 is paused and A.0 to A.2 carry line-rate unicast
+     - no loss, throughput against ``tb_sw_r5_no_broadcast``
+     - 478.0 ns, A.4 to A.2
+     - listed miss, flood copies stomped
+   * - ``tb_sw_r5_no_broadcast``
+     - the same without the broadcast
+     - no loss
+     - 478.0 ns, A.4 to A.2
+     - passes
+   * - ``tb_sw_r6_stall_waiting``
+     - R6: A.0 cuts its bulk frame to A.3 for 112 us of express frames while A.1's bulk frame waits for A.3
+     - ``stall_stomps`` at A.3, no loss
+     - 484.4 ns, A.0 to A.3
+     - listed miss, no stall stomp
+   * - ``tb_sw_r7_lookup_contention``
+     - R7: card A switch, card B bridge, all eight inputs of card A to distinct outputs in 48 sub-cases, swept across the bridge's latency, with standalone ACKs in progress at the outputs
+     - eight inputs at the table within four cycles, ``latency_600``
+     - 606.0 ns, A.6 to A.2
+     - listed miss, over 600 ns
+   * - ``tb_sw_r8_permutation``
+     - R8: card A switch, card B bridge, every endpoint sends to its partner at line rate in both classes
+     - no PAUSE from card A, no loss
+     - 596.4 ns, A.0 to A.4
+     - passes
+   * - ``tb_sw_r8_cross_input``
+     - R8: A.3 offered 90% bulk from A.1 and 10% 64-byte express from A.2
+     - no loss; A.3 busy 100.1% of its 254 us
+     - 476.4 ns, A.2 to A.3
+     - passes
+   * - ``tb_sw_r9_order``
+     - R9: three inputs and both classes meet at A.2 at about 90% of its line
+     - checker accepts the interleaving; with ``+plant_deliver_swap`` it must fail rule ``order``
+     - 494.0 ns, A.4 to A.2
+     - passes, plant caught
+   * - ``tb_sw_s3_express_in_phase``
+     - S3: A.0 and A.1 send 1,522-byte express frames back to back, both to A.2 and then both to A.3
+     - ``rx_refused`` 0
+     - 476.4 ns, A.0 to A.2
+     - passes
+   * - ``tb_sw_flood_busy``
+     - floods that meet unicast and express frames at the outputs of two switch cards
+     - no loss
+     - 718.0 ns, A.6 to A.0
+     - listed miss, flood copies stomped
+   * - ``tb_sw_bulk_starved``
+     - bulk frames for A.2 wait 80 us behind express frames from two inputs
+     - checker rule ``replay``
+     - 476.4 ns, A.0 to A.2
+     - listed miss, acked frame replayed
+
+``test-tb-switch`` took about 7 min on four jobs, of which its two builds
+side by side took about 4 min, as the run record gives in detail.
+
+``tb/top/gen_sw_r7_lookup.py`` writes ``tb_sw_r7_lookup_contention``. Its
+card B endpoints send 400 ns plus 4 ns per sub-case ahead of card A's, and
+card A's endpoints send an extra frame 500 ns plus 24 ns per sub-case
+ahead, so that an ACK for it is on the output when the frame from card B
+arrives. In the recorded run two of the first sub-case's ACKs were cut.
+
+Findings
+~~~~~~~~
+
+The cases above show three disagreements between the RTL and the
+specification, and the switch path's known latency shortfall.
+
+* A flood copy is lost when another output of the same read is slower.
+  *Crossbar* reads a flood frame once for all free owed outputs, paced by
+  the slowest of them, and each replay engine takes the words of a new frame
+  only while its 8-word transmit FIFO has room (``fab_ready`` in the NEWF
+  state of ``replay_class``). An output that is paused, or that an express
+  frame preempts, therefore stops the read after eight words, and the other
+  outputs, which started their copies cut through, run dry where no legal cut
+  exists. They close their copies with the stomp code (``stall_stomps``,
+  ``waiting_for_last``), and since the requeue is not built no good copy
+  follows. This breaks the specification's rule that a stomp is always
+  followed by a good copy and the fix of review finding R5 (no output waits
+  for another). Cases: ``tb_sw_flood_busy``, ``tb_sw_r5_paused_broadcast``.
+* The replay timer counts a frame that has not been sent yet. Express frames
+  from two inputs keep A.2 busy for 80 us in ``tb_sw_bulk_starved``, so its
+  first bulk frame waits in the ring past the 64 us replay timeout. The
+  rewind to ``tx_acked`` (0) that the expiry sets is carried out after that
+  frame has gone out and been acked, and A.2 sends bulk sequence 0 a second
+  time (trace line 485, rule ``replay``). The specification's timer rule
+  (it runs while the class has unacked frames) allows the expiry, but not a
+  replay of a frame that the peer has acked. ``tb_sw_r6_stall_waiting``
+  shows the same after its 123 us stall.
+* The stall stomp of review finding R6 is not built. In
+  ``tb_sw_r6_stall_waiting`` A.3 holds A.0's bulk frame open for 123 us
+  while A.1's frame waits, and counts no stall stomp.
+* ``tb_sw_r7_lookup_contention`` reaches all eight inputs at the table within
+  four cycles. A.6 to A.2 and A.7 to A.3 then take 606 ns in its first
+  sub-case, behind a standalone ACK that finished just before their header
+  reached the transmit MAC. *Switch cut-through path* expects this: the path
+  as built has a worst case of 576 ns without a control frame and 688 ns with
+  a cut one.
+
+Limits
+~~~~~~
+
+* The checker does not judge learning. Unicast frames to an endpoint that
+  also sends need a static entry on every switch card, so no case checks that
+  a learned address turns a flood into unicast. Learning itself is checked
+  by the table read at the end of every case, and aging by ``tb_sw_aging``.
+* A full set (five addresses in one set) and a station move are not tested.
+  The endpoints' addresses all fall in different sets, and the ``table``
+  statement writes static entries only, so both need a statement that writes
+  a dynamic entry or an arbitrary address, which the checker would have to
+  read as well.
+* Switch stimuli may hold no reset or stopped clock, because the checker
+  refuses them (a switch drops frames for a port in resync).
+* The R5 comparison of throughput with and without the broadcast is read
+  from the printed output lines, not judged by a rule.
+* ``tb_sw_r8_cross_input`` runs 250 us, far short of the 1.5 ms in which
+  the review expects A.1's queue to reach PAUSE, so it shows the shortfall
+  only as the output's busy line and the growing delay of its frames.
+* Disabling a port is checked only for its output. ``PORT_CTRL`` bit 0
+  reaches the fabric as ``out_blocked`` and nothing else, so a disabled port
+  still takes data frames in, and no case sends into one.
 
 Reference model tests
 ---------------------
@@ -598,17 +848,13 @@ Limits
   assignments to package-scoped arrays. The four-state run after reset needs
   only clocks, the host model and checks for unknown outputs, so it is better
   served by a small bench of its own.
-* The review cases that need the switch image (R3 three-input burst, R5, the
-  waiting-frame half of R6, R8 cross-input, S3) are not written.
+* The switch cases' limits are listed at the end of Switch image.
 * The ``config`` reset is a model of configuration, not configuration. Only
   the registers that have a configuration value and no reset (``epoch`` and
   ``lost``) are set back. Block RAM contents, such as the rings and the
   sequence tables, keep what they held, the card's pins stay driven at
   their reset levels instead of floating, and the host's USB FIFO stays
   connected.
-* The checker does not yet read ``reset A config``, so ``tb_reset_config``
-  is skipped by ``test-tb``. It is run by hand with ``--checker`` pointing
-  at a copy of the checker that treats ``config`` like ``pll``.
 * Resume offsets count cuts of the latest copy of each frame only, and they
   are required only in ``tb_r1_short_resume``. Other cases print theirs.
 * The trace records no PAUSE quanta and no INIT echo, so the checker cannot

@@ -3,8 +3,12 @@
 TB_BUILD         := $(BUILD)/tb
 TB_RUN           := $(PYTHON) tools/run_tb.py --build $(TB_BUILD)
 TB_HARNESS_CASES := $(sort $(wildcard tests/cases/tb_harness_*.stim))
-TB_CASES         = $(filter-out $(TB_HARNESS_CASES) $(TB_SKIPPED:%=tests/cases/%.stim), \
+TB_SWITCH_ALL    := $(sort $(wildcard tests/cases/tb_sw_*.stim))
+TB_CASES         = $(filter-out $(TB_HARNESS_CASES) $(TB_SWITCH_ALL) $(TB_SKIPPED:%=tests/cases/%.stim), \
                     $(sort $(wildcard tests/cases/tb_*.stim)) $(sort $(wildcard tests/cases/model_*.stim)))
+TB_SWITCH_BUILD  := $(BUILD)/tb-switch
+TB_SWITCH_RUN    := $(PYTHON) tools/run_tb.py --build $(TB_SWITCH_BUILD)
+TB_SWITCH_CASES  = $(filter-out $(TB_SWITCH_SKIPPED:%=tests/cases/%.stim), $(TB_SWITCH_ALL))
 TB_CASE_LIMIT    ?= 240
 TB_JOBS          ?= 12
 TB_PLANTED_CASE  := tests/cases/tb_harness_flips.stim
@@ -17,6 +21,25 @@ TB_KNOWN_MISSES  :=
 # Cases that cannot be judged yet and are left out of every stage, each
 # printed as skipped with its reason on every run
 TB_SKIPPED       :=
+
+# Switch cases that fail today, each for the reason beside it (README, known
+# issues). They run and count as for TB_KNOWN_MISSES.
+#   tb_sw_flood_busy, tb_sw_r5_paused_broadcast: a flood frame is read once
+#   for all the outputs that take it, at the pace of the slowest, and a replay
+#   engine takes new words only while its 8-word transmit FIFO has room. A
+#   copy that a busy or paused output holds back runs dry at the others, is
+#   stomped and is never sent again.
+#   tb_sw_r6_stall_waiting: the stall stomp and its requeue are not built, so a
+#   frame stalled by its input holds its output for 123 us
+#   tb_sw_bulk_starved: the replay timer runs for a bulk frame that waits
+#   behind express frames, and its rewind sends that frame again after the
+#   peer has acked it
+#   tb_sw_r7_lookup_contention: 606 ns with all eight inputs at the table,
+#   against 600 ns, as the switch path as built allows
+TB_SWITCH_MISSES := tb_sw_flood_busy tb_sw_r5_paused_broadcast tb_sw_r6_stall_waiting tb_sw_bulk_starved \
+                    tb_sw_r7_lookup_contention
+
+TB_SWITCH_SKIPPED :=
 
 # Planted faults of the bench, as plusarg:assertion:case. A run passes only
 # when the bench raises that assertion. The harness ones are aimed at the
@@ -88,27 +111,48 @@ test-tb-plants:
 	@$(TB_RUN) --top cards --build-only tests/cases/tb_lost_ack.stim
 	$(call tb_plants,cards,$(TB_CARD_PLANTS),test-tb-plants)
 
-# The cards are built once, then the cases run side by side on that binary.
-# Each case writes its verdict to its own file, so a crash still counts.
+# The cards are built once per image, then the cases run side by side on
+# those binaries. Each case writes its verdict to its own file, so a crash
+# still counts. A known miss counts only when the checker ran and failed it.
+define tb_cases
+	@rm -f $(1)/*.verdict
+	@printf '%s\n' $(2) | xargs -P $(5) -I{} sh -c \
+	    'case=$$(basename {} .stim); $(PYTHON) tools/run_tb.py --build $(1) --top cards --no-build \
+	     --timeout $(TB_CASE_LIMIT) {} > $(1)/$$case.out 2>&1; echo $$? > $(1)/$$case.verdict'
+	@failed=0; passed=0; missed=0; \
+	for case in $(2); do \
+	    name=$$(basename $$case .stim); cat $(1)/$$name.out; \
+	    verdict=$$(cat $(1)/$$name.verdict 2>/dev/null); \
+	    known=0; for miss in $(3); do test $$miss = $$name && known=1; done; \
+	    if [ "$$verdict" = 0 ] && [ $$known = 0 ]; then passed=$$((passed + 1)); \
+	    elif [ "$$verdict" = 1 ] && [ $$known = 1 ] && ! grep -q "wall-clock limit" $(1)/$$name.out \
+	         && { grep -q "checker exit 1" $(1)/$$name.out || { grep -q "requirement failed" $(1)/$$name.out \
+	              && ! grep -q "checker exit" $(1)/$$name.out; }; }; then missed=$$((missed + 1)); echo "known miss $$name"; \
+	    elif [ $$known = 1 ]; then failed=$$((failed + 1)); echo "FAIL $$name is a known miss but ended with '$$verdict'"; \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$(4): $$passed passed, $$failed failed, $$missed known misses"; \
+	test $$failed -eq 0
+endef
+
 test-tb:
 	@test -n "$(TB_CASES)" || { echo "test-tb: no case found"; exit 1; }
 	@for case in $(TB_SKIPPED); do echo "test-tb: skipped $$case, see TB_SKIPPED in mk/tb.mk"; done
 	@mkdir -p $(TB_BUILD)
 	@$(TB_RUN) --top cards --build-only $(firstword $(TB_CASES))
-	@rm -f $(TB_BUILD)/*.verdict
-	@printf '%s\n' $(TB_CASES) | xargs -P $(TB_JOBS) -I{} sh -c \
-	    'case=$$(basename {} .stim); $(TB_RUN) --top cards --timeout $(TB_CASE_LIMIT) {} > $(TB_BUILD)/$$case.out 2>&1; \
-	     echo $$? > $(TB_BUILD)/$$case.verdict'
-	@failed=0; passed=0; missed=0; \
-	for case in $(TB_CASES); do \
-	    name=$$(basename $$case .stim); cat $(TB_BUILD)/$$name.out; \
-	    verdict=$$(cat $(TB_BUILD)/$$name.verdict 2>/dev/null); \
-	    known=0; for miss in $(TB_KNOWN_MISSES); do test $$miss = $$name && known=1; done; \
-	    if [ "$$verdict" = 0 ] && [ $$known = 0 ]; then passed=$$((passed + 1)); \
-	    elif [ "$$verdict" = 1 ] && [ $$known = 1 ] && grep -q "checker exit 1" $(TB_BUILD)/$$name.out \
-	         && ! grep -q "wall-clock limit" $(TB_BUILD)/$$name.out; then missed=$$((missed + 1)); echo "known miss $$name"; \
-	    elif [ $$known = 1 ]; then failed=$$((failed + 1)); echo "FAIL $$name is a known miss but ended with '$$verdict'"; \
-	    else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "test-tb: $$passed passed, $$failed failed, $$missed known misses"; \
-	test $$failed -eq 0
+	$(call tb_cases,$(TB_BUILD),$(TB_CASES),$(TB_KNOWN_MISSES),test-tb,$(TB_JOBS))
+
+# One build per pair of images in its own folder, two at a time, before any
+# case runs. In make test it runs in the background beside the bridge's stages.
+TB_SWITCH_JOBS ?= 4
+BACKGROUND_TEST_TARGETS += test-tb-switch
+.PHONY: test-tb-switch
+test-tb-switch:
+	@test -n "$(TB_SWITCH_CASES)" || { echo "test-tb-switch: no case found"; exit 1; }
+	@for case in $(TB_SWITCH_SKIPPED); do echo "test-tb-switch: skipped $$case, see TB_SWITCH_SKIPPED in mk/tb.mk"; done
+	@mkdir -p $(TB_SWITCH_BUILD)
+	@for case in $(TB_SWITCH_CASES); do echo "$$($(TB_SWITCH_RUN) --binary-name $$case) $$case"; done \
+	    | awk '!seen[$$1]++ {print $$2}' | xargs -P 2 -I{} $(TB_SWITCH_RUN) --top cards --build-only {}
+	$(call tb_cases,$(TB_SWITCH_BUILD),$(TB_SWITCH_CASES),$(TB_SWITCH_MISSES),test-tb-switch,$(TB_SWITCH_JOBS))
+	@$(TB_SWITCH_RUN) --top cards --no-build --timeout $(TB_CASE_LIMIT) --plusarg plant_deliver_swap \
+	    --expect-rule order tests/cases/tb_sw_r9_order.stim

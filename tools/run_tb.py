@@ -15,14 +15,25 @@ TB = ROOT / "tb" / "top"
 COMMON = ["tb_pkg.sv", "llr_endpoint.sv", "llr_wire.sv"]
 TOPS = {"harness": "tb_harness", "cards": "tb_top"}
 IMAGES = {"bridge": 1, "switch": 2}
+GROUPS = ("bcast", "mcast")
 
 
 def image_of(stim):
+    """Images of cards A and B, from `image switch` or `image A=switch B=bridge`."""
     for raw in stim.read_text().splitlines():
         words = raw.split("#", 1)[0].split()
-        if words[:1] == ["image"] and len(words) == 2 and words[1] in IMAGES:
-            return words[1]
+        if words[:1] != ["image"]:
+            continue
+        if len(words) == 2 and words[1] in IMAGES:
+            return words[1], words[1]
+        named = dict(word.split("=", 1) for word in words[1:] if "=" in word)
+        if len(words) == 3 and sorted(named) == ["A", "B"] and set(named.values()) <= set(IMAGES):
+            return named["A"], named["B"]
     raise SystemExit(f"run_tb: {stim} has no image statement")
+
+
+def image_name(images):
+    return images[0] if images[0] == images[1] else "_".join(images)
 
 
 def card_sources(stand_in):
@@ -40,7 +51,7 @@ def card_sources(stand_in):
 
 def build(top, image, build_dir, stand_in=None, reuse=False, coverage=False):
     """Verilate the chosen top into its own folder unless the binary is current."""
-    name = top if top == "harness" else f"{top}_{image}" + ("_stand_in" if stand_in else "")
+    name = top if top == "harness" else f"{top}_{image_name(image)}" + ("_stand_in" if stand_in else "")
     name += "_coverage" if coverage else ""
     obj = build_dir / f"obj_{name}"
     binary = obj / f"V{name}"
@@ -53,7 +64,8 @@ def build(top, image, build_dir, stand_in=None, reuse=False, coverage=False):
     if top == "cards":
         dirs, files = card_sources(stand_in)
         sources += [TB / "usb_host.sv", TB / "tb_top.sv"] + files
-        args += [f"-GIMAGE={IMAGES[image]}", "-Wno-MULTITOP"] + (["+define+TB_STAND_IN"] if stand_in else [])
+        args += [f"-GIMAGE_A={IMAGES[image[0]]}", f"-GIMAGE_B={IMAGES[image[1]]}", "-Wno-MULTITOP"] + \
+            (["+define+TB_STAND_IN"] if stand_in else [])
         inputs = sources + [TB / "tb_hooks.svh"]
     else:
         sources += [TB / "tb_harness.sv"]
@@ -91,6 +103,163 @@ def build(top, image, build_dir, stand_in=None, reuse=False, coverage=False):
 # Cases that must show these resume offsets (bytes between a cut of the card
 # output and the next cut of the same frame on the link into that card)
 REQUIRED_RESUME_OFFSETS = {"tb_r1_short_resume": ("A.0", set(range(0, 121, 4)))}
+
+
+# Switch cases judged on counters that the bench reads at the end of the run,
+# as (port, counter, least, most)
+REQUIRED_COUNTERS = {
+    "tb_sw_r6_stall_waiting": [("A.3", "stall_stomps", 1, None)],
+    "tb_sw_s3_express_in_phase": [(port, "rx_refused", 0, 0) for port in ("A.0", "A.1")],
+}
+
+# Cases in which no port of a switch card may send PAUSE, because no queue
+# may reach its threshold
+REQUIRED_NO_PAUSE = {"tb_sw_r8_permutation"}
+
+# Byte times that a line of the trace occupies on its wire, gap included
+PREAMBLE, CHECK, GAP = 8, 4, 12
+
+
+def output_load(trace_path):
+    """Per card port: data frames, busy byte times and the span from the first
+    to the last data mPacket, from the wire lines."""
+    load = {}
+    if not trace_path.exists():
+        return load
+    for line in trace_path.read_text().splitlines():
+        words = line.split()
+        if len(words) < 4 or words[1] != "wire" or not words[0].lstrip("-").isdigit() or int(words[0]) < 0:
+            continue
+        fields = dict(w.split("=", 1) for w in words[4:] if "=" in w)
+        if words[3] == "data":
+            size = PREAMBLE + (1 if fields.get("frag") in ("cont", "last") else 0) + \
+                int(fields.get("bytes", 0)) + CHECK + GAP
+        else:
+            size = (80 if fields.get("type") == "pause" else 20) + GAP
+        entry = load.setdefault(words[2], {"frames": 0, "busy": 0, "first": None, "last": None, "pause": 0})
+        entry["busy"] += size
+        entry["pause"] += fields.get("type") == "pause"
+        if words[3] == "data":
+            entry["frames"] += fields.get("frag") in ("whole", "last")
+            end = int(words[0])
+            entry["first"] = end - size * 8000 if entry["first"] is None else entry["first"]
+            entry["last"] = end
+    return load
+
+
+# Plusargs that a case always runs with. The aging case scales the aging
+# second to TABLE_TICK core cycles of 16 ns.
+CASE_PLUSARGS = {"tb_sw_aging": ["table_tick=8192", "table_age=1"]}
+
+
+def aging(plusargs):
+    """Shortest and longest time (ps) from the last learn to the removal of an
+    entry: three to four ticks below an age time of 4, and one sweep of
+    4,096 cycles more at the long end."""
+    values = dict(arg.split("=", 1) for arg in plusargs if "=" in arg)
+    if "table_tick" not in values:
+        return None
+    tick = int(values["table_tick"]) * 16000
+    age = int(values.get("table_age", 300))
+    seconds = (3, 4) if age < 4 else (3 * age // 4, age)
+    return seconds[0] * tick, seconds[1] * tick + 4096 * 16000
+
+
+# Cases that must bring this many inputs of a card to the address table
+# within one round of its issue slots
+REQUIRED_LOOKUPS = {"tb_sw_r7_lookup_contention": ("A", 8)}
+
+
+def bench_report(log_path):
+    """Counters and lookup figures that the bench prints at its end."""
+    counters, lookups = {}, {}
+    if log_path.exists():
+        for line in log_path.read_text().splitlines():
+            match = re.match(r"^counter ([AB]\.[0-7]) ([a-z_]+) (\d+)$", line)
+            if match:
+                counters[(match.group(1), match.group(2))] = int(match.group(3))
+            match = re.match(r"^lookups ([AB]): (\d+) in one cycle, (\d+) inputs within four cycles, "
+                             r"(\d+) cycles", line)
+            if match:
+                lookups[match.group(1)] = tuple(int(match.group(k)) for k in (2, 3, 4))
+    return counters, lookups
+
+
+def table_entries(log_path):
+    """Table ways that the bench read at the end: (card, endpoint) -> list of (way, low, high)."""
+    entries = {}
+    if log_path.exists():
+        for line in log_path.read_text().splitlines():
+            match = re.match(r"^entry ([AB]) ([AB]\.[0-7]) way=(\d) low=0x([0-9a-f]{8}) high=0x([0-9a-f]{8})$", line)
+            if match:
+                entries.setdefault((match.group(1), match.group(2)), []).append(
+                    (int(match.group(3)), int(match.group(4), 16), int(match.group(5), 16)))
+    return entries
+
+
+def stim_words(stim):
+    for raw in stim.read_text().splitlines():
+        words = raw.split("#", 1)[0].split()
+        if words:
+            yield words
+
+
+def entry_port(card, endpoint, images, disabled):
+    """The port of a switch card at which the frames of an endpoint arrive."""
+    if endpoint[0] == card:
+        return int(endpoint[2])
+    number = int(endpoint[2])
+    if images["AB".index(endpoint[0])] == "bridge":
+        number = number - 4 if number >= 4 else number + 4
+        return number + 4 if card == "A" else number - 4
+    links = [n for n in range(4) if f"A.{n + 4}" not in disabled and f"B.{n}" not in disabled]
+    return links[0] + 4 if card == "A" else links[0]
+
+
+def check_learning(stim, images, entries, trace_path, removal=None):
+    """Every endpoint whose frames reached a switch card is in its table at the
+    port where they arrive, learned, or static where the stimulus wrote it.
+    With scaled aging, a learned entry must be gone once its last frame is
+    older than the longest removal time, and may be gone after the shortest."""
+    problems = []
+    last = {}
+    end = 0
+    disabled = {words[1] for words in stim_words(stim) if words[0] == "disable"}
+    static = {(words[1], words[2]): int(words[3].split("=")[1]) for words in stim_words(stim) if words[0] == "table"}
+    reached = set()
+    for line in trace_path.read_text().splitlines() if trace_path.exists() else []:
+        words = line.split()
+        if len(words) == 2 and words[1] == "end":
+            end = int(words[0])
+        if len(words) > 3 and words[1] == "deliver":
+            fields = dict(w.split("=", 1) for w in words[3:] if "=" in w)
+            for key in ((words[2][0], fields["src"]), (fields["src"][0], fields["src"])):
+                reached.add(key)
+                last[key] = int(words[0])
+    for (card, endpoint), ways in sorted(entries.items()):
+        low, high_bytes = 0x00000002, ("AB".index(endpoint[0])) | (int(endpoint[2]) << 8)
+        held = [(way, high) for way, lo, high in ways if lo == low and (high & 0xFFFF) == high_bytes and high >> 31]
+        if (card, endpoint) in static:
+            want, kind = static[(card, endpoint)], 1
+        elif (card, endpoint) in reached:
+            want, kind = entry_port(card, endpoint, images, disabled), 0
+        else:
+            continue
+        if removal and not kind and end - last[(card, endpoint)] > removal[1]:
+            if held:
+                problems.append(f"table: card {card} still holds {endpoint} {(end - last[(card, endpoint)]) // 1000000} us "
+                                "after its last frame")
+            continue
+        if removal and not kind and end - last[(card, endpoint)] > removal[0]:
+            continue
+        if len(held) != 1:
+            problems.append(f"table: card {card} holds {endpoint} in {len(held)} ways, wanted one")
+            continue
+        way, high = held[0]
+        if (high >> 16) & 7 != want or (high >> 30) & 1 != kind:
+            problems.append(f"table: card {card} holds {endpoint} at port {(high >> 16) & 7}"
+                            f"{' static' if (high >> 30) & 1 else ''}, wanted port {want}{' static' if kind else ''}")
+    return problems
 
 
 def resume_offsets(log_path):
@@ -139,11 +308,14 @@ def own_checks(trace_path, resets=()):
         problems.append("trace does not end with an end line")
     sends, delivers = {}, {}
     stats = {"send": 0, "deliver": 0, "assert": 0, "latency_max": 0.0, "latency_count": 0, "excused": 0}
+    worst = None
 
     def excused(key):
         sent = sends.get(key)
         return sent is not None and any(sent < start for start in resets)
 
+    # A frame is (source, destination, class, index). A flood copy names its
+    # destination with dst=, and each receiving endpoint may take a copy once.
     for number, line in enumerate(lines, 1):
         words = line.split()
         if len(words) < 2 or not re.match(r"^-?\d+$", words[0]):
@@ -165,23 +337,32 @@ def own_checks(trace_path, resets=()):
             sends[(words[2], fields["dst"], fields["class"], fields["index"])] = int(words[0])
         elif kind == "deliver":
             stats["deliver"] += 1
-            key = (fields["src"], words[2], fields["class"], fields["index"])
-            if key in delivers:
+            key = (fields["src"], fields.get("dst", words[2]), fields["class"], fields["index"])
+            copy = key + (words[2],)
+            if copy in delivers:
                 if excused(key):
                     stats["excused"] += 1
                 else:
                     problems.append(f"line {number}: delivered twice: {line}")
-            delivers[key] = number
+            delivers[copy] = number
             if fields.get("ok") != "1":
                 problems.append(f"line {number}: bad contents: {line[:160]}")
         elif kind == "latency":
             stats["latency_count"] += 1
-            stats["latency_max"] = max(stats["latency_max"], float(fields["ns"]))
+            if float(fields["ns"]) > stats["latency_max"]:
+                stats["latency_max"] = float(fields["ns"])
+                worst = f"{words[2]} to {words[3]} at {int(words[0]) / 1e6:.3f} us"
+    stats["latency_worst"] = worst
     if stats["assert"] > 10:
         problems.append(f"{stats['assert'] - 10} more assert lines")
-    lost = [key for key in sends if key not in delivers and not excused(key)]
-    stats["excused"] += sum(1 for key in sends if key not in delivers and excused(key))
-    extra = [key for key in delivers if key not in sends]
+    # Unicast frames must reach their destination, and group frames some
+    # endpoint. Which endpoints a flood must reach is the checker's rule once.
+    reached = {copy[:4] for copy in delivers}
+    at_destination = {copy[:4] for copy in delivers if copy[1] == copy[4]}
+    lost = [key for key in sends if not excused(key) and
+            (key not in reached if key[1] in GROUPS else key not in at_destination)]
+    stats["excused"] += sum(1 for key in sends if key not in reached and excused(key))
+    extra = sorted({copy[:4] for copy in delivers if copy[:4] not in sends})
     for key in lost[:10]:
         problems.append("sent, never delivered: {} to {} {} index {}".format(*key))
     if len(lost) > 10:
@@ -205,12 +386,16 @@ def main():
                         help="a stand-in mbeya_top to build the two-card bench against, without primitives or binds")
     parser.add_argument("--trace-only", type=Path, help="check an existing trace against the stimulus, no simulation")
     parser.add_argument("--build-only", action="store_true", help="build the bench for the case's image and stop")
+    parser.add_argument("--binary-name", action="store_true",
+                        help="print the name of the binary that the case runs on and stop")
     parser.add_argument("--no-build", action="store_true",
                         help="run the binary already built, even if a source changed since (for runs side by side)")
     parser.add_argument("--coverage", action="store_true",
                         help="build with line coverage in its own folder and write <case>.coverage.dat beside the trace")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the testbench's own checks fail (for planted faults)")
+    parser.add_argument("--expect-rule", metavar="RULE",
+                        help="pass only if the checker failed the trace under RULE (for planted faults)")
     parser.add_argument("--expect-assert", metavar="NAME", action="append", default=[],
                         help="pass only if the bench raised assertion NAME (for planted faults)")
     args = parser.parse_args()
@@ -228,15 +413,19 @@ def main():
         print(f"{verdict} {case}: trace {args.trace_only.name}, own checks {len(problems)} problems, "
               f"checker exit {check.returncode}")
         return 0 if verdict == "PASS" else 1
+    image = image_of(stim)
+    if args.binary_name:
+        print(f"{args.top}_{image_name(image)}")
+        return 0
     build_dir = args.build.resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
-    image = image_of(stim)
     binary = build(args.top, image, build_dir, args.stand_in, reuse=args.no_build, coverage=args.coverage)
     if args.build_only:
         return 0
 
     # Planted runs get their own file names, so that they can run beside the clean one
     run_name = "+".join([case] + args.plusarg)
+    plusargs = CASE_PLUSARGS.get(case, []) + args.plusarg
     commands = build_dir / f"{run_name}.cmd"
     trace = build_dir / f"{run_name}.trace"
     log = build_dir / f"{run_name}.log"
@@ -257,7 +446,7 @@ def main():
     with open(log, "w") as handle:
         try:
             result = subprocess.run([str(binary), f"+cmd={commands}", f"+trace={trace}"] +
-                                    [f"+{p}" for p in args.plusarg] + extra,
+                                    [f"+{p}" for p in plusargs] + extra,
                                     stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
             if result.returncode != 0:
                 failed.append(f"simulation exited with {result.returncode}")
@@ -278,6 +467,43 @@ def main():
         missing = sorted(wanted - offsets.get(port, set()))
         if missing:
             failed.append(f"resume offsets never reached at {port}: " + " ".join(str(v) for v in missing))
+
+    counters, lookups = bench_report(log) if args.top == "cards" else ({}, {})
+    busy = [f"{port} {name} {value}" for (port, name), value in sorted(counters.items()) if value]
+    if busy:
+        print(f"run_tb: {case}: counters " + ", ".join(busy))
+    for card, (once, four, cycles) in sorted(lookups.items()):
+        print(f"run_tb: {case}: card {card} lookups {once} in one cycle, {four} inputs within four cycles, "
+              f"{cycles} cycles at most")
+    switch_cards = [card for card, name in zip("AB", image) if name == "switch"] if args.top == "cards" else []
+    entries = table_entries(log) if switch_cards else {}
+    if switch_cards and not entries:
+        failed.append("the bench printed no table entries of the switch cards")
+    failed += check_learning(stim, image, entries, trace, aging(plusargs)) if entries else []
+    load = output_load(trace) if switch_cards else {}
+    for port, entry in sorted(load.items()):
+        if port[0] in switch_cards and entry["last"] is not None and entry["last"] > entry["first"]:
+            span = (entry["last"] - entry["first"]) / 8000
+            print(f"run_tb: {case}: {port} sent {entry['frames']} data frames, busy {100 * entry['busy'] / span:.1f}% "
+                  f"of the {span / 125:.1f} us from its first to its last data mPacket")
+    if case in REQUIRED_NO_PAUSE:
+        for port, entry in sorted(load.items()):
+            if port[0] in switch_cards and entry["pause"]:
+                failed.append(f"requirement failed: {port} sent {entry['pause']} PAUSE frames")
+    for port, name, least, most in REQUIRED_COUNTERS.get(case, []):
+        value = counters.get((port, name))
+        if value is None:
+            failed.append(f"requirement failed: the bench printed no {name} counter of {port}")
+        elif (least is not None and value < least) or (most is not None and value > most):
+            failed.append(f"requirement failed: {port} {name} is {value}, wanted "
+                          + (f"{least}" if least == most else f"at least {least}" if most is None
+                             else f"{least} to {most}"))
+    if case in REQUIRED_LOOKUPS:
+        card, wanted = REQUIRED_LOOKUPS[case]
+        reached = lookups.get(card, (0, 0, 0))[1]
+        if reached < wanted:
+            failed.append(f"requirement failed: at most {reached} inputs of card {card} asked the table "
+                          f"within four cycles, wanted {wanted}")
 
     checker_failed = False
     if not args.checker.exists():
@@ -314,6 +540,16 @@ def main():
             print(f"FAIL {run_name}: {item}")
         return 1 if missing or crashed else 0
 
+    if args.expect_rule:
+        hits = [line for line in violations if rule_of(line) == args.expect_rule] if args.checker.exists() else []
+        crashed = [item for item in failed if item.startswith("simulation")]
+        if hits and not crashed:
+            print(f"CAUGHT {run_name}: {hits[0]}")
+            return 0
+        print(f"MISSED {run_name}: the checker found no {args.expect_rule} violation; " +
+              ("; ".join(failed[:3]) or "no fault seen"))
+        return 1
+
     if args.expect_fail:
         caught = bool(problems) or checker_failed or any("simulation" in item for item in failed)
         verdict = "CAUGHT" if caught else "MISSED"
@@ -325,7 +561,11 @@ def main():
     if stats.get("excused"):
         summary += f", {stats['excused']} lost or repeated across a reset"
     if stats.get("latency_count"):
-        summary += f", latency max {stats['latency_max']:.1f} ns over {stats['latency_count']} frames"
+        summary += (f", latency max {stats['latency_max']:.1f} ns over {stats['latency_count']} frames "
+                    f"({stats['latency_worst']})")
+    judged = re.search(r"worst latency (\d+) ps", log.read_text()) if log.exists() else None
+    if judged:
+        summary += f", worst without an exemption {int(judged.group(1)) / 1000:.1f} ns"
     if failed:
         print(f"FAIL {summary}")
         for item in failed:

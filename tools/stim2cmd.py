@@ -7,6 +7,9 @@ import sys
 
 CMD_IMAGE, CMD_DURATION, CMD_PPM, CMD_FRAME = 1, 2, 3, 4
 CMD_PAUSE, CMD_FLIP, CMD_CLOCK_STOP, CMD_RESET = 5, 6, 7, 8
+CMD_DISABLE, CMD_TABLE = 9, 10
+IMAGES = {"bridge": 1, "switch": 2}
+GROUPS = {"bcast": 16, "mcast": 17}
 DOMAINS = {"core": 0, "pll": 1, "host": 2, "config": 3}
 DOMAINS.update({f"rx{n}": 8 + n for n in range(8)})
 CLASSES = {"bulk": 0, "express": 1}
@@ -29,7 +32,13 @@ def port_code(name):
 
 
 def port_name(code):
+    if code >= 16:
+        return [name for name, value in GROUPS.items() if value == code][0]
     return f"{'AB'[code // 8]}.{code % 8}"
+
+
+def destination_code(name):
+    return GROUPS[name] if name in GROUPS else endpoint_code(name)
 
 
 def endpoint_code(name):
@@ -71,6 +80,8 @@ def length_range(text):
 
 def parse(lines):
     image = None
+    disabled = set()
+    table = []
     duration = None
     ppm = {}
     offers = []
@@ -83,9 +94,24 @@ def parse(lines):
         what, args = words[0], words[1:]
         try:
             if what == "image":
-                if args not in (["bridge"], ["switch"]):
-                    raise StimError("image is bridge or switch")
-                image = 1 if args[0] == "bridge" else 2
+                if len(args) == 1 and args[0] in IMAGES:
+                    image = (IMAGES[args[0]], IMAGES[args[0]])
+                else:
+                    named = dict(word.split("=", 1) for word in args if "=" in word)
+                    if len(args) != 2 or sorted(named) != ["A", "B"] or not set(named.values()) <= set(IMAGES):
+                        raise StimError("image is bridge, switch, or A=IMAGE B=IMAGE")
+                    image = (IMAGES[named["A"]], IMAGES[named["B"]])
+            elif what == "disable":
+                if len(args) != 1:
+                    raise StimError("disable takes one port")
+                disabled.add(port_code(args[0]))
+            elif what == "table":
+                if len(args) != 3 or args[0] not in ("A", "B"):
+                    raise StimError("table takes a card, an endpoint and port=N")
+                opt = options(args[2:], ("port",))
+                if not 0 <= int(opt["port"]) <= 7:
+                    raise StimError("table port is 0 to 7")
+                table.append(("AB".index(args[0]), endpoint_code(args[1]), int(opt["port"])))
             elif what == "duration_us":
                 duration = picoseconds(args[0])
             elif what == "ppm":
@@ -95,7 +121,7 @@ def parse(lines):
                 target = 16 + "AB".index(args[0]) if args[0] in ("A", "B") else endpoint_code(args[0])
                 ppm[target] = value
             elif what in ("flow", "frame"):
-                src, dst = endpoint_code(args[0]), endpoint_code(args[1])
+                src, dst = endpoint_code(args[0]), destination_code(args[1])
                 if args[2] not in CLASSES:
                     raise StimError(f"class {args[2]!r}")
                 cls = CLASSES[args[2]]
@@ -152,7 +178,9 @@ def parse(lines):
         raise StimError("no image statement")
     if duration is None:
         raise StimError("no duration_us statement")
-    if image == 1:
+    if image == (1, 1):
+        if disabled or table:
+            raise StimError("disable and table statements need a switch card")
         for src, dst, *_ in offers:
             if (src < 8 and dst != src + 12) or (src >= 8 and dst != src - 12):
                 raise StimError(f"bridge flows run from A.n to B.(n+4) or back, not {port_name(src)} to "
@@ -160,11 +188,26 @@ def parse(lines):
     for src, dst, *_ in offers:
         if src == dst:
             raise StimError("a flow needs two endpoints")
+
+    # A flood must not circle between two switch cards
+    if image == (2, 2):
+        links = [n for n in range(4) if 4 + n not in disabled and 8 + n not in disabled]
+        if len(links) > 1:
+            raise StimError(f"{len(links)} enabled links join the two switch cards, where one is allowed")
+    for card, _, port in table:
+        if image[card] != 2:
+            raise StimError(f"card {'AB'[card]} is a bridge and has no address table")
+        if 8 * card + port in disabled:
+            raise StimError(f"a table entry points at disabled port {port_name(8 * card + port)}")
+    for port in sorted(disabled):
+        commands.append((CMD_DISABLE, port))
+    for card, address, port in table:
+        commands.append((CMD_TABLE, card, address, port))
     return image, duration, ppm, offers, commands
 
 
 def command_lines(image, duration, ppm, offers, commands):
-    rows = [(CMD_IMAGE, image), (CMD_DURATION, duration)]
+    rows = [(CMD_IMAGE, *image), (CMD_DURATION, duration)]
     for target, value in sorted(ppm.items()):
         rows.append((CMD_PPM, target, int(round(value))))
 

@@ -150,6 +150,12 @@ module llr_endpoint #(
   bit plant_stuck_resync = $test$plusargs("plant_stuck_resync");
   bit plant_slow_clock = $test$plusargs("plant_slow_clock");
 
+  // Planted fault for the checker's order rule: at A.2 the deliver line of bulk
+  // frame 3 from A.0 is written after the next one from A.0, while the endpoint
+  // itself still sees the frames in order
+  bit plant_deliver_swap = PORT == 2 && $test$plusargs("plant_deliver_swap");
+  string held_line = "";
+
   // Transmit faults aimed at the tenth express frame after time zero, for the
   // monitors of the harness wires
   bit plant_short_preamble = $test$plusargs("plant_short_preamble");
@@ -329,7 +335,7 @@ module llr_endpoint #(
       pkt_gap_class = c;
       trace($sformatf("send %s dst=%s class=%s index=%0d len=%0d", me, port_name(o.dst),
                       class_name(c), o.index, o.len));
-      first_sent[flow_key(PORT, c, o.index)] = now_ps();
+      first_sent[flow_key(PORT, o.dst, c, o.index)] = now_ps();
     end
   endfunction
 
@@ -538,36 +544,49 @@ module llr_endpoint #(
   endfunction
 
   // A repeat or a gap is allowed only for frames sent before a link-state reset
-  function automatic bit order_excused(int src, int c, int want, int got);
-    if (((got - want) & 65535) >= 32768) return reset_excuses(src, c, got);
+  function automatic bit order_excused(int src, int dst, int c, int want, int got);
+    if (((got - want) & 65535) >= 32768) return reset_excuses(src, dst, c, got);
     for (int i = want; i != got; i = (i + 1) & 65535)
-      if (!reset_excuses(src, c, i)) return 0;
+      if (!reset_excuses(src, dst, c, i)) return 0;
     return 1;
   endfunction
 
+  // Flood copies reach endpoints that are not their destination, so the
+  // destination comes from the DA and order is kept per source, destination
+  // and class
   function automatic void deliver(int c, bytes_t frame, int len);
-    int src, index, key;
+    int src, dst, index, key;
     bit ok;
     bytes_t want;
     string line;
     src = frame[8 + 14];
+    dst = dst_of(frame, 8);
     index = frame[8 + 16] | (int'(frame[8 + 17]) << 8);
-    ok = src < 16 && frame[8 + 15] == c;
+    ok = src < 16 && dst >= 0 && frame[8 + 15] == c;
     if (ok) begin
-      want = frame_bytes(src, PORT, c, index, len);
+      want = frame_bytes(src, dst, c, index, len);
       for (int i = 0; i < len - 4; i++)
         if (frame[8 + i] != want[i]) ok = 0;
     end
-    line = $sformatf("deliver %s src=%s class=%s index=%0d len=%0d ok=%0d", me, port_name(src & 15),
-                     class_name(c), index, len, ok);
+    line = $sformatf("deliver %s src=%s%s class=%s index=%0d len=%0d ok=%0d", me, port_name(src & 15),
+                     (dst >= 0 && dst != PORT) ? {" dst=", port_name(dst)} : "", class_name(c), index, len, ok);
     if (!ok) line = {line, " hex=", hex(frame, 8, len - 4)};
-    trace(line);
+    if (plant_deliver_swap && src == 0 && c == 0 && index == 3 && held_line == "") begin
+      held_line = line;
+    end else begin
+      trace(line);
+      if (held_line != "" && src == 0 && c == 0) begin
+        trace(held_line);
+        held_line = "";
+        plant_deliver_swap = 0;
+      end
+    end
     delivered++;
     if (!ok) fail("deliver_content", {me, " frame bytes differ from the frame contents"});
-    key = src * 2 + c;
-    if (next_index.exists(key) && next_index[key] != index && !order_excused(src, c, next_index[key], index))
-      fail("deliver_order", $sformatf("%s from %s %s index %0d, wanted %0d", me, port_name(src & 15),
-                                      class_name(c), index, next_index[key]));
+    key = ((src & 15) * DSTS + dst_slot(dst)) * 2 + c;
+    if (next_index.exists(key) && next_index[key] != index && !order_excused(src, dst, c, next_index[key], index))
+      fail("deliver_order", $sformatf("%s from %s to %s %s index %0d, wanted %0d", me, port_name(src & 15),
+                                      port_name(dst_slot(dst)), class_name(c), index, next_index[key]));
     next_index[key] = index + 1;
   endfunction
 

@@ -147,7 +147,7 @@ module llr_wire #(
   endfunction
 
   function automatic void key_seen(longint start);
-    int k = frame_key(body[22], body[23], body[24] | (int'(body[25]) << 8));
+    int k = frame_key(body[22], dst_of(body, 8), body[23], body[24] | (int'(body[25]) << 8));
     cur_key = k;
     cur_keyed = 1;
     if (SRC >= 0) note_tx_start(SRC, k, start, busy_before);

@@ -115,6 +115,42 @@ module tb_reg_watch (
   end
 endmodule
 
+// Lookup contention and latency at the address table, for the switch's latency cases
+module tb_lookup_watch (
+  input logic       clk,
+  input logic       rst,
+  input logic [7:0] lookup_valid,
+  input logic [7:0] result_valid
+);
+  import tb_pkg::*;
+
+  int       card;
+  int       asked_at[8];
+  int       cycle = 0;
+  bit [7:0] recent[4] = '{0, 0, 0, 0};
+
+  initial card = card_of($sformatf("%m"));
+
+  always @(posedge clk) begin
+    bit [7:0] window;
+    cycle++;
+    if (rst || !started) begin
+      recent = '{0, 0, 0, 0};
+    end else begin
+      recent = '{recent[1], recent[2], recent[3], lookup_valid};
+      window = recent[0] | recent[1] | recent[2] | recent[3];
+      if ($countones(lookup_valid) > lookups_at_once[card]) lookups_at_once[card] = $countones(lookup_valid);
+      if ($countones(window) > lookups_in_four[card]) lookups_in_four[card] = $countones(window);
+      for (int i = 0; i < 8; i++) begin
+        if (result_valid[i] && cycle - asked_at[i] > lookup_cycles[card]) lookup_cycles[card] = cycle - asked_at[i];
+        if (lookup_valid[i]) asked_at[i] = cycle;
+      end
+    end
+  end
+endmodule
+
+bind address_table tb_lookup_watch tb_lookups (.clk(clk), .rst(rst), .lookup_valid(lookup_valid),
+                                               .result_valid(result_valid));
 bind host_regs tb_reg_watch tb_watch (.clk(clk), .rst(rst), .read(reg_read), .rvalid(reg_rvalid));
 bind tx_path tb_tx_watch tb_watch (.clk(clk), .rst(rst), .waiting(waiting_for_last), .xoff(xoff), .port(PORT));
 bind rgmii_tx tb_underrun_watch tb_watch (.clk(tx_clk), .rst(tx_reset), .have_word(have_word), .load(load),

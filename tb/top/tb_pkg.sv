@@ -12,6 +12,12 @@ package tb_pkg;
   localparam int CMD_FLIP       = 6;
   localparam int CMD_CLOCK_STOP = 7;
   localparam int CMD_RESET      = 8;
+  localparam int CMD_DISABLE    = 9;
+  localparam int CMD_TABLE      = 10;
+
+  // Destinations that are not one endpoint
+  localparam int DST_BCAST = 16;
+  localparam int DST_MCAST = 17;
 
   localparam int DOMAIN_CORE = 0;
   localparam int DOMAIN_PLL  = 1;
@@ -50,6 +56,7 @@ package tb_pkg;
 
   cmd_t   cmds[$];
   int     image = 1;
+  int     card_image[2] = '{1, 1};
   longint duration = 64'd100_000_000;
 
   // Trace state. Lines before the links are up are held back and written
@@ -68,6 +75,8 @@ package tb_pkg;
   longint quiet_to[2][$];
 
   function automatic string port_name(int code);
+    if (code == DST_BCAST) return "bcast";
+    if (code == DST_MCAST) return "mcast";
     return $sformatf("%s.%0d", (code >= 8) ? "B" : "A", code % 8);
   endfunction
 
@@ -142,7 +151,11 @@ package tb_pkg;
       c.kind = int'(v[0]);
       for (int i = 0; i < 8; i++) c.f[i] = v[i + 1];
       cmds.push_back(c);
-      if (c.kind == CMD_IMAGE) image = int'(c.f[0]);
+      if (c.kind == CMD_IMAGE) begin
+        card_image[0] = int'(c.f[0]);
+        card_image[1] = c.f[1] != 0 ? int'(c.f[1]) : int'(c.f[0]);
+        image = card_image[0];
+      end
       if (c.kind == CMD_DURATION) duration = c.f[0];
     end
     $fclose(fd);
@@ -165,12 +178,30 @@ package tb_pkg;
   longint state_resets[$];
   longint first_sent[int];
 
-  function automatic int flow_key(int src, int cls, int index);
-    return ((src & 15) * 2 + (cls & 1)) * 65536 + (index & 65535);
+  // Destinations 0 to 17, and 18 for a DA that is none of ours
+  localparam int DSTS = 19;
+
+  function automatic int dst_slot(int dst);
+    return (dst >= 0 && dst < DSTS - 1) ? dst : DSTS - 1;
   endfunction
 
-  function automatic bit reset_excuses(int src, int cls, int index);
-    int key = flow_key(src, cls, index);
+  function automatic int flow_key(int src, int dst, int cls, int index);
+    return (((src & 15) * DSTS + dst_slot(dst)) * 2 + (cls & 1)) * 65536 + (index & 65535);
+  endfunction
+
+  // Destination code from the DA of a received frame, -1 if it is none of ours
+  function automatic int dst_of(bytes_t b, int at);
+    if (b[at] == 8'hFF && b[at + 1] == 8'hFF && b[at + 2] == 8'hFF && b[at + 3] == 8'hFF &&
+        b[at + 4] == 8'hFF && b[at + 5] == 8'hFF) return DST_BCAST;
+    if (b[at] == 8'h03 && b[at + 1] == 0 && b[at + 2] == 0 && b[at + 3] == 0 && b[at + 4] == 0 &&
+        b[at + 5] == 0) return DST_MCAST;
+    if (b[at] == 8'h02 && b[at + 1] == 0 && b[at + 2] == 0 && b[at + 3] == 0 && b[at + 4] < 2 && b[at + 5] < 8)
+      return b[at + 4] * 8 + b[at + 5];
+    return -1;
+  endfunction
+
+  function automatic bit reset_excuses(int src, int dst, int cls, int index);
+    int key = flow_key(src, dst, cls, index);
     if (!first_sent.exists(key)) return 0;
     foreach (state_resets[i])
       if (first_sent[key] < state_resets[i] && state_resets[i] <= now_ps()) return 1;
@@ -269,6 +300,12 @@ package tb_pkg;
           8'h02, 8'h00, 8'h00, 8'h00, byte'(src / 8), byte'(src % 8),
           8'h88, 8'hB5,
           byte'(src), byte'(cls), byte'(index), byte'(index >> 8)};
+    if (dst == DST_BCAST) for (int k = 0; k < 6; k++) b[k] = 8'hFF;
+    if (dst == DST_MCAST) begin
+      b[0] = 8'h03;
+      b[4] = 8'h00;
+      b[5] = 8'h00;
+    end
     for (int k = 4; k < len - 18; k++) b.push_back(byte'(7 * index + 13 * k + src));
     return b;
   endfunction
@@ -328,8 +365,8 @@ package tb_pkg;
       end
   endfunction
 
-  // Latency bookkeeping: key is (source endpoint, class, index mod 4096)
-  localparam int KEYS = 16 * 2 * 4096;
+  // Latency bookkeeping: key is (source endpoint, destination, class, index mod 4096)
+  localparam int KEYS = 16 * DSTS * 2 * 4096;
   longint rx_start[2][int];
   longint rx_end[2][int];
   int     rx_port[2][int];
@@ -339,13 +376,19 @@ package tb_pkg;
   bit     latency_on = 0;
   longint latency_max = 0;
 
+  // Address table lookups: most in one cycle, most inputs within four cycles
+  // (one round of issue slots), and the longest request to result in cycles
+  int     lookups_at_once[2] = '{0, 0};
+  int     lookups_in_four[2] = '{0, 0};
+  int     lookup_cycles[2] = '{0, 0};
+
   // Inferred queue threshold: the queue crosses before its PAUSE can leave,
   // by at most one maximum frame time, so the window opens that much earlier.
   localparam longint XOFF_LEAD = 64'd13_000_000;
   localparam longint LATENCY_LIMIT = 64'd600_000;
 
-  function automatic int frame_key(int src, int cls, int index);
-    return ((src & 15) * 2 + (cls & 1)) * 4096 + (index & 4095);
+  function automatic int frame_key(int src, int dst, int cls, int index);
+    return (((src & 15) * DSTS + dst_slot(dst)) * 2 + (cls & 1)) * 4096 + (index & 4095);
   endfunction
 
   function automatic void note_rx_start(int port, int key, longint at);

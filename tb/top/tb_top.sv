@@ -3,7 +3,8 @@
 `include "tb_hooks.svh"
 
 module tb_top #(
-  parameter int IMAGE = 1
+  parameter int IMAGE_A = 1,
+  parameter int IMAGE_B = 1
 );
   import tb_pkg::*;
 
@@ -27,7 +28,7 @@ module tb_top #(
   wire  [1:0]  usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   wire  [7:0]  usb_data_a, usb_data_b;
 
-  mbeya_top #(.IMAGE(IMAGE)) card_a (
+  mbeya_top #(.IMAGE(IMAGE_A)) card_a (
     .osc_clk(osc_clk[0]),
     .rgmii_rxc(rxc[0]), .rgmii_rxd(rxd[0]), .rgmii_rx_ctl(rx_ctl[0]),
     .rgmii_txc(txc[0]), .rgmii_txd(txd[0]), .rgmii_tx_ctl(tx_ctl[0]),
@@ -35,7 +36,7 @@ module tb_top #(
     .usb_clk(usb_clk[0]), .usb_data(usb_data_a), .usb_rxf_n(usb_rxf_n[0]), .usb_txe_n(usb_txe_n[0]),
     .usb_rd_n(usb_rd_n[0]), .usb_wr_n(usb_wr_n[0]), .usb_oe_n(usb_oe_n[0]), .usb_siwu_n(usb_siwu_n[0]));
 
-  mbeya_top #(.IMAGE(IMAGE)) card_b (
+  mbeya_top #(.IMAGE(IMAGE_B)) card_b (
     .osc_clk(osc_clk[1]),
     .rgmii_rxc(rxc[1]), .rgmii_rxd(rxd[1]), .rgmii_rx_ctl(rx_ctl[1]),
     .rgmii_txc(txc[1]), .rgmii_txd(txd[1]), .rgmii_tx_ctl(tx_ctl[1]),
@@ -118,6 +119,15 @@ module tb_top #(
   localparam int REG_STATUS = 16'h000C;
   localparam int REG_PHY_RESET = 16'h0010;
   localparam int CARD_ID = 32'h4D4C4C52;
+  localparam int REG_TABLE_CMD = 16'h2000;
+  localparam int REG_TABLE_MAC_LO = 16'h2004;
+  localparam int REG_TABLE_MAC_HI = 16'h2008;
+  localparam int REG_TABLE_AGE = 16'h200C;
+  localparam int REG_TABLE_TICK = 16'h2010;
+  localparam int TABLE_START = 32'h8000_0000;
+  localparam int TABLE_REFUSED = 32'h4000_0000;
+  localparam int TABLE_OP_READ = 0;
+  localparam int TABLE_OP_WRITE = 1;
 
   function automatic int port_ctrl(int port);
     return 16'h1000 + 16'h100 * port;
@@ -141,8 +151,19 @@ module tb_top #(
     return card == 0 ? host_a.answered(ticket) : host_b.answered(ticket);
   endfunction
 
+  function automatic bit answer_ok(int card, int ticket);
+    return card == 0 ? host_a.answer_ok[ticket] : host_b.answer_ok[ticket];
+  endfunction
+
   function automatic int unsigned answer(int card, int ticket);
     return card == 0 ? host_a.answer[ticket] : host_b.answer[ticket];
+  endfunction
+
+  // Set of an endpoint address, with the address read as a 48-bit number
+  // whose first byte is the most significant
+  function automatic int table_set(int endpoint);
+    bit [47:0] a = {8'h02, 8'h00, 8'h00, 8'h00, 8'(endpoint / 8), 8'(endpoint % 8)};
+    return int'(a[9:0] ^ a[19:10] ^ a[29:20] ^ a[39:30] ^ {2'b00, a[47:40]});
   endfunction
 
   function automatic bit status_up(int unsigned status);
@@ -166,17 +187,66 @@ module tb_top #(
   end
 
   // One bring-up process per card. A planted fault leaves the PHYs of card A
-  // in reset, so that no link can come up.
+  // in reset, so that no link can come up. Ports are disabled and static
+  // table entries written before time zero, each entry read back through the
+  // same registers.
   for (genvar c = 0; c < 2; c++) begin : bring_up
+    localparam int CARD_IMAGE = c ? IMAGE_B : IMAGE_A;
     int unsigned status = 0;
-    int ticket;
+    int unsigned value, entry;
+    int ticket, index, endpoint, scaled;
+    longint deadline;
 
     initial begin
       wait (go);
       #(1_000_000);
       if (!(plant_phy_held && c == 0)) write_reg(c, REG_PHY_RESET, 0);
       expect_reg(c, REG_ID, CARD_ID, "ID after power-up");
-      expect_reg(c, REG_IMAGE, IMAGE, "IMAGE after power-up");
+      expect_reg(c, REG_IMAGE, CARD_IMAGE, "IMAGE after power-up");
+
+      // Scaled aging, given by the runner for the aging case
+      if (CARD_IMAGE == 2 && $value$plusargs("table_tick=%d", scaled)) write_reg(c, REG_TABLE_TICK, scaled);
+      if (CARD_IMAGE == 2 && $value$plusargs("table_age=%d", scaled)) write_reg(c, REG_TABLE_AGE, scaled);
+
+      foreach (cmds[i])
+        if (cmds[i].kind == CMD_DISABLE && cmds[i].f[0] / 8 == c)
+          write_reg(c, port_ctrl(int'(cmds[i].f[0]) % 8), 32'h0);
+
+      foreach (cmds[i])
+        if (cmds[i].kind == CMD_TABLE && cmds[i].f[0] == c) begin
+          endpoint = int'(cmds[i].f[1]);
+          index = 4 * table_set(endpoint);
+          entry = 32'hC000_0000 | (int'(cmds[i].f[2]) << 16) | ((endpoint % 8) << 8) | (endpoint / 8);
+
+          // Wait for the clear after reset, write the entry into way 0, read it back
+          for (int step = 0; step < 3; step++) begin
+            if (step == 1) begin
+              write_reg(c, REG_TABLE_MAC_LO, 32'h0000_0002);
+              write_reg(c, REG_TABLE_MAC_HI, entry);
+              write_reg(c, REG_TABLE_CMD, TABLE_START | (TABLE_OP_WRITE << 28) | index);
+            end
+            if (step == 2) begin
+              write_reg(c, REG_TABLE_MAC_LO, 32'h0);
+              write_reg(c, REG_TABLE_MAC_HI, 32'h0);
+              write_reg(c, REG_TABLE_CMD, TABLE_START | (TABLE_OP_READ << 28) | index);
+            end
+            deadline = now_ps() + 64'd200_000_000;
+            value = TABLE_START;
+            while ((value & TABLE_START) && now_ps() < deadline) begin
+              ticket = read_reg(c, REG_TABLE_CMD);
+              while (!answered(c, ticket)) #(100_000);
+              value = answer(c, ticket);
+            end
+            if (value & TABLE_START)
+              fail("table_write", $sformatf("card %s TABLE_CMD still busy after 200 us", c ? "B" : "A"));
+            if (step == 1 && (value & TABLE_REFUSED))
+              fail("table_write", $sformatf("card %s refused the entry of %s at index 0x%03x", c ? "B" : "A",
+                                            port_name(endpoint), index));
+          end
+          expect_reg(c, REG_TABLE_MAC_LO, 32'h0000_0002, "table entry read back, address bytes 0 to 3");
+          expect_reg(c, REG_TABLE_MAC_HI, entry, "table entry read back, valid, static, port and bytes 4 and 5");
+        end
+
       while (!status_up(status) && now_ps() < link_limit) begin
         #(2_000_000);
         ticket = read_reg(c, REG_STATUS);
@@ -481,13 +551,31 @@ module tb_top #(
   end
 `endif
 
+  localparam int COUNTER_INDEX[5] = '{6, 11, 22, 23, 28};
+  localparam string COUNTER_NAME[5] = '{"rx_refused", "tx_stomped", "dropped_in_resync", "stall_stomps",
+                                        "dropped_empty_mask"};
+  int    tickets[$];
+  int    ticket_cards[$];
+  string ticket_names[$];
+  string entry_lines[$];
+  int    entry_ticket, entry_low, entry_high;
+  bit    command_done;
+
+  function automatic bit sends_from(int endpoint);
+    foreach (cmds[i])
+      if (cmds[i].kind == CMD_FRAME && cmds[i].f[0] == endpoint) return 1;
+    return 0;
+  endfunction
+
   initial begin
     string cmd_path, trace_path;
     int stop_us;
     if (!$value$plusargs("cmd=%s", cmd_path) || !$value$plusargs("trace=%s", trace_path))
       $fatal(1, "tb_top: +cmd=FILE and +trace=FILE are required");
     if (!load_commands(cmd_path)) $fatal(1, "tb_top: cannot read %s", cmd_path);
-    if (image != IMAGE) $fatal(1, "tb_top: the stimulus is for image %0d, this build is %0d", image, IMAGE);
+    if (card_image[0] != IMAGE_A || card_image[1] != IMAGE_B)
+      $fatal(1, "tb_top: the stimulus is for images %0d and %0d, this build is %0d and %0d",
+             card_image[0], card_image[1], IMAGE_A, IMAGE_B);
     trace_fd = $fopen(trace_path, "w");
     if (trace_fd == 0) $fatal(1, "tb_top: cannot write %s", trace_path);
     go = 1;
@@ -541,9 +629,49 @@ module tb_top #(
     if ($value$plusargs("stop_us=%d", stop_us) && longint'(stop_us) * 1_000_000 < duration)
       duration = longint'(stop_us) * 1_000_000;
     #(duration);
+
+    // Counters that the switch cases are judged on, read while traffic may still run
+    for (int card = 0; card < 2; card++)
+      if (card_image[card] == 2)
+        for (int port = 0; port < 8; port++)
+          foreach (COUNTER_INDEX[k]) begin
+            tickets.push_back(read_reg(card, 16'h1040 + 16'h100 * port + 4 * COUNTER_INDEX[k]));
+            ticket_names.push_back($sformatf("%s %s", port_name(8 * card + port), COUNTER_NAME[k]));
+            ticket_cards.push_back(card);
+          end
+    foreach (tickets[i])
+      while (!answered(ticket_cards[i], tickets[i])) #(100_000);
+
+    // Every way of the set of each sending endpoint, on every switch card
+    for (int card = 0; card < 2; card++)
+      if (card_image[card] == 2)
+        for (int endpoint = 0; endpoint < 16; endpoint++)
+          if (sends_from(endpoint))
+            for (int way = 0; way < 4; way++) begin
+              write_reg(card, REG_TABLE_CMD, TABLE_START | (TABLE_OP_READ << 28) | (4 * table_set(endpoint) + way));
+              command_done = 0;
+              while (!command_done) begin
+                entry_ticket = read_reg(card, REG_TABLE_CMD);
+                while (!answered(card, entry_ticket)) #(100_000);
+                command_done = !(answer(card, entry_ticket) & TABLE_START) || !answer_ok(card, entry_ticket);
+              end
+              entry_low = read_reg(card, REG_TABLE_MAC_LO);
+              entry_high = read_reg(card, REG_TABLE_MAC_HI);
+              while (!answered(card, entry_high)) #(100_000);
+              entry_lines.push_back($sformatf("entry %s %s way=%0d low=0x%08x high=0x%08x", card ? "B" : "A",
+                                              port_name(endpoint), way, answer(card, entry_low),
+                                              answer(card, entry_high)));
+            end
+
     finish = 1;
     #1;
     $display("tb_top: %0d assertions failed, worst latency %0d ps", assert_count, latency_max);
+    foreach (tickets[i]) $display("counter %s %0d", ticket_names[i], answer(ticket_cards[i], tickets[i]));
+    foreach (entry_lines[i]) $display("%s", entry_lines[i]);
+    for (int card = 0; card < 2; card++)
+      if (card_image[card] == 2)
+        $display("lookups %s: %0d in one cycle, %0d inputs within four cycles, %0d cycles at most to the result",
+                 card ? "B" : "A", lookups_at_once[card], lookups_in_four[card], lookup_cycles[card]);
     report_resume_offsets();
     close_trace();
     $finish;
