@@ -17,7 +17,12 @@ record-bridge record-switch: record-%:
 	    $(PYTHON) tools/check_crossings.py --report $$dir/report.json $(CROSSING_ARGS) \
 	        --hold core_clk,tx_clk --sdf $$dir/routed.sdf --netlist $$dir/routed.json --lpf $(LPF) \
 	        --false-write 'u_rgmii_tx\.store\.=serializer store, rgmii_tx overlap assertion' \
-	        > runs/$*/crossings-seed$$seed.txt 2>&1 || true; \
+	        > $$dir/crossings.txt 2>&1 || true; \
+	    { grep -v '^hold path' $$dir/crossings.txt; \
+	      echo "worst hold paths of $$(grep -c '^hold path' $$dir/crossings.txt) (every violated one, then the five least slack):"; \
+	      grep '^hold path.*VIOLATED' $$dir/crossings.txt; \
+	      grep '^hold path' $$dir/crossings.txt | grep -v 'false path' | sort -g -k7 | head -5; } \
+	        > runs/$*/crossings-seed$$seed.txt; \
 	done
 	$(PYTHON) tools/placement_png.py --routed $(BUILD)/pnr/$*-seed1/routed.json runs/$*/placement.png \
 	    --title "$* image, seed 1, cells by unit"

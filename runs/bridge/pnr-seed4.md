@@ -2,10 +2,10 @@
 
 | Resource | Used | Available |
 |---|---|---|
-| TRELLIS_COMB | 64967 | 83640 |
-| TRELLIS_FF | 30606 | 83640 |
-| TRELLIS_RAMW | 460 | 10455 |
-| DP16KD | 128 | 208 |
+| TRELLIS_COMB | 57775 | 83640 |
+| TRELLIS_FF | 27986 | 83640 |
+| TRELLIS_RAMW | 332 | 10455 |
+| DP16KD | 136 | 208 |
 | DCCA | 12 | 56 |
 | EHXPLLL | 1 | 4 |
 | TRELLIS_IO | 122 | 365 |
@@ -14,40 +14,56 @@
 
 | Clock | Constraint (MHz) | Achieved (MHz) | Result |
 |---|---|---|---|
-| $glbnet$core_clk | 62.50 | 66.00 | met |
-| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 162.13 | met |
-| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 189.50 | met |
-| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 159.41 | met |
-| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 145.56 | met |
-| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 171.26 | met |
-| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 161.39 | met |
-| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 161.81 | met |
-| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 165.45 | met |
-| $glbnet$tx_clk | 125.00 | 185.32 | met |
-| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 208.46 | met |
+| $glbnet$core_clk | 62.50 | 66.92 | met |
+| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 168.12 | met |
+| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 167.62 | met |
+| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 167.17 | met |
+| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 160.05 | met |
+| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 164.15 | met |
+| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 177.53 | met |
+| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 167.64 | met |
+| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 164.39 | met |
+| $glbnet$tx_clk | 125.00 | 182.52 | met |
+| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 172.38 | met |
+
+| Clock | Worst path logic (ns) | Routing (ns) | Routing share |
+|---|---|---|---|
+| core_clk | 3.10 | 11.84 | 79% |
+| rgmii_rxc[0] | 1.50 | 4.45 | 75% |
+| rgmii_rxc[1] | 1.90 | 4.07 | 68% |
+| rgmii_rxc[2] | 1.90 | 4.09 | 68% |
+| rgmii_rxc[3] | 1.29 | 4.96 | 79% |
+| rgmii_rxc[4] | 1.83 | 4.26 | 70% |
+| rgmii_rxc[5] | 1.90 | 3.74 | 66% |
+| rgmii_rxc[6] | 1.83 | 4.13 | 69% |
+| rgmii_rxc[7] | 1.29 | 4.79 | 79% |
+| tx_clk | 1.29 | 4.19 | 76% |
+| usb_clk | 2.04 | 3.76 | 65% |
+
+Wirelength: 445,114 after placement (the placer's estimate), 970,485 routed wires.
 
 | Cross-clock path (routed, not checked by nextpnr) | Max delay (ns) |
 |---|---|
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 2.00 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.59 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 1.34 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 2.48 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 2.15 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.57 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 2.44 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 3.08 |
-| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 4.86 |
-| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.11 |
-| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.29 |
-| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.09 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.66 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.40 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 2.25 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 1.35 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 1.74 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.37 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 2.25 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 3.15 |
+| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 5.50 |
+| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 2.57 |
+| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.76 |
+| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.10 |
 | posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.41 |
-| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.51 |
-| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.35 |
+| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.57 |
+| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.53 |
 | posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.17 |
-| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.07 |
-| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.76 |
-| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 4.37 |
-| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.93 |
+| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.13 |
+| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.70 |
+| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 4.23 |
+| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.98 |
 
 Hold: nextpnr's hold analysis reported no violation within any clock or between related clocks.
 

@@ -4,56 +4,92 @@ All runs use `nextpnr-ecp5 --85k --package CABGA381 --speed 7` with the
 committed LPF, the analytic placer and router2, and no `--timing-allow-fail`
 or `--lpf-allow-unconstrained` (`flow/pnr.sh`, `make pnr-bridge SEED=n`).
 nextpnr is 0.11.1 and Yosys 0.69. The per-seed excerpts are `pnr-seed1.md`
-to `pnr-seed4.md`, the crossing reports `crossings-seed1.txt` to
-`crossings-seed4.txt`, and `placement.png` is seed 1 (made with
-`tools/placement_png.py` from nextpnr's `--placed-svg`). They come from the
-netlist of the RTL at commit `a373b16`, placed with the shell floorplan
-(`flow/floorplan.py`), and were written by `make record-bridge`.
+to `pnr-seed4.md`, the crossing and hold reports `crossings-seed1.txt` to
+`crossings-seed4.txt` (every crossing, the hold summary of both directions
+between `core_clk` and `tx_clk`, and the least-slack hold paths), and
+`placement.png` is seed 1 with its cells coloured by unit (made with
+`tools/placement_png.py --routed` from the routed netlist). They come from
+the netlist of the RTL at commit `f9c2a80`, placed with the shell
+floorplan (`flow/floorplan.py`), and were written by `make record-bridge`.
+The bridge RTL has not changed since that commit up to the commit that
+last changed this record.
 
 ## Current result
 
-The netlist is that of the RTL at commit `a373b16`, which gives up the
-replay ring on a reset of a port's own link state. Every clock is met on
-seed 1, the seed that `make pnr-bridge` uses by default, and on seed 4.
-Seeds 2 and 3 miss `core_clk`. nextpnr's hold analysis reports no violation
-on any seed, and ecppack packed a bitstream on seeds 1 and 4 (nextpnr stops
-before it on the other two).
+Every clock is met on all four seeds, and so is hold between `core_clk`
+and `tx_clk`. ecppack packed a bitstream on every seed.
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `core_clk` | 62.5 | 63.44 | 61.63 (missed) | 56.94 (missed) | 66.00 |
-| `tx_clk` | 125 | 166.25 | 171.97 | 173.31 | 185.32 |
-| worst `rgmii_rxc` | 125 | 163.24 | 158.65 | 161.52 | 145.56 |
-| `usb_clk` | 60 | 174.09 | 185.87 | 166.14 | 208.46 |
+| `core_clk` | 62.5 | 64.36 | 65.80 | 64.27 | 66.92 |
+| `tx_clk` | 125 | 147.47 | 164.39 | 178.38 | 182.52 |
+| worst `rgmii_rxc` | 125 | 153.07 | 158.33 | 147.45 | 160.05 |
+| `usb_clk` | 60 | 187.90 | 191.50 | 184.60 | 172.38 |
 
-Utilization (the same netlist on every seed): 64,967 of 83,640
-TRELLIS_COMB (78%), 30,606 flip-flops, 128 of 208 DP16KD, 12 of 56 DCCA,
-460 LUT RAM cells, 122 I/O, no multiplier. Synthesis took about 6 minutes
-and each seed 18 to 21 minutes of placement and routing, with four seeds
-and other jobs sharing the machine.
+Utilization (the same netlist on every seed): 57,775 of 83,640
+TRELLIS_COMB (69%), 27,986 flip-flops, 136 of 208 DP16KD, 12 of 56 DCCA,
+332 LUT RAM cells, 122 I/O, no multiplier. At `a373b16` it was 64,967
+logic cells (78%) and 128 DP16KD; the savings are the MACs' CRC steps
+(`runs/rx/area.md`, `runs/tx/area.md`), the replay engine
+(`runs/replay/area.md`) and the statistics moved into one block RAM a port
+(`runs/host/counters.md`). Synthesis took about 13 minutes and each seed 25
+to 35 minutes, with the four seeds and up to nine other jobs sharing the
+machine.
 
-The misses are routing. On seed 3 the worst path runs from the bulk class's
-`tx_next` to the reset of its replay timer, 17.56 ns of which 2.91 ns is
-logic; on seed 2 from the registered INIT decode to the count of stale
-heads, 16.23 ns of which 3.16 ns is logic. The netlist of commit `1757ebf`,
-which differs only in the few gates of the ring give-up, met `core_clk` on
-all four seeds (64.60 to 67.61 MHz, see below), so the margin of this clock
-depends on placement and is thin. On that netlist the worst path was a
-replay ring block RAM output, about 5 ns into the cycle because its output
-register is not used, into the syndrome register of its SECDED decoder.
+The worst `core_clk` paths are still mostly routing (83% on seed 1, 2.69 ns
+of logic and 12.85 ns of routing). The margin is 1.8 to 4.4 MHz.
 
-nextpnr 0.11.1 runs a hold analysis and prints it only when it finds a
-violation. `make test-hold-check` places a small design with a clock
-delayed through four LUTs and shows the summary failing on it, and the same
-design without the delay passing. None of the four seeds printed a hold
-violation. nextpnr treats `core_clk` and `tx_clk` as unrelated clocks,
-so hold between them is not analysed by any tool here.
+Hold. nextpnr 0.11.1 runs a hold analysis within each clock and prints it
+only when it finds a violation; none of the four seeds printed one. Between
+`core_clk` and `tx_clk`, which nextpnr treats as unrelated, the crossing
+check now reads the routed SDF that `flow/pnr.sh` writes
+(`tools/hold_check.py`). On every seed all 706 paths meet hold: the 370
+flop-launched paths from `core_clk` to `tx_clk` with 1.4 ns or more of slack,
+and the 48 from `tx_clk` to `core_clk` with 0.62 ns or more. The other 288
+paths start at the serializers' LUT RAM writes, for which nextpnr has no
+delay arc, so the tool would take their delay as zero and they would miss
+hold by 0.164 ns. They are declared false with `--false-write`, because
+the reader never takes the entry being written: the serializer's assertion
+in `rgmii_tx` checks that in every simulation, and `test-shell-tx-plant`
+shows it firing on a serializer that fills all eight entries. The hold
+check itself fails on a small PLL design with `tx_clk` one VCO cycle late
+and with a clock delayed through LUTs (`test-hold-pll`).
 
-The crossing check (`tools/check_crossings.py`) passes 94 crossings on
-every seed: the Gray pointer buses of the receive and host FIFOs, the
-receive, host and transmit reset releases, the clock-alive synchronizers,
-the MDIO input, and the related `core_clk` and `tx_clk` paths (worst 6.27 ns
-against 8 ns).
+```
+hold: core_clk -> tx_clk: 658 paths (288 from a LUT RAM write, 288 of them false), worst slack 1.411 ns
+hold: tx_clk -> core_clk: 48 paths (0 from a LUT RAM write, 0 of them false), worst slack 0.624 ns
+check_crossings: PASS: 94 crossings within their bounds, 706 hold paths met
+```
+
+The crossing check passes 94 crossings on every seed: the Gray pointer
+buses of the receive and host FIFOs, the receive, host and transmit reset
+releases, the clock-alive synchronizers, the MDIO input, and the related
+`core_clk` and `tx_clk` paths.
+
+## Runs of the area work
+
+| RTL | Logic cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 (`core_clk`, MHz) |
+|---|---|---|---|---|---|
+| `a373b16` | 64,967 | 63.44 | 61.63 | 56.94 | 66.00 |
+| `aa13f22` (smaller MACs and replay engine, ring output register) | 61,688 | 68.05 | 64.74 | 60.73 | 66.44 |
+| `f9c2a80` (statistics in block RAM, NAK written a cycle after admission) | 57,775 | 64.36 | 65.80 | 64.27 | 66.92 |
+
+At `aa13f22` seed 3 missed with 60.73 MHz. Its worst path ran from the
+registered class of a tag through the sequence compare (a carry chain),
+the admission and refusal decision and the NAK priority logic into the
+clock enable of the NAK number register: nine levels, 2.94 ns of logic and
+13.53 ns of routing. The NAK that a refusal or a frame ahead asks for is
+now written one cycle after the admission decision. Nothing else writes a
+class's NAK state in that cycle, because two tags of one class are far
+more than a cycle apart, and a NAK is still never written in resync. The
+replay engine's unit test checks the NAK one cycle later. On `f9c2a80` that
+path is gone from the top of every seed.
+
+The core regions of the floorplan (`CORE_REGIONS=1`, units 2 to 4 of each
+side in its half of the block RAM rows) were tried on seeds 1 and 2 of
+`a373b16` and gave 64.30 and 62.08 MHz against 63.44 and 61.63 without
+them, within the spread between seeds (`runs/shell/floorplan.md`), so they
+stay off.
 
 ## Closing the core clock
 
@@ -167,23 +203,23 @@ The summaries of this round did not yet read nextpnr's hold analysis.
 ## Port-to-port latency
 
 Measured in the Verilator two-card testbench (`make test-tb`, RTL of commit
-`a373b16`, on a copy of the tree with that RTL; the RTL of `1757ebf` gave
-the same figures), from the first preamble
-nibble at a card's RX pin to the first preamble nibble of the same frame at
-the partner's TX pin:
+`f9c2a80`, on a checkout of that commit), from the first preamble nibble at
+a card's RX pin to the first preamble nibble of the same frame at the
+partner's TX pin. The bench prints two figures: the worst over every frame,
+including frames that waited for the tail of an earlier frame at their
+output, and the worst over the frames that the specification's limit
+covers (an idle output, no queue above its PAUSE threshold, no reset or
+stopped clock nearby), which the `latency_600` assertion judges.
 
-| Case | Frames | Worst (ns) | Mean (ns) | Worst at `c2fb177` (ns) |
-|---|---|---|---|---|
-| `tb_line_rate_short` | 1,680 | 542.0 | 461.2 | 526.0 |
-| `tb_s1_idle_acks` | 2,800 | 542.0 | 454.9 | 526.0 |
-| `tb_drift_ppm` | 800 | 572.6 | 456.0 | 556.6 |
+| Case | Frames | Worst, every frame (ns) | Mean (ns) | Worst, idle output (ns) | Every frame at `a373b16` (ns) |
+|---|---|---|---|---|---|
+| `tb_line_rate_short` | 1,680 | 526.0 | 441.2 | 398.0 | 542.0 |
+| `tb_s1_idle_acks` | 2,800 | 526.0 | 434.9 | 398.0 | 542.0 |
+| `tb_drift_ppm` | 800 | 556.4 | 469.5 | 405.0 | 572.6 |
 
-The 16 ns more than at `c2fb177` is the one cycle that the replay engine's
-registered admission fit added. The retiming of the receive MAC and the
-transmit path added none. These cases have no PAUSE, replay or reset. The
-figures are over every frame, including frames that waited for the tail of
-the previous one, so they bound the latency at an idle output from above.
-The margin to the specification's 600 ns limit is 27.4 ns. The testbench's
-`latency_600` assertion judges every frame that meets an idle output with no
-queue above its PAUSE threshold. It did not fire in any case, and it fires
-on the planted wire delay of `test-tb-plants` (812.4 ns).
+The 16 ns less than at `a373b16` is the replay engine taking a header in
+its first offered cycle while its region has 256 words free. The worst idle
+output over all 35 cases is 526.0 ns (`tb_reset_core`, `tb_reset_pll`,
+`tb_flip_fields`), which leaves 74 ns to the limit. The assertion did not
+fire in any case, and it fires on the planted wire delay of
+`test-tb-plants`.
