@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+"""Write the full-length rate stimuli tests/cases/rate_*.stim."""
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+LENGTHS = (64, 1522)
+FRAMES_PER_PORT = 2000
+EXPRESS_SHARE = 0.10
+BIT_ERROR_RATE = 1e-6
+NS_PER_BYTE = 8
+
+# Express frames stop short of the end of the bulk flow. If they ran on alone,
+# their gaps would leave the line idle and the measured load would drop.
+EXPRESS_SPAN = 0.95
+
+# A flip must land inside whatever frame turns out to be the nth on its wire,
+# and replays shift that count, so the byte is drawn from the tag and the
+# first 64 bytes that every data frame carries.
+FLIP_BYTES = 8 + 64
+
+ENDPOINTS = ["A.0", "A.1", "A.2", "A.3", "B.4", "B.5", "B.6", "B.7"]
+
+# Bridge pairs A.n with B.(n+4) in both directions
+BRIDGE_ROUTES = {"A.0": "B.4", "A.1": "B.5", "A.2": "B.6", "A.3": "B.7",
+                 "B.4": "A.0", "B.5": "A.1", "B.6": "A.2", "B.7": "A.3"}
+
+# Card A carries the switch image and card B the bridge, so all four links
+# stay enabled and every port of the switch runs at line rate. Each endpoint
+# sends one port round from its partner, which gives every output of card A
+# exactly one input and passes no frame straight across.
+SWITCH_ROUTES = {"A.0": "B.5", "A.1": "B.6", "A.2": "B.7", "A.3": "B.4",
+                 "B.4": "A.1", "B.5": "A.2", "B.6": "A.3", "B.7": "A.0"}
+SWITCH_TABLE = [("A", endpoint, int(endpoint[2])) for endpoint in ENDPOINTS]
+
+
+def bridge_wires(src, dst):
+    """Card outputs that a bridge flow leaves, in order."""
+    if src.startswith("A"):
+        n = int(src[2])
+        return [f"A.{n + 4}", f"B.{n + 4}"]
+    n = int(src[2]) - 4
+    return [f"B.{n}", f"A.{n}"]
+
+
+def switch_wires(src, dst):
+    """Card outputs that a flow leaves when card A switches and card B bridges."""
+    if src.startswith("A"):
+        n = int(dst[2]) - 4
+        return [f"A.{n + 4}", dst]
+    n = int(src[2]) - 4
+    return [f"B.{n}", dst]
+
+
+def flows_of(routes, frames):
+    """One bulk and one express flow per endpoint, with their drawn lengths."""
+    express_count = round(frames * EXPRESS_SHARE)
+    flows = []
+    for number, src in enumerate(ENDPOINTS):
+        for cls, count in (("bulk", frames - express_count), ("express", express_count)):
+            seed = 1600 + 2 * number + (cls == "express")
+            draw = random.Random(seed)
+            lengths = [draw.randint(*LENGTHS) for _ in range(count)]
+            flows.append({"src": src, "dst": routes[src], "cls": cls, "seed": seed, "lengths": lengths})
+    return flows
+
+
+def byte_times(lengths):
+    return sum(length + 28 for length in lengths)
+
+
+def express_gap(bulk, express):
+    """Extra idle bytes after each express frame, so express spans most of the bulk flow.
+
+    An express frame also waits for the bulk frame in progress, on average half
+    of one, and that wait is taken off the gap.
+    """
+    total = byte_times(bulk) + byte_times(express)
+    period = EXPRESS_SPAN * total / len(express)
+    mean_express = byte_times(express) / len(express)
+    mean_wait = byte_times(bulk) / len(bulk) / 2
+    return max(0, int(period - mean_express - mean_wait))
+
+
+def flips_of(flows, wires_of, draw):
+    """Flips on every card output, at BIT_ERROR_RATE of the bits after each SMD.
+
+    The count is the expected number, rounded, and only the places are drawn.
+    """
+    per_wire = {}
+    for flow in flows:
+        for wire in wires_of(flow["src"], flow["dst"]):
+            entry = per_wire.setdefault((wire, flow["cls"]), [0, 0])
+            entry[0] += len(flow["lengths"])
+            entry[1] += sum(8 * (length + 8) for length in flow["lengths"])
+    flips = []
+    for (wire, cls), (frames, bits) in sorted(per_wire.items()):
+        count = round(bits * BIT_ERROR_RATE)
+        chosen = set()
+        while len(chosen) < count:
+            chosen.add((draw.randint(1, frames), draw.randrange(FLIP_BYTES), draw.randrange(8)))
+        for nth, byte, bit in sorted(chosen):
+            flips.append(f"flip {wire} nth={nth} class={cls} byte={byte} bit={bit}")
+    return flips
+
+
+def stimulus(image, errors, frames):
+    routes = BRIDGE_ROUTES if image == "bridge" else SWITCH_ROUTES
+    wires_of = bridge_wires if image == "bridge" else switch_wires
+    flows = flows_of(routes, frames)
+    by_source = {}
+    for flow in flows:
+        by_source.setdefault(flow["src"], {})[flow["cls"]] = flow["lengths"]
+    longest = max(byte_times(c["bulk"]) + byte_times(c["express"]) for c in by_source.values())
+
+    # Replays after flips and the drain of the last frames need room at the end
+    margin = 1.10 if errors else 1.03
+    duration_us = math.ceil(longest * NS_PER_BYTE / 1000 * margin) + (300 if errors else 100)
+
+    layout = "Switch card A and bridge card B" if image == "switch" else "Bridge image"
+    what = "with flips at 1e-6 on every card output" if errors else "with no errors"
+    lines = ["# Generated by tools/gen_rate_stim.py, do not edit",
+             f"# {layout}, every endpoint at line rate in a permutation, {frames} frames",
+             f"# a port of {LENGTHS[0]} to {LENGTHS[1]} bytes, {EXPRESS_SHARE:.0%} express, {what}",
+             "image A=switch B=bridge" if image == "switch" else "image bridge",
+             f"duration_us {duration_us}"]
+    if image == "switch":
+        lines += [f"table {card} {endpoint} port={port}" for card, endpoint, port in SWITCH_TABLE]
+    for flow in flows:
+        lengths = by_source[flow["src"]]
+        gap = express_gap(lengths["bulk"], lengths["express"]) if flow["cls"] == "express" else 0
+        lines.append(f"flow {flow['src']} {flow['dst']} {flow['cls']} count={len(flow['lengths'])} "
+                     f"len={LENGTHS[0]}..{LENGTHS[1]} start_us=0 gap={gap} seed={flow['seed']}")
+    if errors:
+        draw = random.Random(1700 + (image == "switch"))
+        lines += flips_of(flows, wires_of, draw)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--frames", type=int, default=FRAMES_PER_PORT, help="frames a port, both classes")
+    parser.add_argument("--prefix", default="rate", help="file name prefix, for shortened trial runs")
+    parser.add_argument("--check", action="store_true", help="fail if a file in --out differs from what we write")
+    args = parser.parse_args()
+
+    stale = 0
+    for image in ("bridge", "switch"):
+        for errors in (False, True):
+            path = args.out / f"{args.prefix}_{image}_{'ber' if errors else 'clean'}.stim"
+            text = stimulus(image, errors, args.frames)
+            if args.check:
+                if not path.exists() or path.read_text() != text:
+                    print(f"gen_rate_stim: {path} differs from its generator")
+                    stale += 1
+            else:
+                path.write_text(text)
+                print(f"gen_rate_stim: wrote {path}")
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

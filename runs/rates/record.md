@@ -1,0 +1,292 @@
+# Full-length rate runs
+
+`make rates` runs two long cases of one image on the two-card testbench and
+reports, per port, what each carried. Every endpoint sends 2,000 frames at
+line rate (1,800 bulk and 200 express) to one partner, so that every output
+takes exactly one input. Frame lengths are drawn uniformly from 64 to 1,522
+bytes. The clean case has no errors. In the errored case every card output
+flips bits at 1e-6, and every corrupted frame must be stomped downstream
+and replayed. `RATES_IMAGE` selects the image (`bridge` by default).
+
+The bridge runs below were made with
+`make rates BUILD=build/h16 RATES_IMAGE=bridge RATES_JOBS=2` on a copy of
+the tree at commit `beab6a9` (RTL and bench of that commit) with the rate
+files added, and the switch runs on commit `85cb722` in the same way.
+Nothing in the RTL or the bench was changed for them.
+
+| Image | Clean | Errored |
+|---|---|---|
+| bridge (`beab6a9`) | passes, every port at 100.00% of the line, worst latency 526.0 ns | fails: `latency_600` behind a zero-quanta PAUSE (run 1), `tx_underrun` after an upstream NAK cut (run 2) |
+| switch card A with bridge card B (`85cb722`) | passes, every port at 100.00% of the line, worst latency not excused 494.0 ns | fails: six `latency_600` behind zero-quanta PAUSE frames, one `tx_underrun` after an upstream NAK cut |
+
+## Stimulus
+
+`tools/gen_rate_stim.py` writes the four stimuli `tests/cases/rate_*.stim`
+(bridge and switch, clean and errored) and `--check` fails when a committed
+file differs from what it would write. `make rates` runs that check first.
+
+| Item | Value |
+|---|---|
+| Frames per endpoint | 1,800 bulk and 200 express, lengths from `random.Random(seed).randint(64, 1522)` |
+| Bulk flow | back to back (`gap=0`) |
+| Express flow | `gap` of 6,374 to 6,630 idle bytes, so that express frames are spread over the first 95% of the bulk flow |
+| Bridge pairs | A.*n* to B.(*n*+4) and back, for *n* = 0 to 3 |
+| Switch pairs | card A switches and card B bridges (`image A=switch B=bridge`), A.0 to B.5, A.1 to B.6, A.2 to B.7, A.3 to B.4, B.4 to A.1, B.5 to A.2, B.6 to A.3, B.7 to A.0 |
+| Duration | 13,779 us clean, 14,909 us errored |
+| Flips, errored case | 12 or 13 on each of the 16 card outputs, 202 in all |
+
+Two switch cards may share only one enabled link, which would leave three
+ports of each card idle. The switch stimuli therefore pair a switch card A
+with a bridge card B, so that all eight ports of card A carry line rate.
+Each endpoint sends one port round from its bridge partner, so every output
+of card A takes exactly one input and the crossbar never simply joins port
+*n* to port *n* + 4.
+
+At line rate a frame of *L* bytes takes *L* + 28 byte times, so a port's
+2,000 frames take about 2,000 x 821 byte times, or 13.1 ms. The express
+flow waits out its gap after each express frame, while the bulk flow fills
+the line in between. The duration adds 3% and 100 us to the longest port
+(10% and 300 us in the errored case, for the replays).
+
+The wire model has no bit-error-rate option, so the errored case places
+flip statements. On each card output and class we take the bits
+after the SMD of every frame that crosses it, (*L* + 8) x 8, multiply by
+1e-6 and round. A 1,800-frame bulk flow gives about 11.5 million bits and 12
+flips, and an express flow 1 flip. Only the frame number, byte and bit are
+drawn. The byte is drawn from the first 72 bytes after the SMD, because the
+*n*th frame on a wire is only known once the run has replayed its earlier
+errors, and every data frame carries at least 72 bytes there.
+
+## How the figures are taken
+
+`tools/rate_report.py` reads the trace, the checker output and the
+simulation log.
+
+| Figure | Taken from |
+|---|---|
+| Offered load | the `send` lines of a source endpoint, sum of *L* + 28 over every frame but the last, divided by the time from its first to its last frame start |
+| Throughput | the `deliver` lines of a destination endpoint, sum of *L* + 28 over every frame but the first, divided by the time from its first to its last delivery |
+| Loss | the verdict of `tools/llr_check.py` (every frame delivered once, in order, with its bytes), and the bench's own assertions |
+| Replays | the `wire` lines of each card output: a frame start under a sequence number that the port had already sent counts as sent again, and the first of a run of them as one replay |
+| Latency | the `latency` lines, per card input and output: min, median, 99th percentile (nearest rank) and max |
+| Deepest ingress queue | `queue depth` lines in the log, which the bench does not print yet |
+
+Both rates are given as a share of the line (8 ns a byte), so 100% means
+back to back with the 12-byte gap and nothing else. In the clean case
+`make rates` fails a port whose offered load or throughput is below 99%. A
+run that fails the checker or an assertion, crashes or passes its
+wall-clock limit (`RATES_LIMIT`, 7,200 s) is reported as failed and its
+figures are not a result.
+
+## Bridge, clean
+
+The clean case passed on the second run. Every endpoint offered and received
+line rate, the checker found no violation, and no PAUSE was sent.
+
+| Endpoint | Frames sent | Offered | Frames delivered | Throughput |
+|---|---|---|---|---|
+| A.0 to A.3, B.4 to B.7 (each) | 2,000 | 100.00% | 2,000 | 100.00% |
+
+The first run used express gaps of 6,774 to 7,045 bytes, spread over the
+whole bulk flow. The bulk flow then ended 70 to 140 us before the express
+flow, and the last express frames went out alone, each after its gap. That
+idle tail lowered the measured load of every port, for example at A.3:
+
+    12915128000 send A.3 ... class=bulk (last bulk frame)
+    13058880000 send A.3 ... class=express (last express frame)
+
+The generator now spreads the express frames over the first 95% of the
+bulk flow (`EXPRESS_SPAN`), and the bulk flow fills the line to the end.
+
+| Run | Express gap (bytes) | Offered | Throughput | Result |
+|---|---|---|---|---|
+| 1 | 6,774 to 7,045 | 99.07 to 99.51% | 99.07 to 99.51% | passes, 99% bound met by 0.07% |
+| 2 | 6,374 to 6,630 | 100.00% | 100.00% | passes |
+
+Latency of the 32,000 cut-through frames of run 2 (every frame on both
+cards):
+
+| Card input to output | Frames | Min (ns) | Median (ns) | 99th percentile (ns) | Max (ns) |
+|---|---|---|---|---|---|
+| A.0 to A.4, A.1 to A.5, A.2 to A.6, A.3 to A.7 | 2,000 each | 396.4 | 404.4 | 404.4 | 404.4 |
+| B.4 to B.0, B.5 to B.1, B.6 to B.2, B.7 to B.3 | 2,000 each | 396.4 | 404.4 | 404.4 | 404.4 |
+| A.5 to A.1, A.7 to A.3, B.0 to B.4 | 2,000 each | 398.0 | 414.0 | 414.0 | 414.0 |
+| A.4 to A.0, A.6 to A.2, B.1 to B.5, B.2 to B.6, B.3 to B.7 | 2,000 each | 398.0 | 526.0 | 526.0 | 526.0 |
+| all | 32,000 | 396.4 | 404.4 | 526.0 | 526.0 |
+
+The worst frame took 526.0 ns, 74 ns inside the 600 ns limit. The spread
+between 404.4 and 526.0 ns sits with the path and is explained under Switch
+below.
+
+## Bridge, errored
+
+Both errored runs failed, each on a bench assertion, so their figures are no
+result. In both, every one of the 16,000 frames was delivered once and in
+order, and the checker's stomp and replay rules passed. The two runs differ
+only in the express gaps above, which move every frame in time.
+
+Run 1 failed `latency_600` once:
+
+    12898836400 wire A.0 ctrl type=pause ... end=fcs
+    12921716400 wire A.0 ctrl type=pause ... end=fcs
+    12921720000 send A.0 dst=B.4 class=bulk index=1767 len=139
+    12922076400 assert latency_600 A.4 to A.0 took 726000 ps
+
+Endpoint A.0 sent nothing between the two PAUSE frames and started again
+4 ns after the second one ended, so the second one carried zero quanta.
+The specification's PAUSE section sends that frame once both queues have
+fallen below the resume level. No queue is then above its threshold, and
+the Latency section allows only a short control frame in progress. A PAUSE
+frame takes 92 byte times (736 ns) with its gap, and the frame from A.4 that arrived
+just after it started waited 726 ns. Either the Latency section must excuse
+a PAUSE frame in progress, or the port must not start a zero-quanta PAUSE
+while a frame waits for its decision. This is left open.
+
+Run 2 failed `tx_underrun` twice, at B.4 and at B.6. In both, the card
+output upstream (A.4 and A.6) had cut a bulk frame for a NAK of its own,
+and card B, which was sending the same frame through as one mPacket, ran
+dry in the gap instead of closing a fragment:
+
+    785132400 wire A.4 data class=bulk seq=105 len=1343 ... frag=first end=mcrc bytes=800
+    785388400 wire A.4 ctrl type=nak class=express seq=12 ... end=fcs
+    789956400 wire A.4 data class=bulk seq=105 len=1343 ... frag=last end=fcs bytes=547
+    790294400 assert tx_underrun tb_top.card_b.g_port[4].u_io.u_rgmii_tx.tb_watch ran empty inside an mPacket
+    790300400 wire B.4 data class=bulk seq=106 len=1343 ... frag=whole end=bad bytes=1343
+
+The same run holds 79 other NAKs sent inside an open bulk frame on the links
+between the cards, and none of them ended this way, so the fault depends on
+timing. No case of `make test-tb` raises it.
+
+| Run | Express gap (bytes) | Flips | Replays | Frames sent again | PAUSE frames | Failed on |
+|---|---|---|---|---|---|---|
+| 1 | 6,774 to 7,045 | 202 | 199 | 413 | 412 | `latency_600`, 1 frame |
+| 2 | 6,374 to 6,630 | 202 | 201 | 412 | 410 | `tx_underrun` at B.4 and B.6 |
+
+The replays push every output above line rate by the frames sent again, so
+the queues cross their thresholds and PAUSE slows every endpoint to about
+97.5% of the line. That is expected at 1e-6 and is not judged.
+
+In run 2 one `latency` line reads 6.0 ns (B.1 to B.5 at 301.204 us), for a
+frame that B.5 had first sent stomped. The bench matches the first RX nibble
+and the first TX nibble by source, class and index, and with a replayed
+copy it can pair nibbles of two different copies. The line is wrong, not
+the card.
+
+## Switch
+
+The switch runs were made with
+`make rates BUILD=build/h16 RATES_IMAGE=switch RATES_JOBS=2` on a copy of
+the tree at commit `85cb722`, the first commit whose bench runs a switch
+card, with the rate files added. Card A carries the switch image and card B
+the bridge image of that RTL. The clean case passed and the errored case
+failed.
+
+| Endpoint | Frames sent | Offered | Frames delivered | Throughput |
+|---|---|---|---|---|
+| A.0 to A.3, B.4 to B.7 (each) | 2,000 | 100.00% | 2,000 | 100.00% |
+
+The bench also reports every output of the switch card busy 100.0% or
+100.1% of the time from its first to its last data mPacket, and at most four
+lookups in one cycle at the address table. No PAUSE was sent.
+
+| Card input to output | Frames | Min (ns) | Median (ns) | 99th percentile (ns) | Max (ns) |
+|---|---|---|---|---|---|
+| A.0 to A.5, A.2 to A.7 | 2,000 each | 476.4 | 484.4 | 484.4 | 484.4 |
+| A.1 to A.6, A.3 to A.4 | 2,000 each | 492.4 | 500.4 | 500.4 | 500.4 |
+| A.6 to A.3 | 2,000 | 478.0 | 494.0 | 494.0 | 494.0 |
+| A.7 to A.0 | 2,000 | 494.0 | 510.0 | 510.0 | 510.0 |
+| A.4 to A.1 | 2,000 | 478.0 | 606.0 | 606.0 | 606.0 |
+| A.5 to A.2 | 2,000 | 494.0 | 622.0 | 622.0 | 622.0 |
+| bridge card B, 8 paths | 2,000 each | 396.4 | 404.4 to 526.0 | 404.4 to 526.0 | 526.0 |
+| all | 32,000 | 396.4 | 494.0 | 622.0 | 622.0 |
+
+Two paths of the switch card take 606.0 and 622.0 ns for almost every
+frame. The bench excuses them, because the previous frame of the same flow
+is still on the output when the next one arrives, which the Latency section
+allows. Its worst latency without an exemption is 494.0 ns. The same pattern
+shows on both images: each path runs its first two or three frames at its
+idle latency (478.0 ns on A.4 to A.1) and every later frame 8, 16 or 128 ns
+higher (606.0 ns). An output fed at exactly line rate has no idle time in which to
+work off a delay, so one early delay stays in every later frame. Which event
+causes it was not traced. Note that the clean runs therefore measure the
+latency of a loaded output, not of an idle one.
+
+The errored case failed nine assertions on the same two faults as the
+bridge. Six `latency_600` assertions (612.4 to 822.0 ns) each follow a PAUSE
+frame that the output ended 360 ns before, for example:
+
+    2343652400 wire A.3 ctrl type=pause class=bulk seq=0 ... end=fcs
+    2343656000 send A.3 dst=B.4 class=express index=37 len=191
+    2344012400 assert latency_600 A.6 to A.3 took 814000 ps
+
+One `tx_underrun` at B.6 of the bridge card follows a NAK that the switch
+output A.6 sent inside an open bulk frame, so the fault is still present
+in the RTL of `85cb722`:
+
+    4931796400 wire A.6 ctrl type=nak class=bulk seq=606 ... end=fcs
+    4934828400 wire A.6 data class=bulk seq=621 len=1091 ... frag=last end=fcs bytes=355
+    4935166400 assert tx_underrun tb_top.card_b.g_port[6].u_io.u_rgmii_tx.tb_watch ran empty inside an mPacket
+
+As on the bridge, all 16,000 frames were delivered once and in order, and
+the checker's stomp and replay rules passed (202 flips, 202 replays, 429
+frames sent again).
+
+| Step | Switch |
+|---|---|
+| Verilator build of the cards | 184 s |
+| Clean case, simulation | 1,157 s |
+| Errored case, simulation | 1,256 s |
+
+## Run time
+
+The machine has 15 cores shared with other jobs, at a load average between
+25 and 90 during these runs. The two cases of an image run side by side on
+one build, at about 11 to 13 us of simulated time a second each.
+
+| Step | Bridge run 1 | Bridge run 2 |
+|---|---|---|
+| Verilator build of the cards | 368 s | reused |
+| Clean case, simulation | 1,034 s | 1,192 s |
+| Errored case, simulation | 1,156 s | 1,298 s |
+| `make rates` in all | 1,699 s | 1,348 s |
+
+The checker takes 30 s to 3 min on a trace of about 80,000 to 96,000 lines, and its
+time is included in the totals.
+
+## Checks seen to fail
+
+Each check of the rate files was run once on an input that it must reject.
+The bad traces are edited copies of a 100-frame version of the clean bridge
+case (`gen_rate_stim.py --frames 100 --prefix trial`).
+
+| Check | Bad input | What it printed |
+|---|---|---|
+| stimulus up to date | `rate_bridge_clean.stim` with one flow count changed, `gen_rate_stim.py --check --out DIR` | `gen_rate_stim: .../rate_bridge_clean.stim differs from its generator`, exit 1 |
+| run finished | the trial trace without its `end` line | `rate_report: FAIL no_end.trace does not finish with an end line, so the run did not complete`, exit 1 |
+| checker finished | the trial checker output without its summary line | `rate_report: FAIL the checker output has no summary line, so the checker did not finish`, exit 1 |
+| loss | the trial trace without the delivery of A.0 to B.4 bulk index 40, checker run by the report | `checker FAIL once: frame 40 of A.0 to B.4 bulk was sent but never delivered`, exit 1 |
+| line rate | the trial trace with `--min-share 1.0` | `A.0 throughput 99.98% is below 100.0% of the line`, exit 1 |
+| wall-clock limit | `make rates BUILD=build/h16 RATES_LIMIT=30` on the built bridge bench | `simulation ran past its 30 s wall-clock limit`, `rate_report: FAIL rate_bridge_clean.trace line 3058 does not parse: 414`, `rates bridge: 0 of 2 runs passed`, make exit 2 |
+| failed run is no result | bridge run 1 | `FAIL rate_bridge_ber: the run failed, so its figures are no result`, `rates bridge: 1 of 2 runs passed` |
+
+## Not run and limits
+
+* The deepest ingress queue is not measured. The bench has no watcher on the
+  ingress queues, and `rate_report.py` prints `not measured` until the log
+  holds `queue depth` lines.
+* Flip statements name the card port that drives a wire, so the 8 wires from
+  the endpoints into the cards carry no errors. The errored case covers 16
+  of the 24 wires.
+* Every flip lands in the first 72 bytes after the SMD, so the tag and the
+  first 64 bytes of a frame take all the errors. Preamble, SMD and control
+  frames are never flipped.
+* Every card and endpoint runs at 0 ppm. Drift is covered by the short case
+  `tb_drift_ppm` only.
+* The endpoints never cut their own bulk frames for the express frames of a
+  flow, so a card output cuts a bulk frame only for its own NAK or PAUSE.
+* The bridge runs used the RTL of `beab6a9` and the switch runs that of
+  `85cb722`. The bridge was not run again on the later RTL.
+* Two switch cards linked to each other were not run, because only one of
+  their links may be enabled.
+* The cross-input case of the specification's Line rate section is not part
+  of `make rates`. Its short version is `tb_sw_r8_cross_input`.
