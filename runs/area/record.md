@@ -76,3 +76,32 @@ area: FAIL: yosys failed (exit 1, log /tmp/h3_bad/area/shell_port_io-bridge/shel
   The LUT4 column gives the count without carries.
 * The replay engine of the switch image (`DROP_IN_RESYNC` set) was
   synthesized on its own and came out the same size as the bridge's.
+
+## After the reductions
+
+`units.md` now holds the run of `make area BUILD=build/p8` on a checkout of
+commit `85cb722`, with both images synthesized. The switch rows are the
+first figures of units 5 and 6.
+
+| Unit | Logic cells at `21d93f8` | At `85cb722` | Estimate | Ratio now | What changed |
+|---|---|---|---|---|---|
+| 1 | 3,720 | 3,752 | 2,400 | 1.56 | nothing; the serializer's assertion is simulation only |
+| 2 | 28,584 | 24,200 | 17,600 | 1.38 | one full-word CRC step and a one-byte tail step in the transmit MAC, one CRC register with a saved bulk copy, the lane mask in front of the receive MAC's single step (`runs/rx/area.md`, `runs/tx/area.md`); the counters in one DP16KD a port with free-running low bits (`runs/host/counters.md`) |
+| 3 | 6,032 | 6,056 | 8,800 | 0.69 | flood copies added behind a parameter, switch only |
+| 4 | 23,944 | 21,640 | 9,600 | 2.25 | a SECDED code that needs one 32-bit encoder and corrector, narrower and shared arithmetic, no packing register (`runs/replay/area.md`) |
+| 5 (`crossbar`) | not built | 6,698 | 4,000 | 1.67 | the data multiplexers and output registers alone are about 3,900 LUT4 (`runs/xbar/record.md`) |
+| 6 | not built | 2,575 | 3,200 | 0.80 | 24 DP16KD, two copies of each way for four lookup ports |
+| 7 | 905 | 1,398 (switch) | 3,000 | 0.47 | table registers, express counters, VERSION |
+
+The bridge packs to 57,775 logic cells (69%, was 64,967), and the switch to
+70,429 (84%). The switch is above the working aim of about 75%. What stays
+large, and why the function needs it: the replay engine keeps twelve
+12-bit carry chains a class for its sequence window, ring pointers and
+reservations, and an output FIFO with its input selection; the next saving
+needs a shared ring read port and decoder in `replay_engine.v`, estimated at
+250 cells a port. Unit 1 is 1.56 times its estimate, mostly the receive
+packer and the async FIFO's Gray pointers, which were not reworked. The
+crossbar's two planes of 8 by 8 multiplexers of 37 bits are what the
+function needs; its estimate of 4,000 LUTs does not cover them with their
+output registers. About 4,100 cells of the switch image belong to no unit
+row: the result queues of `switch_fabric` and the eight address taps.

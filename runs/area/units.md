@@ -2,7 +2,7 @@
 
 # Area of each unit
 
-Every unit was synthesized alone with `synth_ecp5 -nowidelut`, as in the full flow, and packed with `nextpnr-ecp5 --pack-only --out-of-context`. The RTL is commit `21d93f8`. Counts are for all instances of a unit in the image. Logic cells are TRELLIS_COMB after packing, that is LUT4s, both halves of every carry cell and the LUT RAM read ports, and they are compared with the LUT estimate. A unit whose cells or block RAMs exceed 1.5 times its estimate is flagged.
+Every unit was synthesized alone with `synth_ecp5 -nowidelut`, as in the full flow, and packed with `nextpnr-ecp5 --pack-only --out-of-context`. The RTL is commit `85cb722`. Counts are for all instances of a unit in the image. Logic cells are TRELLIS_COMB after packing, that is LUT4s, both halves of every carry cell and the LUT RAM read ports, and they are compared with the LUT estimate. A unit whose cells or block RAMs exceed 1.5 times its estimate is flagged.
 
 `shell_port_io` is packed with the DDR stand-ins of `flow/ooc_io_stubs.v`, because its IDDRX1F and ODDRX1F cells need pads. The stand-ins hold three flip-flops for each of the five inputs and one flip-flop and one LUT for each of the six outputs of a port, which the full image places in I/O cells instead.
 
@@ -12,56 +12,54 @@ The estimates are those of the requirements for the switch image, per unit for e
 
 | Unit | Module | Count | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD | Estimate LUTs | Estimate RAMs | Cells / estimate | RAMs / estimate | Flag |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 | `shell_port_io` | 8 | 2,728 | 3,720 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
-| 1 | **unit 1 total** |  | 2,728 | 3,720 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.55 | 1.00 | over 1.5 |
-| 2 | `mac_rx` | 8 | 7,616 | 8,144 | 3,976 | 0 / 0 | 0 |  |  |  |  |  |
-| 2 | `tx_path` | 8 | 12,352 | 13,600 | 2,880 | 72 / 72 | 0 |  |  |  |  |  |
-| 2 | `port_counters` | 8 | 3,144 | 6,840 | 2,424 | 128 / 128 | 0 |  |  |  |  |  |
-| 2 | **unit 2 total** |  | 23,112 | 28,584 | 9,280 | 200 / 200 | 0 | 17,600 | 16 | 1.62 | 0.00 | over 1.5 |
-| 3 | `ingress_queues` | 8 | 3,744 | 6,032 | 2,744 | 0 / 0 | 48 |  |  |  |  |  |
-| 3 | **unit 3 total** |  | 3,744 | 6,032 | 2,744 | 0 / 0 | 48 | 8,800 | 32 | 0.69 | 1.50 |  |
-| 4 | `replay_engine` | 8 | 15,096 | 23,944 | 12,704 | 184 / 184 | 72 |  |  |  |  |  |
-| 4 | **unit 4 total** |  | 15,096 | 23,944 | 12,704 | 184 / 184 | 72 | 9,600 | 64 | 2.49 | 1.12 | over 1.5 |
+| 1 | `shell_port_io` | 8 | 2,760 | 3,752 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
+| 1 | **unit 1 total** |  | 2,760 | 3,752 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.56 | 1.00 | over 1.5 |
+| 2 | `mac_rx` | 8 | 7,136 | 7,632 | 3,872 | 0 / 0 | 0 |  |  |  |  |  |
+| 2 | `tx_path` | 8 | 9,440 | 10,688 | 2,840 | 72 / 72 | 0 |  |  |  |  |  |
+| 2 | `port_counters` | 8 | 2,456 | 5,880 | 2,536 | 0 / 0 | 8 |  |  |  |  |  |
+| 2 | **unit 2 total** |  | 19,032 | 24,200 | 9,248 | 72 / 72 | 8 | 17,600 | 16 | 1.38 | 0.50 |  |
+| 3 | `ingress_queues` | 8 | 3,896 | 6,056 | 2,744 | 0 / 0 | 48 |  |  |  |  |  |
+| 3 | **unit 3 total** |  | 3,896 | 6,056 | 2,744 | 0 / 0 | 48 | 8,800 | 32 | 0.69 | 1.50 |  |
+| 4 | `replay_engine` | 8 | 13,824 | 21,584 | 10,184 | 184 / 184 | 72 |  |  |  |  |  |
+| 4 | **unit 4 total** |  | 13,824 | 21,584 | 10,184 | 184 / 184 | 72 | 9,600 | 64 | 2.25 | 1.12 | over 1.5 |
 | 5 | `crossbar` |  | not in this image |  |  |  |  |  |  |  |  |  |
 | 5 | unit 5 total |  |  |  |  |  |  | 4,000 | 8 |  |  | no figure |
 | 6 | `address_table` |  | not in this image |  |  |  |  |  |  |  |  |  |
 | 6 | unit 6 total |  |  |  |  |  |  | 3,200 | 16 |  |  | no figure |
-| 7 | `host_bridge` | 1 | 847 | 905 | 532 | 4 / 4 | 0 |  |  |  |  |  |
-| 7 | **unit 7 total** |  | 847 | 905 | 532 | 4 / 4 | 0 | 3,000 | 4 | 0.30 | 0.00 |  |
-| 2 and 3 | **together** |  |  | 34,616 |  |  | 48 | 26,400 | 48 | 1.31 | 1.00 |  |
+| 7 | `host_bridge` | 1 | 869 | 937 | 528 | 4 / 4 | 0 |  |  |  |  |  |
+| 7 | **unit 7 total** |  | 869 | 937 | 528 | 4 / 4 | 0 | 3,000 | 4 | 0.31 | 0.00 |  |
+| 2 and 3 | **together** |  |  | 30,256 |  |  | 56 | 26,400 | 48 | 1.15 | 1.17 |  |
 
 | Total | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD |
 |---|---|---|---|---|---|
-| sum of the units above | 45,527 | 63,185 | 27,716 | 460 / 460 | 128 |
-| full image (`make synth-bridge`, packed) | 46,984 | 64,967 | 30,606 | 460 / 460 | 128 |
+| sum of the units above | 40,381 | 56,529 | 25,160 | 332 / 332 | 136 |
+| full image (`make synth-bridge`, packed) | 41,274 | 57,775 | 27,986 | 332 / 332 | 136 |
 
 ## Switch image
 
 | Unit | Module | Count | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD | Estimate LUTs | Estimate RAMs | Cells / estimate | RAMs / estimate | Flag |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 | `shell_port_io` | 8 | 2,728 | 3,720 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
-| 1 | **unit 1 total** |  | 2,728 | 3,720 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.55 | 1.00 | over 1.5 |
-| 2 | `mac_rx` | 8 | 7,616 | 8,144 | 3,976 | 0 / 0 | 0 |  |  |  |  |  |
-| 2 | `tx_path` | 8 | 12,352 | 13,600 | 2,880 | 72 / 72 | 0 |  |  |  |  |  |
-| 2 | `port_counters` | 8 | 3,144 | 6,840 | 2,424 | 128 / 128 | 0 |  |  |  |  |  |
-| 2 | **unit 2 total** |  | 23,112 | 28,584 | 9,280 | 200 / 200 | 0 | 17,600 | 16 | 1.62 | 0.00 | over 1.5 |
-| 3 | `ingress_queues` | 8 | 3,744 | 6,032 | 2,744 | 0 / 0 | 48 |  |  |  |  |  |
-| 3 | **unit 3 total** |  | 3,744 | 6,032 | 2,744 | 0 / 0 | 48 | 8,800 | 32 | 0.69 | 1.50 |  |
-| 4 | `replay_engine` | 8 | 15,096 | 23,944 | 12,704 | 184 / 184 | 72 |  |  |  |  |  |
-| 4 | **unit 4 total** |  | 15,096 | 23,944 | 12,704 | 184 / 184 | 72 | 9,600 | 64 | 2.49 | 1.12 | over 1.5 |
-| 5 | `crossbar` | 1 | not built |  |  |  |  |  |  |  |  |  |
-| 5 | unit 5 total |  |  |  |  |  |  | 4,000 | 8 |  |  | no figure |
-| 6 | `address_table` | 1 | not built |  |  |  |  |  |  |  |  |  |
-| 6 | unit 6 total |  |  |  |  |  |  | 3,200 | 16 |  |  | no figure |
-| 7 | `host_bridge` | 1 | 839 | 897 | 532 | 4 / 4 | 0 |  |  |  |  |  |
-| 7 | **unit 7 total** |  | 839 | 897 | 532 | 4 / 4 | 0 | 3,000 | 4 | 0.30 | 0.00 |  |
-| 2 and 3 | **together** |  |  | 34,616 |  |  | 48 | 26,400 | 48 | 1.31 | 1.00 |  |
-
-Not built yet: `crossbar`, `address_table`. The table gives no figure for these units, and the sum below leaves them out.
+| 1 | `shell_port_io` | 8 | 2,760 | 3,752 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
+| 1 | **unit 1 total** |  | 2,760 | 3,752 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.56 | 1.00 | over 1.5 |
+| 2 | `mac_rx` | 8 | 7,136 | 7,632 | 3,872 | 0 / 0 | 0 |  |  |  |  |  |
+| 2 | `tx_path` | 8 | 9,440 | 10,688 | 2,840 | 72 / 72 | 0 |  |  |  |  |  |
+| 2 | `port_counters` | 8 | 2,456 | 5,880 | 2,536 | 0 / 0 | 8 |  |  |  |  |  |
+| 2 | **unit 2 total** |  | 19,032 | 24,200 | 9,248 | 72 / 72 | 8 | 17,600 | 16 | 1.38 | 0.50 |  |
+| 3 | `ingress_queues` | 8 | 3,896 | 6,056 | 2,744 | 0 / 0 | 48 |  |  |  |  |  |
+| 3 | **unit 3 total** |  | 3,896 | 6,056 | 2,744 | 0 / 0 | 48 | 8,800 | 32 | 0.69 | 1.50 |  |
+| 4 | `replay_engine` | 8 | 13,880 | 21,640 | 10,184 | 184 / 184 | 72 |  |  |  |  |  |
+| 4 | **unit 4 total** |  | 13,880 | 21,640 | 10,184 | 184 / 184 | 72 | 9,600 | 64 | 2.25 | 1.12 | over 1.5 |
+| 5 | `crossbar` | 1 | 6,376 | 6,698 | 1,944 | 0 / 0 | 0 |  |  |  |  |  |
+| 5 | **unit 5 total** |  | 6,376 | 6,698 | 1,944 | 0 / 0 | 0 | 4,000 | 8 | 1.67 | 0.00 | over 1.5 |
+| 6 | `address_table` | 1 | 2,473 | 2,575 | 1,645 | 0 / 0 | 24 |  |  |  |  |  |
+| 6 | **unit 6 total** |  | 2,473 | 2,575 | 1,645 | 0 / 0 | 24 | 3,200 | 16 | 0.80 | 1.50 |  |
+| 7 | `host_bridge` | 1 | 1,186 | 1,398 | 718 | 4 / 4 | 0 |  |  |  |  |  |
+| 7 | **unit 7 total** |  | 1,186 | 1,398 | 718 | 4 / 4 | 0 | 3,000 | 4 | 0.47 | 0.00 |  |
+| 2 and 3 | **together** |  |  | 30,256 |  |  | 56 | 26,400 | 48 | 1.15 | 1.17 |  |
 
 | Total | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD |
 |---|---|---|---|---|---|
-| sum of the units above | 45,519 | 63,177 | 27,716 | 460 / 460 | 128 |
-| full image | not built |  |  |  |  |
+| sum of the units above | 49,603 | 66,319 | 28,939 | 332 / 332 | 160 |
+| full image (`make synth-switch`, packed) | 52,624 | 70,429 | 32,822 | 332 / 332 | 168 |
 
-Flagged units: bridge image 1, 2, 4; switch image 1, 2, 4.
+Flagged units: bridge image 1, 4; switch image 1, 4, 5.
