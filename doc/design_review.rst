@@ -203,13 +203,13 @@ tool.
      - high
      - Build the budget on the bridge's measured path and count every register. Take the DA from the receive MAC's input word (16 ns), raise the pulse with the table result instead of a cycle later (16 ns), and measure the switch under drifting clocks before a margin is quoted.
      - switch two-card latency cases with drifting clocks
-     - open; the rework is not built
+     - the DA marker, the pulse with the result and the four-port table are built; the bridge's measured idle-output latency is 405.0 ns under drifting clocks, not 572.6 ns (that figure included frames waiting behind another frame); no switch case has drifting clocks yet
    * - S2
      - A pulse whose frame does not follow cuts a NAK. The NAK is then sent whole, and the next real frame to that output waits for all of it (704 ns).
      - medium
      - A cut caused by a pulse does not mark the NAK as cut once; only a frame present at the MAC does. The pulse is raised only for a result that enters an empty result queue, and never for a paused output.
      - transmit unit test and a switch two-card case with a NAK in progress
-     - open
+     - transmit unit test passes (a pulse cut does not use up the NAK's one cut, a pulse while paused cuts nothing); the switch case with a NAK in progress is not written
    * - S3
      - Two inputs receive results for the same idle output in the same cycle. The loser waits for the winner's whole frame (about 12.9 us), although at its first nibble no frame was in progress at that output.
      - medium

@@ -334,6 +334,12 @@ between them. Streams follow the frame stream rules above.
    * - ``resync``
      - replay engine, fabric
      - the port is in resync; in the switch image frames for it are dropped and counted, in the bridge image they wait
+   * - ``rx_da_next``, ``rx_da_next_class``, ``rx_da_next_high[15:0]``
+     - receive MAC, address tap (switch)
+     - in the cycle the receive MAC reads the word that completes a frame's DA: its class and DA bytes 4 and 5, one cycle before the word leaves the MAC
+   * - ``frame_coming``
+     - switch fabric, transmit MAC (switch)
+     - one-cycle pulse when a table result naming this output reaches an empty result queue; zero in the bridge
 
 Receive FIFO word
 -----------------

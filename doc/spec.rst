@@ -238,14 +238,23 @@ replay timer recovers it, which can take the port itself into resync.
 
 A standalone control frame starts whenever the transmitter is idle. When a
 data frame becomes ready while one is in progress, the control frame is cut
-short at the next byte and the data frame starts after the 12-byte gap. A
-control frame is cut only if no data frame was ready when it started. An
-INIT is never cut, because the rule above puts it ahead of every data frame.
-A cut NAK stays asked for and is sent whole the next time, ahead of the next
-data frame, so that back-to-back data frames cannot starve it. This bounds the wait of a data
-frame at an idle output to the gap, 96 ns, and no control frame ever waits
-for the forwarding decisions of the card's inputs, so a healthy port can
-always return acks even when every input of the card is busy.
+short at its next transmit slot (every 32 ns) and the data frame starts
+after the 12-byte gap. A control frame is cut only if no data frame was
+ready when it started. An INIT is never cut, because the rule above puts it
+ahead of every data frame. A cut NAK stays asked for and is sent whole the
+next time, ahead of the next data frame, so that back-to-back data frames
+cannot starve it. This bounds the wait of a data frame at an idle output to
+the gap and the slot, and no control frame ever waits for the forwarding
+decisions of the card's inputs, so a healthy port can always return acks
+even when every input of the card is busy.
+
+In the switch image a ``frame_coming`` pulse is raised for an output when a
+table result that names it reaches an empty result queue (not for a
+disabled output or one in resync). It cuts a standalone ACK or NAK at the
+next slot, and no ACK or NAK starts for 16 cycles after it, so the gap runs
+while the frame crosses the crossbar and the replay engine. A pulse while
+the output is paused is ignored, and a cut by the pulse alone does not
+count as the NAK's one cut. The bridge has no pulse.
 
 Acks ride in every tag, PAUSE and INIT included. Acks are owed when
 ``acked`` of either class differs from the value in the last tag sent, and

@@ -34,13 +34,7 @@ TB_SKIPPED       :=
 #   tb_sw_bulk_starved: the replay timer runs for a bulk frame that waits
 #   behind express frames, and its rewind sends that frame again after the
 #   peer has acked it
-#   tb_sw_r7_lookup_contention: 606 ns with all eight inputs at the table,
-#   against 600 ns, as the switch path as built allows
-#   tb_sw_basic: one frame at 606 ns (B.0 to B.4) against 600 ns since the
-#   table moved to four lookup ports; most frames take 476 to 494 ns, and why
-#   this one took 122 ns more has not been examined
-TB_SWITCH_MISSES := tb_sw_flood_busy tb_sw_r5_paused_broadcast tb_sw_r6_stall_waiting tb_sw_bulk_starved \
-                    tb_sw_r7_lookup_contention tb_sw_basic
+TB_SWITCH_MISSES := tb_sw_flood_busy tb_sw_r5_paused_broadcast tb_sw_r6_stall_waiting tb_sw_bulk_starved
 
 TB_SWITCH_SKIPPED :=
 

@@ -3,7 +3,7 @@
 TX_BUILD := $(BUILD)/tx
 TX_RTL   := rtl/mac/crc32_step.v rtl/mac/tx_path.v
 TX_TB    := tb/unit/tx/tb_tx_path.v tb/unit/tx/tx_source.v
-TX_TESTS := sizes gap preempt continuation dry stomp control cut pause_tx pause_rx reset
+TX_TESTS := sizes gap preempt continuation dry stomp control cut coming pause_tx pause_rx reset
 
 TEST_TARGETS += test-tx-unit
 

@@ -8,21 +8,76 @@ queue. The header word goes into its queue as in the bridge and waits at the
 queue head for its table result, which is the later of the two.
 
 The address tap of each port watches the two reassembled streams between
-the receive MAC and the ingress queues. For every frame that the replay
-engine admitted, it registers one lookup request with the DA and the class
-in the cycle after the word that completes the DA (the second data word)
-leaves the MAC. A frame that ends before its DA is complete still gets one
-request, because the crossbar pairs results with frames in order, and a
-reset of the port's link state clears the tap with the queues. Two requests
-of one port are at least ten cycles apart, because a first bulk fragment
-carries at least 60 bytes before any express frame can start. At the end of
-an admitted frame whose FCS passed, the tap asks the table to learn its SA.
+the receive MAC and the ingress queues. The DA sits in the first two data
+words after the header. The receive MAC marks the second of them, the word
+that completes the DA, in the cycle it reads that word from the receive
+FIFO, and hands the tap its two DA bytes (``rx_da_next``,
+``rx_da_next_class`` and ``rx_da_next_high``). The tap then registers the
+lookup request in the cycle that word leaves the MAC, which is one cycle
+earlier than a tap that waits for the word on the stream. The marker is
+kept for a bulk frame across preemption, so a DA completed in a
+continuation is marked there.
 
-The address table answers within six cycles with all eight inputs asking
+The request carries the DA and the class, and it goes out only for a frame
+that the replay engine admitted. The admission comes two cycles after the
+header, so it is later than the DA word only when the header and both DA
+words are read in consecutive cycles. At line rate the FIFO offers a word
+every other cycle, and the DA word leaves four cycles after the header. A
+frame that ends before its DA is complete still gets one request, in the
+cycle after its last word, because the crossbar pairs results with frames
+in order. When both classes are due in one cycle, express goes first and
+bulk one cycle later. A reset of the port's link state clears the tap with
+the queues. Two requests of one port are at least ten cycles apart, because
+a first bulk fragment carries at least 60 bytes before any express frame can
+start. At the end of an admitted frame whose FCS passed, the tap asks the
+table to learn its SA.
+
+The address table answers within four cycles with all eight inputs asking
 at once (three alone), the crossbar offers the header to the output's
-replay engine two cycles after the header and its result are both
-present, and the replay engine passes it to the transmit MAC one cycle later
-through its output FIFO while its region has 256 words free.
+replay engine two cycles after the header and its result are both present,
+and the replay engine passes it to the transmit MAC one cycle later through
+its output FIFO while its region has 256 words free.
+
+Early cut of a control frame
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A standalone ACK or NAK in progress gives way to a data frame, which then
+starts after the 12-byte gap. If the transmit MAC waited for the header
+before it cut, the whole gap would be on the path. So each output gets a
+``frame_coming`` pulse from the switch fabric in the cycle that a table
+result naming it goes straight to the head of an empty result queue. Such a
+result belongs to the frame at the head of its ingress queue. The pulse is
+combinational from the table's result register, and it is left out for an
+output that is disabled or in resync, whose copies the crossbar drops. That
+state comes from the far side of the die, so the fabric registers it first,
+as the crossbar does, and a block takes effect on the pulse one cycle late. A
+result that arrives in the cycle its class is popped, or in the cycle after,
+is written through the block RAM even though the queue is empty, and it
+raises no pulse. Its frame then cuts a control frame only when its header
+reaches the transmit MAC, as it would without the pulse.
+
+The transmit MAC registers the pulse and treats it as a data frame that is
+ready for 16 cycles. It cuts a standalone ACK or NAK in progress at its
+next transmit slot and starts none until the 16 cycles are over, so that
+the gap runs while the frame crosses the crossbar and the replay engine.
+INIT and PAUSE are never cut, and a pulse that arrives while the output is
+paused is ignored. A cut for a pulse does not count as the NAK's one cut,
+because the frame may not follow (it may wait behind another input's frame
+at the crossbar, or for ring room). Only a data frame present at the MAC
+uses up that cut. A needless cut costs only the control frame, since a cut
+NAK is asked for again and acks stay owed until a tag carries them.
+
+The bridge image ties ``frame_coming`` to zero. With the pulse low the
+transmit MAC behaves as it did before the pulse was added, cycle for cycle.
+
+The transmit unit test ``coming`` measures the timing. With the pulse in
+cycle *p*, the last word of the control frame leaves in cycle *p* or *p* + 1,
+and the preamble of a data frame that is already waiting follows in cycle
+*p* + 8 or *p* + 9, depending on where the pulse falls between two slots.
+Without a control frame in progress the preamble leaves five cycles after
+the result, so a cut control frame now costs three or four cycles (48 to
+64 ns) instead of the six to seven cycles it cost when the cut waited for
+the header.
 
 Budget
 ^^^^^^
@@ -54,62 +109,108 @@ Times are the end of each step.
    * - FIFO output register
      - 16
      - 288
-   * - receive MAC first stage
+   * - receive MAC first stage, lookup request registered in the tap
      - 16
      - 304
-   * - lookup request registered in the tap
-     - 16
-     - 320
    * - address table, all eight inputs at once
-     - 96
-     - 416
+     - 64
+     - 368
    * - crossbar
      - 32
-     - 448
+     - 400
    * - replay engine and its output FIFO
      - 32
-     - 480
+     - 432
    * - transmit MAC start
      - 16
-     - 496
+     - 448
    * - core to ``tx_clk`` serializer, ODDR
      - 48
-     - 544
+     - 496
    * - serializer slot, one word every two core cycles
      - 16
-     - 560
+     - 512
 
-That leaves 40 ns to the 600 ns limit with no control frame in progress. A
-standalone ACK or NAK in progress is cut when the header reaches the
-transmit MAC, at the next transmit slot (up to 32 ns), and the data frame
-then waits for the 96 ns gap, which brings the worst case to 672 ns. The
-bridge measured 30 ns more under drifting clocks than with a fixed phase,
-and the switch will see the same. The switch therefore does not meet the
-limit in its worst case as built, and its paper budget does not leave the
-32 ns that we require.
+That leaves 88 ns to the 600 ns limit with no control frame in progress. A
+standalone ACK or NAK in progress adds 48 to 64 ns, which brings the worst
+case to 576 ns and leaves 24 ns. The bridge measured 30 ns more under
+drifting clocks than with a fixed phase, and the switch will see the same.
+So the paper budget still does not leave the 32 ns that we require when a
+control frame has to be cut, although it does without one.
 
-Rework under way
-^^^^^^^^^^^^^^^^
+.. list-table:: Two-card switch cases before and after the marker and the pulse, worst latency not excused by the bench (ns)
+   :header-rows: 1
+   :widths: 50 25 25
 
-The changes below were reviewed before any of them was written (design
-review, findings S1 to S7). Together with the crossbar's second cycle,
-which is already gone, they are worth about 130 ns in the worst case, but the review showed that the early cut only helps when its
-pulse comes well ahead of the header, and that a budget built on the
-bridge's measured path with every register counted leaves no margin unless
-all of them are made.
+   * - Case
+     - Before
+     - After
+   * - ``tb_sw_aging``
+     - 494.0
+     - 478.0
+   * - ``tb_sw_basic``
+     - 606.0 (``latency_600`` asserted)
+     - 558.0
+   * - ``tb_sw_bulk_starved``
+     - 476.4
+     - 460.4
+   * - ``tb_sw_flood``
+     - 484.4
+     - 468.4
+   * - ``tb_sw_flood_busy``
+     - 718.0 (``latency_600`` asserted)
+     - 540.4
+   * - ``tb_sw_mixed``
+     - 492.4
+     - 476.4
+   * - ``tb_sw_r3_express_burst``
+     - 484.4
+     - 468.4
+   * - ``tb_sw_r5_no_broadcast``
+     - 478.0
+     - 462.0
+   * - ``tb_sw_r5_paused_broadcast``
+     - 478.0
+     - 462.0
+   * - ``tb_sw_r6_stall_waiting``
+     - 484.4
+     - 468.4
+   * - ``tb_sw_r7_lookup_contention``
+     - 606.0 (``latency_600`` asserted)
+     - 558.0
+   * - ``tb_sw_r8_cross_input``
+     - 476.4
+     - 460.4
+   * - ``tb_sw_r8_permutation``
+     - 596.4
+     - 532.4
+   * - ``tb_sw_r9_order``
+     - 494.0
+     - 478.0
+   * - ``tb_sw_s3_express_in_phase``
+     - 476.4
+     - 460.4
 
-* The receive MAC marks the word that completes the DA one cycle before it
-  sends it, so the request is registered one cycle earlier (16 ns).
-* Each way of the table is kept twice, so that four block RAM ports serve
-  lookups and a request waits at most one cycle (32 ns). Every engine
-  write, the clear after reset included, writes both copies in one cycle.
-* Each output gets a ``frame_coming`` pulse with a table result that names
-  it and enters an empty result queue, and never while the output is
-  paused. The transmit MAC cuts a standalone ACK or NAK in progress at its
-  next slot and starts none for 16 cycles, so the gap runs while the frame
-  crosses the crossbar and the replay engine. A cut caused by a pulse does
-  not count as the NAK's one cut.
-* The limit is taken to apply to a frame with no other frame granted or
-  waiting ahead of it for its output, and with no PAUSE, INIT or NAK cut
-  once in progress. These cases cannot be met by any design, and the
-  testbench's latency assertion must follow the same rule.
+The figures come from ``make test-tb-switch`` with ``TB_JOBS=4`` and
+``TB_CASE_LIMIT=900``, run twice on one copy of the working tree at the
+commit that serves lookups on four block RAM ports: once with the DA marker,
+the tap, the fabric pulse and the transmit MAC as described here, and once
+with these four files as committed. The register on the blocked state was
+added after these runs. Every case gained at least the tap's
+16 ns. The cases with a control frame in progress gained more, up to 64 ns
+in ``tb_sw_r8_permutation``, and ``tb_sw_r7_lookup_contention``, with all
+eight inputs at the table, now passes. ``tb_sw_flood_busy`` still fails on
+its flood copies that run dry (14 ``deliver_order`` and 35
+``waiting_for_last`` assertions, against 17 and 32 before), and its 718 ns
+frame, which waited behind such a copy, did not recur. The bench uses the
+case's own clocks, which are not the drifting worst case, so these figures
+do not show the margin.
+
+Open points
+^^^^^^^^^^^
+
+The limit is taken to apply to a frame with no other frame granted or
+waiting ahead of it for its output, and with no PAUSE, INIT or NAK cut once
+in progress. These cases cannot be met by any design, and the testbench's
+latency assertion must follow the same rule. The switch has not yet been
+measured under drifting clocks, so no margin is quoted for it.

@@ -6,6 +6,8 @@
 // the tag CRC-8 and the word kind stand between the FIFO word and a stream's
 // valid bit. The second stage compares the CRC residue of an end word and
 // releases the held last word with its verdict, two cycles after the end word.
+// The word that completes a frame's DA is also marked, with its DA bytes, in
+// the cycle it is read, one cycle before it leaves on its stream.
 module mac_rx #(
     parameter [31:0] MCRC_MASK = 32'h0000FFFF
 ) (
@@ -32,6 +34,10 @@ module mac_rx #(
     output reg         rx_bulk_last,
     output reg  [1:0]  rx_bulk_bytes,
     output reg         rx_bulk_bad,
+
+    output wire        rx_da_next,
+    output wire        rx_da_next_class,
+    output wire [15:0] rx_da_next_high,
 
     output reg         rx_tag_valid,
     output reg         rx_ctrl_valid,
@@ -163,6 +169,7 @@ module mac_rx #(
     reg [8:0]  words_left;
     reg [1:0]  length_low_active;
     reg        at_last, past_last;
+    reg [1:0]  da_words_left;
 
     reg        express_open;
     reg [10:0] length_express;
@@ -171,6 +178,7 @@ module mac_rx #(
     reg [31:0] crc_bulk_saved;
     reg [8:0]  words_left_bulk_saved;
     reg        at_last_bulk_saved, past_last_bulk_saved;
+    reg [1:0]  da_words_left_bulk_saved;
     reg [10:0] length_bulk;
     reg [1:0]  bulk_frame_number;
     reg [1:0]  bulk_frag_next;
@@ -364,6 +372,7 @@ module mac_rx #(
                                 words_left <= words_left_bulk_saved;
                                 at_last <= at_last_bulk_saved;
                                 past_last <= past_last_bulk_saved;
+                                da_words_left <= da_words_left_bulk_saved;
                                 length_low_active <= length_bulk[1:0];
                             end else begin
                                 event_valid <= 1'b1;
@@ -408,6 +417,7 @@ module mac_rx #(
                         // or later, so a body never starts on it.
                         at_last <= 1'b0;
                         past_last <= 1'b0;
+                        da_words_left <= 2'd2;
 
                         if (!tag_complete || (kind == KIND_END && tag_crc_ok && !tag_type_bad)) begin
                             event_runt <= 1'b1;
@@ -483,6 +493,8 @@ module mac_rx #(
                                     hold_bulk_bytes <= length_low_active + 2'd3;
                                 end
                             end
+                            if (!at_last && da_words_left != 2'd0)
+                                da_words_left <= da_words_left - 2'd1;
                             words_left <= words_left - 9'd1;
                             at_last <= words_left == 9'd1;
                             past_last <= at_last;
@@ -503,6 +515,7 @@ module mac_rx #(
                             words_left_bulk_saved <= words_left;
                             at_last_bulk_saved <= at_last;
                             past_last_bulk_saved <= past_last;
+                            da_words_left_bulk_saved <= da_words_left;
                         end
                     end
                 end
@@ -544,6 +557,11 @@ module mac_rx #(
     wire header_ok = data_word && phase == PHASE_TAG_HIGH && tag_crc_ok && tag_data_ok;
     wire body_ok   = data_word && phase == PHASE_BODY && !control && !at_last && !past_last;
     wire [31:0] send_data = phase == PHASE_TAG_HIGH ? header_word : word;
+
+    // DA marker
+    assign rx_da_next       = body_ok && da_words_left == 2'd1;
+    assign rx_da_next_class = current_express;
+    assign rx_da_next_high  = word[15:0];
 
     always @(posedge clk) begin
         rx_express_valid <= close_express || (header_ok || body_ok) && current_express;

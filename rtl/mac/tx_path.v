@@ -51,6 +51,7 @@ module tx_path #(
     input  wire        pause_valid,
     input  wire [15:0] pause_quanta,
     input  wire [47:0] mac_address,
+    input  wire        frame_coming,
 
     output wire        ser_valid,
     input  wire        ser_ready,
@@ -259,13 +260,23 @@ module tx_path #(
     reg  ack_forced;
     wire ack_owed          = ack_express != sent_ack_express || ack_bulk != sent_ack_bulk || ack_forced;
 
+    // The fabric announces a data frame for this output with a frame_coming pulse. It is taken
+    // as a frame that is ready for the next 16 cycles, so no ACK or NAK starts in that time,
+    // and a pulse that arrives while we are paused is dropped.
+    reg  [4:0] coming_left;
+    wire       coming = coming_left != 5'd0;
+    wire       nak_ready = nak_request && !coming;
+    wire       ack_ready = ack_owed && !coming;
+
     // A standalone control frame gives way to a data frame that turned up after it started.
     // A NAK gives way once only, so that a stream of data frames cannot starve it. An INIT
     // never does, because the data frame behind it may be the replay that it has to precede.
+    // A cut for a pulse does not use up the NAK's one cut, because its frame may not follow.
     reg  nak_cut_before;
-    wire cut = control_packet && (state == S_SMD || state == S_TAG0 || state == S_TAG1 || state == S_CHECK)
-            && !(packet == P_NAK && nak_cut_before) && packet != P_INIT
-            && ((express_startable && !express_at_start) || (bulk_available && !bulk_at_start));
+    wire cuttable  = control_packet && (state == S_SMD || state == S_TAG0 || state == S_TAG1 || state == S_CHECK)
+                  && !(packet == P_NAK && nak_cut_before) && packet != P_INIT;
+    wire cut_frame = (express_startable && !express_at_start) || (bulk_available && !bulk_at_start);
+    wire cut       = cuttable && (cut_frame || coming);
 
     // next data word
     wire        word_available = bulk_packet ? buffer_count != 5'd0 : tx_express_valid && !tx_express_first;
@@ -273,22 +284,22 @@ module tx_path #(
                                : {tx_express_bad, tx_express_last, tx_express_bytes, tx_express_data};
     wire        fragment_60    = |bulk_fragment_bytes[10:6] || &bulk_fragment_bytes[5:2];
     wire        legal_cut      = bulk_packet && fragment_60 && |bulk_left[10:6];
-    wire        preempt        = express_startable || nak_request || init_request;
+    wire        preempt        = express_startable || nak_ready || init_request;
 
     // decisions taken in this cycle's slot; the data frame that cut a control frame goes next
     wire at_idle       = slot && state == S_IDLE;
     wire data_first    = after_cut && !init_request && (express_startable || bulk_available);
-    wire start_nak     = at_idle && !data_first && nak_request;
-    wire start_init    = at_idle && !data_first && !nak_request && init_request;
-    wire start_pause   = at_idle && !data_first && !nak_request && !init_request && pause_pending;
-    wire idle_free     = at_idle && (data_first || (!nak_request && !init_request && !pause_pending));
+    wire start_nak     = at_idle && !data_first && nak_ready;
+    wire start_init    = at_idle && !data_first && !nak_ready && init_request;
+    wire start_pause   = at_idle && !data_first && !nak_ready && !init_request && pause_pending;
+    wire idle_free     = at_idle && (data_first || (!nak_ready && !init_request && !pause_pending));
     wire start_express = idle_free && express_startable;
     wire start_cont    = idle_free && !express_startable && bulk_continuable;
     wire start_bulk    = idle_free && !express_startable && !bulk_continuable && bulk_startable;
-    wire start_ack     = idle_free && !express_startable && !bulk_available && ack_owed;
+    wire start_ack     = idle_free && !express_startable && !bulk_available && ack_ready;
     // The slot of S_IDLE waits for due, so it always loads a word, a preamble
     // when anything is waiting and idle fill otherwise.
-    wire idle_start    = nak_request || init_request || pause_pending || express_startable || bulk_available || ack_owed;
+    wire idle_start    = nak_ready || init_request || pause_pending || express_startable || bulk_available || ack_ready;
 
     wire in_data     = slot && state == S_DATA;
     wire close_wanted = in_data && legal_cut && (preempt || (!word_available && due));
@@ -484,7 +495,7 @@ module tx_path #(
                     state     <= S_GAP;
                     gap_left  <= 2'd2;
                     after_cut <= 1'b1;
-                    if (packet == P_NAK)
+                    if (packet == P_NAK && cut_frame)
                         nak_cut_before <= 1'b1;
                 end else begin
                     case (state)
@@ -666,6 +677,16 @@ module tx_path #(
                 pause_repeat <= pause_repeat - 1'b1;
             end
         end
+    end
+
+    // frame_coming hold
+    always @(posedge clk) begin
+        if (rst)
+            coming_left <= 5'd0;
+        else if (frame_coming && !paused)
+            coming_left <= 5'd16;
+        else if (coming)
+            coming_left <= coming_left - 5'd1;
     end
 
     // PAUSE received

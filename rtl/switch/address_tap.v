@@ -1,11 +1,13 @@
 // Switch image: watches one port's reassembled receive streams and asks the
 // address table for each admitted frame as soon as its DA is complete, and
 // for learning at the end of each admitted frame whose FCS passed. The DA
-// sits in data words 1 and 2, the SA in words 2 and 3. The admission
-// decision of a frame comes two cycles after its header word, which may be
-// before or after its DA is complete, so the request waits for both. Every
-// admitted frame gets exactly one lookup, also one that ends before its DA
-// is complete, because the crossbar pairs results with frames in order.
+// sits in data words 1 and 2, the SA in words 2 and 3. The receive MAC marks
+// word 2 in the cycle before it sends it, so the request is registered in
+// the cycle that word leaves the MAC. The admission decision comes two cycles
+// after the header word and may be later than that, so the request waits for
+// both. Every admitted frame gets exactly one lookup, also one that ends
+// before its DA is complete, because the crossbar pairs results with frames
+// in order.
 module address_tap (
     input  wire        clk,
     input  wire        rst,
@@ -21,6 +23,10 @@ module address_tap (
     input  wire        bulk_first,
     input  wire        bulk_last,
     input  wire        bulk_bad,
+
+    input  wire        da_next,
+    input  wire        da_next_class,
+    input  wire [15:0] da_next_high,
 
     input  wire        admit_valid,
     input  wire        admit,
@@ -40,30 +46,33 @@ module address_tap (
     wire [1:0]  bad   = {express_bad, bulk_bad};
     wire [63:0] data  = {express_data, bulk_data};
     wire [1:0]  decide_now = {admit_valid && admit_class, admit_valid && !admit_class};
+    wire [1:0]  marked     = {da_next && da_next_class, da_next && !da_next_class};
 
     reg  [2:0]  word_count [0:1];
     reg  [47:0] da [0:1];
     reg  [47:0] sa [0:1];
-    reg  [1:0]  decided, admitted, looked_up, ended;
+    reg  [1:0]  decided, admitted, looked_up, ended, da_complete;
 
-    wire [1:0]  is_admitted, da_now, lookup_due, learn_due, lookup_go;
-    wire [95:0] da_next;
+    wire [1:0]  is_admitted, sa_now, lookup_due, learn_due, lookup_go;
+    wire [95:0] da_full;
 
-    // Both classes never bring a DA word in one cycle, because the receive
-    // MAC moves one word a cycle, but an admission can land in the cycle of
-    // the other class's DA word. Express goes first and bulk a cycle later.
+    // Both classes never mark a DA word in one cycle, because the receive
+    // MAC reads one word a cycle, but an admission can land in the cycle of
+    // the other class's mark. Express goes first and bulk a cycle later.
     assign lookup_go = {lookup_due[1], lookup_due[0] && !lookup_due[1]};
 
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_class
-            wire word = valid[c] && !first[c];
+            wire word     = valid[c] && !first[c];
+            wire da_low   = word && word_count[c] == 3'd1;
 
+            // Word 1 may leave in the cycle of the mark, so its bytes are taken from the stream then.
             assign is_admitted[c] = decide_now[c] ? admit : admitted[c];
-            assign da_now[c]      = word && word_count[c] == 3'd2;
-            assign da_next[48*c +: 48] = da_now[c] ? {data[32*c +: 16], da[c][31:0]} : da[c];
+            assign sa_now[c]      = word && word_count[c] == 3'd2;
+            assign da_full[48*c +: 48] = marked[c] ? {da_next_high, da_low ? data[32*c +: 32] : da[c][31:0]} : da[c];
             assign lookup_due[c]  = (decide_now[c] || decided[c]) && is_admitted[c] && !looked_up[c]
-                                 && (da_now[c] || word_count[c] >= 3'd3 || ended[c] || (word && last[c]));
+                                 && (marked[c] || da_complete[c] || ended[c] || (word && last[c]));
             assign learn_due[c]   = word && last[c] && is_admitted[c] && !bad[c];
 
             always @(posedge clk) begin
@@ -73,6 +82,7 @@ module address_tap (
                     admitted[c]   <= 1'b0;
                     looked_up[c]  <= 1'b1;
                     ended[c]      <= 1'b0;
+                    da_complete[c] <= 1'b0;
                 end else begin
                     if (decide_now[c]) begin
                         decided[c]  <= 1'b1;
@@ -82,23 +92,26 @@ module address_tap (
                         looked_up[c] <= 1'b1;
                     if (word && last[c])
                         ended[c] <= 1'b1;
+                    if (marked[c])
+                        da_complete[c] <= 1'b1;
                     if (valid[c] && first[c]) begin
-                        word_count[c] <= 3'd1;
-                        decided[c]    <= 1'b0;
-                        looked_up[c]  <= 1'b0;
-                        ended[c]      <= 1'b0;
+                        word_count[c]  <= 3'd1;
+                        decided[c]     <= 1'b0;
+                        looked_up[c]   <= 1'b0;
+                        ended[c]       <= 1'b0;
+                        da_complete[c] <= 1'b0;
                     end else if (word && word_count[c] != 3'd4) begin
                         word_count[c] <= word_count[c] + 3'd1;
                     end
                 end
 
                 // addresses, first byte in bits 7:0
-                if (word && word_count[c] == 3'd1)
+                if (da_low)
                     da[c][31:0] <= data[32*c +: 32];
-                if (da_now[c]) begin
-                    da[c][47:32] <= data[32*c +: 16];
-                    sa[c][15:0]  <= data[32*c + 16 +: 16];
-                end
+                if (marked[c])
+                    da[c][47:32] <= da_next_high;
+                if (sa_now[c])
+                    sa[c][15:0] <= data[32*c + 16 +: 16];
                 if (word && word_count[c] == 3'd3)
                     sa[c][47:16] <= data[32*c +: 32];
             end
@@ -108,7 +121,7 @@ module address_tap (
     always @(posedge clk) begin
         lookup_valid <= !rst && !flush && lookup_go != 2'b00;
         lookup_class <= lookup_go[1];
-        lookup_da    <= lookup_go[1] ? da_next[95:48] : da_next[47:0];
+        lookup_da    <= lookup_go[1] ? da_full[95:48] : da_full[47:0];
 
         // a frame ends no earlier than word 15, long after its SA is in
         learn_valid <= !rst && !flush && learn_due != 2'b00;

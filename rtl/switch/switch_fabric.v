@@ -53,6 +53,7 @@ module switch_fabric #(
     input  wire [PORTS-1:0]     out_bulk_room,
 
     input  wire [PORTS-1:0]     out_blocked,
+    output wire [PORTS-1:0]     frame_coming,
     output wire [PORTS-1:0]     dropped,
     output wire [PORTS-1:0]     filtered,
 
@@ -133,6 +134,7 @@ module switch_fabric #(
     wire [PORTS-1:0]       pop_express, pop_bulk;
     wire [PORTS*PORTS-1:0] taken_express, taken_bulk;
     wire [PORTS-1:0]       owed_express, owed_bulk;
+    wire [PORTS-1:0]       result_at_head;
 
     genvar port;
     generate
@@ -146,6 +148,7 @@ module switch_fabric #(
                 .write_valid   (result_valid[port]),
                 .write_class   (result_class[port]),
                 .write_mask    (result_mask[PORTS*port +: PORTS]),
+                .write_at_head (result_at_head[port]),
                 .express_valid (head_express_valid[port]),
                 .express_mask  (head_express_mask[PORTS*port +: PORTS]),
                 .express_owed  (owed_express[port]),
@@ -159,6 +162,29 @@ module switch_fabric #(
             );
         end
     endgenerate
+
+    // A result that goes straight to the head of its queue belongs to the
+    // frame at the head of its ingress queue, so each output it names can
+    // cut a standalone control frame now. The pulse is combinational from
+    // the table's result register and is registered at the transmit MAC.
+    reg [PORTS-1:0] coming;
+    integer         source;
+
+    always @(*) begin
+        coming = {PORTS{1'b0}};
+        for (source = 0; source < PORTS; source = source + 1)
+            if (result_at_head[source])
+                coming = coming | result_mask[PORTS*source +: PORTS];
+    end
+
+    // out_blocked comes from the far side of the die, as in the crossbar, so a
+    // registered copy is used and a block takes effect one cycle later.
+    reg [PORTS-1:0] blocked_seen;
+
+    always @(posedge clk)
+        blocked_seen <= rst ? {PORTS{1'b0}} : out_blocked;
+
+    assign frame_coming = coming & ~blocked_seen;
 
     crossbar #(
         .PORTS  (PORTS),
@@ -233,6 +259,7 @@ module result_queue #(
     input  wire             write_valid,
     input  wire             write_class,
     input  wire [PORTS-1:0] write_mask,
+    output wire             write_at_head,
 
     output wire             express_valid,
     output wire [PORTS-1:0] express_mask,
@@ -263,6 +290,8 @@ module result_queue #(
     wire [1:0] write  = {write_valid && write_class, write_valid && !write_class};
     wire [1:0] direct = write & direct_open;
     wire [1:0] stored = write & ~direct_open & {2{guard == 4'd0 && !flush}};
+
+    assign write_at_head = direct != 2'b00;
     wire [1:0] in_memory, want_fetch;
 
     genvar c;

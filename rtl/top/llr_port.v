@@ -56,6 +56,7 @@ module llr_port #(
     input  wire                fabric_bulk_bad,
     output wire                fabric_express_room,
     output wire                fabric_bulk_room,
+    input  wire                frame_coming,
 
     // host and status
     input  wire [7:0]          dest_mask,
@@ -92,6 +93,11 @@ module llr_port #(
     wire [1:0]  rx_bulk_bytes;
     wire        rx_tag_valid, rx_ctrl_valid;
     wire [63:0] rx_tag;
+    // DA marker, read by the address tap of the switch image only
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        rx_da_next, rx_da_next_class;
+    wire [15:0] rx_da_next_high;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        rx_end_valid, rx_end_class;
     wire [1:0]  rx_end_status;
     wire        pause_valid;
@@ -136,6 +142,9 @@ module llr_port #(
         .rx_bulk_last      (rx_bulk_last),
         .rx_bulk_bytes     (rx_bulk_bytes),
         .rx_bulk_bad       (rx_bulk_bad),
+        .rx_da_next        (rx_da_next),
+        .rx_da_next_class  (rx_da_next_class),
+        .rx_da_next_high   (rx_da_next_high),
         .rx_tag_valid      (rx_tag_valid),
         .rx_ctrl_valid     (rx_ctrl_valid),
         .rx_tag            (rx_tag),
@@ -216,6 +225,9 @@ module llr_port #(
                 .bulk_first    (rx_bulk_first),
                 .bulk_last     (rx_bulk_last),
                 .bulk_bad      (rx_bulk_bad),
+                .da_next       (rx_da_next),
+                .da_next_class (rx_da_next_class),
+                .da_next_high  (rx_da_next_high),
                 .admit_valid   (rx_admit_valid),
                 .admit         (rx_admit),
                 .admit_class   (rx_admit_class),
@@ -373,6 +385,7 @@ module llr_port #(
         .pause_valid          (pause_valid),
         .pause_quanta         (pause_quanta),
         .mac_address          (mac_address),
+        .frame_coming         (frame_coming),
         .ser_valid            (ser_valid),
         .ser_ready            (ser_ready),
         .ser_word             (ser_word),

@@ -106,6 +106,7 @@ module mbeya_top #(
     wire [PORTS-1:0]    fabric_dropped;
     wire [PORTS-1:0]    queue_express_repeat, queue_bulk_repeat;
     wire [PORTS-1:0]    fabric_filtered;
+    wire [PORTS-1:0]    frame_coming;
     // ring room, switch only
     /* verilator lint_off UNUSEDSIGNAL */
     wire [PORTS-1:0]    fabric_express_room, fabric_bulk_room;
@@ -195,6 +196,7 @@ module mbeya_top #(
                 .fabric_bulk_bad      (fabric_bulk_bad[port]),
                 .fabric_express_room  (fabric_express_room[port]),
                 .fabric_bulk_room     (fabric_bulk_room[port]),
+                .frame_coming         (frame_coming[port]),
                 .dest_mask            (8'd1 << ((port + PORTS/2) % PORTS)),
                 .mac_address          (mac_address + port),
                 .link_reset           (link_reset[port]),
@@ -276,6 +278,7 @@ module mbeya_top #(
             assign queue_express_repeat = {PORTS{1'b0}};
             assign queue_bulk_repeat    = {PORTS{1'b0}};
             assign fabric_filtered      = {PORTS{1'b0}};
+            assign frame_coming         = {PORTS{1'b0}};
             assign table_learn_dropped  = 1'b0;
             assign table_busy           = 1'b0;
             assign table_done           = 1'b0;
@@ -325,6 +328,7 @@ module mbeya_top #(
                 .out_express_room     (fabric_express_room),
                 .out_bulk_room        (fabric_bulk_room),
                 .out_blocked          (~port_enable | port_resync),
+                .frame_coming         (frame_coming),
                 .dropped              (fabric_dropped),
                 .filtered             (fabric_filtered),
                 .lookup_valid         (lookup_valid),

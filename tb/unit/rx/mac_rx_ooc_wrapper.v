@@ -15,6 +15,7 @@ module mac_rx_ooc_wrapper (
     output reg         rx_bulk_valid_out,
     output reg  [36:0] rx_bulk_word_out,
 
+    output reg  [17:0] rx_da_next_out,
     output reg         rx_tag_valid_out,
     output reg         rx_ctrl_valid_out,
     output reg  [63:0] rx_tag_out,
@@ -45,6 +46,8 @@ module mac_rx_ooc_wrapper (
     wire [31:0] rx_express_data, rx_bulk_data;
     wire [1:0]  rx_express_bytes, rx_bulk_bytes;
     wire        rx_tag_valid, rx_ctrl_valid;
+    wire        rx_da_next, rx_da_next_class;
+    wire [15:0] rx_da_next_high;
     wire [63:0] rx_tag;
     wire        rx_end_valid, rx_end_class;
     wire [1:0]  rx_end_status;
@@ -63,6 +66,7 @@ module mac_rx_ooc_wrapper (
         .rx_bulk_valid(rx_bulk_valid), .rx_bulk_data(rx_bulk_data),
         .rx_bulk_first(rx_bulk_first), .rx_bulk_last(rx_bulk_last),
         .rx_bulk_bytes(rx_bulk_bytes), .rx_bulk_bad(rx_bulk_bad),
+        .rx_da_next(rx_da_next), .rx_da_next_class(rx_da_next_class), .rx_da_next_high(rx_da_next_high),
         .rx_tag_valid(rx_tag_valid), .rx_ctrl_valid(rx_ctrl_valid), .rx_tag(rx_tag),
         .rx_end_valid(rx_end_valid), .rx_end_class(rx_end_class), .rx_end_status(rx_end_status),
         .pause_valid(pause_valid), .pause_quanta(pause_quanta),
@@ -78,6 +82,7 @@ module mac_rx_ooc_wrapper (
         rx_express_word_out  <= {rx_express_bad, rx_express_bytes, rx_express_last, rx_express_first, rx_express_data};
         rx_bulk_valid_out    <= rx_bulk_valid;
         rx_bulk_word_out     <= {rx_bulk_bad, rx_bulk_bytes, rx_bulk_last, rx_bulk_first, rx_bulk_data};
+        rx_da_next_out       <= {rx_da_next, rx_da_next_class, rx_da_next_high};
         rx_tag_valid_out     <= rx_tag_valid;
         rx_ctrl_valid_out    <= rx_ctrl_valid;
         rx_tag_out           <= rx_tag;

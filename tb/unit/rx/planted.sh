@@ -24,6 +24,11 @@ faults=(
 "queue_bytes_lost#all#queue/ingress_queues.v#s/wire \[35:0\] in_entry = {in_kind, in_bytes, in_data};/wire [35:0] in_entry = {in_kind, 2'd3, in_data};/#MAC gave"
 "admit_expected_early#all#queue/ingress_queues.v#s/wire decision_due = header_age\[1\];/wire decision_due = header_age[0];/#path: .*assertion: no admit"
 "no_overflow_assertion#queue#queue/ingress_queues.v#s/if (admit_now \&\& frame_words > free_now) begin/if (1'b0) begin/#FAIL overflow"
+"da_mark_early#mac#mac/mac_rx.v#s/body_ok \&\& da_words_left == 2'd1;/body_ok \&\& da_words_left == 2'd2;/#FAIL express_whole: da mark"
+"da_mark_not_resumed#mac#mac/mac_rx.v#s/da_words_left <= da_words_left_bulk_saved;/da_words_left <= 2'd0;/#FAIL da_split: da mark"
+"tap_ignores_mark#all#switch/address_tap.v#s/marked     = {da_next \&\& da_next_class, da_next \&\& !da_next_class};/marked     = 2'b00;/#path: FAIL lookup"
+"tap_request_late#all#switch/address_tap.v#/marked     = {da_next/d;s/^    reg  \[1:0\]  decided, admitted, looked_up, ended, da_complete;/&\n    wire [1:0]  marked = {express_valid \&\& !express_first \&\& word_count[1] == 3'd2, bulk_valid \&\& !bulk_first \&\& word_count[0] == 3'd2};/#path: FAIL lookup: class . frame . requested at cycle"
+"tap_refused_lookup#all#switch/address_tap.v#s/assign is_admitted\[c\] = decide_now\[c\] ? admit : admitted\[c\];/assign is_admitted[c] = 1'b1;/#path: FAIL lookup"
 )
 
 failed=0
@@ -32,9 +37,10 @@ for fault in "${faults[@]}"; do
     copy="$build/$name"
     rm -rf "$copy"
     mkdir -p "$copy"
-    mkdir -p "$copy/rtl/mac" "$copy/rtl/queue"
+    mkdir -p "$copy/rtl/mac" "$copy/rtl/queue" "$copy/rtl/switch"
     cp "$root/rtl/mac/mac_rx.v" "$root/rtl/mac/crc32_step.v" "$copy/rtl/mac/"
     cp "$root/rtl/queue/ingress_queues.v" "$copy/rtl/queue/"
+    cp "$root/rtl/switch/address_tap.v" "$copy/rtl/switch/"
     sed -i "$script" "$copy/rtl/$file"
     if cmp -s "$root/rtl/$file" "$copy/rtl/$file"; then
         echo "FAIL planted $name: the fault did not apply to rtl/$file"

@@ -49,7 +49,7 @@ queue_bench() {
 
 path_cases() {
     iverilog -g2005 -o "$build/tb_rx_path.vvp" "$here/tb_rx_path.v" "$rtl/mac/mac_rx.v" \
-        "$rtl/mac/crc32_step.v" "$rtl/queue/ingress_queues.v" || { echo "FAIL rx: receive path does not compile"; return 1; }
+        "$rtl/mac/crc32_step.v" "$rtl/queue/ingress_queues.v" "$rtl/switch/address_tap.v" || { echo "FAIL rx: receive path does not compile"; return 1; }
 
     local name
     while read -r name; do

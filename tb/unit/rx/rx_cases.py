@@ -408,6 +408,29 @@ def build_cases():
     case.data_frame(0, 64)
     cases.append(case)
 
+    # The DA is completed in a continuation, after an express frame that
+    # leaves its own marker state behind. Then express frames that end after
+    # the first DA word (no marker) and after the second (a marker).
+    case = Case("da_split", 19)
+    frame, emit = case.fragments(300, [12], frame_number=1)
+    tag_index, _ = emit[0]()
+    position = len(case.frames)
+    case.data_frame(1, 70, seq=2)
+    _, end_index = emit[1]()
+    case.frames.insert(position, dict(cls=0, status=0, tag=frame["tag"], header=header_word(0, 300),
+                                      words=payload_words(frame["data"]), tag_index=tag_index,
+                                      verdict_index=end_index))
+    case.counters["frames"] += 1
+    case.counters["bytes"] += 300
+    for words in (1, 2):
+        tag = tag_value(DATA, 1, words, 64)
+        data = body(64, words)
+        tag_index, abort_index = case.mpacket(SMD_E, tag_bytes(tag) + data[:4 * words], end="abort")
+        case.frames.append(dict(cls=1, status=2, tag=tag, header=header_word(1, 64),
+                                words=payload_words(data), tag_index=tag_index, verdict_index=abort_index))
+    case.data_frame(0, 64, frame_number=2)
+    cases.append(case)
+
     # random mix of whole frames, fragments and control frames
     case = Case("mixed", 17)
     for number in range(12):
@@ -484,7 +507,7 @@ def check(expected_path, log_path):
 
     reads = {}
     streams = {0: [], 1: []}
-    tags, ends, ctrl, pause = [], [], [], []
+    tags, ends, ctrl, pause, marks = [], [], [], [], []
     counters = dict(frames=0, bytes=0, fcs=0, tag=0, stomped=0, runts=0)
     names = dict(f="frames", b="bytes", e="fcs", t="tag", s="stomped", r="runts")
     finished = False
@@ -503,6 +526,8 @@ def check(expected_path, log_path):
             ends.append((cycle, int(fields[0]), int(fields[1])))
         elif kind == "P":
             pause.append(int(fields[0], 16))
+        elif kind == "D":
+            marks.append((cycle, int(fields[0]), int(fields[1], 16)))
         elif kind == "K":
             counters[names[fields[0]]] += int(fields[1])
         elif kind == "STALL":
@@ -533,6 +558,20 @@ def check(expected_path, log_path):
                 current = None
         if current is not None:
             problems.append(f"stream {cls}: frame without a last word")
+
+    # DA marker: one cycle before the second body word of every frame that
+    # sends that word ahead of its last
+    due_marks = []
+    for cls in (0, 1):
+        for words in observed[cls]:
+            if len(words) > 2 and not words[2][3]:
+                due_marks.append((words[2][0] - 1, cls, words[2][1] & 0xFFFF))
+    due_marks.sort()
+    if marks != due_marks:
+        missing = [m for m in due_marks if m not in marks]
+        extra = [m for m in marks if m not in due_marks]
+        problems.append(f"da mark: {len(marks)} marks, expected {len(due_marks)}; "
+                        f"missing {missing[:2]}, unexpected {extra[:2]}")
 
     frames = expected["frames"]
     if len(tags) != len(frames):
@@ -648,6 +687,9 @@ def selftest(cases, logs):
         ("control", edit(control, "C", lambda line: None), "ctrl:"),
         ("control", edit(control, "P", field(2, "0101")), "pause:"),
         ("control", edit(control, "K", lambda line: None), "counters:"),
+        ("control", edit(control, "D", lambda line: None), "da mark:"),
+        ("control", edit(control, "D", cycle_plus), "da mark:"),
+        ("control", edit(control, "D", field(3, "0000")), "da mark:"),
         ("control", edit(control, "DONE", lambda line: None), "did not finish"),
         ("control", control + ["5 STALL"], "fifo:"),
         ("control", control + ["5 ASSERT unknown control output"], "assertion:"),

@@ -23,6 +23,8 @@ module tb_mac_rx;
     wire [15:0] pause_quanta;
     wire        frames_inc, fcs_inc, tag_inc, stomped_inc, runts_inc;
     wire [10:0] bytes_inc;
+    wire        da_next, da_next_class;
+    wire [15:0] da_next_high;
 
     mac_rx dut (
         .clk(clk),
@@ -44,6 +46,9 @@ module tb_mac_rx;
         .rx_bulk_last(bk_last),
         .rx_bulk_bytes(bk_bytes),
         .rx_bulk_bad(bk_bad),
+        .rx_da_next(da_next),
+        .rx_da_next_class(da_next_class),
+        .rx_da_next_high(da_next_high),
         .rx_tag_valid(tag_valid),
         .rx_ctrl_valid(ctrl_valid),
         .rx_tag(tag),
@@ -89,6 +94,14 @@ module tb_mac_rx;
         if (!rst && ^{ex_valid, bk_valid, tag_valid, ctrl_valid, end_valid, pause_valid,
                       frames_inc, fcs_inc, tag_inc, stomped_inc, runts_inc} === 1'bx)
             $fdisplay(log, "%0d ASSERT unknown control output", cycle);
+    end
+
+    // The DA marker is combinational from the FIFO word, so it is sampled half a cycle in.
+    always @(negedge clk) begin
+        if (!rst && da_next)
+            $fdisplay(log, "%0d D %0d %04h", cycle, da_next_class, da_next_high);
+        if (!rst && da_next === 1'bx)
+            $fdisplay(log, "%0d ASSERT unknown DA marker", cycle);
     end
 
     // Stimulus

@@ -1,5 +1,6 @@
-// Receive MAC into the ingress queues: every admitted frame must leave its queue
-// word for word as the MAC gave it, with the header three cycles after the MAC's
+// Receive MAC into the ingress queues and the address tap: every admitted frame
+// must leave its queue word for word as the MAC gave it, with the header three
+// cycles after the MAC's, and get one lookup in the cycle its DA word leaves the MAC
 `timescale 1ns / 1ps
 
 module tb_rx_path;
@@ -20,6 +21,10 @@ module tb_rx_path;
     wire        bad [0:1];
     wire        tag_valid;
     wire [63:0] tag;
+    wire        da_next, da_next_class;
+    wire [15:0] da_next_high;
+    wire        lookup_valid, lookup_class, learn_valid;
+    wire [47:0] lookup_da, learn_sa;
 
     wire        out_valid [0:1];
     wire [31:0] out_data [0:1];
@@ -42,6 +47,7 @@ module tb_rx_path;
         .rx_express_last(last[1]), .rx_express_bytes(bytes[1]), .rx_express_bad(bad[1]),
         .rx_bulk_valid(valid[0]), .rx_bulk_data(data[0]), .rx_bulk_first(first[0]),
         .rx_bulk_last(last[0]), .rx_bulk_bytes(bytes[0]), .rx_bulk_bad(bad[0]),
+        .rx_da_next(da_next), .rx_da_next_class(da_next_class), .rx_da_next_high(da_next_high),
         .rx_tag_valid(tag_valid), .rx_ctrl_valid(), .rx_tag(tag),
         .rx_end_valid(), .rx_end_class(), .rx_end_status(),
         .pause_valid(), .pause_quanta(),
@@ -63,6 +69,18 @@ module tb_rx_path;
         .queue_bulk_first(out_first[0]), .queue_bulk_last(out_last[0]),
         .queue_bulk_bytes(out_bytes[0]), .queue_bulk_bad(out_bad[0]),
         .queue_free_express(free_express), .queue_free_bulk(free_bulk), .xoff(xoff)
+    );
+
+    address_tap tap (
+        .clk(clk), .rst(rst), .flush(1'b0),
+        .express_valid(valid[1]), .express_data(data[1]), .express_first(first[1]),
+        .express_last(last[1]), .express_bad(bad[1]),
+        .bulk_valid(valid[0]), .bulk_data(data[0]), .bulk_first(first[0]),
+        .bulk_last(last[0]), .bulk_bad(bad[0]),
+        .da_next(da_next), .da_next_class(da_next_class), .da_next_high(da_next_high),
+        .admit_valid(admit_valid), .admit(admit), .admit_class(admit_class),
+        .lookup_valid(lookup_valid), .lookup_class(lookup_class), .lookup_da(lookup_da),
+        .learn_valid(learn_valid), .learn_sa(learn_sa)
     );
 
     integer cycle = 0;
@@ -138,6 +156,93 @@ module tb_rx_path;
         end
     end
 
+    // Lookups. Each frame of a class is recorded at its header: its admission,
+    // the cycle and bytes of its DA word, or the cycle of its last word when it
+    // ends first. A lookup is due in the DA word's cycle, or in the cycle after
+    // a later admission or an early end, and bulk may slip one cycle behind
+    // express.
+    integer    frame_count [0:1];
+    integer    lookup_index [0:1];
+    integer    body_words [0:1];
+    reg        frame_admitted [0:1][0:1023];
+    integer    admit_cycle [0:1][0:1023];
+    integer    da_cycle [0:1][0:1023];
+    integer    end_cycle [0:1][0:1023];
+    reg [47:0] frame_da [0:1][0:1023];
+    integer    decided [0:1];
+    integer    lookups = 0;
+    integer    on_da_word = 0;
+    integer    slipped = 0;
+    integer    k, frame_index, ready, expected_lookups;
+
+    initial begin
+        frame_count[0] = 0; frame_count[1] = 0;
+        lookup_index[0] = 0; lookup_index[1] = 0;
+        decided[0] = 0; decided[1] = 0;
+        body_words[0] = 0; body_words[1] = 0;
+    end
+
+    always @(posedge clk) if (!rst) begin
+        for (k = 0; k < 2; k = k + 1) begin
+            if (valid[k] && first[k]) begin
+                frame_index = frame_count[k];
+                frame_admitted[k][frame_index] = frames % 3 != 2;
+                da_cycle[k][frame_index] = -1;
+                end_cycle[k][frame_index] = -1;
+                admit_cycle[k][frame_index] = -1;
+                frame_count[k] = frame_count[k] + 1;
+                body_words[k] = 0;
+            end else if (valid[k]) begin
+                frame_index = frame_count[k] - 1;
+                body_words[k] = body_words[k] + 1;
+                if (body_words[k] == 1)
+                    frame_da[k][frame_index][31:0] = data[k];
+                if (body_words[k] == 2 && !last[k]) begin
+                    frame_da[k][frame_index][47:32] = data[k][15:0];
+                    da_cycle[k][frame_index] = cycle;
+                end
+                if (last[k] && da_cycle[k][frame_index] < 0)
+                    end_cycle[k][frame_index] = cycle;
+            end
+            if (admit_valid && admit_class == k) begin
+                admit_cycle[k][decided[k]] = cycle;
+                decided[k] = decided[k] + 1;
+            end
+        end
+
+        if (lookup_valid) begin
+            k = lookup_class;
+            while (lookup_index[k] < frame_count[k] && !frame_admitted[k][lookup_index[k]])
+                lookup_index[k] = lookup_index[k] + 1;
+            frame_index = lookup_index[k];
+            lookups = lookups + 1;
+            if (frame_index >= frame_count[k]) begin
+                $display("FAIL lookup: class %0d request at cycle %0d with no admitted frame left", k, cycle);
+                errors = errors + 1;
+            end else begin
+                ready = da_cycle[k][frame_index] >= 0 ? da_cycle[k][frame_index] : end_cycle[k][frame_index] + 1;
+                if (admit_cycle[k][frame_index] + 1 > ready)
+                    ready = admit_cycle[k][frame_index] + 1;
+                if (end_cycle[k][frame_index] < 0 && da_cycle[k][frame_index] < 0
+                    || !(cycle == ready || cycle == ready + 1 && k == 0)) begin
+                    $display("FAIL lookup: class %0d frame %0d requested at cycle %0d, due at %0d (DA word %0d, admit %0d)",
+                             k, frame_index, cycle, ready, da_cycle[k][frame_index], admit_cycle[k][frame_index]);
+                    errors = errors + 1;
+                end
+                if (cycle == da_cycle[k][frame_index])
+                    on_da_word = on_da_word + 1;
+                if (cycle == ready + 1)
+                    slipped = slipped + 1;
+                if (da_cycle[k][frame_index] >= 0 && lookup_da !== frame_da[k][frame_index]) begin
+                    $display("FAIL lookup: class %0d frame %0d DA %012h, stream gave %012h", k, frame_index,
+                             lookup_da, frame_da[k][frame_index]);
+                    errors = errors + 1;
+                end
+                lookup_index[k] = lookup_index[k] + 1;
+            end
+        end
+    end
+
     // Stimulus: the same FIFO word files as the receive MAC cases
     reg [1023:0] in_path;
     integer stimulus, code, gap;
@@ -189,12 +294,21 @@ module tb_rx_path;
                 $display("FAIL class %0d: %0d words admitted, %0d left the queue", c, write_index[c], read_index[c]);
                 errors = errors + 1;
             end
+        expected_lookups = 0;
+        for (c = 0; c < 2; c = c + 1)
+            for (frame_index = 0; frame_index < frame_count[c]; frame_index = frame_index + 1)
+                expected_lookups = expected_lookups + frame_admitted[c][frame_index];
+        if (lookups != expected_lookups) begin
+            $display("FAIL lookup: %0d requests for %0d admitted frames", lookups, expected_lookups);
+            errors = errors + 1;
+        end
         if (free_express != 11'd1536 || free_bulk != 11'd1536) begin
             $display("FAIL free after the run: express %0d bulk %0d", free_express, free_bulk);
             errors = errors + 1;
         end
         if (errors == 0)
-            $display("PASS path %0d frames, %0d admitted", frames, admitted);
+            $display("PASS path %0d frames, %0d admitted, %0d lookups (%0d with the DA word, %0d behind express)",
+                     frames, admitted, lookups, on_da_word, slipped);
         else
             $display("FAIL path: %0d errors", errors);
         $finish;

@@ -86,6 +86,7 @@ class Log:
         self.init_sent = []
         self.xoff = []
         self.pause_received = []
+        self.coming = []
         self.waits = []
         self.underruns = []
         self.counters = defaultdict(list)
@@ -124,6 +125,8 @@ class Log:
                 self.xoff.append((int(rest[0]), int(rest[1])))
             elif key == "PR":
                 self.pause_received.append((int(rest[0]), int(rest[1])))
+            elif key == "FC":
+                self.coming.append(int(rest[0]))
             elif key == "Q":
                 self.waits.append(int(rest[0]))
             elif key == "U":
@@ -236,6 +239,7 @@ class Checker:
         self.check_preemption(packets)
         self.check_continuations(packets)
         self.check_cuts(packets)
+        self.check_coming(packets)
         self.check_pause(packets)
         self.check_counters(packets)
         self.check_waits()
@@ -633,27 +637,67 @@ class Checker:
             offers.append((cycle, class_bit, seq))
         return offers
 
-    # a standalone control frame gives way to a data frame that appears during it
+    def pulses(self):
+        """frame_coming pulses that the transmitter must act on."""
+        return [cycle for cycle in self.log.coming if not self.paused(cycle)]
+
+    def control_kind(self, packet):
+        """A frame cut before its tag was a NAK if one was asked for when it started, since
+        a NAK goes ahead of an ACK and an INIT is never cut."""
+        if packet.kind != "short":
+            return packet.kind
+        asked = self.request_pending(self.log.nak_requests, self.log.nak_sent, packet.start - 1)
+        return "nak" if asked else "ack"
+
+    # A standalone control frame gives way to a data frame that appears during it, or to a
+    # frame_coming pulse at its next slot. A NAK cut by a data frame is not cut again.
     def check_cuts(self, packets):
         offers = self.startable_offers(packets)
+        pulses = self.pulses()
+        nak_spent = False
         for packet in packets:
             if packet.kind not in ("ack", "nak", "init", "short"):
                 continue
             started = packet.start - 1
-            if packet.kind == "init":
+            kind = self.control_kind(packet)
+            if kind == "init":
                 if packet.end != "fcs":
                     self.fail("cut", f"init at cycle {packet.start} was cut")
                 continue
+            spent = kind == "nak" and nak_spent
             arrivals = [cycle for cycle, _, _ in offers if started < cycle <= packet.last - 1]
-            if packet.end == "fcs" and arrivals:
+            announced = [cycle for cycle in pulses if started - 1 <= cycle < packet.last - 1]
+            if packet.end == "fcs" and not spent and arrivals:
                 self.fail("cut", f"{packet.kind} at cycle {packet.start} went on after a data frame "
                           f"appeared at cycle {arrivals[0]}")
+            if packet.end == "fcs" and not spent and announced:
+                self.fail("cut", f"{packet.kind} at cycle {packet.start} went on after a frame_coming "
+                          f"pulse at cycle {announced[0]}")
             if packet.end != "fcs":
                 causes = [cycle for cycle, _, _ in offers if started < cycle < packet.after]
-                if not causes or packet.last > causes[0]:
+                pulsed = [cycle for cycle in pulses if started - 1 <= cycle < packet.after]
+                by_frame = bool(causes) and packet.last <= causes[0]
+                by_pulse = bool(pulsed) and packet.last <= pulsed[0] + 1
+                if spent:
+                    self.fail("cut", f"nak at cycle {packet.start} cut again after a data frame cut it")
+                elif not by_frame and not by_pulse:
                     self.fail("cut", f"{packet.kind} at cycle {packet.start} cut without a data frame "
-                              "or after its next byte")
+                              "or pulse, or after its next slot")
                 self.stats["cuts"] += 1
+                if by_pulse and not by_frame:
+                    self.stats["cuts by pulse"] += 1
+                if kind == "nak" and by_frame:
+                    nak_spent = True
+            elif kind == "nak":
+                nak_spent = False
+
+    # after a pulse no ACK or NAK starts for 16 cycles
+    def check_coming(self, packets):
+        for pulse in self.pulses():
+            for packet in packets:
+                if packet.kind in ("ack", "nak", "short") and pulse < packet.start - 1 <= pulse + 16:
+                    self.fail("coming", f"{self.control_kind(packet)} started at cycle {packet.start}, "
+                              f"within 16 cycles of the pulse at cycle {pulse}")
 
     # PAUSE received: no new data frame while paused
     def check_pause(self, packets):
@@ -810,6 +854,23 @@ class Checker:
                  and packets[i].kind == "init" and self.data_start(packets[i + 1])]
         if len(ahead) != 1:
             self.fail("cut", f"{len(ahead)} INITs sent between a cut control frame and its data frame, expected 1")
+
+    def test_coming(self, packets):
+        want = ["short:None", "express:fcs", "short:None", "short:None", "express:fcs", "nak:fcs", "express:fcs",
+                "ack:fcs", "nak:fcs"]
+        got = self.sequence(packets)
+        if got != want:
+            self.fail("coming", f"sequence {got}, expected {want}")
+        if len(self.log.coming) != 3 or len(self.pulses()) != 2:
+            self.fail("coming", f"{len(self.log.coming)} pulses, {len(self.pulses())} outside PAUSE, "
+                      "expected 3 and 2")
+        if self.stats["cuts by pulse"] != 2:
+            self.fail("coming", f"{self.stats['cuts by pulse']} cuts by a pulse, expected 2")
+        # the NAK cut by the pulse starts again as soon as the hold ends
+        restarts = [p.start - 1 - pulse for pulse in self.pulses()[1:2] for p in packets
+                    if p.kind in ("nak", "short") and pulse < p.start - 1 <= pulse + 40]
+        if restarts[:1] != [17]:
+            self.fail("coming", f"NAK started again {restarts[:1]} cycles after the pulse, expected 17")
 
     def test_pause_tx(self, packets):
         pauses = [p for p in packets if p.kind == "pause"]

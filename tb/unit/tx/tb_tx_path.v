@@ -48,6 +48,7 @@ module tb_tx_path;
     reg         xoff        = 1'b0;
     reg         pause_valid = 1'b0;
     reg  [15:0] pause_quanta = 16'd0;
+    reg         frame_coming = 1'b0;
     wire        nak_sent, init_sent;
 
     wire [47:0] mac_address = 48'hF0_44_33_22_11_02;
@@ -80,6 +81,7 @@ module tb_tx_path;
         .init_request(init_request), .init_epoch(init_epoch), .init_echo(init_echo),
         .init_lost(init_lost), .init_resync(init_resync), .init_sent(init_sent),
         .xoff(xoff), .pause_valid(pause_valid), .pause_quanta(pause_quanta), .mac_address(mac_address),
+        .frame_coming(frame_coming),
         .ser_valid(ser_valid), .ser_ready(ser_ready), .ser_word(ser_word),
         .count_tx_frames(count_tx_frames), .count_tx_bytes(count_tx_bytes),
         .count_tx_stomped(count_tx_stomped), .count_naks_sent(count_naks_sent),
@@ -176,6 +178,8 @@ module tb_tx_path;
                 $fdisplay(log, "X %0d %0d", cycle, xoff);
             if (pause_valid)
                 $fdisplay(log, "PR %0d %0d", cycle, pause_quanta);
+            if (frame_coming)
+                $fdisplay(log, "FC %0d", cycle);
             if (waiting_for_last)
                 $fdisplay(log, "Q %0d", cycle);
             if (count_tx_frames)      $fdisplay(log, "C %0d tx_frames %0d", cycle, count_tx_bytes);
@@ -237,6 +241,37 @@ module tb_tx_path;
             @(posedge clk);
             #1;
             pause_valid  = 1'b0;
+        end
+    endtask
+
+    // frame_coming pulses, placed against the control frames that have started
+    integer acks_started = 0, naks_started = 0;
+    always @(posedge clk) begin
+        if (count_acks_sent)
+            acks_started <= acks_started + 1;
+        if (count_naks_sent)
+            naks_started <= naks_started + 1;
+    end
+
+    task pulse_coming;
+        begin
+            frame_coming = 1'b1;
+            @(posedge clk);
+            #1;
+            frame_coming = 1'b0;
+        end
+    endtask
+
+    integer wait_from;
+    task wait_starts(input integer acks, input integer naks);
+        begin
+            wait_from = cycle;
+            while ((acks_started < acks || naks_started < naks) && cycle < wait_from + 2000) begin
+                @(posedge clk);
+                #1;
+            end
+            if (acks_started < acks || naks_started < naks)
+                $fdisplay(log, "F no start of ACK %0d or NAK %0d by cycle %0d", acks, naks, cycle);
         end
     endtask
 
@@ -455,6 +490,40 @@ module tb_tx_path;
             express_seq = express_seq + 1;
             at(time_at + 3);
             request_init(8'h35, 8'h44, 0, 0);
+        end else if (test == "coming") begin
+            // a pulse cuts an ACK, and its frame turns up inside the hold
+            at(100);
+            ack_express = ack_express + 1;
+            wait_starts(1, 0);
+            at(cycle + 1);
+            pulse_coming;
+            express_source.add(64, express_seq, cycle + 10, 0, -1, 0, 0);
+            express_seq = express_seq + 1;
+            // a pulse cuts a NAK and no frame follows, so the NAK starts again after the hold
+            at(400);
+            request_nak(1, 12'h100, 0);
+            wait_starts(1, 1);
+            at(cycle + 1);
+            pulse_coming;
+            // a real frame cuts the restarted NAK, and the next one goes out whole
+            wait_starts(1, 2);
+            at(cycle + 1);
+            express_source.add(64, express_seq, cycle + 1, 0, -1, 0, 0);
+            express_seq = express_seq + 1;
+            wait_starts(1, 3);
+            at(cycle + 1);
+            express_source.add(64, express_seq, cycle + 1, 0, -1, 0, 0);
+            express_seq = express_seq + 1;
+            // paused, a pulse neither cuts the ACK nor holds back the NAK asked for after it
+            at(cycle + 200);
+            receive_pause(300);
+            ack_express = ack_express + 1;
+            wait_starts(2, 3);
+            at(cycle + 1);
+            pulse_coming;
+            request_nak(0, 12'h200, 0);
+            at(cycle + 200);
+            receive_pause(0);
         end else if (test == "pause_tx") begin
             at(100);
             xoff = 1'b1;

@@ -210,7 +210,7 @@ module tb_switch_fabric;
     reg  [P-1:0]    out_express_ready, out_bulk_ready;
     reg  [P-1:0]    room_express = {P{1'b1}};
     reg  [P-1:0]    room_bulk = {P{1'b1}};
-    wire [P-1:0]    dropped, filtered;
+    wire [P-1:0]    dropped, filtered, frame_coming;
 
     /* verilator lint_off PINCONNECTEMPTY */
     switch_fabric #(.PORTS(P)) dut (
@@ -229,7 +229,7 @@ module tb_switch_fabric;
         .out_bulk_data(out_bulk_data), .out_bulk_first(out_bulk_first),
         .out_bulk_last(out_bulk_last), .out_bulk_bytes(out_bulk_bytes), .out_bulk_bad(out_bulk_bad),
         .out_express_room(room_express), .out_bulk_room(room_bulk),
-        .out_blocked(blocked), .dropped(dropped), .filtered(filtered),
+        .out_blocked(blocked), .frame_coming(frame_coming), .dropped(dropped), .filtered(filtered),
         .lookup_valid(lookup_valid), .lookup_class(lookup_class), .lookup_da(lookup_da),
         .learn_valid({P{1'b0}}), .learn_sa({48*P{1'b0}}), .learn_dropped(),
         .age_tick(1'b0), .age_time(16'd300),
@@ -387,6 +387,53 @@ module tb_switch_fabric;
     always @(posedge clk)
         if (!rst && lossy)
             bounces = bounces + (dut.u_crossbar.u_express.bounce != 0) + (dut.u_crossbar.u_bulk.bounce != 0);
+
+    // frame_coming against a count of the results each input and class holds: a kept result
+    // that finds its class empty after this cycle's pop names its outputs, blocked ones excepted
+    wire [P*P-1:0] coming_from;
+    genvar s;
+    generate
+        for (s = 0; s < P; s = s + 1) begin : g_coming
+            integer held [0:1];
+            wire       kept  = dut.result_valid[s] && dut.g_result[s].u_results.guard == 4'd0 && !flush[s];
+            wire       class = dut.result_class[s];
+            wire [1:0] pop   = {dut.pop_express[s], dut.pop_bulk[s]};
+            assign coming_from[P*s +: P] = kept && held[class] - pop[class] == 0 ? dut.result_mask[P*s +: P] : {P{1'b0}};
+            initial begin
+                held[0] = 0;
+                held[1] = 0;
+            end
+            always @(posedge clk)
+                if (rst || flush[s]) begin
+                    held[0] = 0;
+                    held[1] = 0;
+                end else begin
+                    held[0] = held[0] - pop[0] + (kept && !class);
+                    held[1] = held[1] - pop[1] + (kept && class);
+                end
+        end
+    endgenerate
+
+    reg [P-1:0] coming_model, blocked_seen;
+    always @(posedge clk)
+        blocked_seen <= rst ? {P{1'b0}} : blocked;
+    integer     pulses = 0, coming_errors = 0, model_index, count_index;
+    always @(*) begin
+        coming_model = {P{1'b0}};
+        for (model_index = 0; model_index < P; model_index = model_index + 1)
+            coming_model = coming_model | coming_from[P*model_index +: P];
+        coming_model = coming_model & ~blocked_seen;
+    end
+    always @(posedge clk)
+        if (!rst) begin
+            if (frame_coming !== coming_model) begin
+                if (coming_errors < 5)
+                    $display("FAIL frame_coming: %b at cycle %0d, expected %b", frame_coming, cycle, coming_model);
+                coming_errors = coming_errors + 1;
+            end
+            for (count_index = 0; count_index < P; count_index = count_index + 1)
+                pulses = pulses + frame_coming[count_index];
+        end
 
     integer n;
     always @(posedge clk)
@@ -831,6 +878,10 @@ module tb_switch_fabric;
         end
         lossy = 1'b0;
         ready_percent = 100;
+
+        $display("INFO frame_coming: %0d pulses, %0d cycles differ from the result count", pulses, coming_errors);
+        if (coming_errors != 0 || pulses == 0)
+            errors = errors + 1;
 
         if (assertions != 0) begin
             $display("FAIL assertions: %0d reports inside the fabric", assertions);

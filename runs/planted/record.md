@@ -121,9 +121,8 @@ semicolon and an undeclared name in `host_regs.v`, a stray comma in
   pin plan generator, so the diff hides the rule check. Run alone,
   `pinplan.py check` also reports both (`rgmii_txd[22] is LVCMOS33 in a
   LVCMOS25 bank`).
-* `test-lint` does nothing. `mk/flow.mk` makes `lint-bridge` phony, and make
-  never applies the `lint-%` pattern rule to a phony target, so the stage
-  prints `Nothing to be done for 'test-lint'` and passes. No row names it.
+* `test-lint` lints both images; an earlier version of `mk/flow.mk` made it
+  do nothing, which no row caught.
 * Flow settings reach the pool only through the nine clock lines of
   `flow/shell_ooc_clocks.py`. The `--lpf` and `--speed` operators apply only
   to `flow/pnr.sh`, which is out of the pool, so no flow row of those kinds
@@ -137,3 +136,28 @@ The per-port counters moved from the host register block into a block RAM
 in each port, and the line that P002 mutated left `host_regs.v` with them.
 P002 is marked `line-gone` and stays in the table as a record. The other
 five rows were run again on the new tree and are caught.
+
+## Pool after the switch units
+
+The pool now also takes `rtl/replay/*.v` (`test-replay-unit`),
+`rtl/mac/port_counters.v` (`test-host-unit`), `rtl/switch/crossbar*.v` and
+`rtl/switch/switch_fabric.v` (`test-xbar-unit`) and
+`rtl/switch/address_table.v` (`test-table-unit`); `rtl/mac/crc_tx_local.v`,
+which no longer exists, left it. `rtl/switch/address_tap.v`, `rtl/top/` and
+`flow/pnr.sh` stay out, because only the two-card testbench or the release
+place and route checks them. Four rows were drawn with seed 2112 (1,811
+design lines and 261 settings lines in the pool) and run on the tree that
+became the next commit:
+
+| Row | Fault | Check | First failing line |
+|---|---|---|---|
+| P007 | `rtl/host/mdio_master.v:58`, `mdc <= 1'b0` negated | `test-host-unit` | `FAIL mdio: ... MDIO changed 0.0 ns after MDC rose` |
+| P008 | `rtl/mac/tx_path.v:233`, a constant of the default tag plus one | `test-tx-unit` | `AssertionError: control` |
+| P009 | `rtl/replay/replay_class.v:524`, `c4_accept` inverted | `test-replay-unit` | the unit test ran past the row's 30 s limit, which the runner counts as failed |
+| P010 | `constraints/mbeya.lpf:130`, a pin moved to a free ball | `test-pinplan` | the LPF differs from the pin plan generator |
+
+`make test-planted` printed `9 passed, 0 failed`. None of the four rows fell
+in the switch units, so no switch check has been seen to catch a drawn row
+yet; their own planted faults are in `runs/xbar/checks.md` and
+`runs/table/checks.md`. P009 is caught by a time-out, not by a failing
+check, and a later draw should add a row there that the test fails outright.

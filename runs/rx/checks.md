@@ -1,10 +1,10 @@
 # Receive unit tests and their checks
 
-`make test-rx-unit` lints `mac_rx` and `ingress_queues` with `verilator --lint-only -Wall`, runs the unit tests (`tb/unit/rx/run.sh`) and then the planted faults (`tb/unit/rx/planted.sh`). The stage fails if any test fails or if any planted fault is not caught with the check it names. The last run took 91 s on this machine, about a minute of it for the planted faults.
+`make test-rx-unit` lints `mac_rx`, its timing wrapper and `ingress_queues` with `verilator --lint-only -Wall`, runs the unit tests (`tb/unit/rx/run.sh`) and then the planted faults (`tb/unit/rx/planted.sh`). The stage fails if any test fails or if any planted fault is not caught with the check it names. The last run took 91 s on this machine, about a minute of it for the planted faults.
 
 ## Tests
 
-`rx_cases.py` writes 18 FIFO word files with their expected results. Idle gaps of 0 to 2 cycles between words are drawn per word, and one case runs with no gaps at all. The lanes of an end word beyond its count carry `0xA5`, so that the MAC must mask them before the CRC. The generator first checks its CRC-32, mCRC, stomp code, tag CRC and tag layout against the reference model `llr`, and stops if they differ or the model cannot be imported.
+`rx_cases.py` writes 19 FIFO word files with their expected results. Idle gaps of 0 to 2 cycles between words are drawn per word, and one case runs with no gaps at all. The lanes of an end word beyond its count carry `0xA5`, so that the MAC must mask them before the CRC. The generator first checks its CRC-32, mCRC, stomp code, tag CRC and tag layout against the reference model `llr`, and stops if they differ or the model cannot be imported.
 
 | Case | What it covers |
 |---|---|
@@ -20,24 +20,27 @@
 | `short_frame` | FCS where the tag length does not put it, and a stomp code at an early end in both classes |
 | `control` | ACK, NAK, INIT, PAUSE with quanta 256 and 0, and a type 4 tag with opcode 2 |
 | `control_runts` | control frames cut after 2, 0 and inside the tag bytes, bad FCS on a NAK and on a PAUSE, a data mPacket cut inside its tag |
+| `da_split` | a bulk frame split 12 bytes after its tag, so that its DA is completed in the continuation after an express frame, and express frames aborted after their first and second DA words |
 | `mixed` | random mix of whole frames, fragmented frames and ACKs |
 
-For every case the checker compares the tag of each `rx_tag_valid`, the header and payload words of every good frame, the `bytes` of its last word, the closing of every failed or stomped frame (a prefix of its words, then a `bad` last word), the class and status of every `rx_end_valid`, the control tags, the PAUSE quanta and the counter totals. It checks that the header comes one cycle after the word with tag bytes 4 to 7 and `rx_end_valid` two cycles after the closing word, and that the FIFO is read in every cycle that offers a word.
+For every case the checker compares the tag of each `rx_tag_valid`, the header and payload words of every good frame, the `bytes` of its last word, the closing of every failed or stomped frame (a prefix of its words, then a `bad` last word), the class and status of every `rx_end_valid`, the control tags, the PAUSE quanta and the counter totals. It checks that the header comes one cycle after the word with tag bytes 4 to 7 and `rx_end_valid` two cycles after the closing word, and that the FIFO is read in every cycle that offers a word. The DA marker (`rx_da_next`, sampled half a cycle in, because it is combinational from the FIFO word) must be raised exactly once per frame that sends its second data word ahead of its last word, in the cycle before that word leaves on its stream, with the class and the word's low 16 bits, and never otherwise.
 
-`tb_rx_path.v` runs the same files through `mac_rx` into `ingress_queues`, with a stand-in replay engine that refuses every third frame. Every admitted frame must leave its queue word for word as the MAC gave it, its header exactly three cycles behind the MAC's, with no queue assertion and both queues empty at the end.
+`tb_rx_path.v` runs the same files through `mac_rx` into `ingress_queues` and `address_tap`, with a stand-in replay engine that refuses every third frame. Every admitted frame must leave its queue word for word as the MAC gave it, its header exactly three cycles behind the MAC's, with no queue assertion and both queues empty at the end. Each admitted frame must get exactly one lookup, in class order, none for a refused frame. The lookup is due in the cycle its DA word leaves the MAC, or in the cycle after the admission when that comes later, or in the cycle after the last word of a frame that ends before its DA is complete. A bulk lookup may come one cycle later than that, behind an express one. The DA it carries must be the one on the stream.
 
 `tb_ingress_queues.v` drives the queues alone: cut-through at line rate into empty queues (header 3 cycles after it arrives, other words within 2), 40 frames with random admits, interleaved classes and readers ready only 40% and 60% of the time, the free count in mid-frame, xoff at 656 words, held between 512 and 640 and released when drained, xoff from the express queue alone, a flush in mid-frame, and the overflow and missing-admit assertions on bad input.
 
 Final run:
 
 ```
-checker self-test: 16 broken logs, 0 accepted
-PASS mixed path: 13 frames, 9 admitted
+checker self-test: 19 broken logs, 0 accepted
+PASS back_to_back path: 7 frames, 5 admitted, 5 lookups (0 with the DA word, 0 behind express)
+PASS da_split path: 5 frames, 4 admitted, 4 lookups (4 with the DA word, 0 behind express)
+PASS mixed path: 13 frames, 9 admitted, 9 lookups (9 with the DA word, 0 behind express)
 INFO cut-through: 41 express and 457 bulk words read, header after 3 cycles, other words within 2
 INFO overflow: 1 assertion reports for five 1522-byte frames in 1536 words
 PASS ingress_queues
 rx unit tests (all): 0 failed
-planted faults: 15, 0 not caught
+planted faults: 20, 0 not caught
 ```
 
 ## Each check seen to fail
@@ -61,8 +64,13 @@ The planted faults run in CI on copies of the RTL under `build/rx/planted/`.
 | admit expected one cycle early | `FAIL express_whole path: ... ingress_queue assertion: no admit two cycles after a header` |
 | overflow assertion removed | `FAIL overflow: no assertion for a frame admitted without room` |
 | lanes of a 3-byte end word not masked | `FAIL express_whole: end: pulse 3 class 1 status 2, expected class 1 status 0` |
+| DA marker on the first data word instead of the second | `FAIL express_whole: da mark: 7 marks, expected 7; missing [(13, 1, 1025), (51, 1, 1025)], unexpected [(10, 1, 2), (49, 1, 2)]` |
+| DA count of a bulk frame not restored at its continuation | `FAIL da_split: da mark: 3 marks, expected 4; missing [(56, 0, 1025)], unexpected []` |
+| tap ignores the marker | `FAIL express_whole path: FAIL lookup: class 1 frame 0 requested at cycle 46, due at 14 (DA word 14, admit 10)` |
+| tap takes the DA word from the stream, as before the marker | `FAIL express_whole path: FAIL lookup: class 1 frame 0 requested at cycle 15, due at 14 (DA word 14, admit 10)` |
+| tap treats every frame as admitted | `FAIL express_whole path: FAIL lookup: class 1 request at cycle 94 with no admitted frame left` |
 
-The checker self-test changes logs of passing cases and requires the checker to reject each one, for these checks: a missing tag pulse, a tag or end pulse one cycle late, a wrong end status, a wrong payload word in a good and in a failed frame, a wrong header, a wrong `bytes` or `bad` on the last word, a missing last word, a missing control tag, wrong quanta, a missing counter pulse, a log without its end marker, an unread FIFO word and an unknown control output.
+The checker self-test changes logs of passing cases and requires the checker to reject each one, for these checks: a missing DA marker, a marker one cycle late or with the wrong bytes, a missing tag pulse, a tag or end pulse one cycle late, a wrong end status, a wrong payload word in a good and in a failed frame, a wrong header, a wrong `bytes` or `bad` on the last word, a missing last word, a missing control tag, wrong quanta, a missing counter pulse, a log without its end marker, an unread FIFO word and an unknown control output.
 
 These faults were planted by hand once and are not part of the stage:
 
@@ -97,8 +105,16 @@ The saved bulk CRC and word count were written at the end word of every mPacket,
 | `fragments`, `fragments_wrap`, `mixed` | failed | passed |
 | other cases | passed | passed |
 
+## DA marker, before and after
+
+The marker adds outputs and a two-bit count per context, and leaves every other output as it was. The 19 cases, run on the committed `mac_rx.v` with the committed testbench, give logs identical to those of the new RTL once the new `D` records are taken out (`cmp`, 19 of 19).
+
+In the receive path runs, 42 of the 52 lookups came in the cycle their DA word left the MAC. The other ten came one cycle after the admission or after an early last word, as the rule allows. The stand-in gives the admission two cycles after the header, so it is the later of the two whenever the header and both DA words were read in consecutive cycles (all five lookups of `back_to_back`, and a few frames of other cases where the drawn gaps were zero). At line rate the receive FIFO offers a word every other cycle on average, so the DA word leaves four cycles after the header and the admission is never the later one. No case put a bulk lookup behind an express one in the same cycle, so the express-first rule is not exercised here.
+
 ## Not checked
 
+- The tap's flush is not driven by the receive path runs, and the express-first order of two lookups due in one cycle is never hit.
+- Out-of-context timing (`make rx-ooc`) was not run again after the DA marker was added. The marker is combinational from the FIFO output register into the tap's request registers, and the timing wrapper now registers it.
 - The receive path runs give every frame to the queues with the readers always ready. Stalled readers are covered only by the queue testbench.
 - The 4-state start of `mac_rx` was looked at only through the unknown-output check of the testbench after reset, not in a separate four-state run.
 - No test drives a reset of `mac_rx` in the middle of a frame.

@@ -1,6 +1,6 @@
 # Checks of the transmit path and how each one was seen to fail
 
-The CI stage `test-tx-unit` lints `tx_path` with Verilator (`-Wall`) and runs eleven Icarus tests of tb/unit/tx/tb_tx_path.v. It then runs the self-test of the checker and judges every log with tb/unit/tx/check_wire.py. A run of the whole stage takes about 60 s. `make tx-mutants`, outside CI, plants 22 bugs in copies of tx_path.v and requires each to be caught.
+The CI stage `test-tx-unit` lints `tx_path` with Verilator (`-Wall`) and runs twelve Icarus tests of tb/unit/tx/tb_tx_path.v. It then runs the self-test of the checker and judges every log with tb/unit/tx/check_wire.py. A run of the whole stage takes about 60 s. `make tx-mutants`, outside CI, plants 29 bugs in copies of tx_path.v and requires each to be caught.
 
 ## Unit tests
 
@@ -14,6 +14,7 @@ The CI stage `test-tx-unit` lints `tx_path` with Verilator (`-Wall`) and runs el
 | `stomp` | bad last words on express, bulk, a fragmented bulk frame and a 64-byte bulk frame |
 | `control` | NAK, INIT, PAUSE, express and bulk all asked for during an express frame, then NAK cutting bulk, NAK waiting for express, PAUSE waiting for bulk, INIT cutting bulk, standalone ACKs |
 | `cut` | an express frame arriving at each of 13 cycles of a standalone ACK, a bulk frame cutting a NAK, an express frame cutting an INIT |
+| `coming` | a `frame_coming` pulse during an ACK with its frame 10 cycles later, a pulse during a NAK with no frame after it, a data frame during the restarted NAK and another during the NAK after that, and a pulse during an ACK while paused followed by a NAK request |
 | `pause_tx` | `xoff` held over three repeat periods with traffic, then a short pulse |
 | `pause_rx` | received PAUSE of 10, 20, 100 and 0 quanta against both classes and an open bulk frame |
 | `reset` | a reset in the middle of an express frame that preempted a bulk frame, frames offered in the last reset cycle, then NAK and PAUSE traffic |
@@ -33,6 +34,7 @@ The checker rebuilds the byte stream from the serializer words. It splits the st
 * no legal point passed while express, NAK or INIT waited, and no mCRC without one of them or an empty buffer
 * 15 words or the rest of the frame buffered at every continuation
 * cut only when a new data frame appeared, and never a control byte after it
+* cut at the next slot after a `frame_coming` pulse that came outside PAUSE (the last control word no later than one cycle after the pulse), a NAK cut by a data frame never cut again and one cut by a pulse still cut by the next data frame, and no ACK or NAK started in the 16 cycles after such a pulse
 * no data frame started while paused
 * counter pulses against the wire, `nak_sent` and `init_sent` once per whole frame, `waiting_for_last` and serializer underruns only where the test allows them
 * no transfer accepted in reset, and a log that is complete and fully understood
@@ -43,8 +45,8 @@ A missing log, an unknown record, a missing END or a test with no known checks i
 
 | Run | Result |
 |---|---|
-| `make test-tx-unit` | 11 of 11 tests pass, 25 of 25 checker self-tests pass |
-| `make tx-mutants` | 22 of 22 planted bugs caught |
+| `make test-tx-unit` | 12 of 12 tests pass, 25 of 25 checker self-tests pass |
+| `make tx-mutants` | 29 of 29 planted bugs caught |
 | `make tx-ooc`, seeds 1 to 4 | met, 103.28 to 108.32 MHz (see ooc.md) |
 
 ## Each check seen to fail
@@ -104,6 +106,15 @@ The test-specific rules failed on planted RTL bugs (`make tx-mutants`):
 | continuation starts from a fresh CRC instead of the saved one | preempt | `[check] bulk frame at cycle 140 ends with 099d45ac, no FCS, mCRC or stomp` |
 | idle fill leaves the credit one byte high | sizes | `[latency] frame offered at cycle 715 on an idle transmitter started at cycle 718` |
 | full credit taken for a three-byte last word | sizes | `[latency] frame offered at cycle 20193 on an idle transmitter started at cycle 20196` |
+| `frame_coming` ignored | coming | `[cut] ack at cycle 101 went on after a frame_coming pulse at cycle 103` |
+| a cut for a pulse uses up the NAK's one cut | coming | `[cut] nak at cycle 421 went on after a data frame appeared at cycle 425` |
+| pulse taken while paused | coming | `[cut] short at cycle 683 cut without a data frame or pulse, or after its next slot` |
+| NAK not held after a pulse | coming | `[coming] nak started at cycle 411, within 16 cycles of the pulse at cycle 403` |
+| ACK not held after a pulse | coming | `[coming] ack started at cycle 111, within 16 cycles of the pulse at cycle 103` |
+| hold of 8 cycles | coming | `[coming] ack started at cycle 113, within 16 cycles of the pulse at cycle 103` |
+| hold of 24 cycles | coming | `[coming] NAK started again [25] cycles after the pulse, expected 17` |
+
+With the first of these mutants the testbench waited for ever for a NAK that was never cut, and the mutant run stopped on its 600 s limit. The waits of `coming` now give up after 2,000 cycles and write an `F` record, which the checker counts as a failure. Three older mutants (no cut, NAK waits for PAUSE, NAK does not preempt bulk) were rewritten for the renamed lines and are caught as before.
 
 The first mutant run caught 13 of 16. The missed three showed weak tests, and each test was fixed:
 
@@ -113,6 +124,19 @@ The first mutant run caught 13 of 16. The missed three showed weak tests, and ea
 
 The margin check in tb/unit/tx/ooc_margin.py failed on a report edited to 80 MHz (`clk: 80.00 MHz against 83.33 MHz required, MISSED`), on a report without an fmax section (`no fmax section`), and on a stat file without a LUT4 line (`no LUT4 or TRELLIS_FF count`).
 
+## Early cut, before and after
+
+The `frame_coming` input was added without changing what the transmit path does when it stays low. Every log of the eleven older tests, run on the committed tx_path.v with the committed testbench and on the new one with the new testbench, is byte for byte the same (`cmp` of all eleven `tx.log` files, 1,341 to 85,926 lines each).
+
+| `coming` case | Measured |
+|---|---|
+| pulse during an ACK (cycle 103) | last ACK word at cycle 103, idle from 105, frame offered at 115 started at 116 |
+| pulse during a NAK, no frame | NAK cut after its SMD, started again 17 cycles after the pulse, the first cycle outside the hold |
+| data frame during the restarted NAK | NAK cut, frame sent, the next NAK sent whole although a frame arrived two words into it |
+| pulse during an ACK while paused | ACK sent whole, NAK asked for one cycle after the pulse started at the end of the ACK |
+
+The bridge image ties `frame_coming` to zero and leaves the DA marker unconnected. `make test-tb BUILD=build/h15 TB_JOBS=4 TB_CASE_LIMIT=900` was run on two copies of one working tree, one with the marker, the tap, the fabric pulse and this transmit path (and the port and top wiring for them), and one with those files as committed. Both ended with `test-tb: 31 passed, 0 failed, 4 known misses`, the summary lines of all 35 cases were the same apart from wall time, and all 35 traces were byte for byte the same (`cmp`). The bridge's behaviour and cycle timing are therefore unchanged on these cases.
+
 ## Not checked
 
 * `ser_ready` low. The serializer model keeps it high except when its FIFO fills, which pacing never causes, so backpressure from the serializer has not been exercised.
@@ -121,3 +145,5 @@ The margin check in tb/unit/tx/ooc_margin.py failed on a report edited to 80 MHz
 * Traffic before the reset in `reset` is not judged. The checker starts afresh at the reset.
 * The generator and CRCs are our own (`zlib` and a CRC-8 loop). The reference model `llr` was not used, because it was not there when the tests were written. Its mCRC convention is the same as ours.
 * No four-state X run, no line coverage, no Verilator run of these tests, no netlist simulation.
+* A pulse during an INIT or a PAUSE, a pulse during a bulk frame, and two pulses inside one hold are not driven. A pulse that arrives in the same cycle as a data frame is not driven either.
+* Out-of-context timing (`make tx-ooc`) was not run again after `frame_coming` was added.
