@@ -65,3 +65,15 @@ counters-ooc: rtl/mac/port_counters.v tb/unit/host/counters_ooc_wrapper.v
 		END { if (!found) { print "counters-ooc: FAIL, no Fmax line"; exit 1 } \
 		      if (f < 83.33) { print "counters-ooc: FAIL, Fmax " f " MHz below 83.33"; exit 1 } \
 		      print "counters-ooc: PASS, Fmax " f " MHz" }' $(COUNTER_OOC)/nextpnr.log
+
+# Out-of-context timing of the host bridge of the switch image, outside CI:
+# core_clk at 83.33 MHz and host_clk at 80 MHz, a third above their targets
+HOST_OOC := $(BUILD)/host/ooc
+.PHONY: host-ooc
+host-ooc:
+	@mkdir -p $(HOST_OOC)
+	TMPDIR=/tmp yosys -q -l $(HOST_OOC)/synth.log -p "read_verilog -DSYNTHESIS rtl/host/*.v rtl/shell/reset_sync.v \
+	    rtl/shell/async_fifo.v; chparam -set IMAGE 2 host_bridge; synth_ecp5 -nowidelut -top host_bridge -json $(HOST_OOC)/host_bridge.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --placer heap --seed 1 \
+	    --json $(HOST_OOC)/host_bridge.json --pre-pack flow/ooc_margin_clocks.py --log $(HOST_OOC)/nextpnr.log -q
+	$(PYTHON) tools/ooc_fmax.py $(HOST_OOC)/nextpnr.log core_clk=83.33 host_clk=80
