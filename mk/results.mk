@@ -30,3 +30,8 @@ record-bridge record-switch: record-%:
 results: model error-rates
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr-bridge SEED=$$seed || true; done
 	$(MAKE) --no-print-directory record-bridge
+	$(MAKE) --no-print-directory pnr-switch SEED=1 || true
+	$(MAKE) --no-print-directory record-switch SEEDS=1
+	$(MAKE) --no-print-directory area
+	$(MAKE) --no-print-directory rates RATES_IMAGE=bridge || true
+	$(MAKE) --no-print-directory rates RATES_IMAGE=switch || true
