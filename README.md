@@ -10,7 +10,7 @@ bulk frames by express frames.
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | the design: protocol, sizes, latency, replay engine, models, error rates, clocks and resets, pin and bank plan |
+| `doc/spec.rst` | the design: protocol, sizes, latency, replay engine, crossbar, address table, switch path, models, error rates, clocks and resets, pin and bank plan |
 | `doc/interface.rst` | pins, internal streams, register map, where requests meet, test file formats |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the tests that cover them |
 | `doc/test_plan.rst` | the two-card testbench cases and their status |
@@ -19,82 +19,116 @@ bulk frames by express frames.
 
 | Command | What it does | Where |
 |---|---|---|
-| `make test` | every CI stage in turn, then `stages: N passed, N failed` | CI (`.ci/run`) |
+| `make test` | every CI stage, the syntheses and the switch's two-card cases in the background beside the others, then `stages: N passed, N failed` | CI (`.ci/run`) |
 | `make model` | the Murphi models of the link protocol and the replay pipeline; needs rumur (`WITH_RUMUR=1 bash tools/install-deps.sh`) | outside CI |
-| `make pnr-bridge SEED=n` | full place and route of the bridge image with the shell floorplan (`FLOORPLAN=0` leaves it out) | outside CI |
+| `make pnr-bridge SEED=n`, `make pnr-switch SEED=n` | full place and route of an image with the shell floorplan (`FLOORPLAN=0` leaves it out, `CORE_REGIONS=1` adds the core regions) | outside CI |
+| `make area` | every unit synthesized and packed alone, against the requirements' estimates (`runs/area/units.md`) | outside CI |
+| `make rates` | full-length rate runs on the two-card testbench (`runs/rates/record.md`) | outside CI |
 | `make coverage` | line coverage of `rtl/` by the two-card cases, per module and in total | outside CI |
 | `make results` | every run record under `runs/` from committed files; install its tools first with `WITH_RESULTS=1 bash tools/install-deps.sh` | outside CI |
 
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
-`make test`. On a fresh clone of commit `2e0932a` with an empty HOME the
-16 stages passed in 1,034 s in all, 363 s of it synthesis and 231 s the
-two-card cases. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
-Verilog, Python 3 with pytest, and, for the models, rumur.
+`make test`. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
+Verilog, Python 3 with pytest, and, for the models, rumur. On a fresh clone of commit
+`56b4e72` with an empty HOME the 21 stages passed in 1,137 s in all, while
+five place and route runs shared the machine. The two syntheses (434 s and
+510 s) and the switch's two-card cases (376 s) ran in the background; of the
+others, the bridge's two-card cases took 323 s, the host unit 173 s and the
+planted faults 162 s.
 
 The CI stages are: the reference model and its tests (`test-refmodel`,
 `test-model`), the unit testbenches of the shell, receive path, transmit
-path, replay engine and host bridge, the pin plan against its generator,
-the crossing check on a routed port, the planted faults, the hold verdict
-of the run summary on a small design with and without a delayed clock
-(`test-hold-check`), the testbench's own harness with its planted faults,
-the two-card testbench against the reference checker (`test-tb`) and its
-planted faults (`test-tb-plants`), Verilator lint of the bridge image, and
-synthesis of the bridge image with a pack for the device (`test-synth`).
+path, replay engine, host bridge, crossbar and address table, the pin plan
+against its generator, the crossing check on a routed port, the planted
+faults, the hold verdict of the run summary on a small design with and
+without a delayed clock (`test-hold-check`), the hold check between PLL
+clocks on a small design (`test-hold-pll`), the testbench's own harness with
+its planted faults, the two-card testbench of the bridge against the
+reference checker (`test-tb`) and its planted faults (`test-tb-plants`),
+the switch's two-card cases (`test-tb-switch`), Verilator lint of both
+images, and synthesis of both images with a pack for the device
+(`test-synth`, `test-synth-switch`).
 
 ## Status
 
-The figures below come from the RTL of commit `a373b16`, the last RTL
-change. The two-card tests, the unit tests and synthesis ran through
-`make test` on a copy of the tree with that RTL. Place and route ran on the
-netlist of the same RTL with the committed LPF and floorplan.
+The figures below come from the RTL of commit `f9c2a80` for the bridge's
+place and route and of commit `cf72ec9` for the two-card runs of both
+images, each run on a copy of that tree. The later commit changed the
+bridge's receive and transmit MACs only by ports that the bridge leaves
+unused, and its two-card cases gave the same result on both. Each row names
+its run.
+
+### Bridge image
 
 | Item | Result | Run |
 |---|---|---|
-| Link protocol model | follows the resync rules of the RTL (gate in resync, rewind at the end of a resync, INIT never cut, ring given up on our own reset); 4 configurations pass (9.4 to 68.7 million states, 57 s to 241 s); 3 planted bugs and 7 rules as first written caught | `runs/model/link.md` |
-| Replay pipeline model | passes with the registered admission and table writes (1.73 million states, 242 s); 2 planted bugs caught, the late replay with one-word frames | `runs/model/replay_pipe.md` |
-| Reference model and checker | 10 port-pair stimuli pass their rules; 14 bad traces rejected, each with its expected rule; 229 model tests pass | `make test-refmodel`, `make test-model` |
-| Two-card testbench, bridge | all 33 cases pass, the 18 directed and review cases and the 15 model counterexample cases (`test-tb: 33 passed, 0 failed, 0 known misses`) | `make test-tb`, `runs/tb/cards.md` |
-| Testbench checks seen to fail | 10 of 10 harness plants and 8 of 8 card plants caught, each by its own assertion | `test-tb-harness`, `test-tb-plants`, `runs/tb/checks.md` |
-| Worst port-to-port latency, bridge | 572.6 ns, over all 800 frames of `tb_drift_ppm` (cards and endpoints at different ppm, no PAUSE, replay or reset); 542.0 ns in `tb_line_rate_short` and `tb_s1_idle_acks` | `make test-tb` at `a373b16`, `runs/bridge/record.md` |
-| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge pass | `make test` |
-| Planted faults | 5 active rows caught, 1 retired with its line | `make test-planted`, `runs/planted/record.md` |
-| Synthesis, bridge | 64,967 of 83,640 TRELLIS_COMB (78%), 30,606 flip-flops, 128 of 208 DP16KD, 12 global clocks, no multiplier | `make synth-bridge` at `a373b16` |
-| Place and route, bridge | every clock met on seed 1 (the default seed) and seed 4: `core_clk` 63.44 and 66.00 MHz against 62.5; seeds 2 and 3 miss `core_clk` (61.63 and 56.94 MHz) on routing-dominated paths; every receive clock (145.56 MHz or more) and `tx_clk` (166.25 MHz or more) met on all four; no hold violation reported; bitstream packed on seeds 1 and 4. The RTL of `1757ebf`, without the ring give-up, met every clock on all four seeds (`core_clk` 64.60 to 67.61 MHz) | `runs/bridge/record.md` at `a373b16` |
-| Crossings, bridge | 94 crossings within their bounds on every seed, including the related `core_clk` and `tx_clk` paths (worst 6.27 ns against 8 ns) | `runs/bridge/crossings-seed*.txt` at `a373b16` |
+| Two-card testbench | all 35 cases pass, 0 known misses; 13 of 13 card plants and 10 of 10 harness plants caught | `make test-tb test-tb-plants test-tb-harness` at `f9c2a80` and `cf72ec9`, `runs/tb/cards.md`, `runs/tb/checks.md` |
+| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 35 cases; 556.4 ns over every frame including those that waited behind another frame | `make test-tb` at `f9c2a80`, `runs/bridge/record.md` |
+| Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); the run with bit errors at 1e-6 delivered every frame once but failed on bench assertions (see known issues) | `make rates` at `beab6a9`, `runs/rates/record.md` |
+| Synthesis | 57,775 of 83,640 TRELLIS_COMB (69%), 27,986 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `f9c2a80` |
+| Place and route | every clock met on all four seeds: `core_clk` 64.36, 65.80, 64.27 and 66.92 MHz against 62.5; `tx_clk` 147.47 MHz or more against 125; every receive clock 147.45 MHz or more; `usb_clk` 172.38 MHz or more against 60; bitstream packed on every seed | `runs/bridge/record.md` at `f9c2a80` |
+| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.62 ns), the 288 serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `f9c2a80` |
+| Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `f9c2a80` |
 
-The bridge image passes every two-card case in CI and meets every clock
-after place and route on the default seed and one other of four. The switch image is not built, and
-the release runs (full-length rates, coverage, netlist smoke test,
-four-state run) have not been made.
+### Switch image
+
+| Item | Result | Run |
+|---|---|---|
+| Two-card testbench | 11 of 15 cases pass, 4 known misses with their reasons in `mk/tb.mk` and below | `make test-tb-switch` at `cf72ec9`, `runs/tb/switch.md` |
+| Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table in one cycle), against 600 ns; no switch case has drifting clocks yet | `make test-tb-switch` at `cf72ec9` |
+| Latency budget | 512 ns with no control frame in progress and 576 ns with one being cut, 24 ns short of the 32 ns of margin that we require on paper | *Switch cut-through path* in `doc/spec.rst`, design review S1 to S7 |
+| Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; the run with bit errors at 1e-6 failed on bench assertions | `make rates RATES_IMAGE=switch` at `85cb722`, `runs/rates/record.md` |
+| Synthesis | 70,429 of 83,640 TRELLIS_COMB (84%), 32,822 flip-flops, 168 of 208 DP16KD | `make pack-switch` at `85cb722` |
+| Place and route | not finished: one run of seed 1 at `aa13f22` estimated `core_clk` at 43.69 MHz after placement and was still routing with congestion when this was written | `make pnr-switch SEED=1` at `aa13f22` |
+
+### Both images
+
+| Item | Result | Run |
+|---|---|---|
+| Link protocol model | follows the resync and epoch rules, including configuration and a second core reset with `lost` set, and the switch's stall-stomp requeue; 6 configurations pass and 14 planted bugs and old rules are caught, with a time limit of 900 s under load | `runs/model/link.md` |
+| Replay pipeline model | a safety run with two-word frames (1.73 million states, 31 s) and a liveness run with one-word frames (35 s); 3 planted bugs caught | `runs/model/replay_pipe.md` |
+| Reference model and checker | 10 port-pair stimuli pass their rules; 22 bad traces rejected, each by its own rule; 247 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
+| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults | `make test` |
+| Units alone out of context, a third above their clocks | replay engine 110.9 to 115.6 MHz (four seeds), receive MAC 120.7 to 126.4, transmit path with the replay engine 86.5 to 99.5, counters 101.3, host bridge `core_clk` 131.4 to 137.6 and `host_clk` 182.0 to 202.6 (two seeds), address table 100.2 to 106.9 alone and 81.4 to 87.0 beside the crossbar, crossbar 83.7 to 86.0 (three seeds); target 83.33 MHz. Each figure is from the commit its record names; the receive MAC, transmit path and crossbar were not run again after the early cut (`cf72ec9`), and the shell units were timed alone only at their own clocks (`runs/shell/ooc.md`) | `runs/replay/ooc.md`, `runs/rx/ooc.md`, `runs/tx/ooc.md`, `runs/host/counters.md`, `runs/host/ooc.md`, `runs/table/ooc.md`, `runs/xbar/record.md` |
+| Area by unit | `runs/area/units.md` | `make area` |
+| Planted faults | 9 active rows caught, 1 retired with its line; the pool now takes the replay engine, the counters, the crossbar and the address table, and four rows were drawn into it | `make test-planted` at `cf72ec9`, `runs/planted/record.md` |
+
+The bridge image meets every clock and hold on all four seeds and passes
+every two-card case. The switch image is built, lints, packs and passes 11
+of its 15 two-card cases at 558 ns or less; it loses flood copies behind a
+busy output, has no stall stomp, and has not been placed and routed to the
+end.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Switch image not built | the crossbar, the address table and their tests come after the bridge; `IMAGE=2` does not elaborate |
-| Switch latency budget 608 ns against the 600 ns limit | the specification's Latency section; not yet addressed |
-| Bridge latency margin 27.4 ns | 572.6 ns against 600 ns; the replay engine's registered admission fit costs 16 ns, and any further cycle on the cut-through path leaves 11.4 ns |
-| Bridge uses 77% of the device's logic cells, against about 58% in the requirements' estimate | the replay engine is about 3,100 cells a port (its estimate is 1,200), the SECDED encoders and decoders alone 544 LUTs a port, and the CRC logic of the receive and transmit MACs about 1,700 a port; no area work has been done, and the switch image will not fit without it |
-| `core_clk` missed on seeds 2 and 3 | 61.63 and 56.94 MHz against 62.5 on paths of three logic levels and 13 to 15 ns of routing; seeds 1 and 4 meet it with 0.9 and 3.5 MHz to spare. The netlist before the ring give-up met all four seeds, with its worst path from a replay ring block RAM output (its output register unused) into the SECDED syndrome register. No floorplan for units 2 to 4 yet |
-| Floorplan covers the shell only | the core regions of the plan (units 2 to 4 of each side in its half of the block RAM rows) are not constrained; the placer finds its own placement |
+| Switch latency margin | 558.0 ns measured, 42 ns under the limit, but the paper budget (576 ns with a control frame being cut) leaves 24 ns, not the 32 ns we require; no switch case runs with drifting clocks, which cost the bridge 7 ns at an idle output; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
+| Switch flood copies lost behind a busy output | a flood frame is read once for all the outputs that take it, at the pace of the slowest, and a replay engine takes words only while its 8-word transmit FIFO has room; a copy held back by a paused or busy output runs dry at the others and is stomped with no good copy to follow (`tb_sw_flood_busy`, `tb_sw_r5_paused_broadcast`) |
+| Acked frame replayed after a long express burst | the replay timer runs for a bulk frame held back by express traffic, and its rewind sends that frame again after the peer acked it (`tb_sw_bulk_starved`; the same may happen in the bridge under a long enough express burst, and no bridge case covers it) |
+| Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us |
+| Disabled port still receives | `PORT_CTRL` bit 0 blocks only the port's output; found by reading the RTL, no case shows it |
+| Switch area 84% | 70,429 logic cells against the working aim of about 75%: the crossbar is about 7,900 cells against its estimate of 4,000 (the data multiplexers and output registers alone are about 3,900 LUT4), the replay engine about 2,690 a port against 1,200, unit 2 about 1.6 times its estimate (`runs/area/units.md`) |
+| Switch not placed and routed | the only run (seed 1, `aa13f22`) estimated 43.69 MHz for `core_clk` after placement and did not finish routing in this session |
+| Replay engine area | 2,686 cells a port alone against 1,200; most of what is left is twelve 12-bit carry chains a class and the output FIFO, and the next savings need a shared ring read port and decoder (`runs/replay/area.md`) |
+| `core_clk` margin of the bridge | 1.8 to 4.4 MHz on four seeds; the worst paths are 80% routing |
+| Crossbar timing alone | 83.69 to 86.04 MHz on three seeds with the table stand-in; next to the real table seed 3 reaches 81.4 MHz on a path inside the crossbar |
+| Floorplan covers the shell only | the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off |
 | Static placer not used | it left 16 of 56 block RAMs overlapping on an earlier version of this design, so the runs use the analytic placer |
-| Hold between `core_clk` and `tx_clk` not analysed | nextpnr treats the two PLL outputs as unrelated clocks; its hold analysis covers every clock alone and found no violation |
-| Requeue after a stall stomp (switch) not built | in the switch image a bulk frame stalled behind a long express burst of its input must be stomped and queued again while another bulk frame waits; the bridge cannot meet this case, and no test exists |
-| Short resumed fragment offsets not measured | `tb_r1_short_resume` passes, but its offsets from 0 to 120 bytes come from replay backlog, and whether every offset occurs is not measured |
-| Line coverage 89.3% against 90% | `make coverage` (RTL of `e498e01`): 1,550 of 1,735 lines of `rtl/` reached by the 33 two-card cases; 72 of the unreached lines sit in functions that only compute parameters (CRC and SECDED masks), and most of the rest in the MDIO engine and host registers that no case exercises (`runs/tb/coverage.md`); continuous assignments carry no points, and toggle and expression coverage were not measured |
-| Full-length rate runs, netlist smoke test, four-state run | not run yet; the bench does not run under Icarus, so the four-state run needs a bench of its own |
-| Link model limits | sequence space modulo 4 in three of four configurations; no single run combines both classes, data both ways and resets; timers fire only on empty wires; the model has no class FIFO and takes an INIT and its rewind in one step, so the rule that stale queued heads are dropped holds by construction and is not checked; a port in resync may number and drop more frames than the card does; the cut NAK is tracked by one flag per port; the flow run leaves 59 s of the five-minute limit |
-| Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC and word packing; the clean run leaves 58 s of the five-minute limit, and the late-replay plant is caught only with one-word frames, because with two-word frames its liveness search runs past the limit |
-| Epoch after a second reset with `lost` set | in `model_epoch_repeated_causes` and `model_resync_sends_no_data` the epoch rises from 2 to 3 on a second core reset, while the Resync section says a reset in resync raises it only before `lost` is set; a core reset also clears `lost`, and the specification does not say which wins |
+| Link model run time | under a load of 15 to 55 the flow configuration took 554 s and the time limit of `make model` was raised to 900 s for these runs; at the default 300 s it passed every configuration but flow, which ran out of time. Unloaded, flow took 241 s in the previous record |
+| Link model limits | sequence space modulo 4 in most configurations; the configure run is bulk-only and one way, the requeue run bulk-only with one fault, and the requeue is one atomic step; timers fire only on empty wires; the class FIFO is not modelled; the E2 plant is caught only by the model's epoch-lag bound of 2 |
+| Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC and word packing; liveness is proved with one-word frames only |
+| Line coverage 89.3% against 90% | `make coverage` (RTL of `e498e01`), bridge cases only; not measured again |
+| Rate runs with bit errors fail | at 1e-6 every frame was delivered once and in order, but a frame waiting behind a zero-quanta PAUSE took 726 ns (the limit's definition excuses only a short control frame), and a card underran twice in 81 cases where the upstream card cut a bulk frame for its own NAK; the two-switch topology, the cross-input case and drifting clocks are not in the rate runs, and the deepest ingress queue is not measured (the bench has no monitor) |
+| Netlist smoke test, four-state run | not made; the bench does not run under Icarus, so the four-state run needs a bench of its own |
 | First INIT after a core reset | when the reset also stops the peer's receive clock, the first INIT is always lost and the exchange waits one INIT period (16 us) |
-| Counters around the resync gate | the replay counter also counts heads that the gate then drops unsent |
-| Replayed copy of a cut frame | its tag carries the length really written to the ring, which differs from the first copy's tag (for example 85 then 84 bytes); the specification allows it, but it was not examined further |
-| Checker bounds | the loss allowed per reset is the memory size of the reset port, not what was really unacked; the repeat bound counts offered frames when the source endpoint is on the reset card; data sent before a renumbering whose acks were already 0 cannot be placed in time; of two INITs with `lost` before the answer only the first is needed |
-| Rule checks the checker cannot see | the NAK half of "no data frame starts while a NAK or INIT is asked for" and a cut caused by a data frame that became ready after the control frame started are not visible in the trace |
-| Bench checks not seen to fail | `link_up` on the cards (a run whose links never come up simulates 3 ms) and `reset_hook` (fires only in a build that no target makes) |
-| Verilator shares task frames | two calls of one automatic task alive at once share its locals, and its arguments too when it forks; the reset task and `bring_up` avoid both, and the register access tasks called side by side have neither; tasks inside the endpoint and host models were not reviewed for it |
+| Reconfiguration in the testbench | the bench models it by resetting every domain and forcing the epoch and `lost` registers to zero; block RAM contents are not cleared and pins are not floated |
+| Replayed copy of a cut frame | its tag carries the length really written to the ring, which differs from the first copy's tag; allowed by the specification, not examined further |
+| Checker limits | a switch stimulus with resets or stopped clocks is refused, because the trace cannot show what a switch dropped for a port in resync; a stomp behind a switch card is matched on any output; learning that turns a flood into unicast, a full set and a station move cannot be checked yet |
+| Rule checks the checker cannot see | the NAK half of "no data frame starts while a NAK or INIT is asked for" and a cut caused by a data frame that became ready after the control frame started |
+| Table lookups of one input two cycles apart | the address table needs it, and the address tap could issue an express and a bulk lookup a cycle apart; no legal stream does this (design review S6), and the table asserts it in simulation |
+| Counters read rate | the block RAM counters need at most 12 host reads in any 42 cycles a port; the host bridge cannot go faster, but no RTL check enforces it |
 | Error-rate table at 1e-12 and 1e-9 | each point simulates 8,000 to 20,000 frames, so no bit flips at all at those rates; the table says so |
-| A reconfigured card may repeat epoch 1 to a peer that saw no clock stop | the epoch register has no reset value to carry over a reconfiguration; not handled |
 | mCRC value not read from the standard | IEEE 802.3 Clause 99's text was not available here; the XOR value follows the interface document and agrees with public implementations |
-| Host bridge not timed alone | it reaches 168 MHz or more in the full runs, against 60 MHz; no out-of-context run was made |
 | Crossing test depends on Yosys naming | `tools/test_check_crossings.py` picks its planted endpoint by the name `write_gray_meta`, which a change of hierarchy can move |
+| Hold check model | one speed-grade model with no jitter, zero delay on the global clock nets and no LUT RAM write-to-read arc; setup from a LUT RAM write to its `tx_clk` reader is not timed by any tool |
