@@ -79,7 +79,7 @@ its run.
 | Latency budget | 512 ns with no control frame in progress and 576 ns with one being cut, 24 ns short of the 32 ns of margin that we require on paper | *Switch cut-through path* in `doc/spec.rst`, design review S1 to S7 |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; the run with bit errors at 1e-6 failed on bench assertions | `make rates RATES_IMAGE=switch` at `85cb722`, `runs/rates/record.md` |
 | Synthesis | 70,429 of 83,640 TRELLIS_COMB (84%), 32,822 flip-flops, 168 of 208 DP16KD | `make pack-switch` at `85cb722` |
-| Place and route | not finished: one run of seed 1 at `aa13f22` estimated `core_clk` at 43.69 MHz after placement and was still routing with congestion when this was written | `make pnr-switch SEED=1` at `aa13f22` |
+| Place and route | not finished: seed 1 at `aa13f22` estimated `core_clk` at 43.69 MHz after placement and router2 did not converge (overuse rising after about 80 minutes); seed 1 at `cf72ec9` found no legal place for a flip-flop in the shell's left strip; seed 2 at `cf72ec9` was still running when this was written | `runs/switch/record.md` |
 
 ### Both images
 
@@ -109,7 +109,7 @@ end.
 | Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us |
 | Disabled port still receives | `PORT_CTRL` bit 0 blocks only the port's output; found by reading the RTL, no case shows it |
 | Switch area 84% | 70,429 logic cells against the working aim of about 75%: the crossbar is about 7,900 cells against its estimate of 4,000 (the data multiplexers and output registers alone are about 3,900 LUT4), the replay engine about 2,690 a port against 1,200, unit 2 about 1.6 times its estimate (`runs/area/units.md`) |
-| Switch not placed and routed | the only run (seed 1, `aa13f22`) estimated 43.69 MHz for `core_clk` after placement and did not finish routing in this session |
+| Switch not placed and routed | seed 1 at `aa13f22` estimated 43.69 MHz for `core_clk` after placement and router2 did not converge; seed 1 at `cf72ec9` failed to legalize a flip-flop in the shell's left strip (`runs/switch/record.md`) |
 | Replay engine area | 2,686 cells a port alone against 1,200; most of what is left is twelve 12-bit carry chains a class and the output FIFO, and the next savings need a shared ring read port and decoder (`runs/replay/area.md`) |
 | `core_clk` margin of the bridge | 1.8 to 4.4 MHz on four seeds; the worst paths are 80% routing |
 | Crossbar timing alone | 83.69 to 86.04 MHz on three seeds with the table stand-in; next to the real table seed 3 reaches 81.4 MHz on a path inside the crossbar |
