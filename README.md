@@ -66,7 +66,7 @@ its run.
 | Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 35 cases; 556.4 ns over every frame including those that waited behind another frame | `make test-tb` at `f9c2a80`, `runs/bridge/record.md` |
 | Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); the run with bit errors at 1e-6 delivered every frame once but failed on bench assertions (see known issues) | `make rates` at `beab6a9`, `runs/rates/record.md` |
 | Synthesis | 57,775 of 83,640 TRELLIS_COMB (69%), 27,986 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `f9c2a80` |
-| Place and route | every clock met on all four seeds: `core_clk` 64.36, 65.80, 64.27 and 66.92 MHz against 62.5; `tx_clk` 147.47 MHz or more against 125; every receive clock 147.45 MHz or more; `usb_clk` 172.38 MHz or more against 60; bitstream packed on every seed | `runs/bridge/record.md` at `f9c2a80` |
+| Place and route | at `f9c2a80` every clock met on all four seeds: `core_clk` 64.36, 65.80, 64.27 and 66.92 MHz against 62.5; `tx_clk` 147.47 MHz or more against 125; every receive clock 147.45 MHz or more; `usb_clk` 172.38 MHz or more against 60; bitstream packed on every seed. At `cf72ec9` (78 more cells from the switch's MAC changes) seeds 1, 3 and 4 met every clock and hold (`core_clk` 64.96, 68.59, 62.92 MHz) and seed 2 had not finished routing | `runs/bridge/record.md` |
 | Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.62 ns), the 288 serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `f9c2a80` |
 | Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `f9c2a80` |
 
@@ -111,7 +111,7 @@ end.
 | Switch area 84% | 70,429 logic cells against the working aim of about 75%: the crossbar is about 7,900 cells against its estimate of 4,000 (the data multiplexers and output registers alone are about 3,900 LUT4), the replay engine about 2,690 a port against 1,200, unit 2 about 1.6 times its estimate (`runs/area/units.md`) |
 | Switch not placed and routed | seed 1 at `aa13f22` estimated 43.69 MHz for `core_clk` after placement and router2 did not converge; seed 1 at `cf72ec9` failed to legalize a flip-flop in the shell's left strip (`runs/switch/record.md`) |
 | Replay engine area | 2,686 cells a port alone against 1,200; most of what is left is twelve 12-bit carry chains a class and the output FIFO, and the next savings need a shared ring read port and decoder (`runs/replay/area.md`) |
-| `core_clk` margin of the bridge | 1.8 to 4.4 MHz on four seeds; the worst paths are 80% routing |
+| `core_clk` margin of the bridge | 1.8 to 4.4 MHz on four seeds at `f9c2a80`, 0.4 to 6.1 MHz on three seeds at `cf72ec9`; the worst paths are 80% routing, and on seed 2 at `cf72ec9` router2 had not converged after 40 minutes |
 | Crossbar timing alone | 83.69 to 86.04 MHz on three seeds with the table stand-in; next to the real table seed 3 reaches 81.4 MHz on a path inside the crossbar |
 | Floorplan covers the shell only | the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off |
 | Static placer not used | it left 16 of 56 block RAMs overlapping on an earlier version of this design, so the runs use the analytic placer |
@@ -131,4 +131,5 @@ end.
 | Error-rate table at 1e-12 and 1e-9 | each point simulates 8,000 to 20,000 frames, so no bit flips at all at those rates; the table says so |
 | mCRC value not read from the standard | IEEE 802.3 Clause 99's text was not available here; the XOR value follows the interface document and agrees with public implementations |
 | Crossing test depends on Yosys naming | `tools/test_check_crossings.py` picks its planted endpoint by the name `write_gray_meta`, which a change of hierarchy can move |
+| Repeated code | beyond port lists and instances, the register-slice chains of `rtl/switch/crossbar.v` and `rtl/fabric/bridge_fabric.v`, the planted-fault scripts of the unit testbenches (`tb/unit/table/planted.sh`, `tb/unit/rx/planted.sh`), and the PLL set-up of the small hold design `tests/cases/hold_pll.v` and `rtl/shell/clock_reset.v` repeat each other; not merged |
 | Hold check model | one speed-grade model with no jitter, zero delay on the global clock nets and no LUT RAM write-to-read arc; setup from a LUT RAM write to its `tx_clk` reader is not timed by any tool |

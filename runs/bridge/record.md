@@ -73,6 +73,17 @@ releases, the clock-alive synchronizers, the MDIO input, and the related
 | `a373b16` | 64,967 | 63.44 | 61.63 | 56.94 | 66.00 |
 | `aa13f22` (smaller MACs and replay engine, ring output register) | 61,688 | 68.05 | 64.74 | 60.73 | 66.44 |
 | `f9c2a80` (statistics in block RAM, NAK written a cycle after admission) | 57,775 | 64.36 | 65.80 | 64.27 | 66.92 |
+| `cf72ec9` (the switch's DA marker and early cut, unused ports in the bridge) | 57,853 | 64.96 | router2 had not converged | 68.59 | 62.92 |
+
+The last commit changed the receive and transmit MACs for the switch. In
+the bridge their new ports are unused or tied to zero, and the bridge's 35
+two-card traces are byte-identical before and after, but synthesis gives
+78 more logic cells and a different placement. On that netlist seeds 1, 3
+and 4 met every clock, and hold and the 94 crossings passed on each. On
+seed 2 router2 was still working after about 40 minutes of routing, its
+overuse rising from 84 to 3,938 wires between iterations 313 and 353, when
+this record was written, so that seed has no result at `cf72ec9`. The
+figures at the top of this record are those of `f9c2a80`.
 
 At `aa13f22` seed 3 missed with 60.73 MHz. Its worst path ran from the
 registered class of a tag through the sequence compare (a carry chain),
