@@ -822,14 +822,24 @@ Frame *i* (counted from 0) of a flow with source endpoint *s* (card index 0
 for A and 1 for B, times 8, plus the port) has these bytes from DA to the end
 of the payload, where *L* is the frame's length from DA to FCS:
 
-* DA ``02:00:00:00:0c:dd`` with ``c`` the destination's card index and ``dd``
-  its port; SA likewise for the source;
+* DA the station address of the destination, SA that of the source;
 * EtherType 0x88B5;
 * payload byte 0: *s*; byte 1: the class (1 express); bytes 2 and 3: *i*,
   little endian;
 * payload byte *k* >= 4: (7 *i* + 13 *k* + *s*) mod 256;
 
 for *L* - 18 payload bytes in all.
+
+The station address of an endpoint is ``02:00:00:00:0c:dd``, with ``c`` its
+card index and ``dd`` its port (B.5 is 02:00:00:00:01:05), unless an
+``address`` statement gives it another one. Two endpoints may share an
+address, which is how a station that moves between ports is modelled. A
+receiving endpoint names the destination from the DA, and a shared address
+then names the first endpoint that holds it (A before B, lower port first),
+so a flow to a shared address must name that endpoint. For example, with
+``address A.3 02:00:00:00:00:01`` a frame from A.3 carries the SA of A.1,
+and a frame of flow ``B.5 A.1`` that card A sends to A.3 is reported there
+with ``dst=A.1``.
 
 Stimulus file (``.stim``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -862,6 +872,18 @@ Stimulus file (``.stim``)
      - reset one domain of a card: ``core``, ``rx0`` to ``rx7``, ``host``, or ``pll`` (loss of lock)
    * - ``pause B.4 at_us=T quanta=Q``
      - the endpoint on B.4 sends PAUSE with Q quanta
+   * - ``image switch``, ``image A=switch B=bridge``
+     - both cards carry the switch image, or each card the image named for it
+   * - ``disable A.5``
+     - the host clears bit 0 of ``PORT_CTRL`` of that port before time zero, so the port sends no data frames
+   * - ``address A.3 02:00:00:00:00:01``
+     - the station address of the endpoint on A.3, a unicast address; switch images only
+   * - ``table A B.5 port=4``
+     - before time zero the host writes a static entry for the station address of B.5 into card A's table, pointing at port 4; the entries of one set take ways 0 to 3 in statement order, and a set takes at most four
+   * - ``table A B.5 port=4 dynamic``
+     - the same entry with the static bit clear, so that learning can move it and aging remove it
+   * - ``flow A.2 bcast bulk ...``, ``flow B.7 mcast bulk ...``
+     - frames to the broadcast address ``ff:ff:ff:ff:ff:ff`` or to the group address ``03:00:00:00:00:00``
 
 Result file (``.trace``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -902,6 +924,8 @@ smaller number that disagree is only noted.
      - the endpoint offered that frame
    * - ``T flip A.4 class=C seq=N byte=B bit=I``
      - the wire model flipped that bit; C is ``control`` for a control frame
+   * - ``T arrive A.4 src=B.5 dst=A.1 class=C index=I first=F last=E``
+     - a copy of that frame reached card port A.4 of a switch card, its first preamble nibble at the pin at time F and its last nibble at E; T is when the wire monitor saw the end, up to 2 ns before E. Every copy gets a line, replays and frames that fail their FCS included
    * - ``T latency A.0 A.4 ns=X``
      - first RX nibble to first TX nibble of one cut-through frame through a card
    * - ``T assert NAME text``

@@ -522,32 +522,39 @@ Either card can carry the switch image. The stimulus says which with
 cards are joined by exactly one enabled link, because a flood would
 otherwise circle between them, so a two-switch case disables the other three
 links at both ends. A switch card linked to a bridge card keeps all four.
-*Checking switch traces* in the specification gives the statements and the
-checker's rules; ``stim2cmd.py`` refuses a stimulus that breaks the one-link
-rule or puts a table entry on a bridge card.
+The statements are listed in *Interfaces of the mbeya-llr fabric card*,
+section "Test files", and the checker's rules, with its model of learning,
+in *Checking switch traces*. ``stim2cmd.py`` refuses a stimulus that breaks
+the one-link rule, puts a table entry on a bridge card, gives a set a fifth
+entry, gives an endpoint a group address, or sends to a shared address by
+another name than its first endpoint.
 
 Bring-up and the host
 ~~~~~~~~~~~~~~~~~~~~~
 
 Before time zero each host model also writes 0 to ``PORT_CTRL`` of every
 port named in a ``disable`` statement, and writes each ``table`` entry of
-its card. An entry goes into way 0 of its set as a static entry, after
-``TABLE_CMD`` has stopped reading busy (the table clears itself for 1,024
-cycles after reset), and is then read back with a read command. Both the
-write and the read must finish within 200 us, the write must not be refused
+its card. The entries of one set take ways 0 to 3 in statement order, static
+unless the statement says ``dynamic``. Each is written after ``TABLE_CMD``
+has stopped reading busy (the table clears itself for 1,024 cycles after
+reset), and is then read back with a read command. Both the write and the
+read must finish within 200 us, the write must not be refused
 (``table_write``), and the entry read back must match (``host_read``). For
 example, ``table A B.5 port=4`` writes ``TABLE_MAC_LO`` 0x00000002,
 ``TABLE_MAC_HI`` 0xC0040501 and ``TABLE_CMD`` 0x90000000 plus the index,
-four times the set of 02:00:00:00:01:05.
+four times the set of 02:00:00:00:01:05. An ``address`` statement changes
+the station address that the endpoint sends and the bench writes.
 
 At the end of every run with a switch card, the host model reads five
 counters of every port of that card (``rx_refused``, ``tx_stomped``,
 ``dropped_in_resync``, ``stall_stomps``, ``dropped_empty_mask``) and all four
 ways of the set of every endpoint that sent a frame, and the bench prints
 them. ``run_tb.py`` prints the counters that are not zero and judges the
-table. Every endpoint whose frames reached a switch card must be held there
-in exactly one way, at the port where its frames arrive and as a learned
-entry, unless the stimulus wrote it as static. With the scaled aging of
+table. Every station whose frames reached a switch card must be held there
+in exactly one way, at the port where the frames of its latest sender
+arrive and as a learned entry, unless the stimulus wrote it as static. A set
+that more than four addresses reached is left to the checker, which follows
+its evictions. With the scaled aging of
 ``tb_sw_aging`` (``TABLE_TICK`` 8,192 and ``TABLE_AGE`` 1, given as
 plusargs by ``run_tb.py``) an entry must be gone once its last frame is
 older than four ticks and one sweep (590 us), and it is not judged between
@@ -559,10 +566,21 @@ Endpoints and checks
 An endpoint reports every frame that reaches it. It takes the destination
 from the DA (an endpoint, ``bcast`` for ff:ff:ff:ff:ff:ff or ``mcast`` for
 03:00:00:00:00:00), writes ``dst=`` on the ``deliver`` line when that is not
-itself, and keeps order per source, destination and class. ``run_tb.py``
-requires a unicast frame at its own destination and a group frame at one
-endpoint at least. Which endpoints a flood must reach, and that each is
-reached once, is the checker's rule ``once``.
+itself, and keeps order per source, destination and class. On a run with a
+switch card ``run_tb.py`` requires every frame at one endpoint at least,
+because a table may send a unicast frame to the port of another station;
+in the bridge image it requires a unicast frame at its own destination.
+Which endpoints a frame must reach, and that each is reached once, is the
+checker's (rules ``learn`` and ``once``).
+
+The wire monitor of every link into a switch card writes an ``arrive`` line
+for each copy of a data frame, which places the card's learns and lookups
+for the checker. A second watcher bound to ``address_table`` measures, on
+every switch card, the time from the last nibble of a frame at its pin to
+its learn request and to the table write, and from the first nibble to the
+lookup request. The bench prints them (``table timing``), and ``run_tb.py``
+fails the run when a write or a lookup falls outside the windows that the
+checker assumes (``requirement failed``).
 
 A watcher bound to ``address_table`` counts the lookups of every cycle. The
 bench prints the most lookups seen in one cycle, the most inputs that asked
@@ -598,10 +616,10 @@ preamble and gaps included. The R5 and R8 cases are read from these lines.
 Switch cases
 ~~~~~~~~~~~~
 
-The table gives the result of each case in the run recorded in *Two-card
-testbench: switch image*, on the RTL of commit ``f9c2a80``. The latency
-column is the worst latency that the bench did not excuse, and the frame
-that gave it.
+The table gives the result of each case in the latest run recorded in
+*Two-card testbench: switch image*, on the RTL of commit ``cf72ec9``. The
+latency column is the worst latency that the bench did not excuse, and the
+frame that gave it.
 
 .. list-table:: Switch cases
    :header-rows: 1
@@ -615,81 +633,106 @@ that gave it.
    * - ``tb_sw_basic``
      - two switch cards joined by A.4 and B.0, unicast of both classes through static entries, on one card and across the link
      - checker, learning
-     - 598.0 ns, B.0 to B.5
+     - 558.0 ns, B.0 to B.4
      - passes
    * - ``tb_sw_flood``
      - unknown unicast, broadcast and multicast of both classes, one frame at a time
      - every flood copy once
-     - 484.4 ns, B.4 to B.5
+     - 468.4 ns, B.4 to B.5
      - passes
    * - ``tb_sw_mixed``
      - a switch card linked to a bridge card on all four links, unicast, then floods one at a time
      - checker, learning
-     - 492.4 ns, A.3 to A.0
+     - 476.4 ns, A.3 to A.0
      - passes
    * - ``tb_sw_aging``
      - senders without static entries, aging second scaled to 131 us
      - A.0 aged out, B.4 and A.1 still learned
-     - 494.0 ns, A.4 to A.3
+     - 478.0 ns, A.4 to A.3
      - passes
    * - ``tb_sw_r3_express_burst``
      - R3: three inputs send two 1,522-byte express frames each to A.3 at once, then A.3 paused for 128 us with 20 bulk frames queued for it and three express frames behind them
      - no loss
-     - 484.4 ns, B.4 to B.0
+     - 468.4 ns, B.4 to B.0
      - passes
    * - ``tb_sw_r5_paused_broadcast``
      - R5: a broadcast while A.3 is paused and A.0 to A.2 carry line-rate unicast
      - no loss, throughput against ``tb_sw_r5_no_broadcast``
-     - 478.0 ns, A.4 to A.2
+     - 462.0 ns, A.4 to A.2
      - listed miss, flood copies stomped
    * - ``tb_sw_r5_no_broadcast``
      - the same without the broadcast
      - no loss
-     - 478.0 ns, A.4 to A.2
+     - 462.0 ns, A.4 to A.2
      - passes
    * - ``tb_sw_r6_stall_waiting``
      - R6: A.0 cuts its bulk frame to A.3 for 112 us of express frames while A.1's bulk frame waits for A.3
      - ``stall_stomps`` at A.3, no loss
-     - 484.4 ns, A.0 to A.3
+     - 468.4 ns, A.0 to A.3
      - listed miss, no stall stomp
    * - ``tb_sw_r7_lookup_contention``
      - R7: card A switch, card B bridge, all eight inputs of card A to distinct outputs in 48 sub-cases, swept across the bridge's latency, with standalone ACKs in progress at the outputs
      - eight inputs at the table within four cycles, ``latency_600``
-     - 606.0 ns, A.6 to A.2
-     - listed miss, over 600 ns
+     - 558.0 ns, A.5 to A.1
+     - passes
    * - ``tb_sw_r8_permutation``
      - R8: card A switch, card B bridge, every endpoint sends to its partner at line rate in both classes
      - no PAUSE from card A, no loss
-     - 596.4 ns, A.0 to A.4
+     - 532.4 ns, A.0 to A.4
      - passes
    * - ``tb_sw_r8_cross_input``
      - R8: A.3 offered 90% bulk from A.1 and 10% 64-byte express from A.2
      - no loss; A.3 busy 100.1% of its 254 us
-     - 476.4 ns, A.2 to A.3
+     - 460.4 ns, A.2 to A.3
      - passes
    * - ``tb_sw_r9_order``
      - R9: three inputs and both classes meet at A.2 at about 90% of its line
      - checker accepts the interleaving; with ``+plant_deliver_swap`` it must fail rule ``order``
-     - 494.0 ns, A.4 to A.2
+     - 478.0 ns, A.4 to A.2
      - passes, plant caught
    * - ``tb_sw_s3_express_in_phase``
      - S3: A.0 and A.1 send 1,522-byte express frames back to back, both to A.2 and then both to A.3
      - ``rx_refused`` 0
-     - 476.4 ns, A.0 to A.2
+     - 460.4 ns, A.0 to A.2
      - passes
    * - ``tb_sw_flood_busy``
      - floods that meet unicast and express frames at the outputs of two switch cards
      - no loss
-     - 718.0 ns, A.6 to A.0
+     - 540.4 ns, A.1 to A.0
      - listed miss, flood copies stomped
    * - ``tb_sw_bulk_starved``
      - bulk frames for A.2 wait 80 us behind express frames from two inputs
      - checker rule ``replay``
-     - 476.4 ns, A.0 to A.2
+     - 460.4 ns, A.0 to A.2
      - listed miss, acked frame replayed
+   * - ``tb_sw_learning``
+     - two switch cards with no table entries: unknown unicast floods until its destination sends, then goes to one port, in both classes, and a destination that never sends
+     - ``learn``, table read
+     - 542.0 ns, A.4 to A.1
+     - passes
+   * - ``tb_sw_station_move``
+     - a dynamic entry written by the host moved by learning, a station that moves from A.1 to A.3, and a static entry that a station sending from another port must not move
+     - ``learn``, table read
+     - 548.4 ns, B.5 to B.0
+     - passes
+   * - ``tb_sw_full_set``
+     - five addresses in set 4 of card A (card B a bridge): A.0 to A.3 fill the set, B.4 replaces A.0 and A.0 then replaces B.4
+     - ``learn``
+     - 478.0 ns, A.5 to A.0
+     - passes
+   * - ``tb_sw_drift``
+     - two switch cards at +100 and -100 ppm, endpoints within 100 ppm, after every station has sent once; one flow for each output and bulk only on the link
+     - ``latency_600``
+     - 557.0 ns, A.4 to A.1
+     - passes
+   * - ``tb_sw_drift_preempt``
+     - the flows of ``tb_sw_basic`` at the clocks of ``tb_sw_drift``, with both classes on the link and at two outputs
+     - ``latency_600``, no loss
+     - 1,555.5 ns, B.0 to B.5
+     - listed miss, a frame lost and frames held behind their queue
 
-``test-tb-switch`` took about 7 min on four jobs, of which its two builds
-side by side took about 4 min, as the run record gives in detail.
+In that run the twenty cases of ``test-tb-switch`` took about 4 min on four
+jobs, after its two builds side by side (6.5 min at a load average near 70).
 
 ``tb/top/gen_sw_r7_lookup.py`` writes ``tb_sw_r7_lookup_contention``. Its
 card B endpoints send 400 ns plus 4 ns per sub-case ahead of card A's, and
@@ -700,8 +743,9 @@ arrives. In the recorded run two of the first sub-case's ACKs were cut.
 Findings
 ~~~~~~~~
 
-The cases above show three disagreements between the RTL and the
-specification, and the switch path's known latency shortfall.
+The cases above show four disagreements between the RTL and the
+specification, a wait that the specification leaves open, and the switch
+path's known latency shortfall.
 
 * A flood copy is lost when another output of the same read is slower.
   *Crossbar* reads a flood frame once for all free owed outputs, paced by
@@ -727,25 +771,42 @@ specification, and the switch path's known latency shortfall.
 * The stall stomp of review finding R6 is not built. In
   ``tb_sw_r6_stall_waiting`` A.3 holds A.0's bulk frame open for 123 us
   while A.1's frame waits, and counts no stall stomp.
+* A bulk frame that its input link preempts can run dry at a switch output.
+  In ``tb_sw_drift_preempt`` B.0 sends bulk frame seq 16 to A.4 as a 60-byte
+  first fragment, an express frame and a 238-byte last fragment. A.1 starts
+  its copy with the first fragment in hand, sends it whole, waits for the
+  last word and closes it with the stomp code, and no good copy follows.
+  The same traffic at fixed clocks lost nothing, so the clocks decide whether
+  the output overtakes its input.
+* A frame waits behind the frame ahead of it in its ingress queue when that
+  frame's output is held by another input's express frames. In
+  ``tb_sw_drift_preempt`` frames from A.1 to B.5 wait at B.0 up to 1,555 ns
+  behind frames from A.0 to B.4 that B.5's express frames preempt at B.4.
+  The bench does not excuse this wait and the specification does not say
+  whether the latency limit covers it. The same happens at fixed clocks.
 * ``tb_sw_r7_lookup_contention`` reaches all eight inputs at the table within
-  four cycles. A.6 to A.2 and A.7 to A.3 then take 606 ns in its first
-  sub-case, behind a standalone ACK that finished just before their header
-  reached the transmit MAC. *Switch cut-through path* expects this: the path
-  as built has a worst case of 576 ns without a control frame and 688 ns with
-  a cut one.
+  four cycles. On the RTL of ``f9c2a80`` A.6 to A.2 and A.7 to A.3 took
+  606 ns in its first sub-case, behind a standalone ACK that finished just
+  before their header reached the transmit MAC. With the early cut of
+  *Switch cut-through path* the worst is 558.0 ns, which leaves 42 ns, and
+  ``tb_sw_drift`` shows the same figure under drifting clocks.
 
 Limits
 ~~~~~~
 
-* The checker does not judge learning. Unicast frames to an endpoint that
-  also sends need a static entry on every switch card, so no case checks that
-  a learned address turns a flood into unicast. Learning itself is checked
-  by the table read at the end of every case, and aging by ``tb_sw_aging``.
-* A full set (five addresses in one set) and a station move are not tested.
-  The endpoints' addresses all fall in different sets, and the ``table``
-  statement writes static entries only, so both need a statement that writes
-  a dynamic entry or an arbitrary address, which the checker would have to
-  read as well.
+* A flood copy that meets a busy output is lost (``tb_sw_flood_busy``), so
+  the learning cases let every flood run alone on its card.
+* The endpoint's own order check (``deliver_order``) takes a gap in the
+  indices of one flow at one endpoint for a loss. With learning, a flood copy
+  reaches an endpoint that is not the destination only while the address is
+  unknown, so a flow that is flooded, then learned, then flooded again
+  leaves such a gap at every other endpoint, and the same holds at a
+  destination that a station leaves and comes back to. The cases are built
+  to avoid both, and the checker's rules ``order`` and ``once`` judge order
+  and loss in their place.
+* The race windows of the checker are about 1 us wide, so the learning cases
+  space the frames to a station about 2 us apart. Across the three learning
+  cases four frames fell into a window and were allowed either way.
 * Switch stimuli may hold no reset or stopped clock, because the checker
   refuses them (a switch drops frames for a port in resync).
 * The R5 comparison of throughput with and without the broadcast is read

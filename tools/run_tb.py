@@ -12,6 +12,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TB = ROOT / "tb" / "top"
+
+# The checker's windows for the address table, which every switch run must keep
+sys.path.insert(0, str(ROOT / "tools"))
+from llr_check import LEARN_EARLIEST, LEARN_LATEST, LOOKUP_EARLIEST, LOOKUP_LATEST    # noqa: E402
 COMMON = ["tb_pkg.sv", "llr_endpoint.sv", "llr_wire.sv"]
 TOPS = {"harness": "tb_harness", "cards": "tb_top"}
 IMAGES = {"bridge": 1, "switch": 2}
@@ -165,6 +169,14 @@ def aging(plusargs):
     return seconds[0] * tick, seconds[1] * tick + 4096 * 16000
 
 
+def aging_options(plusargs):
+    """The scaled aging of a run, for the checker."""
+    values = dict(arg.split("=", 1) for arg in plusargs if "=" in arg)
+    if "table_tick" not in values:
+        return []
+    return ["--table-tick", values["table_tick"], "--table-age", values.get("table_age", "300")]
+
+
 # Cases that must bring this many inputs of a card to the address table
 # within one round of its issue slots
 REQUIRED_LOOKUPS = {"tb_sw_r7_lookup_contention": ("A", 8)}
@@ -216,41 +228,72 @@ def entry_port(card, endpoint, images, disabled):
     return links[0] + 4 if card == "A" else links[0]
 
 
+def stations(stim):
+    """Station address of every endpoint, as a number with the first byte most significant."""
+    found = {f"{card}.{port}": 0x0200_0000_0000 | "AB".index(card) << 8 | port
+             for card, ports in (("A", range(4)), ("B", range(4, 8))) for port in ports}
+    for words in stim_words(stim):
+        if words[0] == "address":
+            found[words[1]] = int(words[2].replace(":", ""), 16)
+    return found
+
+
+def table_set(number):
+    return (number ^ number >> 10 ^ number >> 20 ^ number >> 30 ^ number >> 40) & 0x3FF
+
+
 def check_learning(stim, images, entries, trace_path, removal=None):
-    """Every endpoint whose frames reached a switch card is in its table at the
-    port where they arrive, learned, or static where the stimulus wrote it.
-    With scaled aging, a learned entry must be gone once its last frame is
-    older than the longest removal time, and may be gone after the shortest."""
+    """Every station whose frames reached a switch card is in its table at the
+    port where its latest frames arrived, learned, or static where the
+    stimulus wrote it. With scaled aging, a learned entry must be gone once its
+    last frame is older than the longest removal time, and may be gone after
+    the shortest. A set that more than four addresses reached is left to the
+    checker, which follows its evictions."""
     problems = []
-    last = {}
+    last, sender = {}, {}
     end = 0
+    station = stations(stim)
     disabled = {words[1] for words in stim_words(stim) if words[0] == "disable"}
-    static = {(words[1], words[2]): int(words[3].split("=")[1]) for words in stim_words(stim) if words[0] == "table"}
-    reached = set()
+    static = {(words[1], station[words[2]]): int(words[3].split("=")[1]) for words in stim_words(stim)
+              if words[0] == "table" and words[-1] != "dynamic"}
     for line in trace_path.read_text().splitlines() if trace_path.exists() else []:
         words = line.split()
         if len(words) == 2 and words[1] == "end":
             end = int(words[0])
         if len(words) > 3 and words[1] == "deliver":
             fields = dict(w.split("=", 1) for w in words[3:] if "=" in w)
-            for key in ((words[2][0], fields["src"]), (fields["src"][0], fields["src"])):
-                reached.add(key)
-                last[key] = int(words[0])
+            for card in {words[2][0], fields["src"][0]}:
+                last[(card, station[fields["src"]])] = int(words[0])
+                sender[(card, station[fields["src"]])] = fields["src"]
+    reaching = {}
+    for card, number in set(last) | set(static):
+        reaching.setdefault((card, table_set(number)), set()).add(number)
+    crowded = {key for key, numbers in reaching.items() if len(numbers) > 4}
+    judged = set()
     for (card, endpoint), ways in sorted(entries.items()):
-        low, high_bytes = 0x00000002, ("AB".index(endpoint[0])) | (int(endpoint[2]) << 8)
+        number = station[endpoint]
+        if (card, number) in judged:
+            continue
+        judged.add((card, number))
+        if (card, table_set(number)) in crowded:
+            print(f"run_tb: set {table_set(number)} of card {card} was reached by more than four addresses; "
+                  "its entries are judged by the checker's learn rule")
+            continue
+        address = number.to_bytes(6, "big")
+        low, high_bytes = int.from_bytes(address[:4], "little"), int.from_bytes(address[4:], "little")
         held = [(way, high) for way, lo, high in ways if lo == low and (high & 0xFFFF) == high_bytes and high >> 31]
-        if (card, endpoint) in static:
-            want, kind = static[(card, endpoint)], 1
-        elif (card, endpoint) in reached:
-            want, kind = entry_port(card, endpoint, images, disabled), 0
+        if (card, number) in static:
+            want, kind = static[(card, number)], 1
+        elif (card, number) in last:
+            want, kind = entry_port(card, sender[(card, number)], images, disabled), 0
         else:
             continue
-        if removal and not kind and end - last[(card, endpoint)] > removal[1]:
+        if removal and not kind and end - last[(card, number)] > removal[1]:
             if held:
-                problems.append(f"table: card {card} still holds {endpoint} {(end - last[(card, endpoint)]) // 1000000} us "
+                problems.append(f"table: card {card} still holds {endpoint} {(end - last[(card, number)]) // 1000000} us "
                                 "after its last frame")
             continue
-        if removal and not kind and end - last[(card, endpoint)] > removal[0]:
+        if removal and not kind and end - last[(card, number)] > removal[0]:
             continue
         if len(held) != 1:
             problems.append(f"table: card {card} holds {endpoint} in {len(held)} ways, wanted one")
@@ -259,6 +302,36 @@ def check_learning(stim, images, entries, trace_path, removal=None):
         if (high >> 16) & 7 != want or (high >> 30) & 1 != kind:
             problems.append(f"table: card {card} holds {endpoint} at port {(high >> 16) & 7}"
                             f"{' static' if (high >> 30) & 1 else ''}, wanted port {want}{' static' if kind else ''}")
+    return problems
+
+
+def table_timing(log_path):
+    """Per switch card, the learn and lookup spans (ps) that the bench printed at its end."""
+    found = {}
+    if log_path.exists():
+        for line in log_path.read_text().splitlines():
+            match = re.match(r"^table timing ([AB]): learn request (\d+) to (\d+) ps after the last nibble, "
+                             r"written (\d+) to (\d+) ps after it, lookup (\d+) to (\d+) ps", line)
+            if match:
+                found[match.group(1)] = tuple(int(match.group(k)) for k in range(2, 8))
+    return found
+
+
+def timing_problems(timing, switch_cards):
+    """Every switch card that looked up a frame prints its timing, and its learns
+    and lookups must fall inside the windows that the checker assumes."""
+    problems = []
+    for card in switch_cards:
+        if card not in timing:
+            problems.append(f"the bench printed no table timing of card {card}")
+            continue
+        spans = timing[card]
+        if spans[2] <= spans[3] and (spans[2] < LEARN_EARLIEST or spans[3] > LEARN_LATEST):
+            problems.append(f"requirement failed: card {card} wrote a learn {spans[2]} to {spans[3]} ps after the "
+                            f"last nibble, outside the checker's {LEARN_EARLIEST} to {LEARN_LATEST} ps")
+        if spans[4] < LOOKUP_EARLIEST or spans[5] > LOOKUP_LATEST:
+            problems.append(f"requirement failed: card {card} asked for a lookup {spans[4]} to {spans[5]} ps after "
+                            f"the first nibble, outside the checker's {LOOKUP_EARLIEST} to {LOOKUP_LATEST} ps")
     return problems
 
 
@@ -294,11 +367,13 @@ def state_resets(stim):
     return starts
 
 
-def own_checks(trace_path, resets=()):
+def own_checks(trace_path, resets=(), switched=False):
     """Rules that need no reference model: the run ended, nothing asserted, nothing lost.
 
     A frame sent before a link-state reset may be lost or delivered twice. Those
     are only counted here, and the checker decides whether the reset allows them.
+    Through a switch card a unicast frame may go to another station's port,
+    where its table sends it, so only the checker judges where it went.
     """
     problems = []
     if not trace_path.exists():
@@ -360,7 +435,7 @@ def own_checks(trace_path, resets=()):
     reached = {copy[:4] for copy in delivers}
     at_destination = {copy[:4] for copy in delivers if copy[1] == copy[4]}
     lost = [key for key in sends if not excused(key) and
-            (key not in reached if key[1] in GROUPS else key not in at_destination)]
+            (key not in reached if key[1] in GROUPS or switched else key not in at_destination)]
     stats["excused"] += sum(1 for key in sends if key not in reached and excused(key))
     extra = sorted({copy[:4] for copy in delivers if copy[:4] not in sends})
     for key in lost[:10]:
@@ -403,9 +478,10 @@ def main():
     stim = args.stim.resolve()
     case = stim.stem
     if args.trace_only:
-        problems, stats = own_checks(args.trace_only, state_resets(stim))
-        check = subprocess.run([sys.executable, str(args.checker), "--stamp", "end", str(stim), str(args.trace_only)],
-                               capture_output=True, text=True)
+        problems, stats = own_checks(args.trace_only, state_resets(stim), "switch" in image_of(stim))
+        check = subprocess.run([sys.executable, str(args.checker), "--stamp", "end"] +
+                               aging_options(CASE_PLUSARGS.get(case, []) + args.plusarg) +
+                               [str(stim), str(args.trace_only)], capture_output=True, text=True)
         for item in problems:
             print(f"  {item}")
         print("\n".join(line for line in check.stdout.splitlines() if line.startswith("FAIL"))[:2000])
@@ -456,7 +532,7 @@ def main():
     if args.coverage and (not coverage_data.exists() or coverage_data.stat().st_size == 0):
         failed.append(f"no coverage data in {coverage_data.name}")
 
-    problems, stats = own_checks(trace, state_resets(stim))
+    problems, stats = own_checks(trace, state_resets(stim), "switch" in image)
     failed += problems
 
     offsets = resume_offsets(log) if args.top == "cards" else {}
@@ -472,10 +548,18 @@ def main():
     busy = [f"{port} {name} {value}" for (port, name), value in sorted(counters.items()) if value]
     if busy:
         print(f"run_tb: {case}: counters " + ", ".join(busy))
+    timing = table_timing(log) if args.top == "cards" else {}
+    for card, spans in sorted(timing.items()):
+        written = f"written {spans[2] / 1000:.1f} to {spans[3] / 1000:.1f} ns after it" if spans[2] <= spans[3] \
+            else "none written"
+        print(f"run_tb: {case}: card {card} learn request {spans[0] / 1000:.1f} to {spans[1] / 1000:.1f} ns after "
+              f"the last nibble, {written}, lookup {spans[4] / 1000:.1f} to {spans[5] / 1000:.1f} ns after the "
+              "first nibble")
     for card, (once, four, cycles) in sorted(lookups.items()):
         print(f"run_tb: {case}: card {card} lookups {once} in one cycle, {four} inputs within four cycles, "
               f"{cycles} cycles at most")
     switch_cards = [card for card, name in zip("AB", image) if name == "switch"] if args.top == "cards" else []
+    failed += timing_problems(timing, [card for card in switch_cards if lookups.get(card, (0,))[0]])
     entries = table_entries(log) if switch_cards else {}
     if switch_cards and not entries:
         failed.append("the bench printed no table entries of the switch cards")
@@ -509,7 +593,8 @@ def main():
     if not args.checker.exists():
         failed.append(f"checker {args.checker.relative_to(ROOT)} is missing")
     else:
-        check = subprocess.run([sys.executable, str(args.checker), "--stamp", "end", str(stim), str(trace)],
+        check = subprocess.run([sys.executable, str(args.checker), "--stamp", "end"] + aging_options(plusargs) +
+                               [str(stim), str(trace)],
                                capture_output=True, text=True, env=dict(os.environ, PYTHONPATH=str(ROOT / "refmodel")))
         (build_dir / f"{run_name}.check").write_text(check.stdout + check.stderr)
         violations = [line for line in check.stdout.splitlines() if line.startswith("FAIL ")]

@@ -7,7 +7,7 @@ import sys
 
 CMD_IMAGE, CMD_DURATION, CMD_PPM, CMD_FRAME = 1, 2, 3, 4
 CMD_PAUSE, CMD_FLIP, CMD_CLOCK_STOP, CMD_RESET = 5, 6, 7, 8
-CMD_DISABLE, CMD_TABLE = 9, 10
+CMD_DISABLE, CMD_TABLE, CMD_ADDRESS = 9, 10, 11
 IMAGES = {"bridge": 1, "switch": 2}
 GROUPS = {"bcast": 16, "mcast": 17}
 DOMAINS = {"core": 0, "pll": 1, "host": 2, "config": 3}
@@ -49,6 +49,28 @@ def endpoint_code(name):
     return code
 
 
+def default_address(code):
+    return 0x0200_0000_0000 | (code // 8) << 8 | code % 8
+
+
+def address_number(text):
+    """A station address such as 02:00:00:00:0c:05, as a number with the first byte most significant."""
+    parts = text.split(":")
+    if len(parts) != 6 or not all(len(part) == 2 for part in parts):
+        raise StimError(f"bad address {text!r}")
+    try:
+        number = int("".join(parts), 16)
+    except ValueError:
+        raise StimError(f"bad address {text!r}")
+    if number >> 40 & 1:
+        raise StimError(f"{text} is a group address")
+    return number
+
+
+def table_set(number):
+    return (number ^ number >> 10 ^ number >> 20 ^ number >> 30 ^ number >> 40) & 0x3FF
+
+
 def picoseconds(text):
     return int(round(float(text) * 1e6))
 
@@ -82,6 +104,7 @@ def parse(lines):
     image = None
     disabled = set()
     table = []
+    addresses = {}
     duration = None
     ppm = {}
     offers = []
@@ -106,12 +129,21 @@ def parse(lines):
                     raise StimError("disable takes one port")
                 disabled.add(port_code(args[0]))
             elif what == "table":
+                dynamic = args[-1:] == ["dynamic"]
+                args = args[:-1] if dynamic else args
                 if len(args) != 3 or args[0] not in ("A", "B"):
-                    raise StimError("table takes a card, an endpoint and port=N")
+                    raise StimError("table takes a card, an endpoint, port=N and optionally dynamic")
                 opt = options(args[2:], ("port",))
                 if not 0 <= int(opt["port"]) <= 7:
                     raise StimError("table port is 0 to 7")
-                table.append(("AB".index(args[0]), endpoint_code(args[1]), int(opt["port"])))
+                table.append(("AB".index(args[0]), endpoint_code(args[1]), int(opt["port"]), int(not dynamic)))
+            elif what == "address":
+                if len(args) != 2:
+                    raise StimError("address takes an endpoint and an address")
+                code = endpoint_code(args[0])
+                if code in addresses:
+                    raise StimError(f"{args[0]} has an address already")
+                addresses[code] = address_number(args[1])
             elif what == "duration_us":
                 duration = picoseconds(args[0])
             elif what == "ppm":
@@ -194,15 +226,36 @@ def parse(lines):
         links = [n for n in range(4) if 4 + n not in disabled and 8 + n not in disabled]
         if len(links) > 1:
             raise StimError(f"{len(links)} enabled links join the two switch cards, where one is allowed")
-    for card, _, port in table:
+    # A station shared by several endpoints is named by the first of them
+    station = {code: addresses.get(code, default_address(code)) for code in list(range(4)) + list(range(12, 16))}
+    first = {}
+    for code in sorted(station):
+        first.setdefault(station[code], code)
+    for src, dst, *_ in offers:
+        if dst < 16 and first[station[dst]] != dst:
+            raise StimError(f"{port_name(dst)} has the address of {port_name(first[station[dst]])}, so frames "
+                            f"to it name {port_name(first[station[dst]])}")
+        if dst < 16 and station[src] == station[dst]:
+            raise StimError(f"{port_name(src)} and {port_name(dst)} are one station")
+    if addresses and image == (1, 1):
+        raise StimError("address statements need a switch card")
+
+    held = {}
+    for card, address, port, static in table:
         if image[card] != 2:
             raise StimError(f"card {'AB'[card]} is a bridge and has no address table")
         if 8 * card + port in disabled:
             raise StimError(f"a table entry points at disabled port {port_name(8 * card + port)}")
+        ways = held.setdefault((card, table_set(station[address])), set())
+        if station[address] in ways or len(ways) == 4:
+            raise StimError(f"card {'AB'[card]} gets {port_name(address)} twice or a fifth entry in its set")
+        ways.add(station[address])
     for port in sorted(disabled):
         commands.append((CMD_DISABLE, port))
-    for card, address, port in table:
-        commands.append((CMD_TABLE, card, address, port))
+    for card, address, port, static in table:
+        commands.append((CMD_TABLE, card, address, port, static))
+    for code, number in sorted(addresses.items()):
+        commands.append((CMD_ADDRESS, code, number))
     return image, duration, ppm, offers, commands
 
 
@@ -221,7 +274,8 @@ def command_lines(image, duration, ppm, offers, commands):
         counters[(src, dst, cls)] = index + 1
         rows.append((CMD_FRAME, src, dst, cls, index, length, at, gap, pinned))
 
-    rows.extend(sorted(commands, key=lambda row: (row[0], row[1:])))
+    # Table entries keep statement order, because the bench fills the ways of a set in that order
+    rows.extend(sorted(commands, key=lambda row: (row[0],) if row[0] == CMD_TABLE else (row[0], row[1:])))
     return ["%d %d %d %d %d %d %d %d %d" % tuple(list(row) + [0] * (9 - len(row))) for row in rows]
 
 

@@ -181,9 +181,12 @@ class Checker:
     def ok(self, rule):
         self.passes[rule] += 1
 
+    def new_fabric(self):
+        return _Fabric(self.stim)
+
     def run(self):
         self.check_structure()
-        self.fabric = _Fabric(self.stim)
+        self.fabric = self.new_fabric()
         problems = self.fabric.problems()
         for text in problems:
             self.fail("topology", text)

@@ -1,4 +1,4 @@
-// Watchers bound into the register block, transmit paths and serializers of both cards
+// Watchers bound into the register block, address table, transmit paths and serializers of both cards
 `timescale 1ps/1fs
 
 module tb_tx_watch (
@@ -149,6 +149,62 @@ module tb_lookup_watch (
   end
 endmodule
 
+// Learn and lookup timing of the address table against the pin times of the
+// frames behind them. A learn whose entry needs no change makes no write and
+// is left out of the write figures.
+module tb_learn_watch (
+  input logic         clk,
+  input logic         rst,
+  input logic [7:0]   learn_valid,
+  input logic [383:0] learn_sa,
+  input logic [7:0]   lookup_valid,
+  input logic         op_done,
+  input logic         engine_write,
+  input logic [2:0]   op_kind,
+  input logic [2:0]   op_port
+);
+  import tb_pkg::*;
+
+  int     card;
+  longint pending_end[8];
+  bit     pending[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  initial card = card_of($sformatf("%m"));
+
+  always @(posedge clk) begin
+    longint span;
+    if (rst || !started) begin
+      pending = '{0, 0, 0, 0, 0, 0, 0, 0};
+    end else begin
+      if (op_done && op_kind == 3'd0 && pending[op_port]) begin
+        if (engine_write) begin
+          span = now_ps() - pending_end[op_port];
+          if (span < learn_write_min[card]) learn_write_min[card] = span;
+          if (span > learn_write_max[card]) learn_write_max[card] = span;
+        end
+        pending[op_port] = 0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (learn_valid[i] && !learn_sa[48 * i] && !pending[i]) begin
+          pending[i] = 1;
+          pending_end[i] = pin_last[8 * card + i];
+          span = now_ps() - pending_end[i];
+          if (span < learn_request_min[card]) learn_request_min[card] = span;
+          if (span > learn_request_max[card]) learn_request_max[card] = span;
+        end
+        if (lookup_valid[i]) begin
+          span = now_ps() - pin_first[8 * card + i];
+          if (span < lookup_request_min[card]) lookup_request_min[card] = span;
+          if (span > lookup_request_max[card]) lookup_request_max[card] = span;
+        end
+      end
+    end
+  end
+endmodule
+
+bind address_table tb_learn_watch tb_learns (.clk(clk), .rst(rst), .learn_valid(learn_valid), .learn_sa(learn_sa),
+                                             .lookup_valid(lookup_valid), .op_done(op_done),
+                                             .engine_write(engine_write), .op_kind(op_kind), .op_port(op_port));
 bind address_table tb_lookup_watch tb_lookups (.clk(clk), .rst(rst), .lookup_valid(lookup_valid),
                                                .result_valid(result_valid));
 bind host_regs tb_reg_watch tb_watch (.clk(clk), .rst(rst), .read(reg_read), .rvalid(reg_rvalid));

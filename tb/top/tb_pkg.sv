@@ -14,6 +14,7 @@ package tb_pkg;
   localparam int CMD_RESET      = 8;
   localparam int CMD_DISABLE    = 9;
   localparam int CMD_TABLE      = 10;
+  localparam int CMD_ADDRESS    = 11;
 
   // Destinations that are not one endpoint
   localparam int DST_BCAST = 16;
@@ -58,6 +59,16 @@ package tb_pkg;
   int     image = 1;
   int     card_image[2] = '{1, 1};
   longint duration = 64'd100_000_000;
+
+  // Station address of every endpoint, as a 48-bit number with the first
+  // byte most significant. An address statement may give two endpoints one
+  // address, and a DA then names the first of them.
+  longint station_given[int];
+
+  function automatic longint station(int endpoint);
+    if (station_given.exists(endpoint)) return station_given[endpoint];
+    return 48'h0200_0000_0000 | ((endpoint / 8) << 8) | (endpoint % 8);
+  endfunction
 
   // Trace state. Lines before the links are up are held back and written
   // with negative times once t0 is known, so that the file stays in time
@@ -157,6 +168,7 @@ package tb_pkg;
         image = card_image[0];
       end
       if (c.kind == CMD_DURATION) duration = c.f[0];
+      if (c.kind == CMD_ADDRESS) station_given[int'(c.f[0])] = c.f[1];
     end
     $fclose(fd);
     return 1;
@@ -191,12 +203,12 @@ package tb_pkg;
 
   // Destination code from the DA of a received frame, -1 if it is none of ours
   function automatic int dst_of(bytes_t b, int at);
-    if (b[at] == 8'hFF && b[at + 1] == 8'hFF && b[at + 2] == 8'hFF && b[at + 3] == 8'hFF &&
-        b[at + 4] == 8'hFF && b[at + 5] == 8'hFF) return DST_BCAST;
-    if (b[at] == 8'h03 && b[at + 1] == 0 && b[at + 2] == 0 && b[at + 3] == 0 && b[at + 4] == 0 &&
-        b[at + 5] == 0) return DST_MCAST;
-    if (b[at] == 8'h02 && b[at + 1] == 0 && b[at + 2] == 0 && b[at + 3] == 0 && b[at + 4] < 2 && b[at + 5] < 8)
-      return b[at + 4] * 8 + b[at + 5];
+    longint da = 0;
+    for (int k = 0; k < 6; k++) da = (da << 8) | b[at + k];
+    if (da == 48'hFFFF_FFFF_FFFF) return DST_BCAST;
+    if (da == 48'h0300_0000_0000) return DST_MCAST;
+    for (int e = 0; e < 16; e++)
+      if ((e < 4 || e >= 12) && station(e) == da) return e;
     return -1;
   endfunction
 
@@ -296,10 +308,13 @@ package tb_pkg;
   // Frame contents from DA to the end of the payload (L - 4 bytes)
   function automatic bytes_t frame_bytes(int src, int dst, int cls, int index, int len);
     bytes_t b;
-    b = '{8'h02, 8'h00, 8'h00, 8'h00, byte'(dst / 8), byte'(dst % 8),
-          8'h02, 8'h00, 8'h00, 8'h00, byte'(src / 8), byte'(src % 8),
+    b = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
           8'h88, 8'hB5,
           byte'(src), byte'(cls), byte'(index), byte'(index >> 8)};
+    for (int k = 0; k < 6; k++) begin
+      if (dst < 16) b[k] = byte'(station(dst) >> (40 - 8 * k));
+      b[6 + k] = byte'(station(src & 15) >> (40 - 8 * k));
+    end
     if (dst == DST_BCAST) for (int k = 0; k < 6; k++) b[k] = 8'hFF;
     if (dst == DST_MCAST) begin
       b[0] = 8'h03;
@@ -391,15 +406,46 @@ package tb_pkg;
     return (((src & 15) * DSTS + dst_slot(dst)) * 2 + (cls & 1)) * 4096 + (index & 4095);
   endfunction
 
+  // Pin times of the latest frame at each card port, for the table timing below
+  longint pin_first[16];
+  longint pin_last[16];
+
   function automatic void note_rx_start(int port, int key, longint at);
     rx_start[port / 8][key] = at;
     rx_end[port / 8][key] = 0;
     rx_port[port / 8][key] = port;
+    pin_first[port] = at;
   endfunction
 
+  // Every copy of a data frame that reaches a switch card is written as an
+  // arrive line, so that the checker can place the learns and lookups of the
+  // address table. The line is written when the monitor sees the end, which
+  // is before the pin does.
   function automatic void note_rx_end(int port, int key, longint at);
-    if (rx_end[port / 8].exists(key)) rx_end[port / 8][key] = at;
+    int card = port / 8;
+    int src, dst, cls, index;
+    if (!rx_end[card].exists(key)) return;
+    rx_end[card][key] = at;
+    pin_last[port] = at;
+    if (card_image[card] != 2 || rx_port[card][key] != port || !started) return;
+    index = key % 4096;
+    cls = (key / 4096) % 2;
+    dst = (key / 8192) % DSTS;
+    src = key / 8192 / DSTS;
+    if (dst == DSTS - 1) return;
+    trace($sformatf("arrive %s src=%s dst=%s class=%s index=%0d first=%0d last=%0d", port_name(port),
+                    port_name(src), port_name(dst), class_name(cls), index, rx_start[card][key] - t0, at - t0));
   endfunction
+
+  // Address table timing seen by the bound watchers, per card: from the last
+  // nibble of a frame at its pin to its learn request and to the table write,
+  // and from the first nibble to the lookup request, in ps
+  longint learn_request_min[2] = '{64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF};
+  longint learn_request_max[2] = '{0, 0};
+  longint learn_write_min[2] = '{64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF};
+  longint learn_write_max[2] = '{0, 0};
+  longint lookup_request_min[2] = '{64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF};
+  longint lookup_request_max[2] = '{0, 0};
 
   function automatic void note_pause_sent(int port, int quanta, longint at);
     int card = port / 8;

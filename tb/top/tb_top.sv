@@ -159,11 +159,21 @@ module tb_top #(
     return card == 0 ? host_a.answer[ticket] : host_b.answer[ticket];
   endfunction
 
-  // Set of an endpoint address, with the address read as a 48-bit number
-  // whose first byte is the most significant
+  // Set of an endpoint's station address
   function automatic int table_set(int endpoint);
-    bit [47:0] a = {8'h02, 8'h00, 8'h00, 8'h00, 8'(endpoint / 8), 8'(endpoint % 8)};
+    bit [47:0] a = station(endpoint);
     return int'(a[9:0] ^ a[19:10] ^ a[29:20] ^ a[39:30] ^ {2'b00, a[47:40]});
+  endfunction
+
+  // TABLE_MAC_LO and the address half of TABLE_MAC_HI, first byte lowest
+  function automatic int unsigned mac_low(int endpoint);
+    bit [47:0] a = station(endpoint);
+    return {a[23:16], a[31:24], a[39:32], a[47:40]};
+  endfunction
+
+  function automatic int unsigned mac_high(int endpoint);
+    bit [47:0] a = station(endpoint);
+    return {16'h0, a[7:0], a[15:8]};
   endfunction
 
   function automatic bit status_up(int unsigned status);
@@ -187,14 +197,15 @@ module tb_top #(
   end
 
   // One bring-up process per card. A planted fault leaves the PHYs of card A
-  // in reset, so that no link can come up. Ports are disabled and static
-  // table entries written before time zero, each entry read back through the
-  // same registers.
+  // in reset, so that no link can come up. Ports are disabled and table
+  // entries written before time zero, each entry read back through the same
+  // registers. Entries of one set take its ways in statement order.
   for (genvar c = 0; c < 2; c++) begin : bring_up
     localparam int CARD_IMAGE = c ? IMAGE_B : IMAGE_A;
     int unsigned status = 0;
     int unsigned value, entry;
     int ticket, index, endpoint, scaled;
+    int ways_used[int];
     longint deadline;
 
     initial begin
@@ -215,13 +226,15 @@ module tb_top #(
       foreach (cmds[i])
         if (cmds[i].kind == CMD_TABLE && cmds[i].f[0] == c) begin
           endpoint = int'(cmds[i].f[1]);
-          index = 4 * table_set(endpoint);
-          entry = 32'hC000_0000 | (int'(cmds[i].f[2]) << 16) | ((endpoint % 8) << 8) | (endpoint / 8);
+          index = 4 * table_set(endpoint) + (ways_used.exists(table_set(endpoint)) ? ways_used[table_set(endpoint)] : 0);
+          ways_used[table_set(endpoint)] = index % 4 + 1;
+          entry = 32'h8000_0000 | (cmds[i].f[3] != 0 ? 32'h4000_0000 : 0) | (int'(cmds[i].f[2]) << 16) |
+                  mac_high(endpoint);
 
           // Wait for the clear after reset, write the entry into way 0, read it back
           for (int step = 0; step < 3; step++) begin
             if (step == 1) begin
-              write_reg(c, REG_TABLE_MAC_LO, 32'h0000_0002);
+              write_reg(c, REG_TABLE_MAC_LO, mac_low(endpoint));
               write_reg(c, REG_TABLE_MAC_HI, entry);
               write_reg(c, REG_TABLE_CMD, TABLE_START | (TABLE_OP_WRITE << 28) | index);
             end
@@ -243,7 +256,7 @@ module tb_top #(
               fail("table_write", $sformatf("card %s refused the entry of %s at index 0x%03x", c ? "B" : "A",
                                             port_name(endpoint), index));
           end
-          expect_reg(c, REG_TABLE_MAC_LO, 32'h0000_0002, "table entry read back, address bytes 0 to 3");
+          expect_reg(c, REG_TABLE_MAC_LO, mac_low(endpoint), "table entry read back, address bytes 0 to 3");
           expect_reg(c, REG_TABLE_MAC_HI, entry, "table entry read back, valid, static, port and bytes 4 and 5");
         end
 
@@ -669,9 +682,14 @@ module tb_top #(
     foreach (tickets[i]) $display("counter %s %0d", ticket_names[i], answer(ticket_cards[i], tickets[i]));
     foreach (entry_lines[i]) $display("%s", entry_lines[i]);
     for (int card = 0; card < 2; card++)
-      if (card_image[card] == 2)
+      if (card_image[card] == 2) begin
         $display("lookups %s: %0d in one cycle, %0d inputs within four cycles, %0d cycles at most to the result",
                  card ? "B" : "A", lookups_at_once[card], lookups_in_four[card], lookup_cycles[card]);
+        if (learn_request_max[card] > 0)
+          $display("table timing %s: learn request %0d to %0d ps after the last nibble, written %0d to %0d ps after it, lookup %0d to %0d ps after the first nibble",
+                   card ? "B" : "A", learn_request_min[card], learn_request_max[card],
+                   learn_write_min[card], learn_write_max[card], lookup_request_min[card], lookup_request_max[card]);
+      end
     report_resume_offsets();
     close_trace();
     $finish;
