@@ -36,6 +36,19 @@ picks it takes the copy from the same read of the queue. A unicast frame
 therefore goes to one output, and a flood frame to all of its free outputs
 together. The frame streams at one word a cycle, twice the line rate.
 
+Each input enters the plane through a register slice of its own, so that
+the request logic sees the queue head from a flip-flop and not from the
+block RAM at the edge of the die. In the first full placement of the switch
+the path from a queue's block RAM through the header test and the arbiter
+into the output state was the longest of the image, at about 26 ns. The
+slice costs no latency, because a header waits at its queue head for its
+table result, which comes several cycles after the header has passed the
+slice. The queue decides whether to repeat a frame when it hands over the
+frame's last word, from the plane's ``in_repeat``, which is only valid once
+the plane has taken the header. So a last word is held back while the
+slice still holds a header (a frame can be a header and one closing word),
+and a flush empties the slice together with its queue.
+
 Each output takes a word when its own register slice is ready and marks it
 done, and the input moves on to its next word once every output it feeds
 has the word. The valid of one output thus never waits for the ready of
@@ -173,7 +186,7 @@ All figures are in ``core_clk`` cycles (16 ns) and come from
    * - From, to
      - Cycles
      - Note
-   * - header and result both at the queue head, to the header offered to the replay engine
+   * - header and result both at the input slice, to the header offered to the replay engine
      - 2
      - grant, output slice
    * - table result, to the header offered, for a frame already waiting

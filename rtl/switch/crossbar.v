@@ -79,19 +79,58 @@ module crossbar #(
 
     // words {bad, bytes, last, first, data}
     wire [37*PORTS-1:0] express_in_word, bulk_in_word;
+    wire [PORTS-1:0]    express_in_valid, express_in_ready, bulk_in_valid, bulk_in_ready;
     wire [37*PORTS-1:0] express_out_word, bulk_out_word;
     wire [PORTS-1:0]    express_out_valid, express_out_ready, bulk_out_valid, bulk_out_ready;
     wire [PORTS-1:0]    express_dropped, bulk_dropped, express_filtered, bulk_filtered;
 
+    // Input slices. The queue heads sit in block RAM at the edges of the
+    // die, and the arbiters need them from a flip-flop. A header waits at
+    // its queue head for the table result, which comes later, so the slice
+    // costs no latency. A flush empties the slice with its queue.
+    //
+    // The queue decides to repeat a frame when it hands over the last word,
+    // from in_repeat, which is only valid once the plane has taken the
+    // frame's header. So a last word never enters a slice that still holds
+    // a header (a frame can be a header and one closing word).
+    wire [PORTS-1:0] express_hold, bulk_hold;
+    wire [PORTS-1:0] express_offer, express_space, bulk_offer, bulk_space;
+
     genvar port;
     generate
         for (port = 0; port < PORTS; port = port + 1) begin : g_in
-            assign express_in_word[37*port +: 37] = {in_express_bad[port], in_express_bytes[2*port +: 2],
-                                                     in_express_last[port], in_express_first[port],
-                                                     in_express_data[32*port +: 32]};
-            assign bulk_in_word[37*port +: 37]    = {in_bulk_bad[port], in_bulk_bytes[2*port +: 2],
-                                                     in_bulk_last[port], in_bulk_first[port],
-                                                     in_bulk_data[32*port +: 32]};
+            assign express_hold[port]     = in_express_last[port] && express_in_valid[port]
+                                            && express_in_word[37*port + 32];
+            assign express_offer[port]    = in_express_valid[port] && !express_hold[port];
+            assign in_express_ready[port] = express_space[port] && !express_hold[port];
+            assign bulk_hold[port]        = in_bulk_last[port] && bulk_in_valid[port]
+                                            && bulk_in_word[37*port + 32];
+            assign bulk_offer[port]       = in_bulk_valid[port] && !bulk_hold[port];
+            assign in_bulk_ready[port]    = bulk_space[port] && !bulk_hold[port];
+
+            stream_slice #(.WIDTH(37)) u_express (
+                .clk       (clk),
+                .rst       (rst || in_flush[port]),
+                .in_valid  (express_offer[port]),
+                .in_ready  (express_space[port]),
+                .in_data   ({in_express_bad[port], in_express_bytes[2*port +: 2], in_express_last[port],
+                             in_express_first[port], in_express_data[32*port +: 32]}),
+                .out_valid (express_in_valid[port]),
+                .out_ready (express_in_ready[port]),
+                .out_data  (express_in_word[37*port +: 37])
+            );
+
+            stream_slice #(.WIDTH(37)) u_bulk (
+                .clk       (clk),
+                .rst       (rst || in_flush[port]),
+                .in_valid  (bulk_offer[port]),
+                .in_ready  (bulk_space[port]),
+                .in_data   ({in_bulk_bad[port], in_bulk_bytes[2*port +: 2], in_bulk_last[port],
+                             in_bulk_first[port], in_bulk_data[32*port +: 32]}),
+                .out_valid (bulk_in_valid[port]),
+                .out_ready (bulk_in_ready[port]),
+                .out_data  (bulk_in_word[37*port +: 37])
+            );
         end
     endgenerate
 
@@ -100,8 +139,8 @@ module crossbar #(
     ) u_express (
         .clk          (clk),
         .rst          (rst),
-        .in_valid     (in_express_valid),
-        .in_ready     (in_express_ready),
+        .in_valid     (express_in_valid),
+        .in_ready     (express_in_ready),
         .in_word      (express_in_word),
         .in_repeat    (in_express_repeat),
         .in_flush     (in_flush),
@@ -124,8 +163,8 @@ module crossbar #(
     ) u_bulk (
         .clk          (clk),
         .rst          (rst),
-        .in_valid     (in_bulk_valid),
-        .in_ready     (in_bulk_ready),
+        .in_valid     (bulk_in_valid),
+        .in_ready     (bulk_in_ready),
         .in_word      (bulk_in_word),
         .in_repeat    (in_bulk_repeat),
         .in_flush     (in_flush),

@@ -366,20 +366,35 @@ module tb_switch_fabric;
     integer copy_end = -1;
     integer copy_gap = 0;
     integer reads = 0;
+
+    // Reads are counted where the bulk plane takes a word, behind the input
+    // slice, because the slice takes a header from its queue before the
+    // plane has decided anything about it.
+    wire [P-1:0] plane_valid = dut.u_crossbar.bulk_in_valid;
+    wire [P-1:0] plane_ready = dut.u_crossbar.bulk_in_ready;
+    wire [P-1:0] plane_first, plane_last;
+    genvar w;
+    generate
+        for (w = 0; w < P; w = w + 1) begin : g_plane_word
+            assign plane_first[w] = dut.u_crossbar.bulk_in_word[37*w + 32];
+            assign plane_last[w]  = dut.u_crossbar.bulk_in_word[37*w + 33];
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (q_bulk_valid[0] && q_bulk_ready[0] && q_bulk_first[0]) begin
+        if (plane_valid[0] && plane_ready[0] && plane_first[0]) begin
             reads = reads + 1;
             if (copy_end >= 0 && cycle - copy_end > copy_gap)
                 copy_gap = cycle - copy_end;
             copy_end = -1;
         end
-        if (q_bulk_valid[0] && q_bulk_ready[0] && q_bulk_last[0] && q_bulk_repeat[0])
+        if (plane_valid[0] && plane_ready[0] && plane_last[0] && q_bulk_repeat[0])
             copy_end = cycle;
     end
 
     integer reads_one = 0;
     always @(posedge clk)
-        if (q_bulk_valid[1] && q_bulk_ready[1] && q_bulk_first[1])
+        if (plane_valid[1] && plane_ready[1] && plane_first[1])
             reads_one = reads_one + 1;
 
     // inputs granted only by blocked outputs while other copies are owed
@@ -398,7 +413,11 @@ module tb_switch_fabric;
             wire       kept  = dut.result_valid[s] && dut.g_result[s].u_results.guard == 4'd0 && !flush[s];
             wire       class = dut.result_class[s];
             wire [1:0] pop   = {dut.pop_express[s], dut.pop_bulk[s]};
-            assign coming_from[P*s +: P] = kept && held[class] - pop[class] == 0 ? dut.result_mask[P*s +: P] : {P{1'b0}};
+            reg  [1:0] popped;
+            always @(posedge clk)
+                popped <= rst ? 2'b00 : pop;
+            assign coming_from[P*s +: P] = kept && held[class] == 0 && !pop[class] && !popped[class]
+                                           ? dut.result_mask[P*s +: P] : {P{1'b0}};
             initial begin
                 held[0] = 0;
                 held[1] = 0;
@@ -590,7 +609,7 @@ module tb_switch_fabric;
         start = cycle;
         while (delivered[5 * 2] == 0 && cycle < start + 200) begin
             @(posedge clk);
-            if (head_cycle < 0 && q_bulk_valid[1] && q_bulk_first[1] && dut.head_bulk_valid[1])
+            if (head_cycle < 0 && plane_valid[1] && plane_first[1] && dut.head_bulk_valid[1])
                 head_cycle = cycle;
             if (result_cycle < 0 && dut.result_valid[1])
                 result_cycle = cycle;
