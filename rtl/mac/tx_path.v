@@ -286,6 +286,14 @@ module tx_path #(
     wire        legal_cut      = bulk_packet && fragment_60 && |bulk_left[10:6];
     wire        preempt        = express_startable || nak_ready || init_request;
 
+    // An upstream cut can use up the backlog that an output had built while it was busy, and
+    // the output then runs on with no word in hand. It must close the fragment there and buffer
+    // again, because the last word comes late with its FCS verdict and the serializer would run
+    // empty. A buffer that was empty in the previous cycle marks that point, even when the next
+    // word arrived in time for this slot.
+    reg         bulk_was_empty;
+    wire        bulk_dry       = buffer_count == 5'd0 || bulk_was_empty;
+
     // decisions taken in this cycle's slot; the data frame that cut a control frame goes next
     wire at_idle       = slot && state == S_IDLE;
     wire data_first    = after_cut && !init_request && (express_startable || bulk_available);
@@ -302,7 +310,7 @@ module tx_path #(
     wire idle_start    = nak_ready || init_request || pause_pending || express_startable || bulk_available || ack_ready;
 
     wire in_data     = slot && state == S_DATA;
-    wire close_wanted = in_data && legal_cut && (preempt || (!word_available && due));
+    wire close_wanted = in_data && legal_cut && (preempt || bulk_dry);
     wire close_mcrc  = close_wanted && !crc_busy;
     wire take_word   = in_data && !close_wanted && word_available;
     // The serializer cannot hold TX_CTL high without data, so a frame whose data are late
@@ -625,6 +633,9 @@ module tx_path #(
     end
 
     // bulk buffer
+    always @(posedge clk)
+        bulk_was_empty <= !rst && state == S_DATA && bulk_packet && buffer_count == 5'd0;
+
     always @(posedge clk)
         if (buffer_push)
             buffer[buffer_write] <= {tx_bulk_bad, tx_bulk_last, tx_bulk_bytes, tx_bulk_data};
