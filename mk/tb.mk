@@ -34,9 +34,9 @@ TB_SKIPPED       :=
 #   tb_sw_bulk_starved: the replay timer runs for a bulk frame that waits
 #   behind express frames, and its rewind sends that frame again after the
 #   peer has acked it
-#   tb_sw_drift_preempt: at drifting clocks a bulk frame that its input link
-#   preempts runs dry at a switch output, is stomped and never sent again,
-#   and frames wait behind a queue head whose output express frames preempt
+#   tb_sw_drift_preempt: frames of one input wait up to 1.56 us behind the
+#   frame ahead of them in their ingress queue while express frames of
+#   another input preempt that frame at its output (latency_600)
 TB_SWITCH_MISSES := tb_sw_flood_busy tb_sw_r5_paused_broadcast tb_sw_r6_stall_waiting tb_sw_bulk_starved \
                     tb_sw_drift_preempt
 
