@@ -10,7 +10,7 @@ STAGE      := $(PYTHON) tools/stage.py
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 
-.PHONY: lint-bridge lint-switch synth-bridge synth-switch pack-bridge pack-switch pnr-bridge pnr-switch test-lint test-synth test-synth-switch
+.PHONY: lint-bridge lint-switch synth-bridge synth-switch pack-bridge pack-switch pnr-bridge pnr-switch place-bridge place-switch test-lint test-synth test-synth-switch
 
 # lint
 lint-bridge lint-switch: lint-%:
@@ -42,6 +42,19 @@ pnr-bridge pnr-switch: pnr-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
 	    --inputs $< $(LPF) $(FLOOR) flow/pnr.sh \
 	    --outputs $(BUILD)/pnr/$*-seed$(SEED)/report.json \
 	    -- env CORE_REGIONS=$(CORE_REGIONS) sh flow/pnr.sh $* $(SEED) $< $(BUILD)/pnr/$*-seed$(SEED)
+
+# placement alone, with the delays that nextpnr estimates for the unrouted
+# nets, the longest paths by unit and a picture; outside CI
+place-bridge place-switch: place-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
+	@mkdir -p $(BUILD)/place/$*-seed$(SEED)
+	$(STAGE) --stamp $(BUILD)/place/$*-seed$(SEED)/stamp \
+	    --inputs $< $(LPF) $(FLOOR) tools/placed_paths.py \
+	    --outputs $(BUILD)/place/$*-seed$(SEED)/paths.md \
+	    -- sh -c 'nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOOR) --placer static \
+	        --seed $(SEED) --no-route --sdf $(BUILD)/place/$*-seed$(SEED)/placed.sdf \
+	        --write $(BUILD)/place/$*-seed$(SEED)/placed.json --log $(BUILD)/place/$*-seed$(SEED)/nextpnr.log \
+	        && $(PYTHON) tools/placed_paths.py $(BUILD)/place/$*-seed$(SEED)/placed.sdf \
+	        > $(BUILD)/place/$*-seed$(SEED)/paths.md'
 
 test-lint: lint-bridge lint-switch
 test-synth: pack-bridge
