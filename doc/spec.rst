@@ -173,9 +173,17 @@ frame it names arrives. A NAK with ``noroom`` is repeated while the queue still
 lacks room for that frame, also at the NAK timeout.
 
 The sender's replay timer runs per class while that class has unacked
-frames and the transmitter is not paused, and restarts whenever its
-``tx_acked`` moves. On expiry the class
-rewinds to ``tx_acked`` as if NAKed. A run of replay timeouts without ack
+frames and the transmitter is not paused. It restarts whenever its
+``tx_acked`` moves, and it stays at zero while the class still has a frame
+on its way to the line (in its output buffer or being taken from the
+fabric). The bulk timer also stays at zero while the express class has
+one, because express frames can hold a preempted bulk frame back. The
+timeout therefore counts from the end of the last frame sent (for bulk, to
+within the gap before a continuation fragment), and it does not run out
+while a frame still waits for the line. On expiry the class rewinds
+to ``tx_acked`` as if NAKed. A timeout rewind that has not started when an
+ack moves ``tx_acked`` is dropped, and no rewind starts from a number that an
+ack already received has passed. A run of replay timeouts without ack
 progress starts a resync, unless a NAK with ``noroom`` for that class arrived
 since the previous expiry. Refusal for room is ordinary flow control, and a
 link whose peer is paused by its own neighbor must not be torn down for it.
@@ -227,7 +235,8 @@ transmit MAC picks what to send next in this order:
    legal point and otherwise waits for the current frame;
 2. PAUSE, when the ingress queues ask for it, at the next frame boundary;
 3. data frames, express before bulk;
-4. a standalone ACK, only on an idle transmitter and only while acks are owed.
+4. a standalone ACK, only on an idle transmitter and only while acks or a
+   resume are owed (see `PAUSE`_).
 
 No data frame starts while an INIT is asked for, or a NAK that was already
 cut once (see below). This matters most for
@@ -261,18 +270,57 @@ Acks ride in every tag, PAUSE and INIT included. Acks are owed when
 again after a duplicate data frame arrives in normal operation, because a
 duplicate means that the peer timed out and our last ack may have been lost
 on an otherwise idle link. Sending a PAUSE clears the acks owed as any other
-frame does, so its receiver must apply them.
+frame does, so its receiver must apply them. The resume bit rides in every
+tag but a PAUSE tag in the same way.
 
 PAUSE
 ~~~~~
 
 A port sends PAUSE, as an express frame, when either of its ingress queues
 holds more than its threshold, with 256 quanta, and repeats it every 64 us
-while a queue stays above. When both queues have fallen below the resume
-level it sends one PAUSE with zero quanta. A received PAUSE stops new data
-frames of both classes, replays included, for the quanta given. A fragment
-of a bulk frame that is already open may still be finished, because the
-frame is in progress.
+while a queue stays above. A received PAUSE stops new data frames of both
+classes, replays included, for the quanta given. A fragment of a bulk frame
+that is already open may still be finished, because the frame is in
+progress.
+
+The pause is ended early by the ``resume`` bit of the tag, not by a second
+PAUSE. Each port has a PAUSE state, which turns on when a queue crosses its
+threshold and off when both queues have fallen below the resume level. A
+port sets ``resume`` in every tag it sends while its state is off, and never
+in a PAUSE tag. Note that the bit is therefore also set while a queue climbs
+from the resume level towards its threshold, before the state has turned on.
+Such a tag ends nothing, because no PAUSE of ours is then in effect.
+
+A receiver that takes a tag with a good tag CRC and ``resume`` set ends any
+pause in effect at once. It acts on the bit in tag order, where it takes the
+tag's acks: a data frame at its tag, a control frame once its FCS has
+passed. The bit of a PAUSE tag is ignored, and a PAUSE with zero quanta still
+ends a pause, as IEEE 802.3 Annex 31B defines it.
+
+When the state turns off after a PAUSE was sent, a resume is owed until a
+tag with the bit has gone out whole. Any data frame or control frame pays
+it. An idle transmitter sends a standalone ACK for it under the rule for
+standalone control frames, so the ACK is cut when a data frame becomes
+ready, and a cut ACK leaves the resume owed. A PAUSE that was asked for but
+had not started when the state turned off is dropped.
+
+A port never sends PAUSE with zero quanta. A PAUSE frame takes 92 byte
+times with its gap and cannot be cut, so one sent after the queues had
+drained would hold a data frame arriving just behind it for up to 736 ns at
+an output where no queue is above its threshold. The latency limit excuses a
+standalone control frame in progress only because it is cut for the data
+frame, and the resume ACK is cut like any other.
+
+For example, B.0's bulk queue crosses 640 words while A.4 sends at line
+rate. B.0 sends PAUSE with 256 quanta and ``resume`` clear, and A.4 stops
+after its frame in progress. Once both queues of B.0 are below 512 words,
+B.0's next frame carries ``resume``. When B.0 has no data frame to send, it
+is an ACK of 32 byte times with its gap, and A.4 starts again as soon as
+that ACK has passed its FCS.
+
+A tag with ``resume`` that is corrupted on the wire is lost like any tag.
+The peer then stays paused until the next tag with the bit arrives or its
+quanta run out, 131 us at most.
 
 Refusal for room is the backstop that keeps a lost or late PAUSE from losing
 a frame.
@@ -508,11 +556,14 @@ The merge follows IEEE 802.3 Clause 99 with these choices of ours.
 * A first fragment starts at once, cut through. A continuation fragment
   starts only when min(60 bytes, rest of the frame) is buffered in the
   merge's bulk buffer.
-* When the bulk data of an open fragment runs dry, because the upstream link
-  preempted the frame, the merge closes the fragment with an mCRC at the
-  point where the data ran out, which is a legal point because upstream cut
-  there under the same rules. It continues with a new fragment under the
-  buffering rule.
+* When the bulk data of an open fragment run dry at a legal point, the merge
+  closes the fragment there with an mCRC and continues with a new fragment
+  under the buffering rule. The data run dry where the upstream link
+  preempted the frame, which is a legal point because upstream cut there
+  under the same rules. The merge also closes a fragment whose input has
+  paused for 8 cycles or more once it takes a word at a legal point with at
+  most one more word in its buffer, and it closes at the next legal point
+  (see below).
 * If the data of an open frame of either class run dry where no legal cut
   exists, the merge closes the frame at once with the stomp code and drops
   the rest of it as it arrives. It cannot wait there, because RGMII cannot
@@ -536,6 +587,21 @@ Why the first fragment can cut through: the upstream fragment of the same
 frame carries at least 60 bytes, our tag has the same 8 bytes as theirs, and
 so our first fragment can always be closed legally where the upstream one
 ended.
+
+Why an output that has caught up with its input closes its fragment: an
+output that was busy when a bulk frame arrived sends it with a backlog, and
+it does not run dry in an upstream gap that the backlog covers. A NAK cut
+costs the upstream link 56 byte times (mCRC, gap, NAK, gap, and the
+continuation's preamble, SMD-C and frag count). When the backlog is about
+that size, the gap uses up all of it but a word or so, and the output then
+sends each word about as it arrives. At the end of the frame the receive MAC
+holds the last word for its FCS verdict, and a short last word is folded
+into the CRC one byte a cycle, so the serializer runs empty before the FCS.
+A fragment that cut through at an idle output holds the words that arrived
+during its own preamble and tag, so it has more in hand than one word at its
+legal points. The input pause tells an upstream cut from a source that is
+merely paced at line rate. Closing and buffering 60 bytes again keeps the
+output as far behind its input as a continuation always is.
 
 .. include:: spec/replay_engine.rst
 
@@ -568,6 +634,9 @@ Sizes
    * - sequence-to-address table
      - 1
      - 128 entries per class
+   * - replay output buffer
+     - 2
+     - 512 x 36 per class, behind 8 x 37 of LUT RAM; 519 stream words used
 
 The ring region of a class must hold the unacked frames of that class at line
 rate plus one NAK turnaround. Unacked bytes stay below 3,350 byte times (the
@@ -575,6 +644,14 @@ ack turnaround above), and a NAK adds the replay turnaround and the failed
 frame, about 3,300 more, so 6.7 KB of 8 KB is used in the worst case. A
 64-byte frame occupies 8 ring words (60 bytes from DA to payload, rounded up
 to 64-bit words), so a region holds at most 128 frames.
+
+The output buffer of a class must take every word of a frame that it has
+admitted, at the core rate, while its line stands still. A frame of 1,522
+bytes is 381 stream words (header and 380 data words). A new frame is
+admitted only when at most 136 words are buffered, and 136 + 381 = 517, so
+even the longest frame fits behind what is left of the previous one. One
+block RAM of 512 x 36 and the 8-word front hold 520 words, of which 519 are
+used so that the block RAM is never written where it is read.
 
 The express queue is as large as the bulk queue. With two inputs each
 sending 1,522-byte express frames at line rate to two outputs in phase, the

@@ -659,7 +659,7 @@ frame that gave it.
      - R5: a broadcast while A.3 is paused and A.0 to A.2 carry line-rate unicast
      - no loss, throughput against ``tb_sw_r5_no_broadcast``
      - 462.0 ns, A.4 to A.2
-     - listed miss, flood copies stomped
+     - passes
    * - ``tb_sw_r5_no_broadcast``
      - the same without the broadcast
      - no loss
@@ -698,13 +698,13 @@ frame that gave it.
    * - ``tb_sw_flood_busy``
      - floods that meet unicast and express frames at the outputs of two switch cards
      - no loss
-     - 540.4 ns, A.1 to A.0
-     - listed miss, flood copies stomped
+     - 478.0 ns
+     - passes
    * - ``tb_sw_bulk_starved``
      - bulk frames for A.2 wait 80 us behind express frames from two inputs
      - checker rule ``replay``
      - 460.4 ns, A.0 to A.2
-     - listed miss, acked frame replayed
+     - passes
    * - ``tb_sw_learning``
      - two switch cards with no table entries: unknown unicast floods until its destination sends, then goes to one port, in both classes, and a destination that never sends
      - ``learn``, table read
@@ -728,8 +728,8 @@ frame that gave it.
    * - ``tb_sw_drift_preempt``
      - the flows of ``tb_sw_basic`` at the clocks of ``tb_sw_drift``, with both classes on the link and at two outputs
      - ``latency_600``, no loss
-     - 1,555.5 ns, B.0 to B.5
-     - listed miss, a frame lost and frames held behind their queue
+     - 557.9 ns
+     - passes
 
 In that run the twenty cases of ``test-tb-switch`` took about 4 min on four
 jobs, after its two builds side by side (6.5 min at a load average near 70).

@@ -28,21 +28,15 @@ test-replay-unit: $(REPLAY_DIR)/tb.vvp $(REPLAY_DIR)/synth_view/tb.vvp
 	grep "^tb_replay_engine:" $(REPLAY_DIR)/synth_view/tb.log
 	grep -q '^tb_replay_engine: PASS' $(REPLAY_DIR)/synth_view/tb.log
 
-# The same testbench against a copy of the RTL with one planted fault; it
-# passes only when the testbench fails.
+# The same testbench against copies of the RTL, each with one planted fault;
+# it passes only when the testbench fails every copy with the message expected.
 test-replay-unit-bug: $(REPLAY_RTL) $(REPLAY_TB)
-	mkdir -p $(REPLAY_DIR)/bug
-	cp $(REPLAY_RTL) $(REPLAY_DIR)/bug/
-	sed -i 's/wire release_want  = !rewind_pending \&\& !replaying \&\& /wire release_want  = !rewind_pending \&\& /' $(REPLAY_DIR)/bug/replay_class.v
-	! cmp -s rtl/replay/replay_class.v $(REPLAY_DIR)/bug/replay_class.v
-	iverilog -g2005 -o $(REPLAY_DIR)/bug/tb.vvp -s tb_replay_engine $(REPLAY_TB) $(REPLAY_DIR)/bug/*.v
-	vvp -n $(REPLAY_DIR)/bug/tb.vvp > $(REPLAY_DIR)/bug/tb.log; true
-	grep -m3 'FAIL' $(REPLAY_DIR)/bug/tb.log
-	! grep -q '^tb_replay_engine: PASS' $(REPLAY_DIR)/bug/tb.log
+	sh tb/unit/replay/plant_bugs.sh $(REPLAY_DIR)
 
-# Out-of-context timing of the engine alone: 9 block RAMs (8 ring, 1 table)
-# and at least 83.3 MHz, a third above the core clock. The wrapper puts a
-# register on every port, so paths from the fabric and the MACs are timed.
+# Out-of-context timing of the engine alone: 11 block RAMs (8 ring, 1 table,
+# 2 output buffers) and at least 83.3 MHz, a third above the core clock. The
+# wrapper puts a register on every port, so paths from the fabric and the
+# MACs are timed.
 # Synthesis uses -nowidelut like the full flow.
 REPLAY_OOC_WRAPPER := tb/unit/replay/ooc_wrapper.v
 REPLAY_SEED ?= 1
@@ -52,7 +46,7 @@ replay-ooc: $(REPLAY_RTL) $(REPLAY_OOC_WRAPPER)
 	TMPDIR=/tmp yosys -q -l $(REPLAY_DIR)/ooc/yosys.log -p "read_verilog -DSYNTHESIS $(REPLAY_RTL) $(REPLAY_OOC_WRAPPER); synth_ecp5 -top ooc_wrapper -nowidelut -json $(REPLAY_DIR)/ooc/replay_engine.json; stat"
 	nextpnr-ecp5 --85k --package CABGA381 --speed 7 --out-of-context --freq 62.5 --placer static --seed $(REPLAY_SEED) \
 		--json $(REPLAY_DIR)/ooc/replay_engine.json --log $(REPLAY_DIR)/ooc/nextpnr.log
-	awk '/DP16KD:/ { found = 1; if ($$3 != "9/") { print "replay-ooc: FAIL, DP16KD " $$3; exit 1 } } \
+	awk '/DP16KD:/ { found = 1; if ($$3 != "11/") { print "replay-ooc: FAIL, DP16KD " $$3; exit 1 } } \
 		END { if (!found) { print "replay-ooc: FAIL, no DP16KD line"; exit 1 } }' $(REPLAY_DIR)/ooc/nextpnr.log
 	awk '/TRELLIS_RAMW:/ { found = 1; split($$3, n, "/"); if (n[1] + 0 > 32) { print "replay-ooc: FAIL, LUT RAM " $$3; exit 1 } } \
 		END { if (!found) { print "replay-ooc: FAIL, no TRELLIS_RAMW line"; exit 1 } }' $(REPLAY_DIR)/ooc/nextpnr.log

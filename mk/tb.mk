@@ -24,21 +24,9 @@ TB_SKIPPED       :=
 
 # Switch cases that fail today, each for the reason beside it (README, known
 # issues). They run and count as for TB_KNOWN_MISSES.
-#   tb_sw_flood_busy, tb_sw_r5_paused_broadcast: a flood frame is read once
-#   for all the outputs that take it, at the pace of the slowest, and a replay
-#   engine takes new words only while its 8-word transmit FIFO has room. A
-#   copy that a busy or paused output holds back runs dry at the others, is
-#   stomped and is never sent again.
 #   tb_sw_r6_stall_waiting: the stall stomp and its requeue are not built, so a
 #   frame stalled by its input holds its output for 123 us
-#   tb_sw_bulk_starved: the replay timer runs for a bulk frame that waits
-#   behind express frames, and its rewind sends that frame again after the
-#   peer has acked it
-#   tb_sw_drift_preempt: frames of one input wait up to 1.56 us behind the
-#   frame ahead of them in their ingress queue while express frames of
-#   another input preempt that frame at its output (latency_600)
-TB_SWITCH_MISSES := tb_sw_flood_busy tb_sw_r5_paused_broadcast tb_sw_r6_stall_waiting tb_sw_bulk_starved \
-                    tb_sw_drift_preempt
+TB_SWITCH_MISSES := tb_sw_r6_stall_waiting
 
 TB_SWITCH_SKIPPED :=
 

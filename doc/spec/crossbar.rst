@@ -127,7 +127,9 @@ other copy of a flood frame.
 Each output therefore gives the crossbar one flag per class
 (``out_express_room``, ``out_bulk_room``) that says the replay engine
 would take a frame of maximum length now: at least 190 free ring words
-(1,522 bytes), no rewind pending and no replay in progress. The crossbar
+(1,522 bytes), no rewind pending, no replay in progress, and an output
+buffer that holds at most one frame and at most 128 words, so that it can
+take the whole of a maximum frame at the core rate. The crossbar
 registers the flag and grants an output only while it is set. The flag is
 at most four cycles old when it is used, and even a minimum frame takes
 longer than that to pass the crossbar, so a grant is never based on a flag

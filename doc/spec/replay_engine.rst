@@ -30,6 +30,9 @@ additions.
    * - ``fab_express_*``, ``fab_bulk_*``
      - in
      - fabric streams (``valid``, ``ready`` out, ``data``, ``first``, ``last``, ``bytes``, ``bad``)
+   * - ``fab_express_room``, ``fab_bulk_room``
+     - out
+     - level, registered: the class would take a frame of maximum length now (see *Output buffer*)
    * - ``tx_express_*``, ``tx_bulk_*``
      - out
      - transmit streams with the transmit header word (``ready`` in)
@@ -125,6 +128,10 @@ a flip of data bit 34 gives the syndrome 0x34 ^ 0x03 = 0x37. No low column
 equals it, and 0x37 ^ 0x03 = 0x34 is the column of low bit 2, so bit 2 of
 the high half (bit 34) is flipped back.
 
+Each class also has an output buffer between the fabric and the transmit
+merge, one block RAM of 512 x 36 behind a LUT RAM FIFO of 8 x 37. It is
+described under *Output buffer* below.
+
 The sequence-to-address table is one block RAM of 256 x 22, entries 0 to
 127 for bulk and 128 to 255 for express, indexed by the low 7 bits of the
 sequence number. An entry holds the frame's first ring word (10 bits), its
@@ -166,12 +173,11 @@ Transmit of a new frame
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A new frame passes straight through. Each accepted fabric word goes into
-the output FIFO of its class (eight stream words) and into its half of the
-ring staging register, together with its check bits. The staging register
-is written to the ring in the cycle after every second word and after the
-last one. The FIFO adds one cycle, so a fresh frame spends one cycle in the
-engine when the header is taken in its first offered cycle, and two
-otherwise.
+the output buffer of its class and into its half of the ring staging
+register, together with its check bits. The staging register is written to
+the ring in the cycle after every second word and after the last one. The
+buffer adds one cycle, so a fresh frame spends one cycle in the engine when
+the header is taken in its first offered cycle, and two otherwise.
 
 .. list-table:: New frame, class *c*
    :header-rows: 1
@@ -181,7 +187,7 @@ otherwise.
      - Condition and action
      - Tables
    * - H
-     - header word taken when the class is idle, no rewind is pending, the class is not replaying, the port is not in resync, the FIFO has room, and either ``free`` is at least 256 or the header was already offered in the previous cycle and the fit registered then says that ``free`` covers the whole frame; header word out with ``tx_next`` - ``base``
+     - header word taken when the class is idle, no rewind is pending, the class is not replaying, the port is not in resync, the output buffer is open (see below), and either ``free`` is at least 256 or the header was already offered in the previous cycle and the fit registered then says that ``free`` covers the whole frame; header word out with ``tx_next`` - ``base``
      - reads ``free``; writes ``tx_next`` + 1, ``reserve_end``
    * - D
      - each data word out; ring word registered on every second word and written in the next cycle
@@ -214,6 +220,82 @@ least 64 bytes takes at least 8 words, so a region never holds more than the
 table's 128 frames. A frame that ends early (a failed frame cut short
 upstream) keeps its whole reservation, and the table stores the length that
 was really written.
+
+Output buffer
+~~~~~~~~~~~~~
+
+In the switch image one read of an ingress queue feeds every output that
+takes a flood copy, and the input moves on only when each of them has taken
+the word. An output whose line stops (an express frame preempts its bulk
+frame for up to 12 us, a PAUSE holds it, or it is finishing a fragment)
+must therefore keep taking words at the core rate, or the other copies run
+dry and are stomped. So each class buffers a whole frame.
+
+The buffer has room for 520 stream words. Its front is the 8 x 37 LUT RAM
+FIFO that the transmit stream reads, and behind it is a block RAM of
+512 x 36. A word goes straight into the front while the front has room and
+nothing waits in the block RAM, so an idle output sees each word one cycle
+after it was taken, exactly as with the 8-word FIFO that the buffer
+replaced. Once the front is full, later words are written into the block
+RAM, and they are read back into the front in order, one per cycle, as the
+front drains. A read takes one cycle and is issued only when the front has
+room for it beside the word already in flight, so the front never runs
+empty while the block RAM holds words, and a push never overtakes a word on
+its way back.
+While the block RAM is in use the front and the word in flight hold at
+least 7 words. The class takes a word only while at most 518 are held, so
+the block RAM holds at most 511 when it is written, and a write never meets
+the read of the same word, which the block RAM does not resolve.
+
+The block RAM holds ``bad``, ``bytes``, ``last`` and the data, but not
+``first``. Every frame enters the buffer as a header followed by data words
+up to a ``last`` word, so a word read back from the block RAM is a header
+exactly when the word written into the front before it was a ``last`` word.
+A simulation assertion checks that every pushed word follows that rule.
+
+A new header is admitted only when the buffer holds at most 136 words and
+at most one earlier frame. A frame of 1,522 bytes is 381 stream words (the
+header and 380 data words), and 136 + 381 = 517 is within the 519 words
+that the buffer takes. The buffer then holds at most the rest of the frame
+on the line and the next frame, and every word of an admitted frame is
+taken in the cycle in which it is offered. For example, a bulk output
+paused with a 1,000-byte frame (250 words) in its buffer takes no further
+frame until the pause ends and the buffer has drained to 136 words.
+
+``fab_express_room`` and ``fab_bulk_room`` tell the crossbar whether the
+class would take a frame of maximum length at once: the ring region has 190
+words free (1,522 bytes), no rewind is pending, no replay runs, and the
+buffer holds at most 128 words and at most one frame. The flag is registered here and again
+in the crossbar, and the crossbar may use it up to four cycles late, while
+the buffer grows by at most one word a cycle. The 8 words between the two
+limits cover that age. A flood copy that an output cannot take therefore
+waits in its ingress queue, as the specification's crossbar rules require,
+instead of holding the shared read.
+
+A NAK or a replay timeout that is accepted after the crossbar has seen the
+flag set can still hold a header that the crossbar has just offered, until
+the replay ends. The other copies of that frame then run dry. The window is
+the age of the flag, a few cycles.
+
+Replays do not use the block RAM. A replay header is pushed only when the
+buffer holds at most 6 words, and ring reads are issued only while the words
+in flight fit into 8, so a replay is paced by the line as before and a
+rewind never waits behind more than one buffered frame.
+
+The transmit merge keeps its own rules on its own occupancy. A bulk
+fragment starts only when the merge's 16-word bulk buffer holds 60 bytes
+or the frame's last word, and the class buffer refills that buffer at one
+word per cycle, twice the line rate, so the rule is met sooner than before
+and never later. An express frame is taken straight from the class, and
+its data run dry only when the class has no word, which the buffer makes
+rarer. Neither rule reads the class buffer.
+
+We chose the block RAM buffer over reading the part of a frame that did not
+fit the old FIFO back from the ring. Such a read would share the ring read
+port and decoder with replays and read a region that is being written,
+which the ownership rules and the pipeline model exclude today. The buffer
+costs one block RAM a class, adds no cycle at an idle output, and leaves
+the replay pipeline as it was.
 
 Acks and NAKs
 ~~~~~~~~~~~~~
@@ -249,11 +331,30 @@ window names frames already freed or never sent and is ignored. A newer NAK
 replaces a pending one, because the peer's latest word is what counts.
 
 The replay timer of a class counts while frames are unacked, no rewind is
-pending, no replay runs and the port is not in resync, and it restarts when
-``tx_acked`` moves. On expiry it sets the same two registers with
-``tx_acked``. A NAK accepted in C4 in the same cycle wins, and the expiry is
-then not counted. In every case a rewind that is set in the cycle in which
-R0 takes the previous one stays pending.
+pending, no replay runs and the port is not in resync. It restarts when
+``tx_acked`` moves, and it is held at zero while the class still has a
+frame on its way out: words in its output buffer or a frame being taken
+from the fabric. The bulk timer is also held at zero while the express
+class has one, because express frames can hold the end of a bulk frame in
+the merge. The timer thus measures from the moment the last frame of the
+class has left, and it pauses while a PAUSE stops the transmitter. On
+expiry it sets the same two registers with ``tx_acked`` and marks the rewind
+as a timeout rewind. A NAK accepted in C4 in the same cycle wins, and the
+expiry is then not counted. An ack that moves ``tx_acked`` in the cycle of
+the expiry also cancels it. In every case a rewind that is set in the cycle
+in which R0 takes the previous one stays pending.
+
+A timeout rewind that is still pending when an ack moves ``tx_acked`` is
+dropped, because the peer is evidently receiving. R0 waits while a tag is
+in C3, so an ack that arrives together with the boundary is applied first,
+and a replay never starts from a number that an ack in C3 has passed. An
+ack that arrives after R0 only raises the next boundary, as below.
+
+The hold fixes a fault seen in the switch image. The bulk timer used to run
+from the moment a frame entered the ring. When express frames kept that
+frame from the line for longer than the timeout, the rewind was set while
+the frame was still queued, the frame went out and was acked, and the
+replay then sent it again.
 
 A NAK can name the frame that is still being written. This happens when the
 peer refuses a frame for room at its tag while our side is still sending it.
@@ -278,16 +379,16 @@ arrives during a replay restarts it.
      - Action
      - Tables
    * - R0
-     - boundary: *s* is ``rewind_seq`` if a rewind is pending, else ``replay_seq``; *s* is raised to ``tx_acked`` when an ack has passed it; the replay ends when *s* equals ``tx_next``; otherwise *s* is registered
+     - boundary, not while a tag is in C3: *s* is ``rewind_seq`` if a rewind is pending, else ``replay_seq``; *s* is raised to ``tx_acked`` when an ack has passed it; the replay ends when *s* equals ``tx_next``; otherwise *s* is registered
      - none
    * - RL
      - table read of *s*, in the first cycle in which the read port is granted
      - reads table
    * - R1
-     - header word into the FIFO with the replay bit and *s* - ``base``; ``replay_seq`` = *s* + 1
+     - header word into the output buffer, once it holds at most 6 words, with the replay bit and *s* - ``base``; ``replay_seq`` = *s* + 1
      - none
    * - R2
-     - ring reads issued from the entry's address, one every other cycle while the FIFO has room for the words in flight
+     - ring reads issued from the entry's address, one every other cycle while the buffered words and the words in flight fit into 8
      - reads ring
    * - R3
      - block RAM array read
@@ -342,7 +443,9 @@ NAK-to-rewind timing
 ~~~~~~~~~~~~~~~~~~~~
 
 From a NAK tag to the first replayed header there are at least nine
-cycles: C1 to C4, R0 after the frame in progress, RL, R1, and the FIFO. That
+cycles: C1 to C4, R0 after the frame in progress, RL, R1, and the output
+buffer. R0's wait for a tag in C3 never adds to this, because the next tag
+comes at least 16 cycles later. That
 is 144 ns against a replay turnaround of 14 us, so we spend cycles freely to
 keep every stage short. Each stage holds at most one 12-bit carry chain and
 a compare, and for the same reason the decoder starts at the block RAM
@@ -426,9 +529,9 @@ merge drops, unsent, every frame whose header reaches it while the port is
 in resync. The frame stays in the ring, and the INIT that ends the resync
 rewinds each class to the INIT's ack numbers even when its epoch was
 recorded before, so the frame goes out after the exchange. The same gate
-drops the headers that were already waiting in a class FIFO when the class
-was renumbered, rewound by an INIT or reset, because they carry numbers
-from before. New fabric frames of a rewinding class are held from C1 to C4,
+drops the headers that were already waiting in a class output buffer when
+the class was renumbered, rewound by an INIT or reset, because they carry
+numbers from before. New fabric frames of a rewinding class are held from C1 to C4,
 so none is numbered between the INIT and its rewind. An accepted INIT is handled in C1 as the specification's "Resync"
 states. Its acks go down C2 to C4 like a NAK for both classes, so the rewind
 to the peer's numbers uses the same path. An answer INIT (``resync`` clear)
@@ -494,3 +597,15 @@ What the model made us decide is written above: the hold of releases during
 a pending rewind and a replay, the raise of the start to ``tx_acked`` at R0,
 the priority of C4 over the replay timer and over R0, the timer being
 stopped during a rewind or replay, and the minimum spacing of tags.
+
+The output buffer, the timer hold and R0's wait for a tag in C3 came after
+the model and were not added to it. Replays still use only the front of the
+buffer, so the model's 2-word FIFO stands for it there, but the path of new
+frames through the block RAM is checked only by the unit testbench and the
+two-card cases. The timer now runs in fewer cycles than before, and the
+model lets it expire in any cycle in which the old rule ran it, so every
+expiry of the RTL is one of the model's. The wait in R0 is a stall that the
+model lacks, so the trace above no longer occurs as it stands. An ack that
+reaches C3 just after R0 still finds the frame's words owned by the replay,
+and the unit testbench still fails when releases are not held during a
+replay.

@@ -36,7 +36,7 @@ The address table answers within four cycles with all eight inputs asking
 at once (three alone), the crossbar offers the header to the output's
 replay engine two cycles after the header and its result are both present,
 and the replay engine passes it to the transmit MAC one cycle later through
-its output FIFO while its region has 256 words free.
+its output buffer while its region has 256 words free.
 
 Early cut of a control frame
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -118,7 +118,7 @@ Times are the end of each step.
    * - crossbar
      - 32
      - 400
-   * - replay engine and its output FIFO
+   * - replay engine and its output buffer
      - 32
      - 432
    * - transmit MAC start

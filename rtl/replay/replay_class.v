@@ -1,11 +1,13 @@
 // Transmit side of one class of the replay engine.
 //
-// A new frame passes from the fabric into the output FIFO and, one cycle
-// later, into the ring region of the class, which this module owns. A NAK,
-// an INIT or the replay timer leaves a rewind pending, and at the next frame
-// boundary the class reads the frames back from the ring through the SECDED
-// decoder. Releases of ring words follow tx_acked but wait while a rewind is
-// pending or a replay runs, so a replay never reads a released word.
+// A new frame passes from the fabric into the output buffer and, one cycle
+// later, into the ring region of the class, which this module owns. The
+// buffer holds a whole frame, so a frame once taken is taken at the core rate
+// whatever the line does. A NAK, an INIT or the replay timer leaves a rewind
+// pending, and at the next frame boundary the class reads the frames back
+// from the ring through the SECDED decoder. Releases of ring words follow
+// tx_acked but wait while a rewind is pending or a replay runs, so a replay
+// never reads a released word.
 module replay_class #(
     parameter EXPRESS        = 1'b0,
     parameter REPLAY_TIMEOUT = 4000,
@@ -43,6 +45,7 @@ module replay_class #(
     input  wire        discard,
     input  wire        in_resync,
     input  wire        tx_paused,
+    input  wire        line_busy,
 
     // table read port, granted in the cycle of the request, data one cycle later
     output wire        table_read_replay,
@@ -56,6 +59,10 @@ module replay_class #(
     output wire [6:0]  table_write_index,
     output wire [21:0] table_write_data,
     input  wire        table_write_grant,
+
+    // frame of maximum length would be taken now, and words on their way out
+    output reg         room,
+    output reg         sending,
 
     output reg         inc_tx_replayed,
     output reg         inc_replay_timeout,
@@ -98,6 +105,8 @@ module replay_class #(
     reg        half;
 
     reg        rewind_pending;
+    reg        rewind_timeout;
+    reg        c3_valid;
     reg [11:0] rewind_seq;
     reg        replaying;
     reg [11:0] replay_seq;
@@ -111,33 +120,31 @@ module replay_class #(
 
     reg        header_fits;
 
-    // output FIFO, eight stream words
-    reg [36:0] fifo_mem [0:7];
-    reg [2:0]  fifo_rd;
-    reg [2:0]  fifo_wr;
-    reg [3:0]  fifo_count;
+    // output buffer
     reg        push;
     reg [36:0] push_word;
+    wire [9:0] fill;
     wire       pop = tx_valid && tx_ready;
+    reg  [1:0] frames_held;
 
-    assign tx_valid = (fifo_count != 4'd0);
-    assign {tx_bad, tx_bytes, tx_last, tx_first, tx_data} = fifo_mem[fifo_rd];
+    replay_buffer buffer (
+        .clk(clk), .rst(rst),
+        .push(push), .push_word(push_word),
+        .valid(tx_valid), .pop(pop), .head({tx_bad, tx_bytes, tx_last, tx_first, tx_data}),
+        .fill(fill)
+    );
 
-    always @(posedge clk) begin
-        if (push)
-            fifo_mem[fifo_wr] <= push_word;
-        if (rst) begin
-            fifo_rd    <= 3'd0;
-            fifo_wr    <= 3'd0;
-            fifo_count <= 4'd0;
-        end else begin
-            if (push)
-                fifo_wr <= fifo_wr + 3'd1;
-            if (pop)
-                fifo_rd <= fifo_rd + 3'd1;
-            fifo_count <= fifo_count + {3'd0, push} - {3'd0, pop};
-        end
-    end
+    // A new frame needs room for 381 words (its header and up to 1,522
+    // bytes) behind what is held, and at most one earlier frame may still be
+    // in the buffer. The room flag asks for 8 words more, because the
+    // crossbar sees it a few cycles late. A word is taken only while at
+    // most 518 are held. The front and the word in flight hold at least 7
+    // once the block RAM is in use, so a push never writes the block RAM word
+    // that is being read, which the block RAM does not resolve.
+    wire buffer_open  = (fill <= 10'd136) && (frames_held <= 2'd1);
+    wire buffer_early = (fill <= 10'd128) && (frames_held <= 2'd1);
+    wire buffer_space = fill <= 10'd518;
+    wire replay_space = fill <= 10'd6;
 
     // ring region
     wire        ring_write;
@@ -219,11 +226,12 @@ module replay_class #(
 
     // Frame boundary. The end test runs beside the window check instead of
     // after its mux, and r_seq follows boundary_seq in every idle cycle, to
-    // keep R0 short.
+    // keep R0 short. R0 waits out a tag in C3, so that an ack applied there
+    // raises the start first and can still drop a timeout rewind.
     wire [11:0] boundary_pick = rewind_pending ? rewind_seq : replay_seq;
     wire        boundary_fits = window(boundary_pick, tx_acked, tx_next);
     wire [11:0] boundary_seq  = boundary_fits ? boundary_pick : tx_acked;
-    wire        boundary_want = (mode == IDLE) && (rewind_pending || replaying) && !write_held;
+    wire        boundary_want = (mode == IDLE) && (rewind_pending || replaying) && !write_held && !c3_valid;
     wire        boundary_end  = boundary_want && (boundary_fits ? (boundary_pick == tx_next) : (tx_acked == tx_next));
     wire        boundary_go   = boundary_want && !boundary_end;
 
@@ -240,10 +248,10 @@ module replay_class #(
     // new frame admission
     wire        roomy      = free_words[10:8] != 3'd0;
     wire        header_ok  = (mode == IDLE) && !rewind_pending && !replaying && !in_resync
-                             && (fifo_count <= 4'd6) && (roomy || header_fits);
+                             && buffer_open && (roomy || header_fits);
     wire        fab_take   = fab_valid && fab_ready;
     wire        header_take = fab_valid && fab_first && header_ok;
-    wire        data_take  = fab_valid && (mode == NEWF) && (fifo_count <= 4'd7);
+    wire        data_take  = fab_valid && (mode == NEWF) && buffer_space;
 
     // With 256 words free, any length that a tag can carry fits, and the
     // header is taken in its first cycle. Otherwise the fit of the offered
@@ -260,7 +268,7 @@ module replay_class #(
     always @(*) begin
         case (mode)
             IDLE:    fab_ready = fab_first && (header_ok || (DROP_IN_RESYNC && in_resync && !rewind_pending && !replaying));
-            NEWF:    fab_ready = (fifo_count <= 4'd7);
+            NEWF:    fab_ready = buffer_space;
             DROP:    fab_ready = 1'b1;
             default: fab_ready = 1'b0;
         endcase
@@ -281,12 +289,16 @@ module replay_class #(
     reg        noroom_seen;
     wire       ack_moves;
     wire       timer_on     = (tx_acked != tx_next) && !in_resync && !rewind_pending && !replaying;
-    // The timer is held while a PAUSE stops the transmitter, because a long
-    // pause alone must not count as timeouts without progress.
-    wire       timer_expiry = timer_on && !tx_paused && (timer == REPLAY_TIMEOUT - 1);
+    // The timer starts again from zero while a frame of the class is still on
+    // its way out, and for bulk while express frames are, because those can
+    // hold the bulk frame in the merge. It then measures from the end of the
+    // last frame sent, and its rewind never overtakes a frame still queued.
+    // It is held while a PAUSE stops the transmitter, because a long pause
+    // alone must not count as timeouts without progress.
+    wire       timer_clear  = ack_moves || !timer_on || sending || line_busy;
+    wire       timer_expiry = !timer_clear && !tx_paused && (timer == REPLAY_TIMEOUT - 1);
 
     // tag pipeline C2 to C4
-    reg        c3_valid;
     reg [11:0] c3_ack;
     reg        c3_rewind;
     reg [11:0] c3_target;
@@ -309,7 +321,7 @@ module replay_class #(
 
     // counters
     always @(posedge clk) begin
-        inc_tx_replayed       <= (mode == RHDR) && !r_table_wait && (fifo_count <= 4'd6) && !rst;
+        inc_tx_replayed       <= (mode == RHDR) && !r_table_wait && replay_space && !rst;
         inc_replay_timeout    <= timer_expiry && !c4_accept && !rst;
         inc_ecc_corrected     <= r5_valid && r5_corrected && !rst;
         inc_ecc_uncorrectable <= r5_valid && r5_uncorrectable && !rst;
@@ -319,7 +331,7 @@ module replay_class #(
     // push selection: new frame words, headers, replay data. At most one
     // source is active in a cycle, so the word is an OR of gated sources. The
     // decoder gives the low half of a ring word at R5 and the high half next.
-    wire replay_header = (mode == RHDR) && !r_table_wait && (fifo_count <= 4'd6);
+    wire replay_header = (mode == RHDR) && !r_table_wait && replay_space;
     wire header_push   = header_take || replay_header;
     wire [11:0] header_seq = ((mode == RHDR) ? r_seq : tx_next) - base;
     wire [10:0] header_len = (mode == RHDR) ? r_len : fab_data[10:0];
@@ -334,7 +346,8 @@ module replay_class #(
                   | ({37{replay_word}} & {replay_bad, replay_last ? last_bytes : 2'd3, replay_last, 1'b0, r5_data});
     end
 
-    wire credit_ok = ({1'b0, fifo_count} + {2'd0, r_inflight, 1'b0} + 5'd2) <= 5'd8;
+    // Replays keep to the front of the buffer, paced by the line as before.
+    wire credit_ok = (fill[9:4] == 6'd0) && ({1'b0, fill[3:0]} + {2'd0, r_inflight, 1'b0} + 5'd2) <= 5'd8;
     wire issue     = (mode == RDATA) && !r_issue_gap && credit_ok;
 
     always @(*) begin
@@ -355,6 +368,7 @@ module replay_class #(
             free_words     <= 11'd1024;
             half           <= 1'b0;
             rewind_pending <= 1'b0;
+            rewind_timeout <= 1'b0;
             replaying      <= 1'b0;
             release_busy   <= 1'b0;
             write_held     <= 1'b0;
@@ -362,6 +376,9 @@ module replay_class #(
             timeout_run    <= 3'd0;
             noroom_seen    <= 1'b0;
             timeout_resync <= 1'b0;
+            frames_held    <= 2'd0;
+            room           <= 1'b0;
+            sending        <= 1'b0;
             r_inflight     <= 2'd0;
             r_hold_valid   <= 1'b0;
             r_table_wait   <= 1'b0;
@@ -472,7 +489,7 @@ module replay_class #(
                         r_last_high  <= (((table_read_data[20:10] - 11'd1) >> 2) & 11'd1) == 11'd0;
                         r_uncorrectable <= 1'b0;
                         r_issue_gap  <= 1'b0;
-                    end else if (fifo_count <= 4'd6) begin
+                    end else if (replay_space) begin
                         replay_seq <= r_seq + 12'd1;
                         mode       <= RDATA;
                     end
@@ -520,17 +537,27 @@ module replay_class #(
                 release_target <= tx_acked;
             end
 
-            // C4 rewind, or the replay timer; set wins over the boundary clear
+            // C4 rewind, or the replay timer; set wins over the boundary clear.
+            // A timeout rewind still pending when an ack moves is dropped,
+            // because the link is making progress and its start is acked.
             if (c4_accept) begin
                 rewind_pending <= 1'b1;
                 rewind_seq     <= c4_target;
+                rewind_timeout <= 1'b0;
             end else if (timer_expiry) begin
                 rewind_pending <= 1'b1;
                 rewind_seq     <= tx_acked;
-            end
+                rewind_timeout <= 1'b1;
+            end else if (ack_moves && rewind_timeout)
+                rewind_pending <= 1'b0;
+
+            // buffer state for the admission, the crossbar and the timers
+            frames_held <= frames_held + {1'b0, header_push} - {1'b0, pop && tx_last};
+            room        <= !rewind_pending && !replaying && (free_words >= 11'd190) && buffer_early;
+            sending     <= fill != 10'd0 || mode != IDLE;
 
             // replay timer and the run of timeouts
-            if (ack_moves || !timer_on)
+            if (timer_clear)
                 timer <= {TIMER_BITS{1'b0}};
             else if (!tx_paused)
                 timer <= timer + 1'b1;

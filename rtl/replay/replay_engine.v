@@ -33,6 +33,8 @@ module replay_engine #(
     input  wire        fab_bulk_last,
     input  wire [1:0]  fab_bulk_bytes,
     input  wire        fab_bulk_bad,
+    output wire        fab_express_room,
+    output wire        fab_bulk_room,
 
     // transmit streams to the merge
     output wire        tx_express_valid,
@@ -263,9 +265,14 @@ module replay_engine #(
     // transmit classes
     wire express_timeout_resync, bulk_timeout_resync;
     wire [1:0] class_replayed;
+    wire       express_sending;
+    // the bulk class holds no other class's timer
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       bulk_sending;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     replay_class #(.EXPRESS(1'b1), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC)) express_class (
-        .clk(clk), .rst(rst), .tx_paused(tx_paused),
+        .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(1'b0),
         .fab_valid(fab_express_valid && !express_take_held), .fab_ready(express_fabric_ready),
         .fab_data(fab_express_data), .fab_first(fab_express_first),
         .fab_last(fab_express_last), .fab_bytes(fab_express_bytes), .fab_bad(fab_express_bad),
@@ -281,13 +288,14 @@ module replay_engine #(
         .table_read_data(table_read_data),
         .table_write_request(express_write_request), .table_write_index(express_write_index),
         .table_write_data(express_write_data), .table_write_grant(express_write_grant),
+        .room(fab_express_room), .sending(express_sending),
         .inc_tx_replayed(class_replayed[1]), .inc_replay_timeout(inc_replay_timeouts[1]),
         .inc_ecc_corrected(inc_ecc_corrected[1]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[1]),
         .inc_dropped_in_resync(inc_dropped_in_resync[1]), .timeout_resync(express_timeout_resync)
     );
 
     replay_class #(.EXPRESS(1'b0), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC)) bulk_class (
-        .clk(clk), .rst(rst), .tx_paused(tx_paused),
+        .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(express_sending),
         .fab_valid(fab_bulk_valid && !bulk_take_held), .fab_ready(bulk_fabric_ready),
         .fab_data(fab_bulk_data), .fab_first(fab_bulk_first),
         .fab_last(fab_bulk_last), .fab_bytes(fab_bulk_bytes), .fab_bad(fab_bulk_bad),
@@ -303,6 +311,7 @@ module replay_engine #(
         .table_read_data(table_read_data),
         .table_write_request(bulk_write_request), .table_write_index(bulk_write_index),
         .table_write_data(bulk_write_data), .table_write_grant(bulk_write_grant),
+        .room(fab_bulk_room), .sending(bulk_sending),
         .inc_tx_replayed(class_replayed[0]), .inc_replay_timeout(inc_replay_timeouts[0]),
         .inc_ecc_corrected(inc_ecc_corrected[0]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[0]),
         .inc_dropped_in_resync(inc_dropped_in_resync[0]), .timeout_resync(bulk_timeout_resync)

@@ -246,11 +246,6 @@ module llr_port #(
         end
     endgenerate
 
-    // A region that cannot take a frame of maximum length is not offered
-    // one, so that the crossbar never holds an input for this output.
-    assign fabric_express_room = 1'b1;
-    assign fabric_bulk_room    = 1'b1;
-
     // replay engine
     wire        tx_express_valid, tx_express_ready, tx_express_first, tx_express_last, tx_express_bad;
     wire [31:0] tx_express_data;
@@ -288,6 +283,8 @@ module llr_port #(
         .fab_bulk_last       (fabric_bulk_last),
         .fab_bulk_bytes      (fabric_bulk_bytes),
         .fab_bulk_bad        (fabric_bulk_bad),
+        .fab_express_room    (fabric_express_room),
+        .fab_bulk_room       (fabric_bulk_room),
         .tx_express_valid       (tx_express_valid),
         .tx_express_ready       (tx_express_ready),
         .tx_express_data        (tx_express_data),

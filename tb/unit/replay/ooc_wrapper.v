@@ -9,6 +9,7 @@ module ooc_wrapper (
     input  wire        fab_bulk_valid_in,
     output reg         fab_bulk_ready_out,
     input  wire [36:0] fab_bulk_word_in,
+    output reg  [1:0]  fab_room_out,
 
     output reg         tx_express_valid_out,
     input  wire        tx_express_ready_in,
@@ -76,7 +77,7 @@ module ooc_wrapper (
     end
 
     // engine
-    wire        fab_express_ready, fab_bulk_ready;
+    wire        fab_express_ready, fab_bulk_ready, fab_express_room, fab_bulk_room;
     wire        tx_express_valid, tx_bulk_valid;
     wire [31:0] tx_express_data, tx_bulk_data;
     wire        tx_express_first, tx_express_last, tx_express_bad;
@@ -103,6 +104,7 @@ module ooc_wrapper (
         .fab_bulk_data(fab_bulk_word[31:0]), .fab_bulk_first(fab_bulk_word[32]),
         .fab_bulk_last(fab_bulk_word[33]), .fab_bulk_bytes(fab_bulk_word[35:34]),
         .fab_bulk_bad(fab_bulk_word[36]),
+        .fab_express_room(fab_express_room), .fab_bulk_room(fab_bulk_room),
         .tx_express_valid(tx_express_valid), .tx_express_ready(tx_express_ready),
         .tx_express_data(tx_express_data), .tx_express_first(tx_express_first),
         .tx_express_last(tx_express_last), .tx_express_bytes(tx_express_bytes), .tx_express_bad(tx_express_bad),
@@ -144,6 +146,7 @@ module ooc_wrapper (
                                   inc_dropped_in_resync, inc_resyncs, inc_naks_received, inc_rx_out_of_sequence,
                                   inc_rx_refused};
         ack_renew_out         <= ack_renew;
+        fab_room_out          <= {fab_express_room, fab_bulk_room};
     end
 
 endmodule

@@ -253,6 +253,28 @@ module tb_replay_engine;
         end
     end
 
+    // Bulk data words: cycles from the fabric to the transmit stream, and
+    // cycles in which a taken frame had to wait for the class
+    integer take_cycle [0:511];
+    integer word_delay;
+    integer bulk_data_stalls;
+    reg     timeout_met_ack;
+
+    integer word_cycle = 0;
+
+    always @(posedge clk) begin
+        word_cycle = word_cycle + 1;
+        if (fab_valid[0] && fab_ready[0] && !fab_first[0])
+            take_cycle[fab_data[0][8:0]] = word_cycle;
+        if (tx_valid[0] && tx_ready[0] && !tx_first[0] && !ecc_bad_expected[0]
+            && word_cycle - take_cycle[tx_data[0][8:0]] > word_delay)
+            word_delay = word_cycle - take_cycle[tx_data[0][8:0]];
+        if (!rst && fab_valid[0] && !fab_ready[0] && dut.bulk_class.mode == 1)
+            bulk_data_stalls = bulk_data_stalls + 1;
+        if (!rst && dut.bulk_class.ack_moves && dut.bulk_class.rewind_pending && dut.bulk_class.rewind_timeout)
+            timeout_met_ack = 1'b1;
+    end
+
     // counters
     always @(posedge clk) begin
         if (!rst) begin
@@ -416,14 +438,21 @@ module tb_replay_engine;
     endtask
 
     integer mark;
+    integer mark_express;
+    integer timeout_mark;
+    integer stall_mark;
+    reg [11:0] start_seq;
     integer i;
     integer seed;
     integer admitted;
     reg [1:0] ready_random;
 
-    // random transmit backpressure while enabled
+    // random transmit backpressure while enabled, a quarter of the cycles
+    // ready on a slow bulk line
+    reg slow_line;
+
     always @(negedge clk) begin
-        if (ready_random[0]) tx_ready[0] = ($random(seed) & 3) != 0;
+        if (ready_random[0]) tx_ready[0] = slow_line ? ($random(seed) & 3) == 0 : ($random(seed) & 3) != 0;
         if (ready_random[1]) tx_ready[1] = ($random(seed) & 3) != 0;
     end
 
@@ -432,7 +461,7 @@ module tb_replay_engine;
         next_id = 1;
         fab_valid = 2'b00; fab_first = 2'b00; fab_last = 2'b00; fab_bad = 2'b00;
         fab_data[0] = 0; fab_data[1] = 0; fab_bytes[0] = 0; fab_bytes[1] = 0;
-        tx_ready = 2'b11; ready_random = 2'b00;
+        tx_ready = 2'b11; ready_random = 2'b00; slow_line = 1'b0;
         rx_tag_valid = 0; rx_ctrl_valid = 0; rx_tag = 0;
         rx_end_valid = 0; rx_end_class = 0; rx_end_status = 0;
         queue_free_express = 11'd1536; queue_free_bulk = 11'd1536;
@@ -442,6 +471,9 @@ module tb_replay_engine;
         replayed_count[0] = 0; replayed_count[1] = 0;
         timeout_count = 0; corrected_count = 0; uncorrectable_count = 0; resync_count = 0;
         bulk_write_waits = 0;
+        bulk_data_stalls = 0;
+        timeout_met_ack = 1'b0;
+        word_delay = 0;
         cycle_count = 0;
         offer_at[0] = -1; offer_at[1] = -1;
         header_delay[0] = -1; header_delay[1] = -1;
@@ -532,12 +564,13 @@ module tb_replay_engine;
         wait_idle;
         offer_at[0] = -1;
         header_delay[0] = -1;
+        word_delay = 0;
         for (i = 0; i < 3; i = i + 1) send_frame(0, 1522, 1'b0);
         wait_idle;
-        // an idle class with room passes every new header on in one cycle
-        if (header_delay[0] != 1) begin
-            $display("     header delay %0d cycles", header_delay[0]);
-            fail("new header not passed on in one cycle");
+        // an idle class with room passes every new header and word on in one cycle
+        if (header_delay[0] != 1 || word_delay != 1) begin
+            $display("     header delay %0d cycles, word delay %0d cycles", header_delay[0], word_delay);
+            fail("new frame not passed on in one cycle");
         end
         mark = seen_count[0];
         tx_ready[0] = 1'b0;
@@ -649,6 +682,104 @@ module tb_replay_engine;
         expect_headers(1, mark, 1, {12'd6}, 1'b1);
         send_ack(12'd7, 12'd16);
         wait_idle;
+
+        // A frame of maximum length is taken whole while the line stands
+        // still, and the next one waits until the buffer has room for it.
+        // Neither replay timer runs out meanwhile.
+        $display("test: output buffer with the line stopped");
+        mark = seen_count[0];
+        timeout_mark = timeout_count;
+        stall_mark = bulk_data_stalls;
+        start_seq = dut.bulk_class.tx_next - dut.bulk_class.base;
+        @(negedge clk) tx_ready[0] = 1'b0;
+        fork
+            send_frame(0, 1522, 1'b0);
+            begin
+                wait_cycles(420);
+                if (bulk_data_stalls != stall_mark) begin
+                    fail("frame not taken whole while the line stands still");
+                    @(negedge clk) tx_ready[0] = 1'b1;
+                end
+                if (dut.bulk_class.room)
+                    fail("room flag raised while a whole frame fills the buffer");
+            end
+        join
+        fork
+            send_frame(0, 1522, 1'b0);
+            begin
+                wait_cycles(REPLAY_TIMEOUT + 100);
+                if (dut.bulk_class.tx_next - dut.bulk_class.base != start_seq + 12'd1)
+                    fail("second frame taken while the first fills the buffer");
+                if (timeout_count != timeout_mark)
+                    fail("replay timer ran out for a frame still in the buffer");
+                @(negedge clk) tx_ready[0] = 1'b1;
+            end
+        join
+        wait_idle;
+        expect_headers(0, mark, 2, {start_seq, start_seq + 12'd1}, 2'b00);
+        if (!dut.bulk_class.room || !dut.express_class.room)
+            fail("room flag low on an idle class");
+        send_ack(12'd7, start_seq + 12'd2);
+        wait_idle;
+
+        // Frames longer than the buffer admits at once, on a slow line, fill
+        // the block RAM to the top
+        $display("test: output buffer filled to the top");
+        mark = seen_count[0];
+        start_seq = dut.bulk_class.tx_next - dut.bulk_class.base;
+        slow_line = 1'b1;
+        ready_random[0] = 1'b1;
+        for (i = 0; i < 3; i = i + 1) send_frame(0, 2000, 1'b0);
+        wait_idle;
+        ready_random[0] = 1'b0;
+        slow_line = 1'b0;
+        @(negedge clk) tx_ready[0] = 1'b1;
+        expect_headers(0, mark, 3, {start_seq, start_seq + 12'd1, start_seq + 12'd2}, 3'b000);
+        send_ack(12'd7, start_seq + 12'd3);
+        wait_idle;
+
+        // The bulk timer waits while express frames hold the line, and both
+        // timers run once the line is free
+        $display("test: bulk replay timer behind express frames");
+        mark = seen_count[0];
+        mark_express = seen_count[1];
+        timeout_mark = timeout_count;
+        start_seq = dut.bulk_class.tx_next - dut.bulk_class.base;
+        gate_seq = dut.express_class.tx_next - dut.express_class.base;
+        @(negedge clk) tx_ready[1] = 1'b0;
+        send_frame(1, 200, 1'b0);
+        send_frame(0, 200, 1'b0);
+        wait_cycles(REPLAY_TIMEOUT + 100);
+        if (timeout_count != timeout_mark)
+            fail("bulk replay timer ran out while express frames held the line");
+        @(negedge clk) tx_ready[1] = 1'b1;
+        wait_cycles(REPLAY_TIMEOUT + 100);
+        wait_idle;
+        if (timeout_count != timeout_mark + 2)
+            fail("replay timers did not run out once the line was free");
+        expect_headers(0, mark, 2, {start_seq, start_seq}, 2'b01);
+        expect_headers(1, mark_express, 2, {gate_seq, gate_seq}, 2'b01);
+        send_ack(gate_seq + 12'd1, start_seq + 12'd1);
+        wait_idle;
+
+        // An ack that reaches C3 while a timeout rewind waits for R0 drops
+        // the rewind, so the acked frame is not sent again
+        $display("test: ack meets a timeout rewind");
+        mark = seen_count[0];
+        timeout_mark = timeout_count;
+        start_seq = dut.bulk_class.tx_next - dut.bulk_class.base;
+        send_frame(0, 64, 1'b0);
+        while (dut.bulk_class.timer != REPLAY_TIMEOUT - 3) begin
+            @(posedge clk);
+            #1;
+        end
+        send_ack(gate_seq + 12'd1, start_seq + 12'd1);
+        wait_idle;
+        if (!timeout_met_ack)
+            fail("ack did not reach C3 while the timeout rewind was pending");
+        if (timeout_count != timeout_mark + 1)
+            fail("replay timer did not run out under the ack");
+        expect_headers(0, mark, 1, {start_seq}, 1'b0);
 
         // receive side
         $display("test: receive side");
@@ -768,6 +899,13 @@ module tb_replay_engine;
         wait_cycles(20);
         if (replayed_count[0] == 0 || replayed_count[1] == 0)
             fail("replay counters did not move");
+`ifndef SYNTHESIS
+        if (dut.express_class.buffer.buffer_errors != 0 || dut.bulk_class.buffer.buffer_errors != 0)
+            fail("output buffer assertions");
+        $display("bulk block RAM words at most: %0d", dut.bulk_class.buffer.back_peak);
+        if (dut.bulk_class.buffer.back_peak < 511)
+            fail("bulk block RAM never filled to the top");
+`endif
         $display("bulk table writes that waited for express: %0d", bulk_write_waits);
         if (errors == 0)
             $display("tb_replay_engine: PASS");

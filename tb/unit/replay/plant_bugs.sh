@@ -1,0 +1,90 @@
+#!/bin/sh
+# Planted faults of the replay engine's unit testbench: each line edits one
+# RTL line, and the testbench must fail with the message given.
+# Usage: plant_bugs.sh BUILD_DIR
+set -u
+out=$1/bug
+tb=tb/unit/replay/tb_replay_engine.v
+missed=0
+count=0
+
+plant() {
+    name=$1 file=$2 edit=$3 message=$4
+    count=$((count + 1))
+    rm -rf "$out/$name" && mkdir -p "$out/$name"
+    cp rtl/replay/*.v "$out/$name/"
+    sed -i "$edit" "$out/$name/$file"
+    if cmp -s "rtl/replay/$file" "$out/$name/$file"; then
+        echo "FAIL $name: the edit matched no line of $file"
+        missed=$((missed + 1))
+        return
+    fi
+    if ! iverilog -g2005 -o "$out/$name/tb.vvp" -s tb_replay_engine $tb "$out/$name"/*.v > "$out/$name/build.log" 2>&1; then
+        echo "FAIL $name: does not build"
+        missed=$((missed + 1))
+        return
+    fi
+    vvp -n "$out/$name/tb.vvp" > "$out/$name/tb.log" 2>&1
+    if grep -q '^tb_replay_engine: PASS' "$out/$name/tb.log"; then
+        echo "FAIL $name: the testbench passed"
+        missed=$((missed + 1))
+    elif ! grep -q "FAIL.*$message" "$out/$name/tb.log"; then
+        echo "FAIL $name: no '$message' line"
+        missed=$((missed + 1))
+    else
+        echo "CAUGHT $name: $(grep -m1 "FAIL.*$message" "$out/$name/tb.log")"
+    fi
+}
+
+# releases during a replay
+plant release_hold replay_class.v \
+    's/wire release_want  = !rewind_pending \&\& !replaying \&\& /wire release_want  = !rewind_pending \&\& /' \
+    'replay reads a released ring word'
+
+# an 8-word buffer, as before the block RAM
+plant short_buffer replay_class.v \
+    "s/wire buffer_space = fill <= 10'd518;/wire buffer_space = fill <= 10'd7;/" \
+    'frame not taken whole'
+
+# a buffer filled to 520 words, so the block RAM is written where it reads
+plant buffer_top replay_class.v \
+    "s/wire buffer_space = fill <= 10'd518;/wire buffer_space = fill != 10'd520;/" \
+    'output buffer assertions'
+
+# the block RAM path for every word
+plant no_bypass replay_buffer.v \
+    's/wire push_front   = push \&\& !spilled \&\& /wire push_front   = 1'"'"'b0 \&\& /' \
+    'new frame not passed on in one cycle'
+
+# first bit not rebuilt behind the block RAM
+plant first_lost replay_buffer.v \
+    's/refill_word\[35:32\], front_last_seen,/refill_word[35:32], 1'"'"'b0,/' \
+    'outside a frame'
+
+# a third frame admitted into the buffer
+plant frames_unbounded replay_class.v \
+    "s/wire buffer_open  = (fill <= 10'd136) \&\& (frames_held <= 2'd1);/wire buffer_open  = 1'b1;/" \
+    'second frame taken while the first fills the buffer'
+
+# room flag that ignores the buffer
+plant room_always replay_class.v \
+    's/ \&\& buffer_early;/;/' \
+    'room flag raised'
+
+# timer that runs while the class still holds a frame
+plant timer_in_buffer replay_class.v \
+    's/wire       timer_clear  = ack_moves || !timer_on || sending || line_busy;/wire       timer_clear  = ack_moves || !timer_on || line_busy;/' \
+    'replay timer ran out for a frame still in the buffer'
+
+# bulk timer that ignores express frames on the line
+plant timer_behind_express replay_class.v \
+    's/wire       timer_clear  = ack_moves || !timer_on || sending || line_busy;/wire       timer_clear  = ack_moves || !timer_on || sending;/' \
+    'bulk replay timer ran out while express'
+
+# R0 that does not wait for a tag in C3
+plant r0_beside_c3 replay_class.v \
+    's/ \&\& !write_held \&\& !c3_valid;/ \&\& !write_held;/' \
+    'transmit header'
+
+echo "test-replay-unit-bug: $((count - missed)) of $count planted faults caught"
+test $missed -eq 0

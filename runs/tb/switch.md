@@ -20,7 +20,53 @@ The bridge cases ran on the same copy with the changed bench:
 a build of 188 s. On the RTL of `beab6a9` the same stage had failed the four
 epoch cases that were listed misses at that commit, and nothing else.
 
-## Results
+## Latest run
+
+`make test-tb-switch TB_JOBS=5` on a copy of the working tree at `3fa81b4`
+with the replay engine's output buffer and replay timer change (the commit
+that follows it) gave `test-tb-switch: 19 passed, 0 failed, 1 known misses`.
+The flood copies that ran dry, the acked frame replayed after a long
+express burst and the frames of `tb_sw_drift_preempt` (see the sections
+below, which keep their own commits) are gone. The worst latency not
+excused is 558.0 ns, in `tb_sw_basic` and `tb_sw_r7_lookup_contention`,
+and 557.9 ns with drifting clocks.
+
+| Case | Result | Worst latency not excused |
+|---|---|---|
+| `tb_sw_aging` | passes | 478.0 ns |
+| `tb_sw_basic` | passes | 558.0 ns |
+| `tb_sw_bulk_starved` | passes | 460.4 ns |
+| `tb_sw_drift` | passes | 557.0 ns |
+| `tb_sw_drift_preempt` | passes | 557.9 ns |
+| `tb_sw_flood` | passes | 468.4 ns |
+| `tb_sw_flood_busy` | passes | 478.0 ns |
+| `tb_sw_full_set` | passes | 478.0 ns |
+| `tb_sw_learning` | passes | 542.0 ns |
+| `tb_sw_mixed` | passes | 476.4 ns |
+| `tb_sw_r3_express_burst` | passes | 468.4 ns |
+| `tb_sw_r5_no_broadcast` | passes | 462.0 ns |
+| `tb_sw_r5_paused_broadcast` | passes | 462.0 ns |
+| `tb_sw_r6_stall_waiting` | listed miss, no stall stomp (`stall_stomps` 0) | 468.4 ns |
+| `tb_sw_r7_lookup_contention` | passes | 558.0 ns |
+| `tb_sw_r8_cross_input` | passes | 460.4 ns |
+| `tb_sw_r8_permutation` | passes | 532.4 ns |
+| `tb_sw_r9_order` | passes | 478.0 ns |
+| `tb_sw_s3_express_in_phase` | passes | 460.4 ns |
+| `tb_sw_station_move` | passes | 548.4 ns |
+
+In `tb_sw_r5_paused_broadcast` the unicast outputs kept their line rate
+beside the broadcast, as in the run without it:
+
+| Output | Without broadcast | With broadcast |
+|---|---|---|
+| A.0 | 15 frames, busy 100.2% of 123.4 us | 18 frames (3 of them broadcast copies), busy 66.5% of 208.1 us |
+| A.1 | 15 frames, busy 100.0% of 123.4 us | 15 frames, busy 100.0% of 123.4 us |
+| A.2 | 15 frames, busy 100.2% of 123.4 us | 18 frames (3 of them broadcast copies), busy 66.7% of 207.6 us |
+
+The paused output A.3 sent its three copies once its pause ended, and no
+copy was stomped.
+
+## Results at `f9c2a80`
 
 | Case | Result | Worst latency not excused | Frame |
 |---|---|---|---|
