@@ -240,3 +240,64 @@ tool.
      - None needed (160 of 208 block RAMs); the duplication is justified only by a budget that needs it, and the switch budget as built does.
      - synthesis of the switch image
      - the table takes 24 DP16KD
+
+Findings on ending a pause by a tag bit
+---------------------------------------
+
+A port used to end a pause with a PAUSE frame of zero quanta, which is 736 ns
+on the wire with its gap and cannot be cut, so a frame that reached the idle
+output just after it started broke the 600 ns limit in the errored rate
+runs. The change moves the resume into a reserved tag bit (``resume``) that
+every tag carries from the queue level, sent alone in a standalone ACK when
+nothing else goes out. The change was reviewed from the requirements, the
+specification and the tag table alone, before its RTL was written. The
+review worked the cases by hand and ran no tool. The fixes of P2, P4 and P6
+were folded into the change before it was built. The errored rate runs of
+both images pass with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 27 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A repeated PAUSE starts with a queue one word above its threshold. The queue falls below it 32 ns later, and a frame that arrives in the next 100 ns waits for the rest of the PAUSE, about 704 ns on the bridge as built.
+     - high
+     - Not fixed. Cutting a PAUSE in progress once no queue is above its threshold would fix it, at the cost of a runt on the wire and a new PAUSE at every later crossing.
+     - none yet
+     - open
+   * - P2
+     - A PAUSE asked for while a queue was above its threshold waits behind a 1,522-byte express frame, the queue drains meanwhile, and the PAUSE then starts with no queue above its threshold (about 1,150 ns for a frame behind it) and gives the peer 256 fresh quanta. The proposal also contradicted itself on the bit of a PAUSE's own tag.
+     - medium
+     - The request is checked again when the PAUSE would start and dropped if no queue is above its threshold. Every tag takes the bit from the queue level when it is built.
+     - none yet; no unit test or case drives a PAUSE request that is dropped
+     - built, not tested
+   * - P3
+     - A NAK that was cut once is sent whole the next time (256 ns with its gap), and a frame that reaches the idle output just after it starts takes 608 ns on the target budget, more as built.
+     - medium
+     - Not fixed. Letting a frame at an idle output cut a once-cut NAK again is the candidate; the peer's NAK timeout bounds any starvation.
+     - none yet
+     - open
+   * - P4
+     - The resume waited for an idle transmitter, and two ports that paused each other each held frames ready for the other, so neither sent its resume and both waited out the quanta (131 us).
+     - medium
+     - A transmitter held by a received pause counts as idle for the standalone ACK, and a frame held by the pause neither blocks nor cuts it.
+     - none yet
+     - built (a frame held by a received pause is not startable, so it neither blocks nor cuts the ACK), no case with a mutual pause
+   * - P5
+     - The standalone ACK that carried the resume is corrupted, no other frame goes to the peer, and the peer stays paused for up to 131 us.
+     - low
+     - While a resume is owed and the transmitter is idle, the ACK is repeated every 8 us until the quanta of the last PAUSE have run out.
+     - none yet
+     - open, the repeat is not built; a lost resume leaves the peer paused until its quanta run out, as a lost PAUSE with zero quanta did
+   * - P6
+     - The proposal did not say whether a resume in a control frame takes effect at the tag CRC or after the FCS, so the model could not predict the peer.
+     - low
+     - The resume takes effect at the tag CRC, with the tag's acks, for every frame type. The tag table gives bit 30.
+     - reference model tests, the wire model's ``paused_until`` and the harness plants ``plant_resume_any`` and ``plant_pause_resume``
+     - passes

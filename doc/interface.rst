@@ -50,7 +50,10 @@ The tag is a 64-bit little-endian word ``tag[63:0]``.
    * - 29
      - resync
      - INIT only: the sender is in resync and needs an answering INIT
-   * - 31:30
+   * - 30
+     - resume
+     - set while the sender's PAUSE state is off (never in a PAUSE tag); a receiver that takes the tag ends any pause in effect
+   * - 31
      - reserved
      - sent as zero, ignored on receive
    * - 43:32

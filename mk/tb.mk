@@ -43,7 +43,10 @@ TB_HARNESS_PLANTS := plant_ack_ahead:ack_range:tb_harness_basic \
                      plant_runt:tx_runt:tb_harness_basic \
                      plant_rgmii_error:tx_error:tb_harness_basic \
                      plant_frag_count:frag_sequence:tb_harness_basic \
-                     plant_stuck_resync:link_down:tb_harness_basic
+                     plant_stuck_resync:link_down:tb_harness_basic \
+                     plant_pause_zero:pause_zero:tb_harness_stall \
+                     plant_resume_any:paused_start:tb_harness_stall \
+                     plant_pause_resume:pause_resume:tb_harness_stall
 TB_CARD_PLANTS    := plant_slow_wire:latency_600:tb_lost_ack \
                      plant_slow_clock:waiting_for_last:tb_lost_ack \
                      plant_answer_drop:host_timeout:tb_lost_ack \

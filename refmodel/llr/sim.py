@@ -354,6 +354,8 @@ class Port:
         self.reset_until = -1
         self.pause_active = False
         self.pause_gen = 0
+        self.pause_sent = False
+        self.resume_owed = False
 
         self.ring = [dict(), dict()]
         self.ring_used = [0, 0]
@@ -440,7 +442,7 @@ class Port:
         ready, wake = self.pick_data(now)
         if ready:
             return
-        if self.acks_owed() and not self.resync:
+        if (self.acks_owed() or self.resume_owed) and not self.resync:
             self.start_control(ACK, cuttable=True)
             return
         if wake is not None:
@@ -570,10 +572,11 @@ class Port:
                 if first_unacked:
                     self.restart_replay_timer(cls)
         self.send_ptr[cls] = (seq + 1) % SEQ_MOD
-        tag = Tag(type=DATA, cls=cls, seq=seq, length=frame.length,
+        tag = Tag(type=DATA, cls=cls, seq=seq, length=frame.length, resume=not self.pause_active,
                   ack_e=self.acked[EXPRESS], ack_b=self.acked[BULK])
         self.last_acks = list(self.acked)
         self.ack_renew = False
+        self.resume_owed = False
         frame_count = 0
         if cls == BULK:
             frame_count = self.frame_count
@@ -799,7 +802,8 @@ class Port:
     # transmit: control frames
     def start_control(self, kind, cuttable):
         now = self.sim.now
-        tag = Tag(type=kind, ack_e=self.acked[EXPRESS], ack_b=self.acked[BULK])
+        tag = Tag(type=kind, ack_e=self.acked[EXPRESS], ack_b=self.acked[BULK],
+                  resume=kind != PAUSE and not self.pause_active)
         quanta = 0
         if kind == NAK:
             cls = EXPRESS if EXPRESS in self.nak_requests else BULK
@@ -811,6 +815,7 @@ class Port:
         elif kind == PAUSE:
             quanta = self.pause_request
             tag.length = 64
+            self.pause_sent = True
         self.last_acks = list(self.acked)
         self.ack_renew = False
         content = tag.encode()
@@ -887,6 +892,8 @@ class Port:
             self.cut_before.add(kind)
         else:
             self.cut_before.discard(kind)
+            if tag.resume:
+                self.resume_owed = False
             if kind == NAK:
                 if self.nak_requests.get(tag.cls) == (tag.seq, tag.noroom):
                     del self.nak_requests[tag.cls]
@@ -955,6 +962,7 @@ class Port:
                 packet.ctrl = True
             return
         self.apply_acks(tag)
+        self.take_resume(tag)
         if (tag.cls == EXPRESS) != (packet.smd == "E") or not 64 <= tag.length <= 1522:
             self.counters["rx_tag_errors"] += 1
             self.model.corruption_outcome(packet.wire, "tag")
@@ -1099,6 +1107,8 @@ class Port:
             return
         if tag.type != INIT:
             self.apply_acks(tag)
+        if tag.type != PAUSE:
+            self.take_resume(tag)
         if tag.type == NAK:
             self.counters["naks_received"] += 1
             if tag.noroom:
@@ -1231,6 +1241,8 @@ class Port:
         self.pause_active = False
         self.pause_gen += 1
         self.pause_request = None
+        self.pause_sent = False
+        self.resume_owed = False
         self.paused_until = 0
         self.pause_spans = []
 
@@ -1297,6 +1309,10 @@ class Port:
         if quanta:
             self.pause_spans.append([now, self.paused_until])
         self.kick_later(self.paused_until)
+
+    def take_resume(self, tag):
+        if tag.resume and self.sim.now < self.paused_until:
+            self.pause(0)
 
     def paused_between(self, begin, end):
         return sum(max(0, min(stop, end) - max(start, begin)) for start, stop in self.pause_spans)
@@ -1407,6 +1423,7 @@ class Port:
             self.pause_active = True
             self.pause_gen += 1
             self.pause_request = PAUSE_QUANTA
+            self.resume_owed = False
             self.sim.at(self.sim.now + PAUSE_REPEAT, self.pause_repeat, self.pause_gen)
             self.kick()
 
@@ -1423,7 +1440,9 @@ class Port:
             if all(queue.level() < PAUSE_RESUME for queue in self.queues.values()):
                 self.pause_active = False
                 self.pause_gen += 1
-                self.pause_request = 0
+                self.pause_request = None
+                self.resume_owed = self.pause_sent
+                self.pause_sent = False
                 self.kick()
         if self.source is not None:
             self.source.kick()

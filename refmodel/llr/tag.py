@@ -24,6 +24,7 @@ class Tag:
     noroom: bool = False
     lost: bool = False
     resync: bool = False
+    resume: bool = False
     epoch: int = 0
     echo: int = 0
     ack_e: int = 0
@@ -47,7 +48,8 @@ class Tag:
             seq_field, length_field = self.seq, self.length
         return (self.type | self.cls << 3 | seq_field << 4 | length_field << 16
                 | int(bool(self.noroom)) << 27 | int(bool(self.lost)) << 28
-                | int(bool(self.resync)) << 29 | self.ack_e << 32 | self.ack_b << 44)
+                | int(bool(self.resync)) << 29 | int(bool(self.resume)) << 30
+                | self.ack_e << 32 | self.ack_b << 44)
 
     def encode(self) -> bytes:
         """Eight tag bytes in wire order, CRC filled in."""
@@ -67,7 +69,7 @@ class Tag:
             raise TagError(f"unknown tag type {kind}")
         tag = cls(type=kind, cls=word >> 3 & 1,
                   noroom=bool(word >> 27 & 1), lost=bool(word >> 28 & 1),
-                  resync=bool(word >> 29 & 1),
+                  resync=bool(word >> 29 & 1), resume=bool(word >> 30 & 1),
                   ack_e=word >> 32 & 0xFFF, ack_b=word >> 44 & 0xFFF)
         if kind == INIT:
             tag.epoch = word >> 4 & 0xFF

@@ -597,15 +597,19 @@ module mac_rx #(
         end
     end
 
+    // A tag with resume set ends a pause like a PAUSE with zero quanta, at the point where its
+    // acks are taken: a data tag at its header word, a control frame once its FCS has passed.
+    wire control_good = event_valid && event_op == OP_CTRL && residue_good;
+
     // Second stage outputs
     always @(posedge clk) begin
         rx_end_valid <= close_frame;
         rx_end_class <= event_class;
         rx_end_status <= status;
-        rx_ctrl_valid <= event_valid && event_op == OP_CTRL && residue_good;
-        pause_valid <= event_valid && event_op == OP_CTRL && residue_good && event_pause;
-        if (event_valid && event_op == OP_CTRL && event_pause)
-            pause_quanta <= pause_time;
+        rx_ctrl_valid <= control_good;
+        pause_valid <= control_good && (event_pause || rx_tag[2:0] != TYPE_PAUSE && rx_tag[30]) ||
+                       header_ok && tag[30];
+        pause_quanta <= control_good && event_pause ? pause_time : 16'd0;
 
         rx_frames_inc <= close_frame && status == 2'd0;
         rx_bytes_inc <= close_frame && status == 2'd0 ? (event_class ? length_express : length_bulk) : 11'd0;

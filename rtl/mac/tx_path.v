@@ -144,11 +144,11 @@ module tx_path #(
     reg [11:0] tag_ack_express;
     reg [11:0] tag_ack_bulk;
 
-    // PAUSE
+    // PAUSE and resume
     reg                         xoff_seen;
     reg                         pause_pending;
-    reg                         pause_pending_on;
-    reg                         pause_sent_on;
+    reg                         pause_since_xoff;
+    reg                         resume_owed;
     reg [REPEAT_TIMER_BITS-1:0] pause_repeat;
     reg [PAUSE_TIMER_BITS-1:0]  pause_timer;
 
@@ -222,20 +222,23 @@ module tx_path #(
         .crc (tag_crc)
     );
 
+    // Every tag but a PAUSE tag carries resume while the PAUSE threshold state is off
+    wire        resume = !xoff;
+
     reg [31:0] tag_low_next;
     always @* begin
         case (packet)
-            P_EXPRESS: tag_low_next = {5'd0, frame_length, frame_seq, 1'b1, 3'd0};
-            P_BULK:    tag_low_next = {5'd0, frame_length, frame_seq, 1'b0, 3'd0};
-            P_ACK:     tag_low_next = {29'd0, 3'd1};
-            P_NAK:     tag_low_next = {4'd0, nak_noroom, 11'd0, nak_seq, nak_class, 3'd2};
-            P_INIT:    tag_low_next = {2'd0, init_resync, init_lost, 4'd0, init_echo, 4'd0, init_epoch, 1'b0, 3'd3};
+            P_EXPRESS: tag_low_next = {1'b0, resume, 3'd0, frame_length, frame_seq, 1'b1, 3'd0};
+            P_BULK:    tag_low_next = {1'b0, resume, 3'd0, frame_length, frame_seq, 1'b0, 3'd0};
+            P_ACK:     tag_low_next = {1'b0, resume, 27'd0, 3'd1};
+            P_NAK:     tag_low_next = {1'b0, resume, 2'd0, nak_noroom, 11'd0, nak_seq, nak_class, 3'd2};
+            P_INIT:    tag_low_next = {1'b0, resume, init_resync, init_lost, 4'd0, init_echo, 4'd0, init_epoch, 1'b0, 3'd3};
             default:   tag_low_next = {5'd0, 11'd64, 12'd0, 1'b0, 3'd4};
         endcase
     end
 
-    // PAUSE frame body, DA to pad. Only the full quanta and zero are ever sent.
-    wire [15:0] pause_sent_quanta = pause_sent_on ? PAUSE_QUANTA[15:0] : 16'd0;
+    // PAUSE frame body, DA to pad
+    wire [15:0] pause_sent_quanta = PAUSE_QUANTA[15:0];
     wire [7:0] source_last = mac_address[47:40] + {5'd0, PORT};
     reg [31:0] pause_body;
     always @* begin
@@ -266,7 +269,7 @@ module tx_path #(
     reg  [4:0] coming_left;
     wire       coming = coming_left != 5'd0;
     wire       nak_ready = nak_request && !coming;
-    wire       ack_ready = ack_owed && !coming;
+    wire       ack_ready = (ack_owed || resume_owed) && !coming;
 
     // A standalone control frame gives way to a data frame that turned up after it started.
     // A NAK gives way once only, so that a stream of data frames cannot starve it. An INIT
@@ -286,13 +289,15 @@ module tx_path #(
     wire        legal_cut      = bulk_packet && fragment_60 && |bulk_left[10:6];
     wire        preempt        = express_startable || nak_ready || init_request;
 
-    // An upstream cut can use up the backlog that an output had built while it was busy, and
-    // the output then runs on with no word in hand. It must close the fragment there and buffer
-    // again, because the last word comes late with its FCS verdict and the serializer would run
-    // empty. A buffer that was empty in the previous cycle marks that point, even when the next
-    // word arrived in time for this slot.
-    reg         bulk_was_empty;
-    wire        bulk_dry       = buffer_count == 5'd0 || bulk_was_empty;
+    // An upstream cut can use up the backlog of an output that was busy when the frame came,
+    // and the output then sends each word about as it arrives. Once the input has paused in
+    // this fragment and a word is taken at a legal point with no other word behind it, close
+    // at the next legal point, because the last word comes late with its FCS verdict and the
+    // serializer would run empty before the FCS.
+    reg  [3:0]  input_idle;
+    reg         input_paused;
+    reg         bulk_thin;
+    wire        bulk_dry       = buffer_count == 5'd0 || bulk_thin && input_paused;
 
     // decisions taken in this cycle's slot; the data frame that cut a control frame goes next
     wire at_idle       = slot && state == S_IDLE;
@@ -633,8 +638,22 @@ module tx_path #(
     end
 
     // bulk buffer
-    always @(posedge clk)
-        bulk_was_empty <= !rst && state == S_DATA && bulk_packet && buffer_count == 5'd0;
+    always @(posedge clk) begin
+        if (rst || start_bulk || start_cont)
+            bulk_thin <= 1'b0;
+        else if (take_bulk_word)
+            bulk_thin <= legal_cut && buffer_count < 5'd2;
+
+        if (rst || !bulk_input_open || buffer_push)
+            input_idle <= 4'd0;
+        else if (input_idle != 4'd15)
+            input_idle <= input_idle + 4'd1;
+
+        if (rst || start_bulk || start_cont)
+            input_paused <= 1'b0;
+        else if (input_idle == 4'd8)
+            input_paused <= 1'b1;
+    end
 
     always @(posedge clk)
         if (buffer_push)
@@ -660,33 +679,45 @@ module tx_path #(
         end
     end
 
-    // PAUSE to send
+    // A tag with resume set has gone out whole: a data tag as it leaves, a control frame once
+    // its check word is loaded, so that a cut ACK leaves the resume owed
+    wire resume_sent = slot && !cut && tag_low[30] &&
+                       (state == S_TAG1 && (packet == P_EXPRESS || packet == P_BULK) ||
+                        state == S_CHECK && !crc_busy && control_packet);
+
+    // PAUSE to send, and the resume owed once the queues have drained
     always @(posedge clk) begin
         if (rst) begin
-            xoff_seen            <= 1'b0;
-            pause_pending        <= 1'b0;
-            pause_pending_on     <= 1'b0;
-            pause_sent_on        <= 1'b0;
-            pause_repeat         <= {REPEAT_TIMER_BITS{1'b0}};
+            xoff_seen        <= 1'b0;
+            pause_pending    <= 1'b0;
+            pause_since_xoff <= 1'b0;
+            resume_owed      <= 1'b0;
+            pause_repeat     <= {REPEAT_TIMER_BITS{1'b0}};
         end else begin
             xoff_seen <= xoff;
 
-            if (xoff && (!xoff_seen || (pause_repeat == 0 && !pause_pending && !start_pause))) begin
-                pause_pending        <= 1'b1;
-                pause_pending_on     <= 1'b1;
-            end else if (!xoff && xoff_seen) begin
-                pause_pending        <= 1'b1;
-                pause_pending_on     <= 1'b0;
-            end else if (start_pause) begin
+            if (xoff && (!xoff_seen || (pause_repeat == 0 && !pause_pending && !start_pause)))
+                pause_pending <= 1'b1;
+            else if (!xoff || start_pause)
                 pause_pending <= 1'b0;
+
+            if (xoff && !xoff_seen) begin
+                pause_since_xoff <= start_pause;
+                resume_owed      <= 1'b0;
+            end else if (!xoff && xoff_seen) begin
+                pause_since_xoff <= 1'b0;
+                resume_owed      <= pause_since_xoff || start_pause;
+            end else begin
+                if (start_pause)
+                    pause_since_xoff <= 1'b1;
+                if (resume_sent)
+                    resume_owed <= 1'b0;
             end
 
-            if (start_pause) begin
-                pause_sent_on     <= pause_pending_on;
-                pause_repeat      <= PAUSE_REPEAT_CYCLES[REPEAT_TIMER_BITS-1:0];
-            end else if (pause_repeat != 0) begin
+            if (start_pause)
+                pause_repeat <= PAUSE_REPEAT_CYCLES[REPEAT_TIMER_BITS-1:0];
+            else if (pause_repeat != 0)
                 pause_repeat <= pause_repeat - 1'b1;
-            end
         end
     end
 
@@ -740,7 +771,7 @@ module tx_path #(
             count_acks_sent      <= start_ack;
             count_inits_sent     <= start_init;
             count_pause_sent     <= start_pause;
-            count_pause_received <= pause_valid;
+            count_pause_received <= pause_valid && pause_quanta != 16'd0;
             count_stall_stomps   <= dry_stomp;
             nak_sent             <= ser_valid && out_nak_end;
             init_sent            <= ser_valid && out_init_end;

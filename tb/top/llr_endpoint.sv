@@ -43,6 +43,10 @@ module llr_endpoint #(
   localparam int END_STOMP = 2;
   localparam int END_BAD   = 3;
 
+  // A card acts on a PAUSE once its FCS has passed the receive path, and a frame that it had
+  // already started still goes out
+  localparam longint PAUSE_REACTION = 400_000;
+
   string me = port_name(PORT);
 
   // Transmit state
@@ -58,6 +62,12 @@ module llr_endpoint #(
   longint pause_at[$];
   int     pause_quanta[$];
   longint paused_until = 0;
+
+  // Our own PAUSE as the peer sees it: the window in which it may start no
+  // data frame, and whether the next tag must carry resume
+  longint holding_from = 0;
+  longint holding_to = 0;
+  bit     resume_owed = 0;
   longint last_tick = 0;
   int     tx_frame_count = 0;
   int     last_ack[2];
@@ -147,6 +157,9 @@ module llr_endpoint #(
   bit plant_stomp_first = $test$plusargs("plant_stomp_first");
   bit plant_ack_ahead = $test$plusargs("plant_ack_ahead");
   bit plant_pause_opcode = $test$plusargs("plant_pause_opcode");
+  bit plant_pause_zero = $test$plusargs("plant_pause_zero");
+  bit plant_resume_any = $test$plusargs("plant_resume_any");
+  bit plant_pause_resume = $test$plusargs("plant_pause_resume");
   bit plant_stuck_resync = $test$plusargs("plant_stuck_resync");
   bit plant_slow_clock = $test$plusargs("plant_slow_clock");
 
@@ -222,14 +235,39 @@ module llr_endpoint #(
     return b;
   endfunction
 
+  // Tags carry resume unless our own PAUSE still holds the peer. A PAUSE tag never does.
+  function automatic bit [63:0] resume_tag(bit [63:0] t);
+    bytes_t b;
+    if (t[2:0] == T_PAUSE ? !plant_pause_resume : now_ps() < holding_to) return t;
+    t[30] = 1;
+    for (int k = 0; k < 7; k++) b.push_back(t[8*k +: 8]);
+    t[63:56] = crc8(b, 0, 7);
+    return t;
+  endfunction
+
+  // A PAUSE of ours ends 640 ns after it starts and holds the peer from its arrival. The
+  // peer may still start a frame that it had taken on before the PAUSE was in.
+  function automatic void holding_starts(int quanta);
+    longint arrival = now_ps() + longint'(642_000);
+    holding_from = arrival + PAUSE_REACTION;
+    holding_to = arrival + quanta * QUANTUM;
+  endfunction
+
+  function automatic void resume_sent();
+    if (holding_to > now_ps()) holding_to = now_ps();
+    resume_owed = 0;
+  endfunction
+
   function automatic int ack_skew();
     return (plant_ack_ahead && started) ? 2000 : 0;
   endfunction
 
   function automatic void build_control(int kind, int cls, int seq, int length, int ack_e, int ack_b,
                                         bit noroom, bit lost, bit resync, int quanta);
-    bytes_t body = tag_bytes(make_tag(kind, cls, seq, length, ack_e + ack_skew(), ack_b + ack_skew(),
-                                      noroom, lost, resync));
+    bit [63:0] t = resume_tag(make_tag(kind, cls, seq, length, ack_e + ack_skew(), ack_b + ack_skew(),
+                                       noroom, lost, resync));
+    bytes_t body = tag_bytes(t);
+    if (t[30]) resume_sent();
     if (kind == T_PAUSE) begin
       bytes_t p = '{8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01,
                     8'h02, 8'h00, 8'h00, 8'h00, byte'(PORT / 8), byte'(PORT % 8),
@@ -248,11 +286,14 @@ module llr_endpoint #(
 
   function automatic void build_data(int c, entry_t e, int seq);
     bytes_t body, f;
+    bit [63:0] t;
     bit aimed;
     if (c && started) express_built++;
     aimed = c && started && express_built == 10;
-    body = tag_bytes(make_tag(T_DATA, c, seq, (aimed && plant_tag_length) ? e.len + 4 : e.len,
-                              acked[1] + ack_skew(), acked[0] + ack_skew(), 0, 0, 0));
+    t = resume_tag(make_tag(T_DATA, c, seq, (aimed && plant_tag_length) ? e.len + 4 : e.len,
+                            acked[1] + ack_skew(), acked[0] + ack_skew(), 0, 0, 0));
+    if (t[30]) resume_sent();
+    body = tag_bytes(t);
     f = frame_bytes(PORT, e.dst, c, e.index, e.len);
     if (plant_payload && e.index == 3) f[30] ^= 8'h01;
     if (aimed && plant_tag_crc) body[7] ^= 8'h01;
@@ -366,8 +407,18 @@ module llr_endpoint #(
                     in_resync, 0);
       return;
     end
+    // A PAUSE statement with zero quanta ends our pause with the resume bit of the next tag,
+    // in a standalone ACK when nothing else goes out
+    while (pause_at.size() > 0 && started && now_ps() >= stim_time(pause_at[0]) && pause_quanta[0] == 0 &&
+           !plant_pause_zero) begin
+      void'(pause_at.pop_front());
+      void'(pause_quanta.pop_front());
+      holding_to = now_ps();
+      resume_owed = 1;
+    end
     if (pause_at.size() > 0 && started && now_ps() >= stim_time(pause_at[0])) begin
       void'(pause_at.pop_front());
+      if (pause_quanta[0] != 0) holding_starts(pause_quanta[0]);
       build_control(T_PAUSE, 0, 0, 64, acked[1], acked[0], 0, 0, 0, pause_quanta.pop_front());
       return;
     end
@@ -381,7 +432,7 @@ module llr_endpoint #(
         send_data(c);
         return;
       end
-    if (!in_resync && (acked[1] != last_ack[1] || acked[0] != last_ack[0])) begin
+    if (!in_resync && (acked[1] != last_ack[1] || acked[0] != last_ack[0] || resume_owed)) begin
       build_control(T_ACK, 0, 0, 0, acked[1], acked[0], 0, 0, 0, 0);
       return;
     end
@@ -669,6 +720,20 @@ module llr_endpoint #(
     end
   endfunction
 
+  // A tag with resume ends the pause in effect, at the point where its acks are taken
+  function automatic void take_resume(bit [63:0] t);
+    if ((t[30] || plant_resume_any) && paused_until > now_ps()) paused_until = now_ps();
+  endfunction
+
+  // The peer started a data frame while our PAUSE held it. Its first tag byte left the peer
+  // 16 byte times and the wire delay before the tag is in.
+  function automatic void held_start_check(int c, int seq);
+    longint start = now_ps() - longint'(130_000);
+    if (start > holding_from && start + longint'(8_000) < holding_to)
+      fail("paused_start", $sformatf("%s %s seq %0d started %0d ns into our PAUSE", me, class_name(c), seq,
+                                     (start - holding_from + PAUSE_REACTION) / 1000));
+  endfunction
+
   function automatic void on_control(int n);
     int kind = cur_tag[2:0];
     int full = (kind == T_PAUSE) ? 72 : 12;
@@ -683,13 +748,20 @@ module llr_endpoint #(
       return;
     end
     case (kind)
-      T_ACK: apply_acks(cur_tag[43:32], cur_tag[55:44]);
+      T_ACK: begin
+        apply_acks(cur_tag[43:32], cur_tag[55:44]);
+        take_resume(cur_tag);
+      end
       T_NAK: begin
         apply_acks(cur_tag[43:32], cur_tag[55:44]);
+        take_resume(cur_tag);
         if (cur_tag[27]) noroom_seen[c] = 1;
         rewind(c, cur_tag[15:4]);
       end
-      T_INIT: on_init(cur_tag);
+      T_INIT: begin
+        on_init(cur_tag);
+        take_resume(cur_tag);
+      end
       T_PAUSE: begin
         apply_acks(cur_tag[43:32], cur_tag[55:44]);
         if (body[8] != 8'h01 || body[9] != 8'h80 || body[10] != 8'hC2 || body[20] != 8'h88 ||
@@ -729,6 +801,8 @@ module llr_endpoint #(
     cur_usable = 1;
     if (kind != T_DATA) return;
     apply_acks(cur_tag[43:32], cur_tag[55:44]);
+    take_resume(cur_tag);
+    held_start_check(c, cur_tag[15:4]);
     if (in_resync) return;
     seq = cur_tag[15:4];
     d = (seq - expected[c]) & 4095;

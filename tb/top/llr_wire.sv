@@ -154,6 +154,12 @@ module llr_wire #(
     if (DST >= 0) note_rx_start(DST, k, start + DELAY);
   endfunction
 
+  // A tag with resume that reaches its port intact ends the pause in effect there
+  function automatic void resume_heard(bit [63:0] t);
+    if (DST >= 0 && t[30] && !pkt_flipped && enable && !stopped && paused_until[DST] > now_ps() + DELAY)
+      paused_until[DST] = now_ps() + DELAY;
+  endfunction
+
   function automatic void frame_end(int key, bit keyed, longint at);
     if (keyed && DST >= 0) note_rx_end(DST, key, at + DELAY);
   endfunction
@@ -204,9 +210,13 @@ module llr_wire #(
       lost_in_resync[DST] = 0;
     if (good && kind == T_PAUSE) begin
       quanta = (int'(body[24]) << 8) | body[25];
+      // Never legal, so these hold inside reset and clock-stop windows as well
+      if (CHECK_TX && SRC >= 0 && quanta == 0) fail("pause_zero", {me, " PAUSE with zero quanta"});
+      if (CHECK_TX && SRC >= 0 && t[30]) fail("pause_resume", {me, " PAUSE tag with resume set"});
       if (SRC >= 0) note_pause_sent(SRC, quanta, now_ps());
-      if (DST >= 0) paused_until[DST] = now_ps() + DELAY + quanta * QUANTUM;
+      if (DST >= 0 && !pkt_flipped && enable && !stopped) paused_until[DST] = now_ps() + DELAY + quanta * QUANTUM;
     end
+    if (good && kind != T_PAUSE) resume_heard(t);
     if (SRC >= 0)
       trace($sformatf("wire %s ctrl type=%s class=%s seq=%0d ack_e=%0d ack_b=%0d flags=%0d end=%s", me,
                       names[kind], class_name(t[3]), t[15:4], t[43:32], t[55:44], t[29:27], e));
@@ -409,6 +419,8 @@ module llr_wire #(
         end
         2: begin
           body.push_back(b);
+          if (body.size() == 8 && smd_c_index(smd) < 0 && tag_ok(body, 0) && body[0][2:0] == T_DATA)
+            resume_heard(tag_of(body, 0));
           if (body.size() == 26 && smd_c_index(smd) < 0 && tag_ok(body, 0) && body[0][2:0] == T_DATA)
             key_seen(pkt_start);
         end

@@ -42,6 +42,7 @@ def test_field_walks_its_own_bits(model, field_name, low, width, tag_type):
     ("noroom", 27, "NAK"),
     ("lost", 28, "INIT"),
     ("resync", 29, "INIT"),
+    ("resume", 30, "ACK"),
 ])
 def test_flag_bits(model, field_name, bit, tag_type):
     raw = model.encode_tag(make(model, type=getattr(model, tag_type), **{field_name: True}))
@@ -61,6 +62,11 @@ def test_init_upper_bits_stay_zero(model):
     assert (value >> 12) & 0xF == 0
     assert (value >> 24) & 0x7 == 0
     assert (value >> 30) & 0x3 == 0
+
+
+def test_decode_takes_resume(model):
+    assert model.decode_tag(reference.tag_bytes(type=1, reserved=1, ack_e=4)).resume
+    assert not model.decode_tag(reference.tag_bytes(type=1, ack_e=4)).resume
 
 
 def test_crc_byte_covers_bytes_0_to_6(model):
@@ -139,7 +145,7 @@ def test_decode_rejects_unknown_types(model, type_code):
 
 def test_decode_ignores_reserved_bits(model):
     plain = model.decode_tag(reference.tag_bytes(type=0, seq=9, length=100, ack_e=4, ack_b=5))
-    marked = model.decode_tag(reference.tag_bytes(type=0, seq=9, length=100, ack_e=4, ack_b=5, reserved=3))
+    marked = model.decode_tag(reference.tag_bytes(type=0, seq=9, length=100, ack_e=4, ack_b=5, reserved=2))
     assert marked == plain
 
 

@@ -181,6 +181,14 @@ class Checker:
                 windows.append((cycle + 1, cycle + quanta * self.quantum))
         return windows
 
+    def xoff_at(self, cycle):
+        level = 0
+        for changed, value in self.log.xoff:
+            if changed > cycle:
+                break
+            level = value
+        return level
+
     def paused(self, cycle):
         return any(first <= cycle <= last for first, last in self.pause_windows)
 
@@ -283,6 +291,8 @@ class Checker:
             packet.class_bit = (low >> 3) & 1
             packet.seq = (low >> 4) & 0xFFF
             packet.length = (low >> 16) & 0x7FF
+            packet.resume = (low >> 30) & 1
+            low &= ~(1 << 30)
             packet.low = low
             packet.ack_express = high & 0xFFF
             packet.ack_bulk = (high >> 12) & 0xFFF
@@ -316,6 +326,16 @@ class Checker:
                     self.fail("acks", f"tag at cycle {packet.start} carries acks "
                               f"{packet.ack_express}/{packet.ack_bulk}, offered {self.acks_at(loaded)}")
                 self.stats["tags"] += 1
+            # resume follows the threshold state when the first tag word was formed; PAUSE has it clear
+            if len(packet.words) >= 3:
+                formed = range(packet.words[2][0] - 3, packet.words[2][0])
+                if packet.type == "pause":
+                    allowed = {0}
+                else:
+                    allowed = {1 - self.xoff_at(c) for c in formed}
+                if packet.resume not in allowed:
+                    self.fail("resume", f"tag at cycle {packet.start} has resume {packet.resume}, "
+                              f"xoff was {self.xoff_at(formed[-1])}")
 
     # data frames against the frames that were offered
     def expected_frames(self):
@@ -712,7 +732,7 @@ class Checker:
             ("tx_frames", len(starts)),
             ("tx_stomped", sum(1 for p in packets if p.end == "stomp")),
             ("pause_sent", sum(1 for p in packets if p.kind == "pause")),
-            ("pause_received", len(self.log.pause_received)),
+            ("pause_received", sum(1 for _, quanta in self.log.pause_received if quanta)),
             ("stall_stomps", len(self.log.expect.get("stall_stomp", []))),
         ]
         for name, want in pairs:
@@ -824,8 +844,8 @@ class Checker:
             self.fail("stomp", f"{self.stats['stomps']} stomped frames, expected 5")
 
     def test_control(self, packets):
-        want = ["express:fcs", "nak:fcs", "init:fcs", "pause256", "express:fcs", "first:fcs", "pause0", "ack:fcs",
-                "first:mcrc", "nak:fcs", "cont:fcs", "express:fcs", "nak:fcs", "first:fcs", "pause256", "pause0",
+        want = ["express:fcs", "nak:fcs", "init:fcs", "pause256", "express:fcs", "first:fcs", "ack:fcs", "ack:fcs",
+                "first:mcrc", "nak:fcs", "cont:fcs", "express:fcs", "nak:fcs", "first:fcs", "pause256", "ack:fcs",
                 "first:mcrc", "init:fcs", "cont:fcs", "ack:fcs"]
         got = self.sequence(packets)
         if got != want:
@@ -875,8 +895,14 @@ class Checker:
     def test_pause_tx(self, packets):
         pauses = [p for p in packets if p.kind == "pause"]
         quanta = [p.quanta for p in pauses]
-        if quanta != [self.quanta] * 4 + [0, self.quanta, 0]:
+        if quanta != [self.quanta] * 5:
             self.fail("pause", f"PAUSE quanta {quanta}")
+        # no PAUSE with zero quanta: the idle port pays the resume owed with a whole ACK
+        falls = [c for c, v in self.log.xoff if not v]
+        for fall in falls:
+            following = [p for p in packets if p.start > fall and p.kind != "pause"]
+            if not following or following[0].kind != "ack" or following[0].end != "fcs" or not following[0].resume:
+                self.fail("pause", f"no ACK with resume after xoff fell at cycle {fall}")
         for first, second in zip(pauses[:3], pauses[1:4]):
             interval = second.start - first.start
             if not self.repeat <= interval <= self.repeat + 800:

@@ -26,7 +26,8 @@ the checker over it for every `tests/cases/pair_*.stim`.
 The model follows the receive rules, NAK and go-back-N replay, the replay
 and NAK timers, ring admission per class (1,024 words, 128 frames), the
 ingress queues with their PAUSE threshold (640 words) and resume level (512
-words), refusal for room with `noroom` NAKs, PAUSE in both directions, the
+words), refusal for room with `noroom` NAKs, PAUSE and the tag's `resume`
+bit in both directions, the
 transmit merge with the 60-byte, 64-byte and 4-byte rules and the
 continuation buffering rule, stomp acceptance and propagation, control
 frames cut short by data, and resync with INIT, epoch and echo.
@@ -85,6 +86,13 @@ frame whose first fragment carries 60 bytes hits that fragment's mCRC.
   the partner transmitter reads them.
 * PAUSE frames carry source address 00:00:00:00:00:0n (the `MAC_LO` and
   `MAC_HI` reset values plus the port) and an FCS over tag and PAUSE frame.
+* A port sets `resume` in its tags while its PAUSE state is off, as the card
+  does, and owes a resume only when a PAUSE started in the last period of
+  the state. The resume ACK is cut for data like any standalone ACK.
+* The merge closes a fragment where its data are missing when it needs
+  them. The card also closes one where its bulk buffer has just caught up
+  with its input, which depends on cycle timing that the model does not
+  have, so the two can place such a cut differently.
 
 ## Trace lines the model writes
 

@@ -18,6 +18,8 @@ Nothing in the RTL or the bench was changed for them.
 |---|---|---|
 | bridge (`beab6a9`) | passes, every port at 100.00% of the line, worst latency 526.0 ns | fails: `latency_600` behind a zero-quanta PAUSE (run 1), `tx_underrun` after an upstream NAK cut (run 2) |
 | switch card A with bridge card B (`85cb722`) | passes, every port at 100.00% of the line, worst latency not excused 494.0 ns | fails: six `latency_600` behind zero-quanta PAUSE frames, one `tx_underrun` after an upstream NAK cut |
+| bridge (`e898e8f` with the transmit MAC fixes) | passes, every port at 100.00% of the line, worst latency 526.0 ns | passes, every frame delivered once, worst latency not excused 446.0 ns |
+| switch card A with bridge card B (`e898e8f` with the fixes) | passes, every port at 100.00% of the line, worst latency not excused 478.0 ns | passes, every frame delivered once, worst latency not excused 550.0 ns |
 
 ## Stimulus
 
@@ -236,6 +238,107 @@ frames sent again).
 | Verilator build of the cards | 184 s |
 | Clean case, simulation | 1,157 s |
 | Errored case, simulation | 1,256 s |
+
+## After the transmit MAC fixes
+
+Both failures of the errored runs came from the transmit MAC, and both are
+fixed in rtl/mac. The runs in this section were made with
+`make rates RATES_IMAGE=bridge|switch BUILD=build/s4h2 RATES_JOBS=2` on a
+private copy of the tree at commit `e898e8f` with the two fixes (run A of
+the bridge used commit `e937ade` and an earlier version of the first fix).
+
+### Underrun after an upstream NAK cut
+
+Card B forwarded A.4's frame as one mPacket with a backlog of about 420 ns,
+because B.4 was still busy when the frame arrived. A.4 cut the frame for its
+NAK, which costs its link 56 byte times (mCRC, gap, NAK, gap and the
+continuation's header). B.4 never ran dry in that gap, so it did not close
+its fragment, but the gap used up its backlog, and from then on it sent each
+word in the slot in which the word arrived. The receive MAC holds the last
+word of a frame for its FCS verdict, and a 3-byte last word takes two more
+cycles to fold into the CRC. B.4's FCS was then due before it was ready,
+and the serializer ran empty (bridge, commit `e937ade`, the same lines as run 2 above):
+
+    785132400 wire A.4 data class=bulk seq=105 len=1343 ... frag=first end=mcrc bytes=800
+    785388400 wire A.4 ctrl type=nak class=express seq=12 ... end=fcs
+    789956400 wire A.4 data class=bulk seq=105 len=1343 ... frag=last end=fcs bytes=547
+    790294400 assert tx_underrun tb_top.card_b.g_port[4].u_io.u_rgmii_tx.tb_watch ran empty inside an mPacket
+
+The merge now closes a bulk fragment at a legal point once its input has
+paused for 8 cycles in that fragment and it has taken a word at a legal point
+with at most one more word in its buffer. It then buffers 60 bytes again
+under the continuation rule. The short case `tb_nak_cut_backlog` is the A.0
+to B.4 pair of the errored stimulus up to that frame (840 us). It failed on
+the committed RTL with the lines above and passes with the fix, where B.4
+cuts the frame where A.4 did:
+
+    785956400 wire B.4 data class=bulk seq=106 len=1343 ... frag=first end=mcrc bytes=800
+    790780400 wire B.4 data class=bulk seq=106 len=1343 ... frag=last end=fcs bytes=547
+
+The first version of the fix closed only where the buffer had been empty in
+the slot or the cycle before. Run A below shows that it missed the same fault
+with one word left in hand: A.6 cut B.6's frame after 92 bytes, B.6's
+backlog covered the gap but for one word, and B.6 underran at the end of the
+frame (and A.2 did the same at 3,122 us). A run of the A.2 to B.6 pair alone
+up to 2,568 us showed B.6 cutting at 92 bytes with the final rule. That run
+takes about four minutes, too long for `make test-tb`, so it is not a case.
+
+### Latency behind a PAUSE with zero quanta
+
+A port ended a pause with a PAUSE of zero quanta once both its ingress queues
+had drained. That frame takes 92 byte times with its gap and cannot be cut,
+so a data frame arriving just behind it waited up to 736 ns while no queue
+was above its threshold. Ports now end a pause with the `resume` bit (tag
+bit 30), carried by any frame and, on an idle output, by a standalone ACK
+that is cut for data like any other. No PAUSE with zero quanta is sent, and
+the wire model fails any that appears (`pause_zero`).
+
+### Results
+
+| Run | RTL | Clean | Errored | Worst latency not excused, errored | PAUSE frames, errored |
+|---|---|---|---|---|---|
+| bridge run 1 (before) | `beab6a9` | passes | fails, one `latency_600` (726 ns) | 726.0 ns | 412 |
+| bridge run 2 (before) | `beab6a9` | passes | fails, `tx_underrun` at B.4 and B.6 | not recorded | 410 |
+| switch (before) | `85cb722` | passes | fails, six `latency_600` (612.4 to 822.0 ns), one `tx_underrun` at B.6 | 822.0 ns | not recorded |
+| bridge run A | `e937ade`, first fix 1, fix 2 | passes | fails, `tx_underrun` at B.6 (2,566 us) and A.2 (3,122 us) | 510.0 ns | 201 |
+| bridge run B | `e898e8f`, both fixes | passes | passes | 446.0 ns | 203 |
+| switch | `e898e8f`, both fixes | passes | passes | 550.0 ns | 416 |
+
+Run B of the bridge ended with these lines:
+
+    rate_report: rate_bridge_ber, 79054 trace lines, 14.909 ms simulated in 1976 s wall
+    flips 202, replays 199, frames sent again 427
+    checker: 282153 passed, 0 failed
+    rate_report: PASS rate_bridge_ber, 0 problems
+    rates bridge: 2 of 2 runs passed
+
+and the switch run with these:
+
+    rate_report: rate_switch_ber, 97107 trace lines, 14.993 ms simulated in 1603 s wall
+    flips 202, replays 201, frames sent again 434
+    checker: 300277 passed, 0 failed
+    rate_report: PASS rate_switch_ber, 0 problems
+    rates switch: 2 of 2 runs passed
+
+Every endpoint of both clean runs offered and received 100.00% of the line.
+In the errored runs every one of the 16,000 frames was delivered once and in
+order, and the endpoints sent at 96.8 to 98.0% of the line under PAUSE. The
+worst latency of the clean runs is unchanged on the bridge (526.0 ns over
+all 32,000 frames, 398.0 ns not excused). On the switch card it is 526.0 ns
+over all frames and 478.0 ns not excused, against 494.0 ns at `85cb722`,
+where the switch's own later changes also differ. The errored runs carry no
+PAUSE with zero quanta, since `pause_zero` would have failed them, so each
+PAUSE frame is a 256-quanta PAUSE or its repeat.
+
+The rates took 35 min (bridge run B) and 32 min (switch) for `make rates`,
+at a load average of 13 to 40.
+
+Not checked: the number of fragments that the new rule adds. The errored
+bridge run has 2,839 first fragments on the 16 card outputs (158 to 192 an
+output), most of them express frames that preempt a bulk frame behind a
+backlog, and no earlier run counted them. The clean runs have none. The
+second mode of the underrun (one word in hand) is covered only by these rate
+runs, not by a case of `make test-tb`.
 
 ## Run time
 

@@ -39,7 +39,7 @@ Against the specification's latency budget, the tag word read in cycle *n* gives
 | mPacket ends inside its tag, or a data tag with nothing after it | no header | `rx_runts` |
 | control frame with a bad FCS, the wrong size or fewer than 4 bytes after its tag | no `rx_ctrl_valid` | `rx_runts` |
 
-`bad` is set on the last word for status 1 and 2. A PAUSE is accepted (`pause_valid`) when its tag has type 4 and length 64, the frame is 72 bytes after the SMD, its FCS passes, and it carries DA 01-80-C2-00-00-01, EtherType 0x8808 and opcode 0x0001. The quanta are bytes 16 and 17 of the frame, most significant first. A type 4 tag with another opcode still gives `rx_ctrl_valid`, so its acks are used.
+`bad` is set on the last word for status 1 and 2. A PAUSE is accepted (`pause_valid`) when its tag has type 4 and length 64, the frame is 72 bytes after the SMD, its FCS passes, and it carries DA 01-80-C2-00-00-01, EtherType 0x8808 and opcode 0x0001. The quanta are bytes 16 and 17 of the frame, most significant first. A type 4 tag with another opcode still gives `rx_ctrl_valid`, so its acks are used. A tag with bit 30 (`resume`) set gives `pause_valid` with quanta 0 where its acks are taken: with `rx_tag_valid` for a data tag, with `rx_ctrl_valid` for an ACK, NAK or INIT. The bit of a PAUSE tag is ignored.
 
 ### Rules decided here
 

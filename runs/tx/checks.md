@@ -137,6 +137,41 @@ The `frame_coming` input was added without changing what the transmit path does 
 
 The bridge image ties `frame_coming` to zero and leaves the DA marker unconnected. `make test-tb BUILD=build/h15 TB_JOBS=4 TB_CASE_LIMIT=900` was run on two copies of one working tree, one with the marker, the tap, the fabric pulse and this transmit path (and the port and top wiring for them), and one with those files as committed. Both ended with `test-tb: 31 passed, 0 failed, 4 known misses`, the summary lines of all 35 cases were the same apart from wall time, and all 35 traces were byte for byte the same (`cmp`). The bridge's behaviour and cycle timing are therefore unchanged on these cases.
 
+## Caught-up close and the resume bit
+
+Two changes followed the errored rate runs. The merge now closes a bulk fragment that has caught up with its input after an upstream cut (fault 1 below), and tags carry the `resume` bit in place of the PAUSE with zero quanta (fault 2).
+
+Fault 1 is not reached by the unit tests, whose sources never pause inside a bulk frame that runs with one word in hand. A first version of the rule, which closed only where the buffer had run empty, broke `sizes` when it was widened to one word in hand without the input pause, because the line-rate source of the unit test keeps only one word in the buffer (`[preemption] bulk 4010 closed at cycle 1780 with data in hand and nothing waiting`). The rule is covered by the two-card case `tb_nak_cut_backlog`, which failed on the RTL before the change:
+
+    790294400 assert tx_underrun tb_top.card_b.g_port[4].u_io.u_rgmii_tx.tb_watch ran empty inside an mPacket
+    790300400 assert tx_bad_end B.4 bulk seq 106
+
+and passes with it (`python3 tools/run_tb.py --build build/tb tests/cases/tb_nak_cut_backlog.stim`, 243 frames sent and delivered, 0 asserts). B.4 now sends that frame as a first fragment of 800 bytes, cut where its input was cut, and a last fragment of 547 bytes.
+
+For fault 2 the checker (tb/unit/tx/check_wire.py) gained two rules:
+
+* every tag but a PAUSE tag carries `resume` equal to `!xoff` in one of the three cycles before its first tag word reached the serializer, and a PAUSE tag carries it clear;
+* in `pause_tx`, after each fall of `xoff` the first frame that is not a PAUSE is a whole ACK with `resume` set, and every PAUSE has 256 quanta.
+
+`control` expects a resume ACK where it expected a PAUSE with zero quanta before, and `pause_received` counts only pulses with nonzero quanta. Each new rule was seen to fail on one planted change of tx_path.v, `make test-tx-unit BUILD=/tmp/s4h2_mut1` and `/tmp/s4h2_mut2` on a copy of the tree:
+
+| Planted change | What the stage printed |
+|---|---|
+| `resume = 1'b1` | `[resume] tag at cycle 266 has resume 1, xoff was 1` |
+| owed resume cleared whenever `xoff` is low | `[pause] no ACK with resume after xoff fell at cycle 3010` |
+
+With both changes `make test-tx-unit` passes 12 of 12 tests and 25 of 25 checker self-tests, and `make tx-mutants BUILD=build/s4h2` catches 29 of 29 planted bugs once the original line of `coming_no_ack_hold` follows the new `ack_ready`.
+
+The two-card bench checks the new rules at the pins. The wire monitor fails a PAUSE with zero quanta (`pause_zero`) and a PAUSE tag with `resume` set (`pause_resume`) on any link, inside reset and clock-stop windows too, because neither is ever legal. It also ends the pause that it books for a port (`paused_until`, used by the latency check) when a tag with `resume` reaches that port intact. An endpoint ends its own pause on such a tag, sets the bit in its tags except while its own PAUSE holds the peer, turns a stimulus PAUSE with zero quanta into a resume, and fails a data frame that its peer started more than 400 ns after our PAUSE arrived and before it ran out or was resumed (`paused_start`). Three planted faults of the endpoints were caught by `make test-tb-harness BUILD=build TB_JOBS=4` with these rows added to `TB_HARNESS_PLANTS`:
+
+| Plant | What the bench printed |
+|---|---|
+| `plant_pause_zero`, the old PAUSE with zero quanta | `CAUGHT tb_harness_stall+plant_pause_zero: 80646000 assert pause_zero B.0 PAUSE with zero quanta` |
+| `plant_resume_any`, every good tag taken as a resume | `CAUGHT tb_harness_stall+plant_resume_any: 22320000 assert paused_start B.4 express seq 5 started 1548 ns into our PAUSE` |
+| `plant_pause_resume`, `resume` set in the PAUSE tag | `CAUGHT tb_harness_stall+plant_pause_resume: 20646000 assert pause_resume B.0 PAUSE tag with resume set` |
+
+The first try of `plant_pause_zero` was missed, because `pause_zero` was then an ordinary transmit check and `tb_harness_stall` stops a clock at 30 us, which makes both cards quiet until 250 us. Both PAUSE checks now ignore the quiet windows.
+
 ## Not checked
 
 * `ser_ready` low. The serializer model keeps it high except when its FIFO fills, which pacing never causes, so backpressure from the serializer has not been exercised.
@@ -146,4 +181,7 @@ The bridge image ties `frame_coming` to zero and leaves the DA marker unconnecte
 * The generator and CRCs are our own (`zlib` and a CRC-8 loop). The reference model `llr` was not used, because it was not there when the tests were written. Its mCRC convention is the same as ours.
 * No four-state X run, no line coverage, no Verilator run of these tests, no netlist simulation.
 * A pulse during an INIT or a PAUSE, a pulse during a bulk frame, and two pulses inside one hold are not driven. A pulse that arrives in the same cycle as a data frame is not driven either.
-* Out-of-context timing (`make tx-ooc`) was not run again after `frame_coming` was added.
+* Out-of-context timing (`make tx-ooc`) was not run again after `frame_coming` was added, nor after the caught-up close and the resume bit.
+* No unit test drives a cut resume ACK, a PAUSE dropped because `xoff` fell before it started, or a bulk output that catches up with its input.
+* No check fails a card that stays paused after a tag with `resume` reached it. A receive MAC that ignored the bit would only delay frames, by up to 131 us, and only the latency check and the rate figures would show it. The receive unit tests (tb/unit/rx) send no tag with the bit set.
+* The bit itself follows `xoff`, the hysteresis state of the queues, so it is also set while a queue climbs from the resume level to its threshold. No check compares it with the queue levels.

@@ -42,11 +42,12 @@ The n + 2 case only happens in the cycle right after the last gap word, when the
 * Start order on an idle transmitter: NAK, INIT, PAUSE, express data, bulk continuation, new bulk frame, standalone ACK. The spec does not order NAK against INIT, and we put NAK first.
 * NAK, INIT and express data close an open bulk fragment with an mCRC at the next legal point. That is a word boundary with at least 60 bytes in the fragment (tag included in the first) and at least 64 bytes of the frame left, FCS included. PAUSE never cuts a fragment. It goes at the next mPacket boundary, which may lie between two fragments of an open bulk frame.
 * A continuation starts when the buffer holds 15 words or the rest of the frame. Its SMD-C carries the frame count of its frame, and the frag count runs 0, 1, 2, 3, 0 from the first continuation on.
-* The data of a frame can run dry when the credit is due and no word is there. For bulk data at a legal point we close the fragment with an mCRC there. Anywhere else, in either class, we close the frame at once with the stomp code, raise `waiting_for_last` for that cycle, and read and drop the rest of the frame. `stall_stomps` and `tx_stomped` are counted. Requeueing under a new number is left to the replay engine.
+* Bulk data count as dry at a legal point when the buffer is empty in the slot, and we then close the fragment with an mCRC. We also close at a legal point once the input of the fragment has been idle for 8 cycles and the last word was taken at a legal point with at most one word left in the buffer. That is an output that has caught up with its input after an upstream cut used up its backlog. It sends each word about as it arrives, and it would not have the last word in time when the receive MAC holds it back for its FCS verdict (`tb_nak_cut_backlog`). Elsewhere the data of a frame run dry when the credit is due and no word is there. In either class we then close the frame at once with the stomp code, raise `waiting_for_last` for that cycle, and read and drop the rest of the frame. `stall_stomps` and `tx_stomped` are counted. Requeueing under a new number is left to the replay engine.
 * A standalone ACK, NAK or INIT is cut when a data frame becomes startable that was not startable when the control frame began. The gap is loaded in place of the next control byte, and that data frame goes next, ahead of any NAK, INIT or PAUSE. The cut NAK or INIT stays requested, and `nak_sent` or `init_sent` pulses only when a whole frame has been handed over. PAUSE is never cut.
 * Acks are owed while `ack_express` or `ack_bulk` differ from the last values written into a tag. For a control frame those values count as sent only when the frame went out whole.
-* The PAUSE frame is 80 bytes: preamble, SMD-E, a tag of type 4 with length 64, then DA 01-80-C2-00-00-01, SA from `mac_address` with `PORT` added to byte 5, 0x8808, opcode 0x0001, quanta (high byte first), 42 zero bytes and the FCS. Like every FCS on our links, it covers the tag too. A rising `xoff` asks for quanta `PAUSE_QUANTA` (256), which is repeated every `PAUSE_REPEAT_CYCLES` (4000) while `xoff` stays high. A falling `xoff` asks for quanta 0.
-* A received PAUSE (`pause_valid`) blocks the start of new data frames of both classes for quanta x `PAUSE_QUANTUM_CYCLES` (32) cycles, counted from the cycle after `pause_valid`. A new PAUSE replaces the time left, and quanta 0 releases at once. Continuations of an open bulk frame are still sent.
+* Tag bit 30 (`resume`) is `!xoff` in every tag except the PAUSE tag, where it is zero. When `xoff` falls after a PAUSE started in its high period, a resume is owed. It is paid by a data tag as it leaves or by a control frame that went out whole with the bit set, and until then it asks for a standalone ACK like owed acks do. A rise of `xoff` clears it.
+* The PAUSE frame is 80 bytes: preamble, SMD-E, a tag of type 4 with length 64, then DA 01-80-C2-00-00-01, SA from `mac_address` with `PORT` added to byte 5, 0x8808, opcode 0x0001, quanta (high byte first), 42 zero bytes and the FCS. Like every FCS on our links, it covers the tag too. A rising `xoff` asks for quanta `PAUSE_QUANTA` (256), which is repeated every `PAUSE_REPEAT_CYCLES` (4000) while `xoff` stays high. A falling `xoff` drops a PAUSE that has not started, and no PAUSE with quanta 0 is ever sent.
+* A received PAUSE (`pause_valid`) blocks the start of new data frames of both classes for quanta x `PAUSE_QUANTUM_CYCLES` (32) cycles, counted from the cycle after `pause_valid`. A new PAUSE replaces the time left, and quanta 0 releases at once. `mac_rx` also raises `pause_valid` with quanta 0 for every tag with `resume` that it takes, so a resume releases the same way. `pause_received` counts only pulses with nonzero quanta. Continuations of an open bulk frame are still sent.
 * In reset, `tx_express_ready`, `tx_bulk_ready` and `ser_valid` are low. A frame that was offered in the last reset cycle is taken in the first cycle after it.
 
 ## Decided against the written rules
