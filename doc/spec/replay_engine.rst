@@ -129,8 +129,8 @@ equals it, and 0x37 ^ 0x03 = 0x34 is the column of low bit 2, so bit 2 of
 the high half (bit 34) is flipped back.
 
 Each class also has an output buffer between the fabric and the transmit
-merge, one block RAM of 512 x 36 behind a LUT RAM FIFO of 8 x 37. It is
-described under *Output buffer* below.
+merge, in the switch one block RAM of 512 x 36 behind a LUT RAM FIFO of
+8 x 37. It is described under *Output buffer* below.
 
 The sequence-to-address table is one block RAM of 256 x 22, entries 0 to
 127 for bulk and 128 to 255 for express, indexed by the low 7 bits of the
@@ -230,6 +230,13 @@ the word. An output whose line stops (an express frame preempts its bulk
 frame for up to 12 us, a PAUSE holds it, or it is finishing a fragment)
 must therefore keep taking words at the core rate, or the other copies run
 dry and are stomped. So each class buffers a whole frame.
+
+The bridge has no flood copies, because every output takes the frames of
+one input, and an output that stops simply holds that input. Its replay
+classes keep the 8 x 37 front alone (``OUTPUT_BLOCK_RAM`` off, set from the
+port's ``COPIES``), take a header with at most 6 words held and a data word
+with at most 7, as before the buffer was added, and use no block RAM for
+it. This saves about 2,400 logic cells and 16 DP16KD in the bridge.
 
 The buffer has room for 520 stream words. Its front is the 8 x 37 LUT RAM
 FIFO that the transmit stream reads, and behind it is a block RAM of

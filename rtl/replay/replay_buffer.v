@@ -6,7 +6,9 @@
 // back into the front in order as it drains, one a cycle. The block RAM has
 // no room for the first bit, so a word coming back is a header exactly when
 // the word written into the front before it was a last word.
-module replay_buffer (
+module replay_buffer #(
+    parameter BLOCK_RAM = 1'b1
+) (
     input  wire        clk,
     input  wire        rst,
 
@@ -41,10 +43,12 @@ module replay_buffer (
 
     // A word in flight from the block RAM counts as spilled, so a push in that
     // cycle queues behind it instead of overtaking it.
-    wire back_empty   = back_read == back_write;
+    // Without the block RAM the class keeps the buffer to the front's eight
+    // words, and a push that would spill is an error.
+    wire back_empty   = !BLOCK_RAM || back_read == back_write;
     wire spilled      = !back_empty || refill;
     wire push_front   = push && !spilled && front_count != FRONT_WORDS;
-    wire push_back    = push && !push_front;
+    wire push_back    = BLOCK_RAM && push && !push_front;
     wire refill_issue = !back_empty && ({1'b0, front_count} + {4'd0, refill}) < {1'b0, FRONT_WORDS};
 
     wire        front_write_enable = push_front || refill;
@@ -125,6 +129,10 @@ module replay_buffer (
         if (!rst && push_back && back_write == {!back_read[9], back_read[8:0]}) begin
             buffer_errors <= buffer_errors + 1;
             $display("%t replay_buffer assertion: %m wrote the block RAM word that it holds or reads", $time);
+        end
+        if (!rst && !BLOCK_RAM && push && !push_front) begin
+            buffer_errors <= buffer_errors + 1;
+            $display("%t replay_buffer assertion: %m pushed into a full front with no block RAM", $time);
         end
         if (!rst && pop && !valid) begin
             buffer_errors <= buffer_errors + 1;

@@ -11,7 +11,8 @@
 module replay_class #(
     parameter EXPRESS        = 1'b0,
     parameter REPLAY_TIMEOUT = 4000,
-    parameter DROP_IN_RESYNC = 1'b1
+    parameter DROP_IN_RESYNC = 1'b1,
+    parameter OUTPUT_BLOCK_RAM = 1'b1
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -127,7 +128,7 @@ module replay_class #(
     wire       pop = tx_valid && tx_ready;
     reg  [1:0] frames_held;
 
-    replay_buffer buffer (
+    replay_buffer #(.BLOCK_RAM(OUTPUT_BLOCK_RAM)) buffer (
         .clk(clk), .rst(rst),
         .push(push), .push_word(push_word),
         .valid(tx_valid), .pop(pop), .head({tx_bad, tx_bytes, tx_last, tx_first, tx_data}),
@@ -141,9 +142,13 @@ module replay_class #(
     // most 518 are held. The front and the word in flight hold at least 7
     // once the block RAM is in use, so a push never writes the block RAM word
     // that is being read, which the block RAM does not resolve.
-    wire buffer_open  = (fill <= 10'd136) && (frames_held <= 2'd1);
+    //
+    // Without the block RAM (the bridge, where each output has one input)
+    // the buffer is the eight-word front alone, and a header needs two
+    // free words.
+    wire buffer_open  = OUTPUT_BLOCK_RAM ? (fill <= 10'd136) && (frames_held <= 2'd1) : fill <= 10'd6;
     wire buffer_early = (fill <= 10'd128) && (frames_held <= 2'd1);
-    wire buffer_space = fill <= 10'd518;
+    wire buffer_space = OUTPUT_BLOCK_RAM ? fill <= 10'd518 : fill <= 10'd7;
     wire replay_space = fill <= 10'd6;
 
     // ring region

@@ -13,7 +13,8 @@ module replay_engine #(
     parameter DROP_IN_RESYNC = 1'b1,
     parameter NAK_TIMEOUT    = 2000,
     parameter REPLAY_TIMEOUT = 4000,
-    parameter INIT_PERIOD    = 1000
+    parameter INIT_PERIOD    = 1000,
+    parameter OUTPUT_BLOCK_RAM = 1'b1
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -271,7 +272,8 @@ module replay_engine #(
     wire       bulk_sending;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    replay_class #(.EXPRESS(1'b1), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC)) express_class (
+    replay_class #(.EXPRESS(1'b1), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC),
+                  .OUTPUT_BLOCK_RAM(OUTPUT_BLOCK_RAM)) express_class (
         .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(1'b0),
         .fab_valid(fab_express_valid && !express_take_held), .fab_ready(express_fabric_ready),
         .fab_data(fab_express_data), .fab_first(fab_express_first),
@@ -294,7 +296,8 @@ module replay_engine #(
         .inc_dropped_in_resync(inc_dropped_in_resync[1]), .timeout_resync(express_timeout_resync)
     );
 
-    replay_class #(.EXPRESS(1'b0), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC)) bulk_class (
+    replay_class #(.EXPRESS(1'b0), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC),
+                  .OUTPUT_BLOCK_RAM(OUTPUT_BLOCK_RAM)) bulk_class (
         .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(express_sending),
         .fab_valid(fab_bulk_valid && !bulk_take_held), .fab_ready(bulk_fabric_ready),
         .fab_data(fab_bulk_data), .fab_first(fab_bulk_first),

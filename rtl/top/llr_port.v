@@ -265,7 +265,8 @@ module llr_port #(
     wire [1:0]  count_dropped_in_resync;
 
     replay_engine #(
-        .DROP_IN_RESYNC (DROP_IN_RESYNC)
+        .DROP_IN_RESYNC   (DROP_IN_RESYNC),
+        .OUTPUT_BLOCK_RAM (COPIES != 0)
     ) u_replay (
         .clk                    (clk),
         .rst                    (rst),
