@@ -315,7 +315,7 @@ between them. Streams follow the frame stream rules above.
      - either queue holds more than its PAUSE threshold
    * - ``pause_quanta[15:0]``, ``pause_valid``
      - receive MAC, transmit merge
-     - an accepted PAUSE frame's quanta
+     - an accepted PAUSE frame's quanta, or 0 for a tag with ``resume`` set, at the point where the tag's acks are taken
    * - fabric ``express`` and ``bulk`` streams
      - fabric, replay engine
      - frames for this output; the header word is taken only when the ring region has room for the whole frame
@@ -629,7 +629,7 @@ reads.
      - PAUSE frames started
    * - 17
      - ``pause_received``
-     - PAUSE frames accepted
+     - PAUSE frames accepted with nonzero quanta
    * - 18
      - ``resyncs``
      - entries into resync
@@ -874,7 +874,7 @@ Stimulus file (``.stim``)
    * - ``reset A core at_us=T for_us=D``
      - reset one domain of a card: ``core``, ``rx0`` to ``rx7``, ``host``, or ``pll`` (loss of lock)
    * - ``pause B.4 at_us=T quanta=Q``
-     - the endpoint on B.4 sends PAUSE with Q quanta
+     - the endpoint on B.4 sends PAUSE with Q quanta; Q = 0 sends no PAUSE, and the endpoint's next tag carries ``resume`` instead (a standalone ACK if it is idle)
    * - ``image switch``, ``image A=switch B=bridge``
      - both cards carry the switch image, or each card the image named for it
    * - ``disable A.5``

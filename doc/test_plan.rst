@@ -343,6 +343,10 @@ every transmitter and the loss, order and content rules at every endpoint.
      - B.4 pauses its port for 160 us under line-rate bulk, PAUSE spreads back to A.0
      - PAUSE stops both classes, nothing lost
      - passes
+   * - ``tb_nak_cut_backlog``
+     - the A.0 to B.4 pair of the errored bridge rate case up to 840 us: A.4 cuts a bulk frame for its own NAK while B.4 forwards it with a backlog of about 420 ns
+     - no ``tx_underrun``; B.4 closes its fragment where A.4 cut, nothing lost
+     - passes
    * - ``tb_flip_fields``
      - one flip each in tag type, class, seq, length, acks, tag CRC, DA, payload and FCS on A.4, and in two control frames from B.0
      - a dropped tag is recovered by NAK or timer, a failed FCS is stomped downstream and replayed
