@@ -202,6 +202,34 @@ module tb_learn_watch (
   end
 endmodule
 
+// Most words held in each ingress queue after time zero, words reserved for
+// admitted frames included, printed when the run ends
+module tb_queue_watch (
+  input logic        clk,
+  input logic        rst,
+  input logic [10:0] free_express,
+  input logic [10:0] free_bulk,
+  input logic [2:0]  port
+);
+  import tb_pkg::*;
+
+  localparam int DEPTH = 1536;
+
+  int card;
+  int most_express = 0;
+  int most_bulk = 0;
+
+  initial card = card_of($sformatf("%m"));
+
+  always @(posedge clk)
+    if (!rst && started) begin
+      if (DEPTH - int'(free_express) > most_express) most_express = DEPTH - int'(free_express);
+      if (DEPTH - int'(free_bulk) > most_bulk) most_bulk = DEPTH - int'(free_bulk);
+    end
+
+  final $display("queue depth %s express=%0d bulk=%0d", port_name(card * 8 + port), most_express, most_bulk);
+endmodule
+
 bind address_table tb_learn_watch tb_learns (.clk(clk), .rst(rst), .learn_valid(learn_valid), .learn_sa(learn_sa),
                                              .lookup_valid(lookup_valid), .op_done(op_done),
                                              .engine_write(engine_write), .op_kind(op_kind), .op_port(op_port));
@@ -211,3 +239,5 @@ bind host_regs tb_reg_watch tb_watch (.clk(clk), .rst(rst), .read(reg_read), .rv
 bind tx_path tb_tx_watch tb_watch (.clk(clk), .rst(rst), .waiting(waiting_for_last), .xoff(xoff), .port(PORT));
 bind rgmii_tx tb_underrun_watch tb_watch (.clk(tx_clk), .rst(tx_reset), .have_word(have_word), .load(load),
                                           .kind(head[35:34]), .underruns(underruns));
+bind llr_port tb_queue_watch tb_queues (.clk(clk), .rst(rst), .free_express(queue_free_express),
+                                        .free_bulk(queue_free_bulk), .port(PORT));
