@@ -9,12 +9,43 @@ to `pnr-seed4.md`, the crossing and hold reports `crossings-seed1.txt` to
 between `core_clk` and `tx_clk`, and the least-slack hold paths), and
 `placement.png` is seed 1 with its cells coloured by unit (made with
 `tools/placement_png.py --routed` from the routed netlist). They come from
-the netlist of the RTL at commit `f9c2a80`, placed with the shell
-floorplan (`flow/floorplan.py`), and were written by `make record-bridge`.
-The bridge RTL has not changed since that commit up to the commit that
-last changed this record.
+the netlist of the RTL at commit `437e93d`, placed with the shell
+floorplan (`flow/floorplan.py`), and were written by `make record-bridge`
+on a worktree of that commit.
 
-## Current result
+## Current result (`437e93d`)
+
+The RTL gained the transmit MAC's resume bit and caught-up close, and the
+replay classes' timer rule, since the result of `f9c2a80` below. Seeds 1
+and 2 meet every clock and ecppack packed their bitstreams. Seeds 3 and 4
+miss `core_clk`, by 0.10 and 5.47 MHz. Hold between `core_clk` and
+`tx_clk` is met on all 706 paths of every seed (worst 0.62 ns), nextpnr
+reports no hold violation inside any clock, and all 94 crossings are
+within their bounds on every seed.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 62.5 | 63.17 | 64.71 | 62.40 (missed) | 57.03 (missed) |
+| `tx_clk` | 125 | 194.40 | 160.93 | 161.89 | 182.78 |
+| worst `rgmii_rxc` | 125 | 152.16 | 151.24 | 154.44 | 149.63 |
+| `usb_clk` | 60 | 182.88 | 194.14 | 196.73 | 191.31 |
+
+Utilization: 58,657 of 83,640 TRELLIS_COMB (70%), 28,226 flip-flops, 136
+of 208 DP16KD. The worst `core_clk` path of seed 4 starts at the read
+pointer of a replay class's output FIFO, passes the replay engine's head
+gate and the transmit merge's start decision (after a cut, NAK, ACK, bulk
+start) and ends in the FIFO's fill counter through its carry chain, 17.5
+ns with 76% routing. The same loop (buffer head, merge decision, buffer
+pop) limited the bridge before, and the caught-up close and the resume
+added gates to the decision. The path was not reworked in this round.
+
+A first run of the same seeds at `36d051f`, when the bridge still carried
+the switch's block RAM output buffer (60,104 cells, 72%), missed
+`core_clk` on seeds 2 and 4 (59.77 and 62.43 MHz) on the same kind of
+path, and seeds 1 and 3 were stopped before they finished routing. This is
+why the bridge went back to the 8-word FIFO in `437e93d`.
+
+## Result at `f9c2a80`
 
 Every clock is met on all four seeds, and so is hold between `core_clk`
 and `tx_clk`. ecppack packed a bitstream on every seed.

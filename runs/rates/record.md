@@ -18,6 +18,8 @@ Nothing in the RTL or the bench was changed for them.
 |---|---|---|
 | bridge (`beab6a9`) | passes, every port at 100.00% of the line, worst latency 526.0 ns | fails: `latency_600` behind a zero-quanta PAUSE (run 1), `tx_underrun` after an upstream NAK cut (run 2) |
 | switch card A with bridge card B (`85cb722`) | passes, every port at 100.00% of the line, worst latency not excused 494.0 ns | fails: six `latency_600` behind zero-quanta PAUSE frames, one `tx_underrun` after an upstream NAK cut |
+| bridge (`437e93d`, the latest, see the last section) | passes, every port at 100.00% of the line, worst latency 526.0 ns | passes, every frame delivered once, worst latency not excused 446.0 ns |
+| switch card A with bridge card B (`437e93d`) | passes, every port at 100.00% of the line, worst latency 526.0 ns | passes, every frame delivered once, worst latency not excused 550.0 ns |
 | bridge (`e898e8f` with the transmit MAC fixes) | passes, every port at 100.00% of the line, worst latency 526.0 ns | passes, every frame delivered once, worst latency not excused 446.0 ns |
 | switch card A with bridge card B (`e898e8f` with the fixes) | passes, every port at 100.00% of the line, worst latency not excused 478.0 ns | passes, every frame delivered once, worst latency not excused 550.0 ns |
 
@@ -393,3 +395,26 @@ case (`gen_rate_stim.py --frames 100 --prefix trial`).
   their links may be enabled.
 * The cross-input case of the specification's Line rate section is not part
   of `make rates`. Its short version is `tb_sw_r8_cross_input`.
+
+## At `437e93d`
+
+Both images were run again on a worktree of commit `437e93d` (the replay
+classes' output buffer in the switch, their timer rule, the resume bit and
+the caught-up close), with `make rates RATES_IMAGE=bridge BUILD=build/rb`
+and `make rates RATES_IMAGE=switch BUILD=build/rs`, two cases at a time
+each, while four place and route runs and CI shared the machine. All four
+runs pass (`rates bridge: 2 of 2 runs passed`, `rates switch: 2 of 2 runs
+passed`).
+
+| Run | Offered and throughput | Frames | Checker | Worst latency not excused | Max latency |
+|---|---|---|---|---|---|
+| bridge, clean | 100.00% on every port | 16,000 sent, 16,000 delivered | 273,011 passed | 398.0 ns | 526.0 ns |
+| bridge, errored | 97.5% to 97.7% (PAUSE) | 16,000 delivered once; 202 flips, 199 replays, 427 frames sent again | 282,153 passed | 446.0 ns | 22,790 ns (behind replays and PAUSE) |
+| switch card with bridge card, clean | 100.00% on every port | 16,000 sent, 16,000 delivered | 289,375 passed (learn 16,000) | 478.0 ns | 526.0 ns |
+| switch card with bridge card, errored | 97.1% to 97.7% (PAUSE) | 16,000 delivered once; 202 flips, 201 replays, 447 frames sent again | 299,464 passed | 550.0 ns | 23,614 ns (behind replays and PAUSE) |
+
+In the clean switch run the eight paths of the switch card took 460.4 to
+494.0 ns, min to max, with every frame of a path within 16 ns of its
+median. The 606 and 622 ns paths of the run at `85cb722` are gone. The deepest ingress
+queue was still not measured in these runs; the bench's queue monitor was
+added after them.
