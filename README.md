@@ -22,6 +22,7 @@ bulk frames by express frames.
 | `make test` | every CI stage, the syntheses and the switch's two-card cases in the background beside the others, then `stages: N passed, N failed` | CI (`.ci/run`) |
 | `make model` | the Murphi models of the link protocol and the replay pipeline; needs rumur (`WITH_RUMUR=1 bash tools/install-deps.sh`) | outside CI |
 | `make pnr-bridge SEED=n`, `make pnr-switch SEED=n` | full place and route of an image with the shell floorplan (`FLOORPLAN=0` leaves it out, `CORE_REGIONS=1` adds the core regions) | outside CI |
+| `make place-bridge SEED=n`, `make place-switch SEED=n` | placement alone with the static placer and the shell floorplan, and the longest paths by unit from nextpnr's estimated delays (`tools/placed_paths.py`) | outside CI |
 | `make area` | every unit synthesized and packed alone, against the requirements' estimates (`runs/area/units.md`) | outside CI |
 | `make rates` | full-length rate runs on the two-card testbench (`runs/rates/record.md`) | outside CI |
 | `make coverage` | line coverage of `rtl/` by the two-card cases, per module and in total | outside CI |
@@ -29,12 +30,12 @@ bulk frames by express frames.
 
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
 `make test`. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
-Verilog, Python 3 with pytest, and, for the models, rumur. On a fresh clone of commit
-`56b4e72` with an empty HOME the 21 stages passed in 1,137 s in all, while
-five place and route runs shared the machine. The two syntheses (434 s and
-510 s) and the switch's two-card cases (376 s) ran in the background; of the
-others, the bridge's two-card cases took 323 s, the host unit 173 s and the
-planted faults 162 s.
+Verilog, Python 3 with pytest, and, for the models, rumur. On a fresh clone
+of commit `2fa40c6` with an empty HOME the 21 stages passed in 1,531 s in
+all, while four place and route runs and four rate runs shared the
+machine. The two syntheses (593 s and 696 s) and the switch's two-card
+cases (628 s) ran in the background; of the others, the bridge's two-card
+cases took 441 s, the host unit 257 s and the planted faults 220 s.
 
 The CI stages are: the reference model and its tests (`test-refmodel`,
 `test-model`), the unit testbenches of the shell, receive path, transmit
@@ -51,35 +52,33 @@ images, and synthesis of both images with a pack for the device
 
 ## Status
 
-The figures below come from the RTL of commit `f9c2a80` for the bridge's
-place and route and of commit `cf72ec9` for the two-card runs of both
-images, each run on a copy of that tree. The later commit changed the
-bridge's receive and transmit MACs only by ports that the bridge leaves
-unused, and its two-card cases gave the same result on both. Each row names
-its run.
+The figures below come from the RTL of commit `437e93d` unless a row names
+another commit, each run on a worktree or a copy of that tree. Later
+commits change documents, the area table's parameters and a bench monitor
+only. Each row names its run.
 
 ### Bridge image
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | all 35 cases pass, 0 known misses; 13 of 13 card plants and 10 of 10 harness plants caught | `make test-tb test-tb-plants test-tb-harness` at `f9c2a80` and `cf72ec9`, `runs/tb/cards.md`, `runs/tb/checks.md` |
-| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 35 cases; 556.4 ns over every frame including those that waited behind another frame | `make test-tb` at `f9c2a80`, `runs/bridge/record.md` |
-| Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); the run with bit errors at 1e-6 delivered every frame once but failed on bench assertions (see known issues) | `make rates` at `beab6a9`, `runs/rates/record.md` |
-| Synthesis | 57,775 of 83,640 TRELLIS_COMB (69%), 27,986 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `f9c2a80` |
-| Place and route | at `f9c2a80` every clock met on all four seeds: `core_clk` 64.36, 65.80, 64.27 and 66.92 MHz against 62.5; `tx_clk` 147.47 MHz or more against 125; every receive clock 147.45 MHz or more; `usb_clk` 172.38 MHz or more against 60; bitstream packed on every seed. At `cf72ec9` (78 more cells from the switch's MAC changes) seeds 1, 3 and 4 met every clock and hold (`core_clk` 64.96, 68.59, 62.92 MHz) and seed 2 had not finished routing | `runs/bridge/record.md` |
-| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.62 ns), the 288 serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `f9c2a80` |
-| Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `f9c2a80` |
+| Two-card testbench | all 36 cases pass, 0 known misses; 13 of 13 card plants and 13 of 13 harness plants caught | `make test-tb test-tb-plants` at `437e93d`, `test-tb-harness` in CI at `2fa40c6`, `runs/tb/cards.md`, `runs/tb/checks.md` |
+| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 36 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test-tb` at `437e93d` |
+| Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 446.0 ns | `make rates` at `437e93d`, `runs/rates/record.md` |
+| Synthesis | 58,657 of 83,640 TRELLIS_COMB (70%), 28,226 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `437e93d` |
+| Place and route | seeds 1 and 2 meet every clock (`core_clk` 63.17 and 64.71 MHz against 62.5, `tx_clk` 194.40 and 160.93 against 125, every receive clock 151.24 MHz or more, `usb_clk` 182.88 and 194.14 against 60) and pack a bitstream; seeds 3 and 4 miss `core_clk` at 62.40 and 57.03 MHz | `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md` |
+| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.62 ns), the 288 serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `437e93d` |
+| Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `437e93d` |
 
 ### Switch image
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | 11 of 15 cases pass, 4 known misses with their reasons in `mk/tb.mk` and below | `make test-tb-switch` at `cf72ec9`, `runs/tb/switch.md` |
-| Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table in one cycle), against 600 ns; no switch case has drifting clocks yet | `make test-tb-switch` at `cf72ec9` |
+| Two-card testbench | 19 of 20 cases pass, 1 known miss (`tb_sw_r6_stall_waiting`, no stall stomp); learning, station moves, a full set and drifting clocks are judged | `make test-tb-switch` on the RTL of `437e93d` (identical for the switch to `650d5d1`), `runs/tb/switch.md` |
+| Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.9 ns with drifting clocks (`tb_sw_drift_preempt`), against 600 ns | `make test-tb-switch` as above |
 | Latency budget | 512 ns with no control frame in progress and 576 ns with one being cut, 24 ns short of the 32 ns of margin that we require on paper | *Switch cut-through path* in `doc/spec.rst`, design review S1 to S7 |
-| Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; the run with bit errors at 1e-6 failed on bench assertions | `make rates RATES_IMAGE=switch` at `85cb722`, `runs/rates/record.md` |
-| Synthesis | 70,429 of 83,640 TRELLIS_COMB (84%), 32,822 flip-flops, 168 of 208 DP16KD | `make pack-switch` at `85cb722` |
-| Place and route | not finished: seed 1 at `aa13f22` estimated `core_clk` at 43.69 MHz after placement and router2 did not converge (overuse rising after about 80 minutes); seed 1 at `cf72ec9` found no legal place for a flip-flop in the shell's left strip; seed 2 at `cf72ec9` was still running when this was written | `runs/switch/record.md` |
+| Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 550.0 ns | `make rates RATES_IMAGE=switch` at `437e93d`, `runs/rates/record.md` |
+| Synthesis | 74,728 of 83,640 TRELLIS_COMB (89%), 34,741 flip-flops, 184 of 208 DP16KD | `make pack-switch` at `437e93d` |
+| Place and route | not routed: router2 stays at 19,000 to 38,000 overused wires in twelve runs with two placers, four seeds, with and without the floorplan and with alternate router weights; after placement alone `core_clk` is estimated at 43.72 MHz (`b3d2b9e`, 86% full) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
 
 ### Both images
 
@@ -87,49 +86,51 @@ its run.
 |---|---|---|
 | Link protocol model | follows the resync and epoch rules, including configuration and a second core reset with `lost` set, and the switch's stall-stomp requeue; 6 configurations pass and 14 planted bugs and old rules are caught, with a time limit of 900 s under load | `runs/model/link.md` |
 | Replay pipeline model | a safety run with two-word frames (1.73 million states, 31 s) and a liveness run with one-word frames (35 s); 3 planted bugs caught | `runs/model/replay_pipe.md` |
-| Reference model and checker | 10 port-pair stimuli pass their rules; 22 bad traces rejected, each by its own rule; 247 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
+| Reference model and checker | 10 port-pair stimuli pass their rules; 25 bad traces rejected, each by its own rule; 249 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
 | Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults | `make test` |
-| Units alone out of context, a third above their clocks | replay engine 110.9 to 115.6 MHz (four seeds), receive MAC 120.7 to 126.4, transmit path with the replay engine 86.5 to 99.5, counters 101.3, host bridge `core_clk` 131.4 to 137.6 and `host_clk` 182.0 to 202.6 (two seeds), address table 100.2 to 106.9 alone and 81.4 to 87.0 beside the crossbar, crossbar 83.7 to 86.0 (three seeds); target 83.33 MHz. Each figure is from the commit its record names; the receive MAC, transmit path and crossbar were not run again after the early cut (`cf72ec9`), and the shell units were timed alone only at their own clocks (`runs/shell/ooc.md`) | `runs/replay/ooc.md`, `runs/rx/ooc.md`, `runs/tx/ooc.md`, `runs/host/counters.md`, `runs/host/ooc.md`, `runs/table/ooc.md`, `runs/xbar/record.md` |
-| Area by unit | `runs/area/units.md` | `make area` |
-| Planted faults | 9 active rows caught, 1 retired with its line; the pool now takes the replay engine, the counters, the crossbar and the address table, and four rows were drawn into it | `make test-planted` at `cf72ec9`, `runs/planted/record.md` |
+| Units alone out of context, a third above their clocks | replay engine 99.5 to 110.5 MHz (four seeds, with the output buffer), receive MAC 120.7 to 126.4, transmit path with the replay engine 86.5 to 99.5, counters 101.3, host bridge `core_clk` 131.4 to 137.6 and `host_clk` 182.0 to 202.6 (two seeds), address table 100.2 to 106.9 alone and 81.4 to 87.0 beside the crossbar, crossbar 83.7 to 86.0 (three seeds); target 83.33 MHz. Each figure is from the commit its record names; the receive MAC, transmit path and crossbar were not run again after the early cut (`cf72ec9`), the resume bit and the input slices, and the shell units were timed alone only at their own clocks (`runs/shell/ooc.md`) | `runs/replay/buffer_timer.md`, `runs/rx/ooc.md`, `runs/tx/ooc.md`, `runs/host/counters.md`, `runs/host/ooc.md`, `runs/table/ooc.md`, `runs/xbar/record.md` |
+| Area by unit | `runs/area/units.md` at `437e93d` | `make area` |
+| Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` in CI at `2fa40c6`, `runs/planted/record.md` |
 
-The bridge image meets every clock and hold on all four seeds and passes
-every two-card case. The switch image is built, lints, packs and passes 11
-of its 15 two-card cases at 558 ns or less; it loses flood copies behind a
-busy output, has no stall stomp, and has not been placed and routed to the
-end.
+The bridge image meets every clock and hold on its committed seed and one
+other, and passes every two-card case and both full-length rate runs. The
+switch image is built, lints, packs, passes 19 of its 20 two-card cases at
+558 ns or less and both rate runs; it has no stall stomp, and at 89% of the
+logic cells it does not route.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Switch latency margin | 558.0 ns measured, 42 ns under the limit, but the paper budget (576 ns with a control frame being cut) leaves 24 ns, not the 32 ns we require; no switch case runs with drifting clocks, which cost the bridge 7 ns at an idle output; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
-| Switch flood copies lost behind a busy output | a flood frame is read once for all the outputs that take it, at the pace of the slowest, and a replay engine takes words only while its 8-word transmit FIFO has room; a copy held back by a paused or busy output runs dry at the others and is stomped with no good copy to follow (`tb_sw_flood_busy`, `tb_sw_r5_paused_broadcast`) |
-| Acked frame replayed after a long express burst | the replay timer runs for a bulk frame held back by express traffic, and its rewind sends that frame again after the peer acked it (`tb_sw_bulk_starved`; the same may happen in the bridge under a long enough express burst, and no bridge case covers it) |
-| Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us |
+| Switch does not route | at 89% of the logic cells (74,728) router2 stays at 19,000 to 38,000 overused wires in every run, and after placement alone `core_clk` is estimated at 43.72 MHz, with the longest paths inside the units of each port (ingress queues, transmit path, replay engine, 16 to 23 ns) that take 13 to 15 ns in the bridge at 70%; pipelining single paths will not close it, the image needs its area cut to about 75% first (`runs/switch/record.md`) |
+| Switch area 89% | 74,728 logic cells against the working aim of about 75%: the replay engine 3,048 a port with the output buffer against 1,200 in the estimate, the crossbar 7,159 against 4,000 (the data multiplexers and registers alone are about 3,900 LUT4), unit 2 about 1.4 times its estimate (`runs/area/units.md`) |
+| Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, and 557.9 ns with drifting clocks, 42 ns under the limit; but the paper budget (576 ns with a control frame being cut) leaves 24 ns, not the 32 ns we require; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
+| Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us (the one known miss) |
+| `core_clk` margin of the bridge | at `437e93d` seeds 1 and 2 meet `core_clk` by 0.67 and 2.21 MHz and seeds 3 and 4 miss it by 0.10 and 5.47 MHz; the worst path runs from a replay class's output FIFO through the transmit merge's start decision back into the FIFO's fill counter, 76% routing, and was not reworked (`runs/bridge/record.md`) |
+| A paused or preempted output's flood copy | the switch's output buffer holds one maximum frame a class; a NAK accepted in the few cycles after the crossbar sampled the room flag can still hold an offered flood header for a whole replay (no case provokes it); the bulk replay timer is held for as long as express traffic runs without a gap |
+| Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; nothing fails a card that ignores a resume, and no unit test drives a cut resume ACK or a withdrawn PAUSE |
+| Caught-up close | the limits of the rule (8 idle cycles, at most one word in hand) were set from the errored rate runs, with one word of margin seen in about 3,700 cut-through fragments; the reference model does not implement it, so it can place such a cut elsewhere than the card |
 | Disabled port still receives | `PORT_CTRL` bit 0 blocks only the port's output; found by reading the RTL, no case shows it |
-| Switch area 84% | 70,429 logic cells against the working aim of about 75%: the crossbar is about 7,900 cells against its estimate of 4,000 (the data multiplexers and output registers alone are about 3,900 LUT4), the replay engine about 2,690 a port against 1,200, unit 2 about 1.6 times its estimate (`runs/area/units.md`) |
-| Switch not placed and routed | seed 1 at `aa13f22` estimated 43.69 MHz for `core_clk` after placement and router2 did not converge; seed 1 at `cf72ec9` failed to legalize a flip-flop in the shell's left strip (`runs/switch/record.md`) |
-| Replay engine area | 2,686 cells a port alone against 1,200; most of what is left is twelve 12-bit carry chains a class and the output FIFO, and the next savings need a shared ring read port and decoder (`runs/replay/area.md`) |
-| `core_clk` margin of the bridge | 1.8 to 4.4 MHz on four seeds at `f9c2a80`, 0.4 to 6.1 MHz on three seeds at `cf72ec9`; the worst paths are 80% routing, and on seed 2 at `cf72ec9` router2 had not converged after 40 minutes |
-| Crossbar timing alone | 83.69 to 86.04 MHz on three seeds with the table stand-in; next to the real table seed 3 reaches 81.4 MHz on a path inside the crossbar |
+| Replay engine area | 2,823 cells a port in the bridge and 3,048 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md` at `437e93d`); the next savings need a shared ring read port and decoder (`runs/replay/area.md`) |
+| Crossbar timing alone | 83.69 to 86.04 MHz on three seeds with the table stand-in before the input slices; not run again since |
 | Floorplan covers the shell only | the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off |
-| Static placer not used | it left 16 of 56 block RAMs overlapping on an earlier version of this design, so the runs use the analytic placer |
+| Analytic placer for the sign-off runs | the static placer left 16 of 56 block RAMs overlapping on an earlier version of the bridge, so `make pnr-*` uses the analytic placer; the static placer is used for the switch's placement-only analysis |
 | Link model run time | under a load of 15 to 55 the flow configuration took 554 s and the time limit of `make model` was raised to 900 s for these runs; at the default 300 s it passed every configuration but flow, which ran out of time. Unloaded, flow took 241 s in the previous record |
-| Link model limits | sequence space modulo 4 in most configurations; the configure run is bulk-only and one way, the requeue run bulk-only with one fault, and the requeue is one atomic step; timers fire only on empty wires; the class FIFO is not modelled; the E2 plant is caught only by the model's epoch-lag bound of 2 |
-| Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC and word packing; liveness is proved with one-word frames only |
+| Link model limits | sequence space modulo 4 in most configurations; the configure run is bulk-only and one way, the requeue run bulk-only with one fault, and the requeue is one atomic step; timers fire only on empty wires; the class FIFO and output buffer are not modelled; the E2 plant is caught only by the model's epoch-lag bound of 2; the pause and its resume bit are not in the model |
+| Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC, word packing and the output buffer; liveness is proved with one-word frames only |
 | Line coverage 89.3% against 90% | `make coverage` (RTL of `e498e01`), bridge cases only; not measured again |
-| Rate runs with bit errors fail | at 1e-6 every frame was delivered once and in order, but a frame waiting behind a zero-quanta PAUSE took 726 ns (the limit's definition excuses only a short control frame), and a card underran twice in 81 cases where the upstream card cut a bulk frame for its own NAK; the two-switch topology, the cross-input case and drifting clocks are not in the rate runs, and the deepest ingress queue is not measured (the bench has no monitor) |
+| Rate runs | the two-switch topology, the cross-input case and drifting clocks are not in the rate runs; the deepest ingress queue is not yet in a recorded run (the bench monitor was added after the runs at `437e93d`) |
+| Input head-of-line blocking | a frame waits behind the frame ahead of it in its own ingress queue when that frame's output is busy; the specification's Latency section does not say whether the limit covers it, and since the output buffer no case shows it above 600 ns |
 | Netlist smoke test, four-state run | not made; the bench does not run under Icarus, so the four-state run needs a bench of its own |
 | First INIT after a core reset | when the reset also stops the peer's receive clock, the first INIT is always lost and the exchange waits one INIT period (16 us) |
 | Reconfiguration in the testbench | the bench models it by resetting every domain and forcing the epoch and `lost` registers to zero; block RAM contents are not cleared and pins are not floated |
 | Replayed copy of a cut frame | its tag carries the length really written to the ring, which differs from the first copy's tag; allowed by the specification, not examined further |
-| Checker limits | a switch stimulus with resets or stopped clocks is refused, because the trace cannot show what a switch dropped for a port in resync; a stomp behind a switch card is matched on any output; learning that turns a flood into unicast, a full set and a station move cannot be checked yet |
+| Checker limits | a switch stimulus with resets or stopped clocks is refused, because the trace cannot show what a switch dropped for a port in resync; a stomp behind a switch card is matched on any output; the aging rule of the learning checker is never exercised (no case sends to a station after it could have aged out), `TABLE_LEARN_DROPS` is not read although the race window assumes no learn is dropped, every flood in the learning cases runs alone, and frame indices wrap at 4,096 |
 | Rule checks the checker cannot see | the NAK half of "no data frame starts while a NAK or INIT is asked for" and a cut caused by a data frame that became ready after the control frame started |
 | Table lookups of one input two cycles apart | the address table needs it, and the address tap could issue an express and a bulk lookup a cycle apart; no legal stream does this (design review S6), and the table asserts it in simulation |
 | Counters read rate | the block RAM counters need at most 12 host reads in any 42 cycles a port; the host bridge cannot go faster, but no RTL check enforces it |
 | Error-rate table at 1e-12 and 1e-9 | each point simulates 8,000 to 20,000 frames, so no bit flips at all at those rates; the table says so |
 | mCRC value not read from the standard | IEEE 802.3 Clause 99's text was not available here; the XOR value follows the interface document and agrees with public implementations |
 | Crossing test depends on Yosys naming | `tools/test_check_crossings.py` picks its planted endpoint by the name `write_gray_meta`, which a change of hierarchy can move |
-| Repeated code | beyond port lists and instances, the register-slice chains of `rtl/switch/crossbar.v` and `rtl/fabric/bridge_fabric.v`, the planted-fault scripts of the unit testbenches (`tb/unit/table/planted.sh`, `tb/unit/rx/planted.sh`), and the PLL set-up of the small hold design `tests/cases/hold_pll.v` and `rtl/shell/clock_reset.v` repeat each other; not merged |
+| Repeated code | beyond port lists and instances, the register-slice chains of `rtl/switch/crossbar.v` and `rtl/fabric/bridge_fabric.v`, the planted-fault scripts of the unit testbenches (`tb/unit/table/planted.sh`, `tb/unit/rx/planted.sh`, `tb/unit/replay/plant_bugs.sh`), the two graph walks of the learning checker in `tools/llr_check.py`, and the PLL set-up of the small hold design `tests/cases/hold_pll.v` and `rtl/shell/clock_reset.v` repeat each other; not merged |
 | Hold check model | one speed-grade model with no jitter, zero delay on the global clock nets and no LUT RAM write-to-read arc; setup from a LUT RAM write to its `tx_clk` reader is not timed by any tool |

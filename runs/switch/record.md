@@ -11,8 +11,9 @@ with the placement-only analysis that shows where the image stands.
 ## Where it stands
 
 The image packs into 72,015 of 83,640 logic cells (86%) at `b3d2b9e`, and
-router2 does not converge at that density. In every run its overuse falls
-for five to eight iterations and then stays between 24,000 and 29,000
+into 74,728 (89%) at `437e93d`, after the replay classes gained their
+output buffers. Router2 does not converge at the lower of these densities. In every run its overuse falls
+for five to eight iterations and then stays between 18,000 and 29,000
 wires, or rises again, while the bridge at 69% falls below 100 by its
 twentieth iteration. The congestion map that router2 writes
 (`--router2-heatmap`) puts the worst of it in the middle of the die, around
@@ -57,14 +58,21 @@ figures seen.
 | seed 1, no floorplan | `cf72ec9` | static | router2 | 34.56 MHz | 26,722 at iteration 7, 29,292 at 11 | stopped |
 | seed 1, no floorplan | `cf72ec9` | analytic | router2 | 42.50 MHz | 30,681 at iteration 8, 37,678 at 12 | stopped |
 | seed 1, placement of the static run | `cf72ec9` | static | router2 `--router2-alt-weights` | 38.57 MHz | 69,472 at iteration 1 (117,617 without the option), 28,312 at 8 | stopped |
-| seed 1, placement of the static run | `cf72ec9` | static | router1 | 38.57 MHz | see below | |
-| seed 1 | `b3d2b9e` | static | router2 `--router2-alt-weights` | 43.72 MHz | 25,286 at iteration 11 | see below |
-| seed 1 | `b3d2b9e` | analytic, `--placer-heap-beta 0.85` | router2 `--router2-alt-weights` | 51.12 MHz | see below | |
-| seed 2 | `b3d2b9e` | analytic, `--placer-heap-beta 0.85` | router2 `--router2-alt-weights` | 52.53 MHz | 37,645 at iteration 6 | see below |
+| seed 1, placement of the static run | `cf72ec9` | static | router1 | 38.57 MHz | 135,591 arcs still to route after 4,530 s | stopped |
+| seed 1 | `b3d2b9e` | static | router2 `--router2-alt-weights` | 43.72 MHz | 25,286 at iteration 11, 18,561 at 41, falling by about 10 an iteration | stopped after about 140 minutes |
+| seed 1, the same placement | `b3d2b9e` | static | router1 | 43.72 MHz | 115,573 arcs still to route after 3,910 s | stopped |
+| seed 1 | `b3d2b9e` | analytic, `--placer-heap-beta 0.85` | router2 `--router2-alt-weights` | 51.12 MHz | 31,387 at iteration 15 | stopped |
+| seed 2 | `b3d2b9e` | analytic, `--placer-heap-beta 0.85` | router2 `--router2-alt-weights` | 52.53 MHz | 37,645 at iteration 6, 24,106 at 37 | stopped |
 
 Synthesis without `-nowidelut` was tried once at `e937ade` as a way to
 fewer cells. It packed into 74,140 logic cells, 2,509 more, so it was
 dropped.
+
+The analytic placer with a lower density limit gives the best estimate
+after placement (51 to 53 MHz against 44 with the static placer), and
+the static placer with the alternate router weights the lowest overuse, but
+no setting comes near a routed design. The runs on `437e93d` were not made,
+because that netlist is larger still.
 
 ## Checks seen to fail
 
