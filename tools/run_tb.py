@@ -197,6 +197,16 @@ def bench_report(log_path):
     return counters, lookups
 
 
+RTL_ASSERTION = re.compile(r"\b([a-z_0-9]+) assertion: ")
+
+
+def rtl_assertions(log_path):
+    """Lines that the RTL's own simulation checks printed, '<module> assertion: ...'."""
+    if not log_path.exists():
+        return [f"simulation log {log_path.name} is missing"]
+    return [line.strip() for line in log_path.read_text().splitlines() if RTL_ASSERTION.search(line)]
+
+
 def table_entries(log_path):
     """Table ways that the bench read at the end: (card, endpoint) -> list of (way, low, high)."""
     entries = {}
@@ -543,6 +553,12 @@ def main():
         missing = sorted(wanted - offsets.get(port, set()))
         if missing:
             failed.append(f"resume offsets never reached at {port}: " + " ".join(str(v) for v in missing))
+
+    fired = rtl_assertions(log)
+    for line in fired[:5]:
+        failed.append(f"RTL {line}")
+    if len(fired) > 5:
+        failed.append(f"{len(fired) - 5} more RTL assertion lines")
 
     counters, lookups = bench_report(log) if args.top == "cards" else ({}, {})
     busy = [f"{port} {name} {value}" for (port, name), value in sorted(counters.items()) if value]

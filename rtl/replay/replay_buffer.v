@@ -19,7 +19,7 @@ module replay_buffer #(
     input  wire        pop,
     output wire [36:0] head,
 
-    output reg  [9:0]  fill
+    output wire [9:0]  fill
 );
 
     localparam [3:0] FRONT_WORDS = 4'd8;
@@ -40,6 +40,11 @@ module replay_buffer #(
     reg [9:0]  back_write;
     reg        refill;
     reg [35:0] refill_word;
+    reg [9:0]  held;
+
+    // Without the block RAM every word sits in the front, so the front's own
+    // count is the fill, which keeps the wide counter off the pop path.
+    assign fill = BLOCK_RAM ? held : {6'd0, front_count};
 
     // A word in flight from the block RAM counts as spilled, so a push in that
     // cycle queues behind it instead of overtaking it.
@@ -91,14 +96,14 @@ module replay_buffer #(
             back_read  <= 10'd0;
             back_write <= 10'd0;
             refill     <= 1'b0;
-            fill       <= 10'd0;
+            held       <= 10'd0;
         end else begin
             if (push_back)
                 back_write <= back_write + 10'd1;
             if (refill_issue)
                 back_read <= back_read + 10'd1;
             refill     <= refill_issue;
-            fill       <= fill + {9'd0, push} - {9'd0, pop};
+            held       <= held + {9'd0, push} - {9'd0, pop};
         end
     end
 
@@ -133,6 +138,11 @@ module replay_buffer #(
         if (!rst && !BLOCK_RAM && push && !push_front) begin
             buffer_errors <= buffer_errors + 1;
             $display("%t replay_buffer assertion: %m pushed into a full front with no block RAM", $time);
+        end
+        if (!rst && held != (back_write - back_read) + {6'd0, front_count} + {9'd0, refill}) begin
+            buffer_errors <= buffer_errors + 1;
+            $display("%t replay_buffer assertion: %m holds %0d words by its count, %0d in its memories",
+                     $time, held, (back_write - back_read) + {6'd0, front_count} + {9'd0, refill});
         end
         if (!rst && pop && !valid) begin
             buffer_errors <= buffer_errors + 1;
