@@ -297,3 +297,20 @@ The harness build takes 30 to 50 s on 15 cores, and the whole
 
 The two-card runs are recorded in *Two-card runs against the RTL* in this
 folder.
+
+## RTL assertions in two-card runs
+
+Until `bf4f514` a two-card run judged the trace and the bench's own
+`assert` lines, but not the lines that the RTL's simulation checks print
+(`crossbar_plane assertion: ...`, `replay_buffer assertion: ...` and the
+like). `tools/run_tb.py` now fails a run on any such line in its simulation
+log. Both it and the new count check of the replay buffer were seen to fail
+on a copy of the tree at `bf4f514` whose buffer counted pushes only
+(`held <= held + push`):
+
+    FAIL tb_line_rate_short: cards 39.0 s wall, 840 sent, 840 delivered, 0 asserts, ...
+      RTL 19474400000 replay_buffer assertion: tb_top.card_a.g_port[4].u_port.u_replay.express_class.buffer holds 2 words by its count, 1 in its memories
+      ...
+      335677 more RTL assertion lines
+
+The same case passes on the committed RTL.
