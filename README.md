@@ -52,31 +52,33 @@ images, and synthesis of both images with a pack for the device
 
 ## Status
 
-The figures below come from the RTL of commit `437e93d` unless a row names
-another commit, each run on a worktree or a copy of that tree. Later
-commits change documents, the area table's parameters and a bench monitor
-only. Each row names its run.
+The figures below come from the RTL of commit `bf4f514` or `437e93d`, as
+each row says, each run on a worktree or a copy of that tree. The two differ
+only in the bridge's replay buffer, whose fill `bf4f514` takes from the
+front's own count (the same value, checked by a new simulation assertion
+in every two-card run), and in the runner's scan of RTL assertions. Later
+commits change documents and records only. Each row names its run.
 
 ### Bridge image
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | all 36 cases pass, 0 known misses; 13 of 13 card plants and 13 of 13 harness plants caught | `make test-tb test-tb-plants` at `437e93d`, `test-tb-harness` in CI at `2fa40c6`, `runs/tb/cards.md`, `runs/tb/checks.md` |
+| Two-card testbench | all 36 cases pass, 0 known misses, no RTL assertion fired; 13 of 13 card plants and 13 of 13 harness plants caught | `make test-tb test-tb-plants test-tb-harness` at `bf4f514`, `runs/tb/cards.md`, `runs/tb/checks.md` |
 | Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 36 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test-tb` at `437e93d` |
-| Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 446.0 ns | `make rates` at `437e93d`, `runs/rates/record.md` |
-| Synthesis | 58,657 of 83,640 TRELLIS_COMB (70%), 28,226 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `437e93d` |
-| Place and route | seeds 1 and 2 meet every clock (`core_clk` 63.17 and 64.71 MHz against 62.5, `tx_clk` 194.40 and 160.93 against 125, every receive clock 151.24 MHz or more, `usb_clk` 182.88 and 194.14 against 60) and pack a bitstream; seeds 3 and 4 miss `core_clk` at 62.40 and 57.03 MHz | `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md` |
-| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.62 ns), the 288 serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `437e93d` |
-| Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `437e93d` |
+| Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 446.0 ns; deepest bulk queue 381 words clean and 1,207 of 1,536 with errors | `make rates` at `437e93d` and `526da12`, `runs/rates/record.md` |
+| Synthesis | 57,985 of 83,640 TRELLIS_COMB (69%), 28,066 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `bf4f514` |
+| Place and route | seeds 1, 3 and 4 meet every clock (`core_clk` 64.57, 62.62 and 68.25 MHz against 62.5, `tx_clk` 179.24 MHz or more against 125, every receive clock 153.37 MHz or more, `usb_clk` 168.44 MHz or more against 60) and pack a bitstream; seed 2 misses `core_clk` at 61.14 MHz | `make pnr-bridge` at `bf4f514`, `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md` |
+| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.62 ns), the 288 serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `bf4f514` |
+| Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `bf4f514` |
 
 ### Switch image
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | 19 of 20 cases pass, 1 known miss (`tb_sw_r6_stall_waiting`, no stall stomp); learning, station moves, a full set and drifting clocks are judged | `make test-tb-switch` on the RTL of `437e93d` (identical for the switch to `650d5d1`), `runs/tb/switch.md` |
+| Two-card testbench | 19 of 20 cases pass, 1 known miss (`tb_sw_r6_stall_waiting`, no stall stomp), no RTL assertion fired; learning, station moves, a full set and drifting clocks are judged | `make test-tb-switch` at `bf4f514`, `runs/tb/switch.md` |
 | Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.9 ns with drifting clocks (`tb_sw_drift_preempt`), against 600 ns | `make test-tb-switch` as above |
 | Latency budget | 512 ns with no control frame in progress and 576 ns with one being cut, 24 ns short of the 32 ns of margin that we require on paper | *Switch cut-through path* in `doc/spec.rst`, design review S1 to S7 |
-| Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 550.0 ns | `make rates RATES_IMAGE=switch` at `437e93d`, `runs/rates/record.md` |
+| Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors | `make rates RATES_IMAGE=switch` at `437e93d` and `526da12`, `runs/rates/record.md` |
 | Synthesis | 74,728 of 83,640 TRELLIS_COMB (89%), 34,741 flip-flops, 184 of 208 DP16KD | `make pack-switch` at `437e93d` |
 | Place and route | not routed: router2 stays at 19,000 to 38,000 overused wires in twelve runs with two placers, four seeds, with and without the floorplan and with alternate router weights; after placement alone `core_clk` is estimated at 43.72 MHz (`b3d2b9e`, 86% full) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
 
@@ -92,8 +94,8 @@ only. Each row names its run.
 | Area by unit | `runs/area/units.md` at `437e93d` | `make area` |
 | Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` in CI at `2fa40c6`, `runs/planted/record.md` |
 
-The bridge image meets every clock and hold on its committed seed and one
-other, and passes every two-card case and both full-length rate runs. The
+The bridge image meets every clock and hold on its committed seed and two
+others, and passes every two-card case and both full-length rate runs. The
 switch image is built, lints, packs, passes 19 of its 20 two-card cases at
 558 ns or less and both rate runs; it has no stall stomp, and at 89% of the
 logic cells it does not route.
@@ -106,7 +108,7 @@ logic cells it does not route.
 | Switch area 89% | 74,728 logic cells against the working aim of about 75%: the replay engine 3,048 a port with the output buffer against 1,200 in the estimate, the crossbar 7,159 against 4,000 (the data multiplexers and registers alone are about 3,900 LUT4), unit 2 about 1.4 times its estimate (`runs/area/units.md`) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, and 557.9 ns with drifting clocks, 42 ns under the limit; but the paper budget (576 ns with a control frame being cut) leaves 24 ns, not the 32 ns we require; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us (the one known miss) |
-| `core_clk` margin of the bridge | at `437e93d` seeds 1 and 2 meet `core_clk` by 0.67 and 2.21 MHz and seeds 3 and 4 miss it by 0.10 and 5.47 MHz; the worst path runs from a replay class's output FIFO through the transmit merge's start decision back into the FIFO's fill counter, 76% routing, and was not reworked (`runs/bridge/record.md`) |
+| `core_clk` margin of the bridge | at `bf4f514` seeds 1, 3 and 4 meet `core_clk` by 2.07, 0.12 and 5.75 MHz and seed 2 misses it by 1.36 MHz; the worst paths run from a replay class's output FIFO through the transmit merge's start decision, about three quarters routing (`runs/bridge/record.md`) |
 | A paused or preempted output's flood copy | the switch's output buffer holds one maximum frame a class; a NAK accepted in the few cycles after the crossbar sampled the room flag can still hold an offered flood header for a whole replay (no case provokes it); the bulk replay timer is held for as long as express traffic runs without a gap |
 | Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; nothing fails a card that ignores a resume, and no unit test drives a cut resume ACK or a withdrawn PAUSE |
 | Caught-up close | the limits of the rule (8 idle cycles, at most one word in hand) were set from the errored rate runs, with one word of margin seen in about 3,700 cut-through fragments; the reference model does not implement it, so it can place such a cut elsewhere than the card |
@@ -119,7 +121,7 @@ logic cells it does not route.
 | Link model limits | sequence space modulo 4 in most configurations; the configure run is bulk-only and one way, the requeue run bulk-only with one fault, and the requeue is one atomic step; timers fire only on empty wires; the class FIFO and output buffer are not modelled; the E2 plant is caught only by the model's epoch-lag bound of 2; the pause and its resume bit are not in the model |
 | Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC, word packing and the output buffer; liveness is proved with one-word frames only |
 | Line coverage 89.3% against 90% | `make coverage` (RTL of `e498e01`), bridge cases only; not measured again |
-| Rate runs | the two-switch topology, the cross-input case and drifting clocks are not in the rate runs; the deepest ingress queue is not yet in a recorded run (the bench monitor was added after the runs at `437e93d`) |
+| Rate runs | the two-switch topology, the cross-input case and drifting clocks are not in the rate runs; the queue monitor counts words reserved for an admitted frame, so it gives an upper bound of the words held |
 | Input head-of-line blocking | a frame waits behind the frame ahead of it in its own ingress queue when that frame's output is busy; the specification's Latency section does not say whether the limit covers it, and since the output buffer no case shows it above 600 ns |
 | Netlist smoke test, four-state run | not made; the bench does not run under Icarus, so the four-state run needs a bench of its own |
 | First INIT after a core reset | when the reset also stops the peer's receive clock, the first INIT is always lost and the exchange waits one INIT period (16 us) |

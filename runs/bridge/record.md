@@ -9,35 +9,45 @@ to `pnr-seed4.md`, the crossing and hold reports `crossings-seed1.txt` to
 between `core_clk` and `tx_clk`, and the least-slack hold paths), and
 `placement.png` is seed 1 with its cells coloured by unit (made with
 `tools/placement_png.py --routed` from the routed netlist). They come from
-the netlist of the RTL at commit `437e93d`, placed with the shell
+the netlist of the RTL at commit `bf4f514`, placed with the shell
 floorplan (`flow/floorplan.py`), and were written by `make record-bridge`
 on a worktree of that commit.
 
-## Current result (`437e93d`)
+## Current result (`bf4f514`)
 
-The RTL gained the transmit MAC's resume bit and caught-up close, and the
-replay classes' timer rule, since the result of `f9c2a80` below. Seeds 1
-and 2 meet every clock and ecppack packed their bitstreams. Seeds 3 and 4
-miss `core_clk`, by 0.10 and 5.47 MHz. Hold between `core_clk` and
-`tx_clk` is met on all 706 paths of every seed (worst 0.62 ns), nextpnr
-reports no hold violation inside any clock, and all 94 crossings are
-within their bounds on every seed.
+Seeds 1, 3 and 4 meet every clock and ecppack packed their bitstreams.
+Seed 2 misses `core_clk` by 1.36 MHz. Hold between `core_clk` and `tx_clk`
+is met on all 706 paths of every seed (worst 0.62 ns), nextpnr reports no
+hold violation inside any clock, and all 94 crossings are within their
+bounds on every seed.
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `core_clk` | 62.5 | 63.17 | 64.71 | 62.40 (missed) | 57.03 (missed) |
-| `tx_clk` | 125 | 194.40 | 160.93 | 161.89 | 182.78 |
-| worst `rgmii_rxc` | 125 | 152.16 | 151.24 | 154.44 | 149.63 |
-| `usb_clk` | 60 | 182.88 | 194.14 | 196.73 | 191.31 |
+| `core_clk` | 62.5 | 64.57 | 61.14 (missed) | 62.62 | 68.25 |
+| `tx_clk` | 125 | 181.72 | 179.24 | 184.30 | 190.19 |
+| worst `rgmii_rxc` | 125 | 160.80 | 153.37 | 156.47 | 154.80 |
+| `usb_clk` | 60 | 177.78 | 192.90 | 168.44 | 181.39 |
 
-Utilization: 58,657 of 83,640 TRELLIS_COMB (70%), 28,226 flip-flops, 136
-of 208 DP16KD. The worst `core_clk` path of seed 4 starts at the read
-pointer of a replay class's output FIFO, passes the replay engine's head
-gate and the transmit merge's start decision (after a cut, NAK, ACK, bulk
-start) and ends in the FIFO's fill counter through its carry chain, 17.5
-ns with 76% routing. The same loop (buffer head, merge decision, buffer
-pop) limited the bridge before, and the caught-up close and the resume
-added gates to the decision. The path was not reworked in this round.
+Utilization: 57,985 of 83,640 TRELLIS_COMB (69%), 28,066 flip-flops, 136
+of 208 DP16KD. The worst `core_clk` path of seed 2 runs from the front
+count of a replay class's output FIFO through the replay engine's head
+gate and the transmit merge's start decision into the merge's output
+word, with routing about three quarters of it. This is the same loop that
+limited the bridge before.
+
+## Result at `437e93d`
+
+The RTL gained the transmit MAC's resume bit and caught-up close, and the
+replay classes' timer rule, since the result of `f9c2a80` below. In
+`437e93d` the fill of a bridge's replay buffer was still a 10-bit counter
+of its own. Seeds 1 and 2 met every clock (`core_clk` 63.17 and 64.71
+MHz) and seeds 3 and 4 missed `core_clk` at 62.40 and 57.03 MHz, with
+hold and crossings met on all four. The worst path of seed 4 started at
+the read pointer of a replay class's output FIFO, passed the head gate and
+the transmit merge's start decision, and ended in that 10-bit fill counter
+through its carry chain (17.5 ns, 76% routing). In `bf4f514` the bridge's
+fill is the front's own 4-bit count, which takes the wide counter off that
+loop. Utilization was 58,657 TRELLIS_COMB (70%).
 
 A first run of the same seeds at `36d051f`, when the bridge still carried
 the switch's block RAM output buffer (60,104 cells, 72%), missed

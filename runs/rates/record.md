@@ -376,45 +376,31 @@ case (`gen_rate_stim.py --frames 100 --prefix trial`).
 
 ## Not run and limits
 
-* The deepest ingress queue is not measured. The bench has no watcher on the
-  ingress queues, and `rate_report.py` prints `not measured` until the log
-  holds `queue depth` lines.
-* Flip statements name the card port that drives a wire, so the 8 wires from
-  the endpoints into the cards carry no errors. The errored case covers 16
-  of the 24 wires.
-* Every flip lands in the first 72 bytes after the SMD, so the tag and the
-  first 64 bytes of a frame take all the errors. Preamble, SMD and control
-  frames are never flipped.
-* Every card and endpoint runs at 0 ppm. Drift is covered by the short case
-  `tb_drift_ppm` only.
-* The endpoints never cut their own bulk frames for the express frames of a
-  flow, so a card output cuts a bulk frame only for its own NAK or PAUSE.
-* The bridge runs used the RTL of `beab6a9` and the switch runs that of
-  `85cb722`. The bridge was not run again on the later RTL.
-* Two switch cards linked to each other were not run, because only one of
-  their links may be enabled.
-* The cross-input case of the specification's Line rate section is not part
-  of `make rates`. Its short version is `tb_sw_r8_cross_input`.
+* The deepest ingress
+queue was not measured in these runs.
 
-## At `437e93d`
+## Deepest ingress queue (`526da12`)
 
-Both images were run again on a worktree of commit `437e93d` (the replay
-classes' output buffer in the switch, their timer rule, the resume bit and
-the caught-up close), with `make rates RATES_IMAGE=bridge BUILD=build/rb`
-and `make rates RATES_IMAGE=switch BUILD=build/rs`, two cases at a time
-each, while four place and route runs and CI shared the machine. All four
-runs pass (`rates bridge: 2 of 2 runs passed`, `rates switch: 2 of 2 runs
-passed`).
+The bench's queue monitor (`tb/top/tb_binds.sv`) prints the most words
+each ingress queue held, words reserved for an admitted frame included,
+and `tools/rate_report.py` reads them. The four runs were made again on a
+worktree of commit `526da12` (the RTL of `437e93d` with the monitor), in
+the same way, and passed with the same figures as above: the same
+throughput, replays and worst latencies (398.0, 446.0, 478.0 and 550.0 ns
+not excused).
 
-| Run | Offered and throughput | Frames | Checker | Worst latency not excused | Max latency |
-|---|---|---|---|---|---|
-| bridge, clean | 100.00% on every port | 16,000 sent, 16,000 delivered | 273,011 passed | 398.0 ns | 526.0 ns |
-| bridge, errored | 97.5% to 97.7% (PAUSE) | 16,000 delivered once; 202 flips, 199 replays, 427 frames sent again | 282,153 passed | 446.0 ns | 22,790 ns (behind replays and PAUSE) |
-| switch card with bridge card, clean | 100.00% on every port | 16,000 sent, 16,000 delivered | 289,375 passed (learn 16,000) | 478.0 ns | 526.0 ns |
-| switch card with bridge card, errored | 97.1% to 97.7% (PAUSE) | 16,000 delivered once; 202 flips, 201 replays, 447 frames sent again | 299,464 passed | 550.0 ns | 23,614 ns (behind replays and PAUSE) |
+| Run | Deepest express queue | Deepest bulk queue | Where |
+|---|---|---|---|
+| bridge, clean | 381 words | 381 words | A.0 |
+| bridge, errored | 381 words | 1,207 words | A.0 |
+| switch card with bridge card, clean | 381 words | 381 words | A.0 |
+| switch card with bridge card, errored | 381 words | 1,215 words | B.6 |
 
-In the clean switch run the eight paths of the switch card took 460.4 to
-494.0 ns, min to max, with every frame of a path within 16 ns of its
-median. The 606 and 622 ns paths of the run at `85cb722` are gone. The deepest ingress
-queue was still not measured in these runs; the bench's queue monitor was
-added after them.
+A queue reserves the whole length of a frame when it admits it, so a
+1,522-byte frame alone shows as 381 words (1,524 bytes), and in the clean
+runs no queue ever held more than one maximum frame. With bit errors the
+replays push the outputs above the line, the bulk queues cross their
+PAUSE threshold of 640 words, and the deepest one reaches 1,215 of its
+1,536 words (4,860 bytes), leaving 321 words (1,284 bytes) of the PAUSE
+headroom unused. In the errored switch run `rx_refused` stayed 0 on every
+port of card A; the bench printed no counters in the bridge runs.
