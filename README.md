@@ -31,11 +31,11 @@ bulk frames by express frames.
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
 `make test`. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
 Verilog, Python 3 with pytest, and, for the models, rumur. On a fresh clone
-of commit `2fa40c6` with an empty HOME the 21 stages passed in 1,531 s in
-all, while four place and route runs and four rate runs shared the
-machine. The two syntheses (593 s and 696 s) and the switch's two-card
-cases (628 s) ran in the background; of the others, the bridge's two-card
-cases took 441 s, the host unit 257 s and the planted faults 220 s.
+of commit `dc3ec1e` with an empty HOME the 21 stages passed in 1,247 s in
+all, on an otherwise quiet machine. The two syntheses (369 s and 528 s) and
+the switch's two-card cases (415 s) ran in the background; of the others,
+the bridge's two-card cases took 346 s, the host unit 155 s and the planted
+faults 134 s.
 
 The CI stages are: the reference model and its tests (`test-refmodel`,
 `test-model`), the unit testbenches of the shell, receive path, transmit
