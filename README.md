@@ -64,7 +64,7 @@ commits change documents and records only. Each row names its run.
 | Item | Result | Run |
 |---|---|---|
 | Two-card testbench | all 36 cases pass, 0 known misses, no RTL assertion fired; 13 of 13 card plants and 13 of 13 harness plants caught | `make test-tb test-tb-plants test-tb-harness` at `bf4f514`, `runs/tb/cards.md`, `runs/tb/checks.md` |
-| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 36 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test-tb` at `437e93d` |
+| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 36 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test-tb` at `437e93d` and `bf4f514` (the same figures) |
 | Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 446.0 ns; deepest bulk queue 381 words clean and 1,207 of 1,536 with errors | `make rates` at `437e93d` and `526da12`, `runs/rates/record.md` |
 | Synthesis | 57,985 of 83,640 TRELLIS_COMB (69%), 28,066 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `bf4f514` |
 | Place and route | seeds 1, 3 and 4 meet every clock (`core_clk` 64.57, 62.62 and 68.25 MHz against 62.5, `tx_clk` 179.24 MHz or more against 125, every receive clock 153.37 MHz or more, `usb_clk` 168.44 MHz or more against 60) and pack a bitstream; seed 2 misses `core_clk` at 61.14 MHz | `make pnr-bridge` at `bf4f514`, `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md` |
@@ -80,7 +80,7 @@ commits change documents and records only. Each row names its run.
 | Latency budget | 512 ns with no control frame in progress and 576 ns with one being cut, 24 ns short of the 32 ns of margin that we require on paper | *Switch cut-through path* in `doc/spec.rst`, design review S1 to S7 |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors | `make rates RATES_IMAGE=switch` at `437e93d` and `526da12`, `runs/rates/record.md` |
 | Synthesis | 74,728 of 83,640 TRELLIS_COMB (89%), 34,741 flip-flops, 184 of 208 DP16KD | `make pack-switch` at `437e93d` |
-| Place and route | not routed: router2 stays at 19,000 to 38,000 overused wires in twelve runs with two placers, four seeds, with and without the floorplan and with alternate router weights; after placement alone `core_clk` is estimated at 43.72 MHz (`b3d2b9e`, 86% full) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
+| Place and route | not routed: router2 stays at 18,500 to 38,000 overused wires in twelve runs with two placers, four seeds, with and without the floorplan and with alternate router weights; after placement alone `core_clk` is estimated at 43.72 MHz (`b3d2b9e`, 86% full) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
 
 ### Both images
 
