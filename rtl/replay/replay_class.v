@@ -90,6 +90,24 @@ module replay_class #(
         end
     endfunction
 
+    // Compares against a constant are built as gates, because Yosys would
+    // give each of them a carry chain of twice the width in logic cells.
+    function at_most;
+        input [10:0] value;
+        input [10:0] limit;
+        integer i;
+        reg below, equal;
+        begin
+            below = 1'b0;
+            equal = 1'b1;
+            for (i = 10; i >= 0; i = i - 1) begin
+                below = below | (equal & limit[i] & !value[i]);
+                equal = equal & (limit[i] == value[i]);
+            end
+            at_most = below | equal;
+        end
+    endfunction
+
     reg [2:0]  mode;
     reg [11:0] tx_next;
     reg [11:0] tx_acked;
@@ -146,10 +164,11 @@ module replay_class #(
     // Without the block RAM (the bridge, where each output has one input)
     // the buffer is the eight-word front alone, and a header needs two
     // free words.
-    wire buffer_open  = OUTPUT_BLOCK_RAM ? (fill <= 10'd136) && (frames_held <= 2'd1) : fill <= 10'd6;
-    wire buffer_early = (fill <= 10'd128) && (frames_held <= 2'd1);
-    wire buffer_space = OUTPUT_BLOCK_RAM ? fill <= 10'd518 : fill <= 10'd7;
-    wire replay_space = fill <= 10'd6;
+    wire buffer_open  = OUTPUT_BLOCK_RAM ? at_most({1'b0, fill}, 11'd136) && !frames_held[1]
+                                         : at_most({1'b0, fill}, 11'd6);
+    wire buffer_early = at_most({1'b0, fill}, 11'd128) && !frames_held[1];
+    wire buffer_space = at_most({1'b0, fill}, OUTPUT_BLOCK_RAM ? 11'd518 : 11'd7);
+    wire replay_space = at_most({1'b0, fill}, 11'd6);
 
     // ring region
     wire        ring_write;
@@ -200,7 +219,7 @@ module replay_class #(
     // The count runs down to 0 for the extra word and to 1 without it.
     wire       read_is_end   = (r_words_left == {7'd0, !r_extra_word});
     wire       read_has_high = !read_is_end || r_last_high;
-    wire [1:0] last_bytes    = r_len[1:0] + 2'd3;
+    wire [1:0] last_bytes    = {r_len[1] ^ !r_len[0], !r_len[0]};
 
     // read pipeline: R3 block RAM array, R4 output register and syndrome,
     // R5 corrected word
@@ -255,6 +274,7 @@ module replay_class #(
     wire        header_ok  = (mode == IDLE) && !rewind_pending && !replaying && !in_resync
                              && buffer_open && (roomy || header_fits);
     wire        fab_take   = fab_valid && fab_ready;
+    wire        fab_odd_word = fab_data[2] && (fab_data[1] || fab_data[0]);
     wire        header_take = fab_valid && fab_first && header_ok;
     wire        data_take  = fab_valid && (mode == NEWF) && buffer_space;
 
@@ -267,7 +287,7 @@ module replay_class #(
     // ceil((L - 4) / 8) <= free without an adder.
     always @(posedge clk) begin
         header_fits <= fab_valid && fab_first && !fab_take && !rst
-                       && ({fab_data[10:3], fab_data[2:0] > 3'd4} <= {free_words[7:0], 1'b0});
+                       && ({fab_data[10:3], fab_odd_word} <= {free_words[7:0], 1'b0});
     end
 
     always @(*) begin
@@ -288,9 +308,8 @@ module replay_class #(
     assign table_write_data    = held_data;
 
     // replay timer
-    localparam TIMER_BITS = $clog2(REPLAY_TIMEOUT);
-    reg [TIMER_BITS-1:0] timer;
-    reg [2:0]  timeout_run;
+    wire       timer_last;
+    reg [1:0]  timeout_run;
     reg        noroom_seen;
     wire       ack_moves;
     wire       timer_on     = (tx_acked != tx_next) && !in_resync && !rewind_pending && !replaying;
@@ -301,7 +320,11 @@ module replay_class #(
     // It is held while a PAUSE stops the transmitter, because a long pause
     // alone must not count as timeouts without progress.
     wire       timer_clear  = ack_moves || !timer_on || sending || line_busy;
-    wire       timer_expiry = !timer_clear && !tx_paused && (timer == REPLAY_TIMEOUT - 1);
+    wire       timer_expiry = !timer_clear && !tx_paused && timer_last;
+
+    replay_timer #(.PERIOD(REPLAY_TIMEOUT)) timer (
+        .clk(clk), .clear(rst || timer_clear), .step(!tx_paused), .last(timer_last)
+    );
 
     // tag pipeline C2 to C4
     reg [11:0] c3_ack;
@@ -352,7 +375,9 @@ module replay_class #(
     end
 
     // Replays keep to the front of the buffer, paced by the line as before.
-    wire credit_ok = (fill[9:4] == 6'd0) && ({1'b0, fill[3:0]} + {2'd0, r_inflight, 1'b0} + 5'd2) <= 5'd8;
+    wire [3:0] credit_fits = {at_most({1'b0, fill}, 11'd0), at_most({1'b0, fill}, 11'd2),
+                              at_most({1'b0, fill}, 11'd4), at_most({1'b0, fill}, 11'd6)};
+    wire       credit_ok   = credit_fits[r_inflight];
     wire issue     = (mode == RDATA) && !r_issue_gap && credit_ok;
 
     always @(*) begin
@@ -377,8 +402,7 @@ module replay_class #(
             replaying      <= 1'b0;
             release_busy   <= 1'b0;
             write_held     <= 1'b0;
-            timer          <= {TIMER_BITS{1'b0}};
-            timeout_run    <= 3'd0;
+            timeout_run    <= 2'd0;
             noroom_seen    <= 1'b0;
             timeout_resync <= 1'b0;
             frames_held    <= 2'd0;
@@ -440,7 +464,7 @@ module replay_class #(
                         cur_seq     <= tx_next;
                         cur_start   <= wp;
                         cur_words   <= 10'd0;
-                        reserve_end <= wp + {2'b00, fab_data[10:3]} + {9'd0, fab_data[2:0] >= 3'd5};
+                        reserve_end <= wp + {2'b00, fab_data[10:3]} + {9'd0, fab_odd_word};
                         tx_next     <= tx_next + 12'd1;
                         half        <= 1'b0;
                         mode        <= NEWF;
@@ -490,8 +514,8 @@ module replay_class #(
                         r_len        <= table_read_data[20:10];
                         r_bad        <= table_read_data[21];
                         r_words_left <= table_read_data[20:13];
-                        r_extra_word <= table_read_data[12:10] >= 3'd5;
-                        r_last_high  <= (((table_read_data[20:10] - 11'd1) >> 2) & 11'd1) == 11'd0;
+                        r_extra_word <= table_read_data[12] && (table_read_data[11] || table_read_data[10]);
+                        r_last_high  <= table_read_data[12] == (table_read_data[11:10] == 2'd0);
                         r_uncorrectable <= 1'b0;
                         r_issue_gap  <= 1'b0;
                     end else if (replay_space) begin
@@ -558,28 +582,24 @@ module replay_class #(
 
             // buffer state for the admission, the crossbar and the timers
             frames_held <= frames_held + {1'b0, header_push} - {1'b0, pop && tx_last};
-            room        <= !rewind_pending && !replaying && (free_words >= 11'd190) && buffer_early;
+            room        <= !rewind_pending && !replaying && !at_most(free_words, 11'd189) && buffer_early;
             sending     <= fill != 10'd0 || mode != IDLE;
 
-            // replay timer and the run of timeouts
-            if (timer_clear)
-                timer <= {TIMER_BITS{1'b0}};
-            else if (!tx_paused)
-                timer <= timer + 1'b1;
+            // run of timeouts
             if (tag_valid && tag_rewind && tag_noroom)
                 noroom_seen <= 1'b1;
             if (ack_moves) begin
-                timeout_run <= 3'd0;
+                timeout_run <= 2'd0;
                 noroom_seen <= 1'b0;
             end else if (timer_expiry && !c4_accept) begin
                 noroom_seen <= 1'b0;
                 if (noroom_seen)
-                    timeout_run <= 3'd0;
-                else if (timeout_run == 3'd3) begin
-                    timeout_run    <= 3'd0;
+                    timeout_run <= 2'd0;
+                else if (timeout_run == 2'd3) begin
+                    timeout_run    <= 2'd0;
                     timeout_resync <= 1'b1;
                 end else
-                    timeout_run <= timeout_run + 3'd1;
+                    timeout_run <= {^timeout_run, !timeout_run[0]};
             end
         end
     end

@@ -329,22 +329,23 @@ module replay_engine #(
     assign ack_express = acked[1];
     assign ack_bulk    = acked[0];
 
-    // admission stage 1, registered with the tag
+    // Admission stage 1, registered with the tag. A frame of L bytes needs
+    // ceil(L / 4) queue words, and free >= ceil(L / 4) is tested as
+    // 4 free >= L to save the adder.
     wire [10:0] tag_length = rx_tag[26:16];
-    wire [10:0] tag_need   = 11'd1 + ((tag_length - 11'd1) >> 2);
     wire        tag_class  = rx_tag[3];
     reg         a1_valid;
     reg         a1_class;
     reg [11:0]  a1_seq;
     reg         a1_room;
-    reg [10:0]  a1_need;
+    reg [10:0]  a1_length;
 
     always @(posedge clk) begin
         a1_valid <= rx_tag_valid && (rx_tag[2:0] == TYPE_DATA) && !rst;
         a1_class <= tag_class;
         a1_seq   <= rx_tag[15:4];
-        a1_need  <= tag_need;
-        a1_room  <= (tag_class ? queue_free_express : queue_free_bulk) >= tag_need;
+        a1_length <= tag_length;
+        a1_room  <= {(tag_class ? queue_free_express : queue_free_bulk), 2'b00} >= {2'b00, tag_length};
     end
 
     wire [11:0] a1_distance = a1_seq - expected[a1_class];
@@ -360,11 +361,19 @@ module replay_engine #(
     reg [1:0]  nak_out;
     reg [11:0] nak_want_seq [0:1];
     reg [1:0]  nak_want_noroom;
-    reg [10:0] nak_need [0:1];
-    localparam NAK_BITS  = $clog2(NAK_TIMEOUT);
-    localparam INIT_BITS = $clog2(INIT_PERIOD);
-    reg [NAK_BITS-1:0] nak_timer [0:1];
+    reg [10:0] nak_length [0:1];
     reg [1:0]  nak_timing;
+    wire [1:0] nak_timer_last;
+
+    genvar t;
+    generate
+        for (t = 0; t < 2; t = t + 1) begin : g_nak_timer
+            replay_timer #(.PERIOD(NAK_TIMEOUT)) nak_timer (
+                .clk(clk), .clear(rst || !nak_timing[t] || nak_timer_last[t]), .step(1'b1),
+                .last(nak_timer_last[t])
+            );
+        end
+    endgenerate
 
     // A NAK asked for by the admission decision is written one cycle later,
     // so that the sequence compare does not reach the NAK registers. Frames
@@ -374,14 +383,14 @@ module replay_engine #(
     reg        a2_class;
     reg        a2_noroom;
     reg [11:0] a2_seq;
-    reg [10:0] a2_need;
+    reg [10:0] a2_length;
 
     always @(posedge clk) begin
         a2_nak    <= !rst && (a1_refuse || (a1_open && a1_ahead && !nak_out[a1_class]));
         a2_class  <= a1_class;
         a2_noroom <= a1_refuse;
         a2_seq    <= expected[a1_class];
-        a2_need   <= a1_need;
+        a2_length <= a1_length;
     end
 
     wire end_failed = rx_end_valid && frame_open[rx_end_class] && (rx_end_status == 2'd2);
@@ -397,8 +406,13 @@ module replay_engine #(
                           && (own_state_lost ? !lost : (enter_resync && !in_resync));
     assign epoch_settle = !rst && c1_init && c1_epoch_unset;
     reg  init_want;
-    reg  [INIT_BITS-1:0] init_timer;
+    wire init_timer_last;
     integer c;
+
+    replay_timer #(.PERIOD(INIT_PERIOD)) init_timer (
+        .clk(clk), .clear(rst || enter_resync || (in_resync && init_timer_last)), .step(in_resync),
+        .last(init_timer_last)
+    );
 
     always @(posedge clk) begin
         if (rst) begin
@@ -414,7 +428,6 @@ module replay_engine #(
             nak_request            <= 1'b0;
             init_want              <= 1'b0;
             init_request           <= 1'b0;
-            init_timer             <= {INIT_BITS{1'b0}};
             rx_admit_valid         <= 1'b0;
             inc_resyncs            <= 1'b0;
             inc_naks_received      <= 1'b0;
@@ -423,7 +436,6 @@ module replay_engine #(
             for (c = 0; c < 2; c = c + 1) begin
                 expected[c]  <= 12'd0;
                 acked[c]     <= 12'd0;
-                nak_timer[c] <= {NAK_BITS{1'b0}};
             end
         end else begin
             local_loss       <= 1'b0;
@@ -458,7 +470,7 @@ module replay_engine #(
                 nak_timing[a2_class]      <= 1'b0;
                 nak_want_seq[a2_class]    <= a2_seq;
                 nak_want_noroom[a2_class] <= a2_noroom;
-                nak_need[a2_class]        <= a2_need;
+                nak_length[a2_class]      <= a2_length;
             end
             if (a1_admit) begin
                 expected[a1_class]   <= a1_seq + 12'd1;
@@ -469,9 +481,10 @@ module replay_engine #(
                 nak_timing[a1_class] <= 1'b0;
             end
 
-            // frame ends
+            // Frame ends. While a frame is open, expected is its number plus
+            // one, so the ack is copied from there without an incrementer.
             if (end_good) begin
-                acked[rx_end_class]      <= frame_seq[rx_end_class] + 12'd1;
+                acked[rx_end_class]      <= expected[rx_end_class];
                 frame_open[rx_end_class] <= 1'b0;
             end else if (end_failed) begin
                 expected[rx_end_class]   <= frame_seq[rx_end_class];
@@ -489,17 +502,14 @@ module replay_engine #(
 
             // NAK timeout repeats
             for (c = 0; c < 2; c = c + 1) begin
-                if (!nak_timing[c])
-                    nak_timer[c] <= {NAK_BITS{1'b0}};
-                else if (nak_timer[c] == NAK_TIMEOUT - 1) begin
-                    nak_timer[c]       <= {NAK_BITS{1'b0}};
+                if (nak_timing[c] && nak_timer_last[c]) begin
                     nak_timing[c]      <= 1'b0;
                     nak_want[c]        <= 1'b1;
                     nak_want_seq[c]    <= expected[c];
                     nak_want_noroom[c] <= nak_want_noroom[c]
-                                          && ((c == 1 ? queue_free_express : queue_free_bulk) < nak_need[c]);
-                end else
-                    nak_timer[c] <= nak_timer[c] + 1'b1;
+                                          && ({(c == 1 ? queue_free_express : queue_free_bulk), 2'b00}
+                                              < {2'b00, nak_length[c]});
+                end
             end
 
             // INIT received
@@ -541,15 +551,10 @@ module replay_engine #(
                 nak_out    <= 2'b00;
                 nak_timing <= 2'b00;
                 init_want  <= 1'b1;
-                init_timer <= {INIT_BITS{1'b0}};
                 if (local_loss || link_reset)
                     lost <= 1'b1;
-            end else if (in_resync) begin
-                if (init_timer == INIT_PERIOD - 1) begin
-                    init_timer <= {INIT_BITS{1'b0}};
-                    init_want  <= 1'b1;
-                end else
-                    init_timer <= init_timer + 1'b1;
+            end else if (in_resync && init_timer_last) begin
+                init_want <= 1'b1;
             end
 
             // INIT presentation

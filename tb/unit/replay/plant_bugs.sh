@@ -43,12 +43,12 @@ plant release_hold replay_class.v \
 
 # an 8-word buffer, as before the block RAM
 plant short_buffer replay_class.v \
-    "s/wire buffer_space = fill <= 10'd518;/wire buffer_space = fill <= 10'd7;/" \
+    "/wire buffer_space/s/11'd518/11'd7/" \
     'frame not taken whole'
 
 # a buffer filled to 520 words, so the block RAM is written where it reads
 plant buffer_top replay_class.v \
-    "s/wire buffer_space = fill <= 10'd518;/wire buffer_space = fill != 10'd520;/" \
+    "/wire buffer_space/s/11'd518/11'd519/" \
     'output buffer assertions'
 
 # the block RAM path for every word
@@ -63,7 +63,7 @@ plant first_lost replay_buffer.v \
 
 # a third frame admitted into the buffer
 plant frames_unbounded replay_class.v \
-    "s/wire buffer_open  = (fill <= 10'd136) \&\& (frames_held <= 2'd1);/wire buffer_open  = 1'b1;/" \
+    "/wire buffer_open/s/at_most({1'b0, fill}, 11'd136) \&\& !frames_held\[1\]/1'b1/" \
     'second frame taken while the first fills the buffer'
 
 # room flag that ignores the buffer
@@ -85,6 +85,11 @@ plant timer_behind_express replay_class.v \
 plant r0_beside_c3 replay_class.v \
     's/ \&\& !write_held \&\& !c3_valid;/ \&\& !write_held;/' \
     'transmit header'
+
+# timer that ends one cycle early
+plant timer_early replay_timer.v \
+    's/state_after(PERIOD - 1)/state_after(PERIOD - 2)/' \
+    'timer does not end at its count'
 
 echo "test-replay-unit-bug: $((count - missed)) of $count planted faults caught"
 test $missed -eq 0

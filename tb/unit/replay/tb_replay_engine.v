@@ -275,6 +275,44 @@ module tb_replay_engine;
             timeout_met_ack = 1'b1;
     end
 
+    // The timers are LFSRs, so binary counts of the same cycles are kept here,
+    // and each timer must end exactly when its count reads PERIOD - 1.
+    integer replay_timer_count [0:1];
+    integer nak_timer_count [0:1];
+    integer init_timer_count;
+
+    always @(posedge clk) begin
+        if (rst || dut.express_class.timer_clear)
+            replay_timer_count[1] <= 0;
+        else if (!dut.express_class.tx_paused)
+            replay_timer_count[1] <= replay_timer_count[1] + 1;
+        if (rst || dut.bulk_class.timer_clear)
+            replay_timer_count[0] <= 0;
+        else if (!dut.bulk_class.tx_paused)
+            replay_timer_count[0] <= replay_timer_count[0] + 1;
+        for (k = 0; k < 2; k = k + 1)
+            if (rst || !dut.nak_timing[k] || nak_timer_count[k] == NAK_TIMEOUT - 1)
+                nak_timer_count[k] <= 0;
+            else
+                nak_timer_count[k] <= nak_timer_count[k] + 1;
+        if (rst || dut.enter_resync || (dut.in_resync && init_timer_count == INIT_PERIOD - 1))
+            init_timer_count <= 0;
+        else if (dut.in_resync)
+            init_timer_count <= init_timer_count + 1;
+    end
+
+    always @(negedge clk) begin
+        if (!rst && dut.express_class.timer_last != (replay_timer_count[1] == REPLAY_TIMEOUT - 1))
+            fail("express replay timer does not end at its count");
+        if (!rst && dut.bulk_class.timer_last != (replay_timer_count[0] == REPLAY_TIMEOUT - 1))
+            fail("bulk replay timer does not end at its count");
+        if (!rst && (dut.nak_timer_last[1] != (nak_timer_count[1] == NAK_TIMEOUT - 1)
+                     || dut.nak_timer_last[0] != (nak_timer_count[0] == NAK_TIMEOUT - 1)))
+            fail("NAK timer does not end at its count");
+        if (!rst && dut.init_timer_last != (init_timer_count == INIT_PERIOD - 1))
+            fail("INIT timer does not end at its count");
+    end
+
     // counters
     always @(posedge clk) begin
         if (!rst) begin
@@ -769,7 +807,7 @@ module tb_replay_engine;
         timeout_mark = timeout_count;
         start_seq = dut.bulk_class.tx_next - dut.bulk_class.base;
         send_frame(0, 64, 1'b0);
-        while (dut.bulk_class.timer != REPLAY_TIMEOUT - 3) begin
+        while (replay_timer_count[0] != REPLAY_TIMEOUT - 3) begin
             @(posedge clk);
             #1;
         end
