@@ -359,7 +359,6 @@ module replay_engine #(
     // NAK state per class
     reg [1:0]  nak_want;
     reg [1:0]  nak_out;
-    reg [11:0] nak_want_seq [0:1];
     reg [1:0]  nak_want_noroom;
     reg [10:0] nak_length [0:1];
     reg [1:0]  nak_timing;
@@ -379,17 +378,19 @@ module replay_engine #(
     // so that the sequence compare does not reach the NAK registers. Frames
     // of one class are far more than a cycle apart, so nothing else writes
     // that class's NAK state in between.
+    //
+    // Every NAK asks for the expected number of its class as it stands while
+    // the NAK waits (a failed end first sets expected back to the frame), so
+    // the number is taken from expected when the NAK is presented.
     reg        a2_nak;
     reg        a2_class;
     reg        a2_noroom;
-    reg [11:0] a2_seq;
     reg [10:0] a2_length;
 
     always @(posedge clk) begin
         a2_nak    <= !rst && (a1_refuse || (a1_open && a1_ahead && !nak_out[a1_class]));
         a2_class  <= a1_class;
         a2_noroom <= a1_refuse;
-        a2_seq    <= expected[a1_class];
         a2_length <= a1_length;
     end
 
@@ -451,7 +452,7 @@ module replay_engine #(
             end else if (nak_want[1] || nak_want[0]) begin
                 nak_request          <= 1'b1;
                 nak_class            <= nak_want[1];
-                nak_seq              <= nak_want[1] ? nak_want_seq[1] : nak_want_seq[0];
+                nak_seq              <= nak_want[1] ? expected[1] : expected[0];
                 nak_noroom           <= nak_want[1] ? nak_want_noroom[1] : nak_want_noroom[0];
                 nak_want[nak_want[1]] <= 1'b0;
             end
@@ -468,7 +469,6 @@ module replay_engine #(
                 nak_want[a2_class]        <= 1'b1;
                 nak_out[a2_class]         <= 1'b1;
                 nak_timing[a2_class]      <= 1'b0;
-                nak_want_seq[a2_class]    <= a2_seq;
                 nak_want_noroom[a2_class] <= a2_noroom;
                 nak_length[a2_class]      <= a2_length;
             end
@@ -493,7 +493,6 @@ module replay_engine #(
                     nak_want[rx_end_class]        <= 1'b1;
                     nak_out[rx_end_class]         <= 1'b1;
                     nak_timing[rx_end_class]      <= 1'b0;
-                    nak_want_seq[rx_end_class]    <= frame_seq[rx_end_class];
                     nak_want_noroom[rx_end_class] <= 1'b0;
                 end
             end else if (rx_end_valid) begin
@@ -505,7 +504,6 @@ module replay_engine #(
                 if (nak_timing[c] && nak_timer_last[c]) begin
                     nak_timing[c]      <= 1'b0;
                     nak_want[c]        <= 1'b1;
-                    nak_want_seq[c]    <= expected[c];
                     nak_want_noroom[c] <= nak_want_noroom[c]
                                           && ({(c == 1 ? queue_free_express : queue_free_bulk), 2'b00}
                                               < {2'b00, nak_length[c]});
