@@ -5,7 +5,7 @@
 // buffer holds a whole frame, so a frame once taken is taken at the core rate
 // whatever the line does. A NAK, an INIT or the replay timer leaves a rewind
 // pending, and at the next frame boundary the class reads the frames back
-// from the ring through the SECDED decoder. Releases of ring words follow
+// from the ring through the SECDED decoder that both classes share. Releases of ring words follow
 // tx_acked but wait while a rewind is pending or a replay runs, so a replay
 // never reads a released word.
 module replay_class #(
@@ -60,6 +60,16 @@ module replay_class #(
     output wire [6:0]  table_write_index,
     output wire [21:0] table_write_data,
     input  wire        table_write_grant,
+
+    // ring words to the shared decoder, one read granted in a cycle after none
+    output wire        read_want,
+    input  wire        read_slot,
+    output reg         decode_valid,
+    output wire [71:0] decode_code,
+    input  wire        decoded_valid,
+    input  wire [31:0] decoded_data,
+    input  wire        decoded_corrected,
+    input  wire        decoded_uncorrectable,
 
     // frame of maximum length would be taken now, and words on their way out
     output reg         room,
@@ -208,7 +218,6 @@ module replay_class #(
     reg [7:0]  r_words_left;
     reg        r_extra_word;
     reg        r_last_high;
-    reg        r_issue_gap;
     reg [1:0]  r_inflight;
     reg        r_table_wait;
     reg        r_hold_valid;
@@ -223,25 +232,20 @@ module replay_class #(
 
     // read pipeline: R3 block RAM array, R4 output register and syndrome,
     // R5 corrected word
-    reg        r4_valid;
     reg        r3_high;
     reg        r3_end;
-    wire       r5_valid;
-    wire [31:0] r5_data;
-    wire       r5_corrected;
-    wire       r5_uncorrectable;
+    wire       r5_valid         = decoded_valid;
+    wire [31:0] r5_data         = decoded_data;
+    wire       r5_corrected     = decoded_corrected;
+    wire       r5_uncorrectable = decoded_uncorrectable;
     reg  [1:0] r4_flags;
     reg  [1:0] r5_flags;
 
-    secded72_dec decoder (
-        .clk(clk), .in_valid(r4_valid), .code(ring_read_code),
-        .out_valid(r5_valid), .data(r5_data),
-        .corrected(r5_corrected), .uncorrectable(r5_uncorrectable)
-    );
+    assign decode_code = ring_read_code;
 
     always @(posedge clk) begin
-        r3_valid <= ring_read && !rst;
-        r4_valid <= r3_valid && !rst;
+        r3_valid     <= ring_read && !rst;
+        decode_valid <= r3_valid && !rst;
         r3_high  <= read_has_high;
         r3_end   <= read_is_end;
         r4_flags <= {r3_high, r3_end};
@@ -378,7 +382,8 @@ module replay_class #(
     wire [3:0] credit_fits = {at_most({1'b0, fill}, 11'd0), at_most({1'b0, fill}, 11'd2),
                               at_most({1'b0, fill}, 11'd4), at_most({1'b0, fill}, 11'd6)};
     wire       credit_ok   = credit_fits[r_inflight];
-    wire issue     = (mode == RDATA) && !r_issue_gap && credit_ok;
+    assign     read_want   = (mode == RDATA) && credit_ok;
+    wire       issue       = read_want && read_slot;
 
     always @(*) begin
         ring_read      = issue;
@@ -517,7 +522,6 @@ module replay_class #(
                         r_extra_word <= table_read_data[12] && (table_read_data[11] || table_read_data[10]);
                         r_last_high  <= table_read_data[12] == (table_read_data[11:10] == 2'd0);
                         r_uncorrectable <= 1'b0;
-                        r_issue_gap  <= 1'b0;
                     end else if (replay_space) begin
                         replay_seq <= r_seq + 12'd1;
                         mode       <= RDATA;
@@ -525,7 +529,6 @@ module replay_class #(
                 end
 
                 RDATA: begin
-                    r_issue_gap <= issue;
                     if (issue) begin
                         r_addr       <= r_addr + 10'd1;
                         r_words_left <= r_words_left - 8'd1;

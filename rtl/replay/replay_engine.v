@@ -4,7 +4,7 @@
 // the sequence-to-address table, whose read port is granted express replay,
 // bulk replay, express release, bulk release in that order. Every tag runs
 // through C1 here (decode, INIT epochs, renumbering) and C2 to C4 in the
-// classes. The receive side admits frames two cycles after their tag, keeps
+// classes, and one SECDED decoder serves the ring reads of both. The receive side admits frames two cycles after their tag, keeps
 // the ack numbers and asks for NAKs, and the resync state machine asks for
 // INITs. A gate on each transmit stream drops the frames that have not
 // started while the port is in resync, or that were queued before a
@@ -263,6 +263,39 @@ module replay_engine #(
         table_read_data <= table_mem[table_read_addr];
     end
 
+    // Shared SECDED decoder. It takes a ring word every other cycle and gives
+    // its two halves on the next two cycles, so a read is granted only after
+    // a cycle without one, and express first. A class replaying alone reads
+    // as fast as before, at twice the line's rate. While both replay, bulk
+    // gets the cycles that express leaves, which is the line's rate when
+    // express is paced by the line, and nothing while express runs ahead of
+    // it.
+    wire        express_read_want, bulk_read_want;
+    wire        express_decode_valid, bulk_decode_valid;
+    wire [71:0] express_decode_code, bulk_decode_code;
+    wire        decoded_valid, decoded_corrected, decoded_uncorrectable;
+    wire [31:0] decoded_data;
+    reg         read_taken;
+    reg         decoding_express;
+
+    wire express_read_slot = !read_taken;
+    wire bulk_read_slot    = !read_taken && !express_read_want;
+
+    always @(posedge clk) begin
+        read_taken       <= !rst && ((express_read_want && express_read_slot) || (bulk_read_want && bulk_read_slot));
+        decoding_express <= express_decode_valid;
+    end
+
+    // the decoder reads the code again in the cycle after in_valid
+    wire express_code_select = express_decode_valid || (decoded_valid && decoding_express);
+
+    secded72_dec decoder (
+        .clk(clk), .in_valid(express_decode_valid || bulk_decode_valid),
+        .code(express_code_select ? express_decode_code : bulk_decode_code),
+        .out_valid(decoded_valid), .data(decoded_data),
+        .corrected(decoded_corrected), .uncorrectable(decoded_uncorrectable)
+    );
+
     // transmit classes
     wire express_timeout_resync, bulk_timeout_resync;
     wire [1:0] class_replayed;
@@ -290,6 +323,10 @@ module replay_engine #(
         .table_read_data(table_read_data),
         .table_write_request(express_write_request), .table_write_index(express_write_index),
         .table_write_data(express_write_data), .table_write_grant(express_write_grant),
+        .read_want(express_read_want), .read_slot(express_read_slot),
+        .decode_valid(express_decode_valid), .decode_code(express_decode_code),
+        .decoded_valid(decoded_valid && decoding_express), .decoded_data(decoded_data),
+        .decoded_corrected(decoded_corrected), .decoded_uncorrectable(decoded_uncorrectable),
         .room(fab_express_room), .sending(express_sending),
         .inc_tx_replayed(class_replayed[1]), .inc_replay_timeout(inc_replay_timeouts[1]),
         .inc_ecc_corrected(inc_ecc_corrected[1]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[1]),
@@ -314,6 +351,10 @@ module replay_engine #(
         .table_read_data(table_read_data),
         .table_write_request(bulk_write_request), .table_write_index(bulk_write_index),
         .table_write_data(bulk_write_data), .table_write_grant(bulk_write_grant),
+        .read_want(bulk_read_want), .read_slot(bulk_read_slot),
+        .decode_valid(bulk_decode_valid), .decode_code(bulk_decode_code),
+        .decoded_valid(decoded_valid && !decoding_express), .decoded_data(decoded_data),
+        .decoded_corrected(decoded_corrected), .decoded_uncorrectable(decoded_uncorrectable),
         .room(fab_bulk_room), .sending(bulk_sending),
         .inc_tx_replayed(class_replayed[0]), .inc_replay_timeout(inc_replay_timeouts[0]),
         .inc_ecc_corrected(inc_ecc_corrected[0]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[0]),

@@ -91,5 +91,15 @@ plant timer_early replay_timer.v \
     's/state_after(PERIOD - 1)/state_after(PERIOD - 2)/' \
     'timer does not end at its count'
 
+# both classes granted a ring read in the same cycle
+plant no_read_priority replay_engine.v \
+    's/wire bulk_read_slot    = !read_taken \&\& !express_read_want;/wire bulk_read_slot    = !read_taken;/' \
+    'shared decoder given words in adjacent cycles'
+
+# decoder input switched back to bulk while it corrects an express half
+plant decode_select replay_engine.v \
+    's/wire express_code_select = express_decode_valid || (decoded_valid \&\& decoding_express);/wire express_code_select = express_decode_valid;/' \
+    'data word differs from the frame written under its number'
+
 echo "test-replay-unit-bug: $((count - missed)) of $count planted faults caught"
 test $missed -eq 0

@@ -313,6 +313,26 @@ module tb_replay_engine;
             fail("INIT timer does not end at its count");
     end
 
+    // The shared decoder takes a word only after a cycle without one. The
+    // cycle of the last frame end on each transmit stream is kept to time
+    // replays.
+    reg     decode_seen;
+    integer frame_end_cycle [0:1];
+    integer corrected_by_class [0:1];
+
+    always @(posedge clk) begin
+        if (!rst && (dut.express_decode_valid || dut.bulk_decode_valid)
+            && (decode_seen || (dut.express_decode_valid && dut.bulk_decode_valid)))
+            fail("shared decoder given words in adjacent cycles");
+        decode_seen <= !rst && (dut.express_decode_valid || dut.bulk_decode_valid);
+        for (k = 0; k < 2; k = k + 1) begin
+            if (tx_valid[k] && tx_ready[k] && tx_last[k])
+                frame_end_cycle[k] = cycle_count;
+            if (!rst && inc_ecc_corrected[k])
+                corrected_by_class[k] = corrected_by_class[k] + 1;
+        end
+    end
+
     // counters
     always @(posedge clk) begin
         if (!rst) begin
@@ -412,23 +432,38 @@ module tb_replay_engine;
         end
     endtask
 
-    // flip bits of an express ring word, in the model or in the four block
-    // RAMs of the synthesis view
-    task flip_express_ring;
+    // flip bits of a ring word, in the model or in the four block RAMs of
+    // the synthesis view
+    task flip_ring;
+        input        cls;
         input [9:0]  address;
         input [71:0] mask;
         begin
 `ifdef SYNTHESIS
-            dut.express_class.ring.slice[0].ram.memory[address] =
-                dut.express_class.ring.slice[0].ram.memory[address] ^ mask[17:0];
-            dut.express_class.ring.slice[1].ram.memory[address] =
-                dut.express_class.ring.slice[1].ram.memory[address] ^ mask[35:18];
-            dut.express_class.ring.slice[2].ram.memory[address] =
-                dut.express_class.ring.slice[2].ram.memory[address] ^ mask[53:36];
-            dut.express_class.ring.slice[3].ram.memory[address] =
-                dut.express_class.ring.slice[3].ram.memory[address] ^ mask[71:54];
+            if (cls) begin
+                dut.express_class.ring.slice[0].ram.memory[address] =
+                    dut.express_class.ring.slice[0].ram.memory[address] ^ mask[17:0];
+                dut.express_class.ring.slice[1].ram.memory[address] =
+                    dut.express_class.ring.slice[1].ram.memory[address] ^ mask[35:18];
+                dut.express_class.ring.slice[2].ram.memory[address] =
+                    dut.express_class.ring.slice[2].ram.memory[address] ^ mask[53:36];
+                dut.express_class.ring.slice[3].ram.memory[address] =
+                    dut.express_class.ring.slice[3].ram.memory[address] ^ mask[71:54];
+            end else begin
+                dut.bulk_class.ring.slice[0].ram.memory[address] =
+                    dut.bulk_class.ring.slice[0].ram.memory[address] ^ mask[17:0];
+                dut.bulk_class.ring.slice[1].ram.memory[address] =
+                    dut.bulk_class.ring.slice[1].ram.memory[address] ^ mask[35:18];
+                dut.bulk_class.ring.slice[2].ram.memory[address] =
+                    dut.bulk_class.ring.slice[2].ram.memory[address] ^ mask[53:36];
+                dut.bulk_class.ring.slice[3].ram.memory[address] =
+                    dut.bulk_class.ring.slice[3].ram.memory[address] ^ mask[71:54];
+            end
 `else
-            dut.express_class.ring.memory[address] = dut.express_class.ring.memory[address] ^ mask;
+            if (cls)
+                dut.express_class.ring.memory[address] = dut.express_class.ring.memory[address] ^ mask;
+            else
+                dut.bulk_class.ring.memory[address] = dut.bulk_class.ring.memory[address] ^ mask;
 `endif
         end
     endtask
@@ -477,6 +512,16 @@ module tb_replay_engine;
 
     integer mark;
     integer mark_express;
+    integer start_cycle;
+    integer alone_express, alone_bulk, both_express, both_bulk;
+    integer express_mark;
+    reg [11:0] express_seq;
+    reg        express_half_rate;
+
+    // express stream ready every other cycle, the pace of the line
+    always @(negedge clk)
+        if (express_half_rate)
+            tx_ready[1] = !tx_ready[1];
     integer timeout_mark;
     integer stall_mark;
     reg [11:0] start_seq;
@@ -499,7 +544,7 @@ module tb_replay_engine;
         next_id = 1;
         fab_valid = 2'b00; fab_first = 2'b00; fab_last = 2'b00; fab_bad = 2'b00;
         fab_data[0] = 0; fab_data[1] = 0; fab_bytes[0] = 0; fab_bytes[1] = 0;
-        tx_ready = 2'b11; ready_random = 2'b00; slow_line = 1'b0;
+        tx_ready = 2'b11; ready_random = 2'b00; slow_line = 1'b0; express_half_rate = 1'b0;
         rx_tag_valid = 0; rx_ctrl_valid = 0; rx_tag = 0;
         rx_end_valid = 0; rx_end_class = 0; rx_end_status = 0;
         queue_free_express = 11'd1536; queue_free_bulk = 11'd1536;
@@ -509,6 +554,7 @@ module tb_replay_engine;
         replayed_count[0] = 0; replayed_count[1] = 0;
         timeout_count = 0; corrected_count = 0; uncorrectable_count = 0; resync_count = 0;
         bulk_write_waits = 0;
+        corrected_by_class[0] = 0; corrected_by_class[1] = 0;
         bulk_data_stalls = 0;
         timeout_met_ack = 1'b0;
         word_delay = 0;
@@ -663,15 +709,15 @@ module tb_replay_engine;
         send_frame(1, 200, 1'b0);
         wait_idle;
         // one flip each in a low half, a high half and the check bits
-        flip_express_ring(dut.express_class.wp - 10'd20, 72'h1000);
-        flip_express_ring(dut.express_class.wp - 10'd19, 72'h0020_0000_0000);
-        flip_express_ring(dut.express_class.wp - 10'd18, 72'h40_0000_0000_0000_0000);
+        flip_ring(1'b1, dut.express_class.wp - 10'd20, 72'h1000);
+        flip_ring(1'b1, dut.express_class.wp - 10'd19, 72'h0020_0000_0000);
+        flip_ring(1'b1, dut.express_class.wp - 10'd18, 72'h40_0000_0000_0000_0000);
         mark = seen_count[1];
         send_nak(1'b1, 12'd5, 12'd4, 12'd9);
         wait_idle;
         if (corrected_count != 3)
             fail("single-bit ring errors not counted as corrected");
-        flip_express_ring(dut.express_class.wp - 10'd3, 72'h3);
+        flip_ring(1'b1, dut.express_class.wp - 10'd3, 72'h3);
         ecc_bad_expected[1] = 1'b1;
         send_nak(1'b1, 12'd5, 12'd5, 12'd9);
         wait_idle;
@@ -719,6 +765,74 @@ module tb_replay_engine;
         wait_idle;
         expect_headers(1, mark, 1, {12'd6}, 1'b1);
         send_ack(12'd7, 12'd16);
+        wait_idle;
+
+        // Replays of both classes at once share the decoder. Each class is
+        // first replayed alone, then both together with a bit flipped in the
+        // bulk ring, which must be corrected and counted for bulk only.
+        $display("test: replays of both classes at once");
+        express_seq = dut.express_class.tx_next - dut.express_class.base;
+        start_seq   = dut.bulk_class.tx_next - dut.bulk_class.base;
+        fork
+            begin
+                send_frame(1, 1000, 1'b0);
+                send_frame(1, 1000, 1'b0);
+            end
+            begin
+                send_frame(0, 1000, 1'b0);
+                send_frame(0, 1000, 1'b0);
+            end
+        join
+        wait_idle;
+        mark = seen_count[0];
+        express_mark = seen_count[1];
+        start_cycle = cycle_count;
+        send_nak(1'b1, express_seq, express_seq, start_seq);
+        wait_idle;
+        alone_express = frame_end_cycle[1] - start_cycle;
+        start_cycle = cycle_count;
+        send_nak(1'b0, start_seq, express_seq, start_seq);
+        wait_idle;
+        alone_bulk = frame_end_cycle[0] - start_cycle;
+        flip_ring(1'b0, dut.bulk_class.wp - 10'd30, 72'h0400_0000);
+        mark_express = corrected_by_class[1];
+        timeout_mark = corrected_by_class[0];
+        start_cycle = cycle_count;
+        send_nak(1'b1, express_seq, express_seq, start_seq);
+        send_nak(1'b0, start_seq, express_seq, start_seq);
+        wait_idle;
+        both_express = frame_end_cycle[1] - start_cycle;
+        both_bulk = frame_end_cycle[0] - start_cycle;
+        $display("     replay of two 1,000-byte frames: express %0d cycles alone, %0d beside bulk; bulk %0d alone, %0d beside express",
+                 alone_express, both_express, alone_bulk, both_bulk);
+        if (both_express > alone_express + 4)
+            fail("express replay slowed by a bulk replay");
+        if (both_bulk > alone_express + alone_bulk + 16)
+            fail("bulk replay beside express slower than the two one after the other");
+        if (corrected_by_class[0] != timeout_mark + 1 || corrected_by_class[1] != mark_express)
+            fail("bulk ring error not counted for bulk");
+        expect_headers(1, express_mark, 4, {express_seq, express_seq + 12'd1, express_seq, express_seq + 12'd1},
+                       4'b1111);
+        expect_headers(0, mark, 4, {start_seq, start_seq + 12'd1, start_seq, start_seq + 12'd1}, 4'b1111);
+
+        // With express paced by the line, the bulk replay runs beside it in
+        // the cycles that express leaves, half the decoder, which is again
+        // the line's pace
+        express_half_rate = 1'b1;
+        start_cycle = cycle_count;
+        send_nak(1'b1, express_seq, express_seq, start_seq);
+        send_nak(1'b0, start_seq, express_seq, start_seq);
+        wait_idle;
+        both_express = frame_end_cycle[1] - start_cycle;
+        both_bulk = frame_end_cycle[0] - start_cycle;
+        express_half_rate = 1'b0;
+        @(negedge clk) tx_ready[1] = 1'b1;
+        $display("     with express at the line's pace: express %0d cycles, bulk %0d beside it", both_express, both_bulk);
+        if (both_bulk > 2 * alone_bulk + 16)
+            fail("bulk replay beside express slower than the line's pace");
+        expect_headers(1, express_mark + 4, 2, {express_seq, express_seq + 12'd1}, 2'b11);
+        expect_headers(0, mark + 4, 2, {start_seq, start_seq + 12'd1}, 2'b11);
+        send_ack(express_seq + 12'd2, start_seq + 12'd2);
         wait_idle;
 
         // A frame of maximum length is taken whole while the line stands
