@@ -3,9 +3,9 @@
 // A word goes straight into the front FIFO while the front has room and the
 // block RAM part is empty, so an idle output sees it on the next cycle as
 // before. Once the front has filled, later words go to the block RAM and come
-// back into the front in order as it drains, one a cycle. The block RAM has
-// no room for the first bit, so a word coming back is a header exactly when
-// the word written into the front before it was a last word.
+// back into the front in order as it drains, one a cycle. Neither memory
+// keeps the first bit: the head is a header exactly when the word popped
+// before it was a last word.
 module replay_buffer #(
     parameter BLOCK_RAM = 1'b1
 ) (
@@ -24,12 +24,13 @@ module replay_buffer #(
 
     localparam [3:0] FRONT_WORDS = 4'd8;
 
-    // front FIFO, {bad, bytes, last, first, data}
-    reg [36:0] front_mem [0:7];
+    // front FIFO, {bad, bytes, last, data}
+    reg [35:0] front_mem [0:7];
     reg [2:0]  front_read;
     reg [2:0]  front_write;
     reg [3:0]  front_count;
-    reg        front_last_seen;
+    reg        head_first;
+    wire [35:0] front_head = front_mem[front_read];
 
     // Block RAM part, {bad, bytes, last, data}. The class keeps the buffer
     // to 519 words, so a push never writes the word being read, and no bypass
@@ -46,6 +47,14 @@ module replay_buffer #(
     // count is the fill, which keeps the wide counter off the pop path.
     assign fill = BLOCK_RAM ? held : {6'd0, front_count};
 
+    // three-bit increment in LUTs, cheaper than a short carry chain
+    function [2:0] next_pointer;
+        input [2:0] pointer;
+        begin
+            next_pointer = {pointer[2] ^ (pointer[1] & pointer[0]), pointer[1] ^ pointer[0], !pointer[0]};
+        end
+    endfunction
+
     // A word in flight from the block RAM counts as spilled, so a push in that
     // cycle queues behind it instead of overtaking it.
     // Without the block RAM the class keeps the buffer to the front's eight
@@ -54,31 +63,30 @@ module replay_buffer #(
     wire spilled      = !back_empty || refill;
     wire push_front   = push && !spilled && front_count != FRONT_WORDS;
     wire push_back    = BLOCK_RAM && push && !push_front;
-    wire refill_issue = !back_empty && ({1'b0, front_count} + {4'd0, refill}) < {1'b0, FRONT_WORDS};
+    wire refill_issue = !back_empty && !front_count[3] && !(front_count == 4'd7 && refill);
 
     wire        front_write_enable = push_front || refill;
-    wire [36:0] refill_full = {refill_word[35:32], front_last_seen, refill_word[31:0]};
-    wire [36:0] front_word  = refill ? refill_full : push_word;
+    wire [35:0] front_word = refill ? refill_word : {push_word[36:33], push_word[31:0]};
 
     assign valid = front_count != 4'd0;
-    assign head  = front_mem[front_read];
+    assign head  = {front_head[35:32], head_first, front_head[31:0]};
 
     // front
     always @(posedge clk) begin
         if (front_write_enable)
             front_mem[front_write] <= front_word;
         if (rst) begin
-            front_read      <= 3'd0;
-            front_write     <= 3'd0;
-            front_count     <= 4'd0;
-            front_last_seen <= 1'b1;
+            front_read  <= 3'd0;
+            front_write <= 3'd0;
+            front_count <= 4'd0;
+            head_first  <= 1'b1;
         end else begin
-            if (front_write_enable) begin
-                front_write     <= front_write + 3'd1;
-                front_last_seen <= front_word[33];
+            if (front_write_enable)
+                front_write <= next_pointer(front_write);
+            if (pop) begin
+                front_read <= next_pointer(front_read);
+                head_first <= front_head[32];
             end
-            if (pop)
-                front_read <= front_read + 3'd1;
             front_count <= front_count + {3'd0, front_write_enable} - {3'd0, pop};
         end
     end

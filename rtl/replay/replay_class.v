@@ -363,18 +363,22 @@ module replay_class #(
     // push selection: new frame words, headers, replay data. At most one
     // source is active in a cycle, so the word is an OR of gated sources. The
     // decoder gives the low half of a ring word at R5 and the high half next.
+    // A new header keeps the length field of the fabric word, so bits 10:0
+    // of both fabric sources share one gate.
     wire replay_header = (mode == RHDR) && !r_table_wait && replay_space;
     wire header_push   = header_take || replay_header;
     wire [11:0] header_seq = ((mode == RHDR) ? r_seq : tx_next) - base;
-    wire [10:0] header_len = (mode == RHDR) ? r_len : fab_data[10:0];
+    wire fabric_word   = data_take || header_take;
     wire replay_word   = r5_valid || r_hold_valid;
     wire replay_last   = r5_valid ? (r5_flags[0] && !r5_flags[1]) : r_hold_last;
     wire replay_bad    = replay_last && (r_bad || r_uncorrectable || (r5_valid && r5_uncorrectable));
 
     always @(*) begin
         push      = data_take || header_push || replay_word;
-        push_word = ({37{data_take}} & {fab_bad, fab_bytes, fab_last, 1'b0, fab_data})
-                  | ({37{header_push}} & {5'b00001, 7'd0, mode == RHDR, header_seq, EXPRESS[0], header_len})
+        push_word = ({37{data_take}} & {fab_bad, fab_bytes, fab_last, 1'b0, fab_data[31:11], 11'd0})
+                  | ({37{fabric_word}} & {26'd0, fab_data[10:0]})
+                  | ({37{header_push}} & {5'b00001, 7'd0, replay_header, header_seq, EXPRESS[0], 11'd0})
+                  | ({37{replay_header}} & {26'd0, r_len})
                   | ({37{replay_word}} & {replay_bad, replay_last ? last_bytes : 2'd3, replay_last, 1'b0, r5_data});
     end
 

@@ -58,7 +58,7 @@ plant no_bypass replay_buffer.v \
 
 # first bit not rebuilt behind the block RAM
 plant first_lost replay_buffer.v \
-    's/refill_word\[35:32\], front_last_seen,/refill_word[35:32], 1'"'"'b0,/' \
+    's/head_first <= front_head\[32\];/head_first <= 1'"'"'b0;/' \
     'outside a frame'
 
 # a third frame admitted into the buffer
