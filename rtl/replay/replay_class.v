@@ -255,9 +255,12 @@ module replay_class #(
     // Frame boundary. The end test runs beside the window check instead of
     // after its mux, and r_seq follows boundary_seq in every idle cycle, to
     // keep R0 short. R0 waits out a tag in C3, so that an ack applied there
-    // raises the start first and can still drop a timeout rewind.
+    // raises the start first and can still drop a timeout rewind. That also
+    // frees the window check of C3 for R0, so the two share it. The r_seq
+    // loaded while a tag is in C3 is never used, because R0 cannot go then.
     wire [11:0] boundary_pick = rewind_pending ? rewind_seq : replay_seq;
-    wire        boundary_fits = window(boundary_pick, tx_acked, tx_next);
+    wire        shared_fits;
+    wire        boundary_fits = shared_fits;
     wire [11:0] boundary_seq  = boundary_fits ? boundary_pick : tx_acked;
     wire        boundary_want = (mode == IDLE) && (rewind_pending || replaying) && !write_held && !c3_valid;
     wire        boundary_end  = boundary_want && (boundary_fits ? (boundary_pick == tx_next) : (tx_acked == tx_next));
@@ -338,7 +341,8 @@ module replay_class #(
     reg        c4_rewind;
     reg [11:0] c4_target;
 
-    assign ack_moves = c3_valid && (c3_ack != tx_acked) && window(c3_ack, tx_acked, tx_next);
+    assign shared_fits = window(c3_valid ? c3_ack : boundary_pick, tx_acked, tx_next);
+    assign ack_moves   = c3_valid && (c3_ack != tx_acked) && shared_fits;
     wire c4_accept = c4_valid && c4_rewind && window(c4_target, tx_acked, tx_next);
 
     always @(posedge clk) begin
