@@ -90,8 +90,13 @@ counter block adds both bits.
 
 The timers are parameters in core cycles so that testbenches can shorten
 them: ``NAK_TIMEOUT`` (2,000 for 32 us), ``REPLAY_TIMEOUT`` (4,000 for
-64 us) and ``INIT_PERIOD`` (1,000 for 16 us). The replay timer is as wide as
-``REPLAY_TIMEOUT`` needs (12 bits for 4,000).
+64 us) and ``INIT_PERIOD`` (1,000 for 16 us). Every timer (``replay_timer``)
+counts in a maximal-length XNOR LFSR as wide as its period needs (12 bits
+for 4,000) and ends when it reaches the state that lies *N* - 1 steps after
+zero, which is the cycle in which a binary count would read *N* - 1. An LFSR
+needs no carry chain, which saves about ten logic cells a timer. The unit
+testbench keeps binary counts beside the five timers and checks that each
+ends in exactly the same cycle.
 
 Storage
 ~~~~~~~
@@ -123,14 +128,15 @@ Because of the inverted bits, one 32-bit parity tree serves both halves.
 The check bits of a ring word are the XOR of the contributions of its two
 stream words, added up as the words arrive. The decoder corrects the low
 half against the syndrome and, one cycle later, the high half against the
-syndrome with bits 1:0 inverted, with the same 32 comparators. For example,
+syndrome with bits 1:0 inverted, with the same 32 comparators. One decoder
+in ``replay_engine`` serves both classes (see *Replay*). For example,
 a flip of data bit 34 gives the syndrome 0x34 ^ 0x03 = 0x37. No low column
 equals it, and 0x37 ^ 0x03 = 0x34 is the column of low bit 2, so bit 2 of
 the high half (bit 34) is flipped back.
 
 Each class also has an output buffer between the fabric and the transmit
 merge, in the switch one block RAM of 512 x 36 behind a LUT RAM FIFO of
-8 x 37. It is described under *Output buffer* below.
+8 x 36. It is described under *Output buffer* below.
 
 The sequence-to-address table is one block RAM of 256 x 22, entries 0 to
 127 for bulk and 128 to 255 for express, indexed by the low 7 bits of the
@@ -233,12 +239,12 @@ dry and are stomped. So each class buffers a whole frame.
 
 The bridge has no flood copies, because every output takes the frames of
 one input, and an output that stops simply holds that input. Its replay
-classes keep the 8 x 37 front alone (``OUTPUT_BLOCK_RAM`` off, set from the
+classes keep the 8 x 36 front alone (``OUTPUT_BLOCK_RAM`` off, set from the
 port's ``COPIES``), take a header with at most 6 words held and a data word
 with at most 7, as before the buffer was added, and use no block RAM for
 it. This saves about 2,400 logic cells and 16 DP16KD in the bridge.
 
-The buffer has room for 520 stream words. Its front is the 8 x 37 LUT RAM
+The buffer has room for 520 stream words. Its front is the 8 x 36 LUT RAM
 FIFO that the transmit stream reads, and behind it is a block RAM of
 512 x 36. A word goes straight into the front while the front has room and
 nothing waits in the block RAM, so an idle output sees each word one cycle
@@ -254,11 +260,12 @@ least 7 words. The class takes a word only while at most 518 are held, so
 the block RAM holds at most 511 when it is written, and a write never meets
 the read of the same word, which the block RAM does not resolve.
 
-The block RAM holds ``bad``, ``bytes``, ``last`` and the data, but not
-``first``. Every frame enters the buffer as a header followed by data words
-up to a ``last`` word, so a word read back from the block RAM is a header
-exactly when the word written into the front before it was a ``last`` word.
-A simulation assertion checks that every pushed word follows that rule.
+Neither memory holds ``first``, only ``bad``, ``bytes``, ``last`` and the
+data, so the front takes nine LUT RAMs. Every frame enters the buffer as a
+header followed by data words up to a ``last`` word, so the head of the
+front is a header exactly when the word popped before it was a ``last``
+word, and a register kept at each pop gives ``first``. A simulation
+assertion checks that every pushed word follows that rule.
 
 A new header is admitted only when the buffer holds at most 136 words and
 at most one earlier frame. A frame of 1,522 bytes is 381 stream words (the
@@ -395,7 +402,7 @@ arrives during a replay restarts it.
      - header word into the output buffer, once it holds at most 6 words, with the replay bit and *s* - ``base``; ``replay_seq`` = *s* + 1
      - none
    * - R2
-     - ring reads issued from the entry's address, one every other cycle while the buffered words and the words in flight fit into 8
+     - ring reads issued from the entry's address while the buffered words and the words in flight fit into 8, when granted by the shared decoder
      - reads ring
    * - R3
      - block RAM array read
@@ -409,8 +416,38 @@ arrives during a replay restarts it.
 
 The output register loads only in the cycle after a read, so it holds the
 ring word through R4 and R5 and the decoder needs no copy of the low half.
-The next read of the class comes two cycles later and reaches the output
-register at the end of R5 at the earliest.
+The decoder reads the output register of the class whose word it holds in
+both cycles.
+
+Both classes share one SECDED decoder, which takes a ring word at R4 and
+gives its two halves at R5 and R6. A ring read is therefore granted only in
+a cycle after one without a read of either class, express first: express
+may read when no read was issued in the previous cycle, and bulk when, in
+addition, express does not want to read. The next read reaches the output
+register at the end of R5 at the earliest. A class replaying alone reads
+every other cycle as before, which is twice the line rate. While both
+replay, bulk gets the cycles that express leaves. With express paced by
+the line, that is every other slot, so bulk also runs at the line rate.
+When the express stream takes a word every cycle, which the line cannot
+sustain, bulk waits until the express replay has ended. The unit testbench times this with two frames of
+1,000 bytes per class.
+
+.. list-table:: Replay of two 1,000-byte frames, cycles from the NAK to the last word
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Express
+     - Bulk
+   * - one class alone, stream always ready
+     - 519
+     - 518
+   * - both at once, both streams always ready
+     - 521
+     - 1,019
+   * - both at once, express stream ready every other cycle
+     - 1,011
+     - 1,013
 
 R0 waits while the class has a table write outstanding, and RL waits while a
 class of higher priority uses the table read port. A lookup cannot meet the
@@ -461,7 +498,8 @@ stage after the syndrome. When a frame is in progress, R0 comes two cycles after
 instead of one, because the frame's own table write goes first.
 
 R0 checks the pick against the window with two 12-bit subtractions and a
-12-bit compare. The end test compares both candidates with ``tx_next``
+12-bit compare. It shares that check with C3, whose ack it tests when a tag
+is in C3, because R0 waits in that cycle anyway. The end test compares both candidates with ``tx_next``
 beside the window check, and the window result only picks one of the two
 answers. ``r_seq`` follows the chosen number in every idle cycle, so only
 the mode and the rewind registers wait for the end test. Placed out of
@@ -490,7 +528,7 @@ registered stages.
    * - Cycle
      - Action
    * - *t*
-     - ``rx_tag_valid``; the room check compares ``queue_free`` of the class with 1 + (*L* - 1) / 4 words (header word and data words) and is registered with the tag
+     - ``rx_tag_valid``; the room check compares ``queue_free`` of the class with 1 + (*L* - 1) / 4 words (header word and data words), written as 4 ``queue_free`` >= *L*, and is registered with the tag
    * - *t* + 1
      - *d* = (seq - ``expected``) mod 4096 is formed; admitted for *d* = 0 with room, refused for *d* = 0 without room, ahead for *d* < 2048, duplicate otherwise
    * - *t* + 2
@@ -508,7 +546,10 @@ bypass.
 A NAK is asked for on a refusal (with ``noroom``), on a frame ahead when no
 NAK of the class is outstanding, and on a failed admitted frame. Each class
 holds one request. The express request goes first, and its fields are
-latched when ``nak_request`` rises and stay until ``nak_sent``. A NAK stays
+latched when ``nak_request`` rises and stay until ``nak_sent``. The number
+is ``expected`` of the class at that moment. A waiting NAK always asks for
+that number, because a failed end sets ``expected`` back first and an
+admission withdraws the request. A NAK stays
 outstanding until ``expected`` moves past its number, and it is asked for
 again at every NAK timeout until then. A repeat carries ``noroom`` only if
 the queue still lacks room for the refused frame.
