@@ -504,10 +504,14 @@ beside the window check, and the window result only picks one of the two
 answers. ``r_seq`` follows the chosen number in every idle cycle, so only
 the mode and the rewind registers wait for the end test. Placed out of
 context with a register on every port (``make replay-ooc``, which wraps the
-engine in ``tb/unit/replay/ooc_wrapper.v``), the engine reaches 110.9 to
-115.6 MHz over seeds 1 to 4 with the static placer, against the 83.3 MHz
-that a third of margin asks. Its worst paths run from the tag pipeline or
-the receive side into clock enables of class registers. Before the ring was
+engine in ``tb/unit/replay/ooc_wrapper.v``), the engine reaches 97.3 MHz
+with seed 1 and the static placer, against the 83.3 MHz that a third of
+margin asks. Its worst path runs from ``rewind_pending`` through the window
+check that R0 shares with C3 into the clock enable of the mode register.
+Only seed 1 was run since that check was shared. Before the sharing and
+the LFSR timers the engine reached 110.9 to 115.6 MHz over seeds 1 to 4,
+with its worst paths from the tag pipeline or the receive side into clock
+enables of class registers. Before the ring was
 read through the block RAM output register, the worst path ran from the
 block RAM output, 5 ns into the cycle, into the syndrome register (93.5 to
 104.3 MHz), and before the admission and the table write were registered,
