@@ -671,6 +671,49 @@ The receive FIFO is read at twice the rate at which it is written and never
 waits for the core, so four words would do. It is a full block RAM because
 the block is there anyway.
 
+Port counters keep their low bits in flip-flops and the rest in one block
+RAM per port, which a scanner visits one counter a cycle. A visit sees a
+carry only if the low part moved by less than half its range since the last
+visit. Visits of one counter are at most 42 cycles apart as long as the
+host reads no more than 12 counters in that time, so the width of each low
+part follows from the most events that its counter can take in 42 cycles.
+
+.. list-table:: Low bits of the port counters
+   :header-rows: 1
+   :widths: 30 46 10 14
+
+   * - Counters (k)
+     - Most events in 42 cycles
+     - Bound
+     - Low bits
+   * - 0, 2, 3, 4, 5, 6, 7, 13, 17, 24
+     - one per received mPacket, and an mPacket takes at least two receive
+       FIFO words, which are read at most one a cycle
+     - 21
+     - 6
+   * - 8, 11, 12, 14, 15, 16, 23, 26
+     - one per transmitted packet, and two packet starts are at least four
+       sequencer slots apart (preamble, SMD and two gap slots)
+     - 11
+     - 6
+   * - 18
+     - a port leaves resync only through an INIT exchange
+     - 2
+     - 6
+   * - 10, 19, 20, 21, 22, 28
+     - up to 3 a cycle (both class bits, or the fabric)
+     - 126
+     - 8
+   * - 1, 9, 25, 27 (bytes)
+     - up to 2,047 a cycle
+     - 85,974
+     - 18
+
+A 6-bit low part follows up to 31 events between two visits. In simulation
+the counter block prints a ``port_counters assertion`` when one of its 6-bit
+counters takes more than 31 events between two visits, or two in one cycle,
+so every two-card run checks the bound.
+
 Line rate
 ---------
 

@@ -36,6 +36,17 @@ module tb_host_bridge;
     reg  [PORTS-1:0]         tx_bytes_express = 0;
     reg                      learn_dropped = 1'b0;
 
+    // recent events of each slow counter, for the bound of its low bits
+    reg [41:0] slow_recent [0:COUNTERS*PORTS-1];
+    integer    slow_events [0:COUNTERS*PORTS-1];
+    integer    slow_index;
+
+    initial
+        for (slow_index = 0; slow_index < COUNTERS * PORTS; slow_index = slow_index + 1) begin
+            slow_recent[slow_index] = 42'd0;
+            slow_events[slow_index] = 0;
+        end
+
     // the counters live in each port; one block per port stands in here
     wire [PORTS-1:0]    counter_read;
     wire [4:0]          counter_select;
@@ -390,9 +401,15 @@ module tb_host_bridge;
         #1;
         model_busy = counting;
         if (counting || |count_inc || |rx_bytes_add || |tx_bytes_add)
-        for (counter_index = 0; counter_index < COUNTERS * PORTS; counter_index = counter_index + 1)
+        for (counter_index = 0; counter_index < COUNTERS * PORTS; counter_index = counter_index + 1) begin
             count_inc[counter_index] = counting && !is_byte_counter(counter_index % COUNTERS)
-                && $unsigned($random(seed)) % 100 < (counter_index * 37) % 97 + 2;
+                && $unsigned($random(seed)) % 100 < (counter_index * 37) % 97 + 2
+                && (is_fast_counter(counter_index % COUNTERS)
+                    || slow_events[counter_index] - slow_recent[counter_index][41] < 31);
+            slow_events[counter_index] = slow_events[counter_index] - slow_recent[counter_index][41]
+                                       + count_inc[counter_index];
+            slow_recent[counter_index] = {slow_recent[counter_index][40:0], count_inc[counter_index]};
+        end
         if (counting || |rx_bytes_add || |tx_bytes_add)
         for (port = 0; port < PORTS; port = port + 1) begin
             rx_bytes_add[11 * port +: 11] = counting ? $random(seed) : 11'd0;
@@ -404,6 +421,13 @@ module tb_host_bridge;
 
     function is_byte_counter(input integer counter);
         is_byte_counter = counter == 1 || counter == 9 || counter == 25 || counter == 27;
+    endfunction
+
+    // A slow counter takes at most 31 events in any 42 cycles, the bound its
+    // 6 low bits are sized for. The fast ones take what they are given.
+    function is_fast_counter(input integer counter);
+        is_fast_counter = counter == 10 || counter == 19 || counter == 20 || counter == 21 || counter == 22
+                       || counter == 28;
     endfunction
 
     // Counters of port 5 that the wrap test sets close to 2^32, split into
@@ -441,10 +465,10 @@ module tb_host_bridge;
                 start = wrap_start(counter);
                 if (is_byte_counter(counter)) begin
                     g_counters[5].u_counters.low_bytes[byte_slot(counter)] = start[17:0];
-                    g_counters[5].u_counters.store[counter] = {start[17], start[31:18], 10'd0};
+                    g_counters[5].u_counters.store[counter] = {start[17], start[31:6]};
                 end else begin
-                    g_counters[5].u_counters.low[counter] = start[7:0];
-                    g_counters[5].u_counters.store[counter] = {start[7], start[31:8]};
+                    g_counters[5].u_counters.low[counter] = {2'b00, start[5:0]};
+                    g_counters[5].u_counters.store[counter] = {start[5], start[31:6]};
                 end
                 model[COUNTERS * 5 + counter] = start;
             end

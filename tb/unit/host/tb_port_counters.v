@@ -1,4 +1,4 @@
-// port_counters under every counter pulsed every cycle, against a model
+// port_counters with every counter pulsed as fast as it may be, against a model
 `timescale 1ns / 1ps
 module tb_port_counters;
 
@@ -43,6 +43,14 @@ module tb_port_counters;
         is_bytes = index == 1 || index == 9 || index == 25 || index == 27;
     endfunction
 
+    function is_fast(input integer index);
+        is_fast = dut.FAST_COUNTERS[index] && !is_bytes(index);
+    endfunction
+
+    function integer low_width(input integer index);
+        low_width = is_bytes(index) ? dut.BYTE_BITS : is_fast(index) ? dut.FAST_BITS : dut.SLOW_BITS;
+    endfunction
+
     function integer byte_slot(input integer index);
         byte_slot = index == 1 ? 0 : index == 9 ? 1 : index == 25 ? 2 : 3;
     endfunction
@@ -79,7 +87,7 @@ module tb_port_counters;
     always @(posedge clk)
         if (!rst && !dut.fresh && dut.visit_valid && dut.read_index == dut.visit_index) begin
             collisions = collisions + 1;
-            #1 dut.stored = {25{1'bx}};
+            #1 dut.stored = {27{1'bx}};
         end
 
     // A value read is checked two cycles after the request, as the host
@@ -126,28 +134,39 @@ module tb_port_counters;
                 @(posedge clk);
                 #3;
             end
-            if (is_bytes(index)) begin
+            if (is_bytes(index))
                 dut.low_bytes[byte_slot(index)] = start;
-                dut.store[index] = (start >> dut.BYTE_BITS << (dut.BYTE_BITS - dut.PULSE_BITS))
-                                 | ((start >> (dut.BYTE_BITS - 1)) % 2) << dut.UPPER_BITS;
-            end else begin
-                dut.low[index] = start;
-                dut.store[index] = (start >> dut.PULSE_BITS)
-                                 | ((start >> (dut.PULSE_BITS - 1)) % 2) << dut.UPPER_BITS;
-            end
+            else
+                dut.low[index] = start % (1 << low_width(index));
+            dut.store[index] = (start >> dut.SLOW_BITS) | ((start >> (low_width(index) - 1)) % 2) << dut.UPPER_BITS;
             count[index] = start;
             for (depth = 0; depth < 4; depth = depth + 1)
                 history[index][depth] = start;
         end
     endtask
 
+    // A slow counter takes one event a cycle and no more than slow_limit in
+    // any window. A run with +slow_limit above 31 breaks that on purpose.
+    reg [WINDOW-1:0] slow_recent [0:COUNTERS-1];
+    integer          slow_events [0:COUNTERS-1];
+    integer          slow_limit = 31;
+
     // next inputs, driven after the model and the checks have run
     always @(posedge clk) begin
         #2;
         cycle = cycle + 1;
         phase = (cycle / 10_000) % 4;
-        for (choice = 0; choice < COUNTERS; choice = choice + 1)
-            count_inc[2*choice +: 2] = is_bytes(choice) ? 2'd0 : phase == 0 ? 2'd3 : $random(seed);
+        for (choice = 0; choice < COUNTERS; choice = choice + 1) begin
+            if (is_bytes(choice))
+                count_inc[2*choice +: 2] = 2'd0;
+            else if (is_fast(choice))
+                count_inc[2*choice +: 2] = phase == 0 ? 2'd3 : $random(seed);
+            else
+                count_inc[2*choice +: 2] = {1'b0, slow_events[choice] - slow_recent[choice][WINDOW-1] < slow_limit &&
+                                                  (phase == 0 || $random(seed) % 2 == 0)};
+            slow_events[choice] = slow_events[choice] - slow_recent[choice][WINDOW-1] + count_inc[2*choice];
+            slow_recent[choice] = {slow_recent[choice][WINDOW-2:0], count_inc[2*choice]};
+        end
         rx_bytes_add     = phase == 0 ? 11'd2047 : $random(seed);
         tx_bytes_add     = phase == 0 ? 11'd2047 : $random(seed);
         rx_bytes_express = phase == 0 ? 1'b1 : $random(seed);
@@ -168,6 +187,12 @@ module tb_port_counters;
             pending[slot] = 1'b0;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("slow_limit=%d", slow_limit))
+            slow_limit = 31;
+        for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
+            slow_recent[counter] = {WINDOW{1'b0}};
+            slow_events[counter] = 0;
+        end
         repeat (4) @(posedge clk);
         #3 rst = 1'b0;
 
