@@ -53,8 +53,7 @@ module address_tap (
     reg  [47:0] sa [0:1];
     reg  [1:0]  decided, admitted, looked_up, ended, da_complete;
 
-    wire [1:0]  is_admitted, sa_now, lookup_due, learn_due, lookup_go;
-    wire [95:0] da_full;
+    wire [1:0]  is_admitted, sa_now, lookup_due, learn_due, lookup_go, da_low;
 
     // Both classes never mark a DA word in one cycle, because the receive
     // MAC reads one word a cycle, but an admission can land in the cycle of
@@ -65,12 +64,10 @@ module address_tap (
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_class
             wire word     = valid[c] && !first[c];
-            wire da_low   = word && word_count[c] == 3'd1;
 
-            // Word 1 may leave in the cycle of the mark, so its bytes are taken from the stream then.
+            assign da_low[c]      = word && word_count[c] == 3'd1;
             assign is_admitted[c] = decide_now[c] ? admit : admitted[c];
             assign sa_now[c]      = word && word_count[c] == 3'd2;
-            assign da_full[48*c +: 48] = marked[c] ? {da_next_high, da_low ? data[32*c +: 32] : da[c][31:0]} : da[c];
             assign lookup_due[c]  = (decide_now[c] || decided[c]) && is_admitted[c] && !looked_up[c]
                                  && (marked[c] || da_complete[c] || ended[c] || (word && last[c]));
             assign learn_due[c]   = word && last[c] && is_admitted[c] && !bad[c];
@@ -106,7 +103,7 @@ module address_tap (
                 end
 
                 // addresses, first byte in bits 7:0
-                if (da_low)
+                if (da_low[c])
                     da[c][31:0] <= data[32*c +: 32];
                 if (marked[c])
                     da[c][47:32] <= da_next_high;
@@ -118,10 +115,20 @@ module address_tap (
         end
     endgenerate
 
+    // Pick the class first and merge the marked word after it. Merging per
+    // class first mapped to about 200 more LUTs, because synthesis copied the
+    // class and mark decodes into every bit.
+    wire        pick        = lookup_go[1];
+    wire        pick_marked = pick ? marked[1] : marked[0];
+    wire        pick_low    = pick_marked && (pick ? da_low[1] : da_low[0]);
+    wire [31:0] pick_data   = pick ? express_data : bulk_data;
+    wire [47:0] pick_da     = pick ? da[1] : da[0];
+
+    // Word 1 may leave in the cycle of the mark, so its bytes are taken from the stream then.
     always @(posedge clk) begin
         lookup_valid <= !rst && !flush && lookup_go != 2'b00;
-        lookup_class <= lookup_go[1];
-        lookup_da    <= lookup_go[1] ? da_full[95:48] : da_full[47:0];
+        lookup_class <= pick;
+        lookup_da    <= {pick_marked ? da_next_high : pick_da[47:32], pick_low ? pick_data : pick_da[31:0]};
 
         // a frame ends no earlier than word 15, long after its SA is in
         learn_valid <= !rst && !flush && learn_due != 2'b00;
