@@ -177,8 +177,9 @@ module ingress_queue #(
     wire drop_now = decision_due && !(admit_valid && admit);
 
     // Words of the frame being read stay in the RAM while another copy may follow
+    // With copies, stored already holds visible plus retained, so its sum is reused.
     wire [10:0] retained = COPIES ? {1'b0, head_read} : 11'd0;
-    wire ram_full = visible + {9'd0, undecided} + retained == DEPTH;
+    wire ram_full = COPIES ? stored + {9'd0, undecided} == DEPTH : visible + {9'd0, undecided} + retained == DEPTH;
     wire frame_word = state == STATE_PASS || (state == STATE_DECIDE && !drop_now);
     wire write_enable = in_valid && !ram_full && (in_first || frame_word);
     wire write_visible = write_enable && !in_first && (state == STATE_PASS || admit_now);
