@@ -166,7 +166,9 @@ read are served after it.
 A learn is chosen by round robin over the inputs with a pending learn. The
 choice is registered one cycle before the engine takes it, so a learn that
 arrives on an idle engine is taken in the second cycle after its
-``learn_valid``.
+``learn_valid``. A pending learn is held as its tag and the low ten bits of
+its address, and the set is hashed once, after the pick, so the table has
+one learn hash instead of eight.
 
 Learning
 ~~~~~~~~

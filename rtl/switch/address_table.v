@@ -98,6 +98,11 @@ module address_table #(
     function [TAG_W-1:0] tag_of(input [47:0] bytes);
         tag_of = {bytes[7:0], bytes[15:8], bytes[23:16], bytes[31:24], bytes[39:34]};
     endfunction
+
+    // low ten bits of the number, for a learn that is hashed later
+    function [9:0] low_of(input [47:0] bytes);
+        low_of = {bytes[33:32], bytes[47:40]};
+    endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
     function [7:0] lowest(input [7:0] bits);
@@ -338,7 +343,7 @@ module address_table #(
 
     // learn requests
     reg  [PORTS-1:0] learn_pending;
-    reg  [9:0]       learn_set [0:PORTS-1];
+    reg  [9:0]       learn_low [0:PORTS-1];
     reg  [TAG_W-1:0] learn_tag [0:PORTS-1];
     reg  [2:0]       learn_next;
     wire [7:0]       learn_turned  = (learn_pending >> learn_next) | (learn_pending << (4'd8 - {1'b0, learn_next}));
@@ -356,15 +361,17 @@ module address_table #(
     always @(posedge clk)
         learn_ready <= rst ? 8'd0 : learn_chosen;
 
-    reg  [9:0]       learn_chosen_set;
+    // The set is hashed once, after the pick, rather than for every input.
+    reg  [9:0]       learn_chosen_low;
     reg  [TAG_W-1:0] learn_chosen_tag;
+    wire [9:0]       learn_chosen_set = learn_chosen_low ^ fold(learn_chosen_tag);
 
     always @(*) begin : learn_mux
         integer i;
-        learn_chosen_set = 10'd0;
+        learn_chosen_low = 10'd0;
         learn_chosen_tag = {TAG_W{1'b0}};
         for (i = 0; i < PORTS; i = i + 1) begin
-            learn_chosen_set = learn_chosen_set | (learn_ready[i] ? learn_set[i] : 10'd0);
+            learn_chosen_low = learn_chosen_low | (learn_ready[i] ? learn_low[i] : 10'd0);
             learn_chosen_tag = learn_chosen_tag | (learn_ready[i] ? learn_tag[i] : {TAG_W{1'b0}});
         end
     end
@@ -384,7 +391,7 @@ module address_table #(
                     learn_pending[i] <= 1'b0;
         for (i = 0; i < PORTS; i = i + 1)
             if (learn_valid[i] && !(learn_pending[i] && !learn_taken[i])) begin
-                learn_set[i] <= set_of(learn_sa[48*i +: 48]);
+                learn_low[i] <= low_of(learn_sa[48*i +: 48]);
                 learn_tag[i] <= tag_of(learn_sa[48*i +: 48]);
             end
     end
