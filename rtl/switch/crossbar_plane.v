@@ -168,10 +168,12 @@ module crossbar_plane #(
             else if (filter[n])
                 discard[n] <= 1'b1;
 
-            if (!active[n])
+            if (active[n] && in_flush[n])
+                target[PORTS*n +: PORTS] <= {PORTS{1'b0}};
+            else if (!active[n])
                 target[PORTS*n +: PORTS] <= feeds[PORTS*n +: PORTS];
             else
-                target[PORTS*n +: PORTS] <= target[PORTS*n +: PORTS] & ~released & {PORTS{!in_flush[n]}};
+                target[PORTS*n +: PORTS] <= target[PORTS*n +: PORTS] & ~released;
 
             if (take[n] || !active[n])
                 done[PORTS*n +: PORTS] <= {PORTS{1'b0}};
@@ -182,6 +184,26 @@ module crossbar_plane #(
             popping[n]  <= !rst && frame_end[n] && !result_owed[n] && !in_flush[n];
         end
     end
+
+    // The source is cleared through the flip-flops' own reset, which leaves
+    // the load as a plain enable. Inside the state priority below it cost a
+    // LUT per bit.
+    reg [PORTS-1:0] source_load, source_clear;
+    integer k;
+
+    always @(*)
+        for (k = 0; k < PORTS; k = k + 1) begin
+            source_load[k]  = granted_any[k] && !out_blocked[k];
+            source_clear[k] = !granted_any[k] && !closing[k] && !released[k] && cut_here[k]
+                              && (started[k] || (sent[k] && out_word[37*k + 32]));
+        end
+
+    always @(posedge clk)
+        for (k = 0; k < PORTS; k = k + 1)
+            if (rst || source_clear[k])
+                source[PORTS*k +: PORTS] <= {PORTS{1'b0}};
+            else if (source_load[k])
+                source[PORTS*k +: PORTS] <= granted[PORTS*k +: PORTS];
 
     // output state
     integer m;
@@ -194,7 +216,6 @@ module crossbar_plane #(
                 if (!out_blocked[m]) begin
                     busy[m]    <= 1'b1;
                     started[m] <= 1'b0;
-                    source[PORTS*m +: PORTS] <= granted[PORTS*m +: PORTS];
                 end
             end else if (closing[m]) begin
                 if (out_ready[m]) begin
@@ -204,10 +225,9 @@ module crossbar_plane #(
             end else if (released[m]) begin
                 busy[m] <= 1'b0;
             end else if (cut_here[m]) begin
-                if (started[m] || (sent[m] && out_word[37*m + 32])) begin
+                if (started[m] || (sent[m] && out_word[37*m + 32]))
                     closing[m] <= 1'b1;
-                    source[PORTS*m +: PORTS] <= {PORTS{1'b0}};
-                end else
+                else
                     busy[m] <= 1'b0;
             end
 
@@ -219,7 +239,6 @@ module crossbar_plane #(
             busy    <= {PORTS{1'b0}};
             started <= {PORTS{1'b0}};
             closing <= {PORTS{1'b0}};
-            source  <= {PORTS*PORTS{1'b0}};
             dropped <= {PORTS{1'b0}};
         end
     end
