@@ -121,18 +121,31 @@ module address_tap (
     wire        pick        = lookup_go[1];
     wire        pick_marked = pick ? marked[1] : marked[0];
     wire        pick_low    = pick_marked && (pick ? da_low[1] : da_low[0]);
-    wire [31:0] pick_data   = pick ? express_data : bulk_data;
     wire [47:0] pick_da     = pick ? da[1] : da[0];
 
-    // Word 1 may leave in the cycle of the mark, so its bytes are taken from the stream then.
+    // Word 1 may leave in the cycle of the mark, so its bytes are taken from
+    // the stream then. They are taken from the express bus for both classes,
+    // because the receive MAC puts every word it reads on both buses and only
+    // a held last word differs, which is never followed by a mark.
     always @(posedge clk) begin
         lookup_valid <= !rst && !flush && lookup_go != 2'b00;
         lookup_class <= pick;
-        lookup_da    <= {pick_marked ? da_next_high : pick_da[47:32], pick_low ? pick_data : pick_da[31:0]};
+        lookup_da    <= {pick_marked ? da_next_high : pick_da[47:32], pick_low ? express_data : pick_da[31:0]};
 
         // a frame ends no earlier than word 15, long after its SA is in
         learn_valid <= !rst && !flush && learn_due != 2'b00;
         learn_sa    <= learn_due[1] ? sa[1] : sa[0];
     end
+
+`ifndef SYNTHESIS
+    integer tap_errors;
+    initial tap_errors = 0;
+
+    always @(posedge clk)
+        if (!rst && (marked & da_low) != 2'b00 && express_data !== bulk_data) begin
+            tap_errors <= tap_errors + 1;
+            $display("%t address_tap assertion: word 1 differs between the class buses", $time);
+        end
+`endif
 
 endmodule
