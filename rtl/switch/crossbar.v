@@ -235,29 +235,30 @@ module crossbar #(
     // input) in the same cycle, while each counter takes one pulse a cycle,
     // so the second pulse is owed and given later. A plane drops at most
     // one copy per output and cycle, and an input needs a frame time to
-    // bring the next one, so fewer than eight pulses are ever owed.
-    reg [3:0] dropped_owed [0:PORTS-1];
-    reg [3:0] filtered_owed [0:PORTS-1];
+    // bring the next one, so fewer than eight pulses are ever owed and three
+    // bits hold the count.
+    reg [2:0] dropped_owed [0:PORTS-1];
+    reg [2:0] filtered_owed [0:PORTS-1];
     integer n;
 
     always @(posedge clk)
         for (n = 0; n < PORTS; n = n + 1) begin
-            dropped[n]  <= !rst && (express_dropped[n] || bulk_dropped[n] || dropped_owed[n] != 4'd0);
-            filtered[n] <= !rst && (express_filtered[n] || bulk_filtered[n] || filtered_owed[n] != 4'd0);
+            dropped[n]  <= !rst && (express_dropped[n] || bulk_dropped[n] || dropped_owed[n] != 3'd0);
+            filtered[n] <= !rst && (express_filtered[n] || bulk_filtered[n] || filtered_owed[n] != 3'd0);
 
             if (rst)
-                dropped_owed[n] <= 4'd0;
+                dropped_owed[n] <= 3'd0;
             else if (express_dropped[n] && bulk_dropped[n])
-                dropped_owed[n] <= dropped_owed[n] + 4'd1;
-            else if (!express_dropped[n] && !bulk_dropped[n] && dropped_owed[n] != 4'd0)
-                dropped_owed[n] <= dropped_owed[n] - 4'd1;
+                dropped_owed[n] <= dropped_owed[n] + 3'd1;
+            else if (!express_dropped[n] && !bulk_dropped[n] && dropped_owed[n] != 3'd0)
+                dropped_owed[n] <= dropped_owed[n] - 3'd1;
 
             if (rst)
-                filtered_owed[n] <= 4'd0;
+                filtered_owed[n] <= 3'd0;
             else if (express_filtered[n] && bulk_filtered[n])
-                filtered_owed[n] <= filtered_owed[n] + 4'd1;
-            else if (!express_filtered[n] && !bulk_filtered[n] && filtered_owed[n] != 4'd0)
-                filtered_owed[n] <= filtered_owed[n] - 4'd1;
+                filtered_owed[n] <= filtered_owed[n] + 3'd1;
+            else if (!express_filtered[n] && !bulk_filtered[n] && filtered_owed[n] != 3'd0)
+                filtered_owed[n] <= filtered_owed[n] - 3'd1;
         end
 
 `ifndef SYNTHESIS
@@ -266,9 +267,10 @@ module crossbar #(
 
     always @(posedge clk) if (!rst)
         for (check = 0; check < PORTS; check = check + 1)
-            if (dropped_owed[check] == 4'd15 || filtered_owed[check] == 4'd15) begin
+            if ((express_dropped[check] && bulk_dropped[check] && dropped_owed[check] == 3'd7)
+                    || (express_filtered[check] && bulk_filtered[check] && filtered_owed[check] == 3'd7)) begin
                 merge_errors <= merge_errors + 1;
-                $display("%t crossbar assertion: owed pulses of port %0d at the limit", $time, check);
+                $display("%t crossbar assertion: owed pulses of port %0d overflow", $time, check);
             end
 `endif
 

@@ -290,9 +290,11 @@ module round_robin #(
     output wire             any
 );
 
+    // The lowest request is taken as x & ~(x - 1) rather than x & (~x + 1),
+    // because the decrement needs no inverters in front of the carry chain.
     reg  [WIDTH-1:0]   above;          // requests after the one served last
     wire [2*WIDTH-1:0] doubled = {request, request & above};
-    wire [2*WIDTH-1:0] found   = doubled & (~doubled + 1'b1);
+    wire [2*WIDTH-1:0] found   = doubled & ~(doubled - 1'b1);
 
     assign grant = found[WIDTH-1:0] | found[2*WIDTH-1:WIDTH];
     assign any   = request != {WIDTH{1'b0}};

@@ -33,7 +33,7 @@ faults=(
 "drop_uncounted_random#switch/crossbar_plane.v#s/dropped <= granted_any \& out_blocked;/dropped <= {PORTS{1'b0}};/#FAIL random block: output .* lost"
 "no_bounce_random#switch/crossbar_plane.v#s/bounce\[i\]   = active\[i\] \&\&/bounce[i]   = 1'b0 \&\&/#FAIL random block: no input was granted"
 "repeat_loses_words#queue/ingress_queues.v#s/+ (repeat_now ? {1'b0, head_read} : 11'd0)//#FAIL"
-"plane_merge_lost#switch/crossbar.v#s/dropped_owed\[n\] <= dropped_owed\[n\] + 4'd1;/dropped_owed[n] <= dropped_owed[n];/#FAIL blocked: output 4 dropped"
+"plane_merge_lost#switch/crossbar.v#s/dropped_owed\[n\] <= dropped_owed\[n\] + 3'd1;/dropped_owed[n] <= dropped_owed[n];/#FAIL blocked: output 4 dropped"
 )
 
 selected=("$@")
