@@ -233,8 +233,11 @@ The control registers are written so that synthesis can use the flip-flops'
 own reset and enable. An output's one-hot source is cleared through the
 reset when a flush cuts its copy, and an input's target set is cleared the
 same way on a flush. Inside the state priority they took up to a LUT per
-bit. Packed alone, the crossbar went from 7,159 to 6,930 logic cells with
-this.
+bit. The arbiters take the lowest request as ``x & ~(x - 1)``, which puts no
+inverters in front of the carry chain, and the owed drop and filter pulses
+are counted in three bits, since fewer than eight are ever owed. Packed
+alone, the crossbar went from 7,159 to 6,811 logic cells with these
+changes.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

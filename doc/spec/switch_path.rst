@@ -16,7 +16,10 @@ FIFO, and hands the tap its two DA bytes (``rx_da_next``,
 lookup request in the cycle that word leaves the MAC, which is one cycle
 earlier than a tap that waits for the word on the stream. The marker is
 kept for a bulk frame across preemption, so a DA completed in a
-continuation is marked there.
+continuation is marked there. When the first DA word leaves in the cycle of
+the mark, the tap takes it from the express bus for either class. The
+receive MAC drives both buses with every word it reads, and only a held
+last word differs between them, which is never followed by a mark.
 
 The request carries the DA and the class, and it goes out only for a frame
 that the replay engine admitted. The admission comes two cycles after the

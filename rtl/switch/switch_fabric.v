@@ -333,14 +333,12 @@ module result_queue #(
 
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1) begin
+            // A fetch never meets a direct write or a taken copy, because
+            // both need a result at the head, so one mask serves all three.
             if (rst || flush)
                 head_mask[k] <= {PORTS{1'b0}};
-            else if (direct[k])
-                head_mask[k] <= write_mask & ~taken[k];
-            else if (fetching[k])
-                head_mask[k] <= read_data;
             else
-                head_mask[k] <= head_mask[k] & ~taken[k];
+                head_mask[k] <= (direct[k] ? write_mask : fetching[k] ? read_data : head_mask[k]) & ~taken[k];
 
             if (direct[k] || fetching[k])
                 head_valid[k] <= 1'b1;

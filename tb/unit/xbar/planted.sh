@@ -22,7 +22,7 @@ faults=(
 "drop_filtered#switch/crossbar_plane.v#s/bounce\[i\]   = active\[i\] \&\& target\[PORTS\*i +: PORTS\] == {PORTS{1'b0}} \&\& result_owed\[i\];/bounce[i]   = active[i] \&\& target[PORTS*i +: PORTS] == {PORTS{1'b0}};/#FAIL blocked: input 1 filtered"
 "blocked_ignored#switch/crossbar.v#s/blocked      <= rst ? {PORTS{1'b0}} : out_blocked;/blocked      <= {PORTS{1'b0}};/#frame taken while blocked"
 "no_result_bypass#switch/switch_fabric.v#s/assign bulk_valid    = head_valid\[0\] || direct\[0\];/assign bulk_valid    = head_valid[0];/; s/assign bulk_mask     = head_mask\[0\] | (write_mask \& {PORTS{direct\[0\]}});/assign bulk_mask     = head_mask[0];/#FAIL latency: 3 cycles from the table result"
-"copies_kept#switch/switch_fabric.v#s/head_mask\[k\] <= head_mask\[k\] \& ~taken\[k\];/head_mask[k] <= head_mask[k];/#FAIL"
+"copies_kept#switch/switch_fabric.v#s/: head_mask\[k\]) \& ~taken\[k\];/: head_mask[k]);/#FAIL"
 "fanout_any_ready#switch/crossbar_plane.v#s/(~target\[PORTS\*i +: PORTS\] | done\[PORTS\*i +: PORTS\] | out_ready)/(target[PORTS*i +: PORTS] \& out_ready) != {PORTS{1'b0}} ? {PORTS{1'b1}} : {PORTS{1'b0}}/#FAIL output"
 "done_lost#switch/crossbar_plane.v#s/done\[PORTS\*n +: PORTS\] | (sent \& target\[PORTS\*n +: PORTS\]);/{PORTS{1'b0}};/#FAIL output"
 "no_bounce#switch/crossbar_plane.v#s/bounce\[i\]   = active\[i\] \&\&/bounce[i]   = 1'b0 \&\&/#FAIL blocked: 1 drops and 1 reads"
