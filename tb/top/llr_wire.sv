@@ -119,6 +119,7 @@ module llr_wire #(
         mask[flip_bit[i] % 4] = 1;
         flip_done[i] = 1;
         pkt_flipped = 1;
+        if (DST >= 0) flipped_at[DST] = now_ps();
         flip_hits.push_back(i);
       end
     return mask;
@@ -154,10 +155,16 @@ module llr_wire #(
     if (DST >= 0) note_rx_start(DST, k, start + DELAY);
   endfunction
 
+  // Planted fault for resume_late: resumes sent between the cards go unheard
+  bit resume_deaf = SRC >= 0 && $test$plusargs("plant_resume_deaf");
+
   // A tag with resume that reaches its port intact ends the pause in effect there
   function automatic void resume_heard(bit [63:0] t);
-    if (DST >= 0 && t[30] && !pkt_flipped && enable && !stopped && paused_until[DST] > now_ps() + DELAY)
+    if (DST >= 0 && t[30] && !pkt_flipped && enable && !stopped && paused_until[DST] > now_ps() + DELAY &&
+        !resume_deaf) begin
       paused_until[DST] = now_ps() + DELAY;
+      resume_released(SRC);
+    end
   endfunction
 
   function automatic void frame_end(int key, bit keyed, longint at);
@@ -214,6 +221,7 @@ module llr_wire #(
       if (CHECK_TX && SRC >= 0 && quanta == 0) fail("pause_zero", {me, " PAUSE with zero quanta"});
       if (CHECK_TX && SRC >= 0 && t[30]) fail("pause_resume", {me, " PAUSE tag with resume set"});
       if (SRC >= 0) note_pause_sent(SRC, quanta, now_ps());
+      if (SRC >= 0) pause_check(SRC, pkt_start);
       if (DST >= 0 && !pkt_flipped && enable && !stopped) paused_until[DST] = now_ps() + DELAY + quanta * QUANTUM;
     end
     if (good && kind != T_PAUSE) resume_heard(t);

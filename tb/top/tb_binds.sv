@@ -11,12 +11,21 @@ module tb_tx_watch (
   import tb_pkg::*;
 
   int    card;
+  int    code;
+  int    peer;
   string name;
   bit    xoff_seen = 0;
+  bit    resume_due = 0;
+  bit    plant_state_short = $test$plusargs("plant_state_short");
+  bit    cut_short = 0;
 
+  // Ports 4 to 7 of card A face ports 0 to 3 of card B, whose codes are 4 higher
   initial begin
     card = card_of($sformatf("%m"));
-    #1 name = port_name(card * 8 + port);
+    #1 code = card * 8 + port;
+    name = port_name(code);
+    peer = card == 0 && port >= 4 ? code + 4 : card == 1 && port < 4 ? code - 4 : -1;
+    pause_watched[code] = 1;
   end
 
   // A transmitter that waits for a frame's last word has lost its stomp margin
@@ -33,6 +42,34 @@ module tb_tx_watch (
       note_xoff(card, 0);
     end
   end
+
+  // PAUSE state for pause_after_drain and resume_late. The planted fault
+  // takes the state for off 1 us after it turned on, so that a PAUSE that
+  // waited longer looks as if it had not been dropped.
+  always @(posedge clk) begin
+    bit level;
+    level = xoff && !rst;
+    if (!level) cut_short = 0;
+    else if (plant_state_short && pause_state[code] && now_ps() > pause_state_on[code] + 64'd1_000_000)
+      cut_short = 1;
+    level = level && !cut_short;
+    if (level != pause_state[code]) begin
+      note_pause_state(code, level);
+      resume_due = !level && peer >= 0;
+    end
+  end
+
+  // Peer card port released in time
+  always @(posedge clk)
+    if (resume_due && now_ps() > pause_state_off[code] + RESUME_LIMIT) begin
+      resume_due = 0;
+      if (started && paused_until[peer] > now_ps() && flipped_at[peer] < pause_state_off[code] &&
+          !quiet(0, pause_state_off[code]) && !quiet(1, pause_state_off[code]) &&
+          !quiet(0, now_ps()) && !quiet(1, now_ps()))
+        fail("resume_late", $sformatf("%s PAUSE state off for %0d ns and %s still paused for %0d ns", name,
+                                      (now_ps() - pause_state_off[code]) / 1000, port_name(peer),
+                                      (paused_until[peer] - now_ps()) / 1000));
+    end
 endmodule
 
 // Kinds 1 and 3 are start and middle words, so running empty after one of them

@@ -484,6 +484,69 @@ package tb_pkg;
     return 0;
   endfunction
 
+  // PAUSE state of every card port, as its transmit path sees it. A PAUSE that
+  // had not started when the state turned off must be dropped, and once it is
+  // off a resume owed must release the peer card port within RESUME_LIMIT: one
+  // uncut frame of 1,550 byte times, a NAK or INIT and the ACK, with margin.
+  // PAUSE_START_LEAD covers a PAUSE taken on just before the state turned off
+  // on its way to the pin. Both are our bounds, not figures of the specification.
+  localparam longint PAUSE_START_LEAD = 64'd200_000;
+  localparam longint RESUME_LIMIT     = 64'd16_000_000;
+
+  bit     pause_watched[16];
+  bit     pause_state[16];
+  longint pause_state_on[16];
+  longint pause_state_off[16];
+  bit     pause_started[16];
+  int     pause_requests[16];
+  int     pause_dropped[16];
+  int     resumes_heard[16];
+  longint resume_wait_max[16];
+  longint flipped_at[16];
+
+  function automatic void note_pause_state(int port, bit level);
+    if (level == pause_state[port]) return;
+    pause_state[port] = level;
+    if (level) begin
+      pause_state_on[port] = now_ps();
+      pause_started[port] = 0;
+      if (started) pause_requests[port]++;
+    end else begin
+      pause_state_off[port] = now_ps();
+      if (started && !pause_started[port]) pause_dropped[port]++;
+    end
+  endfunction
+
+  // A good PAUSE left a card port, judged at its end by the time its first
+  // nibble left the pin. One that started on the way to the pin as the state
+  // turned off was not dropped after all.
+  function automatic void pause_check(int port, longint start);
+    if (!pause_watched[port]) return;
+    if (pause_state[port] || start <= pause_state_off[port] + PAUSE_START_LEAD) begin
+      if (!pause_state[port] && !pause_started[port] && pause_dropped[port] > 0) pause_dropped[port]--;
+      pause_started[port] = 1;
+    end else if (started && !in_reset(port / 8, start))
+      fail("pause_after_drain", $sformatf("%s PAUSE started %0d ns after its PAUSE state turned off",
+                                          port_name(port), (start - pause_state_off[port]) / 1000));
+  endfunction
+
+  // A tag with resume from card port SRC released its peer
+  function automatic void resume_released(int src);
+    longint wait_ps;
+    if (src < 0 || !pause_watched[src] || pause_state[src] || !started) return;
+    wait_ps = now_ps() - pause_state_off[src];
+    resumes_heard[src]++;
+    if (wait_ps > resume_wait_max[src]) resume_wait_max[src] = wait_ps;
+  endfunction
+
+  function automatic void report_pause_states();
+    for (int port = 0; port < 16; port++)
+      if (pause_requests[port] > 0 || resumes_heard[port] > 0)
+        $display("pause state %s: on %0d times, %0d ended before a PAUSE started, %0d resumes released the peer, at most %0d ns after the state turned off",
+                 port_name(port), pause_requests[port], pause_dropped[port], resumes_heard[port],
+                 resume_wait_max[port] / 1000);
+  endfunction
+
   // Bulk fragment cuts, as offsets from the first tag byte, of the latest copy
   // of each frame: those made by each card output (port code times KEYS plus
   // frame key) and those arriving at each card (card times KEYS plus key)

@@ -691,6 +691,7 @@ module tb_top #(
                    learn_write_min[card], learn_write_max[card], lookup_request_min[card], lookup_request_max[card]);
       end
     report_resume_offsets();
+    report_pause_states();
     close_trace();
     $finish;
   end
