@@ -59,7 +59,9 @@ TB_CARD_PLANTS    := plant_slow_wire:latency_600:tb_lost_ack \
                      plant_reset_hook+stop_us=70:reset_hook:tb_reset_core \
                      plant_reset_hook+stop_us=70:reset_hook:tb_reset_host \
                      plant_config_values+stop_us=85:reset_hook:tb_reset_config \
-                     plant_epoch_step+stop_us=100:epoch_kept:tb_reset_core_twice
+                     plant_epoch_step+stop_us=100:epoch_kept:tb_reset_core_twice \
+                     plant_state_short+stop_us=140:pause_after_drain:tb_p2_pause_dropped \
+                     plant_resume_deaf+stop_us=110:resume_late:tb_p4_mutual_pause
 
 # One planted run per line of its list, TB_JOBS at a time on a binary that is
 # already built, then one verdict line per run. A plant may carry more than
