@@ -275,8 +275,8 @@ both images pass with it.
      - A PAUSE asked for while a queue was above its threshold waits behind a 1,522-byte express frame, the queue drains meanwhile, and the PAUSE then starts with no queue above its threshold (about 1,150 ns for a frame behind it) and gives the peer 256 fresh quanta. The proposal also contradicted itself on the bit of a PAUSE's own tag.
      - medium
      - The request is checked again when the PAUSE would start and dropped if no queue is above its threshold. Every tag takes the bit from the queue level when it is built.
-     - none yet; no unit test or case drives a PAUSE request that is dropped
-     - built, not tested
+     - two-card case ``tb_p2_pause_dropped`` with the testbench assertion ``pause_after_drain``
+     - passes. B.0's PAUSE state turns on 2.2 us into an express frame and off 5.7 us later, and no PAUSE goes out, while the longer burst of the same case gets its PAUSE. A scratch copy of the RTL that keeps the request fails the case on ``pause_after_drain``. No unit test drives the drop.
    * - P3
      - A NAK that was cut once is sent whole the next time (256 ns with its gap), and a frame that reaches the idle output just after it starts takes 608 ns on the target budget, more as built.
      - medium
@@ -287,8 +287,8 @@ both images pass with it.
      - The resume waited for an idle transmitter, and two ports that paused each other each held frames ready for the other, so neither sent its resume and both waited out the quanta (131 us).
      - medium
      - A transmitter held by a received pause counts as idle for the standalone ACK, and a frame held by the pause neither blocks nor cuts it.
-     - none yet
-     - built (a frame held by a received pause is not startable, so it neither blocks nor cuts the ACK), no case with a mutual pause
+     - two-card case ``tb_p4_mutual_pause`` with the testbench assertion ``resume_late``
+     - passes. A.4 and B.0 turn their PAUSE states off in the same cycle while each is held by the other, and each releases its peer 230 ns later, about 89 us before the quanta run out. A scratch copy of the RTL in which a held frame blocks the ACK fails the case on ``resume_late``.
    * - P5
      - The standalone ACK that carried the resume is corrupted, no other frame goes to the peer, and the peer stays paused for up to 131 us.
      - low

@@ -407,6 +407,14 @@ every transmitter and the loss, order and content rules at every endpoint.
      - a second core reset of card A while its links are in resync with ``lost`` set, see below
      - the epoch is kept (``epoch_kept``), links back up, no loss outside what a reset allows
      - passes
+   * - ``tb_p2_pause_dropped``
+     - B.0's bulk queue crosses its threshold 2.2 us into a 1,522-byte express frame at B.0 and falls below the resume level 5.7 us later, before that frame ends. A longer burst at 100 us stays above the threshold and gets its PAUSE. The ``pause state`` line that the bench prints at its end shows the dropped request, but nothing judges it.
+     - no card port starts a PAUSE more than 200 ns after its PAUSE state turned off (``pause_after_drain``), nothing lost
+     - passes
+   * - ``tb_p4_mutual_pause``
+     - endpoints A.0 and B.4 hold their card ports under line-rate bulk both ways, so A.4 and B.0 pause each other with frames for each other in hand, and let go at 70 us
+     - once a card port's PAUSE state turns off, the card port at the other end of its link is out of its pause within 16 us (``resume_late``), nothing lost
+     - passes
 
 The earlier failures of ``tb_reset_core``, ``tb_reset_pll`` and
 ``tb_r4_resync_causes`` were fixed in the RTL and in the checker, as the run
