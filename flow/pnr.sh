@@ -10,10 +10,14 @@ if [ "${FLOORPLAN:-1}" = 1 ]; then
     preplace="--pre-place flow/floorplan.py"
 fi
 
+# PLACER=static selects the static placer, which spread the switch image with
+# less wire than the analytic placer
+placer=${PLACER:-heap}
+
 # The SDF carries the routed minimum delays for the hold check between PLL clocks
 nextpnr-ecp5 --85k --package CABGA381 --speed 7 \
     --json "$json" --lpf constraints/mbeya.lpf $preplace \
-    --placer heap --router router2 --seed "$seed" \
+    --placer "$placer" --router router2 --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" --sdf "$out/routed.sdf" \
     --write "$out/routed.json" --textcfg "$out/$name.config" \

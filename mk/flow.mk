@@ -36,12 +36,16 @@ pack-bridge pack-switch: pack-%: $(BUILD)/synth/%.json $(LPF)
 # full place and route, outside CI; CORE_REGIONS=1 adds the core regions
 CORE_REGIONS ?= 0
 
+# PLACER=static uses the static placer, in a folder of its own
+PLACER ?= heap
+PNR_DIR = $(BUILD)/pnr/$*-seed$(SEED)$(if $(filter static,$(PLACER)),-static)
+
 pnr-bridge pnr-switch: pnr-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
-	@mkdir -p $(BUILD)/pnr/$*-seed$(SEED)
-	$(STAGE) --stamp $(BUILD)/pnr/$*-seed$(SEED)/stamp \
+	@mkdir -p $(PNR_DIR)
+	$(STAGE) --stamp $(PNR_DIR)/stamp \
 	    --inputs $< $(LPF) $(FLOOR) flow/pnr.sh \
-	    --outputs $(BUILD)/pnr/$*-seed$(SEED)/report.json \
-	    -- env CORE_REGIONS=$(CORE_REGIONS) sh flow/pnr.sh $* $(SEED) $< $(BUILD)/pnr/$*-seed$(SEED)
+	    --outputs $(PNR_DIR)/report.json \
+	    -- env CORE_REGIONS=$(CORE_REGIONS) PLACER=$(PLACER) sh flow/pnr.sh $* $(SEED) $< $(PNR_DIR)
 
 # placement alone, with the delays that nextpnr estimates for the unrouted
 # nets, the longest paths by unit and a picture; outside CI
