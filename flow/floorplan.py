@@ -35,6 +35,18 @@ CORE_REGION_AREAS = {
 }
 CORE_FULL_LIMIT = 0.9
 
+# Crossbar split: the input and output slices of the switch's crossbar, with
+# the data multiplexers that synthesis names after them, are kept on their
+# port's side and out of the middle band, where the table, the arbiters and
+# the result queues stay. In the switch's unrouted runs the middle band held
+# most of the overuse.
+CROSSBAR_SPLIT = os.environ.get("CROSSBAR_SPLIT", "0") == "1"
+CROSSBAR_CELL = re.compile(r"^g_switch\.u_fabric\.u_crossbar\.g_(in|out)\[(\d)\]\.")
+CROSSBAR_AREAS = {
+    "crossbar_left": (1, 1, 47, 94),
+    "crossbar_right": (80, 1, 125, 94),
+}
+
 # Pads, DDR registers, PLL and clock buffers stay where the pins put them
 FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "TRELLIS_SLICE", "DP16KD", "CCU2C"}
 
@@ -78,7 +90,16 @@ def region_of_name(name):
     return None
 
 
+def crossbar_region_of_name(name):
+    found = CROSSBAR_CELL.match(name)
+    if found is None:
+        return None
+    return "crossbar_left" if int(found.group(2)) in LEFT_PORTS else "crossbar_right"
+
+
 def core_region_of_name(name):
+    if CROSSBAR_SPLIT:
+        return crossbar_region_of_name(name)
     if name.startswith(SWITCH_INSTANCE):
         return "core_middle"
     for port in list(LEFT_PORTS) + list(RIGHT_PORTS):
@@ -134,7 +155,7 @@ for name in cells:
     region = region_of_name(name)
     if region is not None:
         wanted.setdefault(find(name), set()).add(region)
-    if CORE_REGIONS and OOC_PORT is None:
+    if (CORE_REGIONS or CROSSBAR_SPLIT) and OOC_PORT is None:
         region = core_region_of_name(name)
         if region is not None:
             wanted_core.setdefault(find(name), set()).add(region)
@@ -192,7 +213,17 @@ def bels_in(area):
     return found
 
 
-if CORE_REGIONS and OOC_PORT is None:
+if CROSSBAR_SPLIT and OOC_PORT is None:
+    for region in sorted(CROSSBAR_AREAS):
+        if not core_members.get(region):
+            raise RuntimeError("floorplan: no cells found for %s; check the crossbar instance names" % region)
+        ctx.createRectangularRegion(region, *CROSSBAR_AREAS[region])
+        for name in core_members[region]:
+            ctx.constrainCellToRegion(name, region)
+            assigned[name] = region
+        print("floorplan: %d crossbar cells constrained to %s %s"
+              % (len(core_members[region]), region, CROSSBAR_AREAS[region]))
+elif CORE_REGIONS and OOC_PORT is None:
     for side in ("core_left", "core_right"):
         if not core_members.get(side):
             raise RuntimeError("floorplan: no cells found for %s; check CORE_PORT_INSTANCE" % side)

@@ -38,14 +38,15 @@ CORE_REGIONS ?= 0
 
 # PLACER=static uses the static placer, in a folder of its own
 PLACER ?= heap
-PNR_DIR = $(BUILD)/pnr/$*-seed$(SEED)$(if $(filter static,$(PLACER)),-static)
+CROSSBAR_SPLIT ?= 0
+PNR_DIR = $(BUILD)/pnr/$*-seed$(SEED)$(if $(filter static,$(PLACER)),-static)$(if $(filter 1,$(CROSSBAR_SPLIT)),-split)
 
 pnr-bridge pnr-switch: pnr-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) --stamp $(PNR_DIR)/stamp \
 	    --inputs $< $(LPF) $(FLOOR) flow/pnr.sh \
 	    --outputs $(PNR_DIR)/report.json \
-	    -- env CORE_REGIONS=$(CORE_REGIONS) PLACER=$(PLACER) sh flow/pnr.sh $* $(SEED) $< $(PNR_DIR)
+	    -- env CORE_REGIONS=$(CORE_REGIONS) CROSSBAR_SPLIT=$(CROSSBAR_SPLIT) PLACER=$(PLACER) sh flow/pnr.sh $* $(SEED) $< $(PNR_DIR)
 
 # placement alone, with the delays that nextpnr estimates for the unrouted
 # nets, the longest paths by unit and a picture; outside CI
