@@ -301,6 +301,9 @@ Every assertion writes an ``assert`` line and fails the case.
    * - ``waiting_for_last``
      - watcher bound to ``tx_path``
      - ``waiting_for_last`` is never high outside reset
+   * - ``pause_after_drain``, ``resume_late``
+     - watcher bound to ``tx_path``
+     - no card port starts a PAUSE more than 200 ns after its PAUSE state turned off, and 16 us after the state turned off the card port at the far end of its link is no longer paused (links with flips, resets and stopped clocks excused); both bounds are our own estimates, and the run prints a ``pause state`` line per port
    * - ``tx_underrun``, ``underrun_count``
      - watcher bound to ``rgmii_tx``
      - the serializer never runs empty after a start or middle word (running empty after an end or idle word only lengthens the gap), and its ``underruns`` counter moves exactly when that happens

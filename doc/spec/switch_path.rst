@@ -88,7 +88,9 @@ Budget
 The table gives the worst case of the path as built, from the first
 preamble nibble at an RX pin to the first preamble nibble at the TX pin of
 an idle output, with all eight inputs asking the table in the same cycle.
-Times are the end of each step.
+Times are the end of each step. The receive side runs to the cycle in which
+the table result is in its register, and the transmit side is measured
+from the start of that cycle.
 
 .. list-table:: Switch latency as built, worst case (ns)
    :header-rows: 1
@@ -109,37 +111,56 @@ Times are the end of each step.
    * - receive FIFO and pointer synchronizer
      - 64
      - 272
-   * - FIFO output register
+   * - phase of the receive clock against ``core_clk``
      - 16
      - 288
-   * - receive MAC first stage, lookup request registered in the tap
+   * - FIFO output register
      - 16
      - 304
-   * - address table, all eight inputs at once
+   * - receive MAC first stage, lookup request registered in the tap
+     - 16
+     - 320
+   * - address table, one cycle behind the partner input of its lane, result three cycles after issue
      - 64
-     - 368
-   * - crossbar
-     - 32
-     - 400
-   * - replay engine and its output buffer
-     - 32
-     - 432
-   * - transmit MAC start
-     - 16
-     - 448
-   * - core to ``tx_clk`` serializer, ODDR
-     - 48
-     - 496
-   * - serializer slot, one word every two core cycles
-     - 16
-     - 512
+     - 384
+   * - result to the first preamble nibble at the TX pin, idle output
+     - 120
+     - 504
+   * - the same with a standalone ACK or NAK to cut
+     - 184
+     - 568
 
-That leaves 88 ns to the 600 ns limit with no control frame in progress. A
-standalone ACK or NAK in progress adds 48 to 64 ns, which brings the worst
-case to 576 ns and leaves 24 ns. The bridge measured 30 ns more under
-drifting clocks than with a fixed phase, and the switch will see the same.
-So the paper budget still does not leave the 32 ns that we require when a
-control frame has to be cut, although it does without one.
+The transmit side is the worst case of ``test-latency-unit``, which sweeps
+``tx_path`` and the RGMII serializer (``tb/unit/tx/tb_coming_sweep.v``). It
+raises ``frame_coming`` in cycle *p* and offers the header at the MAC from
+cycle *p* + 4, one cycle later than the crossbar and the replay engine
+deliver it. At an idle output it sweeps 16 phases of the wire credit, and
+with a control frame in progress it puts the pulse at each of the 40 cycles
+after the ACK or NAK starts. The idle figure is 120 ns at every phase. With
+a control frame to cut the first nibble follows up to 184 ns after the
+result (167 or 168 ns when the pulse falls on one phase of the slots and
+184 ns on the other), because the gap of 12 bytes after the cut control
+frame sets it, and the worst is the same with the header at *p* + 2 to
+*p* + 5. The stage fails
+when the header comes at *p* + 5, where the idle figure grows to 136 ns.
+
+The receive side follows the bench, which measured the lookup requests of
+``tb_sw_drift`` 320.0 to 336.0 ns after the first nibble, at the clock edge
+after the request cycle. That is a request registered 304 to 320 ns after
+the first nibble, the 16 ns spread being the phase of the receive clock.
+
+So the worst case is 504 ns at an idle output, 96 ns inside the 600 ns
+limit, and 568 ns when a control frame has to be cut, 32 ns inside it. The
+figures come from the simulation models of the DDR cells, which switch at
+their clock edge. The input and output buffers and the clock networks of
+the device add a few nanoseconds at each end that the budget leaves out, so
+on a board the margin with a cut control frame is below the 32 ns we
+require.
+
+The first version of this budget added up planned steps and came to 512 ns
+idle and 576 ns with a cut. It counted the transmit side from the result as
+144 ns, where the sweep measures 120 ns, and it left out the phase of the
+receive clock.
 
 .. list-table:: Two-card switch cases before and after the marker and the pulse, worst latency not excused by the bench (ns)
    :header-rows: 1
