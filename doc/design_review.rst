@@ -203,7 +203,7 @@ tool.
      - high
      - Build the budget on the bridge's measured path and count every register. Take the DA from the receive MAC's input word (16 ns), raise the pulse with the table result instead of a cycle later (16 ns), and measure the switch under drifting clocks before a margin is quoted.
      - switch two-card latency cases with drifting clocks
-     - the DA marker, the pulse with the result and the four-port table are built; the bridge's measured idle-output latency is 405.0 ns under drifting clocks, not 572.6 ns (that figure included frames waiting behind another frame); no switch case has drifting clocks yet
+     - the DA marker, the pulse with the result and the four-port table are built; the bridge's measured idle-output latency is 405.0 ns under drifting clocks, not 572.6 ns (that figure included frames waiting behind another frame); the switch's drift cases measure 557.0 and 557.9 ns at an idle output, and the budget recounted with the transmit sweep (``test-latency-unit``) is 568 ns with a cut control frame, 32 ns inside the limit before the I/O cells' own delays
    * - S2
      - A pulse whose frame does not follow cuts a NAK. The NAK is then sent whole, and the next real frame to that output waits for all of it (704 ns).
      - medium

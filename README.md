@@ -40,8 +40,9 @@ faults 134 s.
 The CI stages are: the reference model and its tests (`test-refmodel`,
 `test-model`), the unit testbenches of the shell, receive path, transmit
 path, replay engine, host bridge, crossbar and address table, the pin plan
-against its generator, the crossing check on a routed port, the planted
-faults, the hold verdict of the run summary on a small design with and
+against its generator, the crossing check on a routed port, the sweep of
+the transmit side from a table result to the TX pin (`test-latency-unit`),
+the planted faults, the hold verdict of the run summary on a small design with and
 without a delayed clock (`test-hold-check`), the hold check between PLL
 clocks on a small design (`test-hold-pll`), the testbench's own harness with
 its planted faults, the two-card testbench of the bridge against the
@@ -52,35 +53,33 @@ images, and synthesis of both images with a pack for the device
 
 ## Status
 
-The figures below come from the RTL of commit `bf4f514` or `437e93d`, as
-each row says, each run on a worktree or a copy of that tree. The two differ
-only in the bridge's replay buffer, whose fill `bf4f514` takes from the
-front's own count (the same value, checked by a new simulation assertion
-in every two-card run), and in the runner's scan of RTL assertions. Later
-commits change documents and records only. Each row names its run.
+The figures below come from the RTL of commit `53548f8`, run in its
+checkout, unless a row names another commit. `c1776e4` has the same RTL and
+changes documents only, and later commits change documents and records
+only. Each row names its run.
 
 ### Bridge image
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | all 36 cases pass, 0 known misses, no RTL assertion fired; 13 of 13 card plants and 13 of 13 harness plants caught | `make test-tb test-tb-plants test-tb-harness` at `bf4f514`, `runs/tb/cards.md`, `runs/tb/checks.md` |
-| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 36 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test-tb` at `437e93d` and `bf4f514` (the same figures) |
-| Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 446.0 ns; deepest bulk queue 381 words clean and 1,207 of 1,536 with errors | `make rates` at `437e93d` and `526da12`, `runs/rates/record.md` |
-| Synthesis | 57,985 of 83,640 TRELLIS_COMB (69%), 28,066 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `bf4f514` |
-| Place and route | seeds 1, 3 and 4 meet every clock (`core_clk` 64.57, 62.62 and 68.25 MHz against 62.5, `tx_clk` 179.24 MHz or more against 125, every receive clock 153.37 MHz or more, `usb_clk` 168.44 MHz or more against 60) and pack a bitstream; seed 2 misses `core_clk` at 61.14 MHz | `make pnr-bridge` at `bf4f514`, `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md` |
-| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.62 ns), the 288 serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `bf4f514` |
-| Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `bf4f514` |
+| Two-card testbench | all 38 cases pass, 0 known misses, no RTL assertion fired; 15 of 15 card plants and 13 of 13 harness plants caught | `make test` at `53548f8` (`TB_CASE_LIMIT=600` under load), cases in `doc/test_plan.rst` |
+| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 38 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test` as above |
+| Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 199 rewinds), worst latency not excused 446.0 ns; deepest bulk queue 381 words clean and 1,207 of 1,536 with errors | `make rates` at `53548f8`, `runs/rates/record.md` |
+| Synthesis | 52,693 of 83,640 TRELLIS_COMB (63%), 27,106 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `53548f8` |
+| Place and route | all four seeds meet every clock and pack a bitstream: `core_clk` 65.02, 62.71, 69.57 and 64.78 MHz against 62.5, `tx_clk` 149.34 MHz or more against 125, every receive clock 141.36 MHz or more, `usb_clk` 175.10 MHz or more against 60 | `make pnr-bridge` at `53548f8`, `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md` |
+| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.80 ns), the serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `53548f8` |
+| Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `53548f8` |
 
 ### Switch image
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | 19 of 20 cases pass, 1 known miss (`tb_sw_r6_stall_waiting`, no stall stomp), no RTL assertion fired; learning, station moves, a full set and drifting clocks are judged | `make test-tb-switch` at `bf4f514`, `runs/tb/switch.md` |
-| Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.9 ns with drifting clocks (`tb_sw_drift_preempt`), against 600 ns | `make test-tb-switch` as above |
-| Latency budget | 512 ns with no control frame in progress and 576 ns with one being cut, 24 ns short of the 32 ns of margin that we require on paper | *Switch cut-through path* in `doc/spec.rst`, design review S1 to S7 |
+| Two-card testbench | 19 of 20 cases pass, 1 known miss (`tb_sw_r6_stall_waiting`, no stall stomp), no RTL assertion fired; learning, station moves, a full set and drifting clocks are judged | `make test` at `53548f8`, `runs/tb/switch.md` (cases) |
+| Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.0 ns and 557.9 ns with drifting clocks (`tb_sw_drift`, `tb_sw_drift_preempt`), against 600 ns | `make test` at `53548f8` |
+| Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed, worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors | `make rates RATES_IMAGE=switch` at `437e93d` and `526da12`, `runs/rates/record.md` |
-| Synthesis | 74,728 of 83,640 TRELLIS_COMB (89%), 34,741 flip-flops, 184 of 208 DP16KD | `make pack-switch` at `437e93d` |
-| Place and route | not routed: router2 stays at 18,500 to 38,000 overused wires in twelve runs with two placers, four seeds, with and without the floorplan and with alternate router weights; after placement alone `core_clk` is estimated at 43.72 MHz (`b3d2b9e`, 86% full) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
+| Synthesis | 67,427 of 83,640 TRELLIS_COMB (80.6%), 33,749 flip-flops, 184 of 208 DP16KD | `make pack-switch` at `53548f8` |
+| Place and route | not routed: at 80.6% router2 falls to about 19,300 overused wires with the static placer and about 32,000 with the analytic placer, then rises again, with the overuse in the middle of the die; after placement alone `core_clk` is estimated at 48.81 MHz (static) and 54.14 MHz (analytic) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
 
 ### Both images
 
@@ -89,32 +88,35 @@ commits change documents and records only. Each row names its run.
 | Link protocol model | follows the resync and epoch rules, including configuration and a second core reset with `lost` set, and the switch's stall-stomp requeue; 6 configurations pass and 14 planted bugs and old rules are caught, with a time limit of 900 s under load | `runs/model/link.md` |
 | Replay pipeline model | a safety run with two-word frames (1.73 million states, 31 s) and a liveness run with one-word frames (35 s); 3 planted bugs caught | `runs/model/replay_pipe.md` |
 | Reference model and checker | 10 port-pair stimuli pass their rules; 25 bad traces rejected, each by its own rule; 249 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
-| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults | `make test` |
-| Units alone out of context, a third above their clocks | replay engine 99.5 to 110.5 MHz (four seeds, with the output buffer), receive MAC 120.7 to 126.4, transmit path with the replay engine 86.5 to 99.5, counters 101.3, host bridge `core_clk` 131.4 to 137.6 and `host_clk` 182.0 to 202.6 (two seeds), address table 100.2 to 106.9 alone and 81.4 to 87.0 beside the crossbar, crossbar 83.7 to 86.0 (three seeds); target 83.33 MHz. Each figure is from the commit its record names; the receive MAC, transmit path and crossbar were not run again after the early cut (`cf72ec9`), the resume bit and the input slices, and the shell units were timed alone only at their own clocks (`runs/shell/ooc.md`) | `runs/replay/buffer_timer.md`, `runs/rx/ooc.md`, `runs/tx/ooc.md`, `runs/host/counters.md`, `runs/host/ooc.md`, `runs/table/ooc.md`, `runs/xbar/record.md` |
-| Area by unit | `runs/area/units.md` at `437e93d` | `make area` |
-| Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` in CI at `2fa40c6`, `runs/planted/record.md` |
+| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults; the transmit sweep from a table result to the TX pin passes and fails a header one cycle late | `make test` at `53548f8` |
+| Units alone out of context, a third above their clocks | replay engine 97.28 MHz (seed 1, `53548f8`), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1), address table 100.7 to 108.5 (four seeds), all after the area cuts; the transmit path with the replay engine (86.5 to 99.5 MHz) and the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) were not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
+| Area by unit | `runs/area/units.md` at `c1776e4` (the RTL of `53548f8`) | `make area` |
+| Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` at `53548f8`, `runs/planted/record.md` |
 
-The bridge image meets every clock and hold on its committed seed and two
-others, and passes every two-card case and both full-length rate runs. The
-switch image is built, lints, packs, passes 19 of its 20 two-card cases at
-558 ns or less and both rate runs; it has no stall stomp, and at 89% of the
-logic cells it does not route.
+The bridge image meets every clock and hold on all four seeds, and passes
+every two-card case and both full-length rate runs. The switch image is
+built, lints, packs, passes 19 of its 20 two-card cases at 558 ns or less;
+it has no stall stomp, and at 80.6% of the logic cells it still does not
+route.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Switch does not route | at 89% of the logic cells (74,728) router2 stays at 19,000 to 38,000 overused wires in every run, and after placement alone `core_clk` is estimated at 43.72 MHz, with the longest paths inside the units of each port (ingress queues, transmit path, replay engine, 16 to 23 ns) that take 13 to 15 ns in the bridge at 70%; pipelining single paths will not close it, the image needs its area cut to about 75% first (`runs/switch/record.md`) |
-| Switch area 89% | 74,728 logic cells against the working aim of about 75%: the replay engine 3,048 a port with the output buffer against 1,200 in the estimate, the crossbar 7,159 against 4,000 (the data multiplexers and registers alone are about 3,900 LUT4), unit 2 about 1.4 times its estimate (`runs/area/units.md`) |
-| Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, and 557.9 ns with drifting clocks, 42 ns under the limit; but the paper budget (576 ns with a control frame being cut) leaves 24 ns, not the 32 ns we require; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
+| Switch does not route | the area cut from 89% to 80.6% (74,696 to 67,427 logic cells) moved router2's plateau only from about 20,000 to 25,000 overused wires to about 19,300 (static placer) and about 32,000 (analytic placer); the congestion maps put nearly all of it in the middle of the die, on the local wires into the slices, where the crossbar, the address table, the result queues and the ends of every port's streams meet; keeping the crossbar's port slices out of the middle (`CROSSBAR_SPLIT=1`) made it worse; the next step is fewer nets that end in the middle, not fewer cells, so no routed clock, hold or crossing figure exists for the switch (`runs/switch/record.md`) |
+| Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`) |
+| Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us (the one known miss) |
-| `core_clk` margin of the bridge | at `bf4f514` seeds 1, 3 and 4 meet `core_clk` by 2.07, 0.12 and 5.75 MHz and seed 2 misses it by 1.36 MHz; the worst paths run from a replay class's output FIFO through the transmit merge's start decision, about three quarters routing (`runs/bridge/record.md`) |
+| `core_clk` margin of the bridge | at `53548f8` every seed meets `core_clk`, seed 2 by 0.21 MHz on a path from the host's MAC address register into a transmit path's output word; the loop from a replay class's output FIFO through the transmit merge's start decision, which limited the earlier seeds, is still 16 LUT levels deep, about three quarters routing; synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds and was not kept (`runs/bridge/record.md`) |
 | A paused or preempted output's flood copy | the switch's output buffer holds one maximum frame a class; a NAK accepted in the few cycles after the crossbar sampled the room flag can still hold an offered flood header for a whole replay (no case provokes it); the bulk replay timer is held for as long as express traffic runs without a gap |
-| Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; nothing fails a card that ignores a resume, and no unit test drives a cut resume ACK or a withdrawn PAUSE |
+| Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; the two-card cases `tb_p2_pause_dropped` and `tb_p4_mutual_pause` now cover P2 and P4 through the bench checks `pause_after_drain` and `resume_late`, whose bounds (200 ns and 16 us) are our own estimates, but neither case judges that its rule was exercised (the bench prints the PAUSE state per port); no unit test drives a cut resume ACK |
 | Caught-up close | the limits of the rule (8 idle cycles, at most one word in hand) were set from the errored rate runs, with one word of margin seen in about 3,700 cut-through fragments; the reference model does not implement it, so it can place such a cut elsewhere than the card |
 | Disabled port still receives | `PORT_CTRL` bit 0 blocks only the port's output; found by reading the RTL, no case shows it |
-| Replay engine area | 2,823 cells a port in the bridge and 3,048 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md` at `437e93d`); the next savings need a shared ring read port and decoder (`runs/replay/area.md`) |
-| Crossbar timing alone | 83.69 to 86.04 MHz on three seeds with the table stand-in before the input slices; not run again since |
+| Replay engine area | 2,387 cells a port in the bridge and 2,627 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md`); the two classes now share one SECDED decoder; `runs/replay/area.md` is from before these cuts |
+| Replay pace with both classes replaying | with one decoder for both classes, express reads first and bulk takes the cycles that express leaves, so a bulk replay that runs beside an express replay at full pace takes up to twice as long (two 1,000-byte frames a class: 1,019 cycles for bulk against 518 alone); at the line's pace both finish in about 1,012 cycles; covered by the replay unit testbench, no two-card case times it |
+| Counter low parts | most port counters now keep 6 low bits in flip-flops, which holds while no such counter takes more than 31 events between two visits of the scanner; the bound is derived per counter in the specification and watched by a simulation assertion in every run, and is not proved |
+| Crossbar timing alone | 83.43 MHz on seed 1 after the area cut, 0.10 MHz above the out-of-context target; the worst path runs from a result queue's write flag to a plane's `active` register, 74% routing; the other seeds were not run |
+| Transmit path timing alone | `make tx-ooc` was not run after the CRC step and counter changes |
 | Floorplan covers the shell only | the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off |
 | Analytic placer for the sign-off runs | the static placer left 16 of 56 block RAMs overlapping on an earlier version of the bridge, so `make pnr-*` uses the analytic placer; the static placer is used for the switch's placement-only analysis |
 | Link model run time | under a load of 15 to 55 the flow configuration took 554 s and the time limit of `make model` was raised to 900 s for these runs; at the default 300 s it passed every configuration but flow, which ran out of time. Unloaded, flow took 241 s in the previous record |

@@ -2,7 +2,7 @@
 
 # Area of each unit
 
-Every unit was synthesized alone with `synth_ecp5 -nowidelut`, as in the full flow, and packed with `nextpnr-ecp5 --pack-only --out-of-context`. The RTL is commit `437e93d`. Counts are for all instances of a unit in the image. Logic cells are TRELLIS_COMB after packing, that is LUT4s, both halves of every carry cell and the LUT RAM read ports, and they are compared with the LUT estimate. A unit whose cells or block RAMs exceed 1.5 times its estimate is flagged.
+Every unit was synthesized alone with `synth_ecp5 -nowidelut`, as in the full flow, and packed with `nextpnr-ecp5 --pack-only --out-of-context`. The RTL is commit `c1776e4`. Counts are for all instances of a unit in the image. Logic cells are TRELLIS_COMB after packing, that is LUT4s, both halves of every carry cell and the LUT RAM read ports, and they are compared with the LUT estimate. A unit whose cells or block RAMs exceed 1.5 times its estimate is flagged.
 
 `shell_port_io` is packed with the DDR stand-ins of `flow/ooc_io_stubs.v`, because its IDDRX1F and ODDRX1F cells need pads. The stand-ins hold three flip-flops for each of the five inputs and one flip-flop and one LUT for each of the six outputs of a port, which the full image places in I/O cells instead.
 
@@ -12,54 +12,54 @@ The estimates are those of the requirements for the switch image, per unit for e
 
 | Unit | Module | Count | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD | Estimate LUTs | Estimate RAMs | Cells / estimate | RAMs / estimate | Flag |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 | `shell_port_io` | 8 | 2,744 | 3,736 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
-| 1 | **unit 1 total** |  | 2,744 | 3,736 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.56 | 1.00 | over 1.5 |
-| 2 | `mac_rx` | 8 | 7,072 | 7,568 | 3,904 | 0 / 0 | 0 |  |  |  |  |  |
-| 2 | `tx_path` | 8 | 9,840 | 11,168 | 2,936 | 72 / 72 | 0 |  |  |  |  |  |
-| 2 | `port_counters` | 8 | 2,424 | 5,848 | 2,536 | 0 / 0 | 8 |  |  |  |  |  |
-| 2 | **unit 2 total** |  | 19,336 | 24,584 | 9,376 | 72 / 72 | 8 | 17,600 | 16 | 1.40 | 0.50 |  |
+| 1 | `shell_port_io` | 8 | 2,696 | 3,688 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
+| 1 | **unit 1 total** |  | 2,696 | 3,688 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.54 | 1.00 | over 1.5 |
+| 2 | `mac_rx` | 8 | 5,976 | 6,472 | 3,904 | 0 / 0 | 0 |  |  |  |  |  |
+| 2 | `tx_path` | 8 | 8,480 | 9,808 | 2,936 | 72 / 72 | 0 |  |  |  |  |  |
+| 2 | `port_counters` | 8 | 2,472 | 5,608 | 2,232 | 0 / 0 | 8 |  |  |  |  |  |
+| 2 | **unit 2 total** |  | 16,928 | 21,888 | 9,072 | 72 / 72 | 8 | 17,600 | 16 | 1.24 | 0.50 |  |
 | 3 | `ingress_queues` | 8 | 3,864 | 6,024 | 2,744 | 0 / 0 | 48 |  |  |  |  |  |
 | 3 | **unit 3 total** |  | 3,864 | 6,024 | 2,744 | 0 / 0 | 48 | 8,800 | 32 | 0.68 | 1.50 |  |
-| 4 | `replay_engine` | 8 | 14,152 | 22,584 | 10,360 | 184 / 184 | 72 |  |  |  |  |  |
-| 4 | **unit 4 total** |  | 14,152 | 22,584 | 10,360 | 184 / 184 | 72 | 9,600 | 64 | 2.35 | 1.12 | over 1.5 |
+| 4 | `replay_engine` | 8 | 12,960 | 19,040 | 9,544 | 168 / 168 | 72 |  |  |  |  |  |
+| 4 | **unit 4 total** |  | 12,960 | 19,040 | 9,544 | 168 / 168 | 72 | 9,600 | 64 | 1.98 | 1.12 | over 1.5 |
 | 5 | `crossbar` |  | not in this image |  |  |  |  |  |  |  |  |  |
 | 5 | unit 5 total |  |  |  |  |  |  | 4,000 | 8 |  |  | no figure |
 | 6 | `address_table` |  | not in this image |  |  |  |  |  |  |  |  |  |
 | 6 | unit 6 total |  |  |  |  |  |  | 3,200 | 16 |  |  | no figure |
-| 7 | `host_bridge` | 1 | 852 | 920 | 528 | 4 / 4 | 0 |  |  |  |  |  |
-| 7 | **unit 7 total** |  | 852 | 920 | 528 | 4 / 4 | 0 | 3,000 | 4 | 0.31 | 0.00 |  |
-| 2 and 3 | **together** |  |  | 30,608 |  |  | 56 | 26,400 | 48 | 1.16 | 1.17 |  |
+| 7 | `host_bridge` | 1 | 861 | 929 | 528 | 4 / 4 | 0 |  |  |  |  |  |
+| 7 | **unit 7 total** |  | 861 | 929 | 528 | 4 / 4 | 0 | 3,000 | 4 | 0.31 | 0.00 |  |
+| 2 and 3 | **together** |  |  | 27,912 |  |  | 56 | 26,400 | 48 | 1.06 | 1.17 |  |
 
 | Total | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD |
 |---|---|---|---|---|---|
-| sum of the units above | 40,948 | 57,848 | 25,464 | 332 / 332 | 136 |
-| full image (`make synth-bridge`, packed) | 41,624 | 58,657 | 28,226 | 332 / 332 | 136 |
+| sum of the units above | 37,309 | 51,569 | 24,344 | 316 / 316 | 136 |
+| full image (`make synth-bridge`, packed) | 38,076 | 52,693 | 27,106 | 316 / 316 | 136 |
 
 ## Switch image
 
 | Unit | Module | Count | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD | Estimate LUTs | Estimate RAMs | Cells / estimate | RAMs / estimate | Flag |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 1 | `shell_port_io` | 8 | 2,744 | 3,736 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
-| 1 | **unit 1 total** |  | 2,744 | 3,736 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.56 | 1.00 | over 1.5 |
-| 2 | `mac_rx` | 8 | 7,072 | 7,568 | 3,904 | 0 / 0 | 0 |  |  |  |  |  |
-| 2 | `tx_path` | 8 | 9,840 | 11,168 | 2,936 | 72 / 72 | 0 |  |  |  |  |  |
-| 2 | `port_counters` | 8 | 2,424 | 5,848 | 2,536 | 0 / 0 | 8 |  |  |  |  |  |
-| 2 | **unit 2 total** |  | 19,336 | 24,584 | 9,376 | 72 / 72 | 8 | 17,600 | 16 | 1.40 | 0.50 |  |
-| 3 | `ingress_queues` | 8 | 4,808 | 7,320 | 3,096 | 0 / 0 | 48 |  |  |  |  |  |
-| 3 | **unit 3 total** |  | 4,808 | 7,320 | 3,096 | 0 / 0 | 48 | 8,800 | 32 | 0.83 | 1.50 |  |
-| 4 | `replay_engine` | 8 | 15,248 | 24,384 | 10,712 | 184 / 184 | 88 |  |  |  |  |  |
-| 4 | **unit 4 total** |  | 15,248 | 24,384 | 10,712 | 184 / 184 | 88 | 9,600 | 64 | 2.54 | 1.38 | over 1.5 |
-| 5 | `crossbar` | 1 | 6,837 | 7,159 | 3,160 | 0 / 0 | 0 |  |  |  |  |  |
-| 5 | **unit 5 total** |  | 6,837 | 7,159 | 3,160 | 0 / 0 | 0 | 4,000 | 8 | 1.79 | 0.00 | over 1.5 |
-| 6 | `address_table` | 1 | 2,473 | 2,575 | 1,645 | 0 / 0 | 24 |  |  |  |  |  |
-| 6 | **unit 6 total** |  | 2,473 | 2,575 | 1,645 | 0 / 0 | 24 | 3,200 | 16 | 0.80 | 1.50 |  |
-| 7 | `host_bridge` | 1 | 1,176 | 1,388 | 718 | 4 / 4 | 0 |  |  |  |  |  |
-| 7 | **unit 7 total** |  | 1,176 | 1,388 | 718 | 4 / 4 | 0 | 3,000 | 4 | 0.46 | 0.00 |  |
-| 2 and 3 | **together** |  |  | 31,904 |  |  | 56 | 26,400 | 48 | 1.21 | 1.17 |  |
+| 1 | `shell_port_io` | 8 | 2,696 | 3,688 | 2,456 | 72 / 72 | 8 |  |  |  |  |  |
+| 1 | **unit 1 total** |  | 2,696 | 3,688 | 2,456 | 72 / 72 | 8 | 2,400 | 8 | 1.54 | 1.00 | over 1.5 |
+| 2 | `mac_rx` | 8 | 5,976 | 6,472 | 3,904 | 0 / 0 | 0 |  |  |  |  |  |
+| 2 | `tx_path` | 8 | 8,480 | 9,808 | 2,936 | 72 / 72 | 0 |  |  |  |  |  |
+| 2 | `port_counters` | 8 | 2,472 | 5,608 | 2,232 | 0 / 0 | 8 |  |  |  |  |  |
+| 2 | **unit 2 total** |  | 16,928 | 21,888 | 9,072 | 72 / 72 | 8 | 17,600 | 16 | 1.24 | 0.50 |  |
+| 3 | `ingress_queues` | 8 | 4,464 | 6,944 | 3,096 | 0 / 0 | 48 |  |  |  |  |  |
+| 3 | **unit 3 total** |  | 4,464 | 6,944 | 3,096 | 0 / 0 | 48 | 8,800 | 32 | 0.79 | 1.50 |  |
+| 4 | `replay_engine` | 8 | 14,192 | 20,944 | 10,040 | 168 / 168 | 88 |  |  |  |  |  |
+| 4 | **unit 4 total** |  | 14,192 | 20,944 | 10,040 | 168 / 168 | 88 | 9,600 | 64 | 2.18 | 1.38 | over 1.5 |
+| 5 | `crossbar` | 1 | 6,493 | 6,815 | 3,144 | 0 / 0 | 0 |  |  |  |  |  |
+| 5 | **unit 5 total** |  | 6,493 | 6,815 | 3,144 | 0 / 0 | 0 | 4,000 | 8 | 1.70 | 0.00 | over 1.5 |
+| 6 | `address_table` | 1 | 2,342 | 2,444 | 1,645 | 0 / 0 | 24 |  |  |  |  |  |
+| 6 | **unit 6 total** |  | 2,342 | 2,444 | 1,645 | 0 / 0 | 24 | 3,200 | 16 | 0.76 | 1.50 |  |
+| 7 | `host_bridge` | 1 | 1,201 | 1,413 | 718 | 4 / 4 | 0 |  |  |  |  |  |
+| 7 | **unit 7 total** |  | 1,201 | 1,413 | 718 | 4 / 4 | 0 | 3,000 | 4 | 0.47 | 0.00 |  |
+| 2 and 3 | **together** |  |  | 28,832 |  |  | 56 | 26,400 | 48 | 1.09 | 1.17 |  |
 
 | Total | LUT4 | Logic cells | Flip-flops | LUT RAM (RAMW / DPR16X4) | DP16KD |
 |---|---|---|---|---|---|
-| sum of the units above | 52,622 | 71,146 | 31,163 | 332 / 332 | 176 |
-| full image (`make synth-switch`, packed) | 55,477 | 74,728 | 34,741 | 332 / 332 | 184 |
+| sum of the units above | 48,316 | 64,136 | 30,171 | 316 / 316 | 176 |
+| full image (`make synth-switch`, packed) | 50,870 | 67,427 | 33,749 | 316 / 316 | 184 |
 
 Flagged units: bridge image 1, 4; switch image 1, 4, 5.

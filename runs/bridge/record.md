@@ -9,11 +9,34 @@ to `pnr-seed4.md`, the crossing and hold reports `crossings-seed1.txt` to
 between `core_clk` and `tx_clk`, and the least-slack hold paths), and
 `placement.png` is seed 1 with its cells coloured by unit (made with
 `tools/placement_png.py --routed` from the routed netlist). They come from
-the netlist of the RTL at commit `bf4f514`, placed with the shell
+the netlist of the RTL at commit `53548f8`, placed with the shell
 floorplan (`flow/floorplan.py`), and were written by `make record-bridge`
-on a worktree of that commit.
+in the checkout of that commit.
 
-## Current result (`bf4f514`)
+## Current result (`53548f8`)
+
+The area cuts of every unit took the bridge from 58,657 to 52,693 logic
+cells (63%), 27,106 flip-flops and 136 of 208 DP16KD. All four seeds meet
+every clock and ecppack packed their bitstreams. Hold between `core_clk`
+and `tx_clk` is met on all 706 paths of every seed (worst slack 0.80 ns),
+nextpnr reports no hold violation inside any clock, and all 94 crossings
+are within their bounds on every seed. Router2 needed 48 iterations on
+seed 1 against about 25 before, so the bridge is not free of congestion
+either.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 62.5 | 65.02 | 62.71 | 69.57 | 64.78 |
+| `tx_clk` | 125 | 167.64 | 188.29 | 187.48 | 149.34 |
+| worst `rgmii_rxc` | 125 | 141.36 | 158.76 | 148.61 | 165.34 |
+| `usb_clk` | 60 | 184.20 | 179.44 | 175.10 | 180.70 |
+
+Seed 2 keeps 0.21 MHz. Its worst `core_clk` path runs from the host's MAC
+address register, which drives every port from one place, into the output
+word of port 1's transmit path, 72% of it routing. The register changes
+only on a host write, but it is timed as any other path.
+
+## Result at `bf4f514`
 
 Seeds 1, 3 and 4 meet every clock and ecppack packed their bitstreams.
 Seed 2 misses `core_clk` by 1.36 MHz. Hold between `core_clk` and `tx_clk`
