@@ -303,7 +303,7 @@ Every assertion writes an ``assert`` line and fails the case.
      - ``waiting_for_last`` is never high outside reset
    * - ``pause_after_drain``, ``resume_late``
      - watcher bound to ``tx_path``
-     - no card port starts a PAUSE more than 200 ns after its PAUSE state turned off, and 16 us after the state turned off the card port at the far end of its link is no longer paused (links with flips, resets and stopped clocks excused); both bounds are our own estimates, and the run prints a ``pause state`` line per port
+     - no card port starts a PAUSE more than 200 ns after its PAUSE state turned off, and 28 us after the state turned off the card port at the far end of its link is no longer paused (links with flips, resets and stopped clocks excused); both bounds are our own estimates (28 us covers an express frame and the tagless continuation of the bulk frame it preempted, then a NAK or INIT and the ACK), and the run prints a ``pause state`` line per port
    * - ``tx_underrun``, ``underrun_count``
      - watcher bound to ``rgmii_tx``
      - the serializer never runs empty after a start or middle word (running empty after an end or idle word only lengthens the gap), and its ``underruns`` counter moves exactly when that happens
@@ -416,7 +416,7 @@ every transmitter and the loss, order and content rules at every endpoint.
      - passes
    * - ``tb_p4_mutual_pause``
      - endpoints A.0 and B.4 hold their card ports under line-rate bulk both ways, so A.4 and B.0 pause each other with frames for each other in hand, and let go at 70 us
-     - once a card port's PAUSE state turns off, the card port at the other end of its link is out of its pause within 16 us (``resume_late``), nothing lost
+     - once a card port's PAUSE state turns off, the card port at the other end of its link is out of its pause within 28 us (``resume_late``), nothing lost
      - passes
 
 The earlier failures of ``tb_reset_core``, ``tb_reset_pll`` and

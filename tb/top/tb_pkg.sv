@@ -486,12 +486,14 @@ package tb_pkg;
 
   // PAUSE state of every card port, as its transmit path sees it. A PAUSE that
   // had not started when the state turned off must be dropped, and once it is
-  // off a resume owed must release the peer card port within RESUME_LIMIT: one
-  // uncut frame of 1,550 byte times, a NAK or INIT and the ACK, with margin.
+  // off a resume owed must release the peer card port within RESUME_LIMIT. The
+  // next tag can wait for an express frame that started just before and the
+  // continuation of the bulk frame it preempted, which carries no tag (two
+  // frames of 1,550 byte times, 24.8 us), then a NAK or INIT and the ACK.
   // PAUSE_START_LEAD covers a PAUSE taken on just before the state turned off
   // on its way to the pin. Both are our bounds, not figures of the specification.
   localparam longint PAUSE_START_LEAD = 64'd200_000;
-  localparam longint RESUME_LIMIT     = 64'd16_000_000;
+  localparam longint RESUME_LIMIT     = 64'd28_000_000;
 
   bit     pause_watched[16];
   bit     pause_state[16];

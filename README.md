@@ -31,11 +31,12 @@ bulk frames by express frames.
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
 `make test`. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
 Verilog, Python 3 with pytest, and, for the models, rumur. On a fresh clone
-of commit `dc3ec1e` with an empty HOME the 21 stages passed in 1,247 s in
-all, on an otherwise quiet machine. The two syntheses (369 s and 528 s) and
-the switch's two-card cases (415 s) ran in the background; of the others,
-the bridge's two-card cases took 346 s, the host unit 155 s and the planted
-faults 134 s.
+of commit `c1776e4` with an empty HOME the 22 stages passed in 1,661 s in
+all, on a machine that also ran two rate runs and a place and route. The
+two syntheses (468 s and 581 s) and the switch's two-card cases (612 s) ran
+in the background; of the others, the bridge's two-card cases took 464 s,
+the host unit 294 s and the planted faults 278 s. On an otherwise quiet
+machine the same stages took 1,247 s at `dc3ec1e`.
 
 The CI stages are: the reference model and its tests (`test-refmodel`,
 `test-model`), the unit testbenches of the shell, receive path, transmit
@@ -89,7 +90,7 @@ only. Each row names its run.
 | Replay pipeline model | a safety run with two-word frames (1.73 million states, 31 s) and a liveness run with one-word frames (35 s); 3 planted bugs caught | `runs/model/replay_pipe.md` |
 | Reference model and checker | 10 port-pair stimuli pass their rules; 25 bad traces rejected, each by its own rule; 249 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
 | Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults; the transmit sweep from a table result to the TX pin passes and fails a header one cycle late | `make test` at `53548f8` |
-| Units alone out of context, a third above their clocks | replay engine 97.28 MHz (seed 1, `53548f8`), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1), address table 100.7 to 108.5 (four seeds), all after the area cuts; the transmit path with the replay engine (86.5 to 99.5 MHz) and the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) were not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
+| Units alone out of context, a third above their clocks | replay engine 97.28 MHz (seed 1, `53548f8`), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1), address table 100.7 to 108.5 (four seeds), transmit path with the replay engine 101.78 to 106.21 (four seeds), all after the area cuts; the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) was not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
 | Area by unit | `runs/area/units.md` at `c1776e4` (the RTL of `53548f8`) | `make area` |
 | Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` at `53548f8`, `runs/planted/record.md` |
 
@@ -109,14 +110,13 @@ route.
 | Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us (the one known miss) |
 | `core_clk` margin of the bridge | at `53548f8` every seed meets `core_clk`, seed 2 by 0.21 MHz on a path from the host's MAC address register into a transmit path's output word; the loop from a replay class's output FIFO through the transmit merge's start decision, which limited the earlier seeds, is still 16 LUT levels deep, about three quarters routing; synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds and was not kept (`runs/bridge/record.md`) |
 | A paused or preempted output's flood copy | the switch's output buffer holds one maximum frame a class; a NAK accepted in the few cycles after the crossbar sampled the room flag can still hold an offered flood header for a whole replay (no case provokes it); the bulk replay timer is held for as long as express traffic runs without a gap |
-| Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; the two-card cases `tb_p2_pause_dropped` and `tb_p4_mutual_pause` now cover P2 and P4 through the bench checks `pause_after_drain` and `resume_late`, whose bounds (200 ns and 16 us) are our own estimates, but neither case judges that its rule was exercised (the bench prints the PAUSE state per port); no unit test drives a cut resume ACK |
+| Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; the two-card cases `tb_p2_pause_dropped` and `tb_p4_mutual_pause` now cover P2 and P4 through the bench checks `pause_after_drain` and `resume_late`, whose bounds (200 ns and 28 us) are our own estimates (16 us at first, which the errored switch rate run showed too tight: an express frame and the tagless continuation of the bulk frame it preempted held the resume for about 18 us), but neither case judges that its rule was exercised (the bench prints the PAUSE state per port); no unit test drives a cut resume ACK |
 | Caught-up close | the limits of the rule (8 idle cycles, at most one word in hand) were set from the errored rate runs, with one word of margin seen in about 3,700 cut-through fragments; the reference model does not implement it, so it can place such a cut elsewhere than the card |
 | Disabled port still receives | `PORT_CTRL` bit 0 blocks only the port's output; found by reading the RTL, no case shows it |
 | Replay engine area | 2,387 cells a port in the bridge and 2,627 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md`); the two classes now share one SECDED decoder; `runs/replay/area.md` is from before these cuts |
 | Replay pace with both classes replaying | with one decoder for both classes, express reads first and bulk takes the cycles that express leaves, so a bulk replay that runs beside an express replay at full pace takes up to twice as long (two 1,000-byte frames a class: 1,019 cycles for bulk against 518 alone); at the line's pace both finish in about 1,012 cycles; covered by the replay unit testbench, no two-card case times it |
 | Counter low parts | most port counters now keep 6 low bits in flip-flops, which holds while no such counter takes more than 31 events between two visits of the scanner; the bound is derived per counter in the specification and watched by a simulation assertion in every run, and is not proved |
 | Crossbar timing alone | 83.43 MHz on seed 1 after the area cut, 0.10 MHz above the out-of-context target; the worst path runs from a result queue's write flag to a plane's `active` register, 74% routing; the other seeds were not run |
-| Transmit path timing alone | `make tx-ooc` was not run after the CRC step and counter changes |
 | Floorplan covers the shell only | the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off |
 | Analytic placer for the sign-off runs | the static placer left 16 of 56 block RAMs overlapping on an earlier version of the bridge, so `make pnr-*` uses the analytic placer; the static placer is used for the switch's placement-only analysis |
 | Link model run time | under a load of 15 to 55 the flow configuration took 554 s and the time limit of `make model` was raised to 900 s for these runs; at the default 300 s it passed every configuration but flow, which ran out of time. Unloaded, flow took 241 s in the previous record |

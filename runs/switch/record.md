@@ -88,13 +88,18 @@ placement, "Router" the overuse that router2 printed.
 | seed 1 (`make pnr-switch SEED=1`) | `53548f8` | 67,427 | analytic | router2 | 54.14 MHz | 38,594 at iteration 4, 32,275 at 8 | stopped |
 | seed 1, `PLACER=static` | `53548f8` | 67,427 | static | router2 | 48.81 MHz | 19,251 at iteration 9, 22,692 at 13 | stopped |
 | seed 1, `PLACER=static CROSSBAR_SPLIT=1` | `53548f8` | 67,427 | static | router2 | 48.59 MHz | 24,467 at iteration 7, 26,495 at 10 | stopped |
+| seed 1, synthesis without `-nowidelut` | `53548f8` | 70,128 | analytic | router2 | 48.49 MHz | 35,218 at iteration 6, 35,407 at 7 | stopped |
+| seed 1, synthesis without `-nowidelut` | `53548f8` | 70,128 | static | router2 | | | stopped in placement after 40 minutes without a line of progress |
 
 The intermediate netlist is the tree with most of the area cuts merged,
 before the last commits of each unit; it was not committed as such.
 
-Synthesis without `-nowidelut` was tried once at `e937ade` as a way to
-fewer cells. It packed into 74,140 logic cells, 2,509 more, so it was
-dropped.
+Synthesis without `-nowidelut` was tried at `e937ade` as a way to fewer
+cells and packed into 2,509 more, so it was dropped. At `53548f8` it was
+tried again for another reason: wide multiplexers built from the slices'
+own PFUMX and L6MUX paths need fewer general wires. It packed into 70,128
+cells and its analytic run stayed at about 35,000 overused wires, no
+better than the same run without it, so the flow keeps `-nowidelut`.
 
 ## Checks seen to fail
 

@@ -231,3 +231,14 @@ first version, seed 2: engine.bulk_class.fifo_rd -> merge.bulk_left.CE, 11.31 ns
 
 The second version takes that choice from `legal_cut`, a register term. Its seed 2 still ended in the merge (`fifo_rd` to `ack_forced`, 10.20 ns, 7.50 ns of it routing) but at 98.01 MHz, and in the final version every seed ends in the decoder. Every seed of every version met the 83.33 MHz target.
 
+
+## After the area cuts (`53548f8`)
+
+`make tx-ooc` at `53548f8`, after the CRC step taps the register XOR the
+data, the counters lost their low bits and the replay engine shares one
+decoder and one window check, met the 83.33 MHz target on all four seeds:
+102.10, 101.78, 106.21 and 104.32 MHz, against 86.5 to 99.5 MHz before.
+The pair now takes 4,121 logic cells and 1,940 flip-flops. Every seed's
+worst path starts in the bulk class's replay or rewind sequence number and
+runs through the shared window check, 6.1 to 6.4 ns of about 9.8 ns being
+routing. The merge is no longer on the worst path of any seed.
