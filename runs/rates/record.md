@@ -404,3 +404,49 @@ PAUSE threshold of 640 words, and the deepest one reaches 1,215 of its
 1,536 words (4,860 bytes), leaving 321 words (1,284 bytes) of the PAUSE
 headroom unused. In the errored switch run `rx_refused` stayed 0 on every
 port of card A; the bench printed no counters in the bridge runs.
+
+## After the area cuts (`53548f8`)
+
+The area cuts changed every unit of a port, and the two classes of a
+replay engine now share one SECDED decoder, so the runs were made again in
+the checkout of `53548f8` with `make rates RATES_IMAGE=bridge` and
+`make rates RATES_IMAGE=switch`, on a machine that also ran place and
+route.
+
+| Run | Result | Worst latency not excused | Flips, rewinds, frames sent again | Deepest bulk queue |
+|---|---|---|---|---|
+| bridge, clean | passes, every endpoint at 100.00% of the line | 398.0 ns (526.0 ns over all 32,000 frames) | 0, 0, 0 | 381 words |
+| bridge, errored | passes, 16,000 of 16,000 frames delivered once and in order | 446.0 ns | 202, 199, 427 | 1,207 words at A.0 |
+| switch card with bridge card, clean | passes, every endpoint at 100.00% of the line | 478.0 ns (526.0 ns over all 32,000 frames) | 0, 0, 0 | 381 words |
+| switch card with bridge card, errored, first run | fails on the bench's new `resume_late` check, 16,000 of 16,000 frames delivered once and in order | 550.0 ns | 202, 201, 447 | 1,215 words at B.6 |
+| switch card with bridge card, errored, `resume_late` at 28 us (`07be174`) | passes, 16,000 of 16,000 frames delivered once and in order | 550.0 ns | 202, 201, 447 | 1,215 words at B.6 |
+
+The bridge's figures are those of `437e93d` and `526da12` to the word, so
+the shared decoder cost nothing measurable here. The errored bridge run
+ended with:
+
+    rate_report: rate_bridge_ber, 79054 trace lines, 14.909 ms simulated in 2103 s wall
+    flips 202, replays 199, frames sent again 427
+    checker: 282153 passed, 0 failed
+    rate_report: PASS rate_bridge_ber, 0 problems
+
+The first errored switch run failed on `resume_late`, the check that a
+port's peer is out of its pause 16 us after the port's PAUSE state turned
+off:
+
+    4190230400 assert resume_late B.3 PAUSE state off for 16016 ns and A.7 still paused for 101576 ns
+
+B.3's state turned off while it sent a 1,272-byte express frame that had
+preempted a bulk frame. The continuation of that bulk frame carries no
+tag, so the first tag with the resume bit was that of the next frame,
+about 18 us after the state turned off. The card did what the
+specification asks, and the bound was ours, so the check now allows 28 us
+(an express frame and a continuation of 1,550 byte times each, then a NAK
+or INIT and the ACK). The errored switch run was repeated with that bound
+alone changed, on the bench of `07be174` and the RTL of `53548f8`, and
+passed with the same figures. It ended with:
+
+    rate_report: rate_switch_ber, 93389 trace lines, 14.993 ms simulated in 2232 s wall
+    flips 202, replays 201, frames sent again 447
+    checker: 299464 passed, 0 failed
+    rate_report: PASS rate_switch_ber, 0 problems
