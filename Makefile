@@ -15,34 +15,21 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # Every stage runs even after another fails, so that one report lists them
-# all. Background stages (synthesis, one core each) start first and run
-# beside the others; their output is printed when they end.
-STAGE_LOGS := $(BUILD)/stages
+# all. tools/run_stages.py runs STAGE_LANES stages at once, the longest
+# first, and prints each stage's log when it ends. The simulations inside
+# the stages have processor-time limits, so a loaded machine slows them but
+# does not fail them. test-tb-plants reuses the binary that test-tb builds.
+STAGE_LOGS  := $(BUILD)/stages
+STAGE_LANES ?= 6
+STAGE_FIRST := test-tb-switch test-synth-switch test-tb test-synth test-planted test-host-unit \
+               test-tb-harness test-xbar-unit test-rx-unit
+ALL_STAGES  := $(filter $(STAGE_FIRST),$(BACKGROUND_TEST_TARGETS) $(TEST_TARGETS) $(LATE_TEST_TARGETS))
+ALL_STAGES  := $(filter $(ALL_STAGES),$(STAGE_FIRST)) \
+               $(filter-out $(STAGE_FIRST),$(BACKGROUND_TEST_TARGETS) $(TEST_TARGETS) $(LATE_TEST_TARGETS))
 
 test:
-	@mkdir -p $(STAGE_LOGS); rm -f $(STAGE_LOGS)/*.status; \
-	for stage in $(BACKGROUND_TEST_TARGETS); do \
-	    ( start=$$(date +%s); \
-	      if $(MAKE) --no-print-directory $$stage > $(STAGE_LOGS)/$$stage.log 2>&1; then status=0; else status=1; fi; \
-	      echo "$$status $$(( $$(date +%s) - start ))" > $(STAGE_LOGS)/$$stage.status ) & \
-	done; \
-	passed=0; failed=0; failed_names=""; \
-	for stage in $(TEST_TARGETS) $(LATE_TEST_TARGETS); do \
-	    echo "=== $$stage"; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failed_names="$$failed_names $$stage"; fi; \
-	    echo "=== $$stage took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	wait; \
-	for stage in $(BACKGROUND_TEST_TARGETS); do \
-	    echo "=== $$stage (background)"; cat $(STAGE_LOGS)/$$stage.log; \
-	    if [ -f $(STAGE_LOGS)/$$stage.status ] && [ "$$(cut -d' ' -f1 $(STAGE_LOGS)/$$stage.status)" = 0 ]; then \
-	        passed=$$((passed + 1)); else failed=$$((failed + 1)); failed_names="$$failed_names $$stage"; fi; \
-	    echo "=== $$stage took $$(cut -d' ' -f2 $(STAGE_LOGS)/$$stage.status 2>/dev/null || echo '?') s"; \
-	done; \
-	test -z "$$failed_names" || echo "failed stages:$$failed_names"; \
-	echo "stages: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -gt 0
+	@$(PYTHON) tools/run_stages.py --logs $(STAGE_LOGS) --lanes $(STAGE_LANES) \
+	    --after test-tb-plants:test-tb $(ALL_STAGES)
 
 model: $(MODEL_TARGETS)
 	@echo "make model: $(words $(MODEL_TARGETS)) models passed"

@@ -22,7 +22,10 @@ Running a case
 (one binary per pair of card images, named after them, such as
 ``cards_bridge`` or ``cards_switch_bridge``),
 converts the stimulus with ``tools/stim2cmd.py`` into a command file of plain
-integers, runs the simulation under a wall-clock limit, and checks the trace.
+integers, runs the simulation under a processor-time limit (and a wall-clock
+limit four times as long, for a process that stops running), and checks the
+trace. The limit is on processor time so that CI, which runs many cases and
+stages at once, slows a case down without failing it.
 ``--top harness`` runs the back-to-back stand-in described below instead of
 the cards.
 
@@ -33,7 +36,7 @@ the cards.
    * - Target
      - What it runs
    * - ``test-tb``
-     - every ``tests/cases/tb_*.stim`` except ``tb_harness_*``, and every ``tests/cases/model_*.stim``, on the two cards, 240 s wall-clock limit per case, ``TB_JOBS`` (12) cases at a time on one build
+     - every ``tests/cases/tb_*.stim`` except ``tb_harness_*``, and every ``tests/cases/model_*.stim``, on the two cards, 400 s processor-time limit per case, ``TB_JOBS`` (12) cases at a time on one build
    * - ``test-tb-harness``
      - every ``tests/cases/tb_harness_*.stim`` on the stand-in, then ``tb_harness_flips`` with the planted replay fault, which must be caught, then the harness plants below
    * - ``test-tb-plants``
@@ -523,8 +526,10 @@ of about 23. ``test-tb`` took 10 min 55 s of it, 164 s of which built the
 cards, ``test-tb-plants`` about 70 s with the 12 plants it had then, and
 ``test-tb-harness`` about 100 s.
 The longest case was ``model_double_reset_refused`` at 120 s. Under a load
-average near 40 the same stage ran five cases past their 240 s limit, so
-the limit needs a machine that is not oversubscribed threefold. One case
+average near 40 the same stage ran five cases past what was then a 240 s
+wall-clock limit, and in one CI run a case of ``test-tb`` failed that way
+beside the switch's cases and the syntheses. The limit is now 400 s of the
+simulation's own processor time, which the load does not raise. One case
 alone runs at about 10 to 20 us of simulated time per second.
 
 Switch image

@@ -8,7 +8,7 @@ MDIO_TB    := tb/unit/host/tb_mdio_sweep.v tb/unit/host/mdio_phy.v
 COUNTER_TB := tb/unit/host/tb_port_counters.v
 HOST_SEED  ?= 1
 
-TEST_TARGETS += test-host-unit
+BACKGROUND_TEST_TARGETS += test-host-unit
 .PHONY: test-host-unit host-lint counters-ooc
 
 # lint of the bridge and the counter block in both images
@@ -23,8 +23,13 @@ host-lint:
 # Both images run every test of tb_host_bridge, and the switch image adds
 # the address table registers. The MDIO sweep runs on host_regs alone,
 # because a frame takes 33 us and the full bridge simulates slowly, and the
-# counter run pulses every counter of one port_counters every cycle. The four
-# runs go side by side. A log without its PASS line fails like a FAIL line.
+# counter run pulses every counter of one port_counters every cycle; it is
+# built with Verilator, which runs its 200,000 cycles in about a second
+# where the event simulator took four minutes. The four runs go side by
+# side, each under a processor-time limit (a loaded machine does not fail
+# them). A log without its PASS line fails like a FAIL line.
+HOST_CPU_LIMIT ?= 900
+
 test-host-unit: host-lint
 	@mkdir -p $(HOST_BUILD)
 	@for run in image1 image2 mdio counters; do \
@@ -34,15 +39,24 @@ test-host-unit: host-lint
 	        counters) top=tb_port_counters; sources="$(COUNTER_TB) rtl/mac/port_counters.v"; params= ;; \
 	        *) top=tb_host_bridge; sources="$(HOST_TB) $(HOST_RTL)"; params=-Ptb_host_bridge.IMAGE=$${run#image} ;; \
 	    esac; \
-	    { iverilog -g2012 -Wall -Wno-timescale $$params -s $$top -o $(HOST_BUILD)/$$run.vvp $$sources > $$log 2>&1 && \
-	      timeout 600 vvp -n $(HOST_BUILD)/$$run.vvp +seed=$(HOST_SEED) >> $$log 2>&1; } & \
+	    if [ $$run = counters ]; then \
+	        { rm -rf $(HOST_BUILD)/counters.obj; \
+	          verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $$top \
+	              -Mdir $(HOST_BUILD)/counters.obj -o counters.bin $$sources > $$log 2>&1 && \
+	          prlimit --cpu=$(HOST_CPU_LIMIT) $(HOST_BUILD)/counters.obj/counters.bin +seed=$(HOST_SEED) >> $$log 2>&1; \
+	          echo "exit status $$?" >> $$log; } & \
+	    else \
+	        { iverilog -g2012 -Wall -Wno-timescale $$params -s $$top -o $(HOST_BUILD)/$$run.vvp $$sources > $$log 2>&1 && \
+	          prlimit --cpu=$(HOST_CPU_LIMIT) vvp -n $(HOST_BUILD)/$$run.vvp +seed=$(HOST_SEED) >> $$log 2>&1; \
+	          echo "exit status $$?" >> $$log; } & \
+	    fi; \
 	done; \
 	wait; \
 	failed=0; \
 	for run in image1 image2 mdio counters; do \
 	    log=$(HOST_BUILD)/$$run.log; \
 	    grep -E "^(PASS|FAIL)|error" $$log | head -20; \
-	    if grep -q "^FAIL" $$log || ! grep -q "^PASS tb_" $$log; then \
+	    if grep -q "^FAIL" $$log || ! grep -q "^PASS tb_" $$log || ! grep -q "^exit status 0$$" $$log; then \
 	        echo "test-host-unit: $$run failed, see $$log"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \

@@ -3,7 +3,7 @@
 PLANTED_BUILD := $(BUILD)/planted
 PLANTED_JOBS  ?= 8
 
-TEST_TARGETS += test-planted
+BACKGROUND_TEST_TARGETS += test-planted
 .PHONY: test-planted
 
 test-planted:

@@ -9,7 +9,7 @@ TB_CASES         = $(filter-out $(TB_HARNESS_CASES) $(TB_SWITCH_ALL) $(TB_SKIPPE
 TB_SWITCH_BUILD  := $(BUILD)/tb-switch
 TB_SWITCH_RUN    := $(PYTHON) tools/run_tb.py --build $(TB_SWITCH_BUILD)
 TB_SWITCH_CASES  = $(filter-out $(TB_SWITCH_SKIPPED:%=tests/cases/%.stim), $(TB_SWITCH_ALL))
-TB_CASE_LIMIT    ?= 240
+TB_CASE_LIMIT    ?= 400
 TB_JOBS          ?= 12
 TB_PLANTED_CASE  := tests/cases/tb_harness_flips.stim
 
@@ -119,7 +119,7 @@ define tb_cases
 	    verdict=$$(cat $(1)/$$name.verdict 2>/dev/null); \
 	    known=0; for miss in $(3); do test $$miss = $$name && known=1; done; \
 	    if [ "$$verdict" = 0 ] && [ $$known = 0 ]; then passed=$$((passed + 1)); \
-	    elif [ "$$verdict" = 1 ] && [ $$known = 1 ] && ! grep -q "wall-clock limit" $(1)/$$name.out \
+	    elif [ "$$verdict" = 1 ] && [ $$known = 1 ] && ! grep -q -E "(wall-clock|processor-time) limit" $(1)/$$name.out \
 	         && { grep -q "checker exit 1" $(1)/$$name.out || { grep -q "requirement failed" $(1)/$$name.out \
 	              && ! grep -q "checker exit" $(1)/$$name.out; }; }; then missed=$$((missed + 1)); echo "known miss $$name"; \
 	    elif [ $$known = 1 ]; then failed=$$((failed + 1)); echo "FAIL $$name is a known miss but ended with '$$verdict'"; \

@@ -18,7 +18,7 @@ test-xbar-unit: $(XBAR_RTL) $(XBAR_STUB) $(XBAR_TB) $(XBAR_QUEUE) tb/unit/xbar/p
 	verilator --lint-only -Wall --top-module switch_fabric $(XBAR_RTL) $(XBAR_STUB)
 	verilator --lint-only -Wall --top-module ingress_queues -GCOPIES=1 $(XBAR_QUEUE)
 	iverilog -g2005 -o $(XBAR_DIR)/tb.vvp -s tb_switch_fabric $(XBAR_TB) $(XBAR_STUB) $(XBAR_RTL) $(XBAR_QUEUE)
-	timeout 300 vvp -n $(XBAR_DIR)/tb.vvp > $(XBAR_DIR)/tb.log 2>&1; status=$$?; \
+	prlimit --cpu=600 vvp -n $(XBAR_DIR)/tb.vvp > $(XBAR_DIR)/tb.log 2>&1; status=$$?; \
 	    grep -E '^(INFO|FAIL)|tb_switch_fabric:' $(XBAR_DIR)/tb.log; \
 	    test $$status -eq 0 && grep -q '^tb_switch_fabric: PASS' $(XBAR_DIR)/tb.log
 	bash tb/unit/xbar/planted.sh $(XBAR_DIR)/planted no_repeat

@@ -689,7 +689,9 @@ def main():
     command = commands.add_parser("run", help="run every active row against its check")
     command.add_argument("--build", default="build/planted")
     command.add_argument("--jobs", type=int, default=8)
-    command.add_argument("--timeout", type=int, default=600)
+    # wall clock for one check; the simulations inside each stage have
+    # processor-time limits of their own, and CI runs this stage beside others
+    command.add_argument("--timeout", type=int, default=1800)
 
     command = commands.add_parser("mark", help="set the status of one row")
     command.add_argument("id")

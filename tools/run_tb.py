@@ -7,6 +7,8 @@ import os
 import re
 import subprocess
 import sys
+import resource
+import signal
 import time
 from pathlib import Path
 
@@ -459,12 +461,26 @@ def own_checks(trace_path, resets=(), switched=False):
     return problems, stats
 
 
+# The case limit is on the simulation's processor time, which does not grow
+# when CI runs many cases side by side; the wall clock only catches a process
+# that stops using the processor.
+WALL_FACTOR = 4
+
+
+def cpu_limit(seconds):
+    """In the child: SIGXCPU at the limit, SIGKILL ten seconds later."""
+    soft = max(1, int(seconds))
+    resource.setrlimit(resource.RLIMIT_CPU, (soft, soft + 10))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stim", type=Path)
     parser.add_argument("--top", choices=sorted(TOPS), default="cards")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "tb")
-    parser.add_argument("--timeout", type=float, default=300.0, help="wall-clock limit in seconds")
+    parser.add_argument("--timeout", type=float, default=300.0,
+                        help="processor-time limit of the simulation in seconds; the wall-clock limit is "
+                             f"{WALL_FACTOR} times this, so that a loaded machine does not fail a case")
     parser.add_argument("--checker", type=Path, default=ROOT / "tools" / "llr_check.py")
     parser.add_argument("--plusarg", action="append", default=[], help="extra +arg for the simulation")
     parser.add_argument("--stand-in", type=Path,
@@ -533,11 +549,14 @@ def main():
         try:
             result = subprocess.run([str(binary), f"+cmd={commands}", f"+trace={trace}"] +
                                     [f"+{p}" for p in plusargs] + extra,
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
-            if result.returncode != 0:
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout * WALL_FACTOR,
+                                    preexec_fn=lambda: cpu_limit(args.timeout))
+            if result.returncode in (-signal.SIGXCPU, -signal.SIGKILL):
+                failed.append(f"simulation ran past its {args.timeout:.0f} s processor-time limit")
+            elif result.returncode != 0:
                 failed.append(f"simulation exited with {result.returncode}")
         except subprocess.TimeoutExpired:
-            failed.append(f"simulation ran past its {args.timeout:.0f} s wall-clock limit")
+            failed.append(f"simulation ran past its {args.timeout * WALL_FACTOR:.0f} s wall-clock limit")
     wall = time.time() - started
     if args.coverage and (not coverage_data.exists() or coverage_data.stat().st_size == 0):
         failed.append(f"no coverage data in {coverage_data.name}")

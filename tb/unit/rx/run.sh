@@ -8,7 +8,7 @@ part=${RX_PART:-all}
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$build/cases" "$build/logs"
 
-for tool in iverilog vvp python3 timeout; do
+for tool in iverilog vvp python3 prlimit; do
     command -v $tool > /dev/null || { echo "FAIL rx: $tool not found"; exit 1; }
 done
 
@@ -25,7 +25,7 @@ mac_cases() {
     while read -r name; do
         [ -n "$name" ] || continue
         cases=$((cases + 1))
-        timeout 60 vvp -n "$build/tb_mac_rx.vvp" +in="$build/cases/$name.in" \
+        prlimit --cpu=60 vvp -n "$build/tb_mac_rx.vvp" +in="$build/cases/$name.in" \
             +out="$build/logs/$name.log" > "$build/logs/$name.sim" 2>&1
         python3 "$here/rx_cases.py" check "$build/cases/$name.json" "$build/logs/$name.log" \
             || failed=$((failed + 1))
@@ -39,7 +39,7 @@ queue_bench() {
     iverilog -g2005 -o "$build/tb_ingress_queues.vvp" "$here/tb_ingress_queues.v" \
         "$rtl/queue/ingress_queues.v" || { echo "FAIL rx: ingress_queues does not compile"; return 1; }
 
-    timeout 120 vvp -n "$build/tb_ingress_queues.vvp" > "$build/logs/ingress_queues.sim" 2>&1
+    prlimit --cpu=120 vvp -n "$build/tb_ingress_queues.vvp" > "$build/logs/ingress_queues.sim" 2>&1
     grep -E "^(PASS|FAIL|INFO)" "$build/logs/ingress_queues.sim"
     if ! grep -q "^PASS ingress_queues" "$build/logs/ingress_queues.sim" \
             || grep -q "^FAIL" "$build/logs/ingress_queues.sim"; then
@@ -54,7 +54,7 @@ path_cases() {
     local name
     while read -r name; do
         [ -n "$name" ] || continue
-        timeout 60 vvp -n "$build/tb_rx_path.vvp" +in="$build/cases/$name.in" > "$build/logs/$name.path" 2>&1
+        prlimit --cpu=60 vvp -n "$build/tb_rx_path.vvp" +in="$build/cases/$name.in" > "$build/logs/$name.path" 2>&1
         if grep -q "^PASS path" "$build/logs/$name.path" && ! grep -q "^FAIL\|assertion" "$build/logs/$name.path"; then
             echo "PASS $name path: $(grep -m1 "^PASS path" "$build/logs/$name.path" | cut -d' ' -f3-)"
         else

@@ -8,7 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 mkdir -p "$build"
 
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp prlimit; do
     command -v $tool > /dev/null || { echo "FAIL xbar planted: $tool not found"; exit 1; }
 done
 
@@ -63,7 +63,7 @@ for fault in "${faults[@]}"; do
         failed=$((failed + 1))
         continue
     fi
-    timeout 300 vvp -n "$copy/tb.vvp" > "$copy/run.log" 2>&1
+    prlimit --cpu=600 vvp -n "$copy/tb.vvp" > "$copy/run.log" 2>&1
     if grep -q '^tb_switch_fabric: PASS' "$copy/run.log"; then
         echo "FAIL planted $name: the bench passed"
         failed=$((failed + 1))

@@ -19,7 +19,7 @@ bulk frames by express frames.
 
 | Command | What it does | Where |
 |---|---|---|
-| `make test` | every CI stage, the syntheses and the switch's two-card cases in the background beside the others, then `stages: N passed, N failed` | CI (`.ci/run`) |
+| `make test` | every CI stage, six at a time with the longest first (`STAGE_LANES`), each stage's log printed when it ends, then `stages: N passed, N failed` | CI (`.ci/run`) |
 | `make model` | the Murphi models of the link protocol and the replay pipeline; needs rumur (`WITH_RUMUR=1 bash tools/install-deps.sh`) | outside CI |
 | `make pnr-bridge SEED=n`, `make pnr-switch SEED=n` | full place and route of an image with the shell floorplan (`FLOORPLAN=0` leaves it out, `CORE_REGIONS=1` adds the core regions, `CROSSBAR_SPLIT=1` keeps the crossbar's port slices out of the middle, `PLACER=static` uses the static placer) | outside CI |
 | `make place-bridge SEED=n`, `make place-switch SEED=n` | placement alone with the static placer and the shell floorplan, and the longest paths by unit from nextpnr's estimated delays (`tools/placed_paths.py`) | outside CI |

@@ -27,7 +27,14 @@ swap of the two fields shows.
 
 `make test-host-unit` first lints `host_bridge` in both images and
 `port_counters` with Verilator `-Wall` (`host-lint`), then runs the bridge
-image, the switch image and the MDIO sweep side by side in Icarus Verilog.
+image, the switch image and the MDIO sweep side by side in Icarus Verilog,
+and the counter run in Verilator, each under a processor-time limit
+(`HOST_CPU_LIMIT`, 900 s; `prlimit --cpu`). The counter run took about four
+minutes in Icarus Verilog and takes under a second in Verilator (its
+random draws differ between the two simulators, so its collision count
+does too). With `HOST_CPU_LIMIT=2` the three Icarus runs were stopped
+(`Killed`, exit status 137) and the stage failed with `test-host-unit:
+image1 failed`, `image2 failed` and `mdio failed`.
 
 ## What is checked
 

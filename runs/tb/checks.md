@@ -15,6 +15,8 @@ every normal run. The stand-in card mentioned below was a throwaway
 | test-tb | the cards before `replay_engine` was written | `%Error-MODMISSING: rtl/top/llr_port.v:177:5: Cannot find file containing module: 'replay_engine'`, then `run_tb: Verilator build of cards_bridge failed` | stage fails |
 | both | a run before `tools/llr_check.py` existed | `checker tools/llr_check.py is missing` | case fails |
 | both | `--timeout 1` on `tb_harness_basic` | `simulation ran past its 1 s wall-clock limit`, `trace does not end with an end line`, 7 frames `sent, never delivered` | case fails |
+| both | `--timeout 5` on `tb_lost_ack` with the limit on processor time (`RLIMIT_CPU`) | `simulation ran past its 5 s processor-time limit`, `trace does not end with an end line`, `no frame was sent` | case fails |
+| make test | `tools/run_stages.py` given a stage that make does not know, with another stage waiting on it | `stage no-such-stage FAILED`, `failed stages: no-such-stage`, `stages: 2 passed, 1 failed`, exit 1 | make test fails |
 | stim2cmd | `flow A.0 B.5 ...` in a bridge stimulus; `ppm A 150` | `bridge flows run from A.n to B.(n+4) or back, not A.0 to B.5`; `line 3: ppm must be within 100` | exit 2, case cannot run |
 
 ## Assertions
