@@ -1,7 +1,7 @@
 # Crossbar: lint and unit testbench in CI, out-of-context timing outside it
 
 XBAR_DIR   := $(BUILD)/xbar
-XBAR_RTL   := rtl/switch/switch_fabric.v rtl/switch/crossbar.v rtl/switch/crossbar_plane.v \
+XBAR_RTL   := rtl/switch/switch_fabric.v rtl/switch/crossbar.v rtl/switch/crossbar_plane.v rtl/switch/select8.v \
               rtl/fabric/stream_slice.v
 XBAR_STUB  := tb/unit/xbar/address_table_stub.v
 XBAR_TB    := tb/unit/xbar/tb_switch_fabric.v
@@ -22,6 +22,20 @@ test-xbar-unit: $(XBAR_RTL) $(XBAR_STUB) $(XBAR_TB) $(XBAR_QUEUE) tb/unit/xbar/p
 	    grep -E '^(INFO|FAIL)|tb_switch_fabric:' $(XBAR_DIR)/tb.log; \
 	    test $$status -eq 0 && grep -q '^tb_switch_fabric: PASS' $(XBAR_DIR)/tb.log
 	bash tb/unit/xbar/planted.sh $(XBAR_DIR)/planted no_repeat
+	$(MAKE) --no-print-directory select8-equiv
+
+# The data multiplexer's primitive netlist is proved equal to its
+# behavioural form, and a copy with the pair LUTs' inputs swapped must fail.
+.PHONY: select8-equiv
+select8-equiv: rtl/switch/select8.v tb/unit/xbar/select8_equiv.ys
+	@mkdir -p $(XBAR_DIR)/equiv/rtl/switch
+	yosys -q -l $(XBAR_DIR)/equiv/proof.log -s tb/unit/xbar/select8_equiv.ys
+	grep -q "SAT proof finished - no model found: SUCCESS" $(XBAR_DIR)/equiv/proof.log
+	sed "s/16'hCACA/16'hACAC/" rtl/switch/select8.v > $(XBAR_DIR)/equiv/rtl/switch/select8.v
+	! cmp -s rtl/switch/select8.v $(XBAR_DIR)/equiv/rtl/switch/select8.v
+	cd $(XBAR_DIR)/equiv && ! yosys -q -l planted.log -s $(CURDIR)/tb/unit/xbar/select8_equiv.ys > /dev/null 2>&1
+	grep -q "SAT proof finished - model found: FAIL" $(XBAR_DIR)/equiv/planted.log
+	@echo "select8-equiv: proved equal, and a swapped pair fails the proof"
 
 # Out-of-context timing of the fabric: a register on every port, at least
 # 83.33 MHz (a third above the core clock). The table stand-in is used by

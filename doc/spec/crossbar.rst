@@ -55,7 +55,21 @@ has the word. The valid of one output thus never waits for the ready of
 another, and the slowest output sets the pace of the read. An output is
 free again after its own last word, even while the input still waits for
 another output. Outputs and inputs point at each other with one-hot
-vectors, so the data multiplexers are plain AND-OR trees.
+vectors, so the multiplexers of the five control bits of a word are plain
+AND-OR trees. The 32 data bits select with the output's source as a binary
+index, registered beside the one-hot vector, through ``select8``, which is
+built from four LUT4 and the slice's PFUMX and L6MUX21 per bit. Only the
+eight inputs and the index reach those slices over general routing, where
+an AND-OR tree needs four more nets between its two LUT levels. Those nets
+were a large share of the switch's overuse in the router (see the switch's
+place and route record). The index is not cleared with the one-hot vector,
+so the data bits of a word that closes a cut copy come from the old input.
+The close marks the word bad, so they are never used.
+
+``make select8-equiv`` (part of ``test-xbar-unit``) proves with Yosys that
+the primitive netlist equals the behavioural form that simulation uses, for
+a width of four bits, and that a copy with the pair LUTs' inputs swapped
+fails the proof.
 
 Result queues
 ~~~~~~~~~~~~~
@@ -221,8 +235,10 @@ Area
 
 The data multiplexers set the floor. Each plane has eight outputs of 37
 bits (data, first, last, bytes, bad), each bit selects one of eight inputs,
-and an eight-input AND-OR tree takes five LUT4. That is 2 x 8 x 37 x 5 =
-2,960 LUT4 before any control. The output slices add 44 LUT4 and 76
+and an eight-input multiplexer takes four LUT4 with the slice multiplexers
+for a data bit and five as an AND-OR tree for a control bit. That is
+2 x 8 x (32 x 4 + 5 x 5) = 2,448 LUT4 before any control (2,960 when every
+bit was an AND-OR tree). The output slices add 44 LUT4 and 76
 flip-flops per stream (16 streams, about 700 LUT4). The requirements'
 estimate of 4,000 LUTs for the unit is therefore out of reach for a full
 crossbar of two planes with registered outputs. The unit takes about 7,200
@@ -237,7 +253,9 @@ bit. The arbiters take the lowest request as ``x & ~(x - 1)``, which puts no
 inverters in front of the carry chain, and the owed drop and filter pulses
 are counted in three bits, since fewer than eight are ever owed. Packed
 alone, the crossbar went from 7,159 to 6,811 logic cells with these
-changes.
+changes, and to 6,339 with ``select8`` (``make xbar-ooc``: 88.54 MHz on
+seed 1 against the 83.33 MHz target, from 83.43 MHz with the AND-OR data
+multiplexers).
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -101,10 +101,12 @@ module crossbar_plane #(
             bounce[i]   = active[i] && target[PORTS*i +: PORTS] == {PORTS{1'b0}} && result_owed[i];
         end
 
-    // Data multiplexers select with the one-hot source, so each bit is an
-    // AND-OR tree. A copy cut by a flush is closed with a failed last word
-    // (bad, bytes 3, last), and the source is cleared for it, so the close
-    // only sets four bits.
+    // The control bits of a word select with the one-hot source as AND-OR
+    // trees, and the 32 data bits with its binary index through select8,
+    // which keeps the slices' wide multiplexers off general routing. A copy
+    // cut by a flush is closed with a failed last word (bad, bytes 3, last),
+    // and the source is cleared for it, so the close only sets four bits. The
+    // data bits of that word come from the old input and mean nothing.
     //
     // An output takes each word when its own slice is ready and marks it
     // done, and the input moves on once every output it feeds has the word.
@@ -113,8 +115,29 @@ module crossbar_plane #(
     // freed by its own last word, even while the input still waits for the
     // others.
     reg [PORTS-1:0] feed, waiting, sent, released, cut_here;
-    reg [36:0]      word;
+    reg [36:32]     word;
     reg [PORTS-1:0] cut;
+    reg [3*PORTS-1:0]  source_index;   // per output, binary input
+    wire [32*PORTS-1:0] in_data, out_data;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < PORTS; lane = lane + 1) begin : g_data
+            assign in_data[32*lane +: 32] = in_word[37*lane +: 32];
+
+            if (PORTS == 8) begin : g_select
+                select8 #(
+                    .WIDTH (32)
+                ) u_select (
+                    .data   (in_data),
+                    .select (source_index[3*lane +: 3]),
+                    .out    (out_data[32*lane +: 32])
+                );
+            end else begin : g_shift
+                assign out_data[32*lane +: 32] = in_data[32*source_index[3*lane +: 3] +: 32];
+            end
+        end
+    endgenerate
 
     always @(*)
         for (i = 0; i < PORTS; i = i + 1)
@@ -125,10 +148,10 @@ module crossbar_plane #(
             feed = source[PORTS*o +: PORTS];
             for (i = 0; i < PORTS; i = i + 1)
                 waiting[i] = feed[i] && in_valid[i] && !done[PORTS*i + o];
-            word = {37{1'b0}};
+            word = 5'd0;
             for (i = 0; i < PORTS; i = i + 1)
-                word = word | ({37{feed[i]}} & in_word[37*i +: 37]);
-            out_word[37*o +: 37] = word | {{4{closing[o]}}, 33'd0};
+                word = word | ({5{feed[i]}} & in_word[37*i + 32 +: 5]);
+            out_word[37*o +: 37] = {word | {{4{closing[o]}}, 1'b0}, out_data[32*o +: 32]};
             out_valid[o] = closing[o] || (busy[o] && waiting != {PORTS{1'b0}});
             sent[o]      = !closing[o] && busy[o] && waiting != {PORTS{1'b0}} && out_ready[o];
             released[o]  = sent[o] && word[33];
@@ -204,6 +227,25 @@ module crossbar_plane #(
                 source[PORTS*k +: PORTS] <= {PORTS{1'b0}};
             else if (source_load[k])
                 source[PORTS*k +: PORTS] <= granted[PORTS*k +: PORTS];
+
+    // The index is not cleared with the source, because only the data bits
+    // follow it.
+    reg [3*PORTS-1:0] granted_index;
+
+    always @(*)
+        for (k = 0; k < PORTS; k = k + 1) begin
+            granted_index[3*k +: 3] = 3'd0;
+            for (i = 0; i < PORTS; i = i + 1)
+                if (granted[PORTS*k + i])
+                    granted_index[3*k +: 3] = granted_index[3*k +: 3] | i[2:0];
+        end
+
+    always @(posedge clk)
+        for (k = 0; k < PORTS; k = k + 1)
+            if (rst)
+                source_index[3*k +: 3] <= 3'd0;
+            else if (source_load[k])
+                source_index[3*k +: 3] <= granted_index[3*k +: 3];
 
     // output state
     integer m;

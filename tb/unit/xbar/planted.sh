@@ -48,7 +48,8 @@ for fault in "${faults[@]}"; do
     copy="$build/$name"
     rm -rf "$copy"
     mkdir -p "$copy/rtl/switch" "$copy/rtl/fabric" "$copy/rtl/queue"
-    cp "$root"/rtl/switch/switch_fabric.v "$root"/rtl/switch/crossbar.v "$root"/rtl/switch/crossbar_plane.v "$copy/rtl/switch/"
+    cp "$root"/rtl/switch/switch_fabric.v "$root"/rtl/switch/crossbar.v "$root"/rtl/switch/crossbar_plane.v \
+        "$root"/rtl/switch/select8.v "$copy/rtl/switch/"
     cp "$root/rtl/fabric/stream_slice.v" "$copy/rtl/fabric/"
     cp "$root/rtl/queue/ingress_queues.v" "$copy/rtl/queue/"
     sed -i "$script" "$copy/rtl/$file"

@@ -117,7 +117,7 @@ route.
 | Replay engine area | 2,387 cells a port in the bridge and 2,627 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md`); the two classes now share one SECDED decoder; `runs/replay/area.md` is from before these cuts |
 | Replay pace with both classes replaying | with one decoder for both classes, express reads first and bulk takes the cycles that express leaves, so a bulk replay that runs beside an express replay at full pace takes up to twice as long (two 1,000-byte frames a class: 1,019 cycles for bulk against 518 alone); at the line's pace both finish in about 1,012 cycles; covered by the replay unit testbench, no two-card case times it |
 | Counter low parts | most port counters now keep 6 low bits in flip-flops, which holds while no such counter takes more than 31 events between two visits of the scanner; the bound is derived per counter in the specification and watched by a simulation assertion in every run, and is not proved |
-| Crossbar timing alone | 83.43 MHz on seed 1 after the area cut, 0.10 MHz above the out-of-context target; the worst path runs from a result queue's write flag to a plane's `active` register, 74% routing; the other seeds were not run |
+| Crossbar timing alone | 88.54 MHz on seed 1 with the binary data select (83.43 MHz before it), against the out-of-context target of 83.33 MHz; the other seeds were not run |
 | Floorplan covers the shell only | the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off |
 | Analytic placer for the sign-off runs | the static placer left 16 of 56 block RAMs overlapping on an earlier version of the bridge, so `make pnr-*` uses the analytic placer; the static placer is used for the switch's placement-only analysis |
 | Link model run time | under a load of 15 to 55 the flow configuration took 554 s and the time limit of `make model` was raised to 900 s for these runs; at the default 300 s it passed every configuration but flow, which ran out of time. Unloaded, flow took 241 s in the previous record |

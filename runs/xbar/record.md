@@ -129,6 +129,24 @@ multiplexers and slices alone are 3,928 LUT4, so the requirements' estimate
 of 4,000 LUTs cannot be met without giving up a plane or the output
 registers. Neither was done.
 
+## Binary data select
+
+The 32 data bits of each output now select through `select8` (four LUT4,
+two PFUMX and an L6MUX21 a bit) with a registered binary index, and only
+the five control bits keep the AND-OR trees. The four nets a bit between
+the two LUT levels of an AND-OR tree are gone, which matters more than the
+cells, because the switch's router runs put a large share of their overuse
+on the crossbar's data nets. `make xbar-ooc`, seed 1, same wrapper and
+stand-in:
+
+| RTL | Fmax seed 1 (MHz) | Logic cells | LUT4 | PFUMX / L6MUX21 | FF |
+|---|---|---|---|---|---|
+| after the area cuts (AND-OR data) | 83.43 | | | | |
+| binary data select | 88.54 | 7,691 | 6,985 | 1,024 / 512 | 5,449 |
+
+Packed alone with `synth_ecp5 -nowidelut`, the crossbar went from 6,815 to
+6,339 logic cells. The other seeds were not run.
+
 ## Real address table
 
 The final RTL was run once with the table in the working tree
