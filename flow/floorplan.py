@@ -28,9 +28,12 @@ CORE_REGIONS = os.environ.get("CORE_REGIONS", "0") == "1"
 CORE_INSTANCE = os.environ.get("CORE_PORT_INSTANCE", "g_port[{n}].u_port")
 SWITCH_INSTANCE = "g_switch."
 CORE_SPLIT = int(os.environ.get("CORE_SPLIT", "63"))
+# CORE_GAP=n keeps the ports' units out of n columns on each side of the
+# split, which only the switch's units may then use
+CORE_GAP = int(os.environ.get("CORE_GAP", "0"))
 CORE_REGION_AREAS = {
-    "core_left": (1, 1, CORE_SPLIT, 94),
-    "core_right": (CORE_SPLIT + 1, 1, 125, 94),
+    "core_left": (1, 1, CORE_SPLIT - CORE_GAP, 94),
+    "core_right": (CORE_SPLIT + 1 + CORE_GAP, 1, 125, 94),
     "core_middle": (48, 1, 79, 94),
 }
 CORE_FULL_LIMIT = 0.9
@@ -248,3 +251,68 @@ elif CORE_REGIONS and OOC_PORT is None:
                                    % (region, 100 * share, kind, 100 * CORE_FULL_LIMIT))
     if "core_middle" not in core_members:
         print("floorplan: core_middle not created, no cell under %s" % SWITCH_INSTANCE)
+
+
+# Block RAM plan. Without it the placers put the block RAMs wherever a site
+# is free: in the switch's placed runs the address table's 24 block RAMs lay
+# along the whole row y = 22 and one port's 18 along two rows from x = 6 to
+# x = 73, with 88% of the sites in use. Every lookup then crosses the die,
+# and the block RAM rows in the middle, where the crossbar sits, took the
+# worst of the overuse. BRAM_PLAN=side keeps each port's block RAMs on its
+# side of the die and the switch's (table and result queues) in a middle
+# band; BRAM_PLAN=row gives each port in addition one block RAM row of its
+# side. The shell's receive FIFOs stay in their strips.
+BRAM_PLAN = os.environ.get("BRAM_PLAN", "none")
+BRAM_MIDDLE = (52, 74)
+BRAM_ROWS = {1: 22, 5: 22, 0: 46, 4: 46, 3: 70, 6: 70, 2: 82, 7: 82}
+SWITCH_BRAM = re.compile(r"^g_switch\.")
+PORT_BRAM = re.compile(r"^g_port\[(\d)\]\.")
+
+if BRAM_PLAN not in ("none", "side", "row"):
+    raise RuntimeError("floorplan: BRAM_PLAN must be none, side or row, not %s" % BRAM_PLAN)
+if BRAM_PLAN != "none" and OOC_PORT is None:
+    bram_areas = {"bram_middle": (BRAM_MIDDLE[0], 1, BRAM_MIDDLE[1], 94)}
+    wanted_bram = {}
+    for name, cell in cells.items():
+        # a core region's block RAMs are narrowed to the plan's own region
+        if str(cell.type) != "DP16KD" or assigned.get(name) in REGIONS:
+            continue
+        if SWITCH_BRAM.match(name):
+            wanted_bram[name] = "bram_middle"
+            continue
+        found = PORT_BRAM.match(name)
+        if found is None:
+            continue
+        port = int(found.group(1))
+        left = port in LEFT_PORTS
+        x0, x1 = (1, BRAM_MIDDLE[0] - 1) if left else (BRAM_MIDDLE[1] + 1, 125)
+        if BRAM_PLAN == "row":
+            region = "bram_port%d" % port
+            bram_areas[region] = (x0, BRAM_ROWS[port], x1, BRAM_ROWS[port])
+        else:
+            region = "bram_left" if left else "bram_right"
+            bram_areas[region] = (x0, 1, x1, 94)
+        wanted_bram[name] = region
+    sites = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) != "DP16KD":
+            continue
+        location = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in bram_areas.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                sites[region] = sites.get(region, 0) + 1
+    for region in sorted(bram_areas):
+        members = [name for name, wanted_region in wanted_bram.items() if wanted_region == region]
+        if not members:
+            raise RuntimeError("floorplan: no block RAM found for %s" % region)
+        # the shell's FIFOs in the strips may take up to three sites of a side region
+        x0, y0, x1, y1 = bram_areas[region]
+        if len(members) > sites.get(region, 0):
+            raise RuntimeError("floorplan: %s %s has %d block RAM sites for %d block RAMs"
+                               % (region, bram_areas[region], sites.get(region, 0), len(members)))
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        for name in members:
+            ctx.constrainCellToRegion(name, region)
+            assigned[name] = region
+        print("floorplan: %d block RAMs constrained to %s %s, %d sites there"
+              % (len(members), region, bram_areas[region], sites.get(region, 0)))

@@ -14,10 +14,17 @@ fi
 # less wire than the analytic placer
 placer=${PLACER:-heap}
 
+# HEATMAP=1 writes router2's congestion maps into the run's folder
+heatmap=""
+if [ "${HEATMAP:-0}" = 1 ]; then
+    mkdir -p "$out/heat"
+    heatmap="--router2-heatmap $out/heat/heat"
+fi
+
 # The SDF carries the routed minimum delays for the hold check between PLL clocks
 nextpnr-ecp5 --85k --package CABGA381 --speed 7 \
     --json "$json" --lpf constraints/mbeya.lpf $preplace \
-    --placer "$placer" --router router2 --seed "$seed" \
+    --placer "$placer" --router router2 --seed "$seed" $heatmap ${PNR_EXTRA:-} \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" --sdf "$out/routed.sdf" \
     --write "$out/routed.json" --textcfg "$out/$name.config" \

@@ -35,18 +35,24 @@ pack-bridge pack-switch: pack-%: $(BUILD)/synth/%.json $(LPF)
 
 # full place and route, outside CI; CORE_REGIONS=1 adds the core regions
 CORE_REGIONS ?= 0
+CORE_GAP ?= 0
+# PNR_EXTRA passes further nextpnr options, RUN_TAG names the run's folder
+PNR_EXTRA ?=
+RUN_TAG ?=
 
 # PLACER=static uses the static placer, in a folder of its own
 PLACER ?= heap
 CROSSBAR_SPLIT ?= 0
-PNR_DIR = $(BUILD)/pnr/$*-seed$(SEED)$(if $(filter static,$(PLACER)),-static)$(if $(filter 1,$(CROSSBAR_SPLIT)),-split)
+# BRAM_PLAN=side or row: the block RAM plan of flow/floorplan.py
+BRAM_PLAN ?= none
+PNR_DIR = $(BUILD)/pnr/$*-seed$(SEED)$(if $(filter static,$(PLACER)),-static)$(if $(filter 1,$(CROSSBAR_SPLIT)),-split)$(if $(filter-out none,$(BRAM_PLAN)),-bram$(BRAM_PLAN))$(if $(filter 1,$(CORE_REGIONS)),-core$(CORE_GAP))$(RUN_TAG)
 
 pnr-bridge pnr-switch: pnr-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) --stamp $(PNR_DIR)/stamp \
 	    --inputs $< $(LPF) $(FLOOR) flow/pnr.sh \
 	    --outputs $(PNR_DIR)/report.json \
-	    -- env CORE_REGIONS=$(CORE_REGIONS) CROSSBAR_SPLIT=$(CROSSBAR_SPLIT) PLACER=$(PLACER) sh flow/pnr.sh $* $(SEED) $< $(PNR_DIR)
+	    -- env CORE_REGIONS=$(CORE_REGIONS) CORE_GAP=$(CORE_GAP) CROSSBAR_SPLIT=$(CROSSBAR_SPLIT) BRAM_PLAN=$(BRAM_PLAN) PLACER=$(PLACER) PNR_EXTRA="$(PNR_EXTRA)" sh flow/pnr.sh $* $(SEED) $< $(PNR_DIR)
 
 # placement alone, with the delays that nextpnr estimates for the unrouted
 # nets, the longest paths by unit and a picture; outside CI
