@@ -241,7 +241,9 @@ elif CORE_REGIONS and OOC_PORT is None:
             assigned[name] = region
         inside = [name for name in cells if assigned.get(name) in [region] + shell_inside[region]]
         capacity = bels_in(area)
-        for kind in ("TRELLIS_COMB", "DP16KD"):
+        # with a block RAM plan the block RAMs get regions of their own below
+        kinds = ("TRELLIS_COMB", "DP16KD") if os.environ.get("BRAM_PLAN", "none") == "none" else ("TRELLIS_COMB",)
+        for kind in kinds:
             used = sum(1 for name in inside if str(cells[name].type) == kind)
             share = used / float(capacity.get(kind, 1))
             print("floorplan: %s %s holds %d of %d %s (%.0f%%)"

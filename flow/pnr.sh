@@ -14,6 +14,9 @@ fi
 # less wire than the analytic placer
 placer=${PLACER:-heap}
 
+# ROUTER=router1 selects the older router, which rips up by arc
+router=${ROUTER:-router2}
+
 # HEATMAP=1 writes router2's congestion maps into the run's folder
 heatmap=""
 if [ "${HEATMAP:-0}" = 1 ]; then
@@ -24,7 +27,7 @@ fi
 # The SDF carries the routed minimum delays for the hold check between PLL clocks
 nextpnr-ecp5 --85k --package CABGA381 --speed 7 \
     --json "$json" --lpf constraints/mbeya.lpf $preplace \
-    --placer "$placer" --router router2 --seed "$seed" $heatmap ${PNR_EXTRA:-} \
+    --placer "$placer" --router "$router" --seed "$seed" $heatmap ${PNR_EXTRA:-} \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" --sdf "$out/routed.sdf" \
     --write "$out/routed.json" --textcfg "$out/$name.config" \

@@ -33,26 +33,44 @@ pack-bridge pack-switch: pack-%: $(BUILD)/synth/%.json $(LPF)
 	    --log $(BUILD)/pack/$*.log
 	$(PYTHON) tools/check_pack.py $(BUILD)/pack/$*.log
 
-# full place and route, outside CI; CORE_REGIONS=1 adds the core regions
-CORE_REGIONS ?= 0
-CORE_GAP ?= 0
+# Full place and route, outside CI. Each image has its own settings, and a
+# setting given on the command line replaces the image's and names the run's
+# folder. The switch uses the static placer, the block RAM plan with each
+# port's block RAMs on its side, core regions that keep the ports' units out
+# of 8 columns on each side of the middle, and router1, which finished where
+# router2 did not converge (runs/switch/record.md).
+PLACER_bridge       := heap
+BRAM_PLAN_bridge    := none
+CORE_REGIONS_bridge := 0
+CORE_GAP_bridge     := 0
+PLACER_switch       := static
+BRAM_PLAN_switch    := side
+CORE_REGIONS_switch := 1
+CORE_GAP_switch     := 8
+ROUTER_bridge       := router2
+ROUTER_switch       := router1
+
+PLACER ?=
+ROUTER ?=
+BRAM_PLAN ?=
+CORE_REGIONS ?=
+CORE_GAP ?=
+CROSSBAR_SPLIT ?= 0
 # PNR_EXTRA passes further nextpnr options, RUN_TAG names the run's folder
 PNR_EXTRA ?=
 RUN_TAG ?=
 
-# PLACER=static uses the static placer, in a folder of its own
-PLACER ?= heap
-CROSSBAR_SPLIT ?= 0
-# BRAM_PLAN=side or row: the block RAM plan of flow/floorplan.py
-BRAM_PLAN ?= none
-PNR_DIR = $(BUILD)/pnr/$*-seed$(SEED)$(if $(filter static,$(PLACER)),-static)$(if $(filter 1,$(CROSSBAR_SPLIT)),-split)$(if $(filter-out none,$(BRAM_PLAN)),-bram$(BRAM_PLAN))$(if $(filter 1,$(CORE_REGIONS)),-core$(CORE_GAP))$(RUN_TAG)
+PNR_DIR = $(BUILD)/pnr/$*-seed$(SEED)$(if $(PLACER),-$(PLACER))$(if $(filter 1,$(CROSSBAR_SPLIT)),-split)$(if $(BRAM_PLAN),-bram$(BRAM_PLAN))$(if $(CORE_REGIONS)$(CORE_GAP),-core$(CORE_REGIONS)gap$(CORE_GAP))$(if $(ROUTER),-$(ROUTER))$(RUN_TAG)
+PNR_SETTINGS = PLACER=$(or $(PLACER),$(PLACER_$*)) BRAM_PLAN=$(or $(BRAM_PLAN),$(BRAM_PLAN_$*)) \
+               CORE_REGIONS=$(or $(CORE_REGIONS),$(CORE_REGIONS_$*)) CORE_GAP=$(or $(CORE_GAP),$(CORE_GAP_$*)) \
+               CROSSBAR_SPLIT=$(CROSSBAR_SPLIT) ROUTER=$(or $(ROUTER),$(ROUTER_$*))
 
 pnr-bridge pnr-switch: pnr-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) --stamp $(PNR_DIR)/stamp \
 	    --inputs $< $(LPF) $(FLOOR) flow/pnr.sh \
 	    --outputs $(PNR_DIR)/report.json \
-	    -- env CORE_REGIONS=$(CORE_REGIONS) CORE_GAP=$(CORE_GAP) CROSSBAR_SPLIT=$(CROSSBAR_SPLIT) BRAM_PLAN=$(BRAM_PLAN) PLACER=$(PLACER) PNR_EXTRA="$(PNR_EXTRA)" sh flow/pnr.sh $* $(SEED) $< $(PNR_DIR)
+	    -- env $(PNR_SETTINGS) PNR_EXTRA="$(PNR_EXTRA)" sh flow/pnr.sh $* $(SEED) $< $(PNR_DIR)
 
 # placement alone, with the delays that nextpnr estimates for the unrouted
 # nets, the longest paths by unit and a picture; outside CI
@@ -61,7 +79,7 @@ place-bridge place-switch: place-%: $(BUILD)/synth/%.json $(LPF) $(FLOOR)
 	$(STAGE) --stamp $(BUILD)/place/$*-seed$(SEED)/stamp \
 	    --inputs $< $(LPF) $(FLOOR) tools/placed_paths.py \
 	    --outputs $(BUILD)/place/$*-seed$(SEED)/paths.md \
-	    -- sh -c 'nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOOR) --placer static \
+	    -- env $(PNR_SETTINGS) sh -c 'nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOOR) --placer static \
 	        --seed $(SEED) --no-route --sdf $(BUILD)/place/$*-seed$(SEED)/placed.sdf \
 	        --write $(BUILD)/place/$*-seed$(SEED)/placed.json --log $(BUILD)/place/$*-seed$(SEED)/nextpnr.log \
 	        && $(PYTHON) tools/placed_paths.py $(BUILD)/place/$*-seed$(SEED)/placed.sdf \

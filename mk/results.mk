@@ -30,13 +30,8 @@ record-bridge record-switch: record-%:
 results: model error-rates
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr-bridge SEED=$$seed || true; done
 	$(MAKE) --no-print-directory record-bridge
-	$(MAKE) --no-print-directory pnr-switch SEED=1 || true
-	$(MAKE) --no-print-directory record-switch SEEDS=1 || true
-	$(MAKE) --no-print-directory place-switch SEED=1
-	cp $(BUILD)/place/switch-seed1/paths.md runs/switch/placed-paths-seed1.md
-	test -f $(BUILD)/pnr/switch-seed1/routed.json || \
-	    $(PYTHON) tools/placement_png.py --routed $(BUILD)/place/switch-seed1/placed.json runs/switch/placement.png \
-	        --title "switch image, placed with the static placer, seed 1, not routed"
+	for seed in 1 2 3; do $(MAKE) --no-print-directory pnr-switch SEED=$$seed || true; done
+	$(MAKE) --no-print-directory record-switch SEEDS="1 2 3" || true
 	$(MAKE) --no-print-directory area
 	$(MAKE) --no-print-directory rates RATES_IMAGE=bridge || true
 	$(MAKE) --no-print-directory rates RATES_IMAGE=switch || true

@@ -31,6 +31,7 @@ CHECKS = [
     ("rtl/mac/port_counters.v", "test-host-unit"),
     ("rtl/replay/*.v", "test-replay-unit"),
     ("rtl/switch/crossbar*.v", "test-xbar-unit"),
+    ("rtl/switch/select8.v", "test-xbar-unit"),
     ("rtl/switch/switch_fabric.v", "test-xbar-unit"),
     ("rtl/switch/address_table.v", "test-table-unit"),
     ("rtl/shell/*.v", "test-shell-unit"),

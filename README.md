@@ -21,7 +21,7 @@ bulk frames by express frames.
 |---|---|---|
 | `make test` | every CI stage, six at a time with the longest first (`STAGE_LANES`), each stage's log printed when it ends, then `stages: N passed, N failed` | CI (`.ci/run`) |
 | `make model` | the Murphi models of the link protocol and the replay pipeline; needs rumur (`WITH_RUMUR=1 bash tools/install-deps.sh`) | outside CI |
-| `make pnr-bridge SEED=n`, `make pnr-switch SEED=n` | full place and route of an image with the shell floorplan (`FLOORPLAN=0` leaves it out, `CORE_REGIONS=1` adds the core regions, `CROSSBAR_SPLIT=1` keeps the crossbar's port slices out of the middle, `PLACER=static` uses the static placer) | outside CI |
+| `make pnr-bridge SEED=n`, `make pnr-switch SEED=n` | full place and route of an image with its own settings: the bridge with the analytic placer and router2, the switch with the static placer, router1, the block RAM plan and the core regions (`PLACER`, `ROUTER`, `BRAM_PLAN`, `CORE_REGIONS`, `CORE_GAP`, `CROSSBAR_SPLIT`, `FLOORPLAN=0` and `HEATMAP=1` change them, `runs/switch/record.md`) | outside CI |
 | `make place-bridge SEED=n`, `make place-switch SEED=n` | placement alone with the static placer and the shell floorplan, and the longest paths by unit from nextpnr's estimated delays (`tools/placed_paths.py`) | outside CI |
 | `make area` | every unit synthesized and packed alone, against the requirements' estimates (`runs/area/units.md`) | outside CI |
 | `make rates` | full-length rate runs on the two-card testbench (`runs/rates/record.md`) | outside CI |
@@ -81,7 +81,7 @@ gave the same results on that bench. Each row names its run.
 | Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 201 rewinds), worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors; the errored run first failed on the bench's `resume_late` bound of 16 us, which was ours and too tight, and passed with 28 us | `make rates RATES_IMAGE=switch` at `53548f8` (the errored run again with the bench of `07be174`), `runs/rates/record.md` |
 | Synthesis | 67,427 of 83,640 TRELLIS_COMB (80.6%), 33,749 flip-flops, 184 of 208 DP16KD | `make pack-switch` at `53548f8` |
-| Place and route | not routed: at 80.6% router2 falls to about 19,300 overused wires with the static placer and about 32,000 with the analytic placer, then rises again, with the overuse in the middle of the die; after placement alone `core_clk` is estimated at 48.81 MHz (static) and 54.14 MHz (analytic) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
+| Place and route | routed on seed 1 (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 49.27 MHz against 62.5 MHz; 66,875 of 83,640 TRELLIS_COMB (80.0%), 184 DP16KD; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met (worst 0.80 ns), 94 crossings within bounds; no bitstream, because nextpnr stops on the missed clock | `make pnr-switch SEED=1` at `848d980`, `runs/switch/record.md`, `runs/switch/pnr-seed1.md`, `runs/switch/crossings-seed1.txt`, `runs/switch/placement.png` |
 
 ### Both images
 
@@ -105,7 +105,7 @@ route.
 
 | Item | Reason |
 |---|---|
-| Switch does not route | the area cut from 89% to 80.6% (74,696 to 67,427 logic cells) moved router2's plateau only from about 20,000 to 25,000 overused wires to about 19,300 (static placer) and about 32,000 (analytic placer); the congestion maps put nearly all of it in the middle of the die, on the local wires into the slices, where the crossbar, the address table, the result queues and the ends of every port's streams meet; keeping the crossbar's port slices out of the middle (`CROSSBAR_SPLIT=1`) made it worse; the next step is fewer nets that end in the middle, not fewer cells, so no routed clock, hold or crossing figure exists for the switch (`runs/switch/record.md`) |
+| Switch `core_clk` 49.27 MHz | the switch routes (seed 1 at `848d980`) but misses 62.5 MHz by 13.2 MHz; the worst path runs from an ingress queue block RAM output 47 rows across its side of the die through the queue's read and admission logic, because the block RAM plan keeps a port's block RAMs on its side but not in one row; no path has been pipelined yet and no switch bitstream exists (`runs/switch/record.md`) |
 | Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us (the one known miss) |
@@ -118,8 +118,8 @@ route.
 | Replay pace with both classes replaying | with one decoder for both classes, express reads first and bulk takes the cycles that express leaves, so a bulk replay that runs beside an express replay at full pace takes up to twice as long (two 1,000-byte frames a class: 1,019 cycles for bulk against 518 alone); at the line's pace both finish in about 1,012 cycles; covered by the replay unit testbench, no two-card case times it |
 | Counter low parts | most port counters now keep 6 low bits in flip-flops, which holds while no such counter takes more than 31 events between two visits of the scanner; the bound is derived per counter in the specification and watched by a simulation assertion in every run, and is not proved |
 | Crossbar timing alone | 88.54 MHz on seed 1 with the binary data select (83.43 MHz before it), against the out-of-context target of 83.33 MHz; the other seeds were not run |
-| Floorplan covers the shell only | the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off |
-| Analytic placer for the sign-off runs | the static placer left 16 of 56 block RAMs overlapping on an earlier version of the bridge, so `make pnr-*` uses the analytic placer; the static placer is used for the switch's placement-only analysis |
+| Bridge floorplan covers the shell only | in the bridge the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off there; the switch needs them to route |
+| Two placers | the static placer left 16 of 56 block RAMs overlapping on an earlier version of the bridge, so the bridge keeps the analytic placer; the switch uses the static placer, which routed with the block RAM plan, where every analytic run stayed further from a route |
 | Link model run time | under a load of 15 to 55 the flow configuration took 554 s and the time limit of `make model` was raised to 900 s for these runs; at the default 300 s it passed every configuration but flow, which ran out of time. Unloaded, flow took 241 s in the previous record |
 | Link model limits | sequence space modulo 4 in most configurations; the configure run is bulk-only and one way, the requeue run bulk-only with one fault, and the requeue is one atomic step; timers fire only on empty wires; the class FIFO and output buffer are not modelled; the E2 plant is caught only by the model's epoch-lag bound of 2; the pause and its resume bit are not in the model |
 | Replay pipeline model limits | leaves out the receive side, resync, renumbering, ECC, word packing and the output buffer; liveness is proved with one-word frames only |

@@ -1,120 +1,133 @@
 # Switch image: full place and route
 
-The switch image is placed and routed with the bridge's settings
-(`make pnr-switch SEED=n`: `nextpnr-ecp5 --85k --package CABGA381 --speed 7`,
-the committed LPF, the shell floorplan, the analytic placer, router2, no
-`--timing-allow-fail` or `--lpf-allow-unconstrained`). `PLACER=static`
-selects the static placer and `CROSSBAR_SPLIT=1` adds the crossbar regions
-described below, each in a folder of its own. No run of the switch has
-finished routing, so there is no routed utilization, clock table, hold
-result or crossing report. What the runs printed is below, with the
-congestion maps that router2 wrote.
+The switch image is placed and routed with `make pnr-switch SEED=n`:
+`nextpnr-ecp5 --85k --package CABGA381 --speed 7` (nextpnr 0.11.1, Yosys
+0.69), the committed LPF and floorplan, and no `--timing-allow-fail` or
+`--lpf-allow-unconstrained`. The switch's own settings are the static
+placer, router1, the block RAM plan `side` and the core regions with a gap
+of 8 columns (both in `flow/floorplan.py`, described below). The bridge
+keeps the analytic placer and router2. `pnr-seed1.md` has the utilization
+and the clock table of seed 1, `crossings-seed1.txt` the crossing bounds and
+the hold check between `core_clk` and `tx_clk`, and `placement.png` the
+routed cells of seed 1 coloured by unit.
 
-## Where it stands
+## Result
 
-At `53548f8` the image packs into 67,427 of 83,640 logic cells (80.6%),
-33,749 flip-flops and 184 of 208 DP16KD, against 74,696 (89%) at `7381010`.
-The cut came from every unit (table below). Router2 still does not
-converge. With the static placer its overuse falls to about 19,300 wires by
-the ninth iteration and then rises again, and with the analytic placer it
-stays above 31,000. At 89% the same runs stopped at about 20,000 to 25,000
-and 30,000 to 38,000. So the cut of 7,300 cells moved the plateau by a few
-thousand wires only, which says that density alone is not the cause.
+Seed 1 on the netlist of commit `848d980` routes completely. Every clock
+but `core_clk` meets its constraint, `core_clk` reaches 49.27 MHz against
+62.5 MHz, nextpnr reports no hold violation, the hold check between the PLL
+clocks meets all 706 paths (worst slack 0.80 ns), and all 94 crossings are
+within their bounds. Because `core_clk` fails, nextpnr ends with an error
+after writing the routed netlist, the SDF and the report, and `ecppack`
+does not run, so there is no bitstream of the switch.
 
-The congestion maps (`--router2-heatmap`) of a static run on an
-intermediate netlist (68,280 cells) show where it is. After seven
-iterations 57% of the overuse sits in the 10% most congested tiles, and
-nearly all of it in the middle of the die, between x = 42 and 84 and
-between y = 12 and 72, while the outer thirds are almost clean. By wire
-type the overuse is on the local wires into the slices (type NONE in
-nextpnr, 41% at iteration 2) and the length-2 vertical wires (18%), so the
-middle of the die runs out of the wires that reach slice inputs. Grouped
-by the hierarchy of the nets that use the overused wires, the replay
-engines take 24.5%, the switch units 23.7% (table read data, the two
-crossbar planes and their input words, the output slices and result
-queues), the ingress queues 12.3% and the transmit paths 8.6%.
+| Item | Seed 1 |
+|---|---|
+| logic cells (TRELLIS_COMB) | 66,875 of 83,640 (80.0%) |
+| flip-flops | 33,797 |
+| DP16KD | 184 of 208 |
+| LUT RAM (TRELLIS_RAMW) | 316 |
+| `core_clk` (62.5 MHz) | 49.27 MHz, missed |
+| receive clocks (125 MHz) | 167.73 to 203.42 MHz |
+| `tx_clk` (125 MHz) | 176.87 MHz |
+| `usb_clk` (60 MHz) | 199.80 MHz |
+| hold, nextpnr | no violation |
+| hold, `core_clk` and `tx_clk` | 706 paths met, worst 0.80 ns |
+| crossings | 94 within bounds |
+| router1 | 1,218 s |
 
-| Unit, per port unless marked | `7381010` | `53548f8` |
-|---|---|---|
-| replay engine | 3,038 | 2,627 |
-| transmit path | 1,396 | 1,228 |
-| receive MAC | 946 | 804 |
-| port counters | 737 | 698 |
-| ingress queues | 915 | 868 |
-| address tap | 430 | 193 |
-| crossbar, once | 7,159 | 6,811 |
-| address table, once | 2,575 | 2,444 |
-| full image, packed | 74,696 | 67,427 |
+The worst `core_clk` path (20.30 ns, 7.75 ns logic and 12.55 ns routing)
+starts at the output of one of port 0's bulk ingress queue block RAMs,
+placed at y = 22, and runs through the queue's last-word decode at
+y = 69, the read issue and the admission count (a carry chain) back to
+y = 38. The plan `side` keeps a port's block RAMs on its side of the die but
+lets them spread over all four block RAM rows, so the three block RAMs of
+one queue can sit 47 rows apart. The plan `row`, which gives each port one
+row, is being tried on the same settings (see below); a register at the
+queue's block RAM output would also cut the path but adds a cycle to the
+switch's latency budget.
 
-The unit figures are from synthesizing each unit alone and packing it out
-of context (`make area` has the full table in `runs/area/units.md`).
+## What made it route
 
-## Crossbar split
+Until this run no switch netlist had finished routing. Router2 stalled at
+19,000 to 32,000 overused wires (earlier runs below), and the congestion
+maps put the overuse in the middle of the die. Three changes, each seen in
+the maps or in a placed netlist, brought it to a full route.
 
-The middle of the die holds the crossbar, the address table, the result
-queues, and the ends of every stream that runs between a port and the
-crossbar. `CROSSBAR_SPLIT=1` keeps each port's input and output slices of
-the crossbar, with the data multiplexers that synthesis names after the
-output slices, out of the band x = 48 to 79, on the side of the port's
-shell strip (8,074 cells in two regions). Only the planes' control, the
-table and the result queues stay free to sit in the middle. With the
-static placer the split run stayed higher than the run without it (24,467
-wires at iteration 7 against 20,019, 26,495 at iteration 10), because every
-input word now crosses to four outputs on the far side instead of meeting
-them in the middle. It is kept as an option for the next attempt, not used.
+* **Block RAM plan.** A placed netlist showed the address table's 24 block
+  RAMs spread over the whole row y = 22 (x = 6 to 116) and one port's 18
+  over two rows from x = 6 to 73, because 88% of the sites are in use and
+  the placers take whatever site is free. `BRAM_PLAN=side` keeps each
+  port's block RAMs on its side of the die (x up to 51 or from 75) and the
+  switch's 32 (table and result queues) in the middle band. On the old
+  netlist this cut router2's overuse at the ninth iteration from 19,251 to
+  13,964 wires, though it still rose again later.
+* **Binary data select in the crossbar.** With the table's block RAMs in
+  the middle, the crossbar's input words were the largest share of the
+  overuse (express and bulk input words 18%, the planes' own nets 14%, the
+  ingress queue outputs 14%). The 32 data bits of every output now select
+  through `select8` (LUT4s with the slices' PFUMX and L6MUX21), which
+  removes four general nets a bit and 476 logic cells (crossbar record).
+* **Core regions with a gap.** `CORE_REGIONS=1 CORE_GAP=8` keeps each
+  port's units in its own half (x up to 55 or from 72), leaving the columns
+  56 to 71 to the switch's units, which are held in x = 48 to 79. The
+  halves are 75% and 77% full of logic cells. With the first two changes,
+  router2 reached 3,440 overused wires at iteration 14 (against about
+  10,000 without the core regions) and then rose again; with
+  `--router2-alt-weights` it fell to about 1,650 and stayed there for 100
+  iterations. Router1 on the same placement finished in 1,218 s.
+
+A gap of 12 columns (ports 81% and 83% full) did worse than 8 with both
+router2 weightings (4,770 and about 4,000 at best), and the plan `row`
+without core regions did no better than `side`.
 
 ## Runs
 
-Runs on the netlists below. "Placed" gives the `core_clk` estimate after
-placement, "Router" the overuse that router2 printed.
+"Router" gives router2's overused wires at the iterations named, or
+router1's outcome. All runs use the static placer and seed 1 unless noted.
 
-| Run | RTL | Cells | Placer | Router | Placed | Router | Outcome |
-|---|---|---|---|---|---|---|---|
-| seed 1 | `aa13f22` | | analytic | router2 | 43.69 MHz | 31,867 rising to 33,539 (iterations 15, 16) | stopped after about 80 minutes |
-| seed 1 | `cf72ec9` | 72,015 | analytic | router2 | | | failed to legalize a flip-flop packed with a shell cell in the left strip |
-| seed 2 | `cf72ec9` | 72,015 | analytic | router2 | | 30,691 at iteration 7, rising to 38,304 at 12 | stopped |
-| seed 1 | `cf72ec9` | 72,015 | static | router2 | 38.57 MHz | 24,660 at iteration 8, 25,817 at 10 | stopped |
-| seed 2 | `cf72ec9` | 72,015 | static | router2 | 39.88 MHz | 25,798 at iteration 9 | stopped |
-| seed 1, no floorplan | `cf72ec9` | 72,015 | static | router2 | 34.56 MHz | 26,722 at iteration 7, 29,292 at 11 | stopped |
-| seed 1, no floorplan | `cf72ec9` | 72,015 | analytic | router2 | 42.50 MHz | 30,681 at iteration 8, 37,678 at 12 | stopped |
-| seed 1, placement of the static run | `cf72ec9` | 72,015 | static | router2 `--router2-alt-weights` | 38.57 MHz | 69,472 at iteration 1 (117,617 without the option), 28,312 at 8 | stopped |
-| seed 1, placement of the static run | `cf72ec9` | 72,015 | static | router1 | 38.57 MHz | 135,591 arcs still to route after 4,530 s | stopped |
-| seed 1 | `b3d2b9e` | 72,015 | static | router2 `--router2-alt-weights` | 43.72 MHz | 25,286 at iteration 11, 18,561 at 41, falling by about 10 an iteration | stopped after about 140 minutes |
-| seed 1, the same placement | `b3d2b9e` | 72,015 | static | router1 | 43.72 MHz | 115,573 arcs still to route after 3,910 s | stopped |
-| seed 1 | `b3d2b9e` | 72,015 | analytic, `--placer-heap-beta 0.85` | router2 `--router2-alt-weights` | 51.12 MHz | 31,387 at iteration 15 | stopped |
-| seed 2 | `b3d2b9e` | 72,015 | analytic, `--placer-heap-beta 0.85` | router2 `--router2-alt-weights` | 52.53 MHz | 37,645 at iteration 6, 24,106 at 37 | stopped |
-| seed 1, heat maps | intermediate | 68,280 | static | router2 | 39.77 MHz | 20,153 at iteration 8, 20,997 at 9 | stopped, maps kept |
-| seed 1 | intermediate | 68,280 | analytic | router2 | 50.07 MHz | 31,957 at iteration 7, 32,386 at 8 | stopped |
-| seed 1 (`make pnr-switch SEED=1`) | `53548f8` | 67,427 | analytic | router2 | 54.14 MHz | 38,594 at iteration 4, 32,275 at 8 | stopped |
-| seed 1, `PLACER=static` | `53548f8` | 67,427 | static | router2 | 48.81 MHz | 19,251 at iteration 9, 22,692 at 13 | stopped |
-| seed 1, `PLACER=static CROSSBAR_SPLIT=1` | `53548f8` | 67,427 | static | router2 | 48.59 MHz | 24,467 at iteration 7, 26,495 at 10 | stopped |
-| seed 1, synthesis without `-nowidelut` | `53548f8` | 70,128 | analytic | router2 | 48.49 MHz | 35,218 at iteration 6, 35,407 at 7 | stopped |
-| seed 1, synthesis without `-nowidelut` | `53548f8` | 70,128 | static | router2 | | | stopped in placement after 40 minutes without a line of progress |
+| Run | Netlist | Settings | Router | Outcome |
+|---|---|---|---|---|
+| earlier record | `53548f8` | shell floorplan only, static | router2: 19,251 at 9, 22,692 at 13 | stopped |
+| earlier record | `53548f8` | shell floorplan only, analytic | router2: 32,275 at 8 | stopped |
+| r1 | `53548f8` | `side` | router2: 13,964 at 8, 26,587 at 23 | stopped |
+| r1 | `53548f8` | `row` | router2: 16,879 at 9, 20,606 at 14 | stopped |
+| r1 | `53548f8` | `side`, analytic | router2: 25,368 at 8, 29,213 at 12 | stopped |
+| r1 | `53548f8` | `row`, analytic | router2: 34,473 at 7, 36,378 at 9 | stopped |
+| r2 A | `848d980` | `side` | router2: 9,922 at 10, 10,543 at 12 | stopped |
+| r2 C | `848d980` | `side` | router2 alt weights: 7,588 at 29 | stopped |
+| r2 E | `848d980` | `row` | router2: 13,934 at 6 | stopped |
+| r2 F | `848d980` | `side`, seed 2 | router2: 9,262 at 7 | stopped |
+| r2 B | `848d980` | `side`, core gap 8 | router2: 3,440 at 14, 9,552 at 26 | stopped |
+| r2 D | `848d980` | `side`, core gap 8 | router2 alt weights: about 1,650 from iteration 110 to 150 | stopped |
+| r2 H | `848d980` | `side`, core gap 8, seed 2 | router2: 5,338 at 10, 10,905 at 20 | stopped |
+| r2 G | `848d980` | `side`, core gap 12 | router2: 4,770 at 14, 8,318 at 21 | stopped |
+| r2 J | `848d980` | `side`, core gap 12 | router2 alt weights: about 4,000 at 60 | stopped |
+| r2 K, seed 1 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 49.27 MHz |
 
-The intermediate netlist is the tree with most of the area cuts merged,
-before the last commits of each unit; it was not committed as such.
-
-Synthesis without `-nowidelut` was tried at `e937ade` as a way to fewer
-cells and packed into 2,509 more, so it was dropped. At `53548f8` it was
-tried again for another reason: wide multiplexers built from the slices'
-own PFUMX and L6MUX paths need fewer general wires. It packed into 70,128
-cells and its analytic run stayed at about 35,000 overused wires, no
-better than the same run without it, so the flow keeps `-nowidelut`.
+The estimate of `core_clk` after placement fell from 48.81 MHz (shell
+floorplan only) to 40.37 MHz with the core regions; after routing seed 1
+reached 49.27 MHz.
 
 ## Checks seen to fail
 
-`tools/placed_paths.py` stops with `placed_paths: /tmp/bad.sdf has no
-TIMESCALE 1ps line` on an SDF without a time scale, and on an SDF without
-interconnect delays or with a combinational loop in the same way. The
-floorplan script with `CROSSBAR_SPLIT=1` on the bridge's netlist, which has
-no crossbar, stops with `RuntimeError: floorplan: no cells found for
-crossbar_left; check the crossbar instance names`.
+`BRAM_PLAN` with a value other than `none`, `side` and `row` stops the
+floorplan script. With the core regions, the first version of the block
+RAM plan skipped the block RAMs that the core regions had already taken and
+stopped with `RuntimeError: floorplan: no block RAM found for bram_middle`;
+the plan now narrows them. A core gap of 12 stopped with `RuntimeError:
+floorplan: core_right is 95% full of DP16KD` until the fill check left the
+block RAMs to the plan. `tools/pnr_summary.py` prints `FAIL: $glbnet$core_clk
+at 49.27 MHz misses 62.5 MHz` for seed 1 and exits with 1.
 
 ## Not done
 
-* No routed switch, so no clock, hold or crossing figure.
-* The placement picture is of a placed, not a routed, netlist.
-* The next step is the middle of the die, not the cell count: fewer nets
-  that end there (for example the table's read data and the crossbar's
-  input words) or a crossbar whose outputs sit with their ports and whose
-  inputs are sent once across the middle.
+* `core_clk` misses by 13.2 MHz on seed 1; no path has been pipelined yet,
+  and no bitstream exists for the switch.
+* Seeds 2 and 3 and the plan `row` with the switch's settings were started
+  on the same netlist; their outcome is not in this record.
+* The routed netlist is of `848d980`. Later RTL (the stall stomp and
+  requeue) has not been placed and routed.
+* The routing congestion was judged by router2's maps and by a demand
+  estimate from the placed netlist (bounding boxes of every net), not by
+  any router1 report.
