@@ -52,6 +52,7 @@ module tx_path #(
     input  wire [15:0] pause_quanta,
     input  wire [47:0] mac_address,
     input  wire        frame_coming,
+    input  wire        stall_stomp,
 
     output wire        ser_valid,
     input  wire        ser_ready,
@@ -772,7 +773,9 @@ module tx_path #(
             count_inits_sent     <= start_init;
             count_pause_sent     <= start_pause;
             count_pause_received <= pause_valid && pause_quanta != 16'd0;
-            count_stall_stomps   <= dry_stomp;
+            // A stall stomp of the replay engine reaches us as a failed last word, and is
+            // not counted again when we had already stomped the frame for running dry.
+            count_stall_stomps   <= dry_stomp || (stall_stomp && !bulk_flush);
             nak_sent             <= ser_valid && out_nak_end;
             init_sent            <= ser_valid && out_init_end;
             waiting_for_last     <= data_stall;

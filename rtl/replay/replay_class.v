@@ -7,12 +7,15 @@
 // pending, and at the next frame boundary the class reads the frames back
 // from the ring through the SECDED decoder that both classes share. Releases of ring words follow
 // tx_acked but wait while a rewind is pending or a replay runs, so a replay
-// never reads a released word.
+// never reads a released word. With REQUEUE, a new frame that stalls behind
+// its input while another frame waits is closed stomped and numbered again.
 module replay_class #(
     parameter EXPRESS        = 1'b0,
     parameter REPLAY_TIMEOUT = 4000,
     parameter DROP_IN_RESYNC = 1'b1,
-    parameter OUTPUT_BLOCK_RAM = 1'b1
+    parameter OUTPUT_BLOCK_RAM = 1'b1,
+    parameter REQUEUE        = 1'b0,
+    parameter STALL_TIMEOUT  = 1000
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -47,6 +50,7 @@ module replay_class #(
     input  wire        in_resync,
     input  wire        tx_paused,
     input  wire        line_busy,
+    input  wire        frame_waiting,
 
     // table read port, granted in the cycle of the request, data one cycle later
     output wire        table_read_replay,
@@ -80,6 +84,7 @@ module replay_class #(
     output reg         inc_ecc_corrected,
     output reg         inc_ecc_uncorrectable,
     output reg         inc_dropped_in_resync,
+    output reg         inc_stall_stomp,
     output reg         timeout_resync
 );
 
@@ -148,6 +153,12 @@ module replay_class #(
     reg [21:0] held_data;
 
     reg        header_fits;
+
+    // state of the stall requeue, held at zero without REQUEUE
+    reg        stalled_frame;
+    reg        requeue_entry;
+    wire       stalled       = REQUEUE && stalled_frame;
+    wire       requeue_write = REQUEUE && requeue_entry;
 
     // output buffer
     reg        push;
@@ -308,6 +319,29 @@ module replay_class #(
 
     assign ring_write = data_take && (half || fab_last) && (wp != reserve_end);
 
+    // Stall stomp. A new frame that has had no word offered for
+    // STALL_TIMEOUT cycles while another frame waits for this output is
+    // closed in the buffer with a failed last word, so the merge sends it
+    // stomped. The rest of the frame still goes into the ring, and at its
+    // end the class numbers it again and replays it from there. The timer
+    // stops at its last state, so a frame that starts waiting later still
+    // counts.
+    wire stall_last;
+
+    generate
+        if (REQUEUE) begin : g_stall
+            replay_timer #(.PERIOD(STALL_TIMEOUT)) stall_timer (
+                .clk(clk), .clear(rst || mode != NEWF || fab_valid || stalled), .step(!stall_last),
+                .last(stall_last)
+            );
+        end else begin : g_no_stall
+            assign stall_last = 1'b0;
+        end
+    endgenerate
+
+    wire stall_stomp   = REQUEUE && stall_last && frame_waiting && (mode == NEWF) && !fab_valid && !stalled;
+    wire requeue_taken = requeue_write && table_write_grant;
+
     wire        frame_end    = data_take && fab_last;
     wire [10:0] written_len  = {cur_words[8:0], fab_bytes} + 11'd5;
     assign table_write_request = write_held;
@@ -362,6 +396,7 @@ module replay_class #(
         inc_ecc_corrected     <= r5_valid && r5_corrected && !rst;
         inc_ecc_uncorrectable <= r5_valid && r5_uncorrectable && !rst;
         inc_dropped_in_resync <= fab_take && (mode == IDLE) && !header_ok && !rst;
+        inc_stall_stomp       <= stall_stomp && !rst;
     end
 
     // push selection: new frame words, headers, replay data. At most one
@@ -378,8 +413,9 @@ module replay_class #(
     wire replay_bad    = replay_last && (r_bad || r_uncorrectable || (r5_valid && r5_uncorrectable));
 
     always @(*) begin
-        push      = data_take || header_push || replay_word;
+        push      = (data_take && !stalled) || header_push || replay_word || stall_stomp;
         push_word = ({37{data_take}} & {fab_bad, fab_bytes, fab_last, 1'b0, fab_data[31:11], 11'd0})
+                  | ({37{stall_stomp}} & {1'b1, 2'd3, 1'b1, 33'd0})
                   | ({37{fabric_word}} & {26'd0, fab_data[10:0]})
                   | ({37{header_push}} & {5'b00001, 7'd0, replay_header, header_seq, EXPRESS[0], 11'd0})
                   | ({37{replay_header}} & {26'd0, r_len})
@@ -415,6 +451,8 @@ module replay_class #(
             replaying      <= 1'b0;
             release_busy   <= 1'b0;
             write_held     <= 1'b0;
+            stalled_frame  <= 1'b0;
+            requeue_entry  <= 1'b0;
             timeout_run    <= 2'd0;
             noroom_seen    <= 1'b0;
             timeout_resync <= 1'b0;
@@ -438,12 +476,25 @@ module replay_class #(
             // Every table write goes through the held register to keep the
             // class arbitration on registers. A bulk write that loses to
             // express waits one cycle more.
+            // A stall-stomped frame keeps its number with the bad flag set, and
+            // a good copy then gets a second entry for the same ring words. A
+            // frame that failed upstream has no good copy, and its pending
+            // rewind to tx_next simply ends at R0.
             if (frame_end) begin
-                write_held <= 1'b1;
-                held_index <= cur_seq[6:0];
-                held_data  <= {fab_bad, written_len, cur_start};
+                write_held    <= 1'b1;
+                held_index    <= cur_seq[6:0];
+                held_data     <= {fab_bad || stalled, written_len, cur_start};
+                requeue_entry <= stalled && !fab_bad;
+            end else if (requeue_taken) begin
+                held_index    <= tx_next[6:0];
+                held_data[21] <= 1'b0;
+                requeue_entry <= 1'b0;
             end else if (table_write_grant)
                 write_held <= 1'b0;
+
+            // The good copy of a stall-stomped frame takes the next new number
+            if (header_take || requeue_taken)
+                tx_next <= tx_next + 12'd1;
 
             // C3 acks
             if (ack_moves)
@@ -478,7 +529,6 @@ module replay_class #(
                         cur_start   <= wp;
                         cur_words   <= 10'd0;
                         reserve_end <= wp + {2'b00, fab_data[10:3]} + {9'd0, fab_odd_word};
-                        tx_next     <= tx_next + 12'd1;
                         half        <= 1'b0;
                         mode        <= NEWF;
                     end else if (fab_take && !fab_last) begin
@@ -487,6 +537,8 @@ module replay_class #(
                 end
 
                 NEWF: begin
+                    if (stall_stomp)
+                        stalled_frame <= 1'b1;
                     if (data_take) begin
                         cur_words <= cur_words + 10'd1;
                         if (half) begin
@@ -502,8 +554,9 @@ module replay_class #(
                         if (ring_write)
                             wp <= wp + 10'd1;
                         if (fab_last) begin
-                            wp   <= reserve_end;
-                            mode <= IDLE;
+                            wp      <= reserve_end;
+                            mode    <= IDLE;
+                            stalled_frame <= 1'b0;
                         end
                     end
                 end
@@ -580,14 +633,17 @@ module replay_class #(
             // C4 rewind, or the replay timer; set wins over the boundary clear.
             // A timeout rewind still pending when an ack moves is dropped,
             // because the link is making progress and its start is acked.
+            // A stall stomp rewinds to tx_acked as well. By the time the
+            // frame has ended the peer has normally acked the stomped copy,
+            // so R0 raises the start to the good copy.
             if (c4_accept) begin
                 rewind_pending <= 1'b1;
                 rewind_seq     <= c4_target;
                 rewind_timeout <= 1'b0;
-            end else if (timer_expiry) begin
+            end else if (timer_expiry || stall_stomp) begin
                 rewind_pending <= 1'b1;
                 rewind_seq     <= tx_acked;
-                rewind_timeout <= 1'b1;
+                rewind_timeout <= timer_expiry;
             end else if (ack_moves && rewind_timeout)
                 rewind_pending <= 1'b0;
 

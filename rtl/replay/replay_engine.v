@@ -14,7 +14,10 @@ module replay_engine #(
     parameter NAK_TIMEOUT    = 2000,
     parameter REPLAY_TIMEOUT = 4000,
     parameter INIT_PERIOD    = 1000,
-    parameter OUTPUT_BLOCK_RAM = 1'b1
+    parameter OUTPUT_BLOCK_RAM = 1'b1,
+    // the stall requeue belongs to the switch, like the output buffer
+    parameter REQUEUE        = OUTPUT_BLOCK_RAM,
+    parameter STALL_TIMEOUT  = 1000
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -36,6 +39,7 @@ module replay_engine #(
     input  wire        fab_bulk_bad,
     output wire        fab_express_room,
     output wire        fab_bulk_room,
+    input  wire        fab_bulk_waiting,
 
     // transmit streams to the merge
     output wire        tx_express_valid,
@@ -101,6 +105,7 @@ module replay_engine #(
     output reg         inc_naks_received,
     output reg         inc_rx_out_of_sequence,
     output reg         inc_rx_refused,
+    output wire        inc_stall_stomps,
 
     // a duplicate arrived, so our last ack may have been lost
     output reg         ack_renew
@@ -296,18 +301,24 @@ module replay_engine #(
         .corrected(decoded_corrected), .uncorrectable(decoded_uncorrectable)
     );
 
+    // The waiting flag crosses the die from the crossbar, so it is registered here
+    reg bulk_waiting;
+    always @(posedge clk)
+        bulk_waiting <= fab_bulk_waiting && !rst;
+
     // transmit classes
     wire express_timeout_resync, bulk_timeout_resync;
     wire [1:0] class_replayed;
     wire       express_sending;
-    // the bulk class holds no other class's timer
+    // the bulk class holds no other class's timer, and express is never requeued
     /* verilator lint_off UNUSEDSIGNAL */
     wire       bulk_sending;
+    wire       express_stall_stomp;
     /* verilator lint_on UNUSEDSIGNAL */
 
     replay_class #(.EXPRESS(1'b1), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC),
                   .OUTPUT_BLOCK_RAM(OUTPUT_BLOCK_RAM)) express_class (
-        .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(1'b0),
+        .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(1'b0), .frame_waiting(1'b0),
         .fab_valid(fab_express_valid && !express_take_held), .fab_ready(express_fabric_ready),
         .fab_data(fab_express_data), .fab_first(fab_express_first),
         .fab_last(fab_express_last), .fab_bytes(fab_express_bytes), .fab_bad(fab_express_bad),
@@ -330,12 +341,13 @@ module replay_engine #(
         .room(fab_express_room), .sending(express_sending),
         .inc_tx_replayed(class_replayed[1]), .inc_replay_timeout(inc_replay_timeouts[1]),
         .inc_ecc_corrected(inc_ecc_corrected[1]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[1]),
-        .inc_dropped_in_resync(inc_dropped_in_resync[1]), .timeout_resync(express_timeout_resync)
+        .inc_dropped_in_resync(inc_dropped_in_resync[1]), .inc_stall_stomp(express_stall_stomp),
+        .timeout_resync(express_timeout_resync)
     );
 
     replay_class #(.EXPRESS(1'b0), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .DROP_IN_RESYNC(DROP_IN_RESYNC),
-                  .OUTPUT_BLOCK_RAM(OUTPUT_BLOCK_RAM)) bulk_class (
-        .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(express_sending),
+                  .OUTPUT_BLOCK_RAM(OUTPUT_BLOCK_RAM), .REQUEUE(REQUEUE), .STALL_TIMEOUT(STALL_TIMEOUT)) bulk_class (
+        .clk(clk), .rst(rst), .tx_paused(tx_paused), .line_busy(express_sending), .frame_waiting(bulk_waiting),
         .fab_valid(fab_bulk_valid && !bulk_take_held), .fab_ready(bulk_fabric_ready),
         .fab_data(fab_bulk_data), .fab_first(fab_bulk_first),
         .fab_last(fab_bulk_last), .fab_bytes(fab_bulk_bytes), .fab_bad(fab_bulk_bad),
@@ -358,7 +370,8 @@ module replay_engine #(
         .room(fab_bulk_room), .sending(bulk_sending),
         .inc_tx_replayed(class_replayed[0]), .inc_replay_timeout(inc_replay_timeouts[0]),
         .inc_ecc_corrected(inc_ecc_corrected[0]), .inc_ecc_uncorrectable(inc_ecc_uncorrectable[0]),
-        .inc_dropped_in_resync(inc_dropped_in_resync[0]), .timeout_resync(bulk_timeout_resync)
+        .inc_dropped_in_resync(inc_dropped_in_resync[0]), .inc_stall_stomp(inc_stall_stomps),
+        .timeout_resync(bulk_timeout_resync)
     );
 
     // receive side, index 1 express and 0 bulk

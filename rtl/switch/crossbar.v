@@ -59,6 +59,7 @@ module crossbar #(
     output wire [2*PORTS-1:0]     out_bulk_bytes,
     output wire [PORTS-1:0]       out_bulk_bad,
     input  wire [PORTS-1:0]       out_bulk_room,
+    output wire [PORTS-1:0]       out_bulk_waiting,
 
     input  wire [PORTS-1:0]       out_blocked,
     output reg  [PORTS-1:0]       dropped,
@@ -134,6 +135,11 @@ module crossbar #(
         end
     endgenerate
 
+    // only a bulk frame is stomped for a stall
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [PORTS-1:0] express_waiting;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     crossbar_plane #(
         .PORTS (PORTS)
     ) u_express (
@@ -154,6 +160,7 @@ module crossbar #(
         .out_word     (express_out_word),
         .out_room     (express_room),
         .out_blocked  (blocked),
+        .out_waiting  (express_waiting),
         .dropped      (express_dropped),
         .filtered     (express_filtered)
     );
@@ -178,6 +185,7 @@ module crossbar #(
         .out_word     (bulk_out_word),
         .out_room     (bulk_room),
         .out_blocked  (blocked),
+        .out_waiting  (out_bulk_waiting),
         .dropped      (bulk_dropped),
         .filtered     (bulk_filtered)
     );

@@ -31,6 +31,7 @@ module crossbar_plane #(
     output reg  [37*PORTS-1:0]    out_word,
     input  wire [PORTS-1:0]       out_room,
     input  wire [PORTS-1:0]       out_blocked,
+    output reg  [PORTS-1:0]       out_waiting,
 
     output reg  [PORTS-1:0]       dropped,
     output reg  [PORTS-1:0]       filtered
@@ -65,6 +66,20 @@ module crossbar_plane #(
                 request[PORTS*o + i] = header[i] && result_mask[PORTS*i + o] && open[o];
         end
     end
+
+    // A frame waits for an output when a header that owes it a copy is at its
+    // queue head. The replay engine uses this to stomp a stalled frame.
+    reg [PORTS-1:0] owed_here;
+
+    always @(*)
+        for (o = 0; o < PORTS; o = o + 1) begin
+            owed_here[o] = 1'b0;
+            for (i = 0; i < PORTS; i = i + 1)
+                owed_here[o] = owed_here[o] || (header[i] && result_mask[PORTS*i + o]);
+        end
+
+    always @(posedge clk)
+        out_waiting <= rst ? {PORTS{1'b0}} : owed_here;
 
     // output arbiters
     wire [PORTS*PORTS-1:0] granted;    // per output, one-hot input

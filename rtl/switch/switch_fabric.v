@@ -51,6 +51,7 @@ module switch_fabric #(
     // the replay engine would take a frame of maximum length now
     input  wire [PORTS-1:0]     out_express_room,
     input  wire [PORTS-1:0]     out_bulk_room,
+    output wire [PORTS-1:0]     out_bulk_waiting,
 
     input  wire [PORTS-1:0]     out_blocked,
     output wire [PORTS-1:0]     frame_coming,
@@ -235,6 +236,7 @@ module switch_fabric #(
         .out_bulk_bytes       (out_bulk_bytes),
         .out_bulk_bad         (out_bulk_bad),
         .out_bulk_room        (out_bulk_room),
+        .out_bulk_waiting     (out_bulk_waiting),
         .out_blocked          (out_blocked),
         .dropped              (dropped),
         .filtered             (filtered)

@@ -57,6 +57,7 @@ module llr_port #(
     output wire                fabric_express_room,
     output wire                fabric_bulk_room,
     input  wire                frame_coming,
+    input  wire                fabric_bulk_waiting,
 
     // host and status
     input  wire [7:0]          dest_mask,
@@ -263,10 +264,12 @@ module llr_port #(
     wire        count_out_of_sequence, count_refused, count_naks_received, count_resyncs;
     wire [1:0]  count_replayed, count_replay_timeouts, count_ecc_corrected, count_ecc_uncorrectable;
     wire [1:0]  count_dropped_in_resync;
+    wire        stall_requeued;
 
     replay_engine #(
         .DROP_IN_RESYNC   (DROP_IN_RESYNC),
-        .OUTPUT_BLOCK_RAM (COPIES != 0)
+        .OUTPUT_BLOCK_RAM (COPIES != 0),
+        .REQUEUE          (COPIES != 0)
     ) u_replay (
         .clk                    (clk),
         .rst                    (rst),
@@ -286,6 +289,7 @@ module llr_port #(
         .fab_bulk_bad        (fabric_bulk_bad),
         .fab_express_room    (fabric_express_room),
         .fab_bulk_room       (fabric_bulk_room),
+        .fab_bulk_waiting    (fabric_bulk_waiting),
         .tx_express_valid       (tx_express_valid),
         .tx_express_ready       (tx_express_ready),
         .tx_express_data        (tx_express_data),
@@ -339,6 +343,7 @@ module llr_port #(
         .inc_naks_received      (count_naks_received),
         .inc_rx_out_of_sequence (count_out_of_sequence),
         .inc_rx_refused         (count_refused),
+        .inc_stall_stomps       (stall_requeued),
         .ack_renew              (ack_renew)
     );
 
@@ -384,6 +389,7 @@ module llr_port #(
         .pause_quanta         (pause_quanta),
         .mac_address          (mac_address),
         .frame_coming         (frame_coming),
+        .stall_stomp          (stall_requeued),
         .ser_valid            (ser_valid),
         .ser_ready            (ser_ready),
         .ser_word             (ser_word),

@@ -107,6 +107,7 @@ module mbeya_top #(
     wire [PORTS-1:0]    queue_express_repeat, queue_bulk_repeat;
     wire [PORTS-1:0]    fabric_filtered;
     wire [PORTS-1:0]    frame_coming;
+    wire [PORTS-1:0]    fabric_bulk_waiting;
     // ring room, switch only
     /* verilator lint_off UNUSEDSIGNAL */
     wire [PORTS-1:0]    fabric_express_room, fabric_bulk_room;
@@ -197,6 +198,7 @@ module mbeya_top #(
                 .fabric_express_room  (fabric_express_room[port]),
                 .fabric_bulk_room     (fabric_bulk_room[port]),
                 .frame_coming         (frame_coming[port]),
+                .fabric_bulk_waiting  (fabric_bulk_waiting[port]),
                 .dest_mask            (8'd1 << ((port + PORTS/2) % PORTS)),
                 .mac_address          (mac_address + port),
                 .link_reset           (link_reset[port]),
@@ -279,6 +281,7 @@ module mbeya_top #(
             assign queue_bulk_repeat    = {PORTS{1'b0}};
             assign fabric_filtered      = {PORTS{1'b0}};
             assign frame_coming         = {PORTS{1'b0}};
+            assign fabric_bulk_waiting  = {PORTS{1'b0}};
             assign table_learn_dropped  = 1'b0;
             assign table_busy           = 1'b0;
             assign table_done           = 1'b0;
@@ -327,6 +330,7 @@ module mbeya_top #(
                 .out_bulk_bad         (fabric_bulk_bad),
                 .out_express_room     (fabric_express_room),
                 .out_bulk_room        (fabric_bulk_room),
+                .out_bulk_waiting     (fabric_bulk_waiting),
                 .out_blocked          (~port_enable | port_resync),
                 .frame_coming         (frame_coming),
                 .dropped              (fabric_dropped),

@@ -10,6 +10,7 @@ module ooc_wrapper (
     output reg         fab_bulk_ready_out,
     input  wire [36:0] fab_bulk_word_in,
     output reg  [1:0]  fab_room_out,
+    input  wire        fab_bulk_waiting_in,
 
     output reg         tx_express_valid_out,
     input  wire        tx_express_ready_in,
@@ -37,7 +38,7 @@ module ooc_wrapper (
     output reg  [14:0] nak_out,
     output reg  [18:0] init_out,
     output reg  [16:0] status_out,
-    output reg  [13:0] inc_out,
+    output reg  [14:0] inc_out,
     output reg         ack_renew_out
 );
 
@@ -52,6 +53,7 @@ module ooc_wrapper (
     reg [1:0]  rx_end_status;
     reg [10:0] queue_free_express, queue_free_bulk;
     reg        nak_sent, init_sent, link_reset, rx_clock_alive, tx_paused;
+    reg        fab_bulk_waiting;
 
     always @(posedge clk) begin
         rst                <= rst_in;
@@ -74,6 +76,7 @@ module ooc_wrapper (
         link_reset         <= link_reset_in;
         rx_clock_alive     <= rx_clock_alive_in;
         tx_paused          <= tx_paused_in;
+        fab_bulk_waiting   <= fab_bulk_waiting_in;
     end
 
     // engine
@@ -93,6 +96,7 @@ module ooc_wrapper (
     wire [7:0]  own_epoch, peer_epoch;
     wire [1:0]  inc_tx_replayed, inc_replay_timeouts, inc_ecc_corrected, inc_ecc_uncorrectable, inc_dropped_in_resync;
     wire        inc_resyncs, inc_naks_received, inc_rx_out_of_sequence, inc_rx_refused, ack_renew;
+    wire        inc_stall_stomps;
 
     replay_engine engine (
         .clk(clk), .rst(rst),
@@ -105,6 +109,7 @@ module ooc_wrapper (
         .fab_bulk_last(fab_bulk_word[33]), .fab_bulk_bytes(fab_bulk_word[35:34]),
         .fab_bulk_bad(fab_bulk_word[36]),
         .fab_express_room(fab_express_room), .fab_bulk_room(fab_bulk_room),
+        .fab_bulk_waiting(fab_bulk_waiting),
         .tx_express_valid(tx_express_valid), .tx_express_ready(tx_express_ready),
         .tx_express_data(tx_express_data), .tx_express_first(tx_express_first),
         .tx_express_last(tx_express_last), .tx_express_bytes(tx_express_bytes), .tx_express_bad(tx_express_bad),
@@ -126,7 +131,7 @@ module ooc_wrapper (
         .inc_ecc_corrected(inc_ecc_corrected), .inc_ecc_uncorrectable(inc_ecc_uncorrectable),
         .inc_dropped_in_resync(inc_dropped_in_resync), .inc_resyncs(inc_resyncs),
         .inc_naks_received(inc_naks_received), .inc_rx_out_of_sequence(inc_rx_out_of_sequence),
-        .inc_rx_refused(inc_rx_refused), .ack_renew(ack_renew)
+        .inc_rx_refused(inc_rx_refused), .inc_stall_stomps(inc_stall_stomps), .ack_renew(ack_renew)
     );
 
     // output registers
@@ -144,7 +149,7 @@ module ooc_wrapper (
         status_out            <= {resync, own_epoch, peer_epoch};
         inc_out               <= {inc_tx_replayed, inc_replay_timeouts, inc_ecc_corrected, inc_ecc_uncorrectable,
                                   inc_dropped_in_resync, inc_resyncs, inc_naks_received, inc_rx_out_of_sequence,
-                                  inc_rx_refused};
+                                  inc_rx_refused, inc_stall_stomps};
         ack_renew_out         <= ack_renew;
         fab_room_out          <= {fab_express_room, fab_bulk_room};
     end

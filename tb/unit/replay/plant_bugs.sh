@@ -101,5 +101,20 @@ plant decode_select replay_engine.v \
     's/wire express_code_select = express_decode_valid || (decoded_valid \&\& decoding_express);/wire express_code_select = express_decode_valid;/' \
     'data word differs from the frame written under its number'
 
+# stall stomp with no frame waiting for the output
+plant stall_alone replay_class.v \
+    's/wire stall_stomp   = REQUEUE \&\& stall_last \&\& frame_waiting \&\& /wire stall_stomp   = REQUEUE \&\& stall_last \&\& /' \
+    'stall stomp without a long stall and a waiting frame'
+
+# stall-stomped frame with no good copy behind it
+plant requeue_none replay_class.v \
+    's/requeue_entry <= stalled \&\& !fab_bad;/requeue_entry <= 1'"'"'b0;/' \
+    'number of transmit headers'
+
+# good copy written over the entry of the stomped frame
+plant requeue_same_entry replay_class.v \
+    's/held_index    <= tx_next\[6:0\];/held_index    <= held_index;/' \
+    'transmit header'
+
 echo "test-replay-unit-bug: $((count - missed)) of $count planted faults caught"
 test $missed -eq 0

@@ -4,6 +4,7 @@ module tb_replay_engine;
     localparam NAK_TIMEOUT    = 200;
     localparam REPLAY_TIMEOUT = 6000;
     localparam INIT_PERIOD    = 150;
+    localparam STALL_TIMEOUT  = 1000;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -40,13 +41,16 @@ module tb_replay_engine;
     wire [7:0]  init_epoch, init_echo;
     reg         init_sent;
     reg         link_reset, rx_clock_alive;
+    reg         bulk_waiting;
+    wire        inc_stall_stomps;
     wire        resync;
     wire [7:0]  own_epoch, peer_epoch;
     wire [1:0]  inc_tx_replayed, inc_replay_timeouts, inc_ecc_corrected, inc_ecc_uncorrectable, inc_dropped_in_resync;
     wire        inc_resyncs, inc_naks_received, inc_rx_out_of_sequence, inc_rx_refused, ack_renew;
 
     replay_engine #(
-        .NAK_TIMEOUT(NAK_TIMEOUT), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .INIT_PERIOD(INIT_PERIOD)
+        .NAK_TIMEOUT(NAK_TIMEOUT), .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .INIT_PERIOD(INIT_PERIOD),
+        .REQUEUE(1'b1), .STALL_TIMEOUT(STALL_TIMEOUT)
     ) dut (
         .clk(clk), .rst(rst),
         .fab_express_valid(fab_valid[1]), .fab_express_ready(fab_ready[1]),
@@ -55,6 +59,7 @@ module tb_replay_engine;
         .fab_bulk_valid(fab_valid[0]), .fab_bulk_ready(fab_ready[0]),
         .fab_bulk_data(fab_data[0]), .fab_bulk_first(fab_first[0]),
         .fab_bulk_last(fab_last[0]), .fab_bulk_bytes(fab_bytes[0]), .fab_bulk_bad(fab_bad[0]),
+        .fab_bulk_waiting(bulk_waiting),
         .tx_express_valid(tx_valid[1]), .tx_express_ready(tx_ready[1]),
         .tx_express_data(tx_data[1]), .tx_express_first(tx_first[1]),
         .tx_express_last(tx_last[1]), .tx_express_bytes(tx_bytes[1]), .tx_express_bad(tx_bad[1]),
@@ -76,7 +81,7 @@ module tb_replay_engine;
         .inc_ecc_corrected(inc_ecc_corrected), .inc_ecc_uncorrectable(inc_ecc_uncorrectable),
         .inc_dropped_in_resync(inc_dropped_in_resync), .inc_resyncs(inc_resyncs),
         .inc_naks_received(inc_naks_received), .inc_rx_out_of_sequence(inc_rx_out_of_sequence),
-        .inc_rx_refused(inc_rx_refused), .ack_renew(ack_renew)
+        .inc_rx_refused(inc_rx_refused), .inc_stall_stomps(inc_stall_stomps), .ack_renew(ack_renew)
     );
 
     integer errors = 0;
@@ -117,12 +122,25 @@ module tb_replay_engine;
         end
     endfunction
 
-    // transmit checker
+    // transmit checker; the failed last word of a stall stomp closes its frame early
     integer k;
+    reg     stall_close;
+    integer stall_stomp_count;
     always @(posedge clk) begin
+        if (!rst && dut.bulk_class.stall_stomp)
+            stall_close = 1'b1;
+        if (!rst && inc_stall_stomps)
+            stall_stomp_count = stall_stomp_count + 1;
         for (k = 0; k < 2; k = k + 1) begin
             if (!rst && tx_valid[k] && tx_ready[k]) begin
-                if (tx_first[k]) begin
+                if (k == 0 && stall_close && !tx_first[k] && tx_last[k]) begin
+                    if (!tx_bad[k] || tx_data[k] != 32'd0 || tx_bytes[k] != 2'd3)
+                        fail("stall stomp not closed with a failed last word");
+                    if (word_index[k] < 0)
+                        fail("stall stomp closes no frame");
+                    stall_close = 1'b0;
+                    word_index[k] = -1;
+                end else if (tx_first[k]) begin
                     if (word_index[k] != -1)
                         fail("header inside a frame");
                     cur_seq[k] = tx_data[k][23:12];
@@ -350,6 +368,17 @@ module tb_replay_engine;
         input integer cls;
         input integer len;
         input         bad;
+        begin
+            send_frame_stalled(cls, len, bad, -1, 0);
+        end
+    endtask
+
+    task automatic send_frame_stalled;
+        input integer cls;
+        input integer len;
+        input         bad;
+        input integer stall_after;
+        input integer stall_cycles;
         integer words;
         integer i;
         integer id;
@@ -378,6 +407,12 @@ module tb_replay_engine;
             for (i = 0; i < words; i = i + 1) begin
                 if (i != 0)
                     @(negedge clk);
+                if (i == stall_after) begin
+                    fab_valid[cls] = 1'b0;
+                    wait_cycles(stall_cycles);
+                    @(negedge clk);
+                    fab_valid[cls] = 1'b1;
+                end
                 fab_first[cls] = 1'b0;
                 fab_last[cls]  = (i == words - 1);
                 fab_bytes[cls] = (len + 3) & 3;
@@ -390,6 +425,52 @@ module tb_replay_engine;
             @(negedge clk);
             fab_valid[cls] = 1'b0;
             fab_last[cls]  = 1'b0;
+        end
+    endtask
+
+    // cycles without a bulk word in a new frame, up to the stomp's own cycle
+    integer idle_run = 0;
+    integer idle_at_stomp = 0;
+
+    always @(posedge clk) begin
+        if (dut.bulk_class.stall_stomp)
+            idle_at_stomp = idle_run + 1;
+        idle_run = (dut.bulk_class.mode == 1 && !fab_valid[0]) ? idle_run + 1 : 0;
+    end
+
+    // A stalled bulk frame while another frame waits. At the stomp the
+    // scoreboard learns that the frame replays stomped and that its good copy
+    // follows under the next number, and the peer may ack the stomped copy.
+    task automatic stall_and_stomp;
+        input bad;
+        input ack_stomped;
+        integer waited;
+        reg [11:0] seq;
+        begin
+            bulk_waiting = 1'b1;
+            fork
+                send_frame_stalled(0, 400, bad, 10, STALL_TIMEOUT + 200);
+                begin
+                    waited = 0;
+                    while (!dut.bulk_class.stall_stomp && waited < 2 * STALL_TIMEOUT) begin
+                        @(posedge clk);
+                        waited = waited + 1;
+                    end
+                    @(negedge clk);
+                    $display("     stall stomp in the %0dth cycle without a word", idle_at_stomp);
+                    seq = dut.bulk_class.cur_seq - dut.bulk_class.base;
+                    frame_id[0][seq + 12'd1]  = frame_id[0][seq];
+                    frame_len[0][seq + 12'd1] = frame_len[0][seq];
+                    frame_bad[0][seq + 12'd1] = 1'b0;
+                    frame_bad[0][seq]         = 1'b1;
+                    if (ack_stomped) begin
+                        wait_cycles(100);
+                        send_ack(dut.express_class.tx_next - dut.express_class.base, seq + 12'd1);
+                    end
+                end
+            join
+            bulk_waiting = 1'b0;
+            wait_idle;
         end
     endtask
 
@@ -545,6 +626,7 @@ module tb_replay_engine;
         fab_valid = 2'b00; fab_first = 2'b00; fab_last = 2'b00; fab_bad = 2'b00;
         fab_data[0] = 0; fab_data[1] = 0; fab_bytes[0] = 0; fab_bytes[1] = 0;
         tx_ready = 2'b11; ready_random = 2'b00; slow_line = 1'b0; express_half_rate = 1'b0;
+        bulk_waiting = 1'b0; stall_close = 1'b0; stall_stomp_count = 0;
         rx_tag_valid = 0; rx_ctrl_valid = 0; rx_tag = 0;
         rx_end_valid = 0; rx_end_class = 0; rx_end_status = 0;
         queue_free_express = 11'd1536; queue_free_bulk = 11'd1536;
@@ -1014,6 +1096,58 @@ module tb_replay_engine;
         while (!init_request) @(posedge clk);
         @(negedge clk) init_sent = 1'b1;
         @(negedge clk) init_sent = 1'b0;
+
+        // Stall stomp. A short stall, or a long one with no frame waiting, is
+        // left alone.
+        $display("test: stall stomp and requeue");
+        wait_idle;
+        ready_random = 2'b00;
+        tx_ready = 2'b11;
+        start_seq = dut.bulk_class.tx_next - dut.bulk_class.base;
+        mark = seen_count[0];
+        bulk_waiting = 1'b1;
+        send_frame_stalled(0, 400, 1'b0, 10, STALL_TIMEOUT - 50);
+        bulk_waiting = 1'b0;
+        send_frame_stalled(0, 400, 1'b0, 10, STALL_TIMEOUT + 200);
+        wait_idle;
+        if (stall_stomp_count != 0)
+            fail("stall stomp without a long stall and a waiting frame");
+        expect_headers(0, mark, 2, {start_seq, start_seq + 12'd1}, 2'b00);
+        send_ack(dut.express_class.tx_next - dut.express_class.base, start_seq + 12'd2);
+
+        // a long stall with a frame waiting: the frame is closed stomped and
+        // sent again from the ring under the next number
+        mark = seen_count[0];
+        stall_and_stomp(1'b0, 1'b1);
+        if (idle_at_stomp != STALL_TIMEOUT)
+            fail("stall stomp not in the cycle STALL_TIMEOUT without a word");
+        if (stall_stomp_count != 1)
+            fail("stall stomp not counted once");
+        expect_headers(0, mark, 2, {start_seq + 12'd2, start_seq + 12'd3}, 2'b01);
+        send_ack(dut.express_class.tx_next - dut.express_class.base, start_seq + 12'd4);
+
+        // When the stomped copy is not acked by the frame's end, the replay
+        // sends it stomped again before the good copy.
+        mark = seen_count[0];
+        stall_and_stomp(1'b0, 1'b0);
+        if (stall_stomp_count != 2)
+            fail("second stall stomp not counted");
+        expect_headers(0, mark, 3, {start_seq + 12'd4, start_seq + 12'd4, start_seq + 12'd5}, 3'b011);
+        send_ack(dut.express_class.tx_next - dut.express_class.base, start_seq + 12'd6);
+
+        // A frame that fails upstream after its stall stomp has no good copy.
+        // Unacked, it is only replayed stomped.
+        mark = seen_count[0];
+        stall_and_stomp(1'b1, 1'b0);
+        if (stall_stomp_count != 3)
+            fail("third stall stomp not counted");
+        expect_headers(0, mark, 2, {start_seq + 12'd6, start_seq + 12'd6}, 2'b01);
+        if (dut.bulk_class.tx_next - dut.bulk_class.base != start_seq + 12'd7)
+            fail("a frame that failed upstream is numbered again after its stall stomp");
+        send_ack(dut.express_class.tx_next - dut.express_class.base, start_seq + 12'd7);
+        wait_idle;
+        if (dut.bulk_class.released != dut.bulk_class.tx_next)
+            fail("ring not released after the stall stomps were acked");
 
         // link reset from the host
         $display("test: link reset");

@@ -733,7 +733,8 @@ class Checker:
             ("tx_stomped", sum(1 for p in packets if p.end == "stomp")),
             ("pause_sent", sum(1 for p in packets if p.kind == "pause")),
             ("pause_received", sum(1 for _, quanta in self.log.pause_received if quanta)),
-            ("stall_stomps", len(self.log.expect.get("stall_stomp", []))),
+            ("stall_stomps", len(self.log.expect.get("stall_stomp", []))
+             + len(self.log.expect.get("engine_stall_stomp", []))),
         ]
         for name, want in pairs:
             if len(counters[name]) != want:

@@ -9,6 +9,7 @@ module tx_ooc_wrapper (
     input  wire        fab_bulk_valid_in,
     output reg         fab_bulk_ready_out,
     input  wire [36:0] fab_bulk_word_in,
+    input  wire        fab_bulk_waiting_in,
 
     input  wire        rx_tag_valid_in,
     input  wire        rx_ctrl_valid_in,
@@ -39,6 +40,7 @@ module tx_ooc_wrapper (
     reg        rst;
     reg        fab_express_valid, fab_bulk_valid;
     reg [36:0] fab_express_word, fab_bulk_word;
+    reg        fab_bulk_waiting;
     reg        rx_tag_valid, rx_ctrl_valid;
     reg [63:0] rx_tag;
     reg        rx_end_valid, rx_end_class;
@@ -71,6 +73,7 @@ module tx_ooc_wrapper (
         pause_quanta       <= pause_quanta_in;
         mac_address        <= mac_address_in;
         ser_ready          <= ser_ready_in;
+        fab_bulk_waiting   <= fab_bulk_waiting_in;
     end
 
     // engine to merge
@@ -91,6 +94,7 @@ module tx_ooc_wrapper (
     wire [7:0]  own_epoch, peer_epoch;
     wire [1:0]  inc_tx_replayed, inc_replay_timeouts, inc_ecc_corrected, inc_ecc_uncorrectable, inc_dropped_in_resync;
     wire        inc_resyncs, inc_naks_received, inc_rx_out_of_sequence, inc_rx_refused;
+    wire        stall_requeued;
 
     replay_engine engine (
         .clk(clk), .rst(rst),
@@ -101,7 +105,7 @@ module tx_ooc_wrapper (
         .fab_bulk_valid(fab_bulk_valid), .fab_bulk_ready(fab_bulk_ready),
         .fab_bulk_data(fab_bulk_word[31:0]), .fab_bulk_first(fab_bulk_word[32]),
         .fab_bulk_last(fab_bulk_word[33]), .fab_bulk_bytes(fab_bulk_word[35:34]),
-        .fab_bulk_bad(fab_bulk_word[36]),
+        .fab_bulk_bad(fab_bulk_word[36]), .fab_bulk_waiting(fab_bulk_waiting),
         .tx_express_valid(tx_express_valid), .tx_express_ready(tx_express_ready),
         .tx_express_data(tx_express_data), .tx_express_first(tx_express_first),
         .tx_express_last(tx_express_last), .tx_express_bytes(tx_express_bytes), .tx_express_bad(tx_express_bad),
@@ -123,7 +127,7 @@ module tx_ooc_wrapper (
         .inc_ecc_corrected(inc_ecc_corrected), .inc_ecc_uncorrectable(inc_ecc_uncorrectable),
         .inc_dropped_in_resync(inc_dropped_in_resync), .inc_resyncs(inc_resyncs),
         .inc_naks_received(inc_naks_received), .inc_rx_out_of_sequence(inc_rx_out_of_sequence),
-        .inc_rx_refused(inc_rx_refused), .ack_renew(ack_renew)
+        .inc_rx_refused(inc_rx_refused), .inc_stall_stomps(stall_requeued), .ack_renew(ack_renew)
     );
 
     // merge
@@ -147,6 +151,7 @@ module tx_ooc_wrapper (
         .init_request(init_request), .init_epoch(init_epoch), .init_echo(init_echo),
         .init_lost(init_lost), .init_resync(init_resync), .init_sent(init_sent),
         .xoff(xoff), .pause_valid(pause_valid), .pause_quanta(pause_quanta), .mac_address(mac_address),
+        .stall_stomp(stall_requeued),
         .ser_valid(ser_valid), .ser_ready(ser_ready), .ser_word(ser_word),
         .count_tx_frames(count_tx_frames), .count_tx_bytes(count_tx_bytes),
         .count_tx_stomped(count_tx_stomped), .count_naks_sent(count_naks_sent),

@@ -65,7 +65,7 @@ module tb_coming_sweep;
         .init_request(1'b0), .init_epoch(8'd0), .init_echo(8'd0),
         .init_lost(1'b0), .init_resync(1'b0), .init_sent(init_sent),
         .xoff(1'b0), .pause_valid(1'b0), .pause_quanta(16'd0), .mac_address(48'hF0_44_33_22_11_02),
-        .frame_coming(frame_coming),
+        .frame_coming(frame_coming), .stall_stomp(1'b0),
         .ser_valid(ser_valid), .ser_ready(ser_ready), .ser_word(ser_word),
         .count_tx_frames(count_tx_frames), .count_tx_express(count_tx_express), .count_tx_bytes(count_tx_bytes),
         .count_tx_stomped(count_tx_stomped), .count_naks_sent(count_naks_sent),

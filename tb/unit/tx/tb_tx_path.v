@@ -49,6 +49,7 @@ module tb_tx_path;
     reg         pause_valid = 1'b0;
     reg  [15:0] pause_quanta = 16'd0;
     reg         frame_coming = 1'b0;
+    reg         stall_stomp = 1'b0;
     wire        nak_sent, init_sent;
 
     wire [47:0] mac_address = 48'hF0_44_33_22_11_02;
@@ -81,7 +82,7 @@ module tb_tx_path;
         .init_request(init_request), .init_epoch(init_epoch), .init_echo(init_echo),
         .init_lost(init_lost), .init_resync(init_resync), .init_sent(init_sent),
         .xoff(xoff), .pause_valid(pause_valid), .pause_quanta(pause_quanta), .mac_address(mac_address),
-        .frame_coming(frame_coming),
+        .frame_coming(frame_coming), .stall_stomp(stall_stomp),
         .ser_valid(ser_valid), .ser_ready(ser_ready), .ser_word(ser_word),
         .count_tx_frames(count_tx_frames), .count_tx_bytes(count_tx_bytes),
         .count_tx_stomped(count_tx_stomped), .count_naks_sent(count_naks_sent),
@@ -212,6 +213,21 @@ module tb_tx_path;
                 @(posedge clk);
                 #1;
             end
+        end
+    endtask
+
+    // A stall stomp of the replay engine is counted here unless this frame was already
+    // stomped for running dry.
+    task engine_stall_stomp(input integer counted);
+        begin
+            if (counted)
+                $fdisplay(log, "E engine_stall_stomp");
+            else if (!dut.bulk_flush)
+                $fdisplay(log, "F engine stall stomp meant for a flushed frame came outside the flush");
+            stall_stomp = 1'b1;
+            @(posedge clk);
+            #1;
+            stall_stomp = 1'b0;
         end
     endtask
 
@@ -421,6 +437,10 @@ module tb_tx_path;
             $fdisplay(log, "E stall_stomp 0 4");
             $fdisplay(log, "E stall_stomp 1 1");
             bulk_source.add(300, 5, 3400, 0, -1, 0, 0);
+            at(1000);
+            engine_stall_stomp(0);
+            at(4500);
+            engine_stall_stomp(1);
         end else if (test == "stomp") begin
             express_source.add(100, 1, 50, 1, -1, 0, 0);
             bulk_source.add(300, 1, 200, 1, -1, 0, 0);
