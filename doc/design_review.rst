@@ -54,9 +54,9 @@ Findings on the plan
    * - R6
      - A cut-through bulk frame whose input is preempted for a long express burst holds its output, because only one bulk frame may be open per link, while other bulk traffic waits.
      - high
-     - After a stall longer than one maximum frame time with another bulk frame waiting, the output stomps the frame and queues it again under a new number, ahead of later frames of its flow.
-     - two-card test ``tb_r6_stalled_cut_through`` for the underrun half; the waiting-frame half needs the switch image
-     - bridge half passes (a frame whose data stop where no legal cut exists is stomped at once, and its upstream replays it); switch half not built
+     - After a stall longer than one maximum frame time with another bulk frame waiting, the output stomps the frame and queues it again under a new number, ahead of later frames of its flow. The RTL waits 1,000 cycles (16 us), because one preemption by a maximum express frame already stalls a bulk frame for about 790.
+     - two-card test ``tb_r6_stalled_cut_through`` for the underrun half; ``tb_sw_r6_stall_waiting`` for the waiting-frame half; the replay unit testbench
+     - bridge half passes (a frame whose data stop where no legal cut exists is stomped at once, and its upstream replays it); switch half passes at ``4350c0e`` (stomp 16 us into the stall, good copy delivered under the next number), but the waiting frame is not served sooner, because the crossbar keeps the output bound to the stalled input until its last word, so the idle output of the finding remains
    * - R7
      - Standalone control frames broke the latency limit. A 64-byte ACK on an idle port delayed a data frame by 736 ns, and a single table port made the lookup 144 ns.
      - high

@@ -343,6 +343,12 @@ between them. Streams follow the frame stream rules above.
    * - ``frame_coming``
      - switch fabric, transmit MAC (switch)
      - one-cycle pulse when a table result naming this output reaches an empty result queue; zero in the bridge
+   * - ``fab_bulk_waiting``
+     - switch fabric, replay engine (switch)
+     - level: a bulk header at some queue head owes this output a copy; zero in the bridge
+   * - ``stall_stomp``
+     - replay engine, transmit MAC
+     - one-cycle pulse when the bulk class has closed a stalled frame with a failed last word; never raised in the bridge
 
 Receive FIFO word
 -----------------
@@ -647,7 +653,7 @@ reads.
      - frames for this output dropped because it was in resync or disabled (``PORT_CTRL`` bit 0 clear)
    * - 23
      - ``stall_stomps``
-     - frames closed with the stomp code because their data ran dry where no legal cut exists
+     - frames closed with the stomp code because their data ran dry where no legal cut exists, or, in the switch image, because they stalled behind their input while another bulk frame waited (a stall stomp of the replay engine)
    * - 24
      - ``rx_express_frames``
      - the express frames among ``rx_frames``

@@ -573,15 +573,20 @@ The merge follows IEEE 802.3 Clause 99 with these choices of ours.
   in ``stall_stomps``.
 * In the switch image a bulk frame can also stall behind an input that its
   neighbour preempts for a long express burst while another bulk frame waits
-  for the output. The output then closes the frame with the stomp code and
-  queues its good copy again in its own ring under the next new sequence
-  number of the class, ahead of any later frame of its flow. The stomped
-  copy keeps its number and its stomp mark and is stomped again on every
-  replay, so the receiver accepts its number and drops it, and takes the
-  good copy next. Requeueing under the old number would make the good copy
-  a duplicate that the receiver drops silently, and sending a later frame
-  first would reorder the flow. The rule is checked in the link protocol
-  model and is not built yet.
+  for the output. When a new bulk frame has been offered no word for 1,000
+  core cycles (16 us) and the crossbar holds a bulk header for the same
+  output, the output closes the frame with the stomp code and queues its
+  good copy again in its own ring under the next new sequence number of the
+  class, ahead of any later frame of its flow. The stomped copy keeps its
+  number and its stomp mark and is stomped again on every replay, so the
+  receiver accepts its number and drops it, and takes the good copy next.
+  Requeueing under the old number would make the good copy a duplicate that
+  the receiver drops silently, and sending a later frame first would reorder
+  the flow. The rule is checked in the link protocol model and built in the
+  replay engine (*Stall stomp and requeue*), and the close is counted in
+  ``stall_stomps``. The good copy can only go out once the rest of the frame
+  has arrived, and the crossbar keeps the output bound to the stalled input
+  until then, so the waiting frame is not served any sooner.
 
 Why the first fragment can cut through: the upstream fragment of the same
 frame carries at least 60 bytes, our tag has the same 8 bytes as theirs, and

@@ -689,7 +689,7 @@ frame that gave it.
      - R6: A.0 cuts its bulk frame to A.3 for 112 us of express frames while A.1's bulk frame waits for A.3
      - ``stall_stomps`` at A.3, no loss
      - 468.4 ns, A.0 to A.3
-     - listed miss, no stall stomp
+     - passes at ``4350c0e``: one stall stomp, good copy delivered
    * - ``tb_sw_r7_lookup_contention``
      - R7: card A switch, card B bridge, all eight inputs of card A to distinct outputs in 48 sub-cases, swept across the bridge's latency, with standalone ACKs in progress at the outputs
      - eight inputs at the table within four cycles, ``latency_600``
@@ -788,9 +788,14 @@ path's known latency shortfall.
   (it runs while the class has unacked frames) allows the expiry, but not a
   replay of a frame that the peer has acked. ``tb_sw_r6_stall_waiting``
   shows the same after its 123 us stall.
-* The stall stomp of review finding R6 is not built. In
-  ``tb_sw_r6_stall_waiting`` A.3 holds A.0's bulk frame open for 123 us
-  while A.1's frame waits, and counts no stall stomp.
+* The stall stomp of review finding R6 does not serve the waiting frame
+  sooner. In ``tb_sw_r6_stall_waiting`` at ``4350c0e`` A.3 stomps A.0's
+  bulk frame at 22.2 us, 16 us into the stall, and sends its good copy as
+  bulk frame 1 from 129.7 us, once the rest has arrived. The crossbar keeps
+  A.3 bound to A.0 until that last word, so A.1's first frame still waits
+  until 141.8 us (129.9 us before the stomp was built, where A.0's frame
+  went out whole first). The case judges only the stomp and the loss, so it
+  passes.
 * A bulk frame that its input link preempts can run dry at a switch output.
   In ``tb_sw_drift_preempt`` B.0 sends bulk frame seq 16 to A.4 as a 60-byte
   first fragment, an express frame and a 238-byte last fragment. A.1 starts

@@ -24,9 +24,7 @@ TB_SKIPPED       :=
 
 # Switch cases that fail today, each for the reason beside it (README, known
 # issues). They run and count as for TB_KNOWN_MISSES.
-#   tb_sw_r6_stall_waiting: the stall stomp and its requeue are not built, so a
-#   frame stalled by its input holds its output for 123 us
-TB_SWITCH_MISSES := tb_sw_r6_stall_waiting
+TB_SWITCH_MISSES :=
 
 TB_SWITCH_SKIPPED :=
 

@@ -137,6 +137,14 @@ that does not yet count the previous frame to that output. The cost is that
 an output with less than 1,520 free bytes takes no new frame, even a short
 one, until acks free the ring.
 
+The bulk plane also tells each output whether a bulk frame waits for it
+(``out_bulk_waiting``): a header at some queue head, with its result, still
+owes that output a copy. The flag is registered in the plane and again in
+the replay engine, which uses it to decide on a stall stomp (see *Stall
+stomp and requeue*). It is the OR of the same header and mask terms that
+build the requests, before the output's own free and room conditions. Out
+of context it added 51 logic cells and 8 flip-flops to the crossbar.
+
 Drops
 ~~~~~
 

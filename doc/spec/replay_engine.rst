@@ -33,6 +33,9 @@ additions.
    * - ``fab_express_room``, ``fab_bulk_room``
      - out
      - level, registered: the class would take a frame of maximum length now (see *Output buffer*)
+   * - ``fab_bulk_waiting``
+     - in
+     - level from the crossbar: a bulk header at some queue head owes this output a copy (see *Stall stomp and requeue*)
    * - ``tx_express_*``, ``tx_bulk_*``
      - out
      - transmit streams with the transmit header word (``ready`` in)
@@ -87,16 +90,22 @@ counter block adds both bits.
    * - ``inc_rx_refused``
      - 1
      - each data frame refused for room
+   * - ``inc_stall_stomps``
+     - 1
+     - each stall stomp of the bulk class, passed to the transmit merge, which counts it in ``stall_stomps``
 
 The timers are parameters in core cycles so that testbenches can shorten
 them: ``NAK_TIMEOUT`` (2,000 for 32 us), ``REPLAY_TIMEOUT`` (4,000 for
-64 us) and ``INIT_PERIOD`` (1,000 for 16 us). Every timer (``replay_timer``)
+64 us), ``INIT_PERIOD`` (1,000 for 16 us) and, in the switch image,
+``STALL_TIMEOUT`` (1,000 for 16 us). Every timer (``replay_timer``)
 counts in a maximal-length XNOR LFSR as wide as its period needs (12 bits
 for 4,000) and ends when it reaches the state that lies *N* - 1 steps after
 zero, which is the cycle in which a binary count would read *N* - 1. An LFSR
 needs no carry chain, which saves about ten logic cells a timer. The unit
 testbench keeps binary counts beside the five timers and checks that each
-ends in exactly the same cycle.
+ends in exactly the same cycle. The stall timer stops at its last state
+instead of wrapping, and the testbench checks that the stomp comes in
+exactly the 1,000th cycle without a word.
 
 Storage
 ~~~~~~~
@@ -483,6 +492,81 @@ owned until the replay is over. New frames of the class are not taken
 during a replay, so nothing writes over them anyway, and the only cost is a
 short delay of the release.
 
+Stall stomp and requeue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the switch image (``REQUEUE``, on together with the output buffer) the
+bulk class also deals with a new frame that stalls behind its input. This
+happens when the input's own link preempts the frame for a long express
+burst. The input link can hold only one bulk frame open, so no more words
+of it arrive, the crossbar keeps our fabric stream bound to it, and our
+merge cannot start another bulk frame on the line.
+
+The class counts the cycles in which a new frame (mode NEWF) is offered no
+word. When the count reaches ``STALL_TIMEOUT`` while ``fab_bulk_waiting``
+is set, the frame is stomped and queued again.
+
+.. list-table:: Stall stomp of frame *s*, bulk class
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Action
+   * - stomp
+     - a failed last word (``bad``, 4 bytes of zero) is pushed into the output buffer, so the merge closes *s* with the stomp code; a rewind to ``tx_acked`` is left pending; ``inc_stall_stomps`` pulses
+   * - rest of *s*
+     - every later word of *s* goes into the ring and not into the buffer
+   * - end of *s*
+     - table entry *s* is written with ``bad`` set, then a second entry for the same ring words with ``bad`` clear under ``tx_next`` (*s* + 1), and ``tx_next`` moves on
+   * - R0
+     - the pending rewind is taken like any other
+
+We chose 1,000 cycles (16 us, about 1.3 maximum frame times) because a
+single preemption by a maximum express frame already stops a bulk frame at
+our input for about 790 cycles: the mCRC and gap (16 byte times), the
+express frame with its preamble, tag and gap (1,550) and the continuation's
+preamble, SMD-C and frag count (8). A limit of one frame time would stomp
+frames that are only preempted once.
+
+The rewind is to ``tx_acked``, so the rewind register needs no new source.
+The peer acks the stomped copy as soon as it has it, and when that ack has
+arrived by R0, R0 raises the start to the good copy. Otherwise the replay
+sends *s* again first, stomped from its entry, and the peer drops it as a
+duplicate. The pending rewind also does the rest. It holds the releases, so
+the ring words of both entries stay owned, it holds the replay timer and the
+room flag, and it keeps new frames out until the good copy has gone. The good
+copy therefore leaves ahead of every later frame of the class, those of its
+own flow included. The stomped entry keeps ``bad``, so every replay of *s*
+is stomped again.
+
+For example, in the two-card case ``tb_sw_r6_stall_waiting`` A.3 sends the
+first fragment of bulk frame 0 from A.0 at 6.3 us, and A.0's link then
+carries express frames for 112 us. A.3 closes frame 0 with the stomp code at
+22.2 us, takes the rest of it into the ring, and sends it again as bulk
+frame 1 at 129.7 us, once its last word has arrived. The receiver drops
+frame 0 and delivers frame 1.
+
+A frame that ends with ``bad`` after its stall stomp failed upstream and has
+no good copy. Only the stomped entry is written, and the upstream link
+replays the frame, which then arrives as a new one.
+
+The crossbar still serves one copy at a time per output, and it frees the
+output only after the stalled frame's last word. The bulk frame that waits
+therefore still enters this output after the stalled frame has arrived,
+and only the line is freed by the stomp. In the case above A.1's first frame
+for A.3 waits from 10 us to 141.8 us. The merge counts the stomp when
+``inc_stall_stomps`` arrives, unless it has already stomped the frame
+itself for running dry.
+
+The unit testbench drives a stall of 950 cycles with a frame waiting and one
+of 1,200 cycles without, neither of which may stomp, and three stalls of
+1,200 cycles with a frame waiting: one whose stomped copy the peer acks
+(headers *s*, then *s* + 1 replayed), one that is not acked (*s*, *s*
+stomped again, *s* + 1), and one that fails upstream (*s*, *s* stomped
+again). Three planted faults of ``plant_bugs.sh`` are aimed at the rule: a
+stomp with no frame waiting, no good copy, and a good copy that gets no
+number of its own.
+
 NAK-to-rewind timing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -504,11 +588,14 @@ beside the window check, and the window result only picks one of the two
 answers. ``r_seq`` follows the chosen number in every idle cycle, so only
 the mode and the rewind registers wait for the end test. Placed out of
 context with a register on every port (``make replay-ooc``, which wraps the
-engine in ``tb/unit/replay/ooc_wrapper.v``), the engine reaches 97.3 MHz
-with seed 1 and the static placer, against the 83.3 MHz that a third of
-margin asks. Its worst path runs from ``rewind_pending`` through the window
-check that R0 shares with C3 into the clock enable of the mode register.
-Only seed 1 was run since that check was shared. Before the sharing and
+engine in ``tb/unit/replay/ooc_wrapper.v``, with the switch's output
+buffer and stall requeue), the engine reaches 94.8 MHz at ``4350c0e`` with
+seed 1 and the static placer, against the 83.3 MHz that a third of margin
+asks. Its worst path runs from ``rewind_pending`` of the express class
+through the window check that R0 shares with C3 into the clock enable of
+the mode register, 2.97 ns of logic and 7.57 ns of routing. The same path
+gave 97.3 MHz before the requeue was added to the bulk class, so the
+difference is placement. Only seed 1 was run since that check was shared. Before the sharing and
 the LFSR timers the engine reached 110.9 to 115.6 MHz over seeds 1 to 4,
 with its worst paths from the tag pipeline or the receive side into clock
 enables of class registers. Before the ring was

@@ -111,10 +111,10 @@ plant requeue_none replay_class.v \
     's/requeue_entry <= stalled \&\& !fab_bad;/requeue_entry <= 1'"'"'b0;/' \
     'number of transmit headers'
 
-# good copy written over the entry of the stomped frame
-plant requeue_same_entry replay_class.v \
-    's/held_index    <= tx_next\[6:0\];/held_index    <= held_index;/' \
-    'transmit header'
+# good copy written but given no number of its own
+plant requeue_no_number replay_class.v \
+    's/if (header_take || requeue_taken)/if (header_take)/' \
+    'number of transmit headers'
 
 echo "test-replay-unit-bug: $((count - missed)) of $count planted faults caught"
 test $missed -eq 0

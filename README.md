@@ -76,7 +76,7 @@ gave the same results on that bench. Each row names its run.
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | 19 of 20 cases pass, 1 known miss (`tb_sw_r6_stall_waiting`, no stall stomp), no RTL assertion fired; learning, station moves, a full set and drifting clocks are judged | `make test` at `53548f8`, `runs/tb/switch.md` (cases) |
+| Two-card testbench | all 20 cases pass, 0 known misses, no RTL assertion fired; learning, station moves, a full set and drifting clocks are judged; `tb_sw_r6_stall_waiting` passes with one stall stomp and its good copy delivered, and the other 19 traces are the same as at `53548f8` | `make test-tb-switch` at `4350c0e` (the cases), `runs/tb/switch.md` (cases at `53548f8`) |
 | Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.0 ns and 557.9 ns with drifting clocks (`tb_sw_drift`, `tb_sw_drift_preempt`), against 600 ns | `make test` at `53548f8` |
 | Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 201 rewinds), worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors; the errored run first failed on the bench's `resume_late` bound of 16 us, which was ours and too tight, and passed with 28 us | `make rates RATES_IMAGE=switch` at `53548f8` (the errored run again with the bench of `07be174`), `runs/rates/record.md` |
@@ -91,30 +91,30 @@ gave the same results on that bench. Each row names its run.
 | Replay pipeline model | a safety run with two-word frames (1.73 million states, 31 s) and a liveness run with one-word frames (35 s); 3 planted bugs caught | `runs/model/replay_pipe.md` |
 | Reference model and checker | 10 port-pair stimuli pass their rules; 25 bad traces rejected, each by its own rule; 249 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
 | Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults; the transmit sweep from a table result to the TX pin passes and fails a header one cycle late | `make test` at `53548f8` |
-| Units alone out of context, a third above their clocks | replay engine 97.28 MHz (seed 1, `53548f8`), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1), address table 100.7 to 108.5 (four seeds), transmit path with the replay engine 101.78 to 106.21 (four seeds), all after the area cuts; the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) was not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
+| Units alone out of context, a third above their clocks | replay engine 94.81 MHz (seed 1, `4350c0e`, with the stall requeue; 97.28 MHz at `53548f8` on the same path), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1), address table 100.7 to 108.5 (four seeds), transmit path with the replay engine 101.78 to 106.21 (four seeds), all after the area cuts; the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) was not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
 | Area by unit | `runs/area/units.md` at `c1776e4` (the RTL of `53548f8`) | `make area` |
 | Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` at `53548f8`, `runs/planted/record.md` |
 
 The bridge image meets every clock and hold on all four seeds, and passes
 every two-card case and both full-length rate runs. The switch image is
-built, lints, packs, passes 19 of its 20 two-card cases at 558 ns or less;
-it has no stall stomp, and at 80.6% of the logic cells it still does not
-route.
+built, lints, packs and passes its 20 two-card cases at 558 ns or less. Its
+stall stomp does not yet let the waiting frame through sooner, and at 80.6%
+of the logic cells it still does not route.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
 | Switch does not route | the area cut from 89% to 80.6% (74,696 to 67,427 logic cells) moved router2's plateau only from about 20,000 to 25,000 overused wires to about 19,300 (static placer) and about 32,000 (analytic placer); the congestion maps put nearly all of it in the middle of the die, on the local wires into the slices, where the crossbar, the address table, the result queues and the ends of every port's streams meet; keeping the crossbar's port slices out of the middle (`CROSSBAR_SPLIT=1`) made it worse; the next step is fewer nets that end in the middle, not fewer cells, so no routed clock, hold or crossing figure exists for the switch (`runs/switch/record.md`) |
-| Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`) |
+| Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`); the stall requeue of `4350c0e` adds 20 logic cells a port to the replay engine, 14 to the transmit path and 51 to the crossbar, each synthesized and packed alone, about 320 in all, and no full synthesis has been run with it |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
-| Stall stomp and requeue not built | the rule is in the specification and the link model (`requeue` run), but not in the RTL; `tb_sw_r6_stall_waiting` holds its output for 123 us (the one known miss) |
+| Stall stomp serves no waiting frame | the stomp and requeue are built (`4350c0e`): a bulk frame offered no word for 16 us while another bulk frame waits is closed stomped and sent again from the ring under the next number; but the crossbar keeps the output bound to the stalled input until the frame's last word, so the waiting frame is not served sooner, and in `tb_sw_r6_stall_waiting` A.1's first frame to A.3 now starts at 141.8 us instead of 129.9 us, behind the good copy; serving it needs the crossbar to drop the output from a stalled copy and the ingress queue to repeat the frame for it, which would give the good copy a later number than the rule states; the case checks only the stomp and the loss, so it passes |
 | `core_clk` margin of the bridge | at `53548f8` every seed meets `core_clk`, seed 2 by 0.21 MHz on a path from the host's MAC address register into a transmit path's output word; the loop from a replay class's output FIFO through the transmit merge's start decision, which limited the earlier seeds, is still 16 LUT levels deep, about three quarters routing; synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds and was not kept (`runs/bridge/record.md`) |
 | A paused or preempted output's flood copy | the switch's output buffer holds one maximum frame a class; a NAK accepted in the few cycles after the crossbar sampled the room flag can still hold an offered flood header for a whole replay (no case provokes it); the bulk replay timer is held for as long as express traffic runs without a gap |
 | Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; the two-card cases `tb_p2_pause_dropped` and `tb_p4_mutual_pause` now cover P2 and P4 through the bench checks `pause_after_drain` and `resume_late`, whose bounds (200 ns and 28 us) are our own estimates (16 us at first, which the errored switch rate run showed too tight: an express frame and the tagless continuation of the bulk frame it preempted held the resume for about 18 us), but neither case judges that its rule was exercised (the bench prints the PAUSE state per port); no unit test drives a cut resume ACK |
 | Caught-up close | the limits of the rule (8 idle cycles, at most one word in hand) were set from the errored rate runs, with one word of margin seen in about 3,700 cut-through fragments; the reference model does not implement it, so it can place such a cut elsewhere than the card |
 | Disabled port still receives | `PORT_CTRL` bit 0 blocks only the port's output; found by reading the RTL, no case shows it |
-| Replay engine area | 2,387 cells a port in the bridge and 2,627 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md`); the two classes now share one SECDED decoder; `runs/replay/area.md` is from before these cuts |
+| Replay engine area | 2,387 cells a port in the bridge and 2,627 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md`), 2,638 in the switch with the stall requeue at `4350c0e`; the two classes now share one SECDED decoder; `runs/replay/area.md` is from before these cuts |
 | Replay pace with both classes replaying | with one decoder for both classes, express reads first and bulk takes the cycles that express leaves, so a bulk replay that runs beside an express replay at full pace takes up to twice as long (two 1,000-byte frames a class: 1,019 cycles for bulk against 518 alone); at the line's pace both finish in about 1,012 cycles; covered by the replay unit testbench, no two-card case times it |
 | Counter low parts | most port counters now keep 6 low bits in flip-flops, which holds while no such counter takes more than 31 events between two visits of the scanner; the bound is derived per counter in the specification and watched by a simulation assertion in every run, and is not proved |
 | Crossbar timing alone | 83.43 MHz on seed 1 after the area cut, 0.10 MHz above the out-of-context target; the worst path runs from a result queue's write flag to a plane's `active` register, 74% routing; the other seeds were not run |
