@@ -793,8 +793,8 @@ path's known latency shortfall.
   bulk frame at 22.2 us, 16 us into the stall, and sends its good copy as
   bulk frame 1 from 129.7 us, once the rest has arrived. The crossbar keeps
   A.3 bound to A.0 until that last word, so A.1's first frame still waits
-  until 141.8 us (129.9 us before the stomp was built, where A.0's frame
-  went out whole first). The case judges only the stomp and the loss, so it
+  until 141.8 us. Before the stomp was built it went out at 129.9 us, right
+  behind A.0's frame. The case judges only the stomp and the loss, so it
   passes.
 * A bulk frame that its input link preempts can run dry at a switch output.
   In ``tb_sw_drift_preempt`` B.0 sends bulk frame seq 16 to A.4 as a 60-byte

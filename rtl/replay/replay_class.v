@@ -475,11 +475,10 @@ module replay_class #(
 
             // Every table write goes through the held register to keep the
             // class arbitration on registers. A bulk write that loses to
-            // express waits one cycle more.
-            // A stall-stomped frame keeps its number with the bad flag set, and
-            // a good copy then gets a second entry for the same ring words. A
-            // frame that failed upstream has no good copy, and its pending
-            // rewind to tx_next simply ends at R0.
+            // express waits one cycle more. A stall-stomped frame keeps its
+            // number with the bad flag set, and its good copy then gets a
+            // second entry for the same ring words. A frame that failed
+            // upstream has no good copy, so it gets the first entry only.
             if (frame_end) begin
                 write_held    <= 1'b1;
                 held_index    <= cur_seq[6:0];

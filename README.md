@@ -64,7 +64,7 @@ gave the same results on that bench. Each row names its run.
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | all 38 cases pass, 0 known misses, no RTL assertion fired; 15 of 15 card plants and 13 of 13 harness plants caught | `make test` at `53548f8` (`TB_CASE_LIMIT=600` under load), cases in `doc/test_plan.rst` |
+| Two-card testbench | all 38 cases pass, 0 known misses, no RTL assertion fired; 15 of 15 card plants and 13 of 13 harness plants caught; at `4350c0e` all 38 traces are the same as at `2edb5c5`, and the 15 card plants are caught again | `make test` at `53548f8` (`TB_CASE_LIMIT=600` under load), `make test-tb test-tb-plants` at `4350c0e` (`model_double_reset_refused` with a limit of 800 s), cases in `doc/test_plan.rst` |
 | Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 38 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test` as above |
 | Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 199 rewinds), worst latency not excused 446.0 ns; deepest bulk queue 381 words clean and 1,207 of 1,536 with errors | `make rates` at `53548f8`, `runs/rates/record.md` |
 | Synthesis | 52,693 of 83,640 TRELLIS_COMB (63%), 27,106 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `53548f8` |
@@ -80,7 +80,7 @@ gave the same results on that bench. Each row names its run.
 | Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.0 ns and 557.9 ns with drifting clocks (`tb_sw_drift`, `tb_sw_drift_preempt`), against 600 ns | `make test` at `53548f8` |
 | Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 201 rewinds), worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors; the errored run first failed on the bench's `resume_late` bound of 16 us, which was ours and too tight, and passed with 28 us | `make rates RATES_IMAGE=switch` at `53548f8` (the errored run again with the bench of `07be174`), `runs/rates/record.md` |
-| Synthesis | 67,427 of 83,640 TRELLIS_COMB (80.6%), 33,749 flip-flops, 184 of 208 DP16KD | `make pack-switch` at `53548f8` |
+| Synthesis | 67,427 of 83,640 TRELLIS_COMB (80.6%), 33,749 flip-flops, 184 of 208 DP16KD; with the stall requeue 67,727 (81.0%) and 33,869 flip-flops | `make pack-switch` at `53548f8` and at `4350c0e` |
 | Place and route | not routed: at 80.6% router2 falls to about 19,300 overused wires with the static placer and about 32,000 with the analytic placer, then rises again, with the overuse in the middle of the die; after placement alone `core_clk` is estimated at 48.81 MHz (static) and 54.14 MHz (analytic) | `runs/switch/record.md`, `runs/switch/placed-paths-seed1.md`, `runs/switch/placement.png` (placed, not routed) |
 
 ### Both images
@@ -90,8 +90,8 @@ gave the same results on that bench. Each row names its run.
 | Link protocol model | follows the resync and epoch rules, including configuration and a second core reset with `lost` set, and the switch's stall-stomp requeue; 6 configurations pass and 14 planted bugs and old rules are caught, with a time limit of 900 s under load | `runs/model/link.md` |
 | Replay pipeline model | a safety run with two-word frames (1.73 million states, 31 s) and a liveness run with one-word frames (35 s); 3 planted bugs caught | `runs/model/replay_pipe.md` |
 | Reference model and checker | 10 port-pair stimuli pass their rules; 25 bad traces rejected, each by its own rule; 249 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
-| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults; the transmit sweep from a table result to the TX pin passes and fails a header one cycle late | `make test` at `53548f8` |
-| Units alone out of context, a third above their clocks | replay engine 94.81 MHz (seed 1, `4350c0e`, with the stall requeue; 97.28 MHz at `53548f8` on the same path), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1), address table 100.7 to 108.5 (four seeds), transmit path with the replay engine 101.78 to 106.21 (four seeds), all after the area cuts; the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) was not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
+| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults; the transmit sweep from a table result to the TX pin passes and fails a header one cycle late; the replay engine (16 of 16 plants), transmit path and crossbar pass again with the stall requeue | `make test` at `53548f8`; `make test-replay-unit test-replay-unit-bug test-tx-unit test-xbar-unit` at `4350c0e` |
+| Units alone out of context, a third above their clocks | replay engine 94.81 MHz (seed 1, `4350c0e`, with the stall requeue; 97.28 MHz at `53548f8` on the same path), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1; 83.49 at `4350c0e` with the waiting flag, which `make xbar-ooc` leaves unconnected and synthesis then removes, kept by a local copy of the wrapper), address table 100.7 to 108.5 (four seeds), transmit path with the replay engine 101.78 to 106.21 (four seeds), all after the area cuts; the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) was not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
 | Area by unit | `runs/area/units.md` at `c1776e4` (the RTL of `53548f8`) | `make area` |
 | Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` at `53548f8`, `runs/planted/record.md` |
 
@@ -106,9 +106,10 @@ of the logic cells it still does not route.
 | Item | Reason |
 |---|---|
 | Switch does not route | the area cut from 89% to 80.6% (74,696 to 67,427 logic cells) moved router2's plateau only from about 20,000 to 25,000 overused wires to about 19,300 (static placer) and about 32,000 (analytic placer); the congestion maps put nearly all of it in the middle of the die, on the local wires into the slices, where the crossbar, the address table, the result queues and the ends of every port's streams meet; keeping the crossbar's port slices out of the middle (`CROSSBAR_SPLIT=1`) made it worse; the next step is fewer nets that end in the middle, not fewer cells, so no routed clock, hold or crossing figure exists for the switch (`runs/switch/record.md`) |
-| Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`); the stall requeue of `4350c0e` adds 20 logic cells a port to the replay engine, 14 to the transmit path and 51 to the crossbar, each synthesized and packed alone, about 320 in all, and no full synthesis has been run with it |
+| Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`); the stall requeue of `4350c0e` adds 20 logic cells a port to the replay engine, 14 to the transmit path and 51 to the crossbar, each synthesized and packed alone, and 300 in the packed switch (67,727 cells, 81.0%) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Stall stomp serves no waiting frame | the stomp and requeue are built (`4350c0e`): a bulk frame offered no word for 16 us while another bulk frame waits is closed stomped and sent again from the ring under the next number; but the crossbar keeps the output bound to the stalled input until the frame's last word, so the waiting frame is not served sooner, and in `tb_sw_r6_stall_waiting` A.1's first frame to A.3 now starts at 141.8 us instead of 129.9 us, behind the good copy; serving it needs the crossbar to drop the output from a stalled copy and the ingress queue to repeat the frame for it, which would give the good copy a later number than the rule states; the case checks only the stomp and the loss, so it passes |
+| Bench speed follows its build | the bench is built with Verilator's `-j 0`, which follows the CPU affinity of the build and splits the model into that many files; the bridge bench built on 4 cores ran `tb_lost_ack` in 64 s of processor time on one core, and one built on 15 cores in 24 to 33 s, for the same RTL (`2edb5c5`) and the same trace; built on 4 cores, `model_double_reset_refused` needs about 500 s, over the 400 s of `TB_CASE_LIMIT` |
 | `core_clk` margin of the bridge | at `53548f8` every seed meets `core_clk`, seed 2 by 0.21 MHz on a path from the host's MAC address register into a transmit path's output word; the loop from a replay class's output FIFO through the transmit merge's start decision, which limited the earlier seeds, is still 16 LUT levels deep, about three quarters routing; synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds and was not kept (`runs/bridge/record.md`) |
 | A paused or preempted output's flood copy | the switch's output buffer holds one maximum frame a class; a NAK accepted in the few cycles after the crossbar sampled the room flag can still hold an offered flood header for a whole replay (no case provokes it); the bulk replay timer is held for as long as express traffic runs without a gap |
 | Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; the two-card cases `tb_p2_pause_dropped` and `tb_p4_mutual_pause` now cover P2 and P4 through the bench checks `pause_after_drain` and `resume_late`, whose bounds (200 ns and 28 us) are our own estimates (16 us at first, which the errored switch rate run showed too tight: an express frame and the tagless continuation of the bulk frame it preempted held the resume for about 18 us), but neither case judges that its rule was exercised (the bench prints the PAUSE state per port); no unit test drives a cut resume ACK |
