@@ -36,7 +36,7 @@ the cards.
    * - Target
      - What it runs
    * - ``test-tb``
-     - every ``tests/cases/tb_*.stim`` except ``tb_harness_*``, and every ``tests/cases/model_*.stim``, on the two cards, 400 s processor-time limit per case, ``TB_JOBS`` (12) cases at a time on one build
+     - every ``tests/cases/tb_*.stim`` except ``tb_harness_*``, and every ``tests/cases/model_*.stim``, on the two cards, 800 s processor-time limit per case, ``TB_JOBS`` (12) cases at a time on one build
    * - ``test-tb-harness``
      - every ``tests/cases/tb_harness_*.stim`` on the stand-in, then ``tb_harness_flips`` with the planted replay fault, which must be caught, then the harness plants below
    * - ``test-tb-plants``
@@ -528,7 +528,7 @@ cards, ``test-tb-plants`` about 70 s with the 12 plants it had then, and
 The longest case was ``model_double_reset_refused`` at 120 s. Under a load
 average near 40 the same stage ran five cases past what was then a 240 s
 wall-clock limit, and in one CI run a case of ``test-tb`` failed that way
-beside the switch's cases and the syntheses. The limit is now 400 s of the
+beside the switch's cases and the syntheses. The limit is now 800 s of the
 simulation's own processor time, which the load does not raise. One case
 alone runs at about 10 to 20 us of simulated time per second.
 

@@ -9,7 +9,7 @@ TB_CASES         = $(filter-out $(TB_HARNESS_CASES) $(TB_SWITCH_ALL) $(TB_SKIPPE
 TB_SWITCH_BUILD  := $(BUILD)/tb-switch
 TB_SWITCH_RUN    := $(PYTHON) tools/run_tb.py --build $(TB_SWITCH_BUILD)
 TB_SWITCH_CASES  = $(filter-out $(TB_SWITCH_SKIPPED:%=tests/cases/%.stim), $(TB_SWITCH_ALL))
-TB_CASE_LIMIT    ?= 400
+TB_CASE_LIMIT    ?= 800
 TB_JOBS          ?= 12
 TB_PLANTED_CASE  := tests/cases/tb_harness_flips.stim
 

@@ -109,7 +109,7 @@ of the logic cells it still does not route.
 | Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Stall stomp serves no waiting frame | the stomp and requeue are built (`4350c0e`): a bulk frame offered no word for 16 us while another bulk frame waits is closed stomped and sent again from the ring under the next number; but the crossbar keeps the output bound to the stalled input until the frame's last word, so the waiting frame is not served sooner, and in `tb_sw_r6_stall_waiting` A.1's first frame to A.3 now starts at 141.8 us instead of 129.9 us, behind the good copy; serving it needs the crossbar to drop the output from a stalled copy and the ingress queue to repeat the frame for it, which would give the good copy a later number than the rule states; the case checks only the stomp and the loss, so it passes |
-| Bench speed follows its build | the bench is built with Verilator's `-j 0`, which follows the CPU affinity of the build and splits the model into that many files; the bridge bench built on 4 cores ran `tb_lost_ack` in 64 s of processor time on one core, and one built on 15 cores in 24 to 33 s, for the same RTL (`2edb5c5`) and the same trace; built on 4 cores, `model_double_reset_refused` needs about 500 s, over the 400 s of `TB_CASE_LIMIT` |
+| Bench speed follows its build | the bench is built with Verilator's `-j 0`, which follows the CPU affinity of the build and splits the model into that many files; the bridge bench built on 4 cores ran `tb_lost_ack` in 64 s of processor time on one core, and one built on 15 cores in 24 to 33 s, for the same RTL (`2edb5c5`) and the same trace; built on 4 cores, `model_double_reset_refused` needed about 500 s, over the 400 s that `TB_CASE_LIMIT` then was, so the limit is now 800 s |
 | `core_clk` margin of the bridge | at `53548f8` every seed meets `core_clk`, seed 2 by 0.21 MHz on a path from the host's MAC address register into a transmit path's output word; the loop from a replay class's output FIFO through the transmit merge's start decision, which limited the earlier seeds, is still 16 LUT levels deep, about three quarters routing; synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds and was not kept (`runs/bridge/record.md`) |
 | A paused or preempted output's flood copy | the switch's output buffer holds one maximum frame a class; a NAK accepted in the few cycles after the crossbar sampled the room flag can still hold an offered flood header for a whole replay (no case provokes it); the bulk replay timer is held for as long as express traffic runs without a gap |
 | Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; the two-card cases `tb_p2_pause_dropped` and `tb_p4_mutual_pause` now cover P2 and P4 through the bench checks `pause_after_drain` and `resume_late`, whose bounds (200 ns and 28 us) are our own estimates (16 us at first, which the errored switch rate run showed too tight: an express frame and the tagless continuation of the bulk frame it preempted held the resume for about 18 us), but neither case judges that its rule was exercised (the bench prints the PAUSE state per port); no unit test drives a cut resume ACK |
