@@ -30,13 +30,13 @@ bulk frames by express frames.
 
 `.ci/run` installs what the checks use (`tools/install-deps.sh`) and runs
 `make test`. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus
-Verilog, Python 3 with pytest, and, for the models, rumur. On a fresh clone
-of commit `c1776e4` with an empty HOME the 22 stages passed in 1,661 s in
-all, on a machine that also ran two rate runs and a place and route. The
-two syntheses (468 s and 581 s) and the switch's two-card cases (612 s) ran
-in the background; of the others, the bridge's two-card cases took 464 s,
-the host unit 294 s and the planted faults 278 s. On an otherwise quiet
-machine the same stages took 1,247 s at `dc3ec1e`.
+Verilog, Python 3 with pytest, and, for the models, rumur. `make test` runs
+the stages six at a time, the longest first, and the simulations inside them
+under processor-time limits. On a fresh clone of commit `415f1d3` with an
+empty HOME the 22 stages passed in 1,291 s (253 processor-minutes), on a
+machine that also ran three place and route runs and a synthesis. The
+longest stages were the switch's two-card cases (1,252 s), the bridge's
+(1,230 s) and the switch's synthesis and pack (1,208 s).
 
 The CI stages are: the reference model and its tests (`test-refmodel`,
 `test-model`), the unit testbenches of the shell, receive path, transmit
@@ -54,20 +54,18 @@ images, and synthesis of both images with a pack for the device
 
 ## Status
 
-The figures below come from the RTL of commit `53548f8`, run in its
-checkout, unless a row names another commit. Later commits change
-documents and records, and `07be174` also widens one bound of the bench
-(`resume_late`, 16 to 28 us); `make test-tb test-tb-plants test-tb-switch`
-gave the same results on that bench. Each row names its run.
+The figures below come from the RTL of commit `415f1d3`, run in a fresh
+clone by `.ci/run`, unless a row names another commit. Each row names its
+run.
 
 ### Bridge image
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | all 38 cases pass, 0 known misses, no RTL assertion fired; 15 of 15 card plants and 13 of 13 harness plants caught; at `4350c0e` all 38 traces are the same as at `2edb5c5`, and the 15 card plants are caught again | `make test` at `53548f8` (`TB_CASE_LIMIT=600` under load), `make test-tb test-tb-plants` at `4350c0e` (`model_double_reset_refused` with a limit of 800 s), cases in `doc/test_plan.rst` |
-| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 38 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test` as above |
+| Two-card testbench | all 38 cases pass, 0 known misses, no RTL assertion fired; 15 of 15 card plants and 13 of 13 harness plants caught | `make test` at `415f1d3`, cases in `doc/test_plan.rst` |
+| Port-to-port latency | 405.0 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 38 cases; 556.4 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `make test` at `415f1d3` |
 | Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 199 rewinds), worst latency not excused 446.0 ns; deepest bulk queue 381 words clean and 1,207 of 1,536 with errors | `make rates` at `53548f8`, `runs/rates/record.md` |
-| Synthesis | 52,693 of 83,640 TRELLIS_COMB (63%), 27,106 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `make pnr-bridge` at `53548f8` |
+| Synthesis | 52,650 of 83,640 TRELLIS_COMB (63%), 136 of 208 DP16KD, 12 global clocks, no multiplier (52,693 at `53548f8`, the netlist of the place and route runs) | `make test` at `415f1d3` (`test-synth`) |
 | Place and route | all four seeds meet every clock and pack a bitstream: `core_clk` 65.02, 62.71, 69.57 and 64.78 MHz against 62.5, `tx_clk` 149.34 MHz or more against 125, every receive clock 141.36 MHz or more, `usb_clk` 175.10 MHz or more against 60 | `make pnr-bridge` at `53548f8`, `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md` |
 | Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (worst 0.80 ns), the serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `53548f8` |
 | Crossings | 94 crossings within their bounds on every seed | `runs/bridge/crossings-seed*.txt` at `53548f8` |
@@ -76,11 +74,11 @@ gave the same results on that bench. Each row names its run.
 
 | Item | Result | Run |
 |---|---|---|
-| Two-card testbench | all 20 cases pass, 0 known misses, no RTL assertion fired; learning, station moves, a full set and drifting clocks are judged; `tb_sw_r6_stall_waiting` passes with one stall stomp and its good copy delivered, and the other 19 traces are the same as at `53548f8` | `make test-tb-switch` at `4350c0e` (the cases), `runs/tb/switch.md` (cases at `53548f8`) |
-| Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.0 ns and 557.9 ns with drifting clocks (`tb_sw_drift`, `tb_sw_drift_preempt`), against 600 ns | `make test` at `53548f8` |
+| Two-card testbench | all 20 cases pass, 0 known misses, no RTL assertion fired; learning, station moves, a full set and drifting clocks are judged; `tb_sw_r6_stall_waiting` passes with one stall stomp and its good copy delivered, though the waiting frame is not served sooner (known issues) | `make test` at `415f1d3`, `runs/tb/switch.md` (cases at `53548f8`) |
+| Port-to-port latency | 558.0 ns worst at an idle output (`tb_sw_basic`, and `tb_sw_r7_lookup_contention` with all eight inputs at the table within four cycles and standalone ACKs being cut), 557.0 ns and 557.9 ns with drifting clocks (`tb_sw_drift`, `tb_sw_drift_preempt`), against 600 ns | `make test` at `415f1d3` |
 | Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 201 rewinds), worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors; the errored run first failed on the bench's `resume_late` bound of 16 us, which was ours and too tight, and passed with 28 us | `make rates RATES_IMAGE=switch` at `53548f8` (the errored run again with the bench of `07be174`), `runs/rates/record.md` |
-| Synthesis | 67,427 of 83,640 TRELLIS_COMB (80.6%), 33,749 flip-flops, 184 of 208 DP16KD; with the stall requeue 67,727 (81.0%) and 33,869 flip-flops | `make pack-switch` at `53548f8` and at `4350c0e` |
+| Synthesis | 67,211 of 83,640 TRELLIS_COMB (80.4%), 33,917 flip-flops, 184 of 208 DP16KD (67,427 at `53548f8`, 66,875 at `848d980` with `select8`) | `make test` at `415f1d3` (`test-synth-switch`) |
 | Place and route | routed on seed 1 (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 49.27 MHz against 62.5 MHz; 66,875 of 83,640 TRELLIS_COMB (80.0%), 184 DP16KD; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met (worst 0.80 ns), 94 crossings within bounds; no bitstream, because nextpnr stops on the missed clock | `make pnr-switch SEED=1` at `848d980`, `runs/switch/record.md`, `runs/switch/pnr-seed1.md`, `runs/switch/crossings-seed1.txt`, `runs/switch/placement.png` |
 
 ### Both images
@@ -90,23 +88,24 @@ gave the same results on that bench. Each row names its run.
 | Link protocol model | follows the resync and epoch rules, including configuration and a second core reset with `lost` set, and the switch's stall-stomp requeue; 6 configurations pass and 14 planted bugs and old rules are caught, with a time limit of 900 s under load | `runs/model/link.md` |
 | Replay pipeline model | a safety run with two-word frames (1.73 million states, 31 s) and a liveness run with one-word frames (35 s); 3 planted bugs caught | `runs/model/replay_pipe.md` |
 | Reference model and checker | 10 port-pair stimuli pass their rules; 25 bad traces rejected, each by its own rule; 249 model tests pass | `make test-refmodel`, `make test-model`, `runs/refmodel/checker.md` |
-| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults; the transmit sweep from a table result to the TX pin passes and fails a header one cycle late; the replay engine (16 of 16 plants), transmit path and crossbar pass again with the stall requeue | `make test` at `53548f8`; `make test-replay-unit test-replay-unit-bug test-tx-unit test-xbar-unit` at `4350c0e` |
-| Units alone out of context, a third above their clocks | replay engine 94.81 MHz (seed 1, `4350c0e`, with the stall requeue; 97.28 MHz at `53548f8` on the same path), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 83.43 (seed 1; 83.49 at `4350c0e` with the waiting flag, which `make xbar-ooc` leaves unconnected and synthesis then removes, kept by a local copy of the wrapper), address table 100.7 to 108.5 (four seeds), transmit path with the replay engine 101.78 to 106.21 (four seeds), all after the area cuts; the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) was not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
+| Unit testbenches | shell, receive path, transmit path, replay engine, host bridge with the counters, crossbar, address table pass, each with its planted faults; the transmit sweep from a table result to the TX pin passes and fails a header one cycle late; the replay engine's 16 plants are caught (`make test-replay-unit-bug` at `4350c0e`); `select8` is proved equal to its behavioural form and a planted copy fails the proof | `make test` at `415f1d3` |
+| Units alone out of context, a third above their clocks | replay engine 94.81 MHz (seed 1, `4350c0e`, with the stall requeue; 97.28 MHz at `53548f8` on the same path), receive MAC 114.2 to 129.4 MHz (four seeds), counters 103.82, crossbar 88.54 (seed 1, `848d980`, with `select8`; 83.43 before it; 83.49 at `4350c0e` with the waiting flag and without `select8`, which `make xbar-ooc` leaves unconnected and synthesis then removes, kept by a local copy of the wrapper), address table 100.7 to 108.5 (four seeds), transmit path with the replay engine 101.78 to 106.21 (four seeds), all after the area cuts; the host bridge (`core_clk` 131.4 to 137.6, `host_clk` 182.0 to 202.6) was not run again; target 83.33 MHz | unit make targets ending in `-ooc`, `doc/spec.rst` per unit, `runs/tx/ooc.md`, `runs/host/ooc.md` |
 | Area by unit | `runs/area/units.md` at `c1776e4` (the RTL of `53548f8`) | `make area` |
-| Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar and the address table | `make test-planted` at `53548f8`, `runs/planted/record.md` |
+| Planted faults | 9 active rows caught, 1 retired with its line; the pool takes the replay engine, the counters, the crossbar with `select8` and the address table | `make test` at `415f1d3`, `runs/planted/record.md` |
 
 The bridge image meets every clock and hold on all four seeds, and passes
 every two-card case and both full-length rate runs. The switch image is
-built, lints, packs and passes its 20 two-card cases at 558 ns or less. Its
-stall stomp does not yet let the waiting frame through sooner, and at 80.6%
-of the logic cells it still does not route.
+built, lints, packs and passes its 20 two-card cases at 558 ns or less. It
+routes (seed 1 at `848d980`), but `core_clk` reaches 49.27 MHz against
+62.5 MHz, and its stall stomp does not yet let the waiting frame through
+sooner.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
 | Switch `core_clk` 49.27 MHz | the switch routes (seed 1 at `848d980`) but misses 62.5 MHz by 13.2 MHz; the worst path runs from an ingress queue block RAM output 47 rows across its side of the die through the queue's read and admission logic, because the block RAM plan keeps a port's block RAMs on its side but not in one row; no path has been pipelined yet and no switch bitstream exists (`runs/switch/record.md`) |
-| Switch area 80.6% | 67,427 logic cells against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,627 a port with the output buffer against 1,200 in the estimate, the crossbar 6,811 against 4,000 (its data multiplexers are already the AND-OR form of 5 LUT4 a bit), unit 2 about 1.2 times its estimate (`runs/area/units.md`) |
+| Switch area 80.4% | 67,211 logic cells at `415f1d3` against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,638 a port with the output buffer and the stall requeue against 1,200 in the estimate, the crossbar about 6,400 against 4,000 (`select8` took 476 off it), unit 2 about 1.2 times its estimate (`runs/area/units.md` is from `c1776e4`) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Stall stomp serves no waiting frame | the stomp and requeue are built (`4350c0e`): a bulk frame offered no word for 16 us while another bulk frame waits is closed stomped and sent again from the ring under the next number; but the crossbar keeps the output bound to the stalled input until the frame's last word, so the waiting frame is not served sooner, and in `tb_sw_r6_stall_waiting` A.1's first frame to A.3 now starts at 141.8 us instead of 129.9 us, behind the good copy; serving it needs the crossbar to drop the output from a stalled copy and the ingress queue to repeat the frame for it, which would give the good copy a later number than the rule states; the case checks only the stomp and the loss, so it passes |
 | Bench speed follows its build | the bench is built with Verilator's `-j 0`, which follows the CPU affinity of the build and splits the model into that many files; the bridge bench built on 4 cores ran `tb_lost_ack` in 64 s of processor time on one core, and one built on 15 cores in 24 to 33 s, for the same RTL (`2edb5c5`) and the same trace; built on 4 cores, `model_double_reset_refused` needed about 500 s, over the 400 s that `TB_CASE_LIMIT` then was, so the limit is now 800 s |
