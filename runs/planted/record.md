@@ -161,3 +161,15 @@ in the switch units, so no switch check has been seen to catch a drawn row
 yet; their own planted faults are in `runs/xbar/checks.md` and
 `runs/table/checks.md`. P009 is caught by a time-out, not by a failing
 check, and a later draw should add a row there that the test fails outright.
+
+## Processor-time limits and `select8`
+
+`rtl/switch/select8.v` joined the pool with `test-xbar-unit`, whose
+`select8-equiv` step proves the multiplexer's primitive netlist against its
+behavioural form. No row was drawn for it, so it has no drawn row yet. The
+simulations inside the stages now stop at a processor-time limit, and the
+runner's own wall-clock limit for a check rose from 600 s to 1,800 s,
+because CI runs this stage beside five others. At `415f1d3`, in a fresh
+clone, the stage printed `9 passed, 0 failed` in 746 s, with the three host
+rows taking 720 to 745 s each on the loaded machine. P009 is still caught
+by the replay testbench's own time limit (`FAIL: time limit`).
