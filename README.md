@@ -79,7 +79,7 @@ run.
 | Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 201 rewinds), worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors; the errored run first failed on the bench's `resume_late` bound of 16 us, which was ours and too tight, and passed with 28 us | `make rates RATES_IMAGE=switch` at `53548f8` (the errored run again with the bench of `07be174`), `runs/rates/record.md` |
 | Synthesis | 67,211 of 83,640 TRELLIS_COMB (80.4%), 33,917 flip-flops, 184 of 208 DP16KD (67,427 at `53548f8`, 66,875 at `848d980` with `select8`) | `make test` at `415f1d3` (`test-synth-switch`) |
-| Place and route | routed on seed 1 (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 49.27 MHz against 62.5 MHz; 66,875 of 83,640 TRELLIS_COMB (80.0%), 184 DP16KD; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met (worst 0.80 ns), 94 crossings within bounds; no bitstream, because nextpnr stops on the missed clock | `make pnr-switch SEED=1` at `848d980`, `runs/switch/record.md`, `runs/switch/pnr-seed1.md`, `runs/switch/crossings-seed1.txt`, `runs/switch/placement.png` |
+| Place and route | routed on seeds 1, 2 and 3 (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 49.27, 54.15 and 50.21 MHz against 62.5 MHz; 66,875 of 83,640 TRELLIS_COMB (80.0%), 184 DP16KD; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met on every seed (worst 0.80 ns), 94 crossings within bounds; no bitstream, because nextpnr stops on the missed clock | `make pnr-switch SEED=n` at `848d980`, `runs/switch/record.md`, `runs/switch/pnr-seed*.md`, `runs/switch/crossings-seed*.txt`, `runs/switch/placement.png` |
 
 ### Both images
 
@@ -96,15 +96,15 @@ run.
 The bridge image meets every clock and hold on all four seeds, and passes
 every two-card case and both full-length rate runs. The switch image is
 built, lints, packs and passes its 20 two-card cases at 558 ns or less. It
-routes (seed 1 at `848d980`), but `core_clk` reaches 49.27 MHz against
-62.5 MHz, and its stall stomp does not yet let the waiting frame through
+routes (seeds 1 to 3 at `848d980`), but `core_clk` reaches 49.27 to
+54.15 MHz against 62.5 MHz, and its stall stomp does not yet let the waiting frame through
 sooner.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Switch `core_clk` 49.27 MHz | the switch routes (seed 1 at `848d980`) but misses 62.5 MHz by 13.2 MHz; the worst path runs from an ingress queue block RAM output 47 rows across its side of the die through the queue's read and admission logic, because the block RAM plan keeps a port's block RAMs on its side but not in one row; no path has been pipelined yet and no switch bitstream exists (`runs/switch/record.md`) |
+| Switch `core_clk` 49.27 to 54.15 MHz | the switch routes (seeds 1 to 3 at `848d980`) but misses 62.5 MHz by 8.4 to 13.2 MHz; on every seed the worst path starts at an ingress queue block RAM output, which has no register (5.05 ns), and runs 20 to 47 rows across its side of the die through the queue's read and admission logic, because the block RAM plan keeps a port's block RAMs on its side but not in one row; no path has been pipelined yet and no switch bitstream exists (`runs/switch/record.md`) |
 | Switch area 80.4% | 67,211 logic cells at `415f1d3` against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,638 a port with the output buffer and the stall requeue against 1,200 in the estimate, the crossbar about 6,400 against 4,000 (`select8` took 476 off it), unit 2 about 1.2 times its estimate (`runs/area/units.md` is from `c1776e4`) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Stall stomp serves no waiting frame | the stomp and requeue are built (`4350c0e`): a bulk frame offered no word for 16 us while another bulk frame waits is closed stomped and sent again from the ring under the next number; but the crossbar keeps the output bound to the stalled input until the frame's last word, so the waiting frame is not served sooner, and in `tb_sw_r6_stall_waiting` A.1's first frame to A.3 now starts at 141.8 us instead of 129.9 us, behind the good copy; serving it needs the crossbar to drop the output from a stalled copy and the ingress queue to repeat the frame for it, which would give the good copy a later number than the rule states; the case checks only the stomp and the loss, so it passes |

@@ -9,38 +9,39 @@ of 8 columns (both in `flow/floorplan.py`, described below). The bridge
 keeps the analytic placer and router2. `pnr-seed1.md` has the utilization
 and the clock table of seed 1, `crossings-seed1.txt` the crossing bounds and
 the hold check between `core_clk` and `tx_clk`, and `placement.png` the
-routed cells of seed 1 coloured by unit.
+routed cells of seed 1 coloured by unit. Seeds 2 and 3 have the same files.
 
 ## Result
 
-Seed 1 on the netlist of commit `848d980` routes completely. Every clock
-but `core_clk` meets its constraint, `core_clk` reaches 49.27 MHz against
-62.5 MHz, nextpnr reports no hold violation, the hold check between the PLL
-clocks meets all 706 paths (worst slack 0.80 ns), and all 94 crossings are
-within their bounds. Because `core_clk` fails, nextpnr ends with an error
-after writing the routed netlist, the SDF and the report, and `ecppack`
-does not run, so there is no bitstream of the switch.
+Seeds 1, 2 and 3 on the netlist of commit `848d980` route completely. On
+every seed every clock but `core_clk` meets its constraint, nextpnr reports
+no hold violation, the hold check between the PLL clocks meets all 706
+paths, and all 94 crossings are within their bounds. `core_clk` reaches
+49.27, 54.15 and 50.21 MHz against 62.5 MHz. Because it fails, nextpnr ends
+with an error after writing the routed netlist, the SDF and the report, and
+`ecppack` does not run, so there is no bitstream of the switch.
 
-| Item | Seed 1 |
-|---|---|
-| logic cells (TRELLIS_COMB) | 66,875 of 83,640 (80.0%) |
-| flip-flops | 33,797 |
-| DP16KD | 184 of 208 |
-| LUT RAM (TRELLIS_RAMW) | 316 |
-| `core_clk` (62.5 MHz) | 49.27 MHz, missed |
-| receive clocks (125 MHz) | 167.73 to 203.42 MHz |
-| `tx_clk` (125 MHz) | 176.87 MHz |
-| `usb_clk` (60 MHz) | 199.80 MHz |
-| hold, nextpnr | no violation |
-| hold, `core_clk` and `tx_clk` | 706 paths met, worst 0.80 ns |
-| crossings | 94 within bounds |
-| router1 | 1,218 s |
+| Item | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| logic cells (TRELLIS_COMB) | 66,875 of 83,640 (80.0%) | same | same |
+| flip-flops, DP16KD, LUT RAM | 33,797, 184 of 208, 316 | same | same |
+| `core_clk` (62.5 MHz) | 49.27 MHz, missed | 54.15 MHz, missed | 50.21 MHz, missed |
+| receive clocks (125 MHz) | 167.73 to 203.42 MHz | 174.06 to 205.17 MHz | 185.74 to 196.73 MHz |
+| `tx_clk` (125 MHz) | 176.87 MHz | 194.17 MHz | 189.21 MHz |
+| `usb_clk` (60 MHz) | 199.80 MHz | 188.64 MHz | 173.31 MHz |
+| hold, nextpnr | no violation | no violation | no violation |
+| hold, `core_clk` and `tx_clk` | 706 met, worst 0.80 ns | 706 met, worst 0.80 ns | 706 met, worst 0.80 ns |
+| crossings | 94 within bounds | 94 within bounds | 94 within bounds |
+| router1 | 1,218 s | about 1,500 s | about 1,400 s |
 
-The worst `core_clk` path (20.30 ns, 7.75 ns logic and 12.55 ns routing)
-starts at the output of one of port 0's bulk ingress queue block RAMs,
-placed at y = 22, and runs through the queue's last-word decode at
-y = 69, the read issue and the admission count (a carry chain) back to
-y = 38. The plan `side` keeps a port's block RAMs on its side of the die but
+The worst `core_clk` path is the same on all three seeds. On seed 1
+(20.30 ns, 7.75 ns logic and 12.55 ns routing) it starts at the output of
+one of port 0's bulk ingress queue block RAMs, placed at y = 22, and runs
+through the queue's last-word decode at y = 69, the read issue and the
+admission count (a carry chain) back to y = 38. The block RAM's output has
+no register, so it takes 5.05 ns of the path before any routing. Seeds 2
+and 3 show the same path from port 4 and port 0, with 10.72 and 12.17 ns of
+routing. The plan `side` keeps a port's block RAMs on its side of the die but
 lets them spread over all four block RAM rows, so the three block RAMs of
 one queue can sit 47 rows apart. The plan `row`, which gives each port one
 row, is being tried on the same settings (see below); a register at the
@@ -104,6 +105,8 @@ router1's outcome. All runs use the static placer and seed 1 unless noted.
 | r2 G | `848d980` | `side`, core gap 12 | router2: 4,770 at 14, 8,318 at 21 | stopped |
 | r2 J | `848d980` | `side`, core gap 12 | router2 alt weights: about 4,000 at 60 | stopped |
 | r2 K, seed 1 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 49.27 MHz |
+| r4 P, seed 2 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 54.15 MHz |
+| r4 Q, seed 3 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 50.21 MHz |
 
 The estimate of `core_clk` after placement fell from 48.81 MHz (shell
 floorplan only) to 40.37 MHz with the core regions; after routing seed 1
@@ -118,14 +121,13 @@ stopped with `RuntimeError: floorplan: no block RAM found for bram_middle`;
 the plan now narrows them. A core gap of 12 stopped with `RuntimeError:
 floorplan: core_right is 95% full of DP16KD` until the fill check left the
 block RAMs to the plan. `tools/pnr_summary.py` prints `FAIL: $glbnet$core_clk
-at 49.27 MHz misses 62.5 MHz` for seed 1 and exits with 1.
+at 49.27 MHz misses 62.5 MHz` for seed 1 and exits with 1, and likewise for
+seeds 2 and 3.
 
 ## Not done
 
-* `core_clk` misses by 13.2 MHz on seed 1; no path has been pipelined yet,
+* `core_clk` misses by 8.4 to 13.2 MHz; no path has been pipelined yet,
   and no bitstream exists for the switch.
-* Seeds 2 and 3 and the plan `row` with the switch's settings were started
-  on the same netlist; their outcome is not in this record.
 * The routed netlist is of `848d980`. Later RTL (the stall stomp and
   requeue) has not been placed and routed.
 * The routing congestion was judged by router2's maps and by a demand
