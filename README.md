@@ -107,6 +107,7 @@ sooner.
 | Switch `core_clk` 49.27 to 54.15 MHz | the switch routes (seeds 1 to 3 at `848d980`) but misses 62.5 MHz by 8.4 to 13.2 MHz; on every seed the worst path starts at an ingress queue block RAM output, which has no register (5.05 ns), and runs 23 to 49 rows across its side of the die through the queue's read and admission logic, because the block RAM plan keeps a port's block RAMs on its side but not in one row; no path has been pipelined yet and no switch bitstream exists (`runs/switch/record.md`) |
 | Switch area 80.4% | 67,211 logic cells at `415f1d3` against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,638 a port with the output buffer and the stall requeue against 1,200 in the estimate, the crossbar about 6,400 against 4,000 (`select8` took 476 off it), unit 2 about 1.2 times its estimate (`runs/area/units.md` is from `c1776e4`) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
+| Host registers at the top level | the two-card cases reach `ID`, `IMAGE`, `STATUS`, `SCRATCH`, `PHY_RESET`, `PORT_CTRL`, the table registers and the port counters through the bench's USB host model, but no two-card case sends an MDIO frame (the bench has no PHY model on `mdio`) or reads `VERSION`, `MAC_LO`, `MAC_HI` or `TABLE_LEARN_DROPS`; those are covered by the host unit testbenches only (`runs/host/checks.md`) |
 | Stall stomp serves no waiting frame | the stomp and requeue are built (`4350c0e`): a bulk frame offered no word for 16 us while another bulk frame waits is closed stomped and sent again from the ring under the next number; but the crossbar keeps the output bound to the stalled input until the frame's last word, so the waiting frame is not served sooner, and in `tb_sw_r6_stall_waiting` A.1's first frame to A.3 now starts at 141.8 us instead of 129.9 us, behind the good copy; serving it needs the crossbar to drop the output from a stalled copy and the ingress queue to repeat the frame for it, which would give the good copy a later number than the rule states; the case checks only the stomp and the loss, so it passes |
 | Bench speed follows its build | the bench is built with Verilator's `-j 0`, which follows the CPU affinity of the build and splits the model into that many files; the bridge bench built on 4 cores ran `tb_lost_ack` in 64 s of processor time on one core, and one built on 15 cores in 24 to 33 s, for the same RTL (`2edb5c5`) and the same trace; built on 4 cores, `model_double_reset_refused` needed about 500 s, over the 400 s that `TB_CASE_LIMIT` then was, so the limit is now 800 s |
 | `core_clk` margin of the bridge | at `53548f8` every seed meets `core_clk`, seed 2 by 0.21 MHz on a path from the host's MAC address register into a transmit path's output word; the loop from a replay class's output FIFO through the transmit merge's start decision, which limited the earlier seeds, is still 16 LUT levels deep, about three quarters routing; synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds and was not kept (`runs/bridge/record.md`) |
