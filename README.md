@@ -79,7 +79,7 @@ run.
 | Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 201 rewinds), worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors; the errored run first failed on the bench's `resume_late` bound of 16 us, which was ours and too tight, and passed with 28 us | `make rates RATES_IMAGE=switch` at `53548f8` (the errored run again with the bench of `07be174`), `runs/rates/record.md` |
 | Synthesis | 67,211 of 83,640 TRELLIS_COMB (80.4%), 33,917 flip-flops, 184 of 208 DP16KD (67,427 at `53548f8`, 66,875 at `848d980` with `select8`) | `make test` at `415f1d3` (`test-synth-switch`) |
-| Place and route | routed on seeds 1, 2 and 3 (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 49.27, 54.15 and 50.21 MHz against 62.5 MHz; 66,875 of 83,640 TRELLIS_COMB (80.0%), 184 DP16KD; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met on every seed (worst 0.80 ns), 94 crossings within bounds; no bitstream, because nextpnr stops on the missed clock | `make pnr-switch SEED=n` at `848d980`, `runs/switch/record.md`, `runs/switch/pnr-seed*.md`, `runs/switch/crossings-seed*.txt`, `runs/switch/placement.png` |
+| Place and route | routed on seeds 1, 2 and 3 (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 49.27, 54.15 and 50.21 MHz against 62.5 MHz; 66,875 of 83,640 TRELLIS_COMB (80.0%), 184 DP16KD; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met on every seed (worst 0.80 ns), 94 crossings within bounds; no bitstream, because nextpnr stops on the missed clock; seed 1 on the RTL of `415f1d3` (with the stall requeue) also routes, `core_clk` 49.10 MHz, hold and crossings met | `make pnr-switch SEED=n` at `848d980` and seed 1 at `415f1d3`, `runs/switch/record.md`, `runs/switch/pnr-seed*.md`, `runs/switch/crossings-seed*.txt`, `runs/switch/placement.png` |
 
 ### Both images
 

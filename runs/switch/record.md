@@ -34,6 +34,15 @@ with an error after writing the routed netlist, the SDF and the report, and
 | crossings | 94 within bounds | 94 within bounds | 94 within bounds |
 | router1 | 1,218 s | about 1,500 s | about 1,400 s |
 
+Seed 1 was also run on the RTL of `415f1d3`, which adds the stall stomp
+and requeue (67,211 logic cells, 33,917 flip-flops). It routes in 1,680 s
+with the same settings, `core_clk` reaches 49.10 MHz, every other clock is
+met (receive clocks 175.78 MHz or more, `tx_clk` 178.22, `usb_clk` 171.61),
+nextpnr reports no hold violation, the 706 hold paths are met (worst
+0.65 ns) and the 94 crossings are within their bounds
+(`pnr-seed1-415f1d3.md`, `crossings-seed1-415f1d3.txt`). Its worst path is
+the same ingress queue path, from port 5.
+
 The worst `core_clk` path is the same on all three seeds. On seed 1
 (20.30 ns, 7.75 ns logic and 12.55 ns routing) it starts at the output of
 one of port 0's bulk ingress queue block RAMs, placed at y = 22, and runs
@@ -107,6 +116,7 @@ router1's outcome. All runs use the static placer and seed 1 unless noted.
 | r2 K, seed 1 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 49.27 MHz |
 | r4 P, seed 2 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 54.15 MHz |
 | r4 Q, seed 3 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 50.21 MHz |
+| r5, seed 1 | `415f1d3` | `side`, core gap 8 | router1 | routed, `core_clk` 49.10 MHz |
 
 The estimate of `core_clk` after placement fell from 48.81 MHz (shell
 floorplan only) to 40.37 MHz with the core regions; after routing seed 1
@@ -128,8 +138,7 @@ seeds 2 and 3.
 
 * `core_clk` misses by 8.4 to 13.2 MHz; no path has been pipelined yet,
   and no bitstream exists for the switch.
-* The routed netlist is of `848d980`. Later RTL (the stall stomp and
-  requeue) has not been placed and routed.
+* The RTL of `415f1d3` was placed and routed on seed 1 only.
 * The routing congestion was judged by router2's maps and by a demand
   estimate from the placed netlist (bounding boxes of every net), not by
   any router1 report.
