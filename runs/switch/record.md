@@ -53,9 +53,10 @@ and 3 show the same path from port 4 and port 0, with 10.72 and 12.17 ns of
 routing. The plan `side` keeps a port's block RAMs on its side of the die but
 lets them spread over all four block RAM rows, so the three block RAMs of
 one queue can sit 47 rows apart. The plan `row`, which gives each port one
-row, is being tried on the same settings (see below); a register at the
-queue's block RAM output would also cut the path but adds a cycle to the
-switch's latency budget.
+row, gave a better estimate after placement (51.15 MHz against 40.37 MHz
+with `side`), but router1 had not finished on it after 70 minutes (run r4 R
+below). A register at the queue's block RAM output would also cut the path
+but adds a cycle to the switch's latency budget.
 
 ## What made it route
 
@@ -117,6 +118,7 @@ router1's outcome. All runs use the static placer and seed 1 unless noted.
 | r4 P, seed 2 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 54.15 MHz |
 | r4 Q, seed 3 | `848d980` | `side`, core gap 8 | router1 | routed, `core_clk` 50.21 MHz |
 | r5, seed 1 | `415f1d3` | `side`, core gap 8 | router1 | routed, `core_clk` 49.10 MHz |
+| r4 R, seed 1 | `848d980` | `row`, core gap 8 | router1: about 20,000 arcs left after 4,140 s, slowing | stopped |
 
 The estimate of `core_clk` after placement fell from 48.81 MHz (shell
 floorplan only) to 40.37 MHz with the core regions; after routing seed 1
