@@ -276,25 +276,33 @@ module replay_engine #(
 
     // Shared SECDED decoder. It takes a ring word every other cycle and gives
     // its two halves on the next two cycles, so a read is granted only after
-    // a cycle without one, and express first. A class replaying alone reads
-    // as fast as before, at twice the line's rate. While both replay, bulk
-    // gets the cycles that express leaves, which is the line's rate when
-    // express is paced by the line, and nothing while express runs ahead of
-    // it.
+    // a cycle without one. A class replaying alone reads at twice the line's
+    // rate. When both want a read, the grant goes to the class that did not
+    // have the last one, so each gets at least the line's rate. Bulk cannot
+    // just take the cycles that express leaves, because the gate drains a
+    // dropped express replay at a word a cycle, and a bulk frame that the
+    // merge has started would run dry meanwhile.
     wire        express_read_want, bulk_read_want;
     wire        express_decode_valid, bulk_decode_valid;
     wire [71:0] express_decode_code, bulk_decode_code;
     wire        decoded_valid, decoded_corrected, decoded_uncorrectable;
     wire [31:0] decoded_data;
     reg         read_taken;
+    reg         express_read_last;
     reg         decoding_express;
 
-    wire express_read_slot = !read_taken;
-    wire bulk_read_slot    = !read_taken && !express_read_want;
+    wire express_read_slot = !read_taken && !(bulk_read_want && express_read_last);
+    wire bulk_read_slot    = !read_taken && !(express_read_want && !express_read_last);
+    wire express_read      = express_read_want && express_read_slot;
+    wire bulk_read         = bulk_read_want && bulk_read_slot;
 
     always @(posedge clk) begin
-        read_taken       <= !rst && ((express_read_want && express_read_slot) || (bulk_read_want && bulk_read_slot));
+        read_taken       <= !rst && (express_read || bulk_read);
         decoding_express <= express_decode_valid;
+        if (rst)
+            express_read_last <= 1'b0;
+        else if (express_read || bulk_read)
+            express_read_last <= express_read;
     end
 
     // the decoder reads the code again in the cycle after in_valid
