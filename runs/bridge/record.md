@@ -9,12 +9,44 @@ to `pnr-seed4.md`, the crossing and hold reports `crossings-seed1.txt` to
 between `core_clk` and `tx_clk`, and the least-slack hold paths), and
 `placement.png` is seed 1 with its cells coloured by unit (made with
 `tools/placement_png.py --routed` from the routed netlist). They come from
-the netlist of the RTL at commit `8ea88d2`, placed with the shell
+the netlist of the RTL at commit `99e994a`, placed with the shell
 floorplan (`flow/floorplan.py`), and were written by `make record-bridge`. Each run also ends
 with the routed I/O check (`tools/check_io_timing.py`, its report
 `io_timing.md` in the run's folder).
 
-## Current result (`8ea88d2`)
+## Current result (`99e994a`)
+
+This netlist differs from `8ea88d2` only in the grant of the replay
+engine's shared SECDED decoder, which now alternates between the classes
+when both want a ring read, so that a bulk replay that the merge has
+started is no longer left without words while the transmit gate drains a
+dropped express replay. It has 53,213 logic cells (63.6%), 27,479
+flip-flops and 136 of 208 DP16KD, 98 cells more than `8ea88d2`. With
+router1 all four seeds meet every clock and pack their bitstreams. nextpnr
+reports no hold violation inside any clock, all 706 hold paths between
+`core_clk` and `tx_clk` are met on every seed (least slack 0.62 ns), the
+98 crossings are within their bounds on every seed (host FIFO store paths
+3.68 ns or less against 16.0 and 16.67 ns), and all 101 budgeted pins pass
+the routed I/O check.
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `core_clk` | 62.5 | 76.98 | 73.62 | 77.05 | 73.39 |
+| `tx_clk` | 125 | 221.09 | 225.94 | 171.06 | 200.84 |
+| receive clocks, lowest | 125 | 188.61 | 184.43 | 193.16 | 187.76 |
+| `usb_clk` | 60 | 116.89 | 117.33 | 122.59 | 126.21 |
+| router1 time | | 551 s | 677 s | 827 s | 588 s |
+
+`core_clk` fell by 0.3 to 3.9 MHz against `8ea88d2` on the same seeds.
+We take that for the placer's spread on a new netlist, because none of the
+four worst paths runs through the decoder's grant. They are a
+counter scanner's value select (seed 1), the transmit MAC's `frame_coming`
+count (seed 2), the bulk class's boundary select from `rewind_seq` (seed 3)
+and the host's MAC address register into port 7's transmit path (seed 4, 5.41 ns of
+routing across the die). The four runs routed side by side with the
+switch's four runs and two testbench runs.
+
+## Result at `8ea88d2`
 
 This netlist differs from `4e96497` only in the replay class's end of a
 replay at a reset of the link state, which no longer ends a replay in the

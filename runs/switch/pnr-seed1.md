@@ -2,8 +2,8 @@
 
 | Resource | Used | Available |
 |---|---|---|
-| TRELLIS_COMB | 67401 | 83640 |
-| TRELLIS_FF | 34202 | 83640 |
+| TRELLIS_COMB | 67499 | 83640 |
+| TRELLIS_FF | 34210 | 83640 |
 | TRELLIS_RAMW | 312 | 10455 |
 | DP16KD | 184 | 208 |
 | DCCA | 12 | 56 |
@@ -14,57 +14,57 @@
 
 | Clock | Constraint (MHz) | Achieved (MHz) | Result |
 |---|---|---|---|
-| $glbnet$core_clk | 62.50 | 58.10 | MISSED |
-| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 185.19 | met |
-| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 168.01 | met |
-| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 174.92 | met |
-| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 200.24 | met |
-| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 185.60 | met |
-| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 198.06 | met |
-| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 187.58 | met |
-| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 184.84 | met |
-| $glbnet$tx_clk | 125.00 | 163.59 | met |
-| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 136.74 | met |
+| $glbnet$core_clk | 62.50 | 53.65 | MISSED |
+| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 182.95 | met |
+| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 188.82 | met |
+| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 160.41 | met |
+| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 198.73 | met |
+| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 195.24 | met |
+| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 193.09 | met |
+| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 203.42 | met |
+| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 183.25 | met |
+| $glbnet$tx_clk | 125.00 | 185.22 | met |
+| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 137.01 | met |
 
 | Clock | Worst path logic (ns) | Routing (ns) | Routing share |
 |---|---|---|---|
-| core_clk | 7.89 | 9.32 | 54% |
-| rgmii_rxc[0] | 1.83 | 3.57 | 66% |
-| rgmii_rxc[1] | 1.83 | 4.12 | 69% |
-| rgmii_rxc[2] | 1.90 | 3.82 | 67% |
-| rgmii_rxc[3] | 1.29 | 3.70 | 74% |
-| rgmii_rxc[4] | 1.90 | 3.49 | 65% |
-| rgmii_rxc[5] | 1.87 | 3.18 | 63% |
-| rgmii_rxc[6] | 1.83 | 3.50 | 66% |
-| rgmii_rxc[7] | 1.87 | 3.54 | 65% |
-| tx_clk | 0.46 | 5.65 | 92% |
-| usb_clk | 2.54 | 4.77 | 65% |
+| core_clk | 7.96 | 10.68 | 57% |
+| rgmii_rxc[0] | 1.90 | 3.57 | 65% |
+| rgmii_rxc[1] | 1.87 | 3.43 | 65% |
+| rgmii_rxc[2] | 1.69 | 4.55 | 73% |
+| rgmii_rxc[3] | 1.87 | 3.16 | 63% |
+| rgmii_rxc[4] | 1.83 | 3.29 | 64% |
+| rgmii_rxc[5] | 1.50 | 3.68 | 71% |
+| rgmii_rxc[6] | 1.90 | 3.02 | 61% |
+| rgmii_rxc[7] | 1.83 | 3.62 | 66% |
+| tx_clk | 0.46 | 4.94 | 91% |
+| usb_clk | 2.12 | 5.18 | 71% |
 
 | Cross-clock path (routed, not checked by nextpnr) | Max delay (ns) |
 |---|---|
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.93 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.41 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 3.04 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 2.83 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 2.21 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.67 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 3.11 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 4.21 |
-| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 4.44 |
-| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.41 |
-| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.30 |
-| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.37 |
-| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.88 |
-| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.08 |
-| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.71 |
-| posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.60 |
-| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.29 |
-| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.13 |
-| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 3.82 |
-| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 3.57 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.63 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.93 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 3.05 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 3.11 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 2.77 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.84 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 1.63 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 3.99 |
+| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 4.24 |
+| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.81 |
+| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.26 |
+| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.29 |
+| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.28 |
+| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.10 |
+| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.42 |
+| posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.61 |
+| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.60 |
+| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.41 |
+| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 3.91 |
+| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 3.44 |
 
 Hold: nextpnr's hold analysis reported no violation within any clock or between related clocks.
 
-- FAIL: $glbnet$core_clk at 58.10 MHz misses 62.5 MHz
+- FAIL: $glbnet$core_clk at 53.65 MHz misses 62.5 MHz
 
 1 failed

@@ -2,8 +2,8 @@
 
 | Resource | Used | Available |
 |---|---|---|
-| TRELLIS_COMB | 67401 | 83640 |
-| TRELLIS_FF | 34202 | 83640 |
+| TRELLIS_COMB | 67499 | 83640 |
+| TRELLIS_FF | 34210 | 83640 |
 | TRELLIS_RAMW | 312 | 10455 |
 | DP16KD | 184 | 208 |
 | DCCA | 12 | 56 |
@@ -14,57 +14,57 @@
 
 | Clock | Constraint (MHz) | Achieved (MHz) | Result |
 |---|---|---|---|
-| $glbnet$core_clk | 62.50 | 49.77 | MISSED |
-| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 204.50 | met |
-| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 199.84 | met |
-| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 188.32 | met |
-| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 193.57 | met |
-| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 159.26 | met |
-| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 197.08 | met |
-| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 189.90 | met |
-| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 188.61 | met |
-| $glbnet$tx_clk | 125.00 | 169.72 | met |
-| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 125.02 | met |
+| $glbnet$core_clk | 62.50 | 56.93 | MISSED |
+| $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 125.00 | 169.61 | met |
+| $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 125.00 | 203.33 | met |
+| $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 125.00 | 175.78 | met |
+| $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 125.00 | 191.06 | met |
+| $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 125.00 | 195.20 | met |
+| $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 125.00 | 193.09 | met |
+| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 125.00 | 188.01 | met |
+| $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 125.00 | 184.37 | met |
+| $glbnet$tx_clk | 125.00 | 167.31 | met |
+| $glbnet$usb_clk$TRELLIS_IO_IN | 60.00 | 134.39 | met |
 
 | Clock | Worst path logic (ns) | Routing (ns) | Routing share |
 |---|---|---|---|
-| core_clk | 7.96 | 12.14 | 60% |
-| rgmii_rxc[0] | 1.50 | 3.39 | 69% |
-| rgmii_rxc[1] | 1.90 | 3.11 | 62% |
-| rgmii_rxc[2] | 1.90 | 3.41 | 64% |
-| rgmii_rxc[3] | 1.90 | 3.27 | 63% |
-| rgmii_rxc[4] | 1.29 | 4.99 | 79% |
-| rgmii_rxc[5] | 1.50 | 3.57 | 70% |
-| rgmii_rxc[6] | 1.90 | 3.37 | 64% |
-| rgmii_rxc[7] | 1.29 | 4.01 | 76% |
-| tx_clk | 0.46 | 5.43 | 92% |
-| usb_clk | 2.54 | 5.46 | 68% |
+| core_clk | 7.89 | 9.67 | 55% |
+| rgmii_rxc[0] | 1.90 | 4.00 | 68% |
+| rgmii_rxc[1] | 1.87 | 3.05 | 62% |
+| rgmii_rxc[2] | 1.50 | 4.19 | 74% |
+| rgmii_rxc[3] | 1.87 | 3.36 | 64% |
+| rgmii_rxc[4] | 1.83 | 3.29 | 64% |
+| rgmii_rxc[5] | 1.83 | 3.35 | 65% |
+| rgmii_rxc[6] | 1.90 | 3.42 | 64% |
+| rgmii_rxc[7] | 1.87 | 3.55 | 65% |
+| tx_clk | 0.46 | 5.52 | 92% |
+| usb_clk | 2.33 | 5.11 | 69% |
 
 | Cross-clock path (routed, not checked by nextpnr) | Max delay (ns) |
 |---|---|
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.47 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.93 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 3.05 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 2.83 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 1.94 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.33 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 1.55 |
-| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 4.20 |
-| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 4.66 |
-| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.59 |
-| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.61 |
-| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.30 |
-| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.61 |
-| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.07 |
-| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 2.20 |
-| posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.13 |
-| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.36 |
-| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.17 |
-| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 4.04 |
-| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 3.62 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN | 1.96 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN | 1.34 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN | 3.34 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN | 3.41 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN | 2.19 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN | 1.65 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 1.59 |
+| posedge $glbnet$core_clk -> posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN | 4.58 |
+| posedge $glbnet$core_clk -> posedge $glbnet$tx_clk | 4.35 |
+| posedge $glbnet$core_clk -> posedge $glbnet$usb_clk$TRELLIS_IO_IN | 3.55 |
+| posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.66 |
+| posedge $glbnet$rgmii_rxc[1]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.13 |
+| posedge $glbnet$rgmii_rxc[2]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.58 |
+| posedge $glbnet$rgmii_rxc[3]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.13 |
+| posedge $glbnet$rgmii_rxc[4]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.29 |
+| posedge $glbnet$rgmii_rxc[5]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.41 |
+| posedge $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.31 |
+| posedge $glbnet$rgmii_rxc[7]$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 1.09 |
+| posedge $glbnet$tx_clk -> posedge $glbnet$core_clk | 3.59 |
+| posedge $glbnet$usb_clk$TRELLIS_IO_IN -> posedge $glbnet$core_clk | 3.65 |
 
 Hold: nextpnr's hold analysis reported no violation within any clock or between related clocks.
 
-- FAIL: $glbnet$core_clk at 49.77 MHz misses 62.5 MHz
+- FAIL: $glbnet$core_clk at 56.93 MHz misses 62.5 MHz
 
 1 failed

@@ -11,7 +11,38 @@ and the clock table of seed 1, `crossings-seed1.txt` the crossing bounds and
 the hold check between `core_clk` and `tx_clk`, and `placement.png` the
 routed cells of seed 1 coloured by unit. Seeds 2 to 4 have the same files.
 
-## Result (`8ea88d2`)
+## Result (`99e994a`)
+
+Seeds 1 to 4 on the netlist of commit `99e994a` route completely. This
+netlist differs from `8ea88d2` only in the grant of the replay engine's
+shared SECDED decoder, which now alternates between the classes when both
+want a ring read. It has 67,499 logic cells (80.7%), 34,210 flip-flops and
+184 of 208 DP16KD, 98 cells more than `8ea88d2`. Every clock but
+`core_clk` meets its constraint on every seed, nextpnr reports no hold
+violation, all 706 hold paths between `core_clk` and `tx_clk` are met
+(least slack 0.64 ns), and the 98 crossings are within their bounds (host
+FIFO store paths 3.99 ns or less). The routed I/O check, run by hand on
+each routed netlist, fails each run only on nextpnr's `core_clk` error, and
+every one of the 101 budgeted pins passes its structural rules. `core_clk`
+misses 62.5 MHz on the same path as before, from an ingress queue block RAM
+output without register (`DOB17`, 5.05 ns), so there is no bitstream.
+
+| Item | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `core_clk` (62.5 MHz) | 53.65 MHz, missed | 56.93 MHz, missed | 53.94 MHz, missed | 51.69 MHz, missed |
+| receive clocks (125 MHz), lowest | 160.41 MHz | 169.61 MHz | 180.02 MHz | 157.53 MHz |
+| `tx_clk` (125 MHz) | 185.22 MHz | 167.31 MHz | 170.68 MHz | 170.79 MHz |
+| `usb_clk` (60 MHz) | 137.01 MHz | 134.39 MHz | 132.93 MHz | 132.66 MHz |
+| hold, `core_clk` to `tx_clk` / `tx_clk` to `core_clk`, least slack | 1.40 / 0.80 ns | 1.49 / 0.83 ns | 1.43 / 0.64 ns | 1.43 / 0.80 ns |
+| router1 | 2,161 s | 3,476 s | 2,409 s | 2,117 s |
+
+Against `8ea88d2` on the same seeds `core_clk` moved by -4.5 to +7.2 MHz
+(seed 2 gained, the others lost), and the worst path of every seed still
+starts at a bulk or express ingress queue's `DOB17`, so we read the change
+as the placer's spread on a new netlist. The four runs routed side by side
+with the bridge's four runs and two testbench runs.
+
+## Result at `8ea88d2`
 
 Seeds 1 to 4 on the netlist of commit `8ea88d2` route completely. This
 netlist differs from `4e96497` only in the replay class's end of a replay at
