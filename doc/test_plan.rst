@@ -453,8 +453,12 @@ every transmitter and the loss, order and content rules at every endpoint.
      - a false carrier after every mPacket into A.0, A.4, B.0 and B.4, with data frames of both classes, standalone ACKs and a PAUSE from each endpoint
      - no loss, no ``paused_start``; ``rx_fcs_errors``, ``rx_tag_errors``, ``naks_sent`` and ``tx_replayed`` of those ports are 0
      - fails at ``bad6b96``: no data frame of A.0 or B.4 is acked (``unsent``, ``unacked``)
+   * - ``tb_replay_bulk_beside_drop``
+     - B.5 sends a 76-byte bulk frame and then a 1,048-byte express frame to A.1, whose endpoint fails both on their FCS, NAKs each and holds A.1 with a PAUSE of 2,000 quanta from inside the express frame. Its NAK timer repeats both NAKs. The express repeat (62.3 us) makes the gate of A.1 drop the waiting express replay, and the express class then reads the dropped frame from the ring at a word a cycle for about 4 us. The resume comes at 63.5 us, so the merge starts the bulk replay beside that read.
+     - both frames delivered once and whole, no ``waiting_for_last``; ``tx_stomped`` of A.1 is 0 and ``tx_replayed`` 2
+     - fails at ``70999d5``: A.1 stomps the bulk replay after 32 bytes and the frame is never delivered (``waiting_for_last``, checker rules ``once`` and ``flow``, ``tx_stomped`` 1); passes at ``99e994a``
 
-The four cases after ``tb_p4_mutual_pause`` are judged on port counters as
+The five cases after ``tb_p4_mutual_pause`` are judged on port counters as
 well, which the bench reads from every port of both cards at the end of the
 run when ``run_tb.py`` asks for them (``+counters=MASK``, one bit per counter
 index). ``run_tb.py`` asks for every counter that a case is judged on, by
@@ -774,6 +778,8 @@ Some cases are judged on more than the checker's rules, by tables in
      - ``naks_received`` of A.4 at least 14, one NAK a round
    * - ``tb_sw_queue_full_refusal``
      - ``rx_refused`` of A.0 at least 1
+   * - ``tb_sw_replay_bulk_beside_drop``
+     - ``tx_stomped`` of A.1 is 0 and ``tx_replayed`` of A.1 is 2
 
 For every switch card output ``run_tb.py`` also prints how many data frames
 it sent and how busy its line was from its first to its last data mPacket,
@@ -911,6 +917,11 @@ frame that gave it.
      - no RTL assertion, ``rx_refused`` of A.0
      - no frame cut through
      - fails at ``bad6b96``: ``ingress_queue assertion: word lost on a full queue`` at every refusal
+   * - ``tb_sw_replay_bulk_beside_drop``
+     - the input of ``tb_replay_bulk_beside_drop`` on two switch cards joined by A.4 and B.0, where the frames reach A.1 from A.4
+     - both frames delivered once and whole, no ``waiting_for_last``, the counters above
+     - 462.0 ns at ``99e994a``
+     - fails at ``70999d5``: A.1 stomps the bulk replay after 32 bytes and the frame is never delivered (``waiting_for_last``, checker rules ``once`` and ``flow``, ``tx_stomped`` 1); passes at ``99e994a``
 
 In that run the twenty cases of ``test-tb-switch`` took about 4 min on four
 jobs, after its two builds side by side (6.5 min at a load average near 70).

@@ -125,6 +125,8 @@ REQUIRED_COUNTERS = {
     "tb_pause_source_address": [(port, "pause_sent", 1, None) for port in ("A.1", "A.5", "B.1", "B.5")],
     "tb_rx_false_carrier": [(port, name, 0, 0) for port in ("A.0", "A.4", "B.0", "B.4")
                             for name in ("rx_fcs_errors", "rx_tag_errors", "naks_sent", "tx_replayed")],
+    "tb_replay_bulk_beside_drop": [("A.1", "tx_stomped", 0, 0), ("A.1", "tx_replayed", 2, 2)],
+    "tb_sw_replay_bulk_beside_drop": [("A.1", "tx_stomped", 0, 0), ("A.1", "tx_replayed", 2, 2)],
 }
 
 # Port counters by index (interface, Port counters). The bench reads those

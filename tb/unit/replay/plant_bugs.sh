@@ -93,8 +93,18 @@ plant timer_early replay_timer.v \
 
 # both classes granted a ring read in the same cycle
 plant no_read_priority replay_engine.v \
-    's/wire bulk_read_slot    = !read_taken \&\& !express_read_want;/wire bulk_read_slot    = !read_taken;/' \
+    's/wire bulk_read_slot    = !read_taken \&\& !(express_read_want \&\& !express_read_last);/wire bulk_read_slot    = !read_taken;/' \
     'shared decoder given words in adjacent cycles'
+
+# express first at the decoder, so bulk waits while express reads a frame at a word a cycle
+plant express_first replay_engine.v \
+    's/wire express_read_slot = !read_taken \&\& !(bulk_read_want \&\& express_read_last);/wire express_read_slot = !read_taken;/;s/wire bulk_read_slot    = !read_taken \&\& !(express_read_want \&\& !express_read_last);/wire bulk_read_slot    = !read_taken \&\& !express_read_want;/' \
+    'bulk ring read wanted for four cycles without a grant'
+
+# bulk first at the decoder
+plant bulk_first replay_engine.v \
+    's/wire express_read_slot = !read_taken \&\& !(bulk_read_want \&\& express_read_last);/wire express_read_slot = !read_taken \&\& !bulk_read_want;/;s/wire bulk_read_slot    = !read_taken \&\& !(express_read_want \&\& !express_read_last);/wire bulk_read_slot    = !read_taken;/' \
+    'express ring read wanted for four cycles without a grant'
 
 # decoder input switched back to bulk while it corrects an express half
 plant decode_select replay_engine.v \

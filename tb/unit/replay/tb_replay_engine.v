@@ -351,6 +351,54 @@ module tb_replay_engine;
         end
     end
 
+    // Every class that wants a ring read gets one within four cycles,
+    // whatever the other class does. Only the first misses of a class are
+    // listed, and the longest wait is kept for the log.
+    integer read_wait [0:1];
+    integer read_wait_most [0:1];
+    integer read_wait_misses [0:1];
+
+    always @(posedge clk) begin
+        if (rst || !dut.express_read_want || dut.express_class.ring_read)
+            read_wait[1] = 0;
+        else
+            read_wait[1] = read_wait[1] + 1;
+        if (rst || !dut.bulk_read_want || dut.bulk_class.ring_read)
+            read_wait[0] = 0;
+        else
+            read_wait[0] = read_wait[0] + 1;
+        for (k = 0; k < 2; k = k + 1) begin
+            if (read_wait[k] == 4) begin
+                read_wait_misses[k] = read_wait_misses[k] + 1;
+                if (read_wait_misses[k] <= 3)
+                    fail(k ? "express ring read wanted for four cycles without a grant"
+                           : "bulk ring read wanted for four cycles without a grant");
+            end
+            if (read_wait[k] > read_wait_most[k])
+                read_wait_most[k] = read_wait[k];
+        end
+    end
+
+    // A paced stream is ready every other cycle, as the line takes words. A
+    // cycle in which it is ready inside a frame and has no word is a dry
+    // cycle, where the merge would have to stomp.
+    reg [1:0] line_paced;
+    reg [1:0] paced_open;
+    integer   dry_cycles [0:1];
+
+    always @(negedge clk) begin
+        if (line_paced[0]) tx_ready[0] = !tx_ready[0];
+        if (line_paced[1]) tx_ready[1] = !tx_ready[1];
+    end
+
+    always @(posedge clk)
+        for (k = 0; k < 2; k = k + 1) begin
+            if (!rst && line_paced[k] && tx_ready[k] && paced_open[k] && !tx_valid[k])
+                dry_cycles[k] = dry_cycles[k] + 1;
+            if (!rst && tx_valid[k] && tx_ready[k])
+                paced_open[k] = tx_first[k] || (paced_open[k] && !tx_last[k]);
+        end
+
     // counters
     always @(posedge clk) begin
         if (!rst) begin
@@ -861,12 +909,93 @@ module tb_replay_engine;
         end
     endtask
 
+    // One class replays at the line's pace while the other reads a whole
+    // frame at a word a cycle. With by_gate the gate drains that frame after
+    // a repeated NAK has dropped its waiting replay header, and otherwise its
+    // stream is always ready. Both lines stand still while the replay headers
+    // are pushed, and the paced line starts 12 cycles after the drain begins.
+    task automatic replay_beside_drain;
+        input integer paced_class;
+        input integer paced_len;
+        input integer drained_len;
+        input         by_gate;
+        integer    drained_class;
+        integer    paced_mark, drained_mark;
+        integer    waited;
+        reg [11:0] paced_seq, drained_seq;
+        reg [11:0] ack_e, ack_b;
+        begin
+            drained_class = 1 - paced_class;
+            wait_idle;
+            tx_ready = 2'b11;
+            paced_seq   = (paced_class == 1) ? dut.express_class.tx_next - dut.express_class.base
+                                             : dut.bulk_class.tx_next - dut.bulk_class.base;
+            drained_seq = (drained_class == 1) ? dut.express_class.tx_next - dut.express_class.base
+                                               : dut.bulk_class.tx_next - dut.bulk_class.base;
+            ack_e = (paced_class == 1) ? paced_seq : drained_seq;
+            ack_b = (paced_class == 0) ? paced_seq : drained_seq;
+            send_frame(paced_class, paced_len, 1'b0);
+            send_frame(drained_class, drained_len, 1'b0);
+            wait_idle;
+            paced_mark   = seen_count[paced_class];
+            drained_mark = seen_count[drained_class];
+            dry_cycles[paced_class] = 0;
+
+            // both replays wait behind a stopped line
+            @(negedge clk) tx_ready = 2'b00;
+            send_nak(paced_class[0], paced_seq, ack_e, ack_b);
+            wait_cycles(20);
+            send_nak(drained_class[0], drained_seq, ack_e, ack_b);
+            wait_cycles(60);
+            if (!tx_valid[paced_class] || !tx_first[paced_class] || !tx_valid[drained_class]
+                || !tx_first[drained_class])
+                fail("replay headers not waiting behind the stopped line");
+
+            if (by_gate) begin
+                send_nak(drained_class[0], drained_seq, ack_e, ack_b);
+                waited = 0;
+                while (!dut.discarding[drained_class] && waited < 40) begin
+                    @(posedge clk);
+                    waited = waited + 1;
+                end
+                if (!dut.discarding[drained_class])
+                    fail("repeated NAK did not make the gate drop the waiting replay");
+            end else
+                @(negedge clk) tx_ready[drained_class] = 1'b1;
+            wait_cycles(12);
+
+            @(negedge clk) line_paced[paced_class] = 1'b1;
+            waited = 0;
+            while ((seen_count[paced_class] == paced_mark || paced_open[paced_class]) && waited < 4000) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            @(negedge clk) line_paced[paced_class] = 1'b0;
+            tx_ready = 2'b11;
+            wait_idle;
+
+            $display("     %0s replay of %0d bytes at the line's pace beside %0s %0d bytes %0s: %0d dry cycles",
+                     paced_class ? "express" : "bulk", paced_len, paced_class ? "bulk" : "express", drained_len,
+                     by_gate ? "dropped at the gate" : "always ready", dry_cycles[paced_class]);
+            if (dry_cycles[paced_class] != 0)
+                fail(paced_class ? "express replay at the line's pace ran dry beside a bulk replay"
+                                 : "bulk replay at the line's pace ran dry beside an express replay");
+            expect_headers(paced_class, paced_mark, 1, paced_seq, 1'b1);
+            expect_headers(drained_class, drained_mark, 1, drained_seq, 1'b1);
+            send_ack(ack_e + 12'd1, ack_b + 12'd1);
+            wait_idle;
+        end
+    endtask
+
     initial begin
         seed = 7;
         next_id = 1;
         fab_valid = 2'b00; fab_first = 2'b00; fab_last = 2'b00; fab_bad = 2'b00;
         fab_data[0] = 0; fab_data[1] = 0; fab_bytes[0] = 0; fab_bytes[1] = 0;
         tx_ready = 2'b11; ready_random = 2'b00; slow_line = 1'b0; express_half_rate = 1'b0;
+        line_paced = 2'b00; paced_open = 2'b00; dry_cycles[0] = 0; dry_cycles[1] = 0;
+        read_wait[0] = 0; read_wait[1] = 0; read_wait_most[0] = 0; read_wait_most[1] = 0;
+        read_wait_misses[0] = 0; read_wait_misses[1] = 0;
         bulk_waiting = 1'b0; stall_close = 1'b0; stall_stomp_count = 0;
         rx_tag_valid = 0; rx_ctrl_valid = 0; rx_tag = 0;
         rx_end_valid = 0; rx_end_class = 0; rx_end_status = 0;
@@ -1128,8 +1257,10 @@ module tb_replay_engine;
         both_bulk = frame_end_cycle[0] - start_cycle;
         $display("     replay of two 1,000-byte frames: express %0d cycles alone, %0d beside bulk; bulk %0d alone, %0d beside express",
                  alone_express, both_express, alone_bulk, both_bulk);
-        if (both_express > alone_express + 4)
-            fail("express replay slowed by a bulk replay");
+        if (both_express > 2 * alone_express + 16)
+            fail("express replay beside bulk slower than the line's pace");
+        if (both_bulk > 2 * alone_bulk + 16)
+            fail("bulk replay beside express slower than the line's pace");
         if (both_bulk > alone_express + alone_bulk + 16)
             fail("bulk replay beside express slower than the two one after the other");
         if (corrected_by_class[0] != timeout_mark + 1 || corrected_by_class[1] != mark_express)
@@ -1138,9 +1269,7 @@ module tb_replay_engine;
                        4'b1111);
         expect_headers(0, mark, 4, {start_seq, start_seq + 12'd1, start_seq, start_seq + 12'd1}, 4'b1111);
 
-        // With express paced by the line, the bulk replay runs beside it in
-        // the cycles that express leaves, half the decoder, which is again
-        // the line's pace
+        // with express paced by the line, both classes keep the line's pace
         express_half_rate = 1'b1;
         start_cycle = cycle_count;
         send_nak(1'b1, express_seq, express_seq, start_seq);
@@ -1151,12 +1280,26 @@ module tb_replay_engine;
         express_half_rate = 1'b0;
         @(negedge clk) tx_ready[1] = 1'b1;
         $display("     with express at the line's pace: express %0d cycles, bulk %0d beside it", both_express, both_bulk);
+        if (both_express > 2 * alone_express + 16)
+            fail("express replay beside bulk slower than the line's pace");
         if (both_bulk > 2 * alone_bulk + 16)
             fail("bulk replay beside express slower than the line's pace");
         expect_headers(1, express_mark + 4, 2, {express_seq, express_seq + 12'd1}, 2'b11);
         expect_headers(0, mark + 4, 2, {start_seq, start_seq + 12'd1}, 2'b11);
         send_ack(express_seq + 12'd2, start_seq + 12'd2);
         wait_idle;
+
+        // A replay that the line has started must not run dry while the
+        // other class reads a frame at a word a cycle. The first round has
+        // the lengths of tb_replay_bulk_beside_drop, a 76-byte bulk frame
+        // beside a 1,048-byte express frame whose waiting replay a repeated
+        // NAK drops.
+        $display("test: replay at the line's pace beside a drained replay");
+        replay_beside_drain(0, 76, 1048, 1'b1);
+        replay_beside_drain(0, 1000, 1048, 1'b1);
+        replay_beside_drain(0, 1000, 1000, 1'b0);
+        replay_beside_drain(1, 1000, 1048, 1'b1);
+        replay_beside_drain(1, 1000, 1000, 1'b0);
 
         // A frame of maximum length is taken whole while the line stands
         // still, and the next one waits until the buffer has room for it.
@@ -1463,6 +1606,10 @@ module tb_replay_engine;
             fail("bulk block RAM never filled to the top");
 `endif
         $display("bulk table writes that waited for express: %0d", bulk_write_waits);
+        $display("longest wait for a ring read: express %0d cycles, bulk %0d", read_wait_most[1], read_wait_most[0]);
+        if (read_wait_misses[0] + read_wait_misses[1] != 0)
+            $display("waits of four cycles or more for a ring read: express %0d, bulk %0d",
+                     read_wait_misses[1], read_wait_misses[0]);
         if (errors == 0)
             $display("tb_replay_engine: PASS");
         else
