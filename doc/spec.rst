@@ -600,8 +600,10 @@ The merge follows IEEE 802.3 Clause 99 with these choices of ours.
   the rest of it as it arrives. It cannot wait there, because RGMII cannot
   hold a frame open without data. In the bridge image this happens only when
   the upstream copy failed (a receive clock that stopped inside the frame),
-  and the upstream link replays it, so nothing is lost. The close is counted
-  in ``stall_stomps``.
+  and the upstream link replays it, so nothing is lost. A replay from our
+  own ring never runs dry, because the ring gives each class at least the
+  line rate while the other class reads it too (*Replay* under *Replay
+  engine*). The close is counted in ``stall_stomps``.
 * In the switch image a bulk frame can also stall behind an input that its
   neighbour preempts for a long express burst while another bulk frame waits
   for the output. When a new bulk frame has been offered no word for 1,000

@@ -488,16 +488,17 @@ both cycles.
 
 Both classes share one SECDED decoder, which takes a ring word at R4 and
 gives its two halves at R5 and R6. A ring read is therefore granted only in
-a cycle after one without a read of either class, express first: express
-may read when no read was issued in the previous cycle, and bulk when, in
-addition, express does not want to read. The next read reaches the output
-register at the end of R5 at the earliest. A class replaying alone reads
-every other cycle as before, which is twice the line rate. While both
-replay, bulk gets the cycles that express leaves. With express paced by
-the line, that is every other slot, so bulk also runs at the line rate.
-When the express stream takes a word every cycle, which the line cannot
-sustain, bulk waits until the express replay has ended. The unit testbench times this with two frames of
-1,000 bytes per class.
+a cycle after one without a read of either class. A class that wants to
+read alone is granted, and when both want to, the grant goes to the class
+that did not have the last one. The next read reaches the output register
+at the end of R5 at the earliest. A class replaying alone reads every other
+cycle, which is twice the line rate. A class that keeps wanting to read
+beside the other gets a ring word at least every four cycles, which is the
+line rate, so a frame that the merge has started never runs dry for want of
+the decoder. Note that a replay which the gate drops at the head of its
+buffer is still read to its end, and the gate then takes a word every
+cycle, so a class can want every slot for a whole frame. The unit testbench
+times the sharing with two frames of 1,000 bytes per class.
 
 .. list-table:: Replay of two 1,000-byte frames, cycles from the NAK to the last word
    :header-rows: 1
@@ -507,14 +508,18 @@ sustain, bulk waits until the express replay has ended. The unit testbench times
      - Express
      - Bulk
    * - one class alone, stream always ready
-     - 519
-     - 518
+     - 526
+     - 527
    * - both at once, both streams always ready
-     - 521
-     - 1,019
+     - 1,022
+     - 1,024
    * - both at once, express stream ready every other cycle
-     - 1,011
-     - 1,013
+     - 1,023
+     - 1,025
+
+The unit testbench also asserts that a class which wants a ring read gets
+one within four cycles, and that a replay taken at the line's pace never
+runs dry while the other class is drained at a word a cycle.
 
 R0 waits while the class has a table write outstanding, and RL waits while a
 class of higher priority uses the table read port. A lookup cannot meet the

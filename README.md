@@ -71,10 +71,10 @@ its run. No ECO, patch or metal change script exists, so none is kept.
 | Port-to-port latency | 408.3 ns worst at an idle output in `tb_drift_ppm`, 526.0 ns worst at an idle output over all 47 cases; 556.5 ns over every frame of `tb_drift_ppm` including those that waited behind another frame | `.ci/run` at `7957392` |
 | Full-length rates | every port at 100.00% of the line with no loss (2,000 frames a port, 64 to 1,522 bytes, 10% express, a permutation); with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 199 rewinds), worst latency not excused 446.0 ns; deepest bulk queue 381 words clean and 1,207 of 1,536 with errors; not run again since | `make rates` at `53548f8`, `runs/rates/record.md` |
 | Synthesis | 53,115 of 83,640 TRELLIS_COMB (63%), 27,471 flip-flops, 136 of 208 DP16KD, 12 global clocks, no multiplier | `.ci/run` at `7957392` (`test-synth`) |
-| Place and route | all four seeds meet every clock and pack a bitstream: `core_clk` 80.86, 74.00, 77.33 and 74.82 MHz against 62.5, `tx_clk` 180.02 MHz or more against 125, every receive clock 188.57 MHz or more, `usb_clk` 125.31 MHz or more against 60; router1, which on the same placements gave 9 to 14 MHz more than router2, where seed 1 did not converge and seed 4 missed `core_clk` at 61.23 MHz | `make pnr-bridge SEED=n` at `8ea88d2`, `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md`, `runs/bridge/placement.png` |
-| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (least slack 0.62 ns), the serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `8ea88d2` |
-| Crossings | 98 crossings within their bounds on every seed, the two host FIFO stores among them (worst store path 3.38 ns against 16.0 and 16.67 ns) | `runs/bridge/crossings-seed*.txt` at `8ea88d2` |
-| I/O registers and clocks | on every seed all 101 budgeted pins have their register in their own I/O cell (IDDRX1F, ODDRX1F, or the USB pins' input, output and float registers) and their clock through a DCC with no general routing | `tools/check_io_timing.py` after each run at `8ea88d2` |
+| Place and route | all four seeds meet every clock and pack a bitstream: `core_clk` 76.98, 73.62, 77.05 and 73.39 MHz against 62.5, `tx_clk` 171.06 MHz or more against 125, every receive clock 184.43 MHz or more, `usb_clk` 116.89 MHz or more against 60; router1, which on the placements of `8ea88d2` gave 9 to 14 MHz more than router2, where seed 1 did not converge and seed 4 missed `core_clk` at 61.23 MHz | `make pnr-bridge SEED=n` at `99e994a`, `runs/bridge/record.md`, `runs/bridge/pnr-seed*.md`, `runs/bridge/placement.png` |
+| Hold | no violation reported by nextpnr within any clock on any seed; between `core_clk` and `tx_clk` all 706 paths met on every seed (least slack 0.62 ns), the serializer LUT RAM write paths declared false by the serializer's overlap assertion | `runs/bridge/crossings-seed*.txt` at `99e994a` |
+| Crossings | 98 crossings within their bounds on every seed, the two host FIFO stores among them (worst store path 3.68 ns against 16.0 and 16.67 ns) | `runs/bridge/crossings-seed*.txt` at `99e994a` |
+| I/O registers and clocks | on every seed all 101 budgeted pins have their register in their own I/O cell (IDDRX1F, ODDRX1F, or the USB pins' input, output and float registers) and their clock through a DCC with no general routing | `tools/check_io_timing.py` after each run at `99e994a` |
 
 ### Switch image
 
@@ -85,7 +85,7 @@ its run. No ECO, patch or metal change script exists, so none is kept.
 | Latency budget | 504 ns at an idle output and 568 ns with a standalone ACK or NAK being cut, with all eight inputs at the table: 32 ns inside the limit, before the delays of the device's I/O cells and clock networks | *Switch cut-through path* in `doc/spec.rst`, `make test-latency-unit` |
 | Full-length rates | a switch card linked to a bridge card: every port at 100.00% of the line with no loss; with bit errors at 1e-6 every frame delivered once and every corrupted one replayed (202 flips, 201 rewinds), worst latency not excused 550.0 ns; deepest bulk queue 381 words clean and 1,215 of 1,536 with errors; not run again since | `make rates RATES_IMAGE=switch` at `53548f8` (the errored run again with the bench of `07be174`), `runs/rates/record.md` |
 | Synthesis | 67,401 of 83,640 TRELLIS_COMB (80.6%), 34,202 flip-flops, 184 of 208 DP16KD | `.ci/run` at `7957392` (`test-synth-switch`) |
-| Place and route | all four seeds route (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 58.10, 49.77, 56.71 and 55.96 MHz against 62.5 MHz; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met on every seed (least slack 0.80 ns), 98 crossings within bounds (worst host FIFO store path 4.51 ns), all 101 budgeted pins with their registers in their I/O cells; no bitstream, because nextpnr stops on the missed clock | `make pnr-switch SEED=n` at `8ea88d2`, `runs/switch/record.md`, `runs/switch/pnr-seed*.md`, `runs/switch/crossings-seed*.txt`, `runs/switch/placement.png` |
+| Place and route | all four seeds route (static placer, router1, block RAM plan and core regions): every clock met but `core_clk`, which reaches 53.65, 56.93, 53.94 and 51.69 MHz against 62.5 MHz; no hold violation, all 706 hold paths between `core_clk` and `tx_clk` met on every seed (least slack 0.64 ns), 98 crossings within bounds (worst host FIFO store path 3.99 ns), all 101 budgeted pins with their registers in their I/O cells; no bitstream, because nextpnr stops on the missed clock | `make pnr-switch SEED=n` at `99e994a`, `runs/switch/record.md`, `runs/switch/pnr-seed*.md`, `runs/switch/crossings-seed*.txt`, `runs/switch/placement.png` |
 
 ### Both images
 
@@ -113,20 +113,20 @@ receive and USB input budgets miss hold on assumed device figures.
 
 | Item | Reason |
 |---|---|
-| Switch `core_clk` 49.77 to 58.10 MHz | the switch routes (seeds 1 to 4 at `8ea88d2`) but misses 62.5 MHz by 4.4 to 12.7 MHz; on every seed the worst path starts at an ingress queue block RAM output, which has no register (5.05 ns), and runs across its side of the die through the queue's read and admission logic, because the block RAM plan keeps a port's block RAMs on its side but not in one row; no path has been pipelined yet and no switch bitstream exists (`runs/switch/record.md`) |
+| Switch `core_clk` 51.69 to 56.93 MHz | the switch routes (seeds 1 to 4 at `99e994a`) but misses 62.5 MHz by 5.6 to 10.8 MHz; on every seed the worst path starts at an ingress queue block RAM output, which has no register (5.05 ns), and runs across its side of the die through the queue's read and admission logic, because the block RAM plan keeps a port's block RAMs on its side but not in one row; no path has been pipelined yet and no switch bitstream exists (`runs/switch/record.md`) |
 | Switch area 80.6% | 67,401 logic cells at `8ea88d2` against the working aim of about 75% and the requirements' estimate of 48,600 LUTs: the replay engine 2,638 a port with the output buffer and the stall requeue against 1,200 in the estimate, the crossbar about 6,400 against 4,000 (`select8` took 476 off it), unit 2 about 1.2 times its estimate (`runs/area/units.md` is from `c1776e4`) |
 | Switch latency margin | 558.0 ns measured at an idle output with all eight inputs at the table and control frames being cut, 557.9 ns with drifting clocks; the recounted budget is 568 ns with a control frame being cut, exactly the 32 ns of margin we require in simulation terms, and the I/O cells and clock networks of the device take a few nanoseconds of it on a board; the lever left is a `frame_coming` pulse from the table's compare stage, one cycle earlier, which is a long path across the die; a result that reaches its queue in the cycle after a pop goes through the block RAM and raises no `frame_coming` pulse |
 | Host registers at the top level | the two-card cases reach `ID`, `IMAGE`, `STATUS`, `SCRATCH`, `PHY_RESET`, `PORT_CTRL`, the table registers and the port counters through the bench's USB host model, but no two-card case sends an MDIO frame (the bench has no PHY model on `mdio`) or reads `VERSION`, `MAC_LO`, `MAC_HI` or `TABLE_LEARN_DROPS`; those are covered by the host unit testbenches only (`runs/host/checks.md`) |
 | Stall stomp serves no waiting frame | the stomp and requeue are built (`4350c0e`): a bulk frame offered no word for 16 us while another bulk frame waits is closed stomped and sent again from the ring under the next number; but the crossbar keeps the output bound to the stalled input until the frame's last word, so the waiting frame is not served sooner, and in `tb_sw_r6_stall_waiting` A.1's first frame to A.3 now starts at 141.8 us instead of 129.9 us, behind the good copy; serving it needs the crossbar to drop the output from a stalled copy and the ingress queue to repeat the frame for it, which would give the good copy a later number than the rule states; the case checks only the stomp and the loss, so it passes |
 | Bench speed follows its build | the bench is built with Verilator's `-j 0`, which follows the CPU affinity of the build and splits the model into that many files; the bridge bench built on 4 cores ran `tb_lost_ack` in 64 s of processor time on one core, and one built on 15 cores in 24 to 33 s, for the same RTL (`2edb5c5`) and the same trace; built on 4 cores, `model_double_reset_refused` needed about 500 s, over the 400 s that `TB_CASE_LIMIT` then was, so the limit is now 800 s |
-| `core_clk` margin of the bridge | at `8ea88d2` with router1 every seed meets `core_clk` with 11.5 MHz or more (74.00 to 80.86 MHz); on three seeds the worst path is still the loop from a replay class's output buffer count through the transmit gate and the merge's start decision into the transmit buffer, and on seed 2 a counter scanner's path; with router2 on the same placements seed 4 missed at 61.23 MHz on that loop and seed 1 did not converge, so the margin rests on the router's choice, and no RTL change has shortened the loop (`runs/bridge/record.md`); synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds at `53548f8` and was not kept |
+| `core_clk` margin of the bridge | at `99e994a` with router1 every seed meets `core_clk` with 10.8 MHz or more (73.39 to 77.05 MHz), the worst paths being a counter scanner, the transmit MAC's `frame_coming` count, the bulk class's boundary select and the MAC address register; at `8ea88d2` three seeds had the loop from a replay class's output buffer count through the transmit gate and the merge's start decision into the transmit buffer, and with router2 on those placements seed 4 missed at 61.23 MHz on that loop and seed 1 did not converge, so the margin rests on the router's choice, and no RTL change has shortened the loop (`runs/bridge/record.md`); synthesis with `-cmp2softlogic` cost 3 to 4 MHz on two seeds at `53548f8` and was not kept |
 | Late frame counted as a replay | a frame that the switch's replay class takes during its grant window while a rewind is pending first reaches the line in that replay, so it counts in `tx_replayed` without having been sent before (`runs/replay/late_grant.md`) |
 | Bulk replay timer behind express | the bulk replay timer is held for as long as express traffic runs without a gap, so a lost bulk ack is answered by a timeout only after such a gap |
 | Pause ended by a tag bit | a repeat PAUSE that starts while a queue is just above its threshold still holds an idle output for up to 736 ns after the queue falls below it (review P1); a NAK that was cut once is sent whole and can delay a frame at an idle output past 600 ns (P3); a lost resume is not repeated, so the peer waits out its quanta (P5); the bit follows the queues' hysteresis state, so it is also set while a queue climbs from the resume level to its threshold; the two-card cases `tb_p2_pause_dropped` and `tb_p4_mutual_pause` now cover P2 and P4 through the bench checks `pause_after_drain` and `resume_late`, whose bounds (200 ns and 28 us) are our own estimates (16 us at first, which the errored switch rate run showed too tight: an express frame and the tagless continuation of the bulk frame it preempted held the resume for about 18 us), but neither case judges that its rule was exercised (the bench prints the PAUSE state per port); no unit test drives a cut resume ACK |
 | Caught-up close | the limits of the rule (8 idle cycles, at most one word in hand) were set from the errored rate runs, with one word of margin seen in about 3,700 cut-through fragments; the reference model does not implement it, so it can place such a cut elsewhere than the card |
 | Per-priority pause not built | the MAC's control-frame decoder takes the IEEE 802.3 Annex 31B PAUSE only; per-priority pause, which the requirements ask for at a later stage within a tenth of that unit's area, is not built |
 | Replay engine area | 2,387 cells a port in the bridge and 2,627 in the switch, where each class has the output buffer with one more DP16KD, against 1,200 in the estimate (out of context, `runs/area/units.md`), 2,638 in the switch with the stall requeue at `4350c0e`; the two classes now share one SECDED decoder; `runs/replay/area.md` is from before these cuts |
-| Replay pace with both classes replaying | with one decoder for both classes, express reads first and bulk takes the cycles that express leaves, so a bulk replay that runs beside an express replay at full pace takes up to twice as long (two 1,000-byte frames a class: 1,019 cycles for bulk against 518 alone); at the line's pace both finish in about 1,012 cycles; covered by the replay unit testbench, no two-card case times it |
+| Replay pace with both classes replaying | the two classes share one SECDED decoder, and when both want a ring read the grant alternates, so a class replays at twice the line's pace alone and at least at the line's pace beside the other; a replay whose stream takes a word every cycle, which only the transmit gate does while it drops a replayed frame, takes about twice as long beside the other class as alone (two 1,000-byte frames a class: 1,022 cycles for express and 1,024 for bulk beside each other, 526 and 527 alone, replay unit testbench at `99e994a`); a replayed frame that the gate drops is still read from the ring to its end before the rewind's replay starts, which takes up to about 12.2 us for 1,522 bytes beside a replay of the other class and 6.1 us alone (190 ring words at four or two cycles each, counted from the grant rule, not measured); stopping the reads of a dropped frame would shorten this and is not built |
 | Counter low parts | most port counters now keep 6 low bits in flip-flops, which holds while no such counter takes more than 31 events between two visits of the scanner; the bound is derived per counter in the specification and watched by a simulation assertion in every run, and is not proved |
 | Crossbar timing alone | 88.54 MHz on seed 1 with the binary data select (83.43 MHz before it), against the out-of-context target of 83.33 MHz; the other seeds were not run |
 | Bridge floorplan covers the shell only | in the bridge the core regions (`CORE_REGIONS=1`) gave no gain beyond the seed spread on two seeds, so they are off there; the switch needs them to route |
