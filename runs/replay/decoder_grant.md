@@ -117,5 +117,38 @@ bridge neighbours (`tb_counts_express_replay`, `tb_l6_nak_first`,
 No case drives random bursts of ACK, NAK and PAUSE frames at an output that
 carries both classes, so only the directed sequence is covered. The unit
 rounds stand in for the merge with a fixed pace and do not model its 16-word
-bulk buffer or its cuts. No rate run, other CI stage or place and route was
-made with the new grant.
+bulk buffer or its cuts. No rate run was made with the new grant. Both
+images were placed and routed at `99e994a` (`runs/bridge/record.md`,
+`runs/switch/record.md`).
+
+## Margin at the start of a frame and other waits
+
+A scratch testbench (not in the tree) joined the replay engine to the
+transmit path as a port does, with the serializer always ready, and
+measured how far ahead of the wire each data word was taken. The merge
+starts a replayed frame one cycle after its header is pushed, and the
+first data word is due eight cycles later. With the other class wanting
+every slot, the first grant comes two cycles after the push and the frame
+keeps 4 bytes of lead to its end, because the supply then equals the line
+rate. In the worst grant state that we could force (the other class starts
+wanting in the push cycle and holds the priority), the first grant comes
+three cycles after the push and the lead is 2 bytes, one cycle of slack.
+The following frames of a replay start with 7 to 8 bytes of lead. Both
+images gave the same leads, because a replay keeps to the buffer's front.
+Over 64 offsets with an express replay dropped the old engine stomped the
+bulk replay every time and the new one never did, and a sweep of 1,052
+timings of the NAK, the drop and the end of the pause on `99e994a` gave no
+stomp.
+
+The same review read the other resources that the two classes share or
+that can stop a started bulk frame: the table read and write ports (used
+only before a frame's header), the transmit gate (it drops only at a
+header), the class credits, the merge (it cuts bulk only at a legal point,
+and PAUSE stops only new starts), the bridge fabric, the ingress queues,
+the receive MAC and the stall stomp. None leaves a started bulk frame
+without words outside the cases that the specification allows. In the
+switch a flood copy whose other target refuses its header waits for up to
+about 5 cycles after its header and two words, and a new frame at an idle
+output survived a gap of 8 cycles (bulk) or 9 (express) in the scratch
+testbench, so that margin is about 3 cycles. It was not simulated at the
+crossbar level.
